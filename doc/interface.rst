@@ -1,0 +1,292 @@
+Gaur-BTE interface
+==================
+
+This note specifies what is seen at every port and register of ``gaur_bte``,
+fully enough to verify the block from it. Constants named here (message types,
+field positions, register offsets) are defined once in ``rtl/gaur_bte_pkg.sv``.
+
+Every port is registered inside the block. Outputs come straight from a flop,
+inputs reach a flop through at most one gate level, and every ready output
+comes from a skid buffer. All ports are synchronous to ``clk`` except
+``rst_n``.
+
+Ports
+-----
+
+Processor bridge (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  ======================================================
+port              dir    meaning
+================  =====  ======================================================
+pb_req_valid      in     request offered
+pb_req_ready      out    request accepted on a cycle with valid and ready high
+pb_req_op[2:0]    in     request code, see below
+pb_req_addr[39:0] in     global physical byte address: node = [39:32],
+                         offset = [31:0]; bits [2:0] are ignored
+pb_req_data[63:0] in     store data, or the fetch-and-op operand
+pb_rsp_valid      out    response offered
+pb_rsp_ready      in     response taken on a cycle with valid and ready high
+pb_rsp_data[63:0] out    load data, or the old value of a fetch-and-op
+pb_rsp_error      out    the request failed; data is zero
+================  =====  ======================================================
+
+Request codes:
+
+====  ================  ==========================================  ========
+code  name              action                                      response
+====  ================  ==========================================  ========
+0     load              read one 64-bit word at the node            yes
+1     store             write one 64-bit word (posted, coalesced)   no
+2     fetch-add         word := word + operand, returns old word    yes
+3     fetch-and         word := word & operand, returns old word    yes
+4     fetch-or          word := word | operand, returns old word    yes
+5     swap              word := operand, returns old word           yes
+6     fence node        wait until every earlier request to the     no
+                        node (address bits [39:32]) has completed
+7     fence global      wait until every earlier request of the     no
+                        engine has completed
+====  ================  ==========================================  ========
+
+Responses return in the order in which their requests were accepted. A load
+or fetch-and-op that fails the node-map check (entry not valid, offset outside
+the window) returns ``pb_rsp_error`` in its place in that order, and no
+message is sent. A store that fails the check is dropped and sets
+``ERROR.map``. A reply that carries the error bit (wrong protection key at the
+target) gives ``pb_rsp_error``. A load or fetch-and-op whose reply does not
+arrive within ``TIMEOUT`` cycles of reaching the head of the response order is
+answered with ``pb_rsp_error`` and sets ``ERROR.load_timeout``.
+
+A fence holds ``pb_req_ready`` low, and holds every request accepted after it,
+until its condition is met. A fence to an invalid node-map entry ends at once
+and sets ``ERROR.map``.
+
+Memory controller (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ====================================================
+port                dir    meaning
+==================  =====  ====================================================
+mc_req_valid        out    memory request offered
+mc_req_ready        in     request taken on a cycle with valid and ready high
+mc_req_write        out    1 write, 0 read
+mc_req_addr[28:0]   out    local 64-bit word address
+mc_req_wdata[63:0]  out    write data
+mc_rd_valid         in     read data offered
+mc_rd_ready         out    read data taken on a cycle with valid and ready high
+mc_rd_data[63:0]    in     read data
+==================  =====  ====================================================
+
+The controller must return read data in the order of the read requests, and
+must complete requests to one address in the order in which it took them.
+
+Router crossbar (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =================================================
+port                   dir    meaning
+=====================  =====  =================================================
+rt_inj_valid           out    flit offered to the router (no ready)
+rt_inj_flit[63:0]      out    flit
+rt_inj_vc              out    virtual channel of the flit
+rt_inj_tail            out    last flit of its packet
+rt_inj_credit[1:0]     in     one pulse returns one flit of credit on that VC
+rt_ej_valid            in     flit from the router (no ready)
+rt_ej_flit[63:0]       in     flit
+rt_ej_vc               in     virtual channel of the flit
+rt_ej_tail             in     last flit of its packet
+rt_ej_credit[1:0]      out    one pulse returns one flit of credit on that VC
+=====================  =====  =================================================
+
+Flow control is by credit on each VC. The injection credit counters are zero
+after reset, and the router returns its buffer depth as credit pulses after its
+own reset. The engine has ``EJECT_DEPTH`` (8) flits of ejection buffer on each
+VC and returns them as eight pulses on each VC once the table walk has ended.
+Flits of different VCs may interleave on either port. Flits of one packet
+on one VC are contiguous on that VC.
+
+AHB-Lite configuration slave (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================  =====  ===================================================
+port                 dir    meaning
+===================  =====  ===================================================
+ahb_hsel             in     slave selected
+ahb_haddr[15:0]      in     byte address (the decoder takes the upper bits)
+ahb_htrans[1:0]      in     transfer type; NONSEQ and SEQ start a transfer
+ahb_hwrite           in     write
+ahb_hsize[2:0]       in     size; only 32-bit (2) is accepted
+ahb_hwdata[31:0]     in     write data, in the data phase
+ahb_hready           in     previous transfer complete (HREADY of the bus)
+ahb_hreadyout        out    this slave's data phase ends
+ahb_hresp            out    1 for ERROR (two-cycle response)
+ahb_hrdata[31:0]     out    read data
+irq_done             out    level, IRQ_STATUS.done and IRQ_ENABLE.done
+irq_error            out    level, any ERROR bit and IRQ_ENABLE.error
+===================  =====  ===================================================
+
+An access of another size than 32 bits, to an unaligned or unmapped address,
+or a write to a read-only register gets an ERROR response and changes
+nothing. Table accesses insert wait states.
+
+Clock, reset and test (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =====  ========================================================
+port            dir    meaning
+==============  =====  ========================================================
+clk             in     core and fabric clock, 7.14 ns; 40 ns in scan shift
+rst_n           in     reset, low active, asynchronous assertion
+scan_en         in     scan shift enable (0 in functional mode)
+test_mode       in     1 in scan test, 0 in functional mode
+scan_in[7:0]    in     scan chain inputs
+scan_out[7:0]   out    scan chain outputs
+==============  =====  ========================================================
+
+Messages
+--------
+
+A flit is 64 bits. Every header starts with the type [63:61], the destination
+route [60:53] and the source route [52:45].
+
+=============  ====  ==  =====  ===========================================
+message        type  VC  flits  header fields after the source route
+=============  ====  ==  =====  ===========================================
+block write    0     0   9      key [44:37], block address [36:11],
+                                word mask [10:3]; then 8 data flits
+reply          1     1   2      tag [44:37], error [36]; then the data flit
+write ack      2     1   1      error [36]
+load           3     0   1      tag [44:37], key [36:29], word address [28:0]
+fetch-add      4     0   2      as a load; then the operand flit
+fetch-and      5     0   2      as a load; then the operand flit
+fetch-or       6     0   2      as a load; then the operand flit
+swap           7     0   2      as a load; then the operand flit
+=============  ====  ==  =====  ===========================================
+
+Unused header bits are zero. The data flits of a block write are words 0 to 7
+of the block in order, and a word whose mask bit is clear is not written. A
+reply's data flit is zero when its error bit is set.
+
+Node map
+--------
+
+256 entries of 128 bits, indexed by the node field of the address.
+
+====  =======  =========================================================
+word  bits     field
+====  =======  =========================================================
+0     [0]      valid
+0     [15:8]   route (network address of the node)
+0     [23:16]  protection key
+1     [28:0]   window base (word address at the node)
+2     [29:0]   window size in words
+3     [31:0]   reserved, stored and read back
+====  =======  =========================================================
+
+A request's word offset is ``addr[31:3]``. It passes when the entry is valid
+and the offset is below the size. The remote word address is base plus offset,
+modulo 2^29.
+
+Descriptors
+-----------
+
+64 entries of 128 bits. A block transfer reads ``length`` blocks of 64 bytes
+from local memory, starting at ``local``, and writes them to the node, starting
+at ``remote`` within the node's window. Both addresses are block aligned (word
+address bits [2:0] are ignored).
+
+====  ========  ===========================================================
+word  bits      field
+====  ========  ===========================================================
+0     [28:0]    local word address
+1     [28:0]    remote word offset within the window
+2     [15:0]    length in blocks (0 ends the descriptor at once)
+2     [23:16]   node (node-map index)
+2     [24]      interrupt when done
+2     [25]      chain: start descriptor ``next`` when done
+2     [31:26]   next
+3     [15:0]    local stride in words (reserved; zero in this revision)
+3     [31:16]   reserved
+====  ========  ===========================================================
+
+The descriptor fails, and sets ``ERROR.descriptor``, when the node's entry is
+invalid or the last word lies outside the window. No block is then sent.
+
+Registers
+---------
+
+=======  ==============  ====  ==========  ====================================
+offset   name            type  reset       fields
+=======  ==============  ====  ==========  ====================================
+0x000    ID              RO    0x47420001
+0x004    NODE            RW    0           [7:0] own route, [15:8] local key
+0x008    STATUS          RO    0           [0] walk done, [1] quiet done,
+                                           [2] transfer busy, [3] fence waiting
+0x00C    ERROR           W1C   0           [0] map, [1] remote, [2] load
+                                           timeout, [3] fence timeout,
+                                           [4] descriptor, [5] target key
+0x010    IRQ_STATUS      W1C   0           [0] done
+0x014    IRQ_ENABLE      RW    0           [0] done, [1] error
+0x018    QUIET_LEFT      RO    4096        [12:0] cycles left of the quiet time
+0x01C    FLUSH_IDLE      RW    64          [15:0] idle cycles before an open
+                                           block is flushed; 0 never
+0x020    TIMEOUT         RW    0x10000     [23:0] request timeout in cycles
+0x024    TRANSFER        RW    0           write [5:0] starts that descriptor
+                                           when idle; read [5:0] current,
+                                           [8] busy
+0x028    TRANSFER_DONE   RO    0           [5:0] last descriptor ended,
+                                           [31:16] descriptors ended
+0x02C    GLOBAL_COUNTS   RO    0           [15:0] issue, [31:16] completion
+0x1000   node map        RW                entry i word w at 0x1000+16i+4w
+0x2000   descriptors     RW                entry i word w at 0x2000+16i+4w
+0x3000   count table     RO                node i at 0x3000+4i:
+                                           [15:0] issue, [31:16] completion
+=======  ==============  ====  ==========  ====================================
+
+Writes to words 0 to 2 of a node-map entry or descriptor fill a holding
+register, and the write to word 3 commits all four words in one cycle, while
+the request pipeline holds for that cycle. Word 3 must be written last. A
+read returns the stored entry. A write to ``TRANSFER`` while a transfer is
+running is ignored.
+
+Ordering
+--------
+
+Where two requests can meet on one address or resource, the outcome is:
+
+- Store then load to one address from the bridge: the load returns the stored
+  value. The load waits until the block holding the store has been injected
+  ahead of it on VC 0, and the router delivers in order.
+- Store then store to one address: the later value wins (same block, merged in
+  order; flushed block, written in order at the target).
+- Two fetch-and-ops to one word, from any sources: each is atomic, and they
+  take effect in the order in which they arrive at the target.
+- Fetch-and-op against a block write to the same word at the target: the
+  fetch-and-op is atomic. No write from any requester is granted between its
+  read and its write, and the two take effect in arrival order.
+- AHB write of a node-map entry against a lookup: a lookup sees the whole old
+  or the whole new entry, never a mix.
+- Count-table increments to one node in consecutive cycles: every increment is
+  counted.
+- Fence against a running block transfer: a node fence waits for the blocks
+  issued to its node before it sampled the count. A global fence stops the
+  block engine from injecting new headers between its sample and its end.
+- Loads to different nodes: responses return in issue order whatever the
+  order of the replies.
+- Stores to different blocks: the order in which they reach memory is free.
+
+Reset
+-----
+
+``rst_n`` resets the engine alone. Its minimum length is 16 cycles of
+``clk``. The router port, the memory controller and the processor bridge
+must be reset with it (see the integration notes). After release:
+
+- the node map (valid bits) and both count tables are cleared in 256 cycles;
+  AHB table accesses wait for this walk;
+- the engine returns its full ejection credit on both VCs;
+- VC 1 flits that arrive during the quiet time (4,096 cycles from release)
+  are dropped and their credit returned, and any reply whose tag is not
+  outstanding is dropped at any time;
+- ``pb_req_ready`` stays low, and no descriptor starts, until the quiet time
+  has ended.
