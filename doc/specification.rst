@@ -1,0 +1,859 @@
+Gaur-BTE specification
+======================
+
+.. _Gaur-BTE interface: interface.rst
+.. _Gaur-BTE integration notes: integration.rst
+
+Gaur-BTE is the block transfer engine and remote-word path of the router chip.
+It turns the processor's uncached loads, word stores, fetch-and-ops and fences
+into network messages. It serves the same requests when they arrive from other
+nodes, against local memory. It also moves blocks between local memory and the
+network under the control of descriptors. Every node of the machine (up to 256
+nodes) has one engine.
+
+The engine is one flat block, ``gaur_bte``, in IHP SG13G2. It runs on one
+clock, ``clk``, at 7.14 ns (140 MHz), and holds about 31,000 cells and 16 SRAM
+macros. The ports, registers, message formats and ordering outcomes that a user
+or a testbench sees are specified in the `Gaur-BTE interface`_, and what the
+chip around the block must provide is in the `Gaur-BTE integration notes`_.
+This document describes how the block is built.
+
+We deliver two revisions from one source. The base revision has no local-stride
+gather and scatter. The final revision adds it in the address generators beside
+the memory port, with the same outline, keep-out and pins.
+
+Names
+-----
+
+=========================  ====================================================
+item                       name
+=========================  ====================================================
+block (the only level)     ``gaur_bte``
+revisions                  variants ``base`` and ``final`` of the sign-off
+                           configuration
+clock                      ``clk`` in both modes
+reset                      ``rst_n``, low active, asynchronous assertion,
+                           synchronized release
+modes                      ``func`` and ``shift``
+sizing parameter           ``OPEN_BLOCKS``, default 32, accepted range 20 to 32
+throughput figures         ``request_interval_cycles`` and
+                           ``block_interval_cycles``, printed by the workload
+                           run of the testbench
+=========================  ====================================================
+
+Units
+-----
+
+Every unit is one SystemVerilog module under ``rtl/``, and the top
+``gaur_bte`` only connects them.
+
+=====================  ==========================================================
+module                 job
+=====================  ==========================================================
+``request_mapper``     bridge input, address split, node-map lookup, window and
+                       key check (pipeline cycles 1 to 3)
+``store_coalescer``    open blocks, hit or allocate, flushes, dispatch of every
+                       request, fence sequencing (cycle 4)
+``remote_load_path``   256 tags, reorder buffer, responses to the bridge in
+                       issue order, request timeout
+``count_table``        issue and completion counts per node and in total, fence
+                       service, fence timeout
+``network_interface``  injection arbitration on two VCs, credit counters,
+                       ejection buffers, ejection fan-out
+``target_service``     incoming loads, fetch-and-ops and block writes against
+                       local memory, replies and acks, receive staging
+``memory_port``        arbitration onto the memory controller, read return in
+                       order, fetch-and-op lock
+``block_engine``       descriptors, node lookup, send staging, address
+                       generators
+``config_regs``        AHB-Lite slave, registers, table access, init walk,
+                       quiet time, interrupts
+=====================  ==========================================================
+
+The request mapper splits the 40-bit global physical address into the node
+field (``addr[39:32]``) and the offset (``addr[31:0]``). A request's route, key
+and remote word address come from the node map, so later units never see the
+node field again. Counts are indexed by route, which lets an issue (the
+header's destination) and a completion (the reply's source) use the same row.
+
+Memories
+--------
+
+The block has 16 macros. Each sits behind a wrapper that ties the BIST inputs
+low and ``A_DLY``/``B_DLY`` high, sets every bit-mask bit, and derives ``MEN``
+from the read and write enables.
+
+=====================  ==================  ===================================  =====  ===============  ==========
+unit                   use                 macro                                count  size (um)        area (um2)
+=====================  ==================  ===================================  =====  ===============  ==========
+request mapper         node map            ``RM_IHPSG13_1P_256x32_c2_bm_bist``  4      416.64 x 118.78  197,954
+store coalescer        block data          ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      702.83 x 136.97  192,533
+remote load path       reorder buffer      ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      702.83 x 136.97  192,533
+block engine           send staging        ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      702.83 x 136.97  192,533
+target service         receive staging     ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      702.83 x 136.97  192,533
+count table            issue, completion   ``RM_IHPSG13_2P_256x16_c2_bm_bist``  2      419.95 x 136.97  115,041
+block engine           descriptors         ``RM_IHPSG13_1P_64x64_c2_bm_bist``   2      784.48 x 64.36   100,978
+total                                                                           16                      1,184,106
+=====================  ==================  ===================================  =====  ===============  ==========
+
+The wrappers are ``sram_1p_256x32``, ``sram_2p_256x32``, ``sram_2p_256x16`` and
+``sram_1p_64x64``. A two-port wrapper writes on port A and reads on port B. A
+read with its address at edge e gives data after edge e, which stays valid
+until the next read and is captured in a flop at edge e+1. The macros have no
+conflict handling, so a read of a row on the edge at which that row is written
+returns undefined data. Every unit that can meet that case forwards instead.
+
+Wide memories are split by bits. The node map holds entry word w in macro w.
+The coalescer, reorder buffer and staging buffers hold the low and high halves
+of a 64-bit word in a pair of macros. The descriptors hold words 0 and 1 in one
+macro and words 2 and 3 in the other.
+
+Clock gates (``clock_gate``, on ``sg13g2_slgcp_1`` with the test enable on
+``scan_en``) and the reset synchronizer (``reset_sync``) also have wrappers.
+We gate wide register banks with a common enable, such as the coalescer slots,
+the ejection buffers and the holding registers.
+
+Messages
+--------
+
+Requests travel on VC 0 and responses on VC 1. A flit is 64 bits, with
+``rt_*_vc`` and ``rt_*_tail`` beside it. The header fields and their bit
+positions are given in the `Gaur-BTE interface`_, section Messages.
+
+===========================  ==  =====  ======================================
+message                      VC  flits  sent by
+===========================  ==  =====  ======================================
+load                         0   1      store coalescer (cycle 4)
+fetch-and-op (four kinds)    0   2      store coalescer (cycle 4)
+block write                  0   9      store coalescer flush, block engine
+reply                        1   2      target service
+write ack                    1   1      target service
+===========================  ==  =====  ======================================
+
+Responses are always sunk at their destination. Every reply has a reorder
+buffer entry reserved by its tag, and an ack only increments a count, so the
+ejection port takes one VC 1 flit every cycle and never stalls it. VC 1
+therefore always drains, and VC 0 traffic that waits for VC 1 credit cannot
+deadlock the two channels. We rely on the router to deliver packets from one
+source to one destination on one VC in order. The fences and the store-to-load
+order depend on it.
+
+A load is one flit, so that loads can be accepted one per cycle and still reach
+the injection port within 5 cycles. A block write is 9 flits and leaves in 9
+cycles at one flit per cycle. The two throughput figures are defined under
+these conditions:
+
+- ``request_interval_cycles`` is measured over a burst of 256 back-to-back
+  remote loads to several nodes with credit available, and must be 1.0.
+- ``block_interval_cycles`` is measured over a sustained stream of full-block
+  stores with VC 1 idle, and must be 9.0.
+
+Outside these conditions the rates are lower, as expected. A sustained load
+stream is limited by ejection to one load every 2 cycles, because each reply is
+2 flits. A sustained stream of full-block stores runs at 8 stores every 9
+cycles, because a block fills in 8 cycles and leaves in 9. Acks for incoming
+block writes share the injection port, so a node that also receives blocks
+sends fewer.
+
+Pipelines
+---------
+
+Request path
+~~~~~~~~~~~~
+
+Cycles are counted from the edge that accepts the request on the bridge.
+
+=====  ========================================================================
+cycle  step
+=====  ========================================================================
+1      input register, node-map address driven
+2      node-map read, data captured in flops at the macro pins
+3      window check (29-bit add and compare), key and route, registered
+4      coalescer hit or allocate for stores, RAW check for loads and
+       fetch-and-ops, tag allocation and header, injection arbitration
+5      flit on ``rt_inj_flit``
+=====  ========================================================================
+
+The 5-cycle figure holds for a load that hits no open block, with the
+injection port free and a VC 0 credit available. At each packet boundary on
+VC 0, the arbiter serves short requests first, so a load waits at most for the
+block message already leaving.
+
+The node map is single-ported and has four users. In priority order they are
+the init walk, AHB table accesses, block-engine lookups and the bridge. A
+higher user takes a cycle from cycle 1 and the bridge request waits. Cycle 4
+can stall, and cycles 1 to 3 then hold their registers behind it.
+
+A request that fails the check (entry not valid, or offset outside the window)
+still passes down the pipeline in order. A failed load or fetch-and-op takes a
+tag that is complete at once with an error, so the bridge gets its error in
+issue order. A failed store is dropped, and a failed fence ends at once.
+
+Store coalescer
+~~~~~~~~~~~~~~~
+
+The coalescer has ``OPEN_BLOCKS`` slots, 32 by default. Each slot has a 42-bit
+tag (route 8, key 8 and block address 26 bits), 8 word-valid bits and a state,
+all in flops. The key is part of the tag because the node map cannot be read by
+route when the block is flushed. The block data sits in the two
+``sram_2p_256x32``, at row ``slot * 8 + word``. With fewer than 32 slots, the
+rows of the missing slots stay unused.
+
+A store's tag is compared against every slot that is open or flushing, 32 x 42
+bits. To let back-to-back stores to one block merge, hit or allocate is decided
+in one cycle, from the compare to the tag write. The next free slot is chosen a
+cycle ahead and held one-hot in a register, so the miss path is the compare, an
+AND reduction per slot, and one AND into the tag enables. The store's tag fans
+out to 1,344 compare bits through a buffer tree of about four levels.
+
+=========  ==============================================  ======================================
+state      entered when                                    left when
+=========  ==============================================  ======================================
+free       after reset, or when a flushing slot's header   a missing store allocates it (only a
+           has been injected and its eighth word read      free slot is ever allocated)
+open       a missing store allocates it                    a flush starts
+flushing   a flush starts                                  the header has been injected and the
+                                                           eighth word read out
+=========  ==============================================  ======================================
+
+A flush starts on any of these events:
+
+- the block is full (all 8 words valid)
+- fewer than two slots are free, for the oldest open block
+- the block has been idle for ``FLUSH_IDLE`` cycles (0 disables this)
+- a fence, for the open blocks of its node, or all of them for a global fence
+- a RAW hit by a load or fetch-and-op.
+
+A flushing slot keeps its tag in the compare until it is free again. A store,
+load or fetch-and-op that matches a flushing slot waits until the slot is free.
+The store then allocates as a miss, and the load or fetch-and-op goes on as
+usual. A load or fetch-and-op that matches an open slot flushes it and waits in
+the same way, so it leaves on VC 0 behind the block write that holds the stored
+words. A store that misses while no slot is free stalls cycle 4.
+
+A flushed block leaves as one block write. Its mask is the word-valid bits, the
+8 data flits follow the header with word 0 first, and a word that is not valid
+is sent as zero.
+
+Count table
+~~~~~~~~~~~
+
+The issue and completion tables are one ``sram_2p_256x16`` each, with one row
+per route. The global counts are two 16-bit registers. An issue is counted
+when a VC 0 header is injected, and a completion when a VC 1 header is
+accepted on ejection (a reply whose tag is outstanding, or an ack). Each table
+therefore takes at most one increment per cycle. Replies that are dropped are
+not counted.
+
+Each increment is a read, an add and a write on the two-port macro, with the
+address from a flop, the read data captured in a flop and the sum registered.
+
+=====  =======================================================================
+edge   step
+=====  =======================================================================
+e      read address sampled by the macro (port B)
+e+1    read data captured
+e+2    incremented value registered
+e+3    write sampled by the macro (port A)
+=====  =======================================================================
+
+Three increments can be in flight. A new increment compares its route with all
+three and takes the newest matching value in place of the macro's data. When a
+matching write is sampled on the same edge as the read, the read is not relied
+on, since the macros give undefined data in that case. A sequence of headers to
+routes 7, 9, 9, 7 in consecutive cycles must end with both counts two higher.
+
+The table walk after reset writes zero into both tables through port A. AHB
+reads of the table share port B with the increments.
+
+Fence
+~~~~~
+
+A fence is a request like any other and passes cycles 1 to 3 in order. A node
+fence takes its route from the node map. A fence to an invalid entry ends at
+once and sets ``ERROR.map``. A valid fence goes through these steps:
+
+#. In cycle 4 it starts the flush of the open blocks of its node (every open
+   block, for a global fence) and holds cycle 4. Every request accepted after
+   the fence, including one in the skid buffer, waits behind it.
+#. It waits until no slot of its node (any slot, for a global fence) is open or
+   flushing, and every VC 0 header accepted before it has left the injection
+   register and been counted. This is the point at which a marker placed in
+   the VC 0 queue behind every earlier request would reach the head.
+#. The count table samples the node's issue count (the global issue count, for
+   a global fence) through its forwarding path, including an issue in that
+   same cycle.
+#. The fence waits until the completion count minus the sample, as a signed
+   16-bit difference, is zero or more. The signed compare stops a spurious
+   completion from holding the bridge for a whole wrap of the count.
+#. The fence ends and cycle 4 is released.
+
+A node fence is sound because replies and acks from one node come back in the
+order of the requests. The target serves its VC 0 requests in arrival order and
+the router keeps the order of each source and destination pair, so when the
+completions reach the sample, every request issued before the sample has
+completed. Sampling at step 3, rather than waiting for the counts to be equal,
+keeps a running block transfer to the same node from starving the fence.
+
+Completions from different nodes can return out of order, so a global fence
+could count an ack for a later block in place of an earlier one. From a global
+fence's sample until its end, the block engine therefore injects no new block
+header (``fence_global_hold``). The bridge and the coalescer issue nothing in
+that time, because cycle 4 is held and every open block has been flushed.
+
+A fence that waits ``TIMEOUT`` cycles after its sample also ends. Its
+completion count (the node's row, or the global count) is set to the sample,
+and ``ERROR.fence_timeout`` is set. Section `Reset and initialization`_ gives
+the reason and the bound on ``TIMEOUT``.
+
+Remote load path
+~~~~~~~~~~~~~~~~
+
+Tags are issued in order from a 256-entry ring, one per load or fetch-and-op
+that leaves cycle 4, and a request waits in cycle 4 while all 256 are
+outstanding. The reorder buffer (two ``sram_2p_256x32``) is indexed by tag, and
+each tag has an arrived bit and an error bit in flops.
+
+A reply is accepted only if its tag is outstanding and has not yet arrived. Its
+data flit is written into the reorder buffer and the tag is marked. Any other
+reply is dropped. The head of the ring is returned to the bridge once it has
+arrived. The reorder buffer is read ahead, so a run of arrived entries returns
+one per cycle through the output register and its skid buffer.
+
+When the head has waited ``TIMEOUT`` cycles, counted from the cycle it became
+the head, it is answered with ``pb_rsp_error`` and its tag is retired. A reply
+that arrives for it later is no longer outstanding and is dropped.
+``ERROR.load_timeout`` is set.
+
+Target service
+~~~~~~~~~~~~~~
+
+Incoming VC 0 packets are served one at a time in arrival order, and their
+memory requests go to the memory port in the same order. Every request must
+carry the local key (``NODE.key``). A request with another key touches no
+memory, is answered with the error bit set (a reply with zero data, or an ack)
+and sets ``ERROR.target_key``.
+
+- A load reads the word and sends a reply with the tag of the request.
+- A fetch-and-op reads the word with the memory port's lock set, computes the
+  new value (add, and, or, swap), writes it, and replies with the old value.
+- A block write is staged in the receive staging buffer (two
+  ``sram_2p_256x32``, room for several blocks), and its valid words are written
+  to memory in order. The ack is sent once the memory port has accepted every
+  write of the block.
+
+Replies and acks go out on VC 1 with the requester's route as the destination
+and ``NODE.route`` as the source.
+
+Memory port
+~~~~~~~~~~~
+
+The memory port puts the block engine's reads and the target service's reads
+and writes onto ``mc_req_*`` from output registers, in order for each
+requester. Read data returns from the controller in request order, and the port
+hands it to the requester of each read in the same order. ``mc_rd_ready`` comes
+from a flop.
+
+A fetch-and-op's read carries a lock. From the grant of that read until the
+grant of the target's next write, the port grants no write from any other
+requester. With the controller keeping the order of requests to one address,
+the fetch-and-op is atomic against every remote access, and a block write and a
+fetch-and-op to the same word take effect in arrival order.
+
+Block engine
+~~~~~~~~~~~~
+
+A write to ``TRANSFER`` starts a descriptor when the engine is idle and open
+(init walk and quiet time over). Otherwise it is ignored. The engine reads the
+descriptor and looks the node up through the node-map port. The transfer fails,
+with ``ERROR.descriptor`` set, when the entry is not valid or when
+``remote + 8 * length - 1`` is not below the window size. Otherwise the engine
+reads ``length`` blocks from local memory through the memory port, stages them
+in the send staging buffer (two ``sram_2p_256x32``, several blocks deep), and
+sends each as a block write with mask ``0xFF``, the entry's route and key, and
+the address window base plus offset. When the transfer ends it updates
+``TRANSFER_DONE``, sets ``IRQ_STATUS.done`` if the descriptor asks for
+an interrupt, and starts ``next`` if the chain bit is set.
+
+The address generators drive ``mc_req_addr`` from a flop and compute the next
+address one cycle ahead. In the final revision the local address steps by the
+descriptor's stride, and the stride adder lands before that flop.
+
+Network interface
+~~~~~~~~~~~~~~~~~
+
+Injection has one output register set (``rt_inj_valid``, ``rt_inj_flit``,
+``rt_inj_vc``, ``rt_inj_tail``) and one credit counter per VC. A flit leaves
+only with a credit of its VC. The counters reset to zero and count the
+router's credit pulses. VC 1 (replies and acks) goes first when it has credit.
+On VC 0 the arbiter chooses at packet boundaries: short requests first, then
+the coalescer and the block engine in turn. Flits of the two VCs may
+interleave, and the flits of one packet stay contiguous on their VC. Each VC 0
+header that leaves produces one issue event for the count table.
+
+Ejection data is registered once at the east edge and goes into a buffer of
+``EJECT_DEPTH`` (8) flits per VC. A credit pulse returns when a flit leaves a
+buffer. Separate registers feed the three consumers (receive staging, reorder
+buffer, target service), so the edge register drives only three loads. During
+the quiet time VC 1 flits are dropped and their credit returned at once.
+
+Configuration
+~~~~~~~~~~~~~
+
+AHB writes to words 0 to 2 of a node-map entry or a descriptor fill a 128-bit
+holding register, and the write to word 3 commits the whole entry in one cycle.
+The request pipeline holds for that cycle, so a lookup sees either the old
+entry or the new one, never a mix. Table accesses take wait states while the
+macro port is busy and during the init walk.
+
+Ordering
+--------
+
+The outcomes for requests that meet on one address or resource are listed in
+the `Gaur-BTE interface`_, section Ordering. They rest on these mechanisms:
+
+=================================  ============================================
+meeting                            mechanism
+=================================  ============================================
+store, then load or fetch-and-op   RAW check in cycle 4, flush, wait until the
+to the same block                  slot is free, in-order VC 0 delivery
+two stores to one word             merge in order within a slot, in-order
+                                   delivery and service between slots
+fetch-and-op and another access    memory-port lock from read grant to write
+to the same word at the target     grant, arrival-order service
+AHB commit and a lookup            one-cycle commit with the pipeline held
+increments to one count row        three-deep forwarding by route
+fence and later requests           cycle 4 held until the fence ends
+global fence and block transfer    no new block header from sample to end
+responses to the bridge            tag ring and reorder buffer in issue order
+=================================  ============================================
+
+Reset and initialization
+------------------------
+
+``rst_n`` resets the engine alone while the other nodes run. The flops are
+reset asynchronously, and the release passes through a two-stage synchronizer.
+The SRAMs are not reset. The router port, the memory controller and the
+processor bridge are reset with ``rst_n``, as required in the
+`Gaur-BTE integration notes`_. Their reset drops a partial packet, zeroes the
+credit that the router holds for this port, empties the controller's queue and
+cancels the bridge's outstanding loads and fetch-and-ops. The AHB fabric keeps
+``ahb_hsel`` low during reset. While ``rst_n`` is low every valid, ready and
+credit output is low, so no port accepts a transfer.
+
+The minimum length of ``rst_n`` is 16 cycles of a running ``clk``. The engine
+itself needs only the two synchronizer edges. The rest covers the neighbours
+that are reset with it, each of which must finish its own reset within those
+16 cycles.
+
+After the release:
+
+#. For 256 cycles the block walks the node map and both count tables, writing
+   zero into word 0 of each node-map entry (which clears its valid bit) and
+   into both counts of each row. Register accesses on AHB work at once, and
+   table accesses wait for the walk.
+#. When the walk ends, the engine returns its full ejection credit, eight
+   pulses on each VC. Incoming requests on VC 0 are served from then on.
+#. Until the quiet time of 4,096 cycles from the release has passed, VC 1
+   flits are dropped and their credit returned, because they answer requests
+   issued before the reset.
+#. When the walk and the quiet time are both over, the engine opens.
+   ``pb_req_ready`` rises and descriptors can be started.
+
+Descriptors are not cleared by the walk, and software writes a descriptor
+again before starting it after a reset.
+
+Quiet time and the round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We call the network round trip the longest time from the injection of a
+request header to the ejection of the last flit of its reply or ack. It
+includes both crossings of the network, the wait at the target behind earlier
+requests, and the target's memory latency.
+
+Tags are issued from zero again after a reset. A reply to a request issued
+before the reset could otherwise fill a new tag with old data, and a stale ack
+would raise a completion count above its issue count and let a later fence end
+early. The engine injects nothing while ``rst_n`` is low, so every such
+response arrives within one round trip of the assertion. The quiet time
+covers it when the round trip is below the reset length plus 4,096 cycles. With
+a reset of the minimum length, the round trip must therefore stay below 4,096
+cycles (29.3 us). Any reply whose tag is not outstanding is dropped at any
+time, which catches a stray reply at a free tag but not one at a reused tag.
+
+Request timeout and the round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a peer node is reset, its pending replies and acks are lost, and the
+requester would wait for them forever. The ``TIMEOUT`` register (reset value
+0x10000, that is 65,536 cycles or 468 us) bounds the wait of a load or
+fetch-and-op at the head of the response order and the wait of a fence.
+
+``TIMEOUT`` must be above the network round trip. A load then times out only
+when its reply can no longer arrive, so retiring its tag is safe. A fence that
+times out sets its completion count to the sample, and a late ack would raise
+the count above the issue count, which is the case that a bound above the
+round trip rules out. The reset value is 16 times the quiet time.
+
+Clocks and modes
+----------------
+
+One clock serves the core and the fabric side, so ``rst_n`` is the only signal
+that crosses into the clock domain.
+
+======  =======  =============  ===========  ==============================================
+mode    ``clk``  ``test_mode``  ``scan_en``  notes
+======  =======  =============  ===========  ==============================================
+func    7.14 ns  0              0            setup at slow (1.08 V, 125 C), hold also at fast
+shift   40 ns    1              toggles      shift and capture, reset straight from ``rst_n``
+======  =======  =============  ===========  ==============================================
+
+Setup uncertainty is 210 ps and hold uncertainty 50 ps in both modes. With
+``test_mode`` set, the internal reset comes straight from ``rst_n`` and the
+synchronizer is bypassed.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has two branches from the ``clk`` port:
+
+- the flop branch, which feeds the clock gates and the flops, balanced among
+  its sinks
+- the macro branch, which feeds the 26 macro clock pins (one on each of the 6
+  single-port macros, two on each of the 10 two-port macros) and is tapped
+  about 0.6 ns ahead of the flop branch at the slow corner.
+
+Every buffer in the tree drives at most 8 sinks. The trunk follows the
+north-south path described under `Floorplan`_, from the clock pin in the AHB
+corridor. The macro branch reaches the macros by their channels.
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered inside the block. Outputs come straight from a flop,
+inputs reach a flop through at most one gate level, and every ready output
+comes from a skid buffer. The time left inside the block is the period less
+the external delay and the setup uncertainty.
+
+=================================  =====  ==============  ===================
+interface                          edge   external (ns)   left inside (ns)
+=================================  =====  ==============  ===================
+router (``rt_*``)                  east   2.9             4.03
+memory controller (``mc_*``)       south  3.2             3.73
+AHB-Lite, interrupts               north  3.6             3.33
+processor bridge (``pb_*``)        west   3.9             3.03
+=================================  =====  ==============  ===================
+
+Clock, reset and test ports take the tightest budget, 3.9 ns, in ``func``. In
+``shift`` every port has a quarter of the 40 ns period.
+
+Macro read path
+~~~~~~~~~~~~~~~
+
+The read path from a macro's clock to the capture flop is the tightest in the
+design. Clock-to-output of the four macro types is 5.1 to 5.4 ns at the slow
+corner (slow library models, not estimates).
+
+==========================================  ========
+item                                        ns
+==========================================  ========
+period                                      7.14
+worst clock-to-output at slow               -5.40
+5% derate on it                             -0.27
+setup uncertainty                           -0.21
+capture setup and clock derate (estimate)   about -0.25
+left for the wire to the capture flop       about 1.0
+macro clock 0.6 ns early                    +0.6
+left with the early macro clock             about 1.6
+==========================================  ========
+
+Every macro output therefore goes straight into a flop placed at the macro's
+pins, with no logic between. Addresses, write data and enables come straight
+from flops as well.
+
+Macro input hold
+~~~~~~~~~~~~~~~~
+
+The macros sample their inputs late. Address and data hold is 0.85 to 1.03 ns
+at the slow corner and about 0.4 ns at fast, and setup is negative. A flop's
+clock-to-output of about 0.35 ns at slow misses that hold by 0.5 to 0.7 ns,
+plus the 50 ps hold uncertainty, on every driven macro input.
+
+We clock the macros about 0.6 ns early at slow on their own branch. That moves
+the data edge later relative to the macro clock by the same amount, removes
+most of the shortfall, and adds 0.6 ns to the read path above. The address and
+write paths lose the same 0.6 ns, which they can afford because they run
+straight from a flop. At the fast corner the lead shrinks with the tree's
+delay, and hold there is checked in the first routed run. Delay cells repair
+the rest, about one for each driven macro input (roughly 800), and
+are placed in the macro channels.
+
+Other paths
+~~~~~~~~~~~
+
+- The coalescer's hit or allocate path is about 13 gate levels (fan-out tree,
+  compare, reduction, hit OR, enable) against a budget of about 25 between
+  flops at slow.
+- The 64-bit fetch-and-op adder sits between registers and may take two
+  cycles, because fetch-and-ops are not throughput-critical. If the constraints
+  give it a two-cycle path, that exception carries its reason and a testbench
+  assertion that the adder's operand registers hold for both cycles.
+- Ejection data is registered once at the east edge and then fans out through
+  separate registers to the receive staging, the reorder buffer and the target
+  service.
+- The stride adder of the final revision lands before the ``mc_req_addr`` flop,
+  which is computed one cycle ahead.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+We define utilization as the standard-cell area of the scan-inserted netlist
+at placement, before the clock tree and repair, over the core area less the
+macros and the keep-out. Our own utilization script reports this figure beside
+the sign-off tool's, which counts the macros and reads much higher. After the
+tree and repair our figure rises by another 15 to 20%.
+
+=========================================  ==========
+item                                       area (mm2)
+=========================================  ==========
+planning core, 1,930 x 1,380 um (1.40:1)   2.663
+macros                                     1.184
+keep-out, 120 x 120 um                     0.014
+free for standard cells                    1.465
+standard cells, planning estimate          0.71
+=========================================  ==========
+
+The estimate gives 49% for the base. The final revision's 8% of extra logic
+brings it to about 53%, and the limit of 56% allows up to 0.82 mm2 of cells,
+15% above the base. The outline is fixed at RTL freeze from the measured area
+of the base and then holds for both revisions.
+
+Channels and regions
+~~~~~~~~~~~~~~~~~~~~
+
+The macros block Metal1 to Metal4. Metal5 runs east-west and is the only
+signal layer over them, so north-south traffic must pass through corridors
+between the macro groups. Macros stand in facing pairs around 60 um channels
+with their pins toward the channel. A channel holds the macro-side registers
+(address, write data, read capture), their delay cells and little else.
+
+=========================  ===============  ===============  ========
+region                     cells (um2)      area (um2)       density
+=========================  ===============  ===============  ========
+macro channels (six)       about 115,000    about 290,000    40%
+open regions               about 595,000    about 1,175,000  51%
+=========================  ===============  ===============  ========
+
+Both densities are before the tree and repair. The first placement and global
+route check them by region.
+
+Arrangement
+~~~~~~~~~~~
+
+The figure is not to scale. Coordinates are in um from the lower-left corner
+of the planning core.
+
+::
+
+   y=1380 +------+-------------------------+------+------------------------+--+
+          |      | NODE MAP 0   NODE MAP 1 | AHB  | DESCRIPTORS 0          |  |
+          |      |         channel         | pins |        channel         |  |
+          |      | NODE MAP 2   NODE MAP 3 |      | DESCRIPTORS 1          |  |
+     1192 |      |                         |      +----+-------------------+  |
+     1082 |      +-------------------------+           |                   |  | 1174
+          |       logic strip (configuration,          | COUNTS 0          |  |
+     1012 |      +-----------------+  request pipeline)| channel           |  |
+          | west | ROB 0           |                   | COUNTS 1          |  |
+          | edge |    channel      |    centre         +-------------------+  | 840
+          |      | ROB 1           |                                     rt   |
+      678 |      +-----------------+                                    pins  |
+      673 |  pb  +-----------------+         network interface                |
+          | pins | COALESCER 0     |                                          |
+          |      |    channel      |                                          |
+          |      | COALESCER 1     |                 +------------------------+ 460
+      339 |      +-----------------+                 | memory port, address   |
+      334 +-+--------------------------------------+ | generators, stride     |
+          | | RECEIVE 0          RECEIVE 1         | | region      +----------+ 120
+          | |            channel                   | |             | keep-out |
+          | | SEND 0             SEND 1            | | mc pins     |          |
+      y=0 +-+--------------------------------------+-+-------------+----------+
+         x=0 40                                 1451 1456        1810       1930
+
+==========================  ===========================  =================================
+group                       place (um)                   reason
+==========================  ===========================  =================================
+node map, 2 x 2             x 100 to 940,                read by the request pipeline
+                            y 1,082 to 1,380             from the bridge, written from AHB
+descriptors, stacked        x 1,120 to 1,910,            written from AHB, read by the
+                            y 1,192 to 1,380             block engine
+count tables, stacked       x 1,460 to 1,885,            completions arrive from the east
+                            y 840 to 1,174
+reorder buffer, stacked     x 300 to 1,008,              written from ejection, read to
+                            y 678 to 1,012               the bridge
+coalescer data, stacked     x 300 to 1,008,              written from the bridge side,
+                            y 339 to 673                 read to injection
+staging, 2 x 2              x 40 to 1,456,               between the memory port and the
+                            y 0 to 334                   network interface, send row on
+                                                         the south edge
+==========================  ===========================  =================================
+
+Each slot is the macro's LEF size plus at least 5 um. No two macro edges touch.
+Every macro stands at least 5 um from the next on both axes, because abutted
+edges break Metal2 spacing and join the supply stripes of neighbouring macros.
+Several gaps sit at exactly that minimum, for example between the reorder
+buffer and the coalescer and between the coalescer and the staging row.
+
+The logic regions are:
+
+- the logic strip under the node map (y 1,012 to 1,082), for the configuration
+  registers and the request pipeline
+- the west edge region (x 0 to 300, from the staging row to the node map), for
+  the bridge registers
+- the centre (x 1,008 to 1,460, from the staging row to the logic strip), for
+  the coalescer tags, the tag ring and the fence
+- the network interface, east of the centre, from y 460 up to the count tables
+- the memory-port region, from x 1,456 to the east edge and from y 0 to 460,
+  less the keep-out.
+
+North-south traffic jogs, because the staging row, the count tables and the
+descriptors close every straight corridor. It runs from the AHB corridor (x 940
+to 1,120) through the logic strip under the node map into the centre, and from
+there through the network-interface and memory-port regions to the south edge.
+The clock trunk and the global nets follow the same path.
+
+Pins and keep-out
+~~~~~~~~~~~~~~~~~
+
+================================  =====  ===============================
+pins                              edge   span (um)
+================================  =====  ===============================
+processor bridge (``pb_*``)       west   y 339 to 1,012
+router (``rt_*``)                 east   y 130 to 830
+memory controller (``mc_*``)      south  x 1,470 to 1,800
+AHB, interrupts, clock, reset,    north  AHB corridor, x 940 to 1,120
+test
+================================  =====  ===============================
+
+The keep-out is 120 x 120 um at the south-east corner of the die and holds no
+cells, wires or grid. It is reserved for the chip's process and temperature
+monitor, which sits beside the router crossbar. The router and memory pins
+start above and west of it.
+
+Stride region
+~~~~~~~~~~~~~
+
+The memory-port region is about 0.204 mm2 (474 x 460 um less the keep-out). It
+holds the memory port, the base address generators, and about 0.1 mm2 that a
+partial placement blockage keeps free in the base revision. The final revision
+removes the blockage and places the stride logic there, about 0.057 mm2 (8% of
+0.71 mm2), which fills that part to about 57% before the tree.
+
+The floorplan, macro placement, pin placement and power grid are scripts that
+find macros by master and instance name. The same pin script places both
+revisions, so their pins match exactly.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 straps running east-west and TopMetal1
+straps running north-south. The TopMetal1 straps are the block's supply pins,
+which the top joins from TopMetal2. Over the macros the Metal5 straps cross the
+SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect them.
+Metal5 also carries every signal over the macros, so we set its strap width and
+pitch from the static IR analysis (at most 3% per rail) and the Metal5 track
+budget together.
+
+Test
+----
+
+The block has full scan with 8 chains of about equal length, stitched by
+placement, on ``scan_in[7:0]`` and ``scan_out[7:0]``. No chain ends on a
+synchronizer's first stage. The clock gates open on ``scan_en``. The macros are
+not in the chains.
+
+Revisions
+---------
+
+=========  ==================================================================
+revision   content
+=========  ==================================================================
+base       everything above, no stride, stride region blocked, utilization
+           about 49%
+final      local-stride gather and scatter in the address generators, about
+           8% more logic, same floorplan scripts, outline, keep-out and pins,
+           utilization about 53% and at most 56%
+=========  ==================================================================
+
+The descriptor format reserves the stride field in the base, since the
+descriptor SRAM width is fixed. The final revision's sign-off configuration
+adds a ``[frozen]`` table on pins, pin order and outline against the base's
+final database, and the hand-off records that die area and pin locations match
+the base exactly.
+
+Size
+----
+
+The block is flat. At 31,000 cells and 16 macros it routes in a few hours on
+one machine, and a partition would add abstracts, flat timing and a shared IR
+budget without a gain.
+
+=============================================  ===============
+unit                                           cells (plan)
+=============================================  ===============
+store coalescer (about 250 a block)            9,000
+network interface                              4,500
+block engine                                   4,000
+remote load path and reorder control           3,500
+AHB and configuration                          2,500
+request mapper                                 2,500
+count table and fence                          2,000
+target service                                 1,500
+wrappers and macro pipelines                   1,500
+total                                          31,000
+=============================================  ===============
+
+About 7,000 of these are flops. ``OPEN_BLOCKS`` moves the count by roughly
+3,000 over its range. Hold repair at the macro inputs adds about 800 delay
+cells after synthesis.
+
+Models
+------
+
+Two Murphi models are checked with ``make model`` before the RTL of the parts
+they cover is written:
+
+- the remote memory protocol with two nodes (VC use, acks, fences and counts,
+  RAW ordering through the coalescer), in which a message that a state does
+  not expect is an error
+- the count table's read-increment-write pipeline with its three-deep
+  forwarding.
+
+Neither has been run yet. Their findings, the choices made while writing them,
+and what a model leaves out to stay under five minutes go into this section,
+and each counterexample becomes a bench test.
+
+Figures still to be measured
+----------------------------
+
+These figures come from the synthesis, placement and sign-off runs, and are
+filled in as the runs land:
+
+- cell count and standard-cell area of the scan-inserted netlist, for both
+  revisions
+- core and die size of the fixed outline
+- utilization by our definition and by the sign-off tool's, for both
+  revisions
+- density of the channels, the open regions and the stride region at first
+  placement, and global-route overflow
+- macro clock lead achieved at slow and fast, and delay cells added for hold
+- read-path slack from the macros at slow
+- static IR drop per rail
+- scan chain lengths
+- ``request_interval_cycles`` and ``block_interval_cycles`` from the workload
+  run.
