@@ -1,0 +1,208 @@
+Gaur-BTE integration notes
+==========================
+
+.. _Gaur-BTE interface: interface.rst
+.. _Gaur-BTE specification: specification.rst
+
+Gaur-BTE is delivered to the chip as one hard block, ``gaur_bte``, with GDS,
+LEF, Liberty, netlist, SPEF and SDC views for each of its two revisions. It
+sits beside the router crossbar, with the router on its east edge, the memory
+controller on its south edge, the processor bridge on its west edge, and AHB-Lite
+and the interrupts on its north edge. These notes say what the chip around the
+block must provide. The behaviour at the ports is specified in the
+`Gaur-BTE interface`_.
+
+Outline and pins
+----------------
+
+The outline is a 1.4:1 rectangle. Its size is fixed at RTL freeze from the
+measured area of the base revision, and the final revision keeps the same
+outline, keep-out and pin locations exactly, so the chip floorplan does not
+change between the two drops.
+
+The 120 x 120 um keep-out at the south-east corner holds no cells, wires or
+grid of the block. The chip places its process and temperature monitor there,
+beside the router crossbar.
+
+================================  =====  ===============================
+pins                              edge   span in the planning core (um)
+================================  =====  ===============================
+processor bridge (``pb_*``)       west   y 339 to 1,012
+router (``rt_*``)                 east   y 130 to 830
+memory controller (``mc_*``)      south  x 1,470 to 1,800
+AHB, interrupts, clock, reset,    north  x 940 to 1,120
+test
+================================  =====  ===============================
+
+Signals use Metal1 to Metal5 inside the block, and its pins are on those
+layers. The power grid uses Metal5 and TopMetal1. TopMetal2 belongs to the
+chip.
+
+Power
+-----
+
+The supply pins are the block's north-south TopMetal1 straps, and the chip
+joins them from TopMetal2 over the whole height of the block. The block keeps
+its static IR drop within 3% per rail measured from those pins. The drop in
+the chip's own grid adds to it, so the chip budgets its share of the total
+separately.
+
+Clocks
+------
+
+One clock, ``clk``, serves the engine and its AHB-Lite fabric side at 140 MHz
+(7.14 ns). Every port is synchronous to it except ``rst_n``, so the block has
+no clock-domain crossing at its boundary. In scan shift the same pin runs at
+25 MHz (40 ns). The block's Liberty view gives the clock insertion delay to
+its port registers.
+
+The block assumes these delays outside its ports in functional mode, and chip
+timing must meet them:
+
+=================================  =====  ============================
+interface                          edge   input and output delay (ns)
+=================================  =====  ============================
+router (``rt_*``)                  east   2.9
+memory controller (``mc_*``)       south  3.2
+AHB-Lite and interrupts            north  3.6
+processor bridge (``pb_*``)        west   3.9
+clock, reset and test              north  3.9
+=================================  =====  ============================
+
+Every port is registered inside the block. Outputs come straight from a flop,
+and inputs reach a flop through at most one gate level.
+
+Router port
+-----------
+
+The router port is credit-based on two virtual channels, VC 0 for requests and
+VC 1 for responses. Neither direction has a ready signal, and the router must:
+
+- give the two VCs independent buffers and credit, so that a blocked VC 0
+  never holds a VC 1 flit
+- send a flit to the engine on a VC only while it holds a credit for that VC
+  (the engine returns eight per VC after its reset)
+- deliver the packets from one source to one destination on one VC in the
+  order in which they were sent
+- keep the flits of one packet contiguous on their VC (flits of different VCs
+  may interleave, in either direction)
+- reset its port to the engine with ``rst_n``, which drops a partial packet in
+  either direction and zeroes the credit it holds for this port
+- return its buffer depth for each VC as credit pulses on ``rt_inj_credit``
+  after that reset.
+
+Only the port to this engine is reset with ``rst_n``. The crossbar keeps
+carrying other nodes' traffic.
+
+To take one flit every cycle, the credit loops must fit the buffers. On
+ejection, the loop from a flit's arrival at ``rt_ej_flit``, through its credit
+pulse, to the arrival of the flit that this credit releases must be 8 cycles
+or less. On injection, the router's buffer for each VC must hold at least as
+many flits as the cycles from a flit leaving ``rt_inj_flit`` to its credit
+pulse arriving on ``rt_inj_credit``.
+
+The network's round trip, from the injection of a request to the ejection of
+the last flit of its reply or ack, must stay below 4,096 cycles of ``clk`` at
+any load. It includes the wait at a busy target and the target's memory
+latency. The section on reset below explains why.
+
+Memory controller
+-----------------
+
+The memory controller port is a 64-bit valid/ready request channel with a
+29-bit word address, and a valid/ready read-data channel. The controller must:
+
+- return read data in the order of the read requests
+- complete the requests to one address in the order in which it took them
+- reset its queue for this port with ``rst_n``, so that no read data for a
+  request taken before the reset is returned after it.
+
+The second requirement keeps fetch-and-ops atomic. The engine grants no other
+write between a fetch-and-op's read and its write of a word, and the controller
+must keep that order at the word.
+
+AHB-Lite fabric
+---------------
+
+The configuration slave is AHB-Lite on ``clk``, with a 64 KB window
+(``ahb_haddr[15:0]``). The fabric must:
+
+- keep ``ahb_hsel`` low while ``rst_n`` is low
+- make only 32-bit accesses (any other size gets an ERROR response)
+- accept wait states, which the slave inserts on node-map, descriptor and
+  count-table accesses and, after a reset, until the table walk has ended.
+
+``irq_done`` and ``irq_error`` are level outputs from flops and stay high until
+software clears their cause.
+
+Processor bridge
+----------------
+
+The bridge port is a 64-bit valid/ready request channel and a valid/ready
+response channel. Responses come back in the order of the requests. The bridge
+must:
+
+- reset its request and response state with ``rst_n``, cancelling its
+  outstanding loads and fetch-and-ops (the engine sends no response for them)
+- tolerate ``pb_req_ready`` low for long stretches, during a fence (up to the
+  round trip, or ``TIMEOUT``) and for 4,096 cycles after a reset.
+
+A load or fetch-and-op whose reply does not arrive returns an error after
+``TIMEOUT`` cycles at the head of the response order, so the bridge never waits
+forever for a node that has been reset.
+
+Reset
+-----
+
+``rst_n`` is asserted low asynchronously and released through a synchronizer
+inside the block. It resets the engine alone while the other nodes run, and
+the chip must:
+
+- hold ``rst_n`` low for at least 16 cycles of a running ``clk``
+- reset the router port, the memory controller's queue for this port and the
+  processor bridge with it, each of which must finish its own reset within
+  those 16 cycles
+- keep ``ahb_hsel`` low during it
+- keep the network round trip below 4,096 cycles
+- keep ``TIMEOUT`` above the network round trip.
+
+After release the engine clears its node map and count tables in 256 cycles,
+returns its ejection credit, and then ignores VC 1 traffic until 4,096 cycles
+after release (the quiet time). Responses to requests made before the reset
+arrive within one round trip, so the quiet time removes them only if the round
+trip is below 4,096 cycles. A reply that got through would fill a reused tag
+with old data, and a stale ack would let a later fence end early.
+
+``TIMEOUT`` (reset value 65,536 cycles) ends the wait of a load or fence for a
+node that has been reset. A value below the round trip would answer live
+requests with an error, and a fence that timed out would then count the late
+ack and end a later fence early.
+
+Software brings the engine up after a reset in this order:
+
+#. Wait for the walk-done bit of ``STATUS``.
+#. Write ``NODE`` with the node's own route and key.
+#. Write the node-map entries and, before starting them, the descriptors
+   (descriptors are not cleared by reset).
+#. Start transfers once the quiet-done bit of ``STATUS`` is set. A write to
+   ``TRANSFER`` before then is ignored. Requests from the bridge need no such
+   care, because ``pb_req_ready`` stays low until then.
+
+Scan test
+---------
+
+=================  =====  ===============================================
+port               dir    use
+=================  =====  ===============================================
+``scan_en``        in     1 to shift, 0 to capture, 0 in functional mode
+``test_mode``      in     1 throughout scan test, 0 in functional mode
+``scan_in[7:0]``   in     chain inputs
+``scan_out[7:0]``  out    chain outputs
+=================  =====  ===============================================
+
+The block has 8 scan chains of about equal length. In ``shift`` mode
+``test_mode`` is 1, ``scan_en`` toggles between shift and capture, and ``clk``
+runs at 40 ns. With ``test_mode`` set the internal reset comes straight from
+``rst_n``, so the tester holds ``rst_n`` high while it shifts. The clock gates
+open on ``scan_en``. The SRAM macros are not in the chains, and their BIST
+ports are tied off inside the block.
