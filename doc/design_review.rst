@@ -1,0 +1,248 @@
+Gaur-BTE design review
+======================
+
+The architecture was reviewed before design work began, against the statement
+of work only, by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Only faults shown with a failing
+case were kept. Each was fixed in the architecture, and no requirement was
+eased. A second review of the architecture found five more cases (S1 to S5),
+which were fixed the same way.
+
+Bench tests are named by their ``+test=`` argument to the testbench. Flow
+results are recorded under ``runs/``. A row says "to be run" until its test or
+run has passed, and then gives the result.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - Node 5 has issue and completion counts of 40 and an open block of three
+       stores to node 5. A fence that sampled 40 before flushing saw the counts
+       equal and released the bridge while the block write was still in the
+       network. A load waiting for VC 0 credit escaped the same way.
+     - serious
+     - The fence flushes first and waits until every earlier VC 0 header has
+       been injected and counted. Only then does it sample the issue count,
+       through the forwarding path, and it compares by signed 16-bit
+       difference.
+     - ``+test=fence_after_stores`` (stores to node 5, fence, flag store to
+       node 6, node 5 delayed by the network model), protocol model
+     - to be run
+   * - R2
+     - With address, read capture and sum registered, a read at edge e writes
+       at e+3. Headers to nodes 7, 9, 9, 7 in consecutive cycles make the
+       second increment of node 7 read on the edge of the first one's write,
+       and the macros have no conflict handling. Issue(7) ends one low and
+       every later fence on node 7 hangs.
+     - serious
+     - All three increments in flight are forwarded by route, and a read never
+       relies on a same-row write on the same edge.
+     - ``+test=count_forwarding`` (7, 9, 9, 7 on issue and completion),
+       count-table pipeline model
+     - to be run
+   * - R3
+     - With 32 blocks open, store 33 misses and its word is written into the
+       victim's rows before the victim's message has read them, so wrong data
+       goes out. A store hitting a block whose header had left was lost, and a
+       load to a block being flushed could overtake it.
+     - serious
+     - Slots are free, open or flushing, and only free slots are allocated.
+       Flushing starts when fewer than two are free. A request matching a
+       flushing slot waits until it is free, which is after its eighth word is
+       read. A store with no free slot stalls.
+     - ``+test=coalescer_eviction`` (scatter over more than 32 blocks, a store
+       and a load to the evicted block, random injection stalls)
+     - to be run
+   * - R4
+     - The tag held the route and block address only. The node map cannot be
+       read by route at flush time, so the block write went out with a wrong
+       key.
+     - serious
+     - The tag holds route, key and block address (42 bits), all compared.
+     - ``+test=block_key`` (two node-map entries with different keys, checked
+       by the target's key check)
+     - to be run
+   * - R5
+     - A swap on a lock word reads 1. During the controller's read latency the
+       receive staging writes the releasing 0 from another node, the swap then
+       writes 1, and the release is lost.
+     - serious
+     - Between a fetch-and-op's read grant and its write grant, the memory
+       port grants no write from any requester.
+     - ``+test=fetch_atomic`` (controller model stalling reads, a fetch-and-op
+       and a block write to one word in arrival order)
+     - to be run
+   * - R6
+     - A reset of the engine alone lost the credit of flits arriving during
+       it, left a partial packet in the router, let a reply from before the
+       reset fill a reissued tag, let a stale ack lift completion above issue,
+       and took read data from before the reset as the first read after it.
+     - serious
+     - The router port and the memory controller are reset with ``rst_n`` and
+       the AHB fabric keeps ``ahb_hsel`` low. After release the block walks its
+       tables, returns full credit, drops VC 1 flits for a 4,096-cycle quiet
+       time and any reply whose tag is not outstanding, and keeps
+       ``pb_req_ready`` low until both end.
+     - ``+test=reset_*`` (alone, in mid-traffic, at 16 cycles, from a random
+       state, stale replies after release, an access in the first cycle after
+       release)
+     - to be run
+   * - R7
+     - SRAM address and data hold is 0.85 to 1.03 ns at slow. A flop's 0.35 ns
+       clock-to-output misses it by 0.4 to 0.8 ns on every driven macro input,
+       about 800 pins.
+     - serious
+     - The 26 macro clock pins are clocked about 0.6 ns early at slow on their
+       own branch, which also helps the read path. Delay cells in the channels
+       repair the rest.
+     - hold slack at slow and fast in the first routed sign-off run, delay
+       cell count in its run record
+     - to be run
+   * - R8
+     - Channels of 70 to 100 um took 26% of the free area but held only
+       capture flops, which left the open regions at 64% before the tree and
+       repair and about 75% after, above what routes on five layers.
+     - serious
+     - Channels are 60 um and hold the macro-side registers and delay cells,
+       about 115,000 um2 in 290,000 um2. The open regions are left at about
+       51%.
+     - density by region at first placement and global-route overflow, in
+       ``runs/``
+     - to be run
+   * - R9
+     - A load between two 32-bit AHB writes of a node-map entry got the new
+       route with the old base.
+     - minor
+     - A 128-bit holding register commits the entry in one cycle while the
+       request pipeline holds.
+     - ``+test=entry_rewrite`` (an entry rewritten under traffic)
+     - to be run
+   * - R10
+     - Sequential stores fill a block every 8 cycles but injection drains one
+       every 9, so sustained stores run at 8 per 9 cycles, and acks and
+       staging writes share the ports. The throughput figures held only under
+       unstated conditions.
+     - minor
+     - The figures are defined as a 256-load burst (1.0 cycle) and a
+       sustained full-block store stream with VC 1 idle (9.0 cycles).
+     - ``+test=workload``, which prints both figures
+     - to be run
+   * - R11
+     - The clock plan counted 30 macro clock pins where the macros have 26,
+       and the floorplan gave the descriptor macro a slot narrower than its
+       784.48 um LEF width.
+     - minor
+     - Both corrected. Every slot is its macro's LEF width plus at least 5 um.
+     - floorplan check in CI
+     - to be run
+   * - R12
+     - Stacked pairs met back to back. Metal2 of the two macros came 0.06 um
+       apart (rule 0.21 um) at over 1,000 places, and Metal4 supply stripes of
+       neighbouring macros touched, VDD to VSS.
+     - serious
+     - Every macro edge stands at least 5 um from the next on both axes.
+     - DRC and LVS in the first full sign-off run, floorplan check in CI
+     - to be run
+   * - R13
+     - The memory-port region held the port, arbiter and base address
+       generators. The final revision's 8% of logic (about 0.057 mm2) took it
+       to 68% locally before the tree, in an outline the final may not change.
+     - serious
+     - The region grows to y 460, and the base keeps about 0.1 mm2 of it free
+       with a partial placement blockage that the final removes.
+     - region density at base placement, then the final's placement in the
+       same outline, in ``runs/``
+     - to be run
+   * - R14
+     - The sign-off tool's utilization counts the macros and reads far above
+       the 49% of our definition, which itself rises by 15 to 20% after the
+       tree and repair.
+     - minor
+     - Our definition and its point of measurement (scan-inserted netlist at
+       placement) are coded in the project's utilization script, which prints
+       the tool's figure beside it.
+     - utilization script in CI
+     - to be run
+   * - R15
+     - The listed north-south corridors were closed by the staging row, the
+       count tables and the descriptors.
+     - minor
+     - The specification describes the jogging path, and the clock trunk and
+       global nets follow it.
+     - congestion map of the first global route, in ``runs/``
+     - to be run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A global fence samples the global issue count while a block transfer
+       runs. Acks from different nodes return out of order, so an ack for a
+       block sent after the sample can stand in for one sent before it, and
+       the fence ends early.
+     - serious
+     - From a global fence's sample until its end, the block engine injects no
+       new block header. Node fences need no change, because one source and
+       destination pair on one VC stays in order and targets serve in arrival
+       order.
+     - ``+test=global_fence_transfer``, protocol model
+     - to be run
+   * - S2
+     - After an engine reset the bridge still waits for loads issued before
+       it, and pairs the first new responses with them.
+     - serious
+     - The bridge resets its request and response state with ``rst_n``, which
+       cancels its outstanding loads and fetch-and-ops.
+     - ``+test=reset_*``, whose bridge model drops its outstanding requests on
+       reset and checks that no response appears for them
+     - to be run
+   * - S3
+     - A node that is reset never answers the requests it had received, so
+       loads and fences on its peers wait forever.
+     - serious
+     - The ``TIMEOUT`` register (reset 0x10000 cycles) ends such a wait. A load
+       or fetch-and-op at the head of the response order returns an error and
+       its tag is retired. A fence ends with its completion count set to the
+       sample. Both set an ``ERROR`` bit. ``TIMEOUT`` must exceed the network
+       round trip.
+     - ``+test=peer_timeout`` (a peer that never replies, for a load and for a
+       fence)
+     - to be run
+   * - S4
+     - A transfer started during the quiet time gets its acks dropped, so its
+       completions never arrive and a later fence hangs.
+     - serious
+     - No descriptor starts until the walk and the quiet time have ended.
+       AHB table writes are accepted once the walk has ended.
+     - ``+test=quiet_transfer`` (a ``TRANSFER`` write during the quiet time is
+       ignored)
+     - to be run
+   * - S5
+     - A request accepted in the cycle after a fence, waiting in the skid
+       buffer, could pass the fence while it waits for its counts.
+     - serious
+     - The fence holds cycle 4, and so every request accepted after it, until
+       it ends.
+     - ``+test=fence_overtake``
+     - to be run
