@@ -1,9 +1,12 @@
 Gaur-BTE interface
 ==================
 
-This note specifies what is seen at every port and register of ``gaur_bte``,
-fully enough to verify the block from it. Constants named here (message types,
-field positions, register offsets) are defined once in ``rtl/gaur_bte_pkg.sv``.
+The engine takes requests from the processor bridge on its west edge and sends
+them as messages through the router crossbar on its east edge. It serves the
+requests of other nodes against local memory through the memory controller on
+its south edge, and it is configured over AHB-Lite on its north edge. The
+constants named here (request codes, message types, field positions, register
+offsets) are defined once in ``rtl/gaur_bte_pkg.sv``.
 
 Every port is registered inside the block. Outputs come straight from a flop,
 inputs reach a flop through at most one gate level, and every ready output
@@ -16,20 +19,22 @@ Ports
 Processor bridge (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================  =====  ======================================================
-port              dir    meaning
-================  =====  ======================================================
-pb_req_valid      in     request offered
-pb_req_ready      out    request accepted on a cycle with valid and ready high
-pb_req_op[2:0]    in     request code, see below
-pb_req_addr[39:0] in     global physical byte address: node = [39:32],
-                         offset = [31:0]; bits [2:0] are ignored
-pb_req_data[63:0] in     store data, or the fetch-and-op operand
-pb_rsp_valid      out    response offered
-pb_rsp_ready      in     response taken on a cycle with valid and ready high
-pb_rsp_data[63:0] out    load data, or the old value of a fetch-and-op
-pb_rsp_error      out    the request failed; data is zero
-================  =====  ======================================================
+===================  =====  ===================================================
+port                 dir    meaning
+===================  =====  ===================================================
+pb_req_valid         in     request offered
+pb_req_ready         out    request accepted on a cycle with valid and ready
+                            high
+pb_req_op[2:0]       in     request code, see below
+pb_req_addr[39:0]    in     global physical byte address, with the node in
+                            [39:32] and the offset in [31:0] (bits [2:0] are
+                            ignored)
+pb_req_data[63:0]    in     store data, or the fetch-and-op operand
+pb_rsp_valid         out    response offered
+pb_rsp_ready         in     response taken on a cycle with valid and ready high
+pb_rsp_data[63:0]    out    load data, or the old value of a fetch-and-op
+pb_rsp_error         out    the request failed, and the data is zero
+===================  =====  ===================================================
 
 Request codes:
 
@@ -53,13 +58,25 @@ or fetch-and-op that fails the node-map check (entry not valid, offset outside
 the window) returns ``pb_rsp_error`` in its place in that order, and no
 message is sent. A store that fails the check is dropped and sets
 ``ERROR.map``. A reply that carries the error bit (wrong protection key at the
-target) gives ``pb_rsp_error``. A load or fetch-and-op whose reply does not
-arrive within ``TIMEOUT`` cycles of reaching the head of the response order is
-answered with ``pb_rsp_error`` and sets ``ERROR.load_timeout``.
+target) gives ``pb_rsp_error`` and sets ``ERROR.remote``. A write ack with the
+error bit only sets ``ERROR.remote``, since stores have no response. A load or fetch-and-op whose reply
+does not arrive within ``TIMEOUT`` cycles of reaching the head of the response
+order is answered with ``pb_rsp_error`` and sets ``ERROR.load_timeout``. Its
+tag is retired, and a reply that arrives for it later is dropped.
 
 A fence holds ``pb_req_ready`` low, and holds every request accepted after it,
-until its condition is met. A fence to an invalid node-map entry ends at once
-and sets ``ERROR.map``.
+until its condition is met. A request has completed when its reply (load,
+fetch-and-op) or the write ack of the block write that carried it (store) has
+arrived. Block writes of a descriptor transfer count in the same way, for the
+node they go to. A fence to an invalid node-map entry ends at once and sets
+``ERROR.map``. A fence that has waited ``TIMEOUT`` cycles for its completions
+ends and sets ``ERROR.fence_timeout``. Its completion count (the node's row of
+the count table, or the global completion count) is then set to the issue
+count that the fence sampled.
+
+``TIMEOUT`` must be above the network round trip, the longest time from the
+injection of a request to the arrival of its reply or ack. The reset value
+(0x10000 cycles) suits any network that meets the bound in the Reset section.
 
 Memory controller (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,8 +181,29 @@ swap           7     0   2      as a load; then the operand flit
 =============  ====  ==  =====  ===========================================
 
 Unused header bits are zero. The data flits of a block write are words 0 to 7
-of the block in order, and a word whose mask bit is clear is not written. A
-reply's data flit is zero when its error bit is set.
+of the block in order, and a word whose mask bit is clear is not written and
+is sent as zero. A reply's data flit is zero when its error bit is set. Every
+header carries ``NODE.route`` as its source.
+
+Incoming requests
+~~~~~~~~~~~~~~~~~
+
+The engine serves the VC 0 packets that arrive on ``rt_ej_*`` one at a time, in
+arrival order, and issues their memory requests in that order. The word and
+block addresses in a request are local word addresses at this node.
+
+- A load reads the word and answers with a reply to the request's source,
+  carrying the request's tag.
+- A fetch-and-op reads the word, writes the new value, and answers with a
+  reply holding the old value. No other write reaches memory between its read
+  and its write.
+- A block write writes its words whose mask bit is set, in order, and is
+  answered with a write ack once the memory controller has taken every write.
+
+A request whose key differs from ``NODE.key`` touches no memory. It is answered
+with the error bit set (a reply with zero data, or a write ack) and sets
+``ERROR.target_key``. Incoming requests are served from the end of the table
+walk after a reset.
 
 Node map
 --------
@@ -209,8 +247,21 @@ word  bits      field
 3     [31:16]   reserved
 ====  ========  ===========================================================
 
-The descriptor fails, and sets ``ERROR.descriptor``, when the node's entry is
-invalid or the last word lies outside the window. No block is then sent.
+A write to ``TRANSFER`` starts a descriptor when no transfer is running and the
+engine is open after a reset (see Reset), and is ignored otherwise. The engine
+reads the descriptor and the node's entry. The descriptor fails, and sets
+``ERROR.descriptor``, when the entry is invalid or when
+``remote + 8 * length - 1`` is not below the window size. No block is then
+sent, and a failed descriptor ends its chain.
+
+Block i of a transfer (i from 0) is read from local word address
+``local + 8 * i`` and sent as a block write to the entry's route with the
+entry's key, mask ``0xFF`` and the block address of word
+``base + remote + 8 * i``. The transfer ends when its last block write has
+left on ``rt_inj_flit``. ``TRANSFER_DONE`` is then updated, ``IRQ_STATUS.done``
+is set if the descriptor asks for an interrupt, and ``next`` starts if the
+chain bit is set. Completion at the node is seen through a fence. Descriptors
+are not cleared by reset.
 
 Registers
 ---------
@@ -219,17 +270,20 @@ Registers
 offset   name            type  reset       fields
 =======  ==============  ====  ==========  ====================================
 0x000    ID              RO    0x47420001
-0x004    NODE            RW    0           [7:0] own route, [15:8] local key
+0x004    NODE            RW    0           [7:0] route (own), [15:8] key
+                                           (local)
 0x008    STATUS          RO    0           [0] walk done, [1] quiet done,
                                            [2] transfer busy, [3] fence waiting
-0x00C    ERROR           W1C   0           [0] map, [1] remote, [2] load
-                                           timeout, [3] fence timeout,
-                                           [4] descriptor, [5] target key
-0x010    IRQ_STATUS      W1C   0           [0] done
+0x00C    ERROR           W1C   0           [0] map, [1] remote,
+                                           [2] load_timeout,
+                                           [3] fence_timeout,
+                                           [4] descriptor, [5] target_key
+0x010    IRQ_STATUS      W1C   0           [0] done, set when a descriptor
+                                           with its interrupt bit ends
 0x014    IRQ_ENABLE      RW    0           [0] done, [1] error
 0x018    QUIET_LEFT      RO    4096        [12:0] cycles left of the quiet time
 0x01C    FLUSH_IDLE      RW    64          [15:0] idle cycles before an open
-                                           block is flushed; 0 never
+                                           block is flushed (0 never)
 0x020    TIMEOUT         RW    0x10000     [23:0] request timeout in cycles
 0x024    TRANSFER        RW    0           write [5:0] starts that descriptor
                                            when idle; read [5:0] current,
@@ -252,41 +306,69 @@ running is ignored.
 Ordering
 --------
 
-Where two requests can meet on one address or resource, the outcome is:
+Where two requests can meet on one address or resource, the outcome is as
+follows.
 
-- Store then load to one address from the bridge: the load returns the stored
-  value. The load waits until the block holding the store has been injected
-  ahead of it on VC 0, and the router delivers in order.
-- Store then store to one address: the later value wins (same block, merged in
-  order; flushed block, written in order at the target).
-- Two fetch-and-ops to one word, from any sources: each is atomic, and they
-  take effect in the order in which they arrive at the target.
-- Fetch-and-op against a block write to the same word at the target: the
-  fetch-and-op is atomic. No write from any requester is granted between its
-  read and its write, and the two take effect in arrival order.
-- AHB write of a node-map entry against a lookup: a lookup sees the whole old
-  or the whole new entry, never a mix.
-- Count-table increments to one node in consecutive cycles: every increment is
-  counted.
-- Fence against a running block transfer: a node fence waits for the blocks
-  issued to its node before it sampled the count. A global fence stops the
-  block engine from injecting new headers between its sample and its end.
-- Loads to different nodes: responses return in issue order whatever the
-  order of the replies.
-- Stores to different blocks: the order in which they reach memory is free.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Meeting
+     - Outcome
+   * - Store, then load or fetch-and-op to the same address, from the bridge
+     - The load or fetch-and-op sees the stored value. It waits until the block
+       holding the store has been injected ahead of it on VC 0, and the router
+       delivers in order.
+   * - Store, then store to the same address, from the bridge
+     - The later value wins. Within one block the stores merge in order, and
+       flushed blocks are written in order at the target.
+   * - Two fetch-and-ops to one word, from any sources
+     - Each is atomic, and they take effect in the order in which they arrive
+       at the target.
+   * - Fetch-and-op and a block write to the same word at the target
+     - The fetch-and-op is atomic, and the two take effect in arrival order.
+   * - Any two incoming requests to one word at the target
+     - They take effect in arrival order.
+   * - AHB commit of a node-map entry and a lookup
+     - The lookup sees the whole old entry or the whole new one, never a mix.
+   * - Count-table increments to one node in consecutive cycles
+     - Every increment is counted.
+   * - A fence and the requests accepted after it
+     - They wait until the fence has ended.
+   * - A node fence and a running block transfer to its node
+     - The fence waits for the blocks issued to the node before it sampled the
+       issue count.
+   * - A global fence and a running block transfer
+     - The block engine injects no new block header from the fence's sample
+       until its end, and the fence waits for the blocks issued before.
+   * - Loads and fetch-and-ops to different nodes
+     - Responses return in issue order, whatever the order of the replies.
+   * - Stores to different blocks
+     - The order in which they reach memory is free.
 
 Reset
 -----
 
-``rst_n`` resets the engine alone. Its minimum length is 16 cycles of
-``clk``. The router port, the memory controller and the processor bridge
-must be reset with it (see the integration notes). After release:
+``rst_n`` resets the engine alone while other nodes run. Its minimum length is
+16 cycles of ``clk``. The router port, the memory controller and the processor
+bridge must be reset with it, as the `Gaur-BTE integration notes`_ require.
+While ``rst_n`` is low, ``pb_req_ready``, ``pb_rsp_valid``, ``mc_req_valid``,
+``mc_rd_ready`` and ``rt_inj_valid`` are low and no credit pulse is sent, so no
+port accepts or offers a transfer. After release:
 
-- the node map (valid bits) and both count tables are cleared in 256 cycles;
-  AHB table accesses wait for this walk;
-- the engine returns its full ejection credit on both VCs;
-- VC 1 flits that arrive during the quiet time (4,096 cycles from release)
-  are dropped and their credit returned, and any reply whose tag is not
-  outstanding is dropped at any time;
-- ``pb_req_ready`` stays low, and no descriptor starts, until the quiet time
-  has ended.
+#. The node map (word 0 of every entry, which holds the valid bit) and both
+   count tables are cleared in 256 cycles. AHB register accesses work at once,
+   and table accesses wait for this walk.
+#. When the walk ends, the engine returns its full ejection credit on both VCs
+   and starts to serve incoming requests.
+#. VC 1 flits that arrive before the quiet time has ended (4,096 cycles from
+   release) are dropped and their credit returned. A reply whose tag is not
+   outstanding is dropped at any time.
+#. When the quiet time has ended, ``pb_req_ready`` can rise and a write to
+   ``TRANSFER`` starts a descriptor. Before then such a write is ignored.
+
+Descriptors are not cleared by reset. The quiet time removes the responses to
+requests issued before the reset only if the network round trip is below
+4,096 cycles, which the integration notes require.
+
+.. _Gaur-BTE integration notes: integration.rst
