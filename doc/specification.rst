@@ -44,8 +44,8 @@ throughput figures         ``request_interval_cycles`` and
 Units
 -----
 
-Every unit is one SystemVerilog module under ``rtl/``, and the top
-``gaur_bte`` only connects them.
+Each unit is a SystemVerilog module under ``rtl/``, some with submodules of
+their own, and the top ``gaur_bte`` only connects them.
 
 =====================  ==========================================================
 module                 job
@@ -177,7 +177,7 @@ cycle  step
 The 5-cycle figure holds for a load that hits no open block, with the
 injection port free and a VC 0 credit available. At each packet boundary on
 VC 0, the arbiter serves short requests first, so a load waits at most for the
-block message already leaving.
+rest of the block message already leaving and for VC 1 flits, which go first.
 
 The node map is single-ported and has four users. In priority order they are
 the init walk, AHB table accesses, block-engine lookups and the bridge. A
@@ -270,8 +270,8 @@ Fence
 ~~~~~
 
 A fence is a request like any other and passes cycles 1 to 3 in order. A node
-fence takes its route from the node map. A fence to an invalid entry ends at
-once and sets ``ERROR.map``. A valid fence goes through these steps:
+fence takes its route from the node map, and a node fence to an invalid entry
+ends at once and sets ``ERROR.map``. A valid fence goes through these steps:
 
 #. In cycle 4 it starts the flush of the open blocks of its node (every open
    block, for a global fence) and holds cycle 4. Every request accepted after
@@ -371,9 +371,11 @@ with ``ERROR.descriptor`` set, when the entry is not valid or when
 reads ``length`` blocks from local memory through the memory port, stages them
 in the send staging buffer (two ``sram_2p_256x32``, several blocks deep), and
 sends each as a block write with mask ``0xFF``, the entry's route and key, and
-the address window base plus offset. When the transfer ends it updates
-``TRANSFER_DONE``, sets ``IRQ_STATUS.done`` if the descriptor asks for
-an interrupt, and starts ``next`` if the chain bit is set.
+a remote address from the window base and the descriptor's offset. The
+transfer ends when its last block write has been injected. The engine then
+updates ``TRANSFER_DONE``, sets ``IRQ_STATUS.done`` if the descriptor asks for
+an interrupt, and starts ``next`` if the chain bit is set. A failed descriptor
+ends its chain.
 
 The address generators drive ``mc_req_addr`` from a flop and compute the next
 address one cycle ahead. In the final revision the local address steps by the
@@ -804,7 +806,7 @@ one machine, and a partition would add abstracts, flat timing and a shared IR
 budget without a gain.
 
 =============================================  ===============
-unit                                           cells (plan)
+unit                                           cells (estimate)
 =============================================  ===============
 store coalescer (about 250 a block)            9,000
 network interface                              4,500
