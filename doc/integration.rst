@@ -34,15 +34,16 @@ AHB, interrupts, clock, reset,    north  x 940 to 1,120
 test
 ================================  =====  ===============================
 
-Signals use Metal1 to Metal5 inside the block, and its pins are on those
-layers. The power grid uses Metal5 and TopMetal1. TopMetal2 belongs to the
+The spans come from the data flow and are derived in the
+`Gaur-BTE specification`_, section Floorplan. Signals use Metal1 to Metal5
+inside the block, and its pins are on those layers. The power grid uses Metal5 and TopMetal1. TopMetal2 belongs to the
 chip.
 
 Power
 -----
 
 The supply pins are the block's north-south TopMetal1 straps, and the chip
-joins them from TopMetal2 over the whole height of the block. The block keeps
+joins them from TopMetal2. The block keeps
 its static IR drop within 3% per rail measured from those pins. The drop in
 the chip's own grid adds to it, so the chip budgets its share of the total
 separately.
