@@ -742,6 +742,19 @@ AHB, interrupts, clock, reset,    north  AHB corridor, x 940 to 1,120
 test
 ================================  =====  ===============================
 
+The pins fit their spans with room to spare. The table counts the tracks of
+one horizontal layer (0.42 um pitch) on the west and east edges, and of one
+vertical layer (0.48 um pitch) on the north and south edges.
+
+=====  ====  =========  ======  =====
+edge   pins  span (um)  tracks  share
+=====  ====  =========  ======  =====
+west   176   673        1,602   11%
+east   138   700        1,667   8%
+south  162   330        687     24%
+north  112   180        375     30%
+=====  ====  =========  ======  =====
+
 The keep-out is 120 x 120 um at the south-east corner of the die and holds no
 cells, wires or grid. It is reserved for the chip's process and temperature
 monitor, which sits beside the router crossbar. The router and memory pins
