@@ -130,9 +130,9 @@ port                 dir    meaning
 ===================  =====  ===================================================
 ahb_hsel             in     slave selected
 ahb_haddr[15:0]      in     byte address (the decoder takes the upper bits)
-ahb_htrans[1:0]      in     transfer type; NONSEQ and SEQ start a transfer
+ahb_htrans[1:0]      in     transfer type (NONSEQ and SEQ start a transfer)
 ahb_hwrite           in     write
-ahb_hsize[2:0]       in     size; only 32-bit (2) is accepted
+ahb_hsize[2:0]       in     size, only 32-bit (2) is accepted
 ahb_hwdata[31:0]     in     write data, in the data phase
 ahb_hready           in     previous transfer complete (HREADY of the bus)
 ahb_hreadyout        out    this slave's data phase ends
@@ -152,7 +152,7 @@ Clock, reset and test (north edge)
 ==============  =====  ========================================================
 port            dir    meaning
 ==============  =====  ========================================================
-clk             in     core and fabric clock, 7.14 ns; 40 ns in scan shift
+clk             in     core and fabric clock, 7.14 ns (40 ns in shift)
 rst_n           in     reset, low active, asynchronous assertion
 scan_en         in     scan shift enable (0 in functional mode)
 test_mode       in     1 in scan test, 0 in functional mode
@@ -170,14 +170,14 @@ route [60:53] and the source route [52:45].
 message        type  VC  flits  header fields after the source route
 =============  ====  ==  =====  ===========================================
 block write    0     0   9      key [44:37], block address [36:11],
-                                word mask [10:3]; then 8 data flits
-reply          1     1   2      tag [44:37], error [36]; then the data flit
+                                word mask [10:3], then 8 data flits
+reply          1     1   2      tag [44:37], error [36], then the data flit
 write ack      2     1   1      error [36]
 load           3     0   1      tag [44:37], key [36:29], word address [28:0]
-fetch-add      4     0   2      as a load; then the operand flit
-fetch-and      5     0   2      as a load; then the operand flit
-fetch-or       6     0   2      as a load; then the operand flit
-swap           7     0   2      as a load; then the operand flit
+fetch-add      4     0   2      as a load, then the operand flit
+fetch-and      5     0   2      as a load, then the operand flit
+fetch-or       6     0   2      as a load, then the operand flit
+swap           7     0   2      as a load, then the operand flit
 =============  ====  ==  =====  ===========================================
 
 Unused header bits are zero. The data flits of a block write are words 0 to 7
@@ -241,9 +241,9 @@ word  bits      field
 2     [15:0]    length in blocks (0 ends the descriptor at once)
 2     [23:16]   node (node-map index)
 2     [24]      interrupt when done
-2     [25]      chain: start descriptor ``next`` when done
+2     [25]      chain (start descriptor ``next`` when done)
 2     [31:26]   next
-3     [15:0]    local stride in words (reserved; zero in this revision)
+3     [15:0]    local stride in words (reserved, zero in the base revision)
 3     [31:16]   reserved
 ====  ========  ===========================================================
 
@@ -286,7 +286,7 @@ offset   name            type  reset       fields
                                            block is flushed (0 never)
 0x020    TIMEOUT         RW    0x10000     [23:0] request timeout in cycles
 0x024    TRANSFER        RW    0           write [5:0] starts that descriptor
-                                           when idle; read [5:0] current,
+                                           when idle, read [5:0] current,
                                            [8] busy
 0x028    TRANSFER_DONE   RO    0           [5:0] last descriptor ended,
                                            [31:16] descriptors ended

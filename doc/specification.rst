@@ -388,8 +388,8 @@ Injection has one output register set (``rt_inj_valid``, ``rt_inj_flit``,
 ``rt_inj_vc``, ``rt_inj_tail``) and one credit counter per VC. A flit leaves
 only with a credit of its VC. The counters reset to zero and count the
 router's credit pulses. VC 1 (replies and acks) goes first when it has credit.
-On VC 0 the arbiter chooses at packet boundaries: short requests first, then
-the coalescer and the block engine in turn. Flits of the two VCs may
+On VC 0 the arbiter chooses at packet boundaries. It gives short requests
+priority and otherwise alternates between the coalescer and the block engine. Flits of the two VCs may
 interleave, and the flits of one packet stay contiguous on their VC. Each VC 0
 header that leaves produces one issue event for the count table.
 
