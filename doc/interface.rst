@@ -361,8 +361,8 @@ port accepts or offers a transfer. After release:
    and table accesses wait for this walk.
 #. When the walk ends, the engine returns its full ejection credit on both VCs
    and starts to serve incoming requests.
-#. VC 1 flits that arrive before the quiet time has ended (4,096 cycles from
-   release) are dropped and their credit returned. A reply whose tag is not
+#. A VC 1 packet whose header arrives before the quiet time has ended (4,096
+   cycles from release) is dropped whole, and its credit returned. A reply whose tag is not
    outstanding is dropped at any time.
 #. When the quiet time has ended, ``pb_req_ready`` can rise and a write to
    ``TRANSFER`` starts a descriptor. Before then such a write is ignored.

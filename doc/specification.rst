@@ -387,17 +387,22 @@ Network interface
 Injection has one output register set (``rt_inj_valid``, ``rt_inj_flit``,
 ``rt_inj_vc``, ``rt_inj_tail``) and one credit counter per VC. A flit leaves
 only with a credit of its VC. The counters reset to zero and count the
-router's credit pulses. VC 1 (replies and acks) goes first when it has credit.
-On VC 0 the arbiter chooses at packet boundaries. It gives short requests
-priority and otherwise alternates between the coalescer and the block engine. Flits of the two VCs may
-interleave, and the flits of one packet stay contiguous on their VC. Each VC 0
-header that leaves produces one issue event for the count table.
+router's credit pulses. VC 1 (replies and acks) goes first when it has credit,
+except in the cycle after a VC 1 flit that left a VC 0 flit waiting with
+credit, so VC 0 is never starved. On VC 0 the arbiter chooses at packet
+boundaries. It gives short requests priority and otherwise alternates between
+the coalescer and the block engine. Flits of the two VCs may interleave, and
+the flits of one packet stay contiguous on their VC. Each VC 0 header that
+leaves produces one issue event for the count table.
 
-Ejection data is registered once at the east edge and goes into a buffer of
-``EJECT_DEPTH`` (8) flits per VC. A credit pulse returns when a flit leaves a
-buffer. Separate registers feed the three consumers (receive staging, reorder
-buffer, target service), so the edge register drives only three loads. During
-the quiet time VC 1 flits are dropped and their credit returned at once.
+Ejection data is registered once at the east edge. VC 0 flits go into a buffer
+of ``EJECT_DEPTH`` (8) flits, and a credit pulse returns when a flit leaves it.
+VC 1 flits are sunk every cycle, so they go straight to the response register
+and return their credit there, and the 8 credits of VC 1 need no buffer.
+Separate registers feed the three consumers (receive staging, reorder buffer,
+target service), so the edge register drives only three loads. A VC 1 packet
+whose header arrives during the quiet time is dropped whole, with its credit
+returned.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -457,8 +462,8 @@ After the release:
 #. When the walk ends, the engine returns its full ejection credit, eight
    pulses on each VC. Incoming requests on VC 0 are served from then on.
 #. Until the quiet time of 4,096 cycles from the release has passed, VC 1
-   flits are dropped and their credit returned, because they answer requests
-   issued before the reset.
+   packets are dropped and their credit returned, because they answer
+   requests issued before the reset.
 #. When the walk and the quiet time are both over, the engine opens.
    ``pb_req_ready`` rises and descriptors can be started.
 
