@@ -12,6 +12,7 @@
     "rtl/request_mapper.sv",
     "rtl/store_coalescer.sv",
     "rtl/remote_load_path.sv",
+    "rtl/count_bank.sv",
     "rtl/count_table.sv",
     "rtl/network_interface.sv",
     "rtl/target_service.sv",

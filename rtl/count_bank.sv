@@ -1,0 +1,235 @@
+// One table of 16-bit counts per route, updated by read, add and write.
+module count_bank (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // table walk after reset
+  input  logic        walk,
+  input  logic [7:0]  walk_index,
+
+  // increments, one per cycle at most
+  input  logic        event_valid,
+  input  logic [7:0]  event_route,
+
+  // requests for the cycles without an increment
+  input  logic        set_request,
+  input  logic        fence_request,
+  input  logic [7:0]  fence_route,
+  input  logic [15:0] set_value,
+  input  logic        config_request,
+  input  logic [7:0]  config_route,
+  output logic        set_taken,
+  output logic        fence_taken,
+  output logic        config_taken,
+
+  // value of every operation leaving the adder stage
+  output logic        result_valid,
+  output logic        result_set,
+  output logic        result_fence,
+  output logic        result_config,
+  output logic [7:0]  result_route,
+  output logic [15:0] result_value
+);
+
+  localparam logic [1:0] OPERATION_INCREMENT = 2'd0;
+  localparam logic [1:0] OPERATION_SET = 2'd1;
+  localparam logic [1:0] OPERATION_FENCE = 2'd2;
+  localparam logic [1:0] OPERATION_CONFIG = 2'd3;
+
+  // PIPELINE REGISTERS
+  logic        read_valid;          // address stage, drives port B
+  logic        read_enable;
+  logic [1:0]  read_operation;
+  logic [7:0]  read_route;
+  logic        access_valid;        // macro read in progress
+  logic [1:0]  access_operation;
+  logic [7:0]  access_route;
+  logic        capture_valid;       // read data captured
+  logic [1:0]  capture_operation;
+  logic [7:0]  capture_route;
+  logic [15:0] capture_data;
+  logic        sum_valid;           // sum registered, drives port A
+  logic        sum_write;
+  logic [1:0]  sum_operation;
+  logic [7:0]  sum_route;
+  logic [15:0] sum_value;
+  logic        written_valid;       // write sampled one edge ago
+  logic [7:0]  written_route;
+  logic [15:0] written_value;
+  logic        older_valid;         // write sampled two edges ago
+  logic [7:0]  older_route;
+  logic [15:0] older_value;
+
+  logic [15:0] macro_rdata;
+
+  // SLOT SELECTION
+  logic        slot_valid;
+  logic [1:0]  slot_operation;
+  logic [7:0]  slot_route;
+  logic        capture_writes;
+  logic        slot_meets_write;
+
+  always_comb begin
+    slot_valid = 1'b0;
+    slot_operation = OPERATION_INCREMENT;
+    slot_route = event_route;
+    set_taken = 1'b0;
+    fence_taken = 1'b0;
+    config_taken = 1'b0;
+    if (!walk) begin
+      if (event_valid) begin
+        slot_valid = 1'b1;
+      end else if (set_request) begin
+        slot_valid = 1'b1;
+        slot_operation = OPERATION_SET;
+        slot_route = fence_route;
+        set_taken = 1'b1;
+      end else if (fence_request) begin
+        slot_valid = 1'b1;
+        slot_operation = OPERATION_FENCE;
+        slot_route = fence_route;
+        fence_taken = 1'b1;
+      end else if (config_request) begin
+        slot_valid = 1'b1;
+        slot_operation = OPERATION_CONFIG;
+        slot_route = config_route;
+        config_taken = 1'b1;
+      end
+    end
+  end
+
+  // The operation now in the capture stage writes on the edge at which this
+  // slot's read is sampled. A read of that row is not made, because the
+  // macro's data would be undefined, and the older stage forwards instead.
+  assign capture_writes = (capture_operation == OPERATION_INCREMENT) || (capture_operation == OPERATION_SET);
+  assign slot_meets_write = capture_valid && capture_writes && (capture_route == slot_route);
+
+  // ADDRESS STAGE
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+      read_enable <= 1'b0;
+      read_operation <= OPERATION_INCREMENT;
+      read_route <= 8'd0;
+    end else begin
+      read_valid <= slot_valid;
+      read_enable <= slot_valid && (slot_operation != OPERATION_SET) && !slot_meets_write;
+      read_operation <= slot_operation;
+      read_route <= slot_route;
+    end
+  end
+
+  // ACCESS AND CAPTURE STAGES
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      access_valid <= 1'b0;
+      access_operation <= OPERATION_INCREMENT;
+      access_route <= 8'd0;
+      capture_valid <= 1'b0;
+      capture_operation <= OPERATION_INCREMENT;
+      capture_route <= 8'd0;
+    end else begin
+      access_valid <= read_valid;
+      access_operation <= read_operation;
+      access_route <= read_route;
+      capture_valid <= access_valid;
+      capture_operation <= access_operation;
+      capture_route <= access_route;
+    end
+  end
+
+  // The macro holds its output between reads, so the capture flop loads
+  // every cycle and sits straight at the macro pins.
+  always_ff @(posedge clk) begin
+    capture_data <= macro_rdata;
+  end
+
+  // FORWARDING
+  logic [15:0] current_value;
+  logic [15:0] next_value;
+
+  always_comb begin
+    current_value = capture_data;
+    if (older_valid && (older_route == capture_route)) begin
+      current_value = older_value;
+    end
+    if (written_valid && (written_route == capture_route)) begin
+      current_value = written_value;
+    end
+    if (sum_valid && (sum_route == capture_route)) begin
+      current_value = sum_value;
+    end
+  end
+
+  always_comb begin
+    next_value = current_value;
+    if (capture_operation == OPERATION_INCREMENT) begin
+      next_value = current_value + 16'd1;
+    end
+    if (capture_operation == OPERATION_SET) begin
+      next_value = set_value;
+    end
+  end
+
+  // SUM STAGE
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sum_valid <= 1'b0;
+      sum_write <= 1'b0;
+      sum_operation <= OPERATION_INCREMENT;
+      sum_route <= 8'd0;
+      sum_value <= 16'd0;
+    end else if (walk) begin
+      sum_valid <= 1'b1;
+      sum_write <= 1'b1;
+      sum_operation <= OPERATION_INCREMENT;
+      sum_route <= walk_index;
+      sum_value <= 16'd0;
+    end else begin
+      sum_valid <= capture_valid;
+      sum_write <= capture_valid && capture_writes;
+      sum_operation <= capture_operation;
+      sum_route <= capture_route;
+      sum_value <= next_value;
+    end
+  end
+
+  // WRITTEN VALUES
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      written_valid <= 1'b0;
+      written_route <= 8'd0;
+      written_value <= 16'd0;
+      older_valid <= 1'b0;
+      older_route <= 8'd0;
+      older_value <= 16'd0;
+    end else begin
+      written_valid <= sum_valid;
+      written_route <= sum_route;
+      written_value <= sum_value;
+      older_valid <= written_valid;
+      older_route <= written_route;
+      older_value <= written_value;
+    end
+  end
+
+  // TABLE
+  sram_2p_256x16 u_table (
+    .clk        (clk),
+    .write      (sum_write),
+    .write_addr (sum_route),
+    .wdata      (sum_value),
+    .read       (read_enable),
+    .read_addr  (read_route),
+    .rdata      (macro_rdata)
+  );
+
+  // RESULTS
+  assign result_valid = sum_valid;
+  assign result_set = sum_valid && (sum_operation == OPERATION_SET);
+  assign result_fence = sum_valid && (sum_operation == OPERATION_FENCE);
+  assign result_config = sum_valid && (sum_operation == OPERATION_CONFIG);
+  assign result_route = sum_route;
+  assign result_value = sum_value;
+
+endmodule
