@@ -17,6 +17,9 @@
     "rtl/network_interface.sv",
     "rtl/target_service.sv",
     "rtl/memory_port.sv",
+    "rtl/descriptor_store.sv",
+    "rtl/read_address_generator.sv",
+    "rtl/send_staging.sv",
     "rtl/block_engine.sv",
     "rtl/gaur_bte.sv"
   ],

@@ -191,6 +191,7 @@ module gaur_bte #(
   logic [63:0]  tgt_mem_wdata;
   logic         tgt_mem_rvalid;
   logic [63:0]  tgt_mem_rdata;
+  logic         tgt_mem_taken;
 
   // block engine
   logic         bte_busy;
@@ -457,7 +458,8 @@ module gaur_bte #(
     .tgt_mem_addr       (tgt_mem_addr),
     .tgt_mem_wdata      (tgt_mem_wdata),
     .tgt_mem_rvalid     (tgt_mem_rvalid),
-    .tgt_mem_rdata      (tgt_mem_rdata)
+    .tgt_mem_rdata      (tgt_mem_rdata),
+    .tgt_mem_taken      (tgt_mem_taken)
   );
 
   memory_port u_memory_port (
@@ -484,7 +486,8 @@ module gaur_bte #(
     .tgt_mem_addr       (tgt_mem_addr),
     .tgt_mem_wdata      (tgt_mem_wdata),
     .tgt_mem_rvalid     (tgt_mem_rvalid),
-    .tgt_mem_rdata      (tgt_mem_rdata)
+    .tgt_mem_rdata      (tgt_mem_rdata),
+    .tgt_mem_taken      (tgt_mem_taken)
   );
 
   block_engine u_block_engine (

@@ -1,0 +1,82 @@
+// Local-memory read requests of a block transfer, paced by free send staging.
+module read_address_generator #(
+  parameter int STAGING_WORDS = 256
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // TRANSFER
+  input  logic        load,
+  input  logic [25:0] local_block,
+  input  logic [15:0] blocks,
+  input  logic        release_word,
+
+  // LOCAL MEMORY READS
+  output logic        bte_mem_valid,
+  input  logic        bte_mem_ready,
+  output logic [28:0] bte_mem_addr
+);
+
+  localparam int RESERVED_BITS = $clog2(STAGING_WORDS + 1);
+
+  logic                     accept;
+  logic [18:0]              words_left;
+  logic                     last_word;
+  logic [RESERVED_BITS-1:0] reserved;
+  logic [RESERVED_BITS-1:0] reserved_next;
+  logic                     staging_full_next;
+
+  assign accept = bte_mem_valid && bte_mem_ready;
+
+  // ADDRESSES
+  // The request address is copied from a register that already holds the
+  // address after it, so no adder sits between the handshake and the port.
+  // A stride lands in front of next_address.
+  logic [28:0] next_address;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bte_mem_addr <= 29'd0;
+      next_address <= 29'd0;
+    end else if (load) begin
+      bte_mem_addr <= {local_block, 3'd0};
+      next_address <= {local_block, 3'd1};
+    end else if (accept) begin
+      bte_mem_addr <= next_address;
+      next_address <= next_address + 29'd1;
+    end
+  end
+
+  // REQUEST COUNT AND STAGING ROOM
+  // A request is offered only when its word has a staging row, because read
+  // data cannot be held back.
+  assign last_word = words_left == 19'd1;
+  assign reserved_next = reserved + RESERVED_BITS'(accept) - RESERVED_BITS'(release_word);
+  assign staging_full_next = reserved_next == RESERVED_BITS'(STAGING_WORDS);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      words_left <= 19'd0;
+      reserved <= '0;
+      bte_mem_valid <= 1'b0;
+    end else begin
+      reserved <= reserved_next;
+      if (load) begin
+        words_left <= {blocks, 3'd0};
+        bte_mem_valid <= blocks != 16'd0;
+      end else begin
+        if (accept) begin
+          words_left <= words_left - 19'd1;
+        end
+        if (bte_mem_valid && !accept) begin
+          bte_mem_valid <= 1'b1;
+        end else if (accept) begin
+          bte_mem_valid <= !last_word && !staging_full_next;
+        end else begin
+          bte_mem_valid <= words_left != 19'd0 && !staging_full_next;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,202 @@
+// Arrival-order flit queue for incoming requests, held in two 256 x 32 macros.
+module receive_staging
+  import gaur_bte_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // EJECTED REQUESTS
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [63:0] in_flit,
+  input  logic        in_tail,
+
+  // QUEUE HEAD
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [63:0] out_flit
+);
+
+  localparam int ROW_BITS = 8;
+  localparam int ROWS = 1 << ROW_BITS;
+  localparam int PREFETCH_DEPTH = 3;
+
+  // PACKET FILTER
+  // Only request types are staged. A response that strays onto VC 0 is
+  // consumed up to its tail and discarded, so the queue stays parseable.
+  logic       in_packet;
+  logic       drop_packet;
+  logic [2:0] header_type;
+  logic       type_ok;
+  logic       keep_flit;
+  logic       accept;
+  logic       stage;
+
+  assign header_type = in_flit[HDR_TYPE_MSB:HDR_TYPE_LSB];
+  assign type_ok = header_type != MSG_REPLY && header_type != MSG_ACK;
+  assign keep_flit = in_packet ? !drop_packet : type_ok;
+  assign accept = in_valid && in_ready;
+  assign stage = accept && keep_flit;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      in_packet <= 1'b0;
+      drop_packet <= 1'b0;
+    end else if (accept) begin
+      in_packet <= !in_tail;
+      drop_packet <= !keep_flit;
+    end
+  end
+
+  // ROW POINTERS
+  // Pointers carry a wrap bit. A row is free again once its read is issued.
+  logic [ROW_BITS:0] fill_pointer;
+  logic [ROW_BITS:0] written_pointer;
+  logic [ROW_BITS:0] read_pointer;
+  logic [ROW_BITS:0] fill_next;
+  logic [ROW_BITS:0] read_next;
+  logic [ROW_BITS:0] rows_used_next;
+  logic              read_issue;
+
+  assign fill_next = fill_pointer + (ROW_BITS + 1)'(stage);
+  assign read_next = read_pointer + (ROW_BITS + 1)'(read_issue);
+  assign rows_used_next = fill_next - read_next;
+
+  // WRITE REGISTER
+  logic                write_row_valid;
+  logic [ROW_BITS-1:0] write_row;
+  logic [63:0]         write_data;
+  logic                write_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (stage),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= in_flit;
+  end
+
+  // Ready is registered with one row of margin, because a flit can be
+  // accepted in the same cycle as the count is decided.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fill_pointer <= '0;
+      written_pointer <= '0;
+      write_row_valid <= 1'b0;
+      write_row <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      fill_pointer <= fill_next;
+      write_row_valid <= stage;
+      if (stage) begin
+        write_row <= fill_pointer[ROW_BITS-1:0];
+      end
+      if (write_row_valid) begin
+        written_pointer <= written_pointer + 1'b1;
+      end
+      in_ready <= rows_used_next < (ROW_BITS + 1)'(ROWS - 1);
+    end
+  end
+
+  // STAGING MACROS
+  logic                read_row_valid;
+  logic [ROW_BITS-1:0] read_row;
+  logic [31:0]         read_low;
+  logic [31:0]         read_high;
+
+  sram_2p_256x32 u_low (
+    .clk        (clk),
+    .write      (write_row_valid),
+    .write_addr (write_row),
+    .wdata      (write_data[31:0]),
+    .read       (read_row_valid),
+    .read_addr  (read_row),
+    .rdata      (read_low)
+  );
+
+  sram_2p_256x32 u_high (
+    .clk        (clk),
+    .write      (write_row_valid),
+    .write_addr (write_row),
+    .wdata      (write_data[63:32]),
+    .read       (read_row_valid),
+    .read_addr  (read_row),
+    .rdata      (read_high)
+  );
+
+  // READ ISSUE
+  // A read is issued only when the prefetch queue has a place for it after
+  // the two reads that may already be in the macro pipeline.
+  logic       read_capture;
+  logic [1:0] prefetch_count;
+  logic [2:0] prefetch_claimed;
+  logic       pop;
+
+  assign pop = out_valid && out_ready;
+  assign prefetch_claimed = 3'(prefetch_count) + 3'(read_row_valid) + 3'(read_capture) - 3'(pop);
+  assign read_issue = written_pointer != read_pointer && prefetch_claimed < 3'(PREFETCH_DEPTH);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_pointer <= '0;
+      read_row_valid <= 1'b0;
+      read_row <= '0;
+      read_capture <= 1'b0;
+    end else begin
+      read_pointer <= read_next;
+      read_row_valid <= read_issue;
+      if (read_issue) begin
+        read_row <= read_pointer[ROW_BITS-1:0];
+      end
+      read_capture <= read_row_valid;
+    end
+  end
+
+  // PREFETCH QUEUE
+  // Macro outputs go straight into these flops; the gated clock selects the entry.
+  logic [63:0] prefetch_entry [PREFETCH_DEPTH];
+  logic [1:0]  prefetch_write_index;
+  logic [1:0]  prefetch_read_index;
+
+  for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : g_prefetch
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (read_capture && prefetch_write_index == 2'(i)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {read_high, read_low};
+    end
+
+    assign prefetch_entry[i] = entry;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      prefetch_write_index <= '0;
+      prefetch_read_index <= '0;
+      prefetch_count <= '0;
+    end else begin
+      if (read_capture) begin
+        prefetch_write_index <= prefetch_write_index == 2'(PREFETCH_DEPTH - 1) ? 2'd0 : prefetch_write_index + 1'b1;
+      end
+      if (pop) begin
+        prefetch_read_index <= prefetch_read_index == 2'(PREFETCH_DEPTH - 1) ? 2'd0 : prefetch_read_index + 1'b1;
+      end
+      prefetch_count <= prefetch_count + 2'(read_capture) - 2'(pop);
+    end
+  end
+
+  assign out_valid = prefetch_count != '0;
+  assign out_flit = prefetch_entry[prefetch_read_index];
+
+endmodule

@@ -1,0 +1,533 @@
+// Serves incoming loads, fetch-and-ops and block writes against local memory in arrival order.
+module target_service
+  import gaur_bte_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+  input  logic [7:0]  cfg_route,
+  input  logic [7:0]  cfg_key,
+
+  // EJECTED REQUESTS
+  input  logic        ej_req_valid,
+  output logic        ej_req_ready,
+  input  logic [63:0] ej_req_flit,
+  input  logic        ej_req_tail,
+
+  // REPLIES AND ACKS
+  output logic        reply_valid,
+  input  logic        reply_ready,
+  output logic [63:0] reply_flit,
+  output logic        reply_tail,
+  output logic        ev_target_key,
+
+  // MEMORY PORT
+  output logic        tgt_mem_valid,
+  input  logic        tgt_mem_ready,
+  output logic        tgt_mem_write,
+  output logic        tgt_mem_lock,
+  output logic [28:0] tgt_mem_addr,
+  output logic [63:0] tgt_mem_wdata,
+  input  logic        tgt_mem_rvalid,
+  input  logic [63:0] tgt_mem_rdata,
+  input  logic        tgt_mem_taken
+);
+
+  localparam int REPLY_DEPTH = 4;   // replies and acks in flight, one read data entry each
+  localparam int REPLY_INDEX_BITS = $clog2(REPLY_DEPTH);
+
+  typedef enum logic [2:0] {
+    SERVE_HEADER,
+    SERVE_BLOCK,
+    SERVE_OPERAND,
+    SERVE_FETCH_READ,
+    SERVE_FETCH_HIGH
+  } serve_t;
+
+  // RECEIVE STAGING
+  logic        head_valid;
+  logic        head_ready;
+  logic [63:0] head_flit;
+
+  receive_staging u_receive_staging (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (ej_req_valid),
+    .in_ready  (ej_req_ready),
+    .in_flit   (ej_req_flit),
+    .in_tail   (ej_req_tail),
+    .out_valid (head_valid),
+    .out_ready (head_ready),
+    .out_flit  (head_flit)
+  );
+
+  // HEADER DECODE
+  logic [2:0] head_type;
+  logic       head_block;
+  logic       head_load;
+  logic [7:0] head_key;
+  logic       head_key_ok;
+
+  assign head_type = head_flit[HDR_TYPE_MSB:HDR_TYPE_LSB];
+  assign head_block = head_type == MSG_BLOCK_WRITE;
+  assign head_load = head_type == MSG_LOAD;
+  assign head_key = head_block ? head_flit[HDR_BKEY_MSB:HDR_BKEY_LSB] : head_flit[HDR_WKEY_MSB:HDR_WKEY_LSB];
+  assign head_key_ok = head_key == cfg_key;
+
+  // REQUEST SLOT
+  // One memory request and the reply or ack it owes. The note enters the
+  // reply queue only when the memory request has been accepted, so an ack
+  // always follows the writes of its block.
+  logic       note_valid;
+  logic       note_ack;
+  logic       note_error;
+  logic [7:0] note_dest;
+  logic [7:0] note_tag;
+  logic       slot_busy;
+  logic       slot_done;
+  logic       slot_free;
+
+  assign slot_busy = tgt_mem_valid || note_valid;
+  assign slot_done = slot_busy && (!tgt_mem_valid || tgt_mem_ready);
+  assign slot_free = !slot_busy || slot_done;
+
+  // REPLY RESERVATION
+  logic [REPLY_INDEX_BITS:0] replies_reserved;
+  logic [REPLY_INDEX_BITS:0] reads_in_flight;
+  logic                      reply_room;
+  logic                      meta_pop;
+
+  assign reply_room = replies_reserved < (REPLY_INDEX_BITS + 1)'(REPLY_DEPTH);
+
+  // SERVICE SEQUENCE
+  serve_t      state;
+  serve_t      state_next;
+  logic [2:0]  packet_type;
+  logic [7:0]  packet_source;
+  logic [7:0]  packet_tag;
+  logic [7:0]  packet_mask;
+  logic [28:0] packet_addr;
+  logic        packet_key_ok;
+  logic [2:0]  word;
+  logic        write_word;
+  logic        last_word;
+  logic        latch_header;
+  logic        issue_memory;
+  logic        issue_write;
+  logic        issue_lock;
+  logic [28:0] issue_addr;
+  logic        issue_note;
+  logic        issue_ack;
+  logic        issue_error;
+  logic        key_event;
+
+  assign write_word = packet_key_ok && packet_mask[word];
+  assign last_word = word == 3'd7;
+
+  always_comb begin
+    state_next = state;
+    head_ready = 1'b0;
+    latch_header = 1'b0;
+    issue_memory = 1'b0;
+    issue_write = 1'b0;
+    issue_lock = 1'b0;
+    issue_addr = head_flit[HDR_WADDR_MSB:HDR_WADDR_LSB];
+    issue_note = 1'b0;
+    issue_ack = 1'b0;
+    issue_error = 1'b0;
+    key_event = 1'b0;
+
+    case (state)
+      SERVE_HEADER: begin
+        if (head_valid && head_load) begin
+          if (slot_free && reply_room) begin
+            head_ready = 1'b1;
+            issue_memory = head_key_ok;
+            issue_note = 1'b1;
+            issue_error = !head_key_ok;
+            key_event = !head_key_ok;
+          end
+        end else if (head_valid) begin
+          head_ready = 1'b1;
+          latch_header = 1'b1;
+          key_event = !head_key_ok;
+          state_next = head_block ? SERVE_BLOCK : SERVE_OPERAND;
+        end
+      end
+
+      // masked words
+      SERVE_BLOCK: begin
+        issue_addr = {packet_addr[WORD_ADDR_BITS-1:3], word};
+        if (head_valid && ((!write_word && !last_word) || (slot_free && (!last_word || reply_room)))) begin
+          head_ready = 1'b1;
+          issue_memory = write_word;
+          issue_write = 1'b1;
+          issue_note = last_word;
+          issue_ack = 1'b1;
+          issue_error = !packet_key_ok;
+          if (last_word) begin
+            state_next = SERVE_HEADER;
+          end
+        end
+      end
+
+      // The locked read waits until every earlier read has returned, so the
+      // next read data to arrive is the old word.
+      SERVE_OPERAND: begin
+        issue_addr = packet_addr;
+        if (head_valid && !packet_key_ok) begin
+          if (slot_free && reply_room) begin
+            head_ready = 1'b1;
+            issue_note = 1'b1;
+            issue_error = 1'b1;
+            state_next = SERVE_HEADER;
+          end
+        end else if (head_valid && !slot_busy && reads_in_flight == '0 && reply_room) begin
+          issue_memory = 1'b1;
+          issue_lock = 1'b1;
+          issue_note = 1'b1;
+          state_next = SERVE_FETCH_READ;
+        end
+      end
+
+      SERVE_FETCH_READ: begin
+        issue_addr = packet_addr;
+        if (tgt_mem_rvalid) begin
+          state_next = SERVE_FETCH_HIGH;
+        end
+      end
+
+      // The read left the slot before its data returned, so the slot is free.
+      SERVE_FETCH_HIGH: begin
+        issue_addr = packet_addr;
+        head_ready = 1'b1;
+        issue_memory = 1'b1;
+        issue_write = 1'b1;
+        state_next = SERVE_HEADER;
+      end
+
+      default: begin
+        state_next = SERVE_HEADER;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= SERVE_HEADER;
+      packet_type <= 3'd0;
+      packet_source <= 8'h00;
+      packet_tag <= 8'h00;
+      packet_mask <= 8'h00;
+      packet_addr <= '0;
+      packet_key_ok <= 1'b0;
+      word <= 3'd0;
+      ev_target_key <= 1'b0;
+    end else begin
+      state <= state_next;
+      ev_target_key <= key_event;
+      if (latch_header) begin
+        packet_type <= head_type;
+        packet_source <= head_flit[HDR_SRC_MSB:HDR_SRC_LSB];
+        packet_tag <= head_flit[HDR_TAG_MSB:HDR_TAG_LSB];
+        packet_mask <= head_flit[HDR_MASK_MSB:HDR_MASK_LSB];
+        if (head_block) begin
+          packet_addr <= {head_flit[HDR_BADDR_MSB:HDR_BADDR_LSB], 3'b000};
+        end else begin
+          packet_addr <= head_flit[HDR_WADDR_MSB:HDR_WADDR_LSB];
+        end
+        packet_key_ok <= head_key_ok;
+        word <= 3'd0;
+      end else if (state == SERVE_BLOCK && head_ready) begin
+        word <= word + 1'b1;
+      end
+    end
+  end
+
+  // FETCH-AND-OP
+  // The 64-bit add is split over two cycles, low half with the carry first.
+  logic [31:0] wdata_low;
+  logic [31:0] wdata_high;
+  logic [31:0] result_low;
+  logic        low_carry;
+  logic        result_carry;
+  logic [31:0] result_high;
+
+  always_comb begin
+    {low_carry, result_low} = {1'b0, tgt_mem_rdata[31:0]} + {1'b0, head_flit[31:0]};
+    case (packet_type)
+      MSG_FETCH_AND: result_low = tgt_mem_rdata[31:0] & head_flit[31:0];
+      MSG_FETCH_OR: result_low = tgt_mem_rdata[31:0] | head_flit[31:0];
+      MSG_SWAP: result_low = head_flit[31:0];
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    result_high = wdata_high + head_flit[63:32] + 32'(result_carry);
+    case (packet_type)
+      MSG_FETCH_AND: result_high = wdata_high & head_flit[63:32];
+      MSG_FETCH_OR: result_high = wdata_high | head_flit[63:32];
+      MSG_SWAP: result_high = head_flit[63:32];
+      default: ;
+    endcase
+  end
+
+  // SLOT REGISTERS
+  logic fetch_low_step;
+  logic fetch_high_step;
+  logic        load_block_data;
+  logic        wdata_low_clk;
+  logic        wdata_high_clk;
+
+  assign fetch_low_step = state == SERVE_FETCH_READ && tgt_mem_rvalid;
+  assign fetch_high_step = state == SERVE_FETCH_HIGH;
+  assign load_block_data = state == SERVE_BLOCK && issue_memory;
+
+  clock_gate u_wdata_low_gate (
+    .clk     (clk),
+    .enable  (load_block_data || fetch_low_step),
+    .scan_en (scan_en),
+    .gclk    (wdata_low_clk)
+  );
+
+  clock_gate u_wdata_high_gate (
+    .clk     (clk),
+    .enable  (load_block_data || fetch_low_step || fetch_high_step),
+    .scan_en (scan_en),
+    .gclk    (wdata_high_clk)
+  );
+
+  always_ff @(posedge wdata_low_clk) begin
+    if (fetch_low_step) begin
+      wdata_low <= result_low;
+    end else begin
+      wdata_low <= head_flit[31:0];
+    end
+  end
+
+  always_ff @(posedge wdata_high_clk) begin
+    if (fetch_low_step) begin
+      wdata_high <= tgt_mem_rdata[63:32];
+    end else if (fetch_high_step) begin
+      wdata_high <= result_high;
+    end else begin
+      wdata_high <= head_flit[63:32];
+    end
+  end
+
+  assign tgt_mem_wdata = {wdata_high, wdata_low};
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tgt_mem_valid <= 1'b0;
+      tgt_mem_write <= 1'b0;
+      tgt_mem_lock <= 1'b0;
+      tgt_mem_addr <= '0;
+      result_carry <= 1'b0;
+      note_valid <= 1'b0;
+      note_ack <= 1'b0;
+      note_error <= 1'b0;
+      note_dest <= 8'h00;
+      note_tag <= 8'h00;
+    end else begin
+      if (slot_done) begin
+        tgt_mem_valid <= 1'b0;
+        note_valid <= 1'b0;
+      end
+      if (issue_memory) begin
+        tgt_mem_valid <= 1'b1;
+        tgt_mem_write <= issue_write;
+        tgt_mem_lock <= issue_lock;
+        tgt_mem_addr <= issue_addr;
+      end
+      if (fetch_low_step) begin
+        result_carry <= low_carry;
+      end
+      if (issue_note) begin
+        note_valid <= 1'b1;
+        note_ack <= issue_ack;
+        note_error <= issue_error;
+        if (state == SERVE_HEADER) begin
+          note_dest <= head_flit[HDR_SRC_MSB:HDR_SRC_LSB];
+          note_tag <= head_flit[HDR_TAG_MSB:HDR_TAG_LSB];
+        end else begin
+          note_dest <= packet_source;
+          note_tag <= packet_tag;
+        end
+      end
+    end
+  end
+
+  // MEMORY ACCOUNTING
+  // An ack is marked with the count of writes accepted up to its own, and
+  // leaves once the controller has taken that many.
+  logic       read_accepted;
+  logic       write_accepted;
+  logic [7:0] writes_accepted;
+  logic [7:0] writes_taken;
+  logic [7:0] write_mark;
+
+  assign read_accepted = tgt_mem_valid && tgt_mem_ready && !tgt_mem_write;
+  assign write_accepted = tgt_mem_valid && tgt_mem_ready && tgt_mem_write;
+  assign write_mark = writes_accepted + 8'(write_accepted);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      replies_reserved <= '0;
+      reads_in_flight <= '0;
+      writes_accepted <= 8'h00;
+      writes_taken <= 8'h00;
+    end else begin
+      replies_reserved <= replies_reserved + (REPLY_INDEX_BITS + 1)'(issue_note) - (REPLY_INDEX_BITS + 1)'(meta_pop);
+      reads_in_flight <= reads_in_flight + (REPLY_INDEX_BITS + 1)'(read_accepted) - (REPLY_INDEX_BITS + 1)'(tgt_mem_rvalid);
+      writes_accepted <= write_mark;
+      if (tgt_mem_taken) begin
+        writes_taken <= writes_taken + 1'b1;
+      end
+    end
+  end
+
+  // REPLY QUEUE
+  // {ack, error, dest, tag, write mark}; a reply without error takes the
+  // next read data.
+  logic [25:0]                 meta_entry [REPLY_DEPTH];
+  logic [REPLY_INDEX_BITS-1:0] meta_write_index;
+  logic [REPLY_INDEX_BITS-1:0] meta_read_index;
+  logic [REPLY_INDEX_BITS:0]   meta_count;
+  logic                        meta_push;
+  logic                        front_ack;
+  logic                        front_error;
+  logic [7:0]                  front_dest;
+  logic [7:0]                  front_tag;
+  logic [7:0]                  front_mark;
+  logic [7:0]                  front_untaken;
+  logic                        front_written;
+
+  assign meta_push = slot_done && note_valid;
+  assign {front_ack, front_error, front_dest, front_tag, front_mark} = meta_entry[meta_read_index];
+  assign front_untaken = front_mark - writes_taken;
+  assign front_written = front_untaken == 8'h00 || front_untaken[7];
+
+  always_ff @(posedge clk) begin
+    if (meta_push) begin
+      meta_entry[meta_write_index] <= {note_ack, note_error, note_dest, note_tag, write_mark};
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      meta_write_index <= '0;
+      meta_read_index <= '0;
+      meta_count <= '0;
+    end else begin
+      if (meta_push) begin
+        meta_write_index <= meta_write_index + 1'b1;
+      end
+      if (meta_pop) begin
+        meta_read_index <= meta_read_index + 1'b1;
+      end
+      meta_count <= meta_count + (REPLY_INDEX_BITS + 1)'(meta_push) - (REPLY_INDEX_BITS + 1)'(meta_pop);
+    end
+  end
+
+  // READ DATA QUEUE
+  logic [63:0]                 data_entry [REPLY_DEPTH];
+  logic [REPLY_INDEX_BITS-1:0] data_write_index;
+  logic [REPLY_INDEX_BITS-1:0] data_read_index;
+  logic [REPLY_INDEX_BITS:0]   data_count;
+  logic                        data_pop;
+
+  for (genvar i = 0; i < REPLY_DEPTH; i++) begin : g_data_entry
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (tgt_mem_rvalid && data_write_index == REPLY_INDEX_BITS'(i)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= tgt_mem_rdata;
+    end
+
+    assign data_entry[i] = entry;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      data_write_index <= '0;
+      data_read_index <= '0;
+      data_count <= '0;
+    end else begin
+      if (tgt_mem_rvalid) begin
+        data_write_index <= data_write_index + 1'b1;
+      end
+      if (data_pop) begin
+        data_read_index <= data_read_index + 1'b1;
+      end
+      data_count <= data_count + (REPLY_INDEX_BITS + 1)'(tgt_mem_rvalid) - (REPLY_INDEX_BITS + 1)'(data_pop);
+    end
+  end
+
+  // REPLY OUTPUT
+  // A reply header waits until its data is here, so the two flits leave
+  // back to back.
+  logic        reply_second;
+  logic        reply_advance;
+  logic        header_go;
+  logic [63:0] header_flit;
+  logic        reply_clk;
+
+  assign reply_advance = !reply_valid || reply_ready;
+  assign header_go = !reply_second && meta_count != '0 && (front_ack ? front_written : front_error || data_count != '0);
+  assign meta_pop = reply_advance && (reply_second || (header_go && front_ack));
+  assign data_pop = reply_advance && reply_second && !front_error;
+
+  always_comb begin
+    header_flit = '0;
+    header_flit[HDR_TYPE_MSB:HDR_TYPE_LSB] = front_ack ? MSG_ACK : MSG_REPLY;
+    header_flit[HDR_DEST_MSB:HDR_DEST_LSB] = front_dest;
+    header_flit[HDR_SRC_MSB:HDR_SRC_LSB] = cfg_route;
+    if (!front_ack) begin
+      header_flit[HDR_TAG_MSB:HDR_TAG_LSB] = front_tag;
+    end
+    header_flit[HDR_ERROR_BIT] = front_error;
+  end
+
+  clock_gate u_reply_gate (
+    .clk     (clk),
+    .enable  (reply_advance && (reply_second || header_go)),
+    .scan_en (scan_en),
+    .gclk    (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    if (reply_second) begin
+      reply_flit <= front_error ? 64'h0 : data_entry[data_read_index];
+    end else begin
+      reply_flit <= header_flit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reply_valid <= 1'b0;
+      reply_tail <= 1'b0;
+      reply_second <= 1'b0;
+    end else if (reply_advance) begin
+      reply_valid <= reply_second || header_go;
+      if (reply_second) begin
+        reply_tail <= 1'b1;
+        reply_second <= 1'b0;
+      end else if (header_go) begin
+        reply_tail <= front_ack;
+        reply_second <= !front_ack;
+      end
+    end
+  end
+
+endmodule
