@@ -15,6 +15,7 @@
     "rtl/count_bank.sv",
     "rtl/count_table.sv",
     "rtl/network_interface.sv",
+    "rtl/receive_staging.sv",
     "rtl/target_service.sv",
     "rtl/memory_port.sv",
     "rtl/descriptor_store.sv",

@@ -495,7 +495,6 @@ module gaur_bte #(
     .reset_n            (reset_n),
     .scan_en            (scan_en),
     .cfg_route          (cfg_route),
-    .quiet              (quiet),
     .engine_open        (engine_open),
     .fence_global_hold  (fence_global_hold),
     .desc_cfg_valid     (desc_cfg_valid),
