@@ -28,7 +28,7 @@ module send_staging
   output logic        bte_tail
 );
 
-  localparam int FLIT_SLOTS = 4;
+  localparam int FLIT_SLOTS = 5;
 
   // STAGING WRITE
   // Rows are filled in order, so a block always occupies eight aligned rows.
@@ -114,9 +114,11 @@ module send_staging
   logic       stage3_header;
   logic       stage3_tail;
 
-  // Every flit in the read pipeline has a slot waiting for it.
+  // Every flit in the read pipeline has a slot waiting for it. The check
+  // leaves out this cycle's pop, because bte_ready is decided behind the
+  // coalescer's cycle 4; the fifth slot keeps one flit per cycle.
   assign credit = 4'(slot_count) + 4'(stage1_valid) + 4'(stage2_valid) + 4'(stage3_valid)
-               < 4'(FLIT_SLOTS) + 4'(pop);
+               < 4'(FLIT_SLOTS);
   assign header_issue = !in_block && headers_left != 16'd0 && staged_blocks != 6'd0 && credit;
   assign data_issue = in_block && credit;
 
@@ -215,8 +217,8 @@ module send_staging
   // FLIT SLOTS
   // A header waits at the head while a global fence holds, so the fence
   // counts no block that it does not wait for.
-  logic [1:0]            slot_write;
-  logic [1:0]            slot_read;
+  logic [2:0]            slot_write;
+  logic [2:0]            slot_read;
   logic [63:0]           slot_flit [FLIT_SLOTS];
   logic [FLIT_SLOTS-1:0] slot_tail;
   logic [FLIT_SLOTS-1:0] slot_header;
@@ -229,7 +231,7 @@ module send_staging
 
     clock_gate u_slot_gate (
       .clk     (clk),
-      .enable  (stage3_valid && slot_write == 2'(i)),
+      .enable  (stage3_valid && slot_write == 3'(i)),
       .scan_en (scan_en),
       .gclk    (clock)
     );
@@ -252,15 +254,15 @@ module send_staging
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      slot_write <= 2'd0;
-      slot_read <= 2'd0;
+      slot_write <= 3'd0;
+      slot_read <= 3'd0;
       slot_count <= 3'd0;
     end else begin
       if (stage3_valid) begin
-        slot_write <= slot_write + 2'd1;
+        slot_write <= slot_write == 3'(FLIT_SLOTS - 1) ? 3'd0 : slot_write + 3'd1;
       end
       if (pop) begin
-        slot_read <= slot_read + 2'd1;
+        slot_read <= slot_read == 3'(FLIT_SLOTS - 1) ? 3'd0 : slot_read + 3'd1;
       end
       slot_count <= slot_count + 3'(stage3_valid) - 3'(pop);
     end
