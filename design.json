@@ -29,11 +29,22 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "gaur_bte_tb",
-    "files": ["tb/gaur_bte_tb.sv"],
+    "files": ["tb/gaur_bte_tb_pkg.sv", "tb/tb_memory.sv", "tb/tb_bridge.sv", "tb/tb_network.sv", "tb/gaur_bte_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=fence +seed=2",
+      "+test=coalesce +seed=3",
+      "+test=target +seed=4",
+      "+test=config +seed=5",
+      "+test=reset +seed=6 +verilator+rand+reset+2",
+      "+test=timeout +seed=7",
+      "+test=stress +seed=8",
+      "+test=stress +seed=9"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/gaur_bte_model.py",
