@@ -11,7 +11,7 @@ module count_bank (
   input  logic        event_valid,
   input  logic [7:0]  event_route,
 
-  // requests for the cycles without an increment
+  // requests for a read slot, ahead of the increments
   input  logic        set_request,
   input  logic        fence_request,
   input  logic [7:0]  fence_route,
@@ -63,11 +63,20 @@ module count_bank (
   logic [15:0] macro_rdata;
 
   // SLOT SELECTION
+  // A request takes the slot ahead of an increment arriving in the same
+  // cycle, which waits in the deferred register and goes first in the next
+  // cycle. A request therefore waits only while that register is full, which
+  // needs a cycle without an increment to clear, and no increment is lost.
+  logic        deferred_valid;
+  logic [7:0]  deferred_route;
+  logic        request_valid;
   logic        slot_valid;
   logic [1:0]  slot_operation;
   logic [7:0]  slot_route;
   logic        capture_writes;
   logic        slot_meets_write;
+
+  assign request_valid = set_request || fence_request || config_request;
 
   always_comb begin
     slot_valid = 1'b0;
@@ -77,8 +86,9 @@ module count_bank (
     fence_taken = 1'b0;
     config_taken = 1'b0;
     if (!walk) begin
-      if (event_valid) begin
+      if (deferred_valid) begin
         slot_valid = 1'b1;
+        slot_route = deferred_route;
       end else if (set_request) begin
         slot_valid = 1'b1;
         slot_operation = OPERATION_SET;
@@ -94,7 +104,19 @@ module count_bank (
         slot_operation = OPERATION_CONFIG;
         slot_route = config_route;
         config_taken = 1'b1;
+      end else if (event_valid) begin
+        slot_valid = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      deferred_valid <= 1'b0;
+      deferred_route <= 8'd0;
+    end else begin
+      deferred_valid <= !walk && event_valid && (deferred_valid || request_valid);
+      deferred_route <= event_route;
     end
   end
 

@@ -179,11 +179,46 @@ module remote_load_path
   logic        queue_push;
 
   assign head_valid = (tag_count != 9'd0);
-  assign head_arrived = arrived[tag_head];
-  assign head_failed = failed[tag_head];
   assign head_claimed = receive_accept && !receive_header && (receive_tag == tag_head);
   assign head_timeout = head_valid && !head_arrived && !head_claimed && head_expired;
   assign head_retire = head_valid && (head_arrived || head_timeout) && ((credit_count != 2'd0) || queue_push);
+
+  // HEAD LOOKAHEAD
+  // The head's two bits are registered a cycle ahead, from the current and
+  // the following tag, so the 256-way selects start from flops and only a
+  // two-way select waits for the retire decision. Updates in this cycle to
+  // the tag that will be the head are taken over as the bits themselves take
+  // them.
+  logic [7:0] head_following;
+  logic [7:0] head_next;
+  logic       lookahead_arrived;
+  logic       lookahead_failed;
+
+  assign head_following = tag_head + 8'd1;
+  assign head_next = head_retire ? head_following : tag_head;
+
+  always_comb begin
+    lookahead_arrived = head_retire ? arrived[head_following] : arrived[tag_head];
+    lookahead_failed = head_retire ? failed[head_following] : failed[tag_head];
+    if (data_accept && (receive_tag == head_next)) begin
+      lookahead_arrived = 1'b1;
+      lookahead_failed = receive_error;
+    end
+    if (tag_request && (tag_next == head_next)) begin
+      lookahead_arrived = tag_local_error;
+      lookahead_failed = tag_local_error;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      head_arrived <= 1'b0;
+      head_failed <= 1'b0;
+    end else begin
+      head_arrived <= lookahead_arrived;
+      head_failed <= lookahead_failed;
+    end
+  end
 
   // The timer restarts whenever a new tag becomes the head.
   always_ff @(posedge clk or negedge reset_n) begin
