@@ -170,6 +170,12 @@ module count_table (
   end
 
   // FENCE SEQUENCE
+  // The hold reaches the block engine in the start cycle itself, so no header
+  // accepted on that cycle's closing edge escapes the sample.
+  logic global_hold;
+
+  assign fence_global_hold = global_hold || ((fence_state == FENCE_IDLE) && fence_start && fence_global);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       fence_state <= FENCE_IDLE;
@@ -180,7 +186,7 @@ module count_table (
       sample_known <= 1'b0;
       completion_known <= 1'b0;
       fence_done <= 1'b0;
-      fence_global_hold <= 1'b0;
+      global_hold <= 1'b0;
       fence_waiting <= 1'b0;
       ev_fence_timeout <= 1'b0;
     end else begin
@@ -212,7 +218,7 @@ module count_table (
             completion_known <= 1'b0;
             if (fence_global) begin
               fence_state <= FENCE_GLOBAL;
-              fence_global_hold <= 1'b1;
+              global_hold <= 1'b1;
             end else begin
               fence_state <= FENCE_NODE;
               issue_read_request <= 1'b1;
@@ -239,7 +245,7 @@ module count_table (
             fence_state <= FENCE_IDLE;
             fence_done <= 1'b1;
             fence_waiting <= 1'b0;
-            fence_global_hold <= 1'b0;
+            global_hold <= 1'b0;
             ev_fence_timeout <= !global_met;
           end
         end
@@ -275,7 +281,7 @@ module count_table (
 
   // FENCE TIMER
   // The wait is counted from the sample, which for a node fence is the
-  // issue table's read.
+  // issue table's read. A TIMEOUT of zero turns the timeout off.
   logic fence_counting;
 
   assign fence_counting = (fence_state == FENCE_GLOBAL) || ((fence_state == FENCE_NODE) && sample_known);
@@ -291,7 +297,7 @@ module count_table (
       if (fence_timer != 24'hFF_FFFF) begin
         fence_timer <= fence_timer + 24'd1;
       end
-      fence_expired <= (fence_timer >= cfg_timeout);
+      fence_expired <= (cfg_timeout != 24'd0) && (fence_timer >= cfg_timeout);
     end
   end
 

@@ -220,7 +220,8 @@ module remote_load_path
     end
   end
 
-  // The timer restarts whenever a new tag becomes the head.
+  // The timer restarts whenever a new tag becomes the head. A TIMEOUT of
+  // zero turns the timeout off.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       head_timer <= 24'd0;
@@ -232,7 +233,7 @@ module remote_load_path
       if (head_timer != 24'hFF_FFFF) begin
         head_timer <= head_timer + 24'd1;
       end
-      head_expired <= (head_timer >= cfg_timeout);
+      head_expired <= (cfg_timeout != 24'd0) && (head_timer >= cfg_timeout);
     end
   end
 
