@@ -1,0 +1,487 @@
+// Bridge requests through the node map to the store coalescer.
+module request_mapper
+  import gaur_bte_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+  input  logic         engine_open,
+  input  logic         init_walk,
+  input  logic [7:0]   init_index,
+
+  // PROCESSOR BRIDGE
+  input  logic         pb_req_valid,
+  output logic         pb_req_ready,
+  input  logic [2:0]   pb_req_op,
+  input  logic [39:0]  pb_req_addr,
+  input  logic [63:0]  pb_req_data,
+
+  // NODE-MAP WINDOW
+  input  logic         nm_cfg_valid,
+  input  logic         nm_cfg_write,
+  input  logic [7:0]   nm_cfg_index,
+  input  logic [1:0]   nm_cfg_word,
+  input  logic [127:0] nm_cfg_wdata,
+  output logic         nm_cfg_done,
+  output logic [31:0]  nm_cfg_rdata,
+
+  // BLOCK ENGINE LOOKUP
+  input  logic         lookup_valid,
+  output logic         lookup_ready,
+  input  logic [7:0]   lookup_node,
+  output logic         lookup_done,
+  output logic         lookup_entry_valid,
+  output logic [7:0]   lookup_route,
+  output logic [7:0]   lookup_key,
+  output logic [28:0]  lookup_base,
+  output logic [29:0]  lookup_size,
+
+  // MAPPED REQUEST
+  output logic         map_valid,
+  input  logic         map_ready,
+  output logic [2:0]   map_op,
+  output logic [7:0]   map_route,
+  output logic [7:0]   map_key,
+  output logic [28:0]  map_addr,
+  output logic [63:0]  map_data,
+  output logic         map_error
+);
+
+  // owner of a node-map read as it moves down cycles 2 and 3
+  localparam logic [1:0] READ_NONE = 2'd0;
+  localparam logic [1:0] READ_BRIDGE = 2'd1;
+  localparam logic [1:0] READ_CONFIG = 2'd2;
+  localparam logic [1:0] READ_LOOKUP = 2'd3;
+
+  // INPUT REGISTER AND SKID BUFFER
+  logic        input_valid;
+  logic [2:0]  input_op;
+  logic [7:0]  input_node;
+  logic [28:0] input_offset;
+  logic [63:0] input_data;
+  logic        skid_valid;
+  logic [2:0]  skid_op;
+  logic [7:0]  skid_node;
+  logic [28:0] skid_offset;
+  logic [63:0] skid_data;
+  logic        input_moves;
+  logic        input_free;
+  logic        take_skid;
+  logic        accept;
+  logic        next_input_valid;
+  logic [7:0]  next_input_node;
+  logic        next_skid_valid;
+  logic        input_clock;
+  logic        skid_clock;
+
+  // NODE-MAP PORT
+  logic         node_read;
+  logic [3:0]   node_write;
+  logic [7:0]   node_addr;
+  logic [127:0] node_wdata;
+  logic [127:0] node_rdata;
+  logic [1:0]   read_kind;       // owner of the read sampled at the next edge
+  logic         wdata_load;
+  logic         wdata_clock;
+
+  // PORT REQUESTERS
+  logic         config_issued;
+  logic         config_pending;
+  logic         config_write_now;
+  logic         config_read_now;
+  logic [1:0]   config_word;
+  logic         lookup_held;
+  logic         lookup_issued;
+  logic         lookup_pending;
+  logic [7:0]   lookup_node_held;
+  logic         lookup_now;
+  logic         bridge_now;
+  logic [1:0]   next_read_kind;
+
+  // CYCLE 2
+  logic         flow;            // cycles 1 to 3 move at the next edge
+  logic         flow_next;
+  logic [1:0]   fetch_kind;
+  logic [2:0]   fetch_op;
+  logic [28:0]  fetch_offset;
+  logic [63:0]  fetch_data;
+  logic         fetch_clock;
+
+  // CYCLE 3
+  logic [1:0]   check_kind;
+  logic [2:0]   check_op;
+  logic [28:0]  check_offset;
+  logic [63:0]  check_data;
+  logic [127:0] entry;
+  logic         check_load;
+  logic         check_clock;
+  logic         entry_valid;
+  logic [7:0]   entry_route;
+  logic [7:0]   entry_key;
+  logic [28:0]  entry_base;
+  logic [29:0]  entry_size;
+  logic         offset_inside;
+  logic [28:0]  result_addr;
+  logic         result_error;
+  logic         result_valid;
+
+  // OUTPUT REGISTER AND HOLD REGISTER
+  logic         map_take;
+  logic         hold_valid;
+  logic         next_hold_valid;
+  logic [2:0]   hold_op;
+  logic [7:0]   hold_route;
+  logic [7:0]   hold_key;
+  logic [28:0]  hold_addr;
+  logic [63:0]  hold_data;
+  logic         hold_error;
+  logic         map_load;
+  logic         hold_load;
+  logic         map_clock;
+  logic         hold_clock;
+
+  // address bits below the word are ignored
+  logic [2:0]   unused_byte_bits;
+
+  assign unused_byte_bits = pb_req_addr[2:0];
+
+  // INPUT STEERING
+  // The request in the input register leaves on the edge that samples its node-map read.
+  assign input_moves = read_kind == READ_BRIDGE;
+  assign input_free = !input_valid || input_moves;
+  assign take_skid = input_free && skid_valid;
+  assign accept = pb_req_valid && pb_req_ready;
+
+  always_comb begin
+    next_input_valid = input_valid;
+    next_input_node = input_node;
+    if (take_skid) begin
+      next_input_valid = 1'b1;
+      next_input_node = skid_node;
+    end else if (input_free) begin
+      next_input_valid = accept;
+      next_input_node = pb_req_addr[39:32];
+    end
+  end
+
+  always_comb begin
+    next_skid_valid = skid_valid;
+    if (skid_valid) begin
+      next_skid_valid = !input_free;
+    end else if (!input_free) begin
+      next_skid_valid = accept;
+    end
+  end
+
+  // OUTPUT HOLD AND FLOW
+  // A result that meets a stalled output register waits in the hold register, and
+  // cycles 1 to 3 stop one edge later, so map_ready reaches only a few flops.
+  assign map_take = !map_valid || map_ready;
+  assign result_valid = flow && check_kind == READ_BRIDGE;
+  assign next_hold_valid = !map_take && (hold_valid || result_valid);
+  assign flow_next = !next_hold_valid;
+
+  // PORT ARBITRATION
+  // The walk comes first, then the AHB window, the block engine and the bridge.
+  // A read is issued only when the pipeline moves on the following edge, so the
+  // macro output stays put until cycle 3 has captured it.
+  assign config_pending = nm_cfg_valid && !config_issued && !init_walk;
+  assign lookup_pending = lookup_held && !lookup_issued && !init_walk;
+  assign config_write_now = config_pending && nm_cfg_write;
+  assign config_read_now = config_pending && !nm_cfg_write && flow_next;
+  assign lookup_now = !config_pending && lookup_pending && flow_next;
+  assign bridge_now = !init_walk && !config_pending && !lookup_pending && flow_next && next_input_valid;
+
+  always_comb begin
+    next_read_kind = READ_NONE;
+    if (config_read_now) begin
+      next_read_kind = READ_CONFIG;
+    end else if (lookup_now) begin
+      next_read_kind = READ_LOOKUP;
+    end else if (bridge_now) begin
+      next_read_kind = READ_BRIDGE;
+    end
+  end
+
+  // NODE-MAP PORT REGISTERS
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      node_read <= 1'b0;
+      node_write <= 4'b0000;
+      node_addr <= 8'd0;
+      read_kind <= READ_NONE;
+    end else begin
+      node_read <= next_read_kind != READ_NONE;
+      read_kind <= next_read_kind;
+      if (init_walk) begin
+        node_write <= 4'b0001;
+        node_addr <= init_index;
+      end else if (config_pending) begin
+        node_write <= {4{config_write_now}};
+        node_addr <= nm_cfg_index;
+      end else if (lookup_pending) begin
+        node_write <= 4'b0000;
+        node_addr <= lookup_node_held;
+      end else begin
+        node_write <= 4'b0000;
+        node_addr <= next_input_node;
+      end
+    end
+  end
+
+  // The walk writes a zero word 0, which clears the valid bit.
+  assign wdata_load = init_walk || config_write_now;
+
+  clock_gate u_wdata_gate (
+    .clk     (clk),
+    .enable  (wdata_load),
+    .scan_en (scan_en),
+    .gclk    (wdata_clock)
+  );
+
+  always_ff @(posedge wdata_clock) begin
+    node_wdata[127:32] <= nm_cfg_wdata[127:32];
+    node_wdata[31:0] <= init_walk ? 32'd0 : nm_cfg_wdata[31:0];
+  end
+
+  // NODE MAP
+  // entry word w lives in macro w
+  for (genvar w = 0; w < 4; w++) begin : g_node_map
+    sram_1p_256x32 u_node_map (
+      .clk   (clk),
+      .read  (node_read),
+      .write (node_write[w]),
+      .addr  (node_addr),
+      .wdata (node_wdata[32*w +: 32]),
+      .rdata (node_rdata[32*w +: 32])
+    );
+  end
+
+  // INPUT REGISTERS
+  clock_gate u_input_gate (
+    .clk     (clk),
+    .enable  (input_free),
+    .scan_en (scan_en),
+    .gclk    (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    if (skid_valid) begin
+      input_op <= skid_op;
+      input_offset <= skid_offset;
+      input_data <= skid_data;
+    end else begin
+      input_op <= pb_req_op;
+      input_offset <= pb_req_addr[31:3];
+      input_data <= pb_req_data;
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (!skid_valid && !input_free),
+    .scan_en (scan_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_op <= pb_req_op;
+    skid_node <= pb_req_addr[39:32];
+    skid_offset <= pb_req_addr[31:3];
+    skid_data <= pb_req_data;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      input_valid <= 1'b0;
+      input_node <= 8'd0;
+      skid_valid <= 1'b0;
+      pb_req_ready <= 1'b0;
+    end else begin
+      input_valid <= next_input_valid;
+      input_node <= next_input_node;
+      skid_valid <= next_skid_valid;
+      pb_req_ready <= engine_open && !next_skid_valid;
+    end
+  end
+
+  // AHB AND LOOKUP REQUESTERS
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      config_issued <= 1'b0;
+      config_word <= 2'd0;
+      lookup_held <= 1'b0;
+      lookup_issued <= 1'b0;
+      lookup_node_held <= 8'd0;
+    end else begin
+      if (nm_cfg_done) begin
+        config_issued <= 1'b0;
+      end else if (config_write_now || config_read_now) begin
+        config_issued <= 1'b1;
+        config_word <= nm_cfg_word;
+      end
+      if (lookup_valid && !lookup_held) begin
+        lookup_held <= 1'b1;
+        lookup_node_held <= lookup_node;
+      end else if (lookup_done) begin
+        lookup_held <= 1'b0;
+      end
+      if (lookup_now) begin
+        lookup_issued <= 1'b1;
+      end else if (lookup_done) begin
+        lookup_issued <= 1'b0;
+      end
+    end
+  end
+
+  assign lookup_ready = !lookup_held;
+
+  // CYCLE 2 REGISTERS
+  clock_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (flow),
+    .scan_en (scan_en),
+    .gclk    (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    fetch_op <= input_op;
+    fetch_offset <= input_offset;
+    fetch_data <= input_data;
+  end
+
+  // CYCLE 3 REGISTERS
+  // The entry flops take the macro outputs directly.
+  assign check_load = flow && fetch_kind != READ_NONE;
+
+  clock_gate u_check_gate (
+    .clk     (clk),
+    .enable  (check_load),
+    .scan_en (scan_en),
+    .gclk    (check_clock)
+  );
+
+  always_ff @(posedge check_clock) begin
+    check_op <= fetch_op;
+    check_offset <= fetch_offset;
+    check_data <= fetch_data;
+    entry <= node_rdata;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      flow <= 1'b1;
+      fetch_kind <= READ_NONE;
+      check_kind <= READ_NONE;
+    end else begin
+      flow <= flow_next;
+      if (flow) begin
+        fetch_kind <= read_kind;
+        check_kind <= fetch_kind;
+      end
+    end
+  end
+
+  // WINDOW CHECK
+  assign entry_valid = entry[0];
+  assign entry_route = entry[15:8];
+  assign entry_key = entry[23:16];
+  assign entry_base = entry[60:32];
+  assign entry_size = entry[93:64];
+  assign offset_inside = {1'b0, check_offset} < entry_size;
+  assign result_addr = entry_base + check_offset;
+
+  // A global fence does not depend on the entry of its address.
+  always_comb begin
+    case (check_op)
+      OP_FENCE_GLOBAL: result_error = 1'b0;
+      OP_FENCE_NODE:   result_error = !entry_valid;
+      default:         result_error = !entry_valid || !offset_inside;
+    endcase
+  end
+
+  // OUTPUT REGISTERS
+  assign map_load = map_take && (hold_valid || result_valid);
+  assign hold_load = !map_take && result_valid;
+
+  clock_gate u_map_gate (
+    .clk     (clk),
+    .enable  (map_load),
+    .scan_en (scan_en),
+    .gclk    (map_clock)
+  );
+
+  always_ff @(posedge map_clock) begin
+    if (hold_valid) begin
+      map_op <= hold_op;
+      map_route <= hold_route;
+      map_key <= hold_key;
+      map_addr <= hold_addr;
+      map_data <= hold_data;
+      map_error <= hold_error;
+    end else begin
+      map_op <= check_op;
+      map_route <= entry_route;
+      map_key <= entry_key;
+      map_addr <= result_addr;
+      map_data <= check_data;
+      map_error <= result_error;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_op <= check_op;
+    hold_route <= entry_route;
+    hold_key <= entry_key;
+    hold_addr <= result_addr;
+    hold_data <= check_data;
+    hold_error <= result_error;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      map_valid <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      if (map_take) begin
+        map_valid <= hold_valid || result_valid;
+      end
+      hold_valid <= next_hold_valid;
+    end
+  end
+
+  // WINDOW AND LOOKUP RESULTS
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      nm_cfg_done <= 1'b0;
+      nm_cfg_rdata <= 32'd0;
+      lookup_done <= 1'b0;
+      lookup_entry_valid <= 1'b0;
+      lookup_route <= 8'd0;
+      lookup_key <= 8'd0;
+      lookup_base <= 29'd0;
+      lookup_size <= 30'd0;
+    end else begin
+      nm_cfg_done <= config_write_now || (flow && check_kind == READ_CONFIG);
+      if (flow && check_kind == READ_CONFIG) begin
+        nm_cfg_rdata <= entry[32*config_word +: 32];
+      end
+      lookup_done <= flow && check_kind == READ_LOOKUP;
+      if (flow && check_kind == READ_LOOKUP) begin
+        lookup_entry_valid <= entry_valid;
+        lookup_route <= entry_route;
+        lookup_key <= entry_key;
+        lookup_base <= entry_base;
+        lookup_size <= entry_size;
+      end
+    end
+  end
+
+endmodule
