@@ -55,28 +55,34 @@ code  name              action                                      response
 
 Responses return in the order in which their requests were accepted. A load
 or fetch-and-op that fails the node-map check (entry not valid, offset outside
-the window) returns ``pb_rsp_error`` in its place in that order, and no
-message is sent. A store that fails the check is dropped and sets
-``ERROR.map``. A reply that carries the error bit (wrong protection key at the
-target) gives ``pb_rsp_error`` and sets ``ERROR.remote``. A write ack with the
-error bit only sets ``ERROR.remote``, since stores have no response. A load or fetch-and-op whose reply
-does not arrive within ``TIMEOUT`` cycles of reaching the head of the response
-order is answered with ``pb_rsp_error`` and sets ``ERROR.load_timeout``. Its
-tag is retired, and a reply that arrives for it later is dropped.
+the window) returns ``pb_rsp_error`` in its place in that order, without
+setting an ``ERROR`` bit, and no message is sent. A store that fails the check
+is dropped and sets ``ERROR.map``. A reply that carries the error bit (wrong
+protection key at the target) gives ``pb_rsp_error`` and sets
+``ERROR.remote``. A write ack with the error bit only sets ``ERROR.remote``,
+since stores have no response. A reply that is dropped (its tag not
+outstanding, or already answered) sets nothing.
+
+A load or fetch-and-op whose reply has not arrived ``TIMEOUT`` cycles after it
+reached the head of the response order is answered with ``pb_rsp_error`` and
+sets ``ERROR.load_timeout``. Its tag is retired, and a reply that arrives for
+it later is dropped.
 
 A fence holds ``pb_req_ready`` low, and holds every request accepted after it,
 until its condition is met. A request has completed when its reply (load,
 fetch-and-op) or the write ack of the block write that carried it (store) has
 arrived. Block writes of a descriptor transfer count in the same way, for the
-node they go to. A fence to an invalid node-map entry ends at once and sets
-``ERROR.map``. A fence that has waited ``TIMEOUT`` cycles for its completions
-ends and sets ``ERROR.fence_timeout``. Its completion count (the node's row of
+node they go to. A node fence to an invalid node-map entry ends at once and
+sets ``ERROR.map``. A global fence ignores its address and never reads the node
+map. A fence that has waited ``TIMEOUT`` cycles for its completions ends and
+sets ``ERROR.fence_timeout``. Its completion count (the node's row of
 the count table, or the global completion count) is then set to the issue
 count that the fence sampled.
 
 ``TIMEOUT`` must be above the network round trip, the longest time from the
 injection of a request to the arrival of its reply or ack. The reset value
 (0x10000 cycles) suits any network that meets the bound in the Reset section.
+A ``TIMEOUT`` of 0 turns both timeouts off.
 
 Memory controller (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +150,9 @@ irq_error            out    level, any ERROR bit and IRQ_ENABLE.error
 
 An access of another size than 32 bits, to an unaligned or unmapped address,
 or a write to a read-only register gets an ERROR response and changes
-nothing. Table accesses insert wait states.
+nothing. Every access has at least one wait state, and table accesses more.
+An ERROR response follows one wait state with OKAY and then takes its two
+cycles.
 
 Clock, reset and test (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,8 +190,10 @@ swap           7     0   2      as a load, then the operand flit
 
 Unused header bits are zero. The data flits of a block write are words 0 to 7
 of the block in order, and a word whose mask bit is clear is not written and
-is sent as zero. A reply's data flit is zero when its error bit is set. Every
-header carries ``NODE.route`` as its source.
+is sent as zero. A reply's data flit is zero when its error bit is set.
+Requests carry ``NODE.route`` as their source. A reply or write ack carries as
+its source the destination route of the request that it answers, so that it is
+counted against the right node even before ``NODE`` has been written.
 
 Incoming requests
 ~~~~~~~~~~~~~~~~~
@@ -202,8 +212,9 @@ block addresses in a request are local word addresses at this node.
 
 A request whose key differs from ``NODE.key`` touches no memory. It is answered
 with the error bit set (a reply with zero data, or a write ack) and sets
-``ERROR.target_key``. Incoming requests are served from the end of the table
-walk after a reset.
+``ERROR.target_key``. A packet of a response type (reply, write ack) that
+arrives on VC 0 is discarded whole. Incoming requests are served from the end
+of the table walk after a reset.
 
 Node map
 --------
@@ -252,13 +263,16 @@ engine is open after a reset (see Reset), and is ignored otherwise. The engine
 reads the descriptor and the node's entry. The descriptor fails, and sets
 ``ERROR.descriptor``, when the entry is invalid or when
 ``remote + 8 * length - 1`` is not below the window size. No block is then
-sent, and a failed descriptor ends its chain.
+sent, ``TRANSFER_DONE`` and ``IRQ_STATUS.done`` stay unchanged, and the chain
+ends. A descriptor of length 0 ends at once in the usual way, with its
+interrupt and its chain.
 
 Block i of a transfer (i from 0) is read from local word address
 ``local + 8 * i`` and sent as a block write to the entry's route with the
 entry's key, mask ``0xFF`` and the block address of word
 ``base + remote + 8 * i``. The transfer ends when its last block write has
-left on ``rt_inj_flit``. ``TRANSFER_DONE`` is then updated, ``IRQ_STATUS.done``
+left on ``rt_inj_flit``, and no new block header leaves while a global fence
+holds the engine. ``TRANSFER_DONE`` is then updated, ``IRQ_STATUS.done``
 is set if the descriptor asks for an interrupt, and ``next`` starts if the
 chain bit is set. Completion at the node is seen through a fence. Descriptors
 are not cleared by reset.
@@ -282,9 +296,10 @@ offset   name            type  reset       fields
                                            with its interrupt bit ends
 0x014    IRQ_ENABLE      RW    0           [0] done, [1] error
 0x018    QUIET_LEFT      RO    4096        [12:0] cycles left of the quiet time
-0x01C    FLUSH_IDLE      RW    64          [15:0] idle cycles before an open
-                                           block is flushed (0 never)
+0x01C    FLUSH_IDLE      RW    64          [15:0] idle time of an open block
+                                           in cycles (0 never), see below
 0x020    TIMEOUT         RW    0x10000     [23:0] request timeout in cycles
+                                           (0 off)
 0x024    TRANSFER        RW    0           write [5:0] starts that descriptor
                                            when idle, read [5:0] current,
                                            [8] busy
@@ -302,6 +317,14 @@ register, and the write to word 3 commits all four words in one cycle, while
 the request pipeline holds for that cycle. Word 3 must be written last. A
 read returns the stored entry. A write to ``TRANSFER`` while a transfer is
 running is ignored.
+
+An open block that receives no further store is flushed after an idle time
+set by ``FLUSH_IDLE``. Its flush starts between ``FLUSH_IDLE`` and
+5 x ceil(``FLUSH_IDLE`` / 4) cycles after the last store to it, and its block
+write then leaves as VC 0 allows. With ``FLUSH_IDLE`` at 0 an open block stays
+open until it is full, until fewer than two slots are free, or until a fence or
+a load or fetch-and-op to it flushes it. The engine has ``OPEN_BLOCKS`` slots
+(32 by default).
 
 Ordering
 --------
