@@ -36,8 +36,9 @@ First review
        been injected and counted. Only then does it sample the issue count,
        through the forwarding path, and it compares by signed 16-bit
        difference.
-     - ``+test=fence_after_stores`` (stores to node 5, fence, flag store to
-       node 6, node 5 delayed by the network model), protocol model
+     - ``+test=fence`` (stores to node 5, fence, flag store to node 6, node 5
+       delayed by the network model, and a load waiting for VC 0 credit),
+       protocol model
      - to be run
    * - R2
      - With address, read capture and sum registered, a read at edge e writes
@@ -48,8 +49,8 @@ First review
      - serious
      - All three increments in flight are forwarded by route, and a read never
        relies on a same-row write on the same edge.
-     - ``+test=count_forwarding`` (7, 9, 9, 7 on issue and completion),
-       count-table pipeline model
+     - ``+test=fence`` (headers, then replies and acks, from routes 7, 9, 9, 7
+       in consecutive cycles), count-table pipeline model
      - to be run
    * - R3
      - With 32 blocks open, store 33 misses and its word is written into the
@@ -61,8 +62,8 @@ First review
        Flushing starts when fewer than two are free. A request matching a
        flushing slot waits until it is free, which is after its eighth word is
        read. A store with no free slot stalls.
-     - ``+test=coalescer_eviction`` (scatter over more than 32 blocks, a store
-       and a load to the evicted block, random injection stalls)
+     - ``+test=coalesce`` (scatter over more than 32 blocks under injection
+       stalls, a store and a load to the evicted block)
      - to be run
    * - R4
      - The tag held the route and block address only. The node map cannot be
@@ -70,8 +71,8 @@ First review
        key.
      - serious
      - The tag holds route, key and block address (42 bits), all compared.
-     - ``+test=block_key`` (two node-map entries with different keys, checked
-       by the target's key check)
+     - ``+test=coalesce`` (two node-map entries to one node with different
+       keys, checked by the target's key check)
      - to be run
    * - R5
      - A swap on a lock word reads 1. During the controller's read latency the
@@ -80,8 +81,8 @@ First review
      - serious
      - Between a fetch-and-op's read grant and its write grant, the memory
        port grants no write from any requester.
-     - ``+test=fetch_atomic`` (controller model stalling reads, a fetch-and-op
-       and a block write to one word in arrival order)
+     - ``+test=target`` (a fetch-and-op and a block write to one word, reads
+       stalled long by the controller model)
      - to be run
    * - R6
      - A reset of the engine alone lost the credit of flits arriving during
@@ -94,9 +95,9 @@ First review
        tables, returns full credit, drops VC 1 flits for a 4,096-cycle quiet
        time and any reply whose tag is not outstanding, and keeps
        ``pb_req_ready`` low until both end.
-     - ``+test=reset_*`` (alone, in mid-traffic, at 16 cycles, from a random
-       state, stale replies after release, an access in the first cycle after
-       release)
+     - ``+test=reset`` (alone and in mid-traffic, at 16 cycles, from a random
+       state, stale replies after release, an access on every port in the
+       first cycle after release)
      - to be run
    * - R7
      - SRAM address and data hold is 0.85 to 1.03 ns at slow. A flop's 0.35 ns
@@ -126,7 +127,8 @@ First review
      - minor
      - A 128-bit holding register commits the entry in one cycle while the
        request pipeline holds.
-     - ``+test=entry_rewrite`` (an entry rewritten under traffic)
+     - ``+test=config`` (an entry rewritten under a stream of loads, with
+       words 0 to 2 alone and then the commit)
      - to be run
    * - R10
      - Sequential stores fill a block every 8 cycles but injection drains one
@@ -202,11 +204,14 @@ Second review
        block sent after the sample can stand in for one sent before it, and
        the fence ends early.
      - serious
-     - From a global fence's sample until its end, the block engine injects no
-       new block header. Node fences need no change, because one source and
+     - From a global fence's start until its end, the block engine injects no
+       new block header, and the fence waits for the live global issue count,
+       which also covers a header that passed just before the hold. Node
+       fences need no change, because one source and
        destination pair on one VC stays in order and targets serve in arrival
        order.
-     - ``+test=global_fence_transfer``, protocol model
+     - ``+test=fence`` (a global fence while a transfer to a fast node runs
+       and acks from a slow node are out), protocol model
      - to be run
    * - S2
      - After an engine reset the bridge still waits for loads issued before
@@ -214,7 +219,7 @@ Second review
      - serious
      - The bridge resets its request and response state with ``rst_n``, which
        cancels its outstanding loads and fetch-and-ops.
-     - ``+test=reset_*``, whose bridge model drops its outstanding requests on
+     - ``+test=reset``, whose bridge model drops its outstanding requests on
        reset and checks that no response appears for them
      - to be run
    * - S3
@@ -226,8 +231,8 @@ Second review
        its tag is retired. A fence ends with its completion count set to the
        sample. Both set an ``ERROR`` bit. ``TIMEOUT`` must exceed the network
        round trip.
-     - ``+test=peer_timeout`` (a peer that never replies, for a load and for a
-       fence)
+     - ``+test=timeout`` (a lost reply, a reply after the timeout, a lost ack
+       under a node fence and then a global fence)
      - to be run
    * - S4
      - A transfer started during the quiet time gets its acks dropped, so its
@@ -235,7 +240,7 @@ Second review
      - serious
      - No descriptor starts until the walk and the quiet time have ended.
        AHB table writes are accepted once the walk has ended.
-     - ``+test=quiet_transfer`` (a ``TRANSFER`` write during the quiet time is
+     - ``+test=timeout`` (a transfer started inside the quiet time is
        ignored)
      - to be run
    * - S5
@@ -244,5 +249,6 @@ Second review
      - serious
      - The fence holds cycle 4, and so every request accepted after it, until
        it ends.
-     - ``+test=fence_overtake``
+     - ``+test=fence`` (a swap right behind a node fence, a load right behind
+       a global fence)
      - to be run

@@ -89,8 +89,8 @@ VC 1 for responses. Neither direction has a ready signal, and the router must:
   may interleave, in either direction)
 - reset its port to the engine with ``rst_n``, which drops a partial packet in
   either direction and zeroes the credit it holds for this port
-- return its buffer depth for each VC as credit pulses on ``rt_inj_credit``
-  after that reset.
+- return its buffer depth for each VC, at most 255 flits, as credit pulses on
+  ``rt_inj_credit`` after that reset.
 
 Only the port to this engine is reset with ``rst_n``. The crossbar keeps
 carrying other nodes' traffic.
@@ -122,6 +122,9 @@ The second requirement keeps fetch-and-ops atomic. The engine grants no other
 write between a fetch-and-op's read and its write of a word, and the controller
 must keep that order at the word.
 
+The engine keeps at most 16 reads in flight, so the controller never holds
+more than 16 of its reads.
+
 AHB-Lite fabric
 ---------------
 
@@ -130,8 +133,9 @@ The configuration slave is AHB-Lite on ``clk``, with a 64 KB window
 
 - keep ``ahb_hsel`` low while ``rst_n`` is low
 - make only 32-bit accesses (any other size gets an ERROR response)
-- accept wait states, which the slave inserts on node-map, descriptor and
-  count-table accesses and, after a reset, until the table walk has ended.
+- accept wait states, at least one on every access, and more on node-map,
+  descriptor and count-table accesses and, after a reset, until the table walk
+  has ended.
 
 ``irq_done`` and ``irq_error`` are level outputs from flops and stay high until
 software clears their cause.

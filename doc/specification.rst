@@ -219,8 +219,10 @@ flushing   a flush starts                                  the header has been i
 A flush starts on any of these events:
 
 - the block is full (all 8 words valid)
-- fewer than two slots are free, for the oldest open block
-- the block has been idle for ``FLUSH_IDLE`` cycles (0 disables this)
+- fewer than two slots are spare, for the oldest open block (a spare slot is
+  free and not already chosen for the next allocation, or flushing)
+- no store to the block for an idle time set by ``FLUSH_IDLE`` (0 disables
+  this)
 - a fence, for the open blocks of its node, or all of them for a global fence
 - a RAW hit by a load or fetch-and-op.
 
@@ -234,6 +236,13 @@ words. A store that misses while no slot is free stalls cycle 4.
 A flushed block leaves as one block write. Its mask is the word-valid bits, the
 8 data flits follow the header with word 0 first, and a word that is not valid
 is sent as zero.
+
+The idle flush uses one timer for all slots. It ticks every
+ceil(``FLUSH_IDLE`` / 4) cycles, each open slot counts the ticks since its last
+store, and a slot is flushed on the fifth. A block therefore stays open at
+least ``FLUSH_IDLE`` cycles after its last store and at most
+5 x ceil(``FLUSH_IDLE`` / 4) cycles, with a 3-bit age per slot in place of a
+16-bit counter.
 
 Count table
 ~~~~~~~~~~~
@@ -263,47 +272,57 @@ matching write is sampled on the same edge as the read, the read is not relied
 on, since the macros give undefined data in that case. A sequence of headers to
 routes 7, 9, 9, 7 in consecutive cycles must end with both counts two higher.
 
-The table walk after reset writes zero into both tables through port A. AHB
-reads of the table share port B with the increments.
+The table walk after reset writes zero into both tables through port A. An AHB
+read or a fence sample takes port B ahead of an increment. The increment then
+waits one cycle in a deferred register and is never lost.
 
 Fence
 ~~~~~
 
 A fence is a request like any other and passes cycles 1 to 3 in order. A node
 fence takes its route from the node map, and a node fence to an invalid entry
-ends at once and sets ``ERROR.map``. A valid fence goes through these steps:
+ends at once and sets ``ERROR.map``. A global fence ignores its address and
+never fails the map check. A valid fence goes through these steps:
 
 #. In cycle 4 it starts the flush of the open blocks of its node (every open
    block, for a global fence) and holds cycle 4. Every request accepted after
    the fence, including one in the skid buffer, waits behind it.
 #. It waits until no slot of its node (any slot, for a global fence) is open or
-   flushing, and every VC 0 header accepted before it has left the injection
-   register and been counted. This is the point at which a marker placed in
-   the VC 0 queue behind every earlier request would reach the head.
-#. The count table samples the node's issue count (the global issue count, for
-   a global fence) through its forwarding path, including an issue in that
-   same cycle.
-#. The fence waits until the completion count minus the sample, as a signed
+   flushing and the packet on the coalescer's output has left. The network
+   interface buffers no VC 0 flit, so every earlier header has then left the
+   injection register, and the fence starts the count table's service. This
+   is the point at which a marker placed in the VC 0 queue behind every
+   earlier request would reach the head.
+#. A node fence samples its node's issue count in the next cycle, through the
+   forwarding path, so the sample includes every issue up to the start cycle.
+   It then waits until the completion count minus the sample, as a signed
    16-bit difference, is zero or more. The signed compare stops a spurious
    completion from holding the bridge for a whole wrap of the count.
-#. The fence ends and cycle 4 is released.
+#. A global fence raises ``fence_global_hold`` in its start cycle and waits
+   until the global completion count reaches the live global issue count,
+   which also covers a block header that passed just before the hold. It keeps
+   the issue count of its start cycle as its sample.
+#. The fence ends and cycle 4 is released. A fence takes at least 5 cycles
+   from its start.
 
 A node fence is sound because replies and acks from one node come back in the
 order of the requests. The target serves its VC 0 requests in arrival order and
 the router keeps the order of each source and destination pair, so when the
 completions reach the sample, every request issued before the sample has
-completed. Sampling at step 3, rather than waiting for the counts to be equal,
-keeps a running block transfer to the same node from starving the fence.
+completed. Sampling, rather than waiting for the counts to be equal, keeps a
+running block transfer to the same node from starving the fence.
 
 Completions from different nodes can return out of order, so a global fence
-could count an ack for a later block in place of an earlier one. From a global
-fence's sample until its end, the block engine therefore injects no new block
-header (``fence_global_hold``). The bridge and the coalescer issue nothing in
+that compared against a sample could count an ack for a later block in place
+of an earlier one. From a global fence's start until its end, the block engine
+therefore injects no new block header (``fence_global_hold``), and the fence
+compares against the live count. The bridge and the coalescer issue nothing in
 that time, because cycle 4 is held and every open block has been flushed.
 
-A fence that waits ``TIMEOUT`` cycles after its sample also ends. Its
-completion count (the node's row, or the global count) is set to the sample,
-and ``ERROR.fence_timeout`` is set. Section `Reset and initialization`_ gives
+A fence that waits ``TIMEOUT`` cycles after its sample also ends, unless
+``TIMEOUT`` is 0, which turns the timeout off. Its completion count (the node's
+row, or the global count) is set to the sample, and ``ERROR.fence_timeout`` is
+set. Section `Reset and initialization`_ gives
 the reason and the bound on ``TIMEOUT``.
 
 Remote load path
@@ -314,51 +333,63 @@ that leaves cycle 4, and a request waits in cycle 4 while all 256 are
 outstanding. The reorder buffer (two ``sram_2p_256x32``) is indexed by tag, and
 each tag has an arrived bit and an error bit in flops.
 
-A reply is accepted only if its tag is outstanding and has not yet arrived. Its
-data flit is written into the reorder buffer and the tag is marked. Any other
-reply is dropped. The head of the ring is returned to the bridge once it has
-arrived. The reorder buffer is read ahead, so a run of arrived entries returns
-one per cycle through the output register and its skid buffer.
+A reply is accepted only if its tag is outstanding and has not yet arrived.
+Its completion is counted when its header is accepted, its data flit is
+written into the reorder buffer, and the tag is marked. Any other reply is
+dropped, with no completion and no error. The head of the ring is returned to
+the bridge once it has arrived, and its tag is retired as it moves into the
+read-ahead queue. A run of arrived entries returns one per cycle through that
+queue, the output register and its skid buffer, and the first response
+appears 5 cycles after its reply's data flit.
 
-When the head has waited ``TIMEOUT`` cycles, counted from the cycle it became
-the head, it is answered with ``pb_rsp_error`` and its tag is retired. A reply
-that arrives for it later is no longer outstanding and is dropped.
-``ERROR.load_timeout`` is set.
+When the head has waited ``TIMEOUT`` cycles without its reply, counted from the
+cycle it became the head, it is answered with ``pb_rsp_error`` and its tag is
+retired. A reply that arrives for it later is no longer outstanding and is
+dropped. ``ERROR.load_timeout`` is set. A ``TIMEOUT`` of 0 turns this off.
 
 Target service
 ~~~~~~~~~~~~~~
 
-Incoming VC 0 packets are served one at a time in arrival order, and their
-memory requests go to the memory port in the same order. Every request must
-carry the local key (``NODE.key``). A request with another key touches no
-memory, is answered with the error bit set (a reply with zero data, or an ack)
-and sets ``ERROR.target_key``.
+Incoming VC 0 packets are staged in the receive staging buffer (two
+``sram_2p_256x32``, room for several packets) and served one at a time in
+arrival order. Their memory requests go to the memory port in the same order.
+Every request must carry the local key (``NODE.key``). A request with another
+key touches no memory, is answered with the error bit set (a reply with zero
+data, or an ack) and sets ``ERROR.target_key``. A packet of a response type
+that arrives on VC 0 is consumed up to its tail and discarded.
 
 - A load reads the word and sends a reply with the tag of the request.
-- A fetch-and-op reads the word with the memory port's lock set, computes the
-  new value (add, and, or, swap), writes it, and replies with the old value.
-- A block write is staged in the receive staging buffer (two
-  ``sram_2p_256x32``, room for several blocks), and its valid words are written
-  to memory in order. The ack is sent once the memory port has accepted every
-  write of the block.
+- A fetch-and-op waits until every earlier target read has returned, reads the
+  word with the memory port's lock set, computes the new value (add, and, or,
+  swap), writes it, and replies with the old value.
+- A block write has its valid words written to memory in order. The ack is
+  sent once the memory controller has taken every write of the block. The
+  memory port reports each target write that the controller takes
+  (``tgt_mem_taken``), because the port's own two-entry output stage accepts
+  writes before the controller does.
 
-Replies and acks go out on VC 1 with the requester's route as the destination
-and ``NODE.route`` as the source.
+Replies and acks go out on VC 1 with the request's source as their
+destination and the request's destination as their source. Taking the source
+from the request, rather than from ``NODE.route``, keeps completions counted
+against the right row at the requester even before software has written
+``NODE``. Up to 4 replies and acks can be waiting for injection at once.
 
 Memory port
 ~~~~~~~~~~~
 
 The memory port puts the block engine's reads and the target service's reads
-and writes onto ``mc_req_*`` from output registers, in order for each
-requester. Read data returns from the controller in request order, and the port
-hands it to the requester of each read in the same order. ``mc_rd_ready`` comes
-from a flop.
+and writes onto ``mc_req_*`` through a two-entry output stage, in order for
+each requester and round robin between the two when both request. At most 16
+reads are in flight in the controller. Read data returns from the controller
+in request order, and the port hands it to the requester of each read in the
+same order. ``mc_rd_ready`` comes from a flop, low in reset and high after it.
 
 A fetch-and-op's read carries a lock. From the grant of that read until the
-grant of the target's next write, the port grants no write from any other
-requester. With the controller keeping the order of requests to one address,
-the fetch-and-op is atomic against every remote access, and a block write and a
-fetch-and-op to the same word take effect in arrival order.
+grant of the target's next write, the port grants only the target, so the
+block engine's reads wait. With the target issuing nothing else in between and
+the controller keeping the order of requests to one address, the fetch-and-op
+is atomic against every remote access, and a block write and a fetch-and-op to
+the same word take effect in arrival order.
 
 Block engine
 ~~~~~~~~~~~~
@@ -375,7 +406,8 @@ a remote address from the window base and the descriptor's offset. The
 transfer ends when its last block write has been injected. The engine then
 updates ``TRANSFER_DONE``, sets ``IRQ_STATUS.done`` if the descriptor asks for
 an interrupt, and starts ``next`` if the chain bit is set. A failed descriptor
-ends its chain.
+changes neither ``TRANSFER_DONE`` nor ``IRQ_STATUS`` and ends its chain. A
+descriptor of length 0 ends at once in the usual way.
 
 The address generators drive ``mc_req_addr`` from a flop and compute the next
 address one cycle ahead. In the final revision the local address steps by the
@@ -386,14 +418,15 @@ Network interface
 
 Injection has one output register set (``rt_inj_valid``, ``rt_inj_flit``,
 ``rt_inj_vc``, ``rt_inj_tail``) and one credit counter per VC. A flit leaves
-only with a credit of its VC. The counters reset to zero and count the
-router's credit pulses. VC 1 (replies and acks) goes first when it has credit,
+only with a credit of its VC. The counters are 8 bits wide, reset to zero and
+count the router's credit pulses. VC 1 (replies and acks) goes first when it has credit,
 except in the cycle after a VC 1 flit that left a VC 0 flit waiting with
 credit, so VC 0 is never starved. On VC 0 the arbiter chooses at packet
 boundaries. It gives short requests priority and otherwise alternates between
 the coalescer and the block engine. Flits of the two VCs may interleave, and
 the flits of one packet stay contiguous on their VC. Each VC 0 header that
-leaves produces one issue event for the count table.
+leaves produces one issue event for the count table, registered, in the next
+cycle. No VC 0 flit is buffered between a source and the injection register.
 
 Ejection data is registered once at the east edge. VC 0 flits go into a buffer
 of ``EJECT_DEPTH`` (8) flits, and a credit pulse returns when a flit leaves it.
@@ -410,8 +443,9 @@ Configuration
 AHB writes to words 0 to 2 of a node-map entry or a descriptor fill a 128-bit
 holding register, and the write to word 3 commits the whole entry in one cycle.
 The request pipeline holds for that cycle, so a lookup sees either the old
-entry or the new one, never a mix. Table accesses take wait states while the
-macro port is busy and during the init walk.
+entry or the new one, never a mix. Every AHB access takes at least one wait
+state, because the address phase is registered before it is decoded. Table
+accesses take more while the macro port is busy, and wait for the init walk.
 
 Ordering
 --------
@@ -431,7 +465,8 @@ to the same word at the target     grant, arrival-order service
 AHB commit and a lookup            one-cycle commit with the pipeline held
 increments to one count row        three-deep forwarding by route
 fence and later requests           cycle 4 held until the fence ends
-global fence and block transfer    no new block header from sample to end
+global fence and block transfer    no new block header from start to end,
+                                   compare against the live issue count
 responses to the bridge            tag ring and reorder buffer in issue order
 =================================  ============================================
 
@@ -500,7 +535,8 @@ fetch-and-op at the head of the response order and the wait of a fence.
 when its reply can no longer arrive, so retiring its tag is safe. A fence that
 times out sets its completion count to the sample, and a late ack would raise
 the count above the issue count, which is the case that a bound above the
-round trip rules out. The reset value is 16 times the quiet time.
+round trip rules out. The reset value is 16 times the quiet time, and a value
+of 0 turns both timeouts off.
 
 Clocks and modes
 ----------------
