@@ -322,8 +322,8 @@ An open block that receives no further store is flushed after an idle time
 set by ``FLUSH_IDLE``. Its flush starts between ``FLUSH_IDLE`` and
 5 x ceil(``FLUSH_IDLE`` / 4) cycles after the last store to it, and its block
 write then leaves as VC 0 allows. With ``FLUSH_IDLE`` at 0 an open block stays
-open until it is full, until fewer than two slots are free, or until a fence or
-a load or fetch-and-op to it flushes it. The engine has ``OPEN_BLOCKS`` slots
+open until it is full, until the free slots run low (the oldest open block is
+then flushed), or until a fence or a load or fetch-and-op to it flushes it. The engine has ``OPEN_BLOCKS`` slots
 (32 by default).
 
 Ordering
