@@ -255,10 +255,13 @@ module config_regs
   // read go to the table.
   assign hold_write = bus_state == BUS_TABLE && !init_walk && table_write && table_word != 2'd3;
 
+  // HREADYOUT is low in reset and rises on the first edge after it, so an
+  // address phase offered as the reset ends waits instead of being lost in
+  // the synchronizer's cycles.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bus_state <= BUS_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
       register_write <= 1'b0;
       register_select <= 4'd0;
