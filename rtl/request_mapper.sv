@@ -125,20 +125,22 @@ module request_mapper
   logic         result_error;
   logic         result_valid;
 
-  // OUTPUT REGISTER AND HOLD REGISTER
-  logic         map_take;
-  logic         hold_valid;
-  logic         next_hold_valid;
-  logic [2:0]   hold_op;
-  logic [7:0]   hold_route;
-  logic [7:0]   hold_key;
-  logic [28:0]  hold_addr;
-  logic [63:0]  hold_data;
-  logic         hold_error;
-  logic         map_load;
-  logic         hold_load;
-  logic         map_clock;
-  logic         hold_clock;
+  // OUTPUT REGISTER AND HOLD REGISTERS
+  localparam int RESULT_BITS = 3 + 8 + 8 + 29 + 64 + 1;
+
+  logic                   map_take;
+  logic [RESULT_BITS-1:0] result_word;
+  logic [RESULT_BITS-1:0] map_word;
+  logic                   first_valid;
+  logic                   second_valid;
+  logic [RESULT_BITS-1:0] first_word;
+  logic [RESULT_BITS-1:0] second_word;
+  logic                   map_load;
+  logic                   first_load;
+  logic                   second_load;
+  logic                   map_clock;
+  logic                   first_clock;
+  logic                   second_clock;
 
   // address bits below the word are ignored
   logic [2:0]   unused_byte_bits;
@@ -174,12 +176,13 @@ module request_mapper
   end
 
   // OUTPUT HOLD AND FLOW
-  // A result that meets a stalled output register waits in the hold register, and
-  // cycles 1 to 3 stop one edge later, so map_ready reaches only a few flops.
+  // Results queue behind the output register in two hold registers. Cycles 1 to
+  // 3 move only while at most one hold register can be in use after the edge,
+  // counted as if map_ready stayed low, so map_ready reaches the output
+  // registers alone and none of the node-map port flops.
   assign map_take = !map_valid || map_ready;
   assign result_valid = flow && check_kind == READ_BRIDGE;
-  assign next_hold_valid = !map_take && (hold_valid || result_valid);
-  assign flow_next = !next_hold_valid;
+  assign flow_next = !(first_valid && second_valid) && !((first_valid || second_valid) && result_valid);
 
   // PORT ARBITRATION
   // The walk comes first, then the AHB window, the block engine and the bridge.
@@ -401,8 +404,10 @@ module request_mapper
   end
 
   // OUTPUT REGISTERS
-  assign map_load = map_take && (hold_valid || result_valid);
-  assign hold_load = !map_take && result_valid;
+  assign result_word = {check_op, entry_route, entry_key, result_addr, check_data, result_error};
+  assign map_load = map_take && (first_valid || result_valid);
+  assign first_load = map_take ? (second_valid || (first_valid && result_valid)) : (!first_valid && result_valid);
+  assign second_load = !map_take && first_valid && !second_valid && result_valid;
 
   clock_gate u_map_gate (
     .clk     (clk),
@@ -412,50 +417,52 @@ module request_mapper
   );
 
   always_ff @(posedge map_clock) begin
-    if (hold_valid) begin
-      map_op <= hold_op;
-      map_route <= hold_route;
-      map_key <= hold_key;
-      map_addr <= hold_addr;
-      map_data <= hold_data;
-      map_error <= hold_error;
-    end else begin
-      map_op <= check_op;
-      map_route <= entry_route;
-      map_key <= entry_key;
-      map_addr <= result_addr;
-      map_data <= check_data;
-      map_error <= result_error;
-    end
+    map_word <= first_valid ? first_word : result_word;
   end
 
-  clock_gate u_hold_gate (
+  clock_gate u_first_gate (
     .clk     (clk),
-    .enable  (hold_load),
+    .enable  (first_load),
     .scan_en (scan_en),
-    .gclk    (hold_clock)
+    .gclk    (first_clock)
   );
 
-  always_ff @(posedge hold_clock) begin
-    hold_op <= check_op;
-    hold_route <= entry_route;
-    hold_key <= entry_key;
-    hold_addr <= result_addr;
-    hold_data <= check_data;
-    hold_error <= result_error;
+  always_ff @(posedge first_clock) begin
+    first_word <= second_valid ? second_word : result_word;
+  end
+
+  clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (second_load),
+    .scan_en (scan_en),
+    .gclk    (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    second_word <= result_word;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       map_valid <= 1'b0;
-      hold_valid <= 1'b0;
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else if (map_take) begin
+      map_valid <= first_valid || result_valid;
+      first_valid <= second_valid || (first_valid && result_valid);
+      second_valid <= 1'b0;
     end else begin
-      if (map_take) begin
-        map_valid <= hold_valid || result_valid;
-      end
-      hold_valid <= next_hold_valid;
+      first_valid <= first_valid || result_valid;
+      second_valid <= second_valid || (first_valid && result_valid);
     end
   end
+
+  assign map_op = map_word[RESULT_BITS-1 -: 3];
+  assign map_route = map_word[RESULT_BITS-4 -: 8];
+  assign map_key = map_word[RESULT_BITS-12 -: 8];
+  assign map_addr = map_word[RESULT_BITS-20 -: 29];
+  assign map_data = map_word[64:1];
+  assign map_error = map_word[0];
 
   // WINDOW AND LOOKUP RESULTS
   always_ff @(posedge clk or negedge reset_n) begin

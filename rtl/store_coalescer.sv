@@ -58,14 +58,27 @@ module store_coalescer
     $error("OPEN_BLOCKS must lie in 20..32");
   end
 
+  // bit i set when any of bits 0 to i is set, in log depth
+  function automatic logic [SLOTS-1:0] prefix_or(input logic [SLOTS-1:0] bits);
+    prefix_or = bits;
+    for (int distance = 1; distance < SLOTS; distance = distance * 2) begin
+      prefix_or = prefix_or | (prefix_or << distance);
+    end
+  endfunction
+
   // lowest set bit, as one-hot
   function automatic logic [SLOTS-1:0] lowest_one(input logic [SLOTS-1:0] bits);
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      lowest_one[i] = bits[i] && !seen;
-      seen = seen || bits[i];
-    end
+    lowest_one = bits & ~(prefix_or(bits) << 1);
+  endfunction
+
+  // every slot above the lowest set bit
+  function automatic logic [SLOTS-1:0] slots_above(input logic [SLOTS-1:0] bits);
+    slots_above = prefix_or(bits) << 1;
+  endfunction
+
+  // more than one bit set
+  function automatic logic two_or_more(input logic [SLOTS-1:0] bits);
+    two_or_more = |(bits & (prefix_or(bits) << 1));
   endfunction
 
   // binary index of a one-hot vector
@@ -75,27 +88,6 @@ module store_coalescer
       if (one_hot[i]) begin
         slot_index = slot_index | 5'(i);
       end
-    end
-  endfunction
-
-  // more than one bit set
-  function automatic logic two_or_more(input logic [SLOTS-1:0] bits);
-    logic seen;
-    seen = 1'b0;
-    two_or_more = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      two_or_more = two_or_more || (seen && bits[i]);
-      seen = seen || bits[i];
-    end
-  endfunction
-
-  // every slot above the one-hot slot
-  function automatic logic [SLOTS-1:0] slots_above(input logic [SLOTS-1:0] one_hot);
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      slots_above[i] = seen;
-      seen = seen || one_hot[i];
     end
   endfunction
 
@@ -196,6 +188,7 @@ module store_coalescer
   logic [SLOTS-1:0] pending;
   logic [SLOTS-1:0] rotate_mask;
   logic [SLOTS-1:0] pending_above;
+  logic [SLOTS-1:0] pick_source;
   logic [SLOTS-1:0] flush_pick;
   logic             flush_start;
   logic             reading;
@@ -569,7 +562,8 @@ module store_coalescer
   // Flushing slots are read out in round-robin order of slot number.
   assign pending = slot_flushing & ~reading_slot;
   assign pending_above = pending & rotate_mask;
-  assign flush_pick = |pending_above ? lowest_one(pending_above) : lowest_one(pending);
+  assign pick_source = |pending_above ? pending_above : pending;
+  assign flush_pick = lowest_one(pick_source);
   assign flush_start = !reading && !header_valid && |pending;
 
   always_comb begin
@@ -613,7 +607,7 @@ module store_coalescer
         reading_slot <= flush_pick;
         read_slot <= slot_index(flush_pick);
         read_word <= 3'd0;
-        rotate_mask <= slots_above(flush_pick);
+        rotate_mask <= slots_above(pick_source);
         header_valid <= 1'b1;
         header <= {MSG_BLOCK_WRITE, pick_route, cfg_route, pick_key, pick_block, pick_mask, 3'b000};
       end else begin
