@@ -1,0 +1,90 @@
+source $::env(FLOW_DIR)/load.tcl
+set out $::env(STAGE_DIR)
+
+read_verilog $::env(NETLIST)
+link_design gaur_bte
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# OUTLINE
+# Utilization counts the standard cells of the scan-inserted netlist at
+# placement over the core less the macros and the keep-out. The figures below
+# were measured at the first synthesis of the full design and size the core
+# for 49% at 1.4:1; the outline stays fixed for both revisions.
+set cell_area 743616.0                   ;# um2, scan inserted, OPEN_BLOCKS 32
+set macro_area 1184110.0                 ;# um2, 16 macros from their LEFs
+set keepout 120.0                        ;# um, south-east corner
+set target_utilization 0.49
+set core_area [expr {$cell_area / $target_utilization + $macro_area + $keepout * $keepout}]
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {ceil(sqrt($core_area * 1.4) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / 1.4 / $row_height) * $row_height}]
+puts "core $core_width x $core_height um"
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
+
+# TRACKS
+# Signal layers share the site and row pitches, so that pins and tracks meet.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# MACROS
+source $::env(FLOW_DIR)/macros.tcl
+
+# KEEP-OUT
+# The process and temperature monitor of the chip sits here: no cells, no
+# wires and no grid.
+set keepout_box [list [expr {$core_width - $keepout}] 0 $core_width $keepout]
+create_blockage -region $keepout_box
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $keepout_box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+  }
+}
+
+# STRIDE RESERVE
+# The final revision adds the stride logic beside the memory port. A partial
+# blockage keeps about 0.1 mm2 of the memory-port region free for it, and the
+# final revision drops it.
+if {$::env(VARIANT) ne "final"} {
+  set stride_box [list [expr {$staging_east + 10.0}] 178.0 [expr {$core_width - 20.0}] 460.0]
+  lassign $stride_box x1 y1 x2 y2
+  puts "stride reserve [expr {($x2 - $x1) * ($y2 - $y1) * 0.8 / 1e6}] mm2"
+  create_blockage -region $stride_box -max_density 20
+}
+
+# ROWS
+# Slivers of row between macros are removed, since they can hold no useful logic.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 20.0
+
+# PINS
+source $::env(FLOW_DIR)/pins.tcl
+
+# SCAN FLOPS
+# Scan cells replace the flops here because scan_replace fails once the grid
+# is built. The chains are stitched after global placement.
+scan_replace
+
+# POWER GRID
+source $::env(FLOW_DIR)/grid.tcl
+
+# AREA
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set free_area [expr {$core_width * $core_height - $macro_area - $keepout * $keepout}]
+puts [format "standard cells %.0f um2, utilization %.1f%%" $cell_area [expr {100.0 * $cell_area / $free_area}]]
+
+write_db $out/floorplan.odb

@@ -1,0 +1,44 @@
+FLOW_DIR := flow
+RUN := build/$(VARIANT)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include $(FLOW_DIR)/config.mk
+
+export FLOW_DIR RTL_FILES OPEN_BLOCKS ABC_DELAY_PS SYNTH_DONT_USE MACROS THREADS \
+       SCAN_CHAINS PLACE_DENSITY TIMING_DRIVEN VARIANT
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: synth floorplan place place-check early clean-flow
+
+# SYNTHESIS
+synth: $(RUN)/synth/gaur_bte.v
+
+$(RUN)/synth/gaur_bte.v: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/config.mk
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) yosys -q -l $(@D)/synth.log -c $(FLOW_DIR)/synth.tcl
+	python3 $(FLOW_DIR)/checks/cell_count.py $(@D)/stat.json --open-blocks $(OPEN_BLOCKS) | tee $(@D)/cells.txt
+
+# FLOORPLAN
+floorplan: $(RUN)/floorplan/floorplan.odb
+
+$(RUN)/floorplan/floorplan.odb: $(RUN)/synth/gaur_bte.v $(addprefix $(FLOW_DIR)/,load.tcl floorplan.tcl macros.tcl pins.tcl grid.tcl) constraints/func.sdc
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) NETLIST=$< $(OPENROAD) -log $(@D)/floorplan.log $(FLOW_DIR)/floorplan.tcl
+
+# PLACEMENT
+place: $(RUN)/place/placed.odb
+
+$(RUN)/place/placed.odb: $(RUN)/floorplan/floorplan.odb $(addprefix $(FLOW_DIR)/,load.tcl place.tcl scan.tcl) constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) START=$< $(OPENROAD) -log $(@D)/place.log $(FLOW_DIR)/place.tcl
+
+# CHECKS
+place-check: place
+	python3 $(FLOW_DIR)/checks/constraints.py $(RUN)/place/placed.odb constraints/func.sdc constraints/shift.sdc
+	python3 $(FLOW_DIR)/checks/supplies.py $(RUN)/place/placed.odb
+	python3 $(FLOW_DIR)/checks/floorplan.py $(RUN)/place/placed.odb
+	$(MAKE) early
+
+early: $(RUN)/place/placed.odb
+	signoff run signoff/gaur_bte.toml -D variant=$(VARIANT) --early $< --out build/signoff/early
