@@ -170,7 +170,7 @@ module config_regs
       REG_ID,
       REG_STATUS,
       REG_QUIET_LEFT,
-      REG_BTE_STATUS,
+      REG_TRANSFER_DONE,
       REG_GLOBAL_COUNTS: begin
         in_registers = 1'b1;
         read_only = 1'b1;
@@ -181,7 +181,7 @@ module config_regs
       REG_IRQ_ENABLE,
       REG_FLUSH_IDLE,
       REG_TIMEOUT,
-      REG_BTE_START: begin
+      REG_TRANSFER: begin
         in_registers = 1'b1;
       end
       default: begin
@@ -213,8 +213,8 @@ module config_regs
       REG_QUIET_LEFT:    register_value = {19'd0, quiet_left};
       REG_FLUSH_IDLE:    register_value = {16'd0, flush_idle};
       REG_TIMEOUT:       register_value = {8'd0, timeout};
-      REG_BTE_START:     register_value = {23'd0, transfer_busy, 2'd0, bte_current};
-      REG_BTE_STATUS:    register_value = {done_count, 10'd0, done_index};
+      REG_TRANSFER:      register_value = {23'd0, transfer_busy, 2'd0, bte_current};
+      REG_TRANSFER_DONE: register_value = {done_count, 10'd0, done_index};
       REG_GLOBAL_COUNTS: register_value = {global_completion, global_issue};
       default:           register_value = 32'd0;
     endcase
@@ -472,7 +472,7 @@ module config_regs
   assign write_irq_enable = register_write && register_select == REG_IRQ_ENABLE[5:2];
   assign write_flush_idle = register_write && register_select == REG_FLUSH_IDLE[5:2];
   assign write_timeout = register_write && register_select == REG_TIMEOUT[5:2];
-  assign write_transfer = register_write && register_select == REG_BTE_START[5:2];
+  assign write_transfer = register_write && register_select == REG_TRANSFER[5:2];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -73,8 +73,8 @@ package gaur_bte_pkg;
   localparam logic [15:0] REG_QUIET_LEFT = 16'h0018;
   localparam logic [15:0] REG_FLUSH_IDLE = 16'h001C;
   localparam logic [15:0] REG_TIMEOUT = 16'h0020;
-  localparam logic [15:0] REG_BTE_START = 16'h0024;
-  localparam logic [15:0] REG_BTE_STATUS = 16'h0028;
+  localparam logic [15:0] REG_TRANSFER = 16'h0024;
+  localparam logic [15:0] REG_TRANSFER_DONE = 16'h0028;
   localparam logic [15:0] REG_GLOBAL_COUNTS = 16'h002C;
 
   // tables: entry i, word w at BASE + 16 i + 4 w (count table: BASE + 4 i)
