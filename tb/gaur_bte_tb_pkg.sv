@@ -139,7 +139,7 @@ package gaur_bte_tb_pkg;
   // SHARED STATE
   longint      cycle;
   int          generation;
-  bit          failed;
+  int          failed;
   int          checks;
 
   logic [7:0]  own_route;
@@ -339,7 +339,11 @@ package gaur_bte_tb_pkg;
   // SCOREBOARD HELPERS
   function automatic void fail(string what);
     $display("BENCH FAIL cycle %0d: %s", cycle, what);
-    failed = 1;
+    failed++;
+    if (failed > 40) begin
+      $display("BENCH FAIL: stopped after %0d failures", failed);
+      $finish(0);
+    end
   endfunction
 
   function automatic void pass_check();

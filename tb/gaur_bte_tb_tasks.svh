@@ -175,6 +175,9 @@
 
   // After a reset the memories hold whatever the interrupted traffic left.
   function automatic void resync_shadows();
+    remote_shadow.delete();
+    remote_acked.delete();
+    local_shadow.delete();
     foreach (remote_memory[where]) begin
       remote_shadow[where] = remote_memory[where];
       remote_acked[where] = remote_memory[where];
@@ -196,11 +199,30 @@
     if (status[1:0] != 2'b11) begin
       fail($sformatf("STATUS %08h %0d cycles after release: walk or quiet time not done", status, cycle - release_cycle));
     end
+    check_node_map("node map as configured");
+  endtask
+
+  // Word 0 of every configured entry must read back as written.
+  task automatic check_node_map(input string what);
+    for (int i = 0; i < 256; i++) begin
+      if (node_map[i][0]) begin
+        ahb_expect(TABLE_NODE_MAP + 16'(16 * i), 32'hFFFF_FFFF, node_map[i][31:0], $sformatf("%s, entry %0d", what, i));
+      end
+    end
+  endtask
+
+  // Register accesses right after release are checked by the reset run
+  // alone; the other runs leave the synchronizer a few cycles first.
+  task automatic settle();
+    repeat (4) begin
+      @(negedge clk);
+    end
   endtask
 
   // Reset, set up the node and the standard map, and wait until the bridge is open.
   task automatic start_engine(input int length);
     engine_reset(length);
+    settle();
     set_own(8'h5C, 8'hA7);
     standard_nodes();
     wait_open();
