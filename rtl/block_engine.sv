@@ -60,6 +60,7 @@ module block_engine (
     ENGINE_LOOKUP_WAIT,
     ENGINE_CHECK_SUM,
     ENGINE_CHECK_COMPARE,
+    ENGINE_LOAD,
     ENGINE_TRANSFER
   } engine_state_t;
 
@@ -129,7 +130,9 @@ module block_engine (
 
   assign finish = (engine_state == ENGINE_FETCH && fetch_done && entry_blocks == 16'd0)
                || (engine_state == ENGINE_TRANSFER && transfer_idle);
-  assign transfer_load = engine_state == ENGINE_CHECK_COMPARE && window_pass;
+  // The load fans out to every transfer register, so it comes from the state
+  // alone and not from the window compare.
+  assign transfer_load = engine_state == ENGINE_LOAD;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -212,12 +215,16 @@ module block_engine (
         // a failed descriptor ends its chain
         ENGINE_CHECK_COMPARE: begin
           if (window_pass) begin
-            engine_state <= ENGINE_TRANSFER;
+            engine_state <= ENGINE_LOAD;
           end else begin
             engine_state <= ENGINE_IDLE;
             bte_busy <= 1'b0;
             bte_error <= 1'b1;
           end
+        end
+
+        ENGINE_LOAD: begin
+          engine_state <= ENGINE_TRANSFER;
         end
 
         default: begin
