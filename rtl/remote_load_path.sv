@@ -184,39 +184,59 @@ module remote_load_path
   assign head_retire = head_valid && (head_arrived || head_timeout) && ((credit_count != 2'd0) || queue_push);
 
   // HEAD LOOKAHEAD
-  // The head's two bits are registered a cycle ahead, from the current and
+  // The head's arrived bit is registered a cycle ahead, from the current and
   // the following tag, so the 256-way selects start from flops and only a
-  // two-way select waits for the retire decision. Updates in this cycle to
-  // the tag that will be the head are taken over as the bits themselves take
-  // them.
+  // two-way select waits for the retire decision. An update in this cycle to
+  // the tag that will be the head is taken over as the bit itself takes it.
+  // The error bit only feeds the read stage and is selected directly.
   logic [7:0] head_following;
   logic [7:0] head_next;
   logic       lookahead_arrived;
-  logic       lookahead_failed;
 
   assign head_following = tag_head + 8'd1;
   assign head_next = head_retire ? head_following : tag_head;
+  assign head_failed = failed[tag_head];
+
+  // The current and following tags are read as one even-odd pair plus the
+  // next even bit, which costs three 128-way selects rather than two 256-way.
+  logic [127:0] arrived_even;
+  logic [127:0] arrived_odd;
+  logic [6:0]   head_pair;
+  logic [6:0]   next_pair;
+  logic         pair_even;
+  logic         pair_odd;
+  logic         next_even;
+  logic         arrived_current;
+  logic         arrived_following;
+
+  for (genvar i = 0; i < TAGS / 2; i++) begin : g_pairs
+    assign arrived_even[i] = arrived[2 * i];
+    assign arrived_odd[i] = arrived[2 * i + 1];
+  end
+
+  assign head_pair = tag_head[7:1];
+  assign next_pair = head_pair + 7'd1;
+  assign pair_even = arrived_even[head_pair];
+  assign pair_odd = arrived_odd[head_pair];
+  assign next_even = arrived_even[next_pair];
+  assign arrived_current = tag_head[0] ? pair_odd : pair_even;
+  assign arrived_following = tag_head[0] ? next_even : pair_odd;
 
   always_comb begin
-    lookahead_arrived = head_retire ? arrived[head_following] : arrived[tag_head];
-    lookahead_failed = head_retire ? failed[head_following] : failed[tag_head];
+    lookahead_arrived = head_retire ? arrived_following : arrived_current;
     if (data_accept && (receive_tag == head_next)) begin
       lookahead_arrived = 1'b1;
-      lookahead_failed = receive_error;
     end
     if (tag_request && (tag_next == head_next)) begin
       lookahead_arrived = tag_local_error;
-      lookahead_failed = tag_local_error;
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       head_arrived <= 1'b0;
-      head_failed <= 1'b0;
     end else begin
       head_arrived <= lookahead_arrived;
-      head_failed <= lookahead_failed;
     end
   end
 
