@@ -416,8 +416,13 @@ module request_mapper
     .gclk    (map_clock)
   );
 
-  always_ff @(posedge map_clock) begin
-    map_word <= first_valid ? first_word : result_word;
+  // reset, so that no control output is unknown before the first request
+  always_ff @(posedge map_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      map_word <= '0;
+    end else begin
+      map_word <= first_valid ? first_word : result_word;
+    end
   end
 
   clock_gate u_first_gate (
