@@ -648,7 +648,8 @@ module store_coalescer
   // READ QUEUE
   // Each entry takes the macro outputs directly on its own gated clock.
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
-    logic entry_clock;
+    logic        entry_clock;
+    logic [63:0] word;
 
     clock_gate u_entry_gate (
       .clk     (clk),
@@ -656,8 +657,6 @@ module store_coalescer
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
-
-    logic [63:0] word;
 
     always_ff @(posedge entry_clock) begin
       word <= data_rdata;
