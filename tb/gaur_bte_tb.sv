@@ -6,7 +6,7 @@ module gaur_bte_tb;
   // CLOCK AND RESET
   real    period_ns = 7.14;
   logic   clk = 1'b0;
-  logic   rst_n = 1'b0;
+  logic   rst_n = 1'b1;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -185,6 +185,7 @@ module gaur_bte_tb;
   int    seed;
 
   initial begin
+    #1 rst_n = 1'b0;
     cycle = 0;
     generation = 0;
     failed = 0;

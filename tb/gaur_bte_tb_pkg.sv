@@ -214,6 +214,8 @@ package gaur_bte_tb_pkg;
   // timing
   longint      last_ack_cycle [256];
   longint      last_block_cycle [256];
+  longint      ack_eject_cycle [$];
+  int          injected_flits [2];
   bit          stop_traffic;
   longint      header_cycle [$];
   longint      block_header_cycle [$];

@@ -46,6 +46,33 @@
     end
   endtask
 
+  // two transfers back to back: the second address phase overlaps the first data phase
+  task automatic ahb_pair(input bit write1, input logic [15:0] addr1, input logic [31:0] data1,
+                          input bit write2, input logic [15:0] addr2, input logic [31:0] data2,
+                          output logic [31:0] rdata1, output logic [31:0] rdata2);
+    bit error;
+    @(negedge clk);
+    ahb_address(write1, addr1, 3'd2);
+    ahb_hwdata = write1 ? data1 : 32'hDEAD_BEEF;
+    ahb_hsel = 1'b1;
+    ahb_haddr = addr2;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write2;
+    ahb_hsize = 3'd2;
+    while (!ahb_hreadyout) begin
+      @(negedge clk);
+    end
+    rdata1 = ahb_hrdata;
+    if (ahb_hresp) begin
+      fail($sformatf("AHB pair: unexpected ERROR response to %04h", addr1));
+    end
+    @(negedge clk);
+    ahb_data(write2, addr2, data2, rdata2, error);
+    if (error) begin
+      fail($sformatf("AHB pair: unexpected ERROR response to %04h", addr2));
+    end
+  endtask
+
   task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] unused;
     bit error;
@@ -188,6 +215,11 @@
   endfunction
 
   task automatic wait_open();
+    wait_quiet();
+    check_node_map("node map as configured");
+  endtask
+
+  task automatic wait_quiet();
     logic [31:0] status;
     while (cycle < release_cycle + QUIET_CYCLES - 40) begin
       @(posedge clk);
@@ -199,7 +231,6 @@
     if (status[1:0] != 2'b11) begin
       fail($sformatf("STATUS %08h %0d cycles after release: walk or quiet time not done", status, cycle - release_cycle));
     end
-    check_node_map("node map as configured");
   endtask
 
   // Word 0 of every configured entry must read back as written.

@@ -260,6 +260,15 @@
     release_held('{8'h07, 8'h09, 8'h09, 8'h07}, 1);
     node_hold[8'h07] = 0;
     node_hold[8'h09] = 0;
+    repeat (20) begin
+      @(posedge clk);
+    end
+    for (int i = ack_eject_cycle.size() - 3; i < ack_eject_cycle.size(); i++) begin
+      if (ack_eject_cycle[i] != ack_eject_cycle[i - 1] + 1) begin
+        fail($sformatf("R2: acks ejected at cycles %0d and %0d, not consecutive, the pattern was not exercised",
+                       ack_eject_cycle[i - 1], ack_eject_cycle[i]));
+      end
+    end
     issue(OP_FENCE_NODE, node_addr(1, 0), 64'd0);
     issue(OP_FENCE_NODE, node_addr(2, 0), 64'd0);
     issue(OP_LOAD, node_addr(1, 5), 64'd0);
@@ -414,7 +423,12 @@
     end
     wait_responses(8000, "read after write");
 
-    // map errors
+    // map errors, and the last word of a window
+    issue(OP_LOAD, node_addr(3, 32'hFFFF), 64'd0);
+    issue(OP_LOAD, node_addr(3, 32'h10000), 64'd0);
+    issue(OP_STORE, node_addr(4, 32'hFFFF), random64());
+    issue(OP_LOAD, node_addr(4, 32'hFFFF), 64'd0);
+    issue(OP_FETCH_ADD, node_addr(4, 32'h1FFFFFFF), 64'd3);
     issue(OP_STORE, node_addr(0, 1), random64());
     issue(OP_LOAD, node_addr(9, 1), 64'd0);
     issue(OP_SWAP, node_addr(1, 32'h10000), random64());
@@ -512,6 +526,7 @@
   task automatic test_config();
     logic [31:0]  data;
     logic [31:0]  quiet_first;
+    logic [31:0]  second;
     logic [127:0] entry;
     logic [127:0] written;
 
@@ -589,6 +604,19 @@
     ahb_expect(REG_NODE, 32'hFFFF_FFFF, 32'h0000_FFFF, "NODE after refused writes");
     ahb_expect(TABLE_COUNTS + 16'd28, 32'hFFFF_FFFF, 32'd0, "count table after a refused write");
     ahb_expect(REG_ERROR, 32'hFFFF_FFFF, 32'd0, "ERROR after refused accesses");
+
+    // back-to-back transfers
+    ahb_pair(1, REG_FLUSH_IDLE, 32'd33, 0, REG_FLUSH_IDLE, 32'd0, data, second);
+    if (second != 32'd33) begin
+      fail($sformatf("AHB read right behind a write of FLUSH_IDLE gave %08h, expected 00000021", second));
+    end
+    ahb_pair(0, REG_ID, 32'd0, 0, REG_TIMEOUT, 32'd0, data, second);
+    if (data != ENGINE_ID || second != 32'h0001_0000) begin
+      fail($sformatf("AHB reads back to back gave %08h and %08h", data, second));
+    end
+    ahb_pair(1, REG_FLUSH_IDLE, 32'd64, 1, REG_IRQ_ENABLE, 32'd0, data, second);
+    ahb_expect(REG_FLUSH_IDLE, 32'hFFFF_FFFF, 32'd64, "FLUSH_IDLE after back-to-back writes");
+    pass_check();
 
     set_own(8'h5C, 8'hA7);
     standard_nodes();
@@ -772,6 +800,8 @@
   endfunction
 
   // RESETS
+  bit table_read_done;
+
   task automatic test_reset();
     logic [31:0] data;
     logic [63:0] data_words [8];
@@ -780,10 +810,50 @@
     // on every port in the first cycle after release
     credit_start_delay = 0;
     plan_first_cycle();
+    fork
+      begin
+        while (cycle < release_cycle + 40 || bench_in_reset) begin
+          @(posedge clk);
+        end
+        credit_hold_percent = 100;
+      end
+    join_none
     engine_reset_with_access(RESET_MIN_CYCLES);
     first_cycle_checks();
-    wait_open();
+    wait_quiet();
     resync_shadows();
+
+    // The router returned its 16 credits per VC from the first cycle and
+    // then holds every further credit: the engine must use all 16.
+    repeat (300) begin
+      @(posedge clk);
+    end
+    if (injected_flits[0] != router_depth) begin
+      fail($sformatf("with %0d VC 0 credits returned from the first cycle after release and none since, the engine injected %0d flits",
+                     router_depth, injected_flits[0]));
+    end else begin
+      pass_check();
+    end
+
+    // a table read while the request pipeline waits for credit
+    table_read_done = 0;
+    fork
+      begin
+        ahb_read(TABLE_NODE_MAP + 16'd16, data);
+        table_read_done = 1;
+      end
+    join_none
+    repeat (200) begin
+      @(posedge clk);
+    end
+    if (!table_read_done) begin
+      fail("an AHB node-map read waited over 200 cycles while requests waited for VC 0 credit");
+    end
+    credit_hold_percent = 0;
+    while (!table_read_done) begin
+      @(posedge clk);
+    end
+    check_node_map("node map after the first reset");
     wait_responses(2000, "requests offered from the first cycle");
     wait_network(2000, "incoming requests sent from the first cycle");
 
@@ -868,8 +938,11 @@
       data[i] = random64();
     end
     issue(OP_LOAD, node_addr(1, 9), 64'd0);
-    issue(OP_STORE, node_addr(2, 9), random64());
     issue(OP_FETCH_ADD, node_addr(3, 9), 64'd5);
+    for (int i = 0; i < 13; i++) begin
+      issue(OP_LOAD, node_addr(1 + random_below(7), 10 + i), 64'd0);
+    end
+    issue(OP_STORE, node_addr(2, 9), random64());
     send_incoming(MSG_LOAD, 8'h81, 8'd1, own_key, 29'h0007100, 64'd0, 8'h00, data);
     send_incoming(MSG_BLOCK_WRITE, 8'h82, 8'd0, own_key, 29'h0007108, 64'd0, 8'hFF, data);
     send_incoming(MSG_LOAD, 8'h81, 8'd2, own_key, 29'h0007109, 64'd0, 8'h00, data);
@@ -891,6 +964,8 @@
     eject_queue[0] = saved_flits;
     bench_in_reset = 0;
     release_cycle = cycle;
+    injected_flits[0] = 0;
+    injected_flits[1] = 0;
     @(negedge clk);
     rst_n = 1'b1;
     ahb_address(0, REG_ID, 3'd2);
@@ -975,6 +1050,21 @@
     expect_transfer(29'h0050000, 29'h0000000, 2, 20);
     ahb_write(REG_TRANSFER, 32'd3);
     wait_transfer_idle(2000, "transfer after the quiet time");
+
+    // TIMEOUT 0 never fires; a lost reply then waits until TIMEOUT is set
+    ahb_write(REG_TIMEOUT, 32'd0);
+    node_drop_replies[8'h09] = 1;
+    issue(OP_LOAD, node_addr(2, 16), 64'd0);
+    program_queue[$].expect_timeout = 1;
+    repeat (1500) begin
+      @(posedge clk);
+    end
+    if (response_queue.size() != 1) begin
+      fail("TIMEOUT 0: a load with a lost reply was answered within 1500 cycles");
+    end
+    ahb_write(REG_TIMEOUT, 32'd300);
+    wait_responses(500, "lost reply after TIMEOUT is set again");
+    shorts_pushed[8'h09]--;
 
     ahb_write(REG_TIMEOUT, 32'd800);
 

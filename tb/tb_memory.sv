@@ -95,6 +95,9 @@ module tb_memory
     if (!rst_n && mc_req_valid && cycle > 2) begin
       fail("mc_req_valid high while rst_n is low");
     end
+    if (!rst_n && mc_rd_ready && cycle > 2) begin
+      fail("mc_rd_ready high while rst_n is low");
+    end
   end
 
 endmodule

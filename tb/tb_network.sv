@@ -85,6 +85,9 @@ module tb_network
     if (!rst_n && rt_inj_valid && cycle > 2) begin
       fail("rt_inj_valid high while rst_n is low");
     end
+    if (!rst_n && rt_ej_credit != 0 && cycle > 2) begin
+      fail("ejection credit returned while rst_n is low");
+    end
   end
 
   function automatic void take_flit(logic vc, logic [63:0] flit, logic tail);
@@ -94,6 +97,7 @@ module tb_network
     end else begin
       engine_credit[vc]--;
     end
+    injected_flits[vc]++;
     buffered[vc].push_back(tail);
     assembling[vc].flit[assembled[vc]] = flit;
     assembled[vc]++;
@@ -172,6 +176,10 @@ module tb_network
     end
     message_epoch = 0;
     for (int i = 0; i < 8; i++) begin
+      if (!mask[i] && packet.flit[i + 1] != 0) begin
+        fail($sformatf("block write to route %02h block %07h: word %0d is not in the mask but is sent as %016h, not zero",
+                       header[60:53], block, i, packet.flit[i + 1]));
+      end
       if (mask[i]) begin
         if (!store_epoch.exists(packet.flit[i + 1])) begin
           fail($sformatf("block write to route %02h block %07h word %0d carries %016h, which no store wrote",
@@ -493,6 +501,7 @@ module tb_network
       replies_ejected[effect.route]++;
     end else begin
       last_ack_cycle[effect.route] = cycle;
+      ack_eject_cycle.push_back(cycle);
     end
     for (int i = 0; i < 8; i++) begin
       if (effect.mask[i]) begin
