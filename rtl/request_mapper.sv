@@ -47,12 +47,6 @@ module request_mapper
   output logic         map_error
 );
 
-  // owner of a node-map read as it moves down cycles 2 and 3
-  localparam logic [1:0] READ_NONE = 2'd0;
-  localparam logic [1:0] READ_BRIDGE = 2'd1;
-  localparam logic [1:0] READ_CONFIG = 2'd2;
-  localparam logic [1:0] READ_LOOKUP = 2'd3;
-
   // INPUT REGISTER AND SKID BUFFER
   logic        input_valid;
   logic [2:0]  input_op;
@@ -80,7 +74,12 @@ module request_mapper
   logic [7:0]   node_addr;
   logic [127:0] node_wdata;
   logic [127:0] node_rdata;
-  logic [1:0]   read_kind;       // owner of the read sampled at the next edge
+  logic         bridge_read;     // owners of the read sampled at the next edge
+  logic         config_read;
+  logic         lookup_read;
+  logic         config_capture;  // macro output holds their data
+  logic         lookup_capture;
+  logic         reread;          // restore the entry of the stalled request
   logic         wdata_load;
   logic         wdata_clock;
 
@@ -96,23 +95,28 @@ module request_mapper
   logic [7:0]   lookup_node_held;
   logic         lookup_now;
   logic         bridge_now;
-  logic [1:0]   next_read_kind;
+  logic         port_free;
+  logic         fetch_after;
+  logic         need_reread;
+  logic [127:0] side_entry;
+  logic         side_clock;
+  logic         lookup_clock;
 
   // CYCLE 2
   logic         flow;            // cycles 1 to 3 move at the next edge
   logic         flow_next;
-  logic [1:0]   fetch_kind;
+  logic         fetch_valid;
+  logic [7:0]   fetch_node;
   logic [2:0]   fetch_op;
   logic [28:0]  fetch_offset;
   logic [63:0]  fetch_data;
   logic         fetch_clock;
 
   // CYCLE 3
-  logic [1:0]   check_kind;
+  logic         check_valid;
   logic [2:0]   check_op;
   logic [28:0]  check_offset;
   logic [63:0]  check_data;
-  logic [127:0] entry;
   logic         check_load;
   logic         check_clock;
   logic         entry_valid;
@@ -149,7 +153,7 @@ module request_mapper
 
   // INPUT STEERING
   // The request in the input register leaves on the edge that samples its node-map read.
-  assign input_moves = read_kind == READ_BRIDGE;
+  assign input_moves = bridge_read;
   assign input_free = !input_valid || input_moves;
   assign take_skid = input_free && skid_valid;
   assign accept = pb_req_valid && pb_req_ready;
@@ -181,30 +185,26 @@ module request_mapper
   // counted as if map_ready stayed low, so map_ready reaches the output
   // registers alone and none of the node-map port flops.
   assign map_take = !map_valid || map_ready;
-  assign result_valid = flow && check_kind == READ_BRIDGE;
-  assign flow_next = !(first_valid && second_valid) && !((first_valid || second_valid) && result_valid);
+  assign result_valid = flow && check_valid;
+  assign flow_next = !reread && !(first_valid && second_valid) && !((first_valid || second_valid) && result_valid);
 
   // PORT ARBITRATION
-  // The walk comes first, then the AHB window, the block engine and the bridge.
-  // A read is issued only when the pipeline moves on the following edge, so the
-  // macro output stays put until cycle 3 has captured it.
+  // The walk comes first, then a re-read, the AHB window, the block engine and
+  // the bridge. A bridge read is issued only when the pipeline moves on the
+  // following edge, so the macro output stays put until cycle 3 has captured it.
+  assign port_free = !init_walk && !reread;
   assign config_pending = nm_cfg_valid && !config_issued && !init_walk;
   assign lookup_pending = lookup_held && !lookup_issued && !init_walk;
-  assign config_write_now = config_pending && nm_cfg_write;
-  assign config_read_now = config_pending && !nm_cfg_write && flow_next;
-  assign lookup_now = !config_pending && lookup_pending && flow_next;
-  assign bridge_now = !init_walk && !config_pending && !lookup_pending && flow_next && next_input_valid;
+  assign config_write_now = port_free && config_pending && nm_cfg_write;
+  assign config_read_now = port_free && config_pending && !nm_cfg_write;
+  assign lookup_now = port_free && !config_pending && lookup_pending;
+  assign bridge_now = port_free && !config_pending && !lookup_pending && flow_next && next_input_valid;
 
-  always_comb begin
-    next_read_kind = READ_NONE;
-    if (config_read_now) begin
-      next_read_kind = READ_CONFIG;
-    end else if (lookup_now) begin
-      next_read_kind = READ_LOOKUP;
-    end else if (bridge_now) begin
-      next_read_kind = READ_BRIDGE;
-    end
-  end
+  // An AHB read or lookup does not wait for a stalled pipeline. When it would
+  // overwrite the entry of a request that stays in cycle 2, the pipeline is held
+  // one more cycle and that entry is read again before the request moves on.
+  assign fetch_after = flow ? bridge_read : fetch_valid;
+  assign need_reread = (config_read_now || lookup_now) && !flow_next && fetch_after;
 
   // NODE-MAP PORT REGISTERS
   always_ff @(posedge clk or negedge reset_n) begin
@@ -212,13 +212,26 @@ module request_mapper
       node_read <= 1'b0;
       node_write <= 4'b0000;
       node_addr <= 8'd0;
-      read_kind <= READ_NONE;
+      bridge_read <= 1'b0;
+      config_read <= 1'b0;
+      lookup_read <= 1'b0;
+      config_capture <= 1'b0;
+      lookup_capture <= 1'b0;
+      reread <= 1'b0;
     end else begin
-      node_read <= next_read_kind != READ_NONE;
-      read_kind <= next_read_kind;
+      node_read <= reread || config_read_now || lookup_now || bridge_now;
+      bridge_read <= bridge_now;
+      config_read <= config_read_now;
+      lookup_read <= lookup_now;
+      config_capture <= config_read;
+      lookup_capture <= lookup_read;
+      reread <= need_reread;
       if (init_walk) begin
         node_write <= 4'b0001;
         node_addr <= init_index;
+      end else if (reread) begin
+        node_write <= 4'b0000;
+        node_addr <= fetch_node;
       end else if (config_pending) begin
         node_write <= {4{config_write_now}};
         node_addr <= nm_cfg_index;
@@ -348,14 +361,15 @@ module request_mapper
   );
 
   always_ff @(posedge fetch_clock) begin
+    fetch_node <= input_node;
     fetch_op <= input_op;
     fetch_offset <= input_offset;
     fetch_data <= input_data;
   end
 
   // CYCLE 3 REGISTERS
-  // The entry flops take the macro outputs directly.
-  assign check_load = flow && fetch_kind != READ_NONE;
+  // The entry fields take the macro outputs directly.
+  assign check_load = flow && fetch_valid;
 
   clock_gate u_check_gate (
     .clk     (clk),
@@ -368,29 +382,28 @@ module request_mapper
     check_op <= fetch_op;
     check_offset <= fetch_offset;
     check_data <= fetch_data;
-    entry <= node_rdata;
+    entry_valid <= node_rdata[0];
+    entry_route <= node_rdata[15:8];
+    entry_key <= node_rdata[23:16];
+    entry_base <= node_rdata[60:32];
+    entry_size <= node_rdata[93:64];
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       flow <= 1'b1;
-      fetch_kind <= READ_NONE;
-      check_kind <= READ_NONE;
+      fetch_valid <= 1'b0;
+      check_valid <= 1'b0;
     end else begin
       flow <= flow_next;
       if (flow) begin
-        fetch_kind <= read_kind;
-        check_kind <= fetch_kind;
+        fetch_valid <= bridge_read;
+        check_valid <= fetch_valid;
       end
     end
   end
 
   // WINDOW CHECK
-  assign entry_valid = entry[0];
-  assign entry_route = entry[15:8];
-  assign entry_key = entry[23:16];
-  assign entry_base = entry[60:32];
-  assign entry_size = entry[93:64];
   assign offset_inside = {1'b0, check_offset} < entry_size;
   assign result_addr = entry_base + check_offset;
 
@@ -470,29 +483,50 @@ module request_mapper
   assign map_error = map_word[0];
 
   // WINDOW AND LOOKUP RESULTS
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Both take the macro outputs directly, on the edge after their read.
+  clock_gate u_side_gate (
+    .clk     (clk),
+    .enable  (config_capture),
+    .scan_en (scan_en),
+    .gclk    (side_clock)
+  );
+
+  always_ff @(posedge side_clock) begin
+    side_entry <= node_rdata;
+  end
+
+  assign nm_cfg_rdata = side_entry[32*config_word +: 32];
+
+  clock_gate u_lookup_gate (
+    .clk     (clk),
+    .enable  (lookup_capture),
+    .scan_en (scan_en),
+    .gclk    (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock or negedge reset_n) begin
     if (!reset_n) begin
-      nm_cfg_done <= 1'b0;
-      nm_cfg_rdata <= 32'd0;
-      lookup_done <= 1'b0;
       lookup_entry_valid <= 1'b0;
       lookup_route <= 8'd0;
       lookup_key <= 8'd0;
       lookup_base <= 29'd0;
       lookup_size <= 30'd0;
     end else begin
-      nm_cfg_done <= config_write_now || (flow && check_kind == READ_CONFIG);
-      if (flow && check_kind == READ_CONFIG) begin
-        nm_cfg_rdata <= entry[32*config_word +: 32];
-      end
-      lookup_done <= flow && check_kind == READ_LOOKUP;
-      if (flow && check_kind == READ_LOOKUP) begin
-        lookup_entry_valid <= entry_valid;
-        lookup_route <= entry_route;
-        lookup_key <= entry_key;
-        lookup_base <= entry_base;
-        lookup_size <= entry_size;
-      end
+      lookup_entry_valid <= node_rdata[0];
+      lookup_route <= node_rdata[15:8];
+      lookup_key <= node_rdata[23:16];
+      lookup_base <= node_rdata[60:32];
+      lookup_size <= node_rdata[93:64];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      nm_cfg_done <= 1'b0;
+      lookup_done <= 1'b0;
+    end else begin
+      nm_cfg_done <= config_write_now || config_capture;
+      lookup_done <= lookup_capture;
     end
   end
 
