@@ -34,3 +34,20 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# pdngen also makes pins of the rail and strap ends at the die edge. The
+# block's supply pins are the TopMetal1 straps alone.
+foreach name {VDD VSS} {
+  set edge_pins {}
+  foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+        lappend edge_pins $bpin
+        break
+      }
+    }
+  }
+  foreach bpin $edge_pins {
+    odb::dbBPin_destroy $bpin
+  }
+}
