@@ -43,7 +43,10 @@
       "+test=reset +seed=6 +verilator+rand+reset+2",
       "+test=timeout +seed=7",
       "+test=stress +seed=8",
-      "+test=stress +seed=9"
+      "+test=stress +seed=9",
+      "+test=reset +seed=10",
+      "+test=stress +seed=11 +verilator+rand+reset+2",
+      "+test=target +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -181,15 +181,17 @@ module gaur_bte_tb;
   `include "gaur_bte_tb_tests.svh"
 
   // RUN
+  // Expected results come from the reference rules in gaur_bte_tb_pkg, which
+  // every run first checks against the vectors that model/gaur_bte_model.py
+  // wrote into tests/cases. The workload run also takes its program, its
+  // responses and the final remote memory from the model.
   string test_name;
   int    seed;
 
   initial begin
+    bench_init();
+    table_read_done = 0;
     #1 rst_n = 1'b0;
-    cycle = 0;
-    generation = 0;
-    failed = 0;
-    release_cycle = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

@@ -216,9 +216,11 @@ package gaur_bte_tb_pkg;
   longint      last_block_cycle [256];
   longint      ack_eject_cycle [$];
   int          injected_flits [2];
+  logic [7:0]  last_block_mask;
   bit          stop_traffic;
   longint      header_cycle [$];
   longint      block_header_cycle [$];
+  logic [33:0] block_header_where [$];
   longint      short_header_cycle [$];
   longint      accept_cycle_log [$];
 
@@ -336,6 +338,59 @@ package gaur_bte_tb_pkg;
 
   function automatic bit bte_block(logic [25:0] block);
     return block >= bte_region_low[28:3] && block <= bte_region_high[28:3];
+  endfunction
+
+  // Every variable gets its value here, because netlist runs start the
+  // bench from random or all-ones state.
+  function automatic void bench_init();
+    cycle = 0;
+    generation = 0;
+    failed = 0;
+    checks = 0;
+    own_route = '0;
+    own_key = '0;
+    next_effect = 0;
+    next_seq = 0;
+    epoch = 0;
+    global_issue = 0;
+    global_completion = 0;
+    error_expected = '0;
+    error_allowed = '0;
+    memory_reads = 0;
+    memory_writes = 0;
+    accepted = 0;
+    responses = 0;
+    last_response_cycle = 0;
+    release_cycle = 0;
+    dropped_replies = 0;
+    bte_blocks = 0;
+    coalescer_blocks = 0;
+    peer_replies = 0;
+    switched_entry = 0;
+    stop_traffic = 0;
+    bte_region_low = '1;
+    bte_region_high = '0;
+    for (int i = 0; i < 256; i++) begin
+      node_map[i] = '0;
+      node_present[i] = 0;
+      node_key[i] = '0;
+      node_delay[i] = 0;
+      node_hold[i] = 0;
+      node_drop_replies[i] = 0;
+      node_drop_acks[i] = 0;
+      node_late_replies[i] = 0;
+      node_last_ready[i] = 0;
+      tag_busy[i] = 0;
+      tag_owner[i] = -1;
+      issue_count[i] = 0;
+      completion_count[i] = 0;
+      shorts_pushed[i] = 0;
+      replies_ejected[i] = 0;
+      last_ack_cycle[i] = 0;
+      last_block_cycle[i] = 0;
+    end
+    injected_flits[0] = 0;
+    injected_flits[1] = 0;
   endfunction
 
   // SCOREBOARD HELPERS

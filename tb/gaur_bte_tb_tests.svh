@@ -38,6 +38,10 @@
     write_entry(TABLE_DESCRIPTOR, index, descriptor(local_addr, remote, length, node, irq, 0, 0));
     expect_transfer(local_addr, remote, length, node);
     ahb_write(REG_TRANSFER, 32'(index));
+    if (length >= 8) begin
+      ahb_expect(REG_TRANSFER, 32'h0000_013F, 32'h0000_0100 | 32'(index), "TRANSFER while a transfer runs");
+      ahb_expect(REG_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS.transfer busy while a transfer runs");
+    end
   endtask
 
   function automatic void loosen_errors();
@@ -306,13 +310,38 @@
     wait_responses(8000, "swap behind a fence");
     node_delay[8'h11] = 10;
 
-    // random fences under stalls
+    // random fences under stalls, with the counts read while they move
     bridge_gap_percent = 20;
     response_ready_percent = 60;
     credit_hold_percent = 20;
     random_program(300, 8, 0);
+    while (program_queue.size() > 0) begin
+      check_counts_live(node_routes[random_below(node_routes.size())]);
+    end
     wait_responses(20000, "random fences");
     finish_test("fence");
+  endtask
+
+  // A count read under traffic lies between the bench's counts before and
+  // after the read, within the few cycles the engine may lead or lag.
+  task automatic check_counts_live(input logic [7:0] route);
+    int          issue_before;
+    int          completion_before;
+    logic [31:0] data;
+    logic [15:0] issue_low;
+    logic [15:0] completion_low;
+    issue_before = issue_count[route];
+    completion_before = completion_count[route];
+    ahb_read(TABLE_COUNTS + 16'(4 * route), data);
+    issue_low = 16'(issue_before - 2);
+    completion_low = 16'(completion_before - 2);
+    if (16'(data[15:0] - issue_low) > 16'(issue_count[route] - issue_before + 4)
+        || 16'(data[31:16] - completion_low) > 16'(completion_count[route] - completion_before + 4)) begin
+      fail($sformatf("count row %02h read %08h under traffic, the bench counted issue %0d to %0d and completion %0d to %0d",
+                     route, data, issue_before, issue_count[route], completion_before, completion_count[route]));
+    end else begin
+      pass_check();
+    end
   endtask
 
   task automatic wait_block(input logic [7:0] route, input int limit, input string what);
@@ -436,6 +465,65 @@
     issue(OP_LOAD, node_addr(2, 1), 64'd0);
     wait_responses(4000, "map errors");
     error_expected[ERR_MAP] = 1;
+
+    // the eight words of a block in any order merge into one full block write
+    ahb_write(REG_FLUSH_IDLE, 32'd0);
+    for (int round = 0; round < 6; round++) begin
+      int words [8];
+      int blocks;
+      blocks = coalescer_blocks;
+      for (int w = 0; w < 8; w++) begin
+        words[w] = w;
+      end
+      words.shuffle();
+      for (int w = 0; w < 8; w++) begin
+        if (w > 0 && random_percent(30)) begin
+          issue(OP_STORE, node_addr(2, 6000 + 8 * round + words[random_below(w)]), random64());
+        end
+        issue(OP_STORE, node_addr(2, 6000 + 8 * round + words[w]), random64());
+      end
+      wait_responses(1000, "permuted block");
+      for (int i = 0; i < 200 && coalescer_blocks == blocks; i++) begin
+        @(posedge clk);
+      end
+      repeat (20) begin
+        @(posedge clk);
+      end
+      if (coalescer_blocks != blocks + 1 || last_block_mask != 8'hFF) begin
+        fail($sformatf("eight back-to-back stores covering one block gave %0d block writes, the last with mask %02h",
+                       coalescer_blocks - blocks, last_block_mask));
+      end else begin
+        pass_check();
+      end
+    end
+
+    // more open blocks than slots: the oldest open block leaves first
+    begin
+      int first;
+      int evicted;
+      first = block_header_where.size();
+      for (int b = 0; b < 64; b++) begin
+        issue(OP_STORE, node_addr(3, 8000 + 8 * b + random_below(8)), random64());
+      end
+      wait_responses(4000, "eviction order");
+      evicted = block_header_where.size() - first;
+      if (evicted < 8) begin
+        fail($sformatf("64 blocks opened against the coalescer's slots, but only %0d left before the last store was taken", evicted));
+      end
+      for (int i = 0; i < evicted; i++) begin
+        logic [28:0] address;
+        address = node_map[3][60:32] + 29'(8000 + 8 * i);
+        if (block_header_where[first + i] != {8'h11, address[28:3]}) begin
+          fail($sformatf("eviction %0d sent block %07h, the oldest open block was %07h", i,
+                         block_header_where[first + i][25:0], address[28:3]));
+          break;
+        end
+      end
+      pass_check();
+      issue(OP_FENCE_GLOBAL, 40'd0, 64'd0);
+      issue(OP_LOAD, node_addr(3, 8000), 64'd0);
+      wait_responses(4000, "eviction order");
+    end
 
     // idle flush: never when FLUSH_IDLE is 0, after the set count otherwise
     ahb_write(REG_FLUSH_IDLE, 32'd0);
@@ -601,6 +689,23 @@
     ahb_expect_error(1, TABLE_COUNTS + 16'd28, 32'hFFFF_FFFF, 3'd2, "write to the count table");
     ahb_expect_error(1, TABLE_NODE_MAP + 16'd2, 32'hFFFF_FFFF, 3'd2, "unaligned node-map write");
     ahb_expect(REG_ID, 32'hFFFF_FFFF, ENGINE_ID, "ID after a refused write");
+
+    // refused writes into the tables commit nothing
+    write_entry(TABLE_DESCRIPTOR, 33, {32'h1111_2222, 32'h0000_3333, 32'h0000_4444, 32'h0000_5555});
+    for (int w = 0; w < 3; w++) begin
+      ahb_write(TABLE_DESCRIPTOR + 16'(16 * 33 + 4 * w), 32'hABCD_0000 + 32'(w));
+    end
+    ahb_expect_error(1, TABLE_DESCRIPTOR + 16'(16 * 33 + 12), 32'hFFFF_FFFF, 3'd0, "byte write to descriptor word 3");
+    ahb_expect_error(1, TABLE_DESCRIPTOR + 16'(16 * 33 + 14), 32'hFFFF_FFFF, 3'd1, "halfword write to descriptor word 3");
+    ahb_expect_error(1, TABLE_DESCRIPTOR + 16'(16 * 33 + 13), 32'hFFFF_FFFF, 3'd2, "unaligned write to descriptor word 3");
+    ahb_expect_error(1, TABLE_NODE_MAP + 16'(16 * 33 + 12), 32'hFFFF_FFFF, 3'd0, "byte write to node-map word 3");
+    ahb_expect_error(0, TABLE_NODE_MAP + 16'(16 * 33 + 12), 32'h0, 3'd1, "halfword read of node-map word 3");
+    read_entry(TABLE_DESCRIPTOR, 33, entry);
+    if (entry != {32'h1111_2222, 32'h0000_3333, 32'h0000_4444, 32'h0000_5555}) begin
+      fail($sformatf("descriptor 33 reads %032h after refused writes to its word 3", entry));
+    end else begin
+      pass_check();
+    end
     ahb_expect(REG_NODE, 32'hFFFF_FFFF, 32'h0000_FFFF, "NODE after refused writes");
     ahb_expect(TABLE_COUNTS + 16'd28, 32'hFFFF_FFFF, 32'd0, "count table after a refused write");
     ahb_expect(REG_ERROR, 32'hFFFF_FFFF, 32'd0, "ERROR after refused accesses");
@@ -803,7 +908,8 @@
   bit table_read_done;
 
   task automatic test_reset();
-    logic [31:0] data;
+    logic [31:0]  data;
+    logic [127:0] entry;
     logic [63:0] data_words [8];
 
     // from the random start state, at the minimum length, with accesses
@@ -879,6 +985,15 @@
       $display("reset %0d of %0d cycles in traffic at cycle %0d", round + 1, length, cycle);
       engine_reset(length);
       settle();
+      repeat (WALK_CYCLES) begin
+        @(posedge clk);
+      end
+      read_entry(TABLE_DESCRIPTOR, 3, entry);
+      if (entry != descriptor(29'h0040000, 29'h0000000, 40, 21, 0, 0, 0)) begin
+        fail($sformatf("descriptor 3 reads %032h after a reset, descriptors are not cleared by reset", entry));
+      end else begin
+        pass_check();
+      end
       memory_long_percent = 0;
       node_delay[8'h35] = 12;
 
@@ -1065,6 +1180,23 @@
     ahb_write(REG_TIMEOUT, 32'd300);
     wait_responses(500, "lost reply after TIMEOUT is set again");
     shorts_pushed[8'h09]--;
+
+    // lost replies at the head while other replies keep arriving
+    ahb_write(REG_TIMEOUT, 32'd400);
+    for (int round = 0; round < 4; round++) begin
+      node_drop_replies[8'h11] = 1;
+      issue(OP_LOAD, node_addr(3, 40 + round), 64'd0);
+      program_queue[$].expect_timeout = 1;
+      repeat (round) begin
+        issue(OP_LOAD, node_addr(1, 60), 64'd0);
+      end
+      for (int i = 0; i < 200; i++) begin
+        issue(i % 3 == 0 ? OP_FETCH_ADD : OP_LOAD, node_addr(1 + 3 * (i % 2), 100 + i), 64'(i));
+      end
+      wait_responses(3000, "lost replies under traffic");
+      shorts_pushed[8'h11]--;
+    end
+    error_expected[ERR_LOAD_TIMEOUT] = 1;
 
     ahb_write(REG_TIMEOUT, 32'd800);
 

@@ -170,6 +170,8 @@ module tb_network
     end
     coalescer_blocks++;
     block_header_cycle.push_back(cycle);
+    block_header_where.push_back({header[60:53], block});
+    last_block_mask = mask;
     last_block_cycle[header[60:53]] = cycle;
     if (mask == 0) begin
       fail($sformatf("block write %016h with an empty word mask", header));
