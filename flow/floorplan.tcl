@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # placement over the core less the macros and the keep-out. The figures below
 # were measured at the first synthesis of the full design and size the core
 # for 49% at 1.4:1; the outline stays fixed for both revisions.
-set cell_area 743616.0                   ;# um2, scan inserted, OPEN_BLOCKS 32
+set cell_area 758895.0                   ;# um2, scan inserted, OPEN_BLOCKS 32
 set macro_area 1184110.0                 ;# um2, 16 macros from their LEFs
 set keepout 120.0                        ;# um, south-east corner
 set target_utilization 0.49

@@ -29,7 +29,7 @@ $(RUN)/floorplan/floorplan.odb: $(RUN)/synth/gaur_bte.v $(addprefix $(FLOW_DIR)/
 # PLACEMENT
 place: $(RUN)/place/placed.odb
 
-$(RUN)/place/placed.odb: $(RUN)/floorplan/floorplan.odb $(addprefix $(FLOW_DIR)/,load.tcl place.tcl scan.tcl) constraints/func.sdc constraints/shift.sdc
+$(RUN)/place/placed.odb: $(RUN)/floorplan/floorplan.odb $(addprefix $(FLOW_DIR)/,load.tcl place.tcl ties.tcl scan.tcl timing.tcl) constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) START=$< $(OPENROAD) -log $(@D)/place.log $(FLOW_DIR)/place.tcl
 

@@ -36,18 +36,24 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # pdngen also makes pins of the rail and strap ends at the die edge. The
-# block's supply pins are the TopMetal1 straps alone.
+# block's supply pins are the TopMetal1 straps alone, so the pins are made
+# again from those.
 foreach name {VDD VSS} {
-  set edge_pins {}
-  foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set straps {}
+  foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-        lappend edge_pins $bpin
-        break
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  foreach bpin $edge_pins {
+  foreach bpin [$bterm getBPins] {
     odb::dbBPin_destroy $bpin
+  }
+  foreach strap $straps {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin {*}$strap
+    $bpin setPlacementStatus FIRM
   }
 }

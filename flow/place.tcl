@@ -3,7 +3,11 @@ source $platform/setRC.tcl
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
+# The flow leaves the test controls free, so that the scan enable and the
+# reset bypass are buffered and timed like any other net.
 read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # GLOBAL PLACEMENT
@@ -15,7 +19,8 @@ if {$::env(TIMING_DRIVEN)} {
 }
 global_placement {*}$options
 
-# SCAN CHAINS
+# TIES AND SCAN CHAINS
+source $::env(FLOW_DIR)/ties.tcl
 source $::env(FLOW_DIR)/scan.tcl
 write_db $out/global.odb
 
@@ -25,31 +30,10 @@ write_db $out/global.odb
 estimate_parasitics -placement
 repair_design
 detailed_placement
+global_connect
 check_placement -verbose
 write_db $out/placed.odb
 write_verilog $out/gaur_bte.v
 
 # TIMING
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Worst endpoints with the unit of each end.
-proc unit_of {pin} {
-  set name [get_full_name $pin]
-  if {[regexp {^(u_[a-z_]+)/} $name -> unit]} {
-    return $unit
-  }
-  return port
-}
-set file [open $out/worst_paths.txt w]
-puts $file [format "%-9s  %-20s  %-20s  %s" slack_ns start_unit end_unit endpoint]
-foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  puts $file [format "%-9.3f  %-20s  %-20s  %s" [get_property $path slack] [unit_of $start] [unit_of $end] [get_full_name $end]]
-}
-close $file
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out/worst_checks.txt
+source $::env(FLOW_DIR)/timing.tcl

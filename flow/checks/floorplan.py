@@ -189,11 +189,14 @@ else:
 
 # PINS
 ports = {}
+supply_pins = []
 for name, kind, layer, x1, y1, x2, y2 in placed["pin"]:
     if kind in ("POWER", "GROUND"):
-        check(layer == "TopMetal1", f"supply pin {name} on {layer}")
+        supply_pins.append((name, layer))
         continue
     ports.setdefault(name, []).append((layer, um([x1, y1, x2, y2])))
+stray = sorted({f"{name} on {layer}" for name, layer in supply_pins if layer != "TopMetal1"})
+check(supply_pins and not stray, f"{len(supply_pins)} supply pins, all on TopMetal1 {stray[:4] if stray else ''}")
 for name, shapes in sorted(ports.items()):
     edge = next(side for prefix, side in PIN_EDGES if name.startswith(prefix))
     layer, box = shapes[0]
