@@ -1,0 +1,18 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at the slow corner
+in ``func``, with placement parasitics, ideal clocks, 5% derates and the
+setup uncertainty, before any timing repair. Area is the standard-cell area
+of the netlist, after scan replacement where a placement was run. Global
+routing and DRC have not been run yet.
+
+==========================  ==========  ========  =========  =========  ========  =======  ==========
+run                         stage       WNS (ns)  TNS (ns)   hold (ns)  overflow  DRC      area (um2)
+==========================  ==========  ========  =========  =========  ========  =======  ==========
+first synthesis, 32 blocks  synthesis   none      none       none       none      none     625,665
+first synthesis, 20 blocks  synthesis   none      none       none       none      none     560,936
+first placement             placement   -12.34    -11,805.9  -0.72      not run   not run  758,895
+==========================  ==========  ========  =========  =========  ========  =======  ==========
+
+Records: :doc:`first_synthesis`, :doc:`first_placement`.
