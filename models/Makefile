@@ -5,7 +5,7 @@ TIME_LIMIT = 300
 
 MODELS = protocol count_table
 FAULTS = protocol_no_hold protocol_load_overtakes protocol_store_overtakes protocol_one_vc \
-         count_table_two_deep count_table_two_deep_unchecked
+         count_table_two_deep count_table_7997_two_deep
 
 .PHONY: all clean
 .DELETE_ON_ERROR:
@@ -43,9 +43,9 @@ $(BUILD)/count_table_two_deep.m: count_table.m
 	mkdir -p $(BUILD)
 	sed 's/FORWARD_DEPTH: 3;/FORWARD_DEPTH: 2;/' $< > $@
 
-$(BUILD)/count_table_two_deep_unchecked.m: count_table.m
+$(BUILD)/count_table_7997_two_deep.m: count_table.m
 	mkdir -p $(BUILD)
-	sed 's/FORWARD_DEPTH: 3;/FORWARD_DEPTH: 2;/; s/CHECK_READ_WRITE: true;/CHECK_READ_WRITE: false;/' $< > $@
+	sed 's/FORWARD_DEPTH: 3;/FORWARD_DEPTH: 2;/; s/CHECK_READ_WRITE: true;/CHECK_READ_WRITE: false;/; s/ONLY_7_9_9_7: false;/ONLY_7_9_9_7: true;/' $< > $@
 
 # VERIFIERS
 
@@ -70,7 +70,7 @@ $(BUILD)/protocol_load_overtakes.caught: EXPECT = load returns the latest earlie
 $(BUILD)/protocol_store_overtakes.caught: EXPECT = block writes to a word land in program order
 $(BUILD)/protocol_one_vc.caught: EXPECT = deadlock
 $(BUILD)/count_table_two_deep.caught: EXPECT = a read never meets a write to the same row
-$(BUILD)/count_table_two_deep_unchecked.caught: EXPECT = every increment is counted
+$(BUILD)/count_table_7997_two_deep.caught: EXPECT = every increment is counted
 
 $(BUILD)/%.caught: $(BUILD)/%.verifier
 	timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log; test $$? -eq 1

@@ -7,6 +7,7 @@ const
 -- others are known faults that one of the checks must catch.
   FORWARD_DEPTH: 3;             -- 2 drops the bypass of the write that meets the read
   CHECK_READ_WRITE: true;       -- false lets a colliding read return the old row
+  ONLY_7_9_9_7: false;          -- true sends increments to routes 7, 9, 9, 7 and then none
 
 -- TYPES
 
@@ -52,6 +53,7 @@ var
   capture: Capture;
   sum: Sum;
   increments: array[Row] of Count;
+  step: 0..4;
 
 -- CLOCK EDGE
 
@@ -142,17 +144,28 @@ end;
 
 -- RULES
 
+function pattern(i: 0..3): Row;
+begin
+  if i = 0 | i = 3 then
+    return ROUTE_7;
+  end;
+  return ROUTE_9;
+end;
+
 ruleset r: Row do
   rule "edge with an increment"
-    true
+    !ONLY_7_9_9_7 | (step < 4 & r = pattern(step))
   ==>
   begin
     clock(true, r);
+    if ONLY_7_9_9_7 then
+      step := step + 1;
+    end;
   end;
 end;
 
 rule "edge without an increment"
-  true
+  !ONLY_7_9_9_7 | step = 4
 ==>
 begin
   clock(false, ROUTE_7);
@@ -179,6 +192,7 @@ begin
   read.valid := false;
   capture.valid := false;
   sum.valid := false;
+  step := 0;
   for r: Row do
     table[r] := 0;
     increments[r] := 0;
