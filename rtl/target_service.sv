@@ -77,8 +77,8 @@ module target_service
 
   // REQUEST SLOT
   // One memory request and the reply or ack it owes. The note enters the
-  // reply queue only when the memory request has been accepted, so an ack
-  // always follows the writes of its block.
+  // reply queue when the memory request has been accepted, which keeps the
+  // replies in the order of the reads.
   logic       note_valid;
   logic       note_ack;
   logic       note_error;
@@ -475,7 +475,7 @@ module target_service
 
   // REPLY OUTPUT
   // A reply header waits until its data is here, so the two flits leave
-  // back to back.
+  // back to back, and an ack waits until the controller has taken its writes.
   logic        reply_second;
   logic        reply_advance;
   logic        header_go;
