@@ -20,7 +20,7 @@ module receive_staging
 
   localparam int ROW_BITS = 8;
   localparam int ROWS = 1 << ROW_BITS;
-  localparam int PREFETCH_DEPTH = 3;
+  localparam int PREFETCH_DEPTH = 4;
 
   // PACKET FILTER
   // Only request types are staged. A response that strays onto VC 0 is
@@ -55,13 +55,13 @@ module receive_staging
   logic [ROW_BITS:0] written_pointer;
   logic [ROW_BITS:0] read_pointer;
   logic [ROW_BITS:0] fill_next;
-  logic [ROW_BITS:0] read_next;
   logic [ROW_BITS:0] rows_used_next;
   logic              read_issue;
 
+  // A read issued in this cycle is not counted as freeing its row yet, so
+  // the ready path stays clear of the read decision.
   assign fill_next = fill_pointer + (ROW_BITS + 1)'(stage);
-  assign read_next = read_pointer + (ROW_BITS + 1)'(read_issue);
-  assign rows_used_next = fill_next - read_next;
+  assign rows_used_next = fill_next - read_pointer;
 
   // WRITE REGISTER
   logic                write_row_valid;
@@ -130,14 +130,16 @@ module receive_staging
 
   // READ ISSUE
   // A read is issued only when the prefetch queue has a place for it after
-  // the two reads that may already be in the macro pipeline.
+  // the two reads that may already be in the macro pipeline. The count
+  // leaves out this cycle's pop, which keeps the decision on flops, and four
+  // places still give one flit per cycle.
   logic       read_capture;
-  logic [1:0] prefetch_count;
+  logic [2:0] prefetch_count;
   logic [2:0] prefetch_claimed;
   logic       pop;
 
   assign pop = out_valid && out_ready;
-  assign prefetch_claimed = 3'(prefetch_count) + 3'(read_row_valid) + 3'(read_capture) - 3'(pop);
+  assign prefetch_claimed = prefetch_count + 3'(read_row_valid) + 3'(read_capture);
   assign read_issue = written_pointer != read_pointer && prefetch_claimed < 3'(PREFETCH_DEPTH);
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -147,7 +149,7 @@ module receive_staging
       read_row <= '0;
       read_capture <= 1'b0;
     end else begin
-      read_pointer <= read_next;
+      read_pointer <= read_pointer + (ROW_BITS + 1)'(read_issue);
       read_row_valid <= read_issue;
       if (read_issue) begin
         read_row <= read_pointer[ROW_BITS-1:0];
@@ -187,12 +189,12 @@ module receive_staging
       prefetch_count <= '0;
     end else begin
       if (read_capture) begin
-        prefetch_write_index <= prefetch_write_index == 2'(PREFETCH_DEPTH - 1) ? 2'd0 : prefetch_write_index + 1'b1;
+        prefetch_write_index <= prefetch_write_index + 1'b1;
       end
       if (pop) begin
-        prefetch_read_index <= prefetch_read_index == 2'(PREFETCH_DEPTH - 1) ? 2'd0 : prefetch_read_index + 1'b1;
+        prefetch_read_index <= prefetch_read_index + 1'b1;
       end
-      prefetch_count <= prefetch_count + 2'(read_capture) - 2'(pop);
+      prefetch_count <= prefetch_count + 3'(read_capture) - 3'(pop);
     end
   end
 

@@ -41,7 +41,7 @@ module target_service
     SERVE_BLOCK,
     SERVE_OPERAND,
     SERVE_FETCH_READ,
-    SERVE_FETCH_HIGH
+    SERVE_FETCH_COMPUTE
   } serve_t;
 
   // RECEIVE STAGING
@@ -110,6 +110,8 @@ module target_service
   logic [28:0] packet_addr;
   logic        packet_key_ok;
   logic [2:0]  word;
+  logic [1:0]  fetch_step;
+  logic        fetch_carry;
   logic        write_word;
   logic        last_word;
   logic        latch_header;
@@ -194,17 +196,19 @@ module target_service
       SERVE_FETCH_READ: begin
         issue_addr = packet_addr;
         if (tgt_mem_rvalid) begin
-          state_next = SERVE_FETCH_HIGH;
+          state_next = SERVE_FETCH_COMPUTE;
         end
       end
 
       // The read left the slot before its data returned, so the slot is free.
-      SERVE_FETCH_HIGH: begin
+      SERVE_FETCH_COMPUTE: begin
         issue_addr = packet_addr;
-        head_ready = 1'b1;
-        issue_memory = 1'b1;
-        issue_write = 1'b1;
-        state_next = SERVE_HEADER;
+        if (fetch_step == 2'd3) begin
+          head_ready = 1'b1;
+          issue_memory = 1'b1;
+          issue_write = 1'b1;
+          state_next = SERVE_HEADER;
+        end
       end
 
       default: begin
@@ -246,78 +250,77 @@ module target_service
   end
 
   // FETCH-AND-OP
-  // The 64-bit add is split over two cycles, low half with the carry first.
-  logic [31:0] wdata_low;
-  logic [31:0] wdata_high;
-  logic [31:0] result_low;
-  logic        low_carry;
+  // The old word is captured, then combined with the operand 16 bits a
+  // cycle, lowest first, rotating through the write data register. The next
+  // operand part is registered a cycle ahead, so each cycle holds one 16-bit
+  // carry chain between flops.
+  logic [63:0] write_data;
+  logic [15:0] operand_part;
+  logic [15:0] next_operand_part;
+  logic [15:0] result_part;
   logic        result_carry;
-  logic [31:0] result_high;
-
-  always_comb begin
-    {low_carry, result_low} = {1'b0, tgt_mem_rdata[31:0]} + {1'b0, head_flit[31:0]};
-    case (packet_type)
-      MSG_FETCH_AND: result_low = tgt_mem_rdata[31:0] & head_flit[31:0];
-      MSG_FETCH_OR: result_low = tgt_mem_rdata[31:0] | head_flit[31:0];
-      MSG_SWAP: result_low = head_flit[31:0];
-      default: ;
-    endcase
-  end
-
-  always_comb begin
-    result_high = wdata_high + head_flit[63:32] + 32'(result_carry);
-    case (packet_type)
-      MSG_FETCH_AND: result_high = wdata_high & head_flit[63:32];
-      MSG_FETCH_OR: result_high = wdata_high | head_flit[63:32];
-      MSG_SWAP: result_high = head_flit[63:32];
-      default: ;
-    endcase
-  end
-
-  // SLOT REGISTERS
-  logic fetch_low_step;
-  logic fetch_high_step;
+  logic        fetch_capture;
+  logic        fetch_compute;
   logic        load_block_data;
-  logic        wdata_low_clk;
-  logic        wdata_high_clk;
+  logic        write_data_clk;
 
-  assign fetch_low_step = state == SERVE_FETCH_READ && tgt_mem_rvalid;
-  assign fetch_high_step = state == SERVE_FETCH_HIGH;
+  always_comb begin
+    {result_carry, result_part} = {1'b0, write_data[15:0]} + {1'b0, operand_part} + 17'(fetch_carry);
+    case (packet_type)
+      MSG_FETCH_AND: result_part = write_data[15:0] & operand_part;
+      MSG_FETCH_OR: result_part = write_data[15:0] | operand_part;
+      MSG_SWAP: result_part = operand_part;
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    case (fetch_step)
+      2'd0: next_operand_part = head_flit[31:16];
+      2'd1: next_operand_part = head_flit[47:32];
+      default: next_operand_part = head_flit[63:48];
+    endcase
+  end
+
+  // WRITE DATA
+  assign fetch_capture = state == SERVE_FETCH_READ && tgt_mem_rvalid;
+  assign fetch_compute = state == SERVE_FETCH_COMPUTE;
   assign load_block_data = state == SERVE_BLOCK && issue_memory;
 
-  clock_gate u_wdata_low_gate (
+  clock_gate u_write_data_gate (
     .clk     (clk),
-    .enable  (load_block_data || fetch_low_step),
+    .enable  (load_block_data || fetch_capture || fetch_compute),
     .scan_en (scan_en),
-    .gclk    (wdata_low_clk)
+    .gclk    (write_data_clk)
   );
 
-  clock_gate u_wdata_high_gate (
-    .clk     (clk),
-    .enable  (load_block_data || fetch_low_step || fetch_high_step),
-    .scan_en (scan_en),
-    .gclk    (wdata_high_clk)
-  );
-
-  always_ff @(posedge wdata_low_clk) begin
-    if (fetch_low_step) begin
-      wdata_low <= result_low;
+  always_ff @(posedge write_data_clk) begin
+    if (fetch_capture) begin
+      write_data <= tgt_mem_rdata;
+    end else if (fetch_compute) begin
+      write_data <= {result_part, write_data[63:16]};
     end else begin
-      wdata_low <= head_flit[31:0];
+      write_data <= head_flit;
     end
   end
 
-  always_ff @(posedge wdata_high_clk) begin
-    if (fetch_low_step) begin
-      wdata_high <= tgt_mem_rdata[63:32];
-    end else if (fetch_high_step) begin
-      wdata_high <= result_high;
-    end else begin
-      wdata_high <= head_flit[63:32];
+  assign tgt_mem_wdata = write_data;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fetch_step <= 2'd0;
+      fetch_carry <= 1'b0;
+      operand_part <= 16'h0000;
+    end else if (fetch_capture) begin
+      fetch_step <= 2'd0;
+      fetch_carry <= 1'b0;
+      operand_part <= head_flit[15:0];
+    end else if (fetch_compute) begin
+      fetch_step <= fetch_step + 1'b1;
+      fetch_carry <= result_carry;
+      operand_part <= next_operand_part;
     end
   end
-
-  assign tgt_mem_wdata = {wdata_high, wdata_low};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -325,7 +328,6 @@ module target_service
       tgt_mem_write <= 1'b0;
       tgt_mem_lock <= 1'b0;
       tgt_mem_addr <= '0;
-      result_carry <= 1'b0;
       note_valid <= 1'b0;
       note_ack <= 1'b0;
       note_error <= 1'b0;
@@ -341,9 +343,6 @@ module target_service
         tgt_mem_write <= issue_write;
         tgt_mem_lock <= issue_lock;
         tgt_mem_addr <= issue_addr;
-      end
-      if (fetch_low_step) begin
-        result_carry <= low_carry;
       end
       if (issue_note) begin
         note_valid <= 1'b1;
