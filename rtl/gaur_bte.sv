@@ -440,7 +440,6 @@ module gaur_bte #(
     .clk                (clk),
     .reset_n            (reset_n),
     .scan_en            (scan_en),
-    .cfg_route          (cfg_route),
     .cfg_key            (cfg_key),
     .ej_req_valid       (ej_req_valid),
     .ej_req_ready       (ej_req_ready),

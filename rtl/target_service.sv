@@ -5,7 +5,6 @@ module target_service
   input  logic        clk,
   input  logic        reset_n,
   input  logic        scan_en,
-  input  logic [7:0]  cfg_route,
   input  logic [7:0]  cfg_key,
 
   // EJECTED REQUESTS
@@ -83,6 +82,7 @@ module target_service
   logic       note_ack;
   logic       note_error;
   logic [7:0] note_dest;
+  logic [7:0] note_source;          // the request's destination route
   logic [7:0] note_tag;
   logic       slot_busy;
   logic       slot_done;
@@ -105,6 +105,7 @@ module target_service
   serve_t      state_next;
   logic [2:0]  packet_type;
   logic [7:0]  packet_source;
+  logic [7:0]  packet_dest;
   logic [7:0]  packet_tag;
   logic [7:0]  packet_mask;
   logic [28:0] packet_addr;
@@ -222,6 +223,7 @@ module target_service
       state <= SERVE_HEADER;
       packet_type <= 3'd0;
       packet_source <= 8'h00;
+      packet_dest <= 8'h00;
       packet_tag <= 8'h00;
       packet_mask <= 8'h00;
       packet_addr <= '0;
@@ -234,6 +236,7 @@ module target_service
       if (latch_header) begin
         packet_type <= head_type;
         packet_source <= head_flit[HDR_SRC_MSB:HDR_SRC_LSB];
+        packet_dest <= head_flit[HDR_DEST_MSB:HDR_DEST_LSB];
         packet_tag <= head_flit[HDR_TAG_MSB:HDR_TAG_LSB];
         packet_mask <= head_flit[HDR_MASK_MSB:HDR_MASK_LSB];
         if (head_block) begin
@@ -332,6 +335,7 @@ module target_service
       note_ack <= 1'b0;
       note_error <= 1'b0;
       note_dest <= 8'h00;
+      note_source <= 8'h00;
       note_tag <= 8'h00;
     end else begin
       if (slot_done) begin
@@ -350,9 +354,11 @@ module target_service
         note_error <= issue_error;
         if (state == SERVE_HEADER) begin
           note_dest <= head_flit[HDR_SRC_MSB:HDR_SRC_LSB];
+          note_source <= head_flit[HDR_DEST_MSB:HDR_DEST_LSB];
           note_tag <= head_flit[HDR_TAG_MSB:HDR_TAG_LSB];
         end else begin
           note_dest <= packet_source;
+          note_source <= packet_dest;
           note_tag <= packet_tag;
         end
       end
@@ -389,9 +395,9 @@ module target_service
   end
 
   // REPLY QUEUE
-  // {ack, error, dest, tag, write mark}; a reply without error takes the
-  // next read data.
-  logic [25:0]                 meta_entry [REPLY_DEPTH];
+  // Entries hold ack, error, dest, source, tag and write mark. A reply
+  // without error takes the next read data.
+  logic [33:0]                 meta_entry [REPLY_DEPTH];
   logic [REPLY_INDEX_BITS-1:0] meta_write_index;
   logic [REPLY_INDEX_BITS-1:0] meta_read_index;
   logic [REPLY_INDEX_BITS:0]   meta_count;
@@ -399,19 +405,20 @@ module target_service
   logic                        front_ack;
   logic                        front_error;
   logic [7:0]                  front_dest;
+  logic [7:0]                  front_source;
   logic [7:0]                  front_tag;
   logic [7:0]                  front_mark;
   logic [7:0]                  front_untaken;
   logic                        front_written;
 
   assign meta_push = slot_done && note_valid;
-  assign {front_ack, front_error, front_dest, front_tag, front_mark} = meta_entry[meta_read_index];
+  assign {front_ack, front_error, front_dest, front_source, front_tag, front_mark} = meta_entry[meta_read_index];
   assign front_untaken = front_mark - writes_taken;
   assign front_written = front_untaken == 8'h00 || front_untaken[7];
 
   always_ff @(posedge clk) begin
     if (meta_push) begin
-      meta_entry[meta_write_index] <= {note_ack, note_error, note_dest, note_tag, write_mark};
+      meta_entry[meta_write_index] <= {note_ack, note_error, note_dest, note_source, note_tag, write_mark};
     end
   end
 
@@ -490,7 +497,7 @@ module target_service
     header_flit = '0;
     header_flit[HDR_TYPE_MSB:HDR_TYPE_LSB] = front_ack ? MSG_ACK : MSG_REPLY;
     header_flit[HDR_DEST_MSB:HDR_DEST_LSB] = front_dest;
-    header_flit[HDR_SRC_MSB:HDR_SRC_LSB] = cfg_route;
+    header_flit[HDR_SRC_MSB:HDR_SRC_LSB] = front_source;
     if (!front_ack) begin
       header_flit[HDR_TAG_MSB:HDR_TAG_LSB] = front_tag;
     end
