@@ -149,21 +149,24 @@ the AHB read port.
 Results
 -------
 
-These are the figures of one ``make model`` run with four threads, on a
-shared machine under load.
+These are the figures of one ``make model`` run from an empty
+``build/model/``, with four threads on a shared machine under load. It took
+5 minutes 35 seconds in all, compilation included. The runs that must fail
+stop at the first error that one of the four threads reaches, so their
+figures and traces change from run to run, while the failing check does not.
 
-================================  =========  ===========  ========  =========================================
-run                               states     rules fired  time (s)  result
-================================  =========  ===========  ========  =========================================
-protocol                          10,513,564  52,578,859  147       no error
-count table                       1,146,884   4,587,536   3         no error
-protocol, no global-fence hold    363,798     1,248,421   3         order check fails
-protocol, load passes open block  48,358      137,499     0         data check fails
-protocol, store passes flush      1,324,424   5,185,673   18        ownership check fails
-protocol, responses on VC 0       629,356     2,267,337   8         deadlock
-count table, two-deep forwarding  104         104         0         read meets write
-count table, 7, 9, 9, 7 two-deep  8           7           0         route 7 ends one low
-================================  =========  ===========  ========  =========================================
+================================  ==========  ===========  ========  =====================
+run                               states      rules fired  time (s)  result
+================================  ==========  ===========  ========  =====================
+protocol                          10,513,564  52,578,859   163       no error
+count table                       1,146,884   4,587,536    3         no error
+protocol, no global-fence hold    39,907      109,493      1         order check fails
+protocol, load passes open block  84,121      253,970      0         data check fails
+protocol, store passes flush      984,762     3,719,384    12        ownership check fails
+protocol, responses on VC 0       171,884     542,829      2         deadlock
+count table, two-deep forwarding  128         128          0         read meets write
+count table, 7, 9, 9, 7 two-deep  8           7            0         route 7 ends one low
+================================  ==========  ===========  ========  =====================
 
 The verifier of the protocol model needs about 1 GB of memory.
 
@@ -171,8 +174,8 @@ Findings
 --------
 
 The design as specified passes both models at these sizes. Each of the
-following faults was put in by a switch and was caught, and each trace has
-become a directed bench test.
+following faults was put in by a switch and was caught, and each trace is
+the pattern of a directed bench test.
 
 * Without the global-fence hold, a global fence ends early. Node 1 sends a
   load to itself, a global fence samples a global issue count of one, the

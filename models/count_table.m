@@ -3,8 +3,9 @@
 const
   COUNT_MOD: 8;
 
--- The design as specified has both switches at their first value. The
--- others are known faults that one of the checks must catch.
+-- The design as specified has every switch at the value given here. Each
+-- other value is a known fault that one of the checks must catch, and the
+-- pattern switch narrows the increments to the case of review finding R2.
   FORWARD_DEPTH: 3;             -- 2 drops the bypass of the write that meets the read
   CHECK_READ_WRITE: true;       -- false lets a colliding read return the old row
   ONLY_7_9_9_7: false;          -- true sends increments to routes 7, 9, 9, 7 and then none

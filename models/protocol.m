@@ -11,8 +11,8 @@ const
   LINK_DEPTH: 2;
   COUNT_MOD: 8;
 
--- The design as specified has every switch true. Each false setting is a
--- known fault that one of the checks must catch.
+-- The design as specified has every switch at the value given here. Each
+-- other value is a known fault that one of the checks must catch.
   GLOBAL_FENCE_HOLD: true;      -- block engine holds new headers during a global fence
   LOAD_WAITS_FOR_BLOCK: true;   -- a load or fetch-and-op that hits an open block waits for its header
   STORE_WAITS_FOR_FLUSH: true;  -- a store that hits a flushing block waits until the slot is free
