@@ -142,9 +142,10 @@ each pair of them is. Further, the protocol model leaves out:
   counts. The model keeps each count as its difference from the completion
   count, which is all that the fence and the balance check compare.
 
-The count-table model leaves out the fence's reads of the issue and
-completion rows, the global counts in flops, the table walk after reset and
-the AHB read port.
+The count-table model leaves out the fence's and AHB's reads of the rows,
+with the deferred register that lets such a read take the read port ahead of
+an increment, and also the global counts in flops and the table walk after
+reset.
 
 Results
 -------
@@ -204,6 +205,10 @@ Decisions made for the models
 * A fence covers every earlier request to its node, or of the engine,
   including loads and fetch-and-ops, and a request counts as performed when
   the target has served it.
+* A global fence samples once, when its marker reaches the head. A count
+  table that instead compares against the live global issue count while the
+  hold is high waits for at least as much, and ends because the hold stops
+  new headers.
 * The target takes a request out of the ejection buffer only when its
   response can be sent, which holds later requests back in the network and
   is the harder case for the credits.
