@@ -217,6 +217,8 @@ package gaur_bte_tb_pkg;
   longint      ack_eject_cycle [$];
   int          injected_flits [2];
   logic [7:0]  last_block_mask;
+  int          route_blocks [256];
+  logic [7:0]  route_block_mask [256];
   bit          stop_traffic;
   longint      header_cycle [$];
   longint      block_header_cycle [$];
@@ -388,6 +390,8 @@ package gaur_bte_tb_pkg;
       replies_ejected[i] = 0;
       last_ack_cycle[i] = 0;
       last_block_cycle[i] = 0;
+      route_blocks[i] = 0;
+      route_block_mask[i] = '0;
     end
     injected_flits[0] = 0;
     injected_flits[1] = 0;

@@ -73,6 +73,40 @@
     end
   endtask
 
+  // a refused write with a read behind it that the master does not cancel
+  task automatic ahb_error_then_read(input logic [15:0] bad_addr, input logic [2:0] bad_size,
+                                     input logic [15:0] read_addr, input logic [31:0] wanted);
+    logic [31:0] data;
+    bit          first_error;
+    bit          error;
+    first_error = 0;
+    @(negedge clk);
+    ahb_address(1, bad_addr, bad_size);
+    ahb_hwdata = 32'hFFFF_FFFF;
+    ahb_hsel = 1'b1;
+    ahb_haddr = read_addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    while (!ahb_hreadyout) begin
+      if (ahb_hresp) begin
+        first_error = 1;
+      end
+      @(negedge clk);
+    end
+    if (!ahb_hresp || !first_error) begin
+      fail($sformatf("AHB write %04h size %0d: expected a two-cycle ERROR response", bad_addr, bad_size));
+    end
+    @(negedge clk);
+    ahb_data(0, read_addr, 32'd0, data, error);
+    if (error || data != wanted) begin
+      fail($sformatf("AHB read %04h right behind a refused write: error %0b data %08h, expected %08h",
+                     read_addr, error, data, wanted));
+    end else begin
+      pass_check();
+    end
+  endtask
+
   task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] unused;
     bit error;
@@ -361,18 +395,29 @@
     end else begin
       pass_check();
     end
+    // rows in back-to-back pairs, then one by one
+    for (int n = 0; n + 1 < node_routes.size(); n += 2) begin
+      logic [31:0] second;
+      ahb_pair(0, TABLE_COUNTS + 16'(4 * node_routes[n]), 32'd0, 0, TABLE_COUNTS + 16'(4 * node_routes[n + 1]), 32'd0,
+               data, second);
+      check_count_row(what, node_routes[n], data);
+      check_count_row(what, node_routes[n + 1], second);
+    end
     foreach (node_routes[n]) begin
-      int route;
-      route = node_routes[n];
-      ahb_read(TABLE_COUNTS + 16'(4 * route), data);
-      if (data != {16'(completion_count[route]), 16'(issue_count[route])}) begin
-        fail($sformatf("%s: count table row %02h is %08h, expected issue %04h completion %04h", what, route, data,
-                       16'(issue_count[route]), 16'(completion_count[route])));
-      end else begin
-        pass_check();
-      end
+      ahb_read(TABLE_COUNTS + 16'(4 * node_routes[n]), data);
+      check_count_row(what, node_routes[n], data);
     end
   endtask
+
+  function automatic void check_count_row(string what, logic [7:0] route, logic [31:0] data);
+    if (data != {16'(completion_count[route]), 16'(issue_count[route])}) begin
+      fail($sformatf("%s: count table row %02h is %08h, expected issue %04h completion %04h", what, route, data,
+                     16'(issue_count[route]), 16'(completion_count[route])));
+    end else begin
+      pass_check();
+    end
+  endfunction
+
 
   task automatic check_errors(input string what);
     logic [31:0] data;

@@ -466,16 +466,25 @@
     wait_responses(4000, "map errors");
     error_expected[ERR_MAP] = 1;
 
-    // the eight words of a block in any order merge into one full block write
+    // The eight words of a block in any order merge into one full block
+    // write. Every round leaves one more block open beside it, so that the
+    // merging block moves through the coalescer's slots.
     ahb_write(REG_FLUSH_IDLE, 32'd0);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 32; round++) begin
       int words [8];
       int blocks;
-      blocks = coalescer_blocks;
+      issue(OP_STORE, node_addr(5, 12000 + 8 * round), random64());
+      blocks = route_blocks[8'h09];
       for (int w = 0; w < 8; w++) begin
         words[w] = w;
       end
       words.shuffle();
+      for (int w = 0; w < 7; w++) begin
+        if (words[w] == round % 8) begin
+          words[w] = words[7];
+          words[7] = round % 8;
+        end
+      end
       for (int w = 0; w < 8; w++) begin
         if (w > 0 && random_percent(30)) begin
           issue(OP_STORE, node_addr(2, 6000 + 8 * round + words[random_below(w)]), random64());
@@ -483,19 +492,22 @@
         issue(OP_STORE, node_addr(2, 6000 + 8 * round + words[w]), random64());
       end
       wait_responses(1000, "permuted block");
-      for (int i = 0; i < 200 && coalescer_blocks == blocks; i++) begin
+      for (int i = 0; i < 200 && route_blocks[8'h09] == blocks; i++) begin
         @(posedge clk);
       end
       repeat (20) begin
         @(posedge clk);
       end
-      if (coalescer_blocks != blocks + 1 || last_block_mask != 8'hFF) begin
+      if (route_blocks[8'h09] != blocks + 1 || route_block_mask[8'h09] != 8'hFF) begin
         fail($sformatf("eight back-to-back stores covering one block gave %0d block writes, the last with mask %02h",
-                       coalescer_blocks - blocks, last_block_mask));
+                       route_blocks[8'h09] - blocks, route_block_mask[8'h09]));
       end else begin
         pass_check();
       end
     end
+    issue(OP_FENCE_GLOBAL, 40'd0, 64'd0);
+    issue(OP_LOAD, node_addr(5, 12000), 64'd0);
+    wait_responses(4000, "fence after the permuted blocks");
 
     // more open blocks than slots: the oldest open block leaves first
     begin
@@ -533,6 +545,24 @@
     wait_responses(2000, "fence after an idle block");
     ahb_write(REG_FLUSH_IDLE, 32'd20);
     check_idle_flush(20);
+
+    // every one of many open blocks leaves once idle
+    begin
+      int blocks;
+      blocks = coalescer_blocks;
+      for (int b = 0; b < 32; b++) begin
+        issue(OP_STORE, node_addr(5, 9000 + 8 * b + random_below(8)), random64());
+      end
+      wait_responses(2000, "idle flush of many blocks");
+      for (int i = 0; i < 1500 && coalescer_blocks < blocks + 32; i++) begin
+        @(posedge clk);
+      end
+      if (coalescer_blocks != blocks + 32) begin
+        fail($sformatf("FLUSH_IDLE 20: %0d of 32 open blocks left within 1500 idle cycles", coalescer_blocks - blocks));
+      end else begin
+        pass_check();
+      end
+    end
     ahb_write(REG_FLUSH_IDLE, 32'd64);
     finish_test("coalesce");
   endtask
@@ -700,6 +730,10 @@
     ahb_expect_error(1, TABLE_DESCRIPTOR + 16'(16 * 33 + 13), 32'hFFFF_FFFF, 3'd2, "unaligned write to descriptor word 3");
     ahb_expect_error(1, TABLE_NODE_MAP + 16'(16 * 33 + 12), 32'hFFFF_FFFF, 3'd0, "byte write to node-map word 3");
     ahb_expect_error(0, TABLE_NODE_MAP + 16'(16 * 33 + 12), 32'h0, 3'd1, "halfword read of node-map word 3");
+    ahb_error_then_read(TABLE_DESCRIPTOR + 16'(16 * 33 + 12), 3'd0, TABLE_DESCRIPTOR + 16'(16 * 33 + 4), 32'h0000_4444);
+    ahb_error_then_read(REG_ID, 3'd2, TABLE_DESCRIPTOR + 16'(16 * 33), 32'h0000_5555);
+    ahb_error_then_read(TABLE_COUNTS + 16'd8, 3'd2, TABLE_DESCRIPTOR + 16'(16 * 33 + 8), 32'h0000_3333);
+    ahb_error_then_read(TABLE_NODE_MAP + 16'(16 * 33 + 1), 3'd2, REG_ID, ENGINE_ID);
     read_entry(TABLE_DESCRIPTOR, 33, entry);
     if (entry != {32'h1111_2222, 32'h0000_3333, 32'h0000_4444, 32'h0000_5555}) begin
       fail($sformatf("descriptor 33 reads %032h after refused writes to its word 3", entry));
@@ -742,6 +776,7 @@
       end
     end
     written = map_entry(1, 8'h77, 8'h66, 29'h1234, 30'h55, 32'hCAFE);
+    read_entry(TABLE_NODE_MAP, 40, node_map[40]);
     for (int w = 0; w < 3; w++) begin
       ahb_write(TABLE_NODE_MAP + 16'(16 * 40 + 4 * w), written[32 * w +: 32]);
     end

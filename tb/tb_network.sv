@@ -172,6 +172,8 @@ module tb_network
     block_header_cycle.push_back(cycle);
     block_header_where.push_back({header[60:53], block});
     last_block_mask = mask;
+    route_blocks[header[60:53]]++;
+    route_block_mask[header[60:53]] = mask;
     last_block_cycle[header[60:53]] = cycle;
     if (mask == 0) begin
       fail($sformatf("block write %016h with an empty word mask", header));
