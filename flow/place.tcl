@@ -25,10 +25,16 @@ source $::env(FLOW_DIR)/scan.tcl
 write_db $out/global.odb
 
 # ELECTRICAL REPAIR
-# Only slew, capacitance and fanout are repaired here. Timing repair follows
-# the clock tree.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# SETUP REPAIR
+# A first pass on placement parasitics, so that the placed timing judges the
+# RTL and not missing buffers. The full repair at both corners follows the
+# clock tree.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -max_passes 200
 detailed_placement
 global_connect
 check_placement -verbose
