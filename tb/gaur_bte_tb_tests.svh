@@ -1326,6 +1326,9 @@
         wait_transfer_idle(30000, "stress transfer 1");
         start_transfer(11, 29'h0060400, 29'h0000400, 12, 23, 1);
         wait_transfer_idle(30000, "stress transfer 2");
+        while (program_queue.size() > 0) begin
+          check_counts_live(node_routes[random_below(node_routes.size())]);
+        end
       end
     join
     wait_responses(60000, "stress");
