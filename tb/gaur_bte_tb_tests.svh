@@ -204,7 +204,7 @@
     start_engine(20);
     ahb_write(REG_FLUSH_IDLE, 32'd8);
 
-    // R1: stores to a slow node, a fence, then a flag store to another node
+    // stores to a slow node, a fence, then a flag store to another node
     node_delay[8'h35] = 400;
     for (int i = 0; i < 3; i++) begin
       issue(OP_STORE, node_addr(5, 40 + i), random64());
@@ -222,7 +222,7 @@
       pass_check();
     end
 
-    // R1: a load waiting for a VC 0 credit must not escape the fence
+    // a load waiting for a VC 0 credit must not escape the fence
     credit_hold_percent = 100;
     issue(OP_STORE, node_addr(5, 60), random64());
     issue(OP_LOAD, node_addr(5, 61), 64'd0);
@@ -236,7 +236,7 @@
     wait_responses(4000, "R1 fence behind a credit stall");
     node_delay[8'h35] = 12;
 
-    // R2: issue headers to routes 7, 9, 9, 7 in consecutive cycles
+    // issue headers to routes 7, 9, 9, 7 in consecutive cycles
     for (int r = 0; r < 3; r++) begin
       issue(OP_LOAD, node_addr(1, 100 + r), 64'd0);
       issue(OP_LOAD, node_addr(2, 100 + r), 64'd0);
@@ -246,7 +246,7 @@
     wait_responses(4000, "R2 issue pattern");
     check_consecutive("R2 issue pattern");
 
-    // R2: replies and then acks from routes 7, 9, 9, 7 in consecutive cycles
+    // replies and then acks from routes 7, 9, 9, 7 in consecutive cycles
     node_hold[8'h07] = 1;
     node_hold[8'h09] = 1;
     issue(OP_LOAD, node_addr(1, 200), 64'd0);
@@ -400,7 +400,7 @@
     logic [63:0] first_value;
     start_engine(24);
 
-    // R3: a scatter over more than 32 blocks, under injection stalls
+    // a scatter over more than 32 blocks, under injection stalls
     credit_hold_percent = 40;
     starve_percent = 2;
     for (int round = 0; round < 3; round++) begin
@@ -425,7 +425,7 @@
     credit_hold_percent = 0;
     starve_percent = 0;
 
-    // R4: two entries to one node with different keys
+    // two entries to one node with different keys
     set_node_map(10, map_entry(1, 8'h11, node_key[8'h11], 29'h0003000, 30'h10000, 32'd10));
     set_node_map(11, map_entry(1, 8'h11, node_key[8'h11] ^ 8'h66, 29'h0003000, 30'h10000, 32'd11));
     for (int r = 0; r < 4; r++) begin
@@ -593,7 +593,7 @@
     memory_ready_percent = 60;
     memory_latency_max = 10;
 
-    // R5: a fetch-and-op and a block write to one word, reads stalled long
+    // a fetch-and-op and a block write to one word, reads stalled long
     for (int r = 0; r < 12; r++) begin
       logic [28:0] word;
       word = 29'h0006000 + 29'(8 * r + random_below(8));
@@ -876,7 +876,7 @@
     ahb_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0000_0010, "ERROR.descriptor after failing descriptors");
     ahb_write(REG_ERROR, 32'h0000_0010);
 
-    // R9: an entry rewritten under a stream of loads
+    // an entry rewritten under a stream of loads
     bridge_gap_percent = 30;
     bridge_gap_max = 3;
     rewrite_under_traffic();
