@@ -9,12 +9,21 @@ export FLOW_DIR RTL_FILES OPEN_BLOCKS ABC_DELAY_PS SYNTH_DONT_USE MACROS THREADS
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place place-check early clean-flow
+.PHONY: synth floorplan place place-check early clean-flow FORCE
+
+# Each stage depends on a stamp of its inputs' content rather than on their
+# dates, so that a fresh checkout over a kept build/ redoes only what changed.
+STAMP := python3 $(FLOW_DIR)/stamp.py
+FORCE:
 
 # SYNTHESIS
 synth: $(RUN)/synth/gaur_bte.v
 
-$(RUN)/synth/gaur_bte.v: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/config.mk
+$(RUN)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/checks/cell_count.py -- \
+	  OPEN_BLOCKS=$(OPEN_BLOCKS) ABC_DELAY_PS=$(ABC_DELAY_PS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" MACROS="$(MACROS)"
+
+$(RUN)/synth/gaur_bte.v: $(RUN)/synth/inputs.sha
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) yosys -q -l $(@D)/synth.log -c $(FLOW_DIR)/synth.tcl
 	python3 $(FLOW_DIR)/checks/cell_count.py $(@D)/stat.json --open-blocks $(OPEN_BLOCKS) | tee $(@D)/cells.txt
@@ -22,16 +31,24 @@ $(RUN)/synth/gaur_bte.v: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.scri
 # FLOORPLAN
 floorplan: $(RUN)/floorplan/floorplan.odb
 
-$(RUN)/floorplan/floorplan.odb: $(RUN)/synth/gaur_bte.v $(addprefix $(FLOW_DIR)/,load.tcl floorplan.tcl macros.tcl pins.tcl grid.tcl) constraints/func.sdc
+$(RUN)/floorplan/inputs.sha: $(RUN)/synth/gaur_bte.v FORCE
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,load.tcl floorplan.tcl macros.tcl pins.tcl grid.tcl) constraints/func.sdc -- \
+	  SCAN_CHAINS=$(SCAN_CHAINS) THREADS=$(THREADS)
+
+$(RUN)/floorplan/floorplan.odb: $(RUN)/floorplan/inputs.sha
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) NETLIST=$< $(OPENROAD) -log $(@D)/floorplan.log $(FLOW_DIR)/floorplan.tcl
+	STAGE_DIR=$(@D) NETLIST=$(RUN)/synth/gaur_bte.v $(OPENROAD) -log $(@D)/floorplan.log $(FLOW_DIR)/floorplan.tcl
 
 # PLACEMENT
 place: $(RUN)/place/placed.odb
 
-$(RUN)/place/placed.odb: $(RUN)/floorplan/floorplan.odb $(addprefix $(FLOW_DIR)/,load.tcl place.tcl ties.tcl scan.tcl timing.tcl) constraints/func.sdc constraints/shift.sdc
+$(RUN)/place/inputs.sha: $(RUN)/floorplan/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,load.tcl place.tcl ties.tcl scan.tcl timing.tcl) constraints/func.sdc constraints/shift.sdc -- \
+	  PLACE_DENSITY=$(PLACE_DENSITY) TIMING_DRIVEN=$(TIMING_DRIVEN) SCAN_CHAINS=$(SCAN_CHAINS) THREADS=$(THREADS)
+
+$(RUN)/place/placed.odb: $(RUN)/place/inputs.sha
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) START=$< $(OPENROAD) -log $(@D)/place.log $(FLOW_DIR)/place.tcl
+	STAGE_DIR=$(@D) START=$(RUN)/floorplan/floorplan.odb $(OPENROAD) -log $(@D)/place.log $(FLOW_DIR)/place.tcl
 
 # CHECKS
 place-check: place
