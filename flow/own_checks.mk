@@ -2,7 +2,7 @@ VARIANT ?= base
 
 # The project's own checks beside the sign-off command. They judge the final
 # layout by default; CHECK_STAGE=place points them at the placed database.
-OWN_CHECKS := scan-sim
+OWN_CHECKS := scan-sim xprop
 
 CHECK_STAGE ?= route
 CHECKS_DIR := build/$(VARIANT)/checks
@@ -12,14 +12,17 @@ else
 CHECK_NETLIST ?= build/$(VARIANT)/route/gaur_bte.v
 endif
 
-.PHONY: own-checks $(OWN_CHECKS)
+# The four-state run takes the RTL unless XPROP_NETLIST names a netlist.
+XPROP_NETLIST ?=
 
-own-checks:
-	status=0; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+.PHONY: $(OWN_CHECKS)
 
 # SCAN SHIFT
 scan-sim:
 	mkdir -p $(CHECKS_DIR)/scan
 	python3 flow/checks/scan_shift.py $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan
+
+# FOUR-STATE RESET
+xprop:
+	mkdir -p $(CHECKS_DIR)/xprop$(if $(XPROP_NETLIST),_netlist)
+	python3 flow/checks/xprop.py $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) --out $(CHECKS_DIR)/xprop$(if $(XPROP_NETLIST),_netlist)
