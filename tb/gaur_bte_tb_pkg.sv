@@ -218,6 +218,10 @@ package gaur_bte_tb_pkg;
   int          injected_flits [2];
   logic [7:0]  last_block_mask;
   int          route_blocks [256];
+  int          looped_packets;
+  int          ejected_flits [2];
+  longint      bte_header_cycle [$];
+  int          bridge_fixed_gap = -1;
   logic [7:0]  route_block_mask [256];
   bit          stop_traffic;
   longint      header_cycle [$];
@@ -370,6 +374,9 @@ package gaur_bte_tb_pkg;
     peer_replies = 0;
     switched_entry = 0;
     stop_traffic = 0;
+    looped_packets = 0;
+    ejected_flits[0] = 0;
+    ejected_flits[1] = 0;
     bte_region_low = '1;
     bte_region_high = '0;
     for (int i = 0; i < 256; i++) begin
@@ -518,6 +525,26 @@ package gaur_bte_tb_pkg;
     end
   endfunction
 
+  // A request to the engine's own route is served from local memory, which
+  // the bench then keeps in program order.
+  function automatic void own_request(inout request_t request);
+    logic [63:0] old;
+    if (request.key != own_key) begin
+      request.expect_error = request.op != OP_STORE;
+      error_expected[ERR_REMOTE] = 1;
+      error_expected[ERR_TARGET_KEY] = 1;
+      return;
+    end
+    old = local_shadow_read(request.waddr);
+    request.expect_data = old;
+    if (request.op == OP_STORE) begin
+      local_shadow[request.waddr] = request.data;
+      store_epoch[request.data] = epoch;
+    end else if (request.op != OP_LOAD) begin
+      local_shadow[request.waddr] = fetch_apply(request.op, old, request.data);
+    end
+  endfunction
+
   // Build a bridge request from the program-order view: the node map as
   // programmed, the remote keys and the shadow of every remote word.
   function automatic request_t make_request(logic [2:0] op, logic [39:0] addr, logic [63:0] data);
@@ -549,6 +576,12 @@ package gaur_bte_tb_pkg;
     request.phase = 0;
     request.generation = generation;
     where = {request.route, request.waddr};
+    if (request.map_ok && request.route == own_route && op < OP_FENCE_NODE) begin
+      own_request(request);
+      request.epoch = epoch;
+      shorts_pushed[request.route] += op != OP_STORE;
+      return request;
+    end
     if (op == OP_LOAD || (op >= OP_FETCH_ADD && op <= OP_SWAP)) begin
       if (!request.map_ok || !node_present[request.route] || node_key[request.route] != request.key) begin
         request.expect_error = 1;

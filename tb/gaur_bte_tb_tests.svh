@@ -6,7 +6,7 @@
     for (int n = 0; n < count; n++) begin
       logic [39:0] addr;
       int          choice;
-      addr = node_addr(1 + random_below(7), random_below(512));
+      addr = node_addr(random_percent(10) ? 30 : 1 + random_below(7), random_below(512));
       if (recent.size() > 0 && random_percent(40)) begin
         addr = recent[random_below(recent.size())];
       end
@@ -310,6 +310,60 @@
     wait_responses(8000, "swap behind a fence");
     node_delay[8'h11] = 10;
 
+    // a transfer started while a global fence waits on a slow node, to a
+    // fast node and to the engine's own route
+    for (int round = 0; round < 2; round++) begin
+      longint waiting_seen;
+      int     headers;
+      logic [31:0] status;
+      node_delay[8'h35] = 500;
+      issue(OP_STORE, node_addr(5, 200 + round), random64());
+      issue(OP_FENCE_GLOBAL, 40'd0, 64'd0);
+      issue(OP_LOAD, node_addr(5, 200 + round), 64'd0);
+      status = '0;
+      for (int i = 0; i < 100 && !status[3]; i++) begin
+        ahb_read(REG_STATUS, status);
+      end
+      if (!status[3]) begin
+        fail("STATUS.fence waiting never rose behind a global fence on a slow node");
+      end
+      waiting_seen = cycle;
+      headers = bte_header_cycle.size();
+      start_transfer(12 + round, 29'h0070000 + 29'(64 * round), 29'h0000200, 1, round == 0 ? 20 : 31, 0);
+      wait_responses(4000, "transfer during a global fence");
+      wait_transfer_idle(2000, "transfer during a global fence");
+      if (bte_header_cycle.size() != headers + 1) begin
+        fail($sformatf("a one-block transfer sent %0d block headers", bte_header_cycle.size() - headers));
+      end else if (bte_header_cycle[headers] < last_ack_cycle[8'h35] || last_ack_cycle[8'h35] < waiting_seen) begin
+        fail($sformatf("block header at cycle %0d, the fence waited from cycle %0d for the slow node's ack at cycle %0d",
+                       bte_header_cycle[headers], waiting_seen, last_ack_cycle[8'h35]));
+      end else begin
+        pass_check();
+      end
+      node_delay[8'h35] = 12;
+    end
+
+    // increments of one row at every spacing from one to four cycles
+    ahb_write(REG_FLUSH_IDLE, 32'd4);
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      bridge_fixed_gap = spacing - 1;
+      for (int i = 0; i < 4; i++) begin
+        issue(OP_LOAD, node_addr(1, 400 + i), 64'd0);
+      end
+      wait_responses(2000, "issue spacing");
+      bridge_fixed_gap = 0;
+      node_hold[8'h07] = 1;
+      for (int i = 0; i < 4; i++) begin
+        issue(OP_STORE, node_addr(1, 500 + 8 * i + spacing), random64());
+      end
+      wait_queued(8'h07, 4, "acks to space");
+      release_spaced(8'h07, 4, spacing);
+      node_hold[8'h07] = 0;
+      bridge_fixed_gap = -1;
+    end
+    ahb_write(REG_FLUSH_IDLE, 32'd8);
+    check_counts("increments at every spacing");
+
     // random fences under stalls, with the counts read while they move
     bridge_gap_percent = 20;
     response_ready_percent = 60;
@@ -352,6 +406,34 @@
         fail($sformatf("%s: no block write to route %02h within %0d cycles", what, route, limit));
         return;
       end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_queued(input logic [7:0] route, input int count, input string what);
+    longint start;
+    start = cycle;
+    while (node_queue[route].size() < count) begin
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: only %0d answers reached route %02h", what, node_queue[route].size(), route));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Release one-flit answers of a node one every so many cycles.
+  task automatic release_spaced(input logic [7:0] route, input int count, input int spacing);
+    for (int i = 0; i < count; i++) begin
+      flit_t flit;
+      flit = node_queue[route].pop_front();
+      flit.ready = 0;
+      eject_queue[1].push_back(flit);
+      repeat (spacing) begin
+        @(posedge clk);
+      end
+    end
+    repeat (20) begin
       @(posedge clk);
     end
   endtask
@@ -465,6 +547,46 @@
     issue(OP_LOAD, node_addr(2, 1), 64'd0);
     wait_responses(4000, "map errors");
     error_expected[ERR_MAP] = 1;
+
+    // read after write through a block that would stay open
+    ahb_write(REG_FLUSH_IDLE, 32'd0);
+    for (int round = 0; round < 4; round++) begin
+      int seq;
+      issue(OP_STORE, node_addr(1, 7200 + 8 * round + round), random64());
+      seq = next_seq;
+      issue(round % 2 ? OP_FETCH_ADD : OP_LOAD, node_addr(1, 7200 + 8 * round + round), 64'd7);
+      wait_responses(2000, "read after write through an open block");
+      if (last_block_cycle[8'h07] > requests[seq].inject_cycle) begin
+        fail($sformatf("the %s left at cycle %0d, before the block write holding its word (cycle %0d)",
+                       op_name(requests[seq].op), requests[seq].inject_cycle, last_block_cycle[8'h07]));
+      end else begin
+        pass_check();
+      end
+    end
+
+    // a store to a block that is waiting for credit to leave
+    for (int round = 0; round < 3; round++) begin
+      int blocks;
+      blocks = route_blocks[8'h09];
+      credit_hold_percent = 100;
+      for (int i = 0; i < 20; i++) begin
+        issue(OP_LOAD, node_addr(4, 7400 + i), 64'd0);
+      end
+      issue(OP_STORE, node_addr(2, 7600 + 8 * round + 3), 64'(1000 + 2 * round));
+      issue(OP_LOAD, node_addr(2, 7600 + 8 * round + 5), 64'd0);
+      issue(OP_STORE, node_addr(2, 7600 + 8 * round + 3), 64'(1001 + 2 * round));
+      repeat (150 + 40 * round) begin
+        @(posedge clk);
+      end
+      credit_hold_percent = 0;
+      issue(OP_LOAD, node_addr(2, 7600 + 8 * round + 3), 64'd0);
+      wait_responses(4000, "store to a flushing block");
+      if (route_blocks[8'h09] != blocks + 2) begin
+        fail($sformatf("a store behind a flushing block: %0d block writes, expected 2", route_blocks[8'h09] - blocks));
+      end else begin
+        pass_check();
+      end
+    end
 
     // The eight words of a block in any order merge into one full block
     // write. Every round leaves one more block open beside it, so that the
@@ -621,6 +743,40 @@
       end
       memory_hold_reads = 0;
       wait_network(3000, "R5 fetch-and-op against a block write");
+    end
+
+    // Responses are always sunk: with the bridge taking no response for a
+    // long time, VC 1 flits keep leaving the router while requests to other
+    // nodes and to the engine itself fill every tag.
+    response_ready_percent = 0;
+    for (int i = 0; i < 400; i++) begin
+      int index;
+      index = i % 3 == 0 ? 30 : 1 + random_below(4);
+      issue(i % 5 == 0 ? OP_STORE : (i % 7 == 0 ? OP_FETCH_OR : OP_LOAD), node_addr(index, 64 + random_below(256)),
+            random64());
+    end
+    begin
+      int last_count;
+      int stuck;
+      last_count = ejected_flits[1];
+      stuck = 0;
+      repeat (1000) begin
+        @(posedge clk);
+        if (eject_queue[1].size() > 0 && ejected_flits[1] == last_count) begin
+          stuck++;
+        end else begin
+          stuck = 0;
+        end
+        last_count = ejected_flits[1];
+        if (stuck == 100) begin
+          fail("VC 1 flits waited 100 cycles at the ejection port while the bridge took no response");
+        end
+      end
+    end
+    response_ready_percent = 100;
+    wait_responses(6000, "responses always sunk");
+    if (looped_packets == 0) begin
+      fail("no request to the engine's own route came back through the router");
     end
 
     // incoming traffic on a small window, with wrong keys and long reads
@@ -962,7 +1118,6 @@
     engine_reset_with_access(RESET_MIN_CYCLES);
     first_cycle_checks();
     wait_quiet();
-    resync_shadows();
 
     // The router returned its 16 credits per VC from the first cycle and
     // then holds every further credit: the engine must use all 16.
@@ -1163,12 +1318,14 @@
       node_map[i] = map_entry(1, routes[i - 19], 8'h30 + 8'(i - 19), 29'h0800000 + 29'h0040000 * 29'(i - 20),
                               30'h10000, 32'(i));
     end
+    node_map[30] = map_entry(1, own_route, own_key, 29'h000A000, 30'h2000, 32'd30);
+    node_map[31] = map_entry(1, own_route, own_key, 29'h0880000, 30'h1000, 32'd31);
     bte_region_low = 29'h0800000;
     bte_region_high = 29'h0FFFFFF;
   endfunction
 
   task automatic program_standard_nodes();
-    for (int i = 1; i < 24; i++) begin
+    for (int i = 1; i < 32; i++) begin
       if (i < 8 || i >= 20) begin
         write_entry(TABLE_NODE_MAP, i, node_map[i]);
       end

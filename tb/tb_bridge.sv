@@ -68,7 +68,9 @@ module tb_bridge
           pb_req_addr <= current.addr;
           pb_req_data <= current.data;
           holding = 1;
-          if (random_percent(bridge_gap_percent)) begin
+          if (bridge_fixed_gap >= 0) begin
+            gap = bridge_fixed_gap;
+          end else if (random_percent(bridge_gap_percent)) begin
             gap = 1 + random_below(bridge_gap_max);
           end
         end else begin

@@ -166,6 +166,7 @@ module tb_network
     end
     if (bte_block(block)) begin
       bte_blocks++;
+      bte_header_cycle.push_back(cycle);
       return;
     end
     coalescer_blocks++;
@@ -267,6 +268,10 @@ module tb_network
   function automatic void deliver(int vc, packet_t packet);
     logic [7:0] dest;
     dest = packet.flit[0][60:53];
+    if (dest == own_route) begin
+      loop_back(vc, packet);
+      return;
+    end
     if (vc == 0) begin
       if (!node_present[dest]) begin
         fail($sformatf("request %016h sent to route %02h, where no node is", packet.flit[0], dest));
@@ -276,6 +281,42 @@ module tb_network
     end else begin
       check_peer(packet);
     end
+  endfunction
+
+  // A packet to the engine's own route comes back on its ejection port. The
+  // engine's answer to itself counts as a completion from its own route.
+  function automatic void loop_back(int vc, packet_t packet);
+    flit_t      flit;
+    logic [2:0] kind;
+    kind = packet.flit[0][63:61];
+    flit.ready = 0;
+    flit.effect = -1;
+    if (vc == 0 && kind == MSG_BLOCK_WRITE && bte_block(packet.flit[0][36:11])) begin
+      logic [25:0] block;
+      block = packet.flit[0][36:11];
+      if (!bte_expected.exists({own_route, block})) begin
+        fail($sformatf("block transfer wrote its own node's block %07h, which no descriptor covers", block));
+      end else begin
+        for (int i = 0; i < 8; i++) begin
+          if (packet.flit[i + 1] != bte_expected[{own_route, block}][64 * i +: 64]) begin
+            fail($sformatf("block transfer to its own node, block %07h word %0d: %016h, local memory held %016h",
+                           block, i, packet.flit[i + 1], bte_expected[{own_route, block}][64 * i +: 64]));
+          end
+          local_shadow[{block, 3'(i)}] = packet.flit[i + 1];
+        end
+        bte_expected.delete({own_route, block});
+        pass_check();
+      end
+    end
+    for (int i = 0; i < packet.length; i++) begin
+      flit.flit = packet.flit[i];
+      flit.tail = i == packet.length - 1;
+      if (vc == 1 && flit.tail) begin
+        flit.effect = new_effect(kind == MSG_REPLY ? 1 : 2, own_route);
+      end
+      eject_queue[vc].push_back(flit);
+    end
+    looped_packets++;
   endfunction
 
   function automatic void enqueue(logic [7:0] route, logic [63:0] first, logic [63:0] second, int length,
@@ -482,6 +523,7 @@ module tb_network
           rt_ej_vc <= 1'(vc);
           rt_ej_tail <= flit.tail;
           eject_credit[vc]--;
+          ejected_flits[vc]++;
           eject_middle[vc] = !flit.tail;
           if (flit.tail && flit.effect >= 0) begin
             apply_effect(flit.effect);
