@@ -2,14 +2,19 @@ VARIANT ?= base
 
 # The project's own checks beside the sign-off command. They judge the final
 # layout by default; CHECK_STAGE=place points them at the placed database.
-OWN_CHECKS := scan-sim xprop
+OWN_CHECKS := scan-sim xprop layout-figures
 
 CHECK_STAGE ?= route
 CHECKS_DIR := build/$(VARIANT)/checks
 ifeq ($(CHECK_STAGE),place)
 CHECK_NETLIST ?= build/$(VARIANT)/place/gaur_bte.v
+CHECK_ODB ?= build/$(VARIANT)/place/placed.odb
+CHECK_SPEF ?=
 else
 CHECK_NETLIST ?= build/$(VARIANT)/route/gaur_bte.v
+CHECK_ODB ?= build/$(VARIANT)/route/final.odb
+CHECK_SPEF ?= slow=build/$(VARIANT)/route/gaur_bte_slow.spef typ=build/$(VARIANT)/route/gaur_bte.spef \
+              fast=build/$(VARIANT)/route/gaur_bte_fast.spef
 endif
 
 # The four-state run takes the RTL unless XPROP_NETLIST names a netlist.
@@ -26,3 +31,9 @@ scan-sim:
 xprop:
 	mkdir -p $(CHECKS_DIR)/xprop$(if $(XPROP_NETLIST),_netlist)
 	python3 flow/checks/xprop.py $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) --out $(CHECKS_DIR)/xprop$(if $(XPROP_NETLIST),_netlist)
+
+# LAYOUT FIGURES
+layout-figures:
+	mkdir -p $(CHECKS_DIR)/layout
+	python3 flow/checks/layout_figures.py $(CHECK_ODB) --global-placed build/$(VARIANT)/place/global.odb \
+	  $(addprefix --spef ,$(CHECK_SPEF)) --out $(CHECKS_DIR)/layout
