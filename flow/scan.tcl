@@ -95,21 +95,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $inst]
   }
 
-  # The RTL ties the scan outputs low until the chains exist.
+  # The RTL ties the scan outputs low until the chains exist. The tie and any
+  # buffers synthesis put behind it are removed once they drive nothing.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tied [$bterm getNet]
   $bterm disconnect
   $bterm connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
+  set unused [expr {$tied eq "NULL" ? {} : [list $tied]}]
+  while {[llength $unused]} {
+    set net [lindex $unused 0]
+    set unused [lrange $unused 1 end]
+    if {[llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
       set driver [$iterm getInst]
-      if {[string match sg13g2_tie* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $driver
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend unused [$input getNet]
+        }
       }
+      odb::dbInst_destroy $driver
     }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+    odb::dbNet_destroy $net
   }
   puts "scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
