@@ -196,7 +196,11 @@ module block_engine (
         ENGINE_LOOKUP: begin
           if (lookup_ready) begin
             lookup_valid <= 1'b0;
-            engine_state <= lookup_done ? ENGINE_CHECK_SUM : ENGINE_LOOKUP_WAIT;
+            if (lookup_done) begin
+              engine_state <= ENGINE_CHECK_SUM;
+            end else begin
+              engine_state <= ENGINE_LOOKUP_WAIT;
+            end
           end
         end
 
