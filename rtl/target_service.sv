@@ -155,7 +155,11 @@ module target_service
           head_ready = 1'b1;
           latch_header = 1'b1;
           key_event = !head_key_ok;
-          state_next = head_block ? SERVE_BLOCK : SERVE_OPERAND;
+          if (head_block) begin
+            state_next = SERVE_BLOCK;
+          end else begin
+            state_next = SERVE_OPERAND;
+          end
         end
       end
 
