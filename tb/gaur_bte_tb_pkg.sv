@@ -53,7 +53,7 @@ package gaur_bte_tb_pkg;
     logic [63:0] flit;
     bit          tail;
     longint      ready;         // earliest cycle the packet may leave its node
-    int          effect;        // scoreboard action when the header is ejected, or -1
+    int          effect;        // scoreboard action when the last flit is ejected, or -1
   } flit_t;
 
   // what an ejected reply or ack means to the scoreboard

@@ -188,7 +188,8 @@
   endtask
 
   // A standard set of nodes: index i maps to the route in routes[i] with a
-  // window of 64k words; index 20 to 23 are windows for block transfers.
+  // window of 64k words, index 20 to 23 are windows for block transfers, and
+  // index 30 and 31 name the engine's own route.
   task automatic standard_nodes();
     plan_standard_nodes();
     program_standard_nodes();
