@@ -22,9 +22,15 @@ set core_width [expr {ceil(sqrt($core_area * 1.4) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / 1.4 / $row_height) * $row_height}]
 puts "core $core_width x $core_height um"
 
+# The die is one margin wider than the core on every side, so that the rails
+# of the outer rows stay inside it: seven sites across and one row up and down.
+set margin_x 3.36
+set margin_y 3.78
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
 
 # TRACKS
 # Signal layers share the site and row pitches, so that pins and tracks meet.
@@ -40,7 +46,7 @@ source $::env(FLOW_DIR)/macros.tcl
 # KEEP-OUT
 # The process and temperature monitor of the chip sits here: no cells, no
 # wires and no grid.
-set keepout_box [list [expr {$core_width - $keepout}] 0 $core_width $keepout]
+set keepout_box [list [expr {$die_width - $keepout}] 0 $die_width $keepout]
 create_blockage -region $keepout_box
 set dbu [$block getDbUnitsPerMicron]
 lassign [lmap value $keepout_box {expr {round($value * $dbu)}}] x1 y1 x2 y2
@@ -84,7 +90,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-set free_area [expr {$core_width * $core_height - $macro_area - $keepout * $keepout}]
+set free_area [expr {$core_width * $core_height - $macro_area - ($keepout - $margin_x) * ($keepout - $margin_y)}]
 puts [format "standard cells %.0f um2, utilization %.1f%%" $cell_area [expr {100.0 * $cell_area / $free_area}]]
 
 write_db $out/floorplan.odb

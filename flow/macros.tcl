@@ -21,12 +21,13 @@ proc macro_size {name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+# Macros stand on the row and site grid, inside the core.
 proc on_rows {y} {
-  return [expr {ceil($y / 3.78 - 1e-6) * 3.78}]
+  return [expr {max(ceil($y / 3.78 - 1e-6) * 3.78, $::margin_y)}]
 }
 
 proc on_sites {x} {
-  return [expr {ceil($x / 0.48 - 1e-6) * 0.48}]
+  return [expr {max(ceil($x / 0.48 - 1e-6) * 0.48, $::margin_x)}]
 }
 
 # A facing pair: the lower macro is mirrored so that both rows of pins face

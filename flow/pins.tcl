@@ -30,7 +30,7 @@ proc spread {names edge from to} {
         place_pin -pin_name $name -layer Metal3 -location $location -pin_size {0.8 0.3} -force_to_die_boundary
       }
       east {
-        set location [list $::core_width [expr {round($position / 0.42) * 0.42}]]
+        set location [list $::die_width [expr {round($position / 0.42) * 0.42}]]
         place_pin -pin_name $name -layer Metal3 -location $location -pin_size {0.8 0.3} -force_to_die_boundary
       }
       south {
@@ -38,7 +38,7 @@ proc spread {names edge from to} {
         place_pin -pin_name $name -layer Metal2 -location $location -pin_size {0.3 0.8} -force_to_die_boundary
       }
       north {
-        set location [list [expr {round($position / 0.48) * 0.48}] $::core_height]
+        set location [list [expr {round($position / 0.48) * 0.48}] $::die_height]
         place_pin -pin_name $name -layer Metal2 -location $location -pin_size {0.3 0.8} -force_to_die_boundary
       }
     }
@@ -59,7 +59,7 @@ spread $router east [expr {$keepout + 10.0}] [expr {$count_south - 10.0}]
 # MEMORY CONTROLLER
 # South edge, between the staging row and the keep-out.
 set memory [ports_of {mc_req_valid mc_req_ready mc_req_write mc_req_addr* mc_req_wdata* mc_rd_valid mc_rd_ready mc_rd_data*}]
-spread $memory south [expr {$staging_east + 14.0}] [expr {$core_width - $keepout - 10.0}]
+spread $memory south [expr {$staging_east + 14.0}] [expr {$die_width - $keepout - 10.0}]
 
 # AHB, INTERRUPTS, CLOCK, RESET AND TEST
 # North edge, in the AHB corridor between the node map and the descriptors,
