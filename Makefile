@@ -15,3 +15,4 @@ ci:
 	$(MAKE) place-check
 
 -include flow/flow.mk
+-include flow/own_checks.mk

@@ -59,3 +59,5 @@ place-check: place
 
 early: $(RUN)/place/placed.odb
 	signoff run signoff/gaur_bte.toml -D variant=$(VARIANT) --early $< --out build/signoff/early
+
+-include $(FLOW_DIR)/backend.mk
