@@ -1,0 +1,82 @@
+# Detailed routing starts only from a global route whose setup slack at slow
+# is at least this, in ns.
+ROUTE_MIN_SLACK ?= -0.3
+
+export ROUTE_MIN_SLACK
+
+.PHONY: cts global-route route gds images signoff-run signoff
+
+# CLOCK TREE
+cts: $(RUN)/cts/cts.odb
+
+$(RUN)/cts/inputs.sha: $(RUN)/place/placed.odb FORCE
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl cts.tcl) constraints/func.sdc -- \
+	  SCAN_CHAINS=$(SCAN_CHAINS) THREADS=$(THREADS)
+
+$(RUN)/cts/cts.odb: $(RUN)/cts/inputs.sha
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) START=$(RUN)/place/placed.odb $(OPENROAD) -log $(@D)/cts.log $(FLOW_DIR)/cts.tcl
+
+# GLOBAL ROUTE
+# A route that fails on overflow leaves the router's report, drawn as the
+# congestion map.
+global-route: $(RUN)/route/global.odb
+
+$(RUN)/route/global_inputs.sha: $(RUN)/cts/cts.odb FORCE
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl global_route.tcl images.py) constraints/func.sdc -- \
+	  THREADS=$(THREADS)
+
+$(RUN)/route/global.odb: $(RUN)/route/global_inputs.sha
+	mkdir -p $(@D)
+	status=0; \
+	STAGE_DIR=$(@D) START=$(RUN)/cts/cts.odb $(OPENROAD) -log $(@D)/global_route.log $(FLOW_DIR)/global_route.tcl || status=1; \
+	if [ -f $(@D)/congestion.rpt ]; then \
+	  $(PYTHON_EXE) $(FLOW_DIR)/images.py congestion $(@D)/congestion.rpt $(@D)/congestion.png $$(cat $(@D)/die.txt) || status=1; \
+	fi; \
+	exit $$status
+
+# DETAILED ROUTE
+route: $(RUN)/route/final.odb
+
+$(RUN)/route/inputs.sha: $(RUN)/route/global.odb FORCE
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl route.tcl) constraints/func.sdc -- \
+	  ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) THREADS=$(THREADS)
+
+$(RUN)/route/final.odb: $(RUN)/route/inputs.sha
+	STAGE_DIR=$(@D) START=$(RUN)/route/global.odb $(OPENROAD) -log $(@D)/route.log $(FLOW_DIR)/route.tcl
+
+# GDS
+gds: $(RUN)/gds/gaur_bte.gds
+
+$(RUN)/gds/inputs.sha: $(RUN)/route/final.odb FORCE
+	@$(STAMP) $@ $< $(RUN)/route/final.def $(FLOW_DIR)/gds.py -- MACROS="$(MACROS)"
+
+$(RUN)/gds/gaur_bte.gds: $(RUN)/gds/inputs.sha
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(RUN)/route/final.def $@ $(MACROS)
+
+# PICTURES
+images: $(RUN)/images/placed.png $(RUN)/images/routed.png
+
+$(RUN)/images/placed.png: $(RUN)/place/placed.odb $(FLOW_DIR)/images.py
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_def %s\n' $< $(@D)/placed.def > $(@D)/placed_def.tcl
+	$(OPENROAD) $(@D)/placed_def.tcl
+	$(PYTHON_EXE) $(FLOW_DIR)/images.py placed $(@D)/placed.def $@ $(MACROS)
+
+$(RUN)/images/routed.png: $(RUN)/gds/gaur_bte.gds $(FLOW_DIR)/images.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_DIR)/images.py routed $< $@
+
+# SIGN-OFF
+# The whole run takes hours. make signoff builds everything that the command
+# reads, runs it, then runs the project's own checks (OWN_CHECKS) even when
+# the command has failed, and fails if either did.
+signoff-run:
+	signoff run signoff/gaur_bte.toml -D variant=$(VARIANT) --out build/signoff/full
+
+signoff: $(RUN)/synth/gaur_bte.v $(RUN)/gds/gaur_bte.gds
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status

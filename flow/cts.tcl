@@ -1,0 +1,345 @@
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+read_sdc constraints/func.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+# SCAN CHAINS
+# Each chain is followed from its scan_in port through the SCD pins, and
+# through any buffers that placement repair put on the way, to its scan_out
+# port. Flops that also drive functional ports stay in the chain.
+proc scan_loads {net} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out\[*\]} [$bterm getName]]} {
+      lappend loads [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend loads [list flop $inst]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
+    }
+  }
+  return $loads
+}
+
+set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+if {$chains != $::env(SCAN_CHAINS)} {
+  error "found $chains scan inputs, expected $::env(SCAN_CHAINS)"
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last NULL
+  while 1 {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      error "scan chain $chain forks or breaks after [expr {$last eq "NULL" ? "scan_in" : [$last getName]}]: $loads"
+    }
+    lassign [lindex $loads 0] kind target
+    if {$kind eq "port"} {
+      break
+    }
+    set last $target
+    incr length
+    set net [[$last findITerm Q] getNet]
+  }
+  if {$target ne "scan_out\[$chain\]" || $length == 0} {
+    error "scan chain $chain ends on $target after $length flops"
+  }
+  if {[string match u_reset_sync/first_stage* [$last getName]]} {
+    error "scan chain $chain ends on the first synchronizer stage"
+  }
+  puts "scan chain $chain: $length flops, ends on [$last getName]"
+}
+
+# MACRO CLOCK PINS
+# The macros get a branch of their own, tapped early. Their clock pins leave
+# the clock net here, so that the flop branch is balanced without them.
+set clock_port_net [[$block findBTerm clk] getNet]
+set macro_pins {}
+foreach iterm [$clock_port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+if {[llength $macro_pins] != 26} {
+  error "found [llength $macro_pins] macro clock pins on clk, expected 26"
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+
+# FLOP BRANCH
+# The library's fanout limit of 8 binds the tree too, so clusters hold at
+# most 8 sinks. The root nets get double width and spacing. With the upper
+# half of the tree on that rule, global routing spent most of its time taking
+# the rule off again net by net.
+set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 250 -repair_clock_nets]
+clock_tree_synthesis {*}$tree_options -apply_ndr root_only
+
+# MACRO BRANCH
+# The macro clock pins are clustered by channel, at most 8 to a leaf buffer.
+# Each leaf is reached from the branch root by a repeater chain of its own,
+# so that the chains can be trimmed one by one.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+set clusters {}
+foreach iterm $macro_pins {
+  lassign [pin_center $iterm] x y
+  set joined {}
+  set rest {}
+  foreach cluster $clusters {
+    set near 0
+    foreach other $cluster {
+      lassign [pin_center $other] ox oy
+      if {abs($x - $ox) + abs($y - $oy) < 150 * $dbu} {
+        set near 1
+      }
+    }
+    if {$near} {
+      lappend joined {*}$cluster
+    } else {
+      lappend rest $cluster
+    }
+  }
+  set clusters [concat $rest [list [concat $joined [list $iterm]]]]
+}
+if {[llength $clusters] > 8 || [tcl::mathfunc::max {*}[lmap cluster $clusters {llength $cluster}]] > 8} {
+  error "macro clock pins fall into [llength $clusters] clusters, more than a fanout of 8 allows"
+}
+
+proc add_buffer {master name input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [$port_box xMin]
+set root_y [expr {[$port_box yMin] - 30 * $dbu}]
+set root_net [add_buffer sg13g2_buf_16 clk_macro_root $clock_port_net $root_x $root_y]
+set spacing [expr {300.0 * $dbu}]
+set chain_inputs {}
+set cluster_pins {}
+set index 0
+foreach cluster $clusters {
+  set x 0.0
+  set y 0.0
+  foreach iterm $cluster {
+    lassign [pin_center $iterm] px py
+    set x [expr {$x + $px / [llength $cluster]}]
+    set y [expr {$y + $py / [llength $cluster]}]
+  }
+  set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  set steps [expr {max(1, int(ceil($length / $spacing)))}]
+  set net $root_net
+  for {set step 1} {$step < $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    set run_x [expr {min($along, abs($x - $root_x))}]
+    set px [expr {$root_x + ($x > $root_x ? $run_x : -$run_x)}]
+    set run_y [expr {$along - $run_x}]
+    set py [expr {$root_y + ($y > $root_y ? $run_y : -$run_y)}]
+    set net [add_buffer sg13g2_buf_8 clk_macro_${index}_$step $net $px $py]
+    if {$step == 1} {
+      lappend chain_inputs [[$block findInst clk_macro_${index}_1] findITerm A]
+    }
+  }
+  set leaf_net [add_buffer sg13g2_buf_8 clk_macro_${index}_leaf $net $x $y]
+  if {$steps == 1} {
+    lappend chain_inputs [[$block findInst clk_macro_${index}_leaf] findITerm A]
+  }
+  foreach iterm $cluster {
+    $iterm connect $leaf_net
+  }
+  lappend cluster_pins [lmap iterm $cluster {get_pins [$iterm getName]}]
+  incr index
+}
+global_connect
+detailed_placement
+write_db $out/tree.odb
+
+# MACRO LEAD
+# The lead is the mean arrival at the flops less that at the macro clock
+# pins, at slow, each arrival the midpoint of its early and late value.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner && [string match "*(clock prop)*" [$path tag]]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e9}]
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set flop_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] ni $::env(MACROS)} {
+    lappend flop_clock_pins $pin
+  }
+}
+set macro_clock_pins [lmap iterm $macro_pins {get_pins [$iterm getName]}]
+
+proc macro_lead {corner} {
+  return [expr {[mean_arrival $::flop_clock_pins $corner] - [mean_arrival $::macro_clock_pins $corner]}]
+}
+
+# Buffers after the branch root first bring the latest leaf to 0.6 ns ahead
+# of the flops' mean at slow. Each chain is then trimmed at its start until
+# its own leaf arrives there too, within half a buffer delay.
+set target [expr {[mean_arrival $flop_clock_pins slow] - 0.6}]
+proc latest_leaf {} {
+  return [tcl::mathfunc::max {*}[lmap pins $::cluster_pins {mean_arrival $pins slow}]]
+}
+set delays 0
+while {[latest_leaf] < $target - 0.1 && $delays < 40} {
+  set net [[[$block findInst clk_macro_root] findITerm X] getNet]
+  set delay [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name clk_macro_delay -net_name clk_macro_delay]
+  [sta::sta_to_db_inst $delay] setLocation [expr {round($root_x - ($delays + 1) * 8 * $dbu)}] [expr {round($root_y)}]
+  incr delays
+  estimate_parasitics -placement
+}
+
+set trims 0
+for {set round 0} {$round < 30} {incr round} {
+  set early 0
+  foreach input $chain_inputs pins $cluster_pins {
+    if {[mean_arrival $pins slow] > $target - 0.05} {
+      continue
+    }
+    incr early
+    set location [[$input getInst] getLocation]
+    set trim [insert_buffer -load_pins [get_pins [$input getName]] -buffer_cell sg13g2_buf_4 -buffer_name clk_macro_trim -net_name clk_macro_trim]
+    [sta::sta_to_db_inst $trim] setLocation [lindex $location 0] [expr {[lindex $location 1] + 4 * $dbu}]
+    incr trims
+  }
+  if {!$early} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "macro branch: target %.3f ns, clusters %s" $target [lmap pins $cluster_pins {format %.3f [mean_arrival $pins slow]}]]
+
+# The repeater chains of the macro branch cross the die, so they take the
+# trunk's rule too. The leaf nets stay on default wires at the macro pins.
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach net [$block getNets] {
+  if {[string match clk_macro* [$net getName]] && ![string match *_leaf [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts [format "macro lead %.3f ns at slow, %.3f ns at fast, %d delay and %d trim buffers" [macro_lead slow] [macro_lead fast] $delays $trims]
+if {[macro_lead slow] < 0.45 || [macro_lead slow] > 0.75} {
+  error "macro clock lead at slow is outside 0.45 to 0.75 ns"
+}
+
+# TIMING REPAIR
+# Port budgets follow the tree, so the constraints are read again now that
+# it is built.
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+repair_design
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+
+set before [lmap inst [$block getInsts] {$inst getName}]
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# HOLD CELLS AT MACRO INPUTS
+# A delay cell counts as in the channel when it lies within the channel width
+# of the macro it drives.
+set known [dict create {*}[concat {*}[lmap name $before {list $name 1}]]]
+set added 0
+set at_macros 0
+set in_channels 0
+foreach inst [$block getInsts] {
+  if {[dict exists $known [$inst getName]]} {
+    continue
+  }
+  incr added
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set macro [$iterm getInst]
+    if {[[$macro getMaster] isBlock]} {
+      incr at_macros
+      set box [$macro getBBox]
+      set cell [$inst getBBox]
+      set dx [expr {max(0, max([$box xMin] - [$cell xCenter], [$cell xCenter] - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - [$cell yCenter], [$cell yCenter] - [$box yMax]))}]
+      if {max($dx, $dy) <= 60 * $dbu} {
+        incr in_channels
+      }
+      break
+    }
+  }
+}
+puts "hold repair: $added cells, $at_macros of them at macro inputs, $in_channels of those in the channels"
+
+write_db $out/cts.odb
+
+# REPORTS
+set report [open $out/timing.txt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+}
+puts $report [format "macro lead %.3f ns at slow, %.3f ns at fast" [macro_lead slow] [macro_lead fast]]
+puts $report "hold cells $added, at macro inputs $at_macros, in the channels $in_channels"
+close $report
+report_clock_latency -clocks clk -scenes slow > $out/latency.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 > $out/hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt

@@ -1,0 +1,66 @@
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+# LAYER ADJUSTMENTS
+# Crowded Metal2 slows detailed routing the most, so global routing leaves
+# most of it and half of Metal3 to the detailed router.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# GLOBAL ROUTE
+# The router fails on overflow and then leaves its report of the congested
+# cells, from which make draws the congestion map.
+set die [$block getDieArea]
+set file [open $out/die.txt w]
+puts $file [format "%.3fx%.3f" [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}] [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]]
+close $file
+file delete -force $out/congestion.rpt
+pin_access
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose} message]} {
+  write_db $out/congested.odb
+  error "global route failed ($message), see $out/congestion.rpt and congestion.png"
+}
+puts "global route: no overflow"
+
+# TIMING
+# The global routes give the parasitics. Repair is kept to what the routes
+# leave, so it is incremental.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+global_connect
+
+# ANTENNAS
+# Diodes go in while the routes are global, so that detailed routing sees
+# them as ordinary cells.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+write_db $out/global.odb
+write_guides $out/route.guide
+
+# REPORTS
+set report [open $out/timing.txt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+}
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+check_antennas -report_file $out/antennas.txt

@@ -1,0 +1,87 @@
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# START CONDITION
+# Detailed routing takes most of the run, so it starts only from a global
+# route without overflow and with setup close to met.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+estimate_parasitics -global_routing
+set setup_slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+puts [format "setup slack at global route %.3f ns" $setup_slack]
+if {$setup_slack < $::env(ROUTE_MIN_SLACK)} {
+  error "setup slack $setup_slack ns is below $::env(ROUTE_MIN_SLACK) ns, too far from closure to route"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+# ANTENNAS
+# Each round of diodes needs another detailed route, so the rounds are few.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $out/antennas.txt
+
+# FILL
+# Plain fill cells only: the decap cells break Metal1 spacing in the kit's
+# deck.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/gaur_bte.v
+
+# PARASITICS
+# The database and DEF are written first, because extraction drops the
+# router's patches. The slow and fast views take the extracted capacitance
+# 12% up and down, as sign-off does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/gaur_bte.spef
+set file [open $out/gaur_bte.spef]
+set spef [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set file [open $out/gaur_bte_$corner.spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+  close $file
+  read_spef -corner $corner $out/gaur_bte_$corner.spef
+}
+
+# REPORTS
+set violations 0
+set file [open $out/route_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $file
+set report [open $out/timing.txt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+}
+puts $report "router violations $violations"
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 > $out/hold_slow.txt
+if {$violations} {
+  error "detailed route left $violations violations, see $out/route_drc.rpt"
+}
