@@ -167,6 +167,31 @@ module gaur_bte_tb;
     end
   end
 
+  // RESET END AT THE PORTS
+  // The engine's reset ends on the second rising edge after rst_n rises.
+  // mc_rd_ready and ahb_hreadyout stay low until then and rise on that edge
+  // or the next.
+  bit reset_end_seen;
+
+  always @(posedge clk) begin
+    if (bench_in_reset || !rst_n) begin
+      reset_end_seen <= 1'b0;
+    end else if (!reset_end_seen && cycle > release_cycle && cycle <= release_cycle + 4) begin
+      if (cycle <= release_cycle + 2 && (mc_rd_ready || ahb_hreadyout)) begin
+        fail($sformatf("mc_rd_ready %0b ahb_hreadyout %0b in cycle %0d after rst_n rose, before the engine's reset ended",
+                       mc_rd_ready, ahb_hreadyout, cycle - release_cycle - 1));
+        reset_end_seen <= 1'b1;
+      end else if (mc_rd_ready && ahb_hreadyout) begin
+        pass_check();
+        reset_end_seen <= 1'b1;
+      end else if (cycle == release_cycle + 4) begin
+        fail($sformatf("mc_rd_ready %0b ahb_hreadyout %0b two cycles after the engine's reset ended", mc_rd_ready,
+                       ahb_hreadyout));
+        reset_end_seen <= 1'b1;
+      end
+    end
+  end
+
   // WATCHDOG
   longint cycle_limit = 400000;
 

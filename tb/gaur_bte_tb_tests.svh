@@ -1105,7 +1105,6 @@
 
     // from the random start state, at the minimum length, with accesses
     // on every port in the first cycle after release
-    credit_start_delay = 0;
     plan_first_cycle();
     fork
       begin
@@ -1119,13 +1118,14 @@
     first_cycle_checks();
     wait_quiet();
 
-    // The router returned its 16 credits per VC from the first cycle and
-    // then holds every further credit: the engine must use all 16.
+    // The router returned its 16 credits per VC from the first cycle after
+    // the engine's reset ended and then held every further credit: the
+    // engine must use all 16.
     repeat (300) begin
       @(posedge clk);
     end
     if (injected_flits[0] != router_depth) begin
-      fail($sformatf("with %0d VC 0 credits returned from the first cycle after release and none since, the engine injected %0d flits",
+      fail($sformatf("with %0d VC 0 credits returned from the first cycle after the reset ended and none since, the engine injected %0d flits",
                      router_depth, injected_flits[0]));
     end else begin
       pass_check();
