@@ -408,6 +408,7 @@ module gaur_bte #(
     .rt_ej_vc           (rt_ej_vc),
     .rt_ej_tail         (rt_ej_tail),
     .rt_ej_credit       (rt_ej_credit),
+    .short_soon         (short_valid),
     .short_valid        (short_valid),
     .short_ready        (short_ready),
     .short_flit         (short_flit),

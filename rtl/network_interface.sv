@@ -21,6 +21,7 @@ module network_interface
   output logic [1:0]  rt_ej_credit,
 
   // VC 0 SOURCES
+  input  logic        short_soon,
   input  logic        short_valid,
   output logic        short_ready,
   input  logic [63:0] short_flit,
@@ -96,7 +97,10 @@ module network_interface
   assign vc1_credit_ok = vc1_credits != '0;
 
   // VC 0 SOURCE SELECTION
-  // A packet keeps VC 0 until its tail; at a boundary short requests go first.
+  // A packet keeps VC 0 until its tail. At a boundary a short request held in
+  // cycle 4 (short_soon, from flops) keeps the coalescer and the block engine
+  // out. The flit selects and their readies therefore come from flops, and
+  // only the send itself waits for short_valid.
   owner_t vc0_owner;
   logic   bte_turn;                 // block engine next when both wait
   logic   at_boundary;
@@ -109,9 +113,9 @@ module network_interface
 
   always_comb begin
     if (at_boundary) begin
-      pick_short = short_valid;
-      pick_block = !short_valid && block_valid && (!bte_valid || !bte_turn);
-      pick_bte = !short_valid && bte_valid && (!block_valid || bte_turn);
+      pick_short = short_soon;
+      pick_block = !short_soon && block_valid && (!bte_valid || !bte_turn);
+      pick_bte = !short_soon && bte_valid && (!block_valid || bte_turn);
     end else begin
       pick_short = vc0_owner == OWNER_SHORT;
       pick_block = vc0_owner == OWNER_BLOCK;
