@@ -600,9 +600,6 @@ package gaur_bte_tb_pkg;
     if (op == OP_FENCE_NODE && !request.map_ok) begin
       error_expected[ERR_MAP] = 1;
     end
-    if (op != OP_STORE && op < OP_FENCE_NODE && !request.map_ok) begin
-      error_allowed[ERR_MAP] = 1;
-    end
     if (op < OP_FENCE_NODE && request.map_ok && node_present[request.route] && node_key[request.route] != request.key) begin
       error_expected[ERR_REMOTE] = 1;
     end

@@ -44,10 +44,6 @@
     end
   endtask
 
-  function automatic void loosen_errors();
-    error_allowed[ERR_MAP] = 1;
-    error_allowed[ERR_REMOTE] = 1;
-  endfunction
 
   // WORKLOAD
   task automatic test_workload();
@@ -85,7 +81,6 @@
     bte_region_high = 29'h0FFFFFF;
     wait_open();
     resync_shadows();
-    loosen_errors();
 
     index = 0;
     response = 0;
@@ -665,6 +660,10 @@
     issue(OP_FENCE_GLOBAL, 40'd0, 64'd0);
     issue(OP_LOAD, node_addr(4, 7000), 64'd0);
     wait_responses(2000, "fence after an idle block");
+    for (int idle = 1; idle <= 33; idle += 8) begin
+      ahb_write(REG_FLUSH_IDLE, 32'(idle));
+      check_idle_flush(idle);
+    end
     ahb_write(REG_FLUSH_IDLE, 32'd20);
     check_idle_flush(20);
 
@@ -689,20 +688,25 @@
     finish_test("coalesce");
   endtask
 
+  // The flush starts between FLUSH_IDLE and 5 ceil(FLUSH_IDLE / 4) cycles
+  // after the store; the bench allows twelve more for the request pipeline
+  // and the block write's way to the port.
   task automatic check_idle_flush(input int idle);
     int     blocks;
-    longint accepted_at;
+    int     seq;
+    longint waited;
     blocks = coalescer_blocks;
+    seq = next_seq;
     issue(OP_STORE, node_addr(4, 7000 + 16 * idle), random64());
     wait_responses(1000, "idle flush");
-    accepted_at = cycle;
-    while (coalescer_blocks == blocks && cycle - accepted_at < 400) begin
+    while (coalescer_blocks == blocks && cycle - requests[seq].accept_cycle < 400) begin
       @(posedge clk);
     end
+    waited = block_header_cycle[$] - requests[seq].accept_cycle;
     if (idle == 0 && coalescer_blocks != blocks) begin
       fail("FLUSH_IDLE 0: an open block was flushed while idle");
-    end else if (idle != 0 && (coalescer_blocks == blocks || cycle - accepted_at > idle + 40 || cycle - accepted_at < idle)) begin
-      fail($sformatf("FLUSH_IDLE %0d: the open block left %0d cycles after its store", idle, cycle - accepted_at));
+    end else if (idle != 0 && (coalescer_blocks == blocks || waited > 5 * ((idle + 3) / 4) + 12 || waited < idle)) begin
+      fail($sformatf("FLUSH_IDLE %0d: the open block's header left %0d cycles after its store was taken", idle, waited));
     end else begin
       pass_check();
     end
@@ -779,6 +783,25 @@
       fail("no request to the engine's own route came back through the router");
     end
 
+    // reply and ack packets arriving on VC 0 are discarded whole
+    for (int round = 0; round < 4; round++) begin
+      flit_t flit;
+      flit.ready = 0;
+      flit.effect = -1;
+      flit.flit = round % 2 ? ack_header(own_route, 8'h84, 0) : reply_header(own_route, 8'h84, 8'(round), 0);
+      flit.tail = round % 2 == 1;
+      eject_queue[0].push_back(flit);
+      if (round % 2 == 0) begin
+        flit.flit = random64();
+        flit.tail = 1;
+        eject_queue[0].push_back(flit);
+      end
+      send_incoming(MSG_LOAD, 8'h84, 8'(round), own_key, 29'h0006200 + 29'(round), 64'd0, 8'h00, data);
+    end
+    wait_network(2000, "response packets on VC 0");
+    ahb_expect(REG_GLOBAL_COUNTS, 32'hFFFF_FFFF, {16'(global_completion), 16'(global_issue)},
+               "GLOBAL_COUNTS after response packets on VC 0");
+
     // incoming traffic on a small window, with wrong keys and long reads
     memory_long_percent = 10;
     fork
@@ -792,7 +815,6 @@
     wait_responses(20000, "target traffic");
     wait_network(20000, "target traffic");
     memory_long_percent = 0;
-    loosen_errors();
     finish_test("target");
   endtask
 
@@ -1030,6 +1052,8 @@
       @(posedge clk);
     end
     ahb_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0000_0010, "ERROR.descriptor after failing descriptors");
+    ahb_expect(REG_TRANSFER_DONE, 32'hFFFF_003F, 32'h0003_0007, "TRANSFER_DONE after failing descriptors");
+    ahb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0000_0000, "IRQ_STATUS after failing descriptors");
     ahb_write(REG_ERROR, 32'h0000_0010);
 
     // an entry rewritten under a stream of loads
@@ -1205,8 +1229,7 @@
       bridge_gap_percent = 0;
       random_program(100, 2, 0);
       wait_responses(10000, "traffic after a reset");
-      loosen_errors();
-      finish_test($sformatf("reset %0d", round + 1));
+        finish_test($sformatf("reset %0d", round + 1));
     end
   endtask
 
@@ -1489,7 +1512,6 @@
       end
     join
     wait_responses(60000, "stress");
-    loosen_errors();
     error_allowed[ERR_TARGET_KEY] = 1;
     finish_test("stress");
   endtask

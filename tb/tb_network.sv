@@ -31,6 +31,7 @@ module tb_network
   packet_t     assembling [2];
   int          assembled [2];
   longint      starve_until;
+  longint      header_start [2];      // cycle of the header of the packet being assembled
 
   // EJECTION SIDE STATE
   int          eject_credit [2];      // engine buffer space the router may use
@@ -99,6 +100,9 @@ module tb_network
     end
     injected_flits[vc]++;
     buffered[vc].push_back(tail);
+    if (assembled[vc] == 0) begin
+      header_start[vc] = cycle;
+    end
     assembling[vc].flit[assembled[vc]] = flit;
     assembled[vc]++;
     expected = message_flits(assembling[vc].flit[0][63:61]);
@@ -136,7 +140,7 @@ module tb_network
       end
       global_issue++;
       issue_count[dest]++;
-      header_cycle.push_back(cycle);
+      header_cycle.push_back(header_start[0]);
       if (kind == MSG_BLOCK_WRITE) begin
         check_block(packet);
       end else if (kind != MSG_REPLY && kind != MSG_ACK) begin
@@ -166,16 +170,16 @@ module tb_network
     end
     if (bte_block(block)) begin
       bte_blocks++;
-      bte_header_cycle.push_back(cycle);
+      bte_header_cycle.push_back(header_start[0]);
       return;
     end
     coalescer_blocks++;
-    block_header_cycle.push_back(cycle);
+    block_header_cycle.push_back(header_start[0]);
     block_header_where.push_back({header[60:53], block});
     last_block_mask = mask;
     route_blocks[header[60:53]]++;
     route_block_mask[header[60:53]] = mask;
-    last_block_cycle[header[60:53]] = cycle;
+    last_block_cycle[header[60:53]] = header_start[0];
     if (mask == 0) begin
       fail($sformatf("block write %016h with an empty word mask", header));
     end
