@@ -156,13 +156,13 @@ for group, (unit_name, master, count) in GROUPS.items():
                               max(m["box"][2] for m in members), max(m["box"][3] for m in members)]
 centre = lambda box: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 places = {
-    "node map": lambda x, y, box: x < width / 2 and box[3] > height - 10,
-    "descriptors": lambda x, y, box: x > width / 2 and box[3] > height - 10,
+    "node map": lambda x, y, box: x < width / 2 and box[3] > core[3] - 15,
+    "descriptors": lambda x, y, box: x > width / 2 and box[3] > core[3] - 15,
     "count tables": lambda x, y, box: x > 0.7 * width and height * 0.4 < y < height * 0.85,
     "reorder buffer": lambda x, y, box: x < width / 2 and height * 0.45 < y < height * 0.8,
     "coalescer": lambda x, y, box: x < width / 2 and height * 0.25 < y < height * 0.5,
-    "send staging": lambda x, y, box: box[1] < 1.0,
-    "receive staging": lambda x, y, box: y < height * 0.3 and box[1] > 1.0,
+    "send staging": lambda x, y, box: box[1] < core[1] + 1.0,
+    "receive staging": lambda x, y, box: y < height * 0.3 and box[1] > core[1] + 1.0,
 }
 for group, box in group_boxes.items():
     x, y = centre(box)
