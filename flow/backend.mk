@@ -10,12 +10,13 @@ export ROUTE_MIN_SLACK
 cts: $(RUN)/cts/cts.odb
 
 $(RUN)/cts/inputs.sha: $(RUN)/place/placed.odb FORCE
-	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl cts.tcl) constraints/func.sdc -- \
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl cts.tcl shift_hold.tcl) constraints/func.sdc constraints/shift.sdc -- \
 	  SCAN_CHAINS=$(SCAN_CHAINS) THREADS=$(THREADS)
 
 $(RUN)/cts/cts.odb: $(RUN)/cts/inputs.sha
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) START=$(RUN)/place/placed.odb $(OPENROAD) -log $(@D)/cts.log $(FLOW_DIR)/cts.tcl
+	STAGE_DIR=$(@D) START=$(@D)/functional.odb $(OPENROAD) -log $(@D)/shift_hold.log $(FLOW_DIR)/shift_hold.tcl
 
 # GLOBAL ROUTE
 # A route that fails on overflow leaves the router's report, drawn as the

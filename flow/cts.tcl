@@ -296,6 +296,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+write_db $out/functional.odb
+
 # HOLD CELLS AT MACRO INPUTS
 # A delay cell counts as in the channel when it lies within the channel width
 # of the macro it drives.
@@ -314,8 +316,10 @@ foreach inst [$block getInsts] {
       incr at_macros
       set box [$macro getBBox]
       set cell [$inst getBBox]
-      set dx [expr {max(0, max([$box xMin] - [$cell xCenter], [$cell xCenter] - [$box xMax]))}]
-      set dy [expr {max(0, max([$box yMin] - [$cell yCenter], [$cell yCenter] - [$box yMax]))}]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
       if {max($dx, $dy) <= 60 * $dbu} {
         incr in_channels
       }
@@ -325,7 +329,6 @@ foreach inst [$block getInsts] {
 }
 puts "hold repair: $added cells, $at_macros of them at macro inputs, $in_channels of those in the channels"
 
-write_db $out/cts.odb
 
 # REPORTS
 set report [open $out/timing.txt w]
