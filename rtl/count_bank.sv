@@ -56,9 +56,7 @@ module count_bank (
   logic        written_valid;       // write sampled one edge ago
   logic [7:0]  written_route;
   logic [15:0] written_value;
-  logic        older_valid;         // write sampled two edges ago
-  logic [7:0]  older_route;
-  logic [15:0] older_value;
+  logic [15:0] older_value;         // write sampled two edges ago
 
   logic [15:0] macro_rdata;
 
@@ -142,6 +140,14 @@ module count_bank (
   end
 
   // ACCESS AND CAPTURE STAGES
+  // The forwarding selects of the capture stage are compared a cycle ahead,
+  // against the stages that will sit behind it: the sum stage then holds
+  // what the capture stage (or the walk) holds now, and each written stage
+  // what the stage before it holds now.
+  logic forward_sum;
+  logic forward_written;
+  logic forward_older;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       access_valid <= 1'b0;
@@ -150,6 +156,9 @@ module count_bank (
       capture_valid <= 1'b0;
       capture_operation <= OPERATION_INCREMENT;
       capture_route <= 8'd0;
+      forward_sum <= 1'b0;
+      forward_written <= 1'b0;
+      forward_older <= 1'b0;
     end else begin
       access_valid <= read_valid;
       access_operation <= read_operation;
@@ -157,6 +166,9 @@ module count_bank (
       capture_valid <= access_valid;
       capture_operation <= access_operation;
       capture_route <= access_route;
+      forward_sum <= walk ? (walk_index == access_route) : (capture_valid && (capture_route == access_route));
+      forward_written <= sum_valid && (sum_route == access_route);
+      forward_older <= written_valid && (written_route == access_route);
     end
   end
 
@@ -167,26 +179,33 @@ module count_bank (
   end
 
   // FORWARDING
+  // Each source is incremented in parallel and the registered selects pick
+  // the result, so the adder does not wait for the selection.
   logic [15:0] current_value;
+  logic [15:0] incremented_value;
   logic [15:0] next_value;
 
   always_comb begin
     current_value = capture_data;
-    if (older_valid && (older_route == capture_route)) begin
+    incremented_value = capture_data + 16'd1;
+    if (forward_older) begin
       current_value = older_value;
+      incremented_value = older_value + 16'd1;
     end
-    if (written_valid && (written_route == capture_route)) begin
+    if (forward_written) begin
       current_value = written_value;
+      incremented_value = written_value + 16'd1;
     end
-    if (sum_valid && (sum_route == capture_route)) begin
+    if (forward_sum) begin
       current_value = sum_value;
+      incremented_value = sum_value + 16'd1;
     end
   end
 
   always_comb begin
     next_value = current_value;
     if (capture_operation == OPERATION_INCREMENT) begin
-      next_value = current_value + 16'd1;
+      next_value = incremented_value;
     end
     if (capture_operation == OPERATION_SET) begin
       next_value = set_value;
@@ -222,15 +241,11 @@ module count_bank (
       written_valid <= 1'b0;
       written_route <= 8'd0;
       written_value <= 16'd0;
-      older_valid <= 1'b0;
-      older_route <= 8'd0;
       older_value <= 16'd0;
     end else begin
       written_valid <= sum_valid;
       written_route <= sum_route;
       written_value <= sum_value;
-      older_valid <= written_valid;
-      older_route <= written_route;
       older_value <= written_value;
     end
   end

@@ -82,12 +82,28 @@ module count_table (
   logic        completion_result_fence;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // TABLE WALK
+  // Registered here, because the flags come from across the die and steer
+  // the whole read slot. No count event can arrive this soon after the walk.
+  logic       walk;
+  logic [7:0] walk_index;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      walk <= 1'b1;
+      walk_index <= 8'd0;
+    end else begin
+      walk <= init_walk;
+      walk_index <= init_index;
+    end
+  end
+
   // ISSUE TABLE
   count_bank u_issue (
     .clk            (clk),
     .reset_n        (reset_n),
-    .walk           (init_walk),
-    .walk_index     (init_index),
+    .walk           (walk),
+    .walk_index     (walk_index),
     .event_valid    (issue_valid),
     .event_route    (issue_route),
     .set_request    (1'b0),
@@ -111,8 +127,8 @@ module count_table (
   count_bank u_completion (
     .clk            (clk),
     .reset_n        (reset_n),
-    .walk           (init_walk),
-    .walk_index     (init_index),
+    .walk           (walk),
+    .walk_index     (walk_index),
     .event_valid    (completion_valid),
     .event_route    (completion_route),
     .set_request    (correct_request),

@@ -116,6 +116,7 @@ module gaur_bte #(
   logic [28:0]  map_addr;
   logic [63:0]  map_data;
   logic         map_error;
+  logic [207:0] map_compare;      // four copies of the cycle-4 tag
 
   // node-map lookup for the block engine
   logic         lookup_valid;
@@ -142,6 +143,7 @@ module gaur_bte #(
   logic         fence_global_hold;
 
   // VC 0 sources
+  logic         short_soon;
   logic         short_valid;
   logic         short_ready;
   logic [63:0]  short_flit;
@@ -305,7 +307,8 @@ module gaur_bte #(
     .map_key            (map_key),
     .map_addr           (map_addr),
     .map_data           (map_data),
-    .map_error          (map_error)
+    .map_error          (map_error),
+    .map_compare        (map_compare)
   );
 
   store_coalescer #(
@@ -324,11 +327,13 @@ module gaur_bte #(
     .map_addr           (map_addr),
     .map_data           (map_data),
     .map_error          (map_error),
+    .map_compare        (map_compare),
     .ev_map_error       (ev_map_error),
     .tag_request        (tag_request),
     .tag_local_error    (tag_local_error),
     .tag_available      (tag_available),
     .tag_next           (tag_next),
+    .short_soon         (short_soon),
     .short_valid        (short_valid),
     .short_ready        (short_ready),
     .short_flit         (short_flit),
@@ -408,7 +413,7 @@ module gaur_bte #(
     .rt_ej_vc           (rt_ej_vc),
     .rt_ej_tail         (rt_ej_tail),
     .rt_ej_credit       (rt_ej_credit),
-    .short_soon         (short_valid),
+    .short_soon         (short_soon),
     .short_valid        (short_valid),
     .short_ready        (short_ready),
     .short_flit         (short_flit),

@@ -29,42 +29,122 @@ module remote_load_path
   output logic        pb_rsp_error
 );
 
-  localparam int QUEUE_DEPTH = 3;   // covers the read-ahead loop of three cycles
+  localparam int QUEUE_DEPTH = 4;   // covers the read-ahead loop of four cycles
+
+  // one bit of the tag flags, with the tag as a one-hot group and lane
+  function automatic logic tag_bit(input logic [TAGS-1:0] bits, input logic [15:0] group, input logic [15:0] lane);
+    logic [15:0] group_hits;
+    for (int g = 0; g < 16; g++) begin
+      group_hits[g] = |(bits[16*g +: 16] & lane);
+    end
+    tag_bit = |(group_hits & group);
+  endfunction
 
   // TAG RING
+  // The allocation from cycle 4 is registered before anything here uses it,
+  // because it comes late in its cycle. The ring takes it a cycle later, and
+  // tag_next and tag_available add the registered allocation back in, so
+  // back-to-back requests still take consecutive tags.
   logic [7:0]      tag_head;
   logic [8:0]      tag_count;
   logic [8:0]      tag_count_next;
   logic            head_retire;
   logic [TAGS-1:0] arrived;
   logic [TAGS-1:0] failed;
+  logic            allocated;          // registered tag_request
+  logic            allocated_error;
+  logic [7:0]      allocated_tag;
+  logic [15:0]     allocated_group;    // one-hot, valid with allocated
+  logic [15:0]     allocated_lane;
+  logic [7:0]      tag_tail;
+  logic [7:0]      tag_tail_following;
+  logic            tag_count_full;
+  logic            tag_count_last;     // one tag left before the allocation
+  logic            head_valid;         // at least one tag outstanding
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      allocated <= 1'b0;
+      allocated_error <= 1'b0;
+      allocated_tag <= 8'd0;
+      allocated_group <= 16'd0;
+      allocated_lane <= 16'd0;
+    end else begin
+      allocated <= tag_request;
+      allocated_error <= tag_local_error;
+      allocated_tag <= tag_next;
+      allocated_group <= 16'd1 << tag_next[7:4];
+      allocated_lane <= 16'd1 << tag_next[3:0];
+    end
+  end
+
+  assign tag_next = allocated ? tag_tail_following : tag_tail;
+  assign tag_available = !tag_count_full && !(tag_count_last && allocated);
 
   always_comb begin
     tag_count_next = tag_count;
-    if (tag_request && !head_retire) begin
+    if (allocated && !head_retire) begin
       tag_count_next = tag_count + 9'd1;
     end
-    if (!tag_request && head_retire) begin
+    if (!allocated && head_retire) begin
       tag_count_next = tag_count - 9'd1;
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      tag_next <= 8'd0;
+      tag_tail <= 8'd0;
+      tag_tail_following <= 8'd1;
       tag_head <= 8'd0;
       tag_count <= 9'd0;
-      tag_available <= 1'b0;
+      tag_count_full <= 1'b0;
+      tag_count_last <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      if (tag_request) begin
-        tag_next <= tag_next + 8'd1;
+      if (allocated) begin
+        tag_tail <= tag_tail_following;
+        tag_tail_following <= tag_tail_following + 8'd1;
       end
       if (head_retire) begin
         tag_head <= tag_head + 8'd1;
       end
       tag_count <= tag_count_next;
-      tag_available <= (tag_count_next != 9'd256);
+      tag_count_full <= tag_count_next == 9'd256;
+      head_valid <= tag_count_next != 9'd0;
+      tag_count_last <= tag_count_next == 9'd255;
     end
+  end
+
+  // RESPONSE INPUT REGISTER
+  // VC 1 flits are registered here before the outstanding check, with the
+  // tag also decoded one-hot for the lookup of its arrived bit.
+  logic        response_valid;
+  logic [63:0] response_flit;
+  logic        response_tail;
+  logic [15:0] response_group;
+  logic [15:0] response_lane;
+  logic        response_clock;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= ej_rsp_valid;
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk     (clk),
+    .enable  (ej_rsp_valid),
+    .scan_en (scan_en),
+    .gclk    (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    response_flit <= ej_rsp_flit;
+    response_tail <= ej_rsp_tail;
+    response_group <= 16'd1 << ej_rsp_flit[HDR_TAG_MSB -: 4];
+    response_lane <= 16'd1 << ej_rsp_flit[HDR_TAG_LSB +: 4];
   end
 
   // REPLY ACCEPTANCE
@@ -77,41 +157,47 @@ module remote_load_path
   logic       receive_header;       // next flit starts a packet
   logic       receive_accept;       // data flit of an accepted reply expected
   logic [7:0] receive_tag;
+  logic [15:0] receive_group;       // one-hot, zero for a dropped reply
+  logic [15:0] receive_lane;
   logic       receive_error;
   logic       header_valid;
   logic       reply_accept;
   logic       ack_seen;
   logic       data_accept;
 
-  assign header_type = ej_rsp_flit[HDR_TYPE_MSB:HDR_TYPE_LSB];
-  assign header_source = ej_rsp_flit[HDR_SRC_MSB:HDR_SRC_LSB];
-  assign header_tag = ej_rsp_flit[HDR_TAG_MSB:HDR_TAG_LSB];
-  assign header_error = ej_rsp_flit[HDR_ERROR_BIT];
+  assign header_type = response_flit[HDR_TYPE_MSB:HDR_TYPE_LSB];
+  assign header_source = response_flit[HDR_SRC_MSB:HDR_SRC_LSB];
+  assign header_tag = response_flit[HDR_TAG_MSB:HDR_TAG_LSB];
+  assign header_error = response_flit[HDR_ERROR_BIT];
 
   assign tag_offset = header_tag - tag_head;
   assign tag_outstanding = ({1'b0, tag_offset} < tag_count);
 
-  assign header_valid = ej_rsp_valid && receive_header;
-  assign reply_accept = header_valid && (header_type == MSG_REPLY) && tag_outstanding && !arrived[header_tag];
+  assign header_valid = response_valid && receive_header;
+  assign reply_accept = header_valid && (header_type == MSG_REPLY) && tag_outstanding && !tag_bit(arrived, response_group, response_lane);
   assign ack_seen = header_valid && (header_type == MSG_ACK);
-  assign data_accept = ej_rsp_valid && !receive_header && receive_accept;
+  assign data_accept = response_valid && !receive_header && receive_accept;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       receive_header <= 1'b1;
       receive_accept <= 1'b0;
       receive_tag <= 8'd0;
+      receive_group <= 16'd0;
+      receive_lane <= 16'd0;
       receive_error <= 1'b0;
       completion_valid <= 1'b0;
       completion_route <= 8'd0;
       ev_remote_error <= 1'b0;
     end else begin
-      if (ej_rsp_valid) begin
-        receive_header <= ej_rsp_tail;
+      if (response_valid) begin
+        receive_header <= response_tail;
         receive_accept <= reply_accept;
       end
       if (header_valid) begin
         receive_tag <= header_tag;
+        receive_group <= reply_accept ? response_group : 16'd0;
+        receive_lane <= response_lane;
         receive_error <= header_error;
       end
       completion_valid <= reply_accept || ack_seen;
@@ -124,18 +210,24 @@ module remote_load_path
   // edge before the macro takes it. The first read of that row is sampled two
   // edges later, so it never meets the write. Allocation clears both bits,
   // which also removes any left by a reply to a retired tag.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      arrived <= '0;
-      failed <= '0;
-    end else begin
-      if (data_accept) begin
-        arrived[receive_tag] <= 1'b1;
-        failed[receive_tag] <= receive_error;
-      end
-      if (tag_request) begin
-        arrived[tag_next] <= tag_local_error;
-        failed[tag_next] <= tag_local_error;
+  // Both writes are decoded from registered one-hot groups and lanes.
+  logic [15:0] data_group;
+  logic [15:0] allocate_group;
+
+  assign data_group = receive_group & {16{response_valid && !receive_header}};
+  assign allocate_group = allocated_group & {16{allocated}};
+
+  for (genvar i = 0; i < TAGS; i++) begin : g_flags
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        arrived[i] <= 1'b0;
+        failed[i] <= 1'b0;
+      end else if (allocate_group[i / 16] && allocated_lane[i % 16]) begin
+        arrived[i] <= allocated_error;
+        failed[i] <= allocated_error;
+      end else if (data_group[i / 16] && receive_lane[i % 16]) begin
+        arrived[i] <= 1'b1;
+        failed[i] <= receive_error;
       end
     end
   end
@@ -164,12 +256,11 @@ module remote_load_path
   );
 
   always_ff @(posedge store_clock) begin
-    store_data <= ej_rsp_flit;
+    store_data <= response_flit;
   end
 
   // HEAD OF THE RING
-  logic [1:0]  credit_count;
-  logic        head_valid;
+  logic [2:0]  credit_count;
   logic        head_arrived;
   logic        head_failed;
   logic        head_claimed;
@@ -177,66 +268,111 @@ module remote_load_path
   logic [23:0] head_timer;
   logic        head_expired;
   logic        queue_push;
+  logic [7:0]  head_following;
 
-  assign head_valid = (tag_count != 9'd0);
-  assign head_claimed = receive_accept && !receive_header && (receive_tag == tag_head);
-  assign head_timeout = head_valid && !head_arrived && !head_claimed && head_expired;
-  assign head_retire = head_valid && (head_arrived || head_timeout) && ((credit_count != 2'd0) || queue_push);
+  logic        credit_open;         // credit_count is not zero
 
-  // HEAD LOOKAHEAD
-  // The head's arrived bit is registered a cycle ahead, from the current and
-  // the following tag, so the 256-way selects start from flops and only a
-  // two-way select waits for the retire decision. An update in this cycle to
-  // the tag that will be the head is taken over as the bit itself takes it.
-  // The error bit only feeds the read stage and is selected directly.
-  logic [7:0] head_following;
-  logic [7:0] head_next;
-  logic       lookahead_arrived;
+  // HEAD CLAIM
+  // The head is claimed while its accepted reply waits for its data flit,
+  // which stops the timeout. The flag is registered a cycle ahead, from the
+  // tag of the reply being received and the head after this cycle's retire.
+  // A new reply header claims without the outstanding and arrived checks: a
+  // reply to the head that is dropped holds the timeout for one cycle at most.
+  logic [7:0] claim_tag;
+  logic       claim_waiting;
+  logic       claim_current;
+  logic       claim_following;
 
-  assign head_following = tag_head + 8'd1;
-  assign head_next = head_retire ? head_following : tag_head;
-  assign head_failed = failed[tag_head];
+  assign claim_tag = header_valid ? header_tag : receive_tag;
+  assign claim_waiting = response_valid ? (receive_header && (header_type == MSG_REPLY) && !response_tail) : (receive_accept && !receive_header);
+  assign claim_current = claim_tag == tag_head;
+  assign claim_following = claim_tag == head_following;
 
-  // The current and following tags are read as one even-odd pair plus the
-  // next even bit, which costs three 128-way selects rather than two 256-way.
-  logic [127:0] arrived_even;
-  logic [127:0] arrived_odd;
-  logic [6:0]   head_pair;
-  logic [6:0]   next_pair;
-  logic         pair_even;
-  logic         pair_odd;
-  logic         next_even;
-  logic         arrived_current;
-  logic         arrived_following;
-
-  for (genvar i = 0; i < TAGS / 2; i++) begin : g_pairs
-    assign arrived_even[i] = arrived[2 * i];
-    assign arrived_odd[i] = arrived[2 * i + 1];
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      head_claimed <= 1'b0;
+    end else begin
+      head_claimed <= claim_waiting && (head_retire ? claim_following : claim_current);
+    end
   end
 
-  assign head_pair = tag_head[7:1];
-  assign next_pair = head_pair + 7'd1;
-  assign pair_even = arrived_even[head_pair];
-  assign pair_odd = arrived_odd[head_pair];
-  assign next_even = arrived_even[next_pair];
-  assign arrived_current = tag_head[0] ? pair_odd : pair_even;
-  assign arrived_following = tag_head[0] ? next_even : pair_odd;
+  assign head_timeout = head_valid && !head_arrived && !head_claimed && head_expired;
+  assign head_retire = head_valid && (head_arrived || head_timeout) && credit_open;
+
+  // HEAD LOOKAHEAD
+  // The head's arrived and error bits are registered a cycle ahead, from the
+  // current and the following tag, and only a two-way select waits for the
+  // retire decision. The head is also kept as a one-hot group and lane, so
+  // the 256-way selects are two shallow AND-OR trees. An update in this
+  // cycle to the tag that will be the head is taken over as the bits take it.
+  logic [15:0] head_group;
+  logic [15:0] head_lane;
+  logic [15:0] following_group;
+  logic [15:0] following_lane;
+  logic        arrived_current;
+  logic        arrived_following;
+  logic        failed_current;
+  logic        failed_following;
+  logic        receive_current;
+  logic        receive_following;
+  logic        allocated_current;
+  logic        allocated_following;
+  logic        lookahead_arrived;
+  logic        lookahead_failed;
+
+  assign head_following = tag_head + 8'd1;
+  assign following_lane = {head_lane[14:0], head_lane[15]};
+  assign following_group = head_lane[15] ? {head_group[14:0], head_group[15]} : head_group;
+
+  assign arrived_current = tag_bit(arrived, head_group, head_lane);
+  assign arrived_following = tag_bit(arrived, following_group, following_lane);
+  assign failed_current = tag_bit(failed, head_group, head_lane);
+  assign failed_following = tag_bit(failed, following_group, following_lane);
+
+  assign receive_current = data_accept && (receive_tag == tag_head);
+  assign receive_following = data_accept && (receive_tag == head_following);
+  assign allocated_current = allocated && (allocated_tag == tag_head);
+  assign allocated_following = allocated && (allocated_tag == head_following);
 
   always_comb begin
-    lookahead_arrived = head_retire ? arrived_following : arrived_current;
-    if (data_accept && (receive_tag == head_next)) begin
-      lookahead_arrived = 1'b1;
-    end
-    if (tag_request && (tag_next == head_next)) begin
-      lookahead_arrived = tag_local_error;
+    if (head_retire) begin
+      lookahead_arrived = arrived_following;
+      lookahead_failed = failed_following;
+      if (receive_following) begin
+        lookahead_arrived = 1'b1;
+        lookahead_failed = receive_error;
+      end
+      if (allocated_following) begin
+        lookahead_arrived = allocated_error;
+        lookahead_failed = allocated_error;
+      end
+    end else begin
+      lookahead_arrived = arrived_current;
+      lookahead_failed = failed_current;
+      if (receive_current) begin
+        lookahead_arrived = 1'b1;
+        lookahead_failed = receive_error;
+      end
+      if (allocated_current) begin
+        lookahead_arrived = allocated_error;
+        lookahead_failed = allocated_error;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       head_arrived <= 1'b0;
+      head_failed <= 1'b0;
+      head_group <= 16'd1;
+      head_lane <= 16'd1;
     end else begin
       head_arrived <= lookahead_arrived;
+      head_failed <= lookahead_failed;
+      if (head_retire) begin
+        head_group <= following_group;
+        head_lane <= following_lane;
+      end
     end
   end
 
@@ -259,9 +395,9 @@ module remote_load_path
 
   // READ AHEAD
   // Credits count the free places in the read, access and queue stages, so
-  // every read that is started has a queue entry waiting for its data. An
-  // entry leaving the queue lends its place in the same cycle, which keeps
-  // the loop to three cycles and the queue to three entries.
+  // every read that is started has a queue entry waiting for its data. A
+  // place comes back on the edge after its entry leaves, so the retire does
+  // not wait for the output stage, and four entries cover that loop.
   logic       fetch_valid;
   logic       fetch_read;
   logic [7:0] fetch_tag;
@@ -271,7 +407,8 @@ module remote_load_path
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      credit_count <= 2'(QUEUE_DEPTH);
+      credit_count <= 3'(QUEUE_DEPTH);
+      credit_open <= 1'b1;
       fetch_valid <= 1'b0;
       fetch_read <= 1'b0;
       fetch_tag <= 8'd0;
@@ -281,10 +418,12 @@ module remote_load_path
       ev_load_timeout <= 1'b0;
     end else begin
       if (head_retire && !queue_push) begin
-        credit_count <= credit_count - 2'd1;
+        credit_count <= credit_count - 3'd1;
+        credit_open <= credit_count != 3'd1;
       end
       if (!head_retire && queue_push) begin
-        credit_count <= credit_count + 2'd1;
+        credit_count <= credit_count + 3'd1;
+        credit_open <= 1'b1;
       end
       fetch_valid <= head_retire;
       fetch_read <= head_retire && head_arrived && !head_failed;
@@ -326,7 +465,7 @@ module remote_load_path
   logic [QUEUE_DEPTH-1:0] queue_error;
   logic [1:0]  queue_write_index;
   logic [1:0]  queue_read_index;
-  logic [1:0]  queue_count;
+  logic [2:0]  queue_count;
   logic        skid_valid;
   logic [63:0] queue_out_data;
   logic        queue_out_error;
@@ -352,7 +491,7 @@ module remote_load_path
     assign queue_error[i] = entry_error;
   end
 
-  assign queue_push = (queue_count != 2'd0) && !skid_valid;
+  assign queue_push = (queue_count != 3'd0) && !skid_valid;
   assign queue_out_error = queue_error[queue_read_index];
   assign queue_out_data = queue_out_error ? 64'd0 : queue_data[queue_read_index];
 
@@ -360,19 +499,19 @@ module remote_load_path
     if (!reset_n) begin
       queue_write_index <= 2'd0;
       queue_read_index <= 2'd0;
-      queue_count <= 2'd0;
+      queue_count <= 3'd0;
     end else begin
       if (access_valid) begin
-        queue_write_index <= (queue_write_index == 2'd2) ? 2'd0 : queue_write_index + 2'd1;
+        queue_write_index <= queue_write_index + 2'd1;
       end
       if (queue_push) begin
-        queue_read_index <= (queue_read_index == 2'd2) ? 2'd0 : queue_read_index + 2'd1;
+        queue_read_index <= queue_read_index + 2'd1;
       end
       if (access_valid && !queue_push) begin
-        queue_count <= queue_count + 2'd1;
+        queue_count <= queue_count + 3'd1;
       end
       if (!access_valid && queue_push) begin
-        queue_count <= queue_count - 2'd1;
+        queue_count <= queue_count - 3'd1;
       end
     end
   end

@@ -1,7 +1,9 @@
 // Bridge requests through the node map to the store coalescer.
 module request_mapper
   import gaur_bte_pkg::*;
-(
+#(
+  parameter int COMPARE_COPIES = 4
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
@@ -44,7 +46,8 @@ module request_mapper
   output logic [7:0]   map_key,
   output logic [28:0]  map_addr,
   output logic [63:0]  map_data,
-  output logic         map_error
+  output logic         map_error,
+  output logic [COMPARE_COPIES*52-1:0] map_compare  // copies of {map_route, map_key, map_addr[28:3]}, word one-hot, store, short
 );
 
   // INPUT REGISTER AND SKID BUFFER
@@ -61,9 +64,13 @@ module request_mapper
   logic        input_moves;
   logic        input_free;
   logic        take_skid;
-  logic        accept;
+  (* keep *) logic port_direct;       // an offered request goes straight to the input register
+  (* keep *) logic port_to_skid;      // an offered request goes to the skid buffer
+  (* keep *) logic held_valid;        // input register valid after the edge without the port
+  (* keep *) logic skid_stays;
+  (* keep *) logic ready_stays;
   logic        next_input_valid;
-  logic [7:0]  next_input_node;
+  logic [7:0]  held_node;
   logic        next_skid_valid;
   logic        input_clock;
   logic        skid_clock;
@@ -94,7 +101,11 @@ module request_mapper
   logic         lookup_pending;
   logic [7:0]   lookup_node_held;
   logic         lookup_now;
-  logic         bridge_now;
+  logic         bridge_turn;     // the bridge has the port at the next edge
+  (* keep *) logic port_read;      // and its request may come straight from the pins
+  (* keep *) logic port_address;   // the node-map address is taken from the pins
+  (* keep *) logic other_read;     // a read without the pins
+  (* keep *) logic bridge_held;    // a bridge read of a held request
   logic         port_free;
   logic         fetch_after;
   logic         need_reread;
@@ -135,6 +146,7 @@ module request_mapper
   logic                   map_take;
   logic [RESULT_BITS-1:0] result_word;
   logic [RESULT_BITS-1:0] map_word;
+  logic [RESULT_BITS-1:0] map_next;
   logic                   first_valid;
   logic                   second_valid;
   logic [RESULT_BITS-1:0] first_word;
@@ -151,33 +163,39 @@ module request_mapper
 
   assign unused_byte_bits = pb_req_addr[2:0];
 
+  // TABLE WALK
+  // The walk flags come from across the die and reach most of the port
+  // logic, so they are registered here first. The walk then ends a cycle
+  // later, before any request can arrive.
+  logic       walk;
+  logic [7:0] walk_index;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      walk <= 1'b1;
+      walk_index <= 8'd0;
+    end else begin
+      walk <= init_walk;
+      walk_index <= init_index;
+    end
+  end
+
   // INPUT STEERING
-  // The request in the input register leaves on the edge that samples its node-map read.
+  // The request in the input register leaves on the edge that samples its
+  // node-map read. Every select below comes from flops, so each bridge input
+  // reaches its flop through one multiplexer. The selects are kept as signals
+  // of their own, so that logic optimization cannot move the inputs deeper.
   assign input_moves = bridge_read;
   assign input_free = !input_valid || input_moves;
   assign take_skid = input_free && skid_valid;
-  assign accept = pb_req_valid && pb_req_ready;
-
-  always_comb begin
-    next_input_valid = input_valid;
-    next_input_node = input_node;
-    if (take_skid) begin
-      next_input_valid = 1'b1;
-      next_input_node = skid_node;
-    end else if (input_free) begin
-      next_input_valid = accept;
-      next_input_node = pb_req_addr[39:32];
-    end
-  end
-
-  always_comb begin
-    next_skid_valid = skid_valid;
-    if (skid_valid) begin
-      next_skid_valid = !input_free;
-    end else if (!input_free) begin
-      next_skid_valid = accept;
-    end
-  end
+  assign port_direct = input_free && !skid_valid && pb_req_ready;
+  assign port_to_skid = !input_free && !skid_valid && pb_req_ready;
+  assign held_valid = take_skid || (!input_free && input_valid);
+  assign held_node = take_skid ? skid_node : input_node;
+  assign next_input_valid = port_direct ? pb_req_valid : held_valid;
+  assign skid_stays = skid_valid && !input_free;
+  assign ready_stays = engine_open && !skid_stays;
+  assign next_skid_valid = port_to_skid ? pb_req_valid : skid_stays;
 
   // OUTPUT HOLD AND FLOW
   // Results queue behind the output register in two hold registers. Cycles 1 to
@@ -192,13 +210,17 @@ module request_mapper
   // The walk comes first, then a re-read, the AHB window, the block engine and
   // the bridge. A bridge read is issued only when the pipeline moves on the
   // following edge, so the macro output stays put until cycle 3 has captured it.
-  assign port_free = !init_walk && !reread;
-  assign config_pending = nm_cfg_valid && !config_issued && !init_walk;
-  assign lookup_pending = lookup_held && !lookup_issued && !init_walk;
+  assign port_free = !walk && !reread;
+  assign config_pending = nm_cfg_valid && !config_issued && !walk;
+  assign lookup_pending = lookup_held && !lookup_issued && !walk;
   assign config_write_now = port_free && config_pending && nm_cfg_write;
   assign config_read_now = port_free && config_pending && !nm_cfg_write;
   assign lookup_now = port_free && !config_pending && lookup_pending;
-  assign bridge_now = port_free && !config_pending && !lookup_pending && flow_next && next_input_valid;
+  assign bridge_turn = port_free && !config_pending && !lookup_pending && flow_next;
+  assign port_read = bridge_turn && port_direct;
+  assign port_address = !walk && !reread && !config_pending && !lookup_pending && input_free && !skid_valid;
+  assign bridge_held = bridge_turn && held_valid;
+  assign other_read = reread || config_read_now || lookup_now || bridge_held;
 
   // An AHB read or lookup does not wait for a stalled pipeline. When it would
   // overwrite the entry of a request that stays in cycle 2, the pipeline is held
@@ -219,16 +241,19 @@ module request_mapper
       lookup_capture <= 1'b0;
       reread <= 1'b0;
     end else begin
-      node_read <= reread || config_read_now || lookup_now || bridge_now;
-      bridge_read <= bridge_now;
+      node_read <= port_read ? pb_req_valid : other_read;
+      bridge_read <= port_read ? pb_req_valid : bridge_held;
       config_read <= config_read_now;
       lookup_read <= lookup_now;
       config_capture <= config_read;
       lookup_capture <= lookup_read;
       reread <= need_reread;
-      if (init_walk) begin
+      if (port_address) begin
+        node_write <= 4'b0000;
+        node_addr <= pb_req_addr[39:32];
+      end else if (walk) begin
         node_write <= 4'b0001;
-        node_addr <= init_index;
+        node_addr <= walk_index;
       end else if (reread) begin
         node_write <= 4'b0000;
         node_addr <= fetch_node;
@@ -240,13 +265,13 @@ module request_mapper
         node_addr <= lookup_node_held;
       end else begin
         node_write <= 4'b0000;
-        node_addr <= next_input_node;
+        node_addr <= held_node;
       end
     end
   end
 
   // The walk writes a zero word 0, which clears the valid bit.
-  assign wdata_load = init_walk || config_write_now;
+  assign wdata_load = walk || config_write_now;
 
   clock_gate u_wdata_gate (
     .clk     (clk),
@@ -257,7 +282,7 @@ module request_mapper
 
   always_ff @(posedge wdata_clock) begin
     node_wdata[127:32] <= nm_cfg_wdata[127:32];
-    node_wdata[31:0] <= init_walk ? 32'd0 : nm_cfg_wdata[31:0];
+    node_wdata[31:0] <= walk ? 32'd0 : nm_cfg_wdata[31:0];
   end
 
   // NODE MAP
@@ -315,9 +340,9 @@ module request_mapper
       pb_req_ready <= 1'b0;
     end else begin
       input_valid <= next_input_valid;
-      input_node <= next_input_node;
+      input_node <= (input_free && !skid_valid) ? pb_req_addr[39:32] : held_node;
       skid_valid <= next_skid_valid;
-      pb_req_ready <= engine_open && !next_skid_valid;
+      pb_req_ready <= ready_stays && !(port_to_skid && pb_req_valid);
     end
   end
 
@@ -405,7 +430,34 @@ module request_mapper
 
   // WINDOW CHECK
   assign offset_inside = {1'b0, check_offset} < entry_size;
-  assign result_addr = entry_base + check_offset;
+
+  // REMOTE ADDRESS
+  // The add is written as three carry-select segments, and the segment sums
+  // are kept as they are through logic optimization, because area recovery
+  // otherwise turns the whole add into a ripple chain that misses cycle 3.
+  (* keep *) logic [10:0] sum_low;
+  (* keep *) logic [10:0] sum_middle_zero;
+  (* keep *) logic [10:0] sum_middle_one;
+  (* keep *) logic [8:0]  sum_high_zero;
+  (* keep *) logic [8:0]  sum_high_one;
+  // the carry-in bit below each segment is not part of its sum
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]            middle_one_wide;
+  logic [9:0]             high_one_wide;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                   carry_middle;
+
+  assign sum_low = {1'b0, entry_base[9:0]} + {1'b0, check_offset[9:0]};
+  assign sum_middle_zero = {1'b0, entry_base[19:10]} + {1'b0, check_offset[19:10]};
+  assign middle_one_wide = {1'b0, entry_base[19:10], 1'b1} + {1'b0, check_offset[19:10], 1'b1};
+  assign sum_middle_one = middle_one_wide[11:1];
+  assign sum_high_zero = entry_base[28:20] + check_offset[28:20];
+  assign high_one_wide = {entry_base[28:20], 1'b1} + {check_offset[28:20], 1'b1};
+  assign sum_high_one = high_one_wide[9:1];
+  assign carry_middle = sum_low[10] ? sum_middle_one[10] : sum_middle_zero[10];
+  assign result_addr[9:0] = sum_low[9:0];
+  assign result_addr[19:10] = sum_low[10] ? sum_middle_one[9:0] : sum_middle_zero[9:0];
+  assign result_addr[28:20] = carry_middle ? sum_high_one : sum_high_zero;
 
   // A global fence does not depend on the entry of its address.
   always_comb begin
@@ -421,6 +473,7 @@ module request_mapper
   assign map_load = map_take && (first_valid || result_valid);
   assign first_load = map_take ? (second_valid || (first_valid && result_valid)) : (!first_valid && result_valid);
   assign second_load = !map_take && first_valid && !second_valid && result_valid;
+  assign map_next = first_valid ? first_word : result_word;
 
   clock_gate u_map_gate (
     .clk     (clk),
@@ -434,8 +487,43 @@ module request_mapper
     if (!reset_n) begin
       map_word <= '0;
     end else begin
-      map_word <= first_valid ? first_word : result_word;
+      map_word <= map_next;
     end
+  end
+
+  // COMPARE COPIES
+  // The coalescer compares the tag against its 32 slots. Each copy feeds one
+  // group of slots and has its own clock gate, which also keeps synthesis
+  // from merging the copies back into one register.
+  for (genvar c = 0; c < COMPARE_COPIES; c++) begin : g_compare_copy
+    logic        copy_clock;
+    logic [51:0] copy;
+    logic [7:0]  word;
+    logic [2:0]  op;
+    logic        store_kind;
+    logic        short_kind;
+
+    clock_gate u_copy_gate (
+      .clk     (clk),
+      .enable  (map_load),
+      .scan_en (scan_en),
+      .gclk    (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        copy <= 52'd0;
+      end else begin
+        copy <= {map_next[RESULT_BITS-4 -: 16], map_next[RESULT_BITS-20 -: 26], word, store_kind, short_kind};
+      end
+    end
+
+    // request kind, without the node-map failures
+    assign op = map_next[RESULT_BITS-1 -: 3];
+    assign store_kind = op == OP_STORE && !map_next[0];
+    assign short_kind = op != OP_STORE && op != OP_FENCE_NODE && op != OP_FENCE_GLOBAL && !map_next[0];
+    assign word = 8'd1 << map_next[RESULT_BITS-46 -: 3];
+    assign map_compare[52*c +: 52] = copy;
   end
 
   clock_gate u_first_gate (

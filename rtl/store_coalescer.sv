@@ -2,7 +2,8 @@
 module store_coalescer
   import gaur_bte_pkg::*;
 #(
-  parameter int OPEN_BLOCKS = 32
+  parameter int OPEN_BLOCKS = 32,
+  parameter int COMPARE_COPIES = 4
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -19,6 +20,7 @@ module store_coalescer
   input  logic [28:0] map_addr,
   input  logic [63:0] map_data,
   input  logic        map_error,
+  input  logic [COMPARE_COPIES*52-1:0] map_compare,  // {route, key, block, word one-hot, store, short} per group of slots
   output logic        ev_map_error,
 
   // TAG ALLOCATION
@@ -28,6 +30,7 @@ module store_coalescer
   input  logic [7:0]  tag_next,
 
   // SHORT REQUESTS
+  output logic        short_soon,
   output logic        short_valid,
   input  logic        short_ready,
   output logic [63:0] short_flit,
@@ -103,6 +106,13 @@ module store_coalescer
   logic [SLOTS-1:0] next_free;       // one-hot, chosen a cycle ahead
   logic [4:0]       next_free_index;
   logic             next_free_valid;
+  logic [SLOTS-1:0] held_free;       // the last target, still free unless just allocated
+  logic [4:0]       held_free_index;
+  logic             held_free_valid;
+  logic [SLOTS-1:0] spare_free;      // another free slot, for after an allocation
+  logic [4:0]       spare_free_index;
+  logic             spare_free_valid;
+  logic             allocated_any;
   logic [SLOTS-1:0] free_choice;
 
   // COMPARE
@@ -112,7 +122,6 @@ module store_coalescer
   logic             any_match;
   logic             open_hit;
   logic [4:0]       match_index;
-  logic [7:0]       word_select;
 
   // REQUEST DECODE
   logic             is_store;
@@ -142,7 +151,12 @@ module store_coalescer
 
   // SHORT REQUESTS
   logic             operand_phase;   // fetch-and-op header has left
+  logic             short_wait;
+  logic             short_blocked;   // waited last cycle on a slot or a tag
   logic             short_done;
+  (* keep *) logic  short_final;     // the flit that ends the request is offered
+  (* keep *) logic  done_here;       // the request ends without the network interface
+  logic             error_taken;
   logic [2:0]       short_type;
   logic [63:0]      short_header;
 
@@ -175,6 +189,7 @@ module store_coalescer
 
   // IDLE TIMER
   logic [14:0]      idle_period;
+  logic             idle_off;
   logic [14:0]      idle_count;
   logic             idle_tick;
   logic [2:0]       idle_age [SLOTS];
@@ -188,11 +203,14 @@ module store_coalescer
   logic [SLOTS-1:0] pending;
   logic [SLOTS-1:0] rotate_mask;
   logic [SLOTS-1:0] pending_above;
-  logic [SLOTS-1:0] pick_source;
-  logic [SLOTS-1:0] flush_pick;
+  logic [SLOTS-1:0] flush_pick;      // one-hot, chosen a cycle ahead
+  logic             flush_pick_valid;
   logic             flush_start;
   logic             reading;
   logic [SLOTS-1:0] reading_slot;
+  logic             start_clock;
+  logic             header_load;     // the slot of a flush started last cycle
+  logic             header_clock;
   logic [4:0]       read_slot;
   logic [2:0]       read_word;
   logic             read_issue;
@@ -216,8 +234,10 @@ module store_coalescer
   logic             streaming;
   logic [2:0]       stream_count;
   logic [7:0]       stream_mask;
+  logic             output_free;
   logic             header_taken;
   logic             data_taken;
+  logic             output_clock;
 
   assign slot_busy = slot_open | slot_flushing;
   assign slot_free = ~slot_busy;
@@ -234,18 +254,24 @@ module store_coalescer
   assign fence_request = map_valid && is_fence && !map_error;
   assign fence_error = map_valid && is_fence && map_error;
 
-  always_comb begin
-    word_select = 8'd0;
-    word_select[map_addr[2:0]] = 1'b1;
-  end
-
   // TAG COMPARE
-  // A flushing slot stays in the compare until it is free again.
+  // Each group of slots compares against its own copy of the request's tag,
+  // which keeps the fan-out of the cycle-4 registers low. A flushing slot
+  // stays in the compare until it is free again.
+  logic [41:0] compare_tag [SLOTS];
+  logic [7:0]  compare_word [SLOTS];
+  logic [SLOTS-1:0] compare_store;   // store_request, per group of slots
+  logic [SLOTS-1:0] compare_short;   // short_request, per group of slots
+
   for (genvar i = 0; i < SLOTS; i++) begin : g_compare
+    assign compare_tag[i] = map_compare[52*(i*COMPARE_COPIES/SLOTS) + 10 +: 42];
+    assign compare_word[i] = map_compare[52*(i*COMPARE_COPIES/SLOTS) + 2 +: 8];
+    assign compare_store[i] = map_valid && map_compare[52*(i*COMPARE_COPIES/SLOTS) + 1];
+    assign compare_short[i] = map_valid && map_compare[52*(i*COMPARE_COPIES/SLOTS)];
     assign route_match[i] = tag_route[i] == map_route;
-    assign match[i] = slot_busy[i] && route_match[i] && tag_key[i] == map_key && tag_block[i] == map_addr[28:3];
+    assign match[i] = slot_busy[i] && {tag_route[i], tag_key[i], tag_block[i]} == compare_tag[i];
     assign open_match[i] = match[i] && slot_open[i];
-    assign block_full[i] = &(word_valid[i] | word_select);
+    assign block_full[i] = &(word_valid[i] | compare_word[i]);
   end
 
   assign any_match = |match;
@@ -256,7 +282,7 @@ module store_coalescer
   // The free slot is chosen a cycle ahead, so a miss is the reduce and one AND.
   assign allocate_go = store_request && !any_match && next_free_valid;
   assign allocate = next_free & {SLOTS{allocate_go}};
-  assign merge = open_match & {SLOTS{store_request}};
+  assign merge = open_match & compare_store;
   assign word_write = merge | allocate;
   assign store_done = allocate_go || (store_request && open_hit);
   assign full_mark = merge & block_full;
@@ -278,9 +304,7 @@ module store_coalescer
     );
 
     always_ff @(posedge tag_clock) begin
-      route <= map_route;
-      key <= map_key;
-      block <= map_addr[28:3];
+      {route, key, block} <= compare_tag[i];
     end
 
     clock_gate u_valid_gate (
@@ -295,7 +319,7 @@ module store_coalescer
       if (!reset_n) begin
         valid <= 8'd0;
       end else begin
-        valid <= (valid & {8{any_match}}) | word_select;
+        valid <= (valid & {8{match[i]}}) | compare_word[i];
       end
     end
 
@@ -306,17 +330,39 @@ module store_coalescer
   end
 
   // NEXT FREE SLOT
-  assign free_choice = lowest_one(allocatable & ~next_free);
+  // Two candidates come from registered state: the last target, which is
+  // still free unless it was just allocated, and another free slot. The
+  // registered allocation picks between them, so this cycle's compare
+  // reaches no register of the choice.
+  // The following choice is made for both candidates in parallel, so the
+  // registered allocation selects it only at the end.
+  (* keep *) logic [SLOTS-1:0] choice_after_held;
+  (* keep *) logic [SLOTS-1:0] choice_after_spare;
+
+  assign next_free = allocated_any ? spare_free : held_free;
+  assign next_free_index = allocated_any ? spare_free_index : held_free_index;
+  assign next_free_valid = allocated_any ? spare_free_valid : held_free_valid;
+  assign choice_after_held = lowest_one(allocatable & ~held_free);
+  assign choice_after_spare = lowest_one(allocatable & ~spare_free);
+  assign free_choice = allocated_any ? choice_after_spare : choice_after_held;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      next_free <= '0;
-      next_free_index <= 5'd0;
-      next_free_valid <= 1'b0;
-    end else if (allocate_go || !next_free_valid) begin
-      next_free <= free_choice;
-      next_free_index <= slot_index(free_choice);
-      next_free_valid <= |free_choice;
+      held_free <= '0;
+      held_free_index <= 5'd0;
+      held_free_valid <= 1'b0;
+      spare_free <= '0;
+      spare_free_index <= 5'd0;
+      spare_free_valid <= 1'b0;
+      allocated_any <= 1'b0;
+    end else begin
+      held_free <= next_free_valid ? next_free : free_choice;
+      held_free_index <= next_free_valid ? next_free_index : slot_index(free_choice);
+      held_free_valid <= next_free_valid || |free_choice;
+      spare_free <= free_choice;
+      spare_free_index <= slot_index(free_choice);
+      spare_free_valid <= |free_choice;
+      allocated_any <= allocate_go;
     end
   end
 
@@ -384,10 +430,27 @@ module store_coalescer
   // SHORT REQUESTS
   // A load or fetch-and-op that matches a slot waits. On an open slot it also
   // flushes it, and it goes once the slot is free, behind the block's header.
-  assign raw_mark = open_match & {SLOTS{short_request && !operand_phase}};
-  assign short_valid = short_request && (operand_phase || (!any_match && tag_available));
+  assign raw_mark = open_match & compare_short & {SLOTS{!operand_phase}};
+  assign short_wait = !operand_phase && (any_match || !tag_available);
+  assign short_valid = short_soon && !short_wait;
+
+  // The network interface keeps the next VC 0 packet boundary for a short
+  // request on short_soon, which therefore comes from flops alone. A request
+  // that had to wait drops it for the next cycle, so that a block write it
+  // waits for can take the boundary.
+  assign short_soon = short_request && !short_blocked;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      short_blocked <= 1'b0;
+    end else begin
+      short_blocked <= short_request && short_wait;
+    end
+  end
+
   assign short_tail = is_load || operand_phase;
-  assign short_done = short_valid && short_ready && short_tail;
+  assign short_final = short_valid && short_tail;
+  assign short_done = short_final && short_ready;
 
   always_comb begin
     case (map_op)
@@ -422,10 +485,14 @@ module store_coalescer
   end
 
   // A request that failed the node-map check takes its tag in order and sends nothing.
-  assign tag_request = short_done || (short_error && tag_available);
+  assign error_taken = short_error && tag_available;
+  assign tag_request = short_done || error_taken;
   assign tag_local_error = short_error;
 
-  assign map_ready = store_done || store_error || short_done || (short_error && tag_available) || fence_error || fence_finish;
+  // short_ready comes late from the network interface, so it enters the
+  // handshake in the last gate.
+  assign done_here = store_done || store_error || error_taken || fence_error || fence_finish;
+  assign map_ready = done_here || short_done;
 
   // FENCE SEQUENCER
   // The fence flushes its blocks and waits until they are free, the block in the
@@ -436,7 +503,7 @@ module store_coalescer
   end
 
   assign fence_mark = fence_scope & {SLOTS{fence_request && fence_state == FENCE_IDLE}};
-  assign fence_drained = !(|(slot_busy & fence_scope)) && !streaming && vc0_idle;
+  assign fence_drained = !(|(slot_busy & fence_scope)) && !streaming && !block_valid && vc0_idle;
   assign fence_finish = fence_state == FENCE_WAIT && fence_done;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -456,11 +523,11 @@ module store_coalescer
           end
         end
         FENCE_DRAIN: begin
+          fence_global <= map_op == OP_FENCE_GLOBAL;
+          fence_route <= map_route;
           if (fence_drained) begin
             fence_state <= FENCE_WAIT;
             fence_start <= 1'b1;
-            fence_global <= map_op == OP_FENCE_GLOBAL;
-            fence_route <= map_route;
           end
         end
         default: begin
@@ -518,14 +585,32 @@ module store_coalescer
   end
 
   // Crowding counts flushing slots as spare, so one shortage flushes one block.
+  // The shortage is registered and acts a cycle later. By then the head it
+  // flushed is no longer open, so it cannot flush a second block.
   assign allocatable = slot_free & ~linked;
-  assign crowded = !two_or_more(allocatable | slot_flushing);
   assign crowd_mark = head_slot & {SLOTS{crowded && head_open}};
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      crowded <= 1'b0;
+    end else begin
+      crowded <= !two_or_more(allocatable | slot_flushing);
+    end
+  end
 
   // IDLE FLUSH
   // Ticks come every quarter of FLUSH_IDLE, rounded up, and a block is flushed on
   // the fifth tick without a store, so it stays open at least FLUSH_IDLE cycles.
-  assign idle_period = {1'b0, cfg_flush_idle[15:2]} + 15'(|cfg_flush_idle[1:0]);
+  // The period is registered from the setting, which changes only by software.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      idle_period <= 15'd0;
+      idle_off <= 1'b1;
+    end else begin
+      idle_period <= {1'b0, cfg_flush_idle[15:2]} + 15'(|cfg_flush_idle[1:0]);
+      idle_off <= cfg_flush_idle == 16'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -533,7 +618,7 @@ module store_coalescer
       idle_tick <= 1'b0;
     end else begin
       idle_tick <= 1'b0;
-      if (cfg_flush_idle == 16'd0) begin
+      if (idle_off) begin
         idle_count <= 15'd0;
       end else if (idle_count + 15'd1 >= idle_period) begin
         idle_count <= 15'd0;
@@ -559,12 +644,41 @@ module store_coalescer
   end
 
   // FLUSH ORDER
-  // Flushing slots are read out in round-robin order of slot number.
-  assign pending = slot_flushing & ~reading_slot;
+  // Flushing slots are read out in round-robin order of slot number. The
+  // next slot to read is picked a cycle ahead and held one-hot, so a flush
+  // starts from registers. A picked slot stays flushing until it has been
+  // read, and its tag and word-valid bits cannot change meanwhile. The pick
+  // made in the cycle of a flush start may name the slot just started, which
+  // is harmless because the next start is at least eight cycles away.
+  // Both candidates, the first pending slot above the last one read and the
+  // first of all, are registered with their flags, and the flags are kept
+  // as signals of their own so that the 32-way OR does not join the chain.
+  (* keep *) logic above_any;
+  (* keep *) logic pending_any;
+  logic [SLOTS-1:0] pick_above;
+  logic [SLOTS-1:0] pick_all;
+  logic             pick_above_valid;
+
+  assign flush_start = !reading && !header_valid && flush_pick_valid;
+  assign pending = slot_flushing & ~(reading_slot & {SLOTS{reading}});
   assign pending_above = pending & rotate_mask;
-  assign pick_source = |pending_above ? pending_above : pending;
-  assign flush_pick = lowest_one(pick_source);
-  assign flush_start = !reading && !header_valid && |pending;
+  assign above_any = |pending_above;
+  assign pending_any = |pending;
+  assign flush_pick = pick_above_valid ? pick_above : pick_all;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pick_above <= '0;
+      pick_all <= '0;
+      pick_above_valid <= 1'b0;
+      flush_pick_valid <= 1'b0;
+    end else begin
+      pick_above <= lowest_one(pending_above);
+      pick_all <= lowest_one(pending);
+      pick_above_valid <= above_any;
+      flush_pick_valid <= pending_any;
+    end
+  end
 
   always_comb begin
     pick_route = 8'd0;
@@ -572,10 +686,10 @@ module store_coalescer
     pick_block = 26'd0;
     pick_mask = 8'd0;
     for (int i = 0; i < SLOTS; i++) begin
-      pick_route = pick_route | (tag_route[i] & {8{flush_pick[i]}});
-      pick_key = pick_key | (tag_key[i] & {8{flush_pick[i]}});
-      pick_block = pick_block | (tag_block[i] & {26{flush_pick[i]}});
-      pick_mask = pick_mask | (word_valid[i] & {8{flush_pick[i]}});
+      pick_route = pick_route | (tag_route[i] & {8{reading_slot[i]}});
+      pick_key = pick_key | (tag_key[i] & {8{reading_slot[i]}});
+      pick_block = pick_block | (tag_block[i] & {26{reading_slot[i]}});
+      pick_mask = pick_mask | (word_valid[i] & {8{reading_slot[i]}});
     end
   end
 
@@ -592,30 +706,63 @@ module store_coalescer
     end
   end
 
+  // The slot and the round-robin mask load only when a flush starts, and the
+  // header is selected from the registered slot in the next cycle. The slot
+  // is left as it is after its last read, because it counts only while
+  // reading is set.
+  clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (flush_start),
+    .scan_en (scan_en),
+    .gclk    (start_clock)
+  );
+
+  always_ff @(posedge start_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reading_slot <= '0;
+      read_slot <= 5'd0;
+      rotate_mask <= '0;
+    end else begin
+      reading_slot <= flush_pick;
+      read_slot <= slot_index(flush_pick);
+      rotate_mask <= slots_above(flush_pick);
+    end
+  end
+
+  clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (header_load),
+    .scan_en (scan_en),
+    .gclk    (header_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      header <= 64'd0;
+    end else begin
+      header <= {MSG_BLOCK_WRITE, pick_route, cfg_route, pick_key, pick_block, pick_mask, 3'b000};
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       reading <= 1'b0;
-      reading_slot <= '0;
-      read_slot <= 5'd0;
       read_word <= 3'd0;
-      rotate_mask <= '0;
+      header_load <= 1'b0;
       header_valid <= 1'b0;
-      header <= 64'd0;
     end else begin
+      header_load <= flush_start;
+      if (header_load) begin
+        header_valid <= 1'b1;
+      end
       if (flush_start) begin
         reading <= 1'b1;
-        reading_slot <= flush_pick;
-        read_slot <= slot_index(flush_pick);
         read_word <= 3'd0;
-        rotate_mask <= slots_above(pick_source);
-        header_valid <= 1'b1;
-        header <= {MSG_BLOCK_WRITE, pick_route, cfg_route, pick_key, pick_block, pick_mask, 3'b000};
       end else begin
         if (read_issue) begin
           read_word <= read_word + 3'd1;
           if (read_word == 3'd7) begin
             reading <= 1'b0;
-            reading_slot <= '0;
           end
         end
         if (header_taken) begin
@@ -686,12 +833,39 @@ module store_coalescer
   end
 
   // BLOCK STREAM
-  // Header, then words 0 to 7; a word that was never stored goes out as zero.
-  assign block_valid = streaming ? queue_filled[queue_read] : header_valid;
-  assign block_flit = streaming ? (queue_data[queue_read] & {64{stream_mask[stream_count]}}) : header;
-  assign block_tail = streaming && stream_count == 3'd7;
-  assign header_taken = !streaming && header_valid && block_ready;
-  assign data_taken = streaming && queue_filled[queue_read] && block_ready;
+  // Header, then words 0 to 7, through an output register, so the network
+  // interface sees only flops; a word that was never stored goes out as zero.
+  assign output_free = !block_valid || block_ready;
+  assign header_taken = !streaming && header_valid && output_free;
+  assign data_taken = streaming && queue_filled[queue_read] && output_free;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      block_valid <= 1'b0;
+    end else begin
+      block_valid <= header_taken || data_taken || !output_free;
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (header_taken || data_taken),
+    .scan_en (scan_en),
+    .gclk    (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      block_flit <= 64'd0;
+      block_tail <= 1'b0;
+    end else if (streaming) begin
+      block_flit <= queue_data[queue_read] & {64{stream_mask[stream_count]}};
+      block_tail <= stream_count == 3'd7;
+    end else begin
+      block_flit <= header;
+      block_tail <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
