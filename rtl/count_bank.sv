@@ -179,26 +179,34 @@ module count_bank (
   end
 
   // FORWARDING
-  // Each source is incremented in parallel and the registered selects pick
-  // the result, so the adder does not wait for the selection.
+  // Each source is incremented in parallel (the written stages carry their
+  // sums from the sum stage) and the registered selects pick the result, so
+  // no adder waits for the selection.
   logic [15:0] current_value;
   logic [15:0] incremented_value;
+  (* keep *) logic [15:0] capture_plus;   // kept apart, so the adders are not shared behind a select
+  (* keep *) logic [15:0] sum_plus;
+  logic [15:0] written_plus;
+  logic [15:0] older_plus;
+
+  assign capture_plus = capture_data + 16'd1;
+  assign sum_plus = sum_value + 16'd1;
   logic [15:0] next_value;
 
   always_comb begin
     current_value = capture_data;
-    incremented_value = capture_data + 16'd1;
+    incremented_value = capture_plus;
     if (forward_older) begin
       current_value = older_value;
-      incremented_value = older_value + 16'd1;
+      incremented_value = older_plus;
     end
     if (forward_written) begin
       current_value = written_value;
-      incremented_value = written_value + 16'd1;
+      incremented_value = written_plus;
     end
     if (forward_sum) begin
       current_value = sum_value;
-      incremented_value = sum_value + 16'd1;
+      incremented_value = sum_plus;
     end
   end
 
@@ -242,11 +250,15 @@ module count_bank (
       written_route <= 8'd0;
       written_value <= 16'd0;
       older_value <= 16'd0;
+      written_plus <= 16'd1;
+      older_plus <= 16'd1;
     end else begin
       written_valid <= sum_valid;
       written_route <= sum_route;
       written_value <= sum_value;
       older_value <= written_value;
+      written_plus <= sum_plus;
+      older_plus <= written_plus;
     end
   end
 

@@ -429,7 +429,23 @@ module request_mapper
   end
 
   // WINDOW CHECK
-  assign offset_inside = {1'b0, check_offset} < entry_size;
+  // Compared in three segments, kept through synthesis for the same reason
+  // as the add below.
+  logic [29:0]          offset_wide;
+  (* keep *) logic [2:0] segment_below;
+  (* keep *) logic [2:1] segment_equal;
+
+  assign offset_wide = {1'b0, check_offset};
+
+  for (genvar k = 0; k < 3; k++) begin : g_window_below
+    assign segment_below[k] = offset_wide[10*k +: 10] < entry_size[10*k +: 10];
+  end
+
+  for (genvar k = 1; k < 3; k++) begin : g_window_equal
+    assign segment_equal[k] = offset_wide[10*k +: 10] == entry_size[10*k +: 10];
+  end
+
+  assign offset_inside = segment_below[2] || (segment_equal[2] && (segment_below[1] || (segment_equal[1] && segment_below[0])));
 
   // REMOTE ADDRESS
   // The add is written as three carry-select segments, and the segment sums

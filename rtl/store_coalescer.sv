@@ -79,11 +79,6 @@ module store_coalescer
     slots_above = prefix_or(bits) << 1;
   endfunction
 
-  // more than one bit set
-  function automatic logic two_or_more(input logic [SLOTS-1:0] bits);
-    two_or_more = |(bits & (prefix_or(bits) << 1));
-  endfunction
-
   // binary index of a one-hot vector
   function automatic logic [4:0] slot_index(input logic [SLOTS-1:0] one_hot);
     slot_index = 5'd0;
@@ -268,7 +263,7 @@ module store_coalescer
     assign compare_word[i] = map_compare[52*(i*COMPARE_COPIES/SLOTS) + 2 +: 8];
     assign compare_store[i] = map_valid && map_compare[52*(i*COMPARE_COPIES/SLOTS) + 1];
     assign compare_short[i] = map_valid && map_compare[52*(i*COMPARE_COPIES/SLOTS)];
-    assign route_match[i] = tag_route[i] == map_route;
+    assign route_match[i] = tag_route[i] == compare_tag[i][41:34];
     assign match[i] = slot_busy[i] && {tag_route[i], tag_key[i], tag_block[i]} == compare_tag[i];
     assign open_match[i] = match[i] && slot_open[i];
     assign block_full[i] = &(word_valid[i] | compare_word[i]);
@@ -590,11 +585,33 @@ module store_coalescer
   assign allocatable = slot_free & ~linked;
   assign crowd_mark = head_slot & {SLOTS{crowded && head_open}};
 
+  // Two or more spare slots, counted per group of four so that synthesis
+  // keeps a tree rather than a chain.
+  logic [SLOTS-1:0]         spare;
+  (* keep *) logic [7:0]    group_one;
+  (* keep *) logic [7:0]    group_two;
+  logic [7:0]               groups_below;  // some group below this one has a spare slot
+
+  assign spare = allocatable | slot_flushing;
+  assign groups_below[0] = 1'b0;
+
+  for (genvar g = 1; g < 8; g++) begin : g_below
+    assign groups_below[g] = |group_one[g-1:0];
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_spare
+    logic [3:0] bits;
+
+    assign bits = g * 4 < SLOTS ? 4'(spare >> (g * 4)) : 4'd0;
+    assign group_one[g] = |bits;
+    assign group_two[g] = (bits[0] && |bits[3:1]) || (bits[1] && |bits[3:2]) || (bits[2] && bits[3]);
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       crowded <= 1'b0;
     end else begin
-      crowded <= !two_or_more(allocatable | slot_flushing);
+      crowded <= !(|group_two) && !(|(group_one & groups_below));
     end
   end
 
