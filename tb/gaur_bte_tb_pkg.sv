@@ -231,33 +231,52 @@ package gaur_bte_tb_pkg;
   longint      accept_cycle_log [$];
 
   // RANDOM NUMBERS
-  // The bench draws from its own generator so that a seed gives the same run
-  // in every simulator and netlist.
-  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+  // Every process that draws has a stream of its own. Processes woken by the
+  // same clock edge run in an order that differs between the RTL and a
+  // netlist, so one shared stream would give each model other numbers there.
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_TRAFFIC = 1;
+  localparam int STREAM_BRIDGE = 2;
+  localparam int STREAM_RESPONSE = 3;
+  localparam int STREAM_MEMORY = 4;
+  localparam int STREAM_INJECT = 5;
+  localparam int STREAM_EJECT = 6;
+  localparam int STREAMS = 7;
+
+  logic [63:0] random_state [STREAMS] = '{default: 64'h2545_F491_4F6C_DD1D};
 
   function automatic void random_seed(int seed);
-    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
-    if (random_state == 0) begin
-      random_state = 1;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      random_state[stream] = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15)
+                             ^ (64'(stream + 1) * 64'hBF58_476D_1CE4_E5B9);
+      if (random_state[stream] == 0) begin
+        random_state[stream] = 1;
+      end
+      repeat (8) begin
+        void'(random64(stream));
+      end
     end
   endfunction
 
-  function automatic logic [63:0] random64();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state;
+  function automatic logic [63:0] random64(int stream = STREAM_TEST);
+    logic [63:0] state;
+    state = random_state[stream];
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    random_state[stream] = state;
+    return state;
   endfunction
 
-  function automatic int random_below(int limit);
+  function automatic int random_below(int limit, int stream = STREAM_TEST);
     if (limit <= 1) begin
       return 0;
     end
-    return int'(random64() % 64'(limit));
+    return int'(random64(stream) % 64'(limit));
   endfunction
 
-  function automatic bit random_percent(int percent);
-    return random_below(100) < percent;
+  function automatic bit random_percent(int percent, int stream = STREAM_TEST);
+    return random_below(100, stream) < percent;
   endfunction
 
   // REFERENCE RULES

@@ -536,14 +536,15 @@
       logic [7:0]  key;
       int          choice;
       for (int i = 0; i < 8; i++) begin
-        data[i] = random64();
+        data[i] = random64(STREAM_TRAFFIC);
       end
-      choice = random_below(10);
-      kind = choice < 4 ? MSG_LOAD : (choice < 7 ? 3'(4 + random_below(4)) : MSG_BLOCK_WRITE);
-      key = random_percent(wrong_key_percent) ? own_key ^ 8'h5A : own_key;
-      send_incoming(kind, 8'h81 + 8'(random_below(4)), 8'(random64()), key, low + 29'(random_below(words)),
-                    random64(), 8'(random64()) | 8'h01, data);
-      repeat (1 + random_below(gap_max)) begin
+      choice = random_below(10, STREAM_TRAFFIC);
+      kind = choice < 4 ? MSG_LOAD : (choice < 7 ? 3'(4 + random_below(4, STREAM_TRAFFIC)) : MSG_BLOCK_WRITE);
+      key = random_percent(wrong_key_percent, STREAM_TRAFFIC) ? own_key ^ 8'h5A : own_key;
+      send_incoming(kind, 8'h81 + 8'(random_below(4, STREAM_TRAFFIC)), 8'(random64(STREAM_TRAFFIC)), key,
+                    low + 29'(random_below(words, STREAM_TRAFFIC)), random64(STREAM_TRAFFIC),
+                    8'(random64(STREAM_TRAFFIC)) | 8'h01, data);
+      repeat (1 + random_below(gap_max, STREAM_TRAFFIC)) begin
         @(posedge clk);
       end
     end

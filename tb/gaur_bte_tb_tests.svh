@@ -798,7 +798,10 @@
       end
       send_incoming(MSG_LOAD, 8'h84, 8'(round), own_key, 29'h0006200 + 29'(round), 64'd0, 8'h00, data);
     end
-    wait_network(2000, "response packets on VC 0");
+    // Compare the counts only after a global fence, since the interface gives
+    // no latency from an ejected ack to GLOBAL_COUNTS. Acks of looped-back
+    // stores can still be on their way when the network model is empty.
+    drain("response packets on VC 0");
     ahb_expect(REG_GLOBAL_COUNTS, 32'hFFFF_FFFF, {16'(global_completion), 16'(global_issue)},
                "GLOBAL_COUNTS after response packets on VC 0");
 

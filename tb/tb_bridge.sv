@@ -70,8 +70,8 @@ module tb_bridge
           holding = 1;
           if (bridge_fixed_gap >= 0) begin
             gap = bridge_fixed_gap;
-          end else if (random_percent(bridge_gap_percent)) begin
-            gap = 1 + random_below(bridge_gap_max);
+          end else if (random_percent(bridge_gap_percent, STREAM_BRIDGE)) begin
+            gap = 1 + random_below(bridge_gap_max, STREAM_BRIDGE);
           end
         end else begin
           pb_req_valid <= 1'b0;
@@ -98,7 +98,7 @@ module tb_bridge
         held_data = pb_rsp_data;
         held_error = pb_rsp_error;
       end
-      pb_rsp_ready <= random_percent(response_ready_percent);
+      pb_rsp_ready <= random_percent(response_ready_percent, STREAM_RESPONSE);
     end
   end
 

@@ -56,9 +56,10 @@ module tb_memory
         end else begin
           read_t entry;
           entry.data = local_read(mc_req_addr);
-          entry.due = cycle + memory_latency_min + random_below(memory_latency_max - memory_latency_min + 1);
-          if (random_percent(memory_long_percent)) begin
-            entry.due += 40 + random_below(80);
+          entry.due = cycle + memory_latency_min
+                      + random_below(memory_latency_max - memory_latency_min + 1, STREAM_MEMORY);
+          if (random_percent(memory_long_percent, STREAM_MEMORY)) begin
+            entry.due += 40 + random_below(80, STREAM_MEMORY);
           end
           if (entry.due < last_due) begin
             entry.due = last_due;
@@ -73,7 +74,7 @@ module tb_memory
         held_addr = mc_req_addr;
         held_wdata = mc_req_wdata;
       end
-      mc_req_ready <= random_percent(memory_ready_percent);
+      mc_req_ready <= random_percent(memory_ready_percent, STREAM_MEMORY);
 
       if (mc_rd_valid && mc_rd_ready) begin
         void'(reads.pop_front());

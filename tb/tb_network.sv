@@ -55,13 +55,14 @@ module tb_network
         take_flit(rt_inj_vc, rt_inj_flit, rt_inj_tail);
       end
 
-      if (random_percent(starve_percent)) begin
-        starve_until = cycle + 20 + random_below(60);
+      if (random_percent(starve_percent, STREAM_INJECT)) begin
+        starve_until = cycle + 20 + random_below(60, STREAM_INJECT);
       end
 
       // forward one flit per VC and owe its credit back
       for (int vc = 0; vc < 2; vc++) begin
-        if (buffered[vc].size() > 0 && cycle >= starve_until && !random_percent(credit_hold_percent)) begin
+        if (buffered[vc].size() > 0 && cycle >= starve_until
+            && !random_percent(credit_hold_percent, STREAM_INJECT)) begin
           if (buffered[vc].pop_front()) begin
             deliver(vc, parsed[vc].pop_front());
           end
@@ -71,7 +72,7 @@ module tb_network
 
       for (int vc = 0; vc < 2; vc++) begin
         if (owed[vc] > 0 && cycle >= starve_until && cycle >= release_cycle + credit_start_delay
-            && !random_percent(credit_hold_percent)) begin
+            && !random_percent(credit_hold_percent, STREAM_INJECT)) begin
           rt_inj_credit[vc] <= 1'b1;
           owed[vc]--;
           engine_credit[vc]++;
@@ -512,7 +513,7 @@ module tb_network
 
       rt_ej_valid <= 1'b0;
       rt_ej_tail <= 1'b0;
-      if (!random_percent(eject_gap_percent)) begin
+      if (!random_percent(eject_gap_percent, STREAM_EJECT)) begin
         bit ready0;
         bit ready1;
         int vc;
@@ -520,7 +521,7 @@ module tb_network
         ready1 = eject_queue[1].size() > 0 && eject_credit[1] > 0;
         if (ready0 || ready1) begin
           flit_t flit;
-          vc = ready0 && ready1 ? random_below(2) : (ready1 ? 1 : 0);
+          vc = ready0 && ready1 ? random_below(2, STREAM_EJECT) : (ready1 ? 1 : 0);
           flit = eject_queue[vc].pop_front();
           rt_ej_valid <= 1'b1;
           rt_ej_flit <= flit.flit;
