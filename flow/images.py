@@ -8,8 +8,8 @@ import klayout.lay as lay
 
 kit = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref"
 platform = f"{os.environ['FLOW_HOME']}/platforms/ihp-sg13g2"
-width = 1120
-height = 800
+width = 840
+height = 600
 
 
 # Draws boxes, one list for each colour, into an image.
