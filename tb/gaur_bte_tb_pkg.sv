@@ -132,6 +132,7 @@ package gaur_bte_tb_pkg;
   int          starve_percent = 0;
   int          eject_gap_percent = 0;
   int          credit_start_delay = 2;     // the engine's reset ends on the second edge after rst_n rises
+  bit          early_credit = 0;           // a pulse per VC sampled on that edge, which the engine must ignore
   int          late_reply_delay = 2000;
   bit          bench_in_reset = 1;
   bit          switched_entry;

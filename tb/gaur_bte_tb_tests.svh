@@ -1141,13 +1141,16 @@
         credit_hold_percent = 100;
       end
     join_none
+    early_credit = 1;
     engine_reset_with_access(RESET_MIN_CYCLES);
     first_cycle_checks();
+    early_credit = 0;
     wait_quiet();
 
     // The router returned its 16 credits per VC from the first cycle after
     // the engine's reset ended and then held every further credit: the
-    // engine must use all 16.
+    // engine must use all 16. A pulse sampled on the edge that ends the
+    // reset is ignored, so a 17th flit would find no room in the router.
     repeat (300) begin
       @(posedge clk);
     end

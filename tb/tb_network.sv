@@ -76,6 +76,8 @@ module tb_network
           rt_inj_credit[vc] <= 1'b1;
           owed[vc]--;
           engine_credit[vc]++;
+        end else if (early_credit && cycle == release_cycle + credit_start_delay - 1) begin
+          rt_inj_credit[vc] <= 1'b1;
         end else begin
           rt_inj_credit[vc] <= 1'b0;
         end
