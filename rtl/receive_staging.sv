@@ -5,6 +5,7 @@ module receive_staging
   input  logic        clk,
   input  logic        reset_n,
   input  logic        scan_en,
+  input  logic [7:0]  cfg_key,
 
   // EJECTED REQUESTS
   input  logic        in_valid,
@@ -15,7 +16,10 @@ module receive_staging
   // QUEUE HEAD
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [63:0] out_flit
+  output logic [63:0] out_flit,
+  output logic        out_load,      // header decode, valid while a header is at the head
+  output logic        out_block,
+  output logic        out_key_ok
 );
 
   localparam int ROW_BITS = 8;
@@ -54,14 +58,12 @@ module receive_staging
   logic [ROW_BITS:0] fill_pointer;
   logic [ROW_BITS:0] written_pointer;
   logic [ROW_BITS:0] read_pointer;
-  logic [ROW_BITS:0] fill_next;
-  logic [ROW_BITS:0] rows_used_next;
+  logic [ROW_BITS:0] rows_used;
   logic              read_issue;
 
-  // A read issued in this cycle is not counted as freeing its row yet, so
-  // the ready path stays clear of the read decision.
-  assign fill_next = fill_pointer + (ROW_BITS + 1)'(stage);
-  assign rows_used_next = fill_next - read_pointer;
+  // The count leaves out both this cycle's flit and this cycle's read, so
+  // the ready path starts from the pointers alone.
+  assign rows_used = fill_pointer - read_pointer;
 
   // WRITE REGISTER
   logic                write_row_valid;
@@ -80,8 +82,8 @@ module receive_staging
     write_data <= in_flit;
   end
 
-  // Ready is registered with one row of margin, because a flit can be
-  // accepted in the same cycle as the count is decided.
+  // Ready is registered with two rows of margin, one for the flit accepted
+  // while the count is decided and one for the flit after it.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       fill_pointer <= '0;
@@ -90,7 +92,7 @@ module receive_staging
       write_row <= '0;
       in_ready <= 1'b0;
     end else begin
-      fill_pointer <= fill_next;
+      fill_pointer <= fill_pointer + (ROW_BITS + 1)'(stage);
       write_row_valid <= stage;
       if (stage) begin
         write_row <= fill_pointer[ROW_BITS-1:0];
@@ -98,7 +100,7 @@ module receive_staging
       if (write_row_valid) begin
         written_pointer <= written_pointer + 1'b1;
       end
-      in_ready <= rows_used_next < (ROW_BITS + 1)'(ROWS - 1);
+      in_ready <= rows_used < (ROW_BITS + 1)'(ROWS - 2);
     end
   end
 
@@ -131,14 +133,13 @@ module receive_staging
   // READ ISSUE
   // A read is issued only when the prefetch queue has a place for it after
   // the two reads that may already be in the macro pipeline. The count
-  // leaves out this cycle's pop, which keeps the decision on flops, and four
-  // places still give one flit per cycle.
+  // leaves out this cycle's refill of the head, which keeps the decision on
+  // flops, and four places still give one flit per cycle.
   logic       read_capture;
   logic [2:0] prefetch_count;
   logic [2:0] prefetch_claimed;
-  logic       pop;
+  logic       refill;
 
-  assign pop = out_valid && out_ready;
   assign prefetch_claimed = prefetch_count + 3'(read_row_valid) + 3'(read_capture);
   assign read_issue = written_pointer != read_pointer && prefetch_claimed < 3'(PREFETCH_DEPTH);
 
@@ -191,14 +192,46 @@ module receive_staging
       if (read_capture) begin
         prefetch_write_index <= prefetch_write_index + 1'b1;
       end
-      if (pop) begin
+      if (refill) begin
         prefetch_read_index <= prefetch_read_index + 1'b1;
       end
-      prefetch_count <= prefetch_count + 3'(read_capture) - 3'(pop);
+      prefetch_count <= prefetch_count + 3'(read_capture) - 3'(refill);
     end
   end
 
-  assign out_valid = prefetch_count != '0;
-  assign out_flit = prefetch_entry[prefetch_read_index];
+  // HEAD REGISTER
+  // The head flit and its header decode leave flops, so the service decision
+  // starts from registers and not from the prefetch select.
+  logic [63:0] next_flit;
+  logic [2:0]  next_type;
+  logic [7:0]  next_key;
+  logic        head_clk;
+
+  assign refill = prefetch_count != '0 && (!out_valid || out_ready);
+  assign next_flit = prefetch_entry[prefetch_read_index];
+  assign next_type = next_flit[HDR_TYPE_MSB:HDR_TYPE_LSB];
+  assign next_key = next_type == MSG_BLOCK_WRITE ? next_flit[HDR_BKEY_MSB:HDR_BKEY_LSB] : next_flit[HDR_WKEY_MSB:HDR_WKEY_LSB];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      out_valid <= prefetch_count != '0;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (refill),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_flit <= next_flit;
+    out_load <= next_type == MSG_LOAD;
+    out_block <= next_type == MSG_BLOCK_WRITE;
+    out_key_ok <= next_key == cfg_key;
+  end
 
 endmodule

@@ -48,31 +48,29 @@ module target_service
   logic        head_ready;
   logic [63:0] head_flit;
 
+  logic        head_load;
+  logic        head_block;
+  logic        head_key_ok;
+  logic [2:0]  head_type;
+
   receive_staging u_receive_staging (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (ej_req_valid),
-    .in_ready  (ej_req_ready),
-    .in_flit   (ej_req_flit),
-    .in_tail   (ej_req_tail),
-    .out_valid (head_valid),
-    .out_ready (head_ready),
-    .out_flit  (head_flit)
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .cfg_key    (cfg_key),
+    .in_valid   (ej_req_valid),
+    .in_ready   (ej_req_ready),
+    .in_flit    (ej_req_flit),
+    .in_tail    (ej_req_tail),
+    .out_valid  (head_valid),
+    .out_ready  (head_ready),
+    .out_flit   (head_flit),
+    .out_load   (head_load),
+    .out_block  (head_block),
+    .out_key_ok (head_key_ok)
   );
 
-  // HEADER DECODE
-  logic [2:0] head_type;
-  logic       head_block;
-  logic       head_load;
-  logic [7:0] head_key;
-  logic       head_key_ok;
-
   assign head_type = head_flit[HDR_TYPE_MSB:HDR_TYPE_LSB];
-  assign head_block = head_type == MSG_BLOCK_WRITE;
-  assign head_load = head_type == MSG_LOAD;
-  assign head_key = head_block ? head_flit[HDR_BKEY_MSB:HDR_BKEY_LSB] : head_flit[HDR_WKEY_MSB:HDR_WKEY_LSB];
-  assign head_key_ok = head_key == cfg_key;
 
   // REQUEST SLOT
   // One memory request and the reply or ack it owes. The note enters the
@@ -301,8 +299,10 @@ module target_service
     .gclk    (write_data_clk)
   );
 
+  // The data select looks at the state alone; the read valid only opens the
+  // clock gate.
   always_ff @(posedge write_data_clk) begin
-    if (fetch_capture) begin
+    if (state == SERVE_FETCH_READ) begin
       write_data <= tgt_mem_rdata;
     end else if (fetch_compute) begin
       write_data <= {result_part, write_data[63:16]};
@@ -329,18 +329,13 @@ module target_service
     end
   end
 
+  // The request and note registers load on every cycle in which the slot
+  // is free, since their old contents have then left, and only the two
+  // valid flags wait for the service decision.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       tgt_mem_valid <= 1'b0;
-      tgt_mem_write <= 1'b0;
-      tgt_mem_lock <= 1'b0;
-      tgt_mem_addr <= '0;
       note_valid <= 1'b0;
-      note_ack <= 1'b0;
-      note_error <= 1'b0;
-      note_dest <= 8'h00;
-      note_source <= 8'h00;
-      note_tag <= 8'h00;
     end else begin
       if (slot_done) begin
         tgt_mem_valid <= 1'b0;
@@ -348,23 +343,37 @@ module target_service
       end
       if (issue_memory) begin
         tgt_mem_valid <= 1'b1;
-        tgt_mem_write <= issue_write;
-        tgt_mem_lock <= issue_lock;
-        tgt_mem_addr <= issue_addr;
       end
       if (issue_note) begin
         note_valid <= 1'b1;
-        note_ack <= issue_ack;
-        note_error <= issue_error;
-        if (state == SERVE_HEADER) begin
-          note_dest <= head_flit[HDR_SRC_MSB:HDR_SRC_LSB];
-          note_source <= head_flit[HDR_DEST_MSB:HDR_DEST_LSB];
-          note_tag <= head_flit[HDR_TAG_MSB:HDR_TAG_LSB];
-        end else begin
-          note_dest <= packet_source;
-          note_source <= packet_dest;
-          note_tag <= packet_tag;
-        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tgt_mem_write <= 1'b0;
+      tgt_mem_lock <= 1'b0;
+      tgt_mem_addr <= '0;
+      note_ack <= 1'b0;
+      note_error <= 1'b0;
+      note_dest <= 8'h00;
+      note_source <= 8'h00;
+      note_tag <= 8'h00;
+    end else if (slot_free) begin
+      tgt_mem_write <= issue_write;
+      tgt_mem_lock <= issue_lock;
+      tgt_mem_addr <= issue_addr;
+      note_ack <= issue_ack;
+      note_error <= issue_error;
+      if (state == SERVE_HEADER) begin
+        note_dest <= head_flit[HDR_SRC_MSB:HDR_SRC_LSB];
+        note_source <= head_flit[HDR_DEST_MSB:HDR_DEST_LSB];
+        note_tag <= head_flit[HDR_TAG_MSB:HDR_TAG_LSB];
+      end else begin
+        note_dest <= packet_source;
+        note_source <= packet_dest;
+        note_tag <= packet_tag;
       end
     end
   end
