@@ -71,7 +71,6 @@ module network_interface
   logic [CREDIT_BITS-1:0] vc0_credits;
   logic [CREDIT_BITS-1:0] vc1_credits;
   logic                   vc0_credit_ok;
-  logic                   vc1_credit_ok;
   logic                   send_vc0;
   logic                   send_vc1;
 
@@ -83,18 +82,20 @@ module network_interface
     end
   end
 
+  // The credit flag is registered with the counter, so the arbitration
+  // starts from flops. A counter stays above zero when a credit returns, when
+  // it holds two or more, or when it holds one that is not being spent.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       vc0_credits <= '0;
       vc1_credits <= '0;
+      vc0_credit_ok <= 1'b0;
     end else begin
       vc0_credits <= vc0_credits + CREDIT_BITS'(credit_return[0]) - CREDIT_BITS'(send_vc0);
       vc1_credits <= vc1_credits + CREDIT_BITS'(credit_return[1]) - CREDIT_BITS'(send_vc1);
+      vc0_credit_ok <= credit_return[0] || vc0_credits[CREDIT_BITS-1:1] != '0 || (vc0_credits[0] && !send_vc0);
     end
   end
-
-  assign vc0_credit_ok = vc0_credits != '0;
-  assign vc1_credit_ok = vc1_credits != '0;
 
   // VC 0 SOURCE SELECTION
   // A packet keeps VC 0 until its tail. At a boundary a short request held in
@@ -127,13 +128,11 @@ module network_interface
 
   // VC ARBITRATION
   // VC 1 goes first, except right after a VC 1 flit that left VC 0 waiting
-  // with a credit. Both terms are flops, so reply_ready stays shallow.
-  logic last_vc1;
-  logic vc0_waiting;
+  // with a credit. That decision is taken a cycle ahead into vc1_open, so
+  // reply_ready and the flit select start from flops.
   logic vc1_open;
   logic vc0_open;
 
-  assign vc1_open = vc1_credit_ok && !(last_vc1 && vc0_waiting);
   assign send_vc1 = reply_valid && vc1_open;
   assign vc0_open = vc0_credit_ok && !send_vc1;
   assign send_vc0 = vc0_open && vc0_offer;
@@ -145,11 +144,10 @@ module network_interface
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      last_vc1 <= 1'b0;
-      vc0_waiting <= 1'b0;
+      vc1_open <= 1'b0;
     end else begin
-      last_vc1 <= send_vc1;
-      vc0_waiting <= vc0_offer && vc0_credit_ok && !send_vc0;
+      vc1_open <= (credit_return[1] || vc1_credits[CREDIT_BITS-1:1] != '0 || (vc1_credits[0] && !send_vc1))
+               && !(send_vc1 && vc0_offer && vc0_credit_ok);
     end
   end
 
