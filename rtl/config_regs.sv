@@ -83,7 +83,6 @@ module config_regs
 
   typedef enum logic [2:0] {
     BUS_IDLE,
-    BUS_DECODE,
     BUS_TABLE,
     BUS_TABLE_WAIT,
     BUS_ERROR_FIRST,
@@ -122,9 +121,11 @@ module config_regs
   end
 
   // ADDRESS PHASE
-  // The address phase is sampled raw every cycle, so the address and control
-  // pins see no logic before a flop.
+  // The address phase is sampled raw every cycle, and a transfer start is a
+  // single AND of the pins into its own flop, which marks the decode cycle.
+  // Only HREADYOUT must fall on the start edge itself.
   logic        transfer_start;
+  logic        decode;
   logic [15:0] address;
   logic        write;
   logic [2:0]  size;
@@ -133,10 +134,12 @@ module config_regs
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      decode <= 1'b0;
       address <= 16'd0;
       write <= 1'b0;
       size <= 3'd0;
     end else begin
+      decode <= transfer_start;
       address <= ahb_haddr;
       write <= ahb_hwrite;
       size <= ahb_hsize;
@@ -163,30 +166,21 @@ module config_regs
   logic [5:0] done_index;
   logic [15:0] done_count;
 
+  // Registers are decoded by their word index, since the offsets run
+  // without gaps from 0x000 to 0x02C.
+  logic [3:0] register_index;
+
+  assign register_index = address[5:2];
+  assign in_registers = address[15:6] == 10'd0 && address[1:0] == 2'd0 && register_index <= REG_GLOBAL_COUNTS[5:2];
+
   always_comb begin
-    in_registers = 1'b0;
-    read_only = 1'b0;
-    unique case (address)
-      REG_ID,
-      REG_STATUS,
-      REG_QUIET_LEFT,
-      REG_TRANSFER_DONE,
-      REG_GLOBAL_COUNTS: begin
-        in_registers = 1'b1;
-        read_only = 1'b1;
-      end
-      REG_NODE,
-      REG_ERROR,
-      REG_IRQ_STATUS,
-      REG_IRQ_ENABLE,
-      REG_FLUSH_IDLE,
-      REG_TIMEOUT,
-      REG_TRANSFER: begin
-        in_registers = 1'b1;
-      end
-      default: begin
-        in_registers = 1'b0;
-      end
+    unique case (register_index)
+      REG_ID[5:2],
+      REG_STATUS[5:2],
+      REG_QUIET_LEFT[5:2],
+      REG_TRANSFER_DONE[5:2],
+      REG_GLOBAL_COUNTS[5:2]: read_only = 1'b1;
+      default:                read_only = 1'b0;
     endcase
   end
 
@@ -203,20 +197,20 @@ module config_regs
   assign transfer_busy = bte_busy || bte_start;
 
   always_comb begin
-    unique case (address)
-      REG_ID:            register_value = ENGINE_ID;
-      REG_NODE:          register_value = {16'd0, node_key, node_route};
-      REG_STATUS:        register_value = {28'd0, fence_waiting, transfer_busy, !quiet, !init_walk};
-      REG_ERROR:         register_value = {26'd0, error_bits};
-      REG_IRQ_STATUS:    register_value = {31'd0, irq_status_done};
-      REG_IRQ_ENABLE:    register_value = {30'd0, irq_enable};
-      REG_QUIET_LEFT:    register_value = {19'd0, quiet_left};
-      REG_FLUSH_IDLE:    register_value = {16'd0, flush_idle};
-      REG_TIMEOUT:       register_value = {8'd0, timeout};
-      REG_TRANSFER:      register_value = {23'd0, transfer_busy, 2'd0, bte_current};
-      REG_TRANSFER_DONE: register_value = {done_count, 10'd0, done_index};
-      REG_GLOBAL_COUNTS: register_value = {global_completion, global_issue};
-      default:           register_value = 32'd0;
+    unique case (register_index)
+      REG_ID[5:2]:            register_value = ENGINE_ID;
+      REG_NODE[5:2]:          register_value = {16'd0, node_key, node_route};
+      REG_STATUS[5:2]:        register_value = {28'd0, fence_waiting, transfer_busy, !quiet, !init_walk};
+      REG_ERROR[5:2]:         register_value = {26'd0, error_bits};
+      REG_IRQ_STATUS[5:2]:    register_value = {31'd0, irq_status_done};
+      REG_IRQ_ENABLE[5:2]:    register_value = {30'd0, irq_enable};
+      REG_QUIET_LEFT[5:2]:    register_value = {19'd0, quiet_left};
+      REG_FLUSH_IDLE[5:2]:    register_value = {16'd0, flush_idle};
+      REG_TIMEOUT[5:2]:       register_value = {8'd0, timeout};
+      REG_TRANSFER[5:2]:      register_value = {23'd0, transfer_busy, 2'd0, bte_current};
+      REG_TRANSFER_DONE[5:2]: register_value = {done_count, 10'd0, done_index};
+      REG_GLOBAL_COUNTS[5:2]: register_value = {global_completion, global_issue};
+      default:                register_value = 32'd0;
     endcase
   end
 
@@ -257,11 +251,33 @@ module config_regs
 
   // HREADYOUT is low in reset and rises on the first edge after it, so an
   // address phase offered as the reset ends waits instead of being lost in
-  // the synchronizer's cycles.
+  // the synchronizer's cycles. It falls on the edge that starts a transfer,
+  // which keeps that one flop two gates from the pins.
+  logic ready_next;
+
+  always_comb begin
+    if (decode) begin
+      ready_next = !access_error && in_registers;
+    end else begin
+      unique case (bus_state)
+        BUS_TABLE:      ready_next = hold_write;
+        BUS_TABLE_WAIT: ready_next = table_done;
+        default:        ready_next = 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ahb_hreadyout <= 1'b0;
+    end else begin
+      ahb_hreadyout <= ready_next && !transfer_start;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bus_state <= BUS_IDLE;
-      ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
       register_write <= 1'b0;
       register_select <= 4'd0;
@@ -271,70 +287,56 @@ module config_regs
       table_word <= 2'd0;
     end else begin
       register_write <= 1'b0;
-      if (transfer_start) begin
-        bus_state <= BUS_DECODE;
-        ahb_hreadyout <= 1'b0;
-        ahb_hresp <= 1'b0;
+      if (decode) begin
+        if (access_error) begin
+          bus_state <= BUS_ERROR_FIRST;
+          ahb_hresp <= 1'b1;
+        end else if (in_registers) begin
+          bus_state <= BUS_IDLE;
+          register_write <= write;
+          register_select <= register_index;
+        end else begin
+          bus_state <= BUS_TABLE;
+          table_write <= write;
+          if (in_node_map) begin
+            table_kind <= TABLE_KIND_NODE_MAP;
+            table_index <= address[11:4];
+          end else if (in_descriptors) begin
+            table_kind <= TABLE_KIND_DESCRIPTOR;
+            table_index <= {2'd0, address[9:4]};
+          end else begin
+            table_kind <= TABLE_KIND_COUNTS;
+            table_index <= address[9:2];
+          end
+          table_word <= address[3:2];
+        end
       end else begin
         unique case (bus_state)
           BUS_IDLE: begin
-            ahb_hreadyout <= 1'b1;
             ahb_hresp <= 1'b0;
-          end
-
-          BUS_DECODE: begin
-            if (access_error) begin
-              bus_state <= BUS_ERROR_FIRST;
-              ahb_hresp <= 1'b1;
-            end else if (in_registers) begin
-              bus_state <= BUS_IDLE;
-              ahb_hreadyout <= 1'b1;
-              register_write <= write;
-              register_select <= address[5:2];
-            end else begin
-              bus_state <= BUS_TABLE;
-              table_write <= write;
-              if (in_node_map) begin
-                table_kind <= TABLE_KIND_NODE_MAP;
-                table_index <= address[11:4];
-              end else if (in_descriptors) begin
-                table_kind <= TABLE_KIND_DESCRIPTOR;
-                table_index <= {2'd0, address[9:4]};
-              end else begin
-                table_kind <= TABLE_KIND_COUNTS;
-                table_index <= address[9:2];
-              end
-              table_word <= address[3:2];
-            end
           end
 
           // table accesses wait for the walk
           BUS_TABLE: begin
-            if (!init_walk) begin
-              if (hold_write) begin
-                bus_state <= BUS_IDLE;
-                ahb_hreadyout <= 1'b1;
-              end else begin
-                bus_state <= BUS_TABLE_WAIT;
-              end
+            if (hold_write) begin
+              bus_state <= BUS_IDLE;
+            end else if (!init_walk) begin
+              bus_state <= BUS_TABLE_WAIT;
             end
           end
 
           BUS_TABLE_WAIT: begin
             if (table_done) begin
               bus_state <= BUS_IDLE;
-              ahb_hreadyout <= 1'b1;
             end
           end
 
           BUS_ERROR_FIRST: begin
             bus_state <= BUS_ERROR_LAST;
-            ahb_hreadyout <= 1'b1;
           end
 
           default: begin
             bus_state <= BUS_IDLE;
-            ahb_hreadyout <= 1'b1;
             ahb_hresp <= 1'b0;
           end
         endcase
@@ -386,7 +388,7 @@ module config_regs
 
   clock_gate u_wdata_gate (
     .clk     (clk),
-    .enable  (bus_state == BUS_DECODE),
+    .enable  (decode),
     .scan_en (scan_en),
     .gclk    (wdata_clock)
   );
@@ -438,9 +440,9 @@ module config_regs
   // READ DATA
   logic rdata_clock;
 
-  assign rdata_load = (bus_state == BUS_DECODE && !access_error && in_registers && !write)
-                   || (bus_state == BUS_TABLE_WAIT && table_done && !table_write);
-  assign rdata_next = bus_state == BUS_DECODE ? register_value : table_rdata;
+  assign rdata_load = (decode && in_registers && size == 3'd2 && !write)
+                   || (!decode && bus_state == BUS_TABLE_WAIT && table_done && !table_write);
+  assign rdata_next = decode ? register_value : table_rdata;
 
   clock_gate u_rdata_gate (
     .clk     (clk),
