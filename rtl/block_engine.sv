@@ -113,12 +113,24 @@ module block_engine (
 
   // WINDOW CHECK
   // The transfer passes when the word after its last block is at most the
-  // window size, so the last word lies inside the window.
+  // window size, so the last word lies inside the window. The node-map
+  // entry is copied into local flops before the add and the compare, which
+  // run in the next cycle, and the compare is registered before the state
+  // machine acts on it.
+  logic        entry_valid;
+  logic [25:0] window_base_block;
+  logic [29:0] window_size;
   logic [26:0] end_block;
   logic [25:0] remote_block;
   logic        window_pass;
 
-  assign window_pass = lookup_entry_valid && {end_block, 3'd0} <= lookup_size;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_pass <= 1'b0;
+    end else begin
+      window_pass <= entry_valid && {end_block, 3'd0} <= window_size;
+    end
+  end
 
   // CONTROL
   logic transfer_load;
@@ -131,8 +143,8 @@ module block_engine (
   assign finish = (engine_state == ENGINE_FETCH && fetch_done && entry_blocks == 16'd0)
                || (engine_state == ENGINE_TRANSFER && transfer_idle);
   // The load fans out to every transfer register, so it comes from the state
-  // alone and not from the window compare.
-  assign transfer_load = engine_state == ENGINE_LOAD;
+  // and the registered window check only.
+  assign transfer_load = engine_state == ENGINE_LOAD && window_pass;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -145,6 +157,9 @@ module block_engine (
       end_irq <= 1'b0;
       end_chain <= 1'b0;
       end_next <= 6'd0;
+      entry_valid <= 1'b0;
+      window_base_block <= 26'd0;
+      window_size <= 30'd0;
       end_block <= 27'd0;
       remote_block <= 26'd0;
       bte_end <= 1'b0;
@@ -211,24 +226,27 @@ module block_engine (
         end
 
         ENGINE_CHECK_SUM: begin
+          entry_valid <= lookup_entry_valid;
+          window_base_block <= lookup_base[28:3];
+          window_size <= lookup_size;
           end_block <= 27'(entry_remote_block) + 27'(entry_blocks);
-          remote_block <= lookup_base[28:3] + entry_remote_block;
           engine_state <= ENGINE_CHECK_COMPARE;
         end
 
-        // a failed descriptor ends its chain
         ENGINE_CHECK_COMPARE: begin
+          remote_block <= window_base_block + entry_remote_block;
+          engine_state <= ENGINE_LOAD;
+        end
+
+        // a failed descriptor ends its chain
+        ENGINE_LOAD: begin
           if (window_pass) begin
-            engine_state <= ENGINE_LOAD;
+            engine_state <= ENGINE_TRANSFER;
           end else begin
             engine_state <= ENGINE_IDLE;
             bte_busy <= 1'b0;
             bte_error <= 1'b1;
           end
-        end
-
-        ENGINE_LOAD: begin
-          engine_state <= ENGINE_TRANSFER;
         end
 
         default: begin

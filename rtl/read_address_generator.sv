@@ -23,8 +23,7 @@ module read_address_generator #(
   logic [18:0]              words_left;
   logic                     last_word;
   logic [RESERVED_BITS-1:0] reserved;
-  logic [RESERVED_BITS-1:0] reserved_next;
-  logic                     staging_full_next;
+  logic                     staging_full;
 
   assign accept = bte_mem_valid && bte_mem_ready;
 
@@ -49,10 +48,11 @@ module read_address_generator #(
 
   // REQUEST COUNT AND STAGING ROOM
   // A request is offered only when its word has a staging row, because read
-  // data cannot be held back.
+  // data cannot be held back. The room is judged from the registered count
+  // with one row of margin for the request taken in this cycle, which keeps
+  // the count's adder out of the valid decision.
   assign last_word = words_left == 19'd1;
-  assign reserved_next = reserved + RESERVED_BITS'(accept) - RESERVED_BITS'(release_word);
-  assign staging_full_next = reserved_next == RESERVED_BITS'(STAGING_WORDS);
+  assign staging_full = reserved >= RESERVED_BITS'(STAGING_WORDS - 1);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -60,7 +60,7 @@ module read_address_generator #(
       reserved <= '0;
       bte_mem_valid <= 1'b0;
     end else begin
-      reserved <= reserved_next;
+      reserved <= reserved + RESERVED_BITS'(accept) - RESERVED_BITS'(release_word);
       if (load) begin
         words_left <= {blocks, 3'd0};
         bte_mem_valid <= blocks != 16'd0;
@@ -71,9 +71,9 @@ module read_address_generator #(
         if (bte_mem_valid && !accept) begin
           bte_mem_valid <= 1'b1;
         end else if (accept) begin
-          bte_mem_valid <= !last_word && !staging_full_next;
+          bte_mem_valid <= !last_word && !staging_full;
         end else begin
-          bte_mem_valid <= words_left != 19'd0 && !staging_full_next;
+          bte_mem_valid <= words_left != 19'd0 && !staging_full;
         end
       end
     end

@@ -97,6 +97,8 @@ module send_staging
   // later, so a read never meets the write of its own row.
   logic       pop;
   logic       credit;
+  logic       headers_pending;          // headers_left is not zero
+  logic       blocks_ready;             // staged_blocks is not zero
   logic       header_issue;
   logic       data_issue;
   logic [5:0] staged_blocks;
@@ -115,12 +117,29 @@ module send_staging
   logic       stage3_tail;
 
   // Every flit in the read pipeline has a slot waiting for it. The check
-  // leaves out this cycle's pop, because bte_ready is decided behind the
-  // coalescer's cycle 4; the fifth slot keeps one flit per cycle.
+  // leaves out this cycle's move into the output register, which waits for
+  // bte_ready; the fifth slot keeps one flit per cycle.
   assign credit = 4'(slot_count) + 4'(stage1_valid) + 4'(stage2_valid) + 4'(stage3_valid)
                < 4'(FLIT_SLOTS);
-  assign header_issue = !in_block && headers_left != 16'd0 && staged_blocks != 6'd0 && credit;
+  assign header_issue = !in_block && headers_pending && blocks_ready && credit;
   assign data_issue = in_block && credit;
+
+  // The two counts keep their zero tests in flops, so the issue decision
+  // starts from registers. A count stays above zero when it holds two or
+  // more, or one that is not being taken.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      headers_pending <= 1'b0;
+      blocks_ready <= 1'b0;
+    end else begin
+      if (load) begin
+        headers_pending <= blocks != 16'd0;
+      end else begin
+        headers_pending <= headers_left[15:1] != 15'd0 || (headers_left[0] && !header_issue);
+      end
+      blocks_ready <= block_complete || staged_blocks[5:1] != 5'd0 || (staged_blocks[0] && !header_issue);
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -215,8 +234,6 @@ module send_staging
   assign header = {MSG_BLOCK_WRITE, header_route, cfg_route, header_key, header_address, 8'hFF, 3'd0};
 
   // FLIT SLOTS
-  // A header waits at the head while a global fence holds, so the fence
-  // counts no block that it does not wait for.
   logic [2:0]            slot_write;
   logic [2:0]            slot_read;
   logic [63:0]           slot_flit [FLIT_SLOTS];
@@ -247,10 +264,40 @@ module send_staging
     assign slot_header[i] = is_header;
   end
 
-  assign bte_flit = slot_flit[slot_read];
-  assign bte_tail = slot_tail[slot_read];
-  assign bte_valid = slot_count != 3'd0 && !(slot_header[slot_read] && fence_global_hold);
+  // OUTPUT REGISTER
+  // The flit on bte_* leaves flops. A header's valid also looks at
+  // fence_global_hold, because the hold rises in the fence's start cycle and
+  // a header taken on that cycle's closing edge would escape the global
+  // fence's count.
+  logic out_valid;
+  logic out_header;
+  logic out_load;
+  logic out_clock;
+
+  assign bte_valid = out_valid && !(out_header && fence_global_hold);
   assign pop = bte_valid && bte_ready;
+  assign out_load = slot_count != 3'd0 && (!out_valid || pop);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+    end else if (!out_valid || pop) begin
+      out_valid <= slot_count != 3'd0;
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    bte_flit <= slot_flit[slot_read];
+    bte_tail <= slot_tail[slot_read];
+    out_header <= slot_header[slot_read];
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -261,14 +308,14 @@ module send_staging
       if (stage3_valid) begin
         slot_write <= slot_write == 3'(FLIT_SLOTS - 1) ? 3'd0 : slot_write + 3'd1;
       end
-      if (pop) begin
+      if (out_load) begin
         slot_read <= slot_read == 3'(FLIT_SLOTS - 1) ? 3'd0 : slot_read + 3'd1;
       end
-      slot_count <= slot_count + 3'(stage3_valid) - 3'(pop);
+      slot_count <= slot_count + 3'(stage3_valid) - 3'(out_load);
     end
   end
 
   assign idle = headers_left == 16'd0 && !in_block && !stage1_valid && !stage2_valid && !stage3_valid
-             && slot_count == 3'd0;
+             && slot_count == 3'd0 && !out_valid;
 
 endmodule
