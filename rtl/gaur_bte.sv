@@ -133,7 +133,6 @@ module gaur_bte #(
   logic         tag_request;
   logic         tag_local_error;
   logic         tag_available;
-  logic [7:0]   tag_next;
 
   // fence
   logic         fence_start;
@@ -332,7 +331,6 @@ module gaur_bte #(
     .tag_request        (tag_request),
     .tag_local_error    (tag_local_error),
     .tag_available      (tag_available),
-    .tag_next           (tag_next),
     .short_soon         (short_soon),
     .short_valid        (short_valid),
     .short_ready        (short_ready),
@@ -357,7 +355,6 @@ module gaur_bte #(
     .tag_request        (tag_request),
     .tag_local_error    (tag_local_error),
     .tag_available      (tag_available),
-    .tag_next           (tag_next),
     .ej_rsp_valid       (ej_rsp_valid),
     .ej_rsp_flit        (ej_rsp_flit),
     .ej_rsp_tail        (ej_rsp_tail),

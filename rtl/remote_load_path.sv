@@ -11,7 +11,6 @@ module remote_load_path
   input  logic        tag_request,
   input  logic        tag_local_error,
   output logic        tag_available,
-  output logic [7:0]  tag_next,
 
   // VC 1 flits from ejection
   input  logic        ej_rsp_valid,
@@ -31,21 +30,15 @@ module remote_load_path
 
   localparam int QUEUE_DEPTH = 4;   // covers the read-ahead loop of four cycles
 
-  // one bit of the tag flags, with the tag as a one-hot group and lane
-  function automatic logic tag_bit(input logic [TAGS-1:0] bits, input logic [15:0] group, input logic [15:0] lane);
-    logic [15:0] group_hits;
-    for (int g = 0; g < 16; g++) begin
-      group_hits[g] = |(bits[16*g +: 16] & lane);
-    end
-    tag_bit = |(group_hits & group);
-  endfunction
-
   // TAG RING
   // The allocation from cycle 4 is registered before anything here uses it,
   // because it comes late in its cycle. The ring takes it a cycle later, and
-  // tag_next and tag_available add the registered allocation back in, so
-  // back-to-back requests still take consecutive tags.
+  // tag_next adds the registered allocation back in, so back-to-back requests
+  // still take consecutive tags. The coalescer keeps its own copy of the tail
+  // for the headers. tag_available is a flop that counts this cycle's request
+  // as already taken.
   logic [7:0]      tag_head;
+  logic [7:0]      head_following;     // tag_head + 1
   logic [8:0]      tag_count;
   logic [8:0]      tag_count_next;
   logic            head_retire;
@@ -56,10 +49,9 @@ module remote_load_path
   logic [7:0]      allocated_tag;
   logic [15:0]     allocated_group;    // one-hot, valid with allocated
   logic [15:0]     allocated_lane;
+  logic [7:0]      tag_next;
   logic [7:0]      tag_tail;
   logic [7:0]      tag_tail_following;
-  logic            tag_count_full;
-  logic            tag_count_last;     // one tag left before the allocation
   logic            head_valid;         // at least one tag outstanding
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -79,7 +71,6 @@ module remote_load_path
   end
 
   assign tag_next = allocated ? tag_tail_following : tag_tail;
-  assign tag_available = !tag_count_full && !(tag_count_last && allocated);
 
   always_comb begin
     tag_count_next = tag_count;
@@ -96,9 +87,9 @@ module remote_load_path
       tag_tail <= 8'd0;
       tag_tail_following <= 8'd1;
       tag_head <= 8'd0;
+      head_following <= 8'd1;
       tag_count <= 9'd0;
-      tag_count_full <= 1'b0;
-      tag_count_last <= 1'b0;
+      tag_available <= 1'b1;
       head_valid <= 1'b0;
     end else begin
       if (allocated) begin
@@ -106,12 +97,12 @@ module remote_load_path
         tag_tail_following <= tag_tail_following + 8'd1;
       end
       if (head_retire) begin
-        tag_head <= tag_head + 8'd1;
+        tag_head <= head_following;
+        head_following <= head_following + 8'd1;
       end
       tag_count <= tag_count_next;
-      tag_count_full <= tag_count_next == 9'd256;
       head_valid <= tag_count_next != 9'd0;
-      tag_count_last <= tag_count_next == 9'd255;
+      tag_available <= tag_count_next != 9'd256 && !(tag_count_next == 9'd255 && tag_request);
     end
   end
 
@@ -148,41 +139,59 @@ module remote_load_path
   end
 
   // REPLY ACCEPTANCE
-  logic [2:0] header_type;
-  logic [7:0] header_source;
-  logic [7:0] header_tag;
-  logic       header_error;
-  logic [7:0] tag_offset;
-  logic       tag_outstanding;
-  logic       receive_header;       // next flit starts a packet
-  logic       receive_accept;       // data flit of an accepted reply expected
-  logic [7:0] receive_tag;
-  logic [15:0] receive_group;       // one-hot, zero for a dropped reply
+  // A reply is checked over two cycles. The header cycle tests the tag against
+  // the ring and picks the tag's lane out of every group of arrived bits, and
+  // the next cycle picks the group from those registered bits and decides.
+  // Both steps see the arrived bits of the header cycle, as a one-cycle check
+  // would. No data flit is written in a header cycle and an allocation is
+  // never an outstanding tag, so no bit of an outstanding tag changes on the
+  // edge between. Completions leave one cycle after the decision.
+  logic [2:0]  header_type;
+  logic [7:0]  header_tag;
+  logic [7:0]  tag_offset;
+  logic        tag_outstanding;
+  logic        receive_header;      // next flit starts a packet
+  logic        header_valid;
+  logic        header_last;         // the last flit was a header, so this cycle decides
+  logic        reply_candidate;     // the last header was a reply to an outstanding tag
+  logic        ack_last;            // the last header was an ack
+  logic [15:0] lane_hits;
+  logic [15:0] lane_arrived;        // the header tag's lane of each group
+  logic        accept_now;
+  logic        receive_accept;      // the decision, kept until the data flit
+  logic        receive_taken;       // the decision of this cycle or the kept one
+  logic [7:0]  receive_tag;
+  logic [7:0]  receive_source;
+  logic [15:0] receive_group;
   logic [15:0] receive_lane;
-  logic       receive_error;
-  logic       header_valid;
-  logic       reply_accept;
-  logic       ack_seen;
-  logic       data_accept;
+  logic        receive_error;
+  logic        data_accept;
 
   assign header_type = response_flit[HDR_TYPE_MSB:HDR_TYPE_LSB];
-  assign header_source = response_flit[HDR_SRC_MSB:HDR_SRC_LSB];
   assign header_tag = response_flit[HDR_TAG_MSB:HDR_TAG_LSB];
-  assign header_error = response_flit[HDR_ERROR_BIT];
 
   assign tag_offset = header_tag - tag_head;
   assign tag_outstanding = ({1'b0, tag_offset} < tag_count);
-
   assign header_valid = response_valid && receive_header;
-  assign reply_accept = header_valid && (header_type == MSG_REPLY) && tag_outstanding && !tag_bit(arrived, response_group, response_lane);
-  assign ack_seen = header_valid && (header_type == MSG_ACK);
-  assign data_accept = response_valid && !receive_header && receive_accept;
+
+  for (genvar g = 0; g < 16; g++) begin : g_lane_hits
+    assign lane_hits[g] = |(arrived[16*g +: 16] & response_lane);
+  end
+
+  assign accept_now = reply_candidate && !(|(lane_arrived & receive_group));
+  assign receive_taken = header_last ? accept_now : receive_accept;
+  assign data_accept = response_valid && !receive_header && receive_taken;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       receive_header <= 1'b1;
+      header_last <= 1'b0;
+      reply_candidate <= 1'b0;
+      ack_last <= 1'b0;
+      lane_arrived <= 16'd0;
       receive_accept <= 1'b0;
       receive_tag <= 8'd0;
+      receive_source <= 8'd0;
       receive_group <= 16'd0;
       receive_lane <= 16'd0;
       receive_error <= 1'b0;
@@ -192,17 +201,24 @@ module remote_load_path
     end else begin
       if (response_valid) begin
         receive_header <= response_tail;
-        receive_accept <= reply_accept;
+      end
+      header_last <= header_valid;
+      reply_candidate <= header_valid && (header_type == MSG_REPLY) && tag_outstanding;
+      ack_last <= header_valid && (header_type == MSG_ACK);
+      lane_arrived <= lane_hits;
+      if (header_last) begin
+        receive_accept <= accept_now;
       end
       if (header_valid) begin
         receive_tag <= header_tag;
-        receive_group <= reply_accept ? response_group : 16'd0;
+        receive_source <= response_flit[HDR_SRC_MSB:HDR_SRC_LSB];
+        receive_group <= response_group;
         receive_lane <= response_lane;
-        receive_error <= header_error;
+        receive_error <= response_flit[HDR_ERROR_BIT];
       end
-      completion_valid <= reply_accept || ack_seen;
-      completion_route <= header_source;
-      ev_remote_error <= (reply_accept || ack_seen) && header_error;
+      completion_valid <= accept_now || ack_last;
+      completion_route <= receive_source;
+      ev_remote_error <= (accept_now || ack_last) && receive_error;
     end
   end
 
@@ -214,7 +230,7 @@ module remote_load_path
   logic [15:0] data_group;
   logic [15:0] allocate_group;
 
-  assign data_group = receive_group & {16{response_valid && !receive_header}};
+  assign data_group = receive_group & {16{data_accept}};
   assign allocate_group = allocated_group & {16{allocated}};
 
   for (genvar i = 0; i < TAGS; i++) begin : g_flags
@@ -268,7 +284,6 @@ module remote_load_path
   logic [23:0] head_timer;
   logic        head_expired;
   logic        queue_push;
-  logic [7:0]  head_following;
 
   logic        credit_open;         // credit_count is not zero
 
@@ -284,7 +299,7 @@ module remote_load_path
   logic       claim_following;
 
   assign claim_tag = header_valid ? header_tag : receive_tag;
-  assign claim_waiting = response_valid ? (receive_header && (header_type == MSG_REPLY) && !response_tail) : (receive_accept && !receive_header);
+  assign claim_waiting = response_valid ? (receive_header && (header_type == MSG_REPLY) && !response_tail) : (receive_taken && !receive_header);
   assign claim_current = claim_tag == tag_head;
   assign claim_following = claim_tag == head_following;
 
@@ -300,18 +315,33 @@ module remote_load_path
   assign head_retire = head_valid && (head_arrived || head_timeout) && credit_open;
 
   // HEAD LOOKAHEAD
-  // The head's arrived and error bits are registered a cycle ahead, from the
-  // current and the following tag, and only a two-way select waits for the
-  // retire decision. The head is also kept as a one-hot group and lane, so
-  // the 256-way selects are two shallow AND-OR trees. An update in this
-  // cycle to the tag that will be the head is taken over as the bits take it.
+  // The head's arrived and error bits are registered a cycle ahead, and only
+  // a two-way select waits for the retire decision. The bits of the current
+  // head are those registers themselves. The bits of the following tag come
+  // from a lookup made a cycle earlier: for each group, the lanes of the two
+  // tags after the head were registered, and the updates of that cycle are
+  // laid over them by tag. So no 256-way select sits in front of the retire
+  // select. An update in this cycle to the tag that will be the head is taken
+  // over as the bits take it.
   logic [15:0] head_group;
   logic [15:0] head_lane;
   logic [15:0] following_group;
   logic [15:0] following_lane;
-  logic        arrived_current;
+  logic [15:0] beyond_lane;          // lane of the tag after the following one
+  logic [15:0] near_arrived;         // per group, the lane after the head
+  logic [15:0] near_failed;
+  logic [15:0] far_arrived;          // per group, the lane two after the head
+  logic [15:0] far_failed;
+  logic        retired_last;
+  logic        allocated_last;
+  logic [7:0]  allocated_last_tag;
+  logic        allocated_last_error;
+  logic        received_last;
+  logic [7:0]  received_last_tag;
+  logic        received_last_error;
+  logic [15:0] lookup_arrived;
+  logic [15:0] lookup_failed;
   logic        arrived_following;
-  logic        failed_current;
   logic        failed_following;
   logic        receive_current;
   logic        receive_following;
@@ -320,14 +350,62 @@ module remote_load_path
   logic        lookahead_arrived;
   logic        lookahead_failed;
 
-  assign head_following = tag_head + 8'd1;
   assign following_lane = {head_lane[14:0], head_lane[15]};
   assign following_group = head_lane[15] ? {head_group[14:0], head_group[15]} : head_group;
+  assign beyond_lane = {head_lane[13:0], head_lane[15:14]};
 
-  assign arrived_current = tag_bit(arrived, head_group, head_lane);
-  assign arrived_following = tag_bit(arrived, following_group, following_lane);
-  assign failed_current = tag_bit(failed, head_group, head_lane);
-  assign failed_following = tag_bit(failed, following_group, following_lane);
+  for (genvar g = 0; g < 16; g++) begin : g_lookup
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        near_arrived[g] <= 1'b0;
+        near_failed[g] <= 1'b0;
+        far_arrived[g] <= 1'b0;
+        far_failed[g] <= 1'b0;
+      end else begin
+        near_arrived[g] <= |(arrived[16*g +: 16] & following_lane);
+        near_failed[g] <= |(failed[16*g +: 16] & following_lane);
+        far_arrived[g] <= |(arrived[16*g +: 16] & beyond_lane);
+        far_failed[g] <= |(failed[16*g +: 16] & beyond_lane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      retired_last <= 1'b0;
+      allocated_last <= 1'b0;
+      allocated_last_tag <= 8'd0;
+      allocated_last_error <= 1'b0;
+      received_last <= 1'b0;
+      received_last_tag <= 8'd0;
+      received_last_error <= 1'b0;
+    end else begin
+      retired_last <= head_retire;
+      allocated_last <= allocated;
+      allocated_last_tag <= allocated_tag;
+      allocated_last_error <= allocated_error;
+      received_last <= data_accept;
+      received_last_tag <= receive_tag;
+      received_last_error <= receive_error;
+    end
+  end
+
+  // the following tag is two after the head of the lookup cycle if the head retired then
+  assign lookup_arrived = retired_last ? far_arrived : near_arrived;
+  assign lookup_failed = retired_last ? far_failed : near_failed;
+
+  always_comb begin
+    arrived_following = |(lookup_arrived & following_group);
+    failed_following = |(lookup_failed & following_group);
+    if (received_last && received_last_tag == head_following) begin
+      arrived_following = 1'b1;
+      failed_following = received_last_error;
+    end
+    if (allocated_last && allocated_last_tag == head_following) begin
+      arrived_following = allocated_last_error;
+      failed_following = allocated_last_error;
+    end
+  end
 
   assign receive_current = data_accept && (receive_tag == tag_head);
   assign receive_following = data_accept && (receive_tag == head_following);
@@ -347,8 +425,8 @@ module remote_load_path
         lookahead_failed = allocated_error;
       end
     end else begin
-      lookahead_arrived = arrived_current;
-      lookahead_failed = failed_current;
+      lookahead_arrived = head_arrived;
+      lookahead_failed = head_failed;
       if (receive_current) begin
         lookahead_arrived = 1'b1;
         lookahead_failed = receive_error;

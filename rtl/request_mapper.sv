@@ -534,10 +534,11 @@ module request_mapper
       end
     end
 
-    // request kind, without the node-map failures
+    // Request kind from the operation alone. The coalescer masks node-map
+    // failures with map_error, so the window check does not reach the copies.
     assign op = map_next[RESULT_BITS-1 -: 3];
-    assign store_kind = op == OP_STORE && !map_next[0];
-    assign short_kind = op != OP_STORE && op != OP_FENCE_NODE && op != OP_FENCE_GLOBAL && !map_next[0];
+    assign store_kind = op == OP_STORE;
+    assign short_kind = op != OP_STORE && op != OP_FENCE_NODE && op != OP_FENCE_GLOBAL;
     assign word = 8'd1 << map_next[RESULT_BITS-46 -: 3];
     assign map_compare[52*c +: 52] = copy;
   end

@@ -27,7 +27,6 @@ module store_coalescer
   output logic        tag_request,
   output logic        tag_local_error,
   input  logic        tag_available,
-  input  logic [7:0]  tag_next,
 
   // SHORT REQUESTS
   output logic        short_soon,
@@ -154,6 +153,7 @@ module store_coalescer
   logic             error_taken;
   logic [2:0]       short_type;
   logic [63:0]      short_header;
+  logic [7:0]       tag_tail;        // copy of the tag ring's tail
 
   // FLUSH REASONS
   logic [SLOTS-1:0] flush_mark;
@@ -171,7 +171,7 @@ module store_coalescer
   logic [SLOTS-1:0] linked;          // still in the allocation-order list
   logic [4:0]       order_head;
   logic [4:0]       order_tail;
-  logic [SLOTS-1:0] head_slot;
+  logic [SLOTS-1:0] head_slot;       // order_head, one-hot
   logic [4:0]       head_next;
   logic             order_empty;
   logic             head_open;
@@ -192,6 +192,7 @@ module store_coalescer
   // FENCE SEQUENCER
   logic [1:0]       fence_state;
   logic [SLOTS-1:0] fence_scope;
+  logic [SLOTS-1:0] fence_held_scope;  // fence_scope, kept while the fence drains
   logic             fence_drained;
 
   // BLOCK READ-OUT
@@ -203,6 +204,7 @@ module store_coalescer
   logic             flush_start;
   logic             reading;
   logic [SLOTS-1:0] reading_slot;
+  logic [SLOTS-1:0] slot_reading;    // reading_slot while reading
   logic             start_clock;
   logic             header_load;     // the slot of a flush started last cycle
   logic             header_clock;
@@ -210,8 +212,12 @@ module store_coalescer
   logic [2:0]       read_word;
   logic             read_issue;
   logic [2:0]       queue_used;
+  (* keep *) logic [2:0] used_kept;  // queue count if no word leaves
+  (* keep *) logic [2:0] used_taken; // queue count if a word leaves
+  logic             data_ready;      // a queued word waits for the output
   logic [1:0]       queue_write;
   logic [1:0]       queue_read;
+  logic [QUEUE_DEPTH-1:0] queue_read_slot;  // queue_read, one-hot
   logic             data_read;
   logic [7:0]       data_read_row;
   logic [1:0]       read_entry;
@@ -261,8 +267,8 @@ module store_coalescer
   for (genvar i = 0; i < SLOTS; i++) begin : g_compare
     assign compare_tag[i] = map_compare[52*(i*COMPARE_COPIES/SLOTS) + 10 +: 42];
     assign compare_word[i] = map_compare[52*(i*COMPARE_COPIES/SLOTS) + 2 +: 8];
-    assign compare_store[i] = map_valid && map_compare[52*(i*COMPARE_COPIES/SLOTS) + 1];
-    assign compare_short[i] = map_valid && map_compare[52*(i*COMPARE_COPIES/SLOTS)];
+    assign compare_store[i] = map_valid && !map_error && map_compare[52*(i*COMPARE_COPIES/SLOTS) + 1];
+    assign compare_short[i] = map_valid && !map_error && map_compare[52*(i*COMPARE_COPIES/SLOTS)];
     assign route_match[i] = tag_route[i] == compare_tag[i][41:34];
     assign match[i] = slot_busy[i] && {tag_route[i], tag_key[i], tag_block[i]} == compare_tag[i];
     assign open_match[i] = match[i] && slot_open[i];
@@ -462,7 +468,7 @@ module store_coalescer
     short_header[HDR_TYPE_MSB:HDR_TYPE_LSB] = short_type;
     short_header[HDR_DEST_MSB:HDR_DEST_LSB] = map_route;
     short_header[HDR_SRC_MSB:HDR_SRC_LSB] = cfg_route;
-    short_header[HDR_TAG_MSB:HDR_TAG_LSB] = tag_next;
+    short_header[HDR_TAG_MSB:HDR_TAG_LSB] = tag_tail;
     short_header[HDR_WKEY_MSB:HDR_WKEY_LSB] = map_key;
     short_header[HDR_WADDR_MSB:HDR_WADDR_LSB] = map_addr;
   end
@@ -484,6 +490,18 @@ module store_coalescer
   assign tag_request = short_done || error_taken;
   assign tag_local_error = short_error;
 
+  // Every tag_request comes from here, so the tail of the tag ring is kept as a
+  // local copy and the header's tag comes from a flop beside the header
+  // multiplexer rather than from the remote load path. Both copies start at
+  // tag 0 on reset and move on the same requests.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tag_tail <= 8'd0;
+    end else if (tag_request) begin
+      tag_tail <= tag_tail + 8'd1;
+    end
+  end
+
   // short_ready comes late from the network interface, so it enters the
   // handshake in the last gate.
   assign done_here = store_done || store_error || error_taken || fence_error || fence_finish;
@@ -497,8 +515,19 @@ module store_coalescer
     assign fence_scope[i] = map_op == OP_FENCE_GLOBAL || route_match[i];
   end
 
+  // The scope is registered as the fence starts to drain, so the drain check
+  // reads flops only. No store can join the scope meanwhile, because the fence
+  // holds cycle 4.
   assign fence_mark = fence_scope & {SLOTS{fence_request && fence_state == FENCE_IDLE}};
-  assign fence_drained = !(|(slot_busy & fence_scope)) && !streaming && !block_valid && vc0_idle;
+  assign fence_drained = !(|(slot_busy & fence_held_scope)) && !streaming && !block_valid && vc0_idle;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fence_held_scope <= '0;
+    end else if (fence_state == FENCE_IDLE) begin
+      fence_held_scope <= fence_scope;
+    end
+  end
   assign fence_finish = fence_state == FENCE_WAIT && fence_done;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -550,7 +579,6 @@ module store_coalescer
     end
 
     assign order_next[i] = next_slot;
-    assign head_slot[i] = order_head == 5'(i);
   end
 
   assign order_empty = !(|linked);
@@ -561,10 +589,13 @@ module store_coalescer
   assign append_index = slot_index(allocated_last);
   assign empty_after_pop = order_empty || (order_pop && order_head == order_tail);
 
+  // The head is also kept one-hot, so that the open check and the unlink
+  // start from flops rather than from a decoder.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       linked <= '0;
       order_head <= 5'd0;
+      head_slot <= SLOTS'(1);
       order_tail <= 5'd0;
     end else begin
       linked <= (linked & ~(head_slot & {SLOTS{order_pop}})) | allocated_last;
@@ -573,8 +604,10 @@ module store_coalescer
       end
       if (order_append && empty_after_pop) begin
         order_head <= append_index;
+        head_slot <= allocated_last;
       end else if (order_pop) begin
         order_head <= head_next;
+        head_slot <= SLOTS'(1) << head_next;
       end
     end
   end
@@ -677,7 +710,7 @@ module store_coalescer
   logic             pick_above_valid;
 
   assign flush_start = !reading && !header_valid && flush_pick_valid;
-  assign pending = slot_flushing & ~(reading_slot & {SLOTS{reading}});
+  assign pending = slot_flushing & ~slot_reading;
   assign pending_above = pending & rotate_mask;
   assign above_any = |pending_above;
   assign pending_any = |pending;
@@ -761,6 +794,19 @@ module store_coalescer
     end
   end
 
+  // The slot being read is also kept as a flag per slot, so the pending
+  // slots for the next pick come from flops without the reading flag's
+  // fan-out in front of the pick.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_reading <= '0;
+    end else if (flush_start) begin
+      slot_reading <= flush_pick;
+    end else if (read_issue && read_word == 3'd7) begin
+      slot_reading <= '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       reading <= 1'b0;
@@ -833,6 +879,7 @@ module store_coalescer
     if (!reset_n) begin
       queue_filled <= '0;
       queue_read <= 2'd0;
+      queue_read_slot <= QUEUE_DEPTH'(1);
       queue_used <= 3'd0;
     end else begin
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
@@ -844,17 +891,24 @@ module store_coalescer
       end
       if (data_taken) begin
         queue_read <= queue_read + 2'd1;
+        queue_read_slot <= {queue_read_slot[QUEUE_DEPTH-2:0], queue_read_slot[QUEUE_DEPTH-1]};
       end
-      queue_used <= queue_used + 3'(read_issue) - 3'(data_taken);
+      queue_used <= data_taken ? used_taken : used_kept;
     end
   end
 
   // BLOCK STREAM
   // Header, then words 0 to 7, through an output register, so the network
   // interface sees only flops; a word that was never stored goes out as zero.
+  // block_ready arrives late from the east edge, so the queue count is formed
+  // both ways from flops and block_ready only selects. The filled check reads
+  // a one-hot copy of the read pointer, apart from the wide data select.
   assign output_free = !block_valid || block_ready;
+  assign data_ready = streaming && |(queue_filled & queue_read_slot);
   assign header_taken = !streaming && header_valid && output_free;
-  assign data_taken = streaming && queue_filled[queue_read] && output_free;
+  assign data_taken = data_ready && output_free;
+  assign used_kept = queue_used + 3'(read_issue);
+  assign used_taken = used_kept - 3'd1;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
