@@ -157,6 +157,7 @@ package gaur_bte_tb_pkg;
   int          node_drop_replies [256];
   int          node_drop_acks [256];
   int          node_late_replies [256];
+  int          node_repeat_replies [256];   // a second reply with other data follows each
   flit_t       node_queue [256][$];
   logic [63:0] remote_memory [logic [36:0]];
   logic [63:0] remote_acked [logic [36:0]];
@@ -408,6 +409,7 @@ package gaur_bte_tb_pkg;
       node_drop_replies[i] = 0;
       node_drop_acks[i] = 0;
       node_late_replies[i] = 0;
+      node_repeat_replies[i] = 0;
       node_last_ready[i] = 0;
       tag_busy[i] = 0;
       tag_owner[i] = -1;

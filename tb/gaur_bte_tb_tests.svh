@@ -356,6 +356,33 @@
       node_hold[8'h07] = 0;
       bridge_fixed_gap = -1;
     end
+
+    // Count rows read while acks arrive on every cycle. The completion half
+    // then waits behind the deferred increments and the issue half does not,
+    // and the row must still be returned whole and current.
+    node_hold[8'h07] = 1;
+    for (int i = 0; i < 40; i++) begin
+      issue(OP_STORE, node_addr(1, 600 + 8 * i), random64());
+    end
+    wait_queued(8'h07, 40, "acks for a run");
+    fork
+      release_spaced(8'h07, 40, 1);
+      for (int i = 0; i < 4; i++) begin
+        logic [7:0]  quiet_routes [4];
+        logic [7:0]  route;
+        logic [31:0] data;
+        quiet_routes = '{8'h09, 8'h11, 8'h2A, 8'h35};
+        route = quiet_routes[i];
+        ahb_read(TABLE_COUNTS + 16'(4 * route), data);
+        if (data != {16'(completion_count[route]), 16'(issue_count[route])}) begin
+          fail($sformatf("count row %02h read %08h during a run of acks from route 07, expected %04h%04h", route,
+                         data, 16'(completion_count[route]), 16'(issue_count[route])));
+        end else begin
+          pass_check();
+        end
+      end
+    join
+    node_hold[8'h07] = 0;
     ahb_write(REG_FLUSH_IDLE, 32'd8);
     check_counts("increments at every spacing");
 
@@ -1447,6 +1474,28 @@
     shorts_pushed[8'h2A]--;
     repeat (600) begin
       @(posedge clk);
+    end
+
+    // A second reply to a tag whose reply has arrived is dropped. The bridge
+    // takes no response meanwhile, so every tag but the first few stays
+    // outstanding while its second reply arrives. Two rounds of 250 place
+    // every tag in that state at least once.
+    for (int round = 0; round < 2; round++) begin
+      response_ready_percent = 0;
+      node_repeat_replies[8'h07] = 250;
+      for (int i = 0; i < 250; i++) begin
+        issue(i % 8 == 0 ? OP_FETCH_ADD : OP_LOAD, node_addr(1, 120 + i), 64'(i + 1));
+      end
+      for (int i = 0; i < 4000 && node_repeat_replies[8'h07] > 0; i++) begin
+        @(posedge clk);
+      end
+      if (node_repeat_replies[8'h07] != 0) begin
+        fail($sformatf("%0d second replies were not sent", node_repeat_replies[8'h07]));
+        node_repeat_replies[8'h07] = 0;
+      end
+      wait_network(2000, "second replies while the bridge takes no response");
+      response_ready_percent = 100;
+      wait_responses(3000, "second replies");
     end
 
     // a lost ack: the fence ends after TIMEOUT cycles

@@ -442,6 +442,10 @@ module tb_network
       end
       enqueue(route, reply_header(source, route, tag, !key_ok), key_ok ? old : 64'd0, 2, effect,
               late ? late_reply_delay : 0);
+      if (node_repeat_replies[route] > 0) begin
+        node_repeat_replies[route]--;
+        enqueue(route, reply_header(source, route, tag, !key_ok), key_ok ? ~old : 64'd0, 2, new_effect(3, route), 0);
+      end
     end
   endfunction
 
