@@ -18,7 +18,6 @@ module count_table (
   input  logic        fence_global,
   input  logic [7:0]  fence_route,
   output logic        fence_done,
-  output logic        fence_global_hold,
   output logic        fence_waiting,
   output logic        ev_fence_timeout,
 
@@ -186,12 +185,6 @@ module count_table (
   end
 
   // FENCE SEQUENCE
-  // The hold reaches the block engine in the start cycle itself, so no header
-  // accepted on that cycle's closing edge escapes the sample.
-  logic global_hold;
-
-  assign fence_global_hold = global_hold || ((fence_state == FENCE_IDLE) && fence_start && fence_global);
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       fence_state <= FENCE_IDLE;
@@ -202,7 +195,6 @@ module count_table (
       sample_known <= 1'b0;
       completion_known <= 1'b0;
       fence_done <= 1'b0;
-      global_hold <= 1'b0;
       fence_waiting <= 1'b0;
       ev_fence_timeout <= 1'b0;
     end else begin
@@ -234,7 +226,6 @@ module count_table (
             completion_known <= 1'b0;
             if (fence_global) begin
               fence_state <= FENCE_GLOBAL;
-              global_hold <= 1'b1;
             end else begin
               fence_state <= FENCE_NODE;
               issue_read_request <= 1'b1;
@@ -261,7 +252,6 @@ module count_table (
             fence_state <= FENCE_IDLE;
             fence_done <= 1'b1;
             fence_waiting <= 1'b0;
-            global_hold <= 1'b0;
             ev_fence_timeout <= !global_met;
           end
         end

@@ -116,6 +116,7 @@ module gaur_bte #(
   logic [28:0]  map_addr;
   logic [63:0]  map_data;
   logic         map_error;
+  logic         map_short;
   logic [207:0] map_compare;      // four copies of the cycle-4 tag
 
   // node-map lookup for the block engine
@@ -307,6 +308,7 @@ module gaur_bte #(
     .map_addr           (map_addr),
     .map_data           (map_data),
     .map_error          (map_error),
+    .map_short          (map_short),
     .map_compare        (map_compare)
   );
 
@@ -326,6 +328,7 @@ module gaur_bte #(
     .map_addr           (map_addr),
     .map_data           (map_data),
     .map_error          (map_error),
+    .map_short          (map_short),
     .map_compare        (map_compare),
     .ev_map_error       (ev_map_error),
     .tag_request        (tag_request),
@@ -344,7 +347,8 @@ module gaur_bte #(
     .fence_start        (fence_start),
     .fence_global       (fence_global),
     .fence_route        (fence_route),
-    .fence_done         (fence_done)
+    .fence_done         (fence_done),
+    .fence_global_hold  (fence_global_hold)
   );
 
   remote_load_path u_remote_load_path (
@@ -383,7 +387,6 @@ module gaur_bte #(
     .fence_global       (fence_global),
     .fence_route        (fence_route),
     .fence_done         (fence_done),
-    .fence_global_hold  (fence_global_hold),
     .fence_waiting      (fence_waiting),
     .ev_fence_timeout   (ev_fence_timeout),
     .ct_cfg_valid       (ct_cfg_valid),

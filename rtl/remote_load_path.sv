@@ -72,15 +72,22 @@ module remote_load_path
 
   assign tag_next = allocated ? tag_tail_following : tag_tail;
 
-  always_comb begin
-    tag_count_next = tag_count;
-    if (allocated && !head_retire) begin
-      tag_count_next = tag_count + 9'd1;
-    end
-    if (!allocated && head_retire) begin
-      tag_count_next = tag_count - 9'd1;
-    end
-  end
+  // The count and its flags are formed for both outcomes of the retire from
+  // flops, and the retire, which comes late, only selects.
+  (* keep *) logic [8:0] count_kept;
+  (* keep *) logic [8:0] count_retired;
+  (* keep *) logic       valid_kept;
+  (* keep *) logic       valid_retired;
+  (* keep *) logic       available_kept;
+  (* keep *) logic       available_retired;
+
+  assign count_kept = tag_count + 9'(allocated);
+  assign count_retired = count_kept - 9'd1;
+  assign valid_kept = count_kept != 9'd0;
+  assign valid_retired = count_retired != 9'd0;
+  assign available_kept = count_kept != 9'd256 && !(count_kept == 9'd255 && tag_request);
+  assign available_retired = count_retired != 9'd256 && !(count_retired == 9'd255 && tag_request);
+  assign tag_count_next = head_retire ? count_retired : count_kept;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -101,8 +108,8 @@ module remote_load_path
         head_following <= head_following + 8'd1;
       end
       tag_count <= tag_count_next;
-      head_valid <= tag_count_next != 9'd0;
-      tag_available <= tag_count_next != 9'd256 && !(tag_count_next == 9'd255 && tag_request);
+      head_valid <= head_retire ? valid_retired : valid_kept;
+      tag_available <= head_retire ? available_retired : available_kept;
     end
   end
 

@@ -47,6 +47,7 @@ module request_mapper
   output logic [28:0]  map_addr,
   output logic [63:0]  map_data,
   output logic         map_error,
+  output logic         map_short,    // map_valid for a load or fetch-and-op that passed the check
   output logic [COMPARE_COPIES*52-1:0] map_compare  // copies of {map_route, map_key, map_addr[28:3]}, word one-hot, store, short
 );
 
@@ -565,13 +566,23 @@ module request_mapper
     second_word <= result_word;
   end
 
+  // The coalescer announces a short request to the network interface from
+  // map_short alone, so it is decoded here into a flop of its own.
+  logic [2:0] next_op;
+  logic       next_short;
+
+  assign next_op = map_next[RESULT_BITS-1 -: 3];
+  assign next_short = next_op != OP_STORE && next_op != OP_FENCE_NODE && next_op != OP_FENCE_GLOBAL && !map_next[0];
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       map_valid <= 1'b0;
+      map_short <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
     end else if (map_take) begin
       map_valid <= first_valid || result_valid;
+      map_short <= (first_valid || result_valid) && next_short;
       first_valid <= second_valid || (first_valid && result_valid);
       second_valid <= 1'b0;
     end else begin

@@ -20,6 +20,7 @@ module store_coalescer
   input  logic [28:0] map_addr,
   input  logic [63:0] map_data,
   input  logic        map_error,
+  input  logic        map_short,
   input  logic [COMPARE_COPIES*52-1:0] map_compare,  // {route, key, block, word one-hot, store, short} per group of slots
   output logic        ev_map_error,
 
@@ -46,7 +47,8 @@ module store_coalescer
   output logic        fence_start,
   output logic        fence_global,
   output logic [7:0]  fence_route,
-  input  logic        fence_done
+  input  logic        fence_done,
+  output logic        fence_global_hold
 );
 
   localparam int SLOTS = OPEN_BLOCKS;
@@ -183,7 +185,7 @@ module store_coalescer
   logic             crowded;
 
   // IDLE TIMER
-  logic [14:0]      idle_period;
+  logic [14:0]      idle_last;       // last count of an idle period
   logic             idle_off;
   logic [14:0]      idle_count;
   logic             idle_tick;
@@ -436,10 +438,10 @@ module store_coalescer
   assign short_valid = short_soon && !short_wait;
 
   // The network interface keeps the next VC 0 packet boundary for a short
-  // request on short_soon, which therefore comes from flops alone. A request
-  // that had to wait drops it for the next cycle, so that a block write it
-  // waits for can take the boundary.
-  assign short_soon = short_request && !short_blocked;
+  // request on short_soon, which therefore comes from two flops and one gate.
+  // A request that had to wait drops it for the next cycle, so that a block
+  // write it waits for can take the boundary.
+  assign short_soon = map_short && !short_blocked;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -563,6 +565,20 @@ module store_coalescer
     end
   end
 
+  // A global fence holds the block engine's headers from the edge that brings
+  // it to cycle 4 until it ends. The hold thus comes from a flop and is high
+  // well before fence_start, so no header accepted on the closing edge of the
+  // start cycle escapes the global count.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fence_global_hold <= 1'b0;
+    end else if (fence_state == FENCE_IDLE) begin
+      fence_global_hold <= fence_request && map_op == OP_FENCE_GLOBAL;
+    end else if (fence_finish) begin
+      fence_global_hold <= 1'b0;
+    end
+  end
+
   // ALLOCATION ORDER
   // Slots are linked in allocation order and unlinked at the head once they are
   // no longer open, so an open head is the oldest open block. A free slot is
@@ -651,13 +667,14 @@ module store_coalescer
   // IDLE FLUSH
   // Ticks come every quarter of FLUSH_IDLE, rounded up, and a block is flushed on
   // the fifth tick without a store, so it stays open at least FLUSH_IDLE cycles.
-  // The period is registered from the setting, which changes only by software.
+  // The last count of a period is registered from the setting, which changes
+  // only by software.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      idle_period <= 15'd0;
+      idle_last <= 15'd0;
       idle_off <= 1'b1;
     end else begin
-      idle_period <= {1'b0, cfg_flush_idle[15:2]} + 15'(|cfg_flush_idle[1:0]);
+      idle_last <= {1'b0, cfg_flush_idle[15:2]} + 15'(|cfg_flush_idle[1:0]) - 15'd1;
       idle_off <= cfg_flush_idle == 16'd0;
     end
   end
@@ -670,7 +687,7 @@ module store_coalescer
       idle_tick <= 1'b0;
       if (idle_off) begin
         idle_count <= 15'd0;
-      end else if (idle_count + 15'd1 >= idle_period) begin
+      end else if (idle_count >= idle_last) begin
         idle_count <= 15'd0;
         idle_tick <= 1'b1;
       end else begin
