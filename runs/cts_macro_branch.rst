@@ -117,6 +117,30 @@ need, and the rest of the delay cells sit on flop-to-flop paths that the
 
 The tree and repair took 18 min 38 s, nearly all of it setup repair.
 
+Second run
+----------
+
+We repeated the stage with the final scripts (tree rule on the root nets
+only, shift hold in its own session) on the placement of 01:08:
+
+=====================================  ==========  ==========
+figure                                 slow        fast
+=====================================  ==========  ==========
+scan chains                            8 of 1,078 to 1,079 flops
+flops' mean arrival (ns)               2.494
+macro lead (ns)                        0.621       0.387
+setup WNS after repair (ns)            -4.502      1.204
+setup TNS after repair (ns)            -5,136.85   0
+hold WNS, func (ns)                    0.031       0.028
+hold WNS, shift (ns)                   0.031       0.030
+hold delay cells                       932, 142 at macro inputs, all in channels
+shift hold cells                       8
+=====================================  ==========  ==========
+
+Clock latency at slow ran from 1.67 ns (macro pins) to 2.97 ns. The stage
+took 59 min on the shared machine, again nearly all in setup repair, which
+stopped with ``RSZ-0062`` at -4.5 ns.
+
 Not checked yet
 ---------------
 
