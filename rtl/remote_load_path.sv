@@ -73,20 +73,21 @@ module remote_load_path
   assign tag_next = allocated ? tag_tail_following : tag_tail;
 
   // The count and its flags are formed for both outcomes of the retire from
-  // flops, and the retire, which comes late, only selects.
+  // flops, and the retire, which comes late, only selects. The request from
+  // cycle 4 comes later still and enters tag_available in the last gates.
   (* keep *) logic [8:0] count_kept;
   (* keep *) logic [8:0] count_retired;
   (* keep *) logic       valid_kept;
   (* keep *) logic       valid_retired;
-  (* keep *) logic       available_kept;
-  (* keep *) logic       available_retired;
+  (* keep *) logic       room_next;          // fewer than 256 outstanding after this cycle
+  (* keep *) logic       last_next;          // exactly 255 outstanding after this cycle
 
   assign count_kept = tag_count + 9'(allocated);
   assign count_retired = count_kept - 9'd1;
   assign valid_kept = count_kept != 9'd0;
   assign valid_retired = count_retired != 9'd0;
-  assign available_kept = count_kept != 9'd256 && !(count_kept == 9'd255 && tag_request);
-  assign available_retired = count_retired != 9'd256 && !(count_retired == 9'd255 && tag_request);
+  assign room_next = head_retire ? count_retired != 9'd256 : count_kept != 9'd256;
+  assign last_next = head_retire ? count_retired == 9'd255 : count_kept == 9'd255;
   assign tag_count_next = head_retire ? count_retired : count_kept;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -109,7 +110,7 @@ module remote_load_path
       end
       tag_count <= tag_count_next;
       head_valid <= head_retire ? valid_retired : valid_kept;
-      tag_available <= head_retire ? available_retired : available_kept;
+      tag_available <= room_next && !(last_next && tag_request);
     end
   end
 
@@ -233,11 +234,16 @@ module remote_load_path
   // edge before the macro takes it. The first read of that row is sampled two
   // edges later, so it never meets the write. Allocation clears both bits,
   // which also removes any left by a reply to a retired tag.
-  // Both writes are decoded from registered one-hot groups and lanes.
+  // Both writes are decoded from registered one-hot groups and lanes. The
+  // flags are written for a reply to an outstanding tag without waiting for
+  // the arrived check, so the wide write enable comes from flops. A repeated
+  // reply then finds its bit set and leaves both bits as they are.
+  logic        flag_write;
   logic [15:0] data_group;
   logic [15:0] allocate_group;
 
-  assign data_group = receive_group & {16{data_accept}};
+  assign flag_write = response_valid && !receive_header && (header_last ? reply_candidate : receive_accept);
+  assign data_group = receive_group & {16{flag_write}};
   assign allocate_group = allocated_group & {16{allocated}};
 
   for (genvar i = 0; i < TAGS; i++) begin : g_flags
@@ -250,7 +256,7 @@ module remote_load_path
         failed[i] <= allocated_error;
       end else if (data_group[i / 16] && receive_lane[i % 16]) begin
         arrived[i] <= 1'b1;
-        failed[i] <= receive_error;
+        failed[i] <= arrived[i] ? failed[i] : receive_error;
       end
     end
   end
@@ -300,21 +306,30 @@ module remote_load_path
   // tag of the reply being received and the head after this cycle's retire.
   // A new reply header claims without the outstanding and arrived checks: a
   // reply to the head that is dropped holds the timeout for one cycle at most.
-  logic [7:0] claim_tag;
-  logic       claim_waiting;
-  logic       claim_current;
-  logic       claim_following;
+  // Both tags are compared with the head before the selects.
+  logic header_claims;
+  logic receive_claims;
+  logic header_current;
+  logic header_following;
+  logic receive_now_current;
+  logic receive_now_following;
+  logic claim_header;
+  logic claim_receive;
 
-  assign claim_tag = header_valid ? header_tag : receive_tag;
-  assign claim_waiting = response_valid ? (receive_header && (header_type == MSG_REPLY) && !response_tail) : (receive_taken && !receive_header);
-  assign claim_current = claim_tag == tag_head;
-  assign claim_following = claim_tag == head_following;
+  assign header_claims = receive_header && (header_type == MSG_REPLY) && !response_tail;
+  assign receive_claims = receive_taken && !receive_header;
+  assign header_current = header_tag == tag_head;
+  assign header_following = header_tag == head_following;
+  assign receive_now_current = receive_tag == tag_head;
+  assign receive_now_following = receive_tag == head_following;
+  assign claim_header = header_claims && (head_retire ? header_following : header_current);
+  assign claim_receive = receive_claims && (head_retire ? receive_now_following : receive_now_current);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       head_claimed <= 1'b0;
     end else begin
-      head_claimed <= claim_waiting && (head_retire ? claim_following : claim_current);
+      head_claimed <= response_valid ? claim_header : claim_receive;
     end
   end
 
@@ -330,8 +345,6 @@ module remote_load_path
   // laid over them by tag. So no 256-way select sits in front of the retire
   // select. An update in this cycle to the tag that will be the head is taken
   // over as the bits take it.
-  logic [15:0] head_group;
-  logic [15:0] head_lane;
   logic [15:0] following_group;
   logic [15:0] following_lane;
   logic [15:0] beyond_lane;          // lane of the tag after the following one
@@ -357,9 +370,9 @@ module remote_load_path
   logic        lookahead_arrived;
   logic        lookahead_failed;
 
-  assign following_lane = {head_lane[14:0], head_lane[15]};
-  assign following_group = head_lane[15] ? {head_group[14:0], head_group[15]} : head_group;
-  assign beyond_lane = {head_lane[13:0], head_lane[15:14]};
+  assign following_lane = 16'd1 << head_following[3:0];
+  assign following_group = 16'd1 << head_following[7:4];
+  assign beyond_lane = {following_lane[14:0], following_lane[15]};
 
   for (genvar g = 0; g < 16; g++) begin : g_lookup
     always_ff @(posedge clk or negedge reset_n) begin
@@ -391,7 +404,7 @@ module remote_load_path
       allocated_last <= allocated;
       allocated_last_tag <= allocated_tag;
       allocated_last_error <= allocated_error;
-      received_last <= data_accept;
+      received_last <= flag_write;
       received_last_tag <= receive_tag;
       received_last_error <= receive_error;
     end
@@ -405,8 +418,8 @@ module remote_load_path
     arrived_following = |(lookup_arrived & following_group);
     failed_following = |(lookup_failed & following_group);
     if (received_last && received_last_tag == head_following) begin
+      failed_following = arrived_following ? failed_following : received_last_error;
       arrived_following = 1'b1;
-      failed_following = received_last_error;
     end
     if (allocated_last && allocated_last_tag == head_following) begin
       arrived_following = allocated_last_error;
@@ -414,8 +427,8 @@ module remote_load_path
     end
   end
 
-  assign receive_current = data_accept && (receive_tag == tag_head);
-  assign receive_following = data_accept && (receive_tag == head_following);
+  assign receive_current = flag_write && (receive_tag == tag_head);
+  assign receive_following = flag_write && (receive_tag == head_following);
   assign allocated_current = allocated && (allocated_tag == tag_head);
   assign allocated_following = allocated && (allocated_tag == head_following);
 
@@ -425,7 +438,7 @@ module remote_load_path
       lookahead_failed = failed_following;
       if (receive_following) begin
         lookahead_arrived = 1'b1;
-        lookahead_failed = receive_error;
+        lookahead_failed = arrived_following ? failed_following : receive_error;
       end
       if (allocated_following) begin
         lookahead_arrived = allocated_error;
@@ -436,7 +449,7 @@ module remote_load_path
       lookahead_failed = head_failed;
       if (receive_current) begin
         lookahead_arrived = 1'b1;
-        lookahead_failed = receive_error;
+        lookahead_failed = head_arrived ? head_failed : receive_error;
       end
       if (allocated_current) begin
         lookahead_arrived = allocated_error;
@@ -449,25 +462,24 @@ module remote_load_path
     if (!reset_n) begin
       head_arrived <= 1'b0;
       head_failed <= 1'b0;
-      head_group <= 16'd1;
-      head_lane <= 16'd1;
     end else begin
       head_arrived <= lookahead_arrived;
       head_failed <= lookahead_failed;
-      if (head_retire) begin
-        head_group <= following_group;
-        head_lane <= following_lane;
-      end
     end
   end
 
   // The timer restarts whenever a new tag becomes the head. A TIMEOUT of
-  // zero turns the timeout off.
+  // zero turns the timeout off. The restart is written out from the flops
+  // rather than through head_retire, to keep the timer off that wide net.
+  logic timer_restart;
+
+  assign timer_restart = !head_valid || head_arrived || (credit_open && !head_claimed && head_expired);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       head_timer <= 24'd0;
       head_expired <= 1'b0;
-    end else if (head_retire || !head_valid || head_arrived) begin
+    end else if (timer_restart) begin
       head_timer <= 24'd0;
       head_expired <= 1'b0;
     end else begin

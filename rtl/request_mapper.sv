@@ -149,6 +149,7 @@ module request_mapper
   logic [RESULT_BITS-1:0] map_word;
   logic [RESULT_BITS-1:0] map_next;
   logic                   first_valid;
+  logic                   first_select;   // copy of first_valid for the output select
   logic                   second_valid;
   logic [RESULT_BITS-1:0] first_word;
   logic [RESULT_BITS-1:0] second_word;
@@ -449,32 +450,74 @@ module request_mapper
   assign offset_inside = segment_below[2] || (segment_equal[2] && (segment_below[1] || (segment_equal[1] && segment_below[0])));
 
   // REMOTE ADDRESS
-  // The add is written as three carry-select segments, and the segment sums
-  // are kept as they are through logic optimization, because area recovery
-  // otherwise turns the whole add into a ripple chain that misses cycle 3.
-  (* keep *) logic [10:0] sum_low;
-  (* keep *) logic [10:0] sum_middle_zero;
-  (* keep *) logic [10:0] sum_middle_one;
-  (* keep *) logic [8:0]  sum_high_zero;
-  (* keep *) logic [8:0]  sum_high_one;
-  // the carry-in bit below each segment is not part of its sum
+  // The add is a carry lookahead over groups of four bits: group generate and
+  // propagate, a three-level prefix over the eight groups, then a short ripple
+  // inside each group. The group terms and carries are kept through logic
+  // optimization, because area recovery otherwise turns the add into a ripple
+  // chain that misses cycle 3.
+  logic [31:0]           add_base;
+  logic [31:0]           add_offset;
+  logic [31:0]           bit_generate;
+  logic [31:0]           bit_propagate;
+  (* keep *) logic [7:0] group_generate;
+  (* keep *) logic [7:0] group_propagate;
+  logic [7:0]            pair_generate;     // groups k-1 and k
+  logic [7:0]            pair_propagate;
+  (* keep *) logic [7:0] group_carry;       // carry into group k
+  logic [31:0]           bit_carry;
+  // the top group's span and the bits above 28 are not needed
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0]            middle_one_wide;
-  logic [9:0]             high_one_wide;
+  logic [7:0]            quad_generate;     // groups k-3 to k
+  logic [7:0]            quad_propagate;
+  logic [31:0]           sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                   carry_middle;
 
-  assign sum_low = {1'b0, entry_base[9:0]} + {1'b0, check_offset[9:0]};
-  assign sum_middle_zero = {1'b0, entry_base[19:10]} + {1'b0, check_offset[19:10]};
-  assign middle_one_wide = {1'b0, entry_base[19:10], 1'b1} + {1'b0, check_offset[19:10], 1'b1};
-  assign sum_middle_one = middle_one_wide[11:1];
-  assign sum_high_zero = entry_base[28:20] + check_offset[28:20];
-  assign high_one_wide = {entry_base[28:20], 1'b1} + {check_offset[28:20], 1'b1};
-  assign sum_high_one = high_one_wide[9:1];
-  assign carry_middle = sum_low[10] ? sum_middle_one[10] : sum_middle_zero[10];
-  assign result_addr[9:0] = sum_low[9:0];
-  assign result_addr[19:10] = sum_low[10] ? sum_middle_one[9:0] : sum_middle_zero[9:0];
-  assign result_addr[28:20] = carry_middle ? sum_high_one : sum_high_zero;
+  assign add_base = {3'd0, entry_base};
+  assign add_offset = {3'd0, check_offset};
+  assign bit_generate = add_base & add_offset;
+  assign bit_propagate = add_base ^ add_offset;
+
+  for (genvar k = 0; k < 8; k++) begin : g_address_group
+    logic [3:0] g;
+    logic [3:0] p;
+
+    assign g = bit_generate[4*k +: 4];
+    assign p = bit_propagate[4*k +: 4];
+    assign group_generate[k] = g[3] || (p[3] && g[2]) || (p[3] && p[2] && g[1]) || (p[3] && p[2] && p[1] && g[0]);
+    assign group_propagate[k] = &p;
+
+    if (k >= 1) begin : g_pair
+      assign pair_generate[k] = group_generate[k] || (group_propagate[k] && group_generate[k-1]);
+      assign pair_propagate[k] = group_propagate[k] && group_propagate[k-1];
+    end else begin : g_pair_first
+      assign pair_generate[k] = group_generate[k];
+      assign pair_propagate[k] = group_propagate[k];
+    end
+
+    if (k >= 2) begin : g_quad
+      assign quad_generate[k] = pair_generate[k] || (pair_propagate[k] && pair_generate[k-2]);
+      assign quad_propagate[k] = pair_propagate[k] && pair_propagate[k-2];
+    end else begin : g_quad_first
+      assign quad_generate[k] = pair_generate[k];
+      assign quad_propagate[k] = pair_propagate[k];
+    end
+
+    if (k == 0) begin : g_carry_first
+      assign group_carry[k] = 1'b0;
+    end else if (k >= 5) begin : g_carry_far
+      assign group_carry[k] = quad_generate[k-1] || (quad_propagate[k-1] && quad_generate[k-5]);
+    end else begin : g_carry_near
+      assign group_carry[k] = quad_generate[k-1];
+    end
+
+    assign bit_carry[4*k] = group_carry[k];
+    for (genvar j = 0; j < 3; j++) begin : g_ripple
+      assign bit_carry[4*k+j+1] = g[j] || (p[j] && bit_carry[4*k+j]);
+    end
+  end
+
+  assign sum = bit_propagate ^ bit_carry;
+  assign result_addr = sum[28:0];
 
   // A global fence does not depend on the entry of its address.
   always_comb begin
@@ -490,7 +533,7 @@ module request_mapper
   assign map_load = map_take && (first_valid || result_valid);
   assign first_load = map_take ? (second_valid || (first_valid && result_valid)) : (!first_valid && result_valid);
   assign second_load = !map_take && first_valid && !second_valid && result_valid;
-  assign map_next = first_valid ? first_word : result_word;
+  assign map_next = first_select ? first_word : result_word;
 
   clock_gate u_map_gate (
     .clk     (clk),
@@ -537,7 +580,9 @@ module request_mapper
 
     // Request kind from the operation alone. The coalescer masks node-map
     // failures with map_error, so the window check does not reach the copies.
-    assign op = map_next[RESULT_BITS-1 -: 3];
+    // The operation is selected by first_valid, which carries a far smaller
+    // load than first_select.
+    assign op = first_valid ? first_word[RESULT_BITS-1 -: 3] : check_op;
     assign store_kind = op == OP_STORE;
     assign short_kind = op != OP_STORE && op != OP_FENCE_NODE && op != OP_FENCE_GLOBAL;
     assign word = 8'd1 << map_next[RESULT_BITS-46 -: 3];
@@ -567,12 +612,18 @@ module request_mapper
   end
 
   // The coalescer announces a short request to the network interface from
-  // map_short alone, so it is decoded here into a flop of its own.
-  logic [2:0] next_op;
+  // map_short alone, so it is decoded here into a flop of its own. Both
+  // candidates are decoded before the select, which is first_valid rather
+  // than the widely loaded first_select.
+  logic [2:0] first_op;
+  logic       first_short;
+  logic       result_short;
   logic       next_short;
 
-  assign next_op = map_next[RESULT_BITS-1 -: 3];
-  assign next_short = next_op != OP_STORE && next_op != OP_FENCE_NODE && next_op != OP_FENCE_GLOBAL && !map_next[0];
+  assign first_op = first_word[RESULT_BITS-1 -: 3];
+  assign first_short = first_op != OP_STORE && first_op != OP_FENCE_NODE && first_op != OP_FENCE_GLOBAL && !first_word[0];
+  assign result_short = check_op != OP_STORE && check_op != OP_FENCE_NODE && check_op != OP_FENCE_GLOBAL && !result_error;
+  assign next_short = first_valid ? first_short : result_short;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -588,6 +639,18 @@ module request_mapper
     end else begin
       first_valid <= first_valid || result_valid;
       second_valid <= second_valid || (first_valid && result_valid);
+    end
+  end
+
+  // first_valid selects every bit of the output registers and the compare
+  // copies, so that select has a flop of its own. The copy has no reset, which
+  // also keeps synthesis from merging it with first_valid. It is cleared by
+  // the first clock edge in reset, when every hold register is empty.
+  always_ff @(posedge clk) begin
+    if (map_take) begin
+      first_select <= second_valid || (first_valid && result_valid);
+    end else begin
+      first_select <= first_valid || result_valid;
     end
   end
 

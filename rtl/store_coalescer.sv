@@ -179,12 +179,13 @@ module store_coalescer
   logic             head_open;
   logic             order_pop;
   logic             order_append;
-  logic [4:0]       append_index;
+  logic [4:0]       append_index;    // index of allocated_last
   logic             empty_after_pop;
   logic [SLOTS-1:0] allocatable;
   logic             crowded;
 
   // IDLE TIMER
+  logic [15:0]      flush_idle;      // local copy of FLUSH_IDLE
   logic [14:0]      idle_last;       // last count of an idle period
   logic             idle_off;
   logic [14:0]      idle_count;
@@ -237,6 +238,7 @@ module store_coalescer
   logic             streaming;
   logic [2:0]       stream_count;
   logic [7:0]       stream_mask;
+  logic             word_kept;       // the next data word was stored
   logic             output_free;
   logic             header_taken;
   logic             data_taken;
@@ -358,6 +360,7 @@ module store_coalescer
       spare_free_index <= 5'd0;
       spare_free_valid <= 1'b0;
       allocated_any <= 1'b0;
+      append_index <= 5'd0;
     end else begin
       held_free <= next_free_valid ? next_free : free_choice;
       held_free_index <= next_free_valid ? next_free_index : slot_index(free_choice);
@@ -366,6 +369,7 @@ module store_coalescer
       spare_free_index <= slot_index(free_choice);
       spare_free_valid <= |free_choice;
       allocated_any <= allocate_go;
+      append_index <= next_free_index;
     end
   end
 
@@ -601,8 +605,7 @@ module store_coalescer
   assign head_open = !order_empty && |(slot_open & head_slot);
   assign head_next = order_next[order_head];
   assign order_pop = !order_empty && !head_open;
-  assign order_append = |allocated_last;
-  assign append_index = slot_index(allocated_last);
+  assign order_append = allocated_any;
   assign empty_after_pop = order_empty || (order_pop && order_head == order_tail);
 
   // The head is also kept one-hot, so that the open check and the unlink
@@ -667,15 +670,18 @@ module store_coalescer
   // IDLE FLUSH
   // Ticks come every quarter of FLUSH_IDLE, rounded up, and a block is flushed on
   // the fifth tick without a store, so it stays open at least FLUSH_IDLE cycles.
-  // The last count of a period is registered from the setting, which changes
-  // only by software.
+  // The setting is registered here first, since it comes from across the die,
+  // and the last count of a period is registered from that copy. Both only
+  // follow software writes.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      flush_idle <= 16'd0;
       idle_last <= 15'd0;
       idle_off <= 1'b1;
     end else begin
-      idle_last <= {1'b0, cfg_flush_idle[15:2]} + 15'(|cfg_flush_idle[1:0]) - 15'd1;
-      idle_off <= cfg_flush_idle == 16'd0;
+      flush_idle <= cfg_flush_idle;
+      idle_last <= {1'b0, flush_idle[15:2]} + 15'(|flush_idle[1:0]) - 15'd1;
+      idle_off <= flush_idle == 16'd0;
     end
   end
 
@@ -916,7 +922,8 @@ module store_coalescer
 
   // BLOCK STREAM
   // Header, then words 0 to 7, through an output register, so the network
-  // interface sees only flops; a word that was never stored goes out as zero.
+  // interface sees only flops; a word that was never stored goes out as zero,
+  // by a mask bit chosen a flit ahead.
   // block_ready arrives late from the east edge, so the queue count is formed
   // both ways from flops and block_ready only selects. The filled check reads
   // a one-hot copy of the read pointer, apart from the wide data select.
@@ -947,7 +954,7 @@ module store_coalescer
       block_flit <= 64'd0;
       block_tail <= 1'b0;
     end else if (streaming) begin
-      block_flit <= queue_data[queue_read] & {64{stream_mask[stream_count]}};
+      block_flit <= queue_data[queue_read] & {64{word_kept}};
       block_tail <= stream_count == 3'd7;
     end else begin
       block_flit <= header;
@@ -960,12 +967,15 @@ module store_coalescer
       streaming <= 1'b0;
       stream_count <= 3'd0;
       stream_mask <= 8'd0;
+      word_kept <= 1'b0;
     end else if (header_taken) begin
       streaming <= 1'b1;
       stream_count <= 3'd0;
       stream_mask <= header[HDR_MASK_MSB:HDR_MASK_LSB];
+      word_kept <= header[HDR_MASK_LSB];
     end else if (data_taken) begin
       stream_count <= stream_count + 3'd1;
+      word_kept <= stream_mask[stream_count + 3'd1];
       if (stream_count == 3'd7) begin
         streaming <= 1'b0;
       end
