@@ -79,15 +79,23 @@ module remote_load_path
   (* keep *) logic [8:0] count_retired;
   (* keep *) logic       valid_kept;
   (* keep *) logic       valid_retired;
-  (* keep *) logic       room_next;          // fewer than 256 outstanding after this cycle
-  (* keep *) logic       last_next;          // exactly 255 outstanding after this cycle
+  (* keep *) logic       room_kept;          // fewer than 256 outstanding without a retire
+  (* keep *) logic       room_retired;
+  (* keep *) logic       last_kept;          // exactly 255 outstanding without a retire
+  (* keep *) logic       last_retired;
+  logic                  room_next;
+  logic                  last_next;
 
   assign count_kept = tag_count + 9'(allocated);
   assign count_retired = count_kept - 9'd1;
   assign valid_kept = count_kept != 9'd0;
   assign valid_retired = count_retired != 9'd0;
-  assign room_next = head_retire ? count_retired != 9'd256 : count_kept != 9'd256;
-  assign last_next = head_retire ? count_retired == 9'd255 : count_kept == 9'd255;
+  assign room_kept = count_kept != 9'd256;
+  assign room_retired = count_retired != 9'd256;
+  assign last_kept = count_kept == 9'd255;
+  assign last_retired = count_retired == 9'd255;
+  assign room_next = head_retire ? room_retired : room_kept;
+  assign last_next = head_retire ? last_retired : last_kept;
   assign tag_count_next = head_retire ? count_retired : count_kept;
 
   always_ff @(posedge clk or negedge reset_n) begin

@@ -603,10 +603,17 @@ module store_coalescer
 
   assign order_empty = !(|linked);
   assign head_open = !order_empty && |(slot_open & head_slot);
-  assign head_next = order_next[order_head];
   assign order_pop = !order_empty && !head_open;
   assign order_append = allocated_any;
   assign empty_after_pop = order_empty || (order_pop && order_head == order_tail);
+
+  // the head's link, selected by the one-hot head
+  always_comb begin
+    head_next = 5'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_next = head_next | (order_next[i] & {5{head_slot[i]}});
+    end
+  end
 
   // The head is also kept one-hot, so that the open check and the unlink
   // start from flops rather than from a decoder.
