@@ -42,7 +42,13 @@ wirelength          9.42 m              9.43 m
 Both runs took the tree's non-default rule off every net first. With the
 rule left on the upper half of the tree, the router spent over 25 minutes
 removing it batch by batch (``GRT-0273``) and was stopped. The tree now keeps
-the rule on its root nets only.
+the rule on its root nets only, but the tree builder counts the root of every
+gated subtree as one, about 130 nets. On the second clock-tree run (placement
+of 01:08) ``flow/global_route.tcl`` was again still taking the rule off after
+21 minutes (45 nets, 62 extra iterations) and was stopped without a
+congestion report. The next step is to build the tree without the rule and
+put it on the few trunk nets from the clock port by name, as is done for the
+macro branch.
 
 .. image:: route_first_global_congestion.png
 
