@@ -1,8 +1,8 @@
 # The chains are stitched here from the placed positions of the scan flops.
-# The scan ports sit together in the AHB corridor, so the flops are dealt
-# into SCAN_CHAINS sectors of equal count around the ports. Each chain runs
-# out through one half of its sector and back through the other, in bands of
-# growing distance, so that both of its ends lie near the ports.
+# The flops are dealt west to east into SCAN_CHAINS strips of equal count, and
+# each chain snakes through its strip in bands of rows from the north edge,
+# where the scan ports sit, to the south. Consecutive flops are then
+# neighbours, and only the two port connections of a chain are long.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
@@ -29,43 +29,31 @@ proc output_net {inst} {
   return $net
 }
 
-# ANCHOR
-set anchor_x 0.0
-set anchor_y 0.0
-for {set i 0} {$i < $chains} {incr i} {
-  set box [[$block findBTerm "scan_in\[$i\]"] getBBox]
-  set anchor_x [expr {$anchor_x + [$box xCenter] / double($chains)}]
-  set anchor_y [expr {$anchor_y + [$box yCenter] / double($chains)}]
-}
-
-# FLOPS BY ANGLE AND DISTANCE
+# FLOPS BY POSITION
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
-  set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $anchor_x}]
-  set dy [expr {$anchor_y - ([$box yMin] + [$box yMax]) / 2.0}]
-  lappend flops [list $inst [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}]]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set flops [lsort -real -index 1 $flops]
+set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
 if {$count < $chains} {
   error "only $count scan flops for $chains chains"
 }
 
-# Band width of the out-and-back walk, in database units.
-set band [expr {40.0 * [$block getDbUnitsPerMicron]}]
-proc walk {flops band outward} {
+# Band height of the walk through a strip: four rows, in database units.
+set band [expr {round(4 * 3.78 * [$block getDbUnitsPerMicron])}]
+proc snake {flops band} {
   set keyed {}
   foreach flop $flops {
-    lassign $flop inst angle distance
-    set ring [expr {int($distance / $band)}]
-    set turn [expr {$ring % 2 ? -$angle : $angle}]
-    lappend keyed [list $inst [expr {$outward ? $ring : -$ring}] $turn]
+    lassign $flop inst x y
+    set row [expr {-($y / $band)}]
+    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
   }
-  return [lmap flop [lsort -real -index 2 [lsort -integer -index 1 $keyed]] {lindex $flop 0}]
+  return [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
 }
 
 # STITCHING
@@ -73,11 +61,8 @@ set scan_enable [port_net scan_en]
 set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $count / $chains}]
-  set sector [lrange $flops $first [expr {$last - 1}]]
+  set order [snake [lrange $flops $first [expr {$last - 1}]] $band]
   set first $last
-  set half [expr {[llength $sector] / 2}]
-  set order [concat [walk [lrange $sector 0 [expr {$half - 1}]] $band 1] \
-                    [walk [lrange $sector $half end] $band 0]]
 
   # A chain must not end on a reset synchronizer stage, whose output may feed
   # only the next stage, nor on a flop that already drives a port.

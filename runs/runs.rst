@@ -15,6 +15,8 @@ first synthesis, 32 blocks  synthesis   none      none       none       none    
 first synthesis, 20 blocks  synthesis   none      none       none       none      none     560,936
 first placement             placement   -12.34    -11,805.9  -0.72      not run   not run  758,895
 ci-placement                placement   -5.06     -3,379.9   -0.73      not run   not run  764,282
+scan-strips                 placement   -2.35     -456.6     not run    41,500*   not run  not run
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`.
+Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`.
+The starred overflow is a trial global route before the clock tree.
