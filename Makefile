@@ -8,10 +8,11 @@ model:
 bench:
 	signoff run signoff/gaur_bte.toml --only lock,design,bench --out build/signoff/bench
 
-# The test command of continuous integration: the bench on the RTL, then the
-# flow through global placement with its checks and the early sign-off run.
+# The test command of continuous integration: the bench on the RTL with its
+# coverage and mutants, then the flow through global placement with its checks
+# and the early sign-off run.
 ci:
-	signoff run signoff/gaur_bte.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/gaur_bte.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place-check
 
 -include flow/flow.mk
