@@ -69,10 +69,12 @@ sets ``ERROR.load_timeout``. Its tag is retired, and a reply that arrives for
 it later is dropped.
 
 A fence holds ``pb_req_ready`` low, and holds every request accepted after it,
-until its condition is met. A request has completed when its reply (load,
-fetch-and-op) or the write ack of the block write that carried it (store) has
-arrived. Block writes of a descriptor transfer count in the same way, for the
-node they go to. A node fence to an invalid node-map entry ends at once and
+until its condition is met. It covers every earlier request to its node (to
+any node, for a global fence), loads and fetch-and-ops included. A request has
+completed when the target has served it and its reply (load, fetch-and-op) or
+the write ack of the block write that carried it (store) has been counted.
+Block writes of a descriptor transfer count in the same way, for the node they
+go to. A node fence to an invalid node-map entry ends at once and
 sets ``ERROR.map``. A global fence ignores its address and never reads the node
 map. A fence that has waited ``TIMEOUT`` cycles for its completions ends and
 sets ``ERROR.fence_timeout``. Its completion count (the node's row of
@@ -122,11 +124,15 @@ rt_ej_credit[1:0]      out    one pulse returns one flit of credit on that VC
 =====================  =====  =================================================
 
 Flow control is by credit on each VC. The injection credit counters are zero
-after reset, and the router returns its buffer depth as credit pulses after its
-own reset. The engine has ``EJECT_DEPTH`` (8) flits of ejection buffer on each
+after reset, and the router returns its buffer depth as credit pulses once the
+engine's reset has ended (see Reset). The engine has ``EJECT_DEPTH`` (8) flits of ejection buffer on each
 VC and returns them as eight pulses on each VC once the table walk has ended.
 Flits of different VCs may interleave on either port. Flits of one packet
 on one VC are contiguous on that VC.
+
+A node-map entry may name the engine's own route. The router then returns the
+packet on ``rt_ej_*``, and the engine serves it like any other incoming
+request.
 
 AHB-Lite configuration slave (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,9 +156,18 @@ irq_error            out    level, any ERROR bit and IRQ_ENABLE.error
 
 An access of another size than 32 bits, to an unaligned or unmapped address,
 or a write to a read-only register gets an ERROR response and changes
-nothing. Every access has at least one wait state, and table accesses more.
-An ERROR response follows one wait state with OKAY and then takes its two
-cycles.
+nothing, ``ERROR`` included. An ERROR response follows one wait state with
+OKAY and then takes its two cycles.
+
+A register access has one wait state, and a write to words 0 to 2 of a
+node-map entry or a descriptor has two. The other table accesses wait for
+their table, and for the table walk after a reset. Once the walk has ended,
+each of them ends within a bounded number of wait states, whatever the
+request pipeline and the network are doing. A node-map access takes the
+map's port ahead of lookups and bridge requests, a count-table read takes the
+table's port ahead of a count, and a descriptor access waits at most for one
+descriptor fetch of the block engine. ``ahb_hreadyout`` is low while the
+engine is in reset, as given under Reset.
 
 Clock, reset and test (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +227,10 @@ block addresses in a request are local word addresses at this node.
 
 A request whose key differs from ``NODE.key`` touches no memory. It is answered
 with the error bit set (a reply with zero data, or a write ack) and sets
-``ERROR.target_key``. A packet of a response type (reply, write ack) that
+``ERROR.target_key``. The key is checked when the request reaches the head of
+the engine's receive queue, which can be some cycles before it is served. A
+write to ``NODE`` therefore applies to the requests that reach the head after
+it, and a request already waiting there is checked against the old key. A packet of a response type (reply, write ack) that
 arrives on VC 0 is discarded whole. Incoming requests are served from the end
 of the table walk after a reset.
 
@@ -312,6 +330,9 @@ offset   name            type  reset       fields
                                            [15:0] issue, [31:16] completion
 =======  ==============  ====  ==========  ====================================
 
+Register bits outside the listed fields read as zero, and writes to them are
+ignored.
+
 Writes to words 0 to 2 of a node-map entry or descriptor fill a holding
 register, and the write to word 3 commits all four words in one cycle, while
 the request pipeline holds for that cycle. Word 3 must be written last. A
@@ -319,12 +340,37 @@ read returns the stored entry. A write to ``TRANSFER`` while a transfer is
 running is ignored.
 
 An open block that receives no further store is flushed after an idle time
-set by ``FLUSH_IDLE``. Its flush starts between ``FLUSH_IDLE`` and
-5 x ceil(``FLUSH_IDLE`` / 4) cycles after the last store to it, and its block
-write then leaves as VC 0 allows. With ``FLUSH_IDLE`` at 0 an open block stays
+set by ``FLUSH_IDLE``. Its flush starts no earlier than ``FLUSH_IDLE`` cycles
+after the last store to it. With VC 0 free and in credit, its block write's
+header is on ``rt_inj_flit`` at most 5 x ceil(``FLUSH_IDLE`` / 4) + 12 cycles
+after that store was accepted. A new ``FLUSH_IDLE`` applies a few cycles after
+its write, to the blocks already open as well. With ``FLUSH_IDLE`` at 0 an open block stays
 open until it is full, until the free slots run low (the oldest open block is
 then flushed), or until a fence or a load or fetch-and-op to it flushes it. The engine has ``OPEN_BLOCKS`` slots
 (32 by default).
+
+Timing at the ports
+-------------------
+
+These latencies hold in normal operation. Cycle c is the cycle in which the
+first event is on the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event in cycle c
+     - Seen at the ports
+   * - The data flit of the reply to the oldest outstanding load or
+       fetch-and-op is on ``rt_ej_flit``, and ``pb_rsp_ready`` is high
+     - Its response is offered on ``pb_rsp_valid`` in cycle c + 8.
+   * - A VC 0 header is on ``rt_inj_flit``
+     - ``GLOBAL_COUNTS`` counts the issue from cycle c + 2.
+   * - The header of a counted reply or ack is on ``rt_ej_flit``
+     - ``GLOBAL_COUNTS`` counts the completion from cycle c + 6.
+
+A read of ``GLOBAL_COUNTS`` or of a count row right after traffic can
+therefore miss the last events. A fence waits for them.
 
 Ordering
 --------
@@ -362,8 +408,10 @@ follows.
      - The fence waits for the blocks issued to the node before it sampled the
        issue count.
    * - A global fence and a running block transfer
-     - The block engine injects no new block header from the fence's sample
-       until its end, and the fence waits for the blocks issued before.
+     - The block engine injects no new block header from the time the fence
+       leaves the request pipeline to drain the open blocks until the cycle
+       after the fence ends, and the fence waits for the blocks issued
+       before.
    * - Loads and fetch-and-ops to different nodes
      - Responses return in issue order, whatever the order of the replies.
    * - Stores to different blocks
@@ -376,17 +424,43 @@ Reset
 16 cycles of ``clk``. The router port, the memory controller and the processor
 bridge must be reset with it, as the `Gaur-BTE integration notes`_ require.
 While ``rst_n`` is low, ``pb_req_ready``, ``pb_rsp_valid``, ``mc_req_valid``,
-``mc_rd_ready`` and ``rt_inj_valid`` are low and no credit pulse is sent, so no
-port accepts or offers a transfer. After release:
+``mc_rd_ready``, ``rt_inj_valid`` and ``ahb_hreadyout`` are low and no credit
+pulse is sent, so no port accepts or offers a transfer.
+
+The release of ``rst_n`` passes through a two-stage synchronizer inside the
+block. We number the rising edges of ``clk`` from the first one that samples
+``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - At the ports
+   * - 1, 2
+     - The engine is still in reset, and the second edge ends it. No port takes
+       a transfer on these edges. A credit pulse on ``rt_inj_credit`` or a flit
+       on ``rt_ej_*`` that they sample is ignored, so the router sends neither
+       before the cycle after edge 2.
+   * - 3
+     - The engine's first working edge. From this edge on, ports take
+       transfers and credit pulses count. ``mc_rd_ready`` and
+       ``ahb_hreadyout`` rise on it and are first high in the cycle after it.
+
+An AHB access offered before ``ahb_hreadyout`` rises waits, when the fabric
+takes HREADY from this slave. A fabric whose HREADY comes from elsewhere must
+not select the engine until ``ahb_hreadyout`` has risen. HREADYOUT is low in
+reset on purpose, so that no access is completed unseen during the
+synchronizer's edges. After the reset has ended:
 
 #. The node map (word 0 of every entry, which holds the valid bit) and both
-   count tables are cleared in 256 cycles. AHB register accesses work at once,
+   count tables are cleared in 256 cycles. Register accesses work at once,
    and table accesses wait for this walk.
 #. When the walk ends, the engine returns its full ejection credit on both VCs
    and starts to serve incoming requests.
 #. A VC 1 packet whose header arrives before the quiet time has ended (4,096
-   cycles from release) is dropped whole, and its credit returned. A reply whose tag is not
-   outstanding is dropped at any time.
+   cycles from the end of the reset) is dropped whole, and its credit
+   returned. A reply whose tag is not outstanding is dropped at any time.
 #. When the quiet time has ended, ``pb_req_ready`` can rise and a write to
    ``TRANSFER`` starts a descriptor. Before then such a write is ignored.
 
