@@ -12,8 +12,8 @@ network under the control of descriptors. Every node of the machine (up to 256
 nodes) has one engine.
 
 The engine is one flat block, ``gaur_bte``, in IHP SG13G2. It runs on one
-clock, ``clk``, at 7.14 ns (140 MHz), and holds about 31,000 cells and 16 SRAM
-macros. The ports, registers, message formats and ordering outcomes that a user
+clock, ``clk``, at 7.14 ns (140 MHz), and holds 16 SRAM macros and the logic
+around them. The ports, registers, message formats and ordering outcomes that a user
 or a testbench sees are specified in the `Gaur-BTE interface`_, and what the
 chip around the block must provide is in the `Gaur-BTE integration notes`_.
 This document describes how the block is built.
@@ -168,7 +168,8 @@ cycle  step
 =====  ========================================================================
 1      input register, node-map address driven
 2      node-map read, data captured in flops at the macro pins
-3      window check (29-bit add and compare), key and route, registered
+3      window check (29-bit add and compare), key and route, registered, with
+       four copies of the compare fields for the coalescer
 4      coalescer hit or allocate for stores, RAW check for loads and
        fetch-and-ops, tag allocation and header, injection arbitration
 5      flit on ``rt_inj_flit``
@@ -179,15 +180,50 @@ injection port free and a VC 0 credit available. At each packet boundary on
 VC 0, the arbiter serves short requests first, so a load waits at most for the
 rest of the block message already leaving and for VC 1 flits, which go first.
 
-The node map is single-ported and has four users. In priority order they are
-the init walk, AHB table accesses, block-engine lookups and the bridge. A
-higher user takes a cycle from cycle 1 and the bridge request waits. Cycle 4
-can stall, and cycles 1 to 3 then hold their registers behind it.
+The node map is single-ported. In priority order its users are the init walk,
+a re-read for the bridge, AHB table accesses, block-engine lookups and the
+bridge. A higher user takes a cycle from cycle 1 and the bridge request waits.
+Cycle 4 can stall, and cycles 1 to 3 then hold their results in two hold
+registers behind it. An AHB read or a lookup does not wait for a stalled
+pipeline. When it would overwrite the macro output that a held request still
+needs, the mapper reads that request's entry again (the re-read) before the
+request moves on.
 
 A request that fails the check (entry not valid, or offset outside the window)
 still passes down the pipeline in order. A failed load or fetch-and-op takes a
 tag that is complete at once with an error, so the bridge gets its error in
 issue order. A failed store is dropped, and a failed fence ends at once.
+
+Timing structures
+~~~~~~~~~~~~~~~~~
+
+Cycle 4 decides a store's hit or allocation in one cycle, and every handshake
+between units in it starts from flops, so that no path chains deep logic
+across units. The mapper and the coalescer carry these registers for it:
+
+- The mapper registers the walk flags inside, so its walk ends one cycle after
+  ``init_walk`` falls. Bridge inputs reach their flops through one multiplexer,
+  and the window add is three carry-select segments that synthesis keeps.
+- ``map_compare`` holds four register copies of the compare fields (route,
+  key, block address, word one-hot and the request kind), one for each group
+  of eight coalescer slots. Each copy has its own clock gate, so that
+  synthesis does not merge them.
+- ``map_short`` is a flop that marks a load or fetch-and-op in cycle 4 that
+  passed the node-map check. The coalescer drives ``short_soon`` from it and
+  one flop of its own, and the network interface keeps the next VC 0 packet
+  boundary for the short request while ``short_soon`` is high. The block
+  readies then depend on flops only. When the short request does not go after
+  all (RAW hit, no tag, no credit), that boundary cycle is lost. A short
+  request that has waited drops ``short_soon`` for one cycle after its wait
+  ends, so that a block write it waits for can take the boundary first.
+- The coalescer keeps its own copy of the tag ring's tail, since it issues
+  every tag request, and puts that tag in the header. The remote load path
+  takes the request through a register and moves its ring on the next edge,
+  and ``tag_available`` is one flop that already counts the request of the
+  current cycle.
+- ``block_valid``, ``block_flit`` and ``block_tail`` leave an output register
+  of the coalescer, and ``bte_flit`` and ``bte_tail`` one of the block engine,
+  so the injection arbiter's choice between them is shallow.
 
 Store coalescer
 ~~~~~~~~~~~~~~~
@@ -203,8 +239,8 @@ A store's tag is compared against every slot that is open or flushing, 32 x 42
 bits. To let back-to-back stores to one block merge, hit or allocate is decided
 in one cycle, from the compare to the tag write. The next free slot is chosen a
 cycle ahead and held one-hot in a register, so the miss path is the compare, an
-AND reduction per slot, and one AND into the tag enables. The store's tag fans
-out to 1,344 compare bits through a buffer tree of about four levels.
+AND reduction per slot, and one AND into the tag enables. Each of the four
+``map_compare`` copies drives the compare of its eight slots, 336 bits.
 
 =========  ==============================================  ======================================
 state      entered when                                    left when
@@ -235,22 +271,30 @@ words. A store that misses while no slot is free stalls cycle 4.
 
 A flushed block leaves as one block write. Its mask is the word-valid bits, the
 8 data flits follow the header with word 0 first, and a word that is not valid
-is sent as zero.
+is sent as zero. The slot to flush next is picked a cycle ahead into a
+register, and the header is formed from that registered slot in the cycle after
+the flush starts, then passes the output register. A flush for crowding acts
+one cycle after the shortage.
 
 The idle flush uses one timer for all slots. It ticks every
 ceil(``FLUSH_IDLE`` / 4) cycles, each open slot counts the ticks since its last
 store, and a slot is flushed on the fifth. A block therefore stays open at
-least ``FLUSH_IDLE`` cycles after its last store and at most
-5 x ceil(``FLUSH_IDLE`` / 4) cycles, with a 3-bit age per slot in place of a
-16-bit counter.
+least ``FLUSH_IDLE`` cycles after its last store, with a 3-bit age per slot in
+place of a 16-bit counter. The coalescer takes ``FLUSH_IDLE`` through two
+registers and derives the tick period from it in a third, so the registers
+stay off the timer's paths and a new setting applies a few cycles after it is
+written.
 
 Count table
 ~~~~~~~~~~~
 
 The issue and completion tables are one ``sram_2p_256x16`` each, with one row
 per route. The global counts are two 16-bit registers. An issue is counted
-when a VC 0 header is injected, and a completion when a VC 1 header is
-accepted on ejection (a reply whose tag is outstanding, or an ack). Each table
+when a VC 0 header is injected, from the network interface's registered issue
+event. A completion is counted when the remote load path has accepted a VC 1
+header (a reply whose tag is outstanding, or an ack). Its event pulses three
+edges after the header is on ``ej_rsp_*``, because the remote load path
+registers the flits first and checks a reply over two cycles. Each table
 therefore takes at most one increment per cycle. Replies that are dropped are
 not counted.
 
@@ -272,9 +316,14 @@ matching write is sampled on the same edge as the read, the read is not relied
 on, since the macros give undefined data in that case. A sequence of headers to
 routes 7, 9, 9, 7 in consecutive cycles must end with both counts two higher.
 
-The table walk after reset writes zero into both tables through port A. An AHB
-read or a fence sample takes port B ahead of an increment. The increment then
-waits one cycle in a deferred register and is never lost.
+The forwarding selects are registered a cycle ahead from the routes in flight,
+so the read data meets only a two-way choice. The table walk after reset writes
+zero into both tables through port A, and its flags are registered inside the
+count table, so its walk ends one cycle after ``init_walk`` falls. An AHB read
+or a fence sample takes port B ahead of an increment. The increment then waits
+one cycle in a deferred register and is never lost. An AHB read passes the
+adder stage, so it includes the increments in flight, and it ends about 6
+cycles after it is requested.
 
 Fence
 ~~~~~
@@ -298,10 +347,9 @@ never fails the map check. A valid fence goes through these steps:
    It then waits until the completion count minus the sample, as a signed
    16-bit difference, is zero or more. The signed compare stops a spurious
    completion from holding the bridge for a whole wrap of the count.
-#. A global fence raises ``fence_global_hold`` in its start cycle and waits
-   until the global completion count reaches the live global issue count,
-   which also covers a block header that passed just before the hold. It keeps
-   the issue count of its start cycle as its sample.
+#. A global fence waits until the global completion count reaches the live
+   global issue count, which also covers a block header that passed just before
+   the hold. It keeps the issue count of its start cycle as its sample.
 #. The fence ends and cycle 4 is released. A fence takes at least 5 cycles
    from its start.
 
@@ -314,9 +362,12 @@ running block transfer to the same node from starving the fence.
 
 Completions from different nodes can return out of order, so a global fence
 that compared against a sample could count an ack for a later block in place
-of an earlier one. From a global fence's start until its end, the block engine
-therefore injects no new block header (``fence_global_hold``), and the fence
-compares against the live count. The bridge and the coalescer issue nothing in
+of an earlier one. The block engine therefore injects no new block header
+while ``fence_global_hold`` is high, and the fence compares against the live
+count. The hold is one coalescer flop. It rises on the edge that brings a
+global fence to cycle 4, before the fence drains the open blocks, and falls on
+the edge after the fence ends. In the block engine it gates only the valid of
+a header leaving the output register, one gate. The bridge and the coalescer issue nothing in
 that time, because cycle 4 is held and every open block has been flushed.
 
 A fence that waits ``TIMEOUT`` cycles after its sample also ends, unless
@@ -331,21 +382,37 @@ Remote load path
 Tags are issued in order from a 256-entry ring, one per load or fetch-and-op
 that leaves cycle 4, and a request waits in cycle 4 while all 256 are
 outstanding. The reorder buffer (two ``sram_2p_256x32``) is indexed by tag, and
-each tag has an arrived bit and an error bit in flops.
+each tag has an arrived bit and an error bit in flops. Allocation clears both
+bits a cycle after the tag is issued, which no reply can beat.
 
-A reply is accepted only if its tag is outstanding and has not yet arrived.
-Its completion is counted when its header is accepted, its data flit is
-written into the reorder buffer, and the tag is marked. Any other reply is
-dropped, with no completion and no error. The head of the ring is returned to
-the bridge once it has arrived, and its tag is retired as it moves into the
-read-ahead queue. A run of arrived entries returns one per cycle through that
-queue, the output register and its skid buffer, and the first response
-appears 5 cycles after its reply's data flit.
+VC 1 flits from ``ej_rsp_*`` are registered first, with the tag decoded
+one-hot by group and lane. A reply is accepted only if its tag is outstanding
+and has not yet arrived, and the check takes two cycles. The header cycle
+tests the tag against the ring and picks the tag's lane out of every group of
+arrived bits, and the next cycle picks the group and decides. Its completion
+is counted once it is accepted, its data flit is written into the reorder
+buffer, and the tag is marked. The flags are written for a reply to an
+outstanding tag without waiting for the arrived check, so the wide write
+enable comes from flops. A repeated reply to an arrived tag finds its bit set
+and leaves both bits, the reorder buffer, the completion count and ``ERROR``
+as they are. Any other reply is dropped, with no completion and no error.
+
+The head of the ring is returned to the bridge once it has arrived, and its
+tag is retired as it moves into the read-ahead queue. The head's arrived and
+error bits are looked up a cycle ahead for the head and the tag after it, so
+only a two-way select waits for the retire. A run of arrived entries returns
+one per cycle through the four-entry queue, the output register and its skid
+buffer, and the first response is on ``pb_rsp_*`` 6 cycles after its reply's
+data flit is on ``ej_rsp_*``. Up to six answered responses can wait in the
+queue beyond the 256 tags.
 
 When the head has waited ``TIMEOUT`` cycles without its reply, counted from the
 cycle it became the head, it is answered with ``pb_rsp_error`` and its tag is
 retired. A reply that arrives for it later is no longer outstanding and is
-dropped. ``ERROR.load_timeout`` is set. A ``TIMEOUT`` of 0 turns this off.
+dropped. ``ERROR.load_timeout`` is set. A ``TIMEOUT`` of 0 turns this off. The
+timer stops while the head's accepted reply waits for its data flit. A reply
+header to the head stops it for one cycle even when the reply is then
+dropped, since the claim is made before the checks.
 
 Target service
 ~~~~~~~~~~~~~~
@@ -353,7 +420,13 @@ Target service
 Incoming VC 0 packets are staged in the receive staging buffer (two
 ``sram_2p_256x32``, room for several packets) and served one at a time in
 arrival order. Their memory requests go to the memory port in the same order.
-Every request must carry the local key (``NODE.key``). A request with another
+The staging hands its head flit over from a register, with the header type and
+the key check already decoded, and the request registers load whenever their
+slot is free, so that only their valid flags wait for the service decision.
+The staging's ready keeps two rows of margin.
+
+Every request must carry the local key (``NODE.key``), as it stands when the
+header reaches the head register. A request with another
 key touches no memory, is answered with the error bit set (a reply with zero
 data, or an ack) and sets ``ERROR.target_key``. A packet of a response type
 that arrives on VC 0 is consumed up to its tail and discarded.
@@ -361,7 +434,7 @@ that arrives on VC 0 is consumed up to its tail and discarded.
 - A load reads the word and sends a reply with the tag of the request.
 - A fetch-and-op waits until every earlier target read has returned, reads the
   word with the memory port's lock set, computes the new value (add, and, or,
-  swap), writes it, and replies with the old value.
+  swap) in four 16-bit steps, writes it, and replies with the old value.
 - A block write has its valid words written to memory in order. The ack is
   sent once the memory controller has taken every write of the block. The
   memory port reports each target write that the controller takes
@@ -384,6 +457,14 @@ reads are in flight in the controller. Read data returns from the controller
 in request order, and the port hands it to the requester of each read in the
 same order. ``mc_rd_ready`` comes from a flop, low in reset and high after it.
 
+Each requester's ready (``bte_mem_ready``, ``tgt_mem_ready``) is a flop. It is
+low while that requester's skid register holds a request that the arbiter
+passed over, and the arbiter serves the skid first, so the order per requester
+stays as it was offered. Each requester's read valid also leaves a flop of its
+own, with the owner of the next read looked up a read ahead. No grant or
+return therefore reaches combinationally into the block engine or the target
+service.
+
 A fetch-and-op's read carries a lock. From the grant of that read until the
 grant of the target's next write, the port grants only the target, so the
 block engine's reads wait. With the target issuing nothing else in between and
@@ -396,9 +477,11 @@ Block engine
 
 A write to ``TRANSFER`` starts a descriptor when the engine is idle and open
 (init walk and quiet time over). Otherwise it is ignored. The engine reads the
-descriptor and looks the node up through the node-map port. The transfer fails,
-with ``ERROR.descriptor`` set, when the entry is not valid or when
-``remote + 8 * length - 1`` is not below the window size. Otherwise the engine
+descriptor and looks the node up through the node-map port. It copies the entry
+in the cycle after the lookup ends and registers the window compare. The
+transfer fails, with ``ERROR.descriptor`` set, when the entry is not valid or
+when ``remote + 8 * length - 1`` is not below the window size. A failed
+descriptor drops busy one cycle after its error. Otherwise the engine
 reads ``length`` blocks from local memory through the memory port, stages them
 in the send staging buffer (two ``sram_2p_256x32``, several blocks deep), and
 sends each as a block write with mask ``0xFF``, the entry's route and key, and
@@ -408,6 +491,11 @@ updates ``TRANSFER_DONE``, sets ``IRQ_STATUS.done`` if the descriptor asks for
 an interrupt, and starts ``next`` if the chain bit is set. A failed descriptor
 changes neither ``TRANSFER_DONE`` nor ``IRQ_STATUS`` and ends its chain. A
 descriptor of length 0 ends at once in the usual way.
+
+The send staging leaves through an output register, so ``bte_flit`` and
+``bte_tail`` come from flops. ``bte_valid`` is that register's valid, gated for
+a header by ``fence_global_hold``. The read requests judge the staging's room
+from its registered count and stop at 255 reserved rows.
 
 The address generators drive ``mc_req_addr`` from a flop and compute the next
 address one cycle ahead. In the final revision the local address steps by the
@@ -422,8 +510,11 @@ only with a credit of its VC. The counters are 8 bits wide, reset to zero and
 count the router's credit pulses. VC 1 (replies and acks) goes first when it has credit,
 except in the cycle after a VC 1 flit that left a VC 0 flit waiting with
 credit, so VC 0 is never starved. On VC 0 the arbiter chooses at packet
-boundaries. It gives short requests priority and otherwise alternates between
-the coalescer and the block engine. Flits of the two VCs may interleave, and
+boundaries. It gives short requests priority, announced a cycle ahead by
+``short_soon``, and otherwise alternates between the coalescer and the block
+engine. The VC 0 credit flag and the VC 1 precedence are decided a cycle ahead
+into flops, so ``short_ready`` and ``reply_ready`` depend only on flops and
+``reply_valid``, and the flit select starts from registers. Flits of the two VCs may interleave, and
 the flits of one packet stay contiguous on their VC. Each VC 0 header that
 leaves produces one issue event for the count table, registered, in the next
 cycle. No VC 0 flit is buffered between a source and the injection register.
@@ -444,8 +535,12 @@ AHB writes to words 0 to 2 of a node-map entry or a descriptor fill a 128-bit
 holding register, and the write to word 3 commits the whole entry in one cycle.
 The request pipeline holds for that cycle, so a lookup sees either the old
 entry or the new one, never a mix. Every AHB access takes at least one wait
-state, because the address phase is registered before it is decoded. Table
-accesses take more while the macro port is busy, and wait for the init walk.
+state, because the address phase is registered before it is decoded. A transfer
+start is one AND of ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` into its
+own decode flop. Only ``ahb_hreadyout`` falls on the start edge itself, two
+gates from the pins, so that the wait state is given. Registers are decoded
+by their word index. Table accesses take more wait states while their table's
+port is busy, and wait for the init walk.
 
 Ordering
 --------
@@ -474,8 +569,12 @@ Reset and initialization
 ------------------------
 
 ``rst_n`` resets the engine alone while the other nodes run. The flops are
-reset asynchronously, and the release passes through a two-stage synchronizer.
-The SRAMs are not reset. The router port, the memory controller and the
+reset asynchronously, and the release passes through a two-stage synchronizer
+(``reset_sync``) whose second stage is the internal reset of every other flop.
+No flop leaves reset before that stage, so the engine starts as one on the
+edge after it, and ``ahb_hreadyout`` and ``mc_rd_ready``, reset low, rise on
+that first working edge. The `Gaur-BTE interface`_ numbers these edges in its
+section Reset. The SRAMs are not reset. The router port, the memory controller and the
 processor bridge are reset with ``rst_n``, as required in the
 `Gaur-BTE integration notes`_. Their reset drops a partial packet, zeroes the
 credit that the router holds for this port, empties the controller's queue and
@@ -640,10 +739,10 @@ Other paths
 - The coalescer's hit or allocate path is about 13 gate levels (fan-out tree,
   compare, reduction, hit OR, enable) against a budget of about 25 between
   flops at slow.
-- The 64-bit fetch-and-op adder sits between registers and may take two
-  cycles, because fetch-and-ops are not throughput-critical. If the constraints
-  give it a two-cycle path, that exception carries its reason and a testbench
-  assertion that the adder's operand registers hold for both cycles.
+- The fetch-and-op computes its new value in four 16-bit steps after the old
+  word returns, with the operand part registered ahead. Fetch-and-ops are not
+  throughput-critical, so the extra cycles cost no figure, and the
+  constraints carry no multicycle path for them.
 - Ejection data is registered once at the east edge and then fans out through
   separate registers to the receive staging, the reorder buffer and the target
   service.
@@ -828,8 +927,14 @@ budget together.
 Test
 ----
 
-The block has full scan with 8 chains of about equal length, stitched by
-placement, on ``scan_in[7:0]`` and ``scan_out[7:0]``. No chain ends on a
+The block has full scan with 8 chains of about equal length, stitched after
+placement, on ``scan_in[7:0]`` and ``scan_out[7:0]``. The stitching deals the
+flops west to east into eight strips of equal count, one chain a strip, and
+each chain snakes through its strip in bands of four rows from the north edge,
+where the scan ports are, to the south. Consecutive flops of a chain therefore
+lie close together, and the scan links add little to the north-south demand.
+The stitching removes the tie cell and buffers that hold each ``scan_out``
+low in the RTL, once the chain drives the port. No chain ends on a
 synchronizer's first stage. The clock gates open on ``scan_en``. The macros are
 not in the chains.
 
