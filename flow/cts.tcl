@@ -81,13 +81,44 @@ foreach iterm $macro_pins {
 
 # FLOP BRANCH
 # The library's fanout limit of 8 binds the tree too, so clusters hold at
-# most 8 sinks. The root nets get double width and spacing. With the upper
-# half of the tree on that rule, global routing spent most of its time taking
-# the rule off again net by net.
+# most 8 sinks. The tree builder's own rule also lands on the root of every
+# gated subtree (about 130 nets), and global routing then spent over 20
+# minutes taking it off again batch by batch, so the tree is built without
+# it and the rule goes on the trunk nets below.
 set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 250 -repair_clock_nets]
-clock_tree_synthesis {*}$tree_options -apply_ndr root_only
+clock_tree_synthesis {*}$tree_options -apply_ndr none
+
+# TRUNK RULE
+# The trunk runs from the clock port through the first two levels of each
+# tree (buffers clkbuf_0_* and clkbuf_1_*, with the balancing delay buffers
+# between them), and through the buffer that starts the register tree. Its
+# nets drive nothing but tree buffers.
+create_ndr -name clock_trunk -spacing *2 -width *2
+set trunk_nets {}
+set level [list [[$block findBTerm clk] getNet]]
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    set names [lmap inst $loads {$inst getName}]
+    if {![llength $loads] || [llength [lsearch -all -regexp $names {^(clkbuf|delaybuf)_}]] != [llength $loads]} {
+      continue
+    }
+    lappend trunk_nets [$net getName]
+    foreach inst $loads name $names {
+      if {[regexp {^(delaybuf|clkbuf_regs|clkbuf_[01])_} $name]} {
+        lappend next [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set level $next
+}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts "trunk rule on [llength $trunk_nets] nets: $trunk_nets"
 
 # MACRO BRANCH
 # The macro clock pins are clustered by channel, at most 8 to a leaf buffer.
@@ -261,7 +292,6 @@ puts [format "macro branch: target %.3f ns, clusters %s" $target [lmap pins $clu
 
 # The repeater chains of the macro branch cross the die, so they take the
 # trunk's rule too. The leaf nets stay on default wires at the macro pins.
-create_ndr -name clock_trunk -spacing *2 -width *2
 foreach net [$block getNets] {
   if {[string match clk_macro* [$net getName]] && ![string match *_leaf [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -286,7 +316,23 @@ report_worst_slack -min
 
 repair_design
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# Setup repair runs in rounds and stops after 15 minutes, or when a
+# round gains less than 10 ps of WNS and 1% of TNS. Unbounded, it took 18 to
+# 59 minutes on a netlist that repair alone cannot close.
+set repair_start [clock seconds]
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+while {[clock seconds] - $repair_start < 900} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+  set gain [expr {[worst_slack -max] - $wns}]
+  set tns_gain [expr {$tns < 0 ? ([total_negative_slack -max] - $tns) / -$tns : 0}]
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  puts [format "setup repair round: wns %.3f ns, tns %.1f ns, after %d s" $wns $tns [expr {[clock seconds] - $repair_start}]]
+  if {$wns >= 0 || ($gain < 0.01 && $tns_gain < 0.01)} {
+    break
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -35,7 +35,23 @@ puts "global route: no overflow"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+
+# Setup repair runs in rounds and stops after 10 minutes, or when a round
+# gains less than 10 ps of WNS and 1% of TNS, as after the tree.
+set repair_start [clock seconds]
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+while {[clock seconds] - $repair_start < 600} {
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+  set gain [expr {[worst_slack -max] - $wns}]
+  set tns_gain [expr {$tns < 0 ? ([total_negative_slack -max] - $tns) / -$tns : 0}]
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  puts [format "setup repair round: wns %.3f ns, tns %.1f ns, after %d s" $wns $tns [expr {[clock seconds] - $repair_start}]]
+  if {$wns >= 0 || ($gain < 0.01 && $tns_gain < 0.01)} {
+    break
+  }
+}
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
