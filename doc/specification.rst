@@ -3,6 +3,7 @@ Gaur-BTE specification
 
 .. _Gaur-BTE interface: interface.rst
 .. _Gaur-BTE integration notes: integration.rst
+.. _Protocol and count-table models: models.rst
 
 Gaur-BTE is the block transfer engine and remote-word path of the router chip.
 It turns the processor's uncached loads, word stores, fetch-and-ops and fences
@@ -729,9 +730,10 @@ the data edge later relative to the macro clock by the same amount, removes
 most of the shortfall, and adds 0.6 ns to the read path above. The address and
 write paths lose the same 0.6 ns, which they can afford because they run
 straight from a flop. At the fast corner the lead shrinks with the tree's
-delay, and hold there is checked in the first routed run. Delay cells repair
-the rest, about one for each driven macro input (roughly 800), and
-are placed in the macro channels.
+delay, and hold there is checked in the first routed run. Delay cells in the
+macro channels repair the rest. We planned for about one on each driven macro
+input, but the early clock leaves far fewer to repair (see
+`Measured figures`_).
 
 Other paths
 ~~~~~~~~~~~
@@ -792,8 +794,9 @@ macro channels (six)       about 115,000    about 290,000    40%
 open regions               about 595,000    about 1,175,000  51%
 =========================  ===============  ===============  ========
 
-Both densities are before the tree and repair. The first placement and global
-route check them by region.
+Both densities are planned before the tree and repair. At the first placement
+the channels came out as full as the open regions, because the placer spreads
+logic into them (see `Measured figures`_).
 
 Arrangement
 ~~~~~~~~~~~
@@ -960,8 +963,7 @@ the base exactly.
 Size
 ----
 
-The block is flat. At 31,000 cells and 16 macros it routes in a few hours on
-one machine, and a partition would add abstracts, flat timing and a shared IR
+The block is flat. At its size it routes on one machine, and a partition would add abstracts, flat timing and a shared IR
 budget without a gain.
 
 =============================================  ===============
@@ -979,15 +981,14 @@ wrappers and macro pipelines                   1,500
 total                                          31,000
 =============================================  ===============
 
-About 7,000 of these are flops. ``OPEN_BLOCKS`` moves the count by roughly
-3,000 over its range. Hold repair at the macro inputs adds about 800 delay
-cells after synthesis.
+These are the planning estimates, with about 7,000 flops. The synthesized
+counts are under `Measured figures`_. ``OPEN_BLOCKS`` moves only the
+coalescer's count.
 
 Models
 ------
 
-Two Murphi models are checked with ``make model`` before the RTL of the parts
-they cover is written:
+Two Murphi models are checked with ``make model``:
 
 - the remote memory protocol with two nodes (VC use, acks, fences and counts,
   RAW ordering through the coalescer), in which a message that a state does
@@ -995,26 +996,90 @@ they cover is written:
 - the count table's read-increment-write pipeline with its three-deep
   forwarding.
 
-Neither has been run yet. Their findings, the choices made while writing them,
-and what a model leaves out to stay under five minutes go into this section,
-and each counterexample becomes a bench test.
+Both pass at their sizes, and each of six faults switched into them is
+caught. The `Protocol and count-table models`_ give their sizes, what they
+leave out, their figures and the decisions they needed. Their failing traces
+became bench tests in ``+test=fence``, ``+test=coalesce`` and
+``+test=target``. The count-table model leaves out the AHB and fence reads of
+a row with their deferred register, which the bench alone checks.
 
-Figures still to be measured
-----------------------------
+Measured figures
+----------------
 
-These figures come from the synthesis, placement and sign-off runs, and are
-filled in as the runs land:
+Each figure names the run that gave it. The placements and global routes were
+made on the RTL of their time, before or during the timing rounds, and timing
+is at the slow corner with placement parasitics.
 
-- cell count and standard-cell area of the scan-inserted netlist, for both
-  revisions
-- core and die size of the fixed outline
-- utilization by our definition and by the sign-off tool's, for both
-  revisions
-- density of the channels, the open regions and the stride region at first
-  placement, and global-route overflow
-- macro clock lead achieved at slow and fast, and delay cells added for hold
-- read-path slack from the macros at slow
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Figure
+     - Measured
+     - Run
+   * - Cells, ``OPEN_BLOCKS`` 32, before scan
+     - 28,268 cells, 8,625 flops, 625,665 um2
+     - first synthesis
+   * - Cells, ``OPEN_BLOCKS`` 20, before scan
+     - 24,822 cells, 7,833 flops, 560,936 um2
+     - first synthesis
+   * - Cells after two request-side timing rounds, before scan
+     - 30,548 cells, 9,498 flops, 689,864 um2
+     - ``make synth`` on the RTL of c16f5fd
+   * - Standard-cell area, scan-inserted netlist at placement
+     - 764,282 um2
+     - ci-placement
+   * - Die and core
+     - die 1,968.00 x 1,409.94 um (1.396:1), core 1,961.28 x 1,402.38 um
+     - ci-placement
+   * - Utilization, base
+     - 49.2% by our definition, 70.8% as the sign-off tool counts it
+     - ci-placement
+   * - Density by region after global placement
+     - open regions 52.1%, channels 52.7%, memory-port region 28.5% with a
+       reserve of 0.107 mm2
+     - first placement
+   * - Global-route demand, old scan order, with the clock tree
+     - 105% of capacity (Metal4 123%), overflow 259,246, 9.42 m of wire
+     - first global route
+   * - Global-route demand, chains by strips, trial before the tree
+     - 53% to 74% by layer, 5.86 m of wire, overflow 41,500 after three
+       iterations (an upper bound)
+     - scan-strips
+   * - Macro clock lead
+     - 0.57 ns at slow and 0.34 ns at fast, then 0.62 ns and 0.39 ns with
+       the final scripts
+     - two clock tree trials, on earlier placements
+   * - Hold delay cells after the tree
+     - 857 with 158 at macro inputs, then 932 with 142 at macro inputs, all
+       of those in the channels
+     - clock tree trials, as above
+   * - Placed setup WNS at slow, after setup repair
+     - -5.06 ns, then -2.35 ns
+     - ci-placement, scan-strips
+   * - Scan chains
+     - 8 chains of 1,187 to 1,188 flops
+     - placement of the RTL of c16f5fd, restitched by scan-strips
+   * - ``request_interval_cycles``, ``block_interval_cycles``
+     - 1.0 and 9.0
+     - bench, ``+test=workload``
+   * - Remote load from acceptance to ``rt_inj_flit``
+     - 5 cycles
+     - bench, ``+test=workload``
+   * - Bench coverage
+     - 99.65% of lines, 99.03% of branches
+     - sign-off's coverage check on the RTL of c556a7b
+   * - Mutants caught by the bench
+     - 30 of 30 (one proved equivalent, two set aside by rule), control
+       20 of 20
+     - sign-off's mutants check on the RTL of c556a7b
+
+Not yet measured:
+
+- cells, utilization and the stride region's density of the final revision
+- read-path slack from the macros with a propagated clock
 - static IR drop per rail
-- scan chain lengths
-- ``request_interval_cycles`` and ``block_interval_cycles`` from the workload
-  run.
+- global-route overflow with the clock tree on a placement stitched by strips
+- the macro lead, hold at slow and fast, and the clock checks on a routed
+  design
+- DRC and LVS of a full-design GDS.
