@@ -90,7 +90,9 @@ VC 1 for responses. Neither direction has a ready signal, and the router must:
 - reset its port to the engine with ``rst_n``, which drops a partial packet in
   either direction and zeroes the credit it holds for this port
 - return its buffer depth for each VC, at most 255 flits, as credit pulses on
-  ``rt_inj_credit`` after that reset.
+  ``rt_inj_credit`` once the engine's reset has ended, and send neither
+  credit nor flits before then (the edges are given in the
+  `Gaur-BTE interface`_, section Reset).
 
 Only the port to this engine is reset with ``rst_n``. The crossbar keeps
 carrying other nodes' traffic.
@@ -131,7 +133,10 @@ AHB-Lite fabric
 The configuration slave is AHB-Lite on ``clk``, with a 64 KB window
 (``ahb_haddr[15:0]``). The fabric must:
 
-- keep ``ahb_hsel`` low while ``rst_n`` is low
+- keep ``ahb_hsel`` low while ``rst_n`` is low, and, if HREADY comes from
+  another slave, select the engine only once ``ahb_hreadyout`` has risen
+  after a reset (it is low in reset and until the engine's first working
+  edge)
 - make only 32-bit accesses (any other size gets an ERROR response)
 - accept wait states, at least one on every access, and more on node-map,
   descriptor and count-table accesses and, after a reset, until the table walk
@@ -171,7 +176,11 @@ the chip must:
 - keep the network round trip below 4,096 cycles
 - keep ``TIMEOUT`` above the network round trip.
 
-After release the engine clears its node map and count tables in 256 cycles,
+The engine's reset ends a synchronizer delay after ``rst_n`` rises, at the
+edge that the `Gaur-BTE interface`_ gives in its section Reset, and
+``mc_rd_ready`` and ``ahb_hreadyout`` mark its first working edge. After
+release the engine clears its node map and count tables
+in 256 cycles,
 returns its ejection credit, and then ignores VC 1 traffic until 4,096 cycles
 after release (the quiet time). Responses to requests made before the reset
 arrive within one round trip, so the quiet time removes them only if the round
