@@ -69,17 +69,17 @@ sets ``ERROR.load_timeout``. Its tag is retired, and a reply that arrives for
 it later is dropped.
 
 A fence holds ``pb_req_ready`` low, and holds every request accepted after it,
-until its condition is met. It covers every earlier request to its node (to
-any node, for a global fence), loads and fetch-and-ops included. A request has
+until its condition is met. It covers every earlier request to its node (to any
+node, for a global fence), loads and fetch-and-ops included. A request has
 completed when the target has served it and its reply (load, fetch-and-op) or
 the write ack of the block write that carried it (store) has been counted.
 Block writes of a descriptor transfer count in the same way, for the node they
-go to. A node fence to an invalid node-map entry ends at once and
-sets ``ERROR.map``. A global fence ignores its address and never reads the node
-map. A fence that has waited ``TIMEOUT`` cycles for its completions ends and
-sets ``ERROR.fence_timeout``. Its completion count (the node's row of
-the count table, or the global completion count) is then set to the issue
-count that the fence sampled.
+go to. A node fence to an invalid node-map entry ends at once and sets
+``ERROR.map``. A global fence ignores its address and never reads the node map.
+A fence that has waited ``TIMEOUT`` cycles for its completions ends and sets
+``ERROR.fence_timeout``. Its completion count (the node's row of the count
+table, or the global completion count) is then set to the issue count that the
+fence sampled.
 
 ``TIMEOUT`` must be above the network round trip, the longest time from the
 injection of a request to the arrival of its reply or ack. The reset value
@@ -125,10 +125,10 @@ rt_ej_credit[1:0]      out    one pulse returns one flit of credit on that VC
 
 Flow control is by credit on each VC. The injection credit counters are zero
 after reset, and the router returns its buffer depth as credit pulses once the
-engine's reset has ended (see Reset). The engine has ``EJECT_DEPTH`` (8) flits of ejection buffer on each
-VC and returns them as eight pulses on each VC once the table walk has ended.
-Flits of different VCs may interleave on either port. Flits of one packet
-on one VC are contiguous on that VC.
+engine's reset has ended (see Reset). The engine has ``EJECT_DEPTH`` (8) flits
+of ejection buffer on each VC and returns them as eight pulses on each VC once
+the table walk has ended. Flits of different VCs may interleave on either port.
+Flits of one packet on one VC are contiguous on that VC.
 
 A node-map entry may name the engine's own route. The router then returns the
 packet on ``rt_ej_*``, and the engine serves it like any other incoming
@@ -165,7 +165,7 @@ their table, and for the table walk after a reset. Once the walk has ended,
 each of them ends within a bounded number of wait states, whatever the
 request pipeline and the network are doing. A node-map access takes the
 map's port ahead of lookups and bridge requests, a count-table read takes the
-table's port ahead of a count, and a descriptor access waits at most for one
+table's port ahead of an increment, and a descriptor access waits at most for one
 descriptor fetch of the block engine. ``ahb_hreadyout`` is low while the
 engine is in reset, as given under Reset.
 
@@ -230,9 +230,10 @@ with the error bit set (a reply with zero data, or a write ack) and sets
 ``ERROR.target_key``. The key is checked when the request reaches the head of
 the engine's receive queue, which can be some cycles before it is served. A
 write to ``NODE`` therefore applies to the requests that reach the head after
-it, and a request already waiting there is checked against the old key. A packet of a response type (reply, write ack) that
-arrives on VC 0 is discarded whole. Incoming requests are served from the end
-of the table walk after a reset.
+it, and a request already waiting there is checked against the old key. A
+packet of a response type (reply, write ack) that arrives on VC 0 is discarded
+whole. Incoming requests are served from the end of the table walk after a
+reset.
 
 Node map
 --------
@@ -339,15 +340,15 @@ the request pipeline holds for that cycle. Word 3 must be written last. A
 read returns the stored entry. A write to ``TRANSFER`` while a transfer is
 running is ignored.
 
-An open block that receives no further store is flushed after an idle time
-set by ``FLUSH_IDLE``. Its flush starts no earlier than ``FLUSH_IDLE`` cycles
-after the last store to it. With VC 0 free and in credit, its block write's
-header is on ``rt_inj_flit`` at most 5 x ceil(``FLUSH_IDLE`` / 4) + 12 cycles
-after that store was accepted. A new ``FLUSH_IDLE`` applies a few cycles after
-its write, to the blocks already open as well. With ``FLUSH_IDLE`` at 0 an open block stays
-open until it is full, until the free slots run low (the oldest open block is
-then flushed), or until a fence or a load or fetch-and-op to it flushes it. The engine has ``OPEN_BLOCKS`` slots
-(32 by default).
+An open block that receives no further store is flushed after an idle time set
+by ``FLUSH_IDLE``. Its flush starts no earlier than ``FLUSH_IDLE`` cycles after
+the last store to it. With VC 0 free and in credit, its block write's header is
+on ``rt_inj_flit`` at most 5 x ceil(``FLUSH_IDLE`` / 4) + 12 cycles after that
+store was accepted. A new ``FLUSH_IDLE`` applies a few cycles after its write,
+to the blocks already open as well. With ``FLUSH_IDLE`` at 0 an open block
+stays open until it is full, until the free slots run low (the oldest open
+block is then flushed), or until a fence or a load or fetch-and-op to it
+flushes it. The engine has ``OPEN_BLOCKS`` slots (32 by default).
 
 Timing at the ports
 -------------------
@@ -409,9 +410,9 @@ follows.
        issue count.
    * - A global fence and a running block transfer
      - The block engine injects no new block header from the time the fence
-       leaves the request pipeline to drain the open blocks until the cycle
-       after the fence ends, and the fence waits for the blocks issued
-       before.
+       reaches the end of the request pipeline, before it drains the open
+       blocks, until the cycle after the fence ends. The fence waits for the
+       blocks issued before.
    * - Loads and fetch-and-ops to different nodes
      - Responses return in issue order, whatever the order of the replies.
    * - Stores to different blocks
