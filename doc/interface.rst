@@ -159,15 +159,15 @@ or a write to a read-only register gets an ERROR response and changes
 nothing, ``ERROR`` included. An ERROR response follows one wait state with
 OKAY and then takes its two cycles.
 
-A register access has one wait state, and a write to words 0 to 2 of a
-node-map entry or a descriptor has two. The other table accesses wait for
-their table, and for the table walk after a reset. Once the walk has ended,
-each of them ends within a bounded number of wait states, whatever the
-request pipeline and the network are doing. A node-map access takes the
-map's port ahead of lookups and bridge requests, a count-table read takes the
-table's port ahead of an increment, and a descriptor access waits at most for one
-descriptor fetch of the block engine. ``ahb_hreadyout`` is low while the
-engine is in reset, as given under Reset.
+A register access has one wait state. Every table access waits for the table
+walk after a reset. After the walk, a write to words 0 to 2 of a node-map entry
+or a descriptor has two wait states, and the other table accesses wait for
+their table. Each of them then ends within a bounded number of wait states,
+whatever the request pipeline and the network are doing. A node-map access
+takes the map's port ahead of lookups and bridge requests, a count-table read
+takes the table's port ahead of an increment, and a descriptor access waits at
+most for one descriptor fetch and one node-map lookup of the block engine.
+``ahb_hreadyout`` is low while the engine is in reset, as given under Reset.
 
 Clock, reset and test (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
