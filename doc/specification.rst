@@ -14,9 +14,9 @@ nodes) has one engine.
 
 The engine is one flat block, ``gaur_bte``, in IHP SG13G2. It runs on one
 clock, ``clk``, at 7.14 ns (140 MHz), and holds 16 SRAM macros and the logic
-around them. The ports, registers, message formats and ordering outcomes that a user
-or a testbench sees are specified in the `Gaur-BTE interface`_, and what the
-chip around the block must provide is in the `Gaur-BTE integration notes`_.
+around them. The ports, registers, message formats and ordering outcomes that a
+user or a testbench sees are specified in the `Gaur-BTE interface`_, and what
+the chip around the block must provide is in the `Gaur-BTE integration notes`_.
 This document describes how the block is built.
 
 We deliver two revisions from one source. The base revision has no local-stride
@@ -200,7 +200,7 @@ Timing structures
 
 Cycle 4 decides a store's hit or allocation in one cycle, and every handshake
 between units in it starts from flops, so that no path chains deep logic
-across units. The mapper and the coalescer carry these registers for it:
+across units. The units carry these registers for it.
 
 - The mapper registers the walk flags inside, so its walk ends one cycle after
   ``init_walk`` falls. Bridge inputs reach their flops through one multiplexer,
@@ -362,14 +362,15 @@ completed. Sampling, rather than waiting for the counts to be equal, keeps a
 running block transfer to the same node from starving the fence.
 
 Completions from different nodes can return out of order, so a global fence
-that compared against a sample could count an ack for a later block in place
-of an earlier one. The block engine therefore injects no new block header
-while ``fence_global_hold`` is high, and the fence compares against the live
-count. The hold is one coalescer flop. It rises on the edge that brings a
-global fence to cycle 4, before the fence drains the open blocks, and falls on
-the edge after the fence ends. In the block engine it gates only the valid of
-a header leaving the output register, one gate. The bridge and the coalescer issue nothing in
-that time, because cycle 4 is held and every open block has been flushed.
+that compared against a sample could count an ack for a later block in place of
+an earlier one. The block engine therefore injects no new block header while
+``fence_global_hold`` is high, and the fence compares against the live count.
+The hold is one coalescer flop. It rises on the edge that brings a global fence
+to cycle 4, before the fence drains the open blocks, and falls on the edge
+after the fence ends. In the block engine it gates only the valid of a header
+leaving the output register, one gate. The bridge and the coalescer issue
+nothing in that time, because cycle 4 is held and every open block has been
+flushed.
 
 A fence that waits ``TIMEOUT`` cycles after its sample also ends, unless
 ``TIMEOUT`` is 0, which turns the timeout off. Its completion count (the node's
@@ -508,17 +509,18 @@ Network interface
 Injection has one output register set (``rt_inj_valid``, ``rt_inj_flit``,
 ``rt_inj_vc``, ``rt_inj_tail``) and one credit counter per VC. A flit leaves
 only with a credit of its VC. The counters are 8 bits wide, reset to zero and
-count the router's credit pulses. VC 1 (replies and acks) goes first when it has credit,
-except in the cycle after a VC 1 flit that left a VC 0 flit waiting with
-credit, so VC 0 is never starved. On VC 0 the arbiter chooses at packet
-boundaries. It gives short requests priority, announced a cycle ahead by
+count the router's credit pulses. VC 1 (replies and acks) goes first when it
+has credit, except in the cycle after a VC 1 flit that left a VC 0 flit waiting
+with credit, so VC 0 is never starved. On VC 0 the arbiter chooses at packet
+boundaries. It gives short requests priority, announced from flops by
 ``short_soon``, and otherwise alternates between the coalescer and the block
 engine. The VC 0 credit flag and the VC 1 precedence are decided a cycle ahead
 into flops, so ``short_ready`` and ``reply_ready`` depend only on flops and
-``reply_valid``, and the flit select starts from registers. Flits of the two VCs may interleave, and
-the flits of one packet stay contiguous on their VC. Each VC 0 header that
-leaves produces one issue event for the count table, registered, in the next
-cycle. No VC 0 flit is buffered between a source and the injection register.
+``reply_valid``, and the flit select starts from registers. Flits of the two
+VCs may interleave, and the flits of one packet stay contiguous on their VC.
+Each VC 0 header that leaves produces one issue event for the count table,
+registered, in the next cycle. No VC 0 flit is buffered between a source and
+the injection register.
 
 Ejection data is registered once at the east edge. VC 0 flits go into a buffer
 of ``EJECT_DEPTH`` (8) flits, and a credit pulse returns when a flit leaves it.
@@ -572,16 +574,16 @@ Reset and initialization
 ``rst_n`` resets the engine alone while the other nodes run. The flops are
 reset asynchronously, and the release passes through a two-stage synchronizer
 (``reset_sync``) whose second stage is the internal reset of every other flop.
-No flop leaves reset before that stage, so the engine starts as one on the
-edge after it, and ``ahb_hreadyout`` and ``mc_rd_ready``, reset low, rise on
-that first working edge. The `Gaur-BTE interface`_ numbers these edges in its
-section Reset. The SRAMs are not reset. The router port, the memory controller and the
-processor bridge are reset with ``rst_n``, as required in the
-`Gaur-BTE integration notes`_. Their reset drops a partial packet, zeroes the
-credit that the router holds for this port, empties the controller's queue and
-cancels the bridge's outstanding loads and fetch-and-ops. The AHB fabric keeps
-``ahb_hsel`` low during reset. While ``rst_n`` is low every valid, ready and
-credit output is low, so no port accepts a transfer.
+No flop leaves reset before that stage, so the engine starts as one on the edge
+after it, and ``ahb_hreadyout`` and ``mc_rd_ready``, reset low, rise on that
+first working edge. The `Gaur-BTE interface`_ numbers these edges in its
+section Reset. The SRAMs are not reset. The router port, the memory controller
+and the processor bridge are reset with ``rst_n``, as required in the `Gaur-BTE
+integration notes`_. Their reset drops a partial packet, zeroes the credit that
+the router holds for this port, empties the controller's queue and cancels the
+bridge's outstanding loads and fetch-and-ops. The AHB fabric keeps ``ahb_hsel``
+low during reset. While ``rst_n`` is low every valid, ready and credit output
+is low, so no port accepts a transfer.
 
 The minimum length of ``rst_n`` is 16 cycles of a running ``clk``. The engine
 itself needs only the two synchronizer edges. The rest covers the neighbours
@@ -963,8 +965,8 @@ the base exactly.
 Size
 ----
 
-The block is flat. At its size it routes on one machine, and a partition would add abstracts, flat timing and a shared IR
-budget without a gain.
+The block is flat. At its size it routes on one machine, and a partition
+would add abstracts, flat timing and a shared IR budget without a gain.
 
 =============================================  ===============
 unit                                           cells (estimate)
