@@ -117,7 +117,6 @@ module store_coalescer
   logic [SLOTS-1:0] open_match;
   logic             any_match;
   logic             open_hit;
-  logic [4:0]       match_index;
 
   // REQUEST DECODE
   logic             is_store;
@@ -139,7 +138,10 @@ module store_coalescer
   logic [SLOTS-1:0] word_write;
   logic [SLOTS-1:0] block_full;
   logic             store_done;
-  logic [4:0]       write_slot;
+  logic             store_write;     // a store took its slot in cycle 4
+  logic [2:0]       store_word;
+  logic [63:0]      store_data;
+  logic             store_clock;
   logic             data_write;
   logic [7:0]       data_write_row;
   logic [63:0]      data_wdata;
@@ -281,7 +283,6 @@ module store_coalescer
 
   assign any_match = |match;
   assign open_hit = |open_match;
-  assign match_index = slot_index(match);
 
   // MERGE OR ALLOCATE
   // The free slot is chosen a cycle ahead, so a miss is the reduce and one AND.
@@ -291,7 +292,6 @@ module store_coalescer
   assign word_write = merge | allocate;
   assign store_done = allocate_go || (store_request && open_hit);
   assign full_mark = merge & block_full;
-  assign write_slot = any_match ? match_index : next_free_index;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic        tag_clock;
@@ -391,24 +391,42 @@ module store_coalescer
   end
 
   // DATA WRITE
-  // Address and data are registered, so the macro write lands on the following edge.
-  clock_gate u_wdata_gate (
+  // The store's slot is taken from touched_last, registered beside the slots,
+  // and encoded in the next cycle, so the compare need not reach the macro's
+  // address register in its own cycle. Address and data are then registered
+  // for the macro, which writes two edges after cycle 4. A flush reads the
+  // block at least two edges after that.
+  clock_gate u_store_gate (
     .clk     (clk),
     .enable  (map_valid && is_store),
+    .scan_en (scan_en),
+    .gclk    (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
+    store_data <= map_data;
+    store_word <= map_addr[2:0];
+  end
+
+  clock_gate u_wdata_gate (
+    .clk     (clk),
+    .enable  (store_write),
     .scan_en (scan_en),
     .gclk    (wdata_clock)
   );
 
   always_ff @(posedge wdata_clock) begin
-    data_wdata <= map_data;
-    data_write_row <= {write_slot, map_addr[2:0]};
+    data_wdata <= store_data;
+    data_write_row <= {slot_index(touched_last), store_word};
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      store_write <= 1'b0;
       data_write <= 1'b0;
     end else begin
-      data_write <= store_done;
+      store_write <= store_done;
+      data_write <= store_write;
     end
   end
 
