@@ -1075,6 +1075,11 @@ is at the slow corner with placement parasitics.
      - 30 of 30 (one proved equivalent, two set aside by rule), control
        20 of 20
      - sign-off's mutants check on the RTL of c556a7b
+   * - Mutants caught by the bench, later draw
+     - 29 caught, one proved equivalent, two set aside by rule, and one
+       survivor (bit 3 of the coalescer's allocation-order link of slot 12
+       stuck at 0), control 20 of 20, which the check passes
+     - CI run on the RTL of 233ec95
 
 Not yet measured:
 
