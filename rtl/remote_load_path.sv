@@ -367,8 +367,8 @@ module remote_load_path
   logic        received_last;
   logic [7:0]  received_last_tag;
   logic        received_last_error;
-  logic [15:0] lookup_arrived;
-  logic [15:0] lookup_failed;
+  logic [1:0]  lookup_arrived;       // following tag's bits, if it is two or one after
+  logic [1:0]  lookup_failed;
   logic        arrived_following;
   logic        failed_following;
   logic        receive_current;
@@ -418,13 +418,15 @@ module remote_load_path
     end
   end
 
-  // the following tag is two after the head of the lookup cycle if the head retired then
-  assign lookup_arrived = retired_last ? far_arrived : near_arrived;
-  assign lookup_failed = retired_last ? far_failed : near_failed;
+  // The following tag is two after the head of the lookup cycle if the head
+  // retired then. Both group selects are made first, so the registered retire
+  // selects between two bits only.
+  assign lookup_arrived = {|(far_arrived & following_group), |(near_arrived & following_group)};
+  assign lookup_failed = {|(far_failed & following_group), |(near_failed & following_group)};
 
   always_comb begin
-    arrived_following = |(lookup_arrived & following_group);
-    failed_following = |(lookup_failed & following_group);
+    arrived_following = retired_last ? lookup_arrived[1] : lookup_arrived[0];
+    failed_following = retired_last ? lookup_failed[1] : lookup_failed[0];
     if (received_last && received_last_tag == head_following) begin
       failed_following = arrived_following ? failed_following : received_last_error;
       arrived_following = 1'b1;
