@@ -10,15 +10,21 @@ eased. A second review of the architecture found five more cases (S1 to S5),
 which were fixed the same way.
 
 Bench tests are named by their ``+test=`` argument to the testbench. Flow
-results are recorded under ``runs/``. A row says "to be run" until its test or
-run has passed, and then gives the result.
+results are recorded under ``runs/``, and runs are named as there. A result
+says what has run and what it gave, and "to be run" for the part that has not
+run yet. The bench results are those of the sign-off bench in the CI run on the
+RTL of 233ec95, where all twelve runs pass. The model results are those given
+in the `Protocol and count-table models`_, where a fault is a design rule
+switched off in the model.
+
+.. _Protocol and count-table models: models.rst
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 24 7 24 18 22
 
    * - ID
      - Failing case
@@ -39,7 +45,7 @@ First review
      - ``+test=fence`` (stores to node 5, fence, flag store to node 6, node 5
        delayed by the network model, and a load waiting for VC 0 credit),
        protocol model
-     - to be run
+     - ``+test=fence`` passes. The protocol model passes its order check.
    * - R2
      - With address, read capture and sum registered, a read at edge e writes
        at e+3. Headers to nodes 7, 9, 9, 7 in consecutive cycles make the
@@ -51,7 +57,9 @@ First review
        relies on a same-row write on the same edge.
      - ``+test=fence`` (headers, then replies and acks, from routes 7, 9, 9, 7
        in consecutive cycles), count-table pipeline model
-     - to be run
+     - ``+test=fence`` passes, with increments of one route 1 to 4 cycles apart
+       on issue and on completion. The count-table model passes, and
+       catches the fault of two-deep forwarding (route 7 ends one low).
    * - R3
      - With 32 blocks open, store 33 misses and its word is written into the
        victim's rows before the victim's message has read them, so wrong data
@@ -64,7 +72,8 @@ First review
        read. A store with no free slot stalls.
      - ``+test=coalesce`` (scatter over more than 32 blocks under injection
        stalls, a store and a load to the evicted block)
-     - to be run
+     - ``+test=coalesce`` passes. The protocol model passes, and catches the
+       fault of a store that passes a flushing block.
    * - R4
      - The tag held the route and block address only. The node map cannot be
        read by route at flush time, so the block write went out with a wrong
@@ -73,7 +82,7 @@ First review
      - The tag holds route, key and block address (42 bits), all compared.
      - ``+test=coalesce`` (two node-map entries to one node with different
        keys, checked by the target's key check)
-     - to be run
+     - ``+test=coalesce`` passes.
    * - R5
      - A swap on a lock word reads 1. During the controller's read latency the
        receive staging writes the releasing 0 from another node, the swap then
@@ -83,7 +92,7 @@ First review
        port grants no write from any requester.
      - ``+test=target`` (a fetch-and-op and a block write to one word, reads
        stalled long by the controller model)
-     - to be run
+     - ``+test=target`` passes at seeds 4 and 12.
    * - R6
      - A reset of the engine alone lost the credit of flits arriving during
        it, left a partial packet in the router, let a reply from before the
@@ -98,7 +107,8 @@ First review
      - ``+test=reset`` (alone and in mid-traffic, at 16 cycles, from a random
        state, stale replies after release, an access on every port in the
        first cycle after release)
-     - to be run
+     - ``+test=reset`` passes at seed 6 from a random start state and at
+       seed 10. Credit pulses on the edge that ends the reset are ignored.
    * - R7
      - SRAM address and data hold is 0.85 to 1.03 ns at slow. A flop's 0.35 ns
        clock-to-output misses it by 0.4 to 0.8 ns on every driven macro input,
@@ -109,7 +119,10 @@ First review
        repair the rest.
      - hold slack at slow and fast in the first routed sign-off run, delay
        cell count in its run record
-     - to be run
+     - Trial on an earlier placement. The tree led the macros by 0.57 ns at
+       slow and 0.34 ns at fast, and hold repair put 158 delay cells at macro
+       inputs, all in the channels (0.62 ns, 0.39 ns and 142 cells in a second
+       trial). Hold at both corners on the routed design: to be run.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -120,7 +133,10 @@ First review
        51%.
      - density by region at first placement and global-route overflow, in
        ``runs/``
-     - to be run
+     - At first placement the open regions are at 52.1% and the channels at
+       52.7%, not the planned 40%, and both at 59.8% in the CI run on 233ec95.
+       The first global route overflowed (see R15). Densities with the delay
+       cells of a routed design: to be run.
    * - R9
      - A load between two 32-bit AHB writes of a node-map entry got the new
        route with the old base.
@@ -129,7 +145,7 @@ First review
        request pipeline holds.
      - ``+test=config`` (an entry rewritten under a stream of loads, with
        words 0 to 2 alone and then the commit)
-     - to be run
+     - ``+test=config`` passes.
    * - R10
      - Sequential stores fill a block every 8 cycles but injection drains one
        every 9, so sustained stores run at 8 per 9 cycles, and acks and
@@ -139,7 +155,8 @@ First review
      - The figures are defined as a 256-load burst (1.0 cycle) and a
        sustained full-block store stream with VC 1 idle (9.0 cycles).
      - ``+test=workload``, which prints both figures
-     - to be run
+     - ``+test=workload`` passes and prints 1.0 and 9.0 cycles, and a load
+       reaches ``rt_inj_flit`` in 5 cycles.
    * - R11
      - The clock plan counted 30 macro clock pins where the macros have 26,
        and the floorplan gave the descriptor macro a slot narrower than its
@@ -147,7 +164,9 @@ First review
      - minor
      - Both corrected. Every slot is its macro's LEF width plus at least 5 um.
      - floorplan check in CI
-     - to be run
+     - The floorplan check's macro tests pass in the CI run on 233ec95 (every
+       macro group in its planned place, pins facing channels of 60 to 63
+       um). The check as a whole fails there on utilization (see R14).
    * - R12
      - Stacked pairs met back to back. Metal2 of the two macros came 0.06 um
        apart (rule 0.21 um) at over 1,000 places, and Metal4 supply stripes of
@@ -155,7 +174,8 @@ First review
      - serious
      - Every macro edge stands at least 5 um from the next on both axes.
      - DRC and LVS in the first full sign-off run, floorplan check in CI
-     - to be run
+     - The closest macro edges stand 6.67 um apart in the CI run on 233ec95.
+       DRC and LVS: to be run.
    * - R13
      - The memory-port region held the port, arbiter and base address
        generators. The final revision's 8% of logic (about 0.057 mm2) took it
@@ -165,7 +185,9 @@ First review
        with a partial placement blockage that the final removes.
      - region density at base placement, then the final's placement in the
        same outline, in ``runs/``
-     - to be run
+     - The memory-port region is at 28.5% at first placement and 32.8% in the
+       CI run on 233ec95, with a 0.107 mm2 reserve. The final revision's
+       placement: to be run.
    * - R14
      - The sign-off tool's utilization counts the macros and reads far above
        the 49% of our definition, which itself rises by 15 to 20% after the
@@ -175,7 +197,9 @@ First review
        placement) are coded in the project's utilization script, which prints
        the tool's figure beside it.
      - utilization script in CI
-     - to be run
+     - The script reports 49.2% by our definition and 70.8% as the sign-off
+       tool counts it in run ci-placement, and 56.0% and 74.6% in the CI run
+       on 233ec95, where the check fails its 49% target.
    * - R15
      - The listed north-south corridors were closed by the staging row, the
        count tables and the descriptors.
@@ -183,14 +207,17 @@ First review
      - The specification describes the jogging path, and the clock trunk and
        global nets follow it.
      - congestion map of the first global route, in ``runs/``
-     - to be run
+     - The first global route asked for 105% of capacity, with Metal4 at 123%
+       over the corridors. Scan chains stitched by strips brought the trial
+       route to 53% on Metal4 and 5.86 m of wire (run scan-strips). A global
+       route with the clock tree on that placement: to be run.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 24 7 24 18 22
 
    * - ID
      - Failing case
@@ -212,7 +239,9 @@ Second review
        order.
      - ``+test=fence`` (a global fence while a transfer to a fast node runs
        and acks from a slow node are out), protocol model
-     - to be run
+     - ``+test=fence`` passes, with a transfer started while a global fence
+       waits on a slow node. The protocol model passes, and catches the fault
+       of a missing hold.
    * - S2
      - After an engine reset the bridge still waits for loads issued before
        it, and pairs the first new responses with them.
@@ -221,7 +250,7 @@ Second review
        cancels its outstanding loads and fetch-and-ops.
      - ``+test=reset``, whose bridge model drops its outstanding requests on
        reset and checks that no response appears for them
-     - to be run
+     - ``+test=reset`` passes.
    * - S3
      - A node that is reset never answers the requests it had received, so
        loads and fences on its peers wait forever.
@@ -233,7 +262,7 @@ Second review
        round trip.
      - ``+test=timeout`` (a lost reply, a reply after the timeout, a lost ack
        under a node fence and then a global fence)
-     - to be run
+     - ``+test=timeout`` passes.
    * - S4
      - A transfer started during the quiet time gets its acks dropped, so its
        completions never arrive and a later fence hangs.
@@ -242,7 +271,7 @@ Second review
        AHB table writes are accepted once the walk has ended.
      - ``+test=timeout`` (a transfer started inside the quiet time is
        ignored)
-     - to be run
+     - ``+test=timeout`` passes.
    * - S5
      - A request accepted in the cycle after a fence, waiting in the skid
        buffer, could pass the fence while it waits for its counts.
@@ -251,4 +280,4 @@ Second review
        it ends.
      - ``+test=fence`` (a swap right behind a node fence, a load right behind
        a global fence)
-     - to be run
+     - ``+test=fence`` passes.

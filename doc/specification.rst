@@ -1025,22 +1025,24 @@ is at the slow corner with placement parasitics.
    * - Cells, ``OPEN_BLOCKS`` 20, before scan
      - 24,822 cells, 7,833 flops, 560,936 um2
      - first synthesis
-   * - Cells after two request-side timing rounds, before scan
-     - 30,548 cells, 9,498 flops, 689,864 um2
-     - ``make synth`` on the RTL of c16f5fd
+   * - Cells after the timing rounds, before scan
+     - 31,085 cells, 10,031 flops, 714,487 um2
+     - CI run on the RTL of 233ec95
    * - Standard-cell area, scan-inserted netlist at placement
-     - 764,282 um2
-     - ci-placement
+     - 868,537 um2
+     - CI run on the RTL of 233ec95
    * - Die and core
      - die 1,968.00 x 1,409.94 um (1.396:1), core 1,961.28 x 1,402.38 um
      - ci-placement
    * - Utilization, base
-     - 49.2% by our definition, 70.8% as the sign-off tool counts it
-     - ci-placement
+     - 49.2% by our definition and 70.8% as the sign-off tool counts it,
+       then 56.0% and 74.6%
+     - ci-placement, then the CI run on the RTL of 233ec95
    * - Density by region after global placement
      - open regions 52.1%, channels 52.7%, memory-port region 28.5% with a
-       reserve of 0.107 mm2
-     - first placement
+       reserve of 0.107 mm2, then 59.8%, 59.8% and 32.8% with the same
+       reserve
+     - first placement, then the CI run on the RTL of 233ec95
    * - Global-route demand, old scan order, with the clock tree
      - 105% of capacity (Metal4 123%), overflow 259,246, 9.42 m of wire
      - first global route
@@ -1057,11 +1059,11 @@ is at the slow corner with placement parasitics.
        of those in the channels
      - clock tree trials, as above
    * - Placed setup WNS at slow, after setup repair
-     - -5.06 ns, then -2.35 ns
-     - ci-placement, scan-strips
+     - -5.06 ns, then -2.35 ns, then -1.01 ns (TNS -42.6 ns)
+     - ci-placement, scan-strips, then the CI run on the RTL of 233ec95
    * - Scan chains
-     - 8 chains of 1,187 to 1,188 flops
-     - placement of the RTL of c16f5fd, restitched by scan-strips
+     - 8 chains of 1,253 to 1,254 flops
+     - CI run on the RTL of 233ec95
    * - ``request_interval_cycles``, ``block_interval_cycles``
      - 1.0 and 9.0
      - bench, ``+test=workload``
@@ -1080,6 +1082,12 @@ is at the slow corner with placement parasitics.
        survivor (bit 3 of the coalescer's allocation-order link of slot 12
        stuck at 0), control 20 of 20, which the check passes
      - CI run on the RTL of 233ec95
+
+The timing rounds added about 1,400 flops, and the base now fills the core to
+the final revision's limit of 56% by our definition, where the plan put it at
+49%. The CI run's floorplan check fails on that figure. Since the outline is
+fixed from the base's measured area at RTL freeze, it will be sized again
+then.
 
 Not yet measured:
 
