@@ -240,8 +240,9 @@ Second review
      - ``+test=fence`` (a global fence while a transfer to a fast node runs
        and acks from a slow node are out), protocol model
      - ``+test=fence`` passes, with a transfer started while a global fence
-       waits on a slow node. The protocol model passes, and catches the fault
-       of a missing hold.
+       waits on a slow node. A fence start in the same cycle as a block
+       header is exercised only by chance. The protocol model passes, and
+       catches the fault of a missing hold.
    * - S2
      - After an engine reset the bridge still waits for loads issued before
        it, and pairs the first new responses with them.
