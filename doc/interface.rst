@@ -366,7 +366,7 @@ first event is on the ports.
        fetch-and-op is on ``rt_ej_flit``, and ``pb_rsp_ready`` is high
      - Its response is offered on ``pb_rsp_valid`` in cycle c + 8.
    * - A VC 0 header is on ``rt_inj_flit``
-     - ``GLOBAL_COUNTS`` counts the issue from cycle c + 2.
+     - ``GLOBAL_COUNTS`` counts the issue from cycle c + 1.
    * - The header of a counted reply or ack is on ``rt_ej_flit``
      - ``GLOBAL_COUNTS`` counts the completion from cycle c + 6.
 
