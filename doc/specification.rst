@@ -518,9 +518,9 @@ engine. The VC 0 credit flag and the VC 1 precedence are decided a cycle ahead
 into flops, so ``short_ready`` and ``reply_ready`` depend only on flops and
 ``reply_valid``, and the flit select starts from registers. Flits of the two
 VCs may interleave, and the flits of one packet stay contiguous on their VC.
-Each VC 0 header that leaves produces one issue event for the count table,
-registered, in the next cycle. No VC 0 flit is buffered between a source and
-the injection register.
+Each VC 0 header that leaves produces one issue event for the count table, from
+a register, in the cycle in which the header is on ``rt_inj_flit``. No VC 0
+flit is buffered between a source and the injection register.
 
 Ejection data is registered once at the east edge. VC 0 flits go into a buffer
 of ``EJECT_DEPTH`` (8) flits, and a credit pulse returns when a flit leaves it.
