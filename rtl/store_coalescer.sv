@@ -153,7 +153,6 @@ module store_coalescer
   logic             short_blocked;   // waited last cycle on a slot or a tag
   logic             short_done;
   (* keep *) logic  short_final;     // the flit that ends the request is offered
-  (* keep *) logic  done_here;       // the request ends without the network interface
   logic             error_taken;
   logic [2:0]       short_type;
   logic [63:0]      short_header;
@@ -526,10 +525,17 @@ module store_coalescer
     end
   end
 
-  // short_ready comes late from the network interface, so it enters the
-  // handshake in the last gate.
-  assign done_here = store_done || store_error || error_taken || fence_error || fence_finish;
-  assign map_ready = done_here || short_done;
+  // map_ready is written out so that the compare's any_match and open_hit,
+  // the latest inputs, enter it in the last two gates, and the terms that do
+  // not wait for the compare are kept apart.
+  (* keep *) logic ready_early;      // ends without the compare
+  (* keep *) logic ready_on_miss;    // ends if no slot matches
+  logic            short_go;         // the short flit would leave
+
+  assign short_go = short_soon && short_tail && short_ready;
+  assign ready_early = store_error || error_taken || fence_error || fence_finish || (short_go && operand_phase);
+  assign ready_on_miss = (store_request && next_free_valid) || (short_go && tag_available);
+  assign map_ready = ready_early || (store_request && open_hit) || (ready_on_miss && !any_match);
 
   // FENCE SEQUENCER
   // The fence flushes its blocks and waits until they are free, the block in the
