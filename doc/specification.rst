@@ -1008,9 +1008,10 @@ a row with their deferred register, which the bench alone checks.
 Measured figures
 ----------------
 
-Each figure names the run that gave it. The placements and global routes were
-made on the RTL of their time, before or during the timing rounds, and timing
-is at the slow corner with placement parasitics.
+Each figure names the run that gave it. Every run used the RTL of its time,
+so the earlier runs predate the timing rounds. Timing is at the slow corner
+with placement parasitics. The CI run on 233ec95 is the latest, made with
+``make ci`` on that commit.
 
 .. list-table::
    :header-rows: 1
