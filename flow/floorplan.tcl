@@ -8,10 +8,11 @@ set block [ord::get_db_block]
 
 # OUTLINE
 # Utilization counts the standard cells of the scan-inserted netlist at
-# placement over the core less the macros and the keep-out. The figures below
-# were measured at the first synthesis of the full design and size the core
-# for 49% at 1.4:1; the outline stays fixed for both revisions.
-set cell_area 758895.0                   ;# um2, scan inserted, OPEN_BLOCKS 32
+# placement over the core less the macros and the keep-out. The cell area was
+# measured at the placement of the full design after the first timing rounds
+# of the RTL (10,031 flops) and sizes the core for 49% at 1.4:1. The outline
+# is fixed for both revisions at RTL freeze.
+set cell_area 868537.0                   ;# um2, scan inserted, OPEN_BLOCKS 32
 set macro_area 1184110.0                 ;# um2, 16 macros from their LEFs
 set keepout 120.0                        ;# um, south-east corner
 set target_utilization 0.49
