@@ -199,7 +199,8 @@ First review
      - utilization script in CI
      - The script reports 49.2% by our definition and 70.8% as the sign-off
        tool counts it in run ci-placement, and 56.0% and 74.6% in the CI run
-       on 233ec95, where the check fails its 49% target.
+       on 233ec95, where the check fails its 49% target. The outline has
+       since been sized again for 49%. A placement in it: to be run.
    * - R15
      - The listed north-south corridors were closed by the staging row, the
        count tables and the descriptors.

@@ -1032,7 +1032,7 @@ with placement parasitics. The CI run on 233ec95 is the latest, made with
    * - Standard-cell area, scan-inserted netlist at placement
      - 868,537 um2
      - CI run on the RTL of 233ec95
-   * - Die and core
+   * - Die and core, first outline
      - die 1,968.00 x 1,409.94 um (1.396:1), core 1,961.28 x 1,402.38 um
      - ci-placement
    * - Utilization, base
@@ -1084,11 +1084,12 @@ with placement parasitics. The CI run on 233ec95 is the latest, made with
        stuck at 0), control 20 of 20, which the check passes
      - CI run on the RTL of 233ec95
 
-The timing rounds added about 1,400 flops, and the base now fills the core to
-the final revision's limit of 56% by our definition, where the plan put it at
-49%. The CI run's floorplan check fails on that figure. Since the outline is
-fixed from the base's measured area at RTL freeze, it will be sized again
-then.
+The timing rounds added about 1,400 flops, and in the first outline the base
+filled the core to the final revision's limit of 56% by our definition, where
+the plan put it at 49%. The CI run's floorplan check failed on that figure.
+The outline has since been sized again from the same area for 49%, with a core
+of 2,039.52 x 1,459.08 um and a die of 2,046.24 x 1,466.64 um (commit
+c9312a4). No placement in the new outline has been measured yet.
 
 Not yet measured:
 
