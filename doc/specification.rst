@@ -234,7 +234,9 @@ tag (route 8, key 8 and block address 26 bits), 8 word-valid bits and a state,
 all in flops. The key is part of the tag because the node map cannot be read by
 route when the block is flushed. The block data sits in the two
 ``sram_2p_256x32``, at row ``slot * 8 + word``. With fewer than 32 slots, the
-rows of the missing slots stay unused.
+rows of the missing slots stay unused. A store's data is written into the
+macros two edges after cycle 4, and a flush reads the block no earlier than two
+edges after its last write, so the read never meets the write.
 
 A store's tag is compared against every slot that is open or flushing, 32 x 42
 bits. To let back-to-back stores to one block merge, hit or allocate is decided
