@@ -16,7 +16,20 @@ first synthesis, 20 blocks  synthesis   none      none       none       none    
 first placement             placement   -12.34    -11,805.9  -0.72      not run   not run  758,895
 ci-placement                placement   -5.06     -3,379.9   -0.73      not run   not run  764,282
 scan-strips                 placement   -2.35     -456.6     not run    41,500*   not run  not run
+ci-233ec95                  placement   -1.01     -42.6      -0.73      not run   not run  868,537
+outline-2                   placement   -1.20     -51.9      -0.72      not run   not run  868,537
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`.
 The starred overflow is a trial global route before the clock tree.
+
+Run ``ci-233ec95`` is ``make ci`` on commit 233ec95 in a clean worktree,
+after the request-side and network-side timing rounds: 31,085 cells and
+10,031 flops at ``OPEN_BLOCKS`` 32, the nearest setting to the planned 31,000
+cells. Its floorplan check failed, since the added registers filled 56.0% of
+the old outline by our definition. Run ``outline-2`` is the same netlist in
+the outline re-sized from that area (core 2,039.52 x 1,459.08 um, die
+2,046.24 x 1,466.64 um): 48.9% by our definition, 69.0% as sign-off counts
+it, with region densities of 52.2% (open), 53.2% (channels) and 28.0%
+(memory port). Placement varies by a few hundred picoseconds between such
+runs.

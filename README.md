@@ -6,11 +6,12 @@ loads, word stores, fetch-and-ops and fences into network messages, serves the
 same requests arriving from other nodes against local memory, and moves
 descriptor-driven 64-byte blocks between local memory and the network. It is
 one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
-28,000 cells and 16 SRAM macros.
+31,000 cells and 16 SRAM macros.
 
 ![Placed base revision](runs/placed_base.png)
 
-The picture is the placed base revision (run `ci-placement` below): SRAMs in
+The picture is the placed base revision (run `ci-placement`, before the
+outline was re-sized): SRAMs in
 grey, logic in blue, buffers in orange. The empty corner at the south-east is
 the keep-out of the chip's process and temperature monitor, and the lighter
 area above it is the reserve for the final revision's stride logic.
@@ -22,11 +23,12 @@ area above it is the reserve for the final revision's stride logic.
 | request interval, 256-load burst | 1.0 cycle | 1.0 | bench `test=workload` |
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | bench `test=workload` |
 | remote load to injection port | at most 5 cycles | 5 | bench `test=workload` |
-| cells (planned 31,000, limit 62,000) | about 31,000 | 27,772 at `OPEN_BLOCKS` 32 | `make synth` |
-| utilization, base | 49% | 49.2% by our definition, 70.8% as sign-off counts | `make place-check` |
-| outline | 1.4:1 with 120 x 120 um keep-out | die 1,968.00 x 1,409.94 um (1.396:1) | `make floorplan` |
-| setup at the slow corner, placed | WNS no worse than -0.36 ns | -5.06 ns | `make place`, `ci-placement` |
-| scan | 8 chains of equal length | 8 chains of 1,094 to 1,095 flops | `make place-check` |
+| cells (planned 31,000, limit 62,000) | about 31,000 | 31,085 at `OPEN_BLOCKS` 32, 10,031 flops | `ci-233ec95` |
+| utilization, base | 49% | 48.9% by our definition, 69.0% as sign-off counts | `outline-2` |
+| outline | 1.4:1 with 120 x 120 um keep-out | die 2,046.24 x 1,466.64 um (1.395:1), core 2,039.52 x 1,459.08 um | `outline-2` |
+| setup at the slow corner, placed | WNS no worse than -0.36 ns | -1.20 ns | `outline-2` |
+| scan | 8 chains of equal length | 8 chains of 1,253 to 1,254 flops | `outline-2` |
+| bench coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.65% lines, 99.03% branches; 30 of 30, 20 of 20 | sign-off coverage and mutants on c556a7b (one survivor in the draw of 233ec95, see doc/design_review.rst) |
 | clock, hold, routing, DRC, LVS, IR drop | met at sign-off | not run yet | |
 
 Every figure comes from the runs recorded in [runs/](runs/runs.rst). The design
