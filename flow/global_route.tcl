@@ -36,13 +36,14 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 
-# Setup repair runs in rounds and stops after 10 minutes, or when a round
-# gains less than 10 ps of WNS and 1% of TNS, as after the tree.
+# Setup repair runs in rounds on the worst 5% of the violating endpoints and
+# stops after 10 minutes, or when a round gains less than 10 ps of WNS and 1%
+# of TNS, as after the tree.
 set repair_start [clock seconds]
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 while {[clock seconds] - $repair_start < 600} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin 0.0 -repair_tns 5 -skip_last_gasp -verbose
   set gain [expr {[worst_slack -max] - $wns}]
   set tns_gain [expr {$tns < 0 ? ([total_negative_slack -max] - $tns) / -$tns : 0}]
   set wns [worst_slack -max]
