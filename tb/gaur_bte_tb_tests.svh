@@ -500,9 +500,139 @@
   endtask
 
   // COALESCER
+  function automatic logic [33:0] block_where(int index, int offset);
+    logic [28:0] address;
+    address = node_map[index][60:32] + 29'(offset);
+    return {node_map[index][15:8], address[28:3]};
+  endfunction
+
+  // no block write and an empty network for 100 cycles
+  task automatic wait_blocks_settled(input string what);
+    int     count;
+    longint start;
+    longint quiet_since;
+    count = block_header_where.size();
+    start = cycle;
+    quiet_since = cycle;
+    while (cycle - quiet_since < 100) begin
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: block writes still leaving after %0d cycles", what, cycle - start));
+        return;
+      end
+      if (block_header_where.size() != count || !network_idle()) begin
+        count = block_header_where.size();
+        quiet_since = cycle;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Crowding must flush the oldest open block. Loads to blocks in the middle
+  // of the allocation order flush those alone and free their slots out of
+  // order, so every round links the slots in another order.
+  task automatic crowding_order(input int rounds);
+    logic [33:0] open_blocks [$];
+    logic [39:0] open_addresses [$];
+    int          next_block;
+    next_block = 0;
+    ahb_write(REG_FLUSH_IDLE, 32'd0);
+    drain("crowding order");
+
+    for (int round = 0; round < rounds; round++) begin
+      int first;
+      int opened;
+      int stores;
+      int sent;
+      int loads;
+
+      // open more blocks than the slots hold
+      first = block_header_where.size();
+      opened = open_blocks.size();
+      stores = round == 0 ? 64 : 4 + random_below(12);
+      for (int i = 0; i < stores; i++) begin
+        int index;
+        int offset;
+        index = 1 + random_below(7);
+        offset = 20000 + 8 * next_block + random_below(8);
+        next_block++;
+        issue(OP_STORE, node_addr(index, offset), random64());
+        open_blocks.push_back(block_where(index, offset));
+        open_addresses.push_back(node_addr(index, offset));
+      end
+      wait_responses(4000, "crowding order");
+      wait_blocks_settled("crowding order");
+
+      // the flushed blocks are the oldest ones
+      sent = block_header_where.size() - first;
+      if (sent < opened + stores - 32) begin
+        fail($sformatf("round %0d: %0d blocks opened beside %0d open ones but only %0d flushed for crowding",
+                       round, stores, opened, sent));
+      end
+      for (int i = 0; i < sent; i++) begin
+        bit oldest;
+        oldest = 0;
+        for (int j = 0; j < sent && j < open_blocks.size(); j++) begin
+          oldest |= block_header_where[first + i] == open_blocks[j];
+        end
+        if (!oldest) begin
+          fail($sformatf("round %0d: crowding flushed route %02h block %07h, not one of the %0d oldest open blocks (oldest route %02h block %07h)",
+                         round, block_header_where[first + i][33:26], block_header_where[first + i][25:0], sent,
+                         open_blocks[0][33:26], open_blocks[0][25:0]));
+          break;
+        end
+      end
+      pass_check();
+      for (int i = 0; i < sent && open_blocks.size() > 0; i++) begin
+        void'(open_blocks.pop_front());
+        void'(open_addresses.pop_front());
+      end
+
+      // loads take blocks out of the middle of the order
+      first = block_header_where.size();
+      loads = 1 + random_below(8);
+      if (loads > open_blocks.size()) begin
+        loads = open_blocks.size();
+      end
+      begin
+        logic [33:0] taken [$];
+        for (int i = 0; i < loads; i++) begin
+          int pick;
+          pick = random_below(open_blocks.size());
+          taken.push_back(open_blocks[pick]);
+          issue(OP_LOAD, open_addresses[pick], 64'd0);
+          open_blocks.delete(pick);
+          open_addresses.delete(pick);
+        end
+        wait_responses(4000, "crowding order loads");
+        wait_blocks_settled("crowding order loads");
+        sent = block_header_where.size() - first;
+        if (sent != loads) begin
+          fail($sformatf("round %0d: %0d loads to open blocks flushed %0d blocks", round, loads, sent));
+        end
+        for (int i = 0; i < sent; i++) begin
+          bit loaded;
+          loaded = 0;
+          foreach (taken[j]) begin
+            loaded |= block_header_where[first + i] == taken[j];
+          end
+          if (!loaded) begin
+            fail($sformatf("round %0d: loads to open blocks flushed route %02h block %07h, which no load read",
+                           round, block_header_where[first + i][33:26], block_header_where[first + i][25:0]));
+            break;
+          end
+        end
+        pass_check();
+      end
+    end
+    drain("crowding order");
+  endtask
+
   task automatic test_coalesce();
     logic [63:0] first_value;
     start_engine(24);
+
+    // oldest open block first under crowding
+    crowding_order(24);
 
     // a scatter over more than 32 blocks, under injection stalls
     credit_hold_percent = 40;
