@@ -182,6 +182,10 @@ module remote_load_path
   logic [15:0] receive_lane;
   logic        receive_error;
   logic        data_accept;
+  logic        receive_header_next;
+  logic        reply_candidate_next;
+  logic        receive_accept_next;
+  logic [15:0] receive_group_next;
 
   assign header_type = response_flit[HDR_TYPE_MSB:HDR_TYPE_LSB];
   assign header_tag = response_flit[HDR_TAG_MSB:HDR_TAG_LSB];
@@ -197,6 +201,11 @@ module remote_load_path
   assign accept_now = reply_candidate && !(|(lane_arrived & receive_group));
   assign receive_taken = header_last ? accept_now : receive_accept;
   assign data_accept = response_valid && !receive_header && receive_taken;
+
+  assign receive_header_next = response_valid ? response_tail : receive_header;
+  assign reply_candidate_next = header_valid && (header_type == MSG_REPLY) && tag_outstanding;
+  assign receive_accept_next = header_last ? accept_now : receive_accept;
+  assign receive_group_next = header_valid ? response_group : receive_group;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -215,20 +224,16 @@ module remote_load_path
       completion_route <= 8'd0;
       ev_remote_error <= 1'b0;
     end else begin
-      if (response_valid) begin
-        receive_header <= response_tail;
-      end
+      receive_header <= receive_header_next;
       header_last <= header_valid;
-      reply_candidate <= header_valid && (header_type == MSG_REPLY) && tag_outstanding;
+      reply_candidate <= reply_candidate_next;
       ack_last <= header_valid && (header_type == MSG_ACK);
       lane_arrived <= lane_hits;
-      if (header_last) begin
-        receive_accept <= accept_now;
-      end
+      receive_accept <= receive_accept_next;
+      receive_group <= receive_group_next;
       if (header_valid) begin
         receive_tag <= header_tag;
         receive_source <= response_flit[HDR_SRC_MSB:HDR_SRC_LSB];
-        receive_group <= response_group;
         receive_lane <= response_lane;
         receive_error <= response_flit[HDR_ERROR_BIT];
       end
@@ -244,13 +249,26 @@ module remote_load_path
   // which also removes any left by a reply to a retired tag.
   // Both writes are decoded from registered one-hot groups and lanes. The
   // flags are written for a reply to an outstanding tag without waiting for
-  // the arrived check, so the wide write enable comes from flops. A repeated
-  // reply then finds its bit set and leaves both bits as they are.
+  // the arrived check. The data flit's write is registered a cycle ahead
+  // from the next values of the receive registers, so the 256-wide fan-out
+  // starts from flops. A repeated reply then finds its bit set and leaves
+  // both bits as they are.
   logic        flag_write;
   logic [15:0] data_group;
   logic [15:0] allocate_group;
+  logic        flag_write_next;
 
-  assign flag_write = response_valid && !receive_header && (header_last ? reply_candidate : receive_accept);
+  assign flag_write_next = ej_rsp_valid && !receive_header_next
+                        && (header_valid ? reply_candidate_next : receive_accept_next);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      flag_write <= 1'b0;
+    end else begin
+      flag_write <= flag_write_next;
+    end
+  end
+
   assign data_group = receive_group & {16{flag_write}};
   assign allocate_group = allocated_group & {16{allocated}};
 
