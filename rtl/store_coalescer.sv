@@ -285,8 +285,13 @@ module store_coalescer
 
   // MERGE OR ALLOCATE
   // The free slot is chosen a cycle ahead, so a miss is the reduce and one AND.
-  assign allocate_go = store_request && !any_match && next_free_valid;
-  assign allocate = next_free & {SLOTS{allocate_go}};
+  // next_free is zero exactly when next_free_valid is low, so the slots'
+  // enables leave the valid out and wait only for the compare.
+  logic store_miss;
+
+  assign store_miss = store_request && !any_match;
+  assign allocate_go = store_miss && next_free_valid;
+  assign allocate = next_free & {SLOTS{store_miss}};
   assign merge = open_match & compare_store;
   assign word_write = merge | allocate;
   assign store_done = allocate_go || (store_request && open_hit);
@@ -757,11 +762,16 @@ module store_coalescer
   // Both candidates, the first pending slot above the last one read and the
   // first of all, are registered with their flags, and the flags are kept
   // as signals of their own so that the 32-way OR does not join the chain.
+  // Each candidate's round-robin mask is registered beside it, so a flush
+  // start only selects the mask between registers.
   (* keep *) logic above_any;
   (* keep *) logic pending_any;
   logic [SLOTS-1:0] pick_above;
   logic [SLOTS-1:0] pick_all;
   logic             pick_above_valid;
+  logic [SLOTS-1:0] mask_above;
+  logic [SLOTS-1:0] mask_all;
+  logic [SLOTS-1:0] flush_mask;
 
   assign flush_start = !reading && !header_valid && flush_pick_valid;
   assign pending = slot_flushing & ~slot_reading;
@@ -769,6 +779,7 @@ module store_coalescer
   assign above_any = |pending_above;
   assign pending_any = |pending;
   assign flush_pick = pick_above_valid ? pick_above : pick_all;
+  assign flush_mask = pick_above_valid ? mask_above : mask_all;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -776,11 +787,15 @@ module store_coalescer
       pick_all <= '0;
       pick_above_valid <= 1'b0;
       flush_pick_valid <= 1'b0;
+      mask_above <= '0;
+      mask_all <= '0;
     end else begin
       pick_above <= lowest_one(pending_above);
       pick_all <= lowest_one(pending);
       pick_above_valid <= above_any;
       flush_pick_valid <= pending_any;
+      mask_above <= slots_above(pending_above);
+      mask_all <= slots_above(pending);
     end
   end
 
@@ -829,7 +844,7 @@ module store_coalescer
     end else begin
       reading_slot <= flush_pick;
       read_slot <= slot_index(flush_pick);
-      rotate_mask <= slots_above(flush_pick);
+      rotate_mask <= flush_mask;
     end
   end
 
