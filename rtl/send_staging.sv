@@ -235,7 +235,7 @@ module send_staging
 
   // FLIT SLOTS
   logic [2:0]            slot_write;
-  logic [2:0]            slot_read;
+  logic [FLIT_SLOTS-1:0] slot_read;     // one-hot
   logic [63:0]           slot_flit [FLIT_SLOTS];
   logic [FLIT_SLOTS-1:0] slot_tail;
   logic [FLIT_SLOTS-1:0] slot_header;
@@ -265,24 +265,49 @@ module send_staging
   end
 
   // OUTPUT REGISTER
-  // The flit on bte_* leaves flops. A header's valid also looks at
-  // fence_global_hold, because the hold rises in the fence's start cycle and
-  // a header taken on that cycle's closing edge would escape the global
+  // The flit on bte_* and its valid leave flops. A header's valid is
+  // registered against fence_global_hold, so a header waits from the cycle
+  // after the hold rises until the cycle after it falls. The hold rises at
+  // least one cycle before fence_start, so a header taken on the edge that
+  // ends the start cycle is still held and no header escapes the global
   // fence's count.
   logic out_valid;
+  logic out_valid_next;
   logic out_header;
+  logic out_header_next;
   logic out_load;
   logic out_clock;
 
-  assign bte_valid = out_valid && !(out_header && fence_global_hold);
   assign pop = bte_valid && bte_ready;
   assign out_load = slot_count != 3'd0 && (!out_valid || pop);
+  assign out_valid_next = (!out_valid || pop) ? slot_count != 3'd0 : out_valid;
+
+  // The output register selects its slot with the one-hot read pointer, so
+  // each select leaves a flop without a decoder in front of its fan-out.
+  logic [63:0] read_flit;
+  logic        read_tail;
+  logic        read_header;
+
+  always_comb begin
+    read_flit = '0;
+    read_tail = 1'b0;
+    read_header = 1'b0;
+    for (int i = 0; i < FLIT_SLOTS; i++) begin
+      read_flit = read_flit | (slot_flit[i] & {64{slot_read[i]}});
+      read_tail = read_tail | (slot_tail[i] & slot_read[i]);
+      read_header = read_header | (slot_header[i] & slot_read[i]);
+    end
+  end
+
+  assign out_header_next = out_load ? read_header : out_header;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
-    end else if (!out_valid || pop) begin
-      out_valid <= slot_count != 3'd0;
+      bte_valid <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+      bte_valid <= out_valid_next && !(out_header_next && fence_global_hold);
     end
   end
 
@@ -294,22 +319,22 @@ module send_staging
   );
 
   always_ff @(posedge out_clock) begin
-    bte_flit <= slot_flit[slot_read];
-    bte_tail <= slot_tail[slot_read];
-    out_header <= slot_header[slot_read];
+    bte_flit <= read_flit;
+    bte_tail <= read_tail;
+    out_header <= read_header;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       slot_write <= 3'd0;
-      slot_read <= 3'd0;
+      slot_read <= FLIT_SLOTS'(1);
       slot_count <= 3'd0;
     end else begin
       if (stage3_valid) begin
         slot_write <= slot_write == 3'(FLIT_SLOTS - 1) ? 3'd0 : slot_write + 3'd1;
       end
       if (out_load) begin
-        slot_read <= slot_read == 3'(FLIT_SLOTS - 1) ? 3'd0 : slot_read + 3'd1;
+        slot_read <= {slot_read[FLIT_SLOTS-2:0], slot_read[FLIT_SLOTS-1]};
       end
       slot_count <= slot_count + 3'(stage3_valid) - 3'(out_load);
     end
