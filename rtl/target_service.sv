@@ -496,6 +496,7 @@ module target_service
   // A reply header waits until its data is here, so the two flits leave
   // back to back, and an ack waits until the controller has taken its writes.
   logic        reply_second;
+  logic        reply_zero;       // the data flit of an error reply is zero
   logic        reply_advance;
   logic        header_go;
   logic [63:0] header_flit;
@@ -504,7 +505,7 @@ module target_service
   assign reply_advance = !reply_valid || reply_ready;
   assign header_go = !reply_second && meta_count != '0 && (front_ack ? front_written : front_error || data_count != '0);
   assign meta_pop = reply_advance && (reply_second || (header_go && front_ack));
-  assign data_pop = reply_advance && reply_second && !front_error;
+  assign data_pop = reply_advance && reply_second && !reply_zero;
 
   always_comb begin
     header_flit = '0;
@@ -526,7 +527,7 @@ module target_service
 
   always_ff @(posedge reply_clk) begin
     if (reply_second) begin
-      reply_flit <= front_error ? 64'h0 : data_entry[data_read_index];
+      reply_flit <= reply_zero ? 64'h0 : data_entry[data_read_index];
     end else begin
       reply_flit <= header_flit;
     end
@@ -537,6 +538,7 @@ module target_service
       reply_valid <= 1'b0;
       reply_tail <= 1'b0;
       reply_second <= 1'b0;
+      reply_zero <= 1'b0;
     end else if (reply_advance) begin
       reply_valid <= reply_second || header_go;
       if (reply_second) begin
@@ -545,6 +547,7 @@ module target_service
       end else if (header_go) begin
         reply_tail <= front_ack;
         reply_second <= !front_ack;
+        reply_zero <= front_error;
       end
     end
   end
