@@ -116,11 +116,14 @@ module block_engine (
   // window size, so the last word lies inside the window. The node-map
   // entry is copied into local flops before the add and the compare, which
   // run in the next cycle, and the compare is registered before the state
-  // machine acts on it.
+  // machine acts on it. Both sums are added in two halves in consecutive
+  // states, the low half with its carry first.
   logic        entry_valid;
   logic [25:0] window_base_block;
   logic [29:0] window_size;
+  logic [13:0] end_low;
   logic [26:0] end_block;
+  logic [13:0] remote_low;
   logic [25:0] remote_block;
   logic        window_pass;
 
@@ -160,7 +163,9 @@ module block_engine (
       entry_valid <= 1'b0;
       window_base_block <= 26'd0;
       window_size <= 30'd0;
+      end_low <= 14'd0;
       end_block <= 27'd0;
+      remote_low <= 14'd0;
       remote_block <= 26'd0;
       bte_end <= 1'b0;
       bte_end_index <= 6'd0;
@@ -209,6 +214,7 @@ module block_engine (
         end
 
         ENGINE_LOOKUP: begin
+          end_low <= 14'(entry_remote_block[12:0]) + 14'(entry_blocks[12:0]);
           if (lookup_ready) begin
             lookup_valid <= 1'b0;
             if (lookup_done) begin
@@ -229,12 +235,13 @@ module block_engine (
           entry_valid <= lookup_entry_valid;
           window_base_block <= lookup_base[28:3];
           window_size <= lookup_size;
-          end_block <= 27'(entry_remote_block) + 27'(entry_blocks);
+          end_block <= {14'(entry_remote_block[25:13]) + 14'(entry_blocks[15:13]) + 14'(end_low[13]), end_low[12:0]};
+          remote_low <= 14'(lookup_base[15:3]) + 14'(entry_remote_block[12:0]);
           engine_state <= ENGINE_CHECK_COMPARE;
         end
 
         ENGINE_CHECK_COMPARE: begin
-          remote_block <= window_base_block + entry_remote_block;
+          remote_block <= {window_base_block[25:13] + entry_remote_block[25:13] + 13'(remote_low[13]), remote_low[12:0]};
           engine_state <= ENGINE_LOAD;
         end
 
