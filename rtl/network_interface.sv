@@ -82,18 +82,33 @@ module network_interface
     end
   end
 
-  // The credit flag is registered with the counter, so the arbitration
-  // starts from flops. A counter stays above zero when a credit returns, when
-  // it holds two or more, or when it holds one that is not being spent.
+  // The VC 0 counter takes a spent credit one cycle late, from vc0_spent,
+  // because send_vc0 waits for the coalescer's compare and would otherwise
+  // run into the counter's adder. The counter therefore holds one credit too
+  // many in the cycle after a send. Its two flags, some credit left without
+  // and with that late spend, are registered beside it, and vc0_spent picks
+  // one, so the arbitration still starts from flops.
+  logic                   vc0_spent;
+  logic [CREDIT_BITS-1:0] vc0_credits_next;
+  logic                   vc0_left_one;
+  logic                   vc0_left_two;
+
+  assign vc0_credits_next = vc0_credits + CREDIT_BITS'(credit_return[0]) - CREDIT_BITS'(vc0_spent);
+  assign vc0_credit_ok = vc0_spent ? vc0_left_two : vc0_left_one;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       vc0_credits <= '0;
+      vc0_spent <= 1'b0;
+      vc0_left_one <= 1'b0;
+      vc0_left_two <= 1'b0;
       vc1_credits <= '0;
-      vc0_credit_ok <= 1'b0;
     end else begin
-      vc0_credits <= vc0_credits + CREDIT_BITS'(credit_return[0]) - CREDIT_BITS'(send_vc0);
+      vc0_credits <= vc0_credits_next;
+      vc0_spent <= send_vc0;
+      vc0_left_one <= vc0_credits_next != '0;
+      vc0_left_two <= vc0_credits_next[CREDIT_BITS-1:1] != '0;
       vc1_credits <= vc1_credits + CREDIT_BITS'(credit_return[1]) - CREDIT_BITS'(send_vc1);
-      vc0_credit_ok <= credit_return[0] || vc0_credits[CREDIT_BITS-1:1] != '0 || (vc0_credits[0] && !send_vc0);
     end
   end
 
