@@ -150,6 +150,7 @@ module request_mapper
   logic [RESULT_BITS-1:0] map_next;
   logic                   first_valid;
   logic                   first_select;   // copy of first_valid for the output select
+  logic                   data_select;    // copy of first_valid for the data and error select
   logic                   second_valid;
   logic [RESULT_BITS-1:0] first_word;
   logic [RESULT_BITS-1:0] second_word;
@@ -533,7 +534,8 @@ module request_mapper
   assign map_load = map_take && (first_valid || result_valid);
   assign first_load = map_take ? (second_valid || (first_valid && result_valid)) : (!first_valid && result_valid);
   assign second_load = !map_take && first_valid && !second_valid && result_valid;
-  assign map_next = first_select ? first_word : result_word;
+  assign map_next[RESULT_BITS-1:65] = first_select ? first_word[RESULT_BITS-1:65] : result_word[RESULT_BITS-1:65];
+  assign map_next[64:0] = data_select ? first_word[64:0] : result_word[64:0];
 
   clock_gate u_map_gate (
     .clk     (clk),
@@ -651,6 +653,19 @@ module request_mapper
       first_select <= second_valid || (first_valid && result_valid);
     end else begin
       first_select <= first_valid || result_valid;
+    end
+  end
+
+  // The store data and the error, which the compare copies do not take, have
+  // a select flop of their own. It follows first_select rather than
+  // first_valid, which keeps synthesis from merging it with either.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      data_select <= 1'b0;
+    end else if (map_take) begin
+      data_select <= second_valid || (first_select && result_valid);
+    end else begin
+      data_select <= first_select || result_valid;
     end
   end
 
