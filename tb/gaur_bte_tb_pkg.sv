@@ -229,6 +229,7 @@ package gaur_bte_tb_pkg;
   longint      header_cycle [$];
   longint      block_header_cycle [$];
   logic [33:0] block_header_where [$];
+  logic [7:0]  block_header_mask [$];
   longint      short_header_cycle [$];
   longint      accept_cycle_log [$];
 

@@ -527,12 +527,21 @@
     end
   endtask
 
+  // a flushed block's mask is the words its stores wrote
+  function automatic void check_block_mask(int round, int header, logic [7:0] mask);
+    if (block_header_mask[header] != mask) begin
+      fail($sformatf("round %0d: route %02h block %07h left with mask %02h, its stores wrote %02h", round,
+                     block_header_where[header][33:26], block_header_where[header][25:0], block_header_mask[header], mask));
+    end
+  endfunction
+
   // Crowding must flush the oldest open block. Loads to blocks in the middle
   // of the allocation order flush those alone and free their slots out of
   // order, so every round links the slots in another order.
   task automatic crowding_order(input int rounds);
     logic [33:0] open_blocks [$];
     logic [39:0] open_addresses [$];
+    logic [7:0]  open_masks [$];
     int          next_block;
     next_block = 0;
     ahb_write(REG_FLUSH_IDLE, 32'd0);
@@ -551,13 +560,23 @@
       stores = round == 0 ? 64 : 4 + random_below(12);
       for (int i = 0; i < stores; i++) begin
         int index;
+        int word;
         int offset;
+        logic [7:0] mask;
         index = 1 + random_below(7);
-        offset = 20000 + 8 * next_block + random_below(8);
+        word = random_below(8);
+        offset = 20000 + 8 * next_block + word;
+        mask = 8'(1) << word;
         next_block++;
         issue(OP_STORE, node_addr(index, offset), random64());
+        if (random_percent(50)) begin
+          word = (word + 1 + random_below(7)) % 8;
+          mask |= 8'(1) << word;
+          issue(OP_STORE, node_addr(index, offset - offset % 8 + word), random64());
+        end
         open_blocks.push_back(block_where(index, offset));
         open_addresses.push_back(node_addr(index, offset));
+        open_masks.push_back(mask);
       end
       wait_responses(4000, "crowding order");
       wait_blocks_settled("crowding order");
@@ -572,7 +591,10 @@
         bit oldest;
         oldest = 0;
         for (int j = 0; j < sent && j < open_blocks.size(); j++) begin
-          oldest |= block_header_where[first + i] == open_blocks[j];
+          if (block_header_where[first + i] == open_blocks[j]) begin
+            oldest = 1;
+            check_block_mask(round, first + i, open_masks[j]);
+          end
         end
         if (!oldest) begin
           fail($sformatf("round %0d: crowding flushed route %02h block %07h, not one of the %0d oldest open blocks (oldest route %02h block %07h)",
@@ -585,6 +607,7 @@
       for (int i = 0; i < sent && open_blocks.size() > 0; i++) begin
         void'(open_blocks.pop_front());
         void'(open_addresses.pop_front());
+        void'(open_masks.pop_front());
       end
 
       // loads take blocks out of the middle of the order
@@ -595,13 +618,16 @@
       end
       begin
         logic [33:0] taken [$];
+        logic [7:0]  taken_masks [$];
         for (int i = 0; i < loads; i++) begin
           int pick;
           pick = random_below(open_blocks.size());
           taken.push_back(open_blocks[pick]);
+          taken_masks.push_back(open_masks[pick]);
           issue(OP_LOAD, open_addresses[pick], 64'd0);
           open_blocks.delete(pick);
           open_addresses.delete(pick);
+          open_masks.delete(pick);
         end
         wait_responses(4000, "crowding order loads");
         wait_blocks_settled("crowding order loads");
@@ -613,7 +639,10 @@
           bit loaded;
           loaded = 0;
           foreach (taken[j]) begin
-            loaded |= block_header_where[first + i] == taken[j];
+            if (block_header_where[first + i] == taken[j]) begin
+              loaded = 1;
+              check_block_mask(round, first + i, taken_masks[j]);
+            end
           end
           if (!loaded) begin
             fail($sformatf("round %0d: loads to open blocks flushed route %02h block %07h, which no load read",

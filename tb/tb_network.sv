@@ -179,6 +179,7 @@ module tb_network
     coalescer_blocks++;
     block_header_cycle.push_back(header_start[0]);
     block_header_where.push_back({header[60:53], block});
+    block_header_mask.push_back(mask);
     last_block_mask = mask;
     route_blocks[header[60:53]]++;
     route_block_mask[header[60:53]] = mask;
