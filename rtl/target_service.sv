@@ -454,9 +454,10 @@ module target_service
   // READ DATA QUEUE
   logic [63:0]                 data_entry [REPLY_DEPTH];
   logic [REPLY_INDEX_BITS-1:0] data_write_index;
-  logic [REPLY_INDEX_BITS-1:0] data_read_index;
+  logic [REPLY_DEPTH-1:0]      data_read_slot;   // one-hot
   logic [REPLY_INDEX_BITS:0]   data_count;
   logic                        data_pop;
+  logic [63:0]                 data_front;
 
   for (genvar i = 0; i < REPLY_DEPTH; i++) begin : g_data_entry
     logic        entry_clk;
@@ -479,16 +480,25 @@ module target_service
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       data_write_index <= '0;
-      data_read_index <= '0;
+      data_read_slot <= REPLY_DEPTH'(1);
       data_count <= '0;
     end else begin
       if (tgt_mem_rvalid) begin
         data_write_index <= data_write_index + 1'b1;
       end
       if (data_pop) begin
-        data_read_index <= data_read_index + 1'b1;
+        data_read_slot <= {data_read_slot[REPLY_DEPTH-2:0], data_read_slot[REPLY_DEPTH-1]};
       end
       data_count <= data_count + (REPLY_INDEX_BITS + 1)'(tgt_mem_rvalid) - (REPLY_INDEX_BITS + 1)'(data_pop);
+    end
+  end
+
+  // The data flit is selected with the one-hot read pointer, so each select
+  // leaves a flop without a decoder in front of its fan-out.
+  always_comb begin
+    data_front = '0;
+    for (int i = 0; i < REPLY_DEPTH; i++) begin
+      data_front = data_front | (data_entry[i] & {64{data_read_slot[i]}});
     end
   end
 
@@ -527,7 +537,7 @@ module target_service
 
   always_ff @(posedge reply_clk) begin
     if (reply_second) begin
-      reply_flit <= reply_zero ? 64'h0 : data_entry[data_read_index];
+      reply_flit <= reply_zero ? 64'h0 : data_front;
     end else begin
       reply_flit <= header_flit;
     end
