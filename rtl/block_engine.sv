@@ -117,10 +117,13 @@ module block_engine (
   // entry is copied into local flops before the add and the compare, which
   // run in the next cycle, and the compare is registered before the state
   // machine acts on it. Both sums are added in two halves in consecutive
-  // states, the low half with its carry first.
+  // states, the low half with its carry first. The high half of the remote
+  // offset is copied beside the adders while the lookup runs, because the
+  // entry's capture register sits at the descriptor macros.
   logic        entry_valid;
   logic [25:0] window_base_block;
   logic [29:0] window_size;
+  logic [12:0] remote_high;
   logic [13:0] end_low;
   logic [26:0] end_block;
   logic [13:0] remote_low;
@@ -163,6 +166,7 @@ module block_engine (
       entry_valid <= 1'b0;
       window_base_block <= 26'd0;
       window_size <= 30'd0;
+      remote_high <= 13'd0;
       end_low <= 14'd0;
       end_block <= 27'd0;
       remote_low <= 14'd0;
@@ -214,6 +218,7 @@ module block_engine (
         end
 
         ENGINE_LOOKUP: begin
+          remote_high <= entry_remote_block[25:13];
           end_low <= 14'(entry_remote_block[12:0]) + 14'(entry_blocks[12:0]);
           if (lookup_ready) begin
             lookup_valid <= 1'b0;
@@ -235,13 +240,13 @@ module block_engine (
           entry_valid <= lookup_entry_valid;
           window_base_block <= lookup_base[28:3];
           window_size <= lookup_size;
-          end_block <= {14'(entry_remote_block[25:13]) + 14'(entry_blocks[15:13]) + 14'(end_low[13]), end_low[12:0]};
+          end_block <= {14'(remote_high) + 14'(entry_blocks[15:13]) + 14'(end_low[13]), end_low[12:0]};
           remote_low <= 14'(lookup_base[15:3]) + 14'(entry_remote_block[12:0]);
           engine_state <= ENGINE_CHECK_COMPARE;
         end
 
         ENGINE_CHECK_COMPARE: begin
-          remote_block <= {window_base_block[25:13] + entry_remote_block[25:13] + 13'(remote_low[13]), remote_low[12:0]};
+          remote_block <= {window_base_block[25:13] + remote_high + 13'(remote_low[13]), remote_low[12:0]};
           engine_state <= ENGINE_LOAD;
         end
 
