@@ -18,9 +18,11 @@ ci-placement                placement   -5.06     -3,379.9   -0.73      not run 
 scan-strips                 placement   -2.35     -456.6     not run    41,500*   not run  not run
 ci-233ec95                  placement   -1.01     -42.6      -0.73      not run   not run  868,537
 outline-2                   placement   -1.20     -51.9      -0.72      not run   not run  868,537
+route-1, c10e0d0            clock tree  -2.67     -542.4     -0.45      not run   not run  860,249
+route-2, 96ed53b            clock tree  -0.882    -54.18     0.022      stopped   not run  860,372
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`.
+Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`.
 The starred overflow is a trial global route before the clock tree.
 
 Run ``ci-233ec95`` is ``make ci`` on commit 233ec95 in a clean worktree,
@@ -33,3 +35,11 @@ the outline re-sized from that area (core 2,039.52 x 1,459.08 um, die
 it, with region densities of 52.2% (open), 53.2% (channels) and 28.0%
 (memory port). Placement varies by a few hundred picoseconds between such
 runs.
+
+The two ``route`` runs took the committed design towards a routed database
+in a clean worktree (:doc:`first_route`). Their rows give the clock-tree
+stage with propagated clocks and placement parasitics, route-1 before its
+setup repair, which we stopped, and route-2 after it (hold at the fast
+corner 0.019 ns, setup at fast +1.488 ns). Route-2's global route still had
+overflow after 60 extra iterations and was stopped, so neither run reached
+detailed routing or DRC.
