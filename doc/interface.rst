@@ -409,10 +409,10 @@ follows.
      - The fence waits for the blocks issued to the node before it sampled the
        issue count.
    * - A global fence and a running block transfer
-     - The block engine injects no new block header from the time the fence
-       reaches the end of the request pipeline, before it drains the open
-       blocks, until the cycle after the fence ends. The fence waits for the
-       blocks issued before.
+     - The block engine injects no new block header from the second cycle
+       after the fence reaches the end of the request pipeline, before it
+       drains the open blocks and samples the count, until the second cycle
+       after the fence ends. The fence waits for the blocks issued before.
    * - Loads and fetch-and-ops to different nodes
      - Responses return in issue order, whatever the order of the replies.
    * - Stores to different blocks
