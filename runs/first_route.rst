@@ -114,30 +114,39 @@ and did the same again after those:
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_macro_1_1
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_macro_0_3
 
-Each batch of 30 iterations took 11 to 13 minutes. The rule is gone from the
-130 gated roots, as intended, but seven of the eight nets it took off so far
-are repeater nets of the macro branch, which the tree stage puts on the rule
-by its ``clk_macro*`` names. Those chains run from the clock port to the
-cluster centres in the 60 um channels, where the macro pins already crowd
-Metal2 to Metal4, and Metal2 keeps only a third of its tracks after the 0.65
-adjustment. The overflow that is left therefore sits where the double-width
-chains cross the channels, and the router works it off four nets at a time.
+Each batch of 30 iterations took 11 to 13 minutes. A third batch took the
+rule off ``clk_macro_root``, ``clk_macro_0_1`` and ``clk_macro_2_3``. The
+rule is gone from the 130 gated roots, as intended, but it still sits on 93
+nets: the 21 trunk nets and 72 repeater nets of the macro branch, which the
+tree stage puts on the rule by their ``clk_macro*`` names.
 
-We stopped the stage at the session's commit deadline (see below) during
-the third batch, without its congestion report, so no overflow figure and no
-global-route timing exist for this run.
+To see whether those chains cause the overflow, we took the rule off all 72
+in a scratch copy of the tree database and ran the global router with 10
+extra iterations and the same adjustments. The overflow stayed, and the
+router began taking the rule off the trunk instead, one net per batch
+(``clknet_1_0_0_clk``, ``clknet_0_clk``, ``clknet_1_0_1_clk_regs``,
+``clknet_0_clk_regs``). The rule is therefore only the router's last
+resort, and not the cause. The overflow comes from the signal nets under the
+adjustments, where Metal2 keeps a third of its tracks and Metal3 half. The
+placed design now also carries 1,736 hold delay cells, and the scan-strip
+trial route had only 3 iterations and no adjustments.
+
+We stopped both routes at 05:45, at the session's commit deadline, during
+the third batch (stage time 41 minutes). The router writes its congestion
+report only when it ends, so no overflow figure and no global-route timing
+exist for this run.
 
 Next steps
 ----------
 
-- Keep the rule on the 21 trunk nets only and leave the macro branch's
-  repeater nets on default wires, or give the chains a route along the
-  corridors rather than through the channels.
+- Cut the global route's extra iterations (about 10), so that a stage with
+  overflow fails within minutes and leaves its report and map, which shows
+  where the overflow lies.
 - Try the kit's lighter adjustment (0.3 on Metal2 and Metal3), which the
   scan-strip trial route (53 to 74% usage per layer) suggests the block can
   carry.
-- Cut the global route's extra iterations, so that a stage with overflow
-  fails within minutes and leaves its report.
+- Keep the rule on the 21 trunk nets only, since the 72 chain nets of the
+  macro branch are the router's first choice for removal anyway.
 - Split the 22 gated subtree roots over the fanout limit, for example with
   ``-sink_clustering_levels`` or a buffer level of our own.
 

@@ -41,5 +41,5 @@ in a clean worktree (:doc:`first_route`). Their rows give the clock-tree
 stage with propagated clocks and placement parasitics, route-1 before its
 setup repair, which we stopped, and route-2 after it (hold at the fast
 corner 0.019 ns, setup at fast +1.488 ns). Route-2's global route still had
-overflow after 60 extra iterations and was stopped, so neither run reached
+overflow after more than 80 extra iterations and was stopped, so neither run reached
 detailed routing or DRC.
