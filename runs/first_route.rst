@@ -126,10 +126,11 @@ extra iterations and the same adjustments. The overflow stayed, and the
 router began taking the rule off the trunk instead, one net per batch
 (``clknet_1_0_0_clk``, ``clknet_0_clk``, ``clknet_1_0_1_clk_regs``,
 ``clknet_0_clk_regs``). The rule is therefore only the router's last
-resort, and not the cause. The overflow comes from the signal nets under the
-adjustments, where Metal2 keeps a third of its tracks and Metal3 half. The
-placed design now also carries 1,736 hold delay cells, and the scan-strip
-trial route had only 3 iterations and no adjustments.
+resort, and not the cause. We expect the overflow to lie in the signal
+nets under the adjustments, where Metal2 keeps a third of its tracks and
+Metal3 half, but have no map to show it. The design now also carries 1,736
+hold delay cells, which the scan-strip trial route, before the tree and
+with only 3 iterations, did not have.
 
 We stopped both routes at 05:45, at the session's commit deadline, during
 the third batch (stage time 41 minutes). The router writes its congestion
