@@ -20,6 +20,7 @@ ci-233ec95                  placement   -1.01     -42.6      -0.73      not run 
 outline-2                   placement   -1.20     -51.9      -0.72      not run   not run  868,537
 route-1, c10e0d0            clock tree  -2.67     -542.4     -0.45      not run   not run  860,249
 route-2, 96ed53b            clock tree  -0.882    -54.18     0.022      stopped   not run  860,372
+ci-96d7217                  placement   -1.12     -99.3      -0.72      not run   not run  870,500
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`.
@@ -43,3 +44,11 @@ setup repair, which we stopped, and route-2 after it (hold at the fast
 corner 0.019 ns, setup at fast +1.488 ns). Route-2's global route still had
 overflow after more than 80 extra iterations and was stopped, so neither run reached
 detailed routing or DRC.
+
+Run ``ci-96d7217`` is ``make ci`` on commit 96d7217 in a clean worktree,
+after the third timing round of the RTL: every check passed in 7 min 35 s,
+with 49.4% utilization by our definition, chains of 1,274 to 1,275 flops and
+region densities of 52.8% (open), 54.5% (channels) and 27.7% (memory port).
+Its worst paths are select fan-outs built by the setup repair from chains of
+small buffers (one path of 45 in series, whose logic alone meets with about
+4 ns to spare) and long wires to the injection register on the east edge.

@@ -10,8 +10,7 @@ one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 
 ![Placed base revision](runs/placed_base.png)
 
-The picture is the placed base revision (run `ci-placement`, before the
-outline was re-sized): SRAMs in
+The picture is the placed base revision (run `ci-96d7217`): SRAMs in
 grey, logic in blue, buffers in orange. The empty corner at the south-east is
 the keep-out of the chip's process and temperature monitor, and the lighter
 area above it is the reserve for the final revision's stride logic.
@@ -24,16 +23,18 @@ area above it is the reserve for the final revision's stride logic.
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | bench `test=workload` |
 | remote load to injection port | at most 5 cycles | 5 | bench `test=workload` |
 | cells (planned 31,000, limit 62,000) | about 31,000 | 31,085 at `OPEN_BLOCKS` 32, 10,031 flops | `ci-233ec95` |
-| utilization, base | 49% | 48.9% by our definition, 69.0% as sign-off counts | `outline-2` |
+| utilization, base | 49% | 49.4% by our definition, 69.0% as sign-off counts in `outline-2` | `ci-96d7217` |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,046.24 x 1,466.64 um (1.395:1), core 2,039.52 x 1,459.08 um | `outline-2` |
-| setup at the slow corner, placed | WNS no worse than -0.36 ns | -1.20 ns | `outline-2` |
-| scan | 8 chains of equal length | 8 chains of 1,253 to 1,254 flops | `outline-2` |
+| setup at the slow corner, placed | WNS no worse than -0.36 ns | -1.12 ns | `ci-96d7217` |
+| setup and hold after the clock tree | met at slow and fast | setup -0.88 ns slow, +1.49 ns fast; hold +0.022 and +0.019 ns | `route-2` |
+| scan | 8 chains of equal length | 8 chains of 1,274 to 1,275 flops | `ci-96d7217` |
 | bench coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.65% lines, 99.03% branches; 30 of 30, 20 of 20 | sign-off coverage and mutants on c556a7b (one survivor in the draw of 233ec95, see doc/design_review.rst) |
-| clock, hold, routing, DRC, LVS, IR drop | met at sign-off | not run yet | |
+| routing, DRC, LVS, IR drop, sign-off | met at sign-off | global route stopped with overflow; rest not run | `route-2` |
 
 Every figure comes from the runs recorded in [runs/](runs/runs.rst). The design
-is not signed off: the placed timing misses its target and the stages after
-placement have not yet run through a whole sign-off. What is open is listed
+is not signed off: the placed timing misses its target, the first global
+route of the full design did not clear its overflow, and no whole sign-off
+run has been made. The RTL is not frozen. What is open is listed
 in `signoff/pending` once a whole sign-off run has been made.
 
 ## Using the repository
