@@ -47,3 +47,13 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "with test_mode set the internal reset comes straight from the pin, bypassing the synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["pb_req_addr[0]", "pb_req_addr[1]", "pb_req_addr[2]"]
+reason = "requests address whole 64-bit words, so the byte offset within the word is ignored as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY start none, so the slave decodes HTRANS[1] alone"
