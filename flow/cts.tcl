@@ -90,6 +90,45 @@ set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_bu
   -distance_between_buffers 250 -repair_clock_nets]
 clock_tree_synthesis {*}$tree_options -apply_ndr none
 
+# FANOUT SPLIT
+# The tree builder hangs every sink of a small gated subtree (16 or 32 flops)
+# straight off the subtree's root buffer. Such a root gets one buffer for
+# each group of up to 8 neighbouring sinks, so that the library's fanout
+# limit holds on the clock too.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] <= 8 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
+  if {$groups > 8} {
+    error "clock net [$net getName] has [llength $sinks] sinks, more than one buffer level can split"
+  }
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set group [lsort -integer -index 2 [lrange $sinks $first [expr {$first + $size - 1}]]]
+    set pins [lmap sink $group {get_pins [[lindex $sink 0] getName]}]
+    set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -buffer_name clkbuf_split -net_name clknet_split]
+    set x [expr {round(([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]] + [tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 1}]]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 2}]] + [tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 2}]]) / 2.0)}]
+    [sta::sta_to_db_inst $buffer] setLocation $x $y
+    incr split
+  }
+}
+detailed_placement
+puts "fanout split: $split buffers"
+
 # TRUNK RULE
 # The trunk runs from the clock port through the first two levels of each
 # tree (buffers clkbuf_0_* and clkbuf_1_*, with the balancing delay buffers
@@ -290,13 +329,6 @@ for {set round 0} {$round < 30} {incr round} {
 }
 puts [format "macro branch: target %.3f ns, clusters %s" $target [lmap pins $cluster_pins {format %.3f [mean_arrival $pins slow]}]]
 
-# The repeater chains of the macro branch cross the die, so they take the
-# trunk's rule too. The leaf nets stay on default wires at the macro pins.
-foreach net [$block getNets] {
-  if {[string match clk_macro* [$net getName]] && ![string match *_leaf [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -6,6 +6,7 @@
 set block [ord::get_db_block]
 set group_size 8
 set band [expr {20.0 * [$block getDbUnitsPerMicron]}]
+set span [expr {30.0 * [$block getDbUnitsPerMicron]}]
 set created 0
 
 foreach tie [$block getInsts] {
@@ -35,13 +36,30 @@ foreach tie [$block getInsts] {
     set row [expr {int($y / $band)}]
     lappend loads [list $iterm $row [expr {$row % 2 ? -$x : $x}] $x $y]
   }
-  if {[llength $loads] <= $group_size || [llength [$net getBTerms]]} {
+  if {[llength [$net getBTerms]]} {
     continue
   }
   set loads [lsort -real -index 2 [lsort -integer -index 1 $loads]]
 
-  for {set first $group_size} {$first < [llength $loads]} {incr first $group_size} {
-    set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+  # A group also ends where its loads spread over more than the span, since
+  # a tie cell drives a long wire too slowly for the macros' slew limit.
+  set groups {}
+  set group {}
+  foreach load $loads {
+    if {[llength $group] == $group_size || ([llength $group] &&
+        abs([lindex $load 3] - [lindex $group 0 3]) + abs([lindex $load 4] - [lindex $group 0 4]) > $span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  if {[llength $groups] == 1} {
+    continue
+  }
+
+  set first [llength [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
     set name "[$tie getName]_$first"
     set copy [odb::dbInst_create $block $master $name]
     set copy_net [odb::dbNet_create $block "${name}_net"]
@@ -57,12 +75,13 @@ foreach tie [$block getInsts] {
     $copy setLocation [expr {int($x)}] [expr {int($y)}]
     $copy setPlacementStatus PLACED
     incr created
+    incr first [llength $group]
   }
 
   # The original tie moves to the centre of the loads that it keeps.
   set x 0
   set y 0
-  set kept [lrange $loads 0 [expr {$group_size - 1}]]
+  set kept [lindex $groups 0]
   foreach load $kept {
     set x [expr {$x + [lindex $load 3] / [llength $kept]}]
     set y [expr {$y + [lindex $load 4] / [llength $kept]}]
