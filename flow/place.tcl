@@ -3,11 +3,11 @@ source $platform/setRC.tcl
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# The flow leaves the test controls free, so that the scan enable and the
-# reset bypass are buffered and timed like any other net.
+# The placer's net weights and the setup repair see the test controls held
+# low, as func.sdc holds them. Left free, the scan enable and the reset bypass
+# fail at the functional period on about 15,000 endpoints, which only the
+# 25 MHz shift mode uses, and the repair spent its passes there.
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # GLOBAL PLACEMENT
@@ -25,6 +25,10 @@ source $::env(FLOW_DIR)/scan.tcl
 write_db $out/global.odb
 
 # ELECTRICAL REPAIR
+# The test controls are free here, so that the scan enable and the reset
+# bypass are buffered like any other net. A net held constant is left as it is.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -33,6 +37,14 @@ detailed_placement
 # A first pass on placement parasitics, so that the placed timing judges the
 # RTL and not missing buffers. The full repair at both corners follows the
 # clock tree.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -max_passes 200
+detailed_placement
+
+# Legalizing the first pass's new and resized cells cost up to 0.2 ns on
+# paths that it had just met, so a second pass repairs them in place.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -max_passes 200
 detailed_placement
