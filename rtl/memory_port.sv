@@ -37,9 +37,10 @@ module memory_port (
   localparam int OWNER_INDEX_BITS = $clog2(READS_IN_FLIGHT);
 
   // REQUEST SKIDS
-  // Each requester's ready is a flop. A request offered while it is high is
-  // taken, straight into the arbiter or, when the arbiter passes it over,
-  // into that requester's skid register, which the arbiter serves first.
+  // Each requester's ready is a flop, the complement of its skid flag. A
+  // request offered while it is high is taken, straight into the arbiter or,
+  // when the arbiter passes it over, into that requester's skid register,
+  // which the arbiter serves first.
   logic        target_skid_valid;
   logic        target_skid_write;
   logic        target_skid_lock;
@@ -55,8 +56,6 @@ module memory_port (
   logic        bte_offer;
   logic [28:0] bte_addr;
 
-  assign tgt_mem_ready = !target_skid_valid;
-  assign bte_mem_ready = !bte_skid_valid;
 
   assign target_offer = target_skid_valid || tgt_mem_valid;
   assign target_write = target_skid_valid ? target_skid_write : tgt_mem_write;
@@ -118,13 +117,26 @@ module memory_port (
   assign target_skid_load = !target_skid_valid && tgt_mem_valid && !grant_target;
   assign bte_skid_load = !bte_skid_valid && bte_mem_valid && !grant_bte;
 
+  // Each ready is a flop of its own beside the skid flag, which also drives
+  // the skid's wide selects, so the ready reaches its requester without
+  // waiting behind that fan-out.
+  logic target_skid_next;
+  logic bte_skid_next;
+
+  assign target_skid_next = target_skid_valid ? !grant_target : target_skid_load;
+  assign bte_skid_next = bte_skid_valid ? !grant_bte : bte_skid_load;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       target_skid_valid <= 1'b0;
       bte_skid_valid <= 1'b0;
+      tgt_mem_ready <= 1'b1;
+      bte_mem_ready <= 1'b1;
     end else begin
-      target_skid_valid <= target_skid_valid ? !grant_target : target_skid_load;
-      bte_skid_valid <= bte_skid_valid ? !grant_bte : bte_skid_load;
+      target_skid_valid <= target_skid_next;
+      bte_skid_valid <= bte_skid_next;
+      tgt_mem_ready <= !target_skid_next;
+      bte_mem_ready <= !bte_skid_next;
     end
   end
 

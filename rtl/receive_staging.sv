@@ -65,6 +65,13 @@ module receive_staging
   // the ready path starts from the pointers alone.
   assign rows_used = fill_pointer - read_pointer;
 
+  // The stage decision comes from the network interface's register across
+  // the die, so the next fill pointer is formed from flops and the decision
+  // only selects it.
+  (* keep *) logic [ROW_BITS:0] fill_following;
+
+  assign fill_following = fill_pointer + 1'b1;
+
   // WRITE REGISTER
   logic                write_row_valid;
   logic [ROW_BITS-1:0] write_row;
@@ -92,7 +99,9 @@ module receive_staging
       write_row <= '0;
       in_ready <= 1'b0;
     end else begin
-      fill_pointer <= fill_pointer + (ROW_BITS + 1)'(stage);
+      if (stage) begin
+        fill_pointer <= fill_following;
+      end
       write_row_valid <= stage;
       if (stage) begin
         write_row <= fill_pointer[ROW_BITS-1:0];
@@ -135,10 +144,13 @@ module receive_staging
   // the two reads that may already be in the macro pipeline. The count
   // leaves out this cycle's refill of the head, which keeps the decision on
   // flops, and four places still give one flit per cycle.
-  logic       read_capture;
-  logic [2:0] prefetch_count;
-  logic [2:0] prefetch_claimed;
-  logic       refill;
+  logic            read_capture;
+  logic [2:0]      prefetch_count;
+  logic [2:0]      prefetch_claimed;
+  logic            refill;
+  (* keep *) logic [2:0] count_kept;   // prefetch count if the head takes no entry
+  (* keep *) logic [2:0] count_taken;  // prefetch count if it takes one
+  (* keep *) logic [1:0] read_index_following;
 
   assign prefetch_claimed = prefetch_count + 3'(read_row_valid) + 3'(read_capture);
   assign read_issue = written_pointer != read_pointer && prefetch_claimed < 3'(PREFETCH_DEPTH);
@@ -183,6 +195,12 @@ module receive_staging
     assign prefetch_entry[i] = entry;
   end
 
+  // The refill waits for the service decision, so the count is formed both
+  // ways from flops and the refill only selects.
+  assign count_kept = prefetch_count + 3'(read_capture);
+  assign count_taken = count_kept - 3'd1;
+  assign read_index_following = prefetch_read_index + 1'b1;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       prefetch_write_index <= '0;
@@ -193,9 +211,9 @@ module receive_staging
         prefetch_write_index <= prefetch_write_index + 1'b1;
       end
       if (refill) begin
-        prefetch_read_index <= prefetch_read_index + 1'b1;
+        prefetch_read_index <= read_index_following;
       end
-      prefetch_count <= prefetch_count + 3'(read_capture) - 3'(refill);
+      prefetch_count <= refill ? count_taken : count_kept;
     end
   end
 

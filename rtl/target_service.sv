@@ -98,6 +98,14 @@ module target_service
 
   assign reply_room = replies_reserved < (REPLY_INDEX_BITS + 1)'(REPLY_DEPTH);
 
+  // A new note waits for the memory port's ready and a pop for the network
+  // interface's, so the count is formed both ways and they only select.
+  (* keep *) logic [REPLY_INDEX_BITS:0] reserved_up;
+  (* keep *) logic [REPLY_INDEX_BITS:0] reserved_down;
+
+  assign reserved_up = replies_reserved + 1'b1;
+  assign reserved_down = replies_reserved - 1'b1;
+
   // SERVICE SEQUENCE
   serve_t      state;
   serve_t      state_next;
@@ -126,10 +134,15 @@ module target_service
   assign write_word = packet_key_ok && packet_mask[word];
   assign last_word = word == 3'd7;
 
+  // The packet registers follow the head in every cycle of SERVE_HEADER, not
+  // only when a header is taken, so their wide enable comes from the state
+  // flops. They are read only in the other states, and the last cycle of
+  // SERVE_HEADER is the one that takes the header.
+  assign latch_header = state == SERVE_HEADER;
+
   always_comb begin
     state_next = state;
     head_ready = 1'b0;
-    latch_header = 1'b0;
     issue_memory = 1'b0;
     issue_write = 1'b0;
     issue_lock = 1'b0;
@@ -151,7 +164,6 @@ module target_service
           end
         end else if (head_valid) begin
           head_ready = 1'b1;
-          latch_header = 1'b1;
           key_event = !head_key_ok;
           if (head_block) begin
             state_next = SERVE_BLOCK;
@@ -380,7 +392,9 @@ module target_service
 
   // MEMORY ACCOUNTING
   // An ack is marked with the count of writes accepted up to its own, and
-  // leaves once the controller has taken that many.
+  // leaves once the controller has taken that many. A note leaves the slot
+  // only together with the request in it, so the mark counts a write in the
+  // slot as accepted, which keeps the memory port's ready out of the mark.
   logic       read_accepted;
   logic       write_accepted;
   logic [7:0] writes_accepted;
@@ -389,7 +403,11 @@ module target_service
 
   assign read_accepted = tgt_mem_valid && tgt_mem_ready && !tgt_mem_write;
   assign write_accepted = tgt_mem_valid && tgt_mem_ready && tgt_mem_write;
-  assign write_mark = writes_accepted + 8'(write_accepted);
+  assign write_mark = writes_accepted + 8'(tgt_mem_valid && tgt_mem_write);
+
+  (* keep *) logic [7:0] accepted_following;
+
+  assign accepted_following = writes_accepted + 8'd1;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -398,9 +416,13 @@ module target_service
       writes_accepted <= 8'h00;
       writes_taken <= 8'h00;
     end else begin
-      replies_reserved <= replies_reserved + (REPLY_INDEX_BITS + 1)'(issue_note) - (REPLY_INDEX_BITS + 1)'(meta_pop);
+      if (issue_note != meta_pop) begin
+        replies_reserved <= issue_note ? reserved_up : reserved_down;
+      end
       reads_in_flight <= reads_in_flight + (REPLY_INDEX_BITS + 1)'(read_accepted) - (REPLY_INDEX_BITS + 1)'(tgt_mem_rvalid);
-      writes_accepted <= write_mark;
+      if (write_accepted) begin
+        writes_accepted <= accepted_following;
+      end
       if (tgt_mem_taken) begin
         writes_taken <= writes_taken + 1'b1;
       end
@@ -412,25 +434,52 @@ module target_service
   // without error takes the next read data.
   logic [33:0]                 meta_entry [REPLY_DEPTH];
   logic [REPLY_INDEX_BITS-1:0] meta_write_index;
-  logic [REPLY_INDEX_BITS-1:0] meta_read_index;
+  logic [REPLY_DEPTH-1:0]      meta_read_slot;   // one-hot
   logic [REPLY_INDEX_BITS:0]   meta_count;
   logic                        meta_push;
+  logic [33:0]                 front_entry;
   logic                        front_ack;
   logic                        front_error;
   logic [7:0]                  front_dest;
   logic [7:0]                  front_source;
   logic [7:0]                  front_tag;
-  logic [7:0]                  front_mark;
-  logic [7:0]                  front_untaken;
+  logic [REPLY_DEPTH-1:0]      entry_written;
   logic                        front_written;
 
   assign meta_push = slot_done && note_valid;
-  assign {front_ack, front_error, front_dest, front_source, front_tag, front_mark} = meta_entry[meta_read_index];
-  assign front_untaken = front_mark - writes_taken;
-  assign front_written = front_untaken == 8'h00 || front_untaken[7];
 
+  // Every entry compares its own mark with the writes taken, and the front
+  // is selected with the one-hot read pointer, so the ack's release is one
+  // select after the compare rather than a subtract after the select.
+  for (genvar i = 0; i < REPLY_DEPTH; i++) begin : g_entry_written
+    logic [7:0] untaken;
+
+    assign untaken = meta_entry[i][7:0] - writes_taken;
+    assign entry_written[i] = untaken == 8'h00 || untaken[7];
+  end
+
+  always_comb begin
+    front_entry = '0;
+    for (int i = 0; i < REPLY_DEPTH; i++) begin
+      front_entry = front_entry | (meta_entry[i] & {34{meta_read_slot[i]}});
+    end
+  end
+
+  assign {front_ack, front_error, front_dest, front_source, front_tag} = front_entry[33:8];
+  assign front_written = |(entry_written & meta_read_slot);
+
+  (* keep *) logic [REPLY_INDEX_BITS:0] count_up;
+  (* keep *) logic [REPLY_INDEX_BITS:0] count_down;
+
+  assign count_up = meta_count + 1'b1;
+  assign count_down = meta_count - 1'b1;
+
+  // The entry at the write index is written in every cycle in which a note
+  // waits, and the push only moves the index, so the memory port's ready
+  // does not reach the entries. That entry is free, because a waiting note
+  // holds one of the REPLY_DEPTH reservations.
   always_ff @(posedge clk) begin
-    if (meta_push) begin
+    if (note_valid) begin
       meta_entry[meta_write_index] <= {note_ack, note_error, note_dest, note_source, note_tag, write_mark};
     end
   end
@@ -438,16 +487,18 @@ module target_service
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       meta_write_index <= '0;
-      meta_read_index <= '0;
+      meta_read_slot <= REPLY_DEPTH'(1);
       meta_count <= '0;
     end else begin
       if (meta_push) begin
         meta_write_index <= meta_write_index + 1'b1;
       end
       if (meta_pop) begin
-        meta_read_index <= meta_read_index + 1'b1;
+        meta_read_slot <= {meta_read_slot[REPLY_DEPTH-2:0], meta_read_slot[REPLY_DEPTH-1]};
       end
-      meta_count <= meta_count + (REPLY_INDEX_BITS + 1)'(meta_push) - (REPLY_INDEX_BITS + 1)'(meta_pop);
+      if (meta_push != meta_pop) begin
+        meta_count <= meta_push ? count_up : count_down;
+      end
     end
   end
 
