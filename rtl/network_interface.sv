@@ -180,10 +180,15 @@ module network_interface
   assign next_flit = send_vc1 ? reply_flit : vc0_flit;
   assign next_tail = send_vc1 ? reply_tail : vc0_tail;
 
+  // The turn moves only when a block packet starts, so it is written
+  // without short_valid, which waits for the coalescer's compare.
+  logic block_start;
+
+  assign block_start = at_boundary && !short_soon && vc0_open && ((pick_block && block_valid) || (pick_bte && bte_valid));
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       vc0_owner <= OWNER_NONE;
-      bte_turn <= 1'b0;
     end else if (send_vc0) begin
       if (vc0_tail) begin
         vc0_owner <= OWNER_NONE;
@@ -194,9 +199,14 @@ module network_interface
       end else begin
         vc0_owner <= OWNER_BTE;
       end
-      if (at_boundary && !pick_short) begin
-        bte_turn <= pick_block;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bte_turn <= 1'b0;
+    end else if (block_start) begin
+      bte_turn <= pick_block;
     end
   end
 
@@ -233,15 +243,16 @@ module network_interface
   end
 
   // ISSUE EVENTS
+  // The route follows the VC 0 flit on every edge and counts only with
+  // issue_valid, so the send decision, which waits for the coalescer's
+  // compare, reaches one flop here rather than eight.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       issue_valid <= 1'b0;
       issue_route <= 8'h00;
     end else begin
       issue_valid <= send_vc0 && at_boundary;
-      if (send_vc0 && at_boundary) begin
-        issue_route <= vc0_flit[HDR_DEST_MSB:HDR_DEST_LSB];
-      end
+      issue_route <= vc0_flit[HDR_DEST_MSB:HDR_DEST_LSB];
     end
   end
 
@@ -319,7 +330,7 @@ module network_interface
   // REQUEST BUFFER
   logic [64:0]                 vc0_entry [EJECT_DEPTH];
   logic [EJECT_INDEX_BITS-1:0] vc0_write_index;
-  logic [EJECT_INDEX_BITS-1:0] vc0_read_index;
+  logic [EJECT_DEPTH-1:0]      vc0_read_slot;    // one-hot read pointer
   logic [EJECT_INDEX_BITS:0]   vc0_count;
   logic                        vc0_push;
   logic                        vc0_pop;
@@ -348,14 +359,14 @@ module network_interface
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       vc0_write_index <= '0;
-      vc0_read_index <= '0;
+      vc0_read_slot <= EJECT_DEPTH'(1);
       vc0_count <= '0;
     end else begin
       if (vc0_push) begin
         vc0_write_index <= vc0_write_index + 1'b1;
       end
       if (vc0_pop) begin
-        vc0_read_index <= vc0_read_index + 1'b1;
+        vc0_read_slot <= {vc0_read_slot[EJECT_DEPTH-2:0], vc0_read_slot[EJECT_DEPTH-1]};
       end
       if (vc0_push && !vc0_pop) begin
         vc0_count <= vc0_count + 1'b1;
@@ -366,7 +377,17 @@ module network_interface
   end
 
   // REQUEST REGISTER
-  logic req_clk;
+  // The head entry is selected with the one-hot read pointer, so each select
+  // leaves a flop without a decoder in front of its fan-out.
+  logic [64:0] vc0_head;
+  logic        req_clk;
+
+  always_comb begin
+    vc0_head = '0;
+    for (int i = 0; i < EJECT_DEPTH; i++) begin
+      vc0_head = vc0_head | (vc0_entry[i] & {65{vc0_read_slot[i]}});
+    end
+  end
 
   clock_gate u_req_gate (
     .clk     (clk),
@@ -384,7 +405,7 @@ module network_interface
   end
 
   always_ff @(posedge req_clk) begin
-    {ej_req_tail, ej_req_flit} <= vc0_entry[vc0_read_index];
+    {ej_req_tail, ej_req_flit} <= vc0_head;
   end
 
   // EJECTION CREDITS
