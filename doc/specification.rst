@@ -213,10 +213,14 @@ across units. The units carry these registers for it.
   passed the node-map check. The coalescer drives ``short_soon`` from it and
   one flop of its own, and the network interface keeps the next VC 0 packet
   boundary for the short request while ``short_soon`` is high. The block
-  readies then depend on flops only. When the short request does not go after
-  all (RAW hit, no tag, no credit), that boundary cycle is lost. A short
-  request that has waited drops ``short_soon`` for one cycle after its wait
-  ends, so that a block write it waits for can take the boundary first.
+  readies then depend on flops only. The network interface leaves
+  ``short_soon`` out of ``block_ready`` and marks the boundary on
+  ``vc0_boundary`` instead, and the coalescer applies ``short_soon`` to its
+  own output register, so that the signal does not travel to the east edge
+  and back. When the short request does not go after all (RAW hit, no tag, no
+  credit), that boundary cycle is lost. A short request that has waited drops
+  ``short_soon`` for one cycle after its wait ends, so that a block write it
+  waits for can take the boundary first.
 - The coalescer keeps its own copy of the tag ring's tail, since it issues
   every tag request, and puts that tag in the header. The remote load path
   takes the request through a register and moves its ring on the next edge,

@@ -150,6 +150,7 @@ module gaur_bte #(
   logic         short_tail;
   logic         block_valid;
   logic         block_ready;
+  logic         vc0_boundary;
   logic [63:0]  block_flit;
   logic         block_tail;
   logic         bte_valid;
@@ -341,6 +342,7 @@ module gaur_bte #(
     .short_tail         (short_tail),
     .block_valid        (block_valid),
     .block_ready        (block_ready),
+    .vc0_boundary       (vc0_boundary),
     .block_flit         (block_flit),
     .block_tail         (block_tail),
     .vc0_idle           (vc0_idle),
@@ -420,6 +422,7 @@ module gaur_bte #(
     .short_tail         (short_tail),
     .block_valid        (block_valid),
     .block_ready        (block_ready),
+    .vc0_boundary       (vc0_boundary),
     .block_flit         (block_flit),
     .block_tail         (block_tail),
     .bte_valid          (bte_valid),

@@ -27,7 +27,8 @@ module network_interface
   input  logic [63:0] short_flit,
   input  logic        short_tail,
   input  logic        block_valid,
-  output logic        block_ready,
+  output logic        block_ready,    // without short_soon, which the coalescer applies
+  output logic        vc0_boundary,
   input  logic [63:0] block_flit,
   input  logic        block_tail,
   input  logic        bte_valid,
@@ -116,7 +117,9 @@ module network_interface
   // A packet keeps VC 0 until its tail. At a boundary a short request held in
   // cycle 4 (short_soon, from flops) keeps the coalescer and the block engine
   // out. The flit selects and their readies therefore come from flops, and
-  // only the send itself waits for short_valid.
+  // only the send itself waits for short_valid. The coalescer applies
+  // short_soon to block_ready itself at vc0_boundary, because short_soon and
+  // the block stream both start there.
   owner_t vc0_owner;
   logic   bte_turn;                 // block engine next when both wait
   logic   at_boundary;
@@ -154,7 +157,8 @@ module network_interface
 
   assign reply_ready = vc1_open;
   assign short_ready = vc0_open && (at_boundary || vc0_owner == OWNER_SHORT);
-  assign block_ready = vc0_open && pick_block;
+  assign block_ready = vc0_open && (at_boundary ? !bte_valid || !bte_turn : vc0_owner == OWNER_BLOCK);
+  assign vc0_boundary = at_boundary;
   assign bte_ready = vc0_open && pick_bte;
 
   always_ff @(posedge clk or negedge reset_n) begin

@@ -38,7 +38,8 @@ module store_coalescer
 
   // BLOCK WRITES
   output logic        block_valid,
-  input  logic        block_ready,
+  input  logic        block_ready,    // ready unless a short request takes the boundary
+  input  logic        vc0_boundary,   // VC 0 is between packets
   output logic [63:0] block_flit,
   output logic        block_tail,
 
@@ -522,11 +523,17 @@ module store_coalescer
   // local copy and the header's tag comes from a flop beside the header
   // multiplexer rather than from the remote load path. Both copies start at
   // tag 0 on reset and move on the same requests.
+  // The request comes late from the injection handshake, so the following
+  // tag is formed from the flops and the request only selects it.
+  (* keep *) logic [7:0] tag_following;
+
+  assign tag_following = tag_tail + 8'd1;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       tag_tail <= 8'd0;
     end else if (tag_request) begin
-      tag_tail <= tag_tail + 8'd1;
+      tag_tail <= tag_following;
     end
   end
 
@@ -971,9 +978,12 @@ module store_coalescer
   // interface sees only flops; a word that was never stored goes out as zero,
   // by a mask bit chosen a flit ahead.
   // block_ready arrives late from the east edge, so the queue count is formed
-  // both ways from flops and block_ready only selects. The filled check reads
+  // both ways from flops and block_ready only selects. The network interface
+  // leaves short_soon out of block_ready and marks the packet boundary
+  // instead, so short_soon takes the boundary here without a round trip
+  // through the east edge. The filled check reads
   // a one-hot copy of the read pointer, apart from the wide data select.
-  assign output_free = !block_valid || block_ready;
+  assign output_free = !block_valid || (block_ready && !(vc0_boundary && short_soon));
   assign data_ready = streaming && |(queue_filled & queue_read_slot);
   assign header_taken = !streaming && header_valid && output_free;
   assign data_taken = data_ready && output_free;
