@@ -113,33 +113,49 @@ module block_engine (
 
   // WINDOW CHECK
   // The transfer passes when the word after its last block is at most the
-  // window size, so the last word lies inside the window. The node-map
-  // entry is copied into local flops before the add and the compare, which
-  // run in the next cycle, and the compare is registered before the state
-  // machine acts on it. Both sums are added in two halves in consecutive
-  // states, the low half with its carry first. The high half of the remote
-  // offset is copied beside the adders while the lookup runs, because the
-  // entry's capture register sits at the descriptor macros.
+  // window size, so the last word lies inside the window. The window size
+  // is copied into a local flop before the compare, and the compare is
+  // registered before the state machine acts on it. Both sums are split in
+  // two halves over consecutive states. The window end adds its low half
+  // first and its high half with that carry next. The remote block address
+  // adds both halves first and the low half's carry into the high half
+  // next. The high half of the remote offset is copied beside the adders
+  // while the lookup runs, because the entry's capture register sits at the
+  // descriptor macros.
   logic        entry_valid;
-  logic [25:0] window_base_block;
   logic [29:0] window_size;
   logic [12:0] remote_high;
+  logic [12:0] remote_high_sum;        // high halves of base and offset, without the carry
   logic [13:0] end_low;
   logic [26:0] end_block;
   logic [13:0] remote_low;
   logic [25:0] remote_block;
   logic        window_pass;
 
+  assign window_pass = entry_valid && {end_block, 3'd0} <= window_size;
+
+  // TRANSFER LOAD
+  // The load fans out to every transfer register, so it is registered in
+  // the compare state and is high for exactly the cycle of ENGINE_LOAD with
+  // a passing window. The send staging has a copy of its own, which holds
+  // the complement so that synthesis keeps the two flops apart.
+  logic load_reads;
+  logic load_staging_n;
+  logic load_staging;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      window_pass <= 1'b0;
+      load_reads <= 1'b0;
+      load_staging_n <= 1'b1;
     end else begin
-      window_pass <= entry_valid && {end_block, 3'd0} <= window_size;
+      load_reads <= engine_state == ENGINE_CHECK_COMPARE && window_pass;
+      load_staging_n <= !(engine_state == ENGINE_CHECK_COMPARE && window_pass);
     end
   end
 
+  assign load_staging = !load_staging_n;
+
   // CONTROL
-  logic transfer_load;
   logic transfer_idle;
   logic finish;
   logic end_irq;
@@ -148,9 +164,6 @@ module block_engine (
 
   assign finish = (engine_state == ENGINE_FETCH && fetch_done && entry_blocks == 16'd0)
                || (engine_state == ENGINE_TRANSFER && transfer_idle);
-  // The load fans out to every transfer register, so it comes from the state
-  // and the registered window check only.
-  assign transfer_load = engine_state == ENGINE_LOAD && window_pass;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -164,12 +177,12 @@ module block_engine (
       end_chain <= 1'b0;
       end_next <= 6'd0;
       entry_valid <= 1'b0;
-      window_base_block <= 26'd0;
       window_size <= 30'd0;
       remote_high <= 13'd0;
       end_low <= 14'd0;
       end_block <= 27'd0;
       remote_low <= 14'd0;
+      remote_high_sum <= 13'd0;
       remote_block <= 26'd0;
       bte_end <= 1'b0;
       bte_end_index <= 6'd0;
@@ -238,21 +251,21 @@ module block_engine (
 
         ENGINE_CHECK_SUM: begin
           entry_valid <= lookup_entry_valid;
-          window_base_block <= lookup_base[28:3];
           window_size <= lookup_size;
           end_block <= {14'(remote_high) + 14'(entry_blocks[15:13]) + 14'(end_low[13]), end_low[12:0]};
           remote_low <= 14'(lookup_base[15:3]) + 14'(entry_remote_block[12:0]);
+          remote_high_sum <= lookup_base[28:16] + remote_high;
           engine_state <= ENGINE_CHECK_COMPARE;
         end
 
         ENGINE_CHECK_COMPARE: begin
-          remote_block <= {window_base_block[25:13] + remote_high + 13'(remote_low[13]), remote_low[12:0]};
+          remote_block <= {remote_high_sum + 13'(remote_low[13]), remote_low[12:0]};
           engine_state <= ENGINE_LOAD;
         end
 
         // a failed descriptor ends its chain
         ENGINE_LOAD: begin
-          if (window_pass) begin
+          if (load_reads) begin
             engine_state <= ENGINE_TRANSFER;
           end else begin
             engine_state <= ENGINE_IDLE;
@@ -283,7 +296,7 @@ module block_engine (
   read_address_generator u_read_address_generator (
     .clk           (clk),
     .reset_n       (reset_n),
-    .load          (transfer_load),
+    .load          (load_reads),
     .local_block   (entry_local_block),
     .blocks        (entry_blocks),
     .release_word  (release_word),
@@ -299,7 +312,7 @@ module block_engine (
     .scan_en           (scan_en),
     .cfg_route         (cfg_route),
     .fence_global_hold (fence_global_hold),
-    .load              (transfer_load),
+    .load              (load_staging),
     .blocks            (entry_blocks),
     .route             (lookup_route),
     .key               (lookup_key),

@@ -126,7 +126,12 @@ module send_staging
 
   // The two counts keep their zero tests in flops, so the issue decision
   // starts from registers. A count stays above zero when it holds two or
-  // more, or one that is not being taken.
+  // more, or one that is not being taken. The decremented count is formed
+  // from the flops, so the issue decision only selects it.
+  (* keep *) logic [15:0] headers_following;
+
+  assign headers_following = headers_left - 16'd1;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       headers_pending <= 1'b0;
@@ -153,7 +158,7 @@ module send_staging
       if (load) begin
         headers_left <= blocks;
       end else if (header_issue) begin
-        headers_left <= headers_left - 16'd1;
+        headers_left <= headers_following;
       end
       staged_blocks <= staged_blocks + 6'(block_complete) - 6'(header_issue);
 
