@@ -1,8 +1,10 @@
 # Detailed routing starts only from a global route whose setup slack at slow
-# is at least this, in ns.
+# is at least ROUTE_MIN_SLACK (ns) and whose overflow, in tracks summed over
+# the congested cells, is at most ROUTE_MAX_OVERFLOW.
 ROUTE_MIN_SLACK ?= -0.3
+ROUTE_MAX_OVERFLOW ?= 0
 
-export ROUTE_MIN_SLACK
+export ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW
 
 .PHONY: cts global-route route gds images signoff-run signoff
 
@@ -41,7 +43,7 @@ route: $(RUN)/route/final.odb
 
 $(RUN)/route/inputs.sha: $(RUN)/route/global.odb FORCE
 	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl route.tcl) constraints/func.sdc -- \
-	  ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) THREADS=$(THREADS)
+	  ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) THREADS=$(THREADS)
 
 $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 	STAGE_DIR=$(@D) START=$(RUN)/route/global.odb $(OPENROAD) -log $(@D)/route.log $(FLOW_DIR)/route.tcl

@@ -196,7 +196,7 @@ if {[llength $clusters] > 8 || [tcl::mathfunc::max {*}[lmap cluster $clusters {l
 proc add_buffer {master name input_net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net
@@ -303,7 +303,7 @@ proc latest_leaf {} {
 set delays 0
 while {[latest_leaf] < $target - 0.1 && $delays < 40} {
   set net [[[$block findInst clk_macro_root] findITerm X] getNet]
-  set delay [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name clk_macro_delay -net_name clk_macro_delay]
+  set delay [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name clk_macro_delay -net_name clk_macro_delay_net]
   [sta::sta_to_db_inst $delay] setLocation [expr {round($root_x - ($delays + 1) * 8 * $dbu)}] [expr {round($root_y)}]
   incr delays
   estimate_parasitics -placement
@@ -318,7 +318,7 @@ for {set round 0} {$round < 30} {incr round} {
     }
     incr early
     set location [[$input getInst] getLocation]
-    set trim [insert_buffer -load_pins [get_pins [$input getName]] -buffer_cell sg13g2_buf_4 -buffer_name clk_macro_trim -net_name clk_macro_trim]
+    set trim [insert_buffer -load_pins [get_pins [$input getName]] -buffer_cell sg13g2_buf_4 -buffer_name clk_macro_trim -net_name clk_macro_trim_net]
     [sta::sta_to_db_inst $trim] setLocation [lindex $location 0] [expr {[lindex $location 1] + 4 * $dbu}]
     incr trims
   }

@@ -9,25 +9,44 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # LAYER ADJUSTMENTS
 # Crowded Metal2 slows detailed routing the most, so global routing leaves
 # most of it and half of Metal3 to the detailed router.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # GLOBAL ROUTE
-# The router fails on overflow and then leaves its report of the congested
-# cells, from which make draws the congestion map.
+# The router may end with overflow, so that a congested route still leaves
+# its report of the congested cells within minutes, from which make draws the
+# congestion map. The overflow is summed from that report, which lists at
+# most 20,000 cells, and the detailed route stage decides whether to start.
 set die [$block getDieArea]
 set file [open $out/die.txt w]
 puts $file [format "%.3fx%.3f" [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}] [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]]
 close $file
 file delete -force $out/congestion.rpt
 pin_access
-if {[catch {global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose} message]} {
-  write_db $out/congested.odb
-  error "global route failed ($message), see $out/congestion.rpt and congestion.png"
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+
+proc overflow_of {report} {
+  set cells 0
+  set tracks 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[regexp {overflow:(\d+)} $line -> amount]} {
+        incr cells
+        incr tracks $amount
+      }
+    }
+    close $file
+  }
+  return [list $cells $tracks]
 }
-puts "global route: no overflow"
+lassign [overflow_of $out/congestion.rpt] cells tracks
+set file [open $out/overflow.txt w]
+puts $file "$tracks $cells"
+close $file
+puts "global route: overflow $tracks tracks in $cells cells"
 
 # TIMING
 # The global routes give the parasitics. Repair is kept to what the routes
@@ -55,7 +74,7 @@ while {[clock seconds] - $repair_start < 600} {
 }
 repair_timing -hold -hold_margin 0.03
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
 global_connect
 
 # ANTENNAS

@@ -1,5 +1,10 @@
 set channel 60.0                         ;# um between the pin edges of a pair
 set gap 5.0                              ;# um, least space between macro edges
+set corridor 55.0                        ;# um, north-south corridor between pairs
+
+# Metal2 and Metal4 are blocked over the macros, so north-south wires can
+# cross a row of pairs only between them. A corridor splits each row of two
+# pairs, so that the channels also open in their middle.
 
 # Every macro group is found by its unit and master, in instance-name order.
 proc find_macros {unit master count} {
@@ -62,7 +67,7 @@ set receive [find_macros u_target_service RM_IHPSG13_2P_256x32_c2_bm_bist 2]
 # and the network interface.
 set staging_width [lindex [macro_size [lindex $send 0]] 0]
 set staging_top [place_pair [lindex $send 0] [lindex $receive 0] 40.0 0.0]
-set x [expr {40.0 + $staging_width + 2 * $gap}]
+set x [expr {40.0 + $staging_width + $corridor}]
 place_pair [lindex $send 1] [lindex $receive 1] $x 0.0
 set staging_east [expr {[on_sites $x] + $staging_width}]
 
@@ -75,8 +80,8 @@ set reorder_top [place_pair {*}$reorder 300.0 [expr {$coalescer_top + $gap}]]
 # A 2 x 2 block against the north edge, west of the AHB corridor.
 set node_map_width [lindex [macro_size [lindex $node_map 0]] 0]
 set y [expr {floor(($core_height - [pair_height {*}[lrange $node_map 0 1]]) / 3.78) * 3.78}]
-place_pair {*}[lrange $node_map 0 1] 100.0 $y
-set x [expr {[on_sites 100.0] + $node_map_width + 2 * $gap}]
+place_pair {*}[lrange $node_map 0 1] 50.0 $y
+set x [expr {[on_sites 50.0] + $node_map_width + $corridor}]
 place_pair {*}[lrange $node_map 2 3] $x $y
 set node_map_east [expr {[on_sites $x] + $node_map_width}]
 set node_map_south $y
@@ -84,7 +89,7 @@ set node_map_south $y
 # DESCRIPTORS
 # Stacked against the north edge, east of the AHB corridor.
 set descriptor_width [lindex [macro_size [lindex $descriptors 0]] 0]
-set descriptor_west [expr {floor(($core_width - 25.0 - $descriptor_width) / 0.48) * 0.48}]
+set descriptor_west [expr {floor(($core_width - $corridor - $descriptor_width) / 0.48) * 0.48}]
 set descriptor_south [expr {floor(($core_height - [pair_height {*}$descriptors]) / 3.78) * 3.78}]
 place_pair {*}$descriptors $descriptor_west $descriptor_south
 

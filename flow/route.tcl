@@ -8,8 +8,8 @@ read_sdc constraints/func.sdc
 # START CONDITION
 # Detailed routing takes most of the run, so it starts only from a global
 # route without overflow and with setup close to met.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 estimate_parasitics -global_routing
@@ -17,6 +17,13 @@ set setup_slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9
 puts [format "setup slack at global route %.3f ns" $setup_slack]
 if {$setup_slack < $::env(ROUTE_MIN_SLACK)} {
   error "setup slack $setup_slack ns is below $::env(ROUTE_MIN_SLACK) ns, too far from closure to route"
+}
+set file [open [file dirname $::env(START)]/overflow.txt]
+lassign [read $file] tracks cells
+close $file
+puts "global route overflow $tracks tracks in $cells cells"
+if {$tracks > $::env(ROUTE_MAX_OVERFLOW)} {
+  error "global route overflow of $tracks tracks is over $::env(ROUTE_MAX_OVERFLOW), see congestion.png"
 }
 
 # DETAILED ROUTE

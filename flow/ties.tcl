@@ -34,19 +34,21 @@ foreach tie [$block getInsts] {
       set y [$box yMin]
     }
     set row [expr {int($y / $band)}]
-    lappend loads [list $iterm $row [expr {$row % 2 ? -$x : $x}] $x $y]
+    lappend loads [list $iterm $row [expr {$row % 2 ? -$x : $x}] $x $y [[[$iterm getInst] getMaster] isBlock]]
   }
   if {[llength [$net getBTerms]]} {
     continue
   }
   set loads [lsort -real -index 2 [lsort -integer -index 1 $loads]]
 
-  # A group also ends where its loads spread over more than the span, since
-  # a tie cell drives a long wire too slowly for the macros' slew limit.
+  # A group that holds macro pins also ends where its loads spread over more
+  # than the span, since a tie cell drives a long wire too slowly for the
+  # macros' slew limit.
   set groups {}
   set group {}
   foreach load $loads {
-    if {[llength $group] == $group_size || ([llength $group] &&
+    set macro [expr {[lindex $load 5] || [lsearch -exact -index 5 $group 1] >= 0}]
+    if {[llength $group] == $group_size || ([llength $group] && $macro &&
         abs([lindex $load 3] - [lindex $group 0 3]) + abs([lindex $load 4] - [lindex $group 0 4]) > $span)} {
       lappend groups $group
       set group {}
