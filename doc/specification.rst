@@ -204,7 +204,8 @@ across units. The units carry these registers for it.
 
 - The mapper registers the walk flags inside, so its walk ends one cycle after
   ``init_walk`` falls. Bridge inputs reach their flops through one multiplexer,
-  and the window add is three carry-select segments that synthesis keeps.
+  and the window add is a carry lookahead over groups of four bits, whose
+  group terms and carries synthesis keeps.
 - ``map_compare`` holds four register copies of the compare fields (route,
   key, block address, word one-hot and the request kind), one for each group
   of eight coalescer slots. Each copy has its own clock gate, so that
