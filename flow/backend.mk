@@ -3,8 +3,14 @@
 # the congested cells, is at most ROUTE_MAX_OVERFLOW.
 ROUTE_MIN_SLACK ?= -0.3
 ROUTE_MAX_OVERFLOW ?= 0
+# Router iterations: the global router's extra iterations against overflow,
+# the detailed router's last iteration, and rounds of antenna repair, each
+# followed by another detailed route.
+GROUTE_ITERATIONS ?= 10
+DROUTE_ITERATIONS ?= 64
+ANTENNA_ROUNDS ?= 3
 
-export ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW
+export ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS DROUTE_ITERATIONS ANTENNA_ROUNDS
 
 .PHONY: cts global-route route gds images signoff-run signoff
 
@@ -27,7 +33,7 @@ global-route: $(RUN)/route/global.odb
 
 $(RUN)/route/global_inputs.sha: $(RUN)/cts/cts.odb FORCE
 	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl global_route.tcl images.py) constraints/func.sdc -- \
-	  THREADS=$(THREADS)
+	  GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) THREADS=$(THREADS)
 
 $(RUN)/route/global.odb: $(RUN)/route/global_inputs.sha
 	mkdir -p $(@D)
@@ -43,7 +49,7 @@ route: $(RUN)/route/final.odb
 
 $(RUN)/route/inputs.sha: $(RUN)/route/global.odb FORCE
 	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl route.tcl) constraints/func.sdc -- \
-	  ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) THREADS=$(THREADS)
+	  ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) THREADS=$(THREADS)
 
 $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 	STAGE_DIR=$(@D) START=$(RUN)/route/global.odb $(OPENROAD) -log $(@D)/route.log $(FLOW_DIR)/route.tcl

@@ -19,13 +19,16 @@ set_global_routing_layer_adjustment Metal5 0.15
 # its report of the congested cells within minutes, from which make draws the
 # congestion map. The overflow is summed from that report, which lists at
 # most 20,000 cells, and the detailed route stage decides whether to start.
+# While overflow is left after its extra iterations the router takes the
+# trunk's rule off a few nets and starts them again, so the iterations bound
+# the stage's time.
 set die [$block getDieArea]
 set file [open $out/die.txt w]
 puts $file [format "%.3fx%.3f" [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}] [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]]
 close $file
 file delete -force $out/congestion.rpt
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
 proc overflow_of {report} {
   set cells 0

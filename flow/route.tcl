@@ -28,14 +28,14 @@ if {$tracks > $::env(ROUTE_MAX_OVERFLOW)} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $::env(DROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
 # Each round of diodes needs another detailed route, so the rounds are few.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
   incr rounds
 }
 check_antennas -report_file $out/antennas.txt
