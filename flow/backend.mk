@@ -7,10 +7,11 @@ ROUTE_MAX_OVERFLOW ?= 0
 # the detailed router's last iteration, and rounds of antenna repair, each
 # followed by another detailed route.
 GROUTE_ITERATIONS ?= 10
+GROUTE_TRUNK_RULE ?= 1
 DROUTE_ITERATIONS ?= 64
 ANTENNA_ROUNDS ?= 3
 
-export ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS DROUTE_ITERATIONS ANTENNA_ROUNDS
+export ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS
 
 .PHONY: cts global-route route gds images signoff-run signoff
 
@@ -33,7 +34,7 @@ global-route: $(RUN)/route/global.odb
 
 $(RUN)/route/global_inputs.sha: $(RUN)/cts/cts.odb FORCE
 	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl global_route.tcl images.py) constraints/func.sdc -- \
-	  GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) THREADS=$(THREADS)
+	  GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_TRUNK_RULE=$(GROUTE_TRUNK_RULE) THREADS=$(THREADS)
 
 $(RUN)/route/global.odb: $(RUN)/route/global_inputs.sha
 	mkdir -p $(@D)

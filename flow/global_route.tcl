@@ -27,6 +27,20 @@ set file [open $out/die.txt w]
 puts $file [format "%.3fx%.3f" [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}] [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]]
 close $file
 file delete -force $out/congestion.rpt
+
+# While the route has overflow, the router spends most of its time taking
+# the trunk's rule off net by net. A pass that is known to be congested can
+# take it off first (GROUTE_TRUNK_RULE 0).
+if {!$::env(GROUTE_TRUNK_RULE)} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr freed
+    }
+  }
+  puts "trunk rule taken off $freed nets"
+}
 pin_access
 global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
