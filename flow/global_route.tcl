@@ -2,8 +2,6 @@ source $::env(FLOW_DIR)/corners.tcl
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # LAYER ADJUSTMENTS
@@ -66,6 +64,12 @@ close $file
 puts "global route: overflow $tracks tracks in $cells cells"
 
 # TIMING
+# The constraints are read only now. With them read before routing, the
+# router took the 3,000 clock nets apart and was still in its first extra
+# iterations after 45 minutes on run2, against 8 minutes for the whole route
+# without them.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 # The global routes give the parasitics. Repair is kept to what the routes
 # leave, so it is incremental.
 estimate_parasitics -global_routing
