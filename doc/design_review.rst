@@ -135,8 +135,10 @@ First review
        ``runs/``
      - At first placement the open regions are at 52.1% and the channels at
        52.7%, not the planned 40%, and both at 59.8% in the CI run on 233ec95.
-       The first global route overflowed (see R15). Densities with the delay
-       cells of a routed design: to be run.
+       The first global route overflowed (see R15). In run2 the open regions
+       are at 52.9% and the channels at 53.2% at placement, and the tree put
+       1,720 hold cells in, 352 of them at macro inputs, all in the channels.
+       Its global route still overflows (see R15).
    * - R9
      - A load between two 32-bit AHB writes of a node-map entry got the new
        route with the old base.
@@ -186,8 +188,9 @@ First review
      - region density at base placement, then the final's placement in the
        same outline, in ``runs/``
      - The memory-port region is at 28.5% at first placement and 32.8% in the
-       CI run on 233ec95, with a 0.107 mm2 reserve. The final revision's
-       placement: to be run.
+       CI run on 233ec95, with a 0.107 mm2 reserve, and at 27.5% in run2,
+       whose reserve is 0.115 mm2 after the staging row grew east by 45 um
+       for a corridor. The final revision's placement: to be run.
    * - R14
      - The sign-off tool's utilization counts the macros and reads far above
        the 49% of our definition, which itself rises by 15 to 20% after the
@@ -200,7 +203,8 @@ First review
      - The script reports 49.2% by our definition and 70.8% as the sign-off
        tool counts it in run ci-placement, and 56.0% and 74.6% in the CI run
        on 233ec95, where the check fails its 49% target. The outline has
-       since been sized again for 49%. A placement in it: to be run.
+       since been sized again for 49%: run2 reads 49.6% by our definition
+       and 69.4% as the sign-off tool counts it.
    * - R15
      - The listed north-south corridors were closed by the staging row, the
        count tables and the descriptors.
@@ -210,8 +214,15 @@ First review
      - congestion map of the first global route, in ``runs/``
      - The first global route asked for 105% of capacity, with Metal4 at 123%
        over the corridors. Scan chains stitched by strips brought the trial
-       route to 53% on Metal4 and 5.86 m of wire (run scan-strips). A global
-       route with the clock tree on that placement: to be run.
+       route to 53% on Metal4 and 5.86 m of wire (run scan-strips). The
+       finding stands: with the tree, the overflow that the router could not
+       remove lies almost all inside macro outlines, as north-south wires
+       across the staging row, the node map, the descriptors and the
+       coalescer (``runs/global_route_corridors.rst``). Corridors of 55 um
+       through the two rows of pairs did not remove it: 25,469 tracks on the
+       old floorplan's tree database, 28,123 on run2's, with 5 iterations
+       against 10. Run2 carries that overflow into detailed routing
+       (``runs/first_signoff.rst``). Open.
 
 Second review
 -------------

@@ -5,8 +5,8 @@ One line for each run that decided something. Timing is at the slow corner
 in ``func``, with placement parasitics, ideal clocks, 5% derates and the
 setup uncertainty. The first placement is before timing repair, later ones
 after the setup repair of the placement stage. Area is the standard-cell area
-of the netlist, after scan replacement where a placement was run. Global
-routing and DRC have not been run yet.
+of the netlist, after scan replacement where a placement was run, by the
+floorplan check's definition (before the placement's repair).
 
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 run                         stage       WNS (ns)  TNS (ns)   hold (ns)  overflow  DRC      area (um2)
@@ -21,10 +21,18 @@ outline-2                   placement   -1.20     -51.9      -0.72      not run 
 route-1, c10e0d0            clock tree  -2.67     -542.4     -0.45      not run   not run  860,249
 route-2, 96ed53b            clock tree  -0.882    -54.18     0.022      stopped   not run  860,372
 ci-96d7217                  placement   -1.12     -99.3      -0.72      not run   not run  870,500
+place-tflow, 56e1aa8        placement   0.00      0.00       -0.72      not run   not run  not run
+trtl, f9580ce               placement   -0.04     -0.06      not run    not run   not run  not run
+run1, fd6de4c               clock tree  -0.636    -23.83     -0.073     not run   not run  not run
+gr4, place-fp2              placement   none      none       none       9,567*    not run  907,100
+gr7, place-fp5              placement   -0.026    none       none       13,620*   not run  880,893
+run2, 13da7a2               placement   0.000     0.00       none       none      none     881,757
+run2, 13da7a2               clock tree  -0.852    -16.86     -0.004     see below none     none
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`.
-The starred overflow is a trial global route before the clock tree.
+Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`first_signoff`.
+The starred overflows are trial global routes before the clock tree, in
+tracks summed over the congested cells.
 
 Run ``ci-233ec95`` is ``make ci`` on commit 233ec95 in a clean worktree,
 after the request-side and network-side timing rounds: 31,085 cells and
@@ -52,3 +60,19 @@ region densities of 52.8% (open), 54.5% (channels) and 27.7% (memory port).
 Its worst paths are select fan-outs built by the setup repair from chains of
 small buffers (one path of 45 in series, whose logic alone meets with about
 4 ns to spare) and long wires to the injection register on the east edge.
+
+Run ``place-tflow`` is the placement script of 56e1aa8 on the netlist of
+96d7217: holding the test controls low through timing-driven placement and
+setup repair, and a second repair pass after legalization, took the same
+netlist from -1.12 ns to met (:doc:`placement_repair`). Run ``trtl`` is that
+flow on the RTL of f9580ce, after the fourth timing round of the RTL. Run
+``run1`` is b2b17b8's RTL with the tree script of fd6de4c (fanout split), at
+fast +1.647 ns setup and -0.015 ns hold.
+
+Run ``run2`` is the signed-off pass (:doc:`first_signoff`): RTL of f9580ce,
+floorplan with the corridors of 13da7a2, 8 threads. At fast after the tree
+it reads +1.654 ns setup and -0.016 ns hold, with 1,720 hold cells, 352 of
+them at macro inputs and all of those in the channels, and a macro lead of
+0.480 ns at slow and 0.253 ns at fast. Its region densities at placement are
+52.9% (open), 53.2% (channels) and 27.5% (memory port), 49.6% by our
+definition and 69.4% as sign-off counts it.
