@@ -221,8 +221,8 @@ First review
        coalescer (``runs/global_route_corridors.rst``). Corridors of 55 um
        through the two rows of pairs did not remove it: 25,469 tracks on the
        old floorplan's tree database, 28,123 on run2's, with 5 iterations
-       against 10. Run2 carries that overflow into detailed routing
-       (``runs/first_signoff.rst``). Open.
+       against 10. Run2 did not reach detailed routing
+       (``runs/second_route.rst``). Open.
 
 Second review
 -------------

@@ -64,10 +64,8 @@ close $file
 puts "global route: overflow $tracks tracks in $cells cells"
 
 # TIMING
-# The constraints are read only now. With them read before routing, the
-# router took the 3,000 clock nets apart and was still in its first extra
-# iterations after 45 minutes on run2, against 8 minutes for the whole route
-# without them.
+# The route itself needs no constraints, so they are read only for the
+# repair.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 # The global routes give the parasitics. Repair is kept to what the routes

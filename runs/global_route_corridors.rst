@@ -15,7 +15,7 @@ folder, at 4 threads. ``cts-route2`` is the tree database of run route-2 of
 :doc:`first_route` (RTL of 96ed53b). ``place-fp2`` is the placed database of
 commit fd6de4c's scripts with the corridors below, before the tree;
 ``place-fp5`` the same with the pins turned (below); ``cts-run2`` the tree
-database of run2 (:doc:`first_signoff`).
+database of run2 (:doc:`second_route`).
 
 ========  ===========  ==========================  ==========  ===========  ========
 run       database     layer adjustments M2-M5     iterations  overflow     usage
@@ -125,4 +125,4 @@ Not settled here
 
 The overflow left is not zero, so by the flow's rule detailed routing does
 not start (``ROUTE_MAX_OVERFLOW``, 0 by default). What the full pass on the
-corridor floorplan reached is in :doc:`first_signoff`.
+corridor floorplan reached is in :doc:`second_route`.

@@ -30,7 +30,7 @@ run2, 13da7a2               placement   0.000     0.00       none       none    
 run2, 13da7a2               clock tree  -0.852    -16.86     -0.004     see below none     none
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`first_signoff`.
+Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`.
 The starred overflows are trial global routes before the clock tree, in
 tracks summed over the congested cells.
 
@@ -69,7 +69,7 @@ flow on the RTL of f9580ce, after the fourth timing round of the RTL. Run
 ``run1`` is b2b17b8's RTL with the tree script of fd6de4c (fanout split), at
 fast +1.647 ns setup and -0.015 ns hold.
 
-Run ``run2`` is the signed-off pass (:doc:`first_signoff`): RTL of f9580ce,
+Run ``run2`` is the second pass towards a routed database (:doc:`second_route`): RTL of f9580ce,
 floorplan with the corridors of 13da7a2, 8 threads. At fast after the tree
 it reads +1.654 ns setup and -0.016 ns hold, with 1,720 hold cells, 352 of
 them at macro inputs and all of those in the channels, and a macro lead of
