@@ -28,6 +28,7 @@ gr5       place-fp2    0.3, 0.3, 0.15, 0.15        40          13,963       46.7
 gr6       place-fp2    0.3, 0.3, 0.15, 0.15 (1)    CUGR        11,296 (2)   none
 gr7       place-fp5    0.3, 0.3, 0.15, 0.15        10          13,620       44.4%
 gr8       cts-run2     0.3, 0.3, 0.15, 0.15        5           28,123       48.5%
+gr9       place-fp6    0.3, 0.3, 0.15, 0.15        10          12,849       44.5%
 ========  ===========  ==========================  ==========  ===========  ========
 
 (1) The router's ``-use_cugr`` mode. (2) Its own figure, total wire
@@ -119,6 +120,13 @@ overflow, 10,252 of them vertical inside macros, now over both receive
 macros (4,208), the lower coalescer macro (1,433) and the node map's lower
 row (2,293). The placer still puts logic on both sides of a row that the
 row's own channel feeds, so the arrangement went back to facing pairs.
+
+Routability-driven global placement (``-routability_driven``, run
+place-fp6 on run2's netlist and floorplan) met timing at placement too, but
+its model saw a weighted congestion of only 1.04 and inflated the cells by
+0.64%, and its global route before the tree (gr9, as gr4) left 12,849
+tracks, no better than gr4's 9,567 on the older placement. It was not
+adopted.
 
 Not settled here
 ----------------
