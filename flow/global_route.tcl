@@ -65,36 +65,40 @@ puts "global route: overflow $tracks tracks in $cells cells"
 
 # TIMING
 # The route itself needs no constraints, so they are read only for the
-# repair.
+# repair. A route left with overflow is not worth repairing: its wires will
+# change, and the incremental reroute of the repair then runs for hours, so
+# the repair runs only on a route without overflow.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-# The global routes give the parasitics. Repair is kept to what the routes
-# leave, so it is incremental.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
+if {$tracks == 0} {
+  global_route -start_incremental
+  repair_design
 
-# Setup repair runs in rounds on the worst 5% of the violating endpoints and
-# stops after 10 minutes, or when a round gains less than 10 ps of WNS and 1%
-# of TNS, as after the tree.
-set repair_start [clock seconds]
-set wns [worst_slack -max]
-set tns [total_negative_slack -max]
-while {[clock seconds] - $repair_start < 600} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 5 -skip_last_gasp -verbose
-  set gain [expr {[worst_slack -max] - $wns}]
-  set tns_gain [expr {$tns < 0 ? ([total_negative_slack -max] - $tns) / -$tns : 0}]
+  # Setup repair runs in rounds on the worst 5% of the violating endpoints and
+  # stops after 10 minutes, or when a round gains less than 10 ps of WNS and 1%
+  # of TNS, as after the tree.
+  set repair_start [clock seconds]
   set wns [worst_slack -max]
   set tns [total_negative_slack -max]
-  puts [format "setup repair round: wns %.3f ns, tns %.1f ns, after %d s" $wns $tns [expr {[clock seconds] - $repair_start}]]
-  if {$wns >= 0 || ($gain < 0.01 && $tns_gain < 0.01)} {
-    break
+  while {[clock seconds] - $repair_start < 600} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 5 -skip_last_gasp -verbose
+    set gain [expr {[worst_slack -max] - $wns}]
+    set tns_gain [expr {$tns < 0 ? ([total_negative_slack -max] - $tns) / -$tns : 0}]
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+    puts [format "setup repair round: wns %.3f ns, tns %.1f ns, after %d s" $wns $tns [expr {[clock seconds] - $repair_start}]]
+    if {$wns >= 0 || ($gain < 0.01 && $tns_gain < 0.01)} {
+      break
+    }
   }
+  repair_timing -hold -hold_margin 0.03
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
+  global_connect
+} else {
+  puts "global route: repair skipped on a route with overflow"
 }
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
-global_connect
 
 # ANTENNAS
 # Diodes go in while the routes are global, so that detailed routing sees
