@@ -36,4 +36,4 @@ xprop:
 layout-figures:
 	mkdir -p $(CHECKS_DIR)/layout
 	python3 flow/checks/layout_figures.py $(CHECK_ODB) --global-placed build/$(VARIANT)/place/global.odb \
-	  $(addprefix --spef ,$(CHECK_SPEF)) --out $(CHECKS_DIR)/layout
+	  $(addprefix --spef ,$(CHECK_SPEF)) $(if $(filter place,$(CHECK_STAGE)),--before-tree) --out $(CHECKS_DIR)/layout

@@ -19,6 +19,8 @@ parser.add_argument("--global-placed", help="scan-inserted database at placement
                                             "(default: place/global.odb of the same run)")
 parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
                     help="extracted parasitics of a corner; corners without one use placement estimates")
+parser.add_argument("--before-tree", action="store_true",
+                    help="the database is placed and has no clock tree, so ideal clocks are expected")
 parser.add_argument("--sdc", default="constraints/func.sdc")
 parser.add_argument("--out", required=True)
 parser.add_argument("--timeout", type=int, default=1800)
@@ -184,7 +186,11 @@ for corner in CORNERS:
     data = corners[corner]
     say(f"{corner}: clocks {data['other'].get('clocks', '?')}, parasitics {data['other'].get('parasitics', '?')}")
     if data["other"].get("clocks") != "propagated":
-        say(f"{corner}: ideal clocks, so neither insertion delay nor skew is measured on this database")
+        if args.before_tree:
+            say(f"{corner}: ideal clocks, so neither insertion delay nor skew is measured on this database")
+        else:
+            fail(f"{corner}: ideal clocks on a database that should have a clock tree, so neither "
+                 f"insertion delay nor skew is measured")
         continue
     arrivals = data["arrival"]
     if not arrivals:
