@@ -20,7 +20,7 @@ endif
 # The four-state run takes the RTL unless XPROP_NETLIST names a netlist.
 XPROP_NETLIST ?=
 
-.PHONY: $(OWN_CHECKS)
+.PHONY: $(OWN_CHECKS) own-checks-fail
 
 # SCAN SHIFT
 scan-sim:
@@ -37,3 +37,16 @@ layout-figures:
 	mkdir -p $(CHECKS_DIR)/layout
 	python3 flow/checks/layout_figures.py $(CHECK_ODB) --global-placed build/$(VARIANT)/place/global.odb \
 	  $(addprefix --spef ,$(CHECK_SPEF)) $(if $(filter place,$(CHECK_STAGE)),--before-tree) --out $(CHECKS_DIR)/layout
+
+# FAILING INPUTS
+# Each check once on its good input and on bad copies made from it, which it
+# must fail. At CHECK_STAGE=place the clock tree figures come from the tree
+# database, since the placed one has ideal clocks.
+OWN_FAIL_TREE_ODB ?= $(if $(filter place,$(CHECK_STAGE)),build/$(VARIANT)/cts/cts.odb)
+
+own-checks-fail:
+	mkdir -p $(CHECKS_DIR)/own_fail
+	python3 tests/own_checks/run.py --netlist $(CHECK_NETLIST) --database $(CHECK_ODB) \
+	  --global-placed build/$(VARIANT)/place/global.odb $(addprefix --spef ,$(CHECK_SPEF)) \
+	  $(if $(filter place,$(CHECK_STAGE)),--before-tree) $(if $(OWN_FAIL_TREE_ODB),--tree-database $(OWN_FAIL_TREE_ODB)) \
+	  --out $(CHECKS_DIR)/own_fail
