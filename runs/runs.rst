@@ -30,7 +30,7 @@ run2, 13da7a2               placement   0.000     0.00       none       none    
 run2, 13da7a2               clock tree  -0.852    -16.86     -0.004     see below none     none
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`.
+Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 The starred overflows are trial global routes before the clock tree, in
 tracks summed over the congested cells.
 
