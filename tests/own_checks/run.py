@@ -47,9 +47,9 @@ def check(name, command, expect_pass, pattern):
     results.append(good)
 
 
-def edit(text, old, new, count=1):
-    if text.count(old) != count:
-        sys.exit(f"own checks: expected {count} of {old!r} in the good input, found {text.count(old)}")
+def edit(text, old, new):
+    if text.count(old) != 1:
+        sys.exit(f"own checks: expected one {old!r} in the good input, found {text.count(old)}")
     return text.replace(old, new)
 
 
