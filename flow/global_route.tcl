@@ -102,8 +102,13 @@ if {$tracks == 0} {
 
 # ANTENNAS
 # Diodes go in while the routes are global, so that detailed routing sees
-# them as ordinary cells.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# them as ordinary cells. Their incremental reroute is as slow as the
+# repair's on a route with overflow, so such a route gets none here.
+if {$tracks == 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+} else {
+  puts "global route: antenna repair skipped on a route with overflow"
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
