@@ -39,6 +39,46 @@ if {!$::env(GROUTE_TRUNK_RULE)} {
   }
   puts "trunk rule taken off $freed nets"
 }
+
+# MACROS
+# The router gives a block instance no room on any layer, although the SRAMs
+# obstruct only Metal1 to Metal4 and Metal5 runs over them in the layout. Wires
+# that could cross a macro on Metal5 then went round it, or through it as
+# overflow: on run2's placement 13,048 tracks against 1,044 with the macros
+# seen as they are. So for the route itself the SRAM masters count as core
+# cells and each macro's outline is obstructed from Metal1 to Metal4, but for
+# a strip along its pin edge. Both are undone before the repairs, whose
+# legalization needs the macros as blocks.
+set sram_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $sram_masters $master] < 0} {
+    lappend sram_masters $master
+  }
+}
+set macro_obstructions {}
+set pin_strip [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  # An R0 macro has its pins on its south edge, a mirrored one on its north edge.
+  if {[$inst getOrient] eq "R0"} {
+    incr y1 $pin_strip
+  } else {
+    incr y2 -$pin_strip
+  }
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $y1 [$box xMax] $y2]
+  }
+}
+foreach master $sram_masters {
+  $master setType CORE
+}
+
 pin_access
 global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
@@ -62,6 +102,13 @@ set file [open $out/overflow.txt w]
 puts $file "$tracks $cells"
 close $file
 puts "global route: overflow $tracks tracks in $cells cells"
+
+foreach master $sram_masters {
+  $master setType BLOCK
+}
+foreach obstruction $macro_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # TIMING
 # The route itself needs no constraints, so they are read only for the
