@@ -34,7 +34,7 @@ global-route: $(RUN)/route/global.odb
 
 $(RUN)/route/global_inputs.sha: $(RUN)/cts/cts.odb FORCE
 	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl global_route.tcl images.py) constraints/func.sdc -- \
-	  GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_TRUNK_RULE=$(GROUTE_TRUNK_RULE) THREADS=$(THREADS)
+	  GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_TRUNK_RULE=$(GROUTE_TRUNK_RULE) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) THREADS=$(THREADS)
 
 $(RUN)/route/global.odb: $(RUN)/route/global_inputs.sha
 	mkdir -p $(@D)

@@ -47,8 +47,8 @@ if {!$::env(GROUTE_TRUNK_RULE)} {
 # overflow: on run2's placement 13,048 tracks against 1,044 with the macros
 # seen as they are. So for the route itself the SRAM masters count as core
 # cells and each macro's outline is obstructed from Metal1 to Metal4, but for
-# a strip along its pin edge. Both are undone before the repairs, whose
-# legalization needs the macros as blocks.
+# a strip along its pin edge. Legalization needs the macros as blocks, so
+# they are blocks while it runs, and again before the database is written.
 set sram_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -56,6 +56,12 @@ foreach inst [$block getInsts] {
     lappend sram_masters $master
   }
 }
+proc sram_type {type} {
+  foreach master $::sram_masters {
+    $master setType $type
+  }
+}
+
 set macro_obstructions {}
 set pin_strip [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
@@ -75,9 +81,7 @@ foreach inst [$block getInsts] {
     lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $y1 [$box xMax] $y2]
   }
 }
-foreach master $sram_masters {
-  $master setType CORE
-}
+sram_type CORE
 
 pin_access
 global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
@@ -103,22 +107,17 @@ puts $file "$tracks $cells"
 close $file
 puts "global route: overflow $tracks tracks in $cells cells"
 
-foreach master $sram_masters {
-  $master setType BLOCK
-}
-foreach obstruction $macro_obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
 
 # TIMING
 # The route itself needs no constraints, so they are read only for the
-# repair. A route left with overflow is not worth repairing: its wires will
-# change, and the incremental reroute of the repair then runs for hours, so
-# the repair runs only on a route without overflow.
+# repair. A route left with much overflow is not worth repairing: its wires
+# will change, and the incremental reroute of the repair then runs for hours
+# (run2, with 27,470 tracks), so the repair runs only on a route that
+# detailed routing will take (ROUTE_MAX_OVERFLOW).
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -global_routing
-if {$tracks == 0} {
+if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
   global_route -start_incremental
   repair_design
 
@@ -140,21 +139,28 @@ if {$tracks == 0} {
     }
   }
   repair_timing -hold -hold_margin 0.03
+  sram_type BLOCK
   detailed_placement
+  sram_type CORE
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
   global_connect
 } else {
-  puts "global route: repair skipped on a route with overflow"
+  puts "global route: repair skipped, overflow over $::env(ROUTE_MAX_OVERFLOW) tracks"
 }
 
 # ANTENNAS
 # Diodes go in while the routes are global, so that detailed routing sees
 # them as ordinary cells. Their incremental reroute is as slow as the
-# repair's on a route with overflow, so such a route gets none here.
-if {$tracks == 0} {
+# repair's, so it runs on the same condition.
+if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
+  sram_type BLOCK
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 } else {
-  puts "global route: antenna repair skipped on a route with overflow"
+  puts "global route: antenna repair skipped, overflow over $::env(ROUTE_MAX_OVERFLOW) tracks"
+}
+sram_type BLOCK
+foreach obstruction $macro_obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 check_placement -verbose
 global_connect
