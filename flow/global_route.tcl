@@ -110,17 +110,16 @@ puts "global route: overflow $tracks tracks in $cells cells"
 
 # TIMING
 # The route itself needs no constraints, so they are read only for the
-# repair. A route left with much overflow is not worth repairing: its wires
-# will change, and the incremental reroute of the repair then runs for hours
-# (run2, with 27,470 tracks), so the repair runs only on a route that
-# detailed routing will take (ROUTE_MAX_OVERFLOW).
+# repair. A route left with much overflow is not worth repairing, since its
+# wires will change, so the repair runs only on a route that detailed routing
+# will take (ROUTE_MAX_OVERFLOW). The repair works on the routes' parasitics
+# without rerouting as it goes: the router's incremental mode, and the
+# electrical repair in it, had not finished the first 3,100 nets after 17
+# minutes on run3. The whole route is made again after legalization instead.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -global_routing
 if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
-  global_route -start_incremental
-  repair_design
-
   # Setup repair runs in rounds on the worst 5% of the violating endpoints and
   # stops after 10 minutes, or when a round gains less than 10 ps of WNS and 1%
   # of TNS, as after the tree.
@@ -142,22 +141,22 @@ if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
   sram_type BLOCK
   detailed_placement
   sram_type CORE
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
   global_connect
+
+  pin_access
+  global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+  lassign [overflow_of $out/congestion.rpt] cells tracks
+  set file [open $out/overflow.txt w]
+  puts $file "$tracks $cells"
+  close $file
+  puts "global route after repair: overflow $tracks tracks in $cells cells"
+  estimate_parasitics -global_routing
 } else {
   puts "global route: repair skipped, overflow over $::env(ROUTE_MAX_OVERFLOW) tracks"
 }
 
-# ANTENNAS
-# Diodes go in while the routes are global, so that detailed routing sees
-# them as ordinary cells. Their incremental reroute is as slow as the
-# repair's, so it runs on the same condition.
-if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
-  sram_type BLOCK
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-} else {
-  puts "global route: antenna repair skipped, overflow over $::env(ROUTE_MAX_OVERFLOW) tracks"
-}
+# Antenna diodes wait for the detailed route (route.tcl), since their
+# incremental reroute here took as long as the repair's.
 sram_type BLOCK
 foreach obstruction $macro_obstructions {
   odb::dbObstruction_destroy $obstruction

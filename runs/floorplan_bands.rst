@@ -68,9 +68,15 @@ What the runs show
   tracks), so the corridors were not full. The router leaves a crossing net
   inside the macro rather than detour it by up to half a row.
 
-So the count of nets that must cross a row, not the room beside the rows,
-sets the overflow, and the committed floorplan has the fewest of the
-arrangements tried.
+So with the router's old view of the macros, the count of nets that must
+cross a row, not the room beside the rows, set the overflow, and the
+committed floorplan had the fewest of the arrangements tried. That view was
+later found to leave out Metal5 over the macros (see "The router's view of
+the macros" in :doc:`global_route_corridors`). Routed again with the
+corrected view, grD's placement left 10,947 tracks, a placement from the
+tool's own macro placer (halo 25 um, keep-out and pin sides given) 10,664,
+and run2's placement on the committed floorplan 1,044 (grM), so the
+committed floorplan stays.
 
 Placement regions in this version
 ---------------------------------

@@ -128,6 +128,41 @@ its model saw a weighted congestion of only 1.04 and inflated the cells by
 tracks, no better than gr4's 9,567 on the older placement. It was not
 adopted.
 
+The router's view of the macros
+-------------------------------
+
+The horizontal overflow inside macros pointed at the router, and a guide
+file showed how: in run3's route (:doc:`third_route`) the net
+``u_target_service/head_flit[48]`` runs 1.3 mm along the staging channel,
+whose 65 um carry about 220 horizontal tracks, and its guide climbs on
+Metal4 into the receive macro above, since the router had no Metal5 over the
+macro to use. In every congestion report, a gcell inside a macro had a
+horizontal capacity of 0 (4,994 such cells in run2's report), where a gcell
+outside has 19 to 25.
+
+The router treats a block instance as blocked on every layer, whatever its
+LEF obstructs. In trial grM the SRAM masters were marked as core cells for
+the route, so that the router read their obstructions as it does a standard
+cell's, and each macro's outline was obstructed from Metal1 to Metal4 but
+for 2 um along its pin edge, which is what the layout allows (Metal4 over
+the SRAMs is a comb of supply stripes with no full-height gap). On run2's
+placed database, as grC otherwise:
+
+==========================  ==========  ==========  ==========
+figure                      grC         grM
+==========================  ==========  ==========  ==========
+Metal5 capacity (tracks)    436,120     696,687
+overflow (tracks)           13,048      1,044
+overflow in cells           9,192       996
+==========================  ==========  ==========  ==========
+
+The overflow left in grM lies at the macros' edges (pin access, in the
+gcells that the edge cuts), not across them. ``flow/global_route.tcl``
+now routes this way and makes the SRAMs blocks again for legalization and
+before it writes the database. The corridor and band trials above and in
+:doc:`floorplan_bands` were all routed with the old view, so their
+comparisons of floorplans hold only for it.
+
 Not settled here
 ----------------
 
