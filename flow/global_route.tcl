@@ -113,13 +113,18 @@ puts "global route: overflow $tracks tracks in $cells cells"
 # repair. A route left with much overflow is not worth repairing, since its
 # wires will change, so the repair runs only on a route that detailed routing
 # will take (ROUTE_MAX_OVERFLOW). The repair works on the routes' parasitics
-# without rerouting as it goes: the router's incremental mode, and the
-# electrical repair in it, had not finished the first 3,100 nets after 17
-# minutes on run3. The whole route is made again after legalization instead.
+# without rerouting as it goes: in the router's incremental mode the
+# electrical repair had not finished the first 3,100 nets after 17 minutes on
+# run3, and without it took 92 s for all. The whole route is made again after
+# legalization instead.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -global_routing
 if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
+  # Wires that go round the macros are longer than placement assumed: run3's
+  # route left drivers at up to 7 ns of slew.
+  repair_design
+
   # Setup repair runs in rounds on the worst 5% of the violating endpoints and
   # stops after 10 minutes, or when a round gains less than 10 ps of WNS and 1%
   # of TNS, as after the tree.
