@@ -47,7 +47,8 @@ if {!$::env(GROUTE_TRUNK_RULE)} {
 # overflow: on run2's placement 13,048 tracks against 1,044 with the macros
 # seen as they are. So for the route itself the SRAM masters count as core
 # cells and each macro's outline is obstructed from Metal1 to Metal4, but for
-# a strip along its pin edge. Legalization needs the macros as blocks, so
+# a strip of Metal2 along its pin edge. (A strip of 2 um on every layer left
+# run3's detailed route with 2,762 Metal4 shorts to the SRAMs' supply pins.) Legalization needs the macros as blocks, so
 # they are blocks while it runs, and again before the database is written.
 set sram_masters {}
 foreach inst [$block getInsts] {
@@ -63,23 +64,25 @@ proc sram_type {type} {
 }
 
 set macro_obstructions {}
-set pin_strip [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set pin_strip [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
+  foreach layer {Metal1 Metal3 Metal4} {
+    lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  # The signal pins are Metal2 shapes on one long edge: the south edge of an
+  # R0 macro, the north edge of a mirrored one.
   set y1 [$box yMin]
   set y2 [$box yMax]
-  # An R0 macro has its pins on its south edge, a mirrored one on its north edge.
   if {[$inst getOrient] eq "R0"} {
     incr y1 $pin_strip
   } else {
     incr y2 -$pin_strip
   }
-  foreach layer {Metal1 Metal2 Metal3 Metal4} {
-    lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $y1 [$box xMax] $y2]
-  }
+  lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] [$box xMin] $y1 [$box xMax] $y2]
 }
 sram_type CORE
 
