@@ -84,9 +84,11 @@ foreach inst [$block getInsts] {
   }
   lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] [$box xMin] $y1 [$box xMax] $y2]
 }
-sram_type CORE
-
+# Pin access runs with the macros as blocks: access points made for them as
+# core cells stopped run3's detailed route at its end, as it wrote them back
+# (a crash in dbITerm::setAccessPoint).
 pin_access
+sram_type CORE
 global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
 proc overflow_of {report} {
@@ -148,10 +150,9 @@ if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
   repair_timing -hold -hold_margin 0.03
   sram_type BLOCK
   detailed_placement
-  sram_type CORE
   global_connect
-
   pin_access
+  sram_type CORE
   global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
   lassign [overflow_of $out/congestion.rpt] cells tracks
   set file [open $out/overflow.txt w]
