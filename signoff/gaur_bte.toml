@@ -1,6 +1,9 @@
 include = "signoff/gaur_bte.limits.toml"
 design = "design.json"
 name = "gaur_bte-$variant"
+# Decks and extraction on a 3 mm2 die with 31,000 cells and 16 SRAMs take
+# several times the tools' default allowance.
+patience = 3
 
 [vars]
 variant = "base"
