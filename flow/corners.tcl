@@ -46,3 +46,24 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   }
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# SETUP REPAIR IN ROUNDS
+# Each round takes the worst 5% of the violating endpoints. The rounds stop
+# after the given seconds, or when one gains less than 10 ps of WNS and 1% of
+# TNS.
+proc repair_setup_rounds {seconds margin} {
+  set start [clock seconds]
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  while {[clock seconds] - $start < $seconds} {
+    repair_timing -setup -setup_margin $margin -repair_tns 5 -skip_last_gasp -verbose
+    set gain [expr {[worst_slack -max] - $wns}]
+    set tns_gain [expr {$tns < 0 ? ([total_negative_slack -max] - $tns) / -$tns : 0}]
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+    puts [format "setup repair round: wns %.3f ns, tns %.1f ns, after %d s" $wns $tns [expr {[clock seconds] - $start}]]
+    if {$wns >= 0 || ($gain < 0.01 && $tns_gain < 0.01)} {
+      break
+    }
+  }
+}

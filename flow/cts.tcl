@@ -348,24 +348,10 @@ report_worst_slack -min
 
 repair_design
 
-# Setup repair runs in rounds on the worst 5% of the violating endpoints and
-# stops after 15 minutes, or when a round gains less than 10 ps of WNS and 1%
-# of TNS. Over all endpoints one call took 18 to 59 minutes, and still ran
-# after 12 minutes on 743 endpoints, on a netlist that repair cannot close.
-set repair_start [clock seconds]
-set wns [worst_slack -max]
-set tns [total_negative_slack -max]
-while {[clock seconds] - $repair_start < 900} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 5 -skip_last_gasp -verbose
-  set gain [expr {[worst_slack -max] - $wns}]
-  set tns_gain [expr {$tns < 0 ? ([total_negative_slack -max] - $tns) / -$tns : 0}]
-  set wns [worst_slack -max]
-  set tns [total_negative_slack -max]
-  puts [format "setup repair round: wns %.3f ns, tns %.1f ns, after %d s" $wns $tns [expr {[clock seconds] - $repair_start}]]
-  if {$wns >= 0 || ($gain < 0.01 && $tns_gain < 0.01)} {
-    break
-  }
-}
+# Setup repair for 15 minutes at most, in rounds. Over all endpoints one call
+# took 18 to 59 minutes, and still ran after 12 minutes on 743 endpoints, on
+# a netlist that repair cannot close.
+repair_setup_rounds 900 0.05
 detailed_placement
 estimate_parasitics -placement
 

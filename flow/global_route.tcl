@@ -130,23 +130,8 @@ if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
   # route left drivers at up to 7 ns of slew.
   repair_design
 
-  # Setup repair runs in rounds on the worst 5% of the violating endpoints and
-  # stops after 10 minutes, or when a round gains less than 10 ps of WNS and 1%
-  # of TNS, as after the tree.
-  set repair_start [clock seconds]
-  set wns [worst_slack -max]
-  set tns [total_negative_slack -max]
-  while {[clock seconds] - $repair_start < 600} {
-    repair_timing -setup -setup_margin 0.0 -repair_tns 5 -skip_last_gasp -verbose
-    set gain [expr {[worst_slack -max] - $wns}]
-    set tns_gain [expr {$tns < 0 ? ([total_negative_slack -max] - $tns) / -$tns : 0}]
-    set wns [worst_slack -max]
-    set tns [total_negative_slack -max]
-    puts [format "setup repair round: wns %.3f ns, tns %.1f ns, after %d s" $wns $tns [expr {[clock seconds] - $repair_start}]]
-    if {$wns >= 0 || ($gain < 0.01 && $tns_gain < 0.01)} {
-      break
-    }
-  }
+  # Setup repair for 10 minutes at most, in rounds as after the tree.
+  repair_setup_rounds 600 0.0
   repair_timing -hold -hold_margin 0.03
   sram_type BLOCK
   detailed_placement
