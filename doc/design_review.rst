@@ -122,7 +122,14 @@ First review
      - Trial on an earlier placement. The tree led the macros by 0.57 ns at
        slow and 0.34 ns at fast, and hold repair put 158 delay cells at macro
        inputs, all in the channels (0.62 ns, 0.39 ns and 142 cells in a second
-       trial). Hold at both corners on the routed design: to be run.
+       trial). In run3 the tree led the macros by 0.530 ns at slow and
+       0.286 ns at fast, and hold repair put 339 delay cells at macro
+       inputs, 338 of them in the channels. On run3's routed database
+       (extracted at the route stage, no repair after global routing) the
+       worst hold at a macro input is -0.61 ns at slow and -0.36 ns at fast,
+       both at the coalescer's read address (``B_ADDR[0]``). The sign-off
+       run's worst hold, -4.66 ns at slow, lies elsewhere, at the
+       send-staging slot registers behind their clock gates. Not met.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -177,7 +184,14 @@ First review
      - Every macro edge stands at least 5 um from the next on both axes.
      - DRC and LVS in the first full sign-off run, floorplan check in CI
      - The closest macro edges stand 6.67 um apart in the CI run on 233ec95.
-       DRC and LVS: to be run.
+       In the sign-off run on run3's GDS the macro check passed (19 of 19,
+       each macro on the grid and overlapping nothing). DRC gave 4,461
+       markers, 4,263 of them metal width and spacing rules that follow the
+       unfinished detailed route (3,314 M2.b), 2 off-grid, and 188 NW.b1 and 8 TV1.a
+       not yet traced. LVS gave 1,397 shorts and three wires touching a
+       macro's inner Metal2 or Metal3 at its edge; the shorts have not been
+       sorted by place, so whether any lies between two macros is not yet
+       known (``runs/third_route.rst``). Not met.
    * - R13
      - The memory-port region held the port, arbiter and base address
        generators. The final revision's 8% of logic (about 0.057 mm2) took it
@@ -222,7 +236,15 @@ First review
        through the two rows of pairs did not remove it: 25,469 tracks on the
        old floorplan's tree database, 28,123 on run2's, with 5 iterations
        against 10. Run2 did not reach detailed routing
-       (``runs/second_route.rst``). Open.
+       (``runs/second_route.rst``). The cause was the router's view of the
+       macros: it gave a block instance no room on any layer, so it never
+       used Metal5 over the SRAMs. Routed as core cells with their outlines
+       obstructed from Metal1 to Metal4, run2's placement left 1,044 tracks
+       before the tree instead of 13,048 (trial grM), and run3's tree
+       database 3,082, at the macros' pin edges and across a few rows
+       (``runs/global_route_corridors.rst``, ``runs/third_route.rst``).
+       Run3's detailed route of two iterations left 16,040 violations.
+       Open.
 
 Second review
 -------------

@@ -27,10 +27,19 @@ run1, fd6de4c               clock tree  -0.636    -23.83     -0.073     not run 
 gr4, place-fp2              placement   none      none       none       9,567*    not run  907,100
 gr7, place-fp5              placement   -0.026    none       none       13,620*   not run  880,893
 run2, 13da7a2               placement   0.000     0.00       none       none      none     881,757
-run2, 13da7a2               clock tree  -0.852    -16.86     -0.004     see below none     none
+run2, 13da7a2               clock tree  -0.852    -16.86     -0.004     27,470    none     none
+grM, run2's placement       placement   none      none       none       1,044*    not run  881,757
+run3, RTL f9580ce           clock tree  -0.558    -5.49      -0.022     none      none     881,757
+run3 3e, b3b017a            global      -3.624    -656.26    -2.878     3,082     not run  881,757
+run3 3e, b3b017a            routed      -9.548    -3,036.51  -4.736     3,082     16,040   881,757
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
+global route with the SRAMs routed as core cells and no repair, and the
+route stage's own extraction after two detailed-route iterations, whose
+DRC column counts the router's markers. The sign-off run on it counted
+4,461 DRC markers and 15,673 router markers.
 The starred overflows are trial global routes before the clock tree, in
 tracks summed over the congested cells.
 
