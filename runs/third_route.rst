@@ -97,14 +97,24 @@ all 590 ports labelled. The route stage's own extraction read:
    fast setup wns 1.357 tns 0.00 hold wns -2.132 tns -565.24 ns
    router violations 16040
 
-``signoff run signoff/gaur_bte.toml`` then ran every check on it (20
-minutes, most of it in the decks), and again with ``--record``. The first
-run failed ``record`` as well, since ``runs/signoff.csv`` had no row yet; the
-second wrote that row. 22 checks passed: lock, design, bench, coverage (99.66% lines,
+``signoff run signoff/gaur_bte.toml`` then ran every check on it three
+times, about 23 minutes each, most of it in the decks. The first ended
+SIGNOFF FAIL and failed ``record`` as well, since ``runs/signoff.csv`` had
+no row yet. The second, with ``--record``, wrote that row (the file is the
+command's own output). Both started before ``signoff/pending`` existed. The
+third, with the list in place, ended:
+
+::
+
+   SIGNOFF OPEN gaur_bte-base (not signed off): 23 passed; open: routing,
+   antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen,
+   rebuilt, levels, faults
+
+In every run these checks passed: lock, design, bench, coverage (99.66% lines,
 98.95% branches), mutants, gatesim on both netlists (24 of 24), size,
 equivalence, rtl, structure, crossings, placement, macros, grid, power
 (53.0 mW), IR drop (0.25%, 2.96 mV), parasitics, corners, sdc, constrained,
-exceptions and goals. The misses, each listed in ``signoff/pending``:
+exceptions and goals, and in the third ``record`` as well. The misses, each listed in ``signoff/pending``:
 
 =============  ==============================================================
 check          run3
