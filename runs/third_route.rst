@@ -2,8 +2,8 @@ Third route pass (run3)
 =======================
 
 Run3 took the base revision through detailed routing to a GDS and a whole
-sign-off run, dirty as it is, at 14 threads in the worktree of the lead
-build: RTL of f9580ce, floorplan and tree scripts as in run2
+sign-off run, dirty as it is, at 14 threads in a second worktree of the
+repository: RTL of f9580ce, floorplan and tree scripts as in run2
 (:doc:`second_route`), and the route stages as they stood at each attempt
 below. Its placement differs from the committed script in one option: the
 worktree still carried ``-routability_driven`` in ``flow/place.tcl`` from the
