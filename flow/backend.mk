@@ -1,8 +1,11 @@
 # Detailed routing starts only from a global route whose setup slack at slow
 # is at least ROUTE_MIN_SLACK (ns) and whose overflow, in tracks summed over
 # the congested cells, is at most ROUTE_MAX_OVERFLOW.
+# ROUTE_GATE is stop or report: report routes anyway and writes the miss to
+# route/gate.txt, as make signoff does.
 ROUTE_MIN_SLACK ?= -0.3
 ROUTE_MAX_OVERFLOW ?= 0
+ROUTE_GATE ?= stop
 # Router iterations: the global router's extra iterations against overflow,
 # the detailed router's last iteration, and rounds of antenna repair, each
 # followed by another detailed route.
@@ -11,7 +14,7 @@ GROUTE_TRUNK_RULE ?= 1
 DROUTE_ITERATIONS ?= 64
 ANTENNA_ROUNDS ?= 3
 
-export ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS
+export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS
 
 .PHONY: cts global-route route gds images signoff-run signoff
 
@@ -34,7 +37,7 @@ global-route: $(RUN)/route/global.odb
 
 $(RUN)/route/global_inputs.sha: $(RUN)/cts/cts.odb FORCE
 	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl global_route.tcl images.py) constraints/func.sdc -- \
-	  GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_TRUNK_RULE=$(GROUTE_TRUNK_RULE) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) THREADS=$(THREADS)
+	  GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_TRUNK_RULE=$(GROUTE_TRUNK_RULE) THREADS=$(THREADS)
 
 $(RUN)/route/global.odb: $(RUN)/route/global_inputs.sha
 	mkdir -p $(@D)
@@ -85,6 +88,7 @@ $(RUN)/images/routed.png: $(RUN)/gds/gaur_bte.gds $(FLOW_DIR)/images.py
 signoff-run:
 	signoff run signoff/gaur_bte.toml -D variant=$(VARIANT) --out build/signoff/full
 
+signoff: ROUTE_GATE = report
 signoff: $(RUN)/synth/gaur_bte.v $(RUN)/gds/gaur_bte.gds
 	status=0; \
 	$(MAKE) signoff-run || status=1; \

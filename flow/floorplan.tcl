@@ -8,11 +8,11 @@ set block [ord::get_db_block]
 
 # OUTLINE
 # Utilization counts the standard cells of the scan-inserted netlist at
-# placement over the core less the macros and the keep-out. The cell area was
-# measured at the placement of the full design after the first timing rounds
-# of the RTL (10,031 flops) and sizes the core for 49% at 1.4:1. The outline
-# is fixed for both revisions at RTL freeze.
-set cell_area 868537.0                   ;# um2, scan inserted, OPEN_BLOCKS 32
+# placement over the core less the macros and the keep-out. The cell area is
+# that of the frozen RTL's placement (run2 and run3) and sizes the core for
+# 49% at 1.4:1: core 2,049.12 x 1,462.86 um, die 2,055.84 x 1,470.42 um. The
+# outline is fixed for both revisions from RTL freeze.
+set cell_area 881757.0                   ;# um2, scan inserted, OPEN_BLOCKS 32
 set macro_area 1184110.0                 ;# um2, 16 macros from their LEFs
 set keepout 120.0                        ;# um, south-east corner
 set target_utilization 0.49
@@ -20,7 +20,7 @@ set core_area [expr {$cell_area / $target_utilization + $macro_area + $keepout *
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil(sqrt($core_area * 1.4) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / 1.4 / $row_height) * $row_height}]
+set core_height [expr {round($core_width / 1.4 / $row_height) * $row_height}]
 puts "core $core_width x $core_height um"
 
 # The die is one margin wider than the core on every side, so that the rails
@@ -69,8 +69,11 @@ if {$::env(VARIANT) ne "final"} {
 }
 
 # ROWS
-# Slivers of row between macros are removed, since they can hold no useful logic.
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 20.0
+# Slivers of row between macros are removed, since they can hold no useful
+# logic. Beside a macro's side the rows stop 3 um short: at 2 um, cells on
+# the west side left 1.76 um of P-well between their N-well and the macro's,
+# under the deck's 1.80 um (NW.b1, 188 markers in run3).
+cut_rows -halo_width_x 3.0 -halo_width_y 2.0 -row_min_width 20.0
 
 # PINS
 source $::env(FLOW_DIR)/pins.tcl

@@ -115,24 +115,19 @@ puts "global route: overflow $tracks tracks in $cells cells"
 
 # TIMING
 # The route itself needs no constraints, so they are read only for the
-# repair. A route left with much overflow is not worth repairing, since its
-# wires will change, so the repair runs only on a route that detailed routing
-# will take (ROUTE_MAX_OVERFLOW). The repair works on the routes' parasitics
-# without rerouting as it goes: in the router's incremental mode the
-# electrical repair had not finished the first 3,100 nets after 17 minutes on
-# run3, and without it took 92 s for all. The whole route is made again after
-# legalization instead.
+# repair. The repair works on the routes' parasitics without rerouting as it
+# goes: in the router's incremental mode the electrical repair had not
+# finished the first 3,100 nets after 17 minutes on run3, and without it took
+# 92 s for all. The whole route is made again after legalization instead.
+# The repair runs whatever the overflow: a congested route still shows the
+# detours round the macros, which placement and the tree did not see, and
+# make signoff routes a congested design too (ROUTE_GATE report).
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -global_routing
-if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
-  # Wires that go round the macros are longer than placement assumed: run3's
-  # route left drivers at up to 7 ns of slew.
-  repair_design
 
-  # Setup repair for 10 minutes at most, in rounds as after the tree.
-  repair_setup_rounds 600 0.0
-  repair_timing -hold -hold_margin 0.03
+proc reroute {label} {
+  global out
   sram_type BLOCK
   detailed_placement
   global_connect
@@ -143,10 +138,35 @@ if {$tracks <= $::env(ROUTE_MAX_OVERFLOW)} {
   set file [open $out/overflow.txt w]
   puts $file "$tracks $cells"
   close $file
-  puts "global route after repair: overflow $tracks tracks in $cells cells"
+  puts "global route $label: overflow $tracks tracks in $cells cells"
   estimate_parasitics -global_routing
-} else {
-  puts "global route: repair skipped, overflow over $::env(ROUTE_MAX_OVERFLOW) tracks"
+}
+
+# A fingerprint of the netlist's cells, to tell whether a repair changed any.
+proc cell_fingerprint {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend names "[$inst getName] [[$inst getMaster] getName]"
+  }
+  return [llength $names]:[lindex [exec sha1sum << [join [lsort $names] \n]] 0]
+}
+
+# Wires that go round the macros are longer than placement assumed: run3's
+# route left drivers at up to 7 ns of slew.
+repair_design
+
+# Setup repair for 10 minutes at most, in rounds as after the tree.
+repair_setup_rounds 600 0.0
+repair_timing -hold -hold_margin 0.03
+reroute "after repair"
+
+# The new route can take a repaired net round a macro again (run3's try 3d:
+# two a22oi_1 drivers met 0.33 pF), so the electrical repair looks once more,
+# and the route is made again if it changed a cell.
+set before [cell_fingerprint]
+repair_design
+if {[cell_fingerprint] ne $before} {
+  reroute "after the second electrical repair"
 }
 
 # Antenna diodes wait for the detailed route (route.tcl), since their

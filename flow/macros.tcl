@@ -35,13 +35,25 @@ proc on_sites {x} {
   return [expr {max(ceil($x / 0.48 - 1e-6) * 0.48, $::margin_x)}]
 }
 
+# The signal pins are 0.26 um squares on the macro's south edge. Mirrored,
+# they lie at the top of its outline, at a height that rows do not fix: on
+# the node map's pair none of them met a Metal3 track, and the router found
+# no access on its grid for 166 pins (DRT-0418 in run3). A mirrored macro
+# therefore stands a fraction of a track above its row, so that its pins'
+# centres lie on the Metal3 tracks.
+proc mirrored_lift {y height} {
+  set centre [expr {$y + $height - 0.13}]
+  return [expr {ceil($centre / 0.42 - 1e-6) * 0.42 - $centre}]
+}
+
 # A facing pair: the lower macro is mirrored so that both rows of pins face
 # the channel between them. Returns the top edge of the pair.
 proc place_pair {lower upper x y} {
   set x [on_sites $x]
   set y [on_rows $y]
   lassign [macro_size $lower] width height
-  place_macro -macro_name $lower -location [list $x $y] -orientation MX
+  set lift [mirrored_lift $y $height]
+  place_macro -macro_name $lower -location [list $x [expr {$y + $lift}]] -orientation MX
   set y_upper [on_rows [expr {$y + $height + $::channel}]]
   place_macro -macro_name $upper -location [list $x $y_upper] -orientation R0
   lassign [macro_size $upper] width height
