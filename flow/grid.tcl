@@ -57,3 +57,54 @@ foreach name {VDD VSS} {
     $bpin setPlacementStatus FIRM
   }
 }
+
+# TOPVIA1 OVERLAPS
+# Where a Metal5 strap ends beside a macro's grid, pdngen narrows its TopVia1
+# array, which then stands off the centre of the rail stack's TopVia1 array
+# at the same crossing: the cuts of the two merge into shapes of 0.42 x
+# 0.605 um, which break TV1.a (8 markers in run3, 6 such crossings in this
+# outline). At each such crossing the rail stack's array goes; the strap's
+# array joins the same Metal5 and TopMetal1 shapes.
+proc via_name {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [$via getName]
+}
+set removed 0
+foreach name {VDD VSS} {
+  set vias {}
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [string match via5_6_* [via_name $box]]} {
+        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $box]
+      }
+    }
+  }
+  set vias [lsort -integer -index 0 $vias]
+  set doomed {}
+  for {set i 0} {$i < [llength $vias]} {incr i} {
+    lassign [lindex $vias $i] ax1 ay1 ax2 ay2 a
+    for {set j [expr {$i + 1}]} {$j < [llength $vias]} {incr j} {
+      lassign [lindex $vias $j] bx1 by1 bx2 by2 b
+      if {$bx1 >= $ax2} {
+        break
+      }
+      if {$by1 >= $ay2 || $ay1 >= $by2 || ($ay1 + $ay2 == $by1 + $by2 && $ax1 + $ax2 == $bx1 + $bx2)} {
+        continue
+      }
+      # The smaller array is the rail stack's.
+      if {($ax2 - $ax1) * ($ay2 - $ay1) < ($bx2 - $bx1) * ($by2 - $by1)} {
+        lappend doomed $a
+      } else {
+        lappend doomed $b
+      }
+    }
+  }
+  foreach box [lsort -unique $doomed] {
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+puts "TopVia1 arrays off a strap's centre removed: $removed"
