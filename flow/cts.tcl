@@ -126,8 +126,36 @@ foreach net [$block getNets] {
     incr split
   }
 }
-detailed_placement
 puts "fanout split: $split buffers"
+
+# GATED SUBTREE ROOTS
+# The clock gates are sg13g2_slgcp_1, the kit's only size, and the tree
+# builder puts a gated subtree's root buffer at the middle of its sinks. The
+# gate then drives a long wire alone: on run3's global route the wire from
+# the send-staging slot gates to their root buffers, round the staging row,
+# made every flop of those slots 3.3 ns late (setup -3.6 ns and hold -2.9 ns
+# at slow). The root buffer moves beside its gate, so that the buffer
+# drives the long wire.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} {
+    continue
+  }
+  set gate [$inst getBBox]
+  [lindex $loads 0] setLocation [$gate xMax] [$gate yMin]
+  incr moved
+}
+detailed_placement
+puts "gated subtree roots moved beside their gates: $moved"
 
 # TRUNK RULE
 # The trunk runs from the clock port through the first two levels of each
