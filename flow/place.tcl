@@ -29,6 +29,11 @@ write_db $out/global.odb
 # bypass are buffered like any other net. A net held constant is left as it is.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# PORT BUFFERS
+# Every port but the clock meets a buffer of its own, so that the top sees
+# one known load and one known driver (run3: 101 ports met logic directly).
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
