@@ -47,6 +47,8 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+source $::env(FLOW_DIR)/slew.tcl
+
 # SETUP REPAIR IN ROUNDS
 # Each round takes the worst 5% of the violating endpoints. The rounds stop
 # after the given seconds, or when one gains less than 10 ps of WNS and 1% of

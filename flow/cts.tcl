@@ -374,7 +374,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-repair_design
+repair_design -slew_margin $::slew_margin
 
 # Setup repair for 15 minutes at most, in rounds. Over all endpoints one call
 # took 18 to 59 minutes, and still ran after 12 minutes on 743 endpoints, on

@@ -153,7 +153,7 @@ proc cell_fingerprint {} {
 
 # Wires that go round the macros are longer than placement assumed: run3's
 # route left drivers at up to 7 ns of slew.
-repair_design
+repair_design -slew_margin $::slew_margin
 
 # Setup repair for 10 minutes at most, in rounds as after the tree.
 repair_setup_rounds 600 0.0
@@ -164,7 +164,7 @@ reroute "after repair"
 # two a22oi_1 drivers met 0.33 pF), so the electrical repair looks once more,
 # and the route is made again if it changed a cell.
 set before [cell_fingerprint]
-repair_design
+repair_design -slew_margin $::slew_margin
 if {[cell_fingerprint] ne $before} {
   reroute "after the second electrical repair"
 }

@@ -35,7 +35,8 @@ unset_case_analysis [get_ports test_mode]
 # one known load and one known driver (run3: 101 ports met logic directly).
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+source $::env(FLOW_DIR)/slew.tcl
+repair_design -slew_margin $::slew_margin
 detailed_placement
 
 # SETUP REPAIR
