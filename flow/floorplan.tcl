@@ -70,10 +70,11 @@ if {$::env(VARIANT) ne "final"} {
 
 # ROWS
 # Slivers of row between macros are removed, since they can hold no useful
-# logic. Beside a macro's side the rows stop 3 um short: at 2 um, cells on
+# logic. Rows stop 3 um short of a macro on every side: at 2 um, cells on
 # the west side left 1.76 um of P-well between their N-well and the macro's,
-# under the deck's 1.80 um (NW.b1, 188 markers in run3).
-cut_rows -halo_width_x 3.0 -halo_width_y 2.0 -row_min_width 20.0
+# under the deck's 1.80 um (NW.b1, 188 markers in run3), and the row 2.18 um
+# above the node map's upper macros left 1.79 um (264 markers in run5).
+cut_rows -halo_width_x 3.0 -halo_width_y 3.0 -row_min_width 20.0
 
 # PINS
 source $::env(FLOW_DIR)/pins.tcl
