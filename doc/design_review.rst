@@ -129,7 +129,13 @@ First review
        worst hold at a macro input is -0.61 ns at slow and -0.36 ns at fast,
        both at the coalescer's read address (``B_ADDR[0]``). The sign-off
        run's worst hold, -4.66 ns at slow, lies elsewhere, at the
-       send-staging slot registers behind their clock gates. Not met.
+       send-staging slot registers behind their clock gates. In run5
+       (``runs/fourth_route.rst``) the tree led the macros by 0.533 ns at
+       slow and 0.279 ns at fast, hold repair put 356 delay cells at macro
+       inputs, 354 of them in the channels, and on the routed database the
+       worst hold at a macro input is -0.19 ns at slow and -0.14 ns at fast
+       (the reorder buffer's ``A_ADDR[3]``), with the macros 0.369 ns and
+       0.205 ns ahead of the flops after routing. Not met.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -191,7 +197,13 @@ First review
        not yet traced. LVS gave 1,397 shorts and three wires touching a
        macro's inner Metal2 or Metal3 at its edge; the shorts have not been
        sorted by place, so whether any lies between two macros is not yet
-       known (``runs/third_route.rst``). Not met.
+       known (``runs/third_route.rst``). In the sign-off run on run5 the
+       macro check passed again (19 of 19), LVS compared 100,656 instances,
+       48,211 nets and 590 ports with no open and 28 shorts, all from the
+       router's shorts, with no fault at any macro's edge, and DRC gave 958
+       markers: metal spacing rules from the unfinished route and 264 NW.b1
+       above the node map's upper macros, from rows that stopped 2 um short
+       of them (now 3 um). TV1.a is gone. Not met.
    * - R13
      - The memory-port region held the port, arbiter and base address
        generators. The final revision's 8% of logic (about 0.057 mm2) took it
@@ -244,7 +256,13 @@ First review
        database 3,082, at the macros' pin edges and across a few rows
        (``runs/global_route_corridors.rst``, ``runs/third_route.rst``).
        Run3's detailed route of two iterations left 16,040 violations.
-       Open.
+       In run5 the map shows the same places: 3,074 tracks after the
+       stage's repairs, 95% of them on vertical edges inside the staging
+       row, the coalescer and reorder-buffer stack and the descriptors, where
+       nets cross a macro row instead of taking a corridor 200 to 400 um
+       away; nine detailed-route iterations left 11,170 markers, 9,494 of
+       them shorts inside macro outlines (``runs/fourth_route.rst``,
+       ``runs/run5_congestion.png``). Open.
 
 Second review
 -------------

@@ -1037,8 +1037,12 @@ with placement parasitics. The CI run on 233ec95 is the latest, made with
      - 31,085 cells, 10,031 flops, 714,487 um2
      - CI run on the RTL of 233ec95
    * - Standard-cell area, scan-inserted netlist at placement
-     - 868,537 um2
-     - CI run on the RTL of 233ec95
+     - 868,537 um2, then 881,757 um2 for the frozen RTL
+     - CI run on the RTL of 233ec95, then run2 and run3 (RTL f9580ce)
+   * - Die and core at RTL freeze, both revisions
+     - die 2,055.84 x 1,470.42 um, core 2,049.12 x 1,462.86 um (387 rows),
+       48.9% by our definition and 68.9% as sign-off counts it
+     - trial pA of the fourth route pass
    * - Die and core, first outline
      - die 1,968.00 x 1,409.94 um (1.396:1), core 1,961.28 x 1,402.38 um
      - ci-placement
@@ -1094,9 +1098,13 @@ with placement parasitics. The CI run on 233ec95 is the latest, made with
 The timing rounds added about 1,400 flops, and in the first outline the base
 filled the core to the final revision's limit of 56% by our definition, where
 the plan put it at 49%. The CI run's floorplan check failed on that figure.
-The outline has since been sized again from the same area for 49%, with a core
-of 2,039.52 x 1,459.08 um and a die of 2,046.24 x 1,466.64 um (commit
-c9312a4). No placement in the new outline has been measured yet.
+The outline was then sized again from that area for 49%, with a core of
+2,039.52 x 1,459.08 um and a die of 2,046.24 x 1,466.64 um (commit c9312a4),
+where the frozen RTL placed 881,757 um2 of cells (49.6%). At RTL freeze the
+outline was sized from that figure and fixed for both revisions: core
+2,049.12 x 1,462.86 um (387 rows), die 2,055.84 x 1,470.42 um (fe954e7). The
+first placement in it (trial pA of the fourth route pass) read 880,131 um2,
+48.9% by our definition and 68.9% as sign-off counts it.
 
 Not yet measured:
 

@@ -32,9 +32,20 @@ grM, run2's placement       placement   none      none       none       1,044*  
 run3, RTL f9580ce           clock tree  -0.558    -5.49      -0.022     none      none     881,757
 run3 3e, b3b017a            global      -3.624    -656.26    -2.878     3,082     not run  881,757
 run3 3e, b3b017a            routed      -9.548    -3,036.51  -4.736     3,082     16,040   881,757
+pA, fe954e7's floorplan     placement   none      none       none       703*      not run  880,131
+pB, 110 um corridor         placement   none      none       none       934*      not run  not run
+run4, fe954e7               clock tree  -0.613    -6.29      0.009      2,480     not run  880,131
+ctsA, 2735e59's tree        clock tree  -0.977    -22.62     0.015      2,420     not run  880,131
+run5, 4e9af7d               placement   -0.12     -0.24      -0.71      none      none     880,131
+run5, 4e9af7d               clock tree  -1.091    -48.46     0.028      none      none     880,131
+run5, 4e9af7d               global      -2.383    -50.55     -0.968     3,074     not run  880,131
+run5, 4e9af7d               routed      -4.396    -710.19    -1.068     3,074     11,170   880,131
+run6, c7193ec               placement   0.00      0.00       -0.71      none      none     880,131
+run6, c7193ec               clock tree  -0.376    -4.37      0.025      none      none     880,131
+run6, c7193ec               global      -1.666    -71.55     -0.990     6,510     not run  880,131
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
 route stage's own extraction after two detailed-route iterations, whose
@@ -42,6 +53,17 @@ DRC column counts the router's markers. The sign-off run on it counted
 4,461 DRC markers and 15,673 router markers.
 The starred overflows are trial global routes before the clock tree, in
 tracks summed over the congested cells.
+
+Runs 4 to 6 are ``make signoff`` from clean checkouts, and pA, pB and ctsA
+trials on the way (:doc:`fourth_route`). Their clock-tree rows are the
+tree stage's report (propagated clocks, placement parasitics, after its
+repairs); the overflow in run4's and ctsA's tree rows is that of a global
+route of the tree database without repair. The global rows are the
+global-route stage's last report, after its repairs and reroutes, and
+run5's routed row the route stage's own extraction after nine detailed-route
+iterations. The sign-off run on run5 read setup -4.27 ns, hold -1.00 ns and
+958 DRC markers, with 12,494 router markers. The area column gives the
+floorplan check's figure before the placement's repair.
 
 Run ``ci-233ec95`` is ``make ci`` on commit 233ec95 in a clean worktree,
 after the request-side and network-side timing rounds: 31,085 cells and
