@@ -202,9 +202,17 @@ check (about 23 minutes):
 
 ``record`` failed because the main figures moved from run3's row of
 ``runs/signoff.csv`` (cell area 1.114 against 1.092 mm2, setup -4.27 against
--9.41 ns, hold -1.00 against -4.66 ns). A second whole run with
-``--record`` renewed the file (see below). The misses, each in
-``signoff/pending``:
+-9.41 ns, hold -1.00 against -4.66 ns). A second whole run on the same
+build, with ``--record`` and this pass's ``signoff/pending``, wrote run5's
+figures to ``runs/signoff.csv`` (the command's own output) and ended:
+
+::
+
+   SIGNOFF OPEN gaur_bte-base (not signed off): 22 passed; open: routing,
+   antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+The misses, each in ``signoff/pending``:
 
 =============  =================================  =================================
 check          run3                               run5
@@ -251,6 +259,31 @@ Hold at the macro inputs (review finding R7), from run5's routed database
 and the route stage's slow and fast parasitics with ``func.sdc``: worst
 -0.19 ns at slow and -0.14 ns at fast, both at the reorder buffer's
 ``A_ADDR[3]`` (run3: -0.61 and -0.36 ns).
+
+What the staging channel holds
+------------------------------
+
+On run6's tree database, the channel between the send and receive rows
+(x 40 to 1,501 um, y 140.8 to 204.1 um) holds 2,539 cells. 479 of them
+share a net with a cell north of the receive row, so that each such net
+must cross the row or run to a corridor:
+
+=============================  ======  ===========================
+unit                           cells   with a net north of the row
+=============================  ======  ===========================
+target service, less staging   1,075   198
+block engine, less staging     476     65
+receive staging                279     68
+send staging                   186     83
+network interface              96      35
+memory port                    55      16
+buffers and delay cells        372     14
+=============================  ======  ===========================
+
+The plan's channel holds the macro-side registers and their delay cells;
+here the staging units themselves are 465 of its cells, and most of the
+rest is target-service and block-engine logic that placement drew in from
+both sides.
 
 What comes next
 ---------------
