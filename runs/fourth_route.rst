@@ -285,7 +285,7 @@ here the staging units themselves are 465 of its cells, and most of the
 rest is target-service and block-engine logic that placement drew in from
 both sides.
 
-A trial on 8b65fb8 (worktree ``fpB``, not committed) put a partial
+A trial on 8b65fb8 (its change not committed) put a partial
 placement blockage of 35% density over the channel. Global placement then
 left 530 cells in it instead of 1,455 (both counted before legalization),
 but the placement stage stopped in its first legalization after the
