@@ -134,22 +134,22 @@ was stopped and ``make signoff THREADS=7 DROUTE_ITERATIONS=8
 ANTENNA_ROUNDS=0`` started again in the same worktree; make redid only the
 route stage and what follows, since the others' inputs were unchanged.
 
-==================================  ============  ============  ============
-figure                              run4          run5          run6
-==================================  ============  ============  ============
-commit                              fe954e7       4e9af7d       c7193ec
-threads                             8             7             8
-placed setup WNS / TNS (ns)         0.00 / 0.00   -0.12 / -0.24 0.00 / 0.00
-tree setup WNS at slow (ns)         -0.613        -1.091        -0.376
-tree hold WNS slow / fast (ns)      0.009 / 0.019 0.028 / 0.014 0.025 / 0.029
-hold cells after the tree           1,452         1,541         1,643
-at macro inputs, in channels        356, 354      356, 354      280, 280
-macro lead slow / fast (ns)         0.537 / 0.278 0.533 / 0.279 0.564 / 0.293
-first global route (tracks)         2,344         2,193         2,737
-after repair and reroute (tracks)   stopped       3,074         6,510
-global setup WNS at slow (ns)       stopped       -2.383        -1.666
-global hold WNS slow / fast (ns)    stopped       -0.968/-0.948 -0.990/-1.022
-==================================  ============  ============  ============
+==================================  ==============  ================  ================
+figure                              run4            run5              run6
+==================================  ==============  ================  ================
+commit                              fe954e7         4e9af7d           c7193ec
+threads                             8               7                 8
+placed setup WNS / TNS (ns)         0.00 / 0.00     -0.12 / -0.24     0.00 / 0.00
+tree setup WNS at slow (ns)         -0.613          -1.091            -0.376
+tree hold WNS slow / fast (ns)      0.009 / 0.019   0.028 / 0.014     0.025 / 0.029
+hold cells after the tree           1,452           1,541             1,643
+at macro inputs, in channels        356, 354        356, 354          280, 280
+macro lead slow / fast (ns)         0.537 / 0.278   0.533 / 0.279     0.564 / 0.293
+first global route (tracks)         2,344           2,193             2,737
+after repair and reroute (tracks)   stopped         3,074             6,510
+global setup WNS at slow (ns)       stopped         -2.383            -1.666
+global hold WNS slow / fast (ns)    stopped         -0.968 / -0.948   -0.990 / -1.022
+==================================  ==============  ================  ================
 
 - Run4 was stopped in the global-route stage's hold repair (1,477
   endpoints, over 20 minutes) to free its cores for run6, which carries
