@@ -82,3 +82,9 @@ max = 1.0
 [[goal]]
 figure = "bench_block_interval_cycles"     # FIGURE block_interval_cycles: cycles per injected 64-byte block message in a sustained stream
 max = 9.0
+
+# Outline, fixed at RTL freeze for both revisions: 49% utilization of the base
+# at 1.4:1 with the keep-out gives a die of 2,055.84 x 1,470.42 um.
+[[goal]]
+figure = "die_area_um2"
+max = 3022949
