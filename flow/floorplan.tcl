@@ -62,7 +62,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # blockage keeps about 0.1 mm2 of the memory-port region free for it, and the
 # final revision drops it.
 if {$::env(VARIANT) ne "final"} {
-  set stride_box [list [expr {$staging_east + 10.0}] 178.0 [expr {$core_width - 20.0}] 460.0]
+  set stride_box [list [expr {[lindex $memory_span 0] + 100.0}] 120.0 [expr {[lindex $memory_span 0] + 500.0}] 430.0]
   lassign $stride_box x1 y1 x2 y2
   puts "stride reserve [expr {($x2 - $x1) * ($y2 - $y1) * 0.8 / 1e6}] mm2"
   create_blockage -region $stride_box -max_density 20

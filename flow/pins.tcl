@@ -49,17 +49,17 @@ proc spread {names edge from to} {
 # PROCESSOR BRIDGE
 # West edge, beside the coalescer and reorder buffer stacks.
 set bridge [ports_of {pb_req_valid pb_req_ready pb_req_op* pb_req_addr* pb_req_data* pb_rsp_valid pb_rsp_ready pb_rsp_data* pb_rsp_error}]
-spread $bridge west [expr {$staging_top + $gap}] $reorder_top
+spread $bridge west {*}$bridge_span
 
 # ROUTER CROSSBAR
 # East edge, from above the keep-out to below the count tables.
 set router [ports_of {rt_inj_valid rt_inj_vc rt_inj_tail rt_inj_flit* rt_inj_credit* rt_ej_valid rt_ej_vc rt_ej_tail rt_ej_flit* rt_ej_credit*}]
-spread $router east [expr {$keepout + 10.0}] [expr {$count_south - 10.0}]
+spread $router east {*}$router_span
 
 # MEMORY CONTROLLER
 # South edge, between the staging row and the keep-out.
 set memory [ports_of {mc_req_valid mc_req_ready mc_req_write mc_req_addr* mc_req_wdata* mc_rd_valid mc_rd_ready mc_rd_data*}]
-spread $memory south [expr {$staging_east + 14.0}] [expr {$die_width - $keepout - 10.0}]
+spread $memory south {*}$memory_span
 
 # AHB, INTERRUPTS, CLOCK, RESET AND TEST
 # North edge, in the AHB corridor between the node map and the descriptors,
@@ -67,7 +67,7 @@ spread $memory south [expr {$staging_east + 14.0}] [expr {$die_width - $keepout 
 set west_half [ports_of {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata*}]
 set middle [ports_of {scan_in* rst_n clk test_mode scan_en scan_out*}]
 set east_half [ports_of {ahb_hreadyout ahb_hresp ahb_hrdata* irq_done irq_error}]
-spread [concat $west_half $middle $east_half] north [expr {$node_map_east + 2.0}] [expr {$descriptor_west - 2.0}]
+spread [concat $west_half $middle $east_half] north {*}$north_span
 
 # Every port must have been placed by one of the groups above.
 foreach bterm [[ord::get_db_block] getBTerms] {
