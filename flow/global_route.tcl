@@ -63,6 +63,25 @@ proc sram_type {type} {
   }
 }
 
+# Bounding box of a macro's signal pins.
+proc pin_box {inst} {
+  set x1 {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$x1 eq {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
 set macro_obstructions {}
 set pin_strip [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
@@ -73,16 +92,20 @@ foreach inst [$block getInsts] {
   foreach layer {Metal1 Metal3 Metal4} {
     lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  # The signal pins are Metal2 shapes on one long edge: the south edge of an
-  # R0 macro, the north edge of a mirrored one.
-  set y1 [$box yMin]
-  set y2 [$box yMax]
-  if {[$inst getOrient] eq "R0"} {
+  # The signal pins are Metal2 shapes along one long edge, whichever way the
+  # macro is turned.
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  set pins [pin_box $inst]
+  if {[lindex $pins 1] == $y1} {
     incr y1 $pin_strip
-  } else {
+  } elseif {[lindex $pins 3] == $y2} {
     incr y2 -$pin_strip
+  } elseif {[lindex $pins 0] == $x1} {
+    incr x1 $pin_strip
+  } else {
+    incr x2 -$pin_strip
   }
-  lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] [$box xMin] $y1 [$box xMax] $y2]
+  lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] $x1 $y1 $x2 $y2]
 }
 # Pin access runs with the macros as blocks: access points made for them as
 # core cells stopped run3's detailed route at its end, as it wrote them back
