@@ -22,7 +22,7 @@ export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TR
 cts: $(RUN)/cts/cts.odb
 
 $(RUN)/cts/inputs.sha: $(RUN)/place/placed.odb FORCE
-	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl cts.tcl shift_hold.tcl) constraints/func.sdc constraints/shift.sdc -- \
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl cts.tcl shift_hold.tcl macro_routes.tcl) constraints/func.sdc constraints/shift.sdc -- \
 	  SCAN_CHAINS=$(SCAN_CHAINS) THREADS=$(THREADS)
 
 $(RUN)/cts/cts.odb: $(RUN)/cts/inputs.sha
@@ -36,7 +36,7 @@ $(RUN)/cts/cts.odb: $(RUN)/cts/inputs.sha
 global-route: $(RUN)/route/global.odb
 
 $(RUN)/route/global_inputs.sha: $(RUN)/cts/cts.odb FORCE
-	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl global_route.tcl images.py) constraints/func.sdc -- \
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl global_route.tcl macro_routes.tcl images.py) constraints/func.sdc -- \
 	  GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_TRUNK_RULE=$(GROUTE_TRUNK_RULE) THREADS=$(THREADS)
 
 $(RUN)/route/global.odb: $(RUN)/route/global_inputs.sha

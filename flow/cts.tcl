@@ -217,8 +217,8 @@ foreach iterm $macro_pins {
   }
   set clusters [concat $rest [list [concat $joined [list $iterm]]]]
 }
-if {[llength $clusters] > 8 || [tcl::mathfunc::max {*}[lmap cluster $clusters {llength $cluster}]] > 8} {
-  error "macro clock pins fall into [llength $clusters] clusters, more than a fanout of 8 allows"
+if {[llength $clusters] > 64 || [tcl::mathfunc::max {*}[lmap cluster $clusters {llength $cluster}]] > 8} {
+  error "macro clock pins fall into [llength $clusters] clusters, more than two levels of 8 allow"
 }
 
 proc add_buffer {master name input_net x y} {
@@ -237,11 +237,37 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [$port_box xMin]
 set root_y [expr {[$port_box yMin] - 30 * $dbu}]
 set root_net [add_buffer sg13g2_buf_16 clk_macro_root $clock_port_net $root_x $root_y]
+
+# With more than 8 clusters (the columns put the clock pins of one group up
+# to 700 um apart) the root drives one buffer for each run of up to 8
+# clusters, taken west to east, and the chains start there.
+proc cluster_x {cluster} {
+  set sum 0.0
+  foreach iterm $cluster {
+    set sum [expr {$sum + [lindex [pin_center $iterm] 0]}]
+  }
+  return [expr {$sum / [llength $cluster]}]
+}
+set clusters [lmap entry [lsort -real -index 0 [lmap cluster $clusters {list [cluster_x $cluster] $cluster}]] {lindex $entry 1}]
+set groups [expr {int(ceil([llength $clusters] / 8.0))}]
+set group_size [expr {int(ceil([llength $clusters] / double($groups)))}]
+set chain_starts {}
+for {set group 0} {$group < [llength $clusters]} {incr group $group_size} {
+  if {$groups == 1} {
+    set start $root_net
+  } else {
+    set start [add_buffer sg13g2_buf_16 clk_macro_group_[expr {$group / $group_size}] $root_net [expr {$root_x + ($group / $group_size) * 12 * $dbu}] [expr {$root_y - 8 * $dbu}]]
+  }
+  foreach cluster [lrange $clusters $group [expr {$group + $group_size - 1}]] {
+    lappend chain_starts $start
+  }
+}
+
 set spacing [expr {300.0 * $dbu}]
 set chain_inputs {}
 set cluster_pins {}
 set index 0
-foreach cluster $clusters {
+foreach cluster $clusters start $chain_starts {
   set x 0.0
   set y 0.0
   foreach iterm $cluster {
@@ -251,7 +277,7 @@ foreach cluster $clusters {
   }
   set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
   set steps [expr {max(1, int(ceil($length / $spacing)))}]
-  set net $root_net
+  set net $start
   for {set step 1} {$step < $steps} {incr step} {
     set along [expr {$length * $step / $steps}]
     set run_x [expr {min($along, abs($x - $root_x))}]
@@ -368,8 +394,11 @@ if {[macro_lead slow] < 0.45 || [macro_lead slow] > 0.75} {
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again now that
 # it is built.
+# The repair works on a global route's parasitics, clock nets included, so
+# that it sees the detours that the final route will take.
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
+source $::env(FLOW_DIR)/macro_routes.tcl
+route_for_parasitics
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -381,13 +410,13 @@ repair_design -slew_margin $::slew_margin
 # a netlist that repair cannot close.
 repair_setup_rounds 900 0.05
 detailed_placement
-estimate_parasitics -placement
+route_for_parasitics
 
 set before [lmap inst [$block getInsts] {$inst getName}]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -verbose
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+route_for_parasitics
 
 write_db $out/functional.odb
 

@@ -54,6 +54,19 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -max_passes 200
 detailed_placement
+
+# SETUP REPAIR ON A GLOBAL ROUTE
+# Wires that cross a column on Metal5, or go round its end, are longer than
+# placement assumes: candidate A's placement met setup on placement
+# parasitics and missed by 0.99 ns on those of its global route. A third
+# pass repairs on a global route's parasitics.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source $::env(FLOW_DIR)/macro_routes.tcl
+route_for_parasitics
+repair_timing -setup -skip_pin_swap -max_passes 200
+detailed_placement
+route_for_parasitics
+report_worst_slack -max
 global_connect
 check_placement -verbose
 write_db $out/placed.odb

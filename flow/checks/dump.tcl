@@ -56,6 +56,34 @@ foreach net [$block getNets] {
   }
 }
 
+# NET EXTENTS AND MACRO PINS
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  set xs [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2}}]
+  set ys [lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2}}]
+  puts $file [join [list net [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] "\t"]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      lappend boxes [$iterm getBBox]
+    }
+  }
+  puts $file [join [list macropins [$inst getName] [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]] "\t"]
+}
+
 # SIGNAL WIRING
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {

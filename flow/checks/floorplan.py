@@ -20,8 +20,10 @@ TARGET_UTILIZATION = 49.0                # percent, with the tolerance below
 UTILIZATION_TOLERANCE = 1.5
 ASPECT = 1.4
 KEEPOUT = 120.0                          # um, south-east corner of the die
-MACRO_GAP = 5.0                          # um between any two macro edges
-CHANNEL = (58.0, 66.0)                   # um between the pin edges of a pair
+MACRO_GAP = 5.0                          # um between any two macro edges and from the core edge
+PIN_CLEARANCE = 40.0                     # um of open core in front of every pin edge
+CROSSING_SHARE = 0.5                     # of a column's Metal5 tracks left by the straps
+METAL5_PITCH = 0.42
 STRIDE_RESERVE = (0.08, 0.13)            # mm2 kept free by the partial blockage
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
@@ -54,7 +56,7 @@ def dump(database):
     if result.returncode != 0 or not os.path.getsize(path):
         sys.exit(f"floorplan: could not read {database}\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
     design = {"inst": [], "pin": [], "blockage": [], "obstruction": [], "layer": [],
-              "special": [], "wire": [], "chain": []}
+              "special": [], "wire": [], "chain": [], "net": [], "macropins": []}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -110,15 +112,34 @@ print(f"die {width:.2f} x {height:.2f} um, core {core[2] - core[0]:.2f} x {core[
 check(abs(width / height - ASPECT) < 0.01, f"outline is {width / height:.3f}:1 (target {ASPECT}:1)")
 
 # MACROS
+# Every macro is turned into a north-south column (R90 puts its pins on the
+# east edge, R270 on the west edge) or stands against the north or south
+# edge with its pins facing the core, so that no macro row lies between
+# pieces of logic.
 check(len(macros) == 16, f"{len(macros)} macros placed (16 expected)")
+pin_boxes = {name: um(box) for name, *box in placed["macropins"]}
 for macro in macros:
     box = macro["box"]
-    inside = box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3]
+    inside = all(box[i] >= core[i] + MACRO_GAP - 1e-6 for i in (0, 1)) and all(box[i] <= core[i] - MACRO_GAP + 1e-6 for i in (2, 3))
     on_grid = all(abs(value * 200 - round(value * 200)) < 1e-6 for value in box)
     check(inside and on_grid and macro["status"] in ("FIRM", "LOCKED", "COVER"),
-          f"{macro['name']} inside the core, on the grid and fixed ({macro['status']})")
+          f"{macro['name']} {MACRO_GAP:.0f} um inside the core, on the grid and fixed ({macro['status']})")
     check(overlap(box, keepout) == 0.0, f"{macro['name']} clear of the keep-out")
-    check(macro["orient"] in ("R0", "MX"), f"{macro['name']} orientation {macro['orient']} (R0 or MX)")
+    pins = pin_boxes[macro["name"]]
+    edge = ("west" if pins[0] <= box[0] + 1e-3 and pins[2] <= box[0] + 1.0 else
+            "east" if pins[2] >= box[2] - 1e-3 and pins[0] >= box[2] - 1.0 else
+            "south" if pins[1] <= box[1] + 1e-3 else "north")
+    macro["edge"] = edge
+    turned = macro["orient"] in ("R90", "R270") and edge in ("east", "west")
+    at_edge = (macro["orient"] == "R0" and edge == "south" and box[3] >= core[3] - MACRO_GAP - 4.0) or \
+              (macro["orient"] == "MX" and edge == "north" and box[1] <= core[1] + MACRO_GAP + 4.0)
+    check(turned or at_edge, f"{macro['name']} {macro['orient']}, pins on its {edge} edge"
+          + (" (a column)" if turned else " (against a die edge)" if at_edge else " (neither a column nor against a die edge)"))
+    front = {"east": [box[2], box[1], box[2] + PIN_CLEARANCE, box[3]], "west": [box[0] - PIN_CLEARANCE, box[1], box[0], box[3]],
+             "south": [box[0], box[1] - PIN_CLEARANCE, box[2], box[1]], "north": [box[0], box[3], box[2], box[3] + PIN_CLEARANCE]}[edge]
+    blocked = [o["name"] for o in macros if o is not macro and overlap(front, o["box"]) > 0]
+    open_core = front[0] >= core[0] and front[1] >= core[1] and front[2] <= core[2] and front[3] <= core[3]
+    check(open_core and not blocked, f"{macro['name']} pins face {PIN_CLEARANCE:.0f} um of open core" + (f" (blocked by {blocked[0]})" if blocked else ""))
 closest = None
 for i, a in enumerate(macros):
     for b in macros[i + 1:]:
@@ -128,25 +149,35 @@ for i, a in enumerate(macros):
 if closest:
     check(closest[0] >= MACRO_GAP - 1e-6, f"closest macro edges {closest[0]:.2f} um apart ({closest[1]}, {closest[2]})")
 
-# Pins face the channel: an R0 macro has them on its south edge and a mirrored
-# one on its north edge; each pin edge must face another macro's pin edge.
+# COLUMN CROSSINGS
+# East-west nets whose pins lie on both sides of a column and within its
+# height must cross it on Metal5. Each column keeps them under half of the
+# Metal5 tracks that its straps leave.
+columns = {}
 for macro in macros:
-    facing = None
-    for other in macros:
-        if other is macro or other["orient"] == macro["orient"]:
+    if macro["orient"] in ("R90", "R270"):
+        key = (round(macro["box"][0], 2), round(macro["box"][2], 2))
+        column = columns.setdefault(key, {"names": [], "y1": macro["box"][1], "y2": macro["box"][3]})
+        column["names"].append(macro["name"])
+        column["y1"] = min(column["y1"], macro["box"][1])
+        column["y2"] = max(column["y2"], macro["box"][3])
+nets = [um(box) for box in placed["net"]]
+check(bool(nets), f"{len(nets)} signal nets read for the crossing count")
+for (x1, x2), column in sorted(columns.items()):
+    straps = 0.0
+    for name, layer, *box in placed["special"]:
+        if layer != "Metal5":
             continue
-        shared = min(macro["box"][2], other["box"][2]) - max(macro["box"][0], other["box"][0])
-        if shared <= 0:
-            continue
-        if macro["orient"] == "R0":
-            distance = macro["box"][1] - other["box"][3]
-        else:
-            distance = other["box"][1] - macro["box"][3]
-        if CHANNEL[0] <= distance <= CHANNEL[1]:
-            facing = (other["name"], distance)
-    check(facing is not None, f"{macro['name']} pins face a channel" + (f" of {facing[1]:.1f} um to {facing[0]}" if facing else ""))
+        box = um(box)
+        if box[0] <= x1 + 1e-3 and box[2] >= x2 - 1e-3 and box[1] >= column["y1"] and box[3] <= column["y2"]:
+            straps += box[3] - box[1] + 0.42
+    tracks = int((column["y2"] - column["y1"] - straps) / METAL5_PITCH)
+    crossing = sum(1 for n in nets if n[0] < x1 and n[2] > x2 and n[1] >= column["y1"] and n[3] <= column["y2"])
+    label = ", ".join(name.split("/")[0] + "/" + name.split("/")[-1].replace(".u_macro", "") for name in column["names"])
+    check(crossing < CROSSING_SHARE * tracks, f"column at x {x1:.1f} ({label}): {crossing} nets cross it on {tracks} Metal5 tracks ({100.0 * crossing / tracks:.0f}%)")
 
 # ARRANGEMENT
+# Columns follow the data flow from west to east.
 group_boxes = {}
 for group, (unit_name, master, count) in GROUPS.items():
     members = [m for m in macros if m["master"] == master and m["name"].startswith(unit_name + "/")]
@@ -155,18 +186,14 @@ for group, (unit_name, master, count) in GROUPS.items():
         group_boxes[group] = [min(m["box"][0] for m in members), min(m["box"][1] for m in members),
                               max(m["box"][2] for m in members), max(m["box"][3] for m in members)]
 centre = lambda box: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-places = {
-    "node map": lambda x, y, box: x < width / 2 and box[3] > core[3] - 15,
-    "descriptors": lambda x, y, box: x > width / 2 and box[3] > core[3] - 15,
-    "count tables": lambda x, y, box: x > 0.7 * width and height * 0.4 < y < height * 0.85,
-    "reorder buffer": lambda x, y, box: x < width / 2 and height * 0.45 < y < height * 0.8,
-    "coalescer": lambda x, y, box: x < width / 2 and height * 0.25 < y < height * 0.5,
-    "send staging": lambda x, y, box: box[1] < core[1] + 1.0,
-    "receive staging": lambda x, y, box: y < height * 0.3 and box[1] > core[1] + 1.0,
-}
-for group, box in group_boxes.items():
-    x, y = centre(box)
-    check(places[group](x, y, box), f"{group} in its place of the plan (centre {x:.0f}, {y:.0f})")
+order = ["node map", "reorder buffer", "coalescer", "count tables", "descriptors", "send staging"]
+xs = [centre(group_boxes[group])[0] for group in order if group in group_boxes]
+check(xs == sorted(xs), "groups from west to east: " + ", ".join(order))
+check(abs(centre(group_boxes.get("send staging", [0] * 4))[0] - centre(group_boxes.get("receive staging", [0] * 4))[0]) < 1.0,
+      "send and receive staging share their columns")
+for group in ("node map", "count tables", "descriptors"):
+    box = group_boxes.get(group, [0] * 4)
+    check(box[3] >= core[3] - MACRO_GAP - 1.0, f"{group} against the north edge (top at {box[3]:.1f})")
 
 # KEEP-OUT
 inside = [c["name"] for c in cells if overlap(c["box"], keepout) > 0]
@@ -251,22 +278,27 @@ if before:
           f"utilization {utilization:.1f}% by the plan's definition (target {TARGET_UTILIZATION}%)")
 
     # REGION DENSITY
-    # Channels are the spaces between the pin edges of each pair; the memory
-    # port region runs from the staging row to the east edge below y 460.
+    # Channels lie between the pin edges of two columns that face each other;
+    # the memory port region runs along the south edge over the memory
+    # controller's pins, 460 um up.
     channels = []
     for macro in macros:
-        if macro["orient"] != "MX":
+        if macro.get("edge") != "east":
             continue
-        partner = [o for o in macros if o["orient"] == "R0" and min(o["box"][2], macro["box"][2]) > max(o["box"][0], macro["box"][0])
-                   and CHANNEL[0] <= o["box"][1] - macro["box"][3] <= CHANNEL[1]]
+        partner = [o for o in macros if o.get("edge") == "west" and o["box"][0] > macro["box"][2]
+                   and min(o["box"][3], macro["box"][3]) > max(o["box"][1], macro["box"][1])
+                   and not any(m["box"][0] >= macro["box"][2] and m["box"][2] <= o["box"][0]
+                               and min(m["box"][3], macro["box"][3]) > max(m["box"][1], macro["box"][1]) for m in macros)]
         if partner:
-            channels.append([macro["box"][0], macro["box"][3], macro["box"][2], partner[0]["box"][1]])
-    staging_east = group_boxes.get("send staging", [0, 0, 0, 0])[2]
-    memory_port = [staging_east, 0.0, die[2], 460.0]
+            other = min(partner, key=lambda o: o["box"][0])
+            channels.append([macro["box"][2], max(macro["box"][1], other["box"][1]), other["box"][0], min(macro["box"][3], other["box"][3])])
+    memory_pins = [shapes[0][1] for name, shapes in ports.items() if name.startswith("mc_")]
+    memory_x = (min(b[0] for b in memory_pins), max(b[2] for b in memory_pins)) if memory_pins else (0.0, 0.0)
+    memory_port = [memory_x[0], 0.0, memory_x[1], 460.0]
     area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
     region_free = {
         "channels": sum(area(c) for c in channels),
-        "memory port": area(memory_port) - KEEPOUT * KEEPOUT - sum(overlap(memory_port, m["box"]) for m in macros),
+        "memory port": area(memory_port) - sum(overlap(memory_port, m["box"]) for m in macros),
     }
     region_free["open"] = free - region_free["channels"] - region_free["memory port"]
     region_cells = {name: 0.0 for name in region_free}
