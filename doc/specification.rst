@@ -675,9 +675,13 @@ The tree has two branches from the ``clk`` port:
   single-port macros, two on each of the 10 two-port macros) and is tapped
   about 0.6 ns ahead of the flop branch at the slow corner.
 
-Every buffer in the tree drives at most 8 sinks. The trunk follows the
-north-south path described under `Floorplan`_, from the clock pin in the AHB
-corridor. The macro branch reaches the macros by their channels.
+Every buffer in the tree drives at most 8 sinks. The clock pin lies on the
+north edge between the count tables and the descriptors. The macro branch
+clusters the macro clock pins that lie within 150 um of each other (at most 8
+to a leaf buffer) and reaches each cluster by a repeater chain of its own.
+The columns put the pins of one group up to 700 um apart, so there are more
+than 8 clusters, and the branch root drives one group buffer for each run of
+up to 8 clusters, taken west to east, from which the chains start.
 
 Timing
 ------
@@ -775,111 +779,120 @@ tree and repair our figure rises by another 15 to 20%.
 =========================================  ==========
 item                                       area (mm2)
 =========================================  ==========
-planning core, 1,930 x 1,380 um (1.40:1)   2.663
+core, 2,049.12 x 1,462.86 um (387 rows)    2.998
 macros                                     1.184
 keep-out, 120 x 120 um                     0.014
-free for standard cells                    1.465
-standard cells, planning estimate          0.71
+free for standard cells                    1.800
+standard cells, frozen base at placement   0.882
 =========================================  ==========
 
-The estimate gives 49% for the base. The final revision's 8% of extra logic
-brings it to about 53%, and the limit of 56% allows up to 0.82 mm2 of cells,
-15% above the base. The outline is fixed at RTL freeze from the measured area
-of the base and then holds for both revisions.
+The base fills 49% of the free area. The outline was fixed at RTL freeze from
+the base's measured cell area and holds for both revisions: die 2,055.84 x
+1,470.42 um, with the core one margin inside it (3.36 um across, one row up
+and down). The final revision may fill at most 56%.
 
-Channels and regions
-~~~~~~~~~~~~~~~~~~~~
+Columns
+~~~~~~~
 
-The macros block Metal1 to Metal4. Metal5 runs east-west and is the only
-signal layer over them, so north-south traffic must pass through corridors
-between the macro groups. Macros stand in facing pairs around 60 um channels
-with their pins toward the channel. A channel holds the macro-side registers
-(address, write data, read capture), their delay cells and little else.
+The SRAMs block Metal1 to Metal4 over their whole outline, and Metal5, which
+runs east-west, is the only signal layer over them. A macro therefore stops
+every north-south signal across its width, while east-west signals cross it
+on Metal5. The first floorplan put the macros in east-west rows of facing
+pairs, up to five deep, and its global routes kept 3,074 to 6,510 tracks of
+overflow, 95% of it on vertical edges inside macros (see the fourth route's
+record in runs/).
 
-=========================  ===============  ===============  ========
-region                     cells (um2)      area (um2)       density
-=========================  ===============  ===============  ========
-macro channels (six)       about 115,000    about 290,000    40%
-open regions               about 595,000    about 1,175,000  51%
-=========================  ===============  ===============  ========
+The macros now stand as north-south columns, turned R90 (pins on the east
+edge) or R270 (pins on the west edge), which the SRAMs' LEF allows. A column
+costs north-south capacity only over its width and leaves its Metal5 tracks to
+the east-west wires across it. No macro row lies between two pieces of logic
+that exchange signals.
 
-Both densities are planned before the tree and repair. At the first placement
-the channels came out as full as the open regions, because the placer spreads
-logic into them (see `Measured figures`_).
+================  ======================  =============  ========================
+master            turned size (um)        column         per column
+================  ======================  =============  ========================
+2P_256x32         136.97 x 702.83         2 stacked      1,411 um, nearly the core
+1P_256x32         118.78 x 416.64         2 stacked      838 um, against the north edge
+2P_256x16         136.97 x 419.95         2 stacked      845 um, against the north edge
+1P_64x64          64.36 x 784.48          1              784 um, against the north edge
+================  ======================  =============  ========================
 
 Arrangement
 ~~~~~~~~~~~
 
-The figure is not to scale. Coordinates are in um from the lower-left corner
-of the planning core.
+Columns follow the data flow from west to east. Positions are die
+coordinates in um on the adopted floorplan (candidate A in the floorplan
+record in runs/, which has its placed picture).
 
-::
+==========================  ====================  ==========  ======================================
+group                       x (um)                pins face   reason
+==========================  ====================  ==========  ======================================
+node map 0 and 1            8 to 127, y 623+      east        read by the request pipeline in the
+node map 2 and 3            262 to 381, y 623+    west        channel between them; the west column
+                                                              stands against the die edge
+reorder buffer              386 to 523            east        written from ejection, read to the
+                                                              bridge by the remote load path
+coalescer data              698 to 835            east        written and flushed by the coalescer
+                                                              east of it
+count tables                1,090 to 1,227        east        under the configuration logic and the
+                                                              AHB pins
+descriptors                 1,377 to 1,511        west, east  back to back, read by the block engine
+                                                              on both sides
+receive and send staging    1,517 to 1,654 and    east, west  face each other across the staging
+                            1,774 to 1,911                    channel, receive below send
+==========================  ====================  ==========  ======================================
 
-   y=1380 +------+-------------------------+------+------------------------+--+
-          |      | NODE MAP 0   NODE MAP 1 | AHB  | DESCRIPTORS 0          |  |
-          |      |         channel         | pins |        channel         |  |
-          |      | NODE MAP 2   NODE MAP 3 |      | DESCRIPTORS 1          |  |
-     1192 |      |                         |      +----+-------------------+  |
-     1082 |      +-------------------------+           |                   |  | 1174
-          |       logic strip (configuration,          | COUNTS 0          |  |
-     1012 |      +-----------------+  request pipeline)| channel           |  |
-          | west | ROB 0           |                   | COUNTS 1          |  |
-          | edge |    channel      |    centre         +-------------------+  | 840
-          |      | ROB 1           |                                     rt   |
-      678 |      +-----------------+                                    pins  |
-      673 |  pb  +-----------------+         network interface                |
-          | pins | COALESCER 0     |                                          |
-          |      |    channel      |                                          |
-          |      | COALESCER 1     |                 +------------------------+ 460
-      339 |      +-----------------+                 | memory port, address   |
-      334 +-+--------------------------------------+ | generators, stride     |
-          | | RECEIVE 0          RECEIVE 1         | | region      +----------+ 120
-          | |            channel                   | |             | keep-out |
-          | | SEND 0             SEND 1            | | mc pins     |          |
-      y=0 +-+--------------------------------------+-+-------------+----------+
-         x=0 40                                 1451 1456        1810       1930
+Every macro stands at least 5 um from the next and from the core edge. The
+2P_256x32 columns are centred in the height and leave about 26 um at each
+end. The east staging column ends 25 um west of the keep-out, so that the rows
+between them are long enough to keep their supply rails joined to the grid.
 
-==========================  ===========================  =================================
-group                       place (um)                   reason
-==========================  ===========================  =================================
-node map, 2 x 2             x 100 to 940,                read by the request pipeline
-                            y 1,082 to 1,380             from the bridge, written from AHB
-descriptors, stacked        x 1,120 to 1,910,            written from AHB, read by the
-                            y 1,192 to 1,380             block engine
-count tables, stacked       x 1,460 to 1,885,            completions arrive from the east
-                            y 840 to 1,174
-reorder buffer, stacked     x 300 to 1,008,              written from ejection, read to
-                            y 678 to 1,012               the bridge
-coalescer data, stacked     x 300 to 1,008,              written from the bridge side,
-                            y 339 to 673                 read to injection
-staging, 2 x 2              x 40 to 1,456,               between the memory port and the
-                            y 0 to 334                   network interface, send row on
-                                                         the south edge
-==========================  ===========================  =================================
+The logic regions are the request mapper's channel between the node-map
+columns (135 um), the bridge region under the node map, the remote load path
+between the reorder buffer and the coalescer data (175 um), the coalescer's
+tags and flush logic east of the coalescer data, the configuration logic and
+the fence under the AHB pins between the count tables and the descriptors,
+the block engine and target service around the descriptors and the stride
+reserve, the staging channel (120 um) and the network interface's port
+registers between the east staging column and the router pins.
 
-Each slot is the macro's LEF size plus at least 5 um. No two macro edges touch.
-Every macro stands at least 5 um from the next on both axes, because abutted
-edges break Metal2 spacing and join the supply stripes of neighbouring macros.
-Several gaps sit at exactly that minimum, for example between the reorder
-buffer and the coalescer and between the coalescer and the staging row.
+Crossings
+~~~~~~~~~
 
-The logic regions are:
+East-west nets whose pins lie on both sides of a column and within its height
+must cross it on Metal5. The floorplan check counts them on the placed netlist
+and holds each column under half of the Metal5 tracks left by its straps.
 
-- the logic strip under the node map (y 1,012 to 1,082), for the configuration
-  registers and the request pipeline
-- the west edge region (x 0 to 300, from the staging row to the node map), for
-  the bridge registers
-- the centre (x 1,008 to 1,460, from the staging row to the logic strip), for
-  the coalescer tags, the tag ring and the fence
-- the network interface, east of the centre, from y 460 up to the count tables
-- the memory-port region, from x 1,456 to the east edge and from y 0 to 460,
-  less the keep-out.
+==========================  ======  ========  =====
+column                      tracks  crossing  share
+==========================  ======  ========  =====
+node map 0 and 1            1,880   0         0%
+node map 2 and 3            1,880   273       15%
+reorder buffer              3,186   588       18%
+coalescer data              3,186   1,198     38%
+count tables                1,908   367       19%
+descriptor high             1,746   398       23%
+descriptor low              1,746   370       21%
+staging west                3,186   942       30%
+staging east                3,186   745       23%
+==========================  ======  ========  =====
 
-North-south traffic jogs, because the staging row, the count tables and the
-descriptors close every straight corridor. It runs from the AHB corridor (x 940
-to 1,120) through the logic strip under the node map into the centre, and from
-there through the network-interface and memory-port regions to the south edge.
-The clock trunk and the global nets follow the same path.
+The counts are those of candidate A's first placement, before the grid's
+macro straps were set from the stripes, which now leave more tracks.
+
+Pin access
+~~~~~~~~~~
+
+Turned, every signal pin of a macro lies in one vertical line on its pin
+edge, a 0.26 um Metal2 square every 0.51 um or more. A Metal2 wire cannot
+leave a pin in its own direction without meeting the next pin, and the Metal3
+tracks (0.42 um) pass over only some pins. Each turned macro is lifted by the
+fraction of a track that puts the most pins within 0.07 um of a Metal3 track
+(140 of 368 pins on a 2P_256x32); the others are reached by off-track vias or
+short Metal2 jogs, in the strip along the pin edge that the rows leave free
+(3 um). A detailed-route trial of one column of two 2P_256x32 with its
+capture flops, delay cells and ties (see the floorplan record) sized that
+strip.
 
 Pins and keep-out
 ~~~~~~~~~~~~~~~~~
@@ -887,39 +900,27 @@ Pins and keep-out
 ================================  =====  ===============================
 pins                              edge   span (um)
 ================================  =====  ===============================
-processor bridge (``pb_*``)       west   y 339 to 1,012
-router (``rt_*``)                 east   y 130 to 830
-memory controller (``mc_*``)      south  x 1,470 to 1,800
-AHB, interrupts, clock, reset,    north  AHB corridor, x 940 to 1,120
-test
+processor bridge (``pb_*``)       west   y 24 to 603, under the node map
+router (``rt_*``)                 east   y 130 to 1,457
+memory controller (``mc_*``)      south  x 855 to 1,507
+AHB, interrupts, clock, reset,    north  x 1,231 to 1,373, between the
+test                                     count tables and the descriptors
 ================================  =====  ===============================
 
-The pins fit their spans with room to spare. The table counts the tracks of
-one horizontal layer (0.42 um pitch) on the west and east edges, and of one
-vertical layer (0.48 um pitch) on the north and south edges.
-
-=====  ====  =========  ======  =====
-edge   pins  span (um)  tracks  share
-=====  ====  =========  ======  =====
-west   176   673        1,602   11%
-east   138   700        1,667   8%
-south  162   330        687     24%
-north  112   180        375     30%
-=====  ====  =========  ======  =====
-
-The keep-out is 120 x 120 um at the south-east corner of the die and holds no
-cells, wires or grid. It is reserved for the chip's process and temperature
-monitor, which sits beside the router crossbar. The router and memory pins
-start above and west of it.
+Pins may move along their edges until the base is signed off, and are then
+frozen for the final revision. The keep-out is 120 x 120 um at the south-east
+corner of the die and holds no cells, wires or grid. It is reserved for the
+chip's process and temperature monitor, which sits beside the router
+crossbar.
 
 Stride region
 ~~~~~~~~~~~~~
 
-The memory-port region is about 0.204 mm2 (474 x 460 um less the keep-out). It
-holds the memory port, the base address generators, and about 0.1 mm2 that a
-partial placement blockage keeps free in the base revision. The final revision
-removes the blockage and places the stride logic there, about 0.057 mm2 (8% of
-0.71 mm2), which fills that part to about 57% before the tree.
+The memory port and the address generators lie along the south edge over the
+memory controller's pins, between the coalescer data and the receive staging.
+In the base a partial placement blockage (20% density) of 400 x 310 um over
+that region, 100 um east of the first memory pin, keeps about 0.1 mm2 free for
+the final revision's stride logic, which drops the blockage.
 
 The floorplan, macro placement, pin placement and power grid are scripts that
 find macros by master and instance name. The same pin script places both
@@ -930,11 +931,14 @@ Power grid
 
 The grid uses Metal1 rails, Metal5 straps running east-west and TopMetal1
 straps running north-south. The TopMetal1 straps are the block's supply pins,
-which the top joins from TopMetal2. Over the macros the Metal5 straps cross the
-SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect them.
-Metal5 also carries every signal over the macros, so we set its strap width and
-pitch from the static IR analysis (at most 3% per rail) and the Metal5 track
-budget together.
+which the top joins from TopMetal2. The SRAMs' supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) are Metal4 stripes 4.42 um wide on a 17.68 um pitch
+for each net, which run east-west in a turned macro. Over each turned macro
+the grid lays 2 um Metal5 straps exactly on chosen stripes, one VDD and one
+VSS strap for every 100 um of macro length, joins them to the stripes along
+their length and to the TopMetal1 straps where they cross. They take about 5%
+of the Metal5 tracks over a macro. With every TopMetal1 node fed, the static
+drop on the floorplan was 1.14% on VDD and 1.19% on VSS against 3% per rail.
 
 Test
 ----
