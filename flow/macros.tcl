@@ -26,7 +26,7 @@ proc turned_size {name} {
 }
 
 proc on_sites {x} {
-  return [expr {round($x / 0.48) * 0.48}]
+  return [expr {ceil($x / 0.48 - 1e-6) * 0.48}]
 }
 
 # Turned, the signal pins stand in one vertical line at 0.51 um or more, and
@@ -138,20 +138,10 @@ place_column $reorder $reorder_west $full_bottom R90
 set coalescer_west [expr {$reorder_west + $column_width + 175.0}]
 place_column $coalescer $coalescer_west $full_bottom R90
 
-# COUNT TABLES AND DESCRIPTORS
-# Short columns against the north edge, under the configuration logic and
-# the AHB pins between them.
-set count_west [expr {$coalescer_west + $column_width + 255.0}]
-place_column $counts $count_west [expr {$core_top - $gap - [column_height $counts]}] R90
-set descriptor_width [lindex [turned_size [lindex $descriptors 0]] 0]
-set descriptor_west [expr {$count_west + $column_width + 150.0}]
-set descriptor_bottom [expr {$core_top - $gap - [column_height [lrange $descriptors 0 0]]}]
-place_column [lrange $descriptors 0 0] $descriptor_west $descriptor_bottom R270
-place_column [lrange $descriptors 1 1] [expr {$descriptor_west + $descriptor_width + $gap}] $descriptor_bottom R90
-
 # STAGING
 # Send and receive pairs face each other across the staging channel, send
-# above receive. The east column stays west of the keep-out, and the network
+# above receive. The east column ends 25 um west of the keep-out, so that the
+# rows between them keep their rails joined to the grid, and the network
 # interface's port logic lies between it and the router pins.
 set staging_east_column [on_sites [expr {$die_width - $keepout - 25.0 - $column_width}]]
 set staging_west_column [expr {$staging_east_column - 120.0 - $column_width}]
@@ -161,6 +151,18 @@ place_column [lrange $receive 1 1] $staging_east_column $receive_bottom R270
 set send_bottom [expr {$send_bottom + $gap}]
 place_column [lrange $send 0 0] $staging_west_column $send_bottom R90
 place_column [lrange $send 1 1] $staging_east_column $send_bottom R270
+
+# COUNT TABLES AND DESCRIPTORS
+# Short columns against the north edge, under the configuration logic and
+# the AHB pins between them. The descriptors stand back to back, read by the
+# block engine on both sides, 60 um west of the send column.
+set count_west [expr {$coalescer_west + $column_width + 215.0}]
+place_column $counts $count_west [expr {$core_top - $gap - [column_height $counts]}] R90
+set descriptor_width [lindex [turned_size [lindex $descriptors 0]] 0]
+set descriptor_west [on_sites [expr {$staging_west_column - 60.0 - 2 * $descriptor_width - $gap}]]
+set descriptor_bottom [expr {$core_top - $gap - [column_height [lrange $descriptors 0 0]]}]
+place_column [lrange $descriptors 0 0] $descriptor_west $descriptor_bottom R270
+place_column [lrange $descriptors 1 1] [expr {$descriptor_west + $descriptor_width + $gap}] $descriptor_bottom R90
 
 # PIN SPANS
 set bridge_span [list [expr {$core_bottom + 20.0}] [expr {$node_map_bottom - 20.0}]]
