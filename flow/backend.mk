@@ -58,15 +58,21 @@ $(RUN)/route/inputs.sha: $(RUN)/route/global.odb FORCE
 $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 	STAGE_DIR=$(@D) START=$(RUN)/route/global.odb $(OPENROAD) -log $(@D)/route.log $(FLOW_DIR)/route.tcl
 
+# FINAL DATABASE
+# The database that the GDS and the hand-off views are made from, with its
+# DEF beside it.
+FINAL_ODB := $(RUN)/route/final.odb
+FINAL_DEF := $(FINAL_ODB:.odb=.def)
+
 # GDS
 gds: $(RUN)/gds/gaur_bte.gds
 
-$(RUN)/gds/inputs.sha: $(RUN)/route/final.odb FORCE
-	@$(STAMP) $@ $< $(RUN)/route/final.def $(FLOW_DIR)/gds.py -- MACROS="$(MACROS)"
+$(RUN)/gds/inputs.sha: $(FINAL_ODB) FORCE
+	@$(STAMP) $@ $< $(FINAL_DEF) $(FLOW_DIR)/gds.py -- MACROS="$(MACROS)"
 
 $(RUN)/gds/gaur_bte.gds: $(RUN)/gds/inputs.sha
 	mkdir -p $(@D)
-	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(RUN)/route/final.def $@ $(MACROS)
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(FINAL_DEF) $@ $(MACROS)
 
 # PICTURES
 images: $(RUN)/images/placed.png $(RUN)/images/routed.png
