@@ -61,3 +61,4 @@ early: $(RUN)/place/placed.odb
 	signoff run signoff/gaur_bte.toml -D variant=$(VARIANT) --early $< --out build/signoff/early
 
 -include $(FLOW_DIR)/backend.mk
+-include $(FLOW_DIR)/views.mk
