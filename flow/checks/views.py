@@ -13,7 +13,7 @@ CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift"]
 PERIOD = 7.14
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
-TOP_LAYERS = {(133, "TopVia2"), (134, "TopMetal2")}
+TOP_LAYERS = {133, 134}  # GDS numbers of TopVia2 and TopMetal2
 INTERFACES = [
     ("processor bridge", ("pb_",)),
     ("memory controller", ("mc_",)),
@@ -59,6 +59,9 @@ def spread(values):
 
 def run(name, command, environment):
     log = os.path.join(work, name + ".log")
+    result = os.path.join(work, name + ".txt")
+    if os.path.isfile(result):
+        os.remove(result)
     with open(log, "w") as stream:
         status = subprocess.run(command, env={**os.environ, **environment}, stdout=stream,
                                 stderr=subprocess.STDOUT, timeout=1800).returncode
@@ -66,7 +69,6 @@ def run(name, command, environment):
         text = stream.read()
     errors = [line for line in text.splitlines() if re.match(r"(\[ERROR|Error)", line)]
     warnings = [line for line in text.splitlines() if re.match(r"(\[WARNING|Warning)", line)]
-    result = os.path.join(work, name + ".txt")
     rows = []
     if os.path.isfile(result):
         with open(result) as stream:
@@ -126,19 +128,16 @@ with ThreadPoolExecutor(max_workers=args.threads) as pool:
 # GDS
 layout = db.Layout()
 layout.read(os.path.join(views, "gaur_bte.gds"))
-top = layout.top_cells()
-box = top[0].dbbox() if len(top) == 1 else None
-on_top_layers = 0
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    if any(info.layer == number for number, _ in TOP_LAYERS):
-        on_top_layers += top[0].begin_shapes_rec(index).at_end() is False
-say(f"GDS: top cell {top[0].name if len(top) == 1 else 'not unique'}, "
-    f"bounding box {box.width():.2f} x {box.height():.2f} um" if box else "GDS: no unique top cell")
-if len(top) != 1 or top[0].name != "gaur_bte":
-    fail("the GDS has no single top cell gaur_bte")
-if on_top_layers:
-    fail("the GDS has shapes on TopVia2 or TopMetal2")
+tops = layout.top_cells()
+box = None
+if len(tops) != 1 or tops[0].name != "gaur_bte":
+    fail(f"the GDS has top cells {' '.join(cell.name for cell in tops) or 'none'}, not gaur_bte alone")
+else:
+    box = tops[0].dbbox()
+    say(f"GDS: top cell gaur_bte, bounding box {box.width():.2f} x {box.height():.2f} um")
+    if any(layout.get_info(index).layer in TOP_LAYERS and not tops[0].begin_shapes_rec(index).at_end()
+           for index in layout.layer_indexes()):
+        fail("the GDS has shapes on TopVia2 or TopMetal2")
 
 # LEF
 rows, _ = results["abstract"]
@@ -177,7 +176,7 @@ say(f"LEF: each of Metal1 to Metal5 obstructed over {covered:,.0f} um2 of {size[
 
 # PHYSICAL AND LOGICAL NETLISTS
 facts = {row[0]: row[1] for row in rows if len(row) == 2}
-logical = int(next(row[1] for row in results["flat_typ"][0] if row[0] == "cells"))
+logical = int(next((row[1] for row in results["flat_typ"][0] if row[0] == "cells"), 0))
 say(f"netlists: {logical} cells in gaur_bte.v, {facts.get('physical_cells')} in gaur_bte_physical.v "
     f"(linked on the kit's LEFs), {facts.get('physical_unconnected_supply_pins')} supply pins unconnected")
 if facts.get("physical_unconnected_supply_pins") != "0" or int(facts.get("physical_cells", 0)) < logical:
@@ -288,10 +287,14 @@ say(f"inputs whose setup does not fall from slow to fast: {unordered}")
 
 # MODEL AGAINST NETLIST
 # The same ports timed on the netlist with its SPEF under the same
-# constraints. The reset's model arc comes from its maximum-delay exception,
+# constraints. Setup, hold and the latest clock-to-output must agree within
+# TOLERANCE. The model has one clock-to-output arc, from the latest paths, so
+# its earliest clock-to-output is later than the netlist's and is only
+# reported. The reset's model arc comes from its maximum-delay exception,
 # which the netlist run does not set, so it is left out.
+TOLERANCE = 0.010
 say()
-say("Model minus netlist with SPEF, largest difference (ns)")
+say("Model minus netlist with SPEF (ns, range over the ports)")
 say()
 say("| corner | input setup | input hold | clock to output, max | clock to output, min |")
 say("|---|---|---|---|---|")
@@ -310,6 +313,9 @@ for corner in CORNERS:
                 fail(f"{port} at {corner}: the model and the netlist disagree on whether it is timed")
     say(f"| {corner} | " + " | ".join(f"{min(values):+.3f} to {max(values):+.3f}" if values else "none"
                                       for values in differences) + " |")
+    for label, values in zip(("input setup", "input hold", "latest clock-to-output"), differences[:3]):
+        if values and max(abs(value) for value in values) > TOLERANCE:
+            fail(f"{corner}: the model's {label} is up to {max(values, key=abs):+.3f} ns off the netlist's")
 
 untimed = sorted(port for port, direction in ports.items()
                  if port != "clk" and figures.get(("model", "slow", port), (None, None))[0] is None)
