@@ -86,6 +86,7 @@ model` also needs Debian's `rumur`.
 | `make synth floorplan place` | the flow stage by stage into `build/$(VARIANT)/` |
 | `make cts global-route route gds` | the stages after placement |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks (scan shift, four-state reset, layout figures); it routes past the route stage's start condition (`ROUTE_GATE=report`) so that a dirty design still reaches a whole sign-off run |
+| `make views` | the hand-off views of the final database into `build/$(VARIANT)/views/`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF at the three corners and the SDC of each mode, each read back, with the figures for integration in `check.txt` |
 | `make own-checks-fail` | each of the project's own checks run on bad copies of its inputs, which it must fail |
 
 The route stage starts detailed routing only from a global route without
@@ -95,6 +96,17 @@ and writes the miss to `build/$(VARIANT)/route/gate.txt`. `DROUTE_ITERATIONS`
 (64) and `ANTENNA_ROUNDS` (3) bound the detailed router, `THREADS` (4) sets
 the threads of every OpenROAD stage and is part of each stage's inputs, so
 that a run repeats exactly.
+
+The views come from `FINAL_ODB` (`flow/backend.mk`), the database that the
+GDS is also made from. `gaur_bte.v` is the logical netlist, without fill cells
+or supply pins, for simulation and timing, and `gaur_bte_physical.v` holds
+every cell and supply connection for LVS and power. The Liberty models cover
+the functional mode. Each is written in an OpenROAD session of its own, from
+the functional SDC without its driving cells and output loads, which
+`write_timing_model` would otherwise count into the arcs. Their earliest
+clock-to-output comes from the latest paths, so hold at the block's outputs
+is judged from the netlist and SPEF or with the margin that `check.txt`
+gives.
 
 `build/` may be a link to a folder elsewhere. Each stage depends on the content
 of its inputs, so a fresh checkout over a kept build folder redoes only what
