@@ -23,7 +23,7 @@ foreach corner {slow typ fast} {
 
 # CONSTRAINTS
 # write_sdc resolves the port budgets' reference pin and every port list, so
-# the hand-off SDC needs neither the sign-off helper nor the flow's Tcl.
+# the hand-off SDC needs neither /opt/signoff/sdc.tcl nor the flow's Tcl.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 write_sdc -no_timestamp $out/gaur_bte_$mode.sdc
