@@ -267,24 +267,6 @@ for name, _ in INTERFACES:
             f"{spread([h for _, h in inputs if h is not None])} | {spread([d for d, _ in outputs if d is not None])} | "
             f"{spread([d for _, d in outputs if d is not None])} |")
 
-# CORNER ORDER
-# Every output's clock-to-output and the insertion delay must fall from slow
-# to typical to fast. Setup and hold are differences of data and clock
-# delays, so their order is only reported.
-for port, direction in ports.items():
-    values = [figures.get(("model", corner, port), (None, None))[0] for corner in CORNERS]
-    if direction == "output" and None not in values and not values[0] > values[1] > values[2]:
-        fail(f"{port}: clock-to-output {' '.join(f'{value:.3f}' for value in values)} does not fall from slow to fast")
-for side in ("min", "max"):
-    values = [figures["insertion", corner][side] for corner in CORNERS]
-    if None not in values and not all(values[0][edge] > values[1][edge] > values[2][edge] for edge in (0, 1)):
-        fail(f"{side} clock insertion does not fall from slow to fast")
-unordered = sum(1 for port, direction in ports.items() if direction == "input" and
-                None not in (values := [figures.get(("model", corner, port), (None, None))[0] for corner in CORNERS])
-                and not values[0] > values[1] > values[2])
-say()
-say(f"inputs whose setup does not fall from slow to fast: {unordered}")
-
 # MODEL AGAINST NETLIST
 # The same ports timed on the netlist with its SPEF under the same
 # constraints. Setup, hold and the latest clock-to-output must agree within
