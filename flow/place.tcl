@@ -19,6 +19,44 @@ if {$::env(TIMING_DRIVEN)} {
 }
 global_placement {*}$options
 
+# CAPTURE FLOPS
+# Every macro output goes straight into a flop, which the read path needs at
+# the macro's pins: the clock-to-output leaves about 1 ns. The placer put
+# them a median 330 to 830 um away on the column floorplan, so each such flop
+# is moved beside its pin, outside the strip that the rows leave along the
+# pin edge, and legalized with the rest.
+set dbu [$block getDbUnitsPerMicron]
+set pulled 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set outline [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      continue
+    }
+    set flop [[lindex $loads 0] getInst]
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin xMax] >= [$outline xMax]} {
+      set x [expr {[$outline xMax] + round(4.0 * $dbu)}]
+    } elseif {[$pin xMin] <= [$outline xMin]} {
+      set x [expr {[$outline xMin] - round(4.0 * $dbu) - [[$flop getMaster] getWidth]}]
+    } else {
+      continue
+    }
+    $flop setLocation $x $y
+    incr pulled
+  }
+}
+puts "capture flops moved beside their macro pins: $pulled"
+
 # TIES AND SCAN CHAINS
 source $::env(FLOW_DIR)/ties.tcl
 source $::env(FLOW_DIR)/scan.tcl
