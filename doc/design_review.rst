@@ -334,3 +334,109 @@ Second review
      - ``+test=fence`` (a swap right behind a node fence, a load right behind
        a global fence)
      - ``+test=fence`` passes.
+
+Floorplan revision
+------------------
+
+The row floorplan failed at routing (R15), and the floorplan was redesigned
+as columns. R16 comes from the routed runs and R17 from the review of the
+new floorplan section; C1 to C6 come from a review of the adopted column
+floorplan by a reviewer who had no part in it, given the statement of work
+and the specification's new floorplan section, on that floorplan's first
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 24 18 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R16
+     - Over an SRAM only Metal5, which runs east-west, is open to signals, so
+       each east-west macro row stopped every north-south signal across its
+       width. With rows up to five deep the global routes of runs 5 and 6
+       kept 3,074 and 6,510 tracks of overflow, 95% on vertical edges inside
+       macros, and sign-off setup fell from 0.000 ns placed to -4.27 ns
+       routed.
+     - serious
+     - No macro row between logic that exchanges signals: the macros stand
+       in north-south columns in data-flow order with their pins facing
+       their logic, and the east-west nets across each column stay under
+       half of its Metal5 tracks. Two designed floorplans were compared at
+       global route.
+     - the candidates' global routes before the tree, the routed base's
+       DRC, LVS and timing in its sign-off run, this review
+     - Both candidates routed before the tree with no overflow
+       (``runs/floorplan_columns.rst``); the widest crossing takes 38% of a
+       column's Metal5 tracks. The routed base: to be run.
+   * - R17
+     - Turned, every signal pin lies on one vertical line, a 0.26 um Metal2
+       square every 0.51 um or more, so a Metal2 wire cannot leave a pin in
+       its own direction, and pins and the 0.42 um Metal3 tracks come back
+       into step only every 14 pins. A global route without overflow does
+       not show whether every pin can be reached.
+     - serious
+     - Each turned macro is lifted to put the most pins under a Metal3
+       track, and a strip along each pin edge is kept free of cells for
+       jogs and off-track vias, sized by a detailed-route trial.
+     - detailed route and DRC of one turned column of two 2P_256x32 with its
+       capture flops, delay cells and ties, before adoption
+     - To be filled from the trial (``runs/floorplan_columns.rst``).
+   * - C1
+     - The low descriptor, turned R90, had its 784 um pin edge 6.68 um from
+       the send column, with no row between them for its capture flops,
+       delay cells or ties.
+     - serious
+     - The descriptors are placed from the send column, 60 um west of it.
+     - floorplan check in CI (pins face 40 um of open core)
+     - Fixed before the adopted run; the check passes.
+   * - C2
+     - The west node-map column stood 4.80 um from the core edge, under the
+       5 um the plan requires, because positions were rounded to the
+       nearest site.
+     - minor
+     - Positions round up to the next site.
+     - floorplan check in CI
+     - Fixed; the check passes.
+   * - C3
+     - The placer put the flops that capture the macro outputs a median 330
+       to 830 um from their pins, beyond the length at which a macro output
+       meets its 0.064 pF limit, so repair would buffer the read path that
+       the plan takes straight into a flop.
+     - minor
+     - After global placement each capture flop is moved beside its output
+       pin, outside the strip along the pin edge, and legalized with the
+       rest.
+     - placement log (flops moved), macro read-path slack and capacitance at
+       the macro outputs in the sign-off run
+     - To be run.
+   * - C4
+     - Three clock gates whose enables come from ports
+       (``u_ej_in_gate``, ``u_output_gate``, ``u_read_gate``) are clocked
+       0.55 to 0.74 ns ahead of the mean register arrival of 2.68 ns at
+       slow, because a gate stands above its own subtree. If sign-off counts
+       them as port registers, they miss its 0.5 ns window.
+     - serious if counted
+     - None yet: the sign-off run shows whether the gates are counted. If
+       they are, those register banks take enable flops in place of the
+       gates, which leaves the function unchanged.
+     - sign-off clocks check (port skew) in ``func``
+     - To be run.
+   * - C5
+     - The specification gave 26 um at each end of every 2P_256x32 column,
+       but the staging columns stand 45 um above the core's bottom and 6.9
+       um below its top, so nothing passes at their north end.
+     - minor
+     - The specification gives each column's end gaps.
+     - specification
+     - Corrected.
+   * - C6
+     - The grid's static drop was quoted without the run that made it.
+     - minor
+     - The figure names its run and says how it was made.
+     - specification; IR in the sign-off run
+     - Corrected; the sign-off figure: to be run.

@@ -843,8 +843,10 @@ receive and send staging    1,517 to 1,654 and    east, west  face each other ac
 ==========================  ====================  ==========  ======================================
 
 Every macro stands at least 5 um from the next and from the core edge. The
-2P_256x32 columns are centred in the height and leave about 26 um at each
-end. The east staging column ends 25 um west of the keep-out, so that the rows
+reorder buffer and coalescer columns are centred in the height and leave
+about 26 um at each end. The staging columns start 45 um above the core's
+bottom and end 6.9 um below its top, so north-south wires pass them only at
+their south end. The east staging column ends 25 um west of the keep-out, so that the rows
 between them are long enough to keep their supply rails joined to the grid.
 
 The logic regions are the request mapper's channel between the node-map
@@ -937,8 +939,11 @@ for each net, which run east-west in a turned macro. Over each turned macro
 the grid lays 2 um Metal5 straps exactly on chosen stripes, one VDD and one
 VSS strap for every 100 um of macro length, joins them to the stripes along
 their length and to the TopMetal1 straps where they cross. They take about 5%
-of the Metal5 tracks over a macro. With every TopMetal1 node fed, the static
-drop on the floorplan was 1.14% on VDD and 1.19% on VSS against 3% per rail.
+of the Metal5 tracks over a macro. OpenROAD's own analysis of the grid on
+its first floorplan (bb82fa8, a scratch placement, typical Liberty, every
+TopMetal1 node fed) gave a static drop of 1.14% on VDD and 1.19% on VSS
+against 3% per rail; sign-off's IR check on the routed base is the figure
+of record.
 
 Test
 ----
