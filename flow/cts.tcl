@@ -62,6 +62,73 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chain $chain: $length flops, ends on [$last getName]"
 }
 
+# CLOCK GATE CLONES
+# A clock gate stands above its own subtree, so its clock pin is early by the
+# subtree's delay, and its enable path loses that much: on the column
+# floorplan's first tree the injection gate was clocked 1.5 ns before the
+# flop that launched its enable, and 73 of 226 failing endpoints were gate
+# enables (runs/floorplan_columns.rst). Each gate is therefore cloned, one
+# gate for each group of up to 8 neighbouring sinks, so that it drives its
+# flops directly. Every clone takes the same clock, enable and test enable;
+# the enable nets are buffered by the repair after the tree.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set cloned 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {int(ceil([llength $sinks] / double($columns)))}]
+  set index 0
+  for {set first 0} {$first < [llength $sinks]} {incr first $per_column} {
+    set strip [lsort -integer -index 2 [lrange $sinks $first [expr {$first + $per_column - 1}]]]
+    for {set start 0} {$start < [llength $strip]} {incr start 8} {
+      set group [lrange $strip $start [expr {$start + 7}]]
+      if {$index == 0} {
+        set net $output
+      } else {
+        set name "[$gate getName]_clone_$index"
+        set clone [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK GATE SCE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $net
+        }
+        set x [expr {round(([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]] + [tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 1}]]) / 2.0)}]
+        set y [expr {round(([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 2}]] + [tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 2}]]) / 2.0)}]
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr cloned
+      }
+      incr index
+    }
+  }
+  # The original gate keeps the first group and moves to it.
+  set group [lrange [lsort -integer -index 2 [lrange $sinks 0 [expr {$per_column - 1}]]] 0 7]
+  $gate setLocation [expr {round([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]])}] [expr {round([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 2}]])}]
+}
+global_connect
+detailed_placement
+puts "clock gates cloned: $cloned clones"
+
 # MACRO CLOCK PINS
 # The macros get a branch of their own, tapped early. Their clock pins leave
 # the clock net here, so that the flop branch is balanced without them.
