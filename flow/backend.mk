@@ -14,9 +14,19 @@ GROUTE_TRUNK_RULE ?= 1
 DROUTE_ITERATIONS ?= 64
 ANTENNA_ROUNDS ?= 3
 
-export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS
+# ECO on the routed database: the hold margin, the seconds of setup repair,
+# rounds of delay cells at endpoints that hold repair leaves, and the
+# detailed router's last iteration and antenna rounds.
+ECO_HOLD_MARGIN ?= 0.03
+ECO_SETUP_SECONDS ?= 600
+ECO_MEND_ROUNDS ?= 3
+ECO_DROUTE_ITERATIONS ?= $(DROUTE_ITERATIONS)
+ECO_ANTENNA_ROUNDS ?= $(ANTENNA_ROUNDS)
 
-.PHONY: cts global-route route gds images signoff-run signoff
+export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS \
+       ECO_HOLD_MARGIN ECO_SETUP_SECONDS ECO_MEND_ROUNDS ECO_DROUTE_ITERATIONS ECO_ANTENNA_ROUNDS
+
+.PHONY: cts global-route route eco gds images signoff-run signoff
 
 # CLOCK TREE
 cts: $(RUN)/cts/cts.odb
@@ -58,15 +68,32 @@ $(RUN)/route/inputs.sha: $(RUN)/route/global.odb FORCE
 $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 	STAGE_DIR=$(@D) START=$(RUN)/route/global.odb $(OPENROAD) -log $(@D)/route.log $(FLOW_DIR)/route.tcl
 
+# ECO
+# Three sessions, since one holds the constraints of one mode: the shift
+# mode's hold repair on the extracted routed database, the ECO itself under
+# the functional constraints, and the shift mode's hold on the result.
+eco: $(RUN)/eco/eco.odb
+
+$(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl eco_shift.tcl eco.tcl) constraints/func.sdc constraints/shift.sdc -- \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_SECONDS=$(ECO_SETUP_SECONDS) ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
+	  ECO_DROUTE_ITERATIONS=$(ECO_DROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) THREADS=$(THREADS)
+
+$(RUN)/eco/eco.odb: $(RUN)/eco/inputs.sha
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb ECO_STEP=repair $(OPENROAD) -log $(@D)/shift.log $(FLOW_DIR)/eco_shift.tcl
+	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl
+	STAGE_DIR=$(@D) START=$@ ECO_STEP=check $(OPENROAD) -log $(@D)/shift_check.log $(FLOW_DIR)/eco_shift.tcl
+
 # GDS
 gds: $(RUN)/gds/gaur_bte.gds
 
-$(RUN)/gds/inputs.sha: $(RUN)/route/final.odb FORCE
-	@$(STAMP) $@ $< $(RUN)/route/final.def $(FLOW_DIR)/gds.py -- MACROS="$(MACROS)"
+$(RUN)/gds/inputs.sha: $(RUN)/eco/eco.odb FORCE
+	@$(STAMP) $@ $< $(RUN)/eco/eco.def $(FLOW_DIR)/gds.py -- MACROS="$(MACROS)"
 
 $(RUN)/gds/gaur_bte.gds: $(RUN)/gds/inputs.sha
 	mkdir -p $(@D)
-	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(RUN)/route/final.def $@ $(MACROS)
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(RUN)/eco/eco.def $@ $(MACROS)
 
 # PICTURES
 images: $(RUN)/images/placed.png $(RUN)/images/routed.png

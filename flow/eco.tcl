@@ -1,0 +1,433 @@
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+# LAYER ADJUSTMENTS
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ROUTED STATE
+# Fillers go first, so that new and resized cells find room. Every other cell
+# and net is recorded as routed, to tell later which ones the ECO changed.
+remove_fillers
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  return $pins
+}
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set routed_pins [net_pins]
+
+# INCREMENTAL GLOBAL ROUTE
+# The router marks every net that the ECO touches and routes only those at
+# the end. As in the global-route stage, the SRAMs count as core cells with
+# their outlines obstructed on Metal1 to Metal4, but for a strip of Metal2
+# along the pin edge, while the router builds its grid and while it routes.
+set sram_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $sram_masters $master] < 0} {
+    lappend sram_masters $master
+  }
+}
+proc sram_type {type} {
+  foreach master $::sram_masters {
+    $master setType $type
+  }
+}
+set macro_obstructions {}
+set pin_strip [expr {round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {Metal1 Metal3 Metal4} {
+    lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  if {[$inst getOrient] eq "R0"} {
+    incr y1 $pin_strip
+  } else {
+    incr y2 -$pin_strip
+  }
+  lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] [$box xMin] $y1 [$box xMax] $y2]
+}
+sram_type CORE
+global_route -start_incremental -allow_congestion
+sram_type BLOCK
+
+# TIMING BEFORE
+# The parasitics come from the shift session, which extracted the routed
+# database without writing it back.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/start_$corner.spef
+}
+proc figures {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%s%s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+  puts [join $lines \n]
+  return $lines
+}
+set timing_before [figures "before "]
+
+# SHIFT HOLD CELLS
+# The shift session's delay cells are made again from its list, newest
+# first, each on its final loads and at its place. The touched nets are then
+# estimated from placement and every other net takes the SPEF extracted
+# after that repair.
+set file [open $out/shift_repair.txt]
+set entries [split [string trim [read $file]] \n]
+close $file
+set renamed {}
+proc current_name {pin} {
+  set parts [split $pin /]
+  set inst [join [lrange $parts 0 end-1] /]
+  if {[dict exists $::renamed $inst]} {
+    return [dict get $::renamed $inst]/[lindex $parts end]
+  }
+  return $pin
+}
+foreach entry $entries {
+  if {$entry eq ""} {
+    continue
+  }
+  lassign $entry name master x y driver loads
+  set pins [lmap load $loads {sta::find_pin [current_name $load]}]
+  if {"NULL" in $pins || ![llength $pins]} {
+    error "shift hold cell $name: a load of $loads is missing"
+  }
+  set cell [insert_buffer -load_pins $pins -buffer_cell $master -location [list $x $y] -buffer_name shift_hold -net_name shift_hold_net]
+  dict set renamed $name [get_full_name $cell]
+}
+foreach entry $entries {
+  if {$entry eq ""} {
+    continue
+  }
+  lassign $entry name master x y driver loads
+  set net [[[$block findInst [dict get $renamed $name]] findITerm A] getNet]
+  set found [concat [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}] \
+    [lmap bterm [$net getBTerms] {$bterm getName}]]
+  if {$found ne [lmap pin $driver {current_name $pin}]} {
+    error "shift hold cell $name is driven by $found, not by $driver as in the shift session"
+  }
+}
+puts "shift hold cells made again: [dict size $renamed]"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/repaired_$corner.spef
+}
+set timing_shift [figures "shift repair "]
+
+# REPAIR
+# Cells that the ECO does not change are locked, so that the resizer's own
+# legalization moves only new ones. repair_timing switches a routed design
+# to the detailed-routing parasitics, which rebuild each touched net from
+# global routes that a database read from disk does not hold (RSZ-0074,
+# GRT-0232 on run5's database). The design is reported unrouted while the
+# repair runs, so that extracted nets keep their SPEF and touched nets are
+# estimated from placement.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+rename ::design_is_routed ::routed_design
+proc ::design_is_routed {args} { return 0 }
+est::set_parasitics_src placement
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set timing_hold [figures "hold repair "]
+
+# Setup and electrical repair may speed up short paths, so hold is repaired
+# again after them.
+repair_design -slew_margin $::slew_margin
+repair_setup_rounds $::env(ECO_SETUP_SECONDS) 0.0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# LEFTOVER HOLD
+# repair_timing -hold can leave endpoints (RSZ-0064). Each gets a delay cell
+# of its own, only where setup at slow has room for it, and the cell goes
+# again if setup then fails.
+proc hold_misses {} {
+  set pins {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+      dict set pins [get_full_name [$path_end pin]] [$path_end pin]
+    }
+  }
+  return $pins
+}
+set mended 0
+set unmended {}
+for {set round 0} {$round < $::env(ECO_MEND_ROUNDS)} {incr round} {
+  set misses [hold_misses]
+  if {![dict size $misses]} {
+    break
+  }
+  set inserted {}
+  dict for {name pin} $misses {
+    if {[get_property $pin slack_max] < 0} {
+      dict set unmended $name 1
+      continue
+    }
+    lappend inserted [list $pin [insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name eco_hold -net_name eco_hold_net]]
+  }
+  set undone {}
+  foreach pair $inserted {
+    lassign $pair pin cell
+    if {[get_property $pin slack_max] < 0} {
+      lappend undone $cell
+      dict set unmended [get_full_name $pin] 1
+    }
+  }
+  if {[llength $undone]} {
+    remove_buffers $undone
+  }
+  incr mended [expr {[llength $inserted] - [llength $undone]}]
+  puts "leftover hold round [expr {$round + 1}]: [dict size $misses] endpoints, [llength $inserted] delay cells, [llength $undone] taken out again"
+  if {[llength $inserted] == [llength $undone]} {
+    break
+  }
+}
+
+rename ::design_is_routed {}
+rename ::routed_design ::design_is_routed
+set timing_repaired [figures "repaired "]
+set hold_left [dict size [hold_misses]]
+
+# LEGALIZATION
+# New and resized cells are placed with every other cell locked. Where a
+# grown cell finds no room, the unchanged cells within a widening distance of
+# the grown cells are freed as well, and these neighbours count as moved.
+set changed {}
+set grown {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 1] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  dict set changed $name $inst
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  if {[dict exists $routed_cells $name]} {
+    set old [[ord::get_db] findMaster [lindex [dict get $routed_cells $name] 1]]
+    if {[[$inst getMaster] getWidth] > [$old getWidth]} {
+      lappend grown $inst
+    }
+  }
+}
+set bucket_size [expr {50 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    lassign [$inst getLocation] x y
+    dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $inst
+  }
+}
+proc free_near {cells distance} {
+  set freed 0
+  set reach [expr {round($distance * $::dbu)}]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    for {set bx [expr {([$box xMin] - $reach) / $::bucket_size}]} {$bx <= ([$box xMax] + $reach) / $::bucket_size} {incr bx} {
+      for {set by [expr {([$box yMin] - $reach) / $::bucket_size}]} {$by <= ([$box yMax] + $reach) / $::bucket_size} {incr by} {
+        if {![dict exists $::buckets $bx,$by]} {
+          continue
+        }
+        foreach inst [dict get $::buckets $bx,$by] {
+          if {[$inst getPlacementStatus] ne "LOCKED"} {
+            continue
+          }
+          set other [$inst getBBox]
+          if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
+              [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+            $inst setPlacementStatus PLACED
+            incr freed
+          }
+        }
+      }
+    }
+  }
+  return $freed
+}
+set placed [expr {![catch {detailed_placement} message]}]
+foreach distance {5 20 50} {
+  if {$placed} {
+    break
+  }
+  puts "legalization failed ($message), freeing cells within $distance um of [llength $grown] grown cells: [free_near $grown $distance]"
+  set placed [expr {![catch {detailed_placement} message]}]
+}
+if {!$placed} {
+  error "legalization of the ECO's cells failed: $message"
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net is rerouted when its pins changed or one of its cells is new,
+# resized or moved.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_cells $name] && ![dict exists $changed $name] && [lindex [dict get $routed_cells $name] 0] ne [$inst getLocation]} {
+    dict set changed $name $inst
+    incr moved
+  }
+}
+set touched {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+dict for {name inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rerouted {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $net
+}
+puts "nets to reroute: [llength $rerouted], cells moved beside new or resized ones: $moved"
+
+sram_type CORE
+global_route -end_incremental -allow_congestion
+sram_type BLOCK
+foreach obstruction $macro_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+set unguided {}
+foreach net $rerouted {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
+  -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) -verbose 1
+  incr rounds
+}
+check_antennas -report_file $out/antennas.txt
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+write_db $out/eco.odb
+write_def $out/eco.def
+write_verilog $out/gaur_bte.v
+
+# PARASITICS
+# Written after the database, because extraction drops the router's
+# patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/gaur_bte.spef
+set file [open $out/gaur_bte.spef]
+set spef [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set file [open $out/gaur_bte_$corner.spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+  close $file
+  read_spef -corner $corner $out/gaur_bte_$corner.spef
+}
+
+# REPORTS
+# The figures before the ECO and after its repair stand above the final
+# ones. Those after the repair take touched nets from placement estimates.
+set violations 0
+set file [open $out/route_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $file
+set kinds {delay 0 buffer 0 inverter 0 diode 0 other 0}
+set resized 0
+set fillers 0
+set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict set present $name 1
+  if {[string match sg13g2_fill_* $master]} {
+    incr fillers
+  } elseif {![dict exists $routed_cells $name]} {
+    switch -glob $master {
+      sg13g2_dlygate4sd* { dict incr kinds delay }
+      sg13g2_buf_* { dict incr kinds buffer }
+      sg13g2_inv_* { dict incr kinds inverter }
+      sg13g2_antennanp { dict incr kinds diode }
+      default { dict incr kinds other }
+    }
+  } elseif {[lindex [dict get $routed_cells $name] 1] ne $master} {
+    incr resized
+  }
+}
+set removed [llength [lmap name [dict keys $routed_cells] {expr {[dict exists $present $name] ? [continue] : $name}}]]
+
+set report [open $out/timing.txt w]
+puts $report [join [concat $timing_before $timing_shift $timing_hold $timing_repaired] \n]
+puts $report [join [figures ""] \n]
+puts $report "router violations $violations"
+puts $report "cells added: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
+puts $report "cells resized $resized, removed $removed, moved $moved; shift hold cells [dict size $renamed], leftover hold cells $mended"
+puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
+puts $report "nets rerouted [llength $rerouted], antenna rounds $rounds"
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 > $out/hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+if {$violations} {
+  puts "WARNING: detailed route left $violations violations, see $out/route_drc.rpt"
+}

@@ -1,0 +1,161 @@
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+
+proc shift_figures {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%s shift %s setup wns %.3f hold wns %.3f tns %.2f ns" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+  puts [join $lines \n]
+  return $lines
+}
+
+# SHIFT HOLD AFTER THE ECO
+# The ECO's own session holds the functional constraints, so the shift
+# paths on its result are timed here, on its extracted parasitics.
+if {$::env(ECO_STEP) eq "check"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/gaur_bte_$corner.spef
+  }
+  set file [open $out/shift_timing.txt a]
+  puts $file [join [shift_figures after] \n]
+  close $file
+  report_checks -path_delay min -scenes fast -group_path_count 5 > $out/shift_hold_fast.txt
+  return
+}
+
+# PARASITICS
+# Extraction rewrites the routed wires and drops the router's patches, so it
+# runs in this session, which writes no database, and the ECO's own session
+# reads the SPEF files. The slow and fast views take the extracted
+# capacitance 12% up and down, as the route stage does.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  global out platform
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $out/$name.spef
+  set file [open $out/$name.spef]
+  set spef [read $file]
+  close $file
+  file delete $out/$name.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open $out/${name}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $out/${name}_$corner.spef
+  }
+}
+extract start
+set file [open $out/shift_timing.txt w]
+puts $file [join [shift_figures before] \n]
+close $file
+
+# SHIFT HOLD REPAIR
+# The fillers go, so that delay cells find room, and every other cell is
+# locked, so that the resizer's own legalization moves only the new ones.
+# repair_timing switches a routed design to the detailed-routing parasitics,
+# which rebuild each touched net from global routes that a database read
+# from disk does not hold (RSZ-0074, GRT-0232 on run5's database). The
+# design is reported unrouted while it runs, so that extracted nets keep
+# their SPEF and touched nets are estimated from placement.
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+rename ::design_is_routed ::routed_design
+proc ::design_is_routed {args} { return 0 }
+est::set_parasitics_src placement
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+rename ::design_is_routed {}
+rename ::routed_design ::design_is_routed
+
+# REPAIR LIST
+# The ECO's session makes the same repair again from this list, each new
+# cell by insert_buffer on its final loads. Cells are listed newest first,
+# so that a cell's loads exist when it is made, and each entry names the
+# driver of its input, which the ECO checks after the insertion.
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    lappend added [list [$inst getId] $inst]
+    continue
+  }
+  lassign [dict get $cells $name] location master
+  if {$location ne [$inst getLocation] || $master ne [[$inst getMaster] getName]} {
+    error "the shift hold repair moved or resized $name, which the repair list cannot carry"
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+proc pin_name {iterm_or_bterm} {
+  if {[string match *dbBTerm* $iterm_or_bterm]} {
+    return [$iterm_or_bterm getName]
+  }
+  return [[$iterm_or_bterm getInst] getName]/[[$iterm_or_bterm getMTerm] getName]
+}
+set entries {}
+foreach pair [lsort -integer -decreasing -index 0 $added] {
+  set inst [lindex $pair 1]
+  set input [[$inst findITerm A] getNet]
+  set driver {}
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver [pin_name $iterm]
+    }
+  }
+  foreach bterm [$input getBTerms] {
+    lappend driver [pin_name $bterm]
+  }
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    lappend loads [pin_name $bterm]
+  }
+  lassign [$inst getLocation] x y
+  lappend entries [list [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $driver $loads]
+}
+set file [open $out/shift_repair.txt w]
+puts $file [join $entries \n]
+close $file
+puts "shift hold repair: [llength $entries] cells"
+
+# PARASITICS AFTER THE REPAIR
+# The touched nets lose their wires and are extracted again without them,
+# so that the ECO can estimate them and take every other net from here.
+set touched {}
+foreach pair $added {
+  foreach iterm [[lindex $pair 1] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+extract repaired
+
+set file [open $out/shift_timing.txt a]
+puts $file [join [shift_figures repaired] \n]
+puts $file "shift hold cells [llength $entries]"
+close $file
