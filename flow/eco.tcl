@@ -91,11 +91,18 @@ set timing_before [figures "before "]
 
 # SHIFT HOLD CELLS
 # The shift session's delay cells are made again from its list, newest
-# first, each on its final loads and at its place. The touched nets are then
-# estimated from placement and every other net takes the SPEF extracted
-# after that repair.
+# first, each on its final loads and at its place. From here on the design
+# is reported unrouted and touched nets are estimated from placement:
+# repair_timing would otherwise switch a routed design to the
+# detailed-routing parasitics, which rebuild each touched net from global
+# routes that a database read from disk does not hold (RSZ-0074, GRT-0232 on
+# run5's database). Every other net keeps its SPEF.
+rename ::design_is_routed ::routed_design
+proc ::design_is_routed {args} { return 0 }
+est::set_parasitics_src placement
+
 set file [open $out/shift_repair.txt]
-set entries [split [string trim [read $file]] \n]
+set entries [lsearch -all -inline -not [split [read $file] \n] {}]
 close $file
 set renamed {}
 proc current_name {pin} {
@@ -107,9 +114,6 @@ proc current_name {pin} {
   return $pin
 }
 foreach entry $entries {
-  if {$entry eq ""} {
-    continue
-  }
   lassign $entry name master x y driver loads
   set pins [lmap load $loads {sta::find_pin [current_name $load]}]
   if {"NULL" in $pins || ![llength $pins]} {
@@ -119,40 +123,24 @@ foreach entry $entries {
   dict set renamed $name [get_full_name $cell]
 }
 foreach entry $entries {
-  if {$entry eq ""} {
-    continue
-  }
   lassign $entry name master x y driver loads
   set net [[[$block findInst [dict get $renamed $name]] findITerm A] getNet]
-  set found [concat [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}] \
+  set found [concat [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getName] : [continue]}}] \
     [lmap bterm [$net getBTerms] {$bterm getName}]]
   if {$found ne [lmap pin $driver {current_name $pin}]} {
     error "shift hold cell $name is driven by $found, not by $driver as in the shift session"
   }
 }
 puts "shift hold cells made again: [dict size $renamed]"
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/repaired_$corner.spef
-}
-set timing_shift [figures "shift repair "]
 
 # REPAIR
 # Cells that the ECO does not change are locked, so that the resizer's own
-# legalization moves only new ones. repair_timing switches a routed design
-# to the detailed-routing parasitics, which rebuild each touched net from
-# global routes that a database read from disk does not hold (RSZ-0074,
-# GRT-0232 on run5's database). The design is reported unrouted while the
-# repair runs, so that extracted nets keep their SPEF and touched nets are
-# estimated from placement.
+# legalization moves only new ones.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
-rename ::design_is_routed ::routed_design
-proc ::design_is_routed {args} { return 0 }
-est::set_parasitics_src placement
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set timing_hold [figures "hold repair "]
@@ -416,7 +404,7 @@ foreach inst [$block getInsts] {
 set removed [llength [lmap name [dict keys $routed_cells] {expr {[dict exists $present $name] ? [continue] : $name}}]]
 
 set report [open $out/timing.txt w]
-puts $report [join [concat $timing_before $timing_shift $timing_hold $timing_repaired] \n]
+puts $report [join [concat $timing_before $timing_hold $timing_repaired] \n]
 puts $report [join [figures ""] \n]
 puts $report "router violations $violations"
 puts $report "cells added: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"

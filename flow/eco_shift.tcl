@@ -38,22 +38,18 @@ if {$::env(ECO_STEP) eq "check"} {
 # reads the SPEF files. The slow and fast views take the extracted
 # capacitance 12% up and down, as the route stage does.
 define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  global out platform
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $out/$name.spef
-  set file [open $out/$name.spef]
-  set spef [read $file]
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/start.spef
+set file [open $out/start.spef]
+set spef [read $file]
+close $file
+file delete $out/start.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set file [open $out/start_$corner.spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
   close $file
-  file delete $out/$name.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set file [open $out/${name}_$corner.spef w]
-    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-    close $file
-    read_spef -corner $corner $out/${name}_$corner.spef
-  }
+  read_spef -corner $corner $out/start_$corner.spef
 }
-extract start
 set file [open $out/shift_timing.txt w]
 puts $file [join [shift_figures before] \n]
 close $file
@@ -74,23 +70,37 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# The shift mode times every functional path too, against a 40 ns period.
+# A register path's setup slack there exceeds its functional slack by the
+# difference of the periods, and a port path's by less, since the shift
+# budgets are longer. The repair keeps that difference as setup margin, so
+# that its delay cells cannot make functional setup fail.
 rename ::design_is_routed ::routed_design
 proc ::design_is_routed {args} { return 0 }
 est::set_parasitics_src placement
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set file [open constraints/func.sdc]
+if {![regexp {create_clock -name clk -period ([0-9.]+)} [read $file] -> functional_period]} {
+  error "constraints/func.sdc has no period for clk"
+}
+close $file
+set setup_margin [expr {[get_property [get_clocks clk] period] - $functional_period}]
+puts [format "shift hold repair keeps %.2f ns of setup slack" $setup_margin]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin -verbose
 rename ::design_is_routed {}
 rename ::routed_design ::design_is_routed
 
 # REPAIR LIST
 # The ECO's session makes the same repair again from this list, each new
-# cell by insert_buffer on its final loads. Cells are listed newest first,
-# so that a cell's loads exist when it is made, and each entry names the
-# driver of its input, which the ECO checks after the insertion.
+# cell by insert_buffer on its final loads, so that the resizer estimates the
+# touched nets there as it did here. A cell is listed after every new cell
+# that it drives, so that its loads exist when it is made, and each entry
+# names the driver of its input, which the ECO checks after the insertion.
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells $name]} {
-    lappend added [list [$inst getId] $inst]
+    dict set added $name $inst
     continue
   }
   lassign [dict get $cells $name] location master
@@ -98,62 +108,36 @@ foreach inst [$block getInsts] {
     error "the shift hold repair moved or resized $name, which the repair list cannot carry"
   }
 }
-set dbu [$block getDbUnitsPerMicron]
-proc pin_name {iterm_or_bterm} {
-  if {[string match *dbBTerm* $iterm_or_bterm]} {
-    return [$iterm_or_bterm getName]
-  }
-  return [[$iterm_or_bterm getInst] getName]/[[$iterm_or_bterm getMTerm] getName]
+proc net_pins {net direction} {
+  set names [lmap iterm [$net getITerms] {expr {[$iterm is${direction}Signal] ? [$iterm getName] : [continue]}}]
+  return [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]
 }
+set dbu [$block getDbUnitsPerMicron]
 set entries {}
-foreach pair [lsort -integer -decreasing -index 0 $added] {
-  set inst [lindex $pair 1]
-  set input [[$inst findITerm A] getNet]
-  set driver {}
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend driver [pin_name $iterm]
-    }
-  }
-  foreach bterm [$input getBTerms] {
-    lappend driver [pin_name $bterm]
-  }
+set listed {}
+proc list_cell {inst} {
+  global entries listed added dbu
+  dict set listed [$inst getName] 1
   set output [[$inst findITerm X] getNet]
-  set loads {}
   foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [pin_name $iterm]
+    set load [[$iterm getInst] getName]
+    if {[dict exists $added $load] && ![dict exists $listed $load]} {
+      list_cell [dict get $added $load]
     }
-  }
-  foreach bterm [$output getBTerms] {
-    lappend loads [pin_name $bterm]
   }
   lassign [$inst getLocation] x y
-  lappend entries [list [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $driver $loads]
+  lappend entries [list [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [net_pins [[$inst findITerm A] getNet] Output] [net_pins $output Input]]
+}
+dict for {name inst} $added {
+  if {![dict exists $listed $name]} {
+    list_cell $inst
+  }
 }
 set file [open $out/shift_repair.txt w]
 puts $file [join $entries \n]
 close $file
 puts "shift hold repair: [llength $entries] cells"
-
-# PARASITICS AFTER THE REPAIR
-# The touched nets lose their wires and are extracted again without them,
-# so that the ECO can estimate them and take every other net from here.
-set touched {}
-foreach pair $added {
-  foreach iterm [[lindex $pair 1] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-extract repaired
 
 set file [open $out/shift_timing.txt a]
 puts $file [join [shift_figures repaired] \n]
