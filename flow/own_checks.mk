@@ -11,10 +11,10 @@ CHECK_NETLIST ?= build/$(VARIANT)/place/gaur_bte.v
 CHECK_ODB ?= build/$(VARIANT)/place/placed.odb
 CHECK_SPEF ?=
 else
-CHECK_NETLIST ?= build/$(VARIANT)/route/gaur_bte.v
-CHECK_ODB ?= build/$(VARIANT)/route/final.odb
-CHECK_SPEF ?= slow=build/$(VARIANT)/route/gaur_bte_slow.spef typ=build/$(VARIANT)/route/gaur_bte.spef \
-              fast=build/$(VARIANT)/route/gaur_bte_fast.spef
+CHECK_NETLIST ?= build/$(VARIANT)/eco/gaur_bte.v
+CHECK_ODB ?= build/$(VARIANT)/eco/eco.odb
+CHECK_SPEF ?= slow=build/$(VARIANT)/eco/gaur_bte_slow.spef typ=build/$(VARIANT)/eco/gaur_bte.spef \
+              fast=build/$(VARIANT)/eco/gaur_bte_fast.spef
 endif
 
 # The four-state run takes the RTL unless XPROP_NETLIST names a netlist.

@@ -10,7 +10,7 @@ variant = "base"
 
 [files]
 synth = "build/$variant/synth/gaur_bte.v"
-odb = "build/$variant/route/final.odb"
+odb = "build/$variant/eco/eco.odb"
 gds = "build/$variant/gds/gaur_bte.gds"
 
 [[mode]]

@@ -84,7 +84,7 @@ model` also needs Debian's `rumur`.
 | `make bench` | the twelve bench runs alone |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make synth floorplan place` | the flow stage by stage into `build/$(VARIANT)/` |
-| `make cts global-route route gds` | the stages after placement |
+| `make cts global-route route eco gds` | the stages after placement |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks (scan shift, four-state reset, layout figures); it routes past the route stage's start condition (`ROUTE_GATE=report`) so that a dirty design still reaches a whole sign-off run |
 | `make own-checks-fail` | each of the project's own checks run on bad copies of its inputs, which it must fail |
 
@@ -95,6 +95,17 @@ and writes the miss to `build/$(VARIANT)/route/gate.txt`. `DROUTE_ITERATIONS`
 (64) and `ANTENNA_ROUNDS` (3) bound the detailed router, `THREADS` (4) sets
 the threads of every OpenROAD stage and is part of each stage's inputs, so
 that a run repeats exactly.
+
+The ECO stage (`make eco`) works on the routed database and writes
+`build/$(VARIANT)/eco/`, which the GDS, the sign-off run and the project's
+own checks read. It repairs hold under the shift constraints first, in a
+session of its own, then hold, slew and setup under the functional
+constraints on the extracted parasitics, places only the new and resized
+cells, and reroutes the nets that they touch. `ECO_HOLD_MARGIN` (0.03 ns),
+`ECO_SETUP_SECONDS` (600), `ECO_MEND_ROUNDS` (3), `ECO_DROUTE_ITERATIONS` and
+`ECO_ANTENNA_ROUNDS` (as for the route stage) bound it. Its `timing.txt`
+gives the figures before the ECO, after its repair (with the touched nets
+estimated from placement) and after its route, and the cells that it added.
 
 `build/` may be a link to a folder elsewhere. Each stage depends on the content
 of its inputs, so a fresh checkout over a kept build folder redoes only what
