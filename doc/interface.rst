@@ -193,7 +193,8 @@ route [60:53] and the source route [52:45].
 message        type  VC  flits  header fields after the source route
 =============  ====  ==  =====  ===========================================
 block write    0     0   9      key [44:37], block address [36:11],
-                                word mask [10:3], then 8 data flits
+                                word mask [10:3], stride code [2:0],
+                                then 8 data flits
 reply          1     1   2      tag [44:37], error [36], then the data flit
 write ack      2     1   1      error [36]
 load           3     0   1      tag [44:37], key [36:29], word address [28:0]
@@ -206,6 +207,14 @@ swap           7     0   2      as a load, then the operand flit
 Unused header bits are zero. The data flits of a block write are words 0 to 7
 of the block in order, and a word whose mask bit is clear is not written and
 is sent as zero. A reply's data flit is zero when its error bit is set.
+
+A block write with stride code k places its word w at word address
+``block * 8 + w * 2^k`` (modulo 2^29), where ``block`` is its block address.
+Code 0 is the contiguous block. The coalescer always sends code 0, and only a
+scatter of the final revision sends another (see Descriptors). A base-revision
+engine ignores bits [2:0], writes such a block contiguously and acknowledges it
+as usual.
+
 Requests carry ``NODE.route`` as their source. A reply or write ack carries as
 its source the destination route of the request that it answers, so that it is
 counted against the right node even before ``NODE`` has been written.
@@ -222,8 +231,9 @@ block addresses in a request are local word addresses at this node.
 - A fetch-and-op reads the word, writes the new value, and answers with a
   reply holding the old value. No other write reaches memory between its read
   and its write.
-- A block write writes its words whose mask bit is set, in order, and is
-  answered with a write ack once the memory controller has taken every write.
+- A block write writes its words whose mask bit is set, in order, at the
+  addresses that its stride code gives, and is answered with a write ack once
+  the memory controller has taken every write.
 
 A request whose key differs from ``NODE.key`` touches no memory. It is answered
 with the error bit set (a reply with zero data, or a write ack) and sets
@@ -260,8 +270,9 @@ Descriptors
 
 64 entries of 128 bits. A block transfer reads ``length`` blocks of 64 bytes
 from local memory, starting at ``local``, and writes them to the node, starting
-at ``remote`` within the node's window. Both addresses are block aligned (word
-address bits [2:0] are ignored).
+at ``remote`` within the node's window. In the final revision the reads can
+step through local memory at a stride (a gather), and the block writes can
+place their words at the node at a stride (a scatter).
 
 ====  ========  ===========================================================
 word  bits      field
@@ -273,22 +284,29 @@ word  bits      field
 2     [24]      interrupt when done
 2     [25]      chain (start descriptor ``next`` when done)
 2     [31:26]   next
-3     [15:0]    local stride in words (reserved, zero in the base revision)
-3     [31:16]   reserved
+3     [15:0]    local stride S in words (0 for no gather)
+3     [18:16]   remote stride code k (0 for no scatter)
+3     [31:19]   reserved, written as zero, ignored by both revisions
 ====  ========  ===========================================================
+
+The remote offset is block aligned (bits [2:0] are ignored). So is the local
+address of a descriptor that does not gather. S and k are zero in the base
+revision's format, and a descriptor with both at zero is a plain transfer.
 
 A write to ``TRANSFER`` starts a descriptor when no transfer is running and the
 engine is open after a reset (see Reset), and is ignored otherwise. The engine
 reads the descriptor and the node's entry. The descriptor fails, and sets
 ``ERROR.descriptor``, when the entry is invalid or when
-``remote + 8 * length - 1`` is not below the window size. No block is then
-sent, ``TRANSFER_DONE`` and ``IRQ_STATUS.done`` stay unchanged, and the chain
-ends. A descriptor of length 0 ends at once in the usual way, with its
-interrupt and its chain.
+``remote + (8 * length - 1) * 2^k`` is not below the window size, the sum
+taken without wrap. No block is then sent and no local word read,
+``TRANSFER_DONE`` and ``IRQ_STATUS.done`` stay unchanged, and the chain ends.
+``irq_error`` follows ``ERROR`` as for every other error. A descriptor of
+length 0 ends at once in the usual way, with its interrupt and its chain, and
+is not checked.
 
-Block i of a transfer (i from 0) is read from local word address
+Block i of a plain transfer (i from 0) is read from local word address
 ``local + 8 * i`` and sent as a block write to the entry's route with the
-entry's key, mask ``0xFF`` and the block address of word
+entry's key, mask ``0xFF``, stride code 0 and the block address of word
 ``base + remote + 8 * i``. The transfer ends when its last block write has
 left on ``rt_inj_flit``, and no new block header leaves while a global fence
 holds the engine. ``TRANSFER_DONE`` is then updated, ``IRQ_STATUS.done``
@@ -296,13 +314,58 @@ is set if the descriptor asks for an interrupt, and ``next`` starts if the
 chain bit is set. Completion at the node is seen through a fence. Descriptors
 are not cleared by reset.
 
+Gather and scatter
+~~~~~~~~~~~~~~~~~~
+
+We number the words of a transfer j = 8 * i + w, for word w of block i, from 0
+to ``8 * length - 1``. In the final revision word j is read and placed as
+follows, with local and remote word addresses taken modulo 2^29:
+
+- A gather (S from 1 to 65,535) reads word j from ``local + j * S``, with all
+  29 bits of ``local``. The reads leave on ``mc_req_addr`` in the order of j,
+  and word j is word w of block i.
+- A scatter (k from 1 to 7, a stride of 2^k words) sends block i with stride
+  code k and the block address of word ``base + remote + 8 * 2^k * i``, so
+  word j lands at ``base + remote + j * 2^k`` when the window base is block
+  aligned. Everything else in the header is as for a plain transfer.
+- A descriptor can gather and scatter at once.
+
+Stride zero and unit stride are defined as follows:
+
+- S = 0 and k = 0 give a plain transfer, exactly as in the base revision. The
+  final revision issues the same memory requests in the same order and sends
+  the same block writes with the same outcomes, and no latency given in this
+  document changes.
+- S = 1 reads ``8 * length`` consecutive words from ``local``. With ``local``
+  block aligned, the memory requests and block writes are the same as with
+  S = 0. With ``local`` bits [2:0] not zero the reads start at that word, which
+  a plain transfer cannot do.
+- The remote stride is 2^k, so k = 0 is the unit remote stride and the plain
+  placement.
+
+The local word address is 29 bits wide, and word 0 follows word 2^29 - 1. A
+gather that passes the top continues from word 0 with no error, as a plain
+transfer does. A long gather at a large stride can read one word more than
+once. The span of a scatter, at most ``(8 * 65,535 - 1) * 128 + 1`` words, is
+below 2^26, so no two words of one transfer are written to one address. No
+value of S or k is an error, and the window check above is the only check that
+k changes. A gather or a scatter injects its blocks at the rate of the plain
+transfer of the same length, when the memory controller takes a read every
+cycle.
+
+A base-revision engine stores word 3 and returns it on a read but ignores it,
+so a descriptor with S or k set runs there as a plain transfer. A scatter sent
+to a base-revision node is written there contiguously and acknowledged
+normally, and neither node sees an error. Software must scatter only to nodes
+of the final revision, which ``ID`` identifies.
+
 Registers
 ---------
 
 =======  ==============  ====  ==========  ====================================
 offset   name            type  reset       fields
 =======  ==============  ====  ==========  ====================================
-0x000    ID              RO    0x47420001
+0x000    ID              RO    see below
 0x004    NODE            RW    0           [7:0] route (own), [15:8] key
                                            (local)
 0x008    STATUS          RO    0           [0] walk done, [1] quiet done,
@@ -331,8 +394,9 @@ offset   name            type  reset       fields
                                            [15:0] issue, [31:16] completion
 =======  ==============  ====  ==========  ====================================
 
-Register bits outside the listed fields read as zero, and writes to them are
-ignored.
+``ID`` reads 0x47420001 in the base revision and 0x47420002 in the final
+revision. Register bits outside the listed fields read as zero, and writes to
+them are ignored.
 
 Writes to words 0 to 2 of a node-map entry or descriptor fill a holding
 register, and the write to word 3 commits all four words in one cycle, while
@@ -395,10 +459,34 @@ follows.
    * - Two fetch-and-ops to one word, from any sources
      - Each is atomic, and they take effect in the order in which they arrive
        at the target.
-   * - Fetch-and-op and a block write to the same word at the target
+   * - Fetch-and-op and a block write, plain or strided, to the same word at
+       the target
      - The fetch-and-op is atomic, and the two take effect in arrival order.
    * - Any two incoming requests to one word at the target
-     - They take effect in arrival order.
+     - They take effect in arrival order. A block write, plain or strided, is
+       served whole, so its words never interleave with those of another
+       request.
+   * - A transfer's read of a local word (plain or gather) and an incoming
+       write to that word (block write, plain or strided, or fetch-and-op),
+       including the transfer's own block writes when it sends to its own
+       node
+     - The order is free. The word in the block message is the whole value
+       before or after the write. The words of one block are not read at one
+       instant.
+   * - A gather's read and a fetch-and-op on one local word
+     - The order is free. The gathered word is the old value or the new one.
+       The fetch-and-op stays atomic and its reply holds the old value.
+   * - Two reads of one gather at one local word (after the wrap)
+     - Each returns the word as it stands at that read.
+   * - Two transfers of this engine, plain or strided, to one remote word
+     - The later descriptor's word wins, since descriptors run one at a time.
+   * - A request from the bridge (store, load, fetch-and-op) and a transfer,
+       plain or strided, on one word, at the node that the transfer writes or
+       at this node where it reads
+     - The order is free. A transfer started after a fence that covers the
+       request reads and writes after the request has been served. A request
+       accepted after the transfer has ended (``TRANSFER_DONE`` updated) is
+       served after every read and every block write of the transfer.
    * - AHB commit of a node-map entry and a lookup
      - The lookup sees the whole old entry or the whole new one, never a mix.
    * - Count-table increments to one node in consecutive cycles

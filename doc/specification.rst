@@ -32,6 +32,8 @@ item                       name
 block (the only level)     ``gaur_bte``
 revisions                  variants ``base`` and ``final`` of the sign-off
                            configuration
+revision define            ``STRIDE_GATHER_SCATTER``, set in the final
+                           revision only
 clock                      ``clk`` in both modes
 reset                      ``rst_n``, low active, asynchronous assertion,
                            synchronized release
@@ -507,8 +509,46 @@ a header by ``fence_global_hold``. The read requests judge the staging's room
 from its registered count and stop at 255 reserved rows.
 
 The address generators drive ``mc_req_addr`` from a flop and compute the next
-address one cycle ahead. In the final revision the local address steps by the
-descriptor's stride, and the stride adder lands before that flop.
+address one cycle ahead.
+
+Stride gather and scatter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision adds gather and scatter as the `Gaur-BTE interface`_ defines
+them in its section Descriptors. The logic sits in the address generators
+beside the memory port and in the two header paths, and the base is what
+remains when every part of it is removed.
+
+- The block engine takes S (entry bits [111:96]) and k (entry bits [114:112])
+  from the descriptor's capture register with the other fields. The descriptor
+  store is unchanged, since it already stores and returns word 3.
+- The read address generator loads a step register with S, or with 1 when S is
+  0, and its first address with ``local``, or with ``local`` and bits [2:0]
+  cleared when S is 0. On every accepted read ``next_address`` adds the step.
+  The 29-bit adder with its 16-bit step runs from flops into ``next_address``,
+  and ``bte_mem_addr`` is copied from that flop, so no adder lies between the
+  handshake and the memory port. The engine forms ``local + S`` in the check
+  states while the entry is held, so the load copies flops only.
+- The window check shifts ``8 * length - 1`` left by k into a register before
+  the split add, and compares the end word
+  ``remote + (8 * length - 1) * 2^k + 1`` with the window size. For k = 0 this
+  is the base's block end times 8. The shift may add one state to the check,
+  which no figure depends on.
+- The send staging steps its header's block address by 2^k per block, an
+  increment at bit k of 26 bits, and puts k into header bits [2:0].
+- The receive staging decodes k into its head register beside the header type,
+  and only for a block write, because bits [2:0] of a load or fetch-and-op
+  header are word-address bits.
+- The target service holds the address of the next word of a block write in a
+  register, loaded with ``block * 8`` at the header and stepped by 2^k after
+  each word, written or masked off. The issue address comes from that
+  register, where the base forms it from the block address and the word count.
+- The configuration registers return the final revision's ``ID``.
+
+The memory port is unchanged. Its round robin, its lock and its in-order return
+already give the outcomes that the interface lists for strided reads and
+writes. Every new register is reset with the others, so a transfer cut by a
+reset leaves no stride behind, and it is not resumed.
 
 Network interface
 ~~~~~~~~~~~~~~~~~
@@ -572,6 +612,13 @@ increments to one count row        three-deep forwarding by route
 fence and later requests           cycle 4 held until the fence ends
 global fence and block transfer    no new block header from start to end,
                                    compare against the live issue count
+block-engine read and an incoming  none, the memory port serves the block
+write to one local word            engine and the target round robin
+fetch-and-op and a gather read     memory-port lock from read grant to write
+                                   grant
+two transfers of one engine to     one descriptor at a time, blocks injected
+one word                           in order, in-order delivery and
+                                   arrival-order service
 responses to the bridge            tag ring and reorder buffer in issue order
 =================================  ============================================
 
@@ -758,7 +805,8 @@ Other paths
   separate registers to the receive staging, the reorder buffer and the target
   service.
 - The stride adder of the final revision lands before the ``mc_req_addr`` flop,
-  which is computed one cycle ahead.
+  which is computed one cycle ahead. The scatter's address steps in the send
+  staging and the target service also run between flops.
 
 Floorplan
 ---------
@@ -963,11 +1011,120 @@ final      local-stride gather and scatter in the address generators, about
            utilization about 53% and at most 56%
 =========  ==================================================================
 
-The descriptor format reserves the stride field in the base, since the
+The descriptor format reserves the stride fields in the base, since the
 descriptor SRAM width is fixed. The final revision's sign-off configuration
 adds a ``[frozen]`` table on pins, pin order and outline against the base's
 final database, and the hand-off records that die area and pin locations match
 the base exactly.
+
+A strided block write is one block write with one ack, so the stride changes
+no message type, VC, count or ack, and the protocol model covers the final
+revision as it stands.
+
+Revision define
+~~~~~~~~~~~~~~~
+
+Both revisions are built from one set of sources. The stride logic of every
+unit stands between ```ifdef STRIDE_GATHER_SCATTER`` and its ```endif``, with
+```else`` where a base line is replaced, and only the final revision defines
+that name.
+
+- ``design.json`` describes the base and defines nothing.
+- ``design_final.json`` is the same file with ``"defines":
+  ["STRIDE_GATHER_SCATTER"]`` at its top level and in its bench, and the final
+  revision's sign-off configuration names it. A bench holds twelve runs at
+  most, so the final one runs ``+test=stride`` in place of the stress run with
+  seed 9.
+- ``make VARIANT=final`` takes the file list and the defines from
+  ``design_final.json``, passes the defines to synthesis (``read_slang -D``)
+  and builds into ``build/final``. The base reads ``design.json`` and builds
+  into ``build/base``. Sign-off, the bench and synthesis therefore take the
+  define from one place.
+
+We chose a define over a parameter or a second set of files. With the name
+undefined, the preprocessor removes every stride line before elaboration, so
+the tools see the frozen RTL in function and synthesis has no constant stride
+register to sweep away. A parameter would leave those registers and their
+multiplexers to constant propagation, which can change register names and
+structure against the frozen netlist. Second copies of the six changed modules
+would have to be kept in step by hand. The bench uses the same define to choose
+the final revision's expectations (``ID``, strided block writes at the target)
+and its stride run.
+
+The base build is shown unchanged by an equivalence check (EQY) of its
+synthesized netlist against the netlist that the same scripts make from the
+frozen RTL (f9580ce). The same check on the final build must fail, which shows
+that it can.
+
+Stride verification
+~~~~~~~~~~~~~~~~~~~
+
+The final bench runs every base test with the define set. There every
+descriptor has S and k at zero and every incoming block write has code 0, and
+the results must be the base's, ``ID`` aside. The reference model's transfer
+and block write take S and k. The stride run covers these cases, each checked
+against the model and the `Gaur-BTE interface`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - Unit stride against a plain transfer
+     - One descriptor of length 4 with k = 0 and ``local`` block aligned, run
+       with S = 0 and then S = 1. Then S = 1 and S = 0 with ``local`` bits
+       [2:0] at 5. Then a chain of a plain, a strided and a plain descriptor.
+     - The first two give the same ``mc_req_addr`` sequence and the same
+       block writes, bit for bit, in the same number of cycles. With bits
+       [2:0] at 5, S = 1 reads from ``local`` and S = 0 from ``local`` with
+       bits [2:0] cleared. Each descriptor of the chain follows its own S and
+       k.
+   * - Largest stride
+     - S = 65,535 and k = 7, length 2, with ``remote`` chosen so that the last
+       word is the last of the window.
+     - Reads at ``local + j * 65,535``. The headers carry code 7 and block
+       addresses 128 apart. The check passes.
+   * - Stride across the wrap
+     - S = 5, length 1, ``local`` 0x1FFFFFF0. At the target, a block write
+       with code 2 and block address 0x3FFFFFF.
+     - Reads at 0x1FFFFFF0, 0x1FFFFFF5, 0x1FFFFFFA, 0x1FFFFFFF, 0x4, 0x9, 0xE
+       and 0x13, with no error. The target writes 0x1FFFFFF8 and 0x1FFFFFFC,
+       then 0x0 to 0x14 in steps of 4.
+   * - Scatter and gather in flight together
+     - A descriptor with S = 3 and k = 2, length 16, while the bench network
+       sends block writes with codes 0 to 7 and random masks to the target and
+       the memory controller stalls at random.
+     - Every block write sent matches the model. Every target word lands at
+       its strided address, no other word changes, and each block write gets
+       one ack. Both finish.
+   * - Strided read and a fetch-and-op on one word
+     - A gather with S = 9 that covers word W, while the bench sends a
+       fetch-add to W, its arrival swept over the transfer's reads.
+     - The block carries W's old or new value, and both are seen over the
+       sweep. The reply holds the old value, and W ends at the new one.
+   * - Error descriptor
+     - k = 3 with ``remote + (8 * length - 1) * 8`` equal to the window size,
+       then the same with the window one word larger, then the first with
+       k = 0.
+     - The first fails. ``ERROR.descriptor`` is set, ``irq_error`` is high
+       with ``IRQ_ENABLE.error``, no memory read or block write is seen,
+       ``TRANSFER_DONE`` and ``IRQ_STATUS`` are unchanged and the chain ends.
+       The other two pass.
+   * - Reset in a strided transfer
+     - ``rst_n`` at its minimum length in a random cycle of a transfer with
+       S = 7 and k = 3, and again while the target writes a block with code 4.
+       A ``TRANSFER`` write in the first cycle after each reset ends, and
+       another after the quiet time, both for a plain transfer.
+     - No request or flit of the old transfer leaves after the release. Each
+       target word holds its old or new value and no other word is written.
+       The first write is ignored. The second transfer reads consecutive
+       words, with no stride left over.
+
+The base bench sends a block write with code 5 to the target in
+``+test=target`` and expects it written contiguously and acknowledged, and the
+final bench expects it strided.
 
 Size
 ----
