@@ -71,9 +71,14 @@ module block_engine (
   logic         fetch_done;
   logic         entry_hold;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [127:0] entry;                 // stride and reserved fields unused
+  logic [127:0] entry;                 // reserved fields unused
   /* verilator lint_on UNUSEDSIGNAL */
   logic [25:0]  entry_local_block;
+`ifdef STRIDE_GATHER_SCATTER
+  logic [28:0]  entry_local_address;
+  logic [15:0]  entry_stride;
+  logic [2:0]   entry_stride_code;
+`endif
   logic [25:0]  entry_remote_block;
   logic [15:0]  entry_blocks;
   logic [7:0]   entry_node;
@@ -88,6 +93,11 @@ module block_engine (
   assign entry_irq = entry[88];
   assign entry_chain = entry[89];
   assign entry_next = entry[95:90];
+`ifdef STRIDE_GATHER_SCATTER
+  assign entry_local_address = entry[28:0];
+  assign entry_stride = entry[111:96];
+  assign entry_stride_code = entry[114:112];
+`endif
 
   // The capture register holds the entry from the fetch until the transfer
   // is loaded, and AHB descriptor accesses wait for that.
@@ -126,13 +136,26 @@ module block_engine (
   logic [29:0] window_size;
   logic [12:0] remote_high;
   logic [12:0] remote_high_sum;        // high halves of base and offset, without the carry
+`ifdef STRIDE_GATHER_SCATTER
+  logic [25:0] span;                   // (8 * blocks - 1) * 2^k
+  logic [16:0] end_low;
+  logic [29:0] end_word;
+`else
   logic [13:0] end_low;
   logic [26:0] end_block;
+`endif
   logic [13:0] remote_low;
   logic [25:0] remote_block;
   logic        window_pass;
 
+`ifdef STRIDE_GATHER_SCATTER
+  // A scatter spreads the words of a transfer over the span past its first
+  // word, so the check works on word addresses. The span is shifted into a
+  // register as the descriptor arrives, ahead of the sums.
+  assign window_pass = entry_valid && end_word <= window_size;
+`else
   assign window_pass = entry_valid && {end_block, 3'd0} <= window_size;
+`endif
 
   // TRANSFER LOAD
   // The load fans out to every transfer register, so it is registered in
@@ -161,6 +184,9 @@ module block_engine (
   logic end_irq;
   logic end_chain;
   logic [5:0] end_next;
+`ifdef STRIDE_GATHER_SCATTER
+  logic [28:0] local_following;
+`endif
 
   assign finish = (engine_state == ENGINE_FETCH && fetch_done && entry_blocks == 16'd0)
                || (engine_state == ENGINE_TRANSFER && transfer_idle);
@@ -179,8 +205,15 @@ module block_engine (
       entry_valid <= 1'b0;
       window_size <= 30'd0;
       remote_high <= 13'd0;
+`ifdef STRIDE_GATHER_SCATTER
+      span <= 26'd0;
+      end_low <= 17'd0;
+      end_word <= 30'd0;
+      local_following <= 29'd0;
+`else
       end_low <= 14'd0;
       end_block <= 27'd0;
+`endif
       remote_low <= 14'd0;
       remote_high_sum <= 13'd0;
       remote_block <= 26'd0;
@@ -214,6 +247,9 @@ module block_engine (
             end_irq <= entry_irq;
             end_chain <= entry_chain;
             end_next <= entry_next;
+`ifdef STRIDE_GATHER_SCATTER
+            span <= 26'({entry_blocks - 16'd1, 3'b111}) << entry_stride_code;
+`endif
             if (entry_blocks == 16'd0) begin
               if (entry_chain) begin
                 bte_current <= entry_next;
@@ -232,7 +268,11 @@ module block_engine (
 
         ENGINE_LOOKUP: begin
           remote_high <= entry_remote_block[25:13];
+`ifdef STRIDE_GATHER_SCATTER
+          end_low <= 17'({entry_remote_block[12:0], 3'd0}) + 17'(span[15:0]) + 17'd1;
+`else
           end_low <= 14'(entry_remote_block[12:0]) + 14'(entry_blocks[12:0]);
+`endif
           if (lookup_ready) begin
             lookup_valid <= 1'b0;
             if (lookup_done) begin
@@ -252,7 +292,16 @@ module block_engine (
         ENGINE_CHECK_SUM: begin
           entry_valid <= lookup_entry_valid;
           window_size <= lookup_size;
+`ifdef STRIDE_GATHER_SCATTER
+          end_word <= {14'(remote_high) + 14'(span[25:16]) + 14'(end_low[16]), end_low[15:0]};
+          if (entry_stride == 16'd0) begin
+            local_following <= {entry_local_block, 3'd1};
+          end else begin
+            local_following <= entry_local_address + 29'(entry_stride);
+          end
+`else
           end_block <= {14'(remote_high) + 14'(entry_blocks[15:13]) + 14'(end_low[13]), end_low[12:0]};
+`endif
           remote_low <= 14'(lookup_base[15:3]) + 14'(entry_remote_block[12:0]);
           remote_high_sum <= lookup_base[28:16] + remote_high;
           engine_state <= ENGINE_CHECK_COMPARE;
@@ -296,13 +345,19 @@ module block_engine (
   read_address_generator u_read_address_generator (
     .clk           (clk),
     .reset_n       (reset_n),
-    .load          (load_reads),
-    .local_block   (entry_local_block),
-    .blocks        (entry_blocks),
-    .release_word  (release_word),
-    .bte_mem_valid (bte_mem_valid),
-    .bte_mem_ready (bte_mem_ready),
-    .bte_mem_addr  (bte_mem_addr)
+    .load            (load_reads),
+`ifdef STRIDE_GATHER_SCATTER
+    .local_address   (entry_local_address),
+    .stride          (entry_stride),
+    .local_following (local_following),
+`else
+    .local_block     (entry_local_block),
+`endif
+    .blocks          (entry_blocks),
+    .release_word    (release_word),
+    .bte_mem_valid   (bte_mem_valid),
+    .bte_mem_ready   (bte_mem_ready),
+    .bte_mem_addr    (bte_mem_addr)
   );
 
   // STAGING AND BLOCK WRITES
@@ -317,6 +372,9 @@ module block_engine (
     .route             (lookup_route),
     .key               (lookup_key),
     .block_address     (remote_block),
+`ifdef STRIDE_GATHER_SCATTER
+    .stride_code       (entry_stride_code),
+`endif
     .release_word      (release_word),
     .idle              (transfer_idle),
     .bte_mem_rvalid    (bte_mem_rvalid),

@@ -198,7 +198,11 @@ module config_regs
 
   always_comb begin
     unique case (register_index)
+`ifdef STRIDE_GATHER_SCATTER
+      REG_ID[5:2]:            register_value = ENGINE_ID_STRIDE;
+`else
       REG_ID[5:2]:            register_value = ENGINE_ID;
+`endif
       REG_NODE[5:2]:          register_value = {16'd0, node_key, node_route};
       REG_STATUS[5:2]:        register_value = {28'd0, fence_waiting, transfer_busy, !quiet, !init_walk};
       REG_ERROR[5:2]:         register_value = {26'd0, error_bits};

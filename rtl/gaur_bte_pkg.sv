@@ -83,6 +83,9 @@ package gaur_bte_pkg;
   localparam logic [15:0] TABLE_COUNTS = 16'h3000;
 
   localparam logic [31:0] ENGINE_ID = 32'h4742_0001;
+`ifdef STRIDE_GATHER_SCATTER
+  localparam logic [31:0] ENGINE_ID_STRIDE = 32'h4742_0002;
+`endif
 
   // ERROR REGISTER BITS
   localparam int ERR_MAP = 0;

@@ -7,7 +7,13 @@ module read_address_generator #(
 
   // TRANSFER
   input  logic        load,
+`ifdef STRIDE_GATHER_SCATTER
+  input  logic [28:0] local_address,
+  input  logic [15:0] stride,          // zero for a plain transfer
+  input  logic [28:0] local_following, // second read address, formed by the engine
+`else
   input  logic [25:0] local_block,
+`endif
   input  logic [15:0] blocks,
   input  logic        release_word,
 
@@ -30,9 +36,31 @@ module read_address_generator #(
   // ADDRESSES
   // The request address is copied from a register that already holds the
   // address after it, so no adder sits between the handshake and the port.
-  // A stride lands in front of next_address.
   logic [28:0] next_address;
 
+`ifdef STRIDE_GATHER_SCATTER
+  // The stride adder runs from flops into next_address. A plain transfer
+  // steps by one word from its block-aligned start.
+  logic        gather;
+  logic [15:0] step;
+
+  assign gather = stride != 16'd0;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bte_mem_addr <= 29'd0;
+      next_address <= 29'd0;
+      step <= 16'd0;
+    end else if (load) begin
+      bte_mem_addr <= gather ? local_address : {local_address[28:3], 3'd0};
+      next_address <= local_following;
+      step <= gather ? stride : 16'd1;
+    end else if (accept) begin
+      bte_mem_addr <= next_address;
+      next_address <= next_address + 29'(step);
+    end
+  end
+`else
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bte_mem_addr <= 29'd0;
@@ -45,6 +73,7 @@ module read_address_generator #(
       next_address <= next_address + 29'd1;
     end
   end
+`endif
 
   // REQUEST COUNT AND STAGING ROOM
   // A request is offered only when its word has a staging row, because read

@@ -19,6 +19,9 @@ module receive_staging
   output logic [63:0] out_flit,
   output logic        out_load,      // header decode, valid while a header is at the head
   output logic        out_block,
+`ifdef STRIDE_GATHER_SCATTER
+  output logic [2:0]  out_stride,    // stride code of a block write, zero for other headers
+`endif
   output logic        out_key_ok
 );
 
@@ -250,6 +253,9 @@ module receive_staging
     out_load <= next_type == MSG_LOAD;
     out_block <= next_type == MSG_BLOCK_WRITE;
     out_key_ok <= next_key == cfg_key;
+`ifdef STRIDE_GATHER_SCATTER
+    out_stride <= next_type == MSG_BLOCK_WRITE ? next_flit[2:0] : 3'd0;
+`endif
   end
 
 endmodule

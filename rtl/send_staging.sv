@@ -14,6 +14,9 @@ module send_staging
   input  logic [7:0]  route,
   input  logic [7:0]  key,
   input  logic [25:0] block_address,
+`ifdef STRIDE_GATHER_SCATTER
+  input  logic [2:0]  stride_code,
+`endif
   output logic        release_word,
   output logic        idle,
 
@@ -222,6 +225,28 @@ module send_staging
   logic [25:0] header_address;
   logic [63:0] header;
 
+`ifdef STRIDE_GATHER_SCATTER
+  // A scatter's blocks start 2^k blocks apart.
+  logic [2:0]  header_stride;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      header_route <= 8'd0;
+      header_key <= 8'd0;
+      header_address <= 26'd0;
+      header_stride <= 3'd0;
+    end else if (load) begin
+      header_route <= route;
+      header_key <= key;
+      header_address <= block_address;
+      header_stride <= stride_code;
+    end else if (stage3_valid && stage3_header) begin
+      header_address <= header_address + (26'd1 << header_stride);
+    end
+  end
+
+  assign header = {MSG_BLOCK_WRITE, header_route, cfg_route, header_key, header_address, 8'hFF, header_stride};
+`else
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       header_route <= 8'd0;
@@ -237,6 +262,7 @@ module send_staging
   end
 
   assign header = {MSG_BLOCK_WRITE, header_route, cfg_route, header_key, header_address, 8'hFF, 3'd0};
+`endif
 
   // FLIT SLOTS
   logic [2:0]            slot_write;

@@ -52,6 +52,9 @@ module target_service
   logic        head_block;
   logic        head_key_ok;
   logic [2:0]  head_type;
+`ifdef STRIDE_GATHER_SCATTER
+  logic [2:0]  head_stride;
+`endif
 
   receive_staging u_receive_staging (
     .clk        (clk),
@@ -67,6 +70,9 @@ module target_service
     .out_flit   (head_flit),
     .out_load   (head_load),
     .out_block  (head_block),
+`ifdef STRIDE_GATHER_SCATTER
+    .out_stride (head_stride),
+`endif
     .out_key_ok (head_key_ok)
   );
 
@@ -116,6 +122,9 @@ module target_service
   logic [7:0]  packet_mask;
   logic [28:0] packet_addr;
   logic        packet_key_ok;
+`ifdef STRIDE_GATHER_SCATTER
+  logic [7:0]  packet_step;            // 2^k words
+`endif
   logic [2:0]  word;
   logic [1:0]  fetch_step;
   logic        fetch_carry;
@@ -175,7 +184,11 @@ module target_service
 
       // masked words
       SERVE_BLOCK: begin
+`ifdef STRIDE_GATHER_SCATTER
+        issue_addr = packet_addr;
+`else
         issue_addr = {packet_addr[WORD_ADDR_BITS-1:3], word};
+`endif
         if (head_valid && ((!write_word && !last_word) || (slot_free && (!last_word || reply_room)))) begin
           head_ready = 1'b1;
           issue_memory = write_word;
@@ -242,6 +255,9 @@ module target_service
       packet_mask <= 8'h00;
       packet_addr <= '0;
       packet_key_ok <= 1'b0;
+`ifdef STRIDE_GATHER_SCATTER
+      packet_step <= 8'd0;
+`endif
       word <= 3'd0;
       ev_target_key <= 1'b0;
     end else begin
@@ -259,9 +275,15 @@ module target_service
           packet_addr <= head_flit[HDR_WADDR_MSB:HDR_WADDR_LSB];
         end
         packet_key_ok <= head_key_ok;
+`ifdef STRIDE_GATHER_SCATTER
+        packet_step <= 8'd1 << head_stride;
+`endif
         word <= 3'd0;
       end else if (state == SERVE_BLOCK && head_ready) begin
         word <= word + 1'b1;
+`ifdef STRIDE_GATHER_SCATTER
+        packet_addr <= packet_addr + 29'(packet_step);
+`endif
       end
     end
   end
