@@ -1,10 +1,14 @@
 FLOW_DIR := flow
 RUN := build/$(VARIANT)
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The final revision is the same sources with the stride define set.
+DESIGN := $(if $(filter final,$(VARIANT)),design_final.json,design.json)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
 
 include $(FLOW_DIR)/config.mk
 
-export FLOW_DIR RTL_FILES OPEN_BLOCKS ABC_DELAY_PS SYNTH_DONT_USE MACROS THREADS \
+export FLOW_DIR RTL_FILES RTL_DEFINES OPEN_BLOCKS ABC_DELAY_PS SYNTH_DONT_USE MACROS THREADS \
        SCAN_CHAINS PLACE_DENSITY TIMING_DRIVEN VARIANT
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -21,7 +25,7 @@ synth: $(RUN)/synth/gaur_bte.v
 
 $(RUN)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/checks/cell_count.py -- \
-	  OPEN_BLOCKS=$(OPEN_BLOCKS) ABC_DELAY_PS=$(ABC_DELAY_PS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" MACROS="$(MACROS)"
+	  RTL_DEFINES="$(RTL_DEFINES)" OPEN_BLOCKS=$(OPEN_BLOCKS) ABC_DELAY_PS=$(ABC_DELAY_PS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" MACROS="$(MACROS)"
 
 $(RUN)/synth/gaur_bte.v: $(RUN)/synth/inputs.sha
 	mkdir -p $(@D)

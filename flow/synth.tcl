@@ -11,7 +11,11 @@ foreach macro $::env(MACROS) {
 }
 
 # ELABORATION
-read_slang -D SYNTHESIS --keep-hierarchy --top gaur_bte \
+set defines {}
+foreach name $::env(RTL_DEFINES) {
+  lappend defines -D $name
+}
+read_slang -D SYNTHESIS {*}$defines --keep-hierarchy --top gaur_bte \
   -G OPEN_BLOCKS=$::env(OPEN_BLOCKS) {*}$::env(RTL_FILES)
 hierarchy -check -top gaur_bte
 
