@@ -3,8 +3,8 @@ RUN := build/$(VARIANT)
 
 # The final revision is the same sources with the stride define set.
 DESIGN := $(if $(filter final,$(VARIANT)),design_final.json,design.json)
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
 
 include $(FLOW_DIR)/config.mk
 
