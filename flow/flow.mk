@@ -32,6 +32,49 @@ $(RUN)/synth/gaur_bte.v: $(RUN)/synth/inputs.sha
 	STAGE_DIR=$(@D) yosys -q -l $(@D)/synth.log -c $(FLOW_DIR)/synth.tcl
 	python3 $(FLOW_DIR)/checks/cell_count.py $(@D)/stat.json --open-blocks $(OPEN_BLOCKS) | tee $(@D)/cells.txt
 
+# BASE EQUIVALENCE
+# The base netlist must match in function the netlist that the same script
+# makes from the frozen RTL. ABC proves the miter of the two, and an undecided
+# proof fails. equiv-base-fail runs the proof against the final netlist and
+# passes only when ABC finds the two different.
+FROZEN_COMMIT := f9580ce
+FROZEN := build/frozen
+EQUIV_GATE ?= build/base/synth/gaur_bte.v
+EQUIV_DIR ?= build/base/equiv
+
+.PHONY: equiv-base equiv-base-fail
+
+$(FROZEN)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script -- \
+	  FROZEN_COMMIT=$(FROZEN_COMMIT) OPEN_BLOCKS=$(OPEN_BLOCKS) ABC_DELAY_PS=$(ABC_DELAY_PS) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" MACROS="$(MACROS)"
+
+$(FROZEN)/synth/gaur_bte.v: $(FROZEN)/synth/inputs.sha
+	rm -rf $(FROZEN)/source
+	mkdir -p $(FROZEN)/source
+	git archive $(FROZEN_COMMIT) rtl design.json | tar -x -C $(FROZEN)/source
+	STAGE_DIR=$(@D) RTL_DEFINES= \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join("$(FROZEN)/source/" + name for name in json.load(open("$(FROZEN)/source/design.json"))["files"]))')" \
+	  yosys -q -l $(@D)/synth.log -c $(FLOW_DIR)/synth.tcl
+
+equiv-base: $(FROZEN)/synth/gaur_bte.v $(EQUIV_GATE)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)
+	EQUIV_GOLD=$(FROZEN)/synth/gaur_bte.v EQUIV_GATE=$(EQUIV_GATE) EQUIV_DIR=$(EQUIV_DIR) \
+	  yosys -q -l $(EQUIV_DIR)/miter.log -c $(FLOW_DIR)/equiv.tcl
+	yosys-abc -c "read_aiger $(EQUIV_DIR)/miter.aig; print_stats; dprove" | tee $(EQUIV_DIR)/dprove.log
+	grep -q "^Networks are equivalent" $(EQUIV_DIR)/dprove.log
+	@echo "EQUIV PASS: $(EQUIV_GATE) matches the netlist of $(FROZEN_COMMIT)"
+
+equiv-base-fail:
+	$(MAKE) synth VARIANT=final
+	rm -rf build/final/equiv
+	if $(MAKE) equiv-base EQUIV_GATE=build/final/synth/gaur_bte.v EQUIV_DIR=build/final/equiv; then \
+	  echo "EQUIV FAIL: the final netlist passed as the base"; exit 1; \
+	fi
+	grep "^Networks are not equivalent" build/final/equiv/dprove.log
+	@echo "EQUIV PASS: the proof rejects the final netlist"
+
 # FLOORPLAN
 floorplan: $(RUN)/floorplan/floorplan.odb
 
