@@ -532,8 +532,8 @@ remains when every part of it is removed.
 - The window check shifts ``8 * length - 1`` left by k into a register before
   the split add, and compares the end word
   ``remote + (8 * length - 1) * 2^k + 1`` with the window size. For k = 0 this
-  is the base's block end times 8. The shift may add one state to the check,
-  which no figure depends on.
+  is the base's block end times 8. The shifted span is registered as the
+  descriptor arrives, so the check keeps the base's states and latency.
 - The send staging steps its header's block address by 2^k per block, an
   increment at bit k of 26 bits, and puts k into header bits [2:0].
 - The receive staging decodes k into its head register beside the header type,
@@ -547,8 +547,10 @@ remains when every part of it is removed.
 
 The memory port is unchanged. Its round robin, its lock and its in-order return
 already give the outcomes that the interface lists for strided reads and
-writes. Every new register is reset with the others, so a transfer cut by a
-reset leaves no stride behind, and it is not resumed.
+writes. Every new register of the engine and the target's sequence is reset
+with the others, so a transfer cut by a reset leaves no stride behind, and it
+is not resumed. The stride code in the receive staging's head register is not
+reset, like the rest of that register, and is read only with a valid head.
 
 Network interface
 ~~~~~~~~~~~~~~~~~
@@ -1051,10 +1053,14 @@ would have to be kept in step by hand. The bench uses the same define to choose
 the final revision's expectations (``ID``, strided block writes at the target)
 and its stride run.
 
-The base build is shown unchanged by an equivalence check (EQY) of its
-synthesized netlist against the netlist that the same scripts make from the
-frozen RTL (f9580ce). The same check on the final build must fail, which shows
-that it can.
+The base build is shown unchanged by an equivalence check of its synthesized
+netlist against the netlist that the same scripts make from the frozen RTL
+(f9580ce). ``make equiv-base`` builds a Yosys miter of the two, with the cells'
+Liberty functions, the clock gate's latch and the SRAMs cut out, and ABC
+(``dprove``) must find the networks equivalent. An undecided proof fails.
+``make equiv-base-fail`` runs the same check on the final build, which must
+fail, and so shows that it can. At 4db99ff the proof took 670 s, and the base
+netlist was byte for byte the frozen one.
 
 Stride verification
 ~~~~~~~~~~~~~~~~~~~
