@@ -87,6 +87,8 @@ model` also needs Debian's `rumur`.
 | `make cts global-route route gds` | the stages after placement |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks (scan shift, four-state reset, layout figures); it routes past the route stage's start condition (`ROUTE_GATE=report`) so that a dirty design still reaches a whole sign-off run |
 | `make own-checks-fail` | each of the project's own checks run on bad copies of its inputs, which it must fail |
+| `make synth VARIANT=final` | the final revision's synthesis, with the stride define from `design_final.json`, into `build/final/` |
+| `make equiv-base` | proves the base netlist equivalent to the frozen RTL's (f9580ce), 12.6 minutes at 4db99ff; `make equiv-base-fail` shows that the proof rejects the final netlist |
 
 The route stage starts detailed routing only from a global route without
 overflow (`ROUTE_MAX_OVERFLOW`, 0) and with setup at slow no worse than
