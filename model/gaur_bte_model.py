@@ -49,6 +49,35 @@ def fence_passes(completion, sample):
     return ((completion - sample) & 0xFFFF) < 0x8000
 
 
+# GATHER AND SCATTER
+# The flag final selects the final revision. The base revision ignores the
+# local stride S and the remote stride code k wherever they appear.
+def remote_stride(final, code):
+    return 1 << code if final else 1
+
+
+def gather_address(final, local, stride, word):
+    """Local word address of word j of a transfer."""
+    if not final or stride == 0:
+        return ((local & ~7) + word) & MASK29
+    return (local + word * stride) & MASK29
+
+
+def scatter_block(final, base, remote, code, index):
+    """Block address in the header of block i of a transfer."""
+    return ((base + (remote & ~7) + 8 * remote_stride(final, code) * index) & MASK29) >> 3
+
+
+def placement(final, block, code, word):
+    """Word address at which a target writes word w of a block write."""
+    return (block * 8 + word * remote_stride(final, code)) & MASK29
+
+
+def window_passes(final, remote, length, code, size):
+    """Window check of a descriptor of one block or more, with the sum taken without wrap."""
+    return (remote & ~7 & MASK29) + (8 * length - 1) * remote_stride(final, code) < size
+
+
 class MapEntry:
     def __init__(self, valid=False, route=0, key=0, base=0, size=0, reserved=0):
         self.valid = valid
@@ -87,8 +116,9 @@ def short_header(kind, dest, source, tag, key, waddr):
     return (kind << 61) | (dest << 53) | (source << 45) | (tag << 37) | (key << 29) | (waddr & MASK29)
 
 
-def block_header(dest, source, key, block, mask):
-    return (MSG_BLOCK_WRITE << 61) | (dest << 53) | (source << 45) | (key << 37) | (block << 11) | (mask << 3)
+def block_header(dest, source, key, block, mask, code=0):
+    return ((MSG_BLOCK_WRITE << 61) | (dest << 53) | (source << 45) | (key << 37) | (block << 11) | (mask << 3)
+            | code)
 
 
 def reply_header(dest, source, tag, error):
@@ -114,9 +144,10 @@ class Memory:
 class RemoteNode:
     """A node on the network serving the engine's requests against its memory."""
 
-    def __init__(self, route, key):
+    def __init__(self, route, key, final=True):
         self.route = route
         self.key = key
+        self.final = final
         self.memory = Memory(route)
 
     def serve(self, kind, key, waddr, operand=0):
@@ -128,12 +159,12 @@ class RemoteNode:
             self.memory.write(waddr, fetch_apply(op, old, operand))
         return False, old
 
-    def block_write(self, key, block, mask, data):
+    def block_write(self, key, block, mask, data, code=0):
         if key != self.key:
             return True
         for word in range(8):
             if mask >> word & 1:
-                self.memory.write(block * 8 + word, data[word])
+                self.memory.write(placement(self.final, block, code, word), data[word])
         return False
 
 
@@ -141,9 +172,10 @@ class Engine:
     """Program-order view of one engine: its node map, its own memory, the
     nodes it talks to, and the counts that fences wait on."""
 
-    def __init__(self, route, key):
+    def __init__(self, route, key, final=False):
         self.route = route
         self.key = key
+        self.final = final
         self.node_map = [MapEntry() for _ in range(256)]
         self.nodes = {}
         self.local = Memory(route)
@@ -177,7 +209,7 @@ class Engine:
             self.errors.add("remote")
         return True, error, value
 
-    def incoming(self, kind, key, waddr, operand=0, mask=0, data=None):
+    def incoming(self, kind, key, waddr, operand=0, mask=0, data=None, code=0):
         """Target service of a request from another node: (error, reply data)."""
         if key != self.key:
             self.errors.add("target key")
@@ -185,7 +217,7 @@ class Engine:
         if kind == MSG_BLOCK_WRITE:
             for word in range(8):
                 if mask >> word & 1:
-                    self.local.write((waddr & ~7) + word, data[word])
+                    self.local.write(placement(self.final, waddr >> 3, code, word), data[word])
             return False, 0
         old = self.local.read(waddr)
         if kind != MSG_LOAD:
@@ -193,20 +225,31 @@ class Engine:
             self.local.write(waddr, fetch_apply(op, old, operand))
         return False, old
 
-    def transfer(self, local, node_index, remote, length):
-        """A descriptor's block writes, or None when the descriptor fails."""
+    def transfer(self, local, node_index, remote, length, stride=0, code=0):
+        """A descriptor's local reads and block writes, or None when it fails.
+
+        The blocks are (route, key, block address, stride code, words). The
+        model reads and writes in program order, one block after another,
+        which is one of the orders that the interface allows when a transfer
+        sends to its own node."""
         entry = self.node_map[node_index]
-        offset = remote & ~7 & MASK29
-        if not entry.valid or (length and offset + 8 * length - 1 >= entry.size):
+        if length == 0:
+            return [], []
+        if not entry.valid or not window_passes(self.final, remote, length, code, entry.size):
             self.errors.add("descriptor")
             return None
+        sent_code = code if self.final else 0
+        reads = [gather_address(self.final, local, stride, word) for word in range(8 * length)]
         blocks = []
         for index in range(length):
-            words = [self.local.read((local & ~7) + 8 * index + word) for word in range(8)]
-            address = (entry.base + offset + 8 * index) & MASK29
-            blocks.append((entry.route, entry.key, address >> 3, words))
-            self.nodes[entry.route].block_write(entry.key, address >> 3, 0xFF, words)
-        return blocks
+            words = [self.local.read(reads[8 * index + word]) for word in range(8)]
+            block = scatter_block(self.final, entry.base, remote, code, index)
+            blocks.append((entry.route, entry.key, block, sent_code, words))
+            if entry.route == self.route:
+                self.incoming(MSG_BLOCK_WRITE, entry.key, block * 8, mask=0xFF, data=words, code=sent_code)
+            else:
+                self.nodes[entry.route].block_write(entry.key, block, 0xFF, words, sent_code)
+        return reads, blocks
 
 
 # CASE FILES
@@ -343,6 +386,49 @@ def reference_vectors(seed):
     # fence comparison
     for completion, sample in [(0, 0), (5, 6), (6, 5), (0, 0xFFFF), (0xFFFF, 0), (0x8000, 0), (0x7FFF, 0), (3, 0x8003)]:
         records.append((5 << 248) | (completion << 232) | (sample << 216) | int(fence_passes(completion, sample)))
+    return records + stride_vectors(seed)
+
+
+def stride_vectors(seed):
+    """Gather addresses, scatter headers, target placement and the window
+    check, for both revisions, with the edges of every field."""
+    generator = random.Random(seed + 1)
+    records = []
+    for final in (0, 1):
+        # gather address
+        for count in range(24):
+            local = generator.choice([generator.getrandbits(29), MASK29 - generator.randrange(64), 0x1FFFFFF0])
+            stride = [0, 1, 0xFFFF, 5][count] if count < 4 else generator.choice([generator.getrandbits(16), 1, 0xFFFF])
+            word = generator.choice([0, 1, 7, generator.randrange(8 * 0xFFFF), 8 * 0xFFFF - 1])
+            records.append((6 << 248) | (final << 247) | (local << 216) | (stride << 200) | (word << 181)
+                           | gather_address(final, local, stride, word))
+        # scatter header
+        for count in range(24):
+            base = generator.choice([generator.getrandbits(29), MASK29 - generator.randrange(4096), 0])
+            remote = generator.getrandbits(29)
+            code = count % 8
+            index = generator.choice([0, 1, generator.getrandbits(16), 0xFFFE])
+            dest, source, key = (generator.getrandbits(8) for _ in range(3))
+            block = scatter_block(final, base, remote, code, index)
+            flit = block_header(dest, source, key, block, 0xFF, code if final else 0)
+            records.append((7 << 248) | (final << 247) | (base << 216) | (remote << 187) | (code << 184)
+                           | (index << 168) | (dest << 160) | (source << 152) | (key << 144) | flit)
+        # target placement
+        for count in range(24):
+            block = generator.choice([generator.getrandbits(26), (1 << 26) - 1 - generator.randrange(32)])
+            code = count % 8
+            word = generator.randrange(8)
+            records.append((8 << 248) | (final << 247) | (block << 218) | (code << 215) | (word << 212)
+                           | placement(final, block, code, word))
+        # window check, at the boundary and beside it
+        for count in range(32):
+            code = count % 8
+            length = generator.choice([1, 2, generator.randrange(1, 1 << 16), 0xFFFF])
+            remote = generator.getrandbits(29) & ~7
+            end = remote + (8 * length - 1) * (1 << code)
+            size = (end + generator.choice([0, 1, 2, -1, 1 << 20])) & ((1 << 30) - 1)
+            records.append((9 << 248) | (final << 247) | (remote << 216) | (length << 200) | (code << 197)
+                           | (size << 166) | int(window_passes(final, remote, length, code, size)))
     return records
 
 
@@ -402,7 +488,56 @@ def self_check():
     assert engine.local.read(40) == 0
     assert engine.incoming(MSG_LOAD, OWN_KEY ^ 1, 40) == (True, 0)
     assert engine.transfer(0, 1, 0x3FFF8, 2) is None
-    assert len(engine.transfer(0, 1, 0, 2)) == 2
+    assert len(engine.transfer(0, 1, 0, 2)[1]) == 2
+    assert engine.transfer(0, 9, 0, 0) == ([], [])
+    stride_self_check()
+
+
+def stride_self_check():
+    """The stride cases of the specification with their expected outcomes."""
+    # across the wrap, reads and the target's writes
+    assert [gather_address(1, 0x1FFFFFF0, 5, j) for j in range(8)] == \
+        [0x1FFFFFF0, 0x1FFFFFF5, 0x1FFFFFFA, 0x1FFFFFFF, 0x4, 0x9, 0xE, 0x13]
+    assert [placement(1, 0x3FFFFFF, 2, w) for w in range(8)] == \
+        [0x1FFFFFF8, 0x1FFFFFFC, 0x0, 0x4, 0x8, 0xC, 0x10, 0x14]
+    assert [placement(0, 0x3FFFFFF, 2, w) for w in range(8)] == list(range(0x1FFFFFF8, 0x20000000))
+
+    # unit stride against a plain transfer
+    assert [gather_address(1, 0x3000, 1, j) for j in range(32)] == [gather_address(1, 0x3000, 0, j) for j in range(32)]
+    assert gather_address(1, 0x3005, 1, 0) == 0x3005 and gather_address(1, 0x3005, 0, 0) == 0x3000
+    assert gather_address(0, 0x3005, 9, 3) == 0x3003
+
+    # largest stride, with the last word the last of the window
+    assert window_passes(1, 0xF880, 2, 7, 0x10001) and not window_passes(1, 0xF880, 2, 7, 0x10000)
+    assert scatter_block(1, 0x900000, 0xF880, 7, 1) - scatter_block(1, 0x900000, 0xF880, 7, 0) == 128
+    assert gather_address(1, 0x100000, 0xFFFF, 15) == 0x100000 + 15 * 0xFFFF
+
+    # error descriptor at the boundary, one word larger, and with k = 0
+    assert not window_passes(1, 0x100, 2, 3, 0x100 + 15 * 8)
+    assert window_passes(1, 0x100, 2, 3, 0x100 + 15 * 8 + 1)
+    assert window_passes(1, 0x100, 2, 0, 0x100 + 15 * 8)
+    assert window_passes(0, 0x100, 2, 3, 0x100 + 15 * 8)
+
+    # the window sum does not wrap at 29 bits
+    assert not window_passes(1, 0x1FFFFFF8, 2, 7, 0x20000010)
+    assert window_passes(0, 0x1FFFFFF8, 2, 7, 0x20000010)
+
+    # no two words of one scatter meet
+    assert (8 * 0xFFFF - 1) * 128 + 1 < 1 << 26
+
+    # a whole descriptor in each revision, with the scatter written at a final-revision node
+    for final in (0, 1):
+        engine = Engine(OWN_ROUTE, OWN_KEY, final=bool(final))
+        engine.node_map[1] = MapEntry(True, 0x07, 0x31, 0x800000, 0x10000)
+        engine.add_node(0x07, 0x31)
+        reads, blocks = engine.transfer(0x4003, 1, 0x100, 2, stride=3, code=2)
+        step = 3 if final else 1
+        first = 0x4003 if final else 0x4000
+        assert reads == [first + step * j for j in range(16)]
+        assert [block[2] for block in blocks] == [0x100020, 0x100024 if final else 0x100021]
+        assert [block[3] for block in blocks] == [2 * final, 2 * final]
+        target = engine.nodes[0x07].memory
+        assert target.read(0x800100 + (4 if final else 1) * 9) == engine.local.read(first + step * 9)
 
 
 def main():

@@ -34,7 +34,15 @@ package gaur_bte_tb_pkg;
   localparam logic [15:0] TABLE_DESCRIPTOR = 16'h2000;
   localparam logic [15:0] TABLE_COUNTS = 16'h3000;
 
+  // The final revision is built with STRIDE_GATHER_SCATTER defined, and the
+  // bench then expects its ID and its strided transfers and block writes.
+`ifdef STRIDE_GATHER_SCATTER
+  localparam bit STRIDE_REVISION = 1'b1;
+  localparam logic [31:0] ENGINE_ID = 32'h4742_0002;
+`else
+  localparam bit STRIDE_REVISION = 1'b0;
   localparam logic [31:0] ENGINE_ID = 32'h4742_0001;
+`endif
 
   localparam int ERR_MAP = 0;
   localparam int ERR_REMOTE = 1;
@@ -62,6 +70,7 @@ package gaur_bte_tb_pkg;
     int          generation;
     logic [7:0]  route;
     logic [25:0] block;
+    logic [2:0]  code;
     logic [7:0]  mask;
     logic [63:0] data [8];
   } effect_t;
@@ -203,6 +212,12 @@ package gaur_bte_tb_pkg;
   int          coalescer_blocks;
   int          peer_replies;
   logic [511:0] bte_expected [logic [33:0]];
+  logic [2:0]  bte_code [logic [33:0]];
+  logic [511:0] bte_alternate [logic [33:0]];      // a second value that a word may carry
+  logic [7:0]  bte_alternate_mask [logic [33:0]];
+  int          alternate_first_seen;
+  int          alternate_second_seen;
+  logic [575:0] bte_packets [$];
   bit          tag_busy [256];
   longint      node_last_ready [256];
   int          node_routes [$];
@@ -232,6 +247,11 @@ package gaur_bte_tb_pkg;
   logic [7:0]  block_header_mask [$];
   longint      short_header_cycle [$];
   longint      accept_cycle_log [$];
+  bit          memory_log;
+  longint      memory_log_cycle [$];
+  bit          memory_log_write [$];
+  logic [28:0] memory_log_addr [$];
+  longint      last_port_activity;
 
   // RANDOM NUMBERS
   // Every process that draws has a stream of its own. Processes woken by the
@@ -318,8 +338,40 @@ package gaur_bte_tb_pkg;
   endfunction
 
   function automatic logic [63:0] block_header(logic [7:0] dest, logic [7:0] source, logic [7:0] key,
-                                               logic [25:0] block, logic [7:0] mask);
-    return {MSG_BLOCK_WRITE, dest, source, key, block, mask, 3'b000};
+                                               logic [25:0] block, logic [7:0] mask, logic [2:0] code = 3'd0);
+    return {MSG_BLOCK_WRITE, dest, source, key, block, mask, code};
+  endfunction
+
+  // GATHER AND SCATTER
+  // The base revision ignores the local stride and the stride code.
+  function automatic logic [28:0] gather_address(bit final_revision, logic [28:0] local_addr, logic [15:0] stride,
+                                                 int word);
+    logic [63:0] offset;
+    if (!final_revision || stride == 0) begin
+      return {local_addr[28:3], 3'd0} + 29'(word);
+    end
+    offset = 64'(word) * 64'(stride);
+    return local_addr + offset[28:0];
+  endfunction
+
+  function automatic logic [25:0] scatter_block(bit final_revision, logic [28:0] base, logic [28:0] remote,
+                                                logic [2:0] code, int index);
+    logic [63:0] step;
+    logic [28:0] address;
+    step = 64'(index) << (3 + (final_revision ? code : 3'd0));
+    address = base + {remote[28:3], 3'd0} + step[28:0];
+    return address[28:3];
+  endfunction
+
+  function automatic logic [28:0] placement(bit final_revision, logic [25:0] block, logic [2:0] code, int word);
+    return {block, 3'd0} + 29'(word << (final_revision ? code : 3'd0));
+  endfunction
+
+  function automatic bit window_passes(bit final_revision, logic [28:0] remote, int length, logic [2:0] code,
+                                       logic [29:0] size);
+    logic [63:0] last;
+    last = 64'({remote[28:3], 3'd0}) + ((64'(8 * length) - 64'd1) << (final_revision ? code : 3'd0));
+    return last < 64'(size);
   endfunction
 
   function automatic logic [63:0] reply_header(logic [7:0] dest, logic [7:0] source, logic [7:0] tag,
@@ -399,6 +451,10 @@ package gaur_bte_tb_pkg;
     looped_packets = 0;
     ejected_flits[0] = 0;
     ejected_flits[1] = 0;
+    alternate_first_seen = 0;
+    alternate_second_seen = 0;
+    memory_log = 0;
+    last_port_activity = 0;
     bte_region_low = '1;
     bte_region_high = '0;
     for (int i = 0; i < 256; i++) begin
@@ -482,6 +538,7 @@ package gaur_bte_tb_pkg;
     entry.generation = generation;
     entry.route = route;
     entry.block = '0;
+    entry.code = '0;
     entry.mask = '0;
     for (int i = 0; i < 8; i++) begin
       entry.data[i] = '0;

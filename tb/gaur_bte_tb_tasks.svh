@@ -445,18 +445,35 @@
     return {32'd0, 6'(next), chain, irq, 8'(node), 16'(length), 3'd0, remote, 3'd0, local_addr};
   endfunction
 
+  function automatic logic [127:0] strided_descriptor(logic [28:0] local_addr, logic [28:0] remote, int length,
+                                                      int node, bit irq, bit chain, int next, logic [15:0] stride,
+                                                      logic [2:0] code, logic [12:0] reserved);
+    return {reserved, code, stride, 6'(next), chain, irq, 8'(node), 16'(length), 3'd0, remote, 3'd0, local_addr};
+  endfunction
+
   // Record what each block of a descriptor must carry when it arrives.
   function automatic void expect_transfer(logic [28:0] local_addr, logic [28:0] remote, int length, int node);
+    logic [28:0] reads [$];
+    expect_strided(local_addr, remote, length, node, 16'd0, 3'd0, reads);
+  endfunction
+
+  // The same for a gather and scatter, with the local reads in their order.
+  function automatic void expect_strided(logic [28:0] local_addr, logic [28:0] remote, int length, int node,
+                                         logic [15:0] stride, logic [2:0] code, ref logic [28:0] reads [$]);
     logic [127:0] entry;
-    logic [28:0]  address;
+    logic [25:0]  block;
     logic [511:0] words;
+    logic [28:0]  address;
     entry = node_map[node];
     for (int b = 0; b < length; b++) begin
-      address = entry[60:32] + {remote[28:3], 3'd0} + 29'(8 * b);
+      block = scatter_block(STRIDE_REVISION, entry[60:32], remote, code, b);
       for (int w = 0; w < 8; w++) begin
-        words[64 * w +: 64] = local_shadow_read({local_addr[28:3], 3'd0} + 29'(8 * b + w));
+        address = gather_address(STRIDE_REVISION, local_addr, stride, 8 * b + w);
+        reads.push_back(address);
+        words[64 * w +: 64] = local_shadow_read(address);
       end
-      bte_expected[{entry[15:8], address[28:3]}] = words;
+      bte_expected[{entry[15:8], block}] = words;
+      bte_code[{entry[15:8], block}] = STRIDE_REVISION ? code : 3'd0;
     end
   endfunction
 
@@ -482,7 +499,7 @@
   // here, when the packet joins the ejection queue.
   function automatic void send_incoming(logic [2:0] kind, logic [7:0] source, logic [7:0] tag, logic [7:0] key,
                                         logic [28:0] waddr, logic [63:0] operand, logic [7:0] mask,
-                                        logic [63:0] data [8]);
+                                        logic [63:0] data [8], logic [2:0] code = 3'd0);
     flit_t        flit;
     peer_expect_t wanted;
     bit           key_ok;
@@ -497,7 +514,7 @@
       error_expected[ERR_TARGET_KEY] = 1;
     end
     if (kind == MSG_BLOCK_WRITE) begin
-      flit.flit = block_header(own_route, source, key, waddr[28:3], mask);
+      flit.flit = block_header(own_route, source, key, waddr[28:3], mask, code);
       flit.tail = 0;
       eject_queue[0].push_back(flit);
       for (int i = 0; i < 8; i++) begin
@@ -505,7 +522,7 @@
         flit.tail = i == 7;
         eject_queue[0].push_back(flit);
         if (key_ok && mask[i]) begin
-          local_shadow[{waddr[28:3], 3'(i)}] = data[i];
+          local_shadow[placement(STRIDE_REVISION, waddr[28:3], code, i)] = data[i];
         end
       end
     end else begin
@@ -528,8 +545,9 @@
   endfunction
 
   // Random requests from four other nodes into a window of local memory.
+  // Block writes carry stride codes up to code_max.
   task automatic incoming_traffic(input int count, input logic [28:0] low, input int words, input int gap_max,
-                                  input int wrong_key_percent);
+                                  input int wrong_key_percent, input int code_max = 0);
     for (int n = 0; n < count && !stop_traffic; n++) begin
       logic [63:0] data [8];
       logic [2:0]  kind;
@@ -543,7 +561,7 @@
       key = random_percent(wrong_key_percent, STREAM_TRAFFIC) ? own_key ^ 8'h5A : own_key;
       send_incoming(kind, 8'h81 + 8'(random_below(4, STREAM_TRAFFIC)), 8'(random64(STREAM_TRAFFIC)), key,
                     low + 29'(random_below(words, STREAM_TRAFFIC)), random64(STREAM_TRAFFIC),
-                    8'(random64(STREAM_TRAFFIC)) | 8'h01, data);
+                    8'(random64(STREAM_TRAFFIC)) | 8'h01, data, 3'(random_below(code_max + 1, STREAM_TRAFFIC)));
       repeat (1 + random_below(gap_max, STREAM_TRAFFIC)) begin
         @(posedge clk);
       end
@@ -598,6 +616,30 @@
         8'd5: begin
           if (fence_passes(v[247:232], v[231:216]) != v[0]) begin
             fail($sformatf("reference vector %0d: fence comparison differs from the model", i));
+          end
+        end
+        8'd6: begin
+          if (gather_address(v[247], v[244:216], v[215:200], int'(v[199:181])) != v[28:0]) begin
+            fail($sformatf("reference vector %0d: gather address differs from the model", i));
+          end
+        end
+        8'd7: begin
+          flit = block_header(v[167:160], v[159:152], v[151:144],
+                              scatter_block(v[247], v[244:216], v[215:187], v[186:184], int'(v[183:168])), 8'hFF,
+                              v[247] ? v[186:184] : 3'd0);
+          if (flit != v[63:0]) begin
+            fail($sformatf("reference vector %0d: scatter header %016h differs from the model's %016h", i, flit,
+                           v[63:0]));
+          end
+        end
+        8'd8: begin
+          if (placement(v[247], v[243:218], v[217:215], int'(v[214:212])) != v[28:0]) begin
+            fail($sformatf("reference vector %0d: block-write placement differs from the model", i));
+          end
+        end
+        8'd9: begin
+          if (window_passes(v[247], v[244:216], int'(v[215:200]), v[199:197], v[195:166]) != v[0]) begin
+            fail($sformatf("reference vector %0d: window check differs from the model", i));
           end
         end
         default: fail($sformatf("reference vector %0d: unknown kind %0d", i, v[255:248]));

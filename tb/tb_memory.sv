@@ -47,8 +47,16 @@ module tb_memory
         fail($sformatf("memory request to %07h withdrawn before it was taken", held_addr));
       end
 
+      if (mc_req_valid) begin
+        last_port_activity = cycle;
+      end
       if (mc_req_valid && mc_req_ready) begin
         request_waiting = 0;
+        if (memory_log) begin
+          memory_log_cycle.push_back(cycle);
+          memory_log_write.push_back(mc_req_write);
+          memory_log_addr.push_back(mc_req_addr);
+        end
         if (mc_req_write) begin
           local_memory[mc_req_addr] = mc_req_wdata;
           local_touched[mc_req_addr] = 1;

@@ -52,6 +52,7 @@ module tb_network
       starve_until = 0;
     end else begin
       if (rt_inj_valid) begin
+        last_port_activity = cycle;
         take_flit(rt_inj_vc, rt_inj_flit, rt_inj_tail);
       end
 
@@ -168,13 +169,19 @@ module tb_network
     header = packet.flit[0];
     block = header[36:11];
     mask = header[10:3];
-    if (header[2:0] != 0) begin
-      fail($sformatf("unused bits set in block write header %016h", header));
-    end
     if (bte_block(block)) begin
+      logic [575:0] whole;
+      for (int i = 0; i < 9; i++) begin
+        whole[64 * i +: 64] = packet.flit[i];
+      end
+      bte_packets.push_back(whole);
       bte_blocks++;
       bte_header_cycle.push_back(header_start[0]);
       return;
+    end
+    if (header[2:0] != 0) begin
+      fail($sformatf("coalescer block write %016h with stride code %0d, the coalescer sends code 0", header,
+                     header[2:0]));
     end
     coalescer_blocks++;
     block_header_cycle.push_back(header_start[0]);
@@ -302,18 +309,10 @@ module tb_network
     if (vc == 0 && kind == MSG_BLOCK_WRITE && bte_block(packet.flit[0][36:11])) begin
       logic [25:0] block;
       block = packet.flit[0][36:11];
-      if (!bte_expected.exists({own_route, block})) begin
-        fail($sformatf("block transfer wrote its own node's block %07h, which no descriptor covers", block));
-      end else begin
+      if (check_bte_block(own_route, packet)) begin
         for (int i = 0; i < 8; i++) begin
-          if (packet.flit[i + 1] != bte_expected[{own_route, block}][64 * i +: 64]) begin
-            fail($sformatf("block transfer to its own node, block %07h word %0d: %016h, local memory held %016h",
-                           block, i, packet.flit[i + 1], bte_expected[{own_route, block}][64 * i +: 64]));
-          end
-          local_shadow[{block, 3'(i)}] = packet.flit[i + 1];
+          local_shadow[placement(STRIDE_REVISION, block, packet.flit[0][2:0], i)] = packet.flit[i + 1];
         end
-        bte_expected.delete({own_route, block});
-        pass_check();
       end
     end
     for (int i = 0; i < packet.length; i++) begin
@@ -366,29 +365,17 @@ module tb_network
       block = header[36:11];
       effect = new_effect(2, route);
       if (bte_block(block)) begin
-        if (!bte_expected.exists({route, block})) begin
-          fail($sformatf("block transfer wrote route %02h block %07h, which no descriptor covers", route, block));
-        end else begin
-          for (int i = 0; i < 8; i++) begin
-            if (packet.flit[i + 1] != bte_expected[{route, block}][64 * i +: 64]) begin
-              fail($sformatf("block transfer to route %02h block %07h word %0d: %016h, local memory held %016h",
-                             route, block, i, packet.flit[i + 1], bte_expected[{route, block}][64 * i +: 64]));
-            end
-          end
-          if (header[10:3] != 8'hFF) begin
-            fail($sformatf("block transfer header %016h without a full mask", header));
-          end
-          bte_expected.delete({route, block});
-          pass_check();
-        end
+        void'(check_bte_block(route, packet));
       end
+      // the bench's nodes place a block write as the final revision does
       if (key_ok) begin
         effects[effect].block = block;
+        effects[effect].code = header[2:0];
         effects[effect].mask = header[10:3];
         for (int i = 0; i < 8; i++) begin
           effects[effect].data[i] = packet.flit[i + 1];
           if (header[3 + i]) begin
-            remote_memory[{route, block, 3'(i)}] = packet.flit[i + 1];
+            remote_memory[{route, placement(1'b1, block, header[2:0], i)}] = packet.flit[i + 1];
           end
         end
       end
@@ -448,6 +435,47 @@ module tb_network
         enqueue(route, reply_header(source, route, tag, !key_ok), key_ok ? ~old : 64'd0, 2, new_effect(3, route), 0);
       end
     end
+  endfunction
+
+  // A block of a descriptor transfer against what the descriptor's reads
+  // found in local memory, with its full mask and its stride code.
+  function automatic bit check_bte_block(logic [7:0] route, packet_t packet);
+    logic [63:0] header;
+    logic [25:0] block;
+    logic [33:0] where;
+    header = packet.flit[0];
+    block = header[36:11];
+    where = {route, block};
+    if (!bte_expected.exists(where)) begin
+      fail($sformatf("block transfer wrote route %02h block %07h, which no descriptor covers", route, block));
+      return 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      logic [63:0] wanted;
+      wanted = bte_expected[where][64 * i +: 64];
+      if (bte_alternate_mask.exists(where) && bte_alternate_mask[where][i]
+          && packet.flit[i + 1] == bte_alternate[where][64 * i +: 64]) begin
+        alternate_second_seen++;
+      end else if (packet.flit[i + 1] != wanted) begin
+        fail($sformatf("block transfer to route %02h block %07h word %0d: %016h, local memory held %016h", route,
+                       block, i, packet.flit[i + 1], wanted));
+      end else if (bte_alternate_mask.exists(where) && bte_alternate_mask[where][i]) begin
+        alternate_first_seen++;
+      end
+    end
+    if (header[10:3] != 8'hFF) begin
+      fail($sformatf("block transfer header %016h without a full mask", header));
+    end
+    if (header[2:0] != bte_code[where]) begin
+      fail($sformatf("block transfer header %016h to route %02h carries stride code %0d, expected %0d", header,
+                     route, header[2:0], bte_code[where]));
+    end
+    bte_expected.delete(where);
+    bte_code.delete(where);
+    bte_alternate.delete(where);
+    bte_alternate_mask.delete(where);
+    pass_check();
+    return 1;
   endfunction
 
   function automatic void check_peer(packet_t packet);
@@ -563,7 +591,7 @@ module tb_network
     end
     for (int i = 0; i < 8; i++) begin
       if (effect.mask[i]) begin
-        remote_acked[{effect.route, effect.block, 3'(i)}] = effect.data[i];
+        remote_acked[{effect.route, placement(1'b1, effect.block, effect.code, i)}] = effect.data[i];
       end
     end
   endfunction
