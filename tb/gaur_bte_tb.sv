@@ -204,6 +204,7 @@ module gaur_bte_tb;
 
   `include "gaur_bte_tb_tasks.svh"
   `include "gaur_bte_tb_tests.svh"
+  `include "gaur_bte_tb_stride.svh"
 
   // RUN
   // Expected results come from the reference rules in gaur_bte_tb_pkg, which
@@ -236,6 +237,7 @@ module gaur_bte_tb;
       "reset": test_reset();
       "timeout": test_timeout();
       "stress": test_stress();
+      "stride": test_stride();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -229,6 +229,9 @@
       replies_ejected[i] = 0;
     end
     bte_expected.delete();
+    bte_code.delete();
+    bte_alternate.delete();
+    bte_alternate_mask.delete();
     global_issue = 0;
     global_completion = 0;
     error_expected = '0;

@@ -935,6 +935,42 @@
       wait_network(3000, "R5 fetch-and-op against a block write");
     end
 
+    // A block write with stride code 5: the final revision places its words
+    // 32 apart, and the base writes it contiguously. Both acknowledge it.
+    begin
+      logic [28:0] wanted [$];
+      logic [28:0] seen [$];
+      bit          same;
+      for (int i = 0; i < 8; i++) begin
+        data[i] = 64'h5C0D_E000_0000_0000 | 64'(i);
+        if (i != 1 && i != 6) begin
+          wanted.push_back(placement(STRIDE_REVISION, 26'h0000C80, 3'd5, i));
+        end
+      end
+      memory_log_addr.delete();
+      memory_log_write.delete();
+      memory_log_cycle.delete();
+      memory_log = 1;
+      send_incoming(MSG_BLOCK_WRITE, 8'h84, 8'd0, own_key, 29'h0006400, 64'd0, 8'hBD, data, 3'd5);
+      wait_network(3000, "block write with stride code 5");
+      memory_log = 0;
+      foreach (memory_log_addr[i]) begin
+        if (memory_log_write[i] && memory_log_addr[i] >= 29'h0006400 && memory_log_addr[i] < 29'h0006500) begin
+          seen.push_back(memory_log_addr[i]);
+        end
+      end
+      same = seen.size() == wanted.size();
+      foreach (seen[i]) begin
+        same &= i < wanted.size() && seen[i] == wanted[i];
+      end
+      if (!same) begin
+        fail($sformatf("block write with stride code 5: %0d writes from %07h, expected %0d from %07h", seen.size(),
+                       seen.size() ? seen[0] : 29'd0, wanted.size(), wanted[0]));
+      end else begin
+        pass_check();
+      end
+    end
+
     // Responses are always sunk: with the bridge taking no response for a
     // long time, VC 1 flits keep leaving the router while requests to other
     // nodes and to the engine itself fill every tag.
