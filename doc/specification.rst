@@ -1126,6 +1126,90 @@ The base bench sends a block write with code 5 to the target in
 ``+test=target`` and expects it written contiguously and acknowledged, and the
 final bench expects it strided.
 
+The stride run is ``+test=stride`` (``tb/gaur_bte_tb_stride.svh``). It takes
+its expectations from the bench's rules for the gather address, the scatter
+header, the target's placement and the window check. Every run first compares
+these rules with the vectors that ``model/gaur_bte_model.py --write
+tests/cases`` writes for both revisions, and the model asserts the worked
+values of the table above before it writes them. Built without the define, the
+same run expects the base revision, which ignores S and k and writes every
+block contiguously, so it also runs on the base RTL. The base bench's twelve
+runs do not include it.
+
+The run logs every request that the memory controller takes and every block
+write of the engine, and checks the following beyond the expected outcomes
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - What the run checks
+   * - Unit stride against a plain transfer
+     - The memory controller takes a read every cycle at a fixed latency of 3
+       cycles, so every read and every header must fall in the same cycle,
+       counted from the ``TRANSFER`` write. The block writes are compared in
+       all 576 bits. The chain's reads are its three descriptors' reads in
+       turn, and ``TRANSFER_DONE`` names the last. The last descriptor has the
+       reserved bits [31:19] of word 3 set, which must change nothing. Every
+       descriptor reads back as written, word 3 included. An 8-block gather
+       and scatter (S = 3, k = 2) may take no more cycles from its first to its
+       last header than a plain transfer of 8 blocks.
+   * - Largest stride
+     - Node-map entry 24 has a window of 0x10001 words and ``remote`` is
+       0xF880. The two headers must be 128 blocks apart with code 7.
+   * - Stride across the wrap
+     - The reads and the target's writes are compared in order with the lists
+       in the table above.
+   * - Error descriptor
+     - Node-map entry 25 has a window of 0x178 words, and the descriptor has
+       ``remote`` 0x100, length 2, its interrupt bit and a chain to a valid
+       descriptor. On the failure, ``irq_done`` must stay low, no VC 0 flit may
+       leave and clearing ``ERROR.descriptor`` must drop ``irq_error``. When it
+       passes, both descriptors run, ``TRANSFER_DONE`` counts two and
+       ``IRQ_STATUS.done`` is set. A further descriptor (``remote``
+       0x1FFFFFF8, length 2, k = 7, window 0x20000010 words) must fail,
+       because its end word lies past the window although its low 29 bits do
+       not.
+   * - Strided read and a fetch-and-op on one word
+     - 24 transfers of one block, with the fetch-add offered from 16 cycles
+       before the ``TRANSFER`` write to 30 cycles after it in steps of 2. The
+       gather's other reads must leave in order.
+   * - Scatter and gather in flight together
+     - The descriptor is chained to a second gather and scatter of 4 blocks to
+       the engine's own route, so the target also places the engine's own
+       strided blocks, which must be written in order at a 4-word stride.
+       Beside it, 80 requests arrive from four nodes (loads, fetch-and-ops, and
+       block writes with codes 0 to 7 and random masks, 5% with a wrong key).
+       The memory controller is ready half the time, with 2 to 10 cycles of
+       latency and 5% long reads, and credits and ejection stall at random.
+       After a global fence, every local word must match the arrival order,
+       and no word may have been written that no request placed.
+   * - Reset in a strided transfer
+     - Two resets fall 0 to 119 cycles into a 12-block gather and scatter, and
+       one after 1 to 6 of the 8 writes of a block write with code 4, each at
+       16 cycles with the ``TRANSFER`` write's address phase waiting from the
+       first cycle after release. From the release until the transfer after
+       the quiet time, neither ``mc_req_valid`` nor ``rt_inj_valid`` may rise.
+       The target's writes before the reset must have gone to the strided
+       addresses in order. The transfer after the quiet time is written again
+       and must send code 0 headers for consecutive blocks.
+   * - Base format in the final revision
+     - Every other run uses S = 0 and k = 0 only and must give the base's
+       results, and every coalescer block write in every run must carry code
+       0. ``+test=config`` and ``+test=reset`` expect the revision's ``ID``.
+
+Each check has been seen to fail once, on the base RTL built with the define
+or on a bench input changed for the purpose. On the base RTL, the twelve base
+runs pass in the sign-off bench check (``make bench``), and ``+test=stride
++seed=9`` built without the define passes in 25,578 cycles. Built with the
+define, on the base RTL, the runs ``+test=config`` and ``+test=reset`` (``ID``),
+``+test=target`` (the code 5 block write) and ``+test=stride`` fail until the
+final RTL is in place. In the stride run only the comparison of S = 0 and
+S = 1 from a block-aligned address and the checks after a reset in a transfer
+pass there, since the base ignores S and k.
+
 Size
 ----
 
