@@ -1176,6 +1176,13 @@ above.
      - 24 transfers of one block, with the fetch-add offered from 16 cycles
        before the ``TRANSFER`` write to 30 cycles after it in steps of 2. The
        gather's other reads must leave in order.
+   * - Two reads of one gather at one word (an ordering row of the
+       `Gaur-BTE interface`_)
+     - A gather of 2,049 blocks at S = 0x8000 reads its first word again as
+       word 16,384. A fetch-add to that word arrives 2,000 cycles after the
+       start, between the two reads, so block 0 must carry the old value and
+       block 2,048 the new one. The word must be read exactly three times, the
+       fetch-add's read included.
    * - Scatter and gather in flight together
      - The descriptor is chained to a second gather and scatter of 4 blocks to
        the engine's own route, so the target also places the engine's own
@@ -1203,8 +1210,8 @@ above.
 Each check has been seen to fail once, on the base RTL built with the define
 or on a bench input changed for the purpose. On the base RTL, the twelve base
 runs pass in the sign-off bench check (``make bench``), and ``+test=stride
-+seed=9`` built without the define passes in 25,578 cycles. Built with the
-define, on the base RTL, the runs ``+test=config`` and ``+test=reset`` (``ID``),
++seed=9`` built without the define passes in 44,464 cycles (0.5 s). Built with
+the define, on the base RTL, the runs ``+test=config`` and ``+test=reset`` (``ID``),
 ``+test=target`` (the code 5 block write) and ``+test=stride`` fail until the
 final RTL is in place. In the stride run only the comparison of S = 0 and
 S = 1 from a block-aligned address and the checks after a reset in a transfer

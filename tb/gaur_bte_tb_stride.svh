@@ -15,6 +15,7 @@
     stride_wrap();
     stride_error();
     stride_fetch_sweep();
+    stride_read_twice();
     stride_in_flight();
     for (int round = 0; round < 2; round++) begin
       stride_reset_transfer(round);
@@ -462,6 +463,71 @@
                alternate_first_seen - first_before, alternate_second_seen - second_before);
       pass_check();
     end
+  endtask
+
+  // TWO READS OF ONE GATHER AT ONE WORD
+  // At S = 0x8000 the local address comes back to the first word at word
+  // 16384 of the transfer, in block 2048. A fetch-add to that word lands
+  // between the two reads, about 16,000 cycles apart, so the first read
+  // returns the old value and the second the new one.
+  task automatic stride_read_twice();
+    logic [28:0] word;
+    logic [33:0] where;
+    logic [63:0] operand;
+    logic [63:0] unused [8];
+    longint      start;
+    word = 29'h0190000;
+    operand = random64();
+    stride_reads.delete();
+    prepare_strided(14, word, 29'h0000000, 2049, 21, 0, 0, 0, 16'h8000, 3'd0, 13'd0);
+    clear_logs();
+    memory_log = 1;
+    ahb_write(REG_TRANSFER, 32'd14);
+    start = cycle;
+    repeat (2000) begin
+      @(posedge clk);
+    end
+    send_incoming(MSG_LOAD + 1, 8'h82, 8'hEE, own_key, word, operand, 8'h00, unused);
+    if (STRIDE_REVISION) begin
+      logic [511:0] words;
+      where = {node_map[21][15:8], scatter_block(1'b1, node_map[21][60:32], 29'h0000000, 3'd0, 2048)};
+      words = bte_expected[where];
+      words[63:0] = local_shadow_read(word);
+      bte_expected[where] = words;
+    end
+    wait_transfer_idle(30000, "one word read twice by a gather");
+    wait_network(4000, "one word read twice by a gather");
+    memory_log = 0;
+    if (bte_expected.size() != 0) begin
+      fail($sformatf("one word read twice by a gather: %0d blocks never arrived", bte_expected.size()));
+      bte_expected.delete();
+    end
+
+
+    // the fetch-add adds one read of the word to the gather's own
+    begin
+      logic [28:0] seen [$];
+      int          seen_word;
+      int          wanted_word;
+      seen = log_addresses(1'b0, '0, '1);
+      seen_word = 0;
+      wanted_word = 0;
+      foreach (seen[i]) begin
+        seen_word += int'(seen[i] == word);
+      end
+      foreach (stride_reads[i]) begin
+        wanted_word += int'(stride_reads[i] == word);
+      end
+      compare_addresses(seen.find(address) with (address != word), stride_reads.find(address) with (address != word),
+                        "one word read twice by a gather, reads of other words");
+      if (seen_word != wanted_word + 1 || wanted_word != (STRIDE_REVISION ? 2 : 1)) begin
+        fail($sformatf("one word read twice by a gather: %0d reads of word %07h, the gather makes %0d and the fetch-add one",
+                       seen_word, word, wanted_word));
+      end else begin
+        pass_check();
+      end
+    end
+    $display("stride: 2049 blocks at S = %0d in %0d cycles", STRIDE_REVISION ? 32'h8000 : 32'd0, cycle - start);
   endtask
 
   // SCATTER AND GATHER IN FLIGHT TOGETHER

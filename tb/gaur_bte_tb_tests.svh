@@ -940,7 +940,7 @@
     begin
       logic [28:0] wanted [$];
       logic [28:0] seen [$];
-      bit          same;
+      int          differs;
       for (int i = 0; i < 8; i++) begin
         data[i] = 64'h5C0D_E000_0000_0000 | 64'(i);
         if (i != 1 && i != 6) begin
@@ -959,13 +959,16 @@
           seen.push_back(memory_log_addr[i]);
         end
       end
-      same = seen.size() == wanted.size();
+      differs = seen.size() == wanted.size() ? -1 : 0;
       foreach (seen[i]) begin
-        same &= i < wanted.size() && seen[i] == wanted[i];
+        if (differs < 0 && seen[i] != wanted[i]) begin
+          differs = i;
+        end
       end
-      if (!same) begin
-        fail($sformatf("block write with stride code 5: %0d writes from %07h, expected %0d from %07h", seen.size(),
-                       seen.size() ? seen[0] : 29'd0, wanted.size(), wanted[0]));
+      if (differs >= 0) begin
+        fail($sformatf("block write with stride code 5: %0d writes, write %0d to %07h, expected %0d writes, write %0d to %07h",
+                       seen.size(), differs, differs < seen.size() ? seen[differs] : 29'd0, wanted.size(), differs,
+                       wanted[differs]));
       end else begin
         pass_check();
       end
