@@ -1181,8 +1181,9 @@ above.
      - A gather of 2,049 blocks at S = 0x8000 reads its first word again as
        word 16,384. A fetch-add to that word arrives 2,000 cycles after the
        start, between the two reads, so block 0 must carry the old value and
-       block 2,048 the new one. The word must be read exactly three times, the
-       fetch-add's read included.
+       block 2,048 the new one. In the final revision the word must be read
+       exactly three times, the fetch-add's read included, and in the base
+       twice.
    * - Scatter and gather in flight together
      - The descriptor is chained to a second gather and scatter of 4 blocks to
        the engine's own route, so the target also places the engine's own
