@@ -26,7 +26,7 @@ ECO_ANTENNA_ROUNDS ?= $(ANTENNA_ROUNDS)
 export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS \
        ECO_HOLD_MARGIN ECO_SETUP_SECONDS ECO_MEND_ROUNDS ECO_DROUTE_ITERATIONS ECO_ANTENNA_ROUNDS
 
-.PHONY: cts global-route route eco gds images signoff-run signoff
+.PHONY: cts global-route route eco gds images signoff-run signoff pin-trial
 
 # CLOCK TREE
 cts: $(RUN)/cts/cts.odb
@@ -127,3 +127,22 @@ signoff: $(RUN)/synth/gaur_bte.v $(RUN)/gds/gaur_bte.gds
 	$(MAKE) signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# PIN-ACCESS TRIAL
+# One turned column of two 2P_256x32 (the reorder buffer) routed alone on the
+# tree's database with the cells on its pins, then checked: every pin reached
+# by its net's route, the router's own DRC, and the kit's deck on a window
+# round the column.
+TRIAL_MACROS ?= u_remote_load_path/u_buffer_high.u_macro u_remote_load_path/u_buffer_low.u_macro
+TRIAL_WINDOW ?= 340 0 640 1470.42
+
+pin-trial: $(RUN)/cts/cts.odb
+	rm -rf $(RUN)/trial
+	mkdir -p $(RUN)/trial
+	STAGE_DIR=$(RUN)/trial START=$< TRIAL_MACROS="$(TRIAL_MACROS)" $(OPENROAD) -log $(RUN)/trial/trial.log $(FLOW_DIR)/trial/pin_access.tcl
+	python3 $(FLOW_DIR)/trial/pin_routes.py $(RUN)/trial/pins.txt $(RUN)/trial/trial.def
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(RUN)/trial/trial.def $(RUN)/trial/trial.gds $(MACROS)
+	$(PYTHON_EXE) $(FLOW_DIR)/trial/clip.py $(RUN)/trial/trial.gds $(RUN)/trial/window.gds $(TRIAL_WINDOW)
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(RUN)/trial/window.gds \
+	  --topcell=trial --run_dir=$(abspath $(RUN)/trial/drc) --mp=4 --no_density > $(RUN)/trial/drc.log
+	python3 $(FLOW_DIR)/trial/drc_count.py $(RUN)/trial/drc $(TRIAL_WINDOW) | tee $(RUN)/trial/drc.txt
