@@ -132,9 +132,12 @@ signoff: $(RUN)/synth/gaur_bte.v $(RUN)/gds/gaur_bte.gds
 # One turned column of two 2P_256x32 (the reorder buffer) routed alone on the
 # tree's database with the cells on its pins, then checked: every pin reached
 # by its net's route, the router's own DRC, and the kit's deck on a window
-# round the column.
+# along its pin edge: the last 8 um of the macros and 117 um in front of
+# them, flat, so that the markers stand in the window's coordinates. The
+# clip cuts shapes at the window's edge, so markers within 2 um of it are
+# counted apart.
 TRIAL_MACROS ?= u_remote_load_path/u_buffer_high.u_macro u_remote_load_path/u_buffer_low.u_macro
-TRIAL_WINDOW ?= 340 0 640 1470.42
+TRIAL_WINDOW ?= 515 0 640 1470.42
 
 pin-trial: $(RUN)/cts/cts.odb
 	rm -rf $(RUN)/trial
@@ -144,5 +147,5 @@ pin-trial: $(RUN)/cts/cts.odb
 	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(RUN)/trial/trial.def $(RUN)/trial/trial.gds $(MACROS)
 	$(PYTHON_EXE) $(FLOW_DIR)/trial/clip.py $(RUN)/trial/trial.gds $(RUN)/trial/window.gds $(TRIAL_WINDOW)
 	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(RUN)/trial/window.gds \
-	  --topcell=trial --run_dir=$(abspath $(RUN)/trial/drc) --mp=4 --no_density > $(RUN)/trial/drc.log
+	  --topcell=trial --run_dir=$(abspath $(RUN)/trial/drc) --mp=4 --no_density --run_mode=flat > $(RUN)/trial/drc.log || true
 	python3 $(FLOW_DIR)/trial/drc_count.py $(RUN)/trial/drc $(TRIAL_WINDOW) | tee $(RUN)/trial/drc.txt
