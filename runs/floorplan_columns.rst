@@ -63,6 +63,44 @@ injection arbiter, with weak fanout buffers (``buf_1``) that placement
 repair had sized on placement parasitics. That is a repair fault rather
 than a floorplan one, and it is fixed in the flow (below).
 
+Pin-access trial
+----------------
+
+Turned, the signal pins of a macro stand in one vertical line of 0.26 um
+Metal2 squares at 0.51 um or more, which a global route without overflow
+does not prove reachable. ``make pin-trial`` takes the tree's database,
+keeps one column of two 2P_256x32 (the reorder buffer) with every cell on
+its signal nets and one buffer or delay cell further back, routes them alone,
+and checks that a wire end or via of each net lands on its pin; the kit's
+deck then runs flat on a window along the pin edge (x 515 to 640 um: the
+last 8 um of the macros and 117 um in front of them). The run below is on
+the adopted floorplan's tree (commit 7da02ef's tree stage, with clock-gate
+clones), in a scratch folder before the target existed.
+
+===================================  ======================================
+item                                 result
+===================================  ======================================
+cells kept                           583: 2 macros, 199 flops, 28 delay
+                                     cells (dlygate4sd3), 132 ties, 222
+                                     buffers and gates
+detailed route                       40, 12, 7, then 0 violations
+pins reached by their net's route    503 of 503 connected (233 unused or
+                                     tied inside the netlist)
+kit's deck on the window             no marker away from the window's
+                                     clipped edges (1,965 there, from shapes
+                                     cut by the clip)
+Metal4-Metal5 via arrays per macro   13 on VDD (7 VDD!, 6 VDDARRAY!), 7 on
+                                     VSS
+===================================  ======================================
+
+The pin check was seen to fail on a pin moved 5 um off its route, and the
+marker count on a marker placed inside the window. The strip that the rows
+leave along each pin edge (3 um, the rows' halo) is therefore enough: every
+pin found an access, on its track or off it, with the capture flops, delay
+cells and ties at their placed spots. Only this column was tried; the other
+masters (1P_256x32, 2P_256x16, 1P_64x64) have the same pin pitch and were
+routed in the full runs.
+
 Adopted: A
 ----------
 
