@@ -26,7 +26,7 @@ ECO_ANTENNA_ROUNDS ?= $(ANTENNA_ROUNDS)
 export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS \
        ECO_HOLD_MARGIN ECO_SETUP_SECONDS ECO_MEND_ROUNDS ECO_DROUTE_ITERATIONS ECO_ANTENNA_ROUNDS
 
-.PHONY: cts global-route route eco gds images signoff-run signoff pin-trial
+.PHONY: cts global-route route eco gds images signoff-run signoff signoff-revision pin-trial
 
 # CLOCK TREE
 cts: $(RUN)/cts/cts.odb
@@ -115,14 +115,25 @@ $(RUN)/images/routed.png: $(RUN)/gds/gaur_bte.gds $(FLOW_DIR)/images.py
 	$(PYTHON_EXE) $(FLOW_DIR)/images.py routed $< $@
 
 # SIGN-OFF
-# The whole run takes hours. make signoff builds everything that the command
-# reads, runs it, then runs the project's own checks (OWN_CHECKS) even when
-# the command has failed, and fails if either did.
-signoff-run:
-	signoff run signoff/gaur_bte.toml -D variant=$(VARIANT) --out build/signoff/full
+# The whole run takes hours. make signoff builds and signs off both
+# revisions, the base first, since the final revision's configuration
+# compares its pins and outline with the base's final database. For each it
+# builds everything that the command reads, runs it, then runs the project's
+# own checks (OWN_CHECKS) even when the command has failed, and fails if
+# either did. make signoff-revision VARIANT=... does one revision.
+SIGNOFF_CONFIG = $(if $(filter final,$(VARIANT)),signoff/gaur_bte_final.toml,signoff/gaur_bte.toml)
 
-signoff: ROUTE_GATE = report
-signoff: $(RUN)/synth/gaur_bte.v $(RUN)/gds/gaur_bte.gds
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff/full-$(VARIANT)
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-revision VARIANT=base || status=1; \
+	$(MAKE) signoff-revision VARIANT=final || status=1; \
+	exit $$status
+
+signoff-revision: ROUTE_GATE = report
+signoff-revision: $(RUN)/synth/gaur_bte.v $(RUN)/gds/gaur_bte.gds
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \

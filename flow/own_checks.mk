@@ -30,7 +30,7 @@ scan-sim:
 # FOUR-STATE RESET
 xprop:
 	mkdir -p $(CHECKS_DIR)/xprop$(if $(XPROP_NETLIST),_netlist)
-	python3 flow/checks/xprop.py $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) --out $(CHECKS_DIR)/xprop$(if $(XPROP_NETLIST),_netlist)
+	python3 flow/checks/xprop.py $(if $(filter final,$(VARIANT)),--design design_final.json) $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) --out $(CHECKS_DIR)/xprop$(if $(XPROP_NETLIST),_netlist)
 
 # LAYOUT FIGURES
 layout-figures:

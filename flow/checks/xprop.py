@@ -91,8 +91,9 @@ if absent:
 # SIMULATION
 started = time.time()
 image = os.path.join(args.out, "xprop.vvp")
+defines = [f"-D{name}" for name in (design.get("defines") or [])] if not args.netlist else []
 try:
-    result = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xprop_tb", "-o", image] + sources,
+    result = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL"] + defines + ["-s", "xprop_tb", "-o", image] + sources,
                             capture_output=True, text=True, timeout=args.timeout)
 except subprocess.TimeoutExpired:
     fail(f"compilation took over {args.timeout} s")
