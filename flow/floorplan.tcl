@@ -41,6 +41,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
+# TOPMETAL1 STRAPS
+# The block's supply pins, north-south, in VDD and VSS pairs. They are set
+# here because the narrow descriptor macros are placed to hold a whole pair.
+set top_width 4.0                        ;# um
+set top_pitch 75.6
+set top_offset 13.6
+set top_spacing 4.0
+
 # MACROS
 source $::env(FLOW_DIR)/macros.tcl
 

@@ -13,10 +13,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # through via stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-set top_width 4.0                        ;# um, TopMetal1 straps
-set top_pitch 75.6
-set top_offset 13.6
-set top_spacing 4.0
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset -spacing $top_spacing
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

@@ -155,11 +155,30 @@ place_column [lrange $send 1 1] $staging_east_column $send_bottom R270
 # COUNT TABLES AND DESCRIPTORS
 # Short columns against the north edge, under the configuration logic and
 # the AHB pins between them. The descriptors stand back to back, read by the
-# block engine on both sides, 60 um west of the send column.
+# block engine on both sides, west of the send column.
 set count_west [expr {$coalescer_west + $column_width + 215.0}]
 place_column $counts $count_west [expr {$core_top - $gap - [column_height $counts]}] R90
 set descriptor_width [lindex [turned_size [lindex $descriptors 0]] 0]
-set descriptor_west [on_sites [expr {$staging_west_column - 60.0 - 2 * $descriptor_width - $gap}]]
+# A descriptor macro is 64 um wide, less than the pitch of the TopMetal1
+# straps, and its Metal5 straps reach the grid only through a VDD and VSS
+# pair that lies wholly over it (one that ended over its edge left the low
+# descriptor's VDD! open). The pair moves west from 40 um off the send column
+# until each macro holds a whole pair.
+proc holds_strap_pair {x1 x2} {
+  set pair [expr {2 * $::top_width + $::top_spacing}]
+  for {set k 0} {$k * $::top_pitch < $x2} {incr k} {
+    set left [expr {$::margin_x + $::top_offset - $::top_width / 2 + $k * $::top_pitch}]
+    if {$left >= $x1 + 1.0 && $left + $pair <= $x2 - 1.0} {
+      return 1
+    }
+  }
+  return 0
+}
+set descriptor_west [on_sites [expr {$staging_west_column - 40.0 - 2 * $descriptor_width - $gap}]]
+while {![holds_strap_pair $descriptor_west [expr {$descriptor_west + $descriptor_width}]] || \
+       ![holds_strap_pair [expr {$descriptor_west + $descriptor_width + $gap}] [expr {$descriptor_west + 2 * $descriptor_width + $gap}]]} {
+  set descriptor_west [expr {$descriptor_west - 0.48}]
+}
 set descriptor_bottom [expr {$core_top - $gap - [column_height [lrange $descriptors 0 0]]}]
 place_column [lrange $descriptors 0 0] $descriptor_west $descriptor_bottom R270
 place_column [lrange $descriptors 1 1] [expr {$descriptor_west + $descriptor_width + $gap}] $descriptor_bottom R90

@@ -20,11 +20,12 @@ if {$::env(TIMING_DRIVEN)} {
 global_placement {*}$options
 
 # CAPTURE FLOPS
-# Every macro output goes straight into a flop, which the read path needs at
-# the macro's pins: the clock-to-output leaves about 1 ns. The placer put
-# them a median 330 to 830 um away on the column floorplan, so each such flop
-# is moved beside its pin, outside the strip that the rows leave along the
-# pin edge, and legalized with the rest.
+# Every macro output goes straight into a flop, or into the flops of a short
+# queue (up to 4), which the read path needs at the macro's pins: the
+# clock-to-output leaves about 1 ns. The placer put them a median 330 to
+# 830 um away on the column floorplan, so they are moved beside their pin,
+# side by side outwards from the strip that the rows leave along the pin
+# edge, and legalized with the rest.
 set dbu [$block getDbUnitsPerMicron]
 set pulled 0
 foreach macro [$block getInsts] {
@@ -38,21 +39,23 @@ foreach macro [$block getInsts] {
       continue
     }
     set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    if {![llength $loads] || [llength $loads] > 4 || [lsearch -not -exact [lmap load $loads {[$load getMTerm] getName}] D] >= 0} {
       continue
     }
-    set flop [[lindex $loads 0] getInst]
     set pin [$iterm getBBox]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    if {[$pin xMax] >= [$outline xMax]} {
-      set x [expr {[$outline xMax] + round(4.0 * $dbu)}]
-    } elseif {[$pin xMin] <= [$outline xMin]} {
-      set x [expr {[$outline xMin] - round(4.0 * $dbu) - [[$flop getMaster] getWidth]}]
-    } else {
+    set step [expr {[$pin xMax] >= [$outline xMax] ? 1 : ([$pin xMin] <= [$outline xMin] ? -1 : 0)}]
+    if {!$step} {
       continue
     }
-    $flop setLocation $x $y
-    incr pulled
+    set x [expr {$step > 0 ? [$outline xMax] + round(4.0 * $dbu) : [$outline xMin] - round(4.0 * $dbu)}]
+    foreach load $loads {
+      set flop [$load getInst]
+      set width [[$flop getMaster] getWidth]
+      $flop setLocation [expr {$step > 0 ? $x : $x - $width}] $y
+      set x [expr {$x + $step * $width}]
+      incr pulled
+    }
   }
 }
 puts "capture flops moved beside their macro pins: $pulled"
