@@ -162,7 +162,7 @@ set descriptor_width [lindex [turned_size [lindex $descriptors 0]] 0]
 # A descriptor macro is 64 um wide, less than the pitch of the TopMetal1
 # straps, and its Metal5 straps reach the grid only through a VDD and VSS
 # pair that lies wholly over it (one that ended over its edge left the low
-# descriptor's VDD! open). The pair moves west from 40 um off the send column
+# descriptor's VDD! open). The pair moves west from 41 um off the send column
 # until each macro holds a whole pair.
 proc holds_strap_pair {x1 x2} {
   set pair [expr {2 * $::top_width + $::top_spacing}]
@@ -174,7 +174,7 @@ proc holds_strap_pair {x1 x2} {
   }
   return 0
 }
-set descriptor_west [on_sites [expr {$staging_west_column - 40.0 - 2 * $descriptor_width - $gap}]]
+set descriptor_west [on_sites [expr {$staging_west_column - 41.0 - 2 * $descriptor_width - $gap}]]
 while {![holds_strap_pair $descriptor_west [expr {$descriptor_west + $descriptor_width}]] || \
        ![holds_strap_pair [expr {$descriptor_west + $descriptor_width + $gap}] [expr {$descriptor_west + 2 * $descriptor_width + $gap}]]} {
   set descriptor_west [expr {$descriptor_west - 0.48}]
