@@ -43,9 +43,16 @@ run5, 4e9af7d               routed      -4.396    -710.19    -1.068     3,074   
 run6, c7193ec               placement   0.00      0.00       -0.71      none      none     880,131
 run6, c7193ec               clock tree  -0.376    -4.37      0.025      none      none     880,131
 run6, c7193ec               global      -1.666    -71.55     -0.990     6,510     not run  880,131
+cand-A, be76633             placement   0.00      0.00       none       none      none     not run
+cand-A, be76633             global      -0.986    -112.72    none       0*        not run  not run
+cand-B, 924e12c             placement   0.00      0.00       none       none      none     not run
+cand-B, 924e12c             global      -0.735    -69.74     none       0*        not run  not run
+run7, 7da02ef               placement   -0.20     none       none       none      none     878,679
+run7, 7da02ef               clock tree  -1.607    -358.39    -0.021     none      none     878,679
+run7, 7da02ef               global      -1.761    -371.06    0.011      9         not run  878,679
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`floorplan_columns`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
 route stage's own extraction after two detailed-route iterations, whose
@@ -107,3 +114,14 @@ them at macro inputs and all of those in the channels, and a macro lead of
 0.480 ns at slow and 0.253 ns at fast. Its region densities at placement are
 52.9% (open), 53.2% (channels) and 27.5% (memory port), 49.6% by our
 definition and 69.4% as sign-off counts it.
+
+The candidate rows are the two floorplans of :doc:`floorplan_columns`, each
+placed by the placement stage of its commit and globally routed before the
+tree without repair; their global rows are at slow on the route's
+parasitics with ideal clocks. Run7 is the adopted floorplan A with the flow
+of 7da02ef (setup repair on a global route's parasitics at placement and
+after the tree, clock-gate clones) in a kept worktree, 4 threads: its
+placement row is on the placement stage's last global route, its tree row
+the tree stage's report on a global route's parasitics after its hold
+repair (774 delay cells), and its global row the global-route stage's, with
+9 tracks of overflow in 9 cells.
