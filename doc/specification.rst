@@ -877,19 +877,22 @@ record in runs/, which has its placed picture).
 ==========================  ====================  ==========  ======================================
 group                       x (um)                pins face   reason
 ==========================  ====================  ==========  ======================================
-node map 0 and 1            8 to 127, y 623+      east        read by the request pipeline in the
-node map 2 and 3            262 to 381, y 623+    west        channel between them; the west column
-                                                              stands against the die edge
-reorder buffer              386 to 523            east        written from ejection, read to the
+node map 0 and 1            8.6 to 127.4,         east        read by the request pipeline in the
+                            y 623 to 1,461                    channel between them; the west column
+node map 2 and 3            262.6 to 381.3,       west        stands against the die edge
+                            y 623 to 1,461
+reorder buffer              386.4 to 523.4        east        written from ejection, read to the
                                                               bridge by the remote load path
-coalescer data              698 to 835            east        written and flushed by the coalescer
+coalescer data              698.4 to 835.4        east        written and flushed by the coalescer
                                                               east of it
-count tables                1,090 to 1,227        east        under the configuration logic and the
-                                                              AHB pins
-descriptors                 1,377 to 1,511        west, east  back to back, read by the block engine
-                                                              on both sides
-receive and send staging    1,517 to 1,654 and    east, west  face each other across the staging
-                            1,774 to 1,911                    channel, receive below send
+count tables                1,050.7 to 1,187.7,   east        under the configuration logic and the
+                            y 616 to 1,461                    AHB pins
+descriptors                 1,342.6 to 1,476.5,   west, east  back to back, read by the block engine
+                            y 677 to 1,461                    on both sides; each holds a whole
+                                                              TopMetal1 strap pair
+receive and send staging    1,517.3 to 1,654.3    east, west  face each other across the staging
+                            and 1,774.1 to                    channel, receive below send
+                            1,911.1
 ==========================  ====================  ==========  ======================================
 
 Every macro stands at least 5 um from the next and from the core edge. The
@@ -949,15 +952,15 @@ strip.
 Pins and keep-out
 ~~~~~~~~~~~~~~~~~
 
-================================  =====  ===============================
-pins                              edge   span (um)
-================================  =====  ===============================
-processor bridge (``pb_*``)       west   y 24 to 603, under the node map
-router (``rt_*``)                 east   y 130 to 1,457
-memory controller (``mc_*``)      south  x 855 to 1,507
-AHB, interrupts, clock, reset,    north  x 1,231 to 1,373, between the
-test                                     count tables and the descriptors
-================================  =====  ===============================
+================================  =====  ======  ===============================
+pins                              edge   count   span of pin centres (um)
+================================  =====  ======  ===============================
+processor bridge (``pb_*``)       west   176     y 25 to 601, under the node map
+router (``rt_*``)                 east   138     y 135 to 1,452
+memory controller (``mc_*``)      south  162     x 857 to 1,505
+AHB, interrupts, clock, reset,    north  112     x 1,192 to 1,338, between the
+test                                             count tables and the descriptors
+================================  =====  ======  ===============================
 
 Pins may move along their edges until the base is signed off, and are then
 frozen for the final revision. The keep-out is 120 x 120 um at the south-east
