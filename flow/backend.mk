@@ -12,7 +12,7 @@ ROUTE_GATE ?= stop
 GROUTE_ITERATIONS ?= 10
 GROUTE_TRUNK_RULE ?= 1
 DROUTE_ITERATIONS ?= 64
-ANTENNA_ROUNDS ?= 3
+ANTENNA_ROUNDS ?= 1
 
 # ECO on the routed database: the hold margin, the seconds of setup repair,
 # rounds of delay cells at endpoints that hold repair leaves, and the

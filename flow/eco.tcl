@@ -337,7 +337,7 @@ detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
 # ANTENNAS
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  repair_antennas sg13g2_antennanp -iterations 1
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) -verbose 1
   incr rounds
 }
