@@ -24,20 +24,27 @@ The 120 x 120 um keep-out at the south-east corner holds no cells, wires or
 grid of the block. The chip places its process and temperature monitor there,
 beside the router crossbar.
 
-================================  =====  ===============================
-pins                              edge   span in the planning core (um)
-================================  =====  ===============================
-processor bridge (``pb_*``)       west   y 339 to 1,012
-router (``rt_*``)                 east   y 130 to 830
-memory controller (``mc_*``)      south  x 1,470 to 1,800
-AHB, interrupts, clock, reset,    north  x 940 to 1,120
-test
-================================  =====  ===============================
+The die is 2,055.84 x 1,470.42 um and the core 2,049.12 x 1,462.86 um, one
+margin inside it. Pins sit on the die edge, Metal3 on the west and east edges
+and Metal2 on the north and south edges, 0.3 x 0.8 um, on the routing
+tracks. The pin script places every port at a computed spot in a fixed
+order, so both revisions have the same pins.
 
-The spans come from the data flow and are derived in the
-`Gaur-BTE specification`_, section Floorplan. Signals use Metal1 to Metal5
-inside the block, and its pins are on those layers. The power grid uses Metal5 and TopMetal1. TopMetal2 belongs to the
-chip.
+================================  =====  ======  ===============================
+pins                              edge   count   span of pin centres (um)
+================================  =====  ======  ===============================
+processor bridge (``pb_*``)       west   176     y 25 to 601
+router (``rt_*``)                 east   138     y 135 to 1,452
+memory controller (``mc_*``)      south  162     x 857 to 1,505
+AHB, interrupts, clock, reset,    north  112     x 1,192 to 1,338
+test
+================================  =====  ======  ===============================
+
+The exact location of every pin is in the LEF view (``make views``). The
+spans come from the floorplan, derived in the `Gaur-BTE specification`_,
+section Floorplan. Signals use Metal1 to Metal5 inside the block, and its
+pins are on those layers. The power grid uses Metal5 and TopMetal1.
+TopMetal2 belongs to the chip and is left free.
 
 Power
 -----

@@ -1,0 +1,65 @@
+Fifth route pass (runs 7 and 8)
+===============================
+
+This pass took the column floorplan (:doc:`floorplan_columns`) through the
+tree and the route. The RTL is the frozen f9580ce throughout.
+
+Run7: the first route of the columns
+------------------------------------
+
+Run7 is the adopted floorplan in a kept worktree, 4 threads: the placement
+of the commit that moves the capture flops beside their pins (276 flops of
+single-load outputs), and the tree, global route and route of 7da02ef.
+
+================================  ==========================================
+stage                             result
+================================  ==========================================
+placement, global-route           setup -0.20 ns after the third repair pass
+parasitics                        and a new route (-0.544 ns before it)
+tree                              811 clock-gate clones; macro lead 0.560 ns
+                                  slow, 0.261 ns fast; 774 delay cells;
+                                  setup -1.607 ns, hold -0.021 ns slow,
+                                  -0.096 ns fast
+global route after the tree       9 tracks of overflow in 9 cells; setup
+                                  -1.761 ns on the route's parasitics
+detailed route                    42,117, 19,172, 18,181, 1,838, 707 ... 94,
+                                  8, 6, 1, 0 violations in 19 iterations,
+                                  98 minutes at 4 threads
+antennas after the route          350 nets (382 pins)
+first antenna round               20,316 and then 3,658 violations in the
+                                  reroute's first two passes; stopped there
+================================  ==========================================
+
+The column floorplan routes: from a global route with 9 tracks of overflow
+the detailed router reached no violation, where run5's row floorplan stopped
+at 11,170. At its fifth iteration 510 remained, 365 of them Metal5 shorts on
+two north-south lines inside the coalescer-data column (x 772 and 822 um)
+and a few inside the reorder-buffer column, where nets that the global route
+took north-south over the macro had only Metal5 against its direction. The
+global route lays 215 Metal2 guides of two cells or more inside the
+coalescer column although Metal2 is obstructed there, and obstructing the
+pin strip as well left the count unchanged (trial grS), so the cause lies
+in the global router's layer assignment and was not pursued further; the
+detailed router removed them by its 19th iteration.
+
+Each round of antenna repair costs a whole detailed route (20,316
+violations in the first pass after the diodes), so three rounds would have
+taken as long as the route. Run7 was stopped in its first round to free the
+machine for run8, and the route stage now makes one round, with three passes
+of the repair and a 10% margin on the ratio (dd588a8); the ECO stage repairs
+again after its own route.
+
+Timing
+------
+
+The worst setup paths after the tree are the coalescer's hit-or-allocate
+decision: from the request mapper's compare registers (``map_compare``)
+through the 32-tag compare to the coalescer's slot gates and the injection
+arbiter, which the plan puts in one cycle. 73 of 226 failing endpoints on
+run7's tree were clock-gate enables, whose gate stood above its subtree and
+was clocked 1.5 ns before the launching flop. Cloning every gate for each
+group of up to 8 sinks (811 clones) brought the gate to 0.77 ns before the
+launching flop, and the worst path to -1.58 ns on the route's parasitics.
+The rest of the gap is wire: the compare registers sit in the request
+mapper's channel at the west, the coalescer's tags in the middle and the
+injection arbiter beside the router pins in the east.
