@@ -5,6 +5,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
+# Flops keep their size, so that clock leaves keep their routes. A larger
+# flop finds no room in a full row: on run5's database 361 flops were sized
+# up, legalized up to 523 um away, and one reply_clk leaf went from 0.30 to
+# 1.12 ns of wire delay at fast once rerouted.
+set_dont_use {sg13g2_sdf*}
+
 # LAYER ADJUSTMENTS
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
@@ -203,9 +209,11 @@ set timing_repaired [figures "repaired "]
 set hold_left [dict size [hold_misses]]
 
 # LEGALIZATION
-# New and resized cells are placed with every other cell locked. Where a
-# grown cell finds no room, the unchanged cells within a widening distance of
-# the grown cells are freed as well, and these neighbours count as moved.
+# New and resized cells are placed with every other cell locked, each within
+# a short distance of where the repair put it. Where one finds no room there,
+# the unchanged cells near the grown cells are freed as well, at widening
+# distances, and those that move count as moved. Flops and the cells on
+# clock nets stay locked, so that no clock leaf is rerouted.
 set changed {}
 set grown {}
 foreach inst [$block getInsts] {
@@ -224,10 +232,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+proc on_clock {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set bucket_size [expr {50 * $dbu}]
 set buckets {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![on_clock $inst]} {
     lassign [$inst getLocation] x y
     dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $inst
   }
@@ -258,13 +278,15 @@ proc free_near {cells distance} {
   }
   return $freed
 }
-set placed [expr {![catch {detailed_placement} message]}]
-foreach distance {5 20 50} {
-  if {$placed} {
+set placed 0
+foreach {distance displacement} {0 10 5 20 10 40 20 80} {
+  if {$distance} {
+    puts "legalization failed ($message), freeing cells within $distance um of [llength $grown] grown cells: [free_near $grown $distance]"
+  }
+  if {![catch {detailed_placement -max_displacement $displacement} message]} {
+    set placed 1
     break
   }
-  puts "legalization failed ($message), freeing cells within $distance um of [llength $grown] grown cells: [free_near $grown $distance]"
-  set placed [expr {![catch {detailed_placement} message]}]
 }
 if {!$placed} {
   error "legalization of the ECO's cells failed: $message"
@@ -280,9 +302,16 @@ check_placement -verbose
 # A net is rerouted when its pins changed or one of its cells is new,
 # resized or moved.
 set moved 0
+set farthest 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed_cells $name] && ![dict exists $changed $name] && [lindex [dict get $routed_cells $name] 0] ne [$inst getLocation]} {
+  if {![dict exists $routed_cells $name]} {
+    continue
+  }
+  lassign [lindex [dict get $routed_cells $name] 0] x y
+  lassign [$inst getLocation] new_x new_y
+  set farthest [expr {max($farthest, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
+  if {![dict exists $changed $name] && ($new_x != $x || $new_y != $y)} {
     dict set changed $name $inst
     incr moved
   }
@@ -312,7 +341,9 @@ foreach name [dict keys $touched] {
   }
   lappend rerouted $net
 }
-puts "nets to reroute: [llength $rerouted], cells moved beside new or resized ones: $moved"
+set clock_nets [llength [lmap net $rerouted {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
+puts [format "nets to reroute: %d (%d clock), cells moved beside new or resized ones: %d, largest move %.1f um" \
+  [llength $rerouted] $clock_nets $moved $farthest]
 
 sram_type CORE
 global_route -end_incremental -allow_congestion
@@ -410,7 +441,8 @@ puts $report "router violations $violations"
 puts $report "cells added: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
 puts $report "cells resized $resized, removed $removed, moved $moved; shift hold cells [dict size $renamed], leftover hold cells $mended"
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
-puts $report "nets rerouted [llength $rerouted], antenna rounds $rounds"
+puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; antenna rounds %d" \
+  [llength $rerouted] $clock_nets $farthest $rounds]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
