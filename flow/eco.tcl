@@ -209,29 +209,10 @@ set timing_repaired [figures "repaired "]
 set hold_left [dict size [hold_misses]]
 
 # LEGALIZATION
-# New and resized cells are placed with every other cell locked, each within
-# a short distance of where the repair put it. Where one finds no room there,
-# the unchanged cells near the grown cells are freed as well, at widening
-# distances, and those that move count as moved. Flops and the cells on
-# clock nets stay locked, so that no clock leaf is rerouted.
-set changed {}
-set grown {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 1] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  dict set changed $name $inst
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  if {[dict exists $routed_cells $name]} {
-    set old [[ord::get_db] findMaster [lindex [dict get $routed_cells $name] 1]]
-    if {[[$inst getMaster] getWidth] > [$old getWidth]} {
-      lappend grown $inst
-    }
-  }
-}
+# New cells are placed first, with every other cell locked. Where the
+# legalizer leaves some unplaced, the unchanged cells near them are freed as
+# well, at widening distances, and those that move count as moved. Flops and
+# the cells on clock nets stay locked, so that no clock leaf is rerouted.
 proc on_clock {inst} {
   if {[[$inst getMaster] isSequential]} {
     return 1
@@ -244,10 +225,24 @@ proc on_clock {inst} {
   }
   return 0
 }
+set changed {}
+set resized_cells {}
 set bucket_size [expr {50 * $dbu}]
 set buckets {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![on_clock $inst]} {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name]} {
+    dict set changed $name $inst
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+  if {[lindex [dict get $routed_cells $name] 1] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+    dict set resized_cells $name $inst
+  } elseif {[$inst getPlacementStatus] eq "LOCKED" && ![on_clock $inst]} {
     lassign [$inst getLocation] x y
     dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $inst
   }
@@ -278,18 +273,67 @@ proc free_near {cells distance} {
   }
   return $freed
 }
-set placed 0
-foreach {distance displacement} {0 10 5 20 10 40 20 80} {
-  if {$distance} {
-    puts "legalization failed ($message), freeing cells within $distance um of [llength $grown] grown cells: [free_near $grown $distance]"
+proc unplaced {report} {
+  set cells {}
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {match name} [regexp -all -inline {"type": "inst",\s*"name": "([^"]*)"} $text] {
+    set inst [[ord::get_db_block] findInst [string map {\\/ / \\\\ \\} $name]]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+    }
   }
-  if {![catch {detailed_placement -max_displacement $displacement} message]} {
-    set placed 1
+  return $cells
+}
+set placed [expr {![catch {detailed_placement -report_file_name $out/legalization.json} message]}]
+foreach distance {5 20 50} {
+  if {$placed} {
     break
   }
+  set cells [unplaced $out/legalization.json]
+  puts "legalization left [llength $cells] cells ($message), freeing [free_near $cells $distance] cells within $distance um of them"
+  set placed [expr {![catch {detailed_placement -report_file_name $out/legalization.json} message]}]
 }
 if {!$placed} {
-  error "legalization of the ECO's cells failed: $message"
+  error "legalization of the ECO's new cells failed: $message"
+}
+
+# Resized cells follow, each within 20 um of its place. One that finds no
+# room there keeps its old size and place, which its own outline, locked
+# until now, has kept free. Where rows are full the legalizer would
+# otherwise carry a cell far: on run5's database, whose densest regions were
+# 100% used without fillers, resized cells went up to 600 um.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+dict for {name inst} $resized_cells {
+  $inst setPlacementStatus PLACED
+}
+set restored 0
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  if {![catch {detailed_placement -max_displacement 20 -report_file_name $out/legalization.json} message]} {
+    break
+  }
+  foreach inst [unplaced $out/legalization.json] {
+    set name [$inst getName]
+    if {![dict exists $resized_cells $name]} {
+      error "legalization moved $name, which is not a resized cell"
+    }
+    lassign [dict get $routed_cells $name] location master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+    dict unset resized_cells $name
+    dict unset changed $name
+    incr restored
+  }
+  puts "resized cells without room within 20 um keep their old size: $restored so far"
+}
+if {[catch {check_placement} message]} {
+  error "legalization of the ECO's resized cells failed: $message"
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -439,7 +483,7 @@ puts $report [join [concat $timing_before $timing_hold $timing_repaired] \n]
 puts $report [join [figures ""] \n]
 puts $report "router violations $violations"
 puts $report "cells added: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
-puts $report "cells resized $resized, removed $removed, moved $moved; shift hold cells [dict size $renamed], leftover hold cells $mended"
+puts $report "cells resized $resized (and $restored put back for want of room), removed $removed, moved $moved; shift hold cells [dict size $renamed], leftover hold cells $mended"
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
 puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; antenna rounds %d" \
   [llength $rerouted] $clock_nets $farthest $rounds]
