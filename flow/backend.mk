@@ -83,7 +83,7 @@ $(RUN)/eco/eco.odb: $(RUN)/eco/inputs.sha
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb ECO_STEP=repair $(OPENROAD) -log $(@D)/shift.log $(FLOW_DIR)/eco_shift.tcl
 	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl
-	STAGE_DIR=$(@D) START=$@ ECO_STEP=check $(OPENROAD) -log $(@D)/shift_check.log $(FLOW_DIR)/eco_shift.tcl
+	STAGE_DIR=$(@D) START=$@ ECO_STEP=check $(OPENROAD) -log $(@D)/shift_check.log $(FLOW_DIR)/eco_shift.tcl || { rm -f $@; exit 1; }
 
 # GDS
 gds: $(RUN)/gds/gaur_bte.gds

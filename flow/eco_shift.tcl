@@ -29,7 +29,7 @@ if {$::env(ECO_STEP) eq "check"} {
   puts $file [join [shift_figures after] \n]
   close $file
   report_checks -path_delay min -scenes fast -group_path_count 5 > $out/shift_hold_fast.txt
-  return
+  exit
 }
 
 # PARASITICS
