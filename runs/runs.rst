@@ -43,9 +43,10 @@ run5, 4e9af7d               routed      -4.396    -710.19    -1.068     3,074   
 run6, c7193ec               placement   0.00      0.00       -0.71      none      none     880,131
 run6, c7193ec               clock tree  -0.376    -4.37      0.025      none      none     880,131
 run6, c7193ec               global      -1.666    -71.55     -0.990     6,510     not run  880,131
+eco1, c997a19 on run5       ECO         -13.196   -1,206.78  -0.159     not read  13,324   not read
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
 route stage's own extraction after two detailed-route iterations, whose
@@ -107,3 +108,8 @@ them at macro inputs and all of those in the channels, and a macro lead of
 0.480 ns at slow and 0.253 ns at fast. Its region densities at placement are
 52.9% (open), 53.2% (channels) and 27.5% (memory port), 49.6% by our
 definition and 69.4% as sign-off counts it.
+
+Run ``eco1`` is the ECO stage of c997a19 on a copy of run5's routed
+database, with one detailed-route iteration and no antenna round
+(:doc:`first_eco`). Its row is the stage's own extraction after the
+reroute; hold at fast read -0.233 ns there.

@@ -65,8 +65,12 @@ detour of 200 to 400 um to a corridor; run5 kept 3,074 tracks of such
 overflow, and its detailed route stopped after nine iterations at 11,170
 markers, most of them shorts inside macro outlines. The route made again
 after the global-route stage's repairs gives repaired nets and clock wires
-new detours, so setup and hold lost there are not recovered, and hold is
-not yet repaired on the routed database. The placement must keep the
+new detours, so setup and hold lost there are not recovered. The ECO stage
+repairs hold on the routed database: on a copy of run5's (run `eco1`) it met
+hold at both corners on the extracted parasitics before its reroute, but the
+reroute left hold at -0.16 ns (slow) and -0.23 ns (fast) and setup at
+-13.20 ns, since touched long nets took the same detours round the macros
+([runs/first_eco.rst](runs/first_eco.rst)). The placement must keep the
 channels to the logic that belongs there, or the flow must route the
 crossing nets first; both are the next step. Run5 passed
 `DROUTE_ITERATIONS=8 ANTENNA_ROUNDS=0` to bound its run time.
