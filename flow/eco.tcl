@@ -193,8 +193,14 @@ for {set round 0} {$round < $::env(ECO_MEND_ROUNDS)} {incr round} {
       dict set unmended [get_full_name $pin] 1
     }
   }
-  if {[llength $undone]} {
-    remove_buffers $undone
+  # remove_buffers strips every buffer of the design when its argument
+  # matches nothing, so each name is checked first.
+  set names [lmap cell $undone {get_full_name $cell}]
+  if {[llength [get_cells -quiet $names]] != [llength $names]} {
+    error "delay cells to take out again are not all found: $names"
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
   }
   incr mended [expr {[llength $inserted] - [llength $undone]}]
   puts "leftover hold round [expr {$round + 1}]: [dict size $misses] endpoints, [llength $inserted] delay cells, [llength $undone] taken out again"
