@@ -97,6 +97,14 @@ Findings on the way
   now placed first with their neighbours locked, and resized cells within
   20 um of their place or not at all.
 
+- The leftover-hold step did not act in eco1, since no endpoint was left.
+  It was tried alone on run5's database after a hold repair cut short by a
+  buffer cap (``-max_buffer_percent 0.3``): three rounds took hold from
+  -0.432 to -0.207 ns with 602 delay cells, setup unchanged, and 21
+  endpoints barred by setup. That trial also found ``remove_buffers``
+  stripping every buffer of the design when handed a list as one argument
+  (fixed in 50852cd).
+
 Misses and their causes
 -----------------------
 
