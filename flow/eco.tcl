@@ -5,6 +5,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
+# Flops keep their size, so that clock leaves keep their routes. A larger
+# flop finds no room in a full row: on run5's database 361 flops were sized
+# up, legalized up to 523 um away, and one reply_clk leaf went from 0.30 to
+# 1.12 ns of wire delay at fast once rerouted.
+set_dont_use {sg13g2_sdf*}
+
 # LAYER ADJUSTMENTS
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
@@ -187,8 +193,14 @@ for {set round 0} {$round < $::env(ECO_MEND_ROUNDS)} {incr round} {
       dict set unmended [get_full_name $pin] 1
     }
   }
-  if {[llength $undone]} {
-    remove_buffers $undone
+  # remove_buffers strips every buffer of the design when its argument
+  # matches nothing, so each name is checked first.
+  set names [lmap cell $undone {get_full_name $cell}]
+  if {[llength [get_cells -quiet $names]] != [llength $names]} {
+    error "delay cells to take out again are not all found: $names"
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
   }
   incr mended [expr {[llength $inserted] - [llength $undone]}]
   puts "leftover hold round [expr {$round + 1}]: [dict size $misses] endpoints, [llength $inserted] delay cells, [llength $undone] taken out again"
@@ -203,31 +215,40 @@ set timing_repaired [figures "repaired "]
 set hold_left [dict size [hold_misses]]
 
 # LEGALIZATION
-# New and resized cells are placed with every other cell locked. Where a
-# grown cell finds no room, the unchanged cells within a widening distance of
-# the grown cells are freed as well, and these neighbours count as moved.
-set changed {}
-set grown {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 1] eq [[$inst getMaster] getName]} {
-    continue
+# New cells are placed first, with every other cell locked. Where the
+# legalizer leaves some unplaced, the unchanged cells near them are freed as
+# well, at widening distances, and those that move count as moved. Flops and
+# the cells on clock nets stay locked, so that no clock leaf is rerouted.
+proc on_clock {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return 1
   }
-  dict set changed $name $inst
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  if {[dict exists $routed_cells $name]} {
-    set old [[ord::get_db] findMaster [lindex [dict get $routed_cells $name] 1]]
-    if {[[$inst getMaster] getWidth] > [$old getWidth]} {
-      lappend grown $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
     }
   }
+  return 0
 }
+set changed {}
+set resized_cells {}
 set bucket_size [expr {50 * $dbu}]
 set buckets {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name]} {
+    dict set changed $name $inst
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+  if {[lindex [dict get $routed_cells $name] 1] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+    dict set resized_cells $name $inst
+  } elseif {[$inst getPlacementStatus] eq "LOCKED" && ![on_clock $inst]} {
     lassign [$inst getLocation] x y
     dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $inst
   }
@@ -258,16 +279,67 @@ proc free_near {cells distance} {
   }
   return $freed
 }
-set placed [expr {![catch {detailed_placement} message]}]
+proc unplaced {report} {
+  set cells {}
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {match name} [regexp -all -inline {"type": "inst",\s*"name": "([^"]*)"} $text] {
+    set inst [[ord::get_db_block] findInst [string map {\\/ / \\\\ \\} $name]]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+set placed [expr {![catch {detailed_placement -report_file_name $out/legalization.json} message]}]
 foreach distance {5 20 50} {
   if {$placed} {
     break
   }
-  puts "legalization failed ($message), freeing cells within $distance um of [llength $grown] grown cells: [free_near $grown $distance]"
-  set placed [expr {![catch {detailed_placement} message]}]
+  set cells [unplaced $out/legalization.json]
+  puts "legalization left [llength $cells] cells ($message), freeing [free_near $cells $distance] cells within $distance um of them"
+  set placed [expr {![catch {detailed_placement -report_file_name $out/legalization.json} message]}]
 }
 if {!$placed} {
-  error "legalization of the ECO's cells failed: $message"
+  error "legalization of the ECO's new cells failed: $message"
+}
+
+# Resized cells follow, each within 20 um of its place. One that finds no
+# room there keeps its old size and place, which its own outline, locked
+# until now, has kept free. Where rows are full the legalizer would
+# otherwise carry a cell far: on run5's database, whose densest regions were
+# 100% used without fillers, resized cells went up to 600 um.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+dict for {name inst} $resized_cells {
+  $inst setPlacementStatus PLACED
+}
+set restored 0
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  if {![catch {detailed_placement -max_displacement 20 -report_file_name $out/legalization.json} message]} {
+    break
+  }
+  foreach inst [unplaced $out/legalization.json] {
+    set name [$inst getName]
+    if {![dict exists $resized_cells $name]} {
+      error "legalization moved $name, which is not a resized cell"
+    }
+    lassign [dict get $routed_cells $name] location master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+    dict unset resized_cells $name
+    dict unset changed $name
+    incr restored
+  }
+  puts "resized cells without room within 20 um keep their old size: $restored so far"
+}
+if {[catch {check_placement} message]} {
+  error "legalization of the ECO's resized cells failed: $message"
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -280,9 +352,16 @@ check_placement -verbose
 # A net is rerouted when its pins changed or one of its cells is new,
 # resized or moved.
 set moved 0
+set farthest 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed_cells $name] && ![dict exists $changed $name] && [lindex [dict get $routed_cells $name] 0] ne [$inst getLocation]} {
+  if {![dict exists $routed_cells $name]} {
+    continue
+  }
+  lassign [lindex [dict get $routed_cells $name] 0] x y
+  lassign [$inst getLocation] new_x new_y
+  set farthest [expr {max($farthest, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
+  if {![dict exists $changed $name] && ($new_x != $x || $new_y != $y)} {
     dict set changed $name $inst
     incr moved
   }
@@ -312,7 +391,9 @@ foreach name [dict keys $touched] {
   }
   lappend rerouted $net
 }
-puts "nets to reroute: [llength $rerouted], cells moved beside new or resized ones: $moved"
+set clock_nets [llength [lmap net $rerouted {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
+puts [format "nets to reroute: %d (%d clock), cells moved beside new or resized ones: %d, largest move %.1f um" \
+  [llength $rerouted] $clock_nets $moved $farthest]
 
 sram_type CORE
 global_route -end_incremental -allow_congestion
@@ -408,9 +489,10 @@ puts $report [join [concat $timing_before $timing_hold $timing_repaired] \n]
 puts $report [join [figures ""] \n]
 puts $report "router violations $violations"
 puts $report "cells added: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
-puts $report "cells resized $resized, removed $removed, moved $moved; shift hold cells [dict size $renamed], leftover hold cells $mended"
+puts $report "cells resized $resized (and $restored put back for want of room), removed $removed, moved $moved; shift hold cells [dict size $renamed], leftover hold cells $mended"
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
-puts $report "nets rerouted [llength $rerouted], antenna rounds $rounds"
+puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; antenna rounds %d" \
+  [llength $rerouted] $clock_nets $farthest $rounds]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt

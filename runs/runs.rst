@@ -50,10 +50,8 @@ cand-B, 924e12c             global      -0.735    -69.74     none       0*      
 run7, 7da02ef               placement   -0.20     none       none       none      none     878,679
 run7, 7da02ef               clock tree  -1.607    -358.39    -0.021     none      none     878,679
 run7, 7da02ef               global      -1.761    -371.06    0.011      9         not run  878,679
-==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`floorplan_columns`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
-Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
+==========================  ==========  ========  =========  =========  ========  =======  ===Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
 route stage's own extraction after two detailed-route iterations, whose
 DRC column counts the router's markers. The sign-off run on it counted
@@ -125,3 +123,8 @@ placement row is on the placement stage's last global route, its tree row
 the tree stage's report on a global route's parasitics after its hold
 repair (774 delay cells), and its global row the global-route stage's, with
 9 tracks of overflow in 9 cells.
+
+Run ``eco1`` is the ECO stage of c997a19 on a copy of run5's routed
+database, with one detailed-route iteration and no antenna round
+(:doc:`first_eco`). Its row is the stage's own extraction after the
+reroute; hold at fast read -0.233 ns there.
