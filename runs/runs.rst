@@ -50,8 +50,12 @@ cand-B, 924e12c             global      -0.735    -69.74     none       0*      
 run7, 7da02ef               placement   -0.20     none       none       none      none     878,679
 run7, 7da02ef               clock tree  -1.607    -358.39    -0.021     none      none     878,679
 run7, 7da02ef               global      -1.761    -371.06    0.011      9         not run  878,679
+eco1, c997a19 on run5       ECO         -13.196   -1,206.78  -0.159     not read  13,324   not read
+==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-==========================  ==========  ========  =========  =========  ========  =======  ===Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
+Records: :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+
+Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
 route stage's own extraction after two detailed-route iterations, whose
 DRC column counts the router's markers. The sign-off run on it counted
