@@ -89,7 +89,8 @@ model` also needs Debian's `rumur`.
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make synth floorplan place` | the flow stage by stage into `build/$(VARIANT)/` |
 | `make cts global-route route eco gds` | the stages after placement |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks (scan shift, four-state reset, layout figures); it routes past the route stage's start condition (`ROUTE_GATE=report`) so that a dirty design still reaches a whole sign-off run |
+| `make signoff` | both revisions, the base first, each from a clean checkout to GDS, then `signoff run` with its own configuration (`signoff/gaur_bte.toml`, `signoff/gaur_bte_final.toml`) and the project's own checks (scan shift, four-state reset, layout figures); it routes past the route stage's start condition (`ROUTE_GATE=report`) so that a dirty design still reaches a whole sign-off run; `make signoff-revision VARIANT=base` does one revision |
+| `make pin-trial` | the pin-access trial of one turned 2P_256x32 column on the tree's database: its route, a check that every pin is reached, and the kit's deck on a window along the pin edge |
 | `make views` | the hand-off views of the final database into `build/$(VARIANT)/views/`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF at the three corners and the SDC of each mode, each read back, with the figures for integration in `check.txt` |
 | `make own-checks-fail` | each of the project's own checks run on bad copies of its inputs, which it must fail |
 | `make synth VARIANT=final` | the final revision's synthesis, with the stride define from `design_final.json`, into `build/final/` |
@@ -99,7 +100,7 @@ The route stage starts detailed routing only from a global route without
 overflow (`ROUTE_MAX_OVERFLOW`, 0) and with setup at slow no worse than
 `ROUTE_MIN_SLACK` (-0.3 ns); `make route` stops there, `make signoff` goes on
 and writes the miss to `build/$(VARIANT)/route/gate.txt`. `DROUTE_ITERATIONS`
-(64) and `ANTENNA_ROUNDS` (3) bound the detailed router, `THREADS` (4) sets
+(64) and `ANTENNA_ROUNDS` (1) bound the detailed router, `THREADS` (4) sets
 the threads of every OpenROAD stage and is part of each stage's inputs, so
 that a run repeats exactly.
 
@@ -138,6 +139,6 @@ changed.
 | `models/` | Murphi models of the message protocol and the count-table pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the make fragments and the checks |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of the two revisions and the locked limits |
 | `doc/` | specification, interface, integration notes, models and review table |
 | `runs/` | the runs table, run records and layout pictures |
