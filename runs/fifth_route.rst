@@ -63,3 +63,46 @@ launching flop, and the worst path to -1.58 ns on the route's parasitics.
 The rest of the gap is wire: the compare registers sit in the request
 mapper's channel at the west, the coalescer's tags in the middle and the
 injection arbiter beside the router pins in the east.
+
+Run8: the adopted floorplan from a clean checkout
+-------------------------------------------------
+
+Run8 is ``make signoff-revision VARIANT=base`` from a clean checkout of
+df70bb3, 6 threads, restarted at ea9b38e after its tree stage so that the
+route and ECO stages would run with one antenna round and the ECO fixes
+(the earlier stages' inputs were the same at both commits). Its placement
+moves up to four capture flops of each macro output beside the pin (1,272
+flops), and its descriptors stand 20 um further east than run7's, each over
+a whole TopMetal1 strap pair.
+
+================================  ==========================================
+stage                             result
+================================  ==========================================
+placement                         setup -0.15 ns on the last global route,
+                                  +0.01 ns on placement parasitics
+tree                              811 clones; macro lead 0.669 ns slow,
+                                  0.356 ns fast; 1,084 delay cells; setup
+                                  -5.112 ns, hold -0.001 ns slow, -0.135 ns
+                                  fast; the stage took 95 minutes, most of
+                                  it in the global routes for its parasitics,
+                                  which took the trunk's rule off net by net
+global route after the tree       six rounds of taking the trunk's rule off
+                                  a net and ten more iterations in 25
+                                  minutes; stopped and run again with the
+                                  rule off from the start
+                                  (``GROUTE_TRUNK_RULE=0``): 2,228 tracks of
+                                  overflow in 2,014 cells, setup -9.695 ns
+                                  and hold -0.215 ns at slow
+================================  ==========================================
+
+Run8 was stopped there: from 2,228 tracks the detailed route would not have
+ended within the session. Its worst path is the send staging's header
+counter, whose gates lie between the staging channel (x 1,685 um) and the
+network interface's strip east of the staging (x 1,938 um), with 0.16 to
+0.26 pF on single ``nor2_1`` and ``nand3_1`` outputs (3.4 ns of slew). The
+overflow lies in a band from y 700 to 900 um across the west half, where
+the stacked columns meet and the node map and count tables end. Against
+run7 (9 tracks), run8 differs in the four-flop capture pull, the
+descriptors' place, its tree (1,084 against 774 delay cells) and its
+global route without the trunk rule; which of them caused the overflow was
+not separated.
