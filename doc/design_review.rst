@@ -372,7 +372,11 @@ placement.
        DRC, LVS and timing in its sign-off run, this review
      - Both candidates routed before the tree with no overflow
        (``runs/floorplan_columns.rst``); the widest crossing takes 38% of a
-       column's Metal5 tracks. The routed base: to be run.
+       column's Metal5 tracks. After the tree run7's global route kept 9
+       tracks and its detailed route reached no violation in 19 iterations,
+       where run5 stopped at 11,170; run8, from a clean checkout, kept 2,228
+       tracks after its tree and was stopped (``runs/fifth_route.rst``).
+       The routed base's sign-off: see R12. Open.
    * - R17
      - Turned, every signal pin lies on one vertical line, a 0.26 um Metal2
        square every 0.51 um or more, so a Metal2 wire cannot leave a pin in
@@ -385,7 +389,13 @@ placement.
        jogs and off-track vias, sized by a detailed-route trial.
      - detailed route and DRC of one turned column of two 2P_256x32 with its
        capture flops, delay cells and ties, before adoption
-     - To be filled from the trial (``runs/floorplan_columns.rst``).
+     - ``make pin-trial`` on the adopted floorplan's tree (7da02ef): the
+       reorder-buffer column with 583 cells on its nets routed to no
+       violation, every one of its 503 connected pins was reached by its
+       net's route, the kit's deck found no marker along the pin edge away
+       from the window's cut, and each macro had 13 VDD and 7 VSS
+       Metal4-Metal5 via arrays (``runs/floorplan_columns.rst``). Met for
+       that column; the other masters were only routed in the full runs.
    * - C1
      - The low descriptor, turned R90, had its 784 um pin edge 6.68 um from
        the send column, with no row between them for its capture flops,
@@ -393,7 +403,10 @@ placement.
      - serious
      - The descriptors are placed from the send column, 60 um west of it.
      - floorplan check in CI (pins face 40 um of open core)
-     - Fixed before the adopted run; the check passes.
+     - Fixed before run7; the check passes in CI on df70bb3, where the
+       descriptors also each hold a whole TopMetal1 strap pair (a pair over
+       the low descriptor's edge had left its VDD! open, which the supply
+       check in CI caught on 525751f).
    * - C2
      - The west node-map column stood 4.80 um from the core edge, under the
        5 um the plan requires, because positions were rounded to the
@@ -413,7 +426,10 @@ placement.
        rest.
      - placement log (flops moved), macro read-path slack and capacitance at
        the macro outputs in the sign-off run
-     - To be run.
+     - Run7 moved the 276 flops of single-load outputs, run8 the 1,272 of
+       outputs with up to four flops. Run8's global route after the tree
+       overflowed (2,228 tracks) and the four-flop pull is one of its
+       suspects (``runs/fifth_route.rst``). Open.
    * - C4
      - Three clock gates whose enables come from ports
        (``u_ej_in_gate``, ``u_output_gate``, ``u_read_gate``) are clocked
