@@ -49,11 +49,22 @@ TopMetal2 belongs to the chip and is left free.
 Power
 -----
 
-The supply pins are the block's north-south TopMetal1 straps, and the chip
-joins them from TopMetal2. The block keeps
-its static IR drop within 3% per rail measured from those pins. The drop in
-the chip's own grid adds to it, so the chip budgets its share of the total
-separately.
+The supply pins are the block's north-south TopMetal1 straps, 4 um wide in
+VDD and VSS pairs 8 um apart (edge to edge 4 um) on a 75.6 um pitch, across
+the whole core, and the chip joins them from TopMetal2. Inside the block
+Metal1 rails reach them through via stacks, Metal5 straps run east-west
+under them, and over each SRAM 2 um Metal5 straps lie on its Metal4 supply
+stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!`` all join VDD or VSS). The
+keep-out holds no grid.
+
+The block keeps its static IR drop within 3% per rail measured from its
+TopMetal1 pins fed everywhere, which is how sign-off feeds them. The drop
+in the chip's TopMetal2 grid adds to it, so the chip must keep its own
+share of the total separately. OpenROAD's analysis of the grid on the
+adopted floorplan (bb82fa8, typical corner, a scratch placement) gave 1.14%
+on VDD and 1.19% on VSS; sign-off's figure on the last routed base, run5's
+row floorplan, was 0.15%. The figure of the signed-off layout will replace
+both.
 
 Clocks
 ------
@@ -62,7 +73,13 @@ One clock, ``clk``, serves the engine and its AHB-Lite fabric side at 140 MHz
 (7.14 ns). Every port is synchronous to it except ``rst_n``, so the block has
 no clock-domain crossing at its boundary. In scan shift the same pin runs at
 25 MHz (40 ns). The block's Liberty view gives the clock insertion delay to
-its port registers.
+its port registers. The tree reaches every register from the clock pin on
+the north edge; the 26 SRAM clock pins are clocked about 0.6 ns ahead of
+the flops at the slow corner (0.67 ns in run8's tree, 0.36 ns at fast),
+which the macros' late input sampling needs. The measured insertion delay
+and the spread of the port registers will come from the signed-off layout's
+views (``make views``); the last measured ones, run5's, are not
+representative of the column floorplan.
 
 The block assumes these delays outside its ports in functional mode, and chip
 timing must meet them:
@@ -227,3 +244,51 @@ runs at 40 ns. With ``test_mode`` set the internal reset comes straight from
 ``rst_n``, so the tester holds ``rst_n`` high while it shifts. The clock gates
 open on ``scan_en``. The SRAM macros are not in the chains, and their BIST
 ports are tied off inside the block.
+
+Revisions
+---------
+
+Two revisions are delivered from one source, and their layouts share the
+floorplan, macro and pin scripts, outline, keep-out and pins:
+
+=========  ==================================================================
+revision   difference
+=========  ==================================================================
+base       no stride gather and scatter; the descriptor's stride fields are
+           reserved and ignored; a partial placement blockage keeps about
+           0.1 mm2 free beside the memory port; ``ID`` reads 0x47420001
+final      local-stride gather and scatter in the block engine's address
+           generators (``STRIDE_GATHER_SCATTER``, set by
+           ``design_final.json``); no blockage; ``ID`` reads 0x47420002
+=========  ==================================================================
+
+A final-revision engine sends the scatter stride code in bits [2:0] of a
+block write's header. A base-revision target ignores them and writes the
+block contiguously, so software must scatter only to final-revision nodes
+(the `Gaur-BTE interface`_ gives the details). The final revision's
+sign-off configuration compares its pins, pin order and outline with the
+base's final database.
+
+Hand-off views
+--------------
+
+``make views VARIANT=base`` (or ``final``) builds, from the revision's final
+database, into ``build/<revision>/views/``: the GDS, an abstract LEF (pins,
+obstructions on Metal1 to Metal5, the TopMetal1 supply pins, TopMetal2
+free), Liberty models at slow, typical and fast (functional mode), the
+logical and physical netlists, SPEF at the three corners and the SDC of
+each mode. ``check.txt`` beside them gives the models' insertion delays and
+port timing. The models take their earliest clock-to-output from the latest
+paths, so hold at the block's outputs is judged from the netlist and SPEF
+or with the margin that ``check.txt`` gives.
+
+Known limits
+------------
+
+- Neither revision is signed off yet: the column floorplan routes (run7
+  reached no router violation), but setup, hold on the routed database,
+  antennas and the sign-off checks on it are open. ``signoff/pending`` and
+  the README list every open item with its figure.
+- A scatter to a base-revision node is not detected.
+- The chip must meet the reset and round-trip requirements above; the
+  block cannot check them.
