@@ -80,6 +80,54 @@ def placed(source, image, macros):
     print(f"{image}: {len(groups[0])} macros, {len(groups[1])} logic cells, {len(groups[2])} buffers and diodes")
 
 
+# CLOCK TREE
+# Macros in grey, other cells in pale blue, the clock tree's buffers and gates
+# in red and the routed clock nets in dark red, from a routed DEF.
+def clock(source, image, macros):
+    sizes = {}
+    for lef in [f"{platform}/lef/sg13g2_stdcell.lef"] + [f"{kit}/sg13g2_sram/lef/{macro}.lef" for macro in macros]:
+        with open(lef) as stream:
+            for line in stream:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif words[:1] == ["SIZE"]:
+                    sizes[master] = (float(words[1]), float(words[3]))
+    with open(source) as stream:
+        text = stream.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x0, y0, x1, y1 = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
+    outline = db.DBox(int(x0) / scale, int(y0) / scale, int(x1) / scale, int(y1) / scale)
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    clock_cells = set()
+    wires = []
+    for statement in nets.split(";"):
+        if "+ USE CLOCK" not in statement:
+            continue
+        clock_cells.update(re.findall(r"\( (\S+) (?:CLK|GCLK|A|X) \)", statement))
+        for segment in re.split(r"\+ ROUTED|NEW", statement)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                x = points[-1][0] if x == "*" else int(x) / scale
+                y = points[-1][1] if y == "*" else int(y) / scale
+                points.append((x, y))
+            for (ax, ay), (bx, by) in zip(points, points[1:]):
+                wires.append(db.DBox(min(ax, bx) - 1.0, min(ay, by) - 1.0, max(ax, bx) + 1.0, max(ay, by) + 1.0))
+    groups = [[], [], [], wires]
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for name, master, x, y, orientation in re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components):
+        if master.startswith("sg13g2_fill") or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.DBox(int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height)
+        tree = master.startswith("sg13g2_slgcp") or (name in clock_cells and re.match(r"(clk|delaybuf)", name) is not None)
+        groups[0 if master in macros else 2 if tree else 1].append(box)
+    draw(groups, ["#a0a0a0", "#c8d8f0", "#e02020", "#901010"], outline, image)
+    print(f"{image}: {len(groups[0])} macros, {len(groups[2])} clock buffers and gates, {len(wires)} clock wire segments")
+
+
 # ROUTING
 # The signal layers Metal2 to Metal5 from the GDS, each in its own colour.
 def routed(source, image):
@@ -119,6 +167,8 @@ if mode == "placed":
     placed(source, image, macros)
 elif mode == "routed":
     routed(source, image)
+elif mode == "clock":
+    clock(source, image, macros)
 elif mode == "congestion":
     congestion(source, image, macros[0])
 else:
