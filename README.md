@@ -8,72 +8,71 @@ descriptor-driven 64-byte blocks between local memory and the network. It is
 one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 31,000 cells and 16 SRAM macros.
 
-![Placed base revision](runs/placed_base.png)
+![Base revision on the column floorplan, tree and clock wires](runs/clock_run7.png)
 
-The picture is the placed base revision (run `run2`, in the outline before
-freeze): SRAMs in grey, logic
-in blue, buffers in orange. The empty corner at the south-east is the
-keep-out of the chip's process and temperature monitor, and the lighter area
-above it is the reserve for the final revision's stride logic.
+The picture is the base revision on the column floorplan after its clock
+tree (run `run7`): SRAMs in grey, standard cells in pale blue, the tree's
+buffers and clock gates in red. Every SRAM is turned into a north-south
+column, in data-flow order from the processor bridge on the west edge to
+the router on the east edge. The empty corner at the south-east is the
+keep-out of the chip's process and temperature monitor, and the empty box
+above the south edge is the reserve for the final revision's stride logic.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| request interval, 256-load burst | 1.0 cycle | 1.0 | bench `test=workload` (`ci-0a4c7ef`) |
-| block interval, sustained full-block stores | 9.0 cycles | 9.0 | bench `test=workload` (`ci-0a4c7ef`) |
+| request interval, 256-load burst | 1.0 cycle | 1.0 | bench `test=workload` (CI on ea9b38e) |
+| block interval, sustained full-block stores | 9.0 cycles | 9.0 | bench `test=workload` (CI on ea9b38e) |
 | remote load to injection port | at most 5 cycles | 5 | bench `test=workload` (`ci-0a4c7ef`) |
-| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 at `OPEN_BLOCKS` 32, 10,206 flops | `run2`, RTL of f9580ce |
-| utilization, base | 49% | 48.9% by our definition, 68.9% as sign-off counts it at placement | trial `pA`, `run5` |
-| outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um (1.398:1), core 2,049.12 x 1,462.86 um, fixed at RTL freeze | `run5` |
-| setup at the slow corner, placed | WNS no worse than -0.36 ns | 0.000 ns, TNS 0.00 ns | `run6` |
-| setup and hold after the clock tree | met at slow and fast | setup -0.376 ns slow, +1.803 ns fast; hold +0.025 and +0.029 ns | `run6` |
-| global route | no overflow | 3,074 tracks after the stage's repairs (run6: 6,510) | `run5` |
-| detailed route | no violations | 11,170 after nine iterations | `run5` |
-| timing at sign-off, slow corner | setup and hold met | setup -4.27 ns, hold -1.00 ns, recovery -0.86 ns | sign-off run on `run5` |
-| DRC, LVS, antennas | clean | DRC 958 markers; LVS 28 shorts, no opens; 235 antenna nets | sign-off run on `run5` |
-| static IR drop | at most 3% per rail | 0.15% (1.79 mV) at typical | sign-off run on `run5` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, routing, antenna, drc, lvs, slack, clocks and electrical open, every miss in `signoff/pending` | sign-off runs on `run5` |
+| cells (planned 31,000, limit 62,000) | about 31,000 | base 30,971 (10,206 flops), final 31,776 (10,297 flops) | synthesis at ea8c71c |
+| utilization, base | 49% | 48.8% by our definition at placement, 68.8% as sign-off counts it | `run7` placement |
+| utilization, final | about 53%, at most 56% | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) | final placement at ea9b38e |
+| outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um (1.398:1), core 2,049.12 x 1,462.86 um, fixed at RTL freeze | every run since fe954e7 |
+| global route before the tree | no overflow | 0 tracks on both floorplan candidates | `cand-A`, `cand-B` |
+| setup at the slow corner, placed | within about 5% of the period | -0.20 ns on a global route's parasitics (run8: -0.15 ns) | `run7`, `run8` |
+| global route after the tree | no overflow | 9 tracks in 9 cells (run8: 2,228) | `run7`, `run8` |
+| detailed route | no violations | 0 after 19 iterations, before antenna repair (run5: 11,170) | `run7` |
+| setup and hold after the clock tree | met at slow and fast | setup -1.607 ns slow; hold -0.021 ns slow, -0.096 ns fast | `run7` |
+| pin access of turned SRAMs | every pin reached | 503 of 503 on the reorder-buffer column, no deck marker along its pin edge | `make pin-trial` on run7's tree |
+| timing at sign-off, slow corner | setup and hold met | not yet measured on the column floorplan (run5, rows: setup -4.27 ns, hold -1.00 ns) | sign-off run on `run5` |
+| DRC, LVS, antennas | clean | not yet measured on the column floorplan (run5: DRC 958, LVS 28 shorts, 235 antenna nets) | sign-off run on `run5` |
+| static IR drop | at most 3% per rail | 1.14% VDD, 1.19% VSS on the column floorplan's grid by OpenROAD (sign-off on run5: 0.15%) | grid at bb82fa8 |
+| sign-off | SIGNOFF PASS | not signed off; last whole run SIGNOFF OPEN on `run5` | sign-off runs on `run5` |
 
-Every figure comes from the runs recorded in [runs/](runs/runs.rst). Run
-`ci-0a4c7ef` is `make ci` on commit 0a4c7ef in a clean worktree (6 min 1 s), where every check passed,
-as it did on commits 161dadd (6 min 34 s), c7193ec and 8b65fb8 (14 min 18 s
-beside a sign-off run; 48.9% by our definition). Runs `run5` and `run6`
-are `make signoff` from clean checkouts of 4e9af7d and c7193ec
-([runs/fourth_route.rst](runs/fourth_route.rst)); run6 was stopped before
-detailed routing.
+Every figure comes from the runs recorded in [runs/](runs/runs.rst). The
+CI runs are `make ci` from clean worktrees with an empty HOME: every check
+passed on df70bb3 (22 min 37 s) and ea9b38e beside the layout runs. Runs
+`run7` and `run8` are the column floorplan's routes
+([runs/fifth_route.rst](runs/fifth_route.rst)), the candidates those of
+[runs/floorplan_columns.rst](runs/floorplan_columns.rst).
 
 ## Status
 
-The RTL is frozen at f9580ce. From here an RTL change needs a reason from a
-report, a review or a failing test, written in its commit. At freeze the
-scan-inserted netlist has 881,757 um2 of standard cells at placement, so 49%
-by our definition at 1.4:1 with the keep-out is a core of 2,049.12 x
-1,462.86 um (387 rows) in a die of 2,055.84 x 1,470.42 um, which the flow
-draws from fe954e7 on.
+The RTL of the base revision is frozen at f9580ce; the final revision adds
+the stride logic under a define, and `make equiv-base` proves that the
+base's netlist is unchanged. The outline is part of the locked limits.
 
-Closed: the specification, models, RTL, bench, constraints and the flow
-through placement, with the placed timing target met, and `make signoff`
-from a clean checkout through detailed routing, GDS, a whole sign-off run
-and the project's own checks (run5,
-[runs/fourth_route.rst](runs/fourth_route.rst)). Its misses are listed in
-`signoff/pending`.
+Closed: the specification, models, RTL of both revisions, bench (the final
+revision's stride cases included), constraints, the flow through
+placement with its checks in CI, the column floorplan (adopted over a
+second candidate, reviewed, its pin access shown by a trial), and a
+detailed route of the base without violations.
 
-Open: the base revision is not yet routed clean or timed. The global
-router runs nets straight through the macro rows where the legal way is a
-detour of 200 to 400 um to a corridor; run5 kept 3,074 tracks of such
-overflow, and its detailed route stopped after nine iterations at 11,170
-markers, most of them shorts inside macro outlines. The route made again
-after the global-route stage's repairs gives repaired nets and clock wires
-new detours, so setup and hold lost there are not recovered. The ECO stage
-repairs hold on the routed database: on a copy of run5's (run `eco1`) it met
-hold at both corners on the extracted parasitics before its reroute, but the
-reroute left hold at -0.16 ns (slow) and -0.23 ns (fast) and setup at
--13.20 ns, since touched long nets took the same detours round the macros
-([runs/first_eco.rst](runs/first_eco.rst)). The placement must keep the
-channels to the logic that belongs there, or the flow must route the
-crossing nets first; both are the next step. Run5 passed
-`DROUTE_ITERATIONS=8 ANTENNA_ROUNDS=0` to bound its run time.
+Open: neither revision is signed off. The base's last whole sign-off run is
+still run5's, on the row floorplan. On the column floorplan setup misses by
+about 1.6 ns after the tree: the coalescer's hit-or-allocate decision runs
+from the request mapper's compare registers in the west through the 32-tag
+compare to the injection arbiter in the east in one cycle. Run8, from a
+clean checkout, overflowed its global route after the tree (2,228 tracks)
+where run7 had 9, and was stopped. Hold on the routed database (the ECO
+stage), antennas, DRC, LVS, the clock checks and the final revision's
+layout have not been judged on the column floorplan. `signoff/pending` lists
+every miss with its figure.
+
+Release 1.0 has not been made: it needs `make signoff` from a clean checkout
+to sign off both revisions, or the three attempts that the statement of
+work asks before a miss stands.
 
 ## Using the repository
 
