@@ -8,7 +8,7 @@ descriptor-driven 64-byte blocks between local memory and the network. It is
 one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 31,000 cells and 16 SRAM macros.
 
-![Base revision on the column floorplan, tree and clock wires](runs/clock_run7.png)
+![Base revision on the column floorplan after its clock tree](runs/clock_run7.png)
 
 The picture is the base revision on the column floorplan after its clock
 tree (run `run7`): SRAMs in grey, standard cells in pale blue, the tree's
