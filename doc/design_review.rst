@@ -262,7 +262,11 @@ First review
        nets cross a macro row instead of taking a corridor 200 to 400 um
        away; nine detailed-route iterations left 11,170 markers, 9,494 of
        them shorts inside macro outlines (``runs/fourth_route.rst``,
-       ``runs/run5_congestion.png``). Open.
+       ``runs/run5_congestion.png``). The column floorplan answers it:
+       both candidates routed before the tree with no overflow, and run7
+       kept 9 tracks after the tree (``runs/floorplan_columns.rst``,
+       ``runs/fifth_route.rst``); run8's 2,228 tracks after its tree are
+       open.
 
 Second review
 -------------
