@@ -98,13 +98,22 @@ def clock(source, image, macros):
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     x0, y0, x1, y1 = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
     outline = db.DBox(int(x0) / scale, int(y0) / scale, int(x1) / scale, int(y1) / scale)
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    placed = re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components)
+    masters = {name: master for name, master, x, y, orientation in placed}
+
+    # The tree's upper nets: clock nets that drive no flop and no macro,
+    # drawn as thin lines; the leaf nets would hide everything else.
     nets = text[text.index("\nNETS"):text.index("END NETS")]
-    clock_cells = set()
+    tree_cells = set()
     wires = []
     for statement in nets.split(";"):
         if "+ USE CLOCK" not in statement:
             continue
-        clock_cells.update(re.findall(r"\( (\S+) (?:CLK|GCLK|A|X) \)", statement))
+        pins = re.findall(r"\( (\S+) (\S+) \)", statement)
+        tree_cells.update(name for name, pin in pins if pin in ("A", "X") or masters.get(name, "").startswith("sg13g2_slgcp"))
+        if any(masters.get(name, "").startswith("sg13g2_sdf") or masters.get(name, "") in macros for name, pin in pins):
+            continue
         for segment in re.split(r"\+ ROUTED|NEW", statement)[1:]:
             points = []
             for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
@@ -112,20 +121,18 @@ def clock(source, image, macros):
                 y = points[-1][1] if y == "*" else int(y) / scale
                 points.append((x, y))
             for (ax, ay), (bx, by) in zip(points, points[1:]):
-                wires.append(db.DBox(min(ax, bx) - 1.0, min(ay, by) - 1.0, max(ax, bx) + 1.0, max(ay, by) + 1.0))
+                wires.append(db.DBox(min(ax, bx) - 0.8, min(ay, by) - 0.8, max(ax, bx) + 0.8, max(ay, by) + 0.8))
     groups = [[], [], [], wires]
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for name, master, x, y, orientation in re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components):
+    for name, master, x, y, orientation in placed:
         if master.startswith("sg13g2_fill") or master not in sizes:
             continue
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.DBox(int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height)
-        tree = master.startswith("sg13g2_slgcp") or (name in clock_cells and re.match(r"(clk|delaybuf)", name) is not None)
-        groups[0 if master in macros else 2 if tree else 1].append(box)
-    draw(groups, ["#a0a0a0", "#c8d8f0", "#e02020", "#901010"], outline, image)
-    print(f"{image}: {len(groups[0])} macros, {len(groups[2])} clock buffers and gates, {len(wires)} clock wire segments")
+        groups[0 if master in macros else 2 if name in tree_cells else 1].append(box)
+    draw(groups, ["#a0a0a0", "#c8d8f0", "#e02020", "#600000"], outline, image)
+    print(f"{image}: {len(groups[0])} macros, {len(groups[2])} tree buffers and gates, {len(wires)} segments of the tree's upper nets")
 
 
 # ROUTING

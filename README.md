@@ -8,11 +8,12 @@ descriptor-driven 64-byte blocks between local memory and the network. It is
 one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 31,000 cells and 16 SRAM macros.
 
-![Base revision on the column floorplan after its clock tree](runs/clock_run7.png)
+![Routed base revision on the column floorplan with its clock tree](runs/clock_run7.png)
 
-The picture is the base revision on the column floorplan after its clock
-tree (run `run7`): SRAMs in grey, standard cells in pale blue, the tree's
-buffers and clock gates in red. Every SRAM is turned into a north-south
+The picture is the routed base revision on the column floorplan (run
+`run7`): SRAMs in grey, standard cells in pale blue, the tree's buffers and
+clock gates in red, and the routed nets of the tree above its leaves in dark
+red, which cross the columns on Metal5. Every SRAM is turned into a north-south
 column, in data-flow order from the processor bridge on the west edge to
 the router on the east edge. The empty corner at the south-east is the
 keep-out of the chip's process and temperature monitor, and the empty box
