@@ -42,6 +42,22 @@ pin strip as well left the count unchanged (trial grS), so the cause lies
 in the global router's layer assignment and was not pursued further; the
 detailed router removed them by its 19th iteration.
 
+Run7's route was then made again from its global route in the same
+worktree, with the route script of ea9b38e's stage (one antenna round) at 12
+threads, since the machine was free: the same 19 iterations to no violation
+(the counts repeat exactly), then one antenna round, in 54 minutes.
+
+================================  ==========================================
+after the route                   result
+================================  ==========================================
+router violations                 0 after the antenna round's reroute (20,316,
+                                  3,658, 3,160 ... 1, 0)
+antenna nets                      350 before the round, 34 after it
+extracted timing, slow            setup -2.871 ns (TNS -695.13 ns), hold
+                                  -0.201 ns
+extracted timing, fast            setup +1.878 ns, hold -0.136 ns
+================================  ==========================================
+
 Each round of antenna repair costs a whole detailed route (20,316
 violations in the first pass after the diodes), so three rounds would have
 taken as long as the route. Run7 was stopped in its first round to free the
