@@ -122,3 +122,48 @@ run7 (9 tracks), run8 differs in the four-flop capture pull, the
 descriptors' place, its tree (1,084 against 774 delay cells) and its
 global route without the trunk rule; which of them caused the overflow was
 not separated.
+
+Sign-off on run7's route
+------------------------
+
+A whole ``signoff run`` on run7's routed database and its GDS, before any
+ECO (a scratch configuration, equal to ``signoff/gaur_bte.toml`` but for
+``[files]`` naming ``route/final.odb`` and the GDS streamed from its DEF),
+in the kept worktree. It is not a sign-off of record: run7 is not a clean
+checkout, its descriptors still had the strap-pair fault that df70bb3
+fixed, and hold is not yet repaired.
+
+==========  ===============  ===============================================
+check       result           figure
+==========  ===============  ===============================================
+routing     pass             6 of 6 (run5: 12,494 router markers)
+lvs         fail             no short; 1 open, the low descriptor's VDD!
+                             and VDDARRAY!, cut off from the grid (fixed in
+                             df70bb3) (run5: 28 shorts)
+grid,       fail             the same open
+macros
+clocks      fail             clock-pin slew 226 ps at typical on 9 of 10,206
+                             pins (run5: 1,378 ps on 280); port skew passes
+                             in both modes at every corner (run5: 0.89 ns
+                             func, 2.00 ns shift)
+slack       fail             setup -2.775 ns at slow on 588 endpoints;
+                             hold -0.156 ns slow, -0.108 ns fast on 7 and 18
+                             endpoints; recovery -0.013 ns from ``rst_n``
+                             to the synchronizer
+electrical  fail             519 slew pins at slow, worst the clock-gate
+                             clones' ``SCE`` at 6.77 ns: ``scan_en`` now
+                             reaches 952 gates and the tree stage's repair
+                             sees it held at 0; 24 capacitance pins, worst a
+                             reorder-buffer output at 155 fF
+antenna     fail             34 nets after one round (350 before)
+passes      pass             lock, design, size, placement, structure,
+                             crossings, equiv, parasitics, corners,
+                             constrained, exceptions, sdc, bench, coverage,
+                             gatesim, rtl, power, mutants
+==========  ===============  ===============================================
+
+The column floorplan has removed the routing, LVS-short and clock-skew
+misses of the row floorplan. What is left follows from the timing of the
+coalescer's one-cycle decision across the die, from ``scan_en`` left
+unbuffered after the clock-gate clones, from hold not yet repaired on the
+routed database, and from one antenna round.
