@@ -470,7 +470,15 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
+# The test controls are free for the electrical repair, as at placement:
+# the clock-gate clones put scan_en on 952 gates, which the repair left
+# unbuffered while func.sdc held it at 0 (6.8 ns of slew at sign-off on
+# run7's route).
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::slew_margin
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # Setup repair for 15 minutes at most, in rounds. Over all endpoints one call
 # took 18 to 59 minutes, and still ran after 12 minutes on 743 endpoints, on
