@@ -137,11 +137,15 @@ fixed, and hold is not yet repaired.
 check       result           figure
 ==========  ===============  ===============================================
 routing     pass             6 of 6 (run5: 12,494 router markers)
+drc         pass             3 of 3, the kit's deck on the GDS, density not
+                             checked (run5: 958 markers)
 lvs         fail             no short; 1 open, the low descriptor's VDD!
                              and VDDARRAY!, cut off from the grid (fixed in
                              df70bb3) (run5: 28 shorts)
 grid,       fail             the same open
 macros
+ir          fail             VDD not in one piece (the same open); VSS
+                             0.115% (1.38 mV) against 3%
 clocks      fail             clock-pin slew 226 ps at typical on 9 of 10,206
                              pins (run5: 1,378 ps on 280); port skew passes
                              in both modes at every corner (run5: 0.89 ns
@@ -156,13 +160,21 @@ electrical  fail             519 slew pins at slow, worst the clock-gate
                              sees it held at 0; 24 capacitance pins, worst a
                              reorder-buffer output at 155 fF
 antenna     fail             34 nets after one round (350 before)
+record      fail             its figures against run5's row (not recorded,
+                             since run7 is no run of record)
 passes      pass             lock, design, size, placement, structure,
                              crossings, equiv, parasitics, corners,
                              constrained, exceptions, sdc, bench, coverage,
                              gatesim, rtl, power, mutants
 ==========  ===============  ===============================================
 
-The column floorplan has removed the routing, LVS-short and clock-skew
+The run ended SIGNOFF FAIL with 21 checks passed (run5: 22, with routing,
+DRC, LVS and clocks failing). Power was 63.90 mW, 38.02 of it in the clock
+tree, whose 4,200 buffers (3,160 of them ``buf_16``, the roots of the
+clock-gate clones' subtrees) cost more than the clones gained; the clock
+latency was 2.51 ns at slow and the port registers' skew 0.464 ns.
+
+The column floorplan has removed the routing, DRC, LVS-short and clock-skew
 misses of the row floorplan. What is left follows from the timing of the
 coalescer's one-cycle decision across the die, from ``scan_en`` left
 unbuffered after the clock-gate clones, from hold not yet repaired on the
