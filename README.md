@@ -36,10 +36,11 @@ above the south edge is the reserve for the final revision's stride logic.
 | detailed route | no violations | 0 after 19 iterations, before antenna repair (run5: 11,170) | `run7` |
 | setup and hold after the clock tree | met at slow and fast | setup -1.607 ns slow; hold -0.021 ns slow, -0.096 ns fast | `run7` |
 | pin access of turned SRAMs | every pin reached | 503 of 503 on the reorder-buffer column, no deck marker along its pin edge | `make pin-trial` on run7's tree |
-| timing at sign-off, slow corner | setup and hold met | not yet measured on the column floorplan (run5, rows: setup -4.27 ns, hold -1.00 ns) | sign-off run on `run5` |
-| DRC, LVS, antennas | clean | not yet measured on the column floorplan (run5: DRC 958, LVS 28 shorts, 235 antenna nets) | sign-off run on `run5` |
-| static IR drop | at most 3% per rail | 1.14% VDD, 1.19% VSS on the column floorplan's grid by OpenROAD (sign-off on run5: 0.15%) | grid at bb82fa8 |
-| sign-off | SIGNOFF PASS | not signed off; last whole run SIGNOFF OPEN on `run5` | sign-off runs on `run5` |
+| timing at sign-off, slow corner | setup and hold met | setup -2.775 ns, hold -0.156 ns slow and -0.108 ns fast before the ECO stage (run5: -4.27 and -1.00 ns) | sign-off on `run7`'s route |
+| DRC, LVS, antennas | clean | DRC clean; LVS no short, 1 open (a descriptor's VDD, fixed in df70bb3); 34 antenna nets (run5: 958 DRC, 28 shorts, 235 nets) | sign-off on `run7`'s route |
+| static IR drop | at most 3% per rail | VSS 0.115%; VDD not computed while split by that open (run5: 0.15%) | sign-off on `run7`'s route |
+| clocks | 150 ps slew at typical; port registers within 0.5 ns | 226 ps on 9 of 10,206 pins; port skew 0.464 ns, passes (run5: 1,378 ps, 0.89 ns) | sign-off on `run7`'s route |
+| sign-off | SIGNOFF PASS | not signed off; on `run7`'s route SIGNOFF FAIL with 21 checks passed (a scratch configuration and a kept worktree), the last run of record SIGNOFF OPEN on `run5` | sign-off runs |
 
 Every figure comes from the runs recorded in [runs/](runs/runs.rst). The
 CI runs are `make ci` from clean worktrees with an empty HOME: every check
@@ -60,15 +61,16 @@ placement with its checks in CI, the column floorplan (adopted over a
 second candidate, reviewed, its pin access shown by a trial), and a
 detailed route of the base without violations.
 
-Open: neither revision is signed off. The base's last whole sign-off run is
-still run5's, on the row floorplan. On the column floorplan setup misses by
-about 1.6 ns after the tree: the coalescer's hit-or-allocate decision runs
+Open: neither revision is signed off. A whole sign-off run on run7's route
+(before the ECO stage, in a kept worktree) passed routing, DRC and port skew
+and found no LVS short; its misses are listed in `signoff/pending`. Setup
+misses by 2.8 ns there: the coalescer's hit-or-allocate decision runs
 from the request mapper's compare registers in the west through the 32-tag
 compare to the injection arbiter in the east in one cycle. Run8, from a
 clean checkout, overflowed its global route after the tree (2,228 tracks)
 where run7 had 9, and was stopped. Hold on the routed database (the ECO
-stage), antennas, DRC, LVS, the clock checks and the final revision's
-layout have not been judged on the column floorplan. `signoff/pending` lists
+stage) and the final revision's layout have not been judged on the column
+floorplan. `signoff/pending` lists
 every miss with its figure.
 
 Release 1.0 has not been made: it needs `make signoff` from a clean checkout
