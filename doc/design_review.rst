@@ -135,7 +135,13 @@ First review
        inputs, 354 of them in the channels, and on the routed database the
        worst hold at a macro input is -0.19 ns at slow and -0.14 ns at fast
        (the reorder buffer's ``A_ADDR[3]``), with the macros 0.369 ns and
-       0.205 ns ahead of the flops after routing. Not met.
+       0.205 ns ahead of the flops after routing. Not met. On the column
+       floorplan run7's tree led by 0.560 ns at slow and 0.261 ns at fast
+       with 774 delay cells, and the sign-off run on its route (before the
+       ECO stage) found the worst hold at a macro input at -0.156 ns slow
+       and -0.108 ns fast (``u_data_high`` A_DIN[19]), 7 and 18 endpoints in
+       all (``runs/fifth_route.rst``). Not met; the ECO stage's hold repair
+       has not run on the column floorplan.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -203,7 +209,12 @@ First review
        router's shorts, with no fault at any macro's edge, and DRC gave 958
        markers: metal spacing rules from the unfinished route and 264 NW.b1
        above the node map's upper macros, from rows that stopped 2 um short
-       of them (now 3 um). TV1.a is gone. Not met.
+       of them (now 3 um). TV1.a is gone. Not met. On the column
+       floorplan the sign-off run on run7's route found no DRC marker
+       and no LVS short, with every macro turned; its one LVS open is the
+       low descriptor's supply, cut off where a TopMetal1 strap pair ended
+       over its edge, which the floorplan avoids from df70bb3 on (not yet
+       routed). Open until a routed run of that commit.
    * - R13
      - The memory-port region held the port, arbiter and base address
        generators. The final revision's 8% of logic (about 0.057 mm2) took it
