@@ -45,10 +45,8 @@ def draw(boxes, colors, outline, image):
     os.remove(path)
 
 
-# PLACEMENT
-# Macros in grey, logic in blue, buffers and diodes in orange, from the DEF's
-# components and the sizes in the LEFs.
-def placed(source, image, macros):
+# Cell sizes from the standard-cell and SRAM LEFs.
+def cell_sizes(macros):
     sizes = {}
     for lef in [f"{platform}/lef/sg13g2_stdcell.lef"] + [f"{kit}/sg13g2_sram/lef/{macro}.lef" for macro in macros]:
         with open(lef) as stream:
@@ -58,6 +56,14 @@ def placed(source, image, macros):
                     master = words[1]
                 elif words[:1] == ["SIZE"]:
                     sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+# PLACEMENT
+# Macros in grey, logic in blue, buffers and diodes in orange, from the DEF's
+# components and the sizes in the LEFs.
+def placed(source, image, macros):
+    sizes = cell_sizes(macros)
     groups = [[], [], []]
     outline = db.DBox()
     with open(source) as stream:
@@ -84,15 +90,7 @@ def placed(source, image, macros):
 # Macros in grey, other cells in pale blue, the clock tree's buffers and gates
 # in red and the routed clock nets in dark red, from a routed DEF.
 def clock(source, image, macros):
-    sizes = {}
-    for lef in [f"{platform}/lef/sg13g2_stdcell.lef"] + [f"{kit}/sg13g2_sram/lef/{macro}.lef" for macro in macros]:
-        with open(lef) as stream:
-            for line in stream:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    master = words[1]
-                elif words[:1] == ["SIZE"]:
-                    sizes[master] = (float(words[1]), float(words[3]))
+    sizes = cell_sizes(macros)
     with open(source) as stream:
         text = stream.read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
