@@ -179,3 +179,28 @@ misses of the row floorplan. What is left follows from the timing of the
 coalescer's one-cycle decision across the die, from ``scan_en`` left
 unbuffered after the clock-gate clones, from hold not yet repaired on the
 routed database, and from one antenna round.
+
+The final revision at placement
+-------------------------------
+
+``make place VARIANT=final`` at ea9b38e, 4 threads, in the same floorplan,
+pins and outline as the base, without the stride reserve:
+
+==================================  ========================================
+figure                              result
+==================================  ========================================
+cell area at placement              891,790 um2 against the base's 878,679
+utilization, our definition         49.6% (at most 56%); 69.3% as sign-off
+                                    counts it
+memory-port region density          50.8% (base 37.0% with the reserve)
+setup at slow                       -0.35 ns on the last global route,
+                                    -0.07 ns on placement parasitics
+stride paths                        block engine's end index +0.278 ns,
+                                    target service's stepped word address
+                                    +0.335 ns, on placement parasitics
+==================================  ========================================
+
+The stride logic came to 1.6% of the cell area, not the 8% that the plan
+allowed, so the final revision stays near the base's utilization. Its tree
+was started and stopped to free the machine for the base's route; the final
+revision has not been routed.
