@@ -204,3 +204,30 @@ The stride logic came to 1.6% of the cell area, not the 8% that the plan
 allowed, so the final revision stays near the base's utilization. Its tree
 was started and stopped to free the machine for the base's route; the final
 revision has not been routed.
+
+ECO on run7's route
+-------------------
+
+The ECO stage of a025241's scripts was run on run7's routed database in the
+kept worktree (8 threads). Its repairs on the extracted parasitics met hold
+at both corners and took setup from -2.871 to -1.927 ns at slow (the
+touched nets estimated from placement); its incremental route then stopped:
+
+::
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+   [ERROR DRT-0352] Input route guides are congested.
+
+==========================  =========================  =========================
+figure                      before                     after the ECO's repairs
+==========================  =========================  =========================
+setup, slow                 -2.871 ns, TNS -695.13     -1.927 ns, TNS -410.42
+hold, slow                  -0.201 ns                  +0.052 ns
+hold, fast                  -0.136 ns                  +0.030 ns
+delay cells                 none                       174 (shift) + 7
+==========================  =========================  =========================
+
+The incremental global route around the ECO's new cells left congested
+guides, which the detailed router refused, so the ECO stage does not yet
+complete on the column floorplan. Not investigated further in this pass.
