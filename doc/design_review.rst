@@ -356,9 +356,9 @@ Floorplan revision
 The row floorplan failed at routing (R15), and the floorplan was redesigned
 as columns. R16 comes from the routed runs and R17 from the review of the
 new floorplan section; C1 to C6 come from a review of the adopted column
-floorplan by a reviewer who had no part in it, given the statement of work
-and the specification's new floorplan section, on that floorplan's first
-placement.
+floorplan that had no part in its design and worked only from the statement
+of work and the specification's new floorplan section, on that floorplan's
+first placement.
 
 .. list-table::
    :header-rows: 1
