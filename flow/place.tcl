@@ -20,12 +20,14 @@ if {$::env(TIMING_DRIVEN)} {
 global_placement {*}$options
 
 # CAPTURE FLOPS
-# Every macro output goes straight into a flop, or into the flops of a short
-# queue (up to 4), which the read path needs at the macro's pins: the
-# clock-to-output leaves about 1 ns. The placer put them a median 330 to
-# 830 um away on the column floorplan, so they are moved beside their pin,
-# side by side outwards from the strip that the rows leave along the pin
-# edge, and legalized with the rest.
+# Every macro output goes straight into a flop, which the read path needs at
+# the macro's pins: the clock-to-output leaves about 1 ns. The placer put
+# them a median 330 to 830 um away on the column floorplan, so each flop that
+# is its output's only load is moved beside its pin, outside the strip that
+# the rows leave along the pin edge, and legalized with the rest. Outputs
+# with two to four capture flops stay where the placer put them: run8, which
+# moved those too (1,272 flops against run7's 276), overflowed by 2,228
+# tracks after its tree where run7 had 9 (runs/fifth_route.rst).
 set dbu [$block getDbUnitsPerMicron]
 set pulled 0
 foreach macro [$block getInsts] {
@@ -39,23 +41,21 @@ foreach macro [$block getInsts] {
       continue
     }
     set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    if {![llength $loads] || [llength $loads] > 4 || [lsearch -not -exact [lmap load $loads {[$load getMTerm] getName}] D] >= 0} {
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
       continue
     }
+    set flop [[lindex $loads 0] getInst]
     set pin [$iterm getBBox]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set step [expr {[$pin xMax] >= [$outline xMax] ? 1 : ([$pin xMin] <= [$outline xMin] ? -1 : 0)}]
-    if {!$step} {
+    if {[$pin xMax] >= [$outline xMax]} {
+      set x [expr {[$outline xMax] + round(4.0 * $dbu)}]
+    } elseif {[$pin xMin] <= [$outline xMin]} {
+      set x [expr {[$outline xMin] - round(4.0 * $dbu) - [[$flop getMaster] getWidth]}]
+    } else {
       continue
     }
-    set x [expr {$step > 0 ? [$outline xMax] + round(4.0 * $dbu) : [$outline xMin] - round(4.0 * $dbu)}]
-    foreach load $loads {
-      set flop [$load getInst]
-      set width [[$flop getMaster] getWidth]
-      $flop setLocation [expr {$step > 0 ? $x : $x - $width}] $y
-      set x [expr {$x + $step * $width}]
-      incr pulled
-    }
+    $flop setLocation $x $y
+    incr pulled
   }
 }
 puts "capture flops moved beside their macro pins: $pulled"
@@ -75,6 +75,14 @@ unset_case_analysis [get_ports test_mode]
 # Every port but the clock meets a buffer of its own, so that the top sees
 # one known load and one known driver (run3: 101 ports met logic directly).
 buffer_ports -inputs -outputs
+# The reset's port buffer drives both synchronizer stages and the test
+# bypass; at the tool's smallest size its slew cost the recovery check
+# 13 ps at sign-off on run7's route.
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    replace_cell [[$iterm getInst] getName] sg13g2_buf_4
+  }
+}
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/slew.tcl
 repair_design -slew_margin $::slew_margin

@@ -102,9 +102,10 @@ The route stage starts detailed routing only from a global route without
 overflow (`ROUTE_MAX_OVERFLOW`, 0) and with setup at slow no worse than
 `ROUTE_MIN_SLACK` (-0.3 ns); `make route` stops there, `make signoff` goes on
 and writes the miss to `build/$(VARIANT)/route/gate.txt`. `DROUTE_ITERATIONS`
-(64) and `ANTENNA_ROUNDS` (1) bound the detailed router, `THREADS` (4) sets
+(64) and `ANTENNA_ROUNDS` (1) bound the detailed router, `THREADS` (7) sets
 the threads of every OpenROAD stage and is part of each stage's inputs, so
-that a run repeats exactly.
+that a run repeats exactly; two revisions at 7 threads each fill a
+15-core machine side by side.
 
 The ECO stage (`make eco`) works on the routed database and writes
 `build/$(VARIANT)/eco/`, which the GDS, the sign-off run and the project's
