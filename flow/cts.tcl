@@ -71,8 +71,34 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # gate for each group of up to 8 neighbouring sinks, so that it drives its
 # flops directly. Every clone takes the same clock, enable and test enable;
 # the enable nets are buffered by the repair after the tree.
+# A group whose sinks spread over more than 200 um (half the perimeter of
+# their box) is halved across its longer side until none does. Without
+# that, groups of a slot's flops stood 430 um tall, and their leaf nets
+# broke the clock-pin slew at sign-off on run7's route (226 ps at typical
+# on 9 pins). On run8's placement the cap takes the clones from 811 to
+# about 1,400 (1,264 at 250 um, 2,272 at 100 um).
+set clone_span [expr {round(200.0 * $dbu)}]
+proc sink_groups {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= 8 && $dx + $dy <= $::clone_span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+proc group_centre {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+               [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
+}
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set cloned 0
+set gates 0
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master} {
     continue
@@ -85,49 +111,50 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {[llength $sinks] <= 8} {
+  if {![llength $sinks]} {
     continue
   }
+  # Strips of the sinks sorted by x, each cut into groups of 8 by y, and
+  # then any group that spreads too far halved.
   set sinks [lsort -integer -index 1 $sinks]
-  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
-  set columns [expr {int(ceil(sqrt($groups)))}]
+  set columns [expr {int(ceil(sqrt(ceil([llength $sinks] / 8.0))))}]
   set per_column [expr {int(ceil([llength $sinks] / double($columns)))}]
-  set index 0
+  set groups {}
   for {set first 0} {$first < [llength $sinks]} {incr first $per_column} {
     set strip [lsort -integer -index 2 [lrange $sinks $first [expr {$first + $per_column - 1}]]]
     for {set start 0} {$start < [llength $strip]} {incr start 8} {
-      set group [lrange $strip $start [expr {$start + 7}]]
-      if {$index == 0} {
-        set net $output
-      } else {
-        set name "[$gate getName]_clone_$index"
-        set clone [odb::dbInst_create $block $gate_master $name]
-        foreach pin {CLK GATE SCE} {
-          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block ${name}_gclk]
-        $net setSigType CLOCK
-        [$clone findITerm GCLK] connect $net
-        foreach sink $group {
-          [lindex $sink 0] disconnect
-          [lindex $sink 0] connect $net
-        }
-        set x [expr {round(([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]] + [tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 1}]]) / 2.0)}]
-        set y [expr {round(([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 2}]] + [tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 2}]]) / 2.0)}]
-        $clone setLocation $x $y
-        $clone setPlacementStatus PLACED
-        incr cloned
-      }
-      incr index
+      lappend groups {*}[sink_groups [lrange $strip $start [expr {$start + 7}]]]
     }
   }
+  if {[llength $groups] == 1} {
+    continue
+  }
+  incr gates
   # The original gate keeps the first group and moves to it.
-  set group [lrange [lsort -integer -index 2 [lrange $sinks 0 [expr {$per_column - 1}]]] 0 7]
-  $gate setLocation [expr {round([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]])}] [expr {round([tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 2}]])}]
+  $gate setLocation {*}[group_centre [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$gate getName]_clone_$index"
+    set clone [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    $clone setLocation {*}[group_centre $group]
+    $clone setPlacementStatus PLACED
+    incr cloned
+  }
 }
 global_connect
 detailed_placement
-puts "clock gates cloned: $cloned clones"
+puts "clock gates cloned: $cloned clones of $gates gates"
 
 # MACRO CLOCK PINS
 # The macros get a branch of their own, tapped early. Their clock pins leave

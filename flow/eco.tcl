@@ -153,7 +153,15 @@ set timing_hold [figures "hold repair "]
 
 # Setup and electrical repair may speed up short paths, so hold is repaired
 # again after them.
+# The test controls are free for the electrical repair, as at placement and
+# after the tree, so that nets which func.sdc holds constant, such as
+# scan_en to the clock-gate clones, are buffered too (sign-off on run7's
+# route: 67 capacitance and 74 fanout misses in the shift mode only).
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::slew_margin
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 repair_setup_rounds $::env(ECO_SETUP_SECONDS) 0.0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -416,9 +424,13 @@ detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
   -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
+# One repair pass a round, as the router asks of a detailed-routed source
+# (GRT-0121): on run7's routed database three passes in one round added
+# jumpers after the diodes, and the reroute then stopped on congested
+# guides (DRT-0352). Diodes only, so that the guides keep their layers.
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) -verbose 1
   incr rounds
 }

@@ -46,11 +46,13 @@ detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
 # ANTENNAS
 # Each round of diodes needs another detailed route, which on run7 took as
 # long as the first (20,316 violations in its first pass), so one round
-# places diodes over three passes of the repair, with a 10% margin on the
-# ratio, and the ECO stage repairs again after its own route.
+# places diodes with a 10% margin on the ratio, and the ECO stage repairs
+# again after its own route. One pass a round and diodes only: further
+# passes on a detailed-routed source add jumpers, whose guides stopped the
+# ECO's reroute on run7's database (GRT-0121, then DRT-0352).
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
   incr rounds
 }
