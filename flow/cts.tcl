@@ -4,6 +4,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 read_sdc constraints/func.sdc
+
+# LEGALIZATION
+# The strip between the east staging column and the die edge holds the
+# network interface, the receive staging's capture flops and, after the
+# clones and the tree, their clock cells. In the final revision the
+# legalizer found no site for 7 flops there within its default reach (500
+# sites and 100 rows) after the tree's roots moved beside their gates, and
+# the stage stopped (DPL-0036). Where that happens the cells may go up to
+# 600 um, and the stage says how many could not stay.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "WARNING: legalization failed ($message); again with cells allowed up to 600 um from their place"
+    detailed_placement -max_displacement {600 600}
+  }
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # SCAN CHAINS
@@ -153,7 +168,7 @@ foreach gate [$block getInsts] {
   }
 }
 global_connect
-detailed_placement
+legalize
 puts "clock gates cloned: $cloned clones of $gates gates"
 
 # MACRO CLOCK PINS
@@ -248,7 +263,7 @@ foreach inst [$block getInsts] {
   [lindex $loads 0] setLocation [$gate xMax] [$gate yMin]
   incr moved
 }
-detailed_placement
+legalize
 puts "gated subtree roots moved beside their gates: $moved"
 
 # TRUNK RULE
@@ -394,7 +409,7 @@ foreach cluster $clusters start $chain_starts {
   incr index
 }
 global_connect
-detailed_placement
+legalize
 write_db $out/tree.odb
 
 # MACRO LEAD
@@ -478,7 +493,7 @@ for {set round 0} {$round < 30} {incr round} {
 puts [format "macro branch: target %.3f ns, clusters %s" $target [lmap pins $cluster_pins {format %.3f [mean_arrival $pins slow]}]]
 
 global_connect
-detailed_placement
+legalize
 estimate_parasitics -placement
 puts [format "macro lead %.3f ns at slow, %.3f ns at fast, %d delay and %d trim buffers" [macro_lead slow] [macro_lead fast] $delays $trims]
 if {[macro_lead slow] < 0.45 || [macro_lead slow] > 0.75} {
@@ -511,12 +526,12 @@ set_case_analysis 0 [get_ports test_mode]
 # took 18 to 59 minutes, and still ran after 12 minutes on 743 endpoints, on
 # a netlist that repair cannot close.
 repair_setup_rounds 900 0.05
-detailed_placement
+legalize
 route_for_parasitics
 
 set before [lmap inst [$block getInsts] {$inst getName}]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20 -verbose
-detailed_placement
+legalize
 check_placement -verbose
 route_for_parasitics
 

@@ -15,7 +15,12 @@ report_worst_slack -min
 
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.03 -verbose
-detailed_placement
+# As in the tree stage, a legalization that finds no site within its
+# default reach is made again with cells allowed up to 600 um away.
+if {[catch {detailed_placement} message]} {
+  puts "WARNING: legalization failed ($message); again with cells allowed up to 600 um from their place"
+  detailed_placement -max_displacement {600 600}
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
