@@ -22,9 +22,10 @@ ECO_SETUP_SECONDS ?= 1200
 ECO_MEND_ROUNDS ?= 3
 ECO_DROUTE_ITERATIONS ?= $(DROUTE_ITERATIONS)
 ECO_ANTENNA_ROUNDS ?= 3
+ECO_REROUTE_ROUNDS ?= 2
 
 export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS \
-       ECO_HOLD_MARGIN ECO_SETUP_SECONDS ECO_MEND_ROUNDS ECO_DROUTE_ITERATIONS ECO_ANTENNA_ROUNDS
+       ECO_HOLD_MARGIN ECO_SETUP_SECONDS ECO_MEND_ROUNDS ECO_DROUTE_ITERATIONS ECO_ANTENNA_ROUNDS ECO_REROUTE_ROUNDS
 
 .PHONY: cts global-route route eco gds images signoff-run signoff signoff-revision pin-trial
 
@@ -69,20 +70,22 @@ $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 	STAGE_DIR=$(@D) START=$(RUN)/route/global.odb $(OPENROAD) -log $(@D)/route.log $(FLOW_DIR)/route.tcl
 
 # ECO
-# Three sessions, since one holds the constraints of one mode: the shift
-# mode's hold repair on the extracted routed database, the ECO itself under
-# the functional constraints, and the shift mode's hold on the result.
+# Four sessions: the shift mode's hold repair on the extracted routed
+# database, the ECO itself under the functional constraints (one session
+# holds the constraints of one mode), the diodes for the antennas that its
+# reroute broke, and the shift mode's hold on the result.
 eco: $(RUN)/eco/eco.odb
 
 $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
-	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl eco_shift.tcl eco.tcl) constraints/func.sdc constraints/shift.sdc -- \
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl eco_shift.tcl eco.tcl eco_antenna.tcl) constraints/func.sdc constraints/shift.sdc -- \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_SECONDS=$(ECO_SETUP_SECONDS) ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
-	  ECO_DROUTE_ITERATIONS=$(ECO_DROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) THREADS=$(THREADS)
+	  ECO_DROUTE_ITERATIONS=$(ECO_DROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) THREADS=$(THREADS)
 
 $(RUN)/eco/eco.odb: $(RUN)/eco/inputs.sha
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb ECO_STEP=repair $(OPENROAD) -log $(@D)/shift.log $(FLOW_DIR)/eco_shift.tcl
 	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl
+	STAGE_DIR=$(@D) START=$@ $(OPENROAD) -log $(@D)/antenna.log $(FLOW_DIR)/eco_antenna.tcl
 	STAGE_DIR=$(@D) START=$@ ECO_STEP=check $(OPENROAD) -log $(@D)/shift_check.log $(FLOW_DIR)/eco_shift.tcl || { rm -f $@; exit 1; }
 
 # FINAL DATABASE

@@ -11,11 +11,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # 1.12 ns of wire delay at fast once rerouted.
 set_dont_use {sg13g2_sdf*}
 
-# LAYER ADJUSTMENTS
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# LAYER ADJUSTMENTS AND MACROS
+# As in the global-route stage: the same layer adjustments, and the SRAMs
+# counted as core cells with their outlines obstructed but for the pin strip
+# (flow/macro_routes.tcl).
+source $::env(FLOW_DIR)/macro_routes.tcl
 
 # ROUTED STATE
 # Fillers go first, so that new and resized cells find room. Every other cell
@@ -39,37 +39,10 @@ set routed_pins [net_pins]
 # the end. As in the global-route stage, the SRAMs count as core cells with
 # their outlines obstructed on Metal1 to Metal4, but for a strip of Metal2
 # along the pin edge, while the router builds its grid and while it routes.
-set sram_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [lsearch -exact $sram_masters $master] < 0} {
-    lappend sram_masters $master
-  }
-}
-proc sram_type {type} {
-  foreach master $::sram_masters {
-    $master setType $type
-  }
-}
-set macro_obstructions {}
-set pin_strip [expr {round(1.0 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer {Metal1 Metal3 Metal4} {
-    lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set y1 [$box yMin]
-  set y2 [$box yMax]
-  if {[$inst getOrient] eq "R0"} {
-    incr y1 $pin_strip
-  } else {
-    incr y2 -$pin_strip
-  }
-  lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] [$box xMin] $y1 [$box xMax] $y2]
-}
+# (Until 6f80705 this stage kept its own copy of the obstructions, which left
+# the strip on the edges of an unturned macro; on the column floorplan its
+# incremental route ended congested.)
+obstruct_macros
 sram_type CORE
 global_route -start_incremental -allow_congestion
 sram_type BLOCK
@@ -405,10 +378,7 @@ puts [format "nets to reroute: %d (%d clock), cells moved beside new or resized 
 
 sram_type CORE
 global_route -end_incremental -allow_congestion
-sram_type BLOCK
-foreach obstruction $macro_obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
+release_macros
 set unguided {}
 foreach net $rerouted {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
@@ -423,18 +393,60 @@ if {[llength $unguided]} {
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
   -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 
-# ANTENNAS
-# One repair pass a round, as the router asks of a detailed-routed source
-# (GRT-0121): on run7's routed database three passes in one round added
-# jumpers after the diodes, and the reroute then stopped on congested
-# guides (DRT-0352). Diodes only, so that the guides keep their layers.
-set rounds 0
-while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
-  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) -verbose 1
-  incr rounds
+# LEFTOVER ROUTING VIOLATIONS
+# On run7's routed database the reroute kept 3 Metal5 shorts inside the
+# coalescer-data column from its 18th iteration to its 64th, between a net
+# that crosses the column and one that the ECO's repair had made. The nets
+# named in the router's report lose their wires and are routed again from
+# their guides, up to ECO_REROUTE_ROUNDS times, as long as violations are
+# left.
+proc violation_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      # Words, not list elements: a name keeps its escaped brackets, as
+      # the database writes it.
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
 }
-check_antennas -report_file $out/antennas.txt
+set reroute_rounds 0
+while {$reroute_rounds < $::env(ECO_REROUTE_ROUNDS)} {
+  set names [violation_nets $out/route_drc.rpt]
+  if {![llength $names]} {
+    break
+  }
+  set cleared {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend cleared $name
+  }
+  if {![llength $cleared]} {
+    puts "WARNING: the router's violations name no signal net that could be routed again: $names"
+    break
+  }
+  incr reroute_rounds
+  puts "reroute round $reroute_rounds: wires of [llength $cleared] nets cleared: $cleared"
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
+    -drc_report_iter_step 5 -verbose 1
+}
+
+# ANTENNAS
+# Diodes go in a session of their own (flow/eco_antenna.tcl): in this one
+# the router's state after the incremental route made the reroute after a
+# repair stop on congested guides (DRT-0352 on run7's database), where the
+# route stage, which starts from a database, repairs without it.
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -503,8 +515,8 @@ puts $report "router violations $violations"
 puts $report "cells added: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
 puts $report "cells resized $resized (and $restored put back for want of room), removed $removed, moved $moved; shift hold cells [dict size $renamed], leftover hold cells $mended"
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
-puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; antenna rounds %d" \
-  [llength $rerouted] $clock_nets $farthest $rounds]
+puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; reroute rounds for leftover violations %d" \
+  [llength $rerouted] $clock_nets $farthest $reroute_rounds]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt

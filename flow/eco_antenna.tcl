@@ -1,0 +1,86 @@
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+# ANTENNAS AFTER THE ECO
+# The ECO's reroute breaks antenna rules again on some long nets. The diodes
+# go in here, in a session that starts from the ECO's database as the route
+# stage starts from its global route: within the ECO's own session, the
+# router's state after the incremental global route made the reroute after a
+# repair stop on congested guides (DRT-0352 on run7's database). Each round
+# is one pass of the repair, diodes only, and a detailed route; fillers come
+# out first so that diodes find room, and go back at the end.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+set before [check_antennas]
+set rounds 0
+if {$before} {
+  remove_fillers
+  while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
+    detailed_route -output_drc $out/antenna_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
+      -drc_report_iter_step 5 -verbose 1
+    incr rounds
+  }
+}
+set after [check_antennas -report_file $out/antennas.txt]
+
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    incr diodes
+  }
+}
+set violations 0
+if {$rounds} {
+  set file [open $out/antenna_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $file
+
+  # FILL AND DATABASE
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+  write_db $out/eco.odb
+  write_def $out/eco.def
+  write_verilog $out/gaur_bte.v
+
+  # PARASITICS
+  # As in the ECO's session: written after the database, because extraction
+  # drops the router's patches.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $out/gaur_bte.spef
+  set file [open $out/gaur_bte.spef]
+  set spef [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open $out/gaur_bte_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $out/gaur_bte_$corner.spef
+  }
+}
+
+# REPORT
+# Appended to the ECO's timing.txt: the figures after the diodes, when there
+# were any to place.
+set report [open $out/timing.txt a]
+puts $report "antenna nets after the ECO's reroute $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after the antenna reroute $violations"
+if {$rounds} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "after the diodes %s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+}
+close $report
+if {$violations} {
+  puts "WARNING: the antenna reroute left $violations violations, see $out/antenna_drc.rpt"
+}
