@@ -86,25 +86,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # gate for each group of up to 8 neighbouring sinks, so that it drives its
 # flops directly. Every clone takes the same clock, enable and test enable;
 # the enable nets are buffered by the repair after the tree.
-# A group whose sinks spread over more than 200 um (half the perimeter of
-# their box) is halved across its longer side until none does. Without
-# that, groups of a slot's flops stood 430 um tall, and their leaf nets
-# broke the clock-pin slew at sign-off on run7's route (226 ps at typical
-# on 9 pins). On run8's placement the cap takes the clones from 811 to
-# about 1,400 (1,264 at 250 um, 2,272 at 100 um).
-set clone_span [expr {round(200.0 * $dbu)}]
-proc sink_groups {sinks} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= 8 && $dx + $dy <= $::clone_span)} {
-    return [list $sinks]
-  }
-  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
-}
+# Groups are strips of the sinks sorted by x, each cut into runs of 8 by y.
+# Halving groups that spread over more than 200 um (4dc2b39, for 9 clock
+# pins over the slew limit on run7's route) took the clones from 811 to
+# about 1,400 and cost setup: run9's tree ended at -2.528 ns in the base
+# against run7's -1.607 ns, and in the final revision the extra clones
+# filled the strip east of the staging columns, so that legalization
+# failed there and its global route overflowed by 1,736 tracks; the same
+# placement with the strips alone ended its tree at -1.140 ns and its
+# global route without overflow (trial finspan, runs/sixth_route.rst).
 proc group_centre {group} {
   set xs [lmap sink $group {lindex $sink 1}]
   set ys [lmap sink $group {lindex $sink 2}]
@@ -129,8 +119,7 @@ foreach gate [$block getInsts] {
   if {![llength $sinks]} {
     continue
   }
-  # Strips of the sinks sorted by x, each cut into groups of 8 by y, and
-  # then any group that spreads too far halved.
+  # Strips of the sinks sorted by x, each cut into groups of 8 by y.
   set sinks [lsort -integer -index 1 $sinks]
   set columns [expr {int(ceil(sqrt(ceil([llength $sinks] / 8.0))))}]
   set per_column [expr {int(ceil([llength $sinks] / double($columns)))}]
@@ -138,7 +127,7 @@ foreach gate [$block getInsts] {
   for {set first 0} {$first < [llength $sinks]} {incr first $per_column} {
     set strip [lsort -integer -index 2 [lrange $sinks $first [expr {$first + $per_column - 1}]]]
     for {set start 0} {$start < [llength $strip]} {incr start 8} {
-      lappend groups {*}[sink_groups [lrange $strip $start [expr {$start + 7}]]]
+      lappend groups [lrange $strip $start [expr {$start + 7}]]
     }
   }
   if {[llength $groups] == 1} {

@@ -51,9 +51,18 @@ run7, 7da02ef               placement   -0.20     none       none       none    
 run7, 7da02ef               clock tree  -1.607    -358.39    -0.021     none      none     878,679
 run7, 7da02ef               global      -1.761    -371.06    0.011      9         not run  878,679
 eco1, c997a19 on run5       ECO         -13.196   -1,206.78  -0.159     not read  13,324   not read
+run8, df70bb3               placement   -0.16     none       none       none      none     878,679
+run8, df70bb3               clock tree  -5.112    -1,075.99  -0.001     none      none     878,679
+run8, ea9b38e               global      -9.695    -797.44    -0.215     2,228     not run  878,679
+run9, d2aace4               placement   -0.04     0.00       none       none      none     878,679
+run9, 4dc2b39               clock tree  -2.528    -1,009.27  -0.060     none      none     878,679
+run9, 4dc2b39               global      -2.711    -1,054.20  -0.136     7         not run  878,679
+run9 final, d2aace4         placement   -0.37     -1.70      none       none      none     891,790
+run9 final, 6f80705         clock tree  -8.749    -1,632.36  -0.699     none      none     891,790
+run9 final, 6f80705         global      -7.985    -1,563.15  -0.825     1,736     not run  891,790
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
@@ -132,3 +141,13 @@ Run ``eco1`` is the ECO stage of c997a19 on a copy of run5's routed
 database, with one detailed-route iteration and no antenna round
 (:doc:`first_eco`). Its row is the stage's own extraction after the
 reroute; hold at fast read -0.233 ns there.
+
+Run8 is ``make signoff-revision VARIANT=base`` from a clean checkout of
+df70bb3, 6 threads, moved to ea9b38e after its tree; its placement row is on
+the placement stage's last global route, its global row the route without
+the trunk rule, after which it was stopped (:doc:`fifth_route`). Run9 is both
+revisions of ``make signoff-revision`` side by side in one clean checkout,
+7 threads each, moved forward between stages as :doc:`sixth_route` lists;
+its rows are read as run7's. The final revision's tree needed the
+legalization fallback of 6f80705 three times, which moved a few cells up to
+564 um, and its global route overflowed in the south-east corner.
