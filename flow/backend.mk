@@ -18,7 +18,7 @@ ANTENNA_ROUNDS ?= 1
 # rounds of delay cells at endpoints that hold repair leaves, and the
 # detailed router's last iteration and antenna rounds.
 ECO_HOLD_MARGIN ?= 0.05
-ECO_SETUP_SECONDS ?= 1200
+ECO_SETUP_SECONDS ?= 600
 ECO_MEND_ROUNDS ?= 3
 ECO_DROUTE_ITERATIONS ?= $(DROUTE_ITERATIONS)
 ECO_ANTENNA_ROUNDS ?= 3

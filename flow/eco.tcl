@@ -319,8 +319,21 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
   }
   puts "resized cells without room within 20 um keep their old size: $restored so far"
 }
+# Restoring a cell can still leave an overlap where a neighbour took its
+# place meanwhile (2 cells on run9's database after 267 restores). Then every
+# cell but the flops and the cells on clock nets is legalized once more, and
+# the cells that move count as moved.
 if {[catch {check_placement} message]} {
-  error "legalization of the ECO's resized cells failed: $message"
+  puts "WARNING: $message after the resized cells; legalizing every cell but flops and clock cells"
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![on_clock $inst]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  if {[catch {check_placement} message]} {
+    error "legalization of the ECO's resized cells failed: $message"
+  }
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -113,7 +113,7 @@ own checks read. It repairs hold under the shift constraints first, in a
 session of its own, then hold, slew and setup under the functional
 constraints on the extracted parasitics, places only the new and resized
 cells, and reroutes the nets that they touch. `ECO_HOLD_MARGIN` (0.05 ns),
-`ECO_SETUP_SECONDS` (1200), `ECO_MEND_ROUNDS` (3), `ECO_DROUTE_ITERATIONS` and
+`ECO_SETUP_SECONDS` (600), `ECO_MEND_ROUNDS` (3), `ECO_DROUTE_ITERATIONS` and
 `ECO_ANTENNA_ROUNDS` (3, each a pass of diodes and a reroute) bound it. Its `timing.txt`
 gives the figures before the ECO, after its repair (with the touched nets
 estimated from placement) and after its route, and the cells that it added.
