@@ -392,11 +392,43 @@ puts [format "nets to reroute: %d (%d clock), cells moved beside new or resized 
 sram_type CORE
 global_route -end_incremental -allow_congestion
 release_macros
-set unguided {}
-foreach net $rerouted {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
+proc unguided_nets {nets} {
+  set names {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend names [$net getName]
+    }
   }
+  return $names
+}
+# A changed net can come out of the incremental route without a guide (one
+# of 2,614 on run9's database). Such nets get a second incremental route of
+# their own before the stage gives up.
+set unguided [unguided_nets $rerouted]
+if {[llength $unguided]} {
+  puts "WARNING: [llength $unguided] changed nets have no global route, routing them again: [lrange $unguided 0 9]"
+  obstruct_macros
+  sram_type CORE
+  global_route -start_incremental -allow_congestion
+  sram_type BLOCK
+  # A load taken off and put back marks the net for the router.
+  foreach name $unguided {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
+  sram_type CORE
+  global_route -end_incremental -allow_congestion
+  release_macros
+  set unguided [unguided_nets $rerouted]
 }
 if {[llength $unguided]} {
   error "[llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
