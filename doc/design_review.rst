@@ -444,7 +444,11 @@ first placement.
      - Run7 moved the 276 flops of single-load outputs, run8 the 1,272 of
        outputs with up to four flops. Run8's global route after the tree
        overflowed (2,228 tracks) and the four-flop pull is one of its
-       suspects (``runs/fifth_route.rst``). Open.
+       suspects (``runs/fifth_route.rst``), so d2aace4 went back to
+       single-load outputs: run9 moved 276 flops in each revision and its
+       base routed after the tree with 7 tracks of overflow
+       (``runs/sixth_route.rst``). The capacitance at the macro outputs in
+       a sign-off run of record is still to be read. Open.
    * - C4
      - Three clock gates whose enables come from ports
        (``u_ej_in_gate``, ``u_output_gate``, ``u_read_gate``) are clocked
@@ -456,7 +460,11 @@ first placement.
        they are, those register banks take enable flops in place of the
        gates, which leaves the function unchanged.
      - sign-off clocks check (port skew) in ``func``
-     - To be run.
+     - The sign-off run on run7's route (a scratch configuration, not a run
+       of record) passed port skew in both modes at every corner, at most
+       0.390 ns in ``func`` and 0.464 ns in ``shift``
+       (``runs/fifth_route.rst``). Met there; to be confirmed in a run of
+       record.
    * - C5
      - The specification gave 26 um at each end of every 2P_256x32 column,
        but the staging columns stand 45 um above the core's bottom and 6.9

@@ -75,7 +75,21 @@ ECO: repair                       18 delay cells for functional hold; 379
                                   -1.803, -1.803 ns, 1,134 s); on the
                                   estimate setup -1.803 ns slow, hold
                                   +0.053 ns slow, +0.050 ns fast
-ECO: reroute, diodes              ECO_ROUTE
+ECO: first attempt                267 resized cells found no room within
+                                  20 um and kept their old size; 2 cells
+                                  then overlapped and the stage stopped
+                                  (DPL-0033, 14:06)
+ECO: second attempt (b690da3)     the same repair (three rounds in 600 s,
+                                  -1.803 ns); the overlap legalized with
+                                  every cell but flops and clock cells free
+                                  (19 cells moved, up to 69 um); 2,614 nets
+                                  to reroute; the incremental route ended
+                                  congested (GRT-0115) and left one changed
+                                  net without a guide, and the stage stopped
+                                  (14:53)
+ECO: third attempt (bda018f)      started 15:17 with a second incremental
+                                  route for nets left without a guide; not
+                                  finished when this record was written
 ================================  ==========================================
 
 The route stage took from 11:35 to 13:37 with the machine oversubscribed
@@ -121,6 +135,28 @@ roots, after setup repair, after hold repair), and the moved cells' paths
 took setup from -1.689 ns after the repair rounds to -8.749 ns at the end of
 the stage. The base, with 2.6% fewer cells and the stride reserve keeping
 cells out of the memory-port region, legalized within the default reach.
+
+Trial finspan: the final revision without the group cap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree and global-route stages were run again on run9's final placement
+with the clone groups as strips of 8 and no cap on their spread (the tree
+script of 6f80705 with the cap set beyond the die), 6 threads:
+
+==============================  ===================  =====================
+figure                          run9 final (cap)     trial finspan
+==============================  ===================  =====================
+clock-gate clones               1,476 of 110 gates   811 of 109 gates
+legalization fallback           3 times              not needed
+tree stage, setup at slow       -8.749 ns            -1.140 ns
+tree stage, hold slow / fast    -0.699 / -0.322 ns   +0.026 / -0.076 ns
+delay cells                     891                  716
+global route after the tree     1,736 tracks         0 tracks
+setup on the global route       -7.985 ns            -1.007 ns
+==============================  ===================  =====================
+
+The cap is therefore taken out again (58d577d). The 9 clock pins over the
+slew limit on run7's route, which it was meant to mend, stay open.
 
 ECO trials on run7's routed database
 ------------------------------------
@@ -197,7 +233,8 @@ sinks (7da02ef), within 200 um (4dc2b39)       endpoints before, worst path
                                                tree)
 setup repair on the extracted routed           -2.871 to -1.927 ns, the last
 database in the ECO stage                      round under 10 ps (trial
-                                               ``eco7``); run9: RUN9_ECO
+                                               ``eco7``); run9: -1.803 ns
+                                               on the estimate
 =============================================  ==============================
 
 What is left to try, none of it done here: the netlist may carry the mapper's

@@ -31,21 +31,23 @@ above the south edge is the reserve for the final revision's stride logic.
 | utilization, final | about 53%, at most 56% | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) | final placement at ea9b38e |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um (1.398:1), core 2,049.12 x 1,462.86 um, fixed at RTL freeze | every run since fe954e7 |
 | global route before the tree | no overflow | 0 tracks on both floorplan candidates | `cand-A`, `cand-B` |
-| setup at the slow corner, placed | within about 5% of the period | -0.20 ns on a global route's parasitics (run8: -0.15 ns) | `run7`, `run8` |
-| global route after the tree | no overflow | 9 tracks in 9 cells (run8: 2,228) | `run7`, `run8` |
-| detailed route | no violations | 0 after 19 iterations, before antenna repair (run5: 11,170) | `run7` |
-| setup and hold after the clock tree | met at slow and fast | setup -1.607 ns slow; hold -0.021 ns slow, -0.096 ns fast | `run7` |
+| setup at the slow corner, placed | within about 5% of the period | base -0.04 ns on a global route's parasitics; final -0.37 ns | `run9` |
+| global route after the tree | no overflow | base 7 tracks in 7 cells (run7: 9); final 1,736 with the clone cap of 4dc2b39, 0 without it | `run9`, trial `finspan` |
+| detailed route | no violations | base 0 after 27 iterations, and 0 after the antenna round's reroute; final not routed | `run9` |
+| setup and hold after the clock tree | met at slow and fast | base setup -2.528 ns slow (run7: -1.607); hold -0.060 ns slow, -0.049 ns fast; final -1.140 ns without the cap | `run9`, trial `finspan` |
 | pin access of turned SRAMs | every pin reached | 503 of 503 on the reorder-buffer column, no deck marker along its pin edge | `make pin-trial` on run7's tree |
-| timing at sign-off, slow corner | setup and hold met | setup -2.775 ns, hold -0.156 ns slow and -0.108 ns fast before the ECO stage (run5: -4.27 and -1.00 ns) | sign-off on `run7`'s route |
-| DRC, LVS, antennas | clean | DRC clean; LVS no short, 1 open (a descriptor's VDD, fixed in df70bb3); 34 antenna nets (run5: 958 DRC, 28 shorts, 235 nets) | sign-off on `run7`'s route |
-| static IR drop | at most 3% per rail | VSS 0.115%; VDD not computed while split by that open (run5: 0.15%) | sign-off on `run7`'s route |
-| clocks | 150 ps slew at typical; port registers within 0.5 ns | 226 ps on 9 of 10,206 pins; port skew 0.464 ns, passes (run5: 1,378 ps, 0.89 ns) | sign-off on `run7`'s route |
-| sign-off | SIGNOFF PASS | not signed off; on `run7`'s route SIGNOFF FAIL with 21 checks passed (a scratch configuration and a kept worktree), the last run of record SIGNOFF OPEN on `run5` | sign-off runs |
+| timing at sign-off, slow corner | setup and hold met | setup -2.775 ns, hold -0.156 ns slow and -0.108 ns fast before any ECO (run5: -4.27 and -1.00 ns); run9's base: -4.466 ns after its route, -1.803 ns and hold met on the ECO's estimate | sign-off on `run7`'s route; `run9` |
+| DRC, LVS, antennas | clean | DRC clean; LVS no short, 1 open (a descriptor's VDD, fixed in df70bb3); 34 antenna nets (run5: 958 DRC, 28 shorts, 235 nets); run9's base: 0 router violations, 36 antenna nets after the route stage | sign-off on `run7`'s route; `run9` |
+| static IR drop | at most 3% per rail | VSS 0.115%; VDD not computed while split by that open (run5: 0.15%) | sign-off on `run7`'s route; `run9` |
+| clocks | 150 ps slew at typical; port registers within 0.5 ns | 226 ps on 9 of 10,206 pins; port skew 0.464 ns, passes (run5: 1,378 ps, 0.89 ns) | sign-off on `run7`'s route; `run9` |
+| sign-off | SIGNOFF PASS | not signed off; on `run7`'s route SIGNOFF FAIL with 21 checks passed (a scratch configuration and a kept worktree); run9 has not reached its sign-off run | sign-off on `run7`'s route; `run9` |
 
 Every figure comes from the runs recorded in [runs/](runs/runs.rst). The
 CI runs are `make ci` from clean worktrees with an empty HOME: every check
-passed on df70bb3 (22 min 37 s) and ea9b38e beside the layout runs. Runs
-`run7` and `run8` are the column floorplan's routes
+passed on 6f80705 (25 min 49 s, beside the layout runs). Run `run9` is
+both revisions from one clean checkout
+([runs/sixth_route.rst](runs/sixth_route.rst)), runs `run7` and `run8` the
+column floorplan's first routes
 ([runs/fifth_route.rst](runs/fifth_route.rst)), the candidates those of
 [runs/floorplan_columns.rst](runs/floorplan_columns.rst).
 
@@ -61,21 +63,32 @@ placement with its checks in CI, the column floorplan (adopted over a
 second candidate, reviewed, its pin access shown by a trial), and a
 detailed route of the base without violations.
 
-Open: neither revision is signed off. A whole sign-off run on run7's route
-(before the ECO stage, in a kept worktree) passed routing, DRC and port skew
-and found no LVS short; its misses are listed in `signoff/pending`. Setup
-misses by 2.8 ns there: the coalescer's hit-or-allocate decision runs
-from the request mapper's compare registers in the west through the 32-tag
-compare to the injection arbiter in the east in one cycle. Run8, from a
-clean checkout, overflowed its global route after the tree (2,228 tracks)
-where run7 had 9, and was stopped. Hold on the routed database (the ECO
-stage) and the final revision's layout have not been judged on the column
-floorplan. `signoff/pending` lists
-every miss with its figure.
+Open: neither revision is signed off. Run9 took both revisions from one
+clean checkout of d2aace4, moved forward between stages as fixes landed
+([runs/sixth_route.rst](runs/sixth_route.rst) lists each step). The base
+routed with no violation after a global route with 7 tracks of overflow;
+its ECO stage stopped twice on faults that its scripts now handle (an
+overlap after restoring resized cells, one changed net without a guide)
+and was running again when this was written, so run9 has not reached its
+sign-off run. The last whole sign-off run is on run7's route, in a kept
+worktree: routing, DRC and port skew passed, no LVS short; its misses are
+listed in `signoff/pending`. Setup at slow misses by more than a third of
+the period on the coalescer's one-cycle hit-or-allocate decision, which
+runs from the request mapper's compare registers and the coalescer's slot
+keys through the 32-slot compare to the mapper's stage gates; three
+attempts (repair on a global route's parasitics, clock-gate clones, the
+ECO's repair on the extracted database) have not closed it, and the
+record says what is left to try. The final revision's tree with the clone
+cap of 4dc2b39 filled the strip east of the staging columns and its global
+route overflowed by 1,736 tracks; the cap is out again (58d577d), and
+without it the same placement ended its tree at -1.140 ns and routed
+globally without overflow (trial `finspan`). `signoff/pending` lists every
+miss with its figure.
 
-Release 1.0 has not been made: it needs `make signoff` from a clean checkout
-to sign off both revisions, or the three attempts that the statement of
-work asks before a miss stands.
+Release 1.0 has not been made: no run of record has yet taken both
+revisions from one clean checkout through a whole sign-off run. Setup has
+had the three attempts that the statement of work asks before a miss
+stands; the other classes still wait for their reading on such a run.
 
 ## Using the repository
 
@@ -109,14 +122,19 @@ that a run repeats exactly; two revisions at 7 threads each fill a
 
 The ECO stage (`make eco`) works on the routed database and writes
 `build/$(VARIANT)/eco/`, which the GDS, the sign-off run and the project's
-own checks read. It repairs hold under the shift constraints first, in a
-session of its own, then hold, slew and setup under the functional
-constraints on the extracted parasitics, places only the new and resized
-cells, and reroutes the nets that they touch. `ECO_HOLD_MARGIN` (0.05 ns),
-`ECO_SETUP_SECONDS` (600), `ECO_MEND_ROUNDS` (3), `ECO_DROUTE_ITERATIONS` and
-`ECO_ANTENNA_ROUNDS` (3, each a pass of diodes and a reroute) bound it. Its `timing.txt`
-gives the figures before the ECO, after its repair (with the touched nets
-estimated from placement) and after its route, and the cells that it added.
+own checks read. It runs four OpenROAD sessions: hold repair under the
+shift constraints on the extracted parasitics; hold, slew (with the test
+controls free) and setup repair under the functional constraints, placing
+only the new and resized cells and rerouting the nets that they touch,
+then routing again the nets of any violation that the reroute leaves;
+diodes for the antennas that the reroute broke, in a session that starts
+from the ECO's database as the route stage does; and a check of shift hold.
+`ECO_HOLD_MARGIN` (0.05 ns), `ECO_SETUP_SECONDS` (600), `ECO_MEND_ROUNDS`
+(3), `ECO_DROUTE_ITERATIONS` (64), `ECO_REROUTE_ROUNDS` (2) and
+`ECO_ANTENNA_ROUNDS` (3, each a pass of diodes and a reroute) bound it. Its
+`timing.txt` gives the figures before the ECO, after its repair (with the
+touched nets estimated from placement), after its route and after the
+diodes, and the cells that it added.
 
 The views come from `FINAL_ODB` (`flow/backend.mk`), the database that the
 GDS is also made from. `gaur_bte.v` is the logical netlist, without fill cells
