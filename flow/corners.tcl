@@ -69,3 +69,51 @@ proc repair_setup_rounds {seconds margin} {
     }
   }
 }
+
+# EXTRACTED PARASITICS
+# The routed database is extracted once; the slow and fast views take the
+# extracted capacitance 12% up and down, as sign-off does, and are read for
+# their corners. PREFIX names the files: PREFIX.spef and PREFIX_CORNER.spef.
+# Callers write their database first, because extraction drops the
+# router's patches.
+proc extract_corners {prefix {keep_typical 1}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $prefix.spef
+  set file [open $prefix.spef]
+  set spef [read $file]
+  close $file
+  if {!$keep_typical} {
+    file delete $prefix.spef
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open ${prefix}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# One line a corner: worst and total setup and hold slack, in ns.
+proc corner_figures {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%s%s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+  return $lines
+}
+
+# FILL AND DATABASE
+# Plain fill cells only (the decap cells break Metal1 spacing in the kit's
+# deck), then the database, its DEF and the netlist beside it.
+proc fill_and_write {odb} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+  write_db $odb
+  write_def [file rootname $odb].def
+  write_verilog [file dirname $odb]/gaur_bte.v
+}

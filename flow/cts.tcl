@@ -560,12 +560,7 @@ puts "hold repair: $added cells, $at_macros of them at macro inputs, $in_channel
 
 # REPORTS
 set report [open $out/timing.txt w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $report [format "%s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-}
+puts $report [join [corner_figures ""] \n]
 puts $report [format "macro lead %.3f ns at slow, %.3f ns at fast" [macro_lead slow] [macro_lead fast]]
 puts $report "hold cells $added, at macro inputs $at_macros, in the channels $in_channels"
 close $report

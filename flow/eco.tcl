@@ -56,13 +56,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/start_$corner.spef
 }
 proc figures {label} {
-  set lines {}
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    lappend lines [format "%s%s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $label $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-  }
+  set lines [corner_figures $label]
   puts [join $lines \n]
   return $lines
 }
@@ -493,30 +487,13 @@ while {$reroute_rounds < $::env(ECO_REROUTE_ROUNDS)} {
 # repair stop on congested guides (DRT-0352 on run7's database), where the
 # route stage, which starts from a database, repairs without it.
 
-# FILL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-
-write_db $out/eco.odb
-write_def $out/eco.def
-write_verilog $out/gaur_bte.v
+# FILL AND DATABASE
+fill_and_write $out/eco.odb
 
 # PARASITICS
 # Written after the database, because extraction drops the router's
 # patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/gaur_bte.spef
-set file [open $out/gaur_bte.spef]
-set spef [read $file]
-close $file
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set file [open $out/gaur_bte_$corner.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-  close $file
-  read_spef -corner $corner $out/gaur_bte_$corner.spef
-}
+extract_corners $out/gaur_bte
 
 # REPORTS
 # The figures before the ECO and after its repair stand above the final

@@ -43,28 +43,12 @@ if {$rounds} {
   close $file
 
   # FILL AND DATABASE
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
-  global_connect
-  write_db $out/eco.odb
-  write_def $out/eco.def
-  write_verilog $out/gaur_bte.v
+  fill_and_write $out/eco.odb
 
   # PARASITICS
   # As in the ECO's session: written after the database, because extraction
   # drops the router's patches.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $out/gaur_bte.spef
-  set file [open $out/gaur_bte.spef]
-  set spef [read $file]
-  close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set file [open $out/gaur_bte_$corner.spef w]
-    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-    close $file
-    read_spef -corner $corner $out/gaur_bte_$corner.spef
-  }
+  extract_corners $out/gaur_bte
 }
 
 # REPORT
@@ -73,12 +57,7 @@ if {$rounds} {
 set report [open $out/timing.txt a]
 puts $report "antenna nets after the ECO's reroute $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after the antenna reroute $violations"
 if {$rounds} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "after the diodes %s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-  }
+  puts $report [join [corner_figures "after the diodes "] \n]
 }
 close $report
 if {$violations} {

@@ -37,19 +37,7 @@ if {$::env(ECO_STEP) eq "check"} {
 # runs in this session, which writes no database, and the ECO's own session
 # reads the SPEF files. The slow and fast views take the extracted
 # capacitance 12% up and down, as the route stage does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/start.spef
-set file [open $out/start.spef]
-set spef [read $file]
-close $file
-file delete $out/start.spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set file [open $out/start_$corner.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-  close $file
-  read_spef -corner $corner $out/start_$corner.spef
-}
+extract_corners $out/start 0
 set file [open $out/shift_timing.txt w]
 puts $file [join [shift_figures before] \n]
 close $file

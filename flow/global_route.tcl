@@ -78,12 +78,7 @@ write_guides $out/route.guide
 
 # REPORTS
 set report [open $out/timing.txt w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $report [format "%s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-}
+puts $report [join [corner_figures ""] \n]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt

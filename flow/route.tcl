@@ -58,33 +58,14 @@ while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
 }
 check_antennas -report_file $out/antennas.txt
 
-# FILL
-# Plain fill cells only: the decap cells break Metal1 spacing in the kit's
-# deck.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/gaur_bte.v
+# FILL AND DATABASE
+fill_and_write $out/final.odb
 
 # PARASITICS
 # The database and DEF are written first, because extraction drops the
 # router's patches. The slow and fast views take the extracted capacitance
 # 12% up and down, as sign-off does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/gaur_bte.spef
-set file [open $out/gaur_bte.spef]
-set spef [read $file]
-close $file
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set file [open $out/gaur_bte_$corner.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-  close $file
-  read_spef -corner $corner $out/gaur_bte_$corner.spef
-}
+extract_corners $out/gaur_bte
 
 # REPORTS
 set violations 0
@@ -96,12 +77,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 set report [open $out/timing.txt w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $report [format "%s setup wns %.3f tns %.2f hold wns %.3f tns %.2f ns" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-}
+puts $report [join [corner_figures ""] \n]
 puts $report "router violations $violations"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
