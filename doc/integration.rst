@@ -75,8 +75,9 @@ no clock-domain crossing at its boundary. In scan shift the same pin runs at
 25 MHz (40 ns). The block's Liberty view gives the clock insertion delay to
 its port registers. The tree reaches every register from the clock pin on
 the north edge; the 26 SRAM clock pins are clocked about 0.6 ns ahead of
-the flops at the slow corner (0.67 ns in run8's tree, 0.36 ns at fast),
-which the macros' late input sampling needs. The measured insertion delay
+the flops at the slow corner (0.576 ns in run9's base tree, 0.286 ns at
+fast; 0.67 and 0.36 ns in run8's), which the macros' late input sampling
+needs. The measured insertion delay
 and the spread of the port registers will come from the signed-off layout's
 views (``make views``); the last measured ones, run5's, are not
 representative of the column floorplan.
@@ -286,9 +287,14 @@ Known limits
 ------------
 
 - Neither revision is signed off yet: the column floorplan routes (run7
-  reached no router violation), but setup, hold on the routed database,
-  antennas and the sign-off checks on it are open. ``signoff/pending`` and
-  the README list every open item with its figure.
+  and run9's base reached no router violation), but setup at slow misses
+  by more than a third of the period on the coalescer's one-cycle decision,
+  and the sign-off checks on a run of record are still to be read.
+  ``signoff/pending`` and the README list every open item with its figure.
+- The final revision has not been routed; its pins and outline are the
+  base's by construction (the same floorplan and pin scripts), but the
+  sign-off run that records it (``[frozen]`` in
+  ``signoff/gaur_bte_final.toml``) has not run.
 - A scatter to a base-revision node is not detected.
 - The chip must meet the reset and round-trip requirements above; the
   block cannot check them.
