@@ -424,8 +424,12 @@ if {[llength $unguided]} {
   release_macros
   set unguided [unguided_nets $rerouted]
 }
+# A net that still has none is left to the detailed router and named here;
+# the router's report and the sign-off run's routing and LVS checks show
+# whether it was routed. (On run9's database one net kept no guide after a
+# second incremental route.)
 if {[llength $unguided]} {
-  error "[llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
+  puts "WARNING: [llength $unguided] changed nets still have no global route, left to the detailed router: [lrange $unguided 0 9]"
 }
 
 # DETAILED ROUTE
