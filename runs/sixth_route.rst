@@ -87,9 +87,21 @@ ECO: second attempt (b690da3)     the same repair (three rounds in 600 s,
                                   congested (GRT-0115) and left one changed
                                   net without a guide, and the stage stopped
                                   (14:53)
-ECO: third attempt (bda018f)      started 15:17 with a second incremental
-                                  route for nets left without a guide; not
-                                  finished when this record was written
+ECO: third attempt (bda018f)      the same repair and legalization (20
+                                  cells moved, up to 77 um); the second
+                                  incremental route left the same net
+                                  without a guide, and the stage stopped
+                                  (15:39)
+ECO: fourth attempt (89129bd)     stopped at once (15:43): its script calls
+                                  the procedures that aa02c90 put in
+                                  corners.tcl, which the worktree keeps at
+                                  d6c75a1 because its content is in every
+                                  earlier stage's stamp
+ECO: fifth attempt                bda018f's script with 89129bd's change
+                                  alone (the net without a guide is named
+                                  and left to the detailed router), started
+                                  15:57; not finished when this record was
+                                  written
 ================================  ==========================================
 
 The route stage took from 11:35 to 13:37 with the machine oversubscribed
@@ -153,10 +165,22 @@ tree stage, hold slow / fast    -0.699 / -0.322 ns   +0.026 / -0.076 ns
 delay cells                     891                  716
 global route after the tree     1,736 tracks         0 tracks
 setup on the global route       -7.985 ns            -1.007 ns
+detailed route                  not started          0 violations in 22
+                                                     iterations (39,609 at
+                                                     the first)
+antennas after one round        not reached          18 nets
+extracted setup, slow           not reached          -2.124 ns
+extracted hold, slow / fast     not reached          -0.223 / -0.140 ns
 ==============================  ===================  =====================
 
 The cap is therefore taken out again (58d577d). The 9 clock pins over the
-slew limit on run7's route, which it was meant to mend, stay open.
+slew limit on run7's route, which it was meant to mend, stay open. The
+trial's route stage ran with the route script of 14:19, and its report
+section stopped (STA-0341, incomplete command) because the script was
+edited on disk while the session read it; the extracted figures above were
+read from its database and SPEF in a session of their own. The trial is a
+scratch run, not a run of record: the final revision still needs a run
+through ``make signoff`` at 58d577d or later.
 
 ECO trials on run7's routed database
 ------------------------------------

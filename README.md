@@ -33,7 +33,7 @@ above the south edge is the reserve for the final revision's stride logic.
 | global route before the tree | no overflow | 0 tracks on both floorplan candidates | `cand-A`, `cand-B` |
 | setup at the slow corner, placed | within about 5% of the period | base -0.04 ns on a global route's parasitics; final -0.37 ns | `run9` |
 | global route after the tree | no overflow | base 7 tracks in 7 cells (run7: 9); final 1,736 with the clone cap of 4dc2b39, 0 without it | `run9`, trial `finspan` |
-| detailed route | no violations | base 0 after 27 iterations, and 0 after the antenna round's reroute; final not routed | `run9` |
+| detailed route | no violations | base 0 after 27 iterations, and 0 after the antenna round's reroute; final without the cap 0 after 22 iterations (a scratch trial) | `run9`, trial `finspan` |
 | setup and hold after the clock tree | met at slow and fast | base setup -2.528 ns slow (run7: -1.607); hold -0.060 ns slow, -0.049 ns fast; final -1.140 ns without the cap | `run9`, trial `finspan` |
 | pin access of turned SRAMs | every pin reached | 503 of 503 on the reorder-buffer column, no deck marker along its pin edge | `make pin-trial` on run7's tree |
 | timing at sign-off, slow corner | setup and hold met | setup -2.775 ns, hold -0.156 ns slow and -0.108 ns fast before any ECO (run5: -4.27 and -1.00 ns); run9's base: -4.466 ns after its route, -1.803 ns and hold met on the ECO's estimate | sign-off on `run7`'s route; `run9` |
