@@ -81,8 +81,8 @@ ECO's repair on the extracted database) have not closed it, and the
 record says what is left to try. The final revision's tree with the clone
 cap of 4dc2b39 filled the strip east of the staging columns and its global
 route overflowed by 1,736 tracks; the cap is out again (58d577d), and
-without it the same placement ended its tree at -1.140 ns and routed
-globally without overflow (trial `finspan`). `signoff/pending` lists every
+without it the same placement ended its tree at -1.140 ns, routed
+globally without overflow and in detail to no violation (trial `finspan`). `signoff/pending` lists every
 miss with its figure.
 
 Release 1.0 has not been made: no run of record has yet taken both
