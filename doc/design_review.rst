@@ -140,8 +140,11 @@ First review
        with 774 delay cells, and the sign-off run on its route (before the
        ECO stage) found the worst hold at a macro input at -0.156 ns slow
        and -0.108 ns fast (``u_data_high`` A_DIN[19]), 7 and 18 endpoints in
-       all (``runs/fifth_route.rst``). Not met; the ECO stage's hold repair
-       has not run on the column floorplan.
+       all (``runs/fifth_route.rst``). Run9's base tree led by 0.576 ns at
+       slow and 0.286 ns at fast; its hold repair added 710 delay cells,
+       none at a macro input, and its ECO's repair met hold at both corners
+       on its estimate with 18 more (``runs/sixth_route.rst``). Not met
+       until a sign-off run of record reads it.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -391,6 +394,8 @@ first placement.
        tracks and its detailed route reached no violation in 19 iterations,
        where run5 stopped at 11,170; run8, from a clean checkout, kept 2,228
        tracks after its tree and was stopped (``runs/fifth_route.rst``).
+       Run9's base, from a clean checkout, kept 7 tracks after its tree and
+       routed to no violation in 27 iterations (``runs/sixth_route.rst``).
        The routed base's sign-off: see R12. Open.
    * - R17
      - Turned, every signal pin lies on one vertical line, a 0.26 um Metal2
