@@ -60,6 +60,12 @@ run9, 4dc2b39               global      -2.711    -1,054.20  -0.136     7       
 run9 final, d2aace4         placement   -0.37     -1.70      none       none      none     891,790
 run9 final, 6f80705         clock tree  -8.749    -1,632.36  -0.699     none      none     891,790
 run9 final, 6f80705         global      -7.985    -1,563.15  -0.825     1,736     not run  891,790
+run10, c13cc77              placement   -0.04     0.00       none       none      none     878,679
+run10, c13cc77              clock tree  -2.434    -528.96    -0.024     none      none     878,679
+run10, c13cc77              global      -2.131    -423.79    -0.047     2         not run  878,679
+run10 final, c13cc77        placement   -0.37     -1.70      none       none      none     891,790
+run10 final, c13cc77        clock tree  -1.140    -177.93    0.026      none      none     891,790
+run10 final, c13cc77        global      -1.007    -151.55    0.029      0         not run  891,790
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
@@ -151,3 +157,7 @@ revisions of ``make signoff-revision`` side by side in one clean checkout,
 its rows are read as run7's. The final revision's tree needed the
 legalization fallback of 6f80705 three times, which moved a few cells up to
 564 um, and its global route overflowed in the south-east corner.
+Run10 is both revisions from one clean checkout of c13cc77 (the clone groups
+as strips of 8 again), 7 threads each, started while run9's ECO ran; its
+rows are read as run9's, and it was in detailed routing at the end of the
+session that started it.

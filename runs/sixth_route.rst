@@ -182,6 +182,36 @@ read from its database and SPEF in a session of their own. The trial is a
 scratch run, not a run of record: the final revision still needs a run
 through ``make signoff`` at 58d577d or later.
 
+Run10
+-----
+
+Run10 is both revisions from one clean checkout of c13cc77, the tree with
+the clone groups as strips of 8 again, started at 16:40 while run9's ECO
+ran (the final revision's layout by ``make gds`` with ``ROUTE_GATE=report``,
+since its sign-off needs the base's ECO database first):
+
+==================================  ======================  ==================
+figure                              base                    final
+==================================  ======================  ==================
+placement, setup on the last        -0.04 ns                -0.37 ns
+global route
+clock-gate clones                   811 of 109 gates        811 of 109 gates
+tree, setup at slow                 -2.434 ns (TNS -528.96  -1.140 ns
+                                    ns; run9 -1,009.27 ns)
+tree, hold slow / fast              -0.024 / -0.030 ns      +0.026 / -0.076 ns
+delay cells                         942                     716
+global route after the tree         2 tracks in 2 cells     0 tracks
+setup / hold on the global route    -2.131 / -0.047 ns      -1.007 / +0.029 ns
+==================================  ======================  ==================
+
+The final revision's figures equal those of trial ``finspan`` to the last
+digit, as a run at a fixed thread count should. The base's tree without the
+cap halves run9's total negative slack, but its worst path stays at
+-2.4 ns, where run7's tree had -1.607 ns: run7's placement had the
+descriptors 20 um further west and its tree came from 7da02ef, so the
+difference is not the cap alone. Both revisions were in detailed routing
+at the end of the session.
+
 ECO trials on run7's routed database
 ------------------------------------
 

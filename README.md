@@ -32,9 +32,9 @@ above the south edge is the reserve for the final revision's stride logic.
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um (1.398:1), core 2,049.12 x 1,462.86 um, fixed at RTL freeze | every run since fe954e7 |
 | global route before the tree | no overflow | 0 tracks on both floorplan candidates | `cand-A`, `cand-B` |
 | setup at the slow corner, placed | within about 5% of the period | base -0.04 ns on a global route's parasitics; final -0.37 ns | `run9` |
-| global route after the tree | no overflow | base 7 tracks in 7 cells (run7: 9); final 1,736 with the clone cap of 4dc2b39, 0 without it | `run9`, trial `finspan` |
+| global route after the tree | no overflow | base 2 tracks in 2 cells (run9 with the clone cap: 7); final 0 (run9 with the cap: 1,736) | `run10`, `run9` |
 | detailed route | no violations | base 0 after 27 iterations, and 0 after the antenna round's reroute; final without the cap 0 after 22 iterations (a scratch trial) | `run9`, trial `finspan` |
-| setup and hold after the clock tree | met at slow and fast | base setup -2.528 ns slow (run7: -1.607); hold -0.060 ns slow, -0.049 ns fast; final -1.140 ns without the cap | `run9`, trial `finspan` |
+| setup and hold after the clock tree | met at slow and fast | base setup -2.434 ns slow (run9 with the cap: -2.528, run7: -1.607), hold -0.024 ns slow, -0.030 ns fast; final setup -1.140 ns, hold +0.026 ns slow, -0.076 ns fast | `run10`, `run9` |
 | pin access of turned SRAMs | every pin reached | 503 of 503 on the reorder-buffer column, no deck marker along its pin edge | `make pin-trial` on run7's tree |
 | timing at sign-off, slow corner | setup and hold met | setup -2.775 ns, hold -0.156 ns slow and -0.108 ns fast before any ECO (run5: -4.27 and -1.00 ns); run9's base: -4.466 ns after its route, -1.803 ns and hold met on the ECO's estimate | sign-off on `run7`'s route; `run9` |
 | DRC, LVS, antennas | clean | DRC clean; LVS no short, 1 open (a descriptor's VDD, fixed in df70bb3); 34 antenna nets (run5: 958 DRC, 28 shorts, 235 nets); run9's base: 0 router violations, 36 antenna nets after the route stage | sign-off on `run7`'s route; `run9` |
@@ -82,8 +82,10 @@ record says what is left to try. The final revision's tree with the clone
 cap of 4dc2b39 filled the strip east of the staging columns and its global
 route overflowed by 1,736 tracks; the cap is out again (58d577d), and
 without it the same placement ended its tree at -1.140 ns, routed
-globally without overflow and in detail to no violation (trial `finspan`). `signoff/pending` lists every
-miss with its figure.
+globally without overflow and in detail to no violation (trial `finspan`).
+Run10, both revisions from one clean checkout of c13cc77, repeated those
+figures for the final revision and was in detailed routing at the end of
+the session. `signoff/pending` lists every miss with its figure.
 
 Release 1.0 has not been made: no run of record has yet taken both
 revisions from one clean checkout through a whole sign-off run. Setup has
