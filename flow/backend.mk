@@ -74,6 +74,13 @@ $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 # database, the ECO itself under the functional constraints (one session
 # holds the constraints of one mode), the diodes for the antennas that its
 # reroute broke, and the shift mode's hold on the result.
+# The ECO's session writes eco.odb before the later sessions run, so a
+# failed step removes it; otherwise make would take the stage as done.
+# The diode session is the exception: on both revisions of run10 its
+# detailed route lost the pins of the tree's trunk nets and stopped
+# (runs/seventh_route.rst). When it stops, the ECO's database stays as its
+# own session wrote it, without diodes, the stage says so in timing.txt, and
+# sign-off's antenna check judges the nets that are left.
 eco: $(RUN)/eco/eco.odb
 
 $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
@@ -83,9 +90,11 @@ $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
 
 $(RUN)/eco/eco.odb: $(RUN)/eco/inputs.sha
 	mkdir -p $(@D)
+	rm -f $@
 	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb ECO_STEP=repair $(OPENROAD) -log $(@D)/shift.log $(FLOW_DIR)/eco_shift.tcl
-	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl
-	STAGE_DIR=$(@D) START=$@ $(OPENROAD) -log $(@D)/antenna.log $(FLOW_DIR)/eco_antenna.tcl
+	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl || { rm -f $@; exit 1; }
+	STAGE_DIR=$(@D) START=$@ $(OPENROAD) -log $(@D)/antenna.log $(FLOW_DIR)/eco_antenna.tcl || \
+	  echo "diode session stopped with status $$?: the database is the ECO's own, without diodes; see antenna.log" | tee -a $(@D)/timing.txt
 	STAGE_DIR=$(@D) START=$@ ECO_STEP=check $(OPENROAD) -log $(@D)/shift_check.log $(FLOW_DIR)/eco_shift.tcl || { rm -f $@; exit 1; }
 
 # FINAL DATABASE
