@@ -12,10 +12,20 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set_dont_use {sg13g2_sdf*}
 
 # LAYER ADJUSTMENTS AND MACROS
-# As in the global-route stage: the same layer adjustments, and the SRAMs
-# counted as core cells with their outlines obstructed but for the pin strip
-# (flow/macro_routes.tcl).
+# The SRAMs count as core cells with their outlines obstructed but for the
+# pin strip, as in the global-route stage (flow/macro_routes.tcl). The layer
+# adjustments are lower than that stage's: the incremental route lays every
+# net again to learn the usage, and routes the changed nets last in what is
+# left. With the global-route stage's 0.3 on Metal2 and Metal3, run10's base
+# got detours in the coalescer's column, where that stage had overflowed by
+# 2 tracks: a 170 um net of a nand4_1 came out as 95 guides and 0.42 pF, and
+# setup went from -3.832 to -9.857 ns once routed and extracted. The changed
+# nets are a few thousand of 50,000, and the detailed router sees the real
+# room.
 source $::env(FLOW_DIR)/macro_routes.tcl
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.05
+}
 
 # ROUTED STATE
 # Fillers go first, so that new and resized cells find room. Every other cell
@@ -30,7 +40,7 @@ proc net_pins {} {
 }
 set routed_cells {}
 foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set routed_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 set routed_pins [net_pins]
 
@@ -303,8 +313,9 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
     if {![dict exists $resized_cells $name]} {
       error "legalization moved $name, which is not a resized cell"
     }
-    lassign [dict get $routed_cells $name] location master
+    lassign [dict get $routed_cells $name] location master orient
     $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
     $inst setLocation {*}$location
     $inst setPlacementStatus LOCKED
     dict unset resized_cells $name
@@ -335,6 +346,16 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+# A restored cell took its old place and size but kept the orientation of
+# the row that the failed legalization had tried: on run10's base 3 cells
+# stood flipped in their rows, with VDD on the VSS rail (sign-off: an LVS
+# short and 14 supply pins cut off). The orientation is restored as well,
+# and every cell is checked against its row (flow/checks/orientation.tcl).
+source $::env(FLOW_DIR)/checks/orientation.tcl
+set flipped [flipped_cells $block]
+if {[llength $flipped]} {
+  error "[llength $flipped] cells stand flipped in their rows: [lrange $flipped 0 9]"
+}
 
 # CHANGED NETS
 # A net is rerouted when its pins changed or one of its cells is new,
@@ -368,6 +389,23 @@ dict for {name inst} $changed {
     }
   }
 }
+# The tree's trunk nets (the clock_trunk rule of flow/cts.tcl, double width
+# and spacing) are routed again as well, without the rule. A detailed route
+# in a session that reads them from the database opens them: on run10 the
+# ECO left 9 of them open on the base and 10 on the final revision
+# (sign-off's routing, parasitics and LVS opens), although the ECO changed
+# none; a scratch reroute of the final revision's routed database with no
+# change opened 4 of them even with the rule taken off first, while every
+# other net stayed whole. Routed here with the default rule, they are
+# ordinary wires to every later session.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    dict set touched [$net getName] 1
+    incr trunk_nets
+  }
+}
 set rerouted {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -380,8 +418,8 @@ foreach name [dict keys $touched] {
   lappend rerouted $net
 }
 set clock_nets [llength [lmap net $rerouted {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
-puts [format "nets to reroute: %d (%d clock), cells moved beside new or resized ones: %d, largest move %.1f um" \
-  [llength $rerouted] $clock_nets $moved $farthest]
+puts [format "nets to reroute: %d (%d clock, %d trunk nets without their rule), cells moved beside new or resized ones: %d, largest move %.1f um" \
+  [llength $rerouted] $clock_nets $trunk_nets $moved $farthest]
 
 sram_type CORE
 global_route -end_incremental -allow_congestion
