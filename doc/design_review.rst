@@ -143,8 +143,14 @@ First review
        all (``runs/fifth_route.rst``). Run9's base tree led by 0.576 ns at
        slow and 0.286 ns at fast; its hold repair added 710 delay cells,
        none at a macro input, and its ECO's repair met hold at both corners
-       on its estimate with 18 more (``runs/sixth_route.rst``). Not met
-       until a sign-off run of record reads it.
+       on its estimate with 18 more (``runs/sixth_route.rst``). In run10e's
+       sign-off runs (``runs/seventh_route.rst``) hold is met at every
+       corner in both modes: at slow the worst macro input is the
+       coalescer's ``A_DIN[29]`` at +0.080 ns in the base and the reorder
+       buffer's ``A_DIN[11]`` at +0.131 ns in the final revision, with the
+       macros 0.712 and 0.600 ns ahead of the flops. The delay cells at
+       macro inputs were not counted in that run. Met for hold; neither
+       revision is signed off.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -216,8 +222,11 @@ First review
        floorplan the sign-off run on run7's route found no DRC marker
        and no LVS short, with every macro turned; its one LVS open is the
        low descriptor's supply, cut off where a TopMetal1 strap pair ended
-       over its edge, which the floorplan avoids from df70bb3 on (not yet
-       routed). Open until a routed run of that commit.
+       over its edge, which the floorplan avoids from df70bb3 on. Run10e
+       (c13cc77 through the route, the ECO at c9f2850) has DRC without a
+       marker and LVS without a short or an open in both revisions, every
+       macro turned and its edges included (``runs/seventh_route.rst``).
+       Met in those runs; neither revision is signed off.
    * - R13
      - The memory-port region held the port, arbiter and base address
        generators. The final revision's 8% of logic (about 0.057 mm2) took it
@@ -396,7 +405,10 @@ first placement.
        tracks after its tree and was stopped (``runs/fifth_route.rst``).
        Run9's base, from a clean checkout, kept 7 tracks after its tree and
        routed to no violation in 27 iterations (``runs/sixth_route.rst``).
-       The routed base's sign-off: see R12. Open.
+       Run10's base kept 2 tracks after its tree and routed to 2
+       violations, one place at the keep-out's edge, and its final revision
+       to none; DRC and LVS are clean in run10e (see R12). Setup stays open
+       (``runs/seventh_route.rst``).
    * - R17
      - Turned, every signal pin lies on one vertical line, a 0.26 um Metal2
        square every 0.51 um or more, so a Metal2 wire cannot leave a pin in

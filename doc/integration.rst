@@ -60,11 +60,13 @@ keep-out holds no grid.
 The block keeps its static IR drop within 3% per rail measured from its
 TopMetal1 pins fed everywhere, which is how sign-off feeds them. The drop
 in the chip's TopMetal2 grid adds to it, so the chip must keep its own
-share of the total separately. OpenROAD's analysis of the grid on the
-adopted floorplan (bb82fa8, typical corner, a scratch placement) gave 1.14%
-on VDD and 1.19% on VSS; sign-off's figure on the last routed base, run5's
-row floorplan, was 0.15%. The figure of the signed-off layout will replace
-both.
+share of the total separately. Sign-off's static analysis of the routed
+layouts of run10e (``runs/seventh_route.rst``), fed over every TopMetal1
+pin shape, gives 0.121% on VDD and 0.097% on VSS in the base revision and
+0.147% and 0.105% in the final revision (1.8 mV at most), so the block
+takes about a twentieth of a 3% budget and leaves the rest to the chip's
+TopMetal2 grid and its bumps. Neither revision is signed off yet
+(section Known limits).
 
 Clocks
 ------
@@ -74,13 +76,31 @@ One clock, ``clk``, serves the engine and its AHB-Lite fabric side at 140 MHz
 no clock-domain crossing at its boundary. In scan shift the same pin runs at
 25 MHz (40 ns). The block's Liberty view gives the clock insertion delay to
 its port registers. The tree reaches every register from the clock pin on
-the north edge; the 26 SRAM clock pins are clocked about 0.6 ns ahead of
-the flops at the slow corner (0.576 ns in run9's base tree, 0.286 ns at
-fast; 0.67 and 0.36 ns in run8's), which the macros' late input sampling
-needs. The measured insertion delay
-and the spread of the port registers will come from the signed-off layout's
-views (``make views``); the last measured ones, run5's, are not
-representative of the column floorplan.
+the north edge; the 26 SRAM clock pins are clocked ahead of the flops,
+which the macros' late input sampling needs.
+
+Measured on run10e's routed layouts with their extracted parasitics (the
+project's layout-figures check; insertion delay from the clock pin, mean
+over the registers):
+
+=========  ======================  ======================
+corner     base                    final
+=========  ======================  ======================
+slow       2.856 ns (2.517 to      2.734 ns (2.421 to
+           3.415), macros 0.712    3.261), macros 0.600
+           ns ahead                ns ahead
+typical    1.804 ns, macros 0.506  1.714 ns, macros 0.401
+           ns ahead                ns ahead
+fast       1.215 ns, macros 0.374  1.143 ns, macros 0.279
+           ns ahead                ns ahead
+=========  ======================  ======================
+
+The port registers' clock arrivals lie within 0.344 ns (base) and
+0.217 ns (final) of their mean at slow, within sign-off's 0.5 ns; the port
+budgets below count from that mean. The Liberty views give the insertion
+delay that the chip's tree must balance (run10e's final revision: 1.50 to
+2.82 ns at slow, 0.96 to 1.89 ns at typical, 0.65 to 1.33 ns at fast, from
+``check.txt`` of ``make views``).
 
 The block assumes these delays outside its ports in functional mode, and chip
 timing must meet them:
@@ -286,15 +306,18 @@ or with the margin that ``check.txt`` gives.
 Known limits
 ------------
 
-- Neither revision is signed off yet: the column floorplan routes (run7
-  and run9's base reached no router violation), but setup at slow misses
-  by more than a third of the period on the coalescer's one-cycle decision,
-  and the sign-off checks on a run of record are still to be read.
-  ``signoff/pending`` and the README list every open item with its figure.
-- The final revision has not been routed; its pins and outline are the
-  base's by construction (the same floorplan and pin scripts), but the
-  sign-off run that records it (``[frozen]`` in
-  ``signoff/gaur_bte_final.toml``) has not run.
+- Neither revision is signed off (run10e, ``runs/seventh_route.rst``).
+  Setup at slow misses on the coalescer's one-cycle decision: -2.41 ns in
+  the final revision, -8.96 ns in the base, whose ECO detoured a few nets
+  (-3.83 ns before it). The base also keeps one router violation at the
+  keep-out's edge and 5 antenna nets; both revisions keep a few clock pins
+  over the slew limit at typical and some capacitance pins, and the final
+  revision misses recovery by 0.075 ns on 8 reset pins. DRC and LVS are
+  clean in both. ``signoff/pending`` and the README list every open item
+  with its figure.
+- The final revision's pins, pin order and outline equal the base's:
+  sign-off's ``frozen`` check passed on run10e against the base's ECO
+  database.
 - A scatter to a base-revision node is not detected.
 - The chip must meet the reset and round-trip requirements above; the
   block cannot check them.

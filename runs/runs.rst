@@ -66,6 +66,12 @@ run10, c13cc77              global      -2.131    -423.79    -0.047     2       
 run10 final, c13cc77        placement   -0.37     -1.70      none       none      none     891,790
 run10 final, c13cc77        clock tree  -1.140    -177.93    0.026      none      none     891,790
 run10 final, c13cc77        global      -1.007    -151.55    0.029      0         not run  891,790
+run10, c13cc77              routed      -3.832    -1,047.90  0.007      2         2        878,679
+run10 final, c13cc77        routed      -2.124    -582.70    -0.223     0         0        891,790
+run10d, c13cc77             ECO         -9.857    -3,795.76  -0.164     2         3        878,679
+run10d final, c13cc77       ECO         -2.335    -581.19    -0.040     0         0        891,790
+run10e, c9f2850             ECO         -9.282    -3,570.66  0.036      2         3        878,679
+run10e final, c9f2850       ECO         -2.538    -588.80    0.077      0         0        891,790
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
@@ -159,5 +165,9 @@ legalization fallback of 6f80705 three times, which moved a few cells up to
 564 um, and its global route overflowed in the south-east corner.
 Run10 is both revisions from one clean checkout of c13cc77 (the clone groups
 as strips of 8 again), 7 threads each, started while run9's ECO ran; its
-rows are read as run9's, and it was in detailed routing at the end of the
-session that started it.
+rows are read as run9's. Its routed rows are the route stage's extraction
+after its antenna round, with the router's violations in the DRC column.
+Run10d is its ECO stage as of c13cc77 and run10e the same stage again at
+c9f2850, on the same routed databases (:doc:`seventh_route`); their rows
+are the ECO's extraction after its reroute (run10e's final revision after
+its diodes), and each went on to a whole sign-off run.

@@ -8,48 +8,55 @@ descriptor-driven 64-byte blocks between local memory and the network. It is
 one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 31,000 cells and 16 SRAM macros.
 
-![Routed base revision on the column floorplan with its clock tree](runs/clock_run7.png)
+![Routed base revision (run10e) with its clock tree](runs/clock_run10_base.png)
 
-The picture is the routed base revision on the column floorplan (run
-`run7`): SRAMs in grey, standard cells in pale blue, the tree's buffers and
-clock gates in red, and the routed nets of the tree above its leaves in dark
-red, which cross the columns on Metal5. Every SRAM is turned into a north-south
+The picture is the routed base revision after its ECO stage (run
+`run10e`, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
+SRAMs in grey, standard cells in pale blue, the tree's buffers and clock
+gates in red, and the routed nets of the tree above its leaves in dark red,
+which cross the columns on Metal5. Every SRAM is turned into a north-south
 column, in data-flow order from the processor bridge on the west edge to
 the router on the east edge. The empty corner at the south-east is the
-keep-out of the chip's process and temperature monitor, and the empty box
-above the south edge is the reserve for the final revision's stride logic.
+keep-out of the chip's process and temperature monitor, and the box above
+the south edge that holds fewer cells is the reserve for the final
+revision's stride logic. The final revision in the same outline, from the
+same run:
+
+![Routed final revision (run10e) with its clock tree](runs/clock_run10_final.png)
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| request interval, 256-load burst | 1.0 cycle | 1.0 | bench `test=workload` (CI on ea9b38e) |
-| block interval, sustained full-block stores | 9.0 cycles | 9.0 | bench `test=workload` (CI on ea9b38e) |
-| remote load to injection port | at most 5 cycles | 5 | bench `test=workload` (`ci-0a4c7ef`) |
-| cells (planned 31,000, limit 62,000) | about 31,000 | base 30,971 (10,206 flops), final 31,776 (10,297 flops) | synthesis at ea8c71c |
-| utilization, base | 49% | 48.8% by our definition at placement, 68.8% as sign-off counts it | `run7` placement |
-| utilization, final | about 53%, at most 56% | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) | final placement at ea9b38e |
-| outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um (1.398:1), core 2,049.12 x 1,462.86 um, fixed at RTL freeze | every run since fe954e7 |
-| global route before the tree | no overflow | 0 tracks on both floorplan candidates | `cand-A`, `cand-B` |
-| setup at the slow corner, placed | within about 5% of the period | base -0.04 ns on a global route's parasitics; final -0.37 ns | `run9` |
-| global route after the tree | no overflow | base 2 tracks in 2 cells (run9 with the clone cap: 7); final 0 (run9 with the cap: 1,736) | `run10`, `run9` |
-| detailed route | no violations | base 0 after 27 iterations, and 0 after the antenna round's reroute; final without the cap 0 after 22 iterations (a scratch trial) | `run9`, trial `finspan` |
-| setup and hold after the clock tree | met at slow and fast | base setup -2.434 ns slow (run9 with the cap: -2.528, run7: -1.607), hold -0.024 ns slow, -0.030 ns fast; final setup -1.140 ns, hold +0.026 ns slow, -0.076 ns fast | `run10`, `run9` |
-| pin access of turned SRAMs | every pin reached | 503 of 503 on the reorder-buffer column, no deck marker along its pin edge | `make pin-trial` on run7's tree |
-| timing at sign-off, slow corner | setup and hold met | setup -2.775 ns, hold -0.156 ns slow and -0.108 ns fast before any ECO (run5: -4.27 and -1.00 ns); run9's base: -4.466 ns after its route, -1.803 ns and hold met on the ECO's estimate | sign-off on `run7`'s route; `run9` |
-| DRC, LVS, antennas | clean | DRC clean; LVS no short, 1 open (a descriptor's VDD, fixed in df70bb3); 34 antenna nets (run5: 958 DRC, 28 shorts, 235 nets); run9's base: 0 router violations, 36 antenna nets after the route stage | sign-off on `run7`'s route; `run9` |
-| static IR drop | at most 3% per rail | VSS 0.115%; VDD not computed while split by that open (run5: 0.15%) | sign-off on `run7`'s route; `run9` |
-| clocks | 150 ps slew at typical; port registers within 0.5 ns | 226 ps on 9 of 10,206 pins; port skew 0.464 ns, passes (run5: 1,378 ps, 0.89 ns) | sign-off on `run7`'s route; `run9` |
-| sign-off | SIGNOFF PASS | not signed off; on `run7`'s route SIGNOFF FAIL with 21 checks passed (a scratch configuration and a kept worktree); run9 has not reached its sign-off run | sign-off on `run7`'s route; `run9` |
+Both revisions come from run10: one clean checkout of c13cc77 through the
+detailed route, then the ECO stage and a whole sign-off run at c9f2850 in
+the same checkout (`run10e`; the stages before the ECO did not change in
+content). [runs/seventh_route.rst](runs/seventh_route.rst) gives every step.
 
-Every figure comes from the runs recorded in [runs/](runs/runs.rst). The
-CI runs are `make ci` from clean worktrees with an empty HOME: every check
-passed on 6f80705 (25 min 49 s, beside the layout runs). Run `run9` is
-both revisions from one clean checkout
-([runs/sixth_route.rst](runs/sixth_route.rst)), runs `run7` and `run8` the
-column floorplan's first routes
-([runs/fifth_route.rst](runs/fifth_route.rst)), the candidates those of
-[runs/floorplan_columns.rst](runs/floorplan_columns.rst).
+| target | specification | base (run10e) | final (run10e) |
+|---|---|---|---|
+| request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
+| block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
+| remote load to injection port | at most 5 cycles | 5 | 5 |
+| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 49,854 placed | 31,776 (10,297 flops), 50,078 placed |
+| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) |
+| outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
+| global route after the tree | no overflow | 2 tracks in 2 cells | 0 |
+| detailed route | no violations | 1 (Metal1 spacing to the keep-out's obstruction; open) | 0 |
+| setup at slow, extracted | met | -8.962 ns (route stage -3.832 ns; the ECO's detours; open) | -2.412 ns (open) |
+| setup at typical and fast | met | -2.419 ns typical (open), met at fast | met |
+| hold at slow, typical and fast, both modes | met | met (worst +0.037 ns, fast) | met (worst +0.060 ns, fast) |
+| recovery and removal | met | met | recovery -0.075 ns at slow on 8 reset pins (open) |
+| DRC and LVS | clean, no waiver | clean | clean |
+| antennas | none | 5 nets (open) | none |
+| static IR drop | at most 3% per rail | VDD 0.121%, VSS 0.097% | VDD 0.147%, VSS 0.105% |
+| clock-pin slew at typical | at most 150 ps | 190 ps on 8 of 10,206 pins (open) | 218 ps on 3 of 10,297 pins (open) |
+| port registers' skew | within 0.5 ns of the mean | 0.344 ns at slow | 0.217 ns at slow |
+| electrical | slew, capacitance, fanout within limits | 41 slew and 32 capacitance pins at slow (open) | 22 capacitance pins at slow (open) |
+| power (sign-off's power check on the bench's workload activity) | none set | 64.8 mW | 64.1 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed | SIGNOFF FAIL, 27 checks passed |
+
+The bench figures are sign-off's bench runs in the same runs. Every
+figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
+are `make ci` from clean worktrees with an empty HOME.
 
 ## Status
 
@@ -58,39 +65,50 @@ the stride logic under a define, and `make equiv-base` proves that the
 base's netlist is unchanged. The outline is part of the locked limits.
 
 Closed: the specification, models, RTL of both revisions, bench (the final
-revision's stride cases included), constraints, the flow through
-placement with its checks in CI, the column floorplan (adopted over a
-second candidate, reviewed, its pin access shown by a trial), and a
-detailed route of the base without violations.
+revision's stride cases included), constraints, the column floorplan
+(adopted over a second candidate, reviewed, its pin access shown by a
+trial), and for both revisions from one checkout: a detailed route, an
+ECO stage that meets hold at every corner in both modes, DRC and LVS
+without a marker, the supply grid whole with an IR drop under 0.15%, the
+port registers' skew, the final revision's frozen outline and pins, and
+the hand-off views (`make views`, each read back). The final revision has
+no antenna violation and no router violation.
 
-Open: neither revision is signed off. Run9 took both revisions from one
-clean checkout of d2aace4, moved forward between stages as fixes landed
-([runs/sixth_route.rst](runs/sixth_route.rst) lists each step). The base
-routed with no violation after a global route with 7 tracks of overflow;
-its ECO stage stopped twice on faults that its scripts now handle (an
-overlap after restoring resized cells, one changed net without a guide)
-and was running again when this was written, so run9 has not reached its
-sign-off run. The last whole sign-off run is on run7's route, in a kept
-worktree: routing, DRC and port skew passed, no LVS short; its misses are
-listed in `signoff/pending`. Setup at slow misses by more than a third of
-the period on the coalescer's one-cycle hit-or-allocate decision, which
-runs from the request mapper's compare registers and the coalescer's slot
-keys through the 32-slot compare to the mapper's stage gates; three
-attempts (repair on a global route's parasitics, clock-gate clones, the
-ECO's repair on the extracted database) have not closed it, and the
-record says what is left to try. The final revision's tree with the clone
-cap of 4dc2b39 filled the strip east of the staging columns and its global
-route overflowed by 1,736 tracks; the cap is out again (58d577d), and
-without it the same placement ended its tree at -1.140 ns, routed
-globally without overflow and in detail to no violation (trial `finspan`).
-Run10, both revisions from one clean checkout of c13cc77, repeated those
-figures for the final revision and was in detailed routing at the end of
-the session. `signoff/pending` lists every miss with its figure.
+Open, each in `signoff/pending` with its figure and cause:
 
-Release 1.0 has not been made: no run of record has yet taken both
-revisions from one clean checkout through a whole sign-off run. Setup has
-had the three attempts that the statement of work asks before a miss
-stands; the other classes still wait for their reading on such a run.
+- Setup at slow. The coalescer's one-cycle hit-or-allocate decision runs
+  from the request mapper's compare registers and the coalescer's slot
+  keys through the 32-slot compare to the stage gates. Three attempts
+  (repair on a global route's parasitics, clock-gate clones, the ECO's
+  repair on the extracted database) have not closed it: the final revision
+  misses by 2.41 ns, the base by 3.83 ns after its route and 8.96 ns after
+  its ECO, whose incremental global route detoured a few changed nets of
+  the coalescer's column (one net of 170 um came out with 0.42 pF). The
+  ECO's detour and the decision itself are the next steps that the record
+  names.
+- The base's one router violation at the keep-out's edge (a cell flush
+  against its obstruction), its 5 antenna nets, clock-pin slew on a few
+  leaf nets of clock-gate clone groups in both revisions, the electrical
+  pins behind the detours, and the final revision's recovery miss of
+  0.075 ns.
+
+## Release 1.0
+
+Release 1.0 has not been made. The statement of work makes it the commit
+at which `make signoff` from a clean checkout signs off both revisions, or
+at which what stays open is a miss that three well-founded attempts have
+missed. Setup has had its three attempts; the other open classes above
+have had one or two. The last whole sign-off runs of both revisions are
+run10e at c9f2850:
+
+| revision | verdict | checks passed | failed or open |
+|---|---|---|---|
+| base | SIGNOFF FAIL | 20 | routing (1 keep-out spacing); grid, IR, LVS and macros only for their pending rows, under which nothing failed any more; open: antenna, slack, clocks, electrical, record |
+| final | SIGNOFF FAIL | 27 | slack, clocks, electrical, record |
+
+Each run's pending rows were brought to its findings after it, so that the
+rows no longer list the classes that passed (grid, IR, LVS, macros), and
+`runs/signoff.csv` took run10e's figures afterwards.
 
 ## Using the repository
 
@@ -127,10 +145,16 @@ The ECO stage (`make eco`) works on the routed database and writes
 own checks read. It runs four OpenROAD sessions: hold repair under the
 shift constraints on the extracted parasitics; hold, slew (with the test
 controls free) and setup repair under the functional constraints, placing
-only the new and resized cells and rerouting the nets that they touch,
-then routing again the nets of any violation that the reroute leaves;
+only the new and resized cells (each checked against its row's
+orientation) and rerouting the nets that they touch and the clock trunk's
+nets (without their double-width rule, which a later session's router
+cannot keep), then routing again the nets of any violation that the
+reroute leaves;
 diodes for the antennas that the reroute broke, in a session that starts
-from the ECO's database as the route stage does; and a check of shift hold.
+from the ECO's database as the route stage does (if it stops, the ECO's
+own database stands and `timing.txt` says so); and a check of shift hold.
+A failed step removes `eco.odb`, so that make does not take the stage as
+done.
 `ECO_HOLD_MARGIN` (0.05 ns), `ECO_SETUP_SECONDS` (600), `ECO_MEND_ROUNDS`
 (3), `ECO_DROUTE_ITERATIONS` (64), `ECO_REROUTE_ROUNDS` (2) and
 `ECO_ANTENNA_ROUNDS` (3, each a pass of diodes and a reroute) bound it. Its
