@@ -108,7 +108,10 @@ run10e at c9f2850:
 
 Each run's pending rows were brought to its findings after it, so that the
 rows no longer list the classes that passed (grid, IR, LVS, macros), and
-`runs/signoff.csv` took run10e's figures afterwards.
+`runs/signoff.csv` took run10e's figures afterwards (`signoff run --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record`
+on the same databases), so that the record check compares the next run
+with run10e and its pending rows are gone.
 
 ## Using the repository
 
