@@ -44,16 +44,14 @@ Detailed route
 ==========================  ====================  ====================
 figure                      base                  final
 ==========================  ====================  ====================
-router violations at the    2 after 64            0 after 22
-iteration bound             iterations            iterations
-antenna nets before and     348, 568 diodes,      323, 459 diodes,
-after the stage's round     32 left               18 left
-violations after the        2                     0
-antenna round's reroute
-extracted setup, slow       -3.832 ns (TNS        -2.124 ns (TNS
+router violations           2 after 64            0 after 22
+                            iterations            iterations
+antenna round               348 nets, 568         323 nets, 459
+                            diodes, 32 left       diodes, 18 left
+violations after it         2                     0
+setup, slow, extracted      -3.832 ns (TNS        -2.124 ns (TNS
                             -1,047.90 ns)         -582.70 ns)
-extracted hold, slow and    +0.007 / -0.146 ns    -0.223 / -0.140 ns
-fast
+hold, slow / fast           +0.007 / -0.146 ns    -0.223 / -0.140 ns
 ==========================  ====================  ====================
 
 The base's two violations are one Metal1 spacing between the keep-out's
@@ -78,9 +76,8 @@ hold cells, buffers, resized    322, 438, 223         278, 349, 157
 cells kept at their old size    24                    22
 nets rerouted                   2,016                 1,656
 setup on its estimate           -2.275 ns             -1.114 ns
-setup extracted after the       -9.857 ns             -2.335 ns
-reroute, slow
-hold extracted, slow and fast   -0.164 / -0.122 ns    -0.040 / -0.045 ns
+setup after the reroute, slow   -9.857 ns             -2.335 ns
+hold after it, slow / fast      -0.164 / -0.122 ns    -0.040 / -0.045 ns
 diode session                   stopped, DRT-0206     stopped, segfault
 ==============================  ====================  ====================
 
@@ -150,16 +147,18 @@ hold cells, buffers, resized    322, 438, 224         278, 349, 157
 cells kept at their old size    23                    22
 nets rerouted (trunk nets)      2,035 (18)            1,678 (22)
 setup on its estimate           -2.275 ns             -1.114 ns
-extracted after the reroute,    -9.282 ns, +0.036 /   -2.552 ns, +0.070 /
-setup and hold (slow / fast)    +0.001 ns             +0.030 ns
+after the reroute               setup -9.282 ns,      setup -2.552 ns,
+                                hold +0.036 / +0.001  hold +0.070 / +0.030
+                                ns (slow / fast)      ns (slow / fast)
 router violations               3 (the keep-out       0
                                 spacing, in 3
                                 reports of one
                                 place)
-antenna nets after the          42, 3 rounds, 5 left  41, 2 rounds, none
-reroute, diode rounds                                 left
-after the diodes, setup and     -9.076 ns, +0.026 /   -2.538 ns, +0.077 /
-hold (slow / fast)              -0.006 ns             +0.028 ns
+antenna nets and diode rounds   42, 3 rounds, 5 left  41, 2 rounds, none
+                                                      left
+after the diodes                setup -9.076 ns,      setup -2.538 ns,
+                                hold +0.026 / -0.006  hold +0.077 / +0.028
+                                ns                    ns
 ==============================  ====================  ====================
 
 Sign-off (``make signoff-revision``, the base first; the final revision's
