@@ -125,6 +125,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK LEAVES
+# Some leaf nets of the tree reach flops far apart: on run10e's final
+# revision one leaf under a clock-gate clone drove store_data flops at
+# y 314 and y 1013 um, and sign-off measured 218 ps at typical on 3 clock
+# pins against its 150 (190 ps on 8 pins in the base). Those pins read 0.24
+# to 0.27 ns at slow on the extracted database, and 1.22 times the typical
+# value on that pin. Each leaf net whose register clock pins exceed
+# ECO_CLOCK_SLEW at slow gets a buffer beside its far pins, which drives
+# them alone; the hold repair below sees their later clock.
+proc far_clock_pins {limit} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend nets [[$iterm getNet] getName] $iterm
+    }
+  }
+  return $nets
+}
+set clock_limit $::env(ECO_CLOCK_SLEW)
+set leaf_buffers 0
+dict for {name iterms} [far_clock_pins [expr {0.8 * $clock_limit}]] {
+  set far [lmap iterm $iterms {expr {[get_property [get_pins [$iterm getName]] slew_max] > $clock_limit ? $iterm : [continue]}}]
+  if {![llength $far]} {
+    continue
+  }
+  # Every pin of the net above 0.8 of the limit goes with the far ones, but
+  # only those within 100 um of the farthest pin's group.
+  set xs [lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set group {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $cx) + abs($y - $cy) <= 100 * $dbu} {
+      lappend group $iterm
+    }
+  }
+  set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  set buffer [insert_buffer -load_pins [lmap iterm $group {get_pins [$iterm getName]}] -buffer_cell sg13g2_buf_8 \
+    -buffer_name eco_leaf -net_name eco_leaf_net]
+  set inst [sta::sta_to_db_inst $buffer]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  incr leaf_buffers
+  puts [format "clock leaf %s: buffer at (%.1f, %.1f) um for %d of its pins" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $group]]
+}
+set clock_left [dict size [far_clock_pins $clock_limit]]
+puts "clock leaves split: $leaf_buffers; nets still over [format %.3f $clock_limit] ns at slow, as estimated before the reroute: $clock_left"
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set timing_hold [figures "hold repair "]
 
@@ -140,6 +195,50 @@ repair_design -slew_margin $::slew_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_setup_rounds $::env(ECO_SETUP_SECONDS) 0.0
+
+# RESET TREE
+# The synchronizer's reset reaches its flops through the buffers that
+# electrical repair put in at placement, most of them the smallest size: on
+# run10e's final revision eight sg13g2_buf_1 in a row took 5.7 ns to the
+# send staging's flops, with up to 1.19 ns of slew, and recovery failed by
+# 0.075 ns at slow. The setup rounds above take the worst endpoints first and
+# did not reach it. Every buffer of one or two drive strengths on a recovery
+# path with less than ECO_RECOVERY_MARGIN of slack at slow becomes an
+# sg13g2_buf_4, for up to three rounds.
+proc recovery_slack {} {
+  set ends [find_timing_paths -path_group asynchronous -path_delay max -scenes slow -group_path_count 1]
+  return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e9 : "none"}]
+}
+puts [format "worst recovery slack at slow before the reset tree: %s ns" [recovery_slack]]
+set reset_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set buffers {}
+  foreach path_end [find_timing_paths -path_group asynchronous -path_delay max -scenes slow \
+                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_RECOVERY_MARGIN)] {
+    # The path's pins run from the endpoint back to the launching clock
+    # pin; the data part ends there.
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_register_clock]} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        dict set buffers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  if {![dict size $buffers]} {
+    break
+  }
+  foreach name [dict keys $buffers] {
+    replace_cell $name sg13g2_buf_4
+  }
+  incr reset_resized [dict size $buffers]
+  puts [format "reset tree round %d: %d buffers to sg13g2_buf_4, worst recovery slack at slow now %.3f ns" [expr {$round + 1}] \
+    [dict size $buffers] [recovery_slack]]
+}
+puts "reset tree: $reset_resized buffers resized"
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # LEFTOVER HOLD
@@ -470,6 +569,87 @@ if {[llength $unguided]} {
   puts "WARNING: [llength $unguided] changed nets still have no global route, left to the detailed router: [lrange $unguided 0 9]"
 }
 
+# DETOURS
+# The incremental route lays the changed nets last, in the room that the
+# unchanged ones leave, and in a full channel it sends them round the next
+# macro column: on run10e's base a 170 um net of the coalescer came out with
+# 96 guides reaching 700 um east (0.42 pF), and setup went from -2.275 ns
+# after the repair to -9.282 ns once routed and extracted; on the final
+# revision from -1.114 to -2.552 ns. Lower layer adjustments did not help.
+# A changed net whose guides reach more than ECO_DETOUR_GCELLS global-route
+# cells beyond the box of its pins therefore gets guides of its own: that
+# box and one cell round it on Metal2 to Metal5, and its pins' cells on
+# Metal1. The detailed router, which sees the real room and may move other
+# wires out of the way, then lays it within the box. A scratch reroute of
+# two nets of run10's base with such guides routed both (trial in
+# runs/eighth_route.rst).
+proc pin_box {net} {
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  set box [lindex $boxes 0]
+  set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+  foreach box $boxes {
+    set x1 [expr {min($x1, [$box xMin])}]; set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]; set y2 [expr {max($y2, [$box yMax])}]
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+set grid [$block getGCellGrid]
+set cell_x [lindex [$grid getGridX] 1]
+set cell_y [lindex [$grid getGridY] 1]
+if {[lindex [$grid getGridX] 0] != 0 || [lindex [$grid getGridY] 0] != 0 || $cell_x <= 0 || $cell_y <= 0} {
+  error "the global-route grid does not start at the origin with even cells"
+}
+set die [$block getDieArea]
+set tech [[ord::get_db] getTech]
+set metal1 [$tech findLayer Metal1]
+set reach_x [expr {$::env(ECO_DETOUR_GCELLS) * $cell_x}]
+set reach_y [expr {$::env(ECO_DETOUR_GCELLS) * $cell_y}]
+set detours {}
+foreach net $rerouted {
+  set guides [$net getGuides]
+  if {![llength $guides] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  lassign [pin_box $net] x1 y1 x2 y2
+  set gx1 $x1; set gy1 $y1; set gx2 $x2; set gy2 $y2
+  foreach guide $guides {
+    set box [$guide getBox]
+    set gx1 [expr {min($gx1, [$box xMin])}]; set gy1 [expr {min($gy1, [$box yMin])}]
+    set gx2 [expr {max($gx2, [$box xMax])}]; set gy2 [expr {max($gy2, [$box yMax])}]
+  }
+  set excess [expr {max(max(($x1 - $gx1) - $reach_x, ($gx2 - $x2) - $reach_x), max(($y1 - $gy1) - $reach_y, ($gy2 - $y2) - $reach_y))}]
+  if {$excess <= 0} {
+    continue
+  }
+  lappend detours [list [$net getName] [expr {($gx2 - $gx1 + $gy2 - $gy1 - ($x2 - $x1 + $y2 - $y1)) / double($dbu)}]]
+  foreach guide $guides {
+    odb::dbGuide_destroy $guide
+  }
+  set bx1 [expr {max([$die xMin], ($x1 / $cell_x - 1) * $cell_x)}]
+  set by1 [expr {max([$die yMin], ($y1 / $cell_y - 1) * $cell_y)}]
+  set bx2 [expr {min([$die xMax], ($x2 / $cell_x + 2) * $cell_x)}]
+  set by2 [expr {min([$die yMax], ($y2 / $cell_y + 2) * $cell_y)}]
+  foreach name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $bx1 $by1 $bx2 $by2] 0
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set cx [expr {(([$box xMin] + [$box xMax]) / 2) / $cell_x * $cell_x}]
+    set cy [expr {(([$box yMin] + [$box yMax]) / 2) / $cell_y * $cell_y}]
+    set guide [odb::dbGuide_create $net $metal1 $metal1 [odb::new_Rect $cx $cy [expr {min([$die xMax], $cx + $cell_x)}] [expr {min([$die yMax], $cy + $cell_y)}]] 0]
+    $guide setIsConnectedToTerm 1
+  }
+}
+set file [open $out/detours.txt w]
+puts $file "# changed nets whose global route reached beyond its pins' box by more than $::env(ECO_DETOUR_GCELLS) cells;"
+puts $file "# each got the box as its guide. Name, then the guides' box beyond the pins' box (um, half-perimeter)."
+foreach detour [lsort -real -decreasing -index 1 $detours] {
+  puts $file [format "%s %.1f" {*}$detour]
+}
+close $file
+puts "changed nets with detours given their pins' box as guide: [llength $detours] (see detours.txt)"
+
 # DETAILED ROUTE
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
   -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
@@ -581,6 +761,8 @@ puts $report "cells resized $resized (and $restored put back for want of room), 
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
 puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; reroute rounds for leftover violations %d" \
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
+puts $report [format "changed nets with detours given their pins' box as guide %d; clock leaves split %d (nets over %.3f ns at slow before the reroute %d); reset tree buffers sized up %d" \
+  [llength $detours] $leaf_buffers $clock_limit $clock_left $reset_resized]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
