@@ -151,31 +151,36 @@ dict for {name iterms} [far_clock_pins [expr {0.8 * $clock_limit}]] {
   if {![llength $far]} {
     continue
   }
-  # Every pin of the net above 0.8 of the limit goes with the far ones, but
-  # only those within 100 um of the farthest pin's group.
-  set xs [lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]
-  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set group {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $cx) + abs($y - $cy) <= 100 * $dbu} {
-      lappend group $iterm
+  # Pins over the limit seed groups: each takes every pin of its net above
+  # 0.8 of the limit within 100 um of it, and gets a buffer at the group's
+  # centre.
+  set free $iterms
+  foreach seed $far {
+    if {$seed ni $free} {
+      continue
     }
+    lassign [[$seed getInst] getLocation] sx sy
+    set group {}
+    foreach iterm $free {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $sx) + abs($y - $sy) <= 100 * $dbu} {
+        lappend group $iterm
+      }
+    }
+    set free [lmap iterm $free {expr {$iterm in $group ? [continue] : $iterm}}]
+    set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set buffer [insert_buffer -load_pins [lmap iterm $group {get_pins [$iterm getName]}] -buffer_cell sg13g2_buf_8 \
+      -buffer_name eco_leaf -net_name eco_leaf_net]
+    set inst [sta::sta_to_db_inst $buffer]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    incr leaf_buffers
+    puts [format "clock leaf %s: buffer at (%.1f, %.1f) um for %d of its pins" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $group]]
   }
-  set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
-  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-  set buffer [insert_buffer -load_pins [lmap iterm $group {get_pins [$iterm getName]}] -buffer_cell sg13g2_buf_8 \
-    -buffer_name eco_leaf -net_name eco_leaf_net]
-  set inst [sta::sta_to_db_inst $buffer]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [[$inst findITerm X] getNet] setSigType CLOCK
-  incr leaf_buffers
-  puts [format "clock leaf %s: buffer at (%.1f, %.1f) um for %d of its pins" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $group]]
 }
 set clock_left [dict size [far_clock_pins $clock_limit]]
 puts "clock leaves split: $leaf_buffers; nets still over [format %.3f $clock_limit] ns at slow, as estimated before the reroute: $clock_left"
