@@ -587,7 +587,11 @@ if {[llength $unguided]} {
 # Metal1. The detailed router, which sees the real room and may move other
 # wires out of the way, then lays it within the box. A scratch reroute of
 # two nets of run10's base with such guides routed both (trial in
-# runs/eighth_route.rst).
+# runs/eighth_route.rst). A net whose box reaches over an SRAM keeps its
+# global route: over a column only Metal5 is open, and there the room is
+# really taken. Given the box as well, 208 such nets of the final revision
+# left 3,612 violations after 7 iterations of the detailed route, 3,482 of
+# them Metal5 shorts of those nets over the columns (trial run11t).
 proc pin_box {net} {
   set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
   set box [lindex $boxes 0]
@@ -609,7 +613,9 @@ set tech [[ord::get_db] getTech]
 set metal1 [$tech findLayer Metal1]
 set reach_x [expr {$::env(ECO_DETOUR_GCELLS) * $cell_x}]
 set reach_y [expr {$::env(ECO_DETOUR_GCELLS) * $cell_y}]
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
 set detours {}
+set crossing_detours 0
 foreach net $rerouted {
   set guides [$net getGuides]
   if {![llength $guides] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -626,14 +632,25 @@ foreach net $rerouted {
   if {$excess <= 0} {
     continue
   }
-  lappend detours [list [$net getName] [expr {($gx2 - $gx1 + $gy2 - $gy1 - ($x2 - $x1 + $y2 - $y1)) / double($dbu)}]]
-  foreach guide $guides {
-    odb::dbGuide_destroy $guide
-  }
   set bx1 [expr {max([$die xMin], ($x1 / $cell_x - 1) * $cell_x)}]
   set by1 [expr {max([$die yMin], ($y1 / $cell_y - 1) * $cell_y)}]
   set bx2 [expr {min([$die xMax], ($x2 / $cell_x + 2) * $cell_x)}]
   set by2 [expr {min([$die yMax], ($y2 / $cell_y + 2) * $cell_y)}]
+  set over_macro 0
+  foreach box $macro_boxes {
+    if {$bx1 < [$box xMax] && $bx2 > [$box xMin] && $by1 < [$box yMax] && $by2 > [$box yMin]} {
+      set over_macro 1
+      break
+    }
+  }
+  if {$over_macro} {
+    incr crossing_detours
+    continue
+  }
+  lappend detours [list [$net getName] [expr {($gx2 - $gx1 + $gy2 - $gy1 - ($x2 - $x1 + $y2 - $y1)) / double($dbu)}]]
+  foreach guide $guides {
+    odb::dbGuide_destroy $guide
+  }
   foreach name {Metal2 Metal3 Metal4 Metal5} {
     set layer [$tech findLayer $name]
     odb::dbGuide_create $net $layer $layer [odb::new_Rect $bx1 $by1 $bx2 $by2] 0
@@ -653,7 +670,7 @@ foreach detour [lsort -real -decreasing -index 1 $detours] {
   puts $file [format "%s %.1f" {*}$detour]
 }
 close $file
-puts "changed nets with detours given their pins' box as guide: [llength $detours] (see detours.txt)"
+puts "changed nets with detours given their pins' box as guide: [llength $detours] (see detours.txt); detours kept where the box reaches over an SRAM: $crossing_detours"
 
 # DETAILED ROUTE
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
@@ -766,8 +783,8 @@ puts $report "cells resized $resized (and $restored put back for want of room), 
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
 puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; reroute rounds for leftover violations %d" \
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
-puts $report [format "changed nets with detours given their pins' box as guide %d; clock leaves split %d (nets over %.3f ns at slow before the reroute %d); reset tree buffers sized up %d" \
-  [llength $detours] $leaf_buffers $clock_limit $clock_left $reset_resized]
+puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); clock leaves split %d (nets over %.3f ns at slow before the reroute %d); reset tree buffers sized up %d" \
+  [llength $detours] $crossing_detours $leaf_buffers $clock_limit $clock_left $reset_resized]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
