@@ -64,6 +64,14 @@ foreach layer [[ord::get_db_tech] getLayers] {
     odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
   }
 }
+# A cell flush against the keep-out's west edge can have a Metal1 pin within
+# the spacing rule of the obstruction: on run10e's base the pin of a mux4
+# there kept the one router violation left (runs/seventh_route.rst). A strip
+# of one site along that edge is blocked for placement too (57.6 um2, which
+# the layout figures count with the keep-out). The rows above the keep-out
+# start 0.96 um above it, so its north edge needs none.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+odb::dbBlockage_create $block [expr {$x1 - $site_width}] $y1 $x1 $y2
 
 # STRIDE RESERVE
 # The final revision adds the stride logic beside the memory port. A partial
