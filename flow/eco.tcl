@@ -201,49 +201,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_setup_rounds $::env(ECO_SETUP_SECONDS) 0.0
 
-# RESET TREE
-# The synchronizer's reset reaches its flops through the buffers that
-# electrical repair put in at placement, most of them the smallest size: on
-# run10e's final revision eight sg13g2_buf_1 in a row took 5.7 ns to the
-# send staging's flops, with up to 1.19 ns of slew, and recovery failed by
-# 0.075 ns at slow. The setup rounds above take the worst endpoints first and
-# did not reach it. Every buffer of one or two drive strengths on a recovery
-# path with less than ECO_RECOVERY_MARGIN of slack at slow becomes an
-# sg13g2_buf_4, for up to three rounds.
-proc recovery_slack {} {
-  set ends [find_timing_paths -path_group asynchronous -path_delay max -scenes slow -group_path_count 1]
-  return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e9 : "none"}]
-}
-puts [format "worst recovery slack at slow before the reset tree: %s ns" [recovery_slack]]
-set reset_resized 0
-for {set round 0} {$round < 3} {incr round} {
-  set buffers {}
-  foreach path_end [find_timing_paths -path_group asynchronous -path_delay max -scenes slow \
-                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_RECOVERY_MARGIN)] {
-    # The path's pins run from the endpoint back to the launching clock
-    # pin; the data part ends there.
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin is_register_clock]} {
-        break
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-        dict set buffers [[$iterm getInst] getName] 1
-      }
-    }
-  }
-  if {![dict size $buffers]} {
-    break
-  }
-  foreach name [dict keys $buffers] {
-    replace_cell $name sg13g2_buf_4
-  }
-  incr reset_resized [dict size $buffers]
-  puts [format "reset tree round %d: %d buffers to sg13g2_buf_4, worst recovery slack at slow now %.3f ns" [expr {$round + 1}] \
-    [dict size $buffers] [recovery_slack]]
-}
-puts "reset tree: $reset_resized buffers resized"
-
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # LEFTOVER HOLD
@@ -587,8 +544,8 @@ if {[llength $unguided]} {
 # Metal1. The detailed router, which sees the real room and may move other
 # wires out of the way, then lays it within the box. A scratch reroute of
 # two nets of run10's base with such guides routed both (trial in
-# runs/eighth_route.rst). A net whose box reaches over an SRAM keeps its
-# global route: over a column only Metal5 is open, and there the room is
+# runs/eighth_route.rst). A net whose pins' box reaches over an SRAM keeps
+# its global route: over a column only Metal5 is open, and there the room is
 # really taken. Given the box as well, 208 such nets of the final revision
 # left 3,612 violations after 7 iterations of the detailed route, 3,482 of
 # them Metal5 shorts of those nets over the columns (trial run11t).
@@ -638,7 +595,7 @@ foreach net $rerouted {
   set by2 [expr {min([$die yMax], ($y2 / $cell_y + 2) * $cell_y)}]
   set over_macro 0
   foreach box $macro_boxes {
-    if {$bx1 < [$box xMax] && $bx2 > [$box xMin] && $by1 < [$box yMax] && $by2 > [$box yMin]} {
+    if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
       set over_macro 1
       break
     }
@@ -783,8 +740,8 @@ puts $report "cells resized $resized (and $restored put back for want of room), 
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
 puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; reroute rounds for leftover violations %d" \
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
-puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); clock leaves split %d (nets over %.3f ns at slow before the reroute %d); reset tree buffers sized up %d" \
-  [llength $detours] $crossing_detours $leaf_buffers $clock_limit $clock_left $reset_resized]
+puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); clock leaves split %d (nets over %.3f ns at slow before the reroute %d)" \
+  [llength $detours] $crossing_detours $leaf_buffers $clock_limit $clock_left]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
