@@ -9,12 +9,11 @@ SYNTH_DONT_USE ?= sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold \
 SCAN_CHAINS ?= 8
 
 # PLACEMENT
-# The placer's target density. At 0.60 the coalescer's 13,800 cells spread
-# over about 1,000 x 1,000 um, and its one-cycle decision crossed that
-# distance with weak gates on wires of 300 to 550 um. On the base's frozen
-# netlist, 0.70 took the tree stage's setup rounds from -1.870 to -0.980 ns
-# on a global route's parasitics (trial expB, runs/eighth_route.rst).
-PLACE_DENSITY ?= 0.70
+# The placer's target density. At 0.70 the base's tree stage ended its
+# setup rounds at -0.980 ns against -1.870 ns at 0.60, but its global route
+# overflowed by 20 tracks against 2 and read -2.267 ns against -2.131 ns
+# (trial expB, runs/eighth_route.rst), so the density stays at 0.60.
+PLACE_DENSITY ?= 0.60
 TIMING_DRIVEN ?= 1
 
 # EVERY STAGE
