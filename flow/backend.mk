@@ -15,8 +15,9 @@ DROUTE_ITERATIONS ?= 64
 ANTENNA_ROUNDS ?= 1
 
 # ECO on the routed database: the hold margin, the seconds of setup repair,
-# rounds of delay cells at endpoints that hold repair leaves, the slew at
-# slow above which a clock leaf's far pins get a buffer (ns), the distance in global-route cells beyond its pins' box from which a changed
+# rounds of delay cells at endpoints that hold repair leaves, the recovery
+# slack at slow below which the reset tree's smallest buffers are sized up
+# (ns), the distance in global-route cells beyond its pins' box from which a changed
 # net's global route counts as a detour, and the detailed router's last
 # iteration and antenna rounds.
 ECO_HOLD_MARGIN ?= 0.05
@@ -25,12 +26,12 @@ ECO_MEND_ROUNDS ?= 3
 ECO_DROUTE_ITERATIONS ?= $(DROUTE_ITERATIONS)
 ECO_ANTENNA_ROUNDS ?= 3
 ECO_REROUTE_ROUNDS ?= 2
-ECO_CLOCK_SLEW ?= 0.16
+ECO_RECOVERY_MARGIN ?= 0.15
 ECO_DETOUR_GCELLS ?= 3
 
 export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS \
        ECO_HOLD_MARGIN ECO_SETUP_SECONDS ECO_MEND_ROUNDS ECO_DROUTE_ITERATIONS ECO_ANTENNA_ROUNDS ECO_REROUTE_ROUNDS \
-       ECO_CLOCK_SLEW ECO_DETOUR_GCELLS
+       ECO_RECOVERY_MARGIN ECO_DETOUR_GCELLS
 
 .PHONY: cts global-route route eco gds images signoff-run signoff signoff-revision pin-trial
 
@@ -92,7 +93,7 @@ $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
 	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl eco_shift.tcl eco.tcl eco_antenna.tcl checks/orientation.tcl) constraints/func.sdc constraints/shift.sdc -- \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_SECONDS=$(ECO_SETUP_SECONDS) ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
 	  ECO_DROUTE_ITERATIONS=$(ECO_DROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DETOUR_GCELLS=$(ECO_DETOUR_GCELLS) THREADS=$(THREADS)
+	  ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) ECO_DETOUR_GCELLS=$(ECO_DETOUR_GCELLS) THREADS=$(THREADS)
 
 $(RUN)/eco/eco.odb: $(RUN)/eco/inputs.sha
 	mkdir -p $(@D)

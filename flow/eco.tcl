@@ -125,66 +125,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK LEAVES
-# Some leaf nets of the tree reach flops far apart: on run10e's final
-# revision one leaf under a clock-gate clone drove store_data flops at
-# y 314 and y 1013 um, and sign-off measured 218 ps at typical on 3 clock
-# pins against its 150 (190 ps on 8 pins in the base). Those pins read 0.24
-# to 0.27 ns at slow on the extracted database, and 1.22 times the typical
-# value on that pin. Each leaf net whose register clock pins exceed
-# ECO_CLOCK_SLEW at slow gets a buffer beside its far pins, which drives
-# them alone; the hold repair below sees their later clock.
-proc far_clock_pins {limit} {
-  set nets {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $limit} {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend nets [[$iterm getNet] getName] $iterm
-    }
-  }
-  return $nets
-}
-set clock_limit $::env(ECO_CLOCK_SLEW)
-set leaf_buffers 0
-dict for {name iterms} [far_clock_pins [expr {0.8 * $clock_limit}]] {
-  set far [lmap iterm $iterms {expr {[get_property [get_pins [$iterm getName]] slew_max] > $clock_limit ? $iterm : [continue]}}]
-  if {![llength $far]} {
-    continue
-  }
-  # Pins over the limit seed groups: each takes every pin of its net above
-  # 0.8 of the limit within 100 um of it, and gets a buffer at the group's
-  # centre.
-  set free $iterms
-  foreach seed $far {
-    if {$seed ni $free} {
-      continue
-    }
-    lassign [[$seed getInst] getLocation] sx sy
-    set group {}
-    foreach iterm $free {
-      lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $sx) + abs($y - $sy) <= 100 * $dbu} {
-        lappend group $iterm
-      }
-    }
-    set free [lmap iterm $free {expr {$iterm in $group ? [continue] : $iterm}}]
-    set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
-    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-    set buffer [insert_buffer -load_pins [lmap iterm $group {get_pins [$iterm getName]}] -buffer_cell sg13g2_buf_8 \
-      -buffer_name eco_leaf -net_name eco_leaf_net]
-    set inst [sta::sta_to_db_inst $buffer]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [[$inst findITerm X] getNet] setSigType CLOCK
-    incr leaf_buffers
-    puts [format "clock leaf %s: buffer at (%.1f, %.1f) um for %d of its pins" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $group]]
-  }
-}
-set clock_left [dict size [far_clock_pins $clock_limit]]
-puts "clock leaves split: $leaf_buffers; nets still over [format %.3f $clock_limit] ns at slow, as estimated before the reroute: $clock_left"
-
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set timing_hold [figures "hold repair "]
 
@@ -200,6 +140,52 @@ repair_design -slew_margin $::slew_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_setup_rounds $::env(ECO_SETUP_SECONDS) 0.0
+
+# RESET TREE
+# The synchronizer's reset reaches its flops through the buffers that
+# electrical repair put in at placement, most of them the smallest size: on
+# run10e's final revision eight sg13g2_buf_1 in a row took 5.7 ns to the
+# send staging's flops, with up to 1.19 ns of slew, and recovery failed by
+# 0.075 ns at slow. The setup rounds above take the worst endpoints first and
+# did not reach it. Every buffer of one or two drive strengths on a recovery
+# path with less than ECO_RECOVERY_MARGIN of slack at slow becomes an
+# sg13g2_buf_4, for up to three rounds. On that database (trial run11u) 9
+# buffers changed, and after the reroute recovery was +0.26 ns at slow and
+# removal at least +0.63 ns at fast.
+proc recovery_slack {} {
+  set ends [find_timing_paths -path_group asynchronous -path_delay max -scenes slow -group_path_count 1]
+  return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e9 : "none"}]
+}
+puts [format "worst recovery slack at slow before the reset tree: %s ns" [recovery_slack]]
+set reset_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set buffers {}
+  foreach path_end [find_timing_paths -path_group asynchronous -path_delay max -scenes slow \
+                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_RECOVERY_MARGIN)] {
+    # The path's pins run from the endpoint back to the launching clock
+    # pin; the data part ends there.
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_register_clock]} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        dict set buffers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  if {![dict size $buffers]} {
+    break
+  }
+  foreach name [dict keys $buffers] {
+    replace_cell $name sg13g2_buf_4
+  }
+  incr reset_resized [dict size $buffers]
+  puts [format "reset tree round %d: %d buffers to sg13g2_buf_4, worst recovery slack at slow now %.3f ns" [expr {$round + 1}] \
+    [dict size $buffers] [recovery_slack]]
+}
+puts "reset tree: $reset_resized buffers resized"
+
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -740,8 +726,8 @@ puts $report "cells resized $resized (and $restored put back for want of room), 
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
 puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; reroute rounds for leftover violations %d" \
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
-puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); clock leaves split %d (nets over %.3f ns at slow before the reroute %d)" \
-  [llength $detours] $crossing_detours $leaf_buffers $clock_limit $clock_left]
+puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); reset tree buffers sized up %d" \
+  [llength $detours] $crossing_detours $reset_resized]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
