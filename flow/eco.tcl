@@ -724,6 +724,18 @@ while {$reroute_rounds < $::env(ECO_REROUTE_ROUNDS)} {
     -drc_report_iter_step 5 -verbose 1
 }
 
+# GUIDES OF THE PINS' BOX
+# The box guides are taken off again once the nets are routed. Left in the
+# database, they stopped the diode session's second detailed route with
+# "vector<bool>::_M_fill_insert" on run11's final revision; the same
+# session on a copy with the guides of those nets removed routed its second
+# and third rounds (trials ant1 and ant2, runs/eighth_route.rst).
+foreach detour $detours {
+  foreach guide [[$block findNet [lindex $detour 0]] getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+
 # ANTENNAS
 # Diodes go in a session of their own (flow/eco_antenna.tcl): in this one
 # the router's state after the incremental route made the reroute after a
