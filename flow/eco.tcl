@@ -125,62 +125,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# REBUFFER CHAINS
-# The setup repair of earlier stages can string rebuffer cells one behind
-# the other on a path and leave them there: run12's final revision came out
-# of its tree stage with chains of 33 and 14 sg13g2_buf_1, the longer one
-# 6 ns of its worst path (-3.108 ns); run10's had one of 20. Every chain of
-# four or more rebuffer cells, each driving only the next, is taken out
-# before the repair, which buffers the net again as it needs.
-proc is_rebuffer {inst} {
-  return [expr {$inst ne "NULL" && [string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-proc chain_next {inst} {
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return NULL
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1 || ![is_rebuffer [[lindex $loads 0] getInst]]} {
-    return NULL
-  }
-  return [[lindex $loads 0] getInst]
-}
-set chain_cells {}
-set chains 0
-foreach inst [$block getInsts] {
-  if {![is_rebuffer $inst]} {
-    continue
-  }
-  set head 1
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [is_rebuffer [$iterm getInst]] && [chain_next [$iterm getInst]] eq $inst} {
-      set head 0
-    }
-  }
-  if {!$head} {
-    continue
-  }
-  set chain [list $inst]
-  while {[set next [chain_next [lindex $chain end]]] ne "NULL"} {
-    lappend chain $next
-  }
-  if {[llength $chain] >= 4} {
-    incr chains
-    lappend chain_cells {*}[lmap cell $chain {$cell getName}]
-  }
-}
-# remove_buffers strips every buffer of the design when its argument
-# matches nothing, so each name is checked first.
-if {[llength $chain_cells]} {
-  if {[llength [get_cells -quiet $chain_cells]] != [llength $chain_cells]} {
-    error "rebuffer chain cells are not all found: [lrange $chain_cells 0 9]"
-  }
-  remove_buffers {*}$chain_cells
-}
-puts "rebuffer chains taken out: $chains, [llength $chain_cells] cells"
-set timing_chains [figures "chains out "]
-
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set timing_hold [figures "hold repair "]
 
@@ -786,7 +730,7 @@ foreach inst [$block getInsts] {
 set removed [llength [lmap name [dict keys $routed_cells] {expr {[dict exists $present $name] ? [continue] : $name}}]]
 
 set report [open $out/timing.txt w]
-puts $report [join [concat $timing_before $timing_chains $timing_hold $timing_repaired] \n]
+puts $report [join [concat $timing_before $timing_hold $timing_repaired] \n]
 puts $report [join [figures ""] \n]
 puts $report "router violations $violations"
 puts $report "cells added: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
@@ -796,7 +740,6 @@ puts $report [format "nets rerouted %d, of which clock %d; largest move of a rou
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
 puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); reset tree buffers sized up %d" \
   [llength $detours] $crossing_detours $reset_resized]
-puts $report "rebuffer chains taken out $chains, cells [llength $chain_cells]"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt

@@ -72,9 +72,20 @@ run10d, c13cc77             ECO         -9.857    -3,795.76  -0.164     2       
 run10d final, c13cc77       ECO         -2.335    -581.19    -0.040     0         0        891,790
 run10e, c9f2850             ECO         -9.282    -3,570.66  0.036      2         3        878,679
 run10e final, c9f2850       ECO         -2.538    -588.80    0.077      0         0        891,790
+run11u final, 31a0271       ECO         -2.685    -571.64    0.080      0         0        891,790
+expB, density 0.70          placement   -0.09     0.00       none       none      none     878,694
+expB, density 0.70          clock tree  -1.828    -323.86    -0.195     none      none     878,694
+expB, density 0.70          global      -2.267    -479.32    -0.220     20        not run  878,694
+run12, cb9eaf3              placement   -0.30     0.00       none       none      none     878,658
+run12, cb9eaf3              clock tree  -2.108    -447.10    0.040      none      none     878,658
+run12, cb9eaf3              global      -2.566    -746.00    -0.029     9         not run  878,658
+run12 final, cb9eaf3        placement   -0.24     0.00       none       none      none     FINALAREA
+run12 final, cb9eaf3        clock tree  -3.108    -241.09    -0.161     none      none     FINALAREA
+run12 final, cb9eaf3        global      -2.791    -434.92    -0.087     1         not run  FINALAREA
+RUN11ROWS
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
@@ -171,3 +182,10 @@ Run10d is its ECO stage as of c13cc77 and run10e the same stage again at
 c9f2850, on the same routed databases (:doc:`seventh_route`); their rows
 are the ECO's extraction after its reroute (run10e's final revision after
 its diodes), and each went on to a whole sign-off run.
+Run11 is the ECO stage of cb9eaf3 on run10's routed databases, and run11u
+the same stage of 31a0271 on the final revision (:doc:`eighth_route`);
+their rows are read as run10e's. Trial expB is the base placed at a target
+density of 0.70 from the floorplan with the keep-out's strip, 4 threads,
+read as run10's rows. Run12 is both revisions from a clean checkout of
+cb9eaf3 (the keep-out's strip, density 0.60), 7 threads each, its worktree
+moved to 01c4533 before its ECO stage; its rows are read as run10's.

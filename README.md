@@ -147,12 +147,17 @@ The ECO stage (`make eco`) works on the routed database and writes
 `build/$(VARIANT)/eco/`, which the GDS, the sign-off run and the project's
 own checks read. It runs four OpenROAD sessions: hold repair under the
 shift constraints on the extracted parasitics; hold, slew (with the test
-controls free) and setup repair under the functional constraints, placing
-only the new and resized cells (each checked against its row's
-orientation) and rerouting the nets that they touch and the clock trunk's
-nets (without their double-width rule, which a later session's router
-cannot keep), then routing again the nets of any violation that the
-reroute leaves;
+controls free) and setup repair under the functional constraints, after
+taking out chains of four or more rebuffer cells that earlier repairs left
+and before sizing up the reset tree's smallest buffers on recovery paths
+within `ECO_RECOVERY_MARGIN` (0.15 ns) of failing, placing only the new
+and resized cells (each checked against its row's orientation) and
+rerouting the nets that they touch and the clock trunk's nets (without
+their double-width rule, which a later session's router cannot keep); a
+changed net whose global route strays more than `ECO_DETOUR_GCELLS` (3)
+cells beyond its pins' box, and whose box reaches over no SRAM, is given
+that box as its guide; then the nets of any violation that the reroute
+leaves are routed again (`detours.txt` lists the nets given their box);
 diodes for the antennas that the reroute broke, in a session that starts
 from the ECO's database as the route stage does (if it stops, the ECO's
 own database stands and `timing.txt` says so); and a check of shift hold.
