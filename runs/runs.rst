@@ -79,10 +79,13 @@ expB, density 0.70          global      -2.267    -479.32    -0.220     20      
 run12, cb9eaf3              placement   -0.30     0.00       none       none      none     878,658
 run12, cb9eaf3              clock tree  -2.108    -447.10    0.040      none      none     878,658
 run12, cb9eaf3              global      -2.566    -746.00    -0.029     9         not run  878,658
-run12 final, cb9eaf3        placement   -0.24     0.00       none       none      none     FINALAREA
-run12 final, cb9eaf3        clock tree  -3.108    -241.09    -0.161     none      none     FINALAREA
-run12 final, cb9eaf3        global      -2.791    -434.92    -0.087     1         not run  FINALAREA
-RUN11ROWS
+run12 final, cb9eaf3        placement   -0.24     0.00       none       none      none     not run
+run12 final, cb9eaf3        clock tree  -3.108    -241.09    -0.161     none      none     not run
+run12 final, cb9eaf3        global      -2.791    -434.92    -0.087     1         not run  not run
+run12, cb9eaf3              routed      -5.258    -1,817.36  -0.263     9         0        878,658
+run12 final, cb9eaf3        routed      -3.466    -1,158.12  -0.098     1         0        not run
+run11, cb9eaf3              ECO         -3.347    -946.67    0.057      2         3        878,679
+run11 final, cb9eaf3        ECO         -2.445    -504.42    0.074      0         0        891,790
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
@@ -184,7 +187,8 @@ are the ECO's extraction after its reroute (run10e's final revision after
 its diodes), and each went on to a whole sign-off run.
 Run11 is the ECO stage of cb9eaf3 on run10's routed databases, and run11u
 the same stage of 31a0271 on the final revision (:doc:`eighth_route`);
-their rows are read as run10e's. Trial expB is the base placed at a target
+their rows are read as run10e's, the base's after its diodes, the final
+revision's after its reroute (its diode session stopped). Trial expB is the base placed at a target
 density of 0.70 from the floorplan with the keep-out's strip, 4 threads,
 read as run10's rows. Run12 is both revisions from a clean checkout of
 cb9eaf3 (the keep-out's strip, density 0.60), 7 threads each, its worktree

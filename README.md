@@ -19,40 +19,47 @@ column, in data-flow order from the processor bridge on the west edge to
 the router on the east edge. The empty corner at the south-east is the
 keep-out of the chip's process and temperature monitor, and the box above
 the south edge that holds fewer cells is the reserve for the final
-revision's stride logic. The final revision in the same outline, from the
-same run:
+revision's stride logic. Run11 below keeps run10's placement and routes,
+so the picture stands for it as well. The final revision in the same
+outline, from the same run:
 
 ![Routed final revision (run10e) with its clock tree](runs/clock_run10_final.png)
 
 ## Targets and results
 
-Both revisions come from run10: one clean checkout of c13cc77 through the
-detailed route, then the ECO stage and a whole sign-off run at c9f2850 in
-the same checkout (`run10e`; the stages before the ECO did not change in
-content). [runs/seventh_route.rst](runs/seventh_route.rst) gives every step.
+Both revisions come from run11: run10's stages up to the detailed route
+(one clean checkout of c13cc77), then the ECO stage made again and a whole
+sign-off run of each revision, in a worktree of 31a0271 (whose earlier
+stages equal c13cc77's in content) with the ECO files of cb9eaf3 for the
+base and of 45efbd6 for the final revision, which add to cb9eaf3's only
+what follows the detailed route (the box guides taken off again, a stopped
+diode round undone). [runs/eighth_route.rst](runs/eighth_route.rst) gives
+every step; [runs/seventh_route.rst](runs/seventh_route.rst) gives run10.
+The flow at the head of the repository adds a placement blockage of one
+site along the keep-out's west edge, which run11 does not have (below).
 
-| target | specification | base (run10e) | final (run10e) |
+| target | specification | base (run11) | final (run10e; run11 in progress) |
 |---|---|---|---|
 | request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
 | remote load to injection port | at most 5 cycles | 5 | 5 |
-| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 49,854 placed | 31,776 (10,297 flops), 50,078 placed |
+| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 49,867 placed | 31,776 (10,297 flops), 50,078 placed |
 | utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
-| global route after the tree | no overflow | 2 tracks in 2 cells | 0 |
+| global route after the tree | no overflow | 2 tracks in 2 cells (run10) | 0 (run10) |
 | detailed route | no violations | 1 (Metal1 spacing to the keep-out's obstruction; open) | 0 |
-| setup at slow, extracted | met | -8.962 ns (route stage -3.832 ns; the ECO's detours; open) | -2.412 ns (open) |
-| setup at typical and fast | met | -2.419 ns typical (open), met at fast | met |
-| hold at slow, typical and fast, both modes | met | met (worst +0.037 ns, fast) | met (worst +0.060 ns, fast) |
-| recovery and removal | met | met | recovery -0.075 ns at slow on 8 reset pins (open) |
+| setup at slow, extracted | met | -3.258 ns (open; run10e -8.962) | -2.412 ns (open); run11's ECO read -2.445 ns after its reroute |
+| setup at typical and fast | met | met (+0.601 ns typical) | met |
+| hold at slow, typical and fast, both modes | met | met (worst +0.020 ns, fast) | met (worst +0.060 ns, fast) |
+| recovery and removal | met | met | recovery -0.075 ns at slow on 8 reset pins (open); run11's ECO read +0.26 ns after its reroute |
 | DRC and LVS | clean, no waiver | clean | clean |
-| antennas | none | 5 nets (open) | none |
-| static IR drop | at most 3% per rail | VDD 0.121%, VSS 0.097% | VDD 0.147%, VSS 0.105% |
-| clock-pin slew at typical | at most 150 ps | 190 ps on 8 of 10,206 pins (open) | 218 ps on 3 of 10,297 pins (open) |
-| port registers' skew | within 0.5 ns of the mean | 0.344 ns at slow | 0.217 ns at slow |
-| electrical | slew, capacitance, fanout within limits | 41 slew and 32 capacitance pins at slow (open) | 22 capacitance pins at slow (open) |
-| power (sign-off's power check on the bench's workload activity) | none set | 64.8 mW | 64.1 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed | SIGNOFF FAIL, 27 checks passed |
+| antennas | none | 3 nets, worst ratio 214.43 (open) | none |
+| static IR drop | at most 3% per rail | VDD 0.120%, VSS 0.097% | VDD 0.147%, VSS 0.105% |
+| clock-pin slew at typical | at most 150 ps | 192.65 ps on 9 of 10,206 pins (open) | 218 ps on 3 of 10,297 pins (open) |
+| port registers' skew | within 0.5 ns of the mean | 0.324 ns at slow | 0.217 ns at slow |
+| electrical | slew, capacitance, fanout within limits | 41 slew and 22 capacitance pins at slow (open) | 22 capacitance pins at slow (open) |
+| power (sign-off's power check on the bench's workload activity) | none set | 64.7 mW | 64.1 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed | SIGNOFF FAIL, 27 checks passed |
 
 The bench figures are sign-off's bench runs in the same runs. Every
 figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
@@ -68,50 +75,47 @@ Closed: the specification, models, RTL of both revisions, bench (the final
 revision's stride cases included), constraints, the column floorplan
 (adopted over a second candidate, reviewed, its pin access shown by a
 trial), and for both revisions from one checkout: a detailed route, an
-ECO stage that meets hold at every corner in both modes, DRC and LVS
-without a marker, the supply grid whole with an IR drop under 0.15%, the
-port registers' skew, the final revision's frozen outline and pins, and
-the hand-off views (`make views`, each read back). The final revision has
-no antenna violation and no router violation.
+ECO stage that meets hold, recovery and removal at every corner in both
+modes, DRC and LVS without a marker, the supply grid whole with an IR drop
+under 0.15%, the port registers' skew, the final revision's frozen outline
+and pins, and the hand-off views (`make views`, each read back).
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - Setup at slow. The coalescer's one-cycle hit-or-allocate decision runs
   from the request mapper's compare registers and the coalescer's slot
-  keys through the 32-slot compare to the stage gates. Three attempts
+  keys through the 32-slot compare to the stage gates. Four attempts
   (repair on a global route's parasitics, clock-gate clones, the ECO's
-  repair on the extracted database) have not closed it: the final revision
-  misses by 2.41 ns, the base by 3.83 ns after its route and 8.96 ns after
-  its ECO, whose incremental global route detoured a few changed nets of
-  the coalescer's column (one net of 170 um came out with 0.42 pF). The
-  ECO's detour and the decision itself are the next steps that the record
-  names.
+  repair on the extracted database, and in run11 the ECO without its
+  detours) have not closed it: the base misses by 3.26 ns at slow and
+  meets typical, the final revision by 2.41 ns at slow in run10e and meets typical. A placement at a target
+  density of 0.70 (trial expB) and a longest wire of 300 um (trial expA)
+  did not help at the global route.
 - The base's one router violation at the keep-out's edge (a cell flush
-  against its obstruction), its 5 antenna nets, clock-pin slew on a few
-  leaf nets of clock-gate clone groups in both revisions, the electrical
-  pins behind the detours, and the final revision's recovery miss of
-  0.075 ns.
+  against its obstruction; the flow's new strip along that edge has not
+  yet run to a detailed route), antenna nets (3 in the base), clock-pin
+  slew on a few leaf nets that reach far flops (9 pins in the base), and
+  electrical pins at the clock gates' test enables and a few long nets.
+- Run12, a clean checkout of cb9eaf3 with the strip, reached its ECO stage
+  with no router violation in either revision, and its ECO stopped in a
+  step since taken out again; it is the next run to make whole.
 
 ## Release 1.0
 
 Release 1.0 has not been made. The statement of work makes it the commit
 at which `make signoff` from a clean checkout signs off both revisions, or
-at which what stays open is a miss that three well-founded attempts have
-missed. Setup has had its three attempts; the other open classes above
-have had one or two. The last whole sign-off runs of both revisions are
-run10e at c9f2850:
+at which what stays open is a miss with its best figure and cause. The
+last whole sign-off runs are run11's, which are not from one clean
+checkout of the head: the head's flow adds the keep-out's strip, and run12,
+the clean checkout that has it, stopped in its ECO stage.
 
-| revision | verdict | checks passed | failed or open |
-|---|---|---|---|
-| base | SIGNOFF FAIL | 20 | routing (1 keep-out spacing); grid, IR, LVS and macros only for their pending rows, under which nothing failed any more; open: antenna, slack, clocks, electrical, record |
-| final | SIGNOFF FAIL | 27 | slack, clocks, electrical, record |
+| revision | run | verdict | checks passed | failed or open |
+|---|---|---|---|---|
+| base | run11 (ECO of cb9eaf3) | SIGNOFF FAIL | 24 | open: routing (1 keep-out spacing), antenna (3 nets), slack (setup at slow), clocks (slew on 9 pins), electrical; record fails only on figures better than run10e's |
+| final | run10e (c9f2850) | SIGNOFF FAIL | 27 | slack, clocks, electrical, record |
 
-Each run's pending rows were brought to its findings after it, so that the
-rows no longer list the classes that passed (grid, IR, LVS, macros), and
-`runs/signoff.csv` took run10e's figures afterwards (`signoff run --only
-bench,size,placement,routing,power,slack,constrained,exceptions --record`
-on the same databases), so that the record check compares the next run
-with run10e and its pending rows are gone.
+`runs/signoff.csv` holds the figures of record that sign-off's `record`
+check compares with (run10e's figures; run11's base figures are written to it by `signoff run --record` on the checks that give them, so that the record check compares the next run with them).
 
 ## Using the repository
 
@@ -147,20 +151,22 @@ The ECO stage (`make eco`) works on the routed database and writes
 `build/$(VARIANT)/eco/`, which the GDS, the sign-off run and the project's
 own checks read. It runs four OpenROAD sessions: hold repair under the
 shift constraints on the extracted parasitics; hold, slew (with the test
-controls free) and setup repair under the functional constraints, after
-taking out chains of four or more rebuffer cells that earlier repairs left
-and before sizing up the reset tree's smallest buffers on recovery paths
-within `ECO_RECOVERY_MARGIN` (0.15 ns) of failing, placing only the new
+controls free) and setup repair under the functional constraints, then
+sizing up the reset tree's smallest buffers on recovery paths within
+`ECO_RECOVERY_MARGIN` (0.15 ns) of failing, placing only the new
 and resized cells (each checked against its row's orientation) and
 rerouting the nets that they touch and the clock trunk's nets (without
 their double-width rule, which a later session's router cannot keep); a
 changed net whose global route strays more than `ECO_DETOUR_GCELLS` (3)
 cells beyond its pins' box, and whose box reaches over no SRAM, is given
 that box as its guide; then the nets of any violation that the reroute
-leaves are routed again (`detours.txt` lists the nets given their box);
+leaves are routed again (`detours.txt` lists the nets given their box,
+whose box guides come off once they are routed);
 diodes for the antennas that the reroute broke, in a session that starts
-from the ECO's database as the route stage does (if it stops, the ECO's
-own database stands and `timing.txt` says so); and a check of shift hold.
+from the ECO's database as the route stage does (a round whose route
+stops with an error after an earlier round is undone; if the first stops,
+the ECO's own database stands; `timing.txt` says which); and a check of
+shift hold.
 A failed step removes `eco.odb`, so that make does not take the stage as
 done.
 `ECO_HOLD_MARGIN` (0.05 ns), `ECO_SETUP_SECONDS` (600), `ECO_MEND_ROUNDS`
