@@ -149,8 +149,13 @@ First review
        coalescer's ``A_DIN[29]`` at +0.080 ns in the base and the reorder
        buffer's ``A_DIN[11]`` at +0.131 ns in the final revision, with the
        macros 0.712 and 0.600 ns ahead of the flops. The delay cells at
-       macro inputs were not counted in that run. Met for hold; neither
-       revision is signed off.
+       macro inputs were not counted in that run. Counted on run10e's ECO
+       databases, 0 of the base's 1,506 delay cells and 1 of the final
+       revision's 1,213 drive a macro pin. In run11's base
+       (``runs/eighth_route.rst``) hold is met at every corner in both
+       modes (worst +0.020 ns at fast), the macros lead by 0.732 ns at
+       slow, and 0 of its 1,506 delay cells drive a macro pin. Met for
+       hold; neither revision is signed off.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -226,7 +231,11 @@ First review
        (c13cc77 through the route, the ECO at c9f2850) has DRC without a
        marker and LVS without a short or an open in both revisions, every
        macro turned and its edges included (``runs/seventh_route.rst``).
-       Met in those runs; neither revision is signed off.
+       Run11's base (the ECO of cb9eaf3 on run10's routes) has DRC
+       without a marker and LVS without a short or an open (97,783
+       instances, 50,345 nets, no fault at any macro's edge;
+       ``runs/eighth_route.rst``). Met in those runs; neither revision is
+       signed off.
    * - R13
      - The memory-port region held the port, arbiter and base address
        generators. The final revision's 8% of logic (about 0.057 mm2) took it
@@ -408,7 +417,10 @@ first placement.
        Run10's base kept 2 tracks after its tree and routed to 2
        violations, one place at the keep-out's edge, and its final revision
        to none; DRC and LVS are clean in run10e (see R12). Setup stays open
-       (``runs/seventh_route.rst``).
+       (``runs/seventh_route.rst``). Run12, from a clean checkout with a
+       site kept free along the keep-out's edge, routed both revisions to
+       no violation; its global routes kept 9 and 1 tracks after the tree
+       (``runs/eighth_route.rst``).
    * - R17
      - Turned, every signal pin lies on one vertical line, a 0.26 um Metal2
        square every 0.51 um or more, so a Metal2 wire cannot leave a pin in

@@ -61,9 +61,10 @@ The block keeps its static IR drop within 3% per rail measured from its
 TopMetal1 pins fed everywhere, which is how sign-off feeds them. The drop
 in the chip's TopMetal2 grid adds to it, so the chip must keep its own
 share of the total separately. Sign-off's static analysis of the routed
-layouts of run10e (``runs/seventh_route.rst``), fed over every TopMetal1
-pin shape, gives 0.121% on VDD and 0.097% on VSS in the base revision and
-0.147% and 0.105% in the final revision (1.8 mV at most), so the block
+layouts, fed over every TopMetal1 pin shape, gives 0.120% on VDD and
+0.097% on VSS in the base revision of run11 (``runs/eighth_route.rst``)
+and 0.147% and 0.105% in the final revision of run10e
+(``runs/seventh_route.rst``), 1.8 mV at most, so the block
 takes about a twentieth of a 3% budget and leaves the rest to the chip's
 TopMetal2 grid and its bumps. Neither revision is signed off yet
 (section Known limits).
@@ -79,25 +80,25 @@ its port registers. The tree reaches every register from the clock pin on
 the north edge; the 26 SRAM clock pins are clocked ahead of the flops,
 which the macros' late input sampling needs.
 
-Measured on run10e's routed layouts with their extracted parasitics (the
+Measured on the routed layouts with their extracted parasitics (the
 project's layout-figures check; insertion delay from the clock pin, mean
-over the registers):
+over the registers), the base of run11 and the final revision of run10e:
 
 =========  ======================  ======================
-corner     base                    final
+corner     base (run11)            final (run10e)
 =========  ======================  ======================
-slow       2.856 ns (2.517 to      2.734 ns (2.421 to
-           3.415), macros 0.712    3.261), macros 0.600
+slow       2.886 ns (2.531 to      2.734 ns (2.421 to
+           3.404), macros 0.732    3.261), macros 0.600
            ns ahead                ns ahead
-typical    1.804 ns, macros 0.506  1.714 ns, macros 0.401
+typical    1.823 ns, macros 0.521  1.714 ns, macros 0.401
            ns ahead                ns ahead
-fast       1.215 ns, macros 0.374  1.143 ns, macros 0.279
+fast       1.228 ns, macros 0.387  1.143 ns, macros 0.279
            ns ahead                ns ahead
 =========  ======================  ======================
 
-The port registers' clock arrivals lie within 0.344 ns (base) and
-0.217 ns (final) of their mean at slow, within sign-off's 0.5 ns; the port
-budgets below count from that mean. The Liberty views give the insertion
+The port registers' clock arrivals lie within 0.324 ns (base, run11) and
+0.217 ns (final, run10e) of their mean at slow, within sign-off's 0.5 ns;
+the port budgets below count from that mean. The Liberty views give the insertion
 delay that the chip's tree must balance (run10e's final revision: 1.50 to
 2.82 ns at slow, 0.96 to 1.89 ns at typical, 0.65 to 1.33 ns at fast, from
 ``check.txt`` of ``make views``).
@@ -306,15 +307,17 @@ or with the margin that ``check.txt`` gives.
 Known limits
 ------------
 
-- Neither revision is signed off (run10e, ``runs/seventh_route.rst``).
-  Setup at slow misses on the coalescer's one-cycle decision: -2.41 ns in
-  the final revision, -8.96 ns in the base, whose ECO detoured a few nets
-  (-3.83 ns before it). The base also keeps one router violation at the
-  keep-out's edge and 5 antenna nets; both revisions keep a few clock pins
-  over the slew limit at typical and some capacitance pins, and the final
-  revision misses recovery by 0.075 ns on 8 reset pins. DRC and LVS are
-  clean in both. ``signoff/pending`` and the README list every open item
-  with its figure.
+- Neither revision is signed off (run11's base and run10e's final
+  revision, ``runs/eighth_route.rst`` and ``runs/seventh_route.rst``).
+  Setup at slow misses on the coalescer's one-cycle decision: -3.26 ns in
+  the base, which meets typical, and -2.41 ns in the final revision. The
+  base keeps one router violation at the keep-out's edge (the flow now
+  keeps a site free along it) and 3 antenna nets; both revisions keep a
+  few clock pins over the slew limit at typical and some slew and
+  capacitance pins, and run10e's final revision misses recovery by
+  0.075 ns on 8 reset pins, which the ECO's reset-tree step has since met
+  in the base. DRC and LVS are clean in both. ``signoff/pending`` and the
+  README list every open item with its figure.
 - The final revision's pins, pin order and outline equal the base's:
   sign-off's ``frozen`` check passed on run10e against the base's ECO
   database.
