@@ -4,19 +4,19 @@ gaur_bte-base,bench_load_latency_burst_max_cycles,5
 gaur_bte-base,bench_load_latency_cycles,5
 gaur_bte-base,bench_request_interval_cycles,1
 gaur_bte-base,bench_workload_requests,1346
-gaur_bte-base,cell_area_um2,1.20846e+06
+gaur_bte-base,cell_area_um2,1.2086e+06
 gaur_bte-base,core_area_um2,2.99758e+06
 gaur_bte-base,die_area_um2,3.02295e+06
 gaur_bte-base,excepted_endpoints,8094
 gaur_bte-base,exceptions,7
-gaur_bte-base,hold_slack_ns,0.036802
+gaur_bte-base,hold_slack_ns,0.020218
 gaur_bte-base,max_delays_ns,47.14
 gaur_bte-base,period_ns,7.14
-gaur_bte-base,power_mw,64.841
-gaur_bte-base,setup_slack_ns,-8.96207
+gaur_bte-base,power_mw,64.7311
+gaur_bte-base,setup_slack_ns,-3.2577
 gaur_bte-base,synth_cells,30971
 gaur_bte-base,timed_endpoints,64112
-gaur_bte-base,wire_length_um,6.26744e+06
+gaur_bte-base,wire_length_um,6.13079e+06
 gaur_bte-final,bench_block_interval_cycles,9
 gaur_bte-final,bench_load_latency_burst_max_cycles,5
 gaur_bte-final,bench_load_latency_cycles,5

@@ -115,7 +115,7 @@ the clean checkout that has it, stopped in its ECO stage.
 | final | run10e (c9f2850) | SIGNOFF FAIL | 27 | slack, clocks, electrical, record |
 
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
-check compares with (run10e's figures; run11's base figures are written to it by `signoff run --record` on the checks that give them, so that the record check compares the next run with them).
+check compares with (the base's from run11, written by `signoff run --record` on the checks that give them on run11's databases, the final revision's from run10e), so that the record check compares the next run with them.
 
 ## Using the repository
 
