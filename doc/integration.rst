@@ -62,9 +62,9 @@ TopMetal1 pins fed everywhere, which is how sign-off feeds them. The drop
 in the chip's TopMetal2 grid adds to it, so the chip must keep its own
 share of the total separately. Sign-off's static analysis of the routed
 layouts, fed over every TopMetal1 pin shape, gives 0.120% on VDD and
-0.097% on VSS in the base revision of run11 (``runs/eighth_route.rst``)
-and 0.147% and 0.105% in the final revision of run10e
-(``runs/seventh_route.rst``), 1.8 mV at most, so the block
+0.097% on VSS in the base revision and 0.147% and 0.105% in the final
+revision, both of run11 (``runs/eighth_route.rst``), 1.8 mV at most, so
+the block
 takes about a twentieth of a 3% budget and leaves the rest to the chip's
 TopMetal2 grid and its bumps. Neither revision is signed off yet
 (section Known limits).
@@ -82,25 +82,26 @@ which the macros' late input sampling needs.
 
 Measured on the routed layouts with their extracted parasitics (the
 project's layout-figures check; insertion delay from the clock pin, mean
-over the registers), the base of run11 and the final revision of run10e:
+over the registers), both revisions of run11:
 
 =========  ======================  ======================
-corner     base (run11)            final (run10e)
+corner     base                    final
 =========  ======================  ======================
-slow       2.886 ns (2.531 to      2.734 ns (2.421 to
-           3.404), macros 0.732    3.261), macros 0.600
+slow       2.886 ns (2.531 to      2.754 ns (2.444 to
+           3.404), macros 0.732    3.273), macros 0.605
            ns ahead                ns ahead
-typical    1.823 ns, macros 0.521  1.714 ns, macros 0.401
+typical    1.823 ns, macros 0.521  1.725 ns, macros 0.405
            ns ahead                ns ahead
-fast       1.228 ns, macros 0.387  1.143 ns, macros 0.279
+fast       1.228 ns, macros 0.387  1.150 ns, macros 0.283
            ns ahead                ns ahead
 =========  ======================  ======================
 
-The port registers' clock arrivals lie within 0.324 ns (base, run11) and
-0.217 ns (final, run10e) of their mean at slow, within sign-off's 0.5 ns;
+The port registers' clock arrivals lie within 0.324 ns (base) and
+0.213 ns (final) of their mean at slow, within sign-off's 0.5 ns;
 the port budgets below count from that mean. The Liberty views give the insertion
-delay that the chip's tree must balance (run10e's final revision: 1.50 to
-2.82 ns at slow, 0.96 to 1.89 ns at typical, 0.65 to 1.33 ns at fast, from
+delay that the chip's tree must balance (run11's final revision: 1.50 to
+2.82 ns at slow, 0.96 to 1.89 ns at typical, 0.65 to 1.33 ns at fast; its
+base 1.46 to 2.88, 0.94 to 1.91 and 0.63 to 1.35 ns; from
 ``check.txt`` of ``make views``).
 
 The block assumes these delays outside its ports in functional mode, and chip
@@ -307,20 +308,18 @@ or with the margin that ``check.txt`` gives.
 Known limits
 ------------
 
-- Neither revision is signed off (run11's base and run10e's final
-  revision, ``runs/eighth_route.rst`` and ``runs/seventh_route.rst``).
+- Neither revision is signed off (run11, ``runs/eighth_route.rst``).
   Setup at slow misses on the coalescer's one-cycle decision: -3.26 ns in
-  the base, which meets typical, and -2.41 ns in the final revision. The
-  base keeps one router violation at the keep-out's edge (the flow now
+  the base and -2.31 ns in the final revision; both meet typical and fast.
+  The base keeps one router violation at the keep-out's edge (the flow now
   keeps a site free along it) and 3 antenna nets; both revisions keep a
   few clock pins over the slew limit at typical and some slew and
-  capacitance pins, and run10e's final revision misses recovery by
-  0.075 ns on 8 reset pins, which the ECO's reset-tree step has since met
-  in the base. DRC and LVS are clean in both. ``signoff/pending`` and the
+  capacitance pins. Hold, recovery and removal are met, and DRC and LVS
+  are clean, in both. ``signoff/pending`` and the
   README list every open item with its figure.
 - The final revision's pins, pin order and outline equal the base's:
-  sign-off's ``frozen`` check passed on run10e against the base's ECO
-  database.
+  sign-off's ``frozen`` check passed on run10e and on run11 against the
+  base's ECO database.
 - A scatter to a base-revision node is not detected.
 - The chip must meet the reset and round-trip requirements above; the
   block cannot check them.

@@ -127,7 +127,7 @@ Run11: the ECO of cb9eaf3 on run10's routed databases
 -----------------------------------------------------
 
 ==============================  ====================  ====================
-figure                          base                  final
+figure                          base                  final (first try)
 ==============================  ====================  ====================
 hold cells, buffers, resized    322, 438, 230         278, 349, 163
 cells kept at their old size    28                    24
@@ -162,13 +162,47 @@ placement.
 The final revision's diode session stopped in the detailed route of its
 second round with ``vector<bool>::_M_fill_insert``, after the first round
 had taken 43 nets to 3, and the make recipe kept the ECO's own database
-without diodes, as it is written to do. Since df96473 a round that stops
-so is undone and the earlier rounds stand.
+without diodes, as it is written to do. Its sign-off run was then killed
+for memory. Since df96473 a round that stops so is undone and the earlier
+rounds stand, and since 658ec27 the box guides come off once their nets
+are routed (trials ``ant1`` and ``ant2`` below), which was the cause.
 
-Run11's sign-off (base)
------------------------
+The final revision's ECO was made again with the ECO files of 45efbd6
+(cb9eaf3's, with those two changes). Its own session came out as before
+(setup -2.445 ns after the reroute, hold +0.074 / +0.011 ns); its diode
+session then ran three rounds, 43 antenna nets to 4, 1 and none, with no
+router violation, and left setup at -2.450 ns and hold at +0.083 /
++0.013 ns (slow / fast).
 
-``make signoff-revision VARIANT=base`` on run11's ECO database:
+Run11's sign-off
+----------------
+
+``make signoff-revision`` on run11's ECO databases: the base's of
+cb9eaf3, the final revision's of 45efbd6 (its run alone, after the base's).
+
+====================  ==================================================
+check                 final revision
+====================  ==================================================
+verdict               SIGNOFF OPEN, 28 passed (run10e: FAIL, 27);
+                      open only on its pending rows
+routing, antenna      pass, pass
+DRC, LVS              pass, pass (109,371 instances, 50,705 nets)
+grid, IR              pass; VDD 0.147%, VSS 0.105%
+slack                 setup -2.312 ns at slow on 503 endpoints (run10e
+                      -2.412 ns), +1.275 ns at typical, met at fast;
+                      hold met everywhere (worst +0.038 ns, fast);
+                      recovery +0.077 ns at slow (run10e -0.075 ns)
+clocks                slew 221.15 ps at typical on 3 pins; port skew
+                      0.213 ns at slow
+electrical            19 capacitance pins at slow (worst 362.9 fF
+                      against 300; a node-map SRAM's output 80.1 fF
+                      against its 64)
+frozen, record        pass, pass (within run10e's recorded figures)
+own checks            pass; utilization 49.6% by the plan's definition,
+                      macro lead 0.605 ns at slow
+====================  ==================================================
+
+The base:
 
 ====================  ==================================================
 check                 base

@@ -86,6 +86,7 @@ run12, cb9eaf3              routed      -5.258    -1,817.36  -0.263     9       
 run12 final, cb9eaf3        routed      -3.466    -1,158.12  -0.098     1         0        not run
 run11, cb9eaf3              ECO         -3.347    -946.67    0.057      2         3        878,679
 run11 final, cb9eaf3        ECO         -2.445    -504.42    0.074      0         0        891,790
+run11 final, 45efbd6        ECO         -2.450    -504.42    0.083      0         0        891,790
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
@@ -188,7 +189,9 @@ its diodes), and each went on to a whole sign-off run.
 Run11 is the ECO stage of cb9eaf3 on run10's routed databases, and run11u
 the same stage of 31a0271 on the final revision (:doc:`eighth_route`);
 their rows are read as run10e's, the base's after its diodes, the final
-revision's after its reroute (its diode session stopped). Trial expB is the base placed at a target
+revision's of cb9eaf3 after its reroute (its diode session stopped). The
+final revision's ECO was then made again with the ECO files of 45efbd6;
+that row is after its diodes. Trial expB is the base placed at a target
 density of 0.70 from the floorplan with the keep-out's strip, 4 threads,
 read as run10's rows. Run12 is both revisions from a clean checkout of
 cb9eaf3 (the keep-out's strip, density 0.60), 7 threads each, its worktree

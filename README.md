@@ -38,28 +38,28 @@ every step; [runs/seventh_route.rst](runs/seventh_route.rst) gives run10.
 The flow at the head of the repository adds a placement blockage of one
 site along the keep-out's west edge, which run11 does not have (below).
 
-| target | specification | base (run11) | final (run10e; run11 in progress) |
+| target | specification | base (run11) | final (run11) |
 |---|---|---|---|
 | request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
 | remote load to injection port | at most 5 cycles | 5 | 5 |
-| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 49,867 placed | 31,776 (10,297 flops), 50,078 placed |
+| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 49,867 placed | 31,776 (10,297 flops), 50,088 placed |
 | utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
 | global route after the tree | no overflow | 2 tracks in 2 cells (run10) | 0 (run10) |
 | detailed route | no violations | 1 (Metal1 spacing to the keep-out's obstruction; open) | 0 |
-| setup at slow, extracted | met | -3.258 ns (open; run10e -8.962) | -2.412 ns (open); run11's ECO read -2.445 ns after its reroute |
+| setup at slow, extracted | met | -3.258 ns (open; run10e -8.962) | -2.312 ns (open; run10e -2.412) |
 | setup at typical and fast | met | met (+0.601 ns typical) | met |
-| hold at slow, typical and fast, both modes | met | met (worst +0.020 ns, fast) | met (worst +0.060 ns, fast) |
-| recovery and removal | met | met | recovery -0.075 ns at slow on 8 reset pins (open); run11's ECO read +0.26 ns after its reroute |
+| hold at slow, typical and fast, both modes | met | met (worst +0.020 ns, fast) | met (worst +0.038 ns, fast) |
+| recovery and removal | met | met | met (run10e: recovery -0.075 ns) |
 | DRC and LVS | clean, no waiver | clean | clean |
-| antennas | none | 3 nets, worst ratio 214.43 (open) | none |
+| antennas | none | 3 nets, worst ratio 214.43 (open) | none (43 after the ECO's reroute, 3 diode rounds) |
 | static IR drop | at most 3% per rail | VDD 0.120%, VSS 0.097% | VDD 0.147%, VSS 0.105% |
-| clock-pin slew at typical | at most 150 ps | 192.65 ps on 9 of 10,206 pins (open) | 218 ps on 3 of 10,297 pins (open) |
-| port registers' skew | within 0.5 ns of the mean | 0.324 ns at slow | 0.217 ns at slow |
-| electrical | slew, capacitance, fanout within limits | 41 slew and 22 capacitance pins at slow (open) | 22 capacitance pins at slow (open) |
+| clock-pin slew at typical | at most 150 ps | 192.65 ps on 9 of 10,206 pins (open) | 221.15 ps on 3 of 10,297 pins (open) |
+| port registers' skew | within 0.5 ns of the mean | 0.324 ns at slow | 0.213 ns at slow |
+| electrical | slew, capacitance, fanout within limits | 41 slew and 22 capacitance pins at slow (open) | 19 capacitance pins at slow (open; worst 362.9 fF against 300, a node-map SRAM output 80.1 fF against 64) |
 | power (sign-off's power check on the bench's workload activity) | none set | 64.7 mW | 64.1 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed | SIGNOFF FAIL, 27 checks passed |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed | SIGNOFF OPEN, 28 checks passed; open only on its pending rows (slack, clocks, electrical) |
 
 The bench figures are sign-off's bench runs in the same runs. Every
 figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
@@ -88,14 +88,16 @@ Open, each in `signoff/pending` with its figure and cause:
   (repair on a global route's parasitics, clock-gate clones, the ECO's
   repair on the extracted database, and in run11 the ECO without its
   detours) have not closed it: the base misses by 3.26 ns at slow and
-  meets typical, the final revision by 2.41 ns at slow in run10e and meets typical. A placement at a target
-  density of 0.70 (trial expB) and a longest wire of 300 um (trial expA)
-  did not help at the global route.
+  meets typical, the final revision by 2.31 ns at slow and meets
+  typical. A placement at a target density of 0.70 (trial expB) lost at
+  the global route what it gained after the tree, and a longest wire of
+  300 um (trial expA) gained nothing after the tree.
 - The base's one router violation at the keep-out's edge (a cell flush
-  against its obstruction; the flow's new strip along that edge has not
-  yet run to a detailed route), antenna nets (3 in the base), clock-pin
-  slew on a few leaf nets that reach far flops (9 pins in the base), and
-  electrical pins at the clock gates' test enables and a few long nets.
+  against its obstruction; the flow's new strip along that edge routed
+  without violation in run12, which did not reach sign-off), 3 antenna
+  nets in the base, clock-pin slew on a few leaf nets that reach far flops
+  (9 pins in the base, 3 in the final revision), and electrical pins at
+  the clock gates' test enables and on a few long nets.
 - Run12, a clean checkout of cb9eaf3 with the strip, reached its ECO stage
   with no router violation in either revision, and its ECO stopped in a
   step since taken out again; it is the next run to make whole.
@@ -112,10 +114,10 @@ the clean checkout that has it, stopped in its ECO stage.
 | revision | run | verdict | checks passed | failed or open |
 |---|---|---|---|---|
 | base | run11 (ECO of cb9eaf3) | SIGNOFF FAIL | 24 | open: routing (1 keep-out spacing), antenna (3 nets), slack (setup at slow), clocks (slew on 9 pins), electrical; record fails only on figures better than run10e's |
-| final | run10e (c9f2850) | SIGNOFF FAIL | 27 | slack, clocks, electrical, record |
+| final | run11 (ECO of 45efbd6) | SIGNOFF OPEN | 28 | open: slack (setup at slow), clocks (slew on 3 pins), electrical (19 capacitance pins); antenna, routing, DRC, LVS, recovery, frozen and record pass |
 
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
-check compares with (the base's from run11, written by `signoff run --record` on the checks that give them on run11's databases, the final revision's from run10e), so that the record check compares the next run with them.
+check compares with (the base's from run11, written by `signoff run --record` on the checks that give them on run11's databases; the final revision's from run10e, which run11's final revision meets within their tolerances), so that the record check compares the next run with them.
 
 ## Using the repository
 
