@@ -22,16 +22,16 @@ gaur_bte-final,bench_load_latency_burst_max_cycles,5
 gaur_bte-final,bench_load_latency_cycles,5
 gaur_bte-final,bench_request_interval_cycles,1
 gaur_bte-final,bench_workload_requests,1346
-gaur_bte-final,cell_area_um2,1.21318e+06
+gaur_bte-final,cell_area_um2,1.21328e+06
 gaur_bte-final,core_area_um2,2.99758e+06
 gaur_bte-final,die_area_um2,3.02295e+06
 gaur_bte-final,excepted_endpoints,8256
 gaur_bte-final,exceptions,7
-gaur_bte-final,hold_slack_ns,0.060035
+gaur_bte-final,hold_slack_ns,0.037903
 gaur_bte-final,max_delays_ns,47.14
 gaur_bte-final,period_ns,7.14
-gaur_bte-final,power_mw,64.1288
-gaur_bte-final,setup_slack_ns,-2.4115
+gaur_bte-final,power_mw,64.1216
+gaur_bte-final,setup_slack_ns,-2.31155
 gaur_bte-final,synth_cells,31776
 gaur_bte-final,timed_endpoints,64736
-gaur_bte-final,wire_length_um,5.81831e+06
+gaur_bte-final,wire_length_um,5.78999e+06

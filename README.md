@@ -117,7 +117,7 @@ the clean checkout that has it, stopped in its ECO stage.
 | final | run11 (ECO of 45efbd6) | SIGNOFF OPEN | 28 | open: slack (setup at slow), clocks (slew on 3 pins), electrical (19 capacitance pins); antenna, routing, DRC, LVS, recovery, frozen and record pass |
 
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
-check compares with (the base's from run11, written by `signoff run --record` on the checks that give them on run11's databases; the final revision's from run10e, which run11's final revision meets within their tolerances), so that the record check compares the next run with them.
+check compares with (both revisions' from run11, written by `signoff run --record` on the checks that give them on run11's databases), so that the record check compares the next run with them.
 
 ## Using the repository
 
