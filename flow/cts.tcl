@@ -515,6 +515,68 @@ set_case_analysis 0 [get_ports test_mode]
 # took 18 to 59 minutes, and still ran after 12 minutes on 743 endpoints, on
 # a netlist that repair cannot close.
 repair_setup_rounds 900 0.05
+
+# REBUFFER CHAINS
+# The repair strings rebuffer cells one behind the other on a side path and
+# leaves them: run12's final revision left this stage with chains of 33 and
+# 14 sg13g2_buf_1, 6 ns of its worst path. Every chain of four or more
+# rebuffer cells, each driving only the next, is taken out, and the nets are
+# buffered again for slew. On run12's final tree this took setup on
+# placement parasitics from -2.697 to -1.575 ns.
+proc is_rebuffer {inst} {
+  return [expr {$inst ne "NULL" && [string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+proc chain_next {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return NULL
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![is_rebuffer [[lindex $loads 0] getInst]]} {
+    return NULL
+  }
+  return [[lindex $loads 0] getInst]
+}
+set chain_cells {}
+set rebuffer_chains {}
+foreach inst [$block getInsts] {
+  if {![is_rebuffer $inst]} {
+    continue
+  }
+  set head 1
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [is_rebuffer [$iterm getInst]] && [chain_next [$iterm getInst]] eq $inst} {
+      set head 0
+    }
+  }
+  if {!$head} {
+    continue
+  }
+  set chain [list $inst]
+  while {[set next [chain_next [lindex $chain end]]] ne "NULL"} {
+    lappend chain $next
+  }
+  if {[llength $chain] >= 4} {
+    lappend rebuffer_chains [llength $chain]
+    lappend chain_cells {*}[lmap cell $chain {$cell getName}]
+  }
+}
+
+# remove_buffers strips every buffer of the design, the clock tree too, when
+# its argument matches nothing, so each name is checked first.
+if {[llength $chain_cells]} {
+  if {[llength [get_cells -quiet $chain_cells]] != [llength $chain_cells]} {
+    error "rebuffer chain cells are not all found: [lrange $chain_cells 0 9]"
+  }
+  remove_buffers {*}$chain_cells
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $::slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+puts "rebuffer chains taken out: [llength $rebuffer_chains] ([join $rebuffer_chains {, }] cells)"
+report_worst_slack -max
 legalize
 route_for_parasitics
 
@@ -563,6 +625,7 @@ set report [open $out/timing.txt w]
 puts $report [join [corner_figures ""] \n]
 puts $report [format "macro lead %.3f ns at slow, %.3f ns at fast" [macro_lead slow] [macro_lead fast]]
 puts $report "hold cells $added, at macro inputs $at_macros, in the channels $in_channels"
+puts $report "rebuffer chains taken out [llength $rebuffer_chains], cells [llength $chain_cells]"
 close $report
 report_clock_latency -clocks clk -scenes slow > $out/latency.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
