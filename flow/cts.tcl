@@ -101,6 +101,34 @@ proc group_centre {group} {
   return [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
                [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
 }
+# A group that still spreads over 400 um is cut at its widest gap along its
+# longer side until each part is within that. A strip can hold a few flops
+# far from the rest: on run11's base one skid-register group spanned x 56 to
+# 1,195 um, and its leaf missed the clock slew limit (192.65 ps at typical).
+# On run12's placement 60 of 952 groups in the base and 45 in the final
+# revision spread over 400 um.
+proc split_wide {group} {
+  set limit [expr {400 * $::dbu}]
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $group] < 2 || max($span_x, $span_y) <= $limit} {
+    return [list $group]
+  }
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set group [lsort -integer -index $axis $group]
+  set cut 1
+  set widest 0
+  for {set index 1} {$index < [llength $group]} {incr index} {
+    set gap [expr {[lindex $group $index $axis] - [lindex $group [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [split_wide [lrange $group 0 [expr {$cut - 1}]]] [split_wide [lrange $group $cut end]]]
+}
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set cloned 0
 set gates 0
@@ -130,6 +158,7 @@ foreach gate [$block getInsts] {
       lappend groups [lrange $strip $start [expr {$start + 7}]]
     }
   }
+  set groups [concat {*}[lmap group $groups {split_wide $group}]]
   if {[llength $groups] == 1} {
     continue
   }
