@@ -19,19 +19,21 @@ ANTENNA_ROUNDS ?= 1
 # slack at slow below which the reset tree's smallest buffers are sized up
 # (ns), the distance in global-route cells beyond its pins' box from which a changed
 # net's global route counts as a detour, and the detailed router's last
-# iteration and antenna rounds.
+# iteration and antenna rounds. ECO_ROUNDS is the number of repair rounds,
+# each on the previous round's rerouted and extracted database.
+ECO_ROUNDS ?= 2
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_SECONDS ?= 600
 ECO_MEND_ROUNDS ?= 3
 ECO_DROUTE_ITERATIONS ?= $(DROUTE_ITERATIONS)
-ECO_ANTENNA_ROUNDS ?= 3
+ECO_ANTENNA_ROUNDS ?= 5
 ECO_REROUTE_ROUNDS ?= 2
 ECO_RECOVERY_MARGIN ?= 0.15
 ECO_DETOUR_GCELLS ?= 3
 
 export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS \
        ECO_HOLD_MARGIN ECO_SETUP_SECONDS ECO_MEND_ROUNDS ECO_DROUTE_ITERATIONS ECO_ANTENNA_ROUNDS ECO_REROUTE_ROUNDS \
-       ECO_RECOVERY_MARGIN ECO_DETOUR_GCELLS
+       ECO_RECOVERY_MARGIN ECO_DETOUR_GCELLS ECO_ROUNDS
 
 .PHONY: cts global-route route eco gds images signoff-run signoff signoff-revision pin-trial
 
@@ -76,10 +78,11 @@ $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 	STAGE_DIR=$(@D) START=$(RUN)/route/global.odb $(OPENROAD) -log $(@D)/route.log $(FLOW_DIR)/route.tcl
 
 # ECO
-# Four sessions: the shift mode's hold repair on the extracted routed
-# database, the ECO itself under the functional constraints (one session
-# holds the constraints of one mode), the diodes for the antennas that its
-# reroute broke, and the shift mode's hold on the result.
+# The shift mode's hold repair on the extracted routed database, the ECO
+# itself under the functional constraints (one session holds the constraints
+# of one mode) in ECO_ROUNDS rounds of a session each, the diodes for the
+# antennas that its reroutes broke, and the shift mode's hold on the result.
+# A round after the first that stops leaves the previous round's database.
 # The ECO's session writes eco.odb before the later sessions run, so a
 # failed step removes it; otherwise make would take the stage as done.
 # The diode session is the exception: on both revisions of run10 its
@@ -93,13 +96,21 @@ $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
 	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl eco_shift.tcl eco.tcl eco_antenna.tcl checks/orientation.tcl) constraints/func.sdc constraints/shift.sdc -- \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_SECONDS=$(ECO_SETUP_SECONDS) ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
 	  ECO_DROUTE_ITERATIONS=$(ECO_DROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) \
-	  ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) ECO_DETOUR_GCELLS=$(ECO_DETOUR_GCELLS) THREADS=$(THREADS)
+	  ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) ECO_DETOUR_GCELLS=$(ECO_DETOUR_GCELLS) ECO_ROUNDS=$(ECO_ROUNDS) THREADS=$(THREADS)
 
 $(RUN)/eco/eco.odb: $(RUN)/eco/inputs.sha
 	mkdir -p $(@D)
 	rm -f $@
 	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb ECO_STEP=repair $(OPENROAD) -log $(@D)/shift.log $(FLOW_DIR)/eco_shift.tcl
-	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl || { rm -f $@; exit 1; }
+	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb ECO_ROUND=1 $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl || { rm -f $@; exit 1; }
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	  mkdir -p $(@D)/round_$$((round - 1)) && \
+	  cp $(addprefix $(@D)/,eco.odb eco.def gaur_bte.v gaur_bte.spef gaur_bte_slow.spef gaur_bte_fast.spef) $(@D)/round_$$((round - 1)) && \
+	  STAGE_DIR=$(@D) START=$@ ECO_ROUND=$$round $(OPENROAD) -log $(@D)/eco_$$round.log $(FLOW_DIR)/eco.tcl || { \
+	    cp $(@D)/round_$$((round - 1))/* $(@D)/ && \
+	    echo "ECO round $$round stopped: the database is round $$((round - 1))'s; see eco_$$round.log" | tee -a $(@D)/timing.txt; \
+	    break; }; \
+	done
 	STAGE_DIR=$(@D) START=$@ $(OPENROAD) -log $(@D)/antenna.log $(FLOW_DIR)/eco_antenna.tcl || \
 	  echo "diode session stopped with status $$?: the database is the ECO's own, without diodes; see antenna.log" | tee -a $(@D)/timing.txt
 	STAGE_DIR=$(@D) START=$@ ECO_STEP=check $(OPENROAD) -log $(@D)/shift_check.log $(FLOW_DIR)/eco_shift.tcl || { rm -f $@; exit 1; }

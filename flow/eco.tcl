@@ -3,6 +3,17 @@ set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# ROUNDS
+# The first round starts from the routed database and its extraction by the
+# shift session. A later round starts from the previous round's database and
+# extraction, so that it repairs what the reroute changed: on run11 the
+# reroute lost 1.1 to 1.3 ns of setup against the repair's estimate, and
+# left 41 slew and 22 capacitance misses in the base, most on nets that it
+# had sent round a macro column.
+set round $::env(ECO_ROUND)
+set suffix [expr {$round == 1 ? "" : "_$round"}]
+set start_spef [expr {$round == 1 ? "$out/start" : "$out/gaur_bte"}]
+
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # Flops keep their size, so that clock leaves keep their routes. A larger
@@ -44,6 +55,61 @@ foreach inst [$block getInsts] {
 }
 set routed_pins [net_pins]
 
+# REBUFFER CHAINS
+# The setup repair strings rebuffer cells one behind the other on a path and
+# leaves them: run11's base came out of its ECO with a chain of 31
+# sg13g2_buf_1. Every chain of four or more rebuffer cells, each driving
+# only the next, is taken out before the incremental route starts (taken out
+# after it, remove_buffers stops the route with GRT-0703), and the repair
+# below buffers the nets again as it needs.
+proc is_rebuffer {inst} {
+  return [expr {$inst ne "NULL" && [string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+proc chain_next {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return NULL
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![is_rebuffer [[lindex $loads 0] getInst]]} {
+    return NULL
+  }
+  return [[lindex $loads 0] getInst]
+}
+set rebuffer_chains {}
+set chain_cells {}
+foreach inst [$block getInsts] {
+  if {![is_rebuffer $inst]} {
+    continue
+  }
+  set head 1
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [is_rebuffer [$iterm getInst]] && [chain_next [$iterm getInst]] eq $inst} {
+      set head 0
+    }
+  }
+  if {!$head} {
+    continue
+  }
+  set chain [list $inst]
+  while {[set next [chain_next [lindex $chain end]]] ne "NULL"} {
+    lappend chain $next
+  }
+  if {[llength $chain] >= 4} {
+    lappend rebuffer_chains [llength $chain]
+    lappend chain_cells {*}[lmap cell $chain {$cell getName}]
+  }
+}
+# remove_buffers strips every buffer of the design when its argument
+# matches nothing, so each name is checked first.
+if {[llength $chain_cells]} {
+  if {[llength [get_cells -quiet $chain_cells]] != [llength $chain_cells]} {
+    error "rebuffer chain cells are not all found: [lrange $chain_cells 0 9]"
+  }
+  remove_buffers {*}$chain_cells
+}
+puts "rebuffer chains taken out: [llength $rebuffer_chains] ([join $rebuffer_chains {, }] cells)"
+
 # INCREMENTAL GLOBAL ROUTE
 # The router marks every net that the ECO touches and routes only those at
 # the end. As in the global-route stage, the SRAMs count as core cells with
@@ -63,7 +129,7 @@ sram_type BLOCK
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/start_$corner.spef
+  read_spef -corner $corner ${start_spef}_$corner.spef
 }
 proc figures {label} {
   set lines [corner_figures $label]
@@ -84,9 +150,13 @@ rename ::design_is_routed ::routed_design
 proc ::design_is_routed {args} { return 0 }
 est::set_parasitics_src placement
 
-set file [open $out/shift_repair.txt]
-set entries [lsearch -all -inline -not [split [read $file] \n] {}]
-close $file
+# A later round finds them in its database.
+set entries {}
+if {$round == 1} {
+  set file [open $out/shift_repair.txt]
+  set entries [lsearch -all -inline -not [split [read $file] \n] {}]
+  close $file
+}
 set renamed {}
 proc current_name {pin} {
   set parts [split $pin /]
@@ -134,12 +204,21 @@ set timing_hold [figures "hold repair "]
 # after the tree, so that nets which func.sdc holds constant, such as
 # scan_en to the clock-gate clones, are buffered too (sign-off on run7's
 # route: 67 capacitance and 74 fanout misses in the shift mode only).
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::slew_margin
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Capacitance is repaired to 80% of each limit, since touched nets are
+# estimated from placement and come out longer once rerouted: on run11's
+# final revision the SRAM outputs that the repair had left at most at their
+# 64 fF reached up to 80 fF. The setup repair sizes up gates behind nets
+# that the electrical repair has passed, so that repair runs again after it.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $::slew_margin -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+repair_electrical
 repair_setup_rounds $::env(ECO_SETUP_SECONDS) 0.0
+repair_electrical
 
 # RESET TREE
 # The synchronizer's reset reaches its flops through the buffers that
@@ -324,14 +403,14 @@ proc unplaced {report} {
   }
   return $cells
 }
-set placed [expr {![catch {detailed_placement -report_file_name $out/legalization.json} message]}]
+set placed [expr {![catch {detailed_placement -report_file_name $out/legalization$suffix.json} message]}]
 foreach distance {5 20 50} {
   if {$placed} {
     break
   }
-  set cells [unplaced $out/legalization.json]
+  set cells [unplaced $out/legalization$suffix.json]
   puts "legalization left [llength $cells] cells ($message), freeing [free_near $cells $distance] cells within $distance um of them"
-  set placed [expr {![catch {detailed_placement -report_file_name $out/legalization.json} message]}]
+  set placed [expr {![catch {detailed_placement -report_file_name $out/legalization$suffix.json} message]}]
 }
 if {!$placed} {
   error "legalization of the ECO's new cells failed: $message"
@@ -352,10 +431,10 @@ dict for {name inst} $resized_cells {
 }
 set restored 0
 for {set attempt 0} {$attempt < 4} {incr attempt} {
-  if {![catch {detailed_placement -max_displacement 20 -report_file_name $out/legalization.json} message]} {
+  if {![catch {detailed_placement -max_displacement 20 -report_file_name $out/legalization$suffix.json} message]} {
     break
   }
-  foreach inst [unplaced $out/legalization.json] {
+  foreach inst [unplaced $out/legalization$suffix.json] {
     set name [$inst getName]
     if {![dict exists $resized_cells $name]} {
       error "legalization moved $name, which is not a resized cell"
@@ -606,17 +685,17 @@ foreach net $rerouted {
     $guide setIsConnectedToTerm 1
   }
 }
-set file [open $out/detours.txt w]
+set file [open $out/detours$suffix.txt w]
 puts $file "# changed nets whose global route reached beyond its pins' box by more than $::env(ECO_DETOUR_GCELLS) cells;"
 puts $file "# each got the box as its guide. Name, then the guides' box beyond the pins' box (um, half-perimeter)."
 foreach detour [lsort -real -decreasing -index 1 $detours] {
   puts $file [format "%s %.1f" {*}$detour]
 }
 close $file
-puts "changed nets with detours given their pins' box as guide: [llength $detours] (see detours.txt); detours kept where the box reaches over an SRAM: $crossing_detours"
+puts "changed nets with detours given their pins' box as guide: [llength $detours] (see detours$suffix.txt); detours kept where the box reaches over an SRAM: $crossing_detours"
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
+detailed_route -output_drc $out/route_drc$suffix.rpt -output_maze $out/maze$suffix.log \
   -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 
 # LEFTOVER ROUTING VIOLATIONS
@@ -645,7 +724,7 @@ proc violation_nets {report} {
 }
 set reroute_rounds 0
 while {$reroute_rounds < $::env(ECO_REROUTE_ROUNDS)} {
-  set names [violation_nets $out/route_drc.rpt]
+  set names [violation_nets $out/route_drc$suffix.rpt]
   if {![llength $names]} {
     break
   }
@@ -664,7 +743,7 @@ while {$reroute_rounds < $::env(ECO_REROUTE_ROUNDS)} {
   }
   incr reroute_rounds
   puts "reroute round $reroute_rounds: wires of [llength $cleared] nets cleared: $cleared"
-  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
+  detailed_route -output_drc $out/route_drc$suffix.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
     -drc_report_iter_step 5 -verbose 1
 }
 
@@ -698,7 +777,7 @@ extract_corners $out/gaur_bte
 # The figures before the ECO and after its repair stand above the final
 # ones. Those after the repair take touched nets from placement estimates.
 set violations 0
-set file [open $out/route_drc.rpt]
+set file [open $out/route_drc$suffix.rpt]
 foreach line [split [read $file] \n] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr violations
@@ -729,7 +808,11 @@ foreach inst [$block getInsts] {
 }
 set removed [llength [lmap name [dict keys $routed_cells] {expr {[dict exists $present $name] ? [continue] : $name}}]]
 
-set report [open $out/timing.txt w]
+# A later round adds its lines below the first round's.
+set report [open $out/timing.txt [expr {$round == 1 ? "w" : "a"}]]
+if {$round > 1} {
+  puts $report "round $round"
+}
 puts $report [join [concat $timing_before $timing_hold $timing_repaired] \n]
 puts $report [join [figures ""] \n]
 puts $report "router violations $violations"
@@ -740,11 +823,12 @@ puts $report [format "nets rerouted %d, of which clock %d; largest move of a rou
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
 puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); reset tree buffers sized up %d" \
   [llength $detours] $crossing_detours $reset_resized]
+puts $report "rebuffer chains taken out [llength $rebuffer_chains], cells [llength $chain_cells]"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
 report_checks -path_delay min -scenes slow -group_path_count 5 > $out/hold_slow.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 if {$violations} {
-  puts "WARNING: detailed route left $violations violations, see $out/route_drc.rpt"
+  puts "WARNING: detailed route left $violations violations, see $out/route_drc$suffix.rpt"
 }
