@@ -220,6 +220,43 @@ repair_electrical
 repair_setup_rounds $::env(ECO_SETUP_SECONDS) 0.0
 repair_electrical
 
+# ROUTED NETS OVER THEIR LIMITS
+# repair_design judges every net on a placement estimate, so it passes a net
+# that the router laid round a macro column: on run11's base the test enable
+# of the slot-24 clock gates went from 0.31 to 0.75 pF in the ECO's reroute,
+# and stayed at 3.38 ns of slew (2.51 allowed) through a second round. Each
+# signal net that still breaks a slew or capacitance limit on its extracted
+# parasitics gets an sg13g2_buf_16 beside its driver.
+report_check_types -max_slew -max_capacitance -violators > $out/routed_misses$suffix.txt
+set file [open $out/routed_misses$suffix.txt]
+set miss_nets {}
+foreach line [split [read $file] \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "pin $name of the electrical report is not found"
+  }
+  set net [sta::sta_to_db_net [$pin net]]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  dict set miss_nets [$net getName] $net
+}
+close $file
+set drive_buffers 0
+dict for {name net} $miss_nets {
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -buffer_name eco_drive -net_name eco_drive_net]
+  [sta::sta_to_db_inst $buffer] setLocation {*}[[[lindex $drivers 0] getInst] getLocation]
+  incr drive_buffers
+}
+puts "nets over a slew or capacitance limit on their routed parasitics: [dict size $miss_nets], buffers beside their drivers $drive_buffers"
+
 # RESET TREE
 # The synchronizer's reset reaches its flops through the buffers that
 # electrical repair put in at placement, most of them the smallest size: on
@@ -823,7 +860,7 @@ puts $report [format "nets rerouted %d, of which clock %d; largest move of a rou
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
 puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); reset tree buffers sized up %d" \
   [llength $detours] $crossing_detours $reset_resized]
-puts $report "rebuffer chains taken out [llength $rebuffer_chains], cells [llength $chain_cells]"
+puts $report "rebuffer chains taken out [llength $rebuffer_chains], cells [llength $chain_cells]; routed nets over a slew or capacitance limit [dict size $miss_nets], buffers beside their drivers $drive_buffers"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
