@@ -56,12 +56,16 @@ foreach inst [$block getInsts] {
 set routed_pins [net_pins]
 
 # REBUFFER CHAINS
-# The setup repair strings rebuffer cells one behind the other on a path and
-# leaves them: run11's base came out of its ECO with a chain of 31
-# sg13g2_buf_1. Every chain of four or more rebuffer cells, each driving
-# only the next, is taken out before the incremental route starts (taken out
-# after it, remove_buffers stops the route with GRT-0703), and the repair
-# below buffers the nets again as it needs.
+# The setup repair strings rebuffer cells one behind the other on a side
+# path and leaves them: run11's base came out of its ECO with a chain of 31
+# sg13g2_buf_1, and in run13's final revision a chain of 44 on a side branch
+# of the coalescer's decision took setup from -1.003 ns on the repair's
+# estimate to -6.869 ns once rerouted. Every chain of four or more rebuffer
+# cells, each driving only the next, is taken out before the incremental
+# route starts and again after the setup repair, and the electrical repair
+# that follows buffers the nets again as it needs. The loads move to the
+# chain's input net and the cells and their nets are deleted in the
+# database: remove_buffers stops the incremental route with GRT-0703.
 proc is_rebuffer {inst} {
   return [expr {$inst ne "NULL" && [string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
@@ -77,38 +81,51 @@ proc chain_next {inst} {
   return [[lindex $loads 0] getInst]
 }
 set rebuffer_chains {}
-set chain_cells {}
-foreach inst [$block getInsts] {
-  if {![is_rebuffer $inst]} {
-    continue
-  }
-  set head 1
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [is_rebuffer [$iterm getInst]] && [chain_next [$iterm getInst]] eq $inst} {
-      set head 0
+proc remove_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![is_rebuffer $inst]} {
+      continue
+    }
+    set head 1
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [is_rebuffer [$iterm getInst]] && [chain_next [$iterm getInst]] eq $inst} {
+        set head 0
+      }
+    }
+    if {!$head} {
+      continue
+    }
+    set chain [list $inst]
+    while {[set next [chain_next [lindex $chain end]]] ne "NULL"} {
+      lappend chain $next
+    }
+    if {[llength $chain] >= 4} {
+      lappend chains $chain
     }
   }
-  if {!$head} {
-    continue
+  foreach chain $chains {
+    set input [[[lindex $chain 0] findITerm A] getNet]
+    set output [[[lindex $chain end] findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne [lindex $chain end]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    set nets [lmap cell $chain {[$cell findITerm X] getNet}]
+    foreach cell $chain {
+      odb::dbInst_destroy $cell
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    lappend ::rebuffer_chains [llength $chain]
   }
-  set chain [list $inst]
-  while {[set next [chain_next [lindex $chain end]]] ne "NULL"} {
-    lappend chain $next
-  }
-  if {[llength $chain] >= 4} {
-    lappend rebuffer_chains [llength $chain]
-    lappend chain_cells {*}[lmap cell $chain {$cell getName}]
-  }
+  puts "rebuffer chains taken out: [llength $chains] ([join [lmap chain $chains {llength $chain}] {, }] cells)"
 }
-# remove_buffers strips every buffer of the design when its argument
-# matches nothing, so each name is checked first.
-if {[llength $chain_cells]} {
-  if {[llength [get_cells -quiet $chain_cells]] != [llength $chain_cells]} {
-    error "rebuffer chain cells are not all found: [lrange $chain_cells 0 9]"
-  }
-  remove_buffers {*}$chain_cells
-}
-puts "rebuffer chains taken out: [llength $rebuffer_chains] ([join $rebuffer_chains {, }] cells)"
+remove_chains
 
 # INCREMENTAL GLOBAL ROUTE
 # The router marks every net that the ECO touches and routes only those at
@@ -218,6 +235,7 @@ proc repair_electrical {} {
 }
 repair_electrical
 repair_setup_rounds $::env(ECO_SETUP_SECONDS) 0.0
+remove_chains
 repair_electrical
 
 # ROUTED NETS OVER THEIR LIMITS
@@ -860,7 +878,7 @@ puts $report [format "nets rerouted %d, of which clock %d; largest move of a rou
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
 puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); reset tree buffers sized up %d" \
   [llength $detours] $crossing_detours $reset_resized]
-puts $report "rebuffer chains taken out [llength $rebuffer_chains], cells [llength $chain_cells]; routed nets over a slew or capacitance limit [dict size $miss_nets], buffers beside their drivers $drive_buffers"
+puts $report "rebuffer chains taken out [llength $rebuffer_chains], cells [tcl::mathop::+ 0 {*}$rebuffer_chains]; routed nets over a slew or capacitance limit [dict size $miss_nets], buffers beside their drivers $drive_buffers"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt
