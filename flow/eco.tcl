@@ -244,7 +244,9 @@ repair_electrical
 # of the slot-24 clock gates went from 0.31 to 0.75 pF in the ECO's reroute,
 # and stayed at 3.38 ns of slew (2.51 allowed) through a second round. Each
 # signal net that still breaks a slew or capacitance limit on its extracted
-# parasitics gets an sg13g2_buf_16 beside its driver.
+# parasitics gets an sg13g2_buf_16 at its driver's pin. (At the driver's
+# origin, run13f put the buffers of an SRAM's outputs 600 um from their
+# pins, at the macro's corner.)
 report_check_types -max_slew -max_capacitance -violators > $out/routed_misses$suffix.txt
 set file [open $out/routed_misses$suffix.txt]
 set miss_nets {}
@@ -270,7 +272,8 @@ dict for {name net} $miss_nets {
     continue
   }
   set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -buffer_name eco_drive -net_name eco_drive_net]
-  [sta::sta_to_db_inst $buffer] setLocation {*}[[[lindex $drivers 0] getInst] getLocation]
+  set pin [[lindex $drivers 0] getBBox]
+  [sta::sta_to_db_inst $buffer] setLocation [$pin xCenter] [$pin yCenter]
   incr drive_buffers
 }
 puts "nets over a slew or capacitance limit on their routed parasitics: [dict size $miss_nets], buffers beside their drivers $drive_buffers"
