@@ -724,7 +724,12 @@ The tree has two branches from the ``clk`` port:
   single-port macros, two on each of the 10 two-port macros) and is tapped
   about 0.6 ns ahead of the flop branch at the slow corner.
 
-Every buffer in the tree drives at most 8 sinks. The clock pin lies on the
+Every buffer in the tree drives at most 8 sinks. Each clock gate is cloned
+before the tree is built, one clone for each group of up to 8 neighbouring
+sinks, so that the gate's clock pin is not early by a subtree of its own.
+The groups are strips of the sinks taken west to east and cut into runs of
+8 south to north, and a group that spreads over 400 um is cut at its widest
+gap, so that no leaf reaches far flops. The clock pin lies on the
 north edge between the count tables and the descriptors. The macro branch
 clusters the macro clock pins that lie within 150 um of each other (at most 8
 to a leaf buffer) and reaches each cluster by a repeater chain of its own.

@@ -87,9 +87,19 @@ run12 final, cb9eaf3        routed      -3.466    -1,158.12  -0.098     1       
 run11, cb9eaf3              ECO         -3.347    -946.67    0.057      2         3        878,679
 run11 final, cb9eaf3        ECO         -2.445    -504.42    0.074      0         0        891,790
 run11 final, 45efbd6        ECO         -2.450    -504.42    0.083      0         0        891,790
+run13, 787d131              placement   -0.30     0.00       none       none      none     878,658
+run13, 787d131              clock tree  -1.798    -330.18    0.032      none      none     878,658
+run13, 787d131              global      -1.823    -396.69    -0.008     0         not run  878,658
+run13, 787d131              routed      -3.076    -828.60    -0.351     0         0        878,658
+run13 final, 787d131        placement   -0.24     0.00       none       none      none     not run
+run13 final, 787d131        clock tree  -1.133    -199.10    -0.006     none      none     not run
+run13 final, 787d131        global      -1.071    -175.79    -0.116     0         not run  not run
+run13 final, 787d131        routed      -2.282    -661.76    -0.158     0         0        not run
+run13 final, 787d131        ECO         -6.863    -423.14    0.135      0         0        not run
+run13f final, 338af50       ECO         -1.890    -479.78    0.120      0         0        not run
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
@@ -196,3 +206,9 @@ density of 0.70 from the floorplan with the keep-out's strip, 4 threads,
 read as run10's rows. Run12 is both revisions from a clean checkout of
 cb9eaf3 (the keep-out's strip, density 0.60), 7 threads each, its worktree
 moved to 01c4533 before its ECO stage; its rows are read as run10's.
+Run13 is both revisions from one clean checkout of ca06fc8 with an empty
+build folder, 7 threads each, its worktree moved to f179301 before its tree
+stage and to 787d131 before its ECO stage (:doc:`ninth_route`); its rows
+are read as run12's, its ECO row after the diodes. Run13f is the final
+revision's ECO stage of 338af50 on run13's routed database, read the same
+way.

@@ -98,9 +98,18 @@ Open, each in `signoff/pending` with its figure and cause:
   nets in the base, clock-pin slew on a few leaf nets that reach far flops
   (9 pins in the base, 3 in the final revision), and electrical pins at
   the clock gates' test enables and on a few long nets.
-- Run12, a clean checkout of cb9eaf3 with the strip, reached its ECO stage
-  with no router violation in either revision, and its ECO stopped in a
-  step since taken out again; it is the next run to make whole.
+- Run13 is both revisions from one clean checkout of the flow that takes
+  rebuffer chains out in the tree stage and cuts wide clock-gate clone
+  groups ([runs/ninth_route.rst](runs/ninth_route.rst)). Both revisions
+  routed globally without overflow and in detail without a violation, and
+  setup after the detailed route was -3.076 ns in the base and -2.282 ns
+  in the final revision (run12: -5.258 and -3.466 ns). Its ECO of 787d131
+  left the final revision at -6.869 ns on a chain of 44 rebuffer cells
+  that its own repair had built. 338af50 takes such chains out after each
+  round's repair; the final revision's ECO made again with it (run13f)
+  reached -1.890 ns after its diodes, with hold met, no antenna net and no
+  router violation. Its sign-off run and the base's of 787d131 follow in
+  the run record.
 
 ## Release 1.0
 
@@ -151,32 +160,37 @@ that a run repeats exactly; two revisions at 7 threads each fill a
 
 The ECO stage (`make eco`) works on the routed database and writes
 `build/$(VARIANT)/eco/`, which the GDS, the sign-off run and the project's
-own checks read. It runs four OpenROAD sessions: hold repair under the
-shift constraints on the extracted parasitics; hold, slew (with the test
-controls free) and setup repair under the functional constraints, then
-sizing up the reset tree's smallest buffers on recovery paths within
-`ECO_RECOVERY_MARGIN` (0.15 ns) of failing, placing only the new
-and resized cells (each checked against its row's orientation) and
-rerouting the nets that they touch and the clock trunk's nets (without
-their double-width rule, which a later session's router cannot keep); a
-changed net whose global route strays more than `ECO_DETOUR_GCELLS` (3)
-cells beyond its pins' box, and whose box reaches over no SRAM, is given
-that box as its guide; then the nets of any violation that the reroute
-leaves are routed again (`detours.txt` lists the nets given their box,
-whose box guides come off once they are routed);
-diodes for the antennas that the reroute broke, in a session that starts
-from the ECO's database as the route stage does (a round whose route
-stops with an error after an earlier round is undone; if the first stops,
-the ECO's own database stands; `timing.txt` says which); and a check of
-shift hold.
+own checks read. It starts with hold repair under the shift constraints on
+the extracted parasitics. The ECO itself then runs under the functional
+constraints in `ECO_ROUNDS` (2) rounds, the second on the first's rerouted
+and extracted database. A round takes out chains of four or more rebuffer
+cells before its incremental route, repairs hold, slew and capacitance (to
+80% of each limit, with the test controls free) and setup, then
+capacitance again, puts an `sg13g2_buf_16` beside the driver of each net
+that still breaks a limit on its extracted parasitics, sizes up the reset
+tree's smallest buffers on recovery paths within `ECO_RECOVERY_MARGIN`
+(0.15 ns) of failing, and repairs hold again. It places only the new and
+resized cells (each checked against its row's orientation) and reroutes
+the nets that they touch and the clock trunk's nets (without their
+double-width rule, which a later session's router cannot keep). A changed
+net whose global route strays more than `ECO_DETOUR_GCELLS` (3) cells
+beyond its pins' box, and whose box reaches over no SRAM, is given that box
+as its guide, and the nets of any violation that the reroute leaves are
+routed again (`detours.txt` and `detours_2.txt` list the nets given their
+box, whose box guides come off once they are routed). A second round that
+stops leaves the first round's database. Diodes for the antennas that the
+reroutes broke follow in a session that starts from the ECO's database as
+the route stage does (a round whose route stops with an error after an
+earlier round is undone; if the first stops, the ECO's own database
+stands; `timing.txt` says which), and last a check of shift hold.
 A failed step removes `eco.odb`, so that make does not take the stage as
 done.
-`ECO_HOLD_MARGIN` (0.05 ns), `ECO_SETUP_SECONDS` (600), `ECO_MEND_ROUNDS`
-(3), `ECO_DROUTE_ITERATIONS` (64), `ECO_REROUTE_ROUNDS` (2) and
-`ECO_ANTENNA_ROUNDS` (3, each a pass of diodes and a reroute) bound it. Its
-`timing.txt` gives the figures before the ECO, after its repair (with the
-touched nets estimated from placement), after its route and after the
-diodes, and the cells that it added.
+`ECO_HOLD_MARGIN` (0.05 ns), `ECO_SETUP_SECONDS` (600 a round),
+`ECO_MEND_ROUNDS` (3), `ECO_DROUTE_ITERATIONS` (64), `ECO_REROUTE_ROUNDS`
+(2) and `ECO_ANTENNA_ROUNDS` (5, each a pass of diodes and a reroute) bound
+it. Its `timing.txt` gives, for each round, the figures before it, after
+its repair (with the touched nets estimated from placement) and after its
+route, then those after the diodes, and the cells that it added.
 
 The views come from `FINAL_ODB` (`flow/backend.mk`), the database that the
 GDS is also made from. `gaur_bte.v` is the logical netlist, without fill cells
