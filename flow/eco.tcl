@@ -646,12 +646,9 @@ if {[llength $unguided]} {
   release_macros
   set unguided [unguided_nets $rerouted]
 }
-# A net that still has none is left to the detailed router and named here;
-# the router's report and the sign-off run's routing and LVS checks show
-# whether it was routed. (On run9's database one net kept no guide after a
-# second incremental route.)
+# A net that still has none gets its pins' box as guide below.
 if {[llength $unguided]} {
-  puts "WARNING: [llength $unguided] changed nets still have no global route, left to the detailed router: [lrange $unguided 0 9]"
+  puts "WARNING: [llength $unguided] changed nets still have no global route, given their pins' box below: [lrange $unguided 0 9]"
 }
 
 # DETOURS
@@ -694,40 +691,49 @@ set metal1 [$tech findLayer Metal1]
 set reach_x [expr {$::env(ECO_DETOUR_GCELLS) * $cell_x}]
 set reach_y [expr {$::env(ECO_DETOUR_GCELLS) * $cell_y}]
 set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+# A net that the incremental route left without any guide gets the box
+# as well, over an SRAM too: left to the detailed router without guides, the
+# 10 and 11 such nets of run13's second rounds stayed open (sign-off's
+# routing and LVS checks on run13f's final revision: 24 open nets).
 set detours {}
 set crossing_detours 0
+set boxed_unguided 0
 foreach net $rerouted {
   set guides [$net getGuides]
-  if {![llength $guides] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
   lassign [pin_box $net] x1 y1 x2 y2
-  set gx1 $x1; set gy1 $y1; set gx2 $x2; set gy2 $y2
-  foreach guide $guides {
-    set box [$guide getBox]
-    set gx1 [expr {min($gx1, [$box xMin])}]; set gy1 [expr {min($gy1, [$box yMin])}]
-    set gx2 [expr {max($gx2, [$box xMax])}]; set gy2 [expr {max($gy2, [$box yMax])}]
-  }
-  set excess [expr {max(max(($x1 - $gx1) - $reach_x, ($gx2 - $x2) - $reach_x), max(($y1 - $gy1) - $reach_y, ($gy2 - $y2) - $reach_y))}]
-  if {$excess <= 0} {
-    continue
-  }
   set bx1 [expr {max([$die xMin], ($x1 / $cell_x - 1) * $cell_x)}]
   set by1 [expr {max([$die yMin], ($y1 / $cell_y - 1) * $cell_y)}]
   set bx2 [expr {min([$die xMax], ($x2 / $cell_x + 2) * $cell_x)}]
   set by2 [expr {min([$die yMax], ($y2 / $cell_y + 2) * $cell_y)}]
-  set over_macro 0
-  foreach box $macro_boxes {
-    if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
-      set over_macro 1
-      break
+  if {![llength $guides]} {
+    incr boxed_unguided
+  } else {
+    set gx1 $x1; set gy1 $y1; set gx2 $x2; set gy2 $y2
+    foreach guide $guides {
+      set box [$guide getBox]
+      set gx1 [expr {min($gx1, [$box xMin])}]; set gy1 [expr {min($gy1, [$box yMin])}]
+      set gx2 [expr {max($gx2, [$box xMax])}]; set gy2 [expr {max($gy2, [$box yMax])}]
+    }
+    set excess [expr {max(max(($x1 - $gx1) - $reach_x, ($gx2 - $x2) - $reach_x), max(($y1 - $gy1) - $reach_y, ($gy2 - $y2) - $reach_y))}]
+    if {$excess <= 0} {
+      continue
+    }
+    set over_macro 0
+    foreach box $macro_boxes {
+      if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+        set over_macro 1
+        break
+      }
+    }
+    if {$over_macro} {
+      incr crossing_detours
+      continue
     }
   }
-  if {$over_macro} {
-    incr crossing_detours
-    continue
-  }
-  lappend detours [list [$net getName] [expr {($gx2 - $gx1 + $gy2 - $gy1 - ($x2 - $x1 + $y2 - $y1)) / double($dbu)}]]
+  lappend detours [list [$net getName] [expr {[llength $guides] ? ($gx2 - $gx1 + $gy2 - $gy1 - ($x2 - $x1 + $y2 - $y1)) / double($dbu) : 0.0}]]
   foreach guide $guides {
     odb::dbGuide_destroy $guide
   }
@@ -745,12 +751,13 @@ foreach net $rerouted {
 }
 set file [open $out/detours$suffix.txt w]
 puts $file "# changed nets whose global route reached beyond its pins' box by more than $::env(ECO_DETOUR_GCELLS) cells;"
-puts $file "# each got the box as its guide. Name, then the guides' box beyond the pins' box (um, half-perimeter)."
+puts $file "# each got the box as its guide, as did every changed net without a global route (listed with 0)."
+puts $file "# Name, then the guides' box beyond the pins' box (um, half-perimeter)."
 foreach detour [lsort -real -decreasing -index 1 $detours] {
   puts $file [format "%s %.1f" {*}$detour]
 }
 close $file
-puts "changed nets with detours given their pins' box as guide: [llength $detours] (see detours$suffix.txt); detours kept where the box reaches over an SRAM: $crossing_detours"
+puts "changed nets given their pins' box as guide: [llength $detours] (see detours$suffix.txt), $boxed_unguided of them without a global route; detours kept where the box reaches over an SRAM: $crossing_detours"
 
 # DETAILED ROUTE
 detailed_route -output_drc $out/route_drc$suffix.rpt -output_maze $out/maze$suffix.log \
@@ -879,8 +886,8 @@ puts $report "cells resized $resized (and $restored put back for want of room), 
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
 puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; reroute rounds for leftover violations %d" \
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
-puts $report [format "changed nets with detours given their pins' box as guide %d (detours over an SRAM kept %d); reset tree buffers sized up %d" \
-  [llength $detours] $crossing_detours $reset_resized]
+puts $report [format "changed nets given their pins' box as guide %d, of them without a global route %d (detours over an SRAM kept %d); reset tree buffers sized up %d" \
+  [llength $detours] $boxed_unguided $crossing_detours $reset_resized]
 puts $report "rebuffer chains taken out [llength $rebuffer_chains], cells [tcl::mathop::+ 0 {*}$rebuffer_chains]; routed nets over a slew or capacitance limit [dict size $miss_nets], buffers beside their drivers $drive_buffers"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
