@@ -81,6 +81,7 @@ proc chain_next {inst} {
   return [[lindex $loads 0] getInst]
 }
 set rebuffer_chains {}
+set chain_inputs {}
 proc remove_chains {} {
   set block [ord::get_db_block]
   set chains {}
@@ -122,6 +123,7 @@ proc remove_chains {} {
       odb::dbNet_destroy $net
     }
     lappend ::rebuffer_chains [llength $chain]
+    dict set ::chain_inputs [$input getName] 1
   }
   puts "rebuffer chains taken out: [llength $chains] ([join [lmap chain $chains {llength $chain}] {, }] cells)"
 }
@@ -694,7 +696,11 @@ set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] 
 # A net that the incremental route left without any guide gets the box
 # as well, over an SRAM too: left to the detailed router without guides, the
 # 10 and 11 such nets of run13's second rounds stayed open (sign-off's
-# routing and LVS checks on run13f's final revision: 24 open nets).
+# routing and LVS checks on run13f's final revision: 24 open nets). So does
+# the input net of every rebuffer chain taken out, whose guides the
+# incremental route may leave on the old pins. (Of the five open nets that
+# sign-off named, map_compare[69] and net32263 were not among the ten that
+# the ECO named as without a global route, and their cause is not traced.)
 set detours {}
 set crossing_detours 0
 set boxed_unguided 0
@@ -708,8 +714,10 @@ foreach net $rerouted {
   set by1 [expr {max([$die yMin], ($y1 / $cell_y - 1) * $cell_y)}]
   set bx2 [expr {min([$die xMax], ($x2 / $cell_x + 2) * $cell_x)}]
   set by2 [expr {min([$die yMax], ($y2 / $cell_y + 2) * $cell_y)}]
-  if {![llength $guides]} {
-    incr boxed_unguided
+  if {![llength $guides] || [dict exists $chain_inputs [$net getName]]} {
+    if {![llength $guides]} {
+      incr boxed_unguided
+    }
   } else {
     set gx1 $x1; set gy1 $y1; set gx2 $x2; set gy2 $y2
     foreach guide $guides {
@@ -733,7 +741,7 @@ foreach net $rerouted {
       continue
     }
   }
-  lappend detours [list [$net getName] [expr {[llength $guides] ? ($gx2 - $gx1 + $gy2 - $gy1 - ($x2 - $x1 + $y2 - $y1)) / double($dbu) : 0.0}]]
+  lappend detours [list [$net getName] [expr {[llength $guides] && ![dict exists $chain_inputs [$net getName]] ? ($gx2 - $gx1 + $gy2 - $gy1 - ($x2 - $x1 + $y2 - $y1)) / double($dbu) : 0.0}]]
   foreach guide $guides {
     odb::dbGuide_destroy $guide
   }
