@@ -189,9 +189,12 @@ round 1 after its reroute          -3.862 ns            -6.849 ns
 chains left by round 1             28 cells             40, 29, 11, 9 and
                                                         4 cells
 round 2: chains taken out first    28 cells             93 cells
-round 2 on the repair's estimate   see below            -1.003 ns
-round 2 after its reroute          see below            -6.869 ns
-chains left by round 2             see below            44 and 11 cells
+round 2 on the repair's estimate   -1.669 ns            -1.003 ns
+round 2 after its reroute          -3.135 ns            -6.869 ns
+                                   (TNS -700.3 ns)      (TNS -431.5 ns)
+chains left by round 2             28 cells             44 and 11 cells
+nets left without a global route   10                   10
+router violations after round 2    5                    0
 =================================  ===================  ===================
 
 On the repair's estimate the 44 cells of ``rebuffer32952`` to
@@ -215,7 +218,7 @@ round 1 on the repair's estimate   -1.282 ns
 round 1 after its reroute          -2.206 ns (TNS
                                    -456.5 ns), hold
                                    +0.084 / +0.041 ns
-round 2: chains taken out first    93 cells
+round 2: chains taken out first    none
 round 2 setup rounds               -1.056 ns
 chains taken out after them        46, 5, 9, 11 and 8
                                    cells
@@ -241,3 +244,64 @@ step placed each buffer at its driver's origin, which for an SRAM is the
 macro's corner, so that the outputs of ``u_data_high`` ran to a buffer at
 x 695 um, y 8 to 23 um from pins at x 835 um, y 553 to 659 um. a8c097a
 places the buffer at the driver's pin; it has not yet run.
+
+Run13f's sign-off
+-----------------
+
+``make signoff-revision VARIANT=final`` in run13f's worktree. The frozen
+check's start was run13's base database after its detailed route, since
+the base's ECO still ran; the ECO moves no pin and keeps the outline.
+
+====================  ==================================================
+check                 run13f, final revision
+====================  ==================================================
+verdict               SIGNOFF FAIL, 24 passed; failed: routing, LVS,
+                      parasitics, record; open: slack, clocks,
+                      electrical
+routing, LVS,         24 open nets (``map_compare[69]``,
+parasitics            ``u_store_coalescer/net32263``, ``_05276_``,
+                      ``net32593``, ``g_slot[10].block[10]`` and 19
+                      more); no spacing or short
+slack                 setup -1.778 ns at slow on 529 endpoints (run11
+                      -2.312 ns), hold met; recovery -0.077 ns on 15
+                      endpoints (run11 +0.077 ns)
+clocks                slew 343.62 ps at typical on 2 pins
+                      (``u_remote_load_path/queue_write_index[1]``);
+                      port skew passes
+electrical            9 capacitance pins at slow, all SRAM outputs
+                      (``u_data_high`` B_DOUT[26] 228.9 fF against 64)
+antenna, DRC          pass, pass
+grid, IR              pass; VDD 0.135%, VSS 0.120%
+frozen                pass
+power                 65.89 mW
+record                fails on setup (better than recorded), power
+                      (+2.8%) and excepted endpoints (8,254 against
+                      8,256)
+own checks            scan shift, four-state reset and layout figures
+                      pass; utilization 49.6%
+====================  ==================================================
+
+Four of the five open nets that sign-off named are among the ten that the
+ECO's second round named as left without a global route ("left to the
+detailed router", which routed them only in part); the detailed router
+reported no violation, since an unrouted pin is not one. The cause of
+``map_compare[69]`` and ``net32263`` was not traced. The recovery miss is
+the synchronizer's reset into ``far_arrived[13]``: both ECO rounds read
+at least +0.48 ns on their estimate, and the reset-tree step sized no
+buffer, so the loss is in the reroute of the reset nets. The clock-slew
+pins were not looked at; whether their leaf is among the open nets was
+not checked.
+
+Changes after run13 that no run has made
+----------------------------------------
+
+- a8c097a: the buffer for a routed net over its limits goes to its
+  driver's pin, so that an SRAM output's buffer stands beside the macro's
+  pin edge, not at its corner.
+- 2491f87: a changed net that the incremental route leaves without any
+  guide gets its pins' box as guide, over an SRAM too.
+- 5b1e639: the input net of every rebuffer chain taken out gets the box as
+  well.
+
+The next run is the ECO stage of the head on run13's routed databases
+(both revisions), then ``make signoff`` from a clean checkout.

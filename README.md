@@ -107,18 +107,24 @@ Open, each in `signoff/pending` with its figure and cause:
   left the final revision at -6.869 ns on a chain of 44 rebuffer cells
   that its own repair had built. 338af50 takes such chains out after each
   round's repair; the final revision's ECO made again with it (run13f)
-  reached -1.890 ns after its diodes, with hold met, no antenna net and no
-  router violation. Its sign-off run and the base's of 787d131 follow in
-  the run record.
+  reached -1.890 ns after its diodes, and sign-off read -1.778 ns, but
+  found 24 open nets (routing, LVS and parasitics fail): nets that the
+  incremental route left without a guide after the chains came out, which
+  the detailed router left open. Since 2491f87 and 5b1e639 such nets,
+  and the input net of every chain taken out, get their pins' box as
+  guide; with a8c097a (buffers for routed nets over their limits at the
+  driver's pin) these have not yet run.
 
 ## Release 1.0
 
 Release 1.0 has not been made. The statement of work makes it the commit
 at which `make signoff` from a clean checkout signs off both revisions, or
 at which what stays open is a miss with its best figure and cause. The
-last whole sign-off runs are run11's, which are not from one clean
-checkout of the head: the head's flow adds the keep-out's strip, and run12,
-the clean checkout that has it, stopped in its ECO stage.
+last whole sign-off runs with a whole layout are run11's, which are not
+from one clean checkout of the head. Run13 is the first clean checkout
+since run10 to reach the ECO stage in both revisions, but its final
+revision's ECO left a rebuffer chain and, made again as run13f, open nets
+(above), and the flow at the head has changes that no run has yet made.
 
 | revision | run | verdict | checks passed | failed or open |
 |---|---|---|---|---|
