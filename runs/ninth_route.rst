@@ -288,9 +288,48 @@ reported no violation, since an unrouted pin is not one. The cause of
 ``map_compare[69]`` and ``net32263`` was not traced. The recovery miss is
 the synchronizer's reset into ``far_arrived[13]``: both ECO rounds read
 at least +0.48 ns on their estimate, and the reset-tree step sized no
-buffer, so the loss is in the reroute of the reset nets. The clock-slew
-pins were not looked at; whether their leaf is among the open nets was
-not checked.
+buffer, so the loss is in the reroute of the reset nets. The worst
+clock-slew pin hangs on the register tree's leaf
+``clknet_7_38__leaf_clk_regs``, whose ``sg13g2_buf_16`` stands at (526,
+997) um and drives four flops at x 347 to 630 um and y 139 to 442 um;
+that is a leaf of the tree builder's own, not a clone group, and why its
+buffer stands there was not traced.
+
+Run13's base sign-off
+---------------------
+
+``make signoff-revision VARIANT=base`` of 787d131 on run13's base, whose
+second ECO round took the round-1 chain of 28 cells out with
+``remove_buffers`` before its incremental route, left 10 nets without a
+global route, and built a new chain of 28. Its diode session took 39
+antenna nets to 4 and none in two rounds, and left setup at -3.139 ns and
+hold at +0.111 / +0.032 ns on the ECO's own extraction.
+
+====================  ==================================================
+check                 run13, base
+====================  ==================================================
+LVS, parasitics       18 open nets (``net33335``, ``map_compare[27]``,
+                      ``map_compare[83]``, ``_04614_``, ``_05015_`` and
+                      13 more)
+slack                 setup -2.98 ns at slow on 540 endpoints (run11
+                      -3.258 ns); recovery -0.660 ns on 205 endpoints
+                      (run11 met)
+clocks                slew 296.18 ps at typical on 5 pins
+                      (``u_remote_load_path/allocated_error``); port
+                      skew passes
+electrical            10 slew pins (worst 3.603 ns against 2.507) and 5
+                      capacitance pins at slow (``entry[31]`` 543.7 fF
+                      against 300, ``u_data_high`` B_DOUT[30] 200.7 fF
+                      against 64)
+antenna               no net over the ratio; the check fails only
+                      because the pending row for the base's antenna
+                      nets finds nothing to hold
+====================  ==================================================
+
+The opens come with the same conditions as run13f's (a chain taken out
+in the round, and nets left without a global route); they were not
+traced one by one. The recovery miss is far larger than run11's, and its
+paths were not traced.
 
 Changes after run13 that no run has made
 ----------------------------------------

@@ -95,6 +95,7 @@ run13 final, 787d131        placement   -0.24     0.00       none       none    
 run13 final, 787d131        clock tree  -1.133    -199.10    -0.006     none      none     not run
 run13 final, 787d131        global      -1.071    -175.79    -0.116     0         not run  not run
 run13 final, 787d131        routed      -2.282    -661.76    -0.158     0         0        not run
+run13, 787d131              ECO         -3.139    -706.87    0.111      0         0        878,658
 run13 final, 787d131        ECO         -6.863    -423.14    0.135      0         0        not run
 run13f final, 338af50       ECO         -1.890    -479.78    0.120      0         0        not run
 ==========================  ==========  ========  =========  =========  ========  =======  ==========

@@ -113,7 +113,10 @@ Open, each in `signoff/pending` with its figure and cause:
   the detailed router left open. Since 2491f87 and 5b1e639 such nets,
   and the input net of every chain taken out, get their pins' box as
   guide; with a8c097a (buffers for routed nets over their limits at the
-  driver's pin) these have not yet run.
+  driver's pin) these have not yet run. Run13's base, whose ECO of
+  787d131 took a chain out before its second round's route, read setup
+  -2.98 ns at sign-off but also has open nets (18), and recovery missed
+  by 0.660 ns.
 
 ## Release 1.0
 
