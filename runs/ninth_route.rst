@@ -308,9 +308,17 @@ hold at +0.111 / +0.032 ns on the ECO's own extraction.
 ====================  ==================================================
 check                 run13, base
 ====================  ==================================================
-LVS, parasitics       18 open nets (``net33335``, ``map_compare[27]``,
-                      ``map_compare[83]``, ``_04614_``, ``_05015_`` and
-                      13 more)
+verdict               SIGNOFF FAIL, 22 passed; failed: antenna (the
+                      pending row's), LVS, parasitics, record; open:
+                      routing, slack, clocks, electrical
+DRC, grid, IR, power  pass
+record                fails on setup (better than recorded) and
+                      excepted endpoints (8,058 against 8,094)
+routing               18 open nets (``map_compare[27]``, ``net30991``,
+                      ``net30489``, ``u_store_coalescer/net33283``,
+                      ``net33293`` and 13 more); no spacing or short, so
+                      the keep-out's strip holds (run11: 1 spacing)
+LVS, parasitics       18 open nets each
 slack                 setup -2.98 ns at slow on 540 endpoints (run11
                       -3.258 ns); recovery -0.660 ns on 205 endpoints
                       (run11 met)

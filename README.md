@@ -74,7 +74,8 @@ base's netlist is unchanged. The outline is part of the locked limits.
 Closed: the specification, models, RTL of both revisions, bench (the final
 revision's stride cases included), constraints, the column floorplan
 (adopted over a second candidate, reviewed, its pin access shown by a
-trial), and for both revisions from one checkout: a detailed route, an
+trial), and for both revisions from one checkout in run11, whose ECO
+stage is older than the head's: a detailed route, an
 ECO stage that meets hold, recovery and removal at every corner in both
 modes, DRC and LVS without a marker, the supply grid whole with an IR drop
 under 0.15%, the port registers' skew, the final revision's frozen outline
@@ -116,7 +117,8 @@ Open, each in `signoff/pending` with its figure and cause:
   driver's pin) these have not yet run. Run13's base, whose ECO of
   787d131 took a chain out before its second round's route, read setup
   -2.98 ns at sign-off but also has open nets (18), and recovery missed
-  by 0.660 ns.
+  by 0.660 ns. It routed with no spacing or short, so the keep-out's strip
+  holds, and had no antenna net.
 
 ## Release 1.0
 
