@@ -334,7 +334,8 @@ antenna               no net over the ratio; the check fails only
                       nets finds nothing to hold
 ====================  ==================================================
 
-The opens come with the same conditions as run13f's (a chain taken out
+The base's antenna row is taken out of ``signoff/pending`` and its
+routing row now names the open nets. The opens come with the same conditions as run13f's (a chain taken out
 in the round, and nets left without a global route); they were not
 traced one by one. The recovery miss is far larger than run11's, and its
 paths were not traced.

@@ -93,10 +93,10 @@ Open, each in `signoff/pending` with its figure and cause:
   typical. A placement at a target density of 0.70 (trial expB) lost at
   the global route what it gained after the tree, and a longest wire of
   300 um (trial expA) gained nothing after the tree.
-- The base's one router violation at the keep-out's edge (a cell flush
-  against its obstruction; the flow's new strip along that edge routed
-  without violation in run12, which did not reach sign-off), 3 antenna
-  nets in the base, clock-pin slew on a few leaf nets that reach far flops
+- Run11's base had one router violation at the keep-out's edge (a cell
+  flush against its obstruction) and 3 antenna nets; with the strip along
+  that edge, run13's base had neither at sign-off. Open in both: clock-pin
+  slew on a few leaf nets that reach far flops
   (9 pins in the base, 3 in the final revision), and electrical pins at
   the clock gates' test enables and on a few long nets.
 - Run13 is both revisions from one clean checkout of the flow that takes
