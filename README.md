@@ -94,8 +94,9 @@ Open, each in `signoff/pending` with its figure and cause:
   the global route what it gained after the tree, and a longest wire of
   300 um (trial expA) gained nothing after the tree.
 - Run11's base had one router violation at the keep-out's edge (a cell
-  flush against its obstruction) and 3 antenna nets; with the strip along
-  that edge, run13's base had neither at sign-off. Open in both: clock-pin
+  flush against its obstruction) and 3 antenna nets; run13's base had
+  neither at sign-off (the strip along that edge keeps such cells away).
+  Open in both revisions: clock-pin
   slew on a few leaf nets that reach far flops
   (9 pins in the base, 3 in the final revision), and electrical pins at
   the clock gates' test enables and on a few long nets.
