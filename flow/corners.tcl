@@ -70,6 +70,50 @@ proc repair_setup_rounds {seconds margin} {
   }
 }
 
+# REBUFFER CHAINS
+# A chain is a run of rebuffer cells from the setup repair, each driving
+# only the next. The tree stage and the ECO take chains of four or more out.
+proc is_rebuffer {inst} {
+  return [expr {$inst ne "NULL" && [string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+proc chain_next {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return NULL
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![is_rebuffer [[lindex $loads 0] getInst]]} {
+    return NULL
+  }
+  return [[lindex $loads 0] getInst]
+}
+
+proc find_rebuffer_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_rebuffer $inst]} {
+      continue
+    }
+    set head 1
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [is_rebuffer [$iterm getInst]] && [chain_next [$iterm getInst]] eq $inst} {
+        set head 0
+      }
+    }
+    if {!$head} {
+      continue
+    }
+    set chain [list $inst]
+    while {[set next [chain_next [lindex $chain end]]] ne "NULL"} {
+      lappend chain $next
+    }
+    if {[llength $chain] >= 4} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
 # EXTRACTED PARASITICS
 # The routed database is extracted once; the slow and fast views take the
 # extracted capacitance 12% up and down, as sign-off does, and are read for

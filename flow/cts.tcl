@@ -552,43 +552,11 @@ repair_setup_rounds 900 0.05
 # rebuffer cells, each driving only the next, is taken out, and the nets are
 # buffered again for slew. On run12's final tree this took setup on
 # placement parasitics from -2.697 to -1.575 ns.
-proc is_rebuffer {inst} {
-  return [expr {$inst ne "NULL" && [string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-proc chain_next {inst} {
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return NULL
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1 || ![is_rebuffer [[lindex $loads 0] getInst]]} {
-    return NULL
-  }
-  return [[lindex $loads 0] getInst]
-}
 set chain_cells {}
 set rebuffer_chains {}
-foreach inst [$block getInsts] {
-  if {![is_rebuffer $inst]} {
-    continue
-  }
-  set head 1
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [is_rebuffer [$iterm getInst]] && [chain_next [$iterm getInst]] eq $inst} {
-      set head 0
-    }
-  }
-  if {!$head} {
-    continue
-  }
-  set chain [list $inst]
-  while {[set next [chain_next [lindex $chain end]]] ne "NULL"} {
-    lappend chain $next
-  }
-  if {[llength $chain] >= 4} {
-    lappend rebuffer_chains [llength $chain]
-    lappend chain_cells {*}[lmap cell $chain {$cell getName}]
-  }
+foreach chain [find_rebuffer_chains] {
+  lappend rebuffer_chains [llength $chain]
+  lappend chain_cells {*}[lmap cell $chain {$cell getName}]
 }
 
 # remove_buffers strips every buffer of the design, the clock tree too, when

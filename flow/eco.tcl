@@ -66,46 +66,10 @@ set routed_pins [net_pins]
 # that follows buffers the nets again as it needs. The loads move to the
 # chain's input net and the cells and their nets are deleted in the
 # database: remove_buffers stops the incremental route with GRT-0703.
-proc is_rebuffer {inst} {
-  return [expr {$inst ne "NULL" && [string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-proc chain_next {inst} {
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return NULL
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1 || ![is_rebuffer [[lindex $loads 0] getInst]]} {
-    return NULL
-  }
-  return [[lindex $loads 0] getInst]
-}
 set rebuffer_chains {}
 set chain_inputs {}
 proc remove_chains {} {
-  set block [ord::get_db_block]
-  set chains {}
-  foreach inst [$block getInsts] {
-    if {![is_rebuffer $inst]} {
-      continue
-    }
-    set head 1
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [is_rebuffer [$iterm getInst]] && [chain_next [$iterm getInst]] eq $inst} {
-        set head 0
-      }
-    }
-    if {!$head} {
-      continue
-    }
-    set chain [list $inst]
-    while {[set next [chain_next [lindex $chain end]]] ne "NULL"} {
-      lappend chain $next
-    }
-    if {[llength $chain] >= 4} {
-      lappend chains $chain
-    }
-  }
+  set chains [find_rebuffer_chains]
   foreach chain $chains {
     set input [[[lindex $chain 0] findITerm A] getNet]
     set output [[[lindex $chain end] findITerm X] getNet]
