@@ -314,6 +314,10 @@ verdict               SIGNOFF FAIL, 22 passed; failed: antenna (the
 DRC, grid, IR, power  pass
 record                fails on setup (better than recorded) and
                       excepted endpoints (8,058 against 8,094)
+own checks            scan shift, four-state reset and layout figures
+                      pass; utilization 48.8%
+views                 built; the read-back fails, since the SPEF of
+                      each corner leaves the 18 open nets out
 routing               18 open nets (``map_compare[27]``, ``net30991``,
                       ``net30489``, ``u_store_coalescer/net33283``,
                       ``net33293`` and 13 more); no spacing or short, so
