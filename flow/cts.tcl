@@ -255,6 +255,64 @@ foreach net [$block getNets] {
 }
 puts "fanout split: $split buffers"
 
+# BUFFERS AWAY FROM THEIR SINKS
+# The register tree's sinks are few and far apart (mostly clock gates), and
+# a tree buffer whose branch point falls on an SRAM is legalized to the
+# macro's edge. On run13's final tree the leaf clkbuf_7_38__f_clk_regs stood
+# at (533, 1000) um and drove four sinks at x 356 to 633 and y 142 to 444,
+# 959 um from the farthest; sign-off read 343.62 ps of clock-pin slew there
+# at typical (at most 150). Each tree buffer of level 2 or deeper that lies
+# more than 50 um outside the box of its sinks moves to the nearest point of
+# that box's central half, so that the buffer's own wire is short and its
+# parent's wire carries the distance. Deeper levels go first, so that a
+# parent sees where its children went.
+set far_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_\d+_} [$inst getName] -> level] && $level >= 2} {
+    lappend far_buffers [list $inst $level]
+  }
+}
+set pulled 0
+set pulled_far 0
+foreach entry [lsort -integer -decreasing -index 1 $far_buffers] {
+  set inst [lindex $entry 0]
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set outside [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+  if {$outside <= 50 * $dbu} {
+    continue
+  }
+  set quarter_x [expr {($x1 - $x0) / 4}]
+  set quarter_y [expr {($y1 - $y0) / 4}]
+  set new_x [expr {min(max($x, $x0 + $quarter_x), $x1 - $quarter_x)}]
+  set new_y [expr {min(max($y, $y0 + $quarter_y), $y1 - $quarter_y)}]
+  $inst setLocation [expr {$new_x - [$box getDX] / 2}] [expr {$new_y - [$box getDY] / 2}]
+  incr pulled
+  set pulled_far [expr {max($pulled_far, $outside / $dbu)}]
+}
+puts "tree buffers moved to their sinks: $pulled (farthest was $pulled_far um outside its sinks' box)"
+
 # GATED SUBTREE ROOTS
 # The clock gates are sg13g2_slgcp_1, the kit's only size, and the tree
 # builder puts a gated subtree's root buffer at the middle of its sinks. The
