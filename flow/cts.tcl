@@ -262,8 +262,9 @@ puts "fanout split: $split buffers"
 # at (533, 1000) um and drove four sinks at x 356 to 633 and y 142 to 444,
 # 959 um from the farthest; sign-off read 343.62 ps of clock-pin slew there
 # at typical (at most 150). Each tree buffer of level 2 or deeper that lies
-# more than 50 um outside the box of its sinks moves to the nearest point of
-# that box's central half, so that the buffer's own wire is short and its
+# more than 50 um outside the central half of its sinks' box (the box shrunk
+# by a quarter of its width and height on each side) moves to the nearest
+# point of that central half, so that the buffer's own wire is short and its
 # parent's wire carries the distance. Deeper levels go first, so that a
 # parent sees where its children went.
 set far_buffers {}
@@ -299,19 +300,19 @@ foreach entry [lsort -integer -decreasing -index 1 $far_buffers] {
   set x1 [tcl::mathfunc::max {*}$xs]
   set y0 [tcl::mathfunc::min {*}$ys]
   set y1 [tcl::mathfunc::max {*}$ys]
-  set outside [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+  set quarter_x [expr {($x1 - $x0) / 4}]
+  set quarter_y [expr {($y1 - $y0) / 4}]
+  set outside [expr {max($x0 + $quarter_x - $x, $x - $x1 + $quarter_x, 0) + max($y0 + $quarter_y - $y, $y - $y1 + $quarter_y, 0)}]
   if {$outside <= 50 * $dbu} {
     continue
   }
-  set quarter_x [expr {($x1 - $x0) / 4}]
-  set quarter_y [expr {($y1 - $y0) / 4}]
   set new_x [expr {min(max($x, $x0 + $quarter_x), $x1 - $quarter_x)}]
   set new_y [expr {min(max($y, $y0 + $quarter_y), $y1 - $quarter_y)}]
   $inst setLocation [expr {$new_x - [$box getDX] / 2}] [expr {$new_y - [$box getDY] / 2}]
   incr pulled
   set pulled_far [expr {max($pulled_far, $outside / $dbu)}]
 }
-puts "tree buffers moved to their sinks: $pulled (farthest was $pulled_far um outside its sinks' box)"
+puts "tree buffers moved to their sinks: $pulled (farthest was $pulled_far um outside the central half of its sinks' box)"
 
 # GATED SUBTREE ROOTS
 # The clock gates are sg13g2_slgcp_1, the kit's only size, and the tree
