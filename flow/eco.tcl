@@ -178,6 +178,57 @@ foreach inst [$block getInsts] {
   }
 }
 
+# RESET TREE
+# The synchronizer's reset reaches its flops through the buffers that
+# electrical repair put in at placement, most of them the smallest size: on
+# run10e's final revision eight sg13g2_buf_1 in a row took 5.7 ns to the
+# send staging's flops, with up to 1.19 ns of slew, and recovery failed by
+# 0.075 ns at slow. The setup rounds take the worst endpoints first and did
+# not reach it. Every buffer of one or two drive strengths on a recovery
+# path with less than ECO_RECOVERY_MARGIN of slack at slow becomes an
+# sg13g2_buf_4, for up to three rounds. On that database (trial run11u) 9
+# buffers changed, and after the reroute recovery was +0.26 ns at slow and
+# removal at least +0.63 ns at fast.
+# The step runs before any repair, while every net still has its extracted
+# parasitics. It ran after the setup repair at first, whose electrical
+# step touches the reset nets, which are then estimated from placement:
+# run13's base read +0.322 ns there in its second round, where the same
+# database with its extraction reads -0.769 ns (a buffer of size 4 driving
+# 0.64 pF across 900 um, then six of size 1), and sign-off read -0.660 ns.
+proc recovery_slack {} {
+  set ends [find_timing_paths -path_group asynchronous -path_delay max -scenes slow -group_path_count 1]
+  return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e9 : "none"}]
+}
+puts [format "worst recovery slack at slow before the reset tree: %s ns" [recovery_slack]]
+set reset_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set buffers {}
+  foreach path_end [find_timing_paths -path_group asynchronous -path_delay max -scenes slow \
+                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_RECOVERY_MARGIN)] {
+    # The path's pins run from the endpoint back to the launching clock
+    # pin; the data part ends there.
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_register_clock]} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        dict set buffers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  if {![dict size $buffers]} {
+    break
+  }
+  foreach name [dict keys $buffers] {
+    replace_cell $name sg13g2_buf_4
+  }
+  incr reset_resized [dict size $buffers]
+  puts [format "reset tree round %d: %d buffers to sg13g2_buf_4, worst recovery slack at slow now %.3f ns" [expr {$round + 1}] \
+    [dict size $buffers] [recovery_slack]]
+}
+puts "reset tree: $reset_resized buffers resized"
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set timing_hold [figures "hold repair "]
 
@@ -244,50 +295,6 @@ dict for {name net} $miss_nets {
 }
 puts "nets over a slew or capacitance limit on their routed parasitics: [dict size $miss_nets], buffers beside their drivers $drive_buffers"
 
-# RESET TREE
-# The synchronizer's reset reaches its flops through the buffers that
-# electrical repair put in at placement, most of them the smallest size: on
-# run10e's final revision eight sg13g2_buf_1 in a row took 5.7 ns to the
-# send staging's flops, with up to 1.19 ns of slew, and recovery failed by
-# 0.075 ns at slow. The setup rounds above take the worst endpoints first and
-# did not reach it. Every buffer of one or two drive strengths on a recovery
-# path with less than ECO_RECOVERY_MARGIN of slack at slow becomes an
-# sg13g2_buf_4, for up to three rounds. On that database (trial run11u) 9
-# buffers changed, and after the reroute recovery was +0.26 ns at slow and
-# removal at least +0.63 ns at fast.
-proc recovery_slack {} {
-  set ends [find_timing_paths -path_group asynchronous -path_delay max -scenes slow -group_path_count 1]
-  return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e9 : "none"}]
-}
-puts [format "worst recovery slack at slow before the reset tree: %s ns" [recovery_slack]]
-set reset_resized 0
-for {set round 0} {$round < 3} {incr round} {
-  set buffers {}
-  foreach path_end [find_timing_paths -path_group asynchronous -path_delay max -scenes slow \
-                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_RECOVERY_MARGIN)] {
-    # The path's pins run from the endpoint back to the launching clock
-    # pin; the data part ends there.
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin is_register_clock]} {
-        break
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-        dict set buffers [[$iterm getInst] getName] 1
-      }
-    }
-  }
-  if {![dict size $buffers]} {
-    break
-  }
-  foreach name [dict keys $buffers] {
-    replace_cell $name sg13g2_buf_4
-  }
-  incr reset_resized [dict size $buffers]
-  puts [format "reset tree round %d: %d buffers to sg13g2_buf_4, worst recovery slack at slow now %.3f ns" [expr {$round + 1}] \
-    [dict size $buffers] [recovery_slack]]
-}
-puts "reset tree: $reset_resized buffers resized"
 
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
