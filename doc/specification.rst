@@ -729,7 +729,11 @@ before the tree is built, one clone for each group of up to 8 neighbouring
 sinks, so that the gate's clock pin is not early by a subtree of its own.
 The groups are strips of the sinks taken west to east and cut into runs of
 8 south to north, and a group that spreads over 400 um is cut at its widest
-gap, so that no leaf reaches far flops. The clock pin lies on the
+gap, so that no leaf reaches far flops. A tree buffer whose branch point
+falls on a macro is legalized to the macro's edge, away from its sinks;
+every tree buffer that lies more than 50 um outside the central half of its
+sinks' box moves into it, deepest first, so that its own wire stays short
+and its parent's wire carries the distance. The clock pin lies on the
 north edge between the count tables and the descriptors. The macro branch
 clusters the macro clock pins that lie within 150 um of each other (at most 8
 to a leaf buffer) and reaches each cluster by a repeater chain of its own.

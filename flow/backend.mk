@@ -20,8 +20,13 @@ ANTENNA_ROUNDS ?= 1
 # (ns), the distance in global-route cells beyond its pins' box from which a changed
 # net's global route counts as a detour, and the detailed router's last
 # iteration and antenna rounds. ECO_ROUNDS is the number of repair rounds,
-# each on the previous round's rerouted and extracted database.
-ECO_ROUNDS ?= 2
+# each on the previous round's rerouted and extracted database. One round is
+# the default: on run13's base a second round took setup at slow from -3.862
+# to -3.135 ns and took 2 h 20 min, and the nets that a last round's reroute
+# takes over a slew or capacitance limit get their buffers in the diode
+# session (flow/eco_antenna.tcl) since then, which was the second round's
+# other gain.
+ECO_ROUNDS ?= 1
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_SECONDS ?= 600
 ECO_MEND_ROUNDS ?= 3
@@ -93,7 +98,7 @@ $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 eco: $(RUN)/eco/eco.odb
 
 $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
-	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl eco_shift.tcl eco.tcl eco_antenna.tcl checks/orientation.tcl) constraints/func.sdc constraints/shift.sdc -- \
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl routed_misses.tcl eco_shift.tcl eco.tcl eco_antenna.tcl checks/orientation.tcl) constraints/func.sdc constraints/shift.sdc -- \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_SECONDS=$(ECO_SETUP_SECONDS) ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
 	  ECO_DROUTE_ITERATIONS=$(ECO_DROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) \
 	  ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) ECO_DETOUR_GCELLS=$(ECO_DETOUR_GCELLS) ECO_ROUNDS=$(ECO_ROUNDS) THREADS=$(THREADS)

@@ -34,6 +34,7 @@ set_dont_use {sg13g2_sdf*}
 # nets are a few thousand of 50,000, and the detailed router sees the real
 # room.
 source $::env(FLOW_DIR)/macro_routes.tcl
+source $::env(FLOW_DIR)/routed_misses.tcl
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer 0.05
 }
@@ -256,46 +257,11 @@ remove_chains
 repair_electrical
 
 # ROUTED NETS OVER THEIR LIMITS
-# repair_design judges every net on a placement estimate, so it passes a net
-# that the router laid round a macro column: on run11's base the test enable
-# of the slot-24 clock gates went from 0.31 to 0.75 pF in the ECO's reroute,
-# and stayed at 3.38 ns of slew (2.51 allowed) through a second round. Each
-# signal net that still breaks a slew or capacitance limit on its extracted
-# parasitics gets an sg13g2_buf_16 at its driver's pin. (At the driver's
-# origin, run13f put the buffers of an SRAM's outputs 600 um from their
-# pins, at the macro's corner.)
-report_check_types -max_slew -max_capacitance -violators > $out/routed_misses$suffix.txt
-set file [open $out/routed_misses$suffix.txt]
-set miss_nets {}
-foreach line [split [read $file] \n] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "pin $name of the electrical report is not found"
-  }
-  set net [sta::sta_to_db_net [$pin net]]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
-    continue
-  }
-  dict set miss_nets [$net getName] $net
-}
-close $file
-set drive_buffers 0
-dict for {name net} $miss_nets {
-  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-  if {[llength $drivers] != 1} {
-    continue
-  }
-  set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -buffer_name eco_drive -net_name eco_drive_net]
-  set pin [[lindex $drivers 0] getBBox]
-  [sta::sta_to_db_inst $buffer] setLocation [$pin xCenter] [$pin yCenter]
-  incr drive_buffers
-}
-puts "nets over a slew or capacitance limit on their routed parasitics: [dict size $miss_nets], buffers beside their drivers $drive_buffers"
-
-
+# A buffer at the driver's pin of each net over a slew or capacitance limit
+# on its extracted parasitics (flow/routed_misses.tcl).
+lassign [buffer_routed_misses $out/routed_misses$suffix.txt] routed_misses drive_buffers
+set drive_buffers [llength $drive_buffers]
+puts "nets over a slew or capacitance limit on their routed parasitics: $routed_misses, buffers beside their drivers $drive_buffers"
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -642,25 +608,7 @@ if {[llength $unguided]} {
 # really taken. Given the box as well, 208 such nets of the final revision
 # left 3,612 violations after 7 iterations of the detailed route, 3,482 of
 # them Metal5 shorts of those nets over the columns (trial run11t).
-proc pin_box {net} {
-  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
-  set box [lindex $boxes 0]
-  set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
-  foreach box $boxes {
-    set x1 [expr {min($x1, [$box xMin])}]; set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]; set y2 [expr {max($y2, [$box yMax])}]
-  }
-  return [list $x1 $y1 $x2 $y2]
-}
-set grid [$block getGCellGrid]
-set cell_x [lindex [$grid getGridX] 1]
-set cell_y [lindex [$grid getGridY] 1]
-if {[lindex [$grid getGridX] 0] != 0 || [lindex [$grid getGridY] 0] != 0 || $cell_x <= 0 || $cell_y <= 0} {
-  error "the global-route grid does not start at the origin with even cells"
-}
-set die [$block getDieArea]
-set tech [[ord::get_db] getTech]
-set metal1 [$tech findLayer Metal1]
+lassign [gcell_size] cell_x cell_y
 set reach_x [expr {$::env(ECO_DETOUR_GCELLS) * $cell_x}]
 set reach_y [expr {$::env(ECO_DETOUR_GCELLS) * $cell_y}]
 set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
@@ -681,10 +629,6 @@ foreach net $rerouted {
     continue
   }
   lassign [pin_box $net] x1 y1 x2 y2
-  set bx1 [expr {max([$die xMin], ($x1 / $cell_x - 1) * $cell_x)}]
-  set by1 [expr {max([$die yMin], ($y1 / $cell_y - 1) * $cell_y)}]
-  set bx2 [expr {min([$die xMax], ($x2 / $cell_x + 2) * $cell_x)}]
-  set by2 [expr {min([$die yMax], ($y2 / $cell_y + 2) * $cell_y)}]
   if {![llength $guides] || [dict exists $chain_inputs [$net getName]]} {
     if {![llength $guides]} {
       incr boxed_unguided
@@ -713,20 +657,7 @@ foreach net $rerouted {
     }
   }
   lappend detours [list [$net getName] [expr {[llength $guides] && ![dict exists $chain_inputs [$net getName]] ? ($gx2 - $gx1 + $gy2 - $gy1 - ($x2 - $x1 + $y2 - $y1)) / double($dbu) : 0.0}]]
-  foreach guide $guides {
-    odb::dbGuide_destroy $guide
-  }
-  foreach name {Metal2 Metal3 Metal4 Metal5} {
-    set layer [$tech findLayer $name]
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $bx1 $by1 $bx2 $by2] 0
-  }
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set cx [expr {(([$box xMin] + [$box xMax]) / 2) / $cell_x * $cell_x}]
-    set cy [expr {(([$box yMin] + [$box yMax]) / 2) / $cell_y * $cell_y}]
-    set guide [odb::dbGuide_create $net $metal1 $metal1 [odb::new_Rect $cx $cy [expr {min([$die xMax], $cx + $cell_x)}] [expr {min([$die yMax], $cy + $cell_y)}]] 0]
-    $guide setIsConnectedToTerm 1
-  }
+  box_guides $net
 }
 set file [open $out/detours$suffix.txt w]
 puts $file "# changed nets whose global route reached beyond its pins' box by more than $::env(ECO_DETOUR_GCELLS) cells;"
@@ -867,7 +798,7 @@ puts $report [format "nets rerouted %d, of which clock %d; largest move of a rou
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]
 puts $report [format "changed nets given their pins' box as guide %d, of them without a global route %d (detours over an SRAM kept %d); reset tree buffers sized up %d" \
   [llength $detours] $boxed_unguided $crossing_detours $reset_resized]
-puts $report "rebuffer chains taken out [llength $rebuffer_chains], cells [tcl::mathop::+ 0 {*}$rebuffer_chains]; routed nets over a slew or capacitance limit [dict size $miss_nets], buffers beside their drivers $drive_buffers"
+puts $report "rebuffer chains taken out [llength $rebuffer_chains], cells [tcl::mathop::+ 0 {*}$rebuffer_chains]; routed nets over a slew or capacitance limit $routed_misses, buffers beside their drivers $drive_buffers"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/hold_fast.txt

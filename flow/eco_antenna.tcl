@@ -12,6 +12,103 @@ set block [ord::get_db_block]
 # out first so that diodes find room, and go back at the end.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source $::env(FLOW_DIR)/routed_misses.tcl
+
+# ROUTED NETS OVER THEIR LIMITS
+# The ECO's last round routes and extracts after its own repair, so that a
+# net that its reroute takes over a limit stays there: run13's base ended
+# with u_block_engine/entry[31] at 0.54 pF against 0.30 after its second
+# round, and sign-off read 543.7 fF and 10 slew pins. Such nets get their
+# buffer here as in the ECO's rounds (flow/routed_misses.tcl), on the last
+# round's extraction. The buffers alone are legalized, and their nets are
+# routed before the diodes go in. Where the buffers find no room within
+# 300 um they are taken out again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/gaur_bte_$corner.spef
+}
+remove_fillers
+lassign [buffer_routed_misses $out/routed_misses_last.txt] routed_misses buffers
+set miss_buffers 0
+set along_old_route 0
+if {[llength $buffers]} {
+  set names [lmap buffer $buffers {$buffer getName}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # With the fillers out, the rows round a driver are still full in places:
+  # on run13's base 3 of 6 buffers found no site within 50 um. Each try
+  # reaches further.
+  foreach reach {50 150 300} {
+    set placed [expr {![catch {detailed_placement -max_displacement $reach} message]}]
+    if {$placed} {
+      break
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$placed} {
+    puts "WARNING: the buffers of routed nets over their limits found no room ($message); taken out again"
+    remove_buffers {*}$names
+  } else {
+    # Of the two nets, the driver's and the buffer's, the shorter one (by
+    # its pins' box) is routed within that box, and so is the longer one
+    # where its box reaches over no SRAM. Otherwise the longer net keeps the
+    # old net's global route, joined to the buffer by the shorter net's
+    # box: given its pins' box across a column, where only Metal5 is open,
+    # one such net of run13's base was still in 34 shorts after 10
+    # iterations, and given the old route joined by the longer net's box,
+    # another in 113 after 12.
+    set nets {}
+    foreach buffer $buffers {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      foreach net [list $input $output] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set nets [$net getName] $net
+      }
+      set sizes [lmap net [list $input $output] {
+        lassign [pin_box $net] x1 y1 x2 y2
+        expr {$x2 - $x1 + $y2 - $y1}
+      }]
+      if {[lindex $sizes 0] <= [lindex $sizes 1]} {
+        lassign [list $input $output X] short long pin
+      } else {
+        lassign [list $output $input A] short long pin
+      }
+      box_guides $short
+      if {![over_macro {*}[pin_box $long]]} {
+        box_guides $long
+        continue
+      }
+      foreach guide [$long getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach old [dict get $::miss_guides [$buffer getName]] {
+        lassign $old layer via_layer box to_term
+        set guide [odb::dbGuide_create $long $layer $via_layer $box 0]
+        $guide setIsConnectedToTerm $to_term
+      }
+      add_box_guides $long {*}[pin_box $short] [list [$buffer findITerm $pin]]
+      incr along_old_route
+    }
+    detailed_route -output_drc $out/misses_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
+      -drc_report_iter_step 5 -verbose 1
+    dict for {name net} $nets {
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+    }
+    set miss_buffers [llength $buffers]
+  }
+}
+puts "routed nets over a slew or capacitance limit after the last round: $routed_misses, buffers beside their drivers $miss_buffers ($along_old_route routed along the old net's global route)"
 
 # A round whose detailed route stops with an error after an earlier round
 # has routed is undone: its diodes come out again, and the database keeps
@@ -23,7 +120,6 @@ set before [check_antennas]
 set rounds 0
 set stopped ""
 if {$before} {
-  remove_fillers
   while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     set known {}
     foreach inst [$block getInsts] {
@@ -58,8 +154,9 @@ foreach inst [$block getInsts] {
   }
 }
 set violations 0
-if {$rounds} {
-  set file [open $out/antenna_drc.rpt]
+if {$rounds || $miss_buffers} {
+  # The last detailed route's report.
+  set file [open $out/[expr {$rounds ? "antenna_drc.rpt" : "misses_drc.rpt"}]]
   foreach line [split [read $file] \n] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr violations
@@ -74,17 +171,19 @@ if {$rounds} {
   # As in the ECO's session: written after the database, because extraction
   # drops the router's patches.
   extract_corners $out/gaur_bte
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 }
 
 # REPORT
 # Appended to the ECO's timing.txt: the figures after the diodes, when there
 # were any to place.
 set report [open $out/timing.txt a]
+puts $report "routed nets over a slew or capacitance limit after the last round $routed_misses, buffers beside their drivers $miss_buffers ($along_old_route routed along the old net's global route)"
 puts $report "antenna nets after the ECO's reroute $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after the antenna reroute $violations"
 if {$stopped ne ""} {
   puts $report $stopped
 }
-if {$rounds} {
+if {$rounds || $miss_buffers} {
   puts $report [join [corner_figures "after the diodes "] \n]
 }
 close $report

@@ -174,27 +174,32 @@ The ECO stage (`make eco`) works on the routed database and writes
 `build/$(VARIANT)/eco/`, which the GDS, the sign-off run and the project's
 own checks read. It starts with hold repair under the shift constraints on
 the extracted parasitics. The ECO itself then runs under the functional
-constraints in `ECO_ROUNDS` (2) rounds, the second on the first's rerouted
-and extracted database. A round takes out chains of four or more rebuffer
-cells before its incremental route, repairs hold, slew and capacitance (to
-80% of each limit, with the test controls free) and setup, then
-capacitance again, puts an `sg13g2_buf_16` beside the driver of each net
-that still breaks a limit on its extracted parasitics, sizes up the reset
+constraints in `ECO_ROUNDS` (1) rounds, each later one on the previous
+round's rerouted and extracted database. A round first sizes up the reset
 tree's smallest buffers on recovery paths within `ECO_RECOVERY_MARGIN`
-(0.15 ns) of failing, and repairs hold again. It places only the new and
-resized cells (each checked against its row's orientation) and reroutes
-the nets that they touch and the clock trunk's nets (without their
-double-width rule, which a later session's router cannot keep). A changed
-net whose global route strays more than `ECO_DETOUR_GCELLS` (3) cells
-beyond its pins' box, and whose box reaches over no SRAM, is given that box
-as its guide, and the nets of any violation that the reroute leaves are
-routed again (`detours.txt` and `detours_2.txt` list the nets given their
-box, whose box guides come off once they are routed). A second round that
-stops leaves the first round's database. Diodes for the antennas that the
-reroutes broke follow in a session that starts from the ECO's database as
-the route stage does (a round whose route stops with an error after an
+(0.15 ns) of failing, judged on the extracted parasitics before anything
+is touched. It then repairs hold, slew and capacitance (to 80% of each
+limit, with the test controls free) and setup, then capacitance again,
+puts an `sg13g2_buf_16` beside the driver of each net that still breaks a
+limit on its extracted parasitics, and repairs hold again; chains of four
+or more rebuffer cells are taken out before its incremental route and
+after its setup repair. It places only the new and resized cells (each
+checked against its row's orientation) and reroutes the nets that they
+touch and the clock trunk's nets (without their double-width rule, which a
+later session's router cannot keep). A changed net whose global route
+strays more than `ECO_DETOUR_GCELLS` (3) cells beyond its pins' box, and
+whose box reaches over no SRAM, a changed net that the incremental route
+leaves without a guide, and the input net of each chain taken out are
+given their pins' box as guide, and the nets of any violation that the
+reroute leaves are routed again (`detours.txt` lists the nets given their
+box, whose box guides come off once they are routed). A later round that
+stops leaves the previous round's database. A last session starts from the
+ECO's database as the route stage does: it buffers the nets that the last
+reroute took over a slew or capacitance limit (on the last extraction,
+routed within their pins' box), then places diodes for the antennas that
+the reroutes broke (a round whose route stops with an error after an
 earlier round is undone; if the first stops, the ECO's own database
-stands; `timing.txt` says which), and last a check of shift hold.
+stands; `timing.txt` says which), and last comes a check of shift hold.
 A failed step removes `eco.odb`, so that make does not take the stage as
 done.
 `ECO_HOLD_MARGIN` (0.05 ns), `ECO_SETUP_SECONDS` (600 a round),
