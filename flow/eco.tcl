@@ -628,7 +628,7 @@ foreach net $rerouted {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  lassign [pin_box $net] x1 y1 x2 y2
+  lassign [net_pin_box $net] x1 y1 x2 y2
   if {![llength $guides] || [dict exists $chain_inputs [$net getName]]} {
     if {![llength $guides]} {
       incr boxed_unguided

@@ -74,7 +74,7 @@ if {[llength $buffers]} {
         dict set nets [$net getName] $net
       }
       set sizes [lmap net [list $input $output] {
-        lassign [pin_box $net] x1 y1 x2 y2
+        lassign [net_pin_box $net] x1 y1 x2 y2
         expr {$x2 - $x1 + $y2 - $y1}
       }]
       if {[lindex $sizes 0] <= [lindex $sizes 1]} {
@@ -83,7 +83,7 @@ if {[llength $buffers]} {
         lassign [list $output $input A] short long pin
       }
       box_guides $short
-      if {![over_macro {*}[pin_box $long]]} {
+      if {![over_macro {*}[net_pin_box $long]]} {
         box_guides $long
         continue
       }
@@ -95,7 +95,7 @@ if {[llength $buffers]} {
         set guide [odb::dbGuide_create $long $layer $via_layer $box 0]
         $guide setIsConnectedToTerm $to_term
       }
-      add_box_guides $long {*}[pin_box $short] [list [$buffer findITerm $pin]]
+      add_box_guides $long {*}[net_pin_box $short] [list [$buffer findITerm $pin]]
       incr along_old_route
     }
     detailed_route -output_drc $out/misses_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
@@ -145,6 +145,45 @@ if {$before} {
     incr rounds
   }
 }
+
+# NETS LEFT WITHOUT A WIRE
+# A net that an ECO round routed within its pins' box loses that guide once
+# routed (see flow/eco.tcl), and a later detailed route that rips the net
+# up to make room cannot lay it again: the second ECO round of trial t14
+# left 11 such nets of the final revision without a wire, all of them nets
+# that its first round had given their box (sign-off's parasitics check).
+# Every net of two or more pins left without a wire here gets its pins' box
+# as guide and one more detailed route, up to two times.
+proc unwired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set unwired_first [llength [unwired_nets]]
+set unwired_routes 0
+while {[llength [set unwired [unwired_nets]]] && $unwired_routes < 2} {
+  puts "nets without a wire: [llength $unwired], given their pins' box: [lrange [lmap net $unwired {$net getName}] 0 9]"
+  foreach net $unwired {
+    box_guides $net
+  }
+  detailed_route -output_drc $out/unwired_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
+    -drc_report_iter_step 5 -verbose 1
+  foreach net $unwired {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  incr unwired_routes
+}
+set unwired_last [llength [unwired_nets]]
+
 set after [check_antennas -report_file $out/antennas.txt]
 
 set diodes 0
@@ -154,9 +193,9 @@ foreach inst [$block getInsts] {
   }
 }
 set violations 0
-if {$rounds || $miss_buffers} {
+if {$rounds || $miss_buffers || $unwired_routes} {
   # The last detailed route's report.
-  set file [open $out/[expr {$rounds ? "antenna_drc.rpt" : "misses_drc.rpt"}]]
+  set file [open $out/[expr {$unwired_routes ? "unwired_drc.rpt" : ($rounds ? "antenna_drc.rpt" : "misses_drc.rpt")}]]
   foreach line [split [read $file] \n] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr violations
@@ -179,11 +218,12 @@ if {$rounds || $miss_buffers} {
 # were any to place.
 set report [open $out/timing.txt a]
 puts $report "routed nets over a slew or capacitance limit after the last round $routed_misses, buffers beside their drivers $miss_buffers ($along_old_route routed along the old net's global route)"
+puts $report "nets without a wire after the diodes $unwired_first, after $unwired_routes more detailed routes $unwired_last"
 puts $report "antenna nets after the ECO's reroute $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after the antenna reroute $violations"
 if {$stopped ne ""} {
   puts $report $stopped
 }
-if {$rounds || $miss_buffers} {
+if {$rounds || $miss_buffers || $unwired_routes} {
   puts $report [join [corner_figures "after the diodes "] \n]
 }
 close $report

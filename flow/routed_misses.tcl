@@ -84,7 +84,7 @@ proc over_macro {x1 y1 x2 y2} {
 # A net's guides become the box of its pins and one global-route cell round
 # it on Metal2 to Metal5, and its pins' cells on Metal1. The detailed router
 # then lays the net within that box.
-proc pin_box {net} {
+proc net_pin_box {net} {
   set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
   set box [lindex $boxes 0]
   set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
@@ -133,5 +133,5 @@ proc box_guides {net} {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
-  add_box_guides $net {*}[pin_box $net] [$net getITerms]
+  add_box_guides $net {*}[net_pin_box $net] [$net getITerms]
 }
