@@ -230,6 +230,15 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "reset tree: $reset_resized buffers resized"
 
+# The resizer's buffer removal (UnbufferMove) takes a routed net's buffer
+# out under the open incremental route, which then stops with GRT-0703, as
+# remove_buffers did (run14's final revision, in its second setup round).
+# Every repair_timing of this session runs without it.
+rename repair_timing ::repair_timing_with_removal
+proc repair_timing {args} {
+  ::repair_timing_with_removal -skip_buffer_removal {*}$args
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set timing_hold [figures "hold repair "]
 
