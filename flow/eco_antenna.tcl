@@ -152,37 +152,26 @@ if {$before} {
 # up to make room cannot lay it again: the second ECO round of trial t14
 # left 11 such nets of the final revision without a wire, all of them nets
 # that its first round had given their box (sign-off's parasitics check).
-# Every net of two or more pins left without a wire here gets its pins' box
-# as guide and one more detailed route, up to two times.
-proc unwired_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend nets $net
-    }
+# Routing such nets again within their boxes is not done: on run13's base,
+# 18 of them given their boxes held the router's third iteration for over
+# 20 minutes at 15 GB, and the trial was stopped. The nets of two or more
+# pins left without a wire are counted and listed (unwired.txt), and the
+# stage says so.
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
   }
-  return $nets
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unwired [$net getName]
+  }
 }
-set unwired_first [llength [unwired_nets]]
-set unwired_routes 0
-while {[llength [set unwired [unwired_nets]]] && $unwired_routes < 2} {
-  puts "nets without a wire: [llength $unwired], given their pins' box: [lrange [lmap net $unwired {$net getName}] 0 9]"
-  foreach net $unwired {
-    box_guides $net
-  }
-  detailed_route -output_drc $out/unwired_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
-    -drc_report_iter_step 5 -verbose 1
-  foreach net $unwired {
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-  }
-  incr unwired_routes
+set file [open $out/unwired.txt w]
+puts $file [join $unwired \n]
+close $file
+if {[llength $unwired]} {
+  puts "WARNING: [llength $unwired] nets without a wire (unwired.txt): [lrange $unwired 0 9]"
 }
-set unwired_last [llength [unwired_nets]]
 
 set after [check_antennas -report_file $out/antennas.txt]
 
@@ -193,9 +182,9 @@ foreach inst [$block getInsts] {
   }
 }
 set violations 0
-if {$rounds || $miss_buffers || $unwired_routes} {
+if {$rounds || $miss_buffers} {
   # The last detailed route's report.
-  set file [open $out/[expr {$unwired_routes ? "unwired_drc.rpt" : ($rounds ? "antenna_drc.rpt" : "misses_drc.rpt")}]]
+  set file [open $out/[expr {$rounds ? "antenna_drc.rpt" : "misses_drc.rpt"}]]
   foreach line [split [read $file] \n] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr violations
@@ -218,12 +207,12 @@ if {$rounds || $miss_buffers || $unwired_routes} {
 # were any to place.
 set report [open $out/timing.txt a]
 puts $report "routed nets over a slew or capacitance limit after the last round $routed_misses, buffers beside their drivers $miss_buffers ($along_old_route routed along the old net's global route)"
-puts $report "nets without a wire after the diodes $unwired_first, after $unwired_routes more detailed routes $unwired_last"
+puts $report "nets without a wire after the diodes [llength $unwired] (unwired.txt)"
 puts $report "antenna nets after the ECO's reroute $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after the antenna reroute $violations"
 if {$stopped ne ""} {
   puts $report $stopped
 }
-if {$rounds || $miss_buffers || $unwired_routes} {
+if {$rounds || $miss_buffers} {
   puts $report [join [corner_figures "after the diodes "] \n]
 }
 close $report
