@@ -98,9 +98,21 @@ run13 final, 787d131        routed      -2.282    -661.76    -0.158     0       
 run13, 787d131              ECO         -3.139    -706.87    0.111      0         0        878,658
 run13 final, 787d131        ECO         -6.863    -423.14    0.135      0         0        not run
 run13f final, 338af50       ECO         -1.890    -479.78    0.120      0         0        not run
+t14, 04741d8                ECO         -3.239    -671.63    0.048      0         0        878,658
+t14 final, 04741d8          ECO         -2.673    -540.98    0.045      0         0        not run
+run14, 4a11a89              placement   -0.30     0.00       none       none      none     878,658
+run14, 4a11a89              clock tree  -1.740    -379.14    -0.040     none      none     878,658
+run14, 4a11a89              global      -2.248    -610.18    -0.049     0         not run  878,658
+run14, 4a11a89              routed      -4.214    -1387.11   -0.107     0         0        878,658
+run14 final, 4a11a89        placement   -0.24     0.00       none       none      none     not run
+run14 final, 4a11a89        clock tree  -1.232    -223.65    -0.032     none      none     not run
+run14 final, 4a11a89        global      -1.088    -165.38    0.010      0         not run  not run
+run14 final, 4a11a89        routed      -3.024    -859.28    -0.015     0         0        not run
+run14, 4a11a89              ECO         -3.138    -874.72    -0.073     0         0        878,658
+run14 final, 4a11a89        ECO         -2.301    -443.69    0.002      0         0        not run
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
@@ -213,3 +225,11 @@ stage and to 787d131 before its ECO stage (:doc:`ninth_route`); its rows
 are read as run12's, its ECO row after the diodes. Run13f is the final
 revision's ECO stage of 338af50 on run13's routed database, read the same
 way.
+Run14 is both revisions from one clean checkout of 04741d8 with an empty
+build folder, 7 threads each, its worktree moved to 4a11a89 as
+:doc:`tenth_route` lists (the tree-stage and ECO changes before the stages
+that read them); its rows are read as run13's, its ECO rows after the
+diode session (the final revision's from its first ECO stage). Trial t14 is the ECO stage
+of 04741d8 on run13's routed databases, 4 threads each; its rows are after
+the second round's diodes (the base's after its second round's reroute,
+its diode session stopped by hand to free the cores).

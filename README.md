@@ -8,10 +8,10 @@ descriptor-driven 64-byte blocks between local memory and the network. It is
 one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 31,000 cells and 16 SRAM macros.
 
-![Routed base revision (run10e) with its clock tree](runs/clock_run10_base.png)
+![Routed base revision (run14) with its clock tree](runs/clock_run14_base.png)
 
 The picture is the routed base revision after its ECO stage (run
-`run10e`, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
+`run14`, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
 SRAMs in grey, standard cells in pale blue, the tree's buffers and clock
 gates in red, and the routed nets of the tree above its leaves in dark red,
 which cross the columns on Metal5. Every SRAM is turned into a north-south
@@ -19,47 +19,44 @@ column, in data-flow order from the processor bridge on the west edge to
 the router on the east edge. The empty corner at the south-east is the
 keep-out of the chip's process and temperature monitor, and the box above
 the south edge that holds fewer cells is the reserve for the final
-revision's stride logic. Run11 below keeps run10's placement and routes,
-so the picture stands for it as well. The final revision in the same
-outline, from the same run:
+revision's stride logic. The final revision in the same outline, from the
+same run:
 
-![Routed final revision (run10e) with its clock tree](runs/clock_run10_final.png)
+![Routed final revision (run14) with its clock tree](runs/clock_run14_final.png)
 
 ## Targets and results
 
-Both revisions come from run11: run10's stages up to the detailed route
-(one clean checkout of c13cc77), then the ECO stage made again and a whole
-sign-off run of each revision, in a worktree of 31a0271 (whose earlier
-stages equal c13cc77's in content) with the ECO files of cb9eaf3 for the
-base and of 45efbd6 for the final revision, which add to cb9eaf3's only
-what follows the detailed route (the box guides taken off again, a stopped
-diode round undone). [runs/eighth_route.rst](runs/eighth_route.rst) gives
-every step; [runs/seventh_route.rst](runs/seventh_route.rst) gives run10.
-The flow at the head of the repository adds a placement blockage of one
-site along the keep-out's west edge, which run11 does not have (below).
+The base's figures come from run14: both revisions from one clean checkout
+of 04741d8 with an empty build folder, its worktree moved forward to
+4a11a89 before the stages that read each change, and the base's whole
+`make signoff-revision` run
+([runs/tenth_route.rst](runs/tenth_route.rst) gives every step and
+restart). The final revision's figures are still run11's (ECO of 45efbd6,
+[runs/eighth_route.rst](runs/eighth_route.rst)); run14's final revision had
+its ECO stage made again when this was written.
 
-| target | specification | base (run11) | final (run11) |
+| target | specification | base (run14) | final (run11) |
 |---|---|---|---|
 | request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
 | remote load to injection port | at most 5 cycles | 5 | 5 |
-| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 49,867 placed | 31,776 (10,297 flops), 50,088 placed |
-| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) |
+| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 50,064 placed | 31,776 (10,297 flops), 50,088 placed |
+| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run13; the same netlist and floorplan) | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
-| global route after the tree | no overflow | 2 tracks in 2 cells (run10) | 0 (run10) |
-| detailed route | no violations | 1 (Metal1 spacing to the keep-out's obstruction; open) | 0 |
-| setup at slow, extracted | met | -3.258 ns (open; run10e -8.962) | -2.312 ns (open; run10e -2.412) |
-| setup at typical and fast | met | met (+0.601 ns typical) | met |
-| hold at slow, typical and fast, both modes | met | met (worst +0.020 ns, fast) | met (worst +0.038 ns, fast) |
-| recovery and removal | met | met | met (run10e: recovery -0.075 ns) |
-| DRC and LVS | clean, no waiver | clean | clean |
-| antennas | none | 3 nets, worst ratio 214.43 (open) | none (43 after the ECO's reroute, 3 diode rounds) |
-| static IR drop | at most 3% per rail | VDD 0.120%, VSS 0.097% | VDD 0.147%, VSS 0.105% |
-| clock-pin slew at typical | at most 150 ps | 192.65 ps on 9 of 10,206 pins (open) | 221.15 ps on 3 of 10,297 pins (open) |
-| port registers' skew | within 0.5 ns of the mean | 0.324 ns at slow | 0.213 ns at slow |
-| electrical | slew, capacitance, fanout within limits | 41 slew and 22 capacitance pins at slow (open) | 19 capacitance pins at slow (open; worst 362.9 fF against 300, a node-map SRAM output 80.1 fF against 64) |
-| power (sign-off's power check on the bench's workload activity) | none set | 64.7 mW | 64.1 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed | SIGNOFF OPEN, 28 checks passed; open only on its pending rows (slack, clocks, electrical) |
+| global route after the tree | no overflow | 0 | 0 (run10) |
+| detailed route | no violations | 0 router violations; 1 open net after the diode session (open) | 0 |
+| setup at slow, extracted | met | -3.004 ns on 550 endpoints (open; run11 -3.258) | -2.312 ns (open) |
+| setup at typical and fast | met | met (+0.919 ns typical) | met |
+| hold at slow, typical and fast, both modes | met | met but on the open net (-0.026 ns at slow into an SRAM address pin) | met (worst +0.038 ns, fast) |
+| recovery and removal | met | met (run13: recovery -0.660 ns) | met |
+| DRC and LVS | clean, no waiver | DRC clean; LVS: the open net (open) | clean |
+| antennas | none | none (42 after the ECO's reroute, 2 diode rounds) | none |
+| static IR drop | at most 3% per rail | 0.167% | VDD 0.147%, VSS 0.105% |
+| clock-pin slew at typical | at most 150 ps | 262.58 ps on 2 of 10,206 pins (open; run13 296.18 ps on 5) | 221.15 ps on 3 of 10,297 pins (open) |
+| port registers' skew | within 0.5 ns of the mean | passes in both modes | 0.213 ns at slow |
+| electrical | slew, capacitance, fanout within limits | 1 slew pin (a diode's input, 3.06 ns against 2.51) and 1 capacitance pin in shift (604.8 fF against 600) (open; run13 10 and 5) | 19 capacitance pins at slow (open) |
+| power (sign-off's power check on the bench's workload activity) | none set | 65.07 mW | 64.1 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; failed: LVS and parasitics (the open net), record (on setup and excepted endpoints, better than run11's); open: routing, slack, clocks, electrical | SIGNOFF OPEN, 28 checks passed; open only on its pending rows (slack, clocks, electrical) |
 
 The bench figures are sign-off's bench runs in the same runs. Every
 figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
@@ -74,71 +71,58 @@ base's netlist is unchanged. The outline is part of the locked limits.
 Closed: the specification, models, RTL of both revisions, bench (the final
 revision's stride cases included), constraints, the column floorplan
 (adopted over a second candidate, reviewed, its pin access shown by a
-trial), and for both revisions from one checkout in run11, whose ECO
-stage is older than the head's: a detailed route, an
-ECO stage that meets hold, recovery and removal at every corner in both
-modes, DRC and LVS without a marker, the supply grid whole with an IR drop
-under 0.15%, the port registers' skew, the final revision's frozen outline
-and pins, and the hand-off views (`make views`, each read back).
+trial), the hand-off views (`make views`, each read back, run11), and the
+final revision's frozen outline and pins (run11). In run14's base, from
+one clean checkout of the head's flow: global and detailed route without
+overflow or violation, DRC clean, no antenna, recovery and removal met
+(the ECO now sizes the reset tree on the extracted parasitics), hold met
+but on one net, the grid whole with an IR drop of 0.167%, power 65.07 mW.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure and cause, or failing:
 
 - Setup at slow. The coalescer's one-cycle hit-or-allocate decision runs
   from the request mapper's compare registers and the coalescer's slot
-  keys through the 32-slot compare to the stage gates. Four attempts
-  (repair on a global route's parasitics, clock-gate clones, the ECO's
-  repair on the extracted database, and in run11 the ECO without its
-  detours) have not closed it: the base misses by 3.26 ns at slow and
-  meets typical, the final revision by 2.31 ns at slow and meets
-  typical. A placement at a target density of 0.70 (trial expB) lost at
-  the global route what it gained after the tree, and a longest wire of
-  300 um (trial expA) gained nothing after the tree.
-- Run11's base had one router violation at the keep-out's edge (a cell
-  flush against its obstruction) and 3 antenna nets; run13's base had
-  neither at sign-off (the strip along that edge keeps such cells away).
-  Open in both revisions: clock-pin
-  slew on a few leaf nets that reach far flops
-  (9 pins in the base, 3 in the final revision), and electrical pins at
-  the clock gates' test enables and on a few long nets.
-- Run13 is both revisions from one clean checkout of the flow that takes
-  rebuffer chains out in the tree stage and cuts wide clock-gate clone
-  groups ([runs/ninth_route.rst](runs/ninth_route.rst)). Both revisions
-  routed globally without overflow and in detail without a violation, and
-  setup after the detailed route was -3.076 ns in the base and -2.282 ns
-  in the final revision (run12: -5.258 and -3.466 ns). Its ECO of 787d131
-  left the final revision at -6.869 ns on a chain of 44 rebuffer cells
-  that its own repair had built. 338af50 takes such chains out after each
-  round's repair; the final revision's ECO made again with it (run13f)
-  reached -1.890 ns after its diodes, and sign-off read -1.778 ns, but
-  found 24 open nets (routing, LVS and parasitics fail): nets that the
-  incremental route left without a guide after the chains came out, which
-  the detailed router left open. Since 2491f87 and 5b1e639 such nets,
-  and the input net of every chain taken out, get their pins' box as
-  guide; with a8c097a (buffers for routed nets over their limits at the
-  driver's pin) these have not yet run. Run13's base, whose ECO of
-  787d131 took a chain out before its second round's route, read setup
-  -2.98 ns at sign-off but also has open nets (18), and recovery missed
-  by 0.660 ns. It routed with no spacing or short, so the keep-out's strip
-  holds, and had no antenna net.
+  keys through the 32-slot compare to the stage gates, most of its
+  endpoints the clock gates' enables, whose clock comes a subtree earlier
+  than their flops'. Five attempts (repair on a global route's parasitics,
+  clock-gate clones, the ECO's repair on the extracted database, the ECO
+  without its detours, and rebuffer chains taken out with routed-miss
+  buffers after the last reroute) have not closed it: run14's base misses
+  by 3.004 ns at slow on 550 endpoints and meets typical and fast; run11's
+  final revision missed by 2.312 ns.
+- One open net in run14's base (`u_store_coalescer/data_write_row[1]`),
+  which fails routing, LVS and parasitics and gives the one hold miss. The
+  ECO round routes a net that its incremental route sends round a detour
+  within its pins' box, then takes that guide off; the diode session's
+  detailed route ripped this net up and had no guide to lay it again
+  ([runs/tenth_route.rst](runs/tenth_route.rst)). The fix (a guide that
+  stays, or the net routed again in a session of its own) has not run.
+- Clock-pin slew at typical: 262.58 ps on 2 pins in run14's base, on a
+  leaf whose four sinks spread over 480 um; the tree stage now moves tree
+  buffers that stood on an SRAM's edge to their sinks (run13: 296.18 ps
+  on 5 pins).
+- Electrical: in run14's base one diode's input at 3.06 ns of slew and,
+  in shift, one buffer at 604.8 fF against 600 (run13: 10 slew and 5
+  capacitance pins).
 
 ## Release 1.0
 
 Release 1.0 has not been made. The statement of work makes it the commit
 at which `make signoff` from a clean checkout signs off both revisions, or
-at which what stays open is a miss with its best figure and cause. The
-last whole sign-off runs with a whole layout are run11's, which are not
-from one clean checkout of the head. Run13 is the first clean checkout
-since run10 to reach the ECO stage in both revisions, but its final
-revision's ECO left a rebuffer chain and, made again as run13f, open nets
-(above), and the flow at the head has changes that no run has yet made.
+at which what stays open is a miss with its best figure and cause. Run14
+is the first run of both revisions from one clean checkout through the
+head's flow; its base ended SIGNOFF FAIL on one open net besides its
+pending rows, and its final revision's ECO stage was being made again
+when this was written.
 
 | revision | run | verdict | checks passed | failed or open |
 |---|---|---|---|---|
-| base | run11 (ECO of cb9eaf3) | SIGNOFF FAIL | 24 | open: routing (1 keep-out spacing), antenna (3 nets), slack (setup at slow), clocks (slew on 9 pins), electrical; record fails only on figures better than run10e's |
+| base | run14 (4a11a89) | SIGNOFF FAIL | 23 | failed: LVS and parasitics (one open net), record (setup -3.004 ns and excepted endpoints, better than run11's recorded figures); open: routing (the open net), slack (setup at slow; hold on the open net), clocks (slew on 2 pins), electrical (2 pins) |
 | final | run11 (ECO of 45efbd6) | SIGNOFF OPEN | 28 | open: slack (setup at slow), clocks (slew on 3 pins), electrical (19 capacitance pins); antenna, routing, DRC, LVS, recovery, frozen and record pass |
 
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
-check compares with (both revisions' from run11, written by `signoff run --record` on the checks that give them on run11's databases), so that the record check compares the next run with them.
+check compares with (both revisions' from run11, written by `signoff run --record` on the checks that give them on run11's databases); run14's
+base has not been recorded.
 
 ## Using the repository
 
