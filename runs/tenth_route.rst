@@ -79,6 +79,13 @@ time (UTC, 2026-12-26)        what
 ============================  ==============================================
 
 The base's sign-off below read the ECO database of its first ECO stage.
+The remade stages gave the same timing figures after their reroutes
+(base -3.129 ns, TNS -899.41 ns, hold -0.044 ns; final revision as
+below), but the base's rerouted 1,978 nets against 1,976 and gave 312
+nets their box against 303, so the base's remade database is not the one
+that its sign-off read. Its setup repair runs in rounds bounded by
+``ECO_SETUP_SECONDS`` of wall time, which the machine's load can change;
+here the rounds ended on their gain rule in both.
 
 Tree buffers away from their sinks
 ----------------------------------
@@ -264,10 +271,13 @@ loaded.
 Trial unw1
 ----------
 
-The base's open net given its pins' box (170 x 454 um, over no SRAM) and
-a detailed route of the whole design, on a copy of run14's base ECO
-database; stopped after the database was removed (above), without a
-result.
+The open net given its pins' box and one detailed route of the whole
+design in a session of its own (4 threads, at most 20 iterations). On a
+copy of run14's base ECO database (box 170 x 454 um, over no SRAM) it was
+stopped without a result when that database was removed (above). On the
+final revision's ECO database (``u_request_mapper/net32330``, box 27 x
+387 um) the route ended with no violation and the net wired; run14's own
+databases were not changed.
 
 Next
 ----
@@ -275,6 +285,8 @@ Next
 - A net routed within its pins' box needs a guide that a later detailed
   route can use: the box kept as a guide after it is routed, or the
   net's own routed shapes written as its guides, or every net without a
-  wire routed in a session of its own after the diodes.
+  wire routed in a session of its own after the diodes, as trial unw1
+  did for one net (18 such nets given their boxes in the diode session
+  itself held the router at 15 GB).
 - A hold repair on the diode session's extraction, as a scripted step.
 - Leaves whose sinks spread over 400 um split into two buffers.
