@@ -82,8 +82,12 @@ The base's sign-off below read the ECO database of its first ECO stage.
 The remade stages gave the same timing figures after their reroutes
 (base -3.129 ns, TNS -899.41 ns, hold -0.044 ns; final revision as
 below), but the base's rerouted 1,978 nets against 1,976 and gave 312
-nets their box against 303, so the base's remade database is not the one
-that its sign-off read. Its setup repair runs in rounds bounded by
+nets their box against 303, and its diode session found 43 antenna nets
+against 42, took 5 rounds and left one (the first: 2 rounds, none left),
+ending at -3.421 ns against -3.138 ns; so the base's remade database is
+not the one that its sign-off read. The base's layout-figures check, run
+again on the remade database, passed (utilization by the plan's
+definition 48.8%, port registers within 413 ps of their mean at slow). Its setup repair runs in rounds bounded by
 ``ECO_SETUP_SECONDS`` of wall time, which the machine's load can change;
 here the rounds ended on their gain rule in both.
 
@@ -258,7 +262,7 @@ record                fails on setup (-3.004 ns, recorded -3.258) and
                       excepted endpoints (8,060, recorded 8,094)
 own checks            scan shift and four-state reset pass; layout
                       figures failed (the ECO database had been removed,
-                      above)
+                      above), and passed on the remade database
 ====================  ==================================================
 
 The clock-pin slew miss moved from run13's 5 pins to 2: the leaf's buffer
