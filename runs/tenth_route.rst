@@ -272,6 +272,43 @@ diode session put on a long net after that net's routed-miss step; the
 capacitance pin is a buffer that only the shift mode's constants leave
 loaded.
 
+Run14's final-revision sign-off
+-------------------------------
+
+``make signoff-revision VARIANT=final`` after its ECO stage was made again
+(same figures as its first). Its sign-off run was held at its start
+(SIGSTOP from 20:12 to 21:34) until the base's remade ECO database had
+been written, since the ``frozen`` check starts from it.
+
+====================  ==================================================
+check                 run14, final revision
+====================  ==================================================
+verdict               SIGNOFF FAIL, 24 passed; failed: routing, LVS,
+                      parasitics, clocks, record; open: slack,
+                      electrical
+routing, LVS,         one open net, ``u_request_mapper/net32330`` (in 3
+parasitics            pieces); no router violation, no spacing or short
+slack                 setup -2.174 ns at slow on 478 endpoints (run11
+                      -2.312 ns), +1.141 ns at typical; hold (+0.038 ns
+                      worst), recovery and removal met
+clocks                every clock check passes (worst clock-pin slew
+                      94.96 ps at typical; run11 221.15 ps); the check
+                      fails only on its pending row, which no longer
+                      had anything to hold, and the row is taken out
+electrical            1 capacitance pin at every corner, a node-map SRAM's
+                      A_DOUT[6] at 90.94 fF against 64 at slow
+frozen                pass (pins, pin order and outline equal the
+                      base's)
+antenna, DRC          pass, pass (0 violations)
+IR                    0.136%
+power                 65.50 mW
+record                fails on power (65.50 mW, recorded 64.12) and
+                      excepted endpoints (8,254, recorded 8,256)
+====================  ==================================================
+
+The final revision's own checks and both revisions' hand-off views had
+not ended when this was written.
+
 Trial unw1
 ----------
 

@@ -26,37 +26,35 @@ same run:
 
 ## Targets and results
 
-The base's figures come from run14: both revisions from one clean checkout
-of 04741d8 with an empty build folder, its worktree moved forward to
-4a11a89 before the stages that read each change, and the base's whole
-`make signoff-revision` run
+Both revisions' figures come from run14: one clean checkout of 04741d8
+with an empty build folder, its worktree moved forward to 4a11a89 before
+the stages that read each change, and each revision's whole `make
+signoff-revision` run, the base first
 ([runs/tenth_route.rst](runs/tenth_route.rst) gives every step and
-restart). The final revision's figures are still run11's (ECO of 45efbd6,
-[runs/eighth_route.rst](runs/eighth_route.rst)); run14's final revision had
-its ECO stage made again when this was written.
+restart).
 
-| target | specification | base (run14) | final (run11) |
+| target | specification | base (run14) | final (run14) |
 |---|---|---|---|
 | request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
 | remote load to injection port | at most 5 cycles | 5 | 5 |
-| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 50,064 placed | 31,776 (10,297 flops), 50,088 placed |
+| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 50,064 placed | 31,776 after synthesis (10,297 flops), 50,338 placed |
 | utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run14's layout figures, on its remade ECO database; the definition counts the cells before repair) | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
-| global route after the tree | no overflow | 0 | 0 (run10) |
-| detailed route | no violations | 0 router violations; 1 open net after the diode session (open) | 0 |
-| setup at slow, extracted | met | -3.004 ns on 550 endpoints (open; run11 -3.258) | -2.312 ns (open) |
+| global route after the tree | no overflow | 0 | 0 |
+| detailed route | no violations | 0 router violations; 1 open net after the diode session (open) | 0 router violations; 1 open net after the diode session (fails) |
+| setup at slow, extracted | met | -3.004 ns on 550 endpoints (open; run11 -3.258) | -2.174 ns on 478 endpoints (open; run11 -2.312) |
 | setup at typical and fast | met | met (+0.919 ns typical) | met |
-| hold at slow, typical and fast, both modes | met | met but on the open net (-0.026 ns at slow into an SRAM address pin) | met (worst +0.038 ns, fast) |
+| hold at slow, typical and fast, both modes | met | met but on the open net (-0.026 ns at slow into an SRAM address pin) | met |
 | recovery and removal | met | met (run13: recovery -0.660 ns) | met |
-| DRC and LVS | clean, no waiver | DRC clean; LVS: the open net (open) | clean |
-| antennas | none | none (42 after the ECO's reroute, 2 diode rounds) | none |
-| static IR drop | at most 3% per rail | 0.167% | VDD 0.147%, VSS 0.105% |
-| clock-pin slew at typical | at most 150 ps | 262.58 ps on 2 of 10,206 pins (open; run13 296.18 ps on 5) | 221.15 ps on 3 of 10,297 pins (open) |
-| port registers' skew | within 0.5 ns of the mean | passes in both modes | 0.213 ns at slow |
-| electrical | slew, capacitance, fanout within limits | 1 slew pin (a diode's input, 3.06 ns against 2.51) and 1 capacitance pin in shift (604.8 fF against 600) (open; run13 10 and 5) | 19 capacitance pins at slow (open) |
-| power (sign-off's power check on the bench's workload activity) | none set | 65.07 mW | 64.1 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; failed: LVS and parasitics (the open net), record (on setup and excepted endpoints, better than run11's); open: routing, slack, clocks, electrical | SIGNOFF OPEN, 28 checks passed; open only on its pending rows (slack, clocks, electrical) |
+| DRC and LVS | clean, no waiver | DRC clean; LVS: the open net (fails) | DRC clean; LVS: the open net (fails) |
+| antennas | none | none (42 after the ECO's reroute, 2 diode rounds) | none (27 after the ECO's reroute, 2 diode rounds) |
+| static IR drop | at most 3% per rail | 0.167% | 0.136% |
+| clock-pin slew at typical | at most 150 ps | 262.58 ps on 2 of 10,206 pins (open; run13 296.18 ps on 5) | met (run11: 221.15 ps on 3 pins) |
+| port registers' skew | within 0.5 ns of the mean | passes in both modes | passes in both modes |
+| electrical | slew, capacitance, fanout within limits | 1 slew pin (a diode's input, 3.06 ns against 2.51) and 1 capacitance pin in shift (604.8 fF against 600) (open; run13 10 and 5) | 1 capacitance pin, a node-map SRAM output at 90.94 fF against 64 (open; run11 19) |
+| power (sign-off's power check on the bench's workload activity) | none set | 65.07 mW | 65.50 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; failed: LVS and parasitics (the open net), record (on setup and excepted endpoints, better than run11's); open: routing, slack, clocks, electrical | SIGNOFF FAIL, 24 checks passed, `frozen` among them; failed: routing, LVS and parasitics (the open net), clocks (only on its pending row, which passes and was then taken out: slew 94.96 ps at worst), record (power 65.50 mW against 64.12 recorded, excepted endpoints 8,254 against 8,256); open: slack (setup), electrical (1 pin) |
 
 The bench figures are sign-off's bench runs in the same runs. Every
 figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
@@ -72,11 +70,13 @@ Closed: the specification, models, RTL of both revisions, bench (the final
 revision's stride cases included), constraints, the column floorplan
 (adopted over a second candidate, reviewed, its pin access shown by a
 trial), the hand-off views (`make views`, each read back, run11), and the
-final revision's frozen outline and pins (run11). In run14's base, from
-one clean checkout of the head's flow: global and detailed route without
-overflow or violation, DRC clean, no antenna, recovery and removal met
-(the ECO now sizes the reset tree on the extracted parasitics), hold met
-but on one net, the grid whole with an IR drop of 0.167%, power 65.07 mW.
+final revision's frozen outline and pins (run11 and run14). In run14, both
+revisions from one clean checkout of the head's flow: global and detailed
+route without overflow or violation, DRC clean, no antenna, recovery and
+removal met (the ECO now sizes the reset tree on the extracted
+parasitics), hold met (in the base but on one net), the grid whole with
+an IR drop under 0.17%; in the final revision every clock check passes
+(worst clock-pin slew 94.96 ps at typical).
 
 Open, each in `signoff/pending` with its figure and cause, or failing:
 
@@ -88,10 +88,13 @@ Open, each in `signoff/pending` with its figure and cause, or failing:
   clock-gate clones, the ECO's repair on the extracted database, the ECO
   without its detours, and rebuffer chains taken out with routed-miss
   buffers after the last reroute) have not closed it: run14's base misses
-  by 3.004 ns at slow on 550 endpoints and meets typical and fast; run11's
-  final revision missed by 2.312 ns.
-- One open net in run14's base (`u_store_coalescer/data_write_row[1]`),
-  which fails routing, LVS and parasitics and gives the one hold miss. The
+  by 3.004 ns at slow on 550 endpoints, its final revision by 2.174 ns on
+  478, and both meet typical and fast.
+- One open net in each revision of run14
+  (`u_store_coalescer/data_write_row[1]` in the base,
+  `u_request_mapper/net32330` in the final revision), which fails LVS and
+  parasitics (and routing, pending in the base) and gives the base's one
+  hold miss. The
   ECO round routes a net that its incremental route sends round a detour
   within its pins' box, then takes that guide off; the diode session's
   detailed route ripped this net up and had no guide to lay it again
@@ -103,7 +106,8 @@ Open, each in `signoff/pending` with its figure and cause, or failing:
   on 5 pins).
 - Electrical: in run14's base one diode's input at 3.06 ns of slew and,
   in shift, one buffer at 604.8 fF against 600 (run13: 10 slew and 5
-  capacitance pins).
+  capacitance pins); in its final revision one node-map SRAM output at
+  90.94 fF against 64.
 
 ## Release 1.0
 
@@ -111,18 +115,18 @@ Release 1.0 has not been made. The statement of work makes it the commit
 at which `make signoff` from a clean checkout signs off both revisions, or
 at which what stays open is a miss with its best figure and cause. Run14
 is the first run of both revisions from one clean checkout through the
-head's flow; its base ended SIGNOFF FAIL on one open net besides its
-pending rows, and its final revision's ECO stage was being made again
-when this was written.
+head's flow. Each revision failed on one open net besides its pending
+rows; the final revision passed its `frozen` check and every clock check.
 
 | revision | run | verdict | checks passed | failed or open |
 |---|---|---|---|---|
 | base | run14 (4a11a89) | SIGNOFF FAIL | 23 | failed: LVS and parasitics (one open net), record (setup -3.004 ns and excepted endpoints, better than run11's recorded figures); open: routing (the open net), slack (setup at slow; hold on the open net), clocks (slew on 2 pins), electrical (2 pins) |
-| final | run11 (ECO of 45efbd6) | SIGNOFF OPEN | 28 | open: slack (setup at slow), clocks (slew on 3 pins), electrical (19 capacitance pins); antenna, routing, DRC, LVS, recovery, frozen and record pass |
+| final | run14 (4a11a89) | SIGNOFF FAIL | 24 | failed: routing, LVS and parasitics (one open net), clocks (its pending row no longer failed), record (power +2.1%, excepted endpoints); open: slack (setup at slow), electrical (1 SRAM output pin); frozen, DRC, antenna, hold, recovery and removal pass |
 
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
-check compares with (both revisions' from run11, written by `signoff run --record` on the checks that give them on run11's databases); run14's
-base has not been recorded.
+check compares with (both revisions' from run11, written by `signoff run --record` on the checks that give them on run11's databases); run14
+has not been recorded. The hand-off views of run14 were not built in this
+session (the last built are run11's).
 
 ## Using the repository
 
