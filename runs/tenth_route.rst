@@ -306,8 +306,9 @@ record                fails on power (65.50 mW, recorded 64.12) and
                       excepted endpoints (8,254, recorded 8,256)
 ====================  ==================================================
 
-The final revision's own checks and both revisions' hand-off views had
-not ended when this was written.
+The final revision's own checks then passed: scan shift, four-state
+reset and layout figures (utilization by the plan's definition 49.6%).
+Both revisions' hand-off views had not ended when this was written.
 
 Trial unw1
 ----------

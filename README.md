@@ -39,7 +39,7 @@ restart).
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
 | remote load to injection port | at most 5 cycles | 5 | 5 |
 | cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 50,064 placed | 31,776 after synthesis (10,297 flops), 50,338 placed |
-| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run14's layout figures, on its remade ECO database; the definition counts the cells before repair) | 49.6% (the stride logic is 1.6% of the area, not the 8% planned) |
+| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run14's layout figures, on its remade ECO database; the definition counts the cells before repair) | 49.6% (run14's layout figures; the stride logic is 1.6% of the area, not the 8% planned) |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
 | global route after the tree | no overflow | 0 | 0 |
 | detailed route | no violations | 0 router violations; 1 open net after the diode session (open) | 0 router violations; 1 open net after the diode session (fails) |
