@@ -27,6 +27,10 @@ ANTENNA_ROUNDS ?= 1
 # session (flow/eco_antenna.tcl) since then, which was the second round's
 # other gain.
 ECO_ROUNDS ?= 1
+# Passes of the diode session (flow/eco_antenna.tcl): the first after the
+# ECO's rounds, each later one mending what the pass before left (nets over
+# a slew or capacitance limit in either mode, nets without a wire).
+ECO_PASSES ?= 3
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_SECONDS ?= 600
 ECO_MEND_ROUNDS ?= 3
@@ -38,7 +42,7 @@ ECO_DETOUR_GCELLS ?= 3
 
 export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS \
        ECO_HOLD_MARGIN ECO_SETUP_SECONDS ECO_MEND_ROUNDS ECO_DROUTE_ITERATIONS ECO_ANTENNA_ROUNDS ECO_REROUTE_ROUNDS \
-       ECO_RECOVERY_MARGIN ECO_DETOUR_GCELLS ECO_ROUNDS
+       ECO_RECOVERY_MARGIN ECO_DETOUR_GCELLS ECO_ROUNDS ECO_PASSES
 
 .PHONY: cts global-route route eco gds images signoff-run signoff signoff-revision pin-trial
 
@@ -101,7 +105,7 @@ $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
 	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl routed_misses.tcl eco_shift.tcl eco.tcl eco_antenna.tcl checks/orientation.tcl) constraints/func.sdc constraints/shift.sdc -- \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_SECONDS=$(ECO_SETUP_SECONDS) ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
 	  ECO_DROUTE_ITERATIONS=$(ECO_DROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) \
-	  ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) ECO_DETOUR_GCELLS=$(ECO_DETOUR_GCELLS) ECO_ROUNDS=$(ECO_ROUNDS) THREADS=$(THREADS)
+	  ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) ECO_DETOUR_GCELLS=$(ECO_DETOUR_GCELLS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_PASSES=$(ECO_PASSES) THREADS=$(THREADS)
 
 $(RUN)/eco/eco.odb: $(RUN)/eco/inputs.sha
 	mkdir -p $(@D)
@@ -116,9 +120,16 @@ $(RUN)/eco/eco.odb: $(RUN)/eco/inputs.sha
 	    echo "ECO round $$round stopped: the database is round $$((round - 1))'s; see eco_$$round.log" | tee -a $(@D)/timing.txt; \
 	    break; }; \
 	done
-	STAGE_DIR=$(@D) START=$@ $(OPENROAD) -log $(@D)/antenna.log $(FLOW_DIR)/eco_antenna.tcl || \
+	STAGE_DIR=$(@D) START=$@ ECO_PASS=1 $(OPENROAD) -log $(@D)/antenna.log $(FLOW_DIR)/eco_antenna.tcl || \
 	  echo "diode session stopped with status $$?: the database is the ECO's own, without diodes; see antenna.log" | tee -a $(@D)/timing.txt
-	STAGE_DIR=$(@D) START=$@ ECO_STEP=check $(OPENROAD) -log $(@D)/shift_check.log $(FLOW_DIR)/eco_shift.tcl || { rm -f $@; exit 1; }
+	STAGE_DIR=$(@D) START=$@ ECO_STEP=check ECO_PASS=1 $(OPENROAD) -log $(@D)/shift_check.log $(FLOW_DIR)/eco_shift.tcl || { rm -f $@; exit 1; }
+	for pass in $$(seq 2 $(ECO_PASSES)); do \
+	  STAGE_DIR=$(@D) START=$@ ECO_PASS=$$pass $(OPENROAD) -log $(@D)/antenna_$$pass.log $(FLOW_DIR)/eco_antenna.tcl || { \
+	    echo "diode session pass $$pass stopped with status $$?: the database is the previous pass's; see antenna_$$pass.log" | tee -a $(@D)/timing.txt; \
+	    break; }; \
+	  if grep -q '^idle' $(@D)/pass.txt; then break; fi; \
+	  STAGE_DIR=$(@D) START=$@ ECO_STEP=check ECO_PASS=$$pass $(OPENROAD) -log $(@D)/shift_check_$$pass.log $(FLOW_DIR)/eco_shift.tcl || { rm -f $@; exit 1; }; \
+	done
 
 # FINAL DATABASE
 # The database that the GDS and the hand-off views are made from, with its

@@ -14,6 +14,27 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(FLOW_DIR)/routed_misses.tcl
 
+# PASSES
+# The stage runs this session twice or more (flow/backend.mk). The first
+# pass starts from the ECO's last round; each later one (ECO_PASS 2 and up)
+# starts from the pass before, after the shift mode's check has written its
+# own electrical report (flow/eco_shift.tcl), and mends what that pass
+# left: nets over a limit after its diodes, in either mode, and nets left
+# without a wire. A later pass that finds nothing to mend writes nothing.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+proc unwired_nets {} {
+  set unwired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unwired $net
+    }
+  }
+  return $unwired
+}
+
 # ROUTED NETS OVER THEIR LIMITS
 # The ECO's last round routes and extracts after its own repair, so that a
 # net that its reroute takes over a limit stays there: run13's base ended
@@ -26,10 +47,30 @@ source $::env(FLOW_DIR)/routed_misses.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $out/gaur_bte_$corner.spef
 }
+set start_unwired [unwired_nets]
+if {$pass == 1} {
+  lassign [buffer_routed_misses $out/routed_misses_last.txt] routed_misses buffers
+} else {
+  # The shift mode's report adds the nets that the functional constants
+  # hold still: on run14's base the scan enable's buffer fanout34232 drove
+  # 604.8 fF in shift (at most 600), which no functional report lists.
+  lassign [buffer_routed_misses $out/routed_misses_pass$pass.txt $out/shift_electrical.txt] routed_misses buffers
+  if {![llength $buffers] && ![llength $start_unwired]} {
+    set idle "pass $pass: no routed net over a limit in either mode and no net without a wire; nothing to mend"
+    puts $idle
+    set report [open $out/timing.txt a]
+    puts $report $idle
+    close $report
+    set file [open $out/pass.txt w]
+    puts $file "idle $pass"
+    close $file
+    exit
+  }
+}
 remove_fillers
-lassign [buffer_routed_misses $out/routed_misses_last.txt] routed_misses buffers
 set miss_buffers 0
 set along_old_route 0
+set nets {}
 if {[llength $buffers]} {
   set names [lmap buffer $buffers {$buffer getName}]
   set locked {}
@@ -63,7 +104,6 @@ if {[llength $buffers]} {
     # one such net of run13's base was still in 34 shorts after 10
     # iterations, and given the old route joined by the longer net's box,
     # another in 113 after 12.
-    set nets {}
     foreach buffer $buffers {
       set input [[$buffer findITerm A] getNet]
       set output [[$buffer findITerm X] getNet]
@@ -98,17 +138,36 @@ if {[llength $buffers]} {
       add_box_guides $long {*}[net_pin_box $short] [list [$buffer findITerm $pin]]
       incr along_old_route
     }
-    detailed_route -output_drc $out/misses_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
-      -drc_report_iter_step 5 -verbose 1
-    dict for {name net} $nets {
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-    }
     set miss_buffers [llength $buffers]
   }
 }
-puts "routed nets over a slew or capacitance limit after the last round: $routed_misses, buffers beside their drivers $miss_buffers ($along_old_route routed along the old net's global route)"
+
+# NETS WITHOUT A WIRE
+# A net that an ECO round routed within its pins' box loses that guide once
+# routed (flow/eco.tcl), and a later detailed route that rips the net up to
+# make room cannot lay it again: run14 ended with one such net in each
+# revision (sign-off's routing, LVS and parasitics checks). Each net found
+# without a wire at the session's start gets its pins' box as its guide
+# again and is routed with the buffers' nets. (Routed alone in a session of
+# its own, trial unw1, the final revision's net was wired without a
+# violation. In one session with the diodes, 18 such nets of run13's base
+# held the router at 15 GB.)
+foreach net $start_unwired {
+  box_guides $net
+  dict set nets [$net getName] $net
+}
+set mended [llength $start_unwired]
+if {[dict size $nets]} {
+  detailed_route -output_drc $out/misses_drc.rpt -droute_end_iter $::env(ECO_DROUTE_ITERATIONS) \
+    -drc_report_iter_step 5 -verbose 1
+  dict for {name net} $nets {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+}
+set still_unwired [llength [lmap net $start_unwired {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
+puts "pass $pass: routed nets over a slew or capacitance limit $routed_misses, buffers beside their drivers $miss_buffers ($along_old_route routed along the old net's global route); nets without a wire at the start $mended, still without $still_unwired"
 
 # A round whose detailed route stops with an error after an earlier round
 # has routed is undone: its diodes come out again, and the database keeps
@@ -147,25 +206,10 @@ if {$before} {
 }
 
 # NETS LEFT WITHOUT A WIRE
-# A net that an ECO round routed within its pins' box loses that guide once
-# routed (see flow/eco.tcl), and a later detailed route that rips the net
-# up to make room cannot lay it again: the second ECO round of trial t14
-# left 11 such nets of the final revision without a wire, all of them nets
-# that its first round had given their box (sign-off's parasitics check).
-# Routing such nets again within their boxes is not done: on run13's base,
-# 18 of them given their boxes held the router's third iteration for over
-# 20 minutes at 15 GB, and the trial was stopped. The nets of two or more
-# pins left without a wire are counted and listed (unwired.txt), and the
-# stage says so.
-set unwired {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unwired [$net getName]
-  }
-}
+# The nets of two or more pins that this pass leaves without a wire are
+# listed (unwired.txt) for the next pass, which routes them within their
+# boxes; the last pass's list is what the stage leaves.
+set unwired [lmap net [unwired_nets] {$net getName}]
 set file [open $out/unwired.txt w]
 puts $file [join $unwired \n]
 close $file
@@ -182,7 +226,7 @@ foreach inst [$block getInsts] {
   }
 }
 set violations 0
-if {$rounds || $miss_buffers} {
+if {$rounds || [dict size $nets]} {
   # The last detailed route's report.
   set file [open $out/[expr {$rounds ? "antenna_drc.rpt" : "misses_drc.rpt"}]]
   foreach line [split [read $file] \n] {
@@ -200,20 +244,27 @@ if {$rounds || $miss_buffers} {
   # drops the router's patches.
   extract_corners $out/gaur_bte
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+} elseif {$pass > 1} {
+  # Buffers that found no room and no net to lay: the database stays the
+  # previous pass's.
+  puts "pass $pass changed nothing that was routed; the database stays the previous pass's"
 }
+set file [open $out/pass.txt w]
+puts $file [expr {$rounds || [dict size $nets] ? "changed $pass" : "idle $pass"}]
+close $file
 
 # REPORT
 # Appended to the ECO's timing.txt: the figures after the diodes, when there
 # were any to place.
 set report [open $out/timing.txt a]
-puts $report "routed nets over a slew or capacitance limit after the last round $routed_misses, buffers beside their drivers $miss_buffers ($along_old_route routed along the old net's global route)"
-puts $report "nets without a wire after the diodes [llength $unwired] (unwired.txt)"
-puts $report "antenna nets after the ECO's reroute $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after the antenna reroute $violations"
+puts $report "diode session pass $pass: routed nets over a slew or capacitance limit $routed_misses, buffers beside their drivers $miss_buffers ($along_old_route routed along the old net's global route)"
+puts $report "pass $pass: nets without a wire at its start $mended (routed within their boxes, $still_unwired still without), after the diodes [llength $unwired] (unwired.txt)"
+puts $report "pass $pass: antenna nets at its start $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after its last route $violations"
 if {$stopped ne ""} {
   puts $report $stopped
 }
-if {$rounds || $miss_buffers} {
-  puts $report [join [corner_figures "after the diodes "] \n]
+if {$rounds || [dict size $nets]} {
+  puts $report [join [corner_figures "after pass $pass "] \n]
 }
 close $report
 if {$violations} {

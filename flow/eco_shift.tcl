@@ -25,10 +25,15 @@ if {$::env(ECO_STEP) eq "check"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $out/gaur_bte_$corner.spef
   }
+  set label [expr {[info exists ::env(ECO_PASS)] ? "after pass $::env(ECO_PASS)" : "after"}]
   set file [open $out/shift_timing.txt a]
-  puts $file [join [shift_figures after] \n]
+  puts $file [join [shift_figures $label] \n]
   close $file
   report_checks -path_delay min -scenes fast -group_path_count 5 > $out/shift_hold_fast.txt
+  # The shift mode's slew and capacitance violators, for the diode
+  # session's next pass (flow/eco_antenna.tcl): the scan enable's nets are
+  # constant in the functional mode and are judged only here.
+  report_check_types -max_slew -max_capacitance -violators > $out/shift_electrical.txt
   exit
 }
 

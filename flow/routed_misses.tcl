@@ -11,13 +11,20 @@
 # parasitics gets an sg13g2_buf_16 at its driver's pin. (At the driver's
 # origin, run13f put the buffers of an SRAM's outputs 600 um from their
 # pins, at the macro's corner.) REPORT keeps the violators; the result is
-# the number of nets over a limit and the list of new buffers.
-proc buffer_routed_misses {report} {
+# the number of nets over a limit and the list of new buffers. EXTRA names
+# reports of the same form written in another mode's session, whose pins
+# count too.
+proc buffer_routed_misses {report {extra {}}} {
   report_check_types -max_slew -max_capacitance -violators > $report
-  set file [open $report]
+  set lines {}
+  foreach name [concat [list $report] $extra] {
+    set file [open $name]
+    lappend lines {*}[split [read $file] \n]
+    close $file
+  }
   set miss_nets {}
   set miss_pins {}
-  foreach line [split [read $file] \n] {
+  foreach line $lines {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
@@ -32,7 +39,6 @@ proc buffer_routed_misses {report} {
     dict set miss_nets [$net getName] $net
     dict lappend miss_pins [$net getName] [sta::sta_to_db_pin $pin]
   }
-  close $file
   set buffers {}
   dict for {name net} $miss_nets {
     set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
