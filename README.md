@@ -187,13 +187,21 @@ reroute took over a slew or capacitance limit (on the last extraction,
 routed within their pins' box), then places diodes for the antennas that
 the reroutes broke (a round whose route stops with an error after an
 earlier round is undone; if the first stops, the ECO's own database
-stands; `timing.txt` says which), and last comes a check of shift hold.
+stands; `timing.txt` says which), and a check of shift hold follows,
+which also writes the shift mode's slew and capacitance violators. That
+session runs again in up to `ECO_PASSES` (3) passes: each later pass
+buffers the nets that the pass before left over a limit in either mode
+(the scan enable's nets are constant in `func` and judged only in
+`shift`), gives every net left without a wire its pins' box as guide again
+and routes them, places diodes where needed, and is followed by the shift
+check; a pass that finds nothing to mend writes nothing and ends the
+passes, and one whose session stops leaves the pass before's database.
 A failed step removes `eco.odb`, so that make does not take the stage as
 done.
 `ECO_HOLD_MARGIN` (0.05 ns), `ECO_SETUP_SECONDS` (600 a round),
 `ECO_MEND_ROUNDS` (3), `ECO_DROUTE_ITERATIONS` (64), `ECO_REROUTE_ROUNDS`
-(2) and `ECO_ANTENNA_ROUNDS` (5, each a pass of diodes and a reroute) bound
-it. Its `timing.txt` gives, for each round, the figures before it, after
+(2), `ECO_ANTENNA_ROUNDS` (5, each a pass of diodes and a reroute) and
+`ECO_PASSES` bound it. Its `timing.txt` gives, for each round, the figures before it, after
 its repair (with the touched nets estimated from placement) and after its
 route, then those after the diodes, and the cells that it added.
 
