@@ -48,6 +48,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/gaur_bte_$corner.spef
 }
 set start_unwired [unwired_nets]
+set shift_hold_cells 0
+set shift_hold_left 0
 if {$pass == 1} {
   lassign [buffer_routed_misses $out/routed_misses_last.txt] routed_misses buffers
 } else {
@@ -55,6 +57,41 @@ if {$pass == 1} {
   # hold still: on run14's base the scan enable's buffer fanout34232 drove
   # 604.8 fF in shift (at most 600), which no functional report lists.
   lassign [buffer_routed_misses $out/routed_misses_pass$pass.txt $out/shift_electrical.txt] routed_misses buffers
+  # SHIFT HOLD
+  # The shift mode's hold repair runs before the ECO, whose reroute can
+  # take a scan path below its margin again: run14's remade base ECO kept
+  # -0.019 ns at slow on a scan input (SCD) between two coalescer slots,
+  # with 0.65 ns of clock skew between them. Each scan input that the shift
+  # check lists gets a delay cell, placed at it and routed as the buffers
+  # are. A scan input is timed only in shift (the functional constants hold
+  # the scan enable off), where setup has over 17 ns to spare, so the cell
+  # costs no functional path. A miss at any other pin is left to the
+  # report.
+  set file [open $out/shift_hold.txt]
+  set shift_hold_pins [split [string trim [read $file]] \n]
+  close $file
+  set shift_hold_cells 0
+  set shift_hold_left 0
+  foreach name $shift_hold_pins {
+    if {![string match */SCD $name]} {
+      incr shift_hold_left
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "pin $name of the shift hold list is not found"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    set guides [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm]}]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set cell [sta::sta_to_db_inst [insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+      -buffer_name eco_shift_hold -net_name eco_shift_hold_net]]
+    $cell setLocation [$box xCenter] [$box yCenter]
+    dict set ::miss_guides [$cell getName] $guides
+    lappend buffers $cell
+    incr shift_hold_cells
+  }
+  puts "pass $pass: shift hold misses [llength $shift_hold_pins], delay cells at scan inputs $shift_hold_cells, other pins left $shift_hold_left"
   if {![llength $buffers] && ![llength $start_unwired]} {
     set idle "pass $pass: no routed net over a limit in either mode and no net without a wire; nothing to mend"
     puts $idle
@@ -257,7 +294,7 @@ close $file
 # Appended to the ECO's timing.txt: the figures after the diodes, when there
 # were any to place.
 set report [open $out/timing.txt a]
-puts $report "diode session pass $pass: routed nets over a slew or capacitance limit $routed_misses, buffers beside their drivers $miss_buffers ($along_old_route routed along the old net's global route)"
+puts $report "diode session pass $pass: routed nets over a slew or capacitance limit $routed_misses, buffers and scan-input delay cells placed $miss_buffers ($along_old_route routed along the old net's global route); shift hold delay cells $shift_hold_cells, shift hold misses elsewhere $shift_hold_left"
 puts $report "pass $pass: nets without a wire at its start $mended (routed within their boxes, $still_unwired still without), after the diodes [llength $unwired] (unwired.txt)"
 puts $report "pass $pass: antenna nets at its start $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after its last route $violations"
 if {$stopped ne ""} {

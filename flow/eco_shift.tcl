@@ -34,6 +34,17 @@ if {$::env(ECO_STEP) eq "check"} {
   # session's next pass (flow/eco_antenna.tcl): the scan enable's nets are
   # constant in the functional mode and are judged only here.
   report_check_types -max_slew -max_capacitance -violators > $out/shift_electrical.txt
+  # The shift mode's hold misses at slow or fast, one endpoint pin a line,
+  # for the same pass.
+  set misses {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+      dict set misses [get_full_name [$path_end pin]] 1
+    }
+  }
+  set file [open $out/shift_hold.txt w]
+  puts $file [join [dict keys $misses] \n]
+  close $file
   exit
 }
 

@@ -188,12 +188,13 @@ routed within their pins' box), then places diodes for the antennas that
 the reroutes broke (a round whose route stops with an error after an
 earlier round is undone; if the first stops, the ECO's own database
 stands; `timing.txt` says which), and a check of shift hold follows,
-which also writes the shift mode's slew and capacitance violators. That
-session runs again in up to `ECO_PASSES` (3) passes: each later pass
-buffers the nets that the pass before left over a limit in either mode
-(the scan enable's nets are constant in `func` and judged only in
-`shift`), gives every net left without a wire its pins' box as guide again
-and routes them, places diodes where needed, and is followed by the shift
+which also writes the shift mode's slew and capacitance violators and
+hold misses. That session runs again in up to `ECO_PASSES` (3) passes:
+each later pass buffers the nets that the pass before left over a limit in
+either mode (the scan enable's nets are constant in `func` and judged only
+in `shift`), puts a delay cell at each scan input (SCD) that misses shift
+hold, gives every net left without a wire its pins' box as guide again and
+routes them, places diodes where needed, and is followed by the shift
 check; a pass that finds nothing to mend writes nothing and ends the
 passes, and one whose session stops leaves the pass before's database.
 A failed step removes `eco.odb`, so that make does not take the stage as
