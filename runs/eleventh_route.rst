@@ -66,7 +66,7 @@ skew) from before the pass; no pass repairs shift hold, so such a miss
 would stay.
 
 Shift hold at scan inputs (trial m14h: the shift check and pass 3 of
-the diode session of 5547e72 on a copy of trial m14's base result): the shift
+the diode session of aea58eb on a copy of trial m14's base result): the shift
 check listed one hold miss, the scan input above; pass 3 put one
 ``sg13g2_dlygate4sd1_1`` at it and routed it with no violation and no net
 left without a wire; shift hold went from -0.019 to +0.059 ns at slow and
