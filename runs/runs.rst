@@ -110,6 +110,18 @@ run14 final, 4a11a89        global      -1.088    -165.38    0.010      0       
 run14 final, 4a11a89        routed      -3.024    -859.28    -0.015     0         0        not run
 run14, 4a11a89              ECO         -3.138    -874.72    -0.073     0         0        878,658
 run14 final, 4a11a89        ECO         -2.301    -443.69    0.002      0         0        not run
+run15, 83a2a40              placement   -0.30     0.00       none       none      none     878,658
+run15, 83a2a40              clock tree  -1.923    -498.42    -0.135     none      none     878,658
+run15, 83a2a40              global      -2.343    -677.77    -0.219     0         not run  878,658
+run15, 83a2a40              routed      -4.518    -1671.21   -0.303     0         0        878,658
+run15 final, 83a2a40        placement   -0.24     0.00       none       none      none     not run
+run15 final, 83a2a40        clock tree  -1.583    -330.01    -0.047     none      none     not run
+run15 final, 83a2a40        global      -1.028    -136.23    0.006      0         not run  not run
+run15 final, 83a2a40        routed      -2.292    -505.98    -0.032     0         0        not run
+run15 final, aea58eb        ECO         -2.176    -507.78    0.036      0         0        not run
+m14, 83a2a40                ECO         -3.421    -909.23    -0.019     0         0        not run
+m14 final, 83a2a40          ECO         -2.301    -443.73    0.002      0         0        not run
+m14h, aea58eb               ECO         -3.421    -909.23    0.023      0         0        not run
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
@@ -233,3 +245,11 @@ diode session (the final revision's from its first ECO stage). Trial t14 is the 
 of 04741d8 on run13's routed databases, 4 threads each; its rows are after
 the second round's diodes (the base's after its second round's reroute,
 its diode session stopped by hand to free the cores).
+Run15 is both revisions from one clean checkout of 83a2a40 with an empty
+build folder, 7 threads each, its worktree moved to aea58eb during the
+route stage, before the ECO stage (:doc:`eleventh_route`); its rows are
+read as run14's, its ECO rows after the diode session's last pass. Its
+placement is run14's (the same inputs). Trials m14 and m14h are the diode
+session's later passes on copies of run14's ECO databases (m14h on m14's
+base result), 4 threads each (:doc:`eleventh_route`); their rows are
+after the pass.
