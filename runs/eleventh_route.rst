@@ -72,3 +72,78 @@ check listed one hold miss, the scan input above; pass 3 put one
 left without a wire; shift hold went from -0.019 to +0.059 ns at slow and
 from -0.002 to +0.023 ns at fast, and setup at slow stayed -3.421 ns.
 This change went into run15 before its ECO stage (below).
+
+Run15: commits and holds
+------------------------
+
+============================  ==============================================
+time (UTC)                    what
+============================  ==============================================
+2026-12-26 22:41              clean checkout of 83a2a40, empty build; both
+                              revisions started (``run15.sh``: the base's
+                              ``make signoff-revision``, the final
+                              revision's ``make gds``, then its
+                              ``make signoff-revision`` once the base's GDS
+                              exists, then ``make views`` for each)
+2026-12-27 00:28              worktree moved to aea58eb during the route
+                              stage, before either ECO stage started
+                              (``flow/eco_antenna.tcl`` and
+                              ``flow/eco_shift.tcl``: shift hold delay cells
+                              at scan inputs; README, specification and
+                              records); ``flow/backend.mk`` unchanged, so
+                              the running makes' recipes are the commit's
+02:21                         the final revision's shell stopped (SIGSTOP)
+                              after its GDS (01:58), before its sign-off
+03:31                         the base's make stopped at its GDS stage,
+                              after its ECO
+03:36                         worktree moved to e7727f5 (``signoff/pending``
+                              and records only: the rows that run15's ECO
+                              reports showed closed taken out), both
+                              continued; the sign-off runs start here, and
+                              ``signoff run --only placement,routing,power,
+                              slack,constrained,exceptions --record`` for
+                              each revision beside them, with its own
+                              ``--out``
+============================  ==============================================
+
+Every stage's inputs at the time it ran equal e7727f5's in content.
+
+Run15: stages
+-------------
+
+======================  ========================  ========================
+stage                   base                      final revision
+======================  ========================  ========================
+tree                    -1.923 ns at slow; 10     -1.583 ns; 4 leaves
+                        leaves split (run14       split (run14 -1.232)
+                        -1.740)
+global route            no overflow; -2.343 ns    no overflow; -1.028 ns
+detailed route          0 violations; extracted   0 violations; -2.292 ns
+                        -4.518 ns (run14 -4.214)  (run14 -3.024)
+ECO round               -0.975 ns after its       -1.617 ns after its
+                        repair, -3.054 ns after   repair, -2.188 ns after
+                        its reroute; 2,807 nets   its reroute; 1,358 nets
+                        rerouted, 360 given their rerouted, 58 given
+                        box                       their box
+diode pass 1            7 routed-miss buffers;    3 routed-miss buffers;
+                        57 antenna nets to 0 in   30 antenna nets to 0 in
+                        3 rounds; 6 nets left     2 rounds; no net
+                        without a wire            without a wire
+diode pass 2            the 6 nets routed within  nothing to mend
+                        their boxes (all wired),
+                        4 buffers and delay cells
+                        (2 at scan inputs), 0
+                        violations
+diode pass 3            nothing to mend           not run
+after the ECO           -3.065 ns at slow; hold   -2.176 ns at slow; hold
+                        -0.009 ns at fast on two  +0.036 ns at fast
+                        router output ports
+                        (rt_inj_flit[60], [16])
+                        and one coalescer flop
+======================  ========================  ========================
+
+Before its sign-off, the base's clock-pin slew at typical was estimated on
+the routed database with the flow's slow extraction (capacitance 12% up)
+and the typical libraries: 148 ps at worst, on 2 pins (the same estimate
+read 304 ps on run14's base, where sign-off read 262.58 ps); the final
+revision had no pin over 120 ps.

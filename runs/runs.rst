@@ -118,6 +118,7 @@ run15 final, 83a2a40        placement   -0.24     0.00       none       none    
 run15 final, 83a2a40        clock tree  -1.583    -330.01    -0.047     none      none     not run
 run15 final, 83a2a40        global      -1.028    -136.23    0.006      0         not run  not run
 run15 final, 83a2a40        routed      -2.292    -505.98    -0.032     0         0        not run
+run15, aea58eb              ECO         -3.065    -850.32    -0.009     0         0        878,658
 run15 final, aea58eb        ECO         -2.176    -507.78    0.036      0         0        not run
 m14, 83a2a40                ECO         -3.421    -909.23    -0.019     0         0        not run
 m14 final, 83a2a40          ECO         -2.301    -443.73    0.002      0         0        not run
