@@ -61,9 +61,9 @@ The block keeps its static IR drop within 3% per rail measured from its
 TopMetal1 pins fed everywhere, which is how sign-off feeds them. The drop
 in the chip's TopMetal2 grid adds to it, so the chip must keep its own
 share of the total separately. Sign-off's static analysis of the routed
-layouts, fed over every TopMetal1 pin shape, gives 0.120% on VDD and
-0.097% on VSS in the base revision and 0.147% and 0.105% in the final
-revision, both of run11 (``runs/eighth_route.rst``), 1.8 mV at most, so
+layouts, fed over every TopMetal1 pin shape, gives 0.115% on VDD and
+0.164% on VSS in the base revision and 0.096% and 0.130% in the final
+revision, both of run15 (``runs/eleventh_route.rst``), 1.96 mV at most, so
 the block
 takes about a twentieth of a 3% budget and leaves the rest to the chip's
 TopMetal2 grid and its bumps. Neither revision is signed off yet
@@ -82,27 +82,30 @@ which the macros' late input sampling needs.
 
 Measured on the routed layouts with their extracted parasitics (the
 project's layout-figures check; insertion delay from the clock pin, mean
-over the registers), both revisions of run11:
+over the registers), both revisions of run15:
 
 =========  ======================  ======================
 corner     base                    final
 =========  ======================  ======================
-slow       2.886 ns (2.531 to      2.754 ns (2.444 to
-           3.404), macros 0.732    3.273), macros 0.605
+slow       2.815 ns (2.331 to      2.779 ns (2.395 to
+           3.784), macros 0.642    3.156), macros 0.641
            ns ahead                ns ahead
-typical    1.823 ns, macros 0.521  1.725 ns, macros 0.405
+typical    1.756 ns, macros 0.427  1.729 ns, macros 0.423
            ns ahead                ns ahead
-fast       1.228 ns, macros 0.387  1.150 ns, macros 0.283
+fast       1.159 ns, macros 0.293  1.139 ns, macros 0.287
            ns ahead                ns ahead
 =========  ======================  ======================
 
-The port registers' clock arrivals lie within 0.324 ns (base) and
-0.213 ns (final) of their mean at slow, within sign-off's 0.5 ns;
-the port budgets below count from that mean. The Liberty views give the insertion
-delay that the chip's tree must balance (run11's final revision: 1.50 to
-2.82 ns at slow, 0.96 to 1.89 ns at typical, 0.65 to 1.33 ns at fast; its
-base 1.46 to 2.88, 0.94 to 1.91 and 0.63 to 1.35 ns; from
-``check.txt`` of ``make views``).
+In the final revision the port registers' clock arrivals lie within
+0.343 ns of their mean at slow (sign-off's port-skew check, at most
+0.5 ns). In the base revision of run15 ten node-map port registers arrive
+up to 0.892 ns after the mean at slow
+(0.568 ns at typical), which sign-off fails (section Known limits); in
+run14 the base passed with 0.381 ns. The port budgets below count from
+the mean. The Liberty views give the insertion delay that the chip's tree
+must balance (run15's final revision: 1.44 to 2.65 ns at slow, 0.92 to
+1.67 ns at typical, 0.61 to 1.13 ns at fast; its base 1.45 to 3.21, 0.93
+to 2.08 and 0.62 to 1.44 ns; from ``check.txt`` of ``make views``).
 
 The block assumes these delays outside its ports in functional mode, and chip
 timing must meet them:
@@ -308,17 +311,19 @@ or with the margin that ``check.txt`` gives.
 Known limits
 ------------
 
-- Neither revision is signed off (run11, ``runs/eighth_route.rst``).
-  Setup at slow misses on the coalescer's one-cycle decision: -3.26 ns in
-  the base and -2.31 ns in the final revision; both meet typical and fast.
-  The base keeps one router violation at the keep-out's edge (the flow now
-  keeps a site free along it) and 3 antenna nets; both revisions keep a
-  few clock pins over the slew limit at typical and some slew and
-  capacitance pins. Hold, recovery and removal are met, and DRC and LVS
-  are clean, in both. ``signoff/pending`` and the
-  README list every open item with its figure.
+- Neither revision is signed off (run15, ``runs/eleventh_route.rst``).
+  Setup at slow misses on the coalescer's one-cycle decision: -2.928 ns
+  in the base and -2.031 ns in the final revision; both meet typical and
+  fast. The base also misses hold at fast by 0.038 ns on one input path
+  (``pb_req_valid``), its clock-pin slew at typical (160.29 ps on 2 pins)
+  and the port registers' skew at slow and typical (0.892 ns on 10
+  node-map registers). The final revision's sign-off is open on setup
+  alone. In both, routing, DRC, LVS, antennas, electrical limits,
+  recovery and removal pass. ``signoff/pending`` and the README list every
+  open item with its figure.
 - The final revision's pins, pin order and outline equal the base's:
-  sign-off's ``frozen`` check passed on run10e and on run11 against the
+  sign-off's ``frozen`` check passed on run10e, run11, run14 and run15
+  against the
   base's ECO database.
 - A scatter to a base-revision node is not detected.
 - The chip must meet the reset and round-trip requirements above; the

@@ -147,3 +147,80 @@ the routed database with the flow's slow extraction (capacitance 12% up)
 and the typical libraries: 148 ps at worst, on 2 pins (the same estimate
 read 304 ps on run14's base, where sign-off read 262.58 ps); the final
 revision had no pin over 120 ps.
+
+Run15's sign-off
+----------------
+
+Both revisions' whole sign-off runs started at 03:36 from the worktree at
+e7727f5, side by side, with the ``--record`` runs beside them (which
+ended first, so that both runs' ``record`` check compared with the
+figures written from the same databases). The worktree moved to b4c86ef
+and dc8c2e0 (``signoff/pending`` only: the base's clocks row) while both
+runs were in their DRC and LVS checks; the base's clocks check had already
+failed without a pending row, so its sign-off run was made again at
+dc8c2e0 (``make signoff-run VARIANT=base``; the first run's report is kept
+beside it).
+
+====================  ==========================  ==========================
+check                 base (first run)            final revision
+====================  ==========================  ==========================
+verdict               SIGNOFF FAIL, 28 passed;    SIGNOFF OPEN, 30 passed;
+                      failed: clocks; open:       open: slack
+                      slack
+routing               pass: 0 violations, 0 of    pass
+                      50,678 signal nets open
+LVS, DRC, antenna     pass, pass, pass            pass, pass, pass
+slack                 setup -2.928 ns at slow on  setup -2.031 ns at slow on
+                      562 endpoints (run14        549 endpoints (run14
+                      -3.004); hold -0.038 ns at  -2.174); hold +0.063 ns;
+                      fast on one input path      recovery and removal met
+                      (``pb_req_valid`` to a
+                      node-map read flop), both
+                      modes; recovery and
+                      removal met
+clocks                slew 160.29 ps at typical   pass: slew 107.89 ps, port
+                      on 2 pins; port skew        skew 0.343 ns at slow
+                      0.892 ns at slow and 0.568
+                      at typical on 10 node-map
+                      port registers (run14
+                      0.381)
+electrical            pass (run14: 2 pins)        pass (run14: 1 pin)
+frozen                not applicable              pass
+IR                    0.115% VDD, 0.164% VSS      0.096% VDD, 0.130% VSS
+power                 65.37 mW                    65.57 mW
+record                pass                        pass
+own checks            scan shift, four-state      scan shift, four-state
+                      reset and layout figures    reset and layout figures
+                      pass (utilization 48.8%)    pass (49.6%)
+views                 ``make views``: every view  the same
+                      read back (``check.txt``)
+====================  ==========================  ==========================
+
+The port skew that passed in run14 fails in run15's base. The latest port
+register, ``u_request_mapper/g_node_map[0].u_node_map.addr[5]``, takes its
+clock 3.22 ns after the clock port at slow on run14's database and
+3.75 ns on run15's (the flow's extraction). Along its path
+``clknet_6_18_0_clk_regs`` carries 0.39 pF against 0.11 (the extra load
+is the copy of ``clkbuf_7_37__f_clk_regs``, 370 um away, which drives
+only the tree builder's dummy load ``clkload17``) and
+``clknet_3_2_0_clk_regs`` 0.19 pF against 0.11. The split treats a buffer
+whose loads are tree buffers and a dummy load as a leaf (the dummy load's
+name matches no tree-buffer pattern), cuts a dummy load off into a part of
+its own, and puts every copy on its parent's net without counting the
+parent's wire. Of the 10 split buffers in the base, 8 drive tree buffers
+or dummy loads only; 2 drive a clock gate.
+
+The base's clock-pin slew estimate before sign-off (148 ps, above) was
+below sign-off's 160.29 ps, where on run14 the same estimate had been
+above sign-off's figure; it does not bound sign-off's figure.
+
+Next
+----
+
+- Leaf split: only buffers that drive registers or clock gates, dummy
+  loads kept with the original buffer, and the parent's added wire and
+  load judged before a copy is made (or the copy hung one level lower).
+- A functional hold step after the diodes, on the pass's extraction, for
+  endpoints with setup room (the base's one input path at fast).
+- Setup at slow stays the coalescer's one-cycle decision (five attempts
+  in the pending row).

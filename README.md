@@ -8,10 +8,10 @@ descriptor-driven 64-byte blocks between local memory and the network. It is
 one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 31,000 cells and 16 SRAM macros.
 
-![Routed base revision (run14) with its clock tree](runs/clock_run14_base.png)
+![Routed base revision (run15) with its clock tree](runs/clock_run15_base.png)
 
 The picture is the routed base revision after its ECO stage (run
-`run14`, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
+`run15`, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
 SRAMs in grey, standard cells in pale blue, the tree's buffers and clock
 gates in red, and the routed nets of the tree above its leaves in dark red,
 which cross the columns on Metal5. Every SRAM is turned into a north-south
@@ -22,39 +22,41 @@ the south edge that holds fewer cells is the reserve for the final
 revision's stride logic. The final revision in the same outline, from the
 same run:
 
-![Routed final revision (run14) with its clock tree](runs/clock_run14_final.png)
+![Routed final revision (run15) with its clock tree](runs/clock_run15_final.png)
 
 ## Targets and results
 
-Both revisions' figures come from run14: one clean checkout of 04741d8
-with an empty build folder, its worktree moved forward to 4a11a89 before
-the stages that read each change, and each revision's whole `make
-signoff-revision` run, the base first
-([runs/tenth_route.rst](runs/tenth_route.rst) gives every step and
-restart).
+Both revisions' figures come from run15: one clean checkout of 83a2a40
+with an empty build folder, its worktree moved to aea58eb before either
+ECO stage (the diode session's shift hold step) and later to records and
+`signoff/pending` only, each revision's whole `make signoff-revision` run,
+the base first, and `make views` for each
+([runs/eleventh_route.rst](runs/eleventh_route.rst) gives every step and
+hold). The base's sign-off run was made a second time with its clocks row
+in `signoff/pending`, which its first run's verdict lacked.
 
-| target | specification | base (run14) | final (run14) |
+| target | specification | base (run15) | final (run15) |
 |---|---|---|---|
 | request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
 | remote load to injection port | at most 5 cycles | 5 | 5 |
-| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 50,064 placed | 31,776 after synthesis (10,297 flops), 50,338 placed |
-| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run14's layout figures, on its remade ECO database; the definition counts the cells before repair) | 49.6% (run14's layout figures; the stride logic is 1.6% of the area, not the 8% planned) |
+| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 50,370 in the routed netlist | 31,776 after synthesis (10,297 flops), 50,482 in the routed netlist |
+| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run15's layout figures; the definition counts the cells before repair) | 49.6% (run15's layout figures; the stride logic is 1.6% of the area, not the 8% planned) |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
 | global route after the tree | no overflow | 0 | 0 |
-| detailed route | no violations | 0 router violations; 1 open net after the diode session (open) | 0 router violations; 1 open net after the diode session (fails) |
-| setup at slow, extracted | met | -3.004 ns on 550 endpoints (open; run11 -3.258) | -2.174 ns on 478 endpoints (open; run11 -2.312) |
-| setup at typical and fast | met | met (+0.919 ns typical) | met |
-| hold at slow, typical and fast, both modes | met | met but on the open net (-0.026 ns at slow into an SRAM address pin) | met |
-| recovery and removal | met | met (run13: recovery -0.660 ns) | met |
-| DRC and LVS | clean, no waiver | DRC clean; LVS: the open net (fails) | DRC clean; LVS: the open net (fails) |
-| antennas | none | none (42 after the ECO's reroute, 2 diode rounds) | none (27 after the ECO's reroute, 2 diode rounds) |
-| static IR drop | at most 3% per rail | 0.167% | 0.136% |
-| clock-pin slew at typical | at most 150 ps | 262.58 ps on 2 of 10,206 pins (open; run13 296.18 ps on 5) | met (run11: 221.15 ps on 3 pins) |
-| port registers' skew | within 0.5 ns of the mean | passes in both modes | passes in both modes |
-| electrical | slew, capacitance, fanout within limits | 1 slew pin (a diode's input, 3.06 ns against 2.51) and 1 capacitance pin in shift (604.8 fF against 600) (open; run13 10 and 5) | 1 capacitance pin, a node-map SRAM output at 90.94 fF against 64 (open; run11 19) |
-| power (sign-off's power check on the bench's workload activity) | none set | 65.07 mW | 65.50 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; failed: LVS and parasitics (the open net), record (on setup and excepted endpoints, better than run11's); open: routing, slack, clocks, electrical | SIGNOFF FAIL, 24 checks passed, `frozen` among them; failed: routing, LVS and parasitics (the open net), clocks (only on its pending row, which passes and was then taken out: slew 94.96 ps at worst), record (power 65.50 mW against 64.12 recorded, excepted endpoints 8,254 against 8,256); open: slack (setup), electrical (1 pin) |
+| detailed route | no violations | 0 violations, no open net (sign-off's routing check passes) | 0 violations, no open net (passes) |
+| setup at slow, extracted | met | -2.928 ns on 562 endpoints (open; run14 -3.004) | -2.031 ns on 549 endpoints (open; run14 -2.174) |
+| setup at typical and fast | met | met | met |
+| hold at slow, typical and fast, both modes | met | -0.038 ns at fast on one input path, `pb_req_valid` to a node-map read flop (open) | met (+0.063 ns) |
+| recovery and removal | met | met | met |
+| DRC and LVS | clean, no waiver | clean, clean | clean, clean |
+| antennas | none | none (57 after the ECO's reroute, 3 diode rounds) | none (30 after the ECO's reroute, 2 diode rounds) |
+| static IR drop | at most 3% per rail | 0.115% VDD, 0.164% VSS | 0.096% VDD, 0.130% VSS |
+| clock-pin slew at typical | at most 150 ps | 160.29 ps on 2 of 10,206 pins (open; run14 262.58 ps) | 107.89 ps (met) |
+| port registers' skew | within 0.5 ns of the mean | 0.892 ns at slow and 0.568 ns at typical on 10 port registers (open; run14 passed); met at fast and in shift | met in both modes (0.343 ns at slow) |
+| electrical | slew, capacitance, fanout within limits | met (run14: 2 pins) | met (run14: 1 pin) |
+| power (sign-off's power check on the bench's workload activity) | none set | 65.37 mW | 65.57 mW |
+| sign-off | SIGNOFF PASS | second run: see the status below; first run SIGNOFF FAIL, 28 checks passed, failed: clocks (its row was not yet pending), open: slack | SIGNOFF OPEN, 30 checks passed, open: slack (setup at slow) |
 
 The bench figures are sign-off's bench runs in the same runs. Every
 figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
@@ -69,64 +71,62 @@ base's netlist is unchanged. The outline is part of the locked limits.
 Closed: the specification, models, RTL of both revisions, bench (the final
 revision's stride cases included), constraints, the column floorplan
 (adopted over a second candidate, reviewed, its pin access shown by a
-trial), the hand-off views (`make views`, each read back, run11), and the
-final revision's frozen outline and pins (run11 and run14). In run14, both
-revisions from one clean checkout of the head's flow: global and detailed
-route without overflow or violation, DRC clean, no antenna, recovery and
-removal met (the ECO now sizes the reset tree on the extracted
-parasitics), hold met (in the base but on one net), the grid whole with
-an IR drop under 0.17%; in the final revision every clock check passes
-(worst clock-pin slew 94.96 ps at typical).
+trial), the hand-off views (`make views`, each read back, run15), and the
+final revision's frozen outline and pins (run11, run14 and run15). In
+run15, both revisions from one clean checkout: global and detailed route
+without overflow, violation or open net, DRC and LVS clean, no antenna,
+no slew, capacitance or fanout miss in either mode, recovery and removal
+met, the grid whole with an IR drop under 0.17%. The final revision's
+sign-off is SIGNOFF OPEN with setup at slow as its only open item; its
+clock checks pass (107.89 ps, port skew 0.343 ns).
 
-Open, each in `signoff/pending` with its figure and cause, or failing:
+Neither revision is signed off. Open, each in `signoff/pending` with its
+figure and cause:
 
-- Setup at slow. The coalescer's one-cycle hit-or-allocate decision runs
-  from the request mapper's compare registers and the coalescer's slot
-  keys through the 32-slot compare to the stage gates, most of its
-  endpoints the clock gates' enables, whose clock comes a subtree earlier
-  than their flops'. Five attempts (repair on a global route's parasitics,
-  clock-gate clones, the ECO's repair on the extracted database, the ECO
-  without its detours, and rebuffer chains taken out with routed-miss
-  buffers after the last reroute) have not closed it: run14's base misses
-  by 3.004 ns at slow on 550 endpoints, its final revision by 2.174 ns on
-  478, and both meet typical and fast.
-- One open net in each revision of run14
-  (`u_store_coalescer/data_write_row[1]` in the base,
-  `u_request_mapper/net32330` in the final revision), which fails LVS and
-  parasitics (and routing, pending in the base) and gives the base's one
-  hold miss. The
-  ECO round routes a net that its incremental route sends round a detour
-  within its pins' box, then takes that guide off; the diode session's
-  detailed route ripped this net up and had no guide to lay it again
-  ([runs/tenth_route.rst](runs/tenth_route.rst)). The fix (a guide that
-  stays, or the net routed again in a session of its own) has not run.
-- Clock-pin slew at typical: 262.58 ps on 2 pins in run14's base, on a
-  leaf whose four sinks spread over 480 um; the tree stage now moves tree
-  buffers that stood on an SRAM's edge to their sinks (run13: 296.18 ps
-  on 5 pins).
-- Electrical: in run14's base one diode's input at 3.06 ns of slew and,
-  in shift, one buffer at 604.8 fF against 600 (run13: 10 slew and 5
-  capacitance pins); in its final revision one node-map SRAM output at
-  90.94 fF against 64.
+- Setup at slow, both revisions. The coalescer's one-cycle hit-or-allocate
+  decision runs from the request mapper's compare registers and the
+  coalescer's slot keys through the 32-slot compare to the stage gates,
+  most of its endpoints the clock gates' enables, whose clock comes a
+  subtree earlier than their flops'. Five attempts (repair on a global
+  route's parasitics, clock-gate clones, the ECO's repair on the extracted
+  database, the ECO without its detours, and rebuffer chains taken out
+  with routed-miss buffers after the last reroute) have not closed it:
+  run15's base misses by 2.928 ns at slow on 562 endpoints, its final
+  revision by 2.031 ns on 549, and both meet typical and fast.
+- Hold at fast in the base: -0.038 ns on one input path (`pb_req_valid`
+  to a node-map read flop), in both modes. The ECO's later passes repair
+  only scan inputs; a functional hold step after the diodes has not run.
+- Clocks in the base. Clock-pin slew at typical: 160.29 ps on 2 pins, over
+  four attempts (run11 192.65 ps, run13 296.18, run14 262.58). Port skew:
+  0.892 ns at slow on 10 port registers, which passed in run14 (0.381 ns).
+  Run15's tree stage copies leaf buffers whose sinks spread over 400 um
+  onto their parents' nets, and the copies' wires load those parents: the
+  node-map port registers' clock comes 0.53 ns later than in run14. A
+  split that takes only buffers driving registers and gates, keeps the
+  tree builder's dummy loads with the buffer and counts the parent's wire
+  has not run ([runs/eleventh_route.rst](runs/eleventh_route.rst)).
 
 ## Release 1.0
 
 Release 1.0 has not been made. The statement of work makes it the commit
 at which `make signoff` from a clean checkout signs off both revisions, or
-at which what stays open is a miss with its best figure and cause. Run14
-is the first run of both revisions from one clean checkout through the
-head's flow. Each revision failed on one open net besides its pending
-rows; the final revision passed its `frozen` check and every clock check.
+at which what stays open is a miss with its best figure and cause. In
+run15 the final revision's only open item is setup at slow, a miss after
+five attempts; the base's clock-pin port skew, which passed in run14,
+failed in run15 by a cause that is traced and not yet fixed, and its
+hold miss has had no attempt, so run15 is not the release.
 
 | revision | run | verdict | checks passed | failed or open |
 |---|---|---|---|---|
-| base | run14 (4a11a89) | SIGNOFF FAIL | 23 | failed: LVS and parasitics (one open net), record (setup -3.004 ns and excepted endpoints, better than run11's recorded figures); open: routing (the open net), slack (setup at slow; hold on the open net), clocks (slew on 2 pins), electrical (2 pins) |
-| final | run14 (4a11a89) | SIGNOFF FAIL | 24 | failed: routing, LVS and parasitics (one open net), clocks (its pending row no longer failed), record (power +2.1%, excepted endpoints); open: slack (setup at slow), electrical (1 SRAM output pin); frozen, DRC, antenna, hold, recovery and removal pass |
+| base | run15 (aea58eb's flow) | see the status above (first run: SIGNOFF FAIL) | 28 | first run: failed: clocks (slew on 2 pins, port skew on 10 port registers); open: slack (setup at slow, hold at fast on one path) |
+| final | run15 (aea58eb's flow) | SIGNOFF OPEN | 30 | open: slack (setup at slow) |
 
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
-check compares with (both revisions' from run11, written by `signoff run --record` on the checks that give them on run11's databases); run14
-has not been recorded. The hand-off views of run14 were not built in this
-session (the last built are run11's).
+check compares with, written by `signoff run --record` on run15's
+databases (placement, routing, power, slack, constrained and exceptions;
+the bench and size figures are unchanged); the record check passes in
+both revisions' run15 sign-off. The hand-off views of both revisions were
+built by `make views` from run15's databases.
 
 ## Using the repository
 
