@@ -207,8 +207,8 @@ only the tree builder's dummy load ``clkload17``) and
 whose loads are tree buffers and a dummy load as a leaf (the dummy load's
 name matches no tree-buffer pattern), cuts a dummy load off into a part of
 its own, and puts every copy on its parent's net without counting the
-parent's wire. Of the 10 split buffers in the base, 8 drive tree buffers
-or dummy loads only; 2 drive a clock gate.
+parent's wire. Of the 10 copies in the base, 8 drive only tree buffers or
+dummy loads (2 of them a dummy load alone); 2 drive a clock gate.
 
 The base's clock-pin slew estimate before sign-off (148 ps, above) was
 below sign-off's 160.29 ps, where on run14 the same estimate had been
