@@ -154,8 +154,15 @@ First review
        revision's 1,213 drive a macro pin. In run11's base
        (``runs/eighth_route.rst``) hold is met at every corner in both
        modes (worst +0.020 ns at fast), the macros lead by 0.732 ns at
-       slow, and 0 of its 1,506 delay cells drive a macro pin. Met for
-       hold; neither revision is signed off.
+       slow, and 0 of its 1,506 delay cells drive a macro pin. In run15's
+       sign-off runs (``runs/eleventh_route.rst``) hold is met at every
+       macro input at every corner in both modes and both revisions: the
+       base's one hold miss (-0.038 ns at fast) is a flop's D from an input
+       port, and the final revision meets hold everywhere (+0.063 ns); the
+       macros lead by 0.642 ns (base) and 0.641 ns (final) at slow, and the
+       tree stage's hold repair put 13 and 8 delay cells at macro inputs,
+       all in the channels. Met for hold at the macros; neither revision is
+       signed off.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -234,8 +241,10 @@ First review
        Run11's base (the ECO of cb9eaf3 on run10's routes) has DRC
        without a marker and LVS without a short or an open (97,783
        instances, 50,345 nets, no fault at any macro's edge;
-       ``runs/eighth_route.rst``). Met in those runs; neither revision is
-       signed off.
+       ``runs/eighth_route.rst``). Both revisions of run15, from one clean
+       checkout, have DRC without a marker and LVS clean, every macro
+       turned and its edges included (``runs/eleventh_route.rst``). Met in
+       those runs; neither revision is signed off.
    * - R13
      - The memory-port region held the port, arbiter and base address
        generators. The final revision's 8% of logic (about 0.057 mm2) took it
@@ -420,7 +429,10 @@ first placement.
        (``runs/seventh_route.rst``). Run12, from a clean checkout with a
        site kept free along the keep-out's edge, routed both revisions to
        no violation; its global routes kept 9 and 1 tracks after the tree
-       (``runs/eighth_route.rst``).
+       (``runs/eighth_route.rst``). Run15 routed both revisions without
+       overflow after the tree and to no violation and no open net after
+       its ECO (sign-off's routing check passes in both;
+       ``runs/eleventh_route.rst``).
    * - R17
      - Turned, every signal pin lies on one vertical line, a 0.26 um Metal2
        square every 0.51 um or more, so a Metal2 wire cannot leave a pin in
