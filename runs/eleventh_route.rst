@@ -214,6 +214,21 @@ The base's clock-pin slew estimate before sign-off (148 ps, above) was
 below sign-off's 160.29 ps, where on run14 the same estimate had been
 above sign-off's figure; it does not bound sign-off's figure.
 
+The base's second sign-off run (``make signoff-run VARIANT=base`` at
+dc8c2e0, 04:23 to 05:00) ended SIGNOFF OPEN with 28 checks passed, open:
+slack and clocks (both on their pending rows); its setup, hold, power,
+clock-slew, port-skew and wire-length figures equal the first run's.
+
+Trial t15
+---------
+
+The tree stage of run15's base made again on its placement (7 threads,
+worktree ``/work/t15``, not committed) with two changes to
+``flow/cts.tcl``: the box of BUFFERS AWAY FROM THEIR SINKS leaves out the
+tree builder's dummy loads (``clkload*``), and LEAVES OVER 400 UM groups
+only the sinks that are neither tree buffers nor dummy loads, which stay
+with the original buffer. It split 2 leaves (run15 10).
+
 Next
 ----
 

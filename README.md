@@ -56,7 +56,7 @@ in `signoff/pending`, which its first run's verdict lacked.
 | port registers' skew | within 0.5 ns of the mean | 0.892 ns at slow and 0.568 ns at typical on 10 port registers (open; run14 passed); met at fast and in shift | met in both modes (0.343 ns at slow) |
 | electrical | slew, capacitance, fanout within limits | met (run14: 2 pins) | met (run14: 1 pin) |
 | power (sign-off's power check on the bench's workload activity) | none set | 65.37 mW | 65.57 mW |
-| sign-off | SIGNOFF PASS | second run: see the status below; first run SIGNOFF FAIL, 28 checks passed, failed: clocks (its row was not yet pending), open: slack | SIGNOFF OPEN, 30 checks passed, open: slack (setup at slow) |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open: slack, clocks (second run, with the clocks row pending; the first run, before the row, was SIGNOFF FAIL on clocks with the same figures) | SIGNOFF OPEN, 30 checks passed, open: slack (setup at slow) |
 
 The bench figures are sign-off's bench runs in the same runs. Every
 figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
@@ -118,7 +118,7 @@ hold miss has had no attempt, so run15 is not the release.
 
 | revision | run | verdict | checks passed | failed or open |
 |---|---|---|---|---|
-| base | run15 (aea58eb's flow) | see the status above (first run: SIGNOFF FAIL) | 28 | first run: failed: clocks (slew on 2 pins, port skew on 10 port registers); open: slack (setup at slow, hold at fast on one path) |
+| base | run15 (aea58eb's flow) | SIGNOFF OPEN (second run; the first SIGNOFF FAIL on clocks before its row was pending) | 28 | open: slack (setup at slow, hold at fast on one path), clocks (slew on 2 pins, port skew on 10 port registers) |
 | final | run15 (aea58eb's flow) | SIGNOFF OPEN | 30 | open: slack (setup at slow) |
 
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
