@@ -227,7 +227,18 @@ worktree ``/work/t15``, not committed) with two changes to
 ``flow/cts.tcl``: the box of BUFFERS AWAY FROM THEIR SINKS leaves out the
 tree builder's dummy loads (``clkload*``), and LEAVES OVER 400 UM groups
 only the sinks that are neither tree buffers nor dummy loads, which stay
-with the original buffer. It split 2 leaves (run15 10).
+with the original buffer (``runs/t15_cts.patch``, against 2307c91). It
+split 2 leaves (run15 10), both clock-gate leaves; ``clkbuf_7_37__f_clk_regs``
+kept its four loads and moved to (545, 567) um among its three other
+sinks (run14 (528, 790), where the dummy load at y 899 held it), and its
+parent ``clkbuf_6_18_0_clk_regs`` drives two loads as in run14. The stage
+ended at -2.206 ns setup at slow and -0.339 ns hold (run15's tree stage
+-1.923 and -0.135, run14's -1.740 and -0.040). On the tree stage's
+placement estimate the latest node-map port register's clock arrives at
+2.907 ns (run15 2.915, run14 2.845) and ``allocated_error``'s clock-pin
+slew is 84 ps (run15 60, run14 124); that estimate did not show run15's
+routed 0.53 ns, so the trial is not judged by it. It was not routed, and
+the patch is not in the flow.
 
 Next
 ----
