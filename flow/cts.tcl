@@ -314,91 +314,15 @@ foreach entry [lsort -integer -decreasing -index 1 $far_buffers] {
 }
 puts "tree buffers moved to their sinks: $pulled (farthest was $pulled_far um outside the central half of its sinks' box)"
 
-# LEAVES OVER 400 UM
-# A leaf of the tree (a tree buffer that drives anything but tree buffers)
-# can still reach sinks far apart, across an SRAM column: on run14's base
-# clkbuf_7_37__f_clk_regs at (529, 790) um drove sinks from y 419 to 899
-# and one west of the remote-load buffer column, and sign-off read 262.58
-# ps of clock-pin slew at typical on 2 of them (at most 150). Such a leaf's
-# sinks are cut as the clock gates' groups are (split_wide, 400 um), and
-# each further group gets a copy of the buffer on the same input net at its
-# centre, so that the copies keep the leaf's level and its latency. A leaf
-# whose parent would then drive more than 8 loads is left whole and
-# counted.
-set leaf_parts 0
-set leaves_split 0
-set leaves_kept 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  set input [[$inst findITerm A] getNet]
-  if {$output eq "NULL" || $input eq "NULL"} {
-    continue
-  }
-  set sinks {}
-  set tree_loads 0
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      set sink [$iterm getInst]
-      if {[regexp {^(clkbuf|delaybuf)_} [$sink getName]]} {
-        incr tree_loads
-      }
-      set box [$sink getBBox]
-      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  if {$tree_loads == [llength $sinks]} {
-    continue
-  }
-  set groups [split_wide $sinks]
-  if {[llength $groups] == 1} {
-    continue
-  }
-  set parent_loads 0
-  set gated 0
-  foreach iterm [$input getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr parent_loads
-    } elseif {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-      set gated 1
-    }
-  }
-  # A gated subtree's root stays the gate's only load (GATED SUBTREE ROOTS
-  # below moves it beside the gate).
-  if {$gated} {
-    continue
-  }
-  if {$parent_loads + [llength $groups] - 1 > 8} {
-    incr leaves_kept
-    continue
-  }
-  incr leaves_split
-  set box [$inst getBBox]
-  lassign [group_centre [lindex $groups 0]] x y
-  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set name "[$inst getName]_part_$index"
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    [$copy findITerm A] connect $input
-    set net [odb::dbNet_create $block "[$output getName]_part_$index"]
-    $net setSigType CLOCK
-    [$copy findITerm X] connect $net
-    foreach sink $group {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $net
-    }
-    lassign [group_centre $group] x y
-    $copy setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-    $copy setPlacementStatus PLACED
-    incr leaf_parts
-  }
-}
-global_connect
-puts "leaves over 400 um split: $leaves_split, with $leaf_parts buffers added; $leaves_kept left whole (their parent at the fanout limit)"
+# LEAVES
+# No leaf is split here. Run15 gave each leaf whose sinks spread over
+# 400 um a copy on its parent's net; eight of the base's ten copies drove
+# only tree buffers or the tree builder's dummy loads, their wires loaded
+# the parents, and the node-map port registers took their clock 0.53 ns
+# later at slow (port skew 0.892 ns against run14's 0.381;
+# runs/eleventh_route.rst). A leaf's clock-pin slew depends on its routed
+# wire, so it is mended on the routed database (CLOCK LEAVES in
+# flow/eco.tcl).
 
 # GATED SUBTREE ROOTS
 # The clock gates are sg13g2_slgcp_1, the kit's only size, and the tree
