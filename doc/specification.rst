@@ -733,11 +733,12 @@ gap, so that no leaf reaches far flops. A tree buffer whose branch point
 falls on a macro is legalized to the macro's edge, away from its sinks;
 every tree buffer that lies more than 50 um outside the central half of its
 sinks' box moves into it, deepest first, so that its own wire stays short
-and its parent's wire carries the distance. A leaf buffer whose sinks
-still spread over 400 um is copied on the same input, one copy for each
-part of its sinks cut at their widest gaps, so that the copies keep the
-leaf's level (a leaf whose parent would drive more than 8, and a gated
-subtree's root, stay whole). The clock pin lies on the
+and its parent's wire carries the distance. No leaf is copied: copies on
+their parents' nets loaded those parents and made the node-map port
+registers late (run15). A leaf whose routed wire leaves a clock pin over
+the slew that sign-off allows is moved to its sinks on the routed
+database, by the ECO (a gated subtree's root stays beside its gate and is
+listed). The clock pin lies on the
 north edge between the count tables and the descriptors. The macro branch
 clusters the macro clock pins that lie within 150 um of each other (at most 8
 to a leaf buffer) and reaches each cluster by a repeater chain of its own.

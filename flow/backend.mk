@@ -32,6 +32,15 @@ ECO_ROUNDS ?= 1
 # a slew or capacitance limit in either mode, nets without a wire).
 ECO_PASSES ?= 3
 ECO_HOLD_MARGIN ?= 0.05
+# A later pass's functional hold step (flow/eco_antenna.tcl): endpoints
+# under this hold slack (ns, slow or fast) get a delay cell where setup at
+# slow has ECO_PASS_SETUP_ROOM to spare.
+ECO_PASS_HOLD_MARGIN ?= 0.02
+ECO_PASS_SETUP_ROOM ?= 0.6
+# Clock-pin slew (ns, at slow) over which the first round moves a leaf to
+# its sinks (flow/clock_leaves.tcl); sign-off's 150 ps at typical is about
+# 0.19 ns at slow on run14's and run15's bases.
+ECO_CLOCK_SLEW ?= 0.16
 ECO_SETUP_SECONDS ?= 600
 ECO_MEND_ROUNDS ?= 3
 ECO_DROUTE_ITERATIONS ?= $(DROUTE_ITERATIONS)
@@ -42,7 +51,7 @@ ECO_DETOUR_GCELLS ?= 3
 
 export ROUTE_GATE ROUTE_MIN_SLACK ROUTE_MAX_OVERFLOW GROUTE_ITERATIONS GROUTE_TRUNK_RULE DROUTE_ITERATIONS ANTENNA_ROUNDS \
        ECO_HOLD_MARGIN ECO_SETUP_SECONDS ECO_MEND_ROUNDS ECO_DROUTE_ITERATIONS ECO_ANTENNA_ROUNDS ECO_REROUTE_ROUNDS \
-       ECO_RECOVERY_MARGIN ECO_DETOUR_GCELLS ECO_ROUNDS ECO_PASSES
+       ECO_RECOVERY_MARGIN ECO_DETOUR_GCELLS ECO_ROUNDS ECO_PASSES ECO_PASS_HOLD_MARGIN ECO_PASS_SETUP_ROOM ECO_CLOCK_SLEW
 
 .PHONY: cts global-route route eco gds images signoff-run signoff signoff-revision pin-trial
 
@@ -102,8 +111,8 @@ $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 eco: $(RUN)/eco/eco.odb
 
 $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
-	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl routed_misses.tcl eco_shift.tcl eco.tcl eco_antenna.tcl checks/orientation.tcl) constraints/func.sdc constraints/shift.sdc -- \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_SECONDS=$(ECO_SETUP_SECONDS) ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl routed_misses.tcl clock_leaves.tcl eco_shift.tcl eco.tcl eco_antenna.tcl checks/orientation.tcl) constraints/func.sdc constraints/shift.sdc -- \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PASS_HOLD_MARGIN=$(ECO_PASS_HOLD_MARGIN) ECO_PASS_SETUP_ROOM=$(ECO_PASS_SETUP_ROOM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SETUP_SECONDS=$(ECO_SETUP_SECONDS) ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
 	  ECO_DROUTE_ITERATIONS=$(ECO_DROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) \
 	  ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) ECO_DETOUR_GCELLS=$(ECO_DETOUR_GCELLS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_PASSES=$(ECO_PASSES) THREADS=$(THREADS)
 

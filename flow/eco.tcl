@@ -111,6 +111,17 @@ sram_type BLOCK
 # The parasitics come from the shift session, which extracted the routed
 # database without writing it back.
 set ::clock_tree_built 1
+# The SPEF goes in before the SDC, as in sign-off: the port budgets count
+# from the register nearest the mean clock arrival (at_mean_arrival), which
+# is chosen as the SDC is read. Read before the SPEF, it was chosen on clock
+# nets without wires: the diode session's pass on run15's base database
+# listed no hold miss at pb_req_valid to a node-map read flop, where the
+# same database read -0.075 ns at fast with the SPEF first (sign-off
+# -0.038 ns). The SPEF is read again after the SDC, since a load that the
+# SDC sets after it is timed wrongly until then.
+foreach corner {slow fast} {
+  read_spef -corner $corner ${start_spef}_$corner.spef
+}
 read_sdc constraints/func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner ${start_spef}_$corner.spef
@@ -121,6 +132,19 @@ proc figures {label} {
   return $lines
 }
 set timing_before [figures "before "]
+
+# CLOCK LEAVES
+# The first round moves each tree buffer that drives a clock pin over
+# ECO_CLOCK_SLEW at slow to its sinks (flow/clock_leaves.tcl); the moved
+# cells' nets are rerouted with the other changed nets (CHANGED NETS below).
+source $::env(FLOW_DIR)/clock_leaves.tcl
+set clock_leaves_moved 0
+set clock_leaves_left 0
+set ::clock_leaf_cells {}
+if {$round == 1} {
+  lassign [move_clock_leaves $::env(ECO_CLOCK_SLEW) $out/clock_leaves.txt] clock_leaves_moved clock_leaves_left
+  puts "clock leaves over $::env(ECO_CLOCK_SLEW) ns of clock-pin slew at slow: $clock_leaves_moved buffers moved to their sinks, $clock_leaves_left left (clock_leaves.txt)"
+}
 
 # SHIFT HOLD CELLS
 # The shift session's delay cells are made again from its list, newest
@@ -491,7 +515,7 @@ if {[llength $flipped]} {
 
 # CHANGED NETS
 # A net is rerouted when its pins changed or one of its cells is new,
-# resized or moved.
+# resized or moved (the clock leaves' cells are counted apart).
 set moved 0
 set farthest 0
 foreach inst [$block getInsts] {
@@ -504,7 +528,9 @@ foreach inst [$block getInsts] {
   set farthest [expr {max($farthest, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
   if {![dict exists $changed $name] && ($new_x != $x || $new_y != $y)} {
     dict set changed $name $inst
-    incr moved
+    if {$name ni $::clock_leaf_cells} {
+      incr moved
+    }
   }
 }
 set touched {}
@@ -802,6 +828,7 @@ puts $report [join [figures ""] \n]
 puts $report "router violations $violations"
 puts $report "cells added: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
 puts $report "cells resized $resized (and $restored put back for want of room), removed $removed, moved $moved; shift hold cells [dict size $renamed], leftover hold cells $mended"
+puts $report "clock leaves over $::env(ECO_CLOCK_SLEW) ns of clock-pin slew at slow: buffers moved to their sinks $clock_leaves_moved, left $clock_leaves_left (clock_leaves.txt)"
 puts $report "hold endpoints left after the repair $hold_left, of which setup bars a delay cell at [dict size $unmended]"
 puts $report [format "nets rerouted %d, of which clock %d; largest move of a routed cell %.1f um; reroute rounds for leftover violations %d" \
   [llength $rerouted] $clock_nets $farthest $reroute_rounds]

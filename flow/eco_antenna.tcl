@@ -11,16 +11,17 @@ set block [ord::get_db_block]
 # is one pass of the repair, diodes only, and a detailed route; fillers come
 # out first so that diodes find room, and go back at the end.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $::env(FLOW_DIR)/routed_misses.tcl
 
 # PASSES
 # The stage runs this session twice or more (flow/backend.mk). The first
 # pass starts from the ECO's last round; each later one (ECO_PASS 2 and up)
 # starts from the pass before, after the shift mode's check has written its
-# own electrical report (flow/eco_shift.tcl), and mends what that pass
-# left: nets over a limit after its diodes, in either mode, and nets left
-# without a wire. A later pass that finds nothing to mend writes nothing.
+# own electrical and hold reports (flow/eco_shift.tcl), and mends what that
+# pass left: nets over a limit after its diodes, in either mode, scan
+# inputs that miss shift hold, functional endpoints under their hold
+# margin, and nets left without a wire. A later pass that finds nothing to
+# mend writes nothing.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 proc unwired_nets {} {
   set unwired {}
@@ -44,12 +45,20 @@ proc unwired_nets {} {
 # round's extraction. The buffers alone are legalized, and their nets are
 # routed before the diodes go in. Where the buffers find no room within
 # 300 um they are taken out again.
+# The SPEF goes in before the SDC and again after it (flow/eco.tcl, TIMING
+# BEFORE).
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/gaur_bte_$corner.spef
+}
+read_sdc constraints/func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $out/gaur_bte_$corner.spef
 }
 set start_unwired [unwired_nets]
 set shift_hold_cells 0
 set shift_hold_left 0
+set hold_cells 0
+set hold_left 0
 if {$pass == 1} {
   lassign [buffer_routed_misses $out/routed_misses_last.txt] routed_misses buffers
 } else {
@@ -92,8 +101,65 @@ if {$pass == 1} {
     incr shift_hold_cells
   }
   puts "pass $pass: shift hold misses [llength $shift_hold_pins], delay cells at scan inputs $shift_hold_cells, other pins left $shift_hold_left"
+  # FUNCTIONAL HOLD
+  # The ECO's rounds repair hold to ECO_HOLD_MARGIN before their reroute,
+  # and the reroute and the diodes move some endpoints back: on run15's base
+  # the flow's extraction after the passes read -0.075 ns at fast from the
+  # input pb_req_valid to a node-map read flop's D pin, and sign-off
+  # -0.038 ns. Each endpoint with less than ECO_PASS_HOLD_MARGIN of
+  # functional hold slack at slow or fast on the pass's start extraction
+  # gets a delay cell at its pin, placed and routed as the buffers are,
+  # where setup at slow has ECO_PASS_SETUP_ROOM to spare before the cell
+  # and keeps 0.1 ns after it (the new nets without parasitics); the cell
+  # goes again otherwise. An output port, a scan input (judged in shift
+  # above) and an endpoint without that room are counted as left.
+  set hold_pins {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $::env(ECO_PASS_HOLD_MARGIN)] {
+      dict set hold_pins [get_full_name [$path_end pin]] [$path_end pin]
+    }
+  }
+  set hold_cells 0
+  set hold_left 0
+  set hold_lines {}
+  dict for {name pin} $hold_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$iterm eq "NULL" || [string match */SCD $name] || $setup < $::env(ECO_PASS_SETUP_ROOM)} {
+      incr hold_left
+      lappend hold_lines [format "%s hold %.3f setup %.3f: left" $name $hold $setup]
+      continue
+    }
+    set net [$iterm getNet]
+    set guides [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm]}]
+    set box [$iterm getBBox]
+    set cell [insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name eco_pass_hold -net_name eco_pass_hold_net]
+    set after [get_property $pin slack_max]
+    if {$after < 0.1} {
+      set cell_name [get_full_name $cell]
+      if {[llength [get_cells -quiet $cell_name]] != 1} {
+        error "delay cell $cell_name to take out again is not found"
+      }
+      remove_buffers $cell_name
+      incr hold_left
+      lappend hold_lines [format "%s hold %.3f setup %.3f: left (setup %.3f with a delay cell)" $name $hold $setup $after]
+      continue
+    }
+    set cell [sta::sta_to_db_inst $cell]
+    $cell setLocation [$box xCenter] [$box yCenter]
+    dict set ::miss_guides [$cell getName] $guides
+    lappend buffers $cell
+    incr hold_cells
+    lappend hold_lines [format "%s hold %.3f setup %.3f: delay cell %s" $name $hold $setup [$cell getName]]
+  }
+  set file [open $out/pass_hold_$pass.txt w]
+  puts $file [join $hold_lines \n]
+  close $file
+  puts "pass $pass: functional hold endpoints under $::env(ECO_PASS_HOLD_MARGIN) ns [dict size $hold_pins], delay cells $hold_cells, left $hold_left (pass_hold_$pass.txt)"
   if {![llength $buffers] && ![llength $start_unwired]} {
-    set idle "pass $pass: no routed net over a limit in either mode and no net without a wire; nothing to mend"
+    set idle "pass $pass: no routed net over a limit in either mode, no hold endpoint to mend and no net without a wire; nothing to mend"
     puts $idle
     set report [open $out/timing.txt a]
     puts $report $idle
@@ -110,25 +176,7 @@ set along_old_route 0
 set nets {}
 if {[llength $buffers]} {
   set names [lmap buffer $buffers {$buffer getName}]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  # With the fillers out, the rows round a driver are still full in places:
-  # on run13's base 3 of 6 buffers found no site within 50 um. Each try
-  # reaches further.
-  foreach reach {50 150 300} {
-    set placed [expr {![catch {detailed_placement -max_displacement $reach} message]}]
-    if {$placed} {
-      break
-    }
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  lassign [place_alone $names] placed message
   if {!$placed} {
     puts "WARNING: the buffers of routed nets over their limits found no room ($message); taken out again"
     remove_buffers {*}$names
@@ -294,7 +342,7 @@ close $file
 # Appended to the ECO's timing.txt: the figures after the diodes, when there
 # were any to place.
 set report [open $out/timing.txt a]
-puts $report "diode session pass $pass: routed nets over a slew or capacitance limit $routed_misses, buffers and scan-input delay cells placed $miss_buffers ($along_old_route routed along the old net's global route); shift hold delay cells $shift_hold_cells, shift hold misses elsewhere $shift_hold_left"
+puts $report "diode session pass $pass: routed nets over a slew or capacitance limit $routed_misses, buffers and delay cells placed $miss_buffers ($along_old_route routed along the old net's global route); shift hold delay cells $shift_hold_cells, shift hold misses elsewhere $shift_hold_left; functional hold delay cells $hold_cells, endpoints left $hold_left"
 puts $report "pass $pass: nets without a wire at its start $mended (routed within their boxes, $still_unwired still without), after the diodes [llength $unwired] (unwired.txt)"
 puts $report "pass $pass: antenna nets at its start $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after its last route $violations"
 if {$stopped ne ""} {

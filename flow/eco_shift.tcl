@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
 
 proc shift_figures {label} {
   set lines {}
@@ -21,7 +20,13 @@ proc shift_figures {label} {
 # SHIFT HOLD AFTER THE ECO
 # The ECO's own session holds the functional constraints, so the shift
 # paths on its result are timed here, on its extracted parasitics.
+# The SPEF goes in before the SDC and again after it, in both steps
+# (flow/eco.tcl, TIMING BEFORE).
 if {$::env(ECO_STEP) eq "check"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/gaur_bte_$corner.spef
+  }
+  read_sdc constraints/shift.sdc
   foreach corner {slow fast} {
     read_spef -corner $corner $out/gaur_bte_$corner.spef
   }
@@ -54,6 +59,10 @@ if {$::env(ECO_STEP) eq "check"} {
 # reads the SPEF files. The slow and fast views take the extracted
 # capacitance 12% up and down, as the route stage does.
 extract_corners $out/start 0
+read_sdc constraints/shift.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/start_$corner.spef
+}
 set file [open $out/shift_timing.txt w]
 puts $file [join [shift_figures before] \n]
 close $file

@@ -141,3 +141,30 @@ proc box_guides {net} {
   }
   add_box_guides $net {*}[net_pin_box $net] [$net getITerms]
 }
+
+# PLACING NEW CELLS ALONE
+# Legalizes the named cells with every other placed cell locked, at
+# widening reaches: with the fillers out, the rows round a driver are still
+# full in places (on run13's base 3 of 6 buffers found no site within
+# 50 um). The result is whether they found room, and the legalizer's last
+# message.
+proc place_alone {names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set message ""
+  foreach reach {50 150 300} {
+    set placed [expr {![catch {detailed_placement -max_displacement $reach} message]}]
+    if {$placed} {
+      break
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [list $placed $message]
+}

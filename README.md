@@ -163,7 +163,15 @@ The ECO stage (`make eco`) works on the routed database and writes
 own checks read. It starts with hold repair under the shift constraints on
 the extracted parasitics. The ECO itself then runs under the functional
 constraints in `ECO_ROUNDS` (1) rounds, each later one on the previous
-round's rerouted and extracted database. A round first sizes up the reset
+round's rerouted and extracted database. Every ECO session reads the
+extracted SPEF before the SDC, as sign-off does, so that the port budgets
+count from the same register nearest the mean clock arrival, and reads it
+again after the SDC. The first round moves each tree buffer that drives a
+clock pin over `ECO_CLOCK_SLEW` (0.16 ns at slow; sign-off's 150 ps at
+typical is about 0.19 ns there) to the central half of its sinks' box,
+with the tree builder's dummy loads beside it, and lists every such pin in
+`clock_leaves.txt`; the moved cells' nets are rerouted with the round's
+other changed nets. A round then sizes up the reset
 tree's smallest buffers on recovery paths within `ECO_RECOVERY_MARGIN`
 (0.15 ns) of failing, judged on the extracted parasitics before anything
 is touched. It then repairs hold, slew and capacitance (to 80% of each
@@ -193,7 +201,11 @@ hold misses. That session runs again in up to `ECO_PASSES` (3) passes:
 each later pass buffers the nets that the pass before left over a limit in
 either mode (the scan enable's nets are constant in `func` and judged only
 in `shift`), puts a delay cell at each scan input (SCD) that misses shift
-hold, gives every net left without a wire its pins' box as guide again and
+hold and at each functional endpoint under `ECO_PASS_HOLD_MARGIN` (0.02 ns)
+of hold slack at slow or fast where setup at slow has
+`ECO_PASS_SETUP_ROOM` (0.6 ns) to spare and keeps 0.1 ns after the cell
+(`pass_hold_N.txt` lists each endpoint and what was done), gives every net
+left without a wire its pins' box as guide again and
 routes them, places diodes where needed, and is followed by the shift
 check; a pass that finds nothing to mend writes nothing and ends the
 passes, and one whose session stops leaves the pass before's database.
