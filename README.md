@@ -154,9 +154,18 @@ overflow (`ROUTE_MAX_OVERFLOW`, 0) and with setup at slow no worse than
 `ROUTE_MIN_SLACK` (-0.3 ns); `make route` stops there, `make signoff` goes on
 and writes the miss to `build/$(VARIANT)/route/gate.txt`. `DROUTE_ITERATIONS`
 (64) and `ANTENNA_ROUNDS` (1) bound the detailed router, `THREADS` (7) sets
-the threads of every OpenROAD stage and is part of each stage's inputs, so
-that a run repeats exactly; two revisions at 7 threads each fill a
-15-core machine side by side.
+the threads of every OpenROAD stage and is part of each stage's inputs; two
+revisions at 7 threads each fill a 15-core machine side by side. The setup
+rounds of the tree stage (900 s) and of the ECO (`ECO_SETUP_SECONDS`) are
+bounded by wall time, so a run repeats exactly only on an equally loaded
+machine: run16's base tree stage, with a CI run and two trials beside it,
+passed the 900 s bound after two rounds where run14's ran a third, and
+ended at -1.769 ns against -1.740 ns on the same placement; the final
+revision's first round outlasted the bound in both runs, and its figures
+repeated run14's exactly. OpenROAD reads a stage's script command
+by command as it runs, so no flow file may change under a running stage: a
+trial whose script was edited under it stopped with STA-0341 (incomplete
+command at end of file).
 
 The ECO stage (`make eco`) works on the routed database and writes
 `build/$(VARIANT)/eco/`, which the GDS, the sign-off run and the project's
