@@ -111,8 +111,11 @@ if {$pass == 1} {
   # gets a delay cell at its pin, placed and routed as the buffers are,
   # where setup at slow has ECO_PASS_SETUP_ROOM to spare before the cell
   # and keeps 0.1 ns after it (the new nets without parasitics); the cell
-  # goes again otherwise. An output port, a scan input (judged in shift
-  # above) and an endpoint without that room are counted as left.
+  # goes again otherwise. Scan inputs count too: the functional constants
+  # leave their hold checks timed, and after this step without them (trial
+  # e16b, on run15's base) six stood between -0.007 and 0.000 ns at fast
+  # in the functional mode. An output port and an endpoint without setup
+  # room are counted as left.
   set hold_pins {}
   foreach corner {slow fast} {
     foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
@@ -127,7 +130,7 @@ if {$pass == 1} {
     set iterm [sta::sta_to_db_pin $pin]
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
-    if {$iterm eq "NULL" || [string match */SCD $name] || $setup < $::env(ECO_PASS_SETUP_ROOM)} {
+    if {$iterm eq "NULL" || $setup < $::env(ECO_PASS_SETUP_ROOM)} {
       incr hold_left
       lappend hold_lines [format "%s hold %.3f setup %.3f: left" $name $hold $setup]
       continue
