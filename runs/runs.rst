@@ -123,9 +123,20 @@ run15 final, aea58eb        ECO         -2.176    -507.78    0.036      0       
 m14, 83a2a40                ECO         -3.421    -909.23    -0.019     0         0        not run
 m14 final, 83a2a40          ECO         -2.301    -443.73    0.002      0         0        not run
 m14h, aea58eb               ECO         -3.421    -909.23    0.023      0         0        not run
+e16b, d473107               ECO         -3.065    -837.70    -0.007     0         0        not run
+run16, cc2090d              placement   -0.30     0.00       none       none      none     878,658
+run16, cc2090d              clock tree  -1.769    -385.52    -0.117     none      none     878,658
+run16, cc2090d              global      -3.428    -1157.47   -0.163     1         not run  878,658
+run16, cc2090d              routed      -4.899    -1785.84   -0.295     0         0        878,658
+run16 final, cc2090d        placement   -0.24     0.00       none       none      none     not run
+run16 final, cc2090d        clock tree  -1.232    -223.65    -0.032     none      none     not run
+run16 final, cc2090d        global      -1.088    -165.38    0.010      0         not run  not run
+run16 final, cc2090d        routed      -3.024    -859.28    -0.015     0         0        not run
+run16, 03cba4e              ECO         -3.578    -786.27    0.020      0         0        878,658
+run16 final, 03cba4e        ECO         -2.315    -447.81    0.024      0         0        not run
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`twelfth_route`, :doc:`eleventh_route`, :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
@@ -253,4 +264,13 @@ read as run14's, its ECO rows after the diode session's last pass. Its
 placement is run14's (the same inputs). Trials m14 and m14h are the diode
 session's later passes on copies of run14's ECO databases (m14h on m14's
 base result), 4 threads each (:doc:`eleventh_route`); their rows are
+after the pass.
+Run16 is both revisions from one clean checkout of cc2090d with an empty
+build folder, 7 threads each, its worktree moved to d473107 and 03cba4e
+during the route stage, before either ECO stage (:doc:`twelfth_route`);
+its rows are read as run15's, its ECO rows after the diode session's last
+pass. Its placement repeats run14's; its base tree stage ran one setup
+round fewer than run14's under the load of a CI run and two trials (the
+rounds are bounded by wall time). Trial e16b is pass 2 of d473107's diode
+session on a copy of run15's base ECO database, 2 threads; its row is
 after the pass.

@@ -9,14 +9,14 @@ gaur_bte-base,core_area_um2,2.99758e+06
 gaur_bte-base,die_area_um2,3.02295e+06
 gaur_bte-base,excepted_endpoints,8064
 gaur_bte-base,exceptions,7
-gaur_bte-base,hold_slack_ns,-0.038114
+gaur_bte-base,hold_slack_ns,0.052235
 gaur_bte-base,max_delays_ns,47.14
 gaur_bte-base,period_ns,7.14
-gaur_bte-base,power_mw,65.3678
-gaur_bte-base,setup_slack_ns,-2.92827
+gaur_bte-base,power_mw,65.1005
+gaur_bte-base,setup_slack_ns,-3.46786
 gaur_bte-base,synth_cells,30971
 gaur_bte-base,timed_endpoints,64277
-gaur_bte-base,wire_length_um,6.05215e+06
+gaur_bte-base,wire_length_um,6.07248e+06
 gaur_bte-final,bench_block_interval_cycles,9
 gaur_bte-final,bench_load_latency_burst_max_cycles,5
 gaur_bte-final,bench_load_latency_cycles,5
@@ -25,13 +25,13 @@ gaur_bte-final,bench_workload_requests,1346
 gaur_bte-final,cell_area_um2,1.225e+06
 gaur_bte-final,core_area_um2,2.99758e+06
 gaur_bte-final,die_area_um2,3.02295e+06
-gaur_bte-final,excepted_endpoints,8250
+gaur_bte-final,excepted_endpoints,8254
 gaur_bte-final,exceptions,7
-gaur_bte-final,hold_slack_ns,0.062591
+gaur_bte-final,hold_slack_ns,0.058981
 gaur_bte-final,max_delays_ns,47.14
 gaur_bte-final,period_ns,7.14
 gaur_bte-final,power_mw,65.5708
-gaur_bte-final,setup_slack_ns,-2.03098
+gaur_bte-final,setup_slack_ns,-2.18914
 gaur_bte-final,synth_cells,31776
-gaur_bte-final,timed_endpoints,64877
+gaur_bte-final,timed_endpoints,64879
 gaur_bte-final,wire_length_um,5.82199e+06
