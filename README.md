@@ -8,10 +8,10 @@ descriptor-driven 64-byte blocks between local memory and the network. It is
 one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 31,000 cells and 16 SRAM macros.
 
-![Routed base revision (run15) with its clock tree](runs/clock_run15_base.png)
+![Routed base revision (run16) with its clock tree](runs/clock_run16_base.png)
 
 The picture is the routed base revision after its ECO stage (run
-`run15`, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
+`run16`, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
 SRAMs in grey, standard cells in pale blue, the tree's buffers and clock
 gates in red, and the routed nets of the tree above its leaves in dark red,
 which cross the columns on Metal5. Every SRAM is turned into a north-south
@@ -22,41 +22,44 @@ the south edge that holds fewer cells is the reserve for the final
 revision's stride logic. The final revision in the same outline, from the
 same run:
 
-![Routed final revision (run15) with its clock tree](runs/clock_run15_final.png)
+![Routed final revision (run16) with its clock tree](runs/clock_run16_final.png)
 
 ## Targets and results
 
-Both revisions' figures come from run15: one clean checkout of 83a2a40
-with an empty build folder, its worktree moved to aea58eb before either
-ECO stage (the diode session's shift hold step) and later to records and
-`signoff/pending` only, each revision's whole `make signoff-revision` run,
-the base first, and `make views` for each
-([runs/eleventh_route.rst](runs/eleventh_route.rst) gives every step and
-hold). The base's sign-off run was made a second time with its clocks row
-in `signoff/pending`, which its first run's verdict lacked.
+Both revisions' figures come from run16: one clean checkout of cc2090d
+with an empty build folder, its worktree moved to d473107 and 03cba4e
+during the route stage (the ECO's clock-leaf step, the functional hold
+step of its diode passes, the SPEF read before the SDC), and later to
+`signoff/pending` and records only; each revision's `make signoff-revision`
+run, the base first, and `make views` for each
+([runs/twelfth_route.rst](runs/twelfth_route.rst) gives every step and
+hold). Each revision's sign-off run was made a second time: the base's
+first was stopped after its antenna check failed before the base's
+antenna row was pending, and the final revision's first failed only its
+record check, whose figures a `--record` run wrote 17 s too late.
 
-| target | specification | base (run15) | final (run15) |
+| target | specification | base (run16) | final (run16) |
 |---|---|---|---|
 | request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
 | remote load to injection port | at most 5 cycles | 5 | 5 |
-| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops), 50,370 in the routed netlist | 31,776 after synthesis (10,297 flops), 50,482 in the routed netlist |
-| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run15's layout figures; the definition counts the cells before repair) | 49.6% (run15's layout figures; the stride logic is 1.6% of the area, not the 8% planned) |
+| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops) | 31,776 after synthesis (10,297 flops), 50,341 placed in the routed database |
+| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run16's layout figures; the definition counts the cells before repair) | 49.6% (run16's layout figures; the stride logic is 1.6% of the area, not the 8% planned) |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
-| global route after the tree | no overflow | 0 | 0 |
+| global route after the tree | no overflow | 1 track (open; run15 and run14 0; the tree stage ran one setup round fewer under load, [runs/twelfth_route.rst](runs/twelfth_route.rst)) | 0 |
 | detailed route | no violations | 0 violations, no open net (sign-off's routing check passes) | 0 violations, no open net (passes) |
-| setup at slow, extracted | met | -2.928 ns on 562 endpoints (open; run14 -3.004) | -2.031 ns on 549 endpoints (open; run14 -2.174) |
+| setup at slow, extracted | met | -3.468 ns on 549 endpoints (open; run15 -2.928) | -2.189 ns on 479 endpoints (open; run15 -2.031) |
 | setup at typical and fast | met | met | met |
-| hold at slow, typical and fast, both modes | met | -0.038 ns at fast on one input path, `pb_req_valid` to a node-map read flop (open) | met (+0.063 ns) |
-| recovery and removal | met | met | met |
+| hold at slow, typical and fast, both modes | met | met (+0.052 ns at fast; run15 -0.038) | met (+0.059 ns) |
+| recovery and removal | met | recovery -0.723 ns at slow on 100 reset pins (open; run15 met); removal met | met |
 | DRC and LVS | clean, no waiver | clean, clean | clean, clean |
-| antennas | none | none (57 after the ECO's reroute, 3 diode rounds) | none (30 after the ECO's reroute, 2 diode rounds) |
-| static IR drop | at most 3% per rail | 0.115% VDD, 0.164% VSS | 0.096% VDD, 0.130% VSS |
-| clock-pin slew at typical | at most 150 ps | 160.29 ps on 2 of 10,206 pins (open; run14 262.58 ps) | 107.89 ps (met) |
-| port registers' skew | within 0.5 ns of the mean | 0.892 ns at slow and 0.568 ns at typical on 10 port registers (open; run14 passed); met at fast and in shift | met in both modes (0.343 ns at slow) |
-| electrical | slew, capacitance, fanout within limits | met (run14: 2 pins) | met (run14: 1 pin) |
-| power (sign-off's power check on the bench's workload activity) | none set | 65.37 mW | 65.57 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open: slack, clocks (second run, with the clocks row pending; the first run, before the row, was SIGNOFF FAIL on clocks with the same figures) | SIGNOFF OPEN, 30 checks passed, open: slack (setup at slow) |
+| antennas | none | 2 reset nets, Metal2 ratio 228.51 and 205.40 against 200 (open; run15 none) | none |
+| static IR drop | at most 3% per rail | 0.109% VDD, 0.171% VSS | 0.092% VDD, 0.135% VSS |
+| clock-pin slew at typical | at most 150 ps | 133.82 ps (met; run15 160.29, run14 262.58) | 94.91 ps (met) |
+| port registers' skew | within 0.5 ns of the mean | 0.659 ns at slow on 9 port registers (open; run15 0.892, run14 0.381) | met (0.336 ns at slow) |
+| electrical | slew, capacitance, fanout within limits | met | one SRAM output at 64.57 fF against 64 at slow (open; run15 met) |
+| power (sign-off's power check on the bench's workload activity) | none set | 65.10 mW | 65.49 mW |
+| sign-off | SIGNOFF PASS | second run: SIGNOFF FAIL on record only (excepted endpoints 8,054 against 8,064, written 5 s after the check), 26 checks passed, open: antenna, slack, clocks; a third run is under way | first run: SIGNOFF FAIL on record only (setup and excepted endpoints against run15's record), 28 checks passed, open: slack, electrical; a second run is under way |
 
 The bench figures are sign-off's bench runs in the same runs. Every
 figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
@@ -71,17 +74,17 @@ base's netlist is unchanged. The outline is part of the locked limits.
 Closed: the specification, models, RTL of both revisions, bench (the final
 revision's stride cases included), constraints, the column floorplan
 (adopted over a second candidate, reviewed, its pin access shown by a
-trial), the hand-off views (`make views`, each read back, run15), and the
-final revision's frozen outline and pins (run11, run14 and run15). In
-run15, both revisions from one clean checkout: global and detailed route
-without overflow, violation or open net, DRC and LVS clean, no antenna,
-no slew, capacitance or fanout miss in either mode, recovery and removal
-met, the grid whole with an IR drop under 0.17%. The final revision's
-sign-off is SIGNOFF OPEN with setup at slow as its only open item; its
-clock checks pass (107.89 ps, port skew 0.343 ns).
+trial), the hand-off views (`make views`, each read back, run16), and the
+final revision's frozen outline and pins (run11, run14, run15 and run16).
+In run16 both revisions route without a violation or open net, and the
+final revision's DRC and LVS are clean with no antenna and an IR drop
+under 0.14%. The ECO's clock-leaf step took the base's clock-pin slew under
+its limit (133.82 ps), and its functional hold step met hold in both
+revisions at every corner. The final revision's clock checks pass
+(94.91 ps, port skew 0.336 ns).
 
 Neither revision is signed off. Open, each in `signoff/pending` with its
-figure and cause:
+figure and cause ([runs/twelfth_route.rst](runs/twelfth_route.rst)):
 
 - Setup at slow, both revisions. The coalescer's one-cycle hit-or-allocate
   decision runs from the request mapper's compare registers and the
@@ -91,42 +94,50 @@ figure and cause:
   route's parasitics, clock-gate clones, the ECO's repair on the extracted
   database, the ECO without its detours, and rebuffer chains taken out
   with routed-miss buffers after the last reroute) have not closed it:
-  run15's base misses by 2.928 ns at slow on 562 endpoints, its final
-  revision by 2.031 ns on 549, and both meet typical and fast.
-- Hold at fast in the base: -0.038 ns on one input path (`pb_req_valid`
-  to a node-map read flop), in both modes. The ECO's later passes repair
-  only scan inputs; a functional hold step after the diodes has not run.
-- Clocks in the base. Clock-pin slew at typical: 160.29 ps on 2 pins, over
-  four attempts (run11 192.65 ps, run13 296.18, run14 262.58). Port skew:
-  0.892 ns at slow on 10 port registers, which passed in run14 (0.381 ns).
-  Run15's tree stage copies leaf buffers whose sinks spread over 400 um
-  onto their parents' nets, and the copies' wires load those parents: the
-  node-map port registers' clock comes 0.53 ns later than in run14. A
-  split that takes only buffers driving registers and gates, keeps the
-  tree builder's dummy loads with the buffer and counts the parent's wire
-  has not run ([runs/eleventh_route.rst](runs/eleventh_route.rst)).
+  run16's base misses by 3.468 ns at slow on 549 endpoints (run15 2.928),
+  its final revision by 2.189 ns on 479 (run15 2.031), and both meet
+  typical and fast.
+- Recovery at slow in the base: -0.723 ns on 100 reset pins. The ECO's
+  reroute lengthened a reset net (`fanout24834`, an `sg13g2_buf_4`
+  driving 0.63 pF, 1.78 ns to the next buffer) inside its slew and
+  capacitance limits; the diode passes have no recovery step.
+- Port skew in the base: 0.659 ns at slow on 9 node-map port registers.
+  The ECO's clock-leaf step moved `clkbuf_7_37__f_clk_regs` 226 um to its
+  sinks, and its parent net, which also drives the subtree of those
+  registers, now carries the distance (0.23 pF against run14's 0.11). The
+  step weighs the leaf's own sinks and not its siblings.
+- Antennas in the base: 2 reset nets over the Metal2 cumulative ratio
+  after five diode rounds in each of two passes; a later pass does not
+  start for antennas alone.
+- Electrical in the final revision: one SRAM output at 64.57 fF against
+  64. The flow's extraction reads it over the limit too (64.95 fF), but
+  the violator listing that the passes parse
+  (`report_check_types -violators`) lists no pin on that database.
+- The base's global route overflowed by 1 track (detailed routing then
+  ended with no violation). The tree stage's and the ECO's setup rounds
+  are bounded by wall time, so a loaded machine gives another tree: run16's
+  base tree stage ran one round fewer than run14's on the same placement.
 
 ## Release 1.0
 
 Release 1.0 has not been made. The statement of work makes it the commit
 at which `make signoff` from a clean checkout signs off both revisions, or
 at which what stays open is a miss with its best figure and cause. In
-run15 the final revision's only open item is setup at slow, a miss after
-five attempts; the base's clock-pin port skew, which passed in run14,
-failed in run15 by a cause that is traced and not yet fixed, and its
-hold miss has had no attempt, so run15 is not the release.
+run16 setup at slow is such a miss in both revisions, but the base's
+recovery, port skew and antennas and the final revision's one
+capacitance pin are misses of run16's own changes and tools with one
+attempt each, so run16 is not the release.
 
 | revision | run | verdict | checks passed | failed or open |
 |---|---|---|---|---|
-| base | run15 (aea58eb's flow) | SIGNOFF OPEN (second run; the first SIGNOFF FAIL on clocks before its row was pending) | 28 | open: slack (setup at slow, hold at fast on one path), clocks (slew on 2 pins, port skew on 10 port registers) |
-| final | run15 (aea58eb's flow) | SIGNOFF OPEN | 30 | open: slack (setup at slow) |
+| base | run16 (03cba4e's flow), second sign-off run | SIGNOFF FAIL (record only) | 26 | failed: record; open: antenna, slack (setup, recovery), clocks (port skew) |
+| final | run16 (03cba4e's flow), first sign-off run | SIGNOFF FAIL (record only) | 28 | failed: record; open: slack (setup), electrical (one capacitance pin) |
 
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
-check compares with, written by `signoff run --record` on run15's
-databases (placement, routing, power, slack, constrained and exceptions;
-the bench and size figures are unchanged); the record check passes in
-both revisions' run15 sign-off. The hand-off views of both revisions were
-built by `make views` from run15's databases.
+check compares with, written by `signoff run --record` on run16's
+databases (slack, routing, power, exceptions and constrained; the bench,
+size and layout figures are unchanged). The hand-off views of both
+revisions were built by `make views` from run16's databases.
 
 ## Using the repository
 
