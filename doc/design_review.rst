@@ -161,8 +161,13 @@ First review
        port, and the final revision meets hold everywhere (+0.063 ns); the
        macros lead by 0.642 ns (base) and 0.641 ns (final) at slow, and the
        tree stage's hold repair put 13 and 8 delay cells at macro inputs,
-       all in the channels. Met for hold at the macros; neither revision is
-       signed off.
+       all in the channels. In run16 (``runs/twelfth_route.rst``) the
+       base's first diode pass left the coalescer's data-memory input
+       ``A_ADDR[0]`` at -0.248 ns at slow; the second pass's functional
+       hold step put a delay cell at it, and sign-off's pre-check and whole
+       runs read hold met at every corner in both modes and both revisions
+       (+0.052 and +0.059 ns at worst), the macros 0.619 and 0.650 ns ahead
+       at slow. Met for hold at the macros; neither revision is signed off.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -243,7 +248,8 @@ First review
        instances, 50,345 nets, no fault at any macro's edge;
        ``runs/eighth_route.rst``). Both revisions of run15, from one clean
        checkout, have DRC without a marker and LVS clean, every macro
-       turned and its edges included (``runs/eleventh_route.rst``). Met in
+       turned and its edges included (``runs/eleventh_route.rst``), and so
+       do both revisions of run16 (``runs/twelfth_route.rst``). Met in
        those runs; neither revision is signed off.
    * - R13
      - The memory-port region held the port, arbiter and base address
@@ -432,7 +438,10 @@ first placement.
        (``runs/eighth_route.rst``). Run15 routed both revisions without
        overflow after the tree and to no violation and no open net after
        its ECO (sign-off's routing check passes in both;
-       ``runs/eleventh_route.rst``).
+       ``runs/eleventh_route.rst``). Run16's base global route kept 1 track
+       of overflow after a tree stage that ran one setup round fewer under
+       load; detailed routing ended with no violation and no open net in
+       both revisions (``runs/twelfth_route.rst``).
    * - R17
      - Turned, every signal pin lies on one vertical line, a 0.26 um Metal2
        square every 0.51 um or more, so a Metal2 wire cannot leave a pin in

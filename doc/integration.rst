@@ -61,9 +61,9 @@ The block keeps its static IR drop within 3% per rail measured from its
 TopMetal1 pins fed everywhere, which is how sign-off feeds them. The drop
 in the chip's TopMetal2 grid adds to it, so the chip must keep its own
 share of the total separately. Sign-off's static analysis of the routed
-layouts, fed over every TopMetal1 pin shape, gives 0.115% on VDD and
-0.164% on VSS in the base revision and 0.096% and 0.130% in the final
-revision, both of run15 (``runs/eleventh_route.rst``), 1.96 mV at most, so
+layouts, fed over every TopMetal1 pin shape, gives 0.109% on VDD and
+0.171% on VSS in the base revision and 0.092% and 0.135% in the final
+revision, both of run16 (``runs/twelfth_route.rst``), 2.05 mV at most, so
 the block
 takes about a twentieth of a 3% budget and leaves the rest to the chip's
 TopMetal2 grid and its bumps. Neither revision is signed off yet
@@ -82,30 +82,30 @@ which the macros' late input sampling needs.
 
 Measured on the routed layouts with their extracted parasitics (the
 project's layout-figures check; insertion delay from the clock pin, mean
-over the registers), both revisions of run15:
+over the registers), both revisions of run16:
 
 =========  ======================  ======================
 corner     base                    final
 =========  ======================  ======================
-slow       2.815 ns (2.331 to      2.779 ns (2.395 to
-           3.784), macros 0.642    3.156), macros 0.641
+slow       2.789 ns (2.410 to      2.823 ns (2.452 to
+           3.539), macros 0.619    3.199), macros 0.650
            ns ahead                ns ahead
-typical    1.756 ns, macros 0.427  1.729 ns, macros 0.423
+typical    1.739 ns, macros 0.411  1.761 ns, macros 0.437
            ns ahead                ns ahead
-fast       1.159 ns, macros 0.293  1.139 ns, macros 0.287
+fast       1.150 ns, macros 0.281  1.165 ns, macros 0.303
            ns ahead                ns ahead
 =========  ======================  ======================
 
 In the final revision the port registers' clock arrivals lie within
-0.343 ns of their mean at slow (sign-off's port-skew check, at most
-0.5 ns). In the base revision of run15 ten node-map port registers arrive
-up to 0.892 ns after the mean at slow
-(0.568 ns at typical), which sign-off fails (section Known limits); in
-run14 the base passed with 0.381 ns. The port budgets below count from
-the mean. The Liberty views give the insertion delay that the chip's tree
-must balance (run15's final revision: 1.44 to 2.65 ns at slow, 0.92 to
-1.67 ns at typical, 0.61 to 1.13 ns at fast; its base 1.45 to 3.21, 0.93
-to 2.08 and 0.62 to 1.44 ns; from ``check.txt`` of ``make views``).
+0.336 ns of their mean at slow (sign-off's port-skew check, at most
+0.5 ns). In the base revision of run16 nine node-map port registers arrive
+up to 0.659 ns after the mean at slow, which sign-off fails (section Known
+limits); run15's base read 0.892 ns and run14's passed with 0.381 ns. The
+port budgets below count from the mean. The Liberty views give the
+insertion delay that the chip's tree must balance (run16's final
+revision: 1.44 to 2.69 ns at slow, 0.92 to 1.72 ns at typical, 0.62 to
+1.18 ns at fast; its base 1.46 to 3.01, 0.94 to 1.96 and 0.63 to 1.36 ns;
+from ``check.txt`` of ``make views``).
 
 The block assumes these delays outside its ports in functional mode, and chip
 timing must meet them:
@@ -311,19 +311,19 @@ or with the margin that ``check.txt`` gives.
 Known limits
 ------------
 
-- Neither revision is signed off (run15, ``runs/eleventh_route.rst``).
-  Setup at slow misses on the coalescer's one-cycle decision: -2.928 ns
-  in the base and -2.031 ns in the final revision; both meet typical and
-  fast. The base also misses hold at fast by 0.038 ns on one input path
-  (``pb_req_valid``), its clock-pin slew at typical (160.29 ps on 2 pins)
-  and the port registers' skew at slow and typical (0.892 ns on 10
-  node-map registers). The final revision's sign-off is open on setup
-  alone. In both, routing, DRC, LVS, antennas, electrical limits,
-  recovery and removal pass. ``signoff/pending`` and the README list every
-  open item with its figure.
+- Neither revision is signed off (run16, ``runs/twelfth_route.rst``).
+  Setup at slow misses on the coalescer's one-cycle decision: -3.468 ns
+  in the base and -2.189 ns in the final revision; both meet typical and
+  fast. The base also misses recovery at slow by 0.723 ns on 100 reset
+  pins, the port registers' skew at slow (0.659 ns on 9 node-map
+  registers) and the antenna rule on 2 reset nets; the final revision has
+  one SRAM output at 64.57 fF against its 64 fF limit. Hold and clock-pin
+  slew are met in both, and routing, DRC and LVS pass in both.
+  ``signoff/pending`` and the README list every open item with its figure
+  and cause.
 - The final revision's pins, pin order and outline equal the base's:
-  sign-off's ``frozen`` check passed on run10e, run11, run14 and run15
-  against the
+  sign-off's ``frozen`` check passed on run10e, run11, run14, run15 and
+  run16 against the
   base's ECO database.
 - A scatter to a base-revision node is not detected.
 - The chip must meet the reset and round-trip requirements above; the
