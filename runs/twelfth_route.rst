@@ -146,6 +146,25 @@ time (UTC)                    what
 10:55                         worktree moved to 649015b
                               (``signoff/pending``: the base's rows from
                               its pre-checks) while both sign-off runs ran
+10:58                         the base's first whole run stopped by hand
+                              (its antenna check had failed before its row
+                              was pending); ``make signoff-revision``
+                              started again
+11:14 to 11:27                ``--record`` runs (slack, routing, power for
+                              the base; slack, then exceptions and
+                              constrained, for the final revision;
+                              exceptions and constrained for the base),
+                              each with its own ``--out``
+11:15                         the final revision's first whole run ended
+                              (SIGNOFF FAIL on record only)
+11:17                         ``make views`` for both revisions
+11:24                         the final revision's second whole run
+                              (``make signoff-run``)
+11:27                         the base's second whole run ended (SIGNOFF
+                              FAIL on record only)
+11:28                         the base's third whole run (``make
+                              signoff-run``)
+12:02, 12:03                  both ended SIGNOFF OPEN
 ============================  ==============================================
 
 Run16: stages
@@ -292,7 +311,43 @@ second whole run (``make signoff-revision`` at 649015b, from 10:58) and
 the final revision's second (``make signoff-run`` at 649015b, from
 11:24) follow.
 
-(The second whole runs were running when this record was written; their verdicts follow in a later commit.)
+The base's second whole run (10:58 to 11:27) ended SIGNOFF FAIL with 26
+checks passed, failed only on record (8,054 excepted endpoints against
+the recorded 8,064: the base's exceptions ``--record`` run wrote 5 s after
+the check), open: antenna, slack and clocks; its own checks passed (scan
+shift, four-state reset, layout figures with utilization 48.8%). Its
+report is kept as ``full-base-second``. Both revisions' sign-off runs
+were then made again with ``runs/signoff.csv`` complete:
+
+====================  ==========================  ==========================
+check                 base (third run, 11:28 to   final revision (second
+                      12:03)                      run, 11:24 to 12:02)
+====================  ==========================  ==========================
+verdict               SIGNOFF OPEN, 27 passed;    SIGNOFF OPEN, 29 passed;
+                      open: antenna, slack,       open: slack, electrical
+                      clocks
+routing               pass: 0 violations, 0 of    pass: 0 of 50,731 open
+                      50,264 signal nets open
+DRC, LVS              pass, pass                  pass, pass
+antenna               2 nets (open, as the        pass
+                      pre-check)
+slack                 setup -3.468 ns at slow;    setup -2.189 ns at slow;
+                      recovery -0.723 ns; hold    hold +0.059 ns; recovery
+                      +0.052 ns                   and removal met
+clocks                slew 133.82 ps (pass);      pass: 94.91 ps, 0.336 ns
+                      port skew 0.659 ns at slow
+electrical            pass                        1 pin, 64.57 fF (open)
+frozen                not applicable              pass
+IR                    0.109% VDD, 0.171% VSS      0.092% VDD, 0.135% VSS
+power                 65.10 mW                    65.49 mW
+record                pass                        pass
+views                 ``make views`` (11:17 to    the same
+                      11:23): every view read
+                      back (``check.txt``)
+====================  ==========================  ==========================
+
+Both verdicts and all their figures equal the earlier runs' on the same
+databases.
 
 Next
 ----
@@ -310,3 +365,8 @@ Next
   the pass's extraction), and a pass started by antenna nets left over.
 - Setup at slow stays the coalescer's one-cycle decision (five attempts
   in the pending row).
+- ``flow/clock_leaves.tcl`` repeats the nine lines of ``flow/cts.tcl``
+  that find the nearest point of the central half of a buffer's sinks'
+  box (the ``duplicates`` tool's one pair for this change). Sharing them
+  changes the tree stage's inputs, so it waits for a run that makes the
+  tree stage again.

@@ -33,10 +33,12 @@ step of its diode passes, the SPEF read before the SDC), and later to
 `signoff/pending` and records only; each revision's `make signoff-revision`
 run, the base first, and `make views` for each
 ([runs/twelfth_route.rst](runs/twelfth_route.rst) gives every step and
-hold). Each revision's sign-off run was made a second time: the base's
-first was stopped after its antenna check failed before the base's
-antenna row was pending, and the final revision's first failed only its
-record check, whose figures a `--record` run wrote 17 s too late.
+hold). The sign-off runs were made more than once: the base's first was
+stopped after its antenna check failed before the base's antenna row was
+pending, and the base's second and the final revision's first failed only
+their record checks, whose figures the `--record` runs wrote 5 and 17 s
+too late. The base's third and the final revision's second run are the
+ones of record; their figures equal the earlier runs'.
 
 | target | specification | base (run16) | final (run16) |
 |---|---|---|---|
@@ -59,7 +61,7 @@ record check, whose figures a `--record` run wrote 17 s too late.
 | port registers' skew | within 0.5 ns of the mean | 0.659 ns at slow on 9 port registers (open; run15 0.892, run14 0.381) | met (0.336 ns at slow) |
 | electrical | slew, capacitance, fanout within limits | met | one SRAM output at 64.57 fF against 64 at slow (open; run15 met) |
 | power (sign-off's power check on the bench's workload activity) | none set | 65.10 mW | 65.49 mW |
-| sign-off | SIGNOFF PASS | second run: SIGNOFF FAIL on record only (excepted endpoints 8,054 against 8,064, written 5 s after the check), 26 checks passed, open: antenna, slack, clocks; a third run is under way | first run: SIGNOFF FAIL on record only (setup and excepted endpoints against run15's record), 28 checks passed, open: slack, electrical; a second run is under way |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, open: antenna, slack, clocks (third run; the second was SIGNOFF FAIL on its record check alone, with the same figures) | SIGNOFF OPEN, 29 checks passed, open: slack, electrical (second run; the first was SIGNOFF FAIL on its record check alone, with the same figures) |
 
 The bench figures are sign-off's bench runs in the same runs. Every
 figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
@@ -130,8 +132,8 @@ attempt each, so run16 is not the release.
 
 | revision | run | verdict | checks passed | failed or open |
 |---|---|---|---|---|
-| base | run16 (03cba4e's flow), second sign-off run | SIGNOFF FAIL (record only) | 26 | failed: record; open: antenna, slack (setup, recovery), clocks (port skew) |
-| final | run16 (03cba4e's flow), first sign-off run | SIGNOFF FAIL (record only) | 28 | failed: record; open: slack (setup), electrical (one capacitance pin) |
+| base | run16 (03cba4e's flow), third sign-off run | SIGNOFF OPEN | 27 | open: antenna, slack (setup, recovery), clocks (port skew) |
+| final | run16 (03cba4e's flow), second sign-off run | SIGNOFF OPEN | 29 | open: slack (setup), electrical (one capacitance pin) |
 
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
 check compares with, written by `signoff run --record` on run16's
