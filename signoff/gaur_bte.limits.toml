@@ -2,7 +2,7 @@
 # implementation's own settings go in signoff/gaur_bte.toml, which includes this.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # ceiling: twice the planned 31,000 cells
+cells = 31000                  # planned size; the size check allows 1.5 times it
 
 [limits]
 ir_drop_pct = 3.0              # static drop per rail

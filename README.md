@@ -45,7 +45,7 @@ ones of record; their figures equal the earlier runs'.
 | request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
 | remote load to injection port | at most 5 cycles | 5 | 5 |
-| cells (planned 31,000, limit 62,000) | about 31,000 | 30,971 after synthesis (10,206 flops) | 31,776 after synthesis (10,297 flops), 50,341 placed in the routed database |
+| cells (planned 31,000; sign-off's size check passes up to 46,500 synthesized) | about 31,000 | 30,971 after synthesis (10,206 flops) | 31,776 after synthesis (10,297 flops), 50,341 placed in the routed database |
 | utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run16's layout figures; the definition counts the cells before repair) | 49.6% (run16's layout figures; the stride logic is 1.6% of the area, not the 8% planned) |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
 | global route after the tree | no overflow | 1 track (open; run15 and run14 0; the tree stage ran one setup round fewer under load, [runs/twelfth_route.rst](runs/twelfth_route.rst)) | 0 |
