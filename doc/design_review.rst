@@ -67,9 +67,9 @@ First review
        load to a block being flushed could overtake it.
      - serious
      - Slots are free, open or flushing, and only free slots are allocated.
-       Flushing starts when fewer than two are free. A request matching a
-       flushing slot waits until it is free, which is after its eighth word is
-       read. A store with no free slot stalls.
+       Flushing starts when fewer than two are free or flushing. A request
+       matching a flushing slot waits until it is free, which is after its
+       eighth word is read. A store with no free slot stalls.
      - ``+test=coalesce`` (scatter over more than 32 blocks under injection
        stalls, a store and a load to the evicted block)
      - ``+test=coalesce`` passes. The protocol model passes, and catches the

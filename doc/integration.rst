@@ -232,10 +232,10 @@ edge that the `Gaur-BTE interface`_ gives in its section Reset, and
 release the engine clears its node map and count tables
 in 256 cycles,
 returns its ejection credit, and then ignores VC 1 traffic until 4,096 cycles
-after release (the quiet time). Responses to requests made before the reset
-arrive within one round trip, so the quiet time removes them only if the round
-trip is below 4,096 cycles. A reply that got through would fill a reused tag
-with old data, and a stale ack would let a later fence end early.
+after its reset has ended (the quiet time). Responses to requests made before
+the reset arrive within one round trip, so the quiet time removes them only if
+the round trip is below 4,096 cycles. A reply that got through would fill a
+reused tag with old data, and a stale ack would let a later fence end early.
 
 ``TIMEOUT`` (reset value 65,536 cycles) ends the wait of a load or fence for a
 node that has been reset. A value below the round trip would answer live

@@ -68,18 +68,20 @@ reached the head of the response order is answered with ``pb_rsp_error`` and
 sets ``ERROR.load_timeout``. Its tag is retired, and a reply that arrives for
 it later is dropped.
 
-A fence holds ``pb_req_ready`` low, and holds every request accepted after it,
-until its condition is met. It covers every earlier request to its node (to any
-node, for a global fence), loads and fetch-and-ops included. A request has
-completed when the target has served it and its reply (load, fetch-and-op) or
-the write ack of the block write that carried it (store) has been counted.
-Block writes of a descriptor transfer count in the same way, for the node they
-go to. A node fence to an invalid node-map entry ends at once and sets
-``ERROR.map``. A global fence ignores its address and never reads the node map.
-A fence that has waited ``TIMEOUT`` cycles for its completions ends and sets
-``ERROR.fence_timeout``. Its completion count (the node's row of the count
-table, or the global completion count) is then set to the issue count that the
-fence sampled.
+A fence lasts until its condition is met. ``pb_req_ready`` falls once the
+request pipeline behind the fence is full, so up to six requests can be
+accepted after a fence. They wait behind it. A fence covers every earlier
+request to its node (to any node, for a global fence), loads and fetch-and-ops
+included. A request has completed when the target has served it and its reply
+(load, fetch-and-op) or the write ack of the block write that carried it
+(store) has been counted. Block writes of a descriptor transfer count in the
+same way, for the node they go to. A node fence checks only the valid bit of
+its entry. Its offset is not checked against the window. A node fence to an
+invalid node-map entry ends at once and sets ``ERROR.map``. A global fence
+ignores its address and never reads the node map. A fence that has waited
+``TIMEOUT`` cycles for its completions ends and sets ``ERROR.fence_timeout``.
+Its completion count (the node's row of the count table, or the global
+completion count) is then set to the issue count that the fence sampled.
 
 ``TIMEOUT`` must be above the network round trip, the longest time from the
 injection of a request to the arrival of its reply or ack. The reset value
@@ -162,12 +164,12 @@ OKAY and then takes its two cycles.
 A register access has one wait state. Every table access waits for the table
 walk after a reset. After the walk, a write to words 0 to 2 of a node-map entry
 or a descriptor has two wait states, and the other table accesses wait for
-their table. Each of them then ends within a bounded number of wait states,
-whatever the request pipeline and the network are doing. A node-map access
-takes the map's port ahead of lookups and bridge requests, a count-table read
-takes the table's port ahead of an increment, and a descriptor access waits at
-most for one descriptor fetch and one node-map lookup of the block engine.
-``ahb_hreadyout`` is low while the engine is in reset, as given under Reset.
+their table. Each of them then ends within 24 wait states, whatever the request
+pipeline and the network are doing. A node-map access takes the map's port
+ahead of lookups and bridge requests, a count-table read takes the table's port
+ahead of an increment, and a descriptor access waits at most for one descriptor
+fetch and one node-map lookup of the block engine. ``ahb_hreadyout`` is low
+while the engine is in reset, as given under Reset.
 
 Clock, reset and test (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,9 +297,11 @@ revision's format, and a descriptor with both at zero is a plain transfer.
 
 A write to ``TRANSFER`` starts a descriptor when no transfer is running and the
 engine is open after a reset (see Reset), and is ignored otherwise. The engine
-reads the descriptor and the node's entry. The descriptor fails, and sets
-``ERROR.descriptor``, when the entry is invalid or when
-``remote + (8 * length - 1) * 2^k`` is not below the window size, the sum
+reads each descriptor, a chained one too, when it starts it, and then the
+node's entry. A commit that meets either read gives the whole old or the whole
+new entry, and a later commit does not change the running transfer. The
+descriptor fails, and sets ``ERROR.descriptor``, when the entry is invalid or
+when ``remote + (8 * length - 1) * 2^k`` is not below the window size, the sum
 taken without wrap. No block is then sent and no local word read,
 ``TRANSFER_DONE`` and ``IRQ_STATUS.done`` stay unchanged, and the chain ends.
 ``irq_error`` follows ``ERROR`` as for every other error. A descriptor of
@@ -369,7 +373,9 @@ offset   name            type  reset       fields
 0x004    NODE            RW    0           [7:0] route (own), [15:8] key
                                            (local)
 0x008    STATUS          RO    0           [0] walk done, [1] quiet done,
-                                           [2] transfer busy, [3] fence waiting
+                                           [2] transfer busy, [3] fence
+                                           waiting for its counts, from the
+                                           end of its drain until it ends
 0x00C    ERROR           W1C   0           [0] map, [1] remote,
                                            [2] load_timeout,
                                            [3] fence_timeout,
@@ -383,7 +389,9 @@ offset   name            type  reset       fields
 0x020    TIMEOUT         RW    0x10000     [23:0] request timeout in cycles
                                            (0 off)
 0x024    TRANSFER        RW    0           write [5:0] starts that descriptor
-                                           when idle, read [5:0] current,
+                                           when idle, read [5:0] the
+                                           descriptor running, or the last
+                                           one run (0 after a reset),
                                            [8] busy
 0x028    TRANSFER_DONE   RO    0           [5:0] last descriptor ended,
                                            [31:16] descriptors ended
@@ -396,23 +404,31 @@ offset   name            type  reset       fields
 
 ``ID`` reads 0x47420001 in the base revision and 0x47420002 in the final
 revision. Register bits outside the listed fields read as zero, and writes to
-them are ignored.
+them are ignored. Table entries store and return all 32 bits of each word.
+Only registers read zero outside their fields. A register read returns the
+register as it stands in the cycle after its address phase.
 
 Writes to words 0 to 2 of a node-map entry or descriptor fill a holding
 register, and the write to word 3 commits all four words in one cycle, while
 the request pipeline holds for that cycle. Word 3 must be written last. A
-read returns the stored entry. A write to ``TRANSFER`` while a transfer is
-running is ignored.
+read returns the stored entry.
+
+A write to ``TRANSFER`` acts in the last cycle of its data phase, and is
+ignored while a transfer is running. A transfer whose last block's tail is on
+``rt_inj_flit`` in that cycle is still running.
 
 An open block that receives no further store is flushed after an idle time set
 by ``FLUSH_IDLE``. Its flush starts no earlier than ``FLUSH_IDLE`` cycles after
 the last store to it. With VC 0 free and in credit, its block write's header is
 on ``rt_inj_flit`` at most 5 x ceil(``FLUSH_IDLE`` / 4) + 12 cycles after that
-store was accepted. A new ``FLUSH_IDLE`` applies a few cycles after its write,
-to the blocks already open as well. With ``FLUSH_IDLE`` at 0 an open block
-stays open until it is full, until the free slots run low (the oldest open
-block is then flushed), or until a fence or a load or fetch-and-op to it
-flushes it. The engine has ``OPEN_BLOCKS`` slots (32 by default).
+store was accepted. With VC 0 free and in credit and no other block waiting to
+leave, a full block's header is on ``rt_inj_flit`` at most 10 cycles after the
+store that fills it was accepted. A new ``FLUSH_IDLE`` applies within 8 cycles
+of its write, to the blocks already open as well. With ``FLUSH_IDLE`` at 0 an
+open block stays open until it is full, until fewer than two slots are free or
+flushing (the oldest open block is then flushed), or until a fence or a load or
+fetch-and-op to it flushes it. The engine has ``OPEN_BLOCKS`` slots (32 by
+default).
 
 Timing at the ports
 -------------------
@@ -433,9 +449,15 @@ first event is on the ports.
      - ``GLOBAL_COUNTS`` counts the issue from cycle c + 1.
    * - The header of a counted reply or ack is on ``rt_ej_flit``
      - ``GLOBAL_COUNTS`` counts the completion from cycle c + 6.
+   * - The header of the last completion that a fence waits for is on
+       ``rt_ej_flit``
+     - A request held behind the fence, and by nothing else, is on
+       ``rt_inj_flit`` by cycle c + 32.
 
 A read of ``GLOBAL_COUNTS`` or of a count row right after traffic can
-therefore miss the last events. A fence waits for them.
+therefore miss the last events. A fence waits for them. The issue and
+completion halves of a count-row read are taken separately, each in some cycle
+of the access.
 
 Ordering
 --------
@@ -456,6 +478,9 @@ follows.
    * - Store, then store to the same address, from the bridge
      - The later value wins. Within one block the stores merge in order, and
        flushed blocks are written in order at the target.
+   * - Two node-map entries with the same route and key, through which two
+       addresses reach one remote word
+     - The outcomes of one address.
    * - Two fetch-and-ops to one word, from any sources
      - Each is atomic, and they take effect in the order in which they arrive
        at the target.
@@ -497,10 +522,12 @@ follows.
      - The fence waits for the blocks issued to the node before it sampled the
        issue count.
    * - A global fence and a running block transfer
-     - The block engine injects no new block header from the second cycle
-       after the fence reaches the end of the request pipeline, before it
-       drains the open blocks and samples the count, until the second cycle
-       after the fence ends. The fence waits for the blocks issued before.
+     - The block engine injects no new block header from the third cycle
+       after the fence reaches cycle 4 of the request path, before it drains
+       the open blocks and samples the count, until the second cycle after the
+       fence ends. With nothing ahead of it, a fence accepted in cycle s lets
+       a header out in cycle s + 6 at the latest. The fence waits for the
+       blocks issued before.
    * - Loads and fetch-and-ops to different nodes
      - Responses return in issue order, whatever the order of the replies.
    * - Stores to different blocks
@@ -540,18 +567,23 @@ An AHB access offered before ``ahb_hreadyout`` rises waits, when the fabric
 takes HREADY from this slave. A fabric whose HREADY comes from elsewhere must
 not select the engine until ``ahb_hreadyout`` has risen. HREADYOUT is low in
 reset on purpose, so that no access is completed unseen during the
-synchronizer's edges. After the reset has ended:
+synchronizer's edges. An AHB access whose data phase is under way when
+``rst_n`` falls waits with ``ahb_hreadyout`` low through the reset, and ends in
+the cycle after edge 3 with OKAY, having changed nothing (a read returns zero).
+
+After the reset has ended:
 
 #. The node map (word 0 of every entry, which holds the valid bit) and both
    count tables are cleared in 256 cycles. Register accesses work at once,
    and table accesses wait for this walk.
 #. When the walk ends, the engine returns its full ejection credit on both VCs
    and starts to serve incoming requests.
-#. A VC 1 packet whose header arrives before the quiet time has ended (4,096
-   cycles from the end of the reset) is dropped whole, and its credit
-   returned. A reply whose tag is not outstanding is dropped at any time.
-#. When the quiet time has ended, ``pb_req_ready`` can rise and a write to
-   ``TRANSFER`` starts a descriptor. Before then such a write is ignored.
+#. A VC 1 packet whose header is sampled before edge 4,098 (4,096 cycles from
+   the end of the reset) is dropped whole, and its credit returned. A reply
+   whose tag is not outstanding is dropped at any time.
+#. The engine opens in the cycle after edge 4,099. A ``TRANSFER`` write acts
+   from then on, and ``pb_req_ready`` is first high in the cycle after edge
+   4,100. An earlier ``TRANSFER`` write is ignored.
 
 Descriptors are not cleared by reset. The quiet time removes the responses to
 requests issued before the reset only if the network round trip is below

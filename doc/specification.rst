@@ -195,7 +195,8 @@ request moves on.
 A request that fails the check (entry not valid, or offset outside the window)
 still passes down the pipeline in order. A failed load or fetch-and-op takes a
 tag that is complete at once with an error, so the bridge gets its error in
-issue order. A failed store is dropped, and a failed fence ends at once.
+issue order. A failed store is dropped. A fence fails only on an invalid
+entry, and then ends at once.
 
 Timing structures
 ~~~~~~~~~~~~~~~~~
@@ -266,7 +267,7 @@ A flush starts on any of these events:
 
 - the block is full (all 8 words valid)
 - fewer than two slots are spare, for the oldest open block (a spare slot is
-  free and not already chosen for the next allocation, or flushing)
+  free or flushing)
 - no store to the block for an idle time set by ``FLUSH_IDLE`` (0 disables
   this)
 - a fence, for the open blocks of its node, or all of them for a global fence
@@ -654,8 +655,8 @@ After the release:
    table accesses wait for the walk.
 #. When the walk ends, the engine returns its full ejection credit, eight
    pulses on each VC. Incoming requests on VC 0 are served from then on.
-#. Until the quiet time of 4,096 cycles from the release has passed, VC 1
-   packets are dropped and their credit returned, because they answer
+#. Until the quiet time of 4,096 cycles from the end of the reset has passed,
+   VC 1 packets are dropped and their credit returned, because they answer
    requests issued before the reset.
 #. When the walk and the quiet time are both over, the engine opens.
    ``pb_req_ready`` rises and descriptors can be started.
