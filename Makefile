@@ -1,18 +1,24 @@
 VARIANT ?= base
 
-.PHONY: model bench ci
+.PHONY: model bench ci ci-base ci-final ci-revision
 
 model:
 	$(MAKE) -C models
 
 bench:
-	signoff run signoff/gaur_bte.toml --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench-$(VARIANT)
 
-# The test command of continuous integration: the bench on the RTL with its
-# coverage and mutants, then the flow through global placement with its checks
-# and the early sign-off run.
+# The test command of continuous integration, for both revisions side by
+# side: the bench on the RTL with its coverage and mutants, then the flow
+# through global placement with its checks and the early sign-off run.
 ci:
-	signoff run signoff/gaur_bte.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) -j2 ci-base ci-final
+
+ci-base ci-final: ci-%:
+	$(MAKE) ci-revision VARIANT=$*
+
+ci-revision:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-$(VARIANT)
 	$(MAKE) place-check
 
 -include flow/flow.mk

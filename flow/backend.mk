@@ -173,10 +173,9 @@ $(RUN)/images/routed.png: $(RUN)/gds/gaur_bte.gds $(FLOW_DIR)/images.py
 # The whole run takes hours. make signoff builds and signs off both
 # revisions, the base first, since the final revision's configuration
 # compares its pins and outline with the base's final database. For each it
-# builds everything that the command reads, runs it, then runs the project's
-# own checks (OWN_CHECKS) even when the command has failed, and fails if
-# either did. make signoff-revision VARIANT=... does one revision.
-SIGNOFF_CONFIG = $(if $(filter final,$(VARIANT)),signoff/gaur_bte_final.toml,signoff/gaur_bte.toml)
+# builds everything that the command reads, runs it, then runs the
+# placement checks and the project's own checks (OWN_CHECKS) even when the
+# command has failed, and fails if any did. make signoff-revision VARIANT=... does one revision.
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out build/signoff/full-$(VARIANT)
@@ -191,6 +190,7 @@ signoff-revision: ROUTE_GATE = report
 signoff-revision: $(RUN)/synth/gaur_bte.v $(RUN)/gds/gaur_bte.gds
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
+	$(MAKE) place-check || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -3,6 +3,7 @@ RUN := build/$(VARIANT)
 
 # The final revision is the same sources with the stride define set.
 DESIGN := $(if $(filter final,$(VARIANT)),design_final.json,design.json)
+SIGNOFF_CONFIG := $(if $(filter final,$(VARIANT)),signoff/gaur_bte_final.toml,signoff/gaur_bte.toml)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
 
@@ -105,7 +106,7 @@ place-check: place
 	$(MAKE) early
 
 early: $(RUN)/place/placed.odb
-	signoff run signoff/gaur_bte.toml -D variant=$(VARIANT) --early $< --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $< --out build/signoff/early-$(VARIANT)
 
 -include $(FLOW_DIR)/backend.mk
 -include $(FLOW_DIR)/views.mk

@@ -16,8 +16,10 @@ parser.add_argument("--report", help="where to write the region densities (defau
 args = parser.parse_args()
 
 # TARGETS
-TARGET_UTILIZATION = 49.0                # percent, with the tolerance below
+FINAL = os.environ.get("VARIANT", "base") == "final"
+TARGET_UTILIZATION = 49.0                # percent, base, with the tolerance below
 UTILIZATION_TOLERANCE = 1.5
+FINAL_UTILIZATION = 56.0                 # percent, final revision, at most
 ASPECT = 1.4
 KEEPOUT = 120.0                          # um, south-east corner of the die
 MACRO_GAP = 5.0                          # um between any two macro edges and from the core edge
@@ -209,7 +211,7 @@ check(not grid, f"no supply shape in the keep-out ({len(grid)} found)")
 # STRIDE RESERVE
 partial = [b for b in placed["blockage"] if 0.0 < float(b[4]) < 100.0]
 reserve = sum((um(b[:4])[2] - um(b[:4])[0]) * (um(b[:4])[3] - um(b[:4])[1]) * (1 - float(b[4]) / 100.0) for b in partial) / 1e6
-if os.environ.get("VARIANT", "base") == "final":
+if FINAL:
     check(not partial, "the final revision has no stride reserve")
 else:
     check(STRIDE_RESERVE[0] <= reserve <= STRIDE_RESERVE[1], f"stride reserve {reserve:.3f} mm2 by partial blockage")
@@ -274,8 +276,12 @@ if before:
     utilization = 100.0 * cell_area / free
     signoff_style = 100.0 * (cell_area + macro_area) / core_area
     print(f"standard cells {cell_area:.0f} um2 in {free:.0f} um2 free; utilisation_pct as signoff counts it {signoff_style:.1f}%")
-    check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization {utilization:.1f}% by the plan's definition (target {TARGET_UTILIZATION}%)")
+    if FINAL:
+        check(utilization <= FINAL_UTILIZATION,
+              f"utilization {utilization:.1f}% by the plan's definition (at most {FINAL_UTILIZATION}%)")
+    else:
+        check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"utilization {utilization:.1f}% by the plan's definition (target {TARGET_UTILIZATION}%)")
 
     # REGION DENSITY
     # Channels lie between the pin edges of two columns that face each other;
