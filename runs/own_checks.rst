@@ -61,6 +61,21 @@ The tree database gave these figures at slow with placement parasitics::
     slow: insertion delay at flops 2.430 / 2.717 / 3.174 ns (min / mean / max, 10206 pins)
     slow: port registers mean 2.758 ns, largest deviation from the mean 275 ps, spread 500 ps
 
+Final revision's utilization bound
+----------------------------------
+
+The floorplan check bounds the final revision's utilization at 56% by the
+plan's definition (``VARIANT=final``). We ran it on the final revision's
+placement from a CI run of ba98b97 (49.6%, passed), and on a bad copy of
+the same global placement with 6,000 extra ``sg13g2_sdfrbp_2`` cells, made by
+a throw-away OpenROAD script (``dbInst_create`` and ``write_db``), which it
+failed as expected::
+
+    standard cells 1327239 um2 in 1799069 um2 free; utilisation_pct as signoff counts it 83.8%
+    FAIL  utilization 73.8% by the plan's definition (at most 56.0%)
+
+This case is not part of ``make own-checks-fail``.
+
 Not covered
 -----------
 

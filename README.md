@@ -150,12 +150,12 @@ model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration: the bench on the RTL under sign-off, then synthesis, floorplan, scan and placement with their checks and the early sign-off run |
-| `make bench` | the twelve bench runs alone |
+| `make ci` | the test command of continuous integration, for both revisions side by side: each revision's bench, coverage and mutants on the RTL under sign-off with its own configuration, then its synthesis, floorplan, scan and placement with their checks (utilization 49 +/- 1.5% for the base, at most 56% for the final revision) and the early sign-off run |
+| `make bench` | the bench runs alone (`VARIANT=final` for the final revision's) |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make synth floorplan place` | the flow stage by stage into `build/$(VARIANT)/` |
 | `make cts global-route route eco gds` | the stages after placement |
-| `make signoff` | both revisions, the base first, each from a clean checkout to GDS, then `signoff run` with its own configuration (`signoff/gaur_bte.toml`, `signoff/gaur_bte_final.toml`) and the project's own checks (scan shift, four-state reset, layout figures); it routes past the route stage's start condition (`ROUTE_GATE=report`) so that a dirty design still reaches a whole sign-off run; `make signoff-revision VARIANT=base` does one revision |
+| `make signoff` | both revisions, the base first, each from a clean checkout to GDS, then `signoff run` with its own configuration (`signoff/gaur_bte.toml`, `signoff/gaur_bte_final.toml`), the placement checks of `make ci` and the project's own checks (scan shift, four-state reset, layout figures); it routes past the route stage's start condition (`ROUTE_GATE=report`) so that a dirty design still reaches a whole sign-off run; `make signoff-revision VARIANT=base` does one revision |
 | `make pin-trial` | the pin-access trial of one turned 2P_256x32 column on the tree's database: its route, a check that every pin is reached, and the kit's deck on a window along the pin edge |
 | `make views` | the hand-off views of the final database into `build/$(VARIANT)/views/`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF at the three corners and the SDC of each mode, each read back, with the figures for integration in `check.txt` |
 | `make own-checks-fail` | each of the project's own checks run on bad copies of its inputs, which it must fail |
