@@ -172,23 +172,34 @@ module store_coalescer
   logic [SLOTS-1:0] allocated_last;
   logic [SLOTS-1:0] touched_last;
   logic [4:0]       order_next [SLOTS];
-  logic [SLOTS-1:0] linked;          // still in the allocation-order list
-  logic [4:0]       order_head;
-  logic [4:0]       order_tail;
-  logic [SLOTS-1:0] head_slot;       // order_head, one-hot
+  logic [SLOTS-1:0] linked;          // in the allocation-order list
+  logic [SLOTS-1:0] head_slot;       // one-hot
+  logic [SLOTS-1:0] tail_slot;       // one-hot
   logic [4:0]       head_next;
   logic             order_empty;
   logic             head_open;
+  logic             head_is_tail;
   logic             order_pop;
-  logic             order_append;
+  logic             order_append;    // copy of allocated_any
   logic [4:0]       append_index;    // index of allocated_last
-  logic             empty_after_pop;
-  logic [SLOTS-1:0] allocatable;
+  logic [SLOTS-1:0] freed_slot;      // released last cycle, one-hot
+  logic [4:0]       freed_index;
+  logic [SLOTS-1:0] freed_before;    // linked to the released slot, one-hot
+  logic [4:0]       freed_next;
+  logic             freed_head;
+  logic             freed_tail;
+  logic             unlink_freed;    // the released slot is still linked
+  logic             remove_head;
+  logic [SLOTS-1:0] remove_slot;
+  logic [SLOTS-1:0] tail_after;      // one-hot, zero if the list empties
+  logic             empty_after;
   logic             crowded;
 
   // IDLE TIMER
   logic [15:0]      flush_idle;      // local copy of FLUSH_IDLE
+  logic [14:0]      idle_period;     // idle_last as derived from flush_idle
   logic [14:0]      idle_last;       // last count of an idle period
+  logic             idle_restart;    // the period has just changed
   logic             idle_off;
   logic [14:0]      idle_count;
   logic             idle_tick;
@@ -352,8 +363,8 @@ module store_coalescer
   assign next_free = allocated_any ? spare_free : held_free;
   assign next_free_index = allocated_any ? spare_free_index : held_free_index;
   assign next_free_valid = allocated_any ? spare_free_valid : held_free_valid;
-  assign choice_after_held = lowest_one(allocatable & ~held_free);
-  assign choice_after_spare = lowest_one(allocatable & ~spare_free);
+  assign choice_after_held = lowest_one(slot_free & ~held_free);
+  assign choice_after_spare = lowest_one(slot_free & ~spare_free);
   assign free_choice = allocated_any ? choice_after_spare : choice_after_held;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -620,55 +631,91 @@ module store_coalescer
   end
 
   // ALLOCATION ORDER
-  // Slots are linked in allocation order and unlinked at the head once they are
-  // no longer open, so an open head is the oldest open block. A free slot is
-  // allocated only after it has left the list, which keeps the list acyclic.
+  // Slots are linked in allocation order, so an open head is the oldest open
+  // block. One slot leaves the list per cycle: the slot released in the cycle
+  // before, wherever it is linked, or else the head once it is no longer open.
+  // A released slot is thus unlinked on the edge before it can be allocated
+  // again, which keeps every free slot allocatable and the list acyclic.
+  // The list keeps forward links only. The slot ahead of a released slot is
+  // the linked slot, other than the tail, whose link names it (the head has
+  // none), and it is found from flops.
   for (genvar i = 0; i < SLOTS; i++) begin : g_order
     logic [4:0] next_slot;
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         next_slot <= 5'd0;
-      end else if (order_append && order_tail == 5'(i)) begin
+      end else if (order_append && !empty_after && tail_after[i]) begin
         next_slot <= append_index;
+      end else if (unlink_freed && freed_before[i]) begin
+        next_slot <= freed_next;
       end
     end
 
     assign order_next[i] = next_slot;
+    assign freed_before[i] = linked[i] && !tail_slot[i] && next_slot == freed_index;
   end
 
-  assign order_empty = !(|linked);
-  assign head_open = !order_empty && |(slot_open & head_slot);
-  assign order_pop = !order_empty && !head_open;
-  assign order_append = allocated_any;
-  assign empty_after_pop = order_empty || (order_pop && order_head == order_tail);
-
-  // the head's link, selected by the one-hot head
-  always_comb begin
-    head_next = 5'd0;
-    for (int i = 0; i < SLOTS; i++) begin
-      head_next = head_next | (order_next[i] & {5{head_slot[i]}});
+  // Released slot. order_append copies allocated_any, so that the list's
+  // load stays off the next-free select.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      freed_slot <= '0;
+      freed_index <= 5'd0;
+      unlink_freed <= 1'b0;
+      order_append <= 1'b0;
+    end else begin
+      freed_slot <= release_slot;
+      freed_index <= read_slot;
+      unlink_freed <= |(release_slot & linked & ~remove_slot);
+      order_append <= allocate_go;
     end
   end
 
-  // The head is also kept one-hot, so that the open check and the unlink
-  // start from flops rather than from a decoder.
+  // links of the head and of the released slot
+  always_comb begin
+    head_next = 5'd0;
+    freed_next = 5'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_next = head_next | (order_next[i] & {5{head_slot[i]}});
+      freed_next = freed_next | (order_next[i] & {5{freed_slot[i]}});
+    end
+  end
+
+  // removal
+  assign order_empty = !(|linked);
+  assign head_open = !order_empty && |(slot_open & head_slot);
+  assign head_is_tail = |(head_slot & tail_slot);
+  assign order_pop = !order_empty && !head_open;
+  assign freed_head = |(freed_slot & head_slot);
+  assign freed_tail = |(freed_slot & tail_slot);
+  assign remove_head = unlink_freed ? freed_head : order_pop;
+  assign remove_slot = unlink_freed ? freed_slot : head_slot & {SLOTS{order_pop}};
+
+  always_comb begin
+    tail_after = tail_slot & {SLOTS{!order_empty}};
+    empty_after = order_empty;
+    if (unlink_freed && freed_tail) begin
+      tail_after = freed_before;
+      empty_after = freed_head;
+    end else if (!unlink_freed && order_pop && head_is_tail) begin
+      tail_after = '0;
+      empty_after = 1'b1;
+    end
+  end
+
+  // list update, with head_next also serving a released head
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       linked <= '0;
-      order_head <= 5'd0;
       head_slot <= SLOTS'(1);
-      order_tail <= 5'd0;
+      tail_slot <= SLOTS'(1);
     end else begin
-      linked <= (linked & ~(head_slot & {SLOTS{order_pop}})) | allocated_last;
-      if (order_append) begin
-        order_tail <= append_index;
-      end
-      if (order_append && empty_after_pop) begin
-        order_head <= append_index;
+      linked <= (linked & ~remove_slot) | allocated_last;
+      tail_slot <= order_append ? allocated_last : tail_after;
+      if (order_append && empty_after) begin
         head_slot <= allocated_last;
-      end else if (order_pop) begin
-        order_head <= head_next;
+      end else if (remove_head) begin
         head_slot <= SLOTS'(1) << head_next;
       end
     end
@@ -677,7 +724,6 @@ module store_coalescer
   // Crowding counts flushing slots as spare, so one shortage flushes one block.
   // The shortage is registered and acts a cycle later. By then the head it
   // flushed is no longer open, so it cannot flush a second block.
-  assign allocatable = slot_free & ~linked;
   assign crowd_mark = head_slot & {SLOTS{crowded && head_open}};
 
   // Two or more spare slots, counted per group of four so that synthesis
@@ -687,7 +733,7 @@ module store_coalescer
   (* keep *) logic [7:0]    group_two;
   logic [7:0]               groups_below;  // some group below this one has a spare slot
 
-  assign spare = allocatable | slot_flushing;
+  assign spare = ~slot_open;
   assign groups_below[0] = 1'b0;
 
   for (genvar g = 1; g < 8; g++) begin : g_below
@@ -716,14 +762,20 @@ module store_coalescer
   // The setting is registered here first, since it comes from across the die,
   // and the last count of a period is registered from that copy. Both only
   // follow software writes.
+  // A new period restarts the timer and clears the age of every slot, because
+  // ticks counted at the old period say nothing about the new idle time.
+  assign idle_period = {1'b0, flush_idle[15:2]} + 15'(|flush_idle[1:0]) - 15'd1;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       flush_idle <= 16'd0;
-      idle_last <= 15'd0;
+      idle_last <= 15'h7FFF;
+      idle_restart <= 1'b0;
       idle_off <= 1'b1;
     end else begin
       flush_idle <= cfg_flush_idle;
-      idle_last <= {1'b0, flush_idle[15:2]} + 15'(|flush_idle[1:0]) - 15'd1;
+      idle_last <= idle_period;
+      idle_restart <= idle_period != idle_last;
       idle_off <= flush_idle == 16'd0;
     end
   end
@@ -734,7 +786,7 @@ module store_coalescer
       idle_tick <= 1'b0;
     end else begin
       idle_tick <= 1'b0;
-      if (idle_off) begin
+      if (idle_off || idle_restart) begin
         idle_count <= 15'd0;
       end else if (idle_count >= idle_last) begin
         idle_count <= 15'd0;
@@ -749,7 +801,7 @@ module store_coalescer
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         idle_age[i] <= 3'd0;
-      end else if (touched_last[i]) begin
+      end else if (touched_last[i] || idle_restart) begin
         idle_age[i] <= 3'd0;
       end else if (idle_tick && slot_open[i] && idle_age[i] != 3'd4) begin
         idle_age[i] <= idle_age[i] + 3'd1;
