@@ -249,9 +249,10 @@ edges after its last write, so the read never meets the write.
 A store's tag is compared against every slot that is open or flushing, 32 x 42
 bits. To let back-to-back stores to one block merge, hit or allocate is decided
 in one cycle, from the compare to the tag write. The next free slot is chosen a
-cycle ahead and held one-hot in a register, so the miss path is the compare, an
-AND reduction per slot, and one AND into the tag enables. Each of the four
-``map_compare`` copies drives the compare of its eight slots, 336 bits.
+cycle ahead from all free slots and held one-hot in a register, so the miss
+path is the compare, an AND reduction per slot, and one AND into the tag
+enables. Each of the four ``map_compare`` copies drives the compare of its
+eight slots, 336 bits.
 
 =========  ==============================================  ======================================
 state      entered when                                    left when
@@ -287,14 +288,25 @@ register, and the header is formed from that registered slot in the cycle after
 the flush starts, then passes the output register. A flush for crowding acts
 one cycle after the shortage.
 
+The oldest open block is the head of a list of slots in allocation order, with
+a 5-bit forward link per slot. A slot is appended in the cycle after its
+allocation. One slot leaves the list per cycle: a slot released in the cycle
+before, wherever it stands, or else the head once it is no longer open. The
+slot before a released slot is found by comparing every linked slot's link
+with it. A released slot thus leaves the list before it can be allocated
+again, so the order of the releases never keeps a free slot from use.
+
 The idle flush uses one timer for all slots. It ticks every
 ceil(``FLUSH_IDLE`` / 4) cycles, each open slot counts the ticks since its last
 store, and a slot is flushed on the fifth. A block therefore stays open at
 least ``FLUSH_IDLE`` cycles after its last store, with a 3-bit age per slot in
 place of a 16-bit counter. The coalescer takes ``FLUSH_IDLE`` through two
 registers and derives the tick period from it in a third, so the registers
-stay off the timer's paths and a new setting applies a few cycles after it is
-written.
+stay off the timer's paths. A new period restarts the timer and clears the age
+of every slot on the third edge after the configuration register takes the
+write. A block open at that time has either started its flush under the old
+setting or stays open at least the new ``FLUSH_IDLE`` cycles after its last
+store.
 
 Count table
 ~~~~~~~~~~~
