@@ -205,6 +205,7 @@ module gaur_bte_tb;
   `include "gaur_bte_tb_tasks.svh"
   `include "gaur_bte_tb_tests.svh"
   `include "gaur_bte_tb_stride.svh"
+  `include "gaur_bte_tb_bounds.svh"
 
   // RUN
   // Expected results come from the reference rules in gaur_bte_tb_pkg, which
@@ -212,6 +213,7 @@ module gaur_bte_tb;
   // wrote into tests/cases. The workload run also takes its program, its
   // responses and the final remote memory from the model.
   string test_name;
+  string test_names [$];
   int    seed;
 
   initial begin
@@ -228,18 +230,46 @@ module gaur_bte_tb;
     $display("test %s seed %0d", test_name, seed);
     check_reference_vectors();
 
-    case (test_name)
-      "workload": test_workload();
-      "fence": test_fence();
-      "coalesce": test_coalesce();
-      "target": test_target();
-      "config": test_config();
-      "reset": test_reset();
-      "timeout": test_timeout();
-      "stress": test_stress();
-      "stride": test_stride();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests with commas between them. Each starts
+    // with a reset of its own.
+    test_names.delete();
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i < test_name.len(); i++) begin
+        if (test_name[i] == ",") begin
+          test_names.push_back(name);
+          name = "";
+        end else begin
+          name = {name, test_name[i]};
+        end
+      end
+      test_names.push_back(name);
+    end
+
+    foreach (test_names[t]) begin
+      int failed_before;
+      failed_before = failed;
+      case (test_names[t])
+        "workload": test_workload();
+        "fence": test_fence();
+        "coalesce": test_coalesce();
+        "target": test_target();
+        "config": test_config();
+        "reset": test_reset();
+        "timeout": test_timeout();
+        "stress": test_stress();
+        "stride": test_stride();
+        "descriptor_chain": test_descriptor_chain();
+        "flush_idle": test_flush_idle();
+        "count_read": test_count_read();
+        "slot_reuse": test_slot_reuse();
+        default: fail($sformatf("unknown test %s", test_names[t]));
+      endcase
+      if (test_names.size() > 1) begin
+        $display("test %s: %0d failures, cycle %0d", test_names[t], failed - failed_before, cycle);
+      end
+    end
 
     if (failed) begin
       $display("BENCH FAIL: %s seed %0d ended with failures after %0d checks", test_name, seed, checks);

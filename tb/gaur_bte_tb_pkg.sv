@@ -69,6 +69,7 @@ package gaur_bte_tb_pkg;
     int          kind;          // 1 reply, 2 ack, 3 stale
     int          generation;
     logic [7:0]  route;
+    logic [7:0]  tag;           // of a reply
     logic [25:0] block;
     logic [2:0]  code;
     logic [7:0]  mask;
@@ -537,6 +538,7 @@ package gaur_bte_tb_pkg;
     entry.kind = kind;
     entry.generation = generation;
     entry.route = route;
+    entry.tag = '0;
     entry.block = '0;
     entry.code = '0;
     entry.mask = '0;

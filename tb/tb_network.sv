@@ -320,6 +320,7 @@ module tb_network
       flit.tail = i == packet.length - 1;
       if (vc == 1 && flit.tail) begin
         flit.effect = new_effect(kind == MSG_REPLY ? 1 : 2, own_route);
+        effects[flit.effect].tag = packet.flit[0][44:37];
       end
       eject_queue[vc].push_back(flit);
     end
@@ -398,6 +399,7 @@ module tb_network
       old = remote_read({route, waddr});
       op = kind == MSG_LOAD ? OP_LOAD : 3'(kind - 2);
       effect = new_effect(1, route);
+      effects[effect].tag = tag;
       if (packet.seq >= 0) begin
         request = requests[packet.seq];
         if (key_ok == request.expect_error) begin
@@ -584,6 +586,9 @@ module tb_network
     completion_count[effect.route]++;
     global_completion++;
     if (effect.kind == 1) begin
+      // The engine may give the tag to a new request as soon as it holds the
+      // reply, which can be before the bridge has taken the response.
+      tag_busy[effect.tag] = 0;
       replies_ejected[effect.route]++;
     end else begin
       last_ack_cycle[effect.route] = cycle;
