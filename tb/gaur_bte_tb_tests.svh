@@ -771,7 +771,12 @@
 
     // The eight words of a block in any order merge into one full block
     // write. Every round leaves one more block open beside it, so that the
-    // merging block moves through the coalescer's slots.
+    // merging block moves through the coalescer's slots. A global fence
+    // first flushes the blocks left open above, which crowding would
+    // otherwise flush to the same route during the rounds.
+    issue(OP_FENCE_GLOBAL, 40'd0, 64'd0);
+    issue(OP_LOAD, node_addr(5, 11992), 64'd0);
+    wait_responses(4000, "fence before the permuted blocks");
     ahb_write(REG_FLUSH_IDLE, 32'd0);
     for (int round = 0; round < 32; round++) begin
       int words [8];
