@@ -516,6 +516,12 @@ an interrupt, and starts ``next`` if the chain bit is set. A failed descriptor
 changes neither ``TRANSFER_DONE`` nor ``IRQ_STATUS`` and ends its chain. A
 descriptor of length 0 ends at once in the usual way.
 
+The engine and the AHB window share the descriptor port and its capture
+register. An AHB access goes ahead of a fetch that waits for the port. The
+capture register is held from the cycle in which a fetch completes until the
+transfer has been loaded from it, and an AHB access waits only for that hold,
+so it waits at most for one fetch and one node-map lookup.
+
 The send staging leaves through an output register, so ``bte_flit`` and
 ``bte_tail`` come from flops. ``bte_valid`` is that register's valid, gated for
 a header by ``fence_global_hold``. The read requests judge the staging's room

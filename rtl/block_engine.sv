@@ -99,9 +99,14 @@ module block_engine (
   assign entry_stride_code = entry[114:112];
 `endif
 
-  // The capture register holds the entry from the fetch until the transfer
-  // is loaded, and AHB descriptor accesses wait for that.
-  assign entry_hold = engine_state != ENGINE_IDLE && engine_state != ENGINE_TRANSFER;
+  // The capture register holds the entry from the cycle of fetch_done until
+  // the transfer is loaded, and AHB descriptor accesses wait only for that.
+  assign entry_hold = (engine_state == ENGINE_FETCH && fetch_done)
+                   || engine_state == ENGINE_LOOKUP
+                   || engine_state == ENGINE_LOOKUP_WAIT
+                   || engine_state == ENGINE_CHECK_SUM
+                   || engine_state == ENGINE_CHECK_COMPARE
+                   || engine_state == ENGINE_LOAD;
 
   descriptor_store u_descriptor_store (
     .clk            (clk),

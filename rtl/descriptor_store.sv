@@ -22,8 +22,9 @@ module descriptor_store (
 );
 
   // PORT SEQUENCER
-  // One access is in flight at a time. The AHB window waits while the engine
-  // still reads its entry from the capture register.
+  // One access is in flight at a time. The AHB window goes ahead of a waiting
+  // fetch, and waits only while the engine still reads its entry from the
+  // capture register, which an AHB read overwrites.
   logic        port_read;
   logic        port_write;
   logic [5:0]  port_address;
