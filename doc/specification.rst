@@ -342,11 +342,21 @@ routes 7, 9, 9, 7 in consecutive cycles must end with both counts two higher.
 The forwarding selects are registered a cycle ahead from the routes in flight,
 so the read data meets only a two-way choice. The table walk after reset writes
 zero into both tables through port A, and its flags are registered inside the
-count table, so its walk ends one cycle after ``init_walk`` falls. An AHB read
-or a fence sample takes port B ahead of an increment. The increment then waits
-one cycle in a deferred register and is never lost. An AHB read passes the
-adder stage, so it includes the increments in flight, and it ends about 6
-cycles after it is requested.
+count table, so its walk ends one cycle after ``init_walk`` falls.
+
+An AHB read, a fence sample or a fence correction takes port B ahead of an
+increment. The increment that it displaces is owed in one of eight deferred
+registers, which hold a route each. The next operation on that route pays it:
+an increment adds two, a read or sample adds one and writes the sum back, and
+a correction overwrites it. A cycle with neither a request nor an increment
+pays one owed route. A request waits a cycle only for an increment to another
+owed route, which frees that register, or for an increment to a route that is
+not owed while all eight registers are in use. The registers fill only when
+eight requests fall in one unbroken run of increments in which none of the
+owed routes recurs. No increment is lost, and a read or sample includes every
+increment counted before the cycle in which it takes the port.
+An AHB read passes the adder stage, so it includes the increments in flight,
+and it ends about 6 cycles after it is requested.
 
 Fence
 ~~~~~
@@ -1310,7 +1320,7 @@ caught. The `Protocol and count-table models`_ give their sizes, what they
 leave out, their figures and the decisions they needed. Their failing traces
 became bench tests in ``+test=fence``, ``+test=coalesce`` and
 ``+test=target``. The count-table model leaves out the AHB and fence reads of
-a row with their deferred register, which the bench alone checks.
+a row with their deferred registers, which the bench alone checks.
 
 Measured figures
 ----------------
