@@ -1110,12 +1110,11 @@ and its stride run.
 
 The base build is shown unchanged by an equivalence check of its synthesized
 netlist against the netlist that the same scripts make from the frozen RTL
-(f9580ce). ``make equiv-base`` builds a Yosys miter of the two, with the cells'
+(c818243). ``make equiv-base`` builds a Yosys miter of the two, with the cells'
 Liberty functions, the clock gate's latch and the SRAMs cut out, and ABC
 (``dprove``) must find the networks equivalent. An undecided proof fails.
 ``make equiv-base-fail`` runs the same check on the final build, which must
-fail, and so shows that it can. At 4db99ff the proof took 670 s, and the base
-netlist was byte for byte the frozen one.
+fail, and so shows that it can.
 
 Stride verification
 ~~~~~~~~~~~~~~~~~~~
