@@ -247,23 +247,26 @@ module gaur_bte_tb;
       test_names.push_back(name);
     end
 
+    // Each test runs in a fork of its own, so that the simulator's C++
+    // holds one function a test rather than one function of every test,
+    // which took the compiler nine times as long.
     foreach (test_names[t]) begin
       int failed_before;
       failed_before = failed;
       case (test_names[t])
-        "workload": test_workload();
-        "fence": test_fence();
-        "coalesce": test_coalesce();
-        "target": test_target();
-        "config": test_config();
-        "reset": test_reset();
-        "timeout": test_timeout();
-        "stress": test_stress();
-        "stride": test_stride();
-        "descriptor_chain": test_descriptor_chain();
-        "flush_idle": test_flush_idle();
-        "count_read": test_count_read();
-        "slot_reuse": test_slot_reuse();
+        "workload": fork test_workload(); join
+        "fence": fork test_fence(); join
+        "coalesce": fork test_coalesce(); join
+        "target": fork test_target(); join
+        "config": fork test_config(); join
+        "reset": fork test_reset(); join
+        "timeout": fork test_timeout(); join
+        "stress": fork test_stress(); join
+        "stride": fork test_stride(); join
+        "descriptor_chain": fork test_descriptor_chain(); join
+        "flush_idle": fork test_flush_idle(); join
+        "count_read": fork test_count_read(); join
+        "slot_reuse": fork test_slot_reuse(); join
         default: fail($sformatf("unknown test %s", test_names[t]));
       endcase
       if (test_names.size() > 1) begin
