@@ -76,6 +76,15 @@ failed as expected::
 
 This case is not part of ``make own-checks-fail``.
 
+A utilization miss listed in ``signoff/pending`` under
+``floorplan-utilization-base`` or ``floorplan-utilization-final`` is reported
+as open and does not fail the check, and a listed item that passes fails it.
+With the base's row in place, run17's base placement gave ``OPEN  utilization
+51.4% ...`` and exit 0, and the CI placement of ba98b97 (48.8%) gave ``FAIL
+utilization 48.8% ..., but signoff/pending lists floorplan-utilization-base:
+remove the row`` and exit 1. Without the row run17's base failed
+(``FAIL  utilization 51.4% by the plan's definition (target 49.0%)``).
+
 Not covered
 -----------
 

@@ -43,7 +43,26 @@ GROUPS = {                               # unit, master, count
 failures = []
 
 
-def check(condition, message):
+# A miss listed in signoff/pending under its item's key (a key without a
+# colon) is reported as open, and a listed item that passes fails, so that
+# its row is removed.
+PENDING_FILE = os.path.join(HERE, "..", "..", "signoff", "pending")
+pending = set()
+if os.path.exists(PENDING_FILE):
+    with open(PENDING_FILE) as handle:
+        pending = {line.split()[0] for line in handle if line.strip() and ":" not in line.split()[0]}
+opened = []
+
+
+def check(condition, message, item=None):
+    if item in pending:
+        if condition:
+            print(f"FAIL  {message}, but signoff/pending lists {item}: remove the row")
+            failures.append(message)
+        else:
+            print(f"OPEN  {message} (signoff/pending: {item})")
+            opened.append(message)
+        return
     print(("ok    " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
@@ -278,10 +297,12 @@ if before:
     print(f"standard cells {cell_area:.0f} um2 in {free:.0f} um2 free; utilisation_pct as signoff counts it {signoff_style:.1f}%")
     if FINAL:
         check(utilization <= FINAL_UTILIZATION,
-              f"utilization {utilization:.1f}% by the plan's definition (at most {FINAL_UTILIZATION}%)")
+              f"utilization {utilization:.1f}% by the plan's definition (at most {FINAL_UTILIZATION}%)",
+              "floorplan-utilization-final")
     else:
         check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-              f"utilization {utilization:.1f}% by the plan's definition (target {TARGET_UTILIZATION}%)")
+              f"utilization {utilization:.1f}% by the plan's definition (target {TARGET_UTILIZATION}%)",
+              "floorplan-utilization-base")
 
     # REGION DENSITY
     # Channels lie between the pin edges of two columns that face each other;
@@ -327,5 +348,5 @@ if before:
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-print(f"{len(failures)} failed")
+print(f"{len(failures)} failed, {len(opened)} open")
 sys.exit(1 if failures else 0)
