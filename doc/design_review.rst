@@ -529,3 +529,101 @@ first placement.
      - The figure names its run and says how it was made.
      - specification; IR in the sign-off run
      - Corrected; the sign-off figure: to be run.
+
+Interface mends review
+----------------------
+
+The interface mends changed three mechanisms of the plan: the coalescer's
+slot reuse and idle-timer restart, the block engine's descriptor capture
+hold, and the count bank's owed increments. We worked cases through each of
+them against the specification and the interface, and ran the failing ones on
+the RTL of 1ca64e2, M1 and M2 in a copy of the bench with cases of their own
+and M3 at the count table's inputs.
+
+- The descriptor capture hold held for an AHB read or commit racing a fetch or
+  a chain step, a chain of length-0 descriptors, a length-0 descriptor chained
+  to itself, a commit or a read during the hold and during a transfer, and a
+  reset in each engine state, each giving the whole old or the whole new entry
+  within the 24 wait states (about 15 at worst by our count).
+- The coalescer's free-slot choice, allocation-order list and crowding flush
+  held for a release at the head, the tail or inside the list in the cycle of
+  an append or a pop, a list of one slot, a released slot allocated again,
+  crowding at 30 to 32 open blocks with several slots flushing, a
+  ``FLUSH_IDLE`` write to the same period or while a block is flushing or
+  just allocated, and a reset, with the list acyclic, every free slot
+  allocatable and the head the oldest open block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 24 18 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M1
+     - ``FLUSH_IDLE`` is 64 (tick period 16) and a store opens a block in
+       cycle s. ``FLUSH_IDLE`` is written to 60 (period 15) with its address
+       phase in cycle s + 68, when the block has counted four ticks. The
+       restart clears its age, and its header is on ``rt_inj_flit`` in cycle
+       s + 155. The interface allows 5 x ceil(``FLUSH_IDLE`` / 4) + 12 cycles
+       after the store, 87 under the new setting and 92 under the old, and
+       says that the new setting applies to the blocks already open. With the
+       write at s + 3 to s + 68 the header leaves 87 cycles after the write,
+       beyond both bounds from s + 6 on. Writes of 60 and 64 in turn every 50 cycles kept
+       a block open for 1,041 cycles, until they stopped.
+     - minor
+     - The interface and the plan give the bound for a block that is open
+       when ceil(``FLUSH_IDLE`` / 4) changes: its header leaves within
+       5 x ceil(``FLUSH_IDLE`` / 4) + 12 cycles of the later of its last
+       store and the third edge after the configuration register takes the
+       write, and each change of the period starts that time again. The
+       3-bit ages cannot keep both the lower bound and the bound from the
+       store.
+     - ``+test=flush_idle`` (64 rewritten to 60 at s + 3 to s + 68, the
+       header checked against the stated bound)
+     - open
+   * - M2
+     - Node-map entries 1 to 200 name routes 1 to 200, and the bridge offers
+       one load to each node in turn, so the loads leave one per cycle and
+       each cycle brings an issue increment of a new route. The AHB master
+       reads a count row back to back. The first eight reads each displace an
+       increment, so eight routes are owed and none of them recurs. The ninth
+       read finds every register in use, yields to every increment, and takes
+       103 wait states, against the interface's 24 and the plan's 6 cycles.
+       The wait lasts as long as the run of increments to routes that are not
+       owed. On the issue table that is a load burst on 256 tags refilled by
+       replies, several hundred cycles, and on the completion table a run of
+       acks from several nodes, which the engine does not bound.
+     - serious
+     - A request that has waited with every register in use must get a cycle
+       without an increment within a bound. The issue table can ask the
+       network interface to hold back the next VC 0 header for one cycle.
+       Completion events cannot be held at the ejection port, so they need a
+       short queue whose VC 1 credit returns as it drains. Otherwise the
+       interface drops count rows from the 24-wait-state rule and states
+       when they wait.
+     - ``+test=count_read`` (loads to 200 nodes on routes of their own, one
+       each in turn, with nine or more row reads back to back during the
+       burst)
+     - open
+   * - M3
+     - A node fence on route 5 waits for one last completion. An AHB read of
+       count row 9 takes the completion table's port in the cycle of that
+       completion's increment, which is then owed. Acks from other nodes give
+       a completion increment in every following cycle, so no cycle pays the
+       owed route, and the fence sees route 5's count only when they stop.
+       At the count table's inputs, with 120 cycles of other completions,
+       ``fence_done`` came 127 cycles after the increment against 6 without
+       the read. The interface puts a request held behind the fence on
+       ``rt_inj_flit`` by cycle c + 32 after the last completion's header.
+     - minor
+     - The node fence adds its route's owed increment to the completion count
+       that it compares, since the last value seen for the route lacks
+       exactly that increment.
+     - ``+test=fence`` (a node fence waiting for its last ack, a count-row
+       read started in each cycle around that ack's arrival, and acks from
+       other nodes in every cycle for 100 cycles)
+     - open
