@@ -584,7 +584,10 @@ and M3 at the count table's inputs.
        store.
      - ``+test=flush_idle`` (64 rewritten to 60 at s + 3 to s + 68, the
        header checked against the stated bound)
-     - open
+     - The interface and the plan give the bound from the later of the last
+       store and the cycle in which the setting applies. The case of 64
+       rewritten to 60 is not yet in ``+test=flush_idle``, whose cases hold
+       the header to that bound.
    * - M2
      - Node-map entries 1 to 200 name routes 1 to 200, and the bridge offers
        one load to each node in turn, so the loads leave one per cycle and

@@ -424,7 +424,10 @@ on ``rt_inj_flit`` at most 5 x ceil(``FLUSH_IDLE`` / 4) + 12 cycles after that
 store was accepted. With VC 0 free and in credit and no other block waiting to
 leave, a full block's header is on ``rt_inj_flit`` at most 10 cycles after the
 store that fills it was accepted. A new ``FLUSH_IDLE`` applies within 8 cycles
-of its write, to the blocks already open as well. With ``FLUSH_IDLE`` at 0 an
+of its write, to the blocks already open as well. A block open then, whose
+flush has not started, counts its idle time afresh from the cycle in which the
+setting applies, so both bounds above count from the later of its last store
+and that cycle. With ``FLUSH_IDLE`` at 0 an
 open block stays open until it is full, until fewer than two slots are free or
 flushing (the oldest open block is then flushed), or until a fence or a load or
 fetch-and-op to it flushes it. The engine has ``OPEN_BLOCKS`` slots (32 by

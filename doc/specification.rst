@@ -306,7 +306,8 @@ stay off the timer's paths. A new period restarts the timer and clears the age
 of every slot on the third edge after the configuration register takes the
 write. A block open at that time has either started its flush under the old
 setting or stays open at least the new ``FLUSH_IDLE`` cycles after its last
-store.
+store, and its idle bound counts from the restart. A block could otherwise be
+held to both bounds from its last store only with an age in cycles per slot.
 
 Count table
 ~~~~~~~~~~~
