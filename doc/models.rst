@@ -143,9 +143,9 @@ each pair of them is. Further, the protocol model leaves out:
   count, which is all that the fence and the balance check compare.
 
 The count-table model leaves out the fence's and AHB's reads of the rows,
-with the deferred registers that let such a read take the read port ahead of
-an increment, and also the global counts in flops and the table walk after
-reset.
+with the deferred register that lets such a read take the read port ahead of
+an increment and the holds on the increment sources, and also the global counts
+in flops and the table walk after reset.
 
 Results
 -------

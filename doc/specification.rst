@@ -346,17 +346,18 @@ zero into both tables through port A, and its flags are registered inside the
 count table, so its walk ends one cycle after ``init_walk`` falls.
 
 An AHB read, a fence sample or a fence correction takes port B ahead of an
-increment. The increment that it displaces is owed in one of eight deferred
-registers, which hold a route each. The next operation on that route pays it:
-an increment adds two, a read or sample adds one and writes the sum back, and
-a correction overwrites it. A cycle with neither a request nor an increment
-pays one owed route. A request waits a cycle only for an increment to another
-owed route, which frees that register, or for an increment to a route that is
-not owed while all eight registers are in use. The registers fill only when
-eight requests fall in one unbroken run of increments in which none of the
-owed routes recurs. No increment is lost, and a read or sample includes every
-increment counted before the cycle in which it takes the port.
-An AHB read passes the adder stage, so it includes the increments in flight,
+increment. The increment that it displaces is owed in one deferred register,
+which holds its route. While it is owed, the table holds its source back: the
+issue table clears the network interface's VC 0 credit flags, so no VC 0 flit
+leaves in the next cycle, and the completion table keeps back the VC 1
+ejection credits, so the router stops sending VC 1 flits once its credit is
+spent. The first cycle without an increment pays the owed route. A read or
+sample of the owed route pays it as well, by adding one and writing the sum
+back, and a correction overwrites it. A request waits only for an increment
+that arrives while another route is owed, and no increment is lost. A read or
+sample includes every increment counted before the cycle in which it takes the
+port, and a node fence adds its route's owed completion to the value that it
+compares. An AHB read passes the adder stage, so it includes the increments in flight,
 and it ends about 6 cycles after it is requested.
 
 Fence
@@ -604,7 +605,9 @@ flit is buffered between a source and the injection register.
 Ejection data is registered once at the east edge. VC 0 flits go into a buffer
 of ``EJECT_DEPTH`` (8) flits, and a credit pulse returns when a flit leaves it.
 VC 1 flits are sunk every cycle, so they go straight to the response register
-and return their credit there, and the 8 credits of VC 1 need no buffer.
+and return their credit there, and the 8 credits of VC 1 need no buffer. While
+the completion table owes an increment, the VC 1 credits are kept back and
+returned one a cycle once it has been paid.
 Separate registers feed the three consumers (receive staging, reorder buffer,
 target service), so the edge register drives only three loads. A VC 1 packet
 whose header arrives during the quiet time is dropped whole, with its credit
@@ -1320,7 +1323,7 @@ caught. The `Protocol and count-table models`_ give their sizes, what they
 leave out, their figures and the decisions they needed. Their failing traces
 became bench tests in ``+test=fence``, ``+test=coalesce`` and
 ``+test=target``. The count-table model leaves out the AHB and fence reads of
-a row with their deferred registers, which the bench alone checks.
+a row with their deferred register, which the bench alone checks.
 
 Measured figures
 ----------------

@@ -21,6 +21,8 @@ module count_bank (
   output logic        set_taken,
   output logic        fence_taken,
   output logic        config_taken,
+  output logic        event_hold,     // a displaced increment is owed
+  output logic        fence_owed,     // the owed increment is the fence route's
 
   // value of every operation leaving the adder stage
   output logic        result_valid,
@@ -40,15 +42,15 @@ module count_bank (
   logic        read_valid;          // address stage, drives port B
   logic        read_enable;
   logic [1:0]  read_operation;
-  logic [1:0]  read_amount;
+  logic        read_add;
   logic [7:0]  read_route;
   logic        access_valid;        // macro read in progress
   logic [1:0]  access_operation;
-  logic [1:0]  access_amount;
+  logic        access_add;
   logic [7:0]  access_route;
   logic        capture_valid;       // read data captured
   logic [1:0]  capture_operation;
-  logic [1:0]  capture_amount;      // 0 to 2 added, unless a set
+  logic        capture_add;         // one added, unless a set
   logic [7:0]  capture_route;
   logic [15:0] capture_data;
   logic        sum_valid;           // sum registered, drives port A
@@ -65,138 +67,85 @@ module count_bank (
 
   // SLOT SELECTION
   // A request takes the slot ahead of an increment, and the increment it
-  // displaces is owed in a deferred register, one route each. The next
-  // operation on that route pays it: an increment adds two, a read or fence
-  // sample adds one and writes it back, and a set overwrites it. A cycle with
-  // no request or increment pays the lowest owed register. A request yields a
-  // cycle only to an increment of another owed route, which frees that
-  // register, or when no register is free, so no increment is ever lost.
-  localparam int DEFERRED = 8;
-
-  logic [DEFERRED-1:0] deferred_valid;
-  logic [7:0]          deferred_route [DEFERRED];
-  logic [DEFERRED-1:0] event_hit;       // the increment's route is owed
-  logic [DEFERRED-1:0] fence_hit;       // the fence's route is owed
-  logic [DEFERRED-1:0] config_hit;      // the AHB read's route is owed
-  logic [DEFERRED-1:0] request_hit;
-  logic [DEFERRED-1:0] drain_pick;
-  logic [DEFERRED-1:0] free_pick;
-  logic [DEFERRED-1:0] deferred_next;
-  logic [7:0]          drain_route;
-  logic                request_valid;
-  logic                fence_side;      // the fence's route has the request
-  logic [1:0]          request_operation;
-  logic [7:0]          request_route;
-  logic                request_yields;
-  logic                request_goes;
-  logic                slot_valid;
-  logic [1:0]          slot_operation;
-  logic [1:0]          slot_amount;
-  logic [7:0]          slot_route;
-  logic                capture_writes;
-  logic                capture_meets_event;
-  logic                capture_meets_fence;
-  logic                capture_meets_config;
-  logic                capture_meets_drain;
-  logic                slot_meets_write;
+  // displaces is owed in one route register. While it is owed, event_hold
+  // asks the source for a cycle without an increment, which pays it. A read
+  // or fence sample of the owed route pays it as well, by adding one and
+  // writing the sum back, and a set overwrites it. A request waits only for
+  // an increment that arrives while another route is owed, so no increment
+  // is ever lost.
+  logic       owed_valid;
+  logic [7:0] owed_route;
+  logic       fence_hit;          // the fence's route is owed
+  logic       config_hit;         // the AHB read's route is owed
+  logic       request_hit;
+  logic       request_valid;
+  logic       fence_side;         // the fence's route has the request
+  logic [1:0] request_operation;
+  logic [7:0] request_route;
+  logic       request_goes;
+  logic       owed_free;          // the owed register takes event_route
+  logic       owed_next;
+  logic       slot_valid;
+  logic [1:0] slot_operation;
+  logic       slot_add;
+  logic [7:0] slot_route;
+  logic       capture_writes;
+  logic       capture_meets_event;
+  logic       capture_meets_fence;
+  logic       capture_meets_config;
+  logic       capture_meets_owed;
+  logic       slot_meets_write;
 
   assign request_valid = set_request || fence_request || config_request;
   assign fence_side = set_request || fence_request;
   assign request_operation = set_request ? OPERATION_SET : (fence_request ? OPERATION_FENCE : OPERATION_CONFIG);
   assign request_route = fence_side ? fence_route : config_route;
 
-  // Each route is compared on its own, so the compares start from flops.
-  for (genvar i = 0; i < DEFERRED; i++) begin : g_deferred_match
-    assign event_hit[i] = deferred_valid[i] && deferred_route[i] == event_route;
-    assign fence_hit[i] = deferred_valid[i] && deferred_route[i] == fence_route;
-    assign config_hit[i] = deferred_valid[i] && deferred_route[i] == config_route;
-  end
-
+  assign fence_hit = owed_valid && owed_route == fence_route;
+  assign config_hit = owed_valid && owed_route == config_route;
   assign request_hit = fence_side ? fence_hit : config_hit;
 
-  // lowest owed register for a quiet cycle, lowest free one for a new route
-  always_comb begin
-    drain_pick = '0;
-    drain_route = deferred_route[0];
-    free_pick = '0;
-    for (int i = DEFERRED - 1; i >= 0; i--) begin
-      if (deferred_valid[i]) begin
-        drain_pick = DEFERRED'(1) << i;
-        drain_route = deferred_route[i];
-      end else begin
-        free_pick = DEFERRED'(1) << i;
-      end
-    end
-  end
-
-  // Each request side decides on its own, and fence_side picks the result
-  // last, since it comes from the request flops with a wide fan-out. A free
-  // register follows event_route, so a displaced increment needs only its
-  // valid bit set. With every register in use, a request yields to any
-  // increment but one of its own route, which keeps that route's register.
-  logic                no_free;
-  logic                fence_yields;
-  logic                config_yields;
-  logic [DEFERRED-1:0] arrival_take;
-  logic [DEFERRED-1:0] fence_next;       // deferred_valid after each kind of slot
-  logic [DEFERRED-1:0] config_next;
-  logic [DEFERRED-1:0] event_next;
-  logic [DEFERRED-1:0] drain_next;
-
-  assign no_free = free_pick == '0;
-  assign fence_yields = event_valid && ((event_hit & ~fence_hit) != '0 || (no_free && event_hit == '0));
-  assign config_yields = event_valid && ((event_hit & ~config_hit) != '0 || (no_free && event_hit == '0));
-  assign request_yields = fence_side ? fence_yields : config_yields;
-  assign request_goes = !walk && request_valid && !request_yields;
-
-  assign arrival_take = event_valid ? (event_hit != '0 ? event_hit : free_pick) : '0;
-  assign fence_next = (deferred_valid & ~fence_hit) | arrival_take;
-  assign config_next = (deferred_valid & ~config_hit) | arrival_take;
-  assign event_next = deferred_valid & ~event_hit;
-  assign drain_next = deferred_valid & ~drain_pick;
+  assign request_goes = !walk && request_valid && (!event_valid || !owed_valid || request_hit);
+  assign owed_free = !owed_valid || (request_valid && request_hit);
 
   always_comb begin
     slot_valid = 1'b0;
     slot_operation = OPERATION_INCREMENT;
-    slot_amount = 2'd1;
+    slot_add = 1'b1;
     slot_route = event_route;
     slot_meets_write = capture_meets_event;
-    deferred_next = deferred_valid;
+    owed_next = owed_valid;
     if (request_goes) begin
       slot_valid = 1'b1;
       slot_operation = request_operation;
-      slot_amount = {1'b0, request_hit != '0};
+      slot_add = request_hit;
       slot_route = request_route;
       slot_meets_write = fence_side ? capture_meets_fence : capture_meets_config;
-      deferred_next = fence_side ? fence_next : config_next;
+      owed_next = event_valid || (owed_valid && !request_hit);
     end else if (!walk && event_valid) begin
       slot_valid = 1'b1;
-      slot_amount = event_hit != '0 ? 2'd2 : 2'd1;
-      deferred_next = event_next;
-    end else if (!walk && deferred_valid != '0) begin
+    end else if (!walk && owed_valid) begin
       slot_valid = 1'b1;
-      slot_route = drain_route;
-      slot_meets_write = capture_meets_drain;
-      deferred_next = drain_next;
+      slot_route = owed_route;
+      slot_meets_write = capture_meets_owed;
+      owed_next = 1'b0;
     end
   end
 
   assign set_taken = request_goes && set_request;
   assign fence_taken = request_goes && !set_request && fence_request;
   assign config_taken = request_goes && !fence_side;
+  assign event_hold = owed_valid;
+  assign fence_owed = fence_hit;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      deferred_valid <= '0;
-      for (int i = 0; i < DEFERRED; i++) begin
-        deferred_route[i] <= 8'd0;
-      end
+      owed_valid <= 1'b0;
+      owed_route <= 8'd0;
     end else begin
-      deferred_valid <= deferred_next;
-      for (int i = 0; i < DEFERRED; i++) begin
-        if (!deferred_valid[i] && event_valid) begin
-          deferred_route[i] <= event_route;
-        end
+      owed_valid <= owed_next;
+      if (owed_free) begin
+        owed_route <= event_route;
       end
     end
   end
@@ -204,11 +153,11 @@ module count_bank (
   // The operation now in the capture stage writes on the edge at which this
   // slot's read is sampled. A read of that row is not made, because the
   // macro's data would be undefined, and the older stage forwards instead.
-  assign capture_writes = capture_valid && ((capture_operation == OPERATION_SET) || (capture_amount != 2'd0));
+  assign capture_writes = capture_valid && ((capture_operation == OPERATION_SET) || capture_add);
   assign capture_meets_event = capture_writes && (capture_route == event_route);
   assign capture_meets_fence = capture_writes && (capture_route == fence_route);
   assign capture_meets_config = capture_writes && (capture_route == config_route);
-  assign capture_meets_drain = capture_writes && (capture_route == drain_route);
+  assign capture_meets_owed = capture_writes && (capture_route == owed_route);
 
   // ADDRESS STAGE
   always_ff @(posedge clk or negedge reset_n) begin
@@ -216,13 +165,13 @@ module count_bank (
       read_valid <= 1'b0;
       read_enable <= 1'b0;
       read_operation <= OPERATION_INCREMENT;
-      read_amount <= 2'd0;
+      read_add <= 1'b0;
       read_route <= 8'd0;
     end else begin
       read_valid <= slot_valid;
       read_enable <= slot_valid && (slot_operation != OPERATION_SET) && !slot_meets_write;
       read_operation <= slot_operation;
-      read_amount <= slot_amount;
+      read_add <= slot_add;
       read_route <= slot_route;
     end
   end
@@ -240,11 +189,11 @@ module count_bank (
     if (!reset_n) begin
       access_valid <= 1'b0;
       access_operation <= OPERATION_INCREMENT;
-      access_amount <= 2'd0;
+      access_add <= 1'b0;
       access_route <= 8'd0;
       capture_valid <= 1'b0;
       capture_operation <= OPERATION_INCREMENT;
-      capture_amount <= 2'd0;
+      capture_add <= 1'b0;
       capture_route <= 8'd0;
       forward_sum <= 1'b0;
       forward_written <= 1'b0;
@@ -252,11 +201,11 @@ module count_bank (
     end else begin
       access_valid <= read_valid;
       access_operation <= read_operation;
-      access_amount <= read_amount;
+      access_add <= read_add;
       access_route <= read_route;
       capture_valid <= access_valid;
       capture_operation <= access_operation;
-      capture_amount <= access_amount;
+      capture_add <= access_add;
       capture_route <= access_route;
       forward_sum <= walk ? (walk_index == access_route) : (capture_valid && (capture_route == access_route));
       forward_written <= sum_valid && (sum_route == access_route);
@@ -276,50 +225,36 @@ module count_bank (
   // no adder waits for the selection.
   logic [15:0] current_value;
   logic [15:0] incremented_value;
-  logic [15:0] doubled_value;            // value plus two
   (* keep *) logic [15:0] capture_plus;   // kept apart, so the adders are not shared behind a select
   (* keep *) logic [15:0] sum_plus;
-  (* keep *) logic [15:0] capture_plus_two;
-  (* keep *) logic [15:0] sum_plus_two;
   logic [15:0] written_plus;
   logic [15:0] older_plus;
-  logic [15:0] written_plus_two;
-  logic [15:0] older_plus_two;
 
   assign capture_plus = capture_data + 16'd1;
   assign sum_plus = sum_value + 16'd1;
-  assign capture_plus_two = {capture_data[15:1] + 15'd1, capture_data[0]};
-  assign sum_plus_two = {sum_value[15:1] + 15'd1, sum_value[0]};
   logic [15:0] next_value;
 
   always_comb begin
     current_value = capture_data;
     incremented_value = capture_plus;
-    doubled_value = capture_plus_two;
     if (forward_older) begin
       current_value = older_value;
       incremented_value = older_plus;
-      doubled_value = older_plus_two;
     end
     if (forward_written) begin
       current_value = written_value;
       incremented_value = written_plus;
-      doubled_value = written_plus_two;
     end
     if (forward_sum) begin
       current_value = sum_value;
       incremented_value = sum_plus;
-      doubled_value = sum_plus_two;
     end
   end
 
   always_comb begin
     next_value = current_value;
-    if (capture_amount == 2'd1) begin
+    if (capture_add) begin
       next_value = incremented_value;
-    end
-    if (capture_amount == 2'd2) begin
-      next_value = doubled_value;
     end
     if (capture_operation == OPERATION_SET) begin
       next_value = set_value;
@@ -358,8 +293,6 @@ module count_bank (
       older_value <= 16'd0;
       written_plus <= 16'd1;
       older_plus <= 16'd1;
-      written_plus_two <= 16'd2;
-      older_plus_two <= 16'd2;
     end else begin
       written_valid <= sum_valid;
       written_route <= sum_route;
@@ -367,8 +300,6 @@ module count_bank (
       older_value <= written_value;
       written_plus <= sum_plus;
       older_plus <= written_plus;
-      written_plus_two <= sum_plus_two;
-      older_plus_two <= written_plus_two;
     end
   end
 

@@ -12,6 +12,8 @@ module count_table (
   input  logic [7:0]  issue_route,
   input  logic        completion_valid,
   input  logic [7:0]  completion_route,
+  output logic        issue_hold,
+  output logic        completion_hold,
 
   // fence
   input  logic        fence_start,
@@ -59,6 +61,7 @@ module count_table (
   logic        issue_fence_taken;
   logic        issue_config_taken;
   logic        issue_result_fence;
+  logic        completion_owed;
   logic        issue_result_config;
   logic [15:0] issue_result_value;
 
@@ -71,14 +74,16 @@ module count_table (
   logic [7:0]  completion_result_route;
   logic [15:0] completion_result_value;
 
-  // The issue table is never set, and the fence reads of the completion
-  // table are matched by route like any other value.
+  // The issue table is never set, and its fence sample pays an owed
+  // increment of its route itself. The fence reads of the completion table
+  // are matched by route like any other value.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        issue_set_taken;
   logic        issue_result_valid;
   logic        issue_result_set;
   logic [7:0]  issue_result_route;
   logic        completion_result_fence;
+  logic        issue_fence_owed;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // TABLE WALK
@@ -114,6 +119,8 @@ module count_table (
     .set_taken      (issue_set_taken),
     .fence_taken    (issue_fence_taken),
     .config_taken   (issue_config_taken),
+    .event_hold     (issue_hold),
+    .fence_owed     (issue_fence_owed),
     .result_valid   (issue_result_valid),
     .result_set     (issue_result_set),
     .result_fence   (issue_result_fence),
@@ -139,6 +146,8 @@ module count_table (
     .set_taken      (completion_set_taken),
     .fence_taken    (completion_fence_taken),
     .config_taken   (completion_config_taken),
+    .event_hold     (completion_hold),
+    .fence_owed     (completion_owed),
     .result_valid   (completion_result_valid),
     .result_set     (completion_result_set),
     .result_fence   (completion_result_fence),
@@ -153,7 +162,13 @@ module count_table (
   logic        node_result_seen;
   logic        global_correct;
 
-  assign node_met = sample_known && completion_known && ($signed(completion_seen - issue_sample) >= 16'sd0);
+  // A completion of the fence's route that a request displaced is missing
+  // from the last value seen, so it is added back while it is owed.
+  logic [15:0] completion_margin;
+
+  assign completion_margin = completion_seen - issue_sample;
+  assign node_met = sample_known && completion_known
+                 && (!completion_margin[15] || (completion_owed && completion_margin == 16'hFFFF));
   assign global_met = ($signed(global_completion - global_issue) >= 16'sd0);
   assign global_correct = (fence_state == FENCE_GLOBAL) && !global_met && fence_expired;
 

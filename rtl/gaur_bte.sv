@@ -178,6 +178,8 @@ module gaur_bte #(
   logic [7:0]   issue_route;
   logic         completion_valid;
   logic [7:0]   completion_route;
+  logic         issue_hold;
+  logic         completion_hold;
   logic         vc0_idle;
 
   // memory requesters
@@ -385,6 +387,8 @@ module gaur_bte #(
     .issue_route        (issue_route),
     .completion_valid   (completion_valid),
     .completion_route   (completion_route),
+    .issue_hold         (issue_hold),
+    .completion_hold    (completion_hold),
     .fence_start        (fence_start),
     .fence_global       (fence_global),
     .fence_route        (fence_route),
@@ -442,7 +446,9 @@ module gaur_bte #(
     .ej_rsp_tail        (ej_rsp_tail),
     .issue_valid        (issue_valid),
     .issue_route        (issue_route),
-    .vc0_idle           (vc0_idle)
+    .vc0_idle           (vc0_idle),
+    .issue_hold         (issue_hold),
+    .completion_hold    (completion_hold)
   );
 
   target_service u_target_service (

@@ -54,7 +54,9 @@ module network_interface
   // COUNT EVENTS
   output logic        issue_valid,
   output logic [7:0]  issue_route,
-  output logic        vc0_idle
+  output logic        vc0_idle,
+  input  logic        issue_hold,         // the issue table owes an increment
+  input  logic        completion_hold     // the completion table owes an increment
 );
 
   localparam int CREDIT_BITS = 8;
@@ -88,7 +90,9 @@ module network_interface
   // run into the counter's adder. The counter therefore holds one credit too
   // many in the cycle after a send. Its two flags, some credit left without
   // and with that late spend, are registered beside it, and vc0_spent picks
-  // one, so the arbitration still starts from flops.
+  // one, so the arbitration still starts from flops. While the issue table
+  // owes an increment, both flags are cleared, so that no VC 0 flit leaves in
+  // the next cycle and the table gets a cycle without an issue event.
   logic                   vc0_spent;
   logic [CREDIT_BITS-1:0] vc0_credits_next;
   logic                   vc0_left_one;
@@ -107,8 +111,8 @@ module network_interface
     end else begin
       vc0_credits <= vc0_credits_next;
       vc0_spent <= send_vc0;
-      vc0_left_one <= vc0_credits_next != '0;
-      vc0_left_two <= vc0_credits_next[CREDIT_BITS-1:1] != '0;
+      vc0_left_one <= vc0_credits_next != '0 && !issue_hold;
+      vc0_left_two <= vc0_credits_next[CREDIT_BITS-1:1] != '0 && !issue_hold;
       vc1_credits <= vc1_credits + CREDIT_BITS'(credit_return[1]) - CREDIT_BITS'(send_vc1);
     end
   end
@@ -415,6 +419,9 @@ module network_interface
   // EJECTION CREDITS
   // The full buffer depth is owed on both VCs when the table walk ends; a
   // flit leaving the buffer (or passing on VC 1) returns its credit at once.
+  // While the completion table owes an increment, VC 1 credits are kept back
+  // and owed instead, so the router runs out of VC 1 credit and the table
+  // gets a cycle without a completion.
   localparam int OWED_BITS = EJECT_INDEX_BITS + 1;
 
   logic                 walk_was_on;
@@ -426,7 +433,7 @@ module network_interface
 
   assign walk_end = walk_was_on && !init_walk;
   assign vc0_credit_pulse = vc0_pop || vc0_owed != '0;
-  assign vc1_credit_pulse = vc1_arrival || vc1_owed != '0;
+  assign vc1_credit_pulse = !completion_hold && (vc1_arrival || vc1_owed != '0);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -443,7 +450,9 @@ module network_interface
         if (!vc0_pop && vc0_owed != '0) begin
           vc0_owed <= vc0_owed - 1'b1;
         end
-        if (!vc1_arrival && vc1_owed != '0) begin
+        if (completion_hold) begin
+          vc1_owed <= vc1_owed + OWED_BITS'(vc1_arrival);
+        end else if (!vc1_arrival && vc1_owed != '0) begin
           vc1_owed <= vc1_owed - 1'b1;
         end
       end
