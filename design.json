@@ -46,7 +46,7 @@
       "+test=stress +seed=9",
       "+test=reset +seed=10",
       "+test=stress +seed=11 +verilator+rand+reset+2",
-      "+test=descriptor_chain,flush_idle,count_read,slot_reuse,target +seed=12"
+      "+test=descriptor_chain,flush_idle,count_read,slot_reuse,count_issue_burst,count_completion_burst,fence_row_read,target +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

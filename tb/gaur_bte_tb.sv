@@ -206,6 +206,7 @@ module gaur_bte_tb;
   `include "gaur_bte_tb_tests.svh"
   `include "gaur_bte_tb_stride.svh"
   `include "gaur_bte_tb_bounds.svh"
+  `include "gaur_bte_tb_counts.svh"
 
   // RUN
   // Expected results come from the reference rules in gaur_bte_tb_pkg, which
@@ -267,6 +268,9 @@ module gaur_bte_tb;
         "flush_idle": fork test_flush_idle(); join
         "count_read": fork test_count_read(); join
         "slot_reuse": fork test_slot_reuse(); join
+        "count_issue_burst": fork test_count_issue_burst(); join
+        "count_completion_burst": fork test_count_completion_burst(); join
+        "fence_row_read": fork test_fence_row_read(); join
         default: fail($sformatf("unknown test %s", test_names[t]));
       endcase
       if (test_names.size() > 1) begin
