@@ -280,6 +280,7 @@ module gaur_bte #(
     .reset_n            (reset_n),
     .scan_en            (scan_en),
     .engine_open        (engine_open),
+    .issue_hold         (issue_hold),
     .init_walk          (init_walk),
     .init_index         (init_index),
     .pb_req_valid       (pb_req_valid),
@@ -447,7 +448,6 @@ module gaur_bte #(
     .issue_valid        (issue_valid),
     .issue_route        (issue_route),
     .vc0_idle           (vc0_idle),
-    .issue_hold         (issue_hold),
     .completion_hold    (completion_hold)
   );
 

@@ -55,7 +55,6 @@ module network_interface
   output logic        issue_valid,
   output logic [7:0]  issue_route,
   output logic        vc0_idle,
-  input  logic        issue_hold,         // the issue table owes an increment
   input  logic        completion_hold     // the completion table owes an increment
 );
 
@@ -90,9 +89,7 @@ module network_interface
   // run into the counter's adder. The counter therefore holds one credit too
   // many in the cycle after a send. Its two flags, some credit left without
   // and with that late spend, are registered beside it, and vc0_spent picks
-  // one, so the arbitration still starts from flops. While the issue table
-  // owes an increment, both flags are cleared, so that no VC 0 flit leaves in
-  // the next cycle and the table gets a cycle without an issue event.
+  // one, so the arbitration still starts from flops.
   logic                   vc0_spent;
   logic [CREDIT_BITS-1:0] vc0_credits_next;
   logic                   vc0_left_one;
@@ -111,8 +108,8 @@ module network_interface
     end else begin
       vc0_credits <= vc0_credits_next;
       vc0_spent <= send_vc0;
-      vc0_left_one <= vc0_credits_next != '0 && !issue_hold;
-      vc0_left_two <= vc0_credits_next[CREDIT_BITS-1:1] != '0 && !issue_hold;
+      vc0_left_one <= vc0_credits_next != '0;
+      vc0_left_two <= vc0_credits_next[CREDIT_BITS-1:1] != '0;
       vc1_credits <= vc1_credits + CREDIT_BITS'(credit_return[1]) - CREDIT_BITS'(send_vc1);
     end
   end

@@ -8,6 +8,7 @@ module request_mapper
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic         engine_open,
+  input  logic         issue_hold,     // the issue table owes an increment
   input  logic         init_walk,
   input  logic [7:0]   init_index,
 
@@ -335,6 +336,9 @@ module request_mapper
     skid_data <= pb_req_data;
   end
 
+  // No request is taken while the issue table owes an increment. The gap
+  // reaches the injection port behind the requests already taken, and the
+  // table pays the increment in the cycle without an issue event.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       input_valid <= 1'b0;
@@ -345,7 +349,7 @@ module request_mapper
       input_valid <= next_input_valid;
       input_node <= (input_free && !skid_valid) ? pb_req_addr[39:32] : held_node;
       skid_valid <= next_skid_valid;
-      pb_req_ready <= ready_stays && !(port_to_skid && pb_req_valid);
+      pb_req_ready <= ready_stays && !issue_hold && !(port_to_skid && pb_req_valid);
     end
   end
 
