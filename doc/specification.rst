@@ -347,9 +347,11 @@ count table, so its walk ends one cycle after ``init_walk`` falls.
 
 An AHB read, a fence sample or a fence correction takes port B ahead of an
 increment. The increment that it displaces is owed in one deferred register,
-which holds its route. While it is owed, the table holds its source back: the
-issue table clears the network interface's VC 0 credit flags, so no VC 0 flit
-leaves in the next cycle, and the completion table keeps back the VC 1
+which holds its route. While it is owed, the table holds its source back. For
+the issue table the owed flag goes straight to the D input of the request
+mapper's ``pb_req_ready`` flop, so no request is accepted from the next cycle
+on, and the requests already accepted keep their 5 cycles to the injection
+port. For the completion table the network interface keeps back the VC 1
 ejection credits, so the router stops sending VC 1 flits once its credit is
 spent. The first cycle without an increment pays the owed route. A read or
 sample of the owed route pays it as well, by adding one and writing the sum
@@ -359,6 +361,28 @@ sample includes every increment counted before the cycle in which it takes the
 port, and a node fence adds its route's owed completion to the value that it
 compares. An AHB read passes the adder stage, so it includes the increments in flight,
 and it ends about 6 cycles after it is requested.
+
+We bound a request's wait on the issue table from cycle o, the first in which
+an increment is owed:
+
+- ``pb_req_ready`` is low from cycle o + 1, so the only issue events still to
+  come are those of requests accepted by cycle o. They are the flit sent in
+  cycle o and at most seven requests in the mapper (input register, skid
+  buffer, cycles 2 and 3, two hold registers and the output register).
+- Only a load is a whole VC 0 packet in one flit. A block write header, from
+  the coalescer or the block engine, is followed by eight data flits and a
+  fetch-and-op header by its operand, so each is followed by a cycle without
+  an issue event. A run of issue events in consecutive cycles is therefore
+  loads, with at most one header at its end, and from cycle o + 1 it is at
+  most nine long.
+- Cycle o + 10 at the latest has no issue event, and a request waiting in it
+  takes the port. A request thus waits at most 10 cycles, and 7 with the
+  pipeline moving, where four requests are in the mapper.
+- A fence sample is taken while its fence holds cycle 4, when no load leaves,
+  so it waits at most one cycle.
+
+With the 10 wait states of a row read of an idle table, a count-row read
+therefore ends within 20 wait states on the issue side.
 
 Fence
 ~~~~~
