@@ -608,10 +608,16 @@ and M3 at the count table's inputs.
        short queue whose VC 1 credit returns as it drains. Otherwise the
        interface drops count rows from the 24-wait-state rule and states
        when they wait.
-     - ``+test=count_read`` (loads to 200 nodes on routes of their own, one
-       each in turn, with nine or more row reads back to back during the
-       burst)
-     - open
+     - ``+test=count_issue_burst`` (two rounds of loads to 200 routes, one
+       a cycle, with row reads back to back) and
+       ``+test=count_completion_burst`` (acks from 200 routes in 200
+       consecutive cycles, with row reads back to back)
+     - Mended in db5ccea: one owed register a bank, and while it is in use
+       the issue table holds ``pb_req_ready`` low and the completion table
+       keeps VC 1 credits back, so a cycle without an increment comes within
+       10 cycles on the issue side. The two tests failed on c818243 (108 and
+       103 wait states) and pass on the mended RTL, the issue side at 10 and
+       the completion side at 11 wait states.
    * - M3
      - A node fence on route 5 waits for one last completion. An AHB read of
        count row 9 takes the completion table's port in the cycle of that
@@ -626,7 +632,10 @@ and M3 at the count table's inputs.
      - The node fence adds its route's owed increment to the completion count
        that it compares, since the last value seen for the route lacks
        exactly that increment.
-     - ``+test=fence`` (a node fence waiting for its last ack, a count-row
-       read started in each cycle around that ack's arrival, and acks from
-       other nodes in every cycle for 100 cycles)
-     - open
+     - ``+test=fence_row_read`` (a node fence waiting for its last ack, a
+       row read with its address phase in each cycle from c - 4 to c + 14,
+       and acks from 48 other routes behind it)
+     - Mended in 43e8e47: a node fence also ends when the one completion it
+       lacks is its route's owed increment. The test failed on c818243 (the
+       load behind the fence left in cycle c + 62) and passes on the mended
+       RTL (c + 13 at most).

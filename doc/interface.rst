@@ -63,6 +63,10 @@ protection key at the target) gives ``pb_rsp_error`` and sets
 since stores have no response. A reply that is dropped (its tag not
 outstanding, or already answered) sets nothing.
 
+``pb_req_ready`` is also low for up to 11 cycles after a count-row read or a
+fence sample meets an issue in the count table, until the issue that it put
+off has been counted.
+
 A load or fetch-and-op whose reply has not arrived ``TIMEOUT`` cycles after it
 reached the head of the response order is answered with ``pb_rsp_error`` and
 sets ``ERROR.load_timeout``. Its tag is retired, and a reply that arrives for
