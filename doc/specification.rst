@@ -1138,7 +1138,7 @@ and its stride run.
 
 The base build is shown unchanged by an equivalence check of its synthesized
 netlist against the netlist that the same scripts make from the frozen RTL
-(c818243). ``make equiv-base`` builds a Yosys miter of the two, with the cells'
+(db5ccea). ``make equiv-base`` builds a Yosys miter of the two, with the cells'
 Liberty functions, the clock gate's latch and the SRAMs cut out, and ABC
 (``dprove``) must find the networks equivalent. An undecided proof fails.
 ``make equiv-base-fail`` runs the same check on the final build, which must

@@ -38,7 +38,7 @@ $(RUN)/synth/gaur_bte.v: $(RUN)/synth/inputs.sha
 # makes from the frozen RTL. ABC proves the miter of the two, and an undecided
 # proof fails. equiv-base-fail runs the proof against the final netlist and
 # passes only when ABC finds the two different.
-FROZEN_COMMIT := c818243
+FROZEN_COMMIT := db5ccea
 FROZEN := build/frozen
 EQUIV_GATE ?= build/base/synth/gaur_bte.v
 EQUIV_DIR ?= build/base/equiv

@@ -69,7 +69,7 @@ are `make ci` from clean worktrees with an empty HOME.
 
 ## Status
 
-The RTL of the base revision is frozen at c818243; the final revision adds
+The RTL of the base revision is frozen at db5ccea; the final revision adds
 the stride logic under a define, and `make equiv-base` proves that the
 base's netlist is unchanged. The outline is part of the locked limits.
 
@@ -160,7 +160,7 @@ model` also needs Debian's `rumur`.
 | `make views` | the hand-off views of the final database into `build/$(VARIANT)/views/`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF at the three corners and the SDC of each mode, each read back, with the figures for integration in `check.txt` |
 | `make own-checks-fail` | each of the project's own checks run on bad copies of its inputs, which it must fail |
 | `make synth VARIANT=final` | the final revision's synthesis, with the stride define from `design_final.json`, into `build/final/` |
-| `make equiv-base` | proves the base netlist equivalent to the frozen RTL's (c818243); `make equiv-base-fail` shows that the proof rejects the final netlist |
+| `make equiv-base` | proves the base netlist equivalent to the frozen RTL's (db5ccea); `make equiv-base-fail` shows that the proof rejects the final netlist |
 
 The route stage starts detailed routing only from a global route without
 overflow (`ROUTE_MAX_OVERFLOW`, 0) and with setup at slow no worse than
