@@ -134,9 +134,15 @@ run16 final, cc2090d        global      -1.088    -165.38    0.010      0       
 run16 final, cc2090d        routed      -3.024    -859.28    -0.015     0         0        not run
 run16, 03cba4e              ECO         -3.578    -786.27    0.020      0         0        878,658
 run16 final, 03cba4e        ECO         -2.315    -447.81    0.024      0         0        not run
+run17, 9cb4040              placement   -0.31     not read   -0.53      none      none     925,493
+run17, 9cb4040              clock tree  -1.840    -503.59    -0.053     none      none     925,493
+run17, 9cb4040              global      -1.494    -354.90    -0.029     21        not run  925,493
+run17 final, 9cb4040        placement   -0.11     not read   -0.43      none      none     941,692
+run17 final, 9cb4040        clock tree  -0.663    -51.46     -0.062     none      none     941,692
+run17 final, 9cb4040        global      -0.675    -51.35     0.004      0         not run  941,692
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`twelfth_route`, :doc:`eleventh_route`, :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`thirteenth_route`, :doc:`twelfth_route`, :doc:`eleventh_route`, :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
@@ -274,3 +280,8 @@ round fewer than run14's under the load of a CI run and two trials (the
 rounds are bounded by wall time). Trial e16b is pass 2 of d473107's diode
 session on a copy of run15's base ECO database, 2 threads; its row is
 after the pass.
+Run17 is both revisions from one clean checkout of 9cb4040 (RTL frozen at
+c818243, the first form of the interface mends) with an empty build folder,
+7 threads each, stopped by hand in the route stage when the count bank was
+mended again (:doc:`thirteenth_route`); its rows are read as run16's, and
+its area column now also counts the final revision's placement.

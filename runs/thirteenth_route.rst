@@ -1,0 +1,98 @@
+Thirteenth route pass (run17 and run18)
+=======================================
+
+The RTL was frozen again for four interface mends, and both revisions are
+laid out anew in the same outline, keep-out and pins. The flow is run16's
+(03cba4e's stages) throughout:
+
+- the store coalescer reuses a slot freed out of order: a released slot
+  leaves the allocation-order list wherever it is linked, so every free
+  slot can be allocated and a spare slot is one that is free or flushing;
+- a new ``FLUSH_IDLE`` period restarts the coalescer's idle timer and
+  clears every slot's age;
+- the block engine holds its descriptor capture register only from a
+  fetch's completion until the transfer is loaded, so an AHB descriptor
+  access no longer waits for a chain of length-0 descriptors;
+- a count-row read, fence sample or fence correction takes the count
+  bank's port ahead of every increment. In the first freeze (c818243) a
+  displaced increment was owed in one of eight route registers a bank. The
+  review of the mends (``doc/design_review.rst``, M2 and M3) showed a read
+  waiting 103 wait states once increments to more than eight routes
+  filled them, and a node fence ending 127 cycles after its last
+  completion. The second freeze (db5ccea) owes one increment a bank, and
+  while it is owed the issue bank holds ``pb_req_ready`` low and the
+  completion bank keeps VC 1 credits back, so a cycle without an increment
+  pays it within 10 cycles.
+
+Run17 was laid out from the first freeze and stopped in its route stage
+when the second was made. Run18 is the second freeze's run.
+
+Synthesis and utilization
+-------------------------
+
+=======================  ==================  ==================  ==================
+figure                   run16 (f9580ce)     run17 (c818243)     run18 (db5ccea)
+=======================  ==================  ==================  ==================
+base cells, synthesized  30,971 (10,206      34,239 (10,470      to be read
+                         flops), 718,145     flops), 761,125
+                         um2                 um2
+final cells,             31,776, 729,922     35,260, 776,004     to be read
+synthesized              um2                 um2
+count table              1,942 cells,        3,961 cells,        2,194 cells,
+                         38,216 um2          66,491 um2          40,837 um2 (the
+                                                                 RTL engineer's
+                                                                 synthesis)
+store coalescer          10,775 cells        12,015 cells,       to be read
+                                             244,729 um2
+base utilization, the    48.8%               51.4%               to be read
+plan's definition
+final utilization        49.6%               52.3%               to be read
+=======================  ==================  ==================  ==================
+
+The base's 51.4% is over the floorplan check's 49 +/- 1.5 points, so the
+check failed on run17's placement; ``signoff/pending`` lists the miss as
+``floorplan-utilization-base``, which the check reports as open.
+
+Run17
+-----
+
+One clean checkout of 9cb4040 with an empty build folder, both revisions
+side by side at 7 threads each (``make gds ROUTE_GATE=report``), from
+23:31 on 2026-12-27. The machine also ran CI runs and RTL and bench work
+of up to 12 more threads during its tree stages, so their wall-time bound
+on setup rounds was reached under load. It was stopped by hand at 00:44,
+both revisions in detailed routing.
+
+======================  ==========================  ==========================
+stage                   base                        final revision
+======================  ==========================  ==========================
+placement               -0.31 ns before the last    -0.11 ns
+                        repair, 0.00 after
+tree                    -1.840 ns at slow (run16    -0.663 ns (run16 -1.232)
+                        -1.769), hold -0.053 ns at
+                        fast
+global route            overflow of 21 tracks in    no overflow; -0.675 ns
+                        19 cells; -1.494 ns (run16  (run16 -1.088)
+                        -3.428)
+======================  ==========================  ==========================
+
+Setup at slow after the tree and the global route came out better than
+run16's in the final revision by about 0.5 ns, and after the global route
+in the base by 1.9 ns. The coalescer's decision path itself is unchanged
+by the mend, which registers the order list's append flag apart from
+``allocated_any`` and so takes a load off it; synthesis of that path
+varies by several tenths of a nanosecond from run to run (the RTL
+engineers saw 2.2 to 2.9 ns of slack on equivalent forms without wires).
+
+The base's overflow lies in one row of global-route cells at y = 619 to
+626 um, x = 302 to 400 um, all vertical with a capacity of 0 (``congestion.rpt``:
+``capacity:0 usage:1 overflow:1`` on nets of the configuration registers,
+the remote load path and the request mapper). Its cause was not traced
+before the run was stopped.
+
+Run18
+-----
+
+One clean checkout of 072423a with an empty build folder, both revisions
+side by side at 7 threads each, from 00:44 on 2026-12-28; a CI run shared
+the machine until its placement stages ended.
