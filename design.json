@@ -36,7 +36,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=fence +seed=2",
+      "+test=fence,count_stream +seed=2",
       "+test=coalesce +seed=3",
       "+test=target +seed=4",
       "+test=config +seed=5",

@@ -267,6 +267,7 @@ module gaur_bte_tb;
         "descriptor_chain": fork test_descriptor_chain(); join
         "flush_idle": fork test_flush_idle(); join
         "count_read": fork test_count_read(); join
+        "count_stream": fork test_count_stream(); join
         "slot_reuse": fork test_slot_reuse(); join
         "count_issue_burst": fork test_count_issue_burst(); join
         "count_completion_burst": fork test_count_completion_burst(); join

@@ -322,7 +322,8 @@
   endtask
 
   // A read of a row under traffic lies between the bench's counts before
-  // and after it, within the few cycles that the engine may lag.
+  // and after it, within the few cycles that the engine may lag. A row
+  // marked still has no event in flight and reads exactly.
   task automatic timed_row_read(input logic [7:0] route, input int bound, input string what, output int waits);
     int          issue_before;
     int          completion_before;
@@ -334,6 +335,9 @@
     if (hung || waits > bound) begin
       fail($sformatf("%s: read of count row %0d took %0d wait states, the interface's limit is %0d", what, route,
                      waits, bound));
+    end else if (row_still[route] && data != {16'(completion_count[route]), 16'(issue_count[route])}) begin
+      fail($sformatf("%s: count row %0d read %08h, expected issue %0d completion %0d", what, route, data,
+                     issue_count[route], completion_count[route]));
     end else if (16'(data[15:0] - 16'(issue_before - 2)) > 16'(issue_count[route] - issue_before + 2)
                  || 16'(data[31:16] - 16'(completion_before - 8)) > 16'(completion_count[route] - completion_before + 8)) begin
       fail($sformatf("%s: count row %0d read %08h, the bench counted issue %0d to %0d and completion %0d to %0d", what,
@@ -422,6 +426,244 @@
     $display("count_read: row reads with the table idle took up to %0d wait states; behind %0d loads, %0d of 105 took more, at most %0d",
              idle_most, stream_loads, slow, most);
     finish_test("count_read");
+  endtask
+
+  // COUNT ROWS BEHIND INCREMENTS IN EVERY CYCLE
+  // Node indexes 1 to 48 carry the streams of acks. Indexes 49 to 64 are
+  // fenced and read beside them, and the loads go round robin over indexes 1
+  // to 96. Index 97 is fenced into a timeout. Round robin over so many routes
+  // keeps a displaced increment owed for dozens of cycles, so back-to-back
+  // reads and fences fill every deferred register.
+  localparam int FLOW_NODES = 48;
+  localparam int STILL_NODES = 16;
+  localparam int LOAD_NODES = 96;
+  localparam int LATE_NODE = 97;
+  localparam int STREAM_TIMEOUT = 600;
+
+  bit row_reads_on;
+  int row_reads;
+  int row_wait_most;
+
+  function automatic logic [7:0] flow_route(int index);
+    return 8'h5F + 8'(index);
+  endfunction
+
+  task automatic global_counts_read(input string what);
+    int          issue_before;
+    int          completion_before;
+    logic [31:0] data;
+    issue_before = global_issue;
+    completion_before = global_completion;
+    ahb_read(REG_GLOBAL_COUNTS, data);
+    if (16'(data[15:0] - 16'(issue_before - 2)) > 16'(global_issue - issue_before + 2)
+        || 16'(data[31:16] - 16'(completion_before - 8)) > 16'(global_completion - completion_before + 8)) begin
+      fail($sformatf("%s: GLOBAL_COUNTS read %08h, the bench counted issue %0d to %0d and completion %0d to %0d", what,
+                     data, issue_before, global_issue, completion_before, global_completion));
+    end else begin
+      pass_check();
+    end
+  endtask
+
+  // A moving row and a still one in turn, with GLOBAL_COUNTS after every
+  // sixteenth row, until row_reads_on falls.
+  task automatic row_reader(input string what);
+    int n;
+    n = 0;
+    while (row_reads_on) begin
+      int index;
+      int waits;
+      index = n % 2 == 0 ? 1 + (7 * n / 2) % FLOW_NODES : FLOW_NODES + 1 + (n / 2) % STILL_NODES;
+      timed_row_read(flow_route(index), TABLE_WAIT_LIMIT, what, waits);
+      row_reads++;
+      row_wait_most = waits > row_wait_most ? waits : row_wait_most;
+      n++;
+      if (n % 16 == 0) begin
+        global_counts_read(what);
+      end
+    end
+  endtask
+
+  // Full blocks to every flow node, whose acks wait at their nodes.
+  task automatic hold_flow_acks(input int rounds, input int base, input string what);
+    for (int i = 1; i <= FLOW_NODES; i++) begin
+      node_hold[flow_route(i)] = 1;
+    end
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 1; i <= FLOW_NODES; i++) begin
+        for (int w = 0; w < 8; w++) begin
+          issue(OP_STORE, node_addr(i, base + 8 * r + w), random64());
+        end
+      end
+    end
+    for (int i = 1; i <= FLOW_NODES; i++) begin
+      wait_queued(flow_route(i), rounds, what);
+    end
+  endtask
+
+  // Every flow node lets its acks go in the same cycle, and the router then
+  // ejects them round robin, one a cycle.
+  function automatic void release_flow_acks();
+    for (int i = 1; i <= FLOW_NODES; i++) begin
+      node_hold[flow_route(i)] = 0;
+    end
+  endfunction
+
+  // The stream is only worth its reads if its events came back to back.
+  task automatic check_stream(input longint cycles [$], input int first, input int least, input string what);
+    int run;
+    int longest;
+    run = 1;
+    longest = 0;
+    for (int i = first + 1; i < cycles.size(); i++) begin
+      run = cycles[i] == cycles[i - 1] + 1 ? run + 1 : 1;
+      longest = run > longest ? run : longest;
+    end
+    if (longest < least) begin
+      fail($sformatf("%s: at most %0d in consecutive cycles, the stream needs %0d", what, longest, least));
+    end else begin
+      pass_check();
+    end
+    $display("count_stream: %s, %0d in consecutive cycles", what, longest);
+  endtask
+
+  function automatic void mark_still(bit still);
+    for (int i = FLOW_NODES + 1; i <= FLOW_NODES + STILL_NODES; i++) begin
+      row_still[flow_route(i)] = still;
+    end
+  endfunction
+
+  task automatic test_count_stream();
+    logic [7:0] late;
+    int         seq;
+    int         first;
+
+    engine_reset(RESET_MIN_CYCLES);
+    settle();
+    bridge_gap_percent = 0;
+    bridge_fixed_gap = -1;
+    response_ready_percent = 100;
+    credit_hold_percent = 0;
+    starve_percent = 0;
+    eject_gap_percent = 0;
+    for (int i = 0; i < 256; i++) begin
+      node_map[i] = '0;
+    end
+    set_own(8'h5C, 8'hA7);
+    for (int i = 1; i <= LATE_NODE; i++) begin
+      add_node(flow_route(i), 8'h40 + 8'(i), 3);
+      set_node_map(i, map_entry(1, flow_route(i), 8'h40 + 8'(i), 29'h0001000 * 29'(i), 30'h10000, 32'(i)));
+    end
+    late = flow_route(LATE_NODE);
+    wait_open();
+    resync_shadows();
+    row_reads = 0;
+    row_wait_most = 0;
+
+    // still rows, each with a count of its own
+    for (int round = 0; round < 20 + STILL_NODES; round++) begin
+      for (int k = 0; k < STILL_NODES; k++) begin
+        if (round < 20 + k) begin
+          issue(OP_LOAD, node_addr(FLOW_NODES + 1 + k, round), 64'd0);
+        end
+      end
+    end
+    wait_responses(4000, "loads to the still rows");
+    wait_network(2000, "loads to the still rows");
+    mark_still(1);
+
+    // acks in every cycle, with node fences and row reads beside them
+    hold_flow_acks(4, 0, "acks held for a stream");
+    first = ack_eject_cycle.size();
+    row_reads_on = 1;
+    fork
+      row_reader("count row read behind acks in every cycle");
+      begin
+        release_flow_acks();
+        for (int k = 0; k < STILL_NODES; k++) begin
+          issue(OP_FENCE_NODE, node_addr(FLOW_NODES + 1 + k, 0), 64'd0);
+        end
+        wait_responses(4000, "fences beside a stream of acks");
+        wait_network(4000, "stream of acks");
+        row_reads_on = 0;
+      end
+    join
+    check_stream(ack_eject_cycle, first, 3 * FLOW_NODES, "acks ejected");
+    drain("stream of acks");
+    check_counts("after a stream of acks with fences");
+
+    // loads in every cycle, with a node fence after each four rounds
+    mark_still(0);
+    first = short_header_cycle.size();
+    row_reads_on = 1;
+    fork
+      row_reader("count row read behind loads in every cycle");
+      begin
+        for (int n = 0; n < 5 * LOAD_NODES; n++) begin
+          issue(OP_LOAD, node_addr(1 + n % LOAD_NODES, 100 + n), 64'd0);
+          if (n % (4 * LOAD_NODES) == 4 * LOAD_NODES - 1 || n == 5 * LOAD_NODES - 1) begin
+            issue(OP_FENCE_NODE, node_addr(1 + n % FLOW_NODES, 0), 64'd0);
+          end
+        end
+        wait_responses(6000, "stream of loads");
+        wait_network(4000, "stream of loads");
+        row_reads_on = 0;
+      end
+    join
+    check_stream(short_header_cycle, first, 3 * LOAD_NODES, "load headers injected");
+    drain("stream of loads");
+    check_counts("after a stream of loads with fences");
+
+    // A fence on a held ack times out while the acks of the flow nodes
+    // stream, and the fences queued behind it sample in that stream. The
+    // correction sets the row's completion count to its issue count, and the
+    // held ack then counts on top.
+    ahb_write(REG_TIMEOUT, 32'(STREAM_TIMEOUT));
+    hold_flow_acks(5, 400, "acks held for a fence timeout");
+    node_hold[late] = 1;
+    for (int w = 0; w < 8; w++) begin
+      issue(OP_STORE, node_addr(LATE_NODE, w), random64());
+    end
+    wait_queued(late, 1, "ack held for a fence timeout");
+    mark_still(1);
+    seq = next_seq;
+    issue(OP_FENCE_NODE, node_addr(LATE_NODE, 0), 64'd0);
+    fences[$].skip = 1;
+    for (int k = 0; k < STILL_NODES; k++) begin
+      issue(OP_FENCE_NODE, node_addr(FLOW_NODES + 1 + k, 0), 64'd0);
+    end
+    issue(OP_LOAD, node_addr(1, 900), 64'd0);
+    while (!requests.exists(seq)) begin
+      @(posedge clk);
+    end
+    while (cycle < requests[seq].accept_cycle + STREAM_TIMEOUT - 120) begin
+      @(posedge clk);
+    end
+    first = ack_eject_cycle.size();
+    row_reads_on = 1;
+    fork
+      row_reader("count row read behind acks across a fence timeout");
+      begin
+        release_flow_acks();
+        wait_responses(4000, "fences behind a fence timeout");
+        row_reads_on = 0;
+      end
+    join
+    check_stream(ack_eject_cycle, first, 4 * FLOW_NODES, "acks ejected across a fence timeout");
+    if (ack_eject_cycle[first] > requests[seq].accept_cycle + STREAM_TIMEOUT - 40
+        || ack_eject_cycle[$] < requests[seq].accept_cycle + STREAM_TIMEOUT + 40) begin
+      fail($sformatf("the acks of the flow nodes ran %0d to %0d cycles after the fence, not across its timeout",
+                     ack_eject_cycle[first] - requests[seq].accept_cycle, ack_eject_cycle[$] - requests[seq].accept_cycle));
+    end else begin
+      pass_check();
+    end
+    completion_count[late] = issue_count[late];
+    error_expected[ERR_FENCE_TIMEOUT] = 1;
+    node_hold[late] = 0;
+    wait_network(4000, "ack after its fence timed out");
+    ahb_write(REG_TIMEOUT, 32'h0001_0000);
+    mark_still(0);
+    $display("count_stream: %0d row reads behind streams, at most %0d wait states", row_reads, row_wait_most);
+    finish_test("count_stream");
   endtask
 
   // COALESCER SLOTS

@@ -224,6 +224,7 @@ package gaur_bte_tb_pkg;
   int          node_routes [$];
   int          memory_writes;
   int          global_completion;
+  bit          row_still [256];             // no count event in flight for the row
   int          shorts_pushed [256];
   int          replies_ejected [256];
   logic [5:0]  error_expected;
@@ -475,6 +476,7 @@ package gaur_bte_tb_pkg;
       completion_count[i] = 0;
       shorts_pushed[i] = 0;
       replies_ejected[i] = 0;
+      row_still[i] = 0;
       last_ack_cycle[i] = 0;
       last_block_cycle[i] = 0;
       route_blocks[i] = 0;

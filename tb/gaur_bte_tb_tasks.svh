@@ -225,6 +225,7 @@
       tag_busy[i] = 0;
       issue_count[i] = 0;
       completion_count[i] = 0;
+      row_still[i] = 0;
       shorts_pushed[i] = 0;
       replies_ejected[i] = 0;
     end
