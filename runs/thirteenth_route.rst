@@ -49,9 +49,11 @@ plan's definition
 final utilization        49.6%               52.3%               to be read
 =======================  ==================  ==================  ==================
 
-The base's 51.4% is over the floorplan check's 49 +/- 1.5 points, so the
-check failed on run17's placement; ``signoff/pending`` lists the miss as
-``floorplan-utilization-base``, which the check reports as open.
+The base's 51.4% was over the floorplan check's 49 +/- 1.5 points, so the
+check failed on run17's placement, and ``signoff/pending`` listed the miss
+as ``floorplan-utilization-base``. The second freeze's count bank gave back
+26,000 um2, and the CI run of 53b113e placed the base at 50.1% and the
+final revision at 50.8%, so the row was removed.
 
 Run17
 -----
