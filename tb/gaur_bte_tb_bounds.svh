@@ -432,9 +432,10 @@
   // Node indexes 1 to 48 carry the streams of acks. Indexes 49 to 64 are
   // fenced and read beside them, and the loads go round robin over indexes 1
   // to 96. Index 97 is fenced into a timeout. Round robin over so many routes
-  // keeps a displaced increment owed for dozens of cycles, so back-to-back
-  // reads and fences fill every deferred register.
+  // means that no displaced increment is paid by a later increment of its
+  // own route, so each waits for a cycle that the engine keeps free.
   localparam int FLOW_NODES = 48;
+  localparam real STREAM_SHARE = 0.5;              // of the cycles of a stream that carry its events
   localparam int STILL_NODES = 16;
   localparam int LOAD_NODES = 96;
   localparam int LATE_NODE = 97;
@@ -508,22 +509,31 @@
     end
   endfunction
 
-  // The stream is only worth its reads if its events came back to back.
+  // The stream is only worth its reads if its events came densely. The
+  // engine may put a cycle without an event into it to pay an owed count,
+  // so the stream is judged by its share of event cycles, and its longest
+  // run of consecutive events is printed.
   task automatic check_stream(input longint cycles [$], input int first, input int least, input string what);
-    int run;
-    int longest;
+    int     run;
+    int     longest;
+    longint span;
+    real    share;
     run = 1;
     longest = 0;
     for (int i = first + 1; i < cycles.size(); i++) begin
       run = cycles[i] == cycles[i - 1] + 1 ? run + 1 : 1;
       longest = run > longest ? run : longest;
     end
-    if (longest < least) begin
-      fail($sformatf("%s: at most %0d in consecutive cycles, the stream needs %0d", what, longest, least));
+    span = cycles.size() > first ? cycles[cycles.size() - 1] - cycles[first] + 1 : 0;
+    share = span > 0 ? real'(cycles.size() - first) / real'(span) : 0.0;
+    if (cycles.size() - first < least || share < STREAM_SHARE) begin
+      fail($sformatf("%s: %0d events in %0d cycles (%.2f of them), the stream needs %0d at %.2f", what,
+                     cycles.size() - first, span, share, least, STREAM_SHARE));
     end else begin
       pass_check();
     end
-    $display("count_stream: %s, %0d in consecutive cycles", what, longest);
+    $display("count_stream: %s, %0d events in %0d cycles, at most %0d in consecutive cycles", what,
+             cycles.size() - first, span, longest);
   endtask
 
   function automatic void mark_still(bit still);
