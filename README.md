@@ -11,7 +11,7 @@ one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 ![Routed base revision (run16) with its clock tree](runs/clock_run16_base.png)
 
 The picture is the routed base revision after its ECO stage (run
-`run16`, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
+`run16`, of the RTL frozen at f9580ce before the present freeze, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
 SRAMs in grey, standard cells in pale blue, the tree's buffers and clock
 gates in red, and the routed nets of the tree above its leaves in dark red,
 which cross the columns on Metal5. Every SRAM is turned into a north-south
@@ -26,19 +26,31 @@ same run:
 
 ## Targets and results
 
-Both revisions' figures come from run16: one clean checkout of cc2090d
-with an empty build folder, its worktree moved to d473107 and 03cba4e
-during the route stage (the ECO's clock-leaf step, the functional hold
-step of its diode passes, the SPEF read before the SDC), and later to
-`signoff/pending` and records only; each revision's `make signoff-revision`
-run, the base first, and `make views` for each
-([runs/twelfth_route.rst](runs/twelfth_route.rst) gives every step and
-hold). The sign-off runs were made more than once: the base's first was
-stopped after its antenna check failed before the base's antenna row was
-pending, and the base's second and the final revision's first failed only
-their record checks, whose figures the `--record` runs wrote 5 and 17 s
-too late. The base's third and the final revision's second run are the
-ones of record; their figures equal the earlier runs'.
+The RTL is frozen at db5ccea, with four mends of its behaviour at the
+ports (below). Its layout, run18, was under way at this commit, so no
+figure of this table after synthesis and placement belongs to the RTL as
+it stands. For the frozen RTL we have:
+
+| target | specification | base | final |
+|---|---|---|---|
+| request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
+| block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
+| remote load to injection port | at most 5 cycles | 5 | 5 |
+| cells (planned 31,000; sign-off's size check passes up to 46,500 synthesized) | about 31,000 | 32,743 after synthesis (10,278 flops) | 33,566 after synthesis (10,369 flops) |
+| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 50.1% | 50.8% |
+| everything after placement | see below | run18 under way | run18 under way |
+
+The bench figures are sign-off's bench on the RTL of 4ee6911, the cell
+counts run18's synthesis, and the utilization the floorplan check in the
+CI run of 53b113e (the same RTL). The table below is run16's, of the RTL
+frozen at f9580ce before the mends, the last layout of both revisions to
+reach sign-off. The mends added 3% of cell area and changed the
+coalescer's allocation logic, which lies on the path that misses setup, so
+its layout figures are not those of the RTL as it stands. Run16 was one
+clean checkout of cc2090d with an empty build folder, its worktree moved to
+d473107 and 03cba4e during the route stage; the base's third and the final
+revision's second sign-off runs are its runs of record
+([runs/twelfth_route.rst](runs/twelfth_route.rst) gives every step).
 
 | target | specification | base (run16) | final (run16) |
 |---|---|---|---|
@@ -72,21 +84,36 @@ are `make ci` from clean worktrees with an empty HOME.
 The RTL of the base revision is frozen at db5ccea; the final revision adds
 the stride logic under a define, and `make equiv-base` proves that the
 base's netlist is unchanged. The outline is part of the locked limits.
+The freeze mends four behaviours at the ports, each with bench tests that
+failed on the RTL before it: an AHB descriptor access no longer waits for
+a chain of length-0 descriptors (`descriptor_chain`), a new `FLUSH_IDLE`
+restarts the idle time of the blocks already open (`flush_idle`), a
+count-row read, fence sample or correction takes the count table's port
+ahead of the increments and ends within 24 wait states however they come
+(`count_read`, `count_issue_burst`, `count_completion_burst`,
+`fence_row_read`, `count_stream`), and a coalescer slot freed out of
+order is allocated again (`slot_reuse`). The review of the mends is in
+`doc/design_review.rst` (M1 to M3).
 
 Closed: the specification, models, RTL of both revisions, bench (the final
 revision's stride cases included), constraints, the column floorplan
 (adopted over a second candidate, reviewed, its pin access shown by a
-trial), the hand-off views (`make views`, each read back, run16), and the
+trial), CI of both revisions (bench, coverage and mutants on each, and
+each revision's placement with its checks), and, on the RTL before the
+mends, the hand-off views (`make views`, each read back, run16) and the
 final revision's frozen outline and pins (run11, run14, run15 and run16).
-In run16 both revisions route without a violation or open net, and the
-final revision's DRC and LVS are clean with no antenna and an IR drop
-under 0.14%. The ECO's clock-leaf step took the base's clock-pin slew under
-its limit (133.82 ps), and its functional hold step met hold in both
-revisions at every corner. The final revision's clock checks pass
-(94.91 ps, port skew 0.336 ns).
 
-Neither revision is signed off. Open, each in `signoff/pending` with its
-figure and cause ([runs/twelfth_route.rst](runs/twelfth_route.rst)):
+Neither revision of the frozen RTL has been laid out to the end: run18 was
+in its tree stage at this commit, and run17, on the mends' first form
+(c818243), was stopped in its route stage when the count table was mended
+again ([runs/thirteenth_route.rst](runs/thirteenth_route.rst)). Run17's
+final revision came out of its tree stage at -0.663 ns and of its global
+route at -0.675 ns with no overflow (run16 -1.232 and -1.088), its base at
+-1.840 and -1.494 ns with 21 tracks of overflow.
+
+Neither revision is signed off. Open in run16, the last sign-off runs,
+each in `signoff/pending` with its figure and cause
+([runs/twelfth_route.rst](runs/twelfth_route.rst)):
 
 - Setup at slow, both revisions. The coalescer's one-cycle hit-or-allocate
   decision runs from the request mapper's compare registers and the
@@ -124,11 +151,12 @@ figure and cause ([runs/twelfth_route.rst](runs/twelfth_route.rst)):
 
 Release 1.0 has not been made. The statement of work makes it the commit
 at which `make signoff` from a clean checkout signs off both revisions, or
-at which what stays open is a miss with its best figure and cause. In
-run16 setup at slow is such a miss in both revisions, but the base's
-recovery, port skew and antennas and the final revision's one
-capacitance pin are misses of run16's own changes and tools with one
-attempt each, so run16 is not the release.
+at which what stays open is a miss with its best figure and cause. The
+RTL has been frozen again since run16, so only a layout of db5ccea can be
+the release. In run16 setup at slow was such a miss in both revisions,
+but the base's recovery, port skew and antennas and the final revision's
+one capacitance pin were misses of run16's own changes and tools with one
+attempt each. The last sign-off runs, of the earlier RTL:
 
 | revision | run | verdict | checks passed | failed or open |
 |---|---|---|---|---|
