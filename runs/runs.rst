@@ -140,6 +140,10 @@ run17, 9cb4040              global      -1.494    -354.90    -0.029     21      
 run17 final, 9cb4040        placement   -0.11     not read   -0.43      none      none     941,692
 run17 final, 9cb4040        clock tree  -0.663    -51.46     -0.062     none      none     941,692
 run17 final, 9cb4040        global      -0.675    -51.35     0.004      0         not run  941,692
+run18, 072423a              placement   -0.30     not read   -0.54      none      none     902,151
+run18, 072423a              clock tree  -1.246    -134.32    -0.164     none      none     902,151
+run18 final, 072423a        placement   -0.06     not read   -0.52      none      none     913,893
+run18 final, 072423a        clock tree  -0.799    -112.00    -0.024     none      none     913,893
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`thirteenth_route`, :doc:`twelfth_route`, :doc:`eleventh_route`, :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
@@ -285,3 +289,6 @@ c818243, the first form of the interface mends) with an empty build folder,
 7 threads each, stopped by hand in the route stage when the count bank was
 mended again (:doc:`thirteenth_route`); its rows are read as run16's, and
 its area column now also counts the final revision's placement.
+Run18 is both revisions from one clean checkout of 072423a (RTL frozen at
+db5ccea) with an empty build folder, 7 threads each; its rows are read as
+run17's.

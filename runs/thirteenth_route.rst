@@ -33,20 +33,20 @@ Synthesis and utilization
 =======================  ==================  ==================  ==================
 figure                   run16 (f9580ce)     run17 (c818243)     run18 (db5ccea)
 =======================  ==================  ==================  ==================
-base cells, synthesized  30,971 (10,206      34,239 (10,470      to be read
-                         flops), 718,145     flops), 761,125
-                         um2                 um2
-final cells,             31,776, 729,922     35,260, 776,004     to be read
+base cells, synthesized  30,971 (10,206      34,239 (10,470      32,743 (10,278
+                         flops), 718,145     flops), 761,125     flops), 740,539
+                         um2                 um2                 um2
+final cells,             31,776, 729,922     35,260, 776,004     33,566, 750,989
 synthesized              um2                 um2
 count table              1,942 cells,        3,961 cells,        2,194 cells,
                          38,216 um2          66,491 um2          40,837 um2 (the
-                                                                 RTL engineer's
+                                                                 run18's
                                                                  synthesis)
-store coalescer          10,775 cells        12,015 cells,       to be read
-                                             244,729 um2
-base utilization, the    48.8%               51.4%               to be read
+store coalescer          10,775 cells        12,015 cells,       12,299 cells,
+                                             244,729 um2         249,882 um2
+base utilization, the    48.8%               51.4%               50.1%
 plan's definition
-final utilization        49.6%               52.3%               to be read
+final utilization        49.6%               52.3%               50.8%
 =======================  ==================  ==================  ==================
 
 The base's 51.4% was over the floorplan check's 49 +/- 1.5 points, so the
@@ -98,3 +98,20 @@ Run18
 One clean checkout of 072423a with an empty build folder, both revisions
 side by side at 7 threads each, from 00:44 on 2026-12-28; a CI run shared
 the machine until its placement stages ended.
+
+======================  ==========================  ==========================
+stage                   base                        final revision
+======================  ==========================  ==========================
+placement               -0.30 ns before the last    -0.06 ns before the last
+                        repair, -0.07 after         repair, +0.06 after
+tree                    -1.246 ns at slow (run16    -0.799 ns (run16 -1.232,
+                        -1.769, run17 -1.840);      run17 -0.663); one setup
+                        8 setup rounds in 841 s;    round, which outlasted
+                        hold -0.164 ns at slow      the 900 s bound (1,261 s)
+                        before the ECO
+======================  ==========================  ==========================
+
+The tree stages ran with the RTL and bench runs of other work (up to 12
+threads) beside them. The base's placement, 902,151 um2 of cells, is not
+byte for byte the CI run's of the same RTL (53b113e, 901,679 um2, also at 7
+threads); the cause was not traced.
