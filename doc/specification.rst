@@ -401,7 +401,8 @@ never fails the map check. A valid fence goes through these steps:
    injection register, and the fence starts the count table's service. This
    is the point at which a marker placed in the VC 0 queue behind every
    earlier request would reach the head.
-#. A node fence samples its node's issue count in the next cycle, through the
+#. A node fence samples its node's issue count in the next cycle, or in the
+   one after when the issue bank first pays an owed increment, through the
    forwarding path, so the sample includes every issue up to the start cycle.
    It then waits until the completion count minus the sample, as a signed
    16-bit difference, is zero or more. The signed compare stops a spurious
