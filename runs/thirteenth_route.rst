@@ -109,7 +109,15 @@ tree                    -1.246 ns at slow (run16    -0.799 ns (run16 -1.232,
                         8 setup rounds in 841 s;    round, which outlasted
                         hold -0.164 ns at slow      the 900 s bound (1,261 s)
                         before the ECO
+global route            overflow of 5 tracks in 5   overflow of 1 track;
+                        cells; -0.706 ns (run16     -0.761 ns (run16 -1.088,
+                        -3.428, run17 -1.494)       run17 -0.675)
 ======================  ==========================  ==========================
+
+Both global routes overflow in the same row of cells as run17's base, at
+y = 619 to 626 um between x = 300 and 410 um, where the vertical capacity
+is 0 (``capacity:0 usage:1 overflow:1`` on request-mapper nets). The route
+stage went on to detailed routing, as ``ROUTE_GATE=report`` lets it.
 
 The tree stages ran with the RTL and bench runs of other work (up to 12
 threads) beside them. The base's placement, 902,151 um2 of cells, is not
