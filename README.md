@@ -27,9 +27,8 @@ same run:
 ## Targets and results
 
 The RTL is frozen at db5ccea, with four mends of its behaviour at the
-ports (below). Its layout, run18, was under way at this commit, so no
-figure of this table after synthesis and placement belongs to the RTL as
-it stands. For the frozen RTL we have:
+ports (below). Its layout, run18, was in detailed routing at this commit,
+so the table for the frozen RTL ends at the global route:
 
 | target | specification | base | final |
 |---|---|---|---|
