@@ -117,7 +117,15 @@ global route            overflow of 5 tracks in 5   overflow of 1 track;
 Both global routes overflow in the same row of cells as run17's base, at
 y = 619 to 626 um between x = 300 and 410 um, where the vertical capacity
 is 0 (``capacity:0 usage:1 overflow:1`` on request-mapper nets). The route
-stage went on to detailed routing, as ``ROUTE_GATE=report`` lets it.
+stage went on to detailed routing, as ``ROUTE_GATE=report`` lets it. On
+run18's base global route, node map 2's SRAM
+(``u_request_mapper/g_node_map[2].u_node_map.u_macro``, R270) spans x =
+262.56 to 381.34 um with its lower edge at y = 622.61 um, inside the
+global-route cell row of 619.2 to 626.4 um, and the reorder buffer's upper
+SRAM column starts at x = 386.4 um. The overflowing cells lie on that row,
+under node map 2's lower edge and over the reorder buffer's column beside
+it, so a macro edge placed on a cell boundary may cure part of it. Neither
+cause nor cure was tried further.
 
 The tree stages ran with the RTL and bench runs of other work (up to 12
 threads) beside them. The base's placement, 902,151 um2 of cells, is not
