@@ -12,6 +12,12 @@ and the interrupts on its north edge. These notes say what the chip around the
 block must provide. The behaviour at the ports is specified in the
 `Gaur-BTE interface`_.
 
+The layout figures below (IR drop, clock insertion and skew, power) are
+run16's, of the RTL frozen at f9580ce. The present freeze, db5ccea, mends
+four behaviours at the ports and adds 3% of cell area in the same outline
+and pins; its layout had not reached the hand-off views when these notes
+were written (``runs/thirteenth_route.rst``).
+
 Outline and pins
 ----------------
 
