@@ -146,6 +146,7 @@ run18, 072423a              global      -0.706    -61.84     -0.057     5       
 run18 final, 072423a        placement   -0.06     not read   -0.52      none      none     913,893
 run18 final, 072423a        clock tree  -0.799    -112.00    -0.024     none      none     913,893
 run18 final, 072423a        global      -0.761    -106.89    -0.053     1         not run  913,893
+run18 final, 072423a        routed      -1.601    -559.09    -0.322     1         0        913,893
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`thirteenth_route`, :doc:`twelfth_route`, :doc:`eleventh_route`, :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.

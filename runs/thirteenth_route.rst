@@ -112,6 +112,12 @@ tree                    -1.246 ns at slow (run16    -0.799 ns (run16 -1.232,
 global route            overflow of 5 tracks in 5   overflow of 1 track;
                         cells; -0.706 ns (run16     -0.761 ns (run16 -1.088,
                         -3.428, run17 -1.494)       run17 -0.675)
+detailed route          in progress at 03:04        0 violations at 02:48;
+                                                    extracted -1.601 ns at
+                                                    slow (run16 -3.024), hold
+                                                    -0.322 ns at slow and
+                                                    -0.134 ns at fast before
+                                                    the ECO
 ======================  ==========================  ==========================
 
 Both global routes overflow in the same row of cells as run17's base, at

@@ -27,8 +27,9 @@ same run:
 ## Targets and results
 
 The RTL is frozen at db5ccea, with four mends of its behaviour at the
-ports (below). Its layout, run18, was in detailed routing at this commit,
-so the table for the frozen RTL ends at the global route:
+ports (below). Its layout, run18, was in its route stage (the base) and its ECO stage
+(the final revision) at this commit, so the table for the frozen RTL ends
+there:
 
 | target | specification | base | final |
 |---|---|---|---|
@@ -40,12 +41,14 @@ so the table for the frozen RTL ends at the global route:
 | setup at slow after the tree (not a sign-off figure) | met | -1.246 ns (run18's tree stage; run16 -1.769) | -0.799 ns (run16 -1.232) |
 | global route after the tree | no overflow | 5 tracks (run18; run16 1) | 1 track (run18; run16 0) |
 | setup at slow after the global route (not a sign-off figure) | met | -0.706 ns (run16 -3.428) | -0.761 ns (run16 -1.088) |
-| everything after the global route | see below | run18 under way | run18 under way |
+| detailed route | no violations | run18 under way | 0 violations (run18) |
+| setup at slow, extracted after the route, before the ECO (not a sign-off figure) | met | run18 under way | -1.601 ns (run16 -3.024) |
+| everything after the route stage | see below | run18 under way | run18 under way |
 
 The bench figures are sign-off's bench on the RTL of 4ee6911, the cell
 counts run18's synthesis, the utilization the floorplan check on run18's
 placement (the CI run of 53b113e gave the same), and the tree figures
-run18's tree and global route stages. The table below is run16's, of the RTL
+run18's tree and route stages. The table below is run16's, of the RTL
 frozen at f9580ce before the mends, the last layout of both revisions to
 reach sign-off. The mends added 3% of cell area and changed the
 coalescer's allocation logic, which lies on the path that misses setup, so
@@ -107,8 +110,10 @@ mends, the hand-off views (`make views`, each read back, run16) and the
 final revision's frozen outline and pins (run11, run14, run15 and run16).
 
 Neither revision of the frozen RTL has been laid out to the end: run18 was
-in detailed routing at this commit (after its global route, base -0.706 ns
-with 5 tracks of overflow, final revision -0.761 ns with 1), and run17, on the mends' first form
+in its route and ECO stages at this commit (after its global route, base
+-0.706 ns with 5 tracks of overflow, final revision -0.761 ns with 1; the
+final revision routed with no violation at -1.601 ns extracted, against
+run16's -3.024), and run17, on the mends' first form
 (c818243), was stopped in its route stage when the count table was mended
 again ([runs/thirteenth_route.rst](runs/thirteenth_route.rst)). Run17's
 final revision came out of its tree stage at -0.663 ns and of its global
