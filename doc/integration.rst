@@ -156,7 +156,9 @@ carrying other nodes' traffic.
 To take one flit every cycle, the credit loops must fit the buffers. On
 ejection, the loop from a flit's arrival at ``rt_ej_flit``, through its credit
 pulse, to the arrival of the flit that this credit releases must be 8 cycles
-or less. On injection, the router's buffer for each VC must hold at least as
+or less. VC 1 still pauses while the engine holds its credit back after a
+count-row read or fence meets a completion (at most 15 cycles, interface's
+router section). On injection, the router's buffer for each VC must hold at least as
 many flits as the cycles from a flit leaving ``rt_inj_flit`` to its credit
 pulse arriving on ``rt_inj_credit``.
 

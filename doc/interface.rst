@@ -133,7 +133,18 @@ Flow control is by credit on each VC. The injection credit counters are zero
 after reset, and the router returns its buffer depth as credit pulses once the
 engine's reset has ended (see Reset). The engine has ``EJECT_DEPTH`` (8) flits
 of ejection buffer on each VC and returns them as eight pulses on each VC once
-the table walk has ended. Flits of different VCs may interleave on either port.
+the table walk has ended. A VC 1 flit's credit pulse is on ``rt_ej_credit[1]``
+two cycles after the flit is on ``rt_ej_flit``, except while the completion
+table owes a count. When a count-row read, a fence sample or a fence correction
+takes the completion table's port in a cycle with a completion, the completion
+is owed, and VC 1 credit pulses are held back until it has been counted. It is
+counted in the first cycle with neither a completion nor such a request, so the
+hold ends once the router has spent its VC 1 credit. It lasts at most 15
+cycles, one more for each count-row read, fence sample or fence correction
+that takes the port in the cycle that would count the owed completion. The
+held pulses then return one a cycle, so a VC 1 flit's credit can come up to
+17 cycles after the flit (one more for each such request). VC 0 credit is
+never held. Flits of different VCs may interleave on either port.
 Flits of one packet on one VC are contiguous on that VC.
 
 A node-map entry may name the engine's own route. The router then returns the
@@ -428,10 +439,11 @@ on ``rt_inj_flit`` at most 5 x ceil(``FLUSH_IDLE`` / 4) + 12 cycles after that
 store was accepted. With VC 0 free and in credit and no other block waiting to
 leave, a full block's header is on ``rt_inj_flit`` at most 10 cycles after the
 store that fills it was accepted. A new ``FLUSH_IDLE`` applies within 8 cycles
-of its write, to the blocks already open as well. A block open then, whose
-flush has not started, counts its idle time afresh from the cycle in which the
-setting applies, so both bounds above count from the later of its last store
-and that cycle. With ``FLUSH_IDLE`` at 0 an
+of its write, to the blocks already open as well. For a block open then, whose
+flush has not started, both bounds above count from the later of its last store
+and the cycle in which the setting applies where the new setting changes
+ceil(``FLUSH_IDLE`` / 4), and from its last store otherwise. With
+``FLUSH_IDLE`` at 0 an
 open block stays open until it is full, until fewer than two slots are free or
 flushing (the oldest open block is then flushed), or until a fence or a load or
 fetch-and-op to it flushes it. The engine has ``OPEN_BLOCKS`` slots (32 by
@@ -576,7 +588,10 @@ not select the engine until ``ahb_hreadyout`` has risen. HREADYOUT is low in
 reset on purpose, so that no access is completed unseen during the
 synchronizer's edges. An AHB access whose data phase is under way when
 ``rst_n`` falls waits with ``ahb_hreadyout`` low through the reset, and ends in
-the cycle after edge 3 with OKAY, having changed nothing (a read returns zero).
+the cycle after edge 3 with OKAY. A read returns zero. A write of word 3 of a
+node-map entry or of a descriptor may have committed the whole entry, so the
+entry reads afterwards either as before the access or as written, never mixed.
+Any other write has changed nothing.
 
 After the reset has ended:
 

@@ -135,10 +135,15 @@ write ack                    1   1      target service
 
 Responses are always sunk at their destination. Every reply has a reorder
 buffer entry reserved by its tag, and an ack only increments a count, so the
-ejection port takes one VC 1 flit every cycle and never stalls it. VC 1
-therefore always drains, and VC 0 traffic that waits for VC 1 credit cannot
-deadlock the two channels. We rely on the router to deliver packets from one
-source to one destination on one VC in order. The fences and the store-to-load
+ejection port takes one VC 1 flit every cycle. It stalls VC 1 only while the
+completion table owes a count that a count-row read, fence sample or fence
+correction displaced (Network interface), by holding VC 1 credit back for at
+most 15 cycles and one more for each such request that follows at once, and
+then returns the credit one a cycle. The count needs only a cycle without a
+completion, which the held credit brings about, so VC 1 always drains, and
+VC 0 traffic that waits for VC 1 credit cannot deadlock the two channels. We
+rely on the router to deliver packets from one source to one destination on
+one VC in order. The fences and the store-to-load
 order depend on it.
 
 A load is one flit, so that loads can be accepted one per cycle and still reach
