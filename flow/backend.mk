@@ -25,8 +25,12 @@ ANTENNA_ROUNDS ?= 1
 # to -3.135 ns and took 2 h 20 min, and the nets that a last round's reroute
 # takes over a slew or capacitance limit get their buffers in the diode
 # session (flow/eco_antenna.tcl) since then, which was the second round's
-# other gain.
-ECO_ROUNDS ?= 1
+# other gain. The final revision takes two rounds: in run18 the first
+# round's reroute took its setup at slow from the repair's estimate of
+# -0.596 ns to -2.205 ns, most of it on the store coalescer's output
+# clock-gate enable (0.072 pF before the ECO, 0.249 pF after), and the
+# second round brought it to -1.678 ns in 25 minutes more.
+ECO_ROUNDS ?= $(if $(filter final,$(VARIANT)),2,1)
 # Passes of the diode session (flow/eco_antenna.tcl): the first after the
 # ECO's rounds, each later one mending what the pass before left (nets over
 # a slew or capacitance limit in either mode, nets without a wire).
@@ -103,6 +107,9 @@ $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 # A round after the first that stops leaves the previous round's database.
 # The ECO's session writes eco.odb before the later sessions run, so a
 # failed step removes it; otherwise make would take the stage as done.
+# The stage starts from an empty folder, since its reports are appended
+# to by later sessions and a rerun in a kept build folder would add to the
+# last run's.
 # The diode session is the exception: on both revisions of run10 its
 # detailed route lost the pins of the tree's trunk nets and stopped
 # (runs/seventh_route.rst). When it stops, the ECO's database stays as its
@@ -118,7 +125,7 @@ $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
 
 $(RUN)/eco/eco.odb: $(RUN)/eco/inputs.sha
 	mkdir -p $(@D)
-	rm -f $@
+	find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
 	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb ECO_STEP=repair $(OPENROAD) -log $(@D)/shift.log $(FLOW_DIR)/eco_shift.tcl
 	STAGE_DIR=$(@D) START=$(RUN)/route/final.odb ECO_ROUND=1 $(OPENROAD) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl || { rm -f $@; exit 1; }
 	for round in $$(seq 2 $(ECO_ROUNDS)); do \

@@ -221,7 +221,7 @@ The ECO stage (`make eco`) works on the routed database and writes
 `build/$(VARIANT)/eco/`, which the GDS, the sign-off run and the project's
 own checks read. It starts with hold repair under the shift constraints on
 the extracted parasitics. The ECO itself then runs under the functional
-constraints in `ECO_ROUNDS` (1) rounds, each later one on the previous
+constraints in `ECO_ROUNDS` rounds (1 for the base, 2 for the final revision), each later one on the previous
 round's rerouted and extracted database. Every ECO session reads the
 extracted SPEF before the SDC, as sign-off does, so that the port budgets
 count from the same register nearest the mean clock arrival, and reads it
