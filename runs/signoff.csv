@@ -22,16 +22,16 @@ gaur_bte-final,bench_load_latency_burst_max_cycles,5
 gaur_bte-final,bench_load_latency_cycles,5
 gaur_bte-final,bench_request_interval_cycles,1
 gaur_bte-final,bench_workload_requests,1346
-gaur_bte-final,cell_area_um2,1.225e+06
+gaur_bte-final,cell_area_um2,1.25556e+06
 gaur_bte-final,core_area_um2,2.99758e+06
 gaur_bte-final,die_area_um2,3.02295e+06
-gaur_bte-final,excepted_endpoints,8254
+gaur_bte-final,excepted_endpoints,8404
 gaur_bte-final,exceptions,7
-gaur_bte-final,hold_slack_ns,0.058981
+gaur_bte-final,hold_slack_ns,0.068803
 gaur_bte-final,max_delays_ns,47.14
 gaur_bte-final,period_ns,7.14
-gaur_bte-final,power_mw,65.5708
-gaur_bte-final,setup_slack_ns,-2.18914
-gaur_bte-final,synth_cells,31776
-gaur_bte-final,timed_endpoints,64879
-gaur_bte-final,wire_length_um,5.82199e+06
+gaur_bte-final,power_mw,65.7236
+gaur_bte-final,setup_slack_ns,-1.59271
+gaur_bte-final,synth_cells,33566
+gaur_bte-final,timed_endpoints,65425
+gaur_bte-final,wire_length_um,5.93723e+06
