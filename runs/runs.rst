@@ -147,6 +147,8 @@ run18 final, 072423a        placement   -0.06     not read   -0.52      none    
 run18 final, 072423a        clock tree  -0.799    -112.00    -0.024     none      none     913,893
 run18 final, 072423a        global      -0.761    -106.89    -0.053     1         not run  913,893
 run18 final, 072423a        routed      -1.601    -559.09    -0.322     1         0        913,893
+run18, 072423a              routed      -1.651    -538.83    -0.076     5         0        902,151
+run18 final, 9b71c37        ECO         -1.715    -305.69    0.046      1         0        913,893
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
 Records: :doc:`thirteenth_route`, :doc:`twelfth_route`, :doc:`eleventh_route`, :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
@@ -294,4 +296,8 @@ mended again (:doc:`thirteenth_route`); its rows are read as run16's, and
 its area column now also counts the final revision's placement.
 Run18 is both revisions from one clean checkout of 072423a (RTL frozen at
 db5ccea) with an empty build folder, 7 threads each; its rows are read as
-run17's.
+run17's. Its base's detailed route and its final revision's ECO were started
+again at 3d17fc7 on the kept build folder (the flow of 072423a), and the
+final revision's ECO rows are its second form, two repair rounds
+(9b71c37); the ECO rows give the flow's own figures after the diode passes,
+which sign-off reads 0.12 ns better.

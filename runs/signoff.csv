@@ -4,19 +4,19 @@ gaur_bte-base,bench_load_latency_burst_max_cycles,5
 gaur_bte-base,bench_load_latency_cycles,5
 gaur_bte-base,bench_request_interval_cycles,1
 gaur_bte-base,bench_workload_requests,1346
-gaur_bte-base,cell_area_um2,1.2252e+06
+gaur_bte-base,cell_area_um2,1.24625e+06
 gaur_bte-base,core_area_um2,2.99758e+06
 gaur_bte-base,die_area_um2,3.02295e+06
-gaur_bte-base,excepted_endpoints,8054
+gaur_bte-base,excepted_endpoints,8216
 gaur_bte-base,exceptions,7
-gaur_bte-base,hold_slack_ns,0.052235
+gaur_bte-base,hold_slack_ns,0.04794
 gaur_bte-base,max_delays_ns,47.14
 gaur_bte-base,period_ns,7.14
-gaur_bte-base,power_mw,65.1005
-gaur_bte-base,setup_slack_ns,-3.46786
-gaur_bte-base,synth_cells,30971
-gaur_bte-base,timed_endpoints,64272
-gaur_bte-base,wire_length_um,6.07248e+06
+gaur_bte-base,power_mw,65.7676
+gaur_bte-base,setup_slack_ns,-2.03919
+gaur_bte-base,synth_cells,32743
+gaur_bte-base,timed_endpoints,64785
+gaur_bte-base,wire_length_um,6.26679e+06
 gaur_bte-final,bench_block_interval_cycles,9
 gaur_bte-final,bench_load_latency_burst_max_cycles,5
 gaur_bte-final,bench_load_latency_cycles,5
