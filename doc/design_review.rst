@@ -167,7 +167,11 @@ First review
        hold step put a delay cell at it, and sign-off's pre-check and whole
        runs read hold met at every corner in both modes and both revisions
        (+0.052 and +0.059 ns at worst), the macros 0.619 and 0.650 ns ahead
-       at slow. Met for hold at the macros; neither revision is signed off.
+       at slow. In run18 (``runs/thirteenth_route.rst``) the whole
+       sign-off runs read hold met at every corner in both modes and both
+       revisions (+0.048 and +0.069 ns at worst), the macros 0.711 and
+       0.635 ns ahead at slow. Met for hold at the macros; neither revision
+       is signed off.
    * - R8
      - Channels of 70 to 100 um took 26% of the free area but held only
        capture flops, which left the open regions at 64% before the tree and
@@ -249,8 +253,9 @@ First review
        ``runs/eighth_route.rst``). Both revisions of run15, from one clean
        checkout, have DRC without a marker and LVS clean, every macro
        turned and its edges included (``runs/eleventh_route.rst``), and so
-       do both revisions of run16 (``runs/twelfth_route.rst``). Met in
-       those runs; neither revision is signed off.
+       do both revisions of run16 (``runs/twelfth_route.rst``) and of
+       run18 (``runs/thirteenth_route.rst``). Met in those runs; neither
+       revision is signed off.
    * - R13
      - The memory-port region held the port, arbiter and base address
        generators. The final revision's 8% of logic (about 0.057 mm2) took it

@@ -12,12 +12,6 @@ and the interrupts on its north edge. These notes say what the chip around the
 block must provide. The behaviour at the ports is specified in the
 `Gaur-BTE interface`_.
 
-The layout figures below (IR drop, clock insertion and skew, power) are
-run16's, of the RTL frozen at f9580ce. The present freeze, db5ccea, mends
-four behaviours at the ports and adds 3% of cell area in the same outline
-and pins; its layout had not reached the hand-off views when these notes
-were written (``runs/thirteenth_route.rst``).
-
 Outline and pins
 ----------------
 
@@ -67,13 +61,14 @@ The block keeps its static IR drop within 3% per rail measured from its
 TopMetal1 pins fed everywhere, which is how sign-off feeds them. The drop
 in the chip's TopMetal2 grid adds to it, so the chip must keep its own
 share of the total separately. Sign-off's static analysis of the routed
-layouts, fed over every TopMetal1 pin shape, gives 0.109% on VDD and
-0.171% on VSS in the base revision and 0.092% and 0.135% in the final
-revision, both of run16 (``runs/twelfth_route.rst``), 2.05 mV at most, so
-the block
-takes about a twentieth of a 3% budget and leaves the rest to the chip's
-TopMetal2 grid and its bumps. Neither revision is signed off yet
-(section Known limits).
+layouts, fed over every TopMetal1 pin shape, gives 0.095% on VDD and
+0.120% on VSS in the base revision and 0.125% and 0.199% in the final
+revision, both of run18 (``runs/thirteenth_route.rst``), 2.38 mV at
+most, so the block takes about a fifteenth of a 3% budget and leaves the rest to the
+chip's TopMetal2 grid and its bumps. Sign-off's power check, on the
+activity of the bench's workload at typical, gives 65.77 mW for the base
+and 65.72 mW for the final revision, of which the clock network takes
+59% in the final revision.
 
 Clocks
 ------
@@ -88,29 +83,28 @@ which the macros' late input sampling needs.
 
 Measured on the routed layouts with their extracted parasitics (the
 project's layout-figures check; insertion delay from the clock pin, mean
-over the registers), both revisions of run16:
+over the registers), both revisions of run18:
 
 =========  ======================  ======================
 corner     base                    final
 =========  ======================  ======================
-slow       2.789 ns (2.410 to      2.823 ns (2.452 to
-           3.539), macros 0.619    3.199), macros 0.650
+slow       2.800 ns (2.462 to      2.727 ns (2.233 to
+           3.463), macros 0.711    3.446), macros 0.635
            ns ahead                ns ahead
-typical    1.739 ns, macros 0.411  1.761 ns, macros 0.437
+typical    1.748 ns, macros 0.473  1.696 ns, macros 0.418
            ns ahead                ns ahead
-fast       1.150 ns, macros 0.281  1.165 ns, macros 0.303
+fast       1.157 ns, macros 0.325  1.117 ns, macros 0.282
            ns ahead                ns ahead
 =========  ======================  ======================
 
 In the final revision the port registers' clock arrivals lie within
-0.336 ns of their mean at slow (sign-off's port-skew check, at most
-0.5 ns). In the base revision of run16 nine node-map port registers arrive
-up to 0.659 ns after the mean at slow, which sign-off fails (section Known
-limits); run15's base read 0.892 ns and run14's passed with 0.381 ns. The
-port budgets below count from the mean. The Liberty views give the
-insertion delay that the chip's tree must balance (run16's final
-revision: 1.44 to 2.69 ns at slow, 0.92 to 1.72 ns at typical, 0.62 to
-1.18 ns at fast; its base 1.46 to 3.01, 0.94 to 1.96 and 0.63 to 1.36 ns;
+0.303 ns of their mean at slow (sign-off's port-skew check, at most
+0.5 ns). In the base revision two node-map address registers arrive
+0.615 ns after the mean at slow, which sign-off fails (section Known
+limits). The port budgets below count from the mean. The Liberty views
+give the insertion delay that the chip's tree must balance (final
+revision: 1.44 to 2.94 ns at slow, 0.92 to 1.85 ns at typical, 0.62 to
+1.22 ns at fast; base 1.44 to 2.93, 0.93 to 1.91 and 0.62 to 1.32 ns;
 from ``check.txt`` of ``make views``).
 
 The block assumes these delays outside its ports in functional mode, and chip
@@ -319,20 +313,19 @@ or with the margin that ``check.txt`` gives.
 Known limits
 ------------
 
-- Neither revision is signed off (run16, ``runs/twelfth_route.rst``).
-  Setup at slow misses on the coalescer's one-cycle decision: -3.468 ns
-  in the base and -2.189 ns in the final revision; both meet typical and
-  fast. The base also misses recovery at slow by 0.723 ns on 100 reset
-  pins, the port registers' skew at slow (0.659 ns on 9 node-map
-  registers) and the antenna rule on 2 reset nets; the final revision has
-  one SRAM output at 64.57 fF against its 64 fF limit. Hold and clock-pin
-  slew are met in both, and routing, DRC and LVS pass in both.
-  ``signoff/pending`` and the README list every open item with its figure
-  and cause.
+- Neither revision is signed off (run18, ``runs/thirteenth_route.rst``).
+  Setup at slow misses on the coalescer's one-cycle decision: -2.039 ns
+  in the base and -1.593 ns in the final revision; both meet typical and
+  fast. The base also misses recovery at slow by 0.485 ns on 40 reset
+  pins, the port registers' skew at slow (0.615 ns on 2 node-map
+  registers) and the antenna rule on 2 nets. Hold, clock-pin slew and the
+  electrical limits are met in both, and routing, DRC and LVS pass in
+  both. ``signoff/pending`` and the README list every open item with its
+  figure and cause.
+
 - The final revision's pins, pin order and outline equal the base's:
-  sign-off's ``frozen`` check passed on run10e, run11, run14, run15 and
-  run16 against the
-  base's ECO database.
+  sign-off's ``frozen`` check passes against the base's ECO database
+  (run18).
 - A scatter to a base-revision node is not detected.
 - The chip must meet the reset and round-trip requirements above; the
   block cannot check them.

@@ -148,6 +148,7 @@ run18 final, 072423a        clock tree  -0.799    -112.00    -0.024     none    
 run18 final, 072423a        global      -0.761    -106.89    -0.053     1         not run  913,893
 run18 final, 072423a        routed      -1.601    -559.09    -0.322     1         0        913,893
 run18, 072423a              routed      -1.651    -538.83    -0.076     5         0        902,151
+run18, 072423a              ECO         -2.138    -449.89    0.028      5         0        902,151
 run18 final, 9b71c37        ECO         -1.715    -305.69    0.046      1         0        913,893
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 

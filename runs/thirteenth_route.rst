@@ -112,12 +112,12 @@ tree                    -1.246 ns at slow (run16    -0.799 ns (run16 -1.232,
 global route            overflow of 5 tracks in 5   overflow of 1 track;
                         cells; -0.706 ns (run16     -0.761 ns (run16 -1.088,
                         -3.428, run17 -1.494)       run17 -0.675)
-detailed route          in progress at 03:04        0 violations at 02:48;
-                                                    extracted -1.601 ns at
-                                                    slow (run16 -3.024), hold
-                                                    -0.322 ns at slow and
-                                                    -0.134 ns at fast before
-                                                    the ECO
+detailed route          0 violations at 05:26       0 violations at 02:48;
+                        (its second start);         extracted -1.601 ns at
+                        extracted -1.651 ns at      slow (run16 -3.024), hold
+                        slow (run16 -4.899), hold   -0.322 ns at slow and
+                        -0.076 ns at fast before    -0.134 ns at fast before
+                        the ECO                     the ECO
 ======================  ==========================  ==========================
 
 Both global routes overflow in the same row of cells as run17's base, at
@@ -137,3 +137,99 @@ The tree stages ran with the RTL and bench runs of other work (up to 12
 threads) beside them. The base's placement, 902,151 um2 of cells, is not
 byte for byte the CI run's of the same RTL (53b113e, 901,679 um2, also at 7
 threads); the cause was not traced.
+
+Run18 after the route
+---------------------
+
+Both makes stopped at 03:05, the base in its detailed route (iteration 20
+of the first start) and the final revision at the start of its ECO. They
+were started again at 03:52 from a checkout of 3d17fc7 on the same build
+folder, at 7 threads each (the flow files, constraints and settings of
+072423a, whose content stamps matched): the base redid its detailed route
+from its global route, and the final revision its ECO from its routed
+database.
+
+The ECO's first round lost in its reroute what its repair had won, in
+both revisions:
+
+=============================  ===================  ===================
+setup at slow (flow's figure)  base                 final revision
+=============================  ===================  ===================
+routed, before the ECO         -1.651 ns            -1.601 ns
+round 1, repair's estimate     -0.463 ns            -0.596 ns
+round 1, after its reroute     -2.151 ns            -2.205 ns
+round 2, repair's estimate     not run              -0.780 ns
+round 2, after its reroute     not run              -1.678 ns
+after the diode passes         -2.138 ns            -1.715 ns
+sign-off                       -2.039 ns (537       -1.593 ns (543
+                               endpoints)           endpoints)
+=============================  ===================  ===================
+
+In the final revision the first round's worst path after the reroute ran
+from ``u_network_interface/vc0_spent`` to the store coalescer's output
+clock-gate clones, through ``u_store_coalescer/_14226_``, an
+``sg13g2_inv_1`` that drives the gates' enable: that net's extracted
+capacitance went from 0.072 pF before the ECO to 0.249 pF after it (the
+repair had resized the buffer behind it, ``fanout31620``, from
+``sg13g2_buf_2`` to ``sg13g2_buf_4``), 1.35 ns through the inverter::
+
+     2    0.29    1.79    1.35    9.21 ^ u_store_coalescer/_14226_/Y (sg13g2_inv_1)
+     8    0.49    0.72    0.92   10.12 ^ fanout31620/X (sg13g2_buf_4)
+                  1.17    0.50   10.62 ^ u_store_coalescer/u_output_gate.u_cell_clone_7/GATE (sg13g2_slgcp_1)
+
+Its first round's database, signed off for slack, clocks, electrical,
+antenna and routing, read -2.045 ns on 586 endpoints at slow and passed
+the rest. A second round on the first's extracted parasitics repaired the
+net and 412 others and rerouted them in 25 minutes (06:01 to 06:26),
+ending at -1.678 ns; this was run in a copy of the final revision's build
+folder with ``ECO_ROUNDS=2`` from 05:38 (its first round repeated the
+first run's figures exactly), and the final revision now takes two rounds
+by default (9b71c37). The base's second round was not run. The second
+round's lines in ``timing.txt`` carry no ``round 2`` header, because
+``flow/eco.tcl`` reuses the round's variable in two loops; the stage folder
+is now emptied before the stage, which a rerun in a kept folder needed
+(the copy's ``timing.txt`` still began with the first run's lines).
+
+The base's ECO (05:52 to 08:54) ran one round and three passes of its
+diode session: 45 antenna nets after the round, 3 after the first pass's
+five rounds of diodes, 2 after the second's; the third pass found nothing
+else to mend and does not start for antennas alone.
+
+Sign-off. Each revision had one run of the checks that read the layout
+with ``--record`` (bench, size, placement, slack, clocks, electrical,
+antenna, routing, power, exceptions and constrained), whose items set
+``signoff/pending``, then ``make signoff-revision`` (the whole run, the
+placement checks and the project's own checks) at the commit that holds
+those rows:
+
+=====================  ===========================  ===========================
+check                  base (a053d45, 09:04 to      final revision (02a4be6,
+                       09:40)                       08:12 to 08:52)
+=====================  ===========================  ===========================
+slack                  setup at slow -2.039 ns on   setup at slow -1.593 ns on
+                       537 endpoints, recovery      543 endpoints (open); hold
+                       -0.485 ns on 40 reset pins   +0.069 ns at fast
+                       (open); hold +0.048 ns at
+                       fast
+clocks                 port skew 0.615 ns on 2      passes (port skew 0.303 ns
+                       registers at slow (open);    at slow; slew 118.28 ps)
+                       slew 117.58 ps
+antenna                2 nets (open)                passes
+electrical, routing    pass                         pass
+ir                     0.095% VDD, 0.120% VSS       0.125% VDD, 0.199% VSS
+drc, lvs               pass                         pass
+power                  65.77 mW                     65.72 mW
+verdict                SIGNOFF OPEN, 27 passed;     SIGNOFF OPEN, 30 passed;
+                       open: antenna, slack,        open: slack
+                       clocks
+own checks             scan shift, four-state       the same pass
+                       reset, layout figures and
+                       placement checks pass
+=====================  ===========================  ===========================
+
+The final revision's whole run read the base's ECO database of the first
+diode pass for its ``frozen`` check, since the base's later passes were
+still running; ``signoff run --only frozen`` on the finished base database
+passed too (pins, pin order and outline unchanged). ``make equiv-base``
+passed on run18's base synthesis against db5ccea. ``make views`` built and
+read back the views of both revisions.

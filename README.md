@@ -8,13 +8,13 @@ descriptor-driven 64-byte blocks between local memory and the network. It is
 one flat block, `gaur_bte`, in IHP SG13G2 on one clock of 140 MHz, with about
 31,000 cells and 16 SRAM macros.
 
-![Routed base revision (run16) with its clock tree](runs/clock_run16_base.png)
+![Routed base revision (run18) with its clock tree](runs/clock_run18_base.png)
 
-The picture is the routed base revision after its ECO stage (run
-`run16`, of the RTL frozen at f9580ce before the present freeze, drawn by `flow/images.py clock` from `build/base/eco/eco.def`):
-SRAMs in grey, standard cells in pale blue, the tree's buffers and clock
-gates in red, and the routed nets of the tree above its leaves in dark red,
-which cross the columns on Metal5. Every SRAM is turned into a north-south
+The picture is the routed base revision after its ECO stage (run18,
+drawn by `flow/images.py clock` from `build/base/eco/eco.def`): SRAMs in
+grey, standard cells in pale blue, the tree's buffers and clock gates in
+red, and the routed nets of the tree above its leaves in dark red, which
+cross the columns on Metal5. Every SRAM is turned into a north-south
 column, in data-flow order from the processor bridge on the west edge to
 the router on the east edge. The empty corner at the south-east is the
 keep-out of the chip's process and temperature monitor, and the box above
@@ -22,161 +22,125 @@ the south edge that holds fewer cells is the reserve for the final
 revision's stride logic. The final revision in the same outline, from the
 same run:
 
-![Routed final revision (run16) with its clock tree](runs/clock_run16_final.png)
+![Routed final revision (run18) with its clock tree](runs/clock_run18_final.png)
 
 ## Targets and results
 
-The RTL is frozen at db5ccea, with four mends of its behaviour at the
-ports (below). Its layout, run18, was in its route stage (the base) and its ECO stage
-(the final revision) at this commit, so the table for the frozen RTL ends
-there:
+The RTL is frozen at db5ccea. Both revisions are laid out in run18 and
+signed off by `make signoff-revision` at a053d45 (the base) and 02a4be6
+(the final revision)
+([runs/thirteenth_route.rst](runs/thirteenth_route.rst) gives every step):
 
-| target | specification | base | final |
+| target | specification | base (run18) | final (run18) |
 |---|---|---|---|
 | request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
 | block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
 | remote load to injection port | at most 5 cycles | 5 | 5 |
-| cells (planned 31,000; sign-off's size check passes up to 46,500 synthesized) | about 31,000 | 32,743 after synthesis (10,278 flops) | 33,566 after synthesis (10,369 flops) |
+| cells (planned 31,000; sign-off's size check passes up to 46,500 synthesized) | about 31,000 | 32,743 after synthesis (10,278 flops), 52,205 placed in the routed database | 33,566 after synthesis (10,369 flops), 52,897 placed in the routed database |
 | utilization by the plan's definition | base 49%; final about 53%, at most 56% | 50.1% | 50.8% |
-| setup at slow after the tree (not a sign-off figure) | met | -1.246 ns (run18's tree stage; run16 -1.769) | -0.799 ns (run16 -1.232) |
-| global route after the tree | no overflow | 5 tracks (run18; run16 1) | 1 track (run18; run16 0) |
-| setup at slow after the global route (not a sign-off figure) | met | -0.706 ns (run16 -3.428) | -0.761 ns (run16 -1.088) |
-| detailed route | no violations | run18 under way | 0 violations (run18) |
-| setup at slow, extracted after the route, before the ECO (not a sign-off figure) | met | run18 under way | -1.601 ns (run16 -3.024) |
-| everything after the route stage | see below | run18 under way | run18 under way |
-
-The bench figures are sign-off's bench on the RTL of 4ee6911, the cell
-counts run18's synthesis, the utilization the floorplan check on run18's
-placement (the CI run of 53b113e gave the same), and the tree figures
-run18's tree and route stages. The table below is run16's, of the RTL
-frozen at f9580ce before the mends, the last layout of both revisions to
-reach sign-off. The mends added 3% of cell area and changed the
-coalescer's allocation logic, which lies on the path that misses setup, so
-its layout figures are not those of the RTL as it stands. Run16 was one
-clean checkout of cc2090d with an empty build folder, its worktree moved to
-d473107 and 03cba4e during the route stage; the base's third and the final
-revision's second sign-off runs are its runs of record
-([runs/twelfth_route.rst](runs/twelfth_route.rst) gives every step).
-
-| target | specification | base (run16) | final (run16) |
-|---|---|---|---|
-| request interval, 256-load burst | 1.0 cycle | 1.0 | 1.0 |
-| block interval, sustained full-block stores | 9.0 cycles | 9.0 | 9.0 |
-| remote load to injection port | at most 5 cycles | 5 | 5 |
-| cells (planned 31,000; sign-off's size check passes up to 46,500 synthesized) | about 31,000 | 30,971 after synthesis (10,206 flops) | 31,776 after synthesis (10,297 flops), 50,341 placed in the routed database |
-| utilization by the plan's definition | base 49%; final about 53%, at most 56% | 48.8% (run16's layout figures; the definition counts the cells before repair) | 49.6% (run16's layout figures; the stride logic is 1.6% of the area, not the 8% planned) |
 | outline | 1.4:1 with 120 x 120 um keep-out | die 2,055.84 x 1,470.42 um | the same; sign-off's `frozen` check passes (pins, pin order and outline unchanged) |
-| global route after the tree | no overflow | 1 track (open; run15 and run14 0; the tree stage ran one setup round fewer under load, [runs/twelfth_route.rst](runs/twelfth_route.rst)) | 0 |
+| global route after the tree | no overflow | 5 tracks in 5 cells (missed) | 1 track (missed) |
 | detailed route | no violations | 0 violations, no open net (sign-off's routing check passes) | 0 violations, no open net (passes) |
-| setup at slow, extracted | met | -3.468 ns on 549 endpoints (open; run15 -2.928) | -2.189 ns on 479 endpoints (open; run15 -2.031) |
-| setup at typical and fast | met | met | met |
-| hold at slow, typical and fast, both modes | met | met (+0.052 ns at fast; run15 -0.038) | met (+0.059 ns) |
-| recovery and removal | met | recovery -0.723 ns at slow on 100 reset pins (open; run15 met); removal met | met |
+| setup at slow, extracted | met | -2.039 ns on 537 endpoints (open) | -1.593 ns on 543 endpoints (open) |
+| setup at typical and fast | met | met (+1.017 and +1.758 ns) | met (+1.339 and +1.990 ns) |
+| hold at slow, typical and fast, both modes | met | met (+0.048 ns at fast) | met (+0.069 ns at fast) |
+| recovery and removal | met | recovery -0.485 ns at slow on 40 reset pins (open); removal met | met |
 | DRC and LVS | clean, no waiver | clean, clean | clean, clean |
-| antennas | none | 2 reset nets, Metal2 ratio 228.51 and 205.40 against 200 (open; run15 none) | none |
-| static IR drop | at most 3% per rail | 0.109% VDD, 0.171% VSS | 0.092% VDD, 0.135% VSS |
-| clock-pin slew at typical | at most 150 ps | 133.82 ps (met; run15 160.29, run14 262.58) | 94.91 ps (met) |
-| port registers' skew | within 0.5 ns of the mean | 0.659 ns at slow on 9 port registers (open; run15 0.892, run14 0.381) | met (0.336 ns at slow) |
-| electrical | slew, capacitance, fanout within limits | met | one SRAM output at 64.57 fF against 64 at slow (open; run15 met) |
-| power (sign-off's power check on the bench's workload activity) | none set | 65.10 mW | 65.49 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, open: antenna, slack, clocks (third run; the second was SIGNOFF FAIL on its record check alone, with the same figures) | SIGNOFF OPEN, 29 checks passed, open: slack, electrical (second run; the first was SIGNOFF FAIL on its record check alone, with the same figures) |
+| antennas | none | 2 nets, Metal2 ratio 253.64 and 324.59 against 200 (open) | none |
+| static IR drop | at most 3% per rail | 0.095% VDD, 0.120% VSS | 0.125% VDD, 0.199% VSS |
+| clock-pin slew at typical | at most 150 ps | 117.58 ps (met) | 118.28 ps (met) |
+| port registers' skew | within 0.5 ns of the mean | 0.615 ns at slow on 2 port registers (open) | 0.303 ns at slow (met) |
+| electrical | slew, capacitance, fanout within limits | met | met |
+| power (sign-off's power check on the bench's workload activity) | none set | 65.77 mW | 65.72 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, open: antenna, slack (setup, recovery), clocks (port skew) | SIGNOFF OPEN, 30 checks passed, open: slack (setup at slow) |
 
-The bench figures are sign-off's bench runs in the same runs. Every
-figure comes from the runs recorded in [runs/](runs/runs.rst). The CI runs
-are `make ci` from clean worktrees with an empty HOME.
+The bench figures are sign-off's bench in the same runs, the cell counts
+run18's synthesis, the utilization the floorplan check on run18's
+placement, the clock figures sign-off's clocks check, and the rest the
+sign-off runs named in the last row. Every figure comes from the runs
+recorded in [runs/](runs/runs.rst). The CI runs are `make ci` from clean
+worktrees with an empty HOME.
 
 ## Status
 
 The RTL of the base revision is frozen at db5ccea; the final revision adds
 the stride logic under a define, and `make equiv-base` proves that the
-base's netlist is unchanged. The outline is part of the locked limits.
-The freeze mends four behaviours at the ports, each with bench tests that
-failed on the RTL before it: an AHB descriptor access no longer waits for
-a chain of length-0 descriptors (`descriptor_chain`), a new `FLUSH_IDLE`
-restarts the idle time of the blocks already open (`flush_idle`), a
-count-row read, fence sample or correction takes the count table's port
-ahead of the increments and ends within 24 wait states however they come
-(`count_read`, `count_issue_burst`, `count_completion_burst`,
-`fence_row_read`, `count_stream`), and a coalescer slot freed out of
-order is allocated again (`slot_reuse`). The review of the mends is in
-`doc/design_review.rst` (M1 to M3).
+base's netlist is equivalent to the frozen RTL's (passed on run18's
+synthesis). The outline is part of the locked limits. The freeze mends four
+behaviours at the ports, each with bench tests that failed on the RTL
+before it: an AHB descriptor access no longer waits for a chain of
+length-0 descriptors (`descriptor_chain`), a new `FLUSH_IDLE` that changes
+the tick period restarts the idle time of the blocks already open
+(`flush_idle`), a count-row read, fence sample or correction takes the
+count table's port ahead of the increments and ends within 24 wait states
+however they come (`count_read`, `count_issue_burst`,
+`count_completion_burst`, `fence_row_read`, `count_stream`), and a
+coalescer slot freed out of order is allocated again (`slot_reuse`). The
+review of the mends is in `doc/design_review.rst` (M1 to M3).
 
 Closed: the specification, models, RTL of both revisions, bench (the final
 revision's stride cases included), constraints, the column floorplan
 (adopted over a second candidate, reviewed, its pin access shown by a
 trial), CI of both revisions (bench, coverage and mutants on each, and
-each revision's placement with its checks), and, on the RTL before the
-mends, the hand-off views (`make views`, each read back, run16) and the
-final revision's frozen outline and pins (run11, run14, run15 and run16).
+each revision's placement with its checks), the hand-off views of both
+revisions from run18 (`make views`, each read back), and the final
+revision's frozen outline and pins.
 
-Neither revision of the frozen RTL has been laid out to the end: run18 was
-in its route and ECO stages at this commit (after its global route, base
--0.706 ns with 5 tracks of overflow, final revision -0.761 ns with 1; the
-final revision routed with no violation at -1.601 ns extracted, against
-run16's -3.024), and run17, on the mends' first form
-(c818243), was stopped in its route stage when the count table was mended
-again ([runs/thirteenth_route.rst](runs/thirteenth_route.rst)). Run17's
-final revision came out of its tree stage at -0.663 ns and of its global
-route at -0.675 ns with no overflow (run16 -1.232 and -1.088), its base at
--1.840 and -1.494 ns with 21 tracks of overflow.
+Neither revision is signed off. Open in run18, each in `signoff/pending`
+with its figure and cause:
 
-Neither revision is signed off. Open in run16, the last sign-off runs,
-each in `signoff/pending` with its figure and cause
-([runs/twelfth_route.rst](runs/twelfth_route.rst)):
-
-- Setup at slow, both revisions. The coalescer's one-cycle hit-or-allocate
+- Setup at slow, both revisions: the coalescer's one-cycle hit-or-allocate
   decision runs from the request mapper's compare registers and the
-  coalescer's slot keys through the 32-slot compare to the stage gates,
-  most of its endpoints the clock gates' enables, whose clock comes a
-  subtree earlier than their flops'. Five attempts (repair on a global
-  route's parasitics, clock-gate clones, the ECO's repair on the extracted
-  database, the ECO without its detours, and rebuffer chains taken out
-  with routed-miss buffers after the last reroute) have not closed it:
-  run16's base misses by 3.468 ns at slow on 549 endpoints (run15 2.928),
-  its final revision by 2.189 ns on 479 (run15 2.031), and both meet
-  typical and fast.
-- Recovery at slow in the base: -0.723 ns on 100 reset pins. The ECO's
-  reroute lengthened a reset net (`fanout24834`, an `sg13g2_buf_4`
-  driving 0.63 pF, 1.78 ns to the next buffer) inside its slew and
-  capacitance limits; the diode passes have no recovery step.
-- Port skew in the base: 0.659 ns at slow on 9 node-map port registers.
-  The ECO's clock-leaf step moved `clkbuf_7_37__f_clk_regs` 226 um to its
-  sinks, and its parent net, which also drives the subtree of those
-  registers, now carries the distance (0.23 pF against run14's 0.11). The
-  step weighs the leaf's own sinks and not its siblings.
-- Antennas in the base: 2 reset nets over the Metal2 cumulative ratio
-  after five diode rounds in each of two passes; a later pass does not
-  start for antennas alone.
-- Electrical in the final revision: one SRAM output at 64.57 fF against
-  64. The flow's extraction reads it over the limit too (64.95 fF), but
-  the violator listing that the passes parse
-  (`report_check_types -violators`) lists no pin on that database.
-- The base's global route overflowed by 1 track (detailed routing then
-  ended with no violation). The tree stage's and the ECO's setup rounds
-  are bounded by wall time, so a loaded machine gives another tree: run16's
-  base tree stage ran one round fewer than run14's on the same placement.
+  coalescer's slot keys through the 32-slot compare to the clock gates'
+  enables, whose clock comes a subtree earlier than their flops'. The base
+  misses by 2.039 ns on 537 endpoints, the final revision by 1.593 ns on
+  543, and both meet typical and fast. The ECO's repair on the extracted
+  database reaches about -0.5 ns on its own estimate, and its reroute of
+  the nets it changed gives back 1.6 ns (in the final revision the output
+  clock gate's enable net grew from 0.072 to 0.249 pF). The final
+  revision's second round won back 0.5 ns; the base's was not run.
+- Recovery at slow in the base: -0.485 ns on 40 reset pins, through a chain
+  of `sg13g2_buf_1` fanout buffers of the reset tree that the ECO's
+  reroute lengthened after it had sized the tree on its estimate.
+- Port skew at slow in the base: 0.615 ns on 2 node-map address registers
+  (at most 0.5); met at typical and fast. Not traced.
+- Antennas in the base: 2 nets over the Metal2 ratio (253.64 and 324.59
+  against 200) after five diode rounds in each of two passes.
+
+Both global routes overflow in one row of cells at y = 619 to 626 um,
+x = 300 to 410 um, where node map 2's SRAM edge (y = 622.61 um) leaves
+that row no vertical track; detailed routing ended with no violation in
+both, so no sign-off check fails on it, but the target of no overflow is
+missed ([runs/thirteenth_route.rst](runs/thirteenth_route.rst)).
 
 ## Release 1.0
 
 Release 1.0 has not been made. The statement of work makes it the commit
 at which `make signoff` from a clean checkout signs off both revisions, or
 at which what stays open is a miss with its best figure and cause. The
-RTL has been frozen again since run16, so only a layout of db5ccea can be
-the release. In run16 setup at slow was such a miss in both revisions,
-but the base's recovery, port skew and antennas and the final revision's
-one capacitance pin were misses of run16's own changes and tools with one
-attempt each. The last sign-off runs, of the earlier RTL:
+sign-off runs of record are run18's:
 
-| revision | run | verdict | checks passed | failed or open |
+| revision | run | verdict | checks passed | open |
 |---|---|---|---|---|
-| base | run16 (03cba4e's flow), third sign-off run | SIGNOFF OPEN | 27 | open: antenna, slack (setup, recovery), clocks (port skew) |
-| final | run16 (03cba4e's flow), second sign-off run | SIGNOFF OPEN | 29 | open: slack (setup), electrical (one capacitance pin) |
+| base | run18, `make signoff-revision VARIANT=base` at a053d45 | SIGNOFF OPEN | 27 | antenna, slack (setup, recovery), clocks (port skew) |
+| final | run18, `make signoff-revision VARIANT=final` at 02a4be6 | SIGNOFF OPEN | 30 | slack (setup at slow) |
 
+The two ran side by side rather than in `make signoff`'s order, which
+matters only for the final revision's `frozen` check: in its whole run it
+read the base's ECO database of the first diode pass, and a run of that
+check alone (`--only frozen`) on the base's finished database passed as
+well.
 `runs/signoff.csv` holds the figures of record that sign-off's `record`
-check compares with, written by `signoff run --record` on run16's
-databases (slack, routing, power, exceptions and constrained; the bench,
-size and layout figures are unchanged). The hand-off views of both
-revisions were built by `make views` from run16's databases.
+check compares with, written by `signoff run --record` on run18's
+databases. The hand-off views of both revisions were built by `make
+views` from run18's databases.
+
+Every step that the flow ran for run16's ECO runs in run18's flow as
+well; no ECO script or metal patch has been taken out of it. The trial
+patches kept beside their records in `runs/` are not part of the flow and
+apply at the commits that their records name: `floorplan_bands.patch` at
+fc5cc5e, `floorplan_candidate_b.patch` at 8b65fb8 and `t15_cts.patch` at
+2307c91 (`git apply` in a checkout of that commit).
 
 ## Using the repository
 
@@ -208,11 +172,7 @@ the threads of every OpenROAD stage and is part of each stage's inputs; two
 revisions at 7 threads each fill a 15-core machine side by side. The setup
 rounds of the tree stage (900 s) and of the ECO (`ECO_SETUP_SECONDS`) are
 bounded by wall time, so a run repeats exactly only on an equally loaded
-machine: run16's base tree stage, with a CI run and two trials beside it,
-passed the 900 s bound after two rounds where run14's ran a third, and
-ended at -1.769 ns against -1.740 ns on the same placement; the final
-revision's first round outlasted the bound in both runs, and its figures
-repeated run14's exactly. OpenROAD reads a stage's script command
+machine ([runs/twelfth_route.rst](runs/twelfth_route.rst)). OpenROAD reads a stage's script command
 by command as it runs, so no flow file may change under a running stage: a
 trial whose script was edited under it stopped with STA-0341 (incomplete
 command at end of file).
