@@ -134,8 +134,9 @@ after reset, and the router returns its buffer depth as credit pulses once the
 engine's reset has ended (see Reset). The engine has ``EJECT_DEPTH`` (8) flits
 of ejection buffer on each VC and returns them as eight pulses on each VC once
 the table walk has ended. A VC 1 flit's credit pulse is on ``rt_ej_credit[1]``
-two cycles after the flit is on ``rt_ej_flit``, except while the completion
-table owes a count. When a count-row read, a fence sample or a fence correction
+two cycles after the flit is on ``rt_ej_flit``, or in the cycle after the pulse
+of the flit before it if that is later, except while the completion table owes
+a count. When a count-row read, a fence sample or a fence correction
 takes the completion table's port in a cycle with a completion, the completion
 is owed, and VC 1 credit pulses are held back until it has been counted. It is
 counted in the first cycle with neither a completion nor such a request, so the
