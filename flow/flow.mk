@@ -91,7 +91,7 @@ $(RUN)/floorplan/floorplan.odb: $(RUN)/floorplan/inputs.sha
 place: $(RUN)/place/placed.odb
 
 $(RUN)/place/inputs.sha: $(RUN)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,load.tcl place.tcl slew.tcl ties.tcl scan.tcl timing.tcl macro_routes.tcl) constraints/func.sdc constraints/shift.sdc -- \
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,load.tcl place.tcl slew.tcl ties.tcl scan.tcl timing.tcl macro_routes.tcl macro_diodes.tcl) constraints/func.sdc constraints/shift.sdc -- \
 	  PLACE_DENSITY=$(PLACE_DENSITY) TIMING_DRIVEN=$(TIMING_DRIVEN) SCAN_CHAINS=$(SCAN_CHAINS) THREADS=$(THREADS)
 
 $(RUN)/place/placed.odb: $(RUN)/place/inputs.sha

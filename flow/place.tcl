@@ -113,7 +113,21 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source $::env(FLOW_DIR)/macro_routes.tcl
 route_for_parasitics
 repair_timing -setup -skip_pin_swap -max_passes 200
+
+# MACRO DIODES
+# A diode beside each macro input and each gate that a macro output drives
+# (flow/macro_diodes.tcl), after the repairs, so that none splits a diode
+# from its pin here; the clock pins get theirs in the ECO, after the tree.
+source $::env(FLOW_DIR)/macro_diodes.tcl
+set diodes [llength [macro_diodes 0 macro_diode]]
 detailed_placement
+lassign [diode_distances 0] far farthest
+set file [open $out/diodes.txt w]
+puts $file [format "diodes placed %d; pins without a diode of their own within %.0f um %d; farthest pin to its diode %.2f um" \
+  $diodes $::diode_reach [llength $far] $farthest]
+puts $file [join $far \n]
+close $file
+puts "macro diodes placed: $diodes, pins without one within $::diode_reach um: [llength $far], farthest [format %.2f $farthest] um"
 route_for_parasitics
 report_worst_slack -max
 global_connect
