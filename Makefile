@@ -10,9 +10,11 @@ bench:
 
 # The test command of continuous integration, for both revisions side by
 # side: the bench on the RTL with its coverage and mutants, then the flow
-# through global placement with its checks and the early sign-off run.
+# through global placement with its checks and the early sign-off run; then
+# the antenna check on the GDS against its fixture.
 ci:
 	$(MAKE) -j2 ci-base ci-final
+	$(MAKE) antenna-gds-fail
 
 ci-base ci-final: ci-%:
 	$(MAKE) ci-revision VARIANT=$*

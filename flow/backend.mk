@@ -118,7 +118,7 @@ $(RUN)/route/final.odb: $(RUN)/route/inputs.sha
 eco: $(RUN)/eco/eco.odb
 
 $(RUN)/eco/inputs.sha: $(RUN)/route/final.odb FORCE
-	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl routed_misses.tcl clock_leaves.tcl eco_shift.tcl eco.tcl eco_antenna.tcl checks/orientation.tcl) constraints/func.sdc constraints/shift.sdc -- \
+	@$(STAMP) $@ $< $(addprefix $(FLOW_DIR)/,corners.tcl slew.tcl macro_routes.tcl routed_misses.tcl clock_leaves.tcl eco_shift.tcl eco.tcl eco_antenna.tcl macro_diodes.tcl checks/orientation.tcl) constraints/func.sdc constraints/shift.sdc -- \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PASS_HOLD_MARGIN=$(ECO_PASS_HOLD_MARGIN) ECO_PASS_SETUP_ROOM=$(ECO_PASS_SETUP_ROOM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SETUP_SECONDS=$(ECO_SETUP_SECONDS) ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
 	  ECO_DROUTE_ITERATIONS=$(ECO_DROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) \
 	  ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) ECO_DETOUR_GCELLS=$(ECO_DETOUR_GCELLS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_PASSES=$(ECO_PASSES) THREADS=$(THREADS)

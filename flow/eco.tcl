@@ -350,6 +350,16 @@ for {set round 0} {$round < $::env(ECO_MEND_ROUNDS)} {incr round} {
   }
 }
 
+# MACRO DIODES
+# A repair's buffer or delay cell between a macro pin and its diode leaves
+# the pin without one beside it, and the clock pins have none yet (the
+# placement leaves them to the tree). Each such pin gets its diode here
+# (flow/macro_diodes.tcl), a new cell like the repair's, legalized and
+# routed with them.
+source $::env(FLOW_DIR)/macro_diodes.tcl
+set eco_diodes [llength [macro_diodes 1 eco$::env(ECO_ROUND)_diode]]
+puts "diodes beside macro pins and the gates that macro outputs drive: $eco_diodes new"
+
 rename ::design_is_routed {}
 rename ::routed_design ::design_is_routed
 set timing_repaired [figures "repaired "]

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 # out first so that diodes find room, and go back at the end.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/routed_misses.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 
 # PASSES
 # The stage runs this session twice or more (flow/backend.mk). The first
@@ -177,11 +178,30 @@ remove_fillers
 set miss_buffers 0
 set along_old_route 0
 set nets {}
+set pass_diodes {}
 if {[llength $buffers]} {
+  # A buffer or delay cell at a macro pin, or at a macro output, leaves that
+  # pin or the new cell's input without a diode of its own (flow/eco.tcl,
+  # MACRO DIODES). The diodes go on the new cells' nets only, which are
+  # routed again below within their pins' box.
+  set buffer_nets {}
+  foreach buffer $buffers {
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set buffer_nets [$net getName] 1
+      }
+    }
+  }
+  set pass_diodes [macro_diodes 1 pass${pass}_diode $buffer_nets]
   set names [lmap buffer $buffers {$buffer getName}]
-  lassign [place_alone $names] placed message
+  lassign [place_alone [concat $names [lmap diode $pass_diodes {$diode getName}]]] placed message
   if {!$placed} {
     puts "WARNING: the buffers of routed nets over their limits found no room ($message); taken out again"
+    foreach diode $pass_diodes {
+      odb::dbInst_destroy $diode
+    }
+    set pass_diodes {}
     remove_buffers {*}$names
   } else {
     # Of the two nets, the driver's and the buffer's, the shorter one (by
@@ -348,6 +368,12 @@ set report [open $out/timing.txt a]
 puts $report "diode session pass $pass: routed nets over a slew or capacitance limit $routed_misses, buffers and delay cells placed $miss_buffers ($along_old_route routed along the old net's global route); shift hold delay cells $shift_hold_cells, shift hold misses elsewhere $shift_hold_left; functional hold delay cells $hold_cells, endpoints left $hold_left"
 puts $report "pass $pass: nets without a wire at its start $mended (routed within their boxes, $still_unwired still without), after the diodes [llength $unwired] (unwired.txt)"
 puts $report "pass $pass: antenna nets at its start $before, after $rounds rounds of diodes $after; diodes in the design $diodes; router violations after its last route $violations"
+lassign [diode_distances 1] far farthest
+puts $report [format "pass %d: diodes beside the new cells' macro pins %d; pins without a diode of their own within %.0f um %d (diodes.txt); farthest pin to its diode %.2f um" \
+  $pass [llength $pass_diodes] $::diode_reach [llength $far] $farthest]
+set file [open $out/diodes.txt w]
+puts $file [join $far \n]
+close $file
 if {$stopped ne ""} {
   puts $report $stopped
 }
