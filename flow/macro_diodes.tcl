@@ -78,6 +78,7 @@ proc nearest_diode {iterm reach} {
   return $best
 }
 
+set ::diode_pins {}
 proc macro_diodes {with_clock prefix {only_nets {}}} {
   set ::diodes_taken {}
   set block [ord::get_db_block]
@@ -117,8 +118,107 @@ proc macro_diodes {with_clock prefix {only_nets {}}} {
     $diode setLocation $left [expr {$y - $height / 2}]
     $diode setPlacementStatus PLACED
     lappend made $diode
+    if {$macro ne ""} {
+      dict set ::diode_pins [$diode getName] [list $iterm $macro]
+    }
   }
   return $made
+}
+
+# AT THE PIN EDGE
+# Put after placement, the legalizer found room for a macro pin's diode only
+# behind the capture flops and drivers that fill the rows at the pin edge:
+# on run19's first base placement 1,069 pins had none within 25 um, and
+# the diodes of one macro stood 6 to 45 um from its edge. pack_at_edges
+# puts the diodes of the macro pins that DIODES holds on free sites of the
+# row ends nearest each pin, in turn from the edge outwards, and fixes them
+# there for the legalizer, which moves the other cells out of their way;
+# they are PLACED again afterwards. A site under a placement blockage is
+# not used.
+proc pack_at_edges {diodes} {
+  set block [ord::get_db_block]
+  set blockages [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [expr {[$box yMin] / $height}] \
+      [list $row [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set next {}
+  set packed {}
+  foreach diode $diodes {
+    if {![dict exists $::diode_pins [$diode getName]]} {
+      continue
+    }
+    lassign [dict get $::diode_pins [$diode getName]] iterm macro
+    set outline [$macro getBBox]
+    lassign [diode_centre $iterm] x y
+    set east [expr {$x >= ([$outline xMin] + [$outline xMax]) / 2}]
+    set width [[$diode getMaster] getWidth]
+    set best ""
+    set best_cost Inf
+    set index [expr {$y / $height}]
+    for {set near [expr {$index - 4}]} {$near <= $index + 4} {incr near} {
+      if {![dict exists $rows $near]} {
+        continue
+      }
+      foreach entry [dict get $rows $near] {
+        lassign $entry row x1 y1 x2 site
+        # Only the row ends that face the pin edge, within 30 um of it.
+        if {$east ? ($x1 < [$outline xMax] || $x1 > [$outline xMax] + 30000)
+                  : ($x2 > [$outline xMin] || $x2 < [$outline xMin] - 30000)} {
+          continue
+        }
+        set step [expr {($width + $site - 1) / $site * $site}]
+        set used [expr {[dict exists $next $row] ? [dict get $next $row] : 0}]
+        while 1 {
+          if {$east} {
+            set left [expr {$x1 + $used}]
+          } else {
+            set left [expr {$x1 + ($x2 - $used - $width - $x1) / $site * $site}]
+          }
+          if {$left < $x1 || $left + $width > $x2} {
+            set left ""
+            break
+          }
+          set blocked 0
+          foreach blockage $blockages {
+            lassign $blockage bx1 by1 bx2 by2
+            if {$left < $bx2 && $left + $width > $bx1 && $y1 < $by2 && $y1 + $height > $by1} {
+              set blocked 1
+              break
+            }
+          }
+          if {!$blocked} {
+            break
+          }
+          incr used $step
+        }
+        if {$left eq ""} {
+          continue
+        }
+        set cost [expr {abs($left + $width / 2 - $x) + abs($y1 + $height / 2 - $y)}]
+        if {$cost < $best_cost} {
+          set best [list $row $left $y1 [expr {$used + $step}]]
+          set best_cost $cost
+        }
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best row left bottom used
+    dict set next $row $used
+    $diode setOrient [$row getOrient]
+    $diode setLocation $left $bottom
+    $diode setPlacementStatus FIRM
+    lappend packed $diode
+  }
+  return $packed
 }
 
 # Pins of diode_targets without a diode of their own within the reach, and

@@ -119,12 +119,17 @@ repair_timing -setup -skip_pin_swap -max_passes 200
 # (flow/macro_diodes.tcl), after the repairs, so that none splits a diode
 # from its pin here; the clock pins get theirs in the ECO, after the tree.
 source $::env(FLOW_DIR)/macro_diodes.tcl
-set diodes [llength [macro_diodes 0 macro_diode]]
+set diodes [macro_diodes 0 macro_diode]
+set packed [pack_at_edges $diodes]
 detailed_placement
+foreach diode $packed {
+  $diode setPlacementStatus PLACED
+}
+set diodes [llength $diodes]
 lassign [diode_distances 0] far farthest
 set file [open $out/diodes.txt w]
-puts $file [format "diodes placed %d; pins without a diode of their own within %.0f um %d; farthest pin to its diode %.2f um" \
-  $diodes $::diode_reach [llength $far] $farthest]
+puts $file [format "diodes placed %d, %d of them at macro pin edges; pins without a diode of their own within %.0f um %d; farthest pin to its diode %.2f um" \
+  $diodes [llength $packed] $::diode_reach [llength $far] $farthest]
 puts $file [join $far \n]
 close $file
 puts "macro diodes placed: $diodes, pins without one within $::diode_reach um: [llength $far], farthest [format %.2f $farthest] um"
