@@ -151,14 +151,16 @@ model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration, for both revisions side by side: each revision's bench, coverage and mutants on the RTL under sign-off with its own configuration, then its synthesis, floorplan, scan and placement with their checks (utilization 49 +/- 1.5% for the base, at most 56% for the final revision) and the early sign-off run |
+| `make ci` | the test command of continuous integration, for both revisions side by side: each revision's bench, coverage and mutants on the RTL under sign-off with its own configuration, then its synthesis, floorplan, scan and placement with their checks (utilization 49 +/- 1.5% for the base, at most 56% for the final revision) and the early sign-off run, then `make antenna-gds-fail` |
 | `make bench` | the bench runs alone (`VARIANT=final` for the final revision's) |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make synth floorplan place` | the flow stage by stage into `build/$(VARIANT)/` |
 | `make cts global-route route eco gds` | the stages after placement |
-| `make signoff` | both revisions, the base first, each from a clean checkout to GDS, then `signoff run` with its own configuration (`signoff/gaur_bte.toml`, `signoff/gaur_bte_final.toml`), the placement checks of `make ci` and the project's own checks (scan shift, four-state reset, layout figures); it routes past the route stage's start condition (`ROUTE_GATE=report`) so that a dirty design still reaches a whole sign-off run; `make signoff-revision VARIANT=base` does one revision |
+| `make signoff` | both revisions, the base first, each from a clean checkout to GDS, then `signoff run` with its own configuration (`signoff/gaur_bte.toml`, `signoff/gaur_bte_final.toml`), the placement checks of `make ci` and the project's own checks (scan shift, four-state reset, layout figures, antennas on the GDS); it routes past the route stage's start condition (`ROUTE_GATE=report`) so that a dirty design still reaches a whole sign-off run; `make signoff-revision VARIANT=base` does one revision |
 | `make pin-trial` | the pin-access trial of one turned 2P_256x32 column on the tree's database: its route, a check that every pin is reached, and the kit's deck on a window along the pin edge |
 | `make views` | the hand-off views of the final database into `build/$(VARIANT)/views/`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF at the three corners and the SDC of each mode, each read back, with the figures for integration in `check.txt` |
+| `make antenna-gds` | the antenna rules on `build/$(VARIANT)/gds/gaur_bte.gds` with the SRAMs' own metal and gates: the kit's antenna deck, changed at run time so that a driver or diode counts only from the metal that joins it, then `flow/checks/antenna_gds.py` on its report (over half an hour on the whole layout); the results are in `build/$(VARIANT)/checks/antenna/` |
+| `make antenna-gds-fail` | the same check on a fixture gate with a long Metal1 wire and no diode, which it must fail, and with a diode, which it must pass (seconds) |
 | `make own-checks-fail` | each of the project's own checks run on bad copies of its inputs, which it must fail |
 | `make synth VARIANT=final` | the final revision's synthesis, with the stride define from `design_final.json`, into `build/final/` |
 | `make equiv-base` | proves the base netlist equivalent to the frozen RTL's (db5ccea); `make equiv-base-fail` shows that the proof rejects the final netlist |
@@ -236,6 +238,23 @@ done.
 `ECO_PASSES` bound it. Its `timing.txt` gives, for each round, the figures before it, after
 its repair (with the touched nets estimated from placement) and after its
 route, then those after the diodes, and the cells that it added.
+
+Antennas at the SRAMs: sign-off's antenna check runs `check_antennas`,
+which sees of an SRAM only what its LEF states (part of each input's
+Metal2 and its gate area) and credits a net's driver on every layer, so a
+net into or out of an SRAM can break the rule in the GDS while it passes.
+The placement stage therefore puts an `sg13g2_antennanp` beside every SRAM
+input and every gate that an SRAM output drives, whatever its ratio
+(`flow/macro_diodes.tcl`): each SRAM pin's diode goes on a free site at the
+end of the row nearest the pin, facing its edge, and the other cells are
+legalized round it; a load's diode is legalized beside its cell. The
+functional clock pins get theirs in the ECO, after the tree. Each ECO
+round, and each pass of its diode session on the nets of the cells it
+adds, gives a diode to any such pin that a new buffer or delay cell cut
+off from its own. `place/diodes.txt` and the diode session's `diodes.txt`
+list the pins without a diode of their own within 25 um. `make
+antenna-gds` judges the result on the GDS and stands in for the part of
+the antenna rules that sign-off cannot see (`signoff/pending`).
 
 The views come from `FINAL_ODB` (`flow/backend.mk`), the database that the
 GDS is also made from. `gaur_bte.v` is the logical netlist, without fill cells
