@@ -132,9 +132,9 @@ proc macro_diodes {with_clock prefix {only_nets {}}} {
 # the diodes of one macro stood 6 to 45 um from its edge. pack_at_edges
 # puts the diodes of the macro pins that DIODES holds on free sites of the
 # row ends nearest each pin, in turn from the edge outwards, and fixes them
-# there for the legalizer, which moves the other cells out of their way;
-# they are PLACED again afterwards. A site under a placement blockage is
-# not used.
+# there for the legalizer, which moves the other cells out of their way,
+# and for every later legalization (flow/place.tcl). A site under a
+# placement blockage is not used.
 proc pack_at_edges {diodes} {
   set block [ord::get_db_block]
   set blockages [lmap blockage [$block getBlockages] {

@@ -118,13 +118,15 @@ repair_timing -setup -skip_pin_swap -max_passes 200
 # A diode beside each macro input and each gate that a macro output drives
 # (flow/macro_diodes.tcl), after the repairs, so that none splits a diode
 # from its pin here; the clock pins get theirs in the ECO, after the tree.
+# The diodes at the macro pin edges stay FIRM from here on: left PLACED,
+# they moved with the tree stage's legalizations, which make room for the
+# clock-gate clones and the tree's buffers, and in run19's final revision
+# 2,070 pins had no diode of their own within 25 um after that stage (5
+# after placement).
 source $::env(FLOW_DIR)/macro_diodes.tcl
 set diodes [macro_diodes 0 macro_diode]
 set packed [pack_at_edges $diodes]
 detailed_placement
-foreach diode $packed {
-  $diode setPlacementStatus PLACED
-}
 set diodes [llength $diodes]
 lassign [diode_distances 0] far farthest
 set file [open $out/diodes.txt w]

@@ -246,8 +246,10 @@ net into or out of an SRAM can break the rule in the GDS while it passes.
 The placement stage therefore puts an `sg13g2_antennanp` beside every SRAM
 input and every gate that an SRAM output drives, whatever its ratio
 (`flow/macro_diodes.tcl`): each SRAM pin's diode goes on a free site at the
-end of the row nearest the pin, facing its edge, and the other cells are
-legalized round it; a load's diode is legalized beside its cell. The
+end of the row nearest the pin, facing its edge, the other cells are
+legalized round it, and it stays there (FIRM) through the later stages'
+legalizations, which moved it in run19; a load's diode is legalized
+beside its cell. The
 functional clock pins get theirs in the ECO, after the tree. Each ECO
 round, and each pass of its diode session on the nets of the cells it
 adds, gives a diode to any such pin that a new buffer or delay cell cut
