@@ -322,6 +322,12 @@ Known limits
   electrical limits are met in both, and routing, DRC and LVS pass in
   both. ``signoff/pending`` and the README list every open item with its
   figure and cause.
+- Antennas at the SRAMs: sign-off's antenna check does not see an SRAM's
+  own metal and gates. The kit's antenna deck on the GDS of run18's flow,
+  counting them, puts two SRAM address nets a revision over the limit of
+  200 (234 and 233 in the base, 235 and 226 in the final revision). The
+  flow that places a diode beside every SRAM pin (run19) has not yet made
+  a complete layout (``runs/fourteenth_route.rst``).
 
 - The final revision's pins, pin order and outline equal the base's:
   sign-off's ``frozen`` check passes against the base's ECO database

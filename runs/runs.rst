@@ -150,9 +150,19 @@ run18 final, 072423a        routed      -1.601    -559.09    -0.322     1       
 run18, 072423a              routed      -1.651    -538.83    -0.076     5         0        902,151
 run18, 072423a              ECO         -2.138    -449.89    0.028      5         0        902,151
 run18 final, 9b71c37        ECO         -1.715    -305.69    0.046      1         0        913,893
+run19, bc3f0e5              placement   -0.06     -0.26      -0.54      none      none     not read
+run19, bc3f0e5              clock tree  -0.827    -67.73     -0.076     none      none     not read
+run19, bc3f0e5              global      -1.344    -157.25    -0.058     6         not run  not read
+run19, bc3f0e5              routed      -2.558    -856.07    -0.138     6         0        not read
+run19, bc3f0e5              ECO         -4.280    -743.63    -0.035     6         0        not read
+run19 final, bc3f0e5        placement   +0.06     0.00       -0.51      none      none     not read
+run19 final, bc3f0e5        clock tree  -0.686    -54.97     -0.025     none      none     not read
+run19 final, bc3f0e5        global      -0.631    -63.53     -0.012     3         not run  not read
+run19 final, bc3f0e5        routed      -2.882    -458.64    -0.146     3         0        not read
+run19 final, bc3f0e5        ECO         -3.597    -644.97    -0.008     3         0        not read
 ==========================  ==========  ========  =========  =========  ========  =======  ==========
 
-Records: :doc:`thirteenth_route`, :doc:`twelfth_route`, :doc:`eleventh_route`, :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
+Records: :doc:`fourteenth_route`, :doc:`thirteenth_route`, :doc:`twelfth_route`, :doc:`eleventh_route`, :doc:`tenth_route`, :doc:`ninth_route`, :doc:`eighth_route`, :doc:`seventh_route`, :doc:`sixth_route`, :doc:`fifth_route`, :doc:`floorplan_columns`, :doc:`first_eco`, :doc:`fourth_route`, :doc:`third_route`, :doc:`floorplan_bands`, :doc:`first_synthesis`, :doc:`first_placement`, :doc:`placement_repair`, :doc:`scan_stitching`, :doc:`first_route`, :doc:`global_route_corridors`, :doc:`second_route`, :doc:`own_checks`.
 
 Run3's rows are the clock-tree stage and try 3e of :doc:`third_route`: the
 global route with the SRAMs routed as core cells and no repair, and the
@@ -302,3 +312,9 @@ again at 3d17fc7 on the kept build folder (the flow of 072423a), and the
 final revision's ECO rows are its second form, two repair rounds
 (9b71c37); the ECO rows give the flow's own figures after the diode passes,
 which sign-off reads 0.12 ns better.
+Run19 is both revisions from one clean checkout of bc3f0e5 (run18's RTL,
+with a diode beside every SRAM pin) with an empty build folder, 7 threads
+each (:doc:`fourteenth_route`); its rows are read as run17's, its hold
+column is at fast, and its ECO rows are the last round's figures after
+its reroute (the base's first, the final revision's second), since the
+diode session stopped in both revisions. Its area was not read.

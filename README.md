@@ -46,13 +46,19 @@ signed off by `make signoff-revision` at a053d45 (the base) and 02a4be6
 | hold at slow, typical and fast, both modes | met | met (+0.048 ns at fast) | met (+0.069 ns at fast) |
 | recovery and removal | met | recovery -0.485 ns at slow on 40 reset pins (open); removal met | met |
 | DRC and LVS | clean, no waiver | clean, clean | clean, clean |
-| antennas | none | 2 nets, Metal2 ratio 253.64 and 324.59 against 200 (open) | none |
+| antennas | none | 2 nets, Metal2 ratio 253.64 and 324.59 against 200 (open); on the GDS with the SRAMs' own metal, 2 SRAM address nets at 234 and 233 on Metal4 (missed)* | none by sign-off; on the GDS with the SRAMs' own metal, 2 SRAM address nets at 235 on Metal4 and 226 on Metal3 (missed)* |
 | static IR drop | at most 3% per rail | 0.095% VDD, 0.120% VSS | 0.125% VDD, 0.199% VSS |
 | clock-pin slew at typical | at most 150 ps | 117.58 ps (met) | 118.28 ps (met) |
 | port registers' skew | within 0.5 ns of the mean | 0.615 ns at slow on 2 port registers (open) | 0.303 ns at slow (met) |
 | electrical | slew, capacitance, fanout within limits | met | met |
 | power (sign-off's power check on the bench's workload activity) | none set | 65.77 mW | 65.72 mW |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, open: antenna, slack (setup, recovery), clocks (port skew) | SIGNOFF OPEN, 30 checks passed, open: slack (setup at slow) |
+
+\* Sign-off's antenna check does not see an SRAM's own metal and gates;
+these figures are the kit's antenna deck run on the GDS of a clean run of
+8a60b74 (run18's flow and RTL), counting a driver or diode only from the
+metal that joins it, which `make antenna-gds` now runs. The nets are
+listed in [runs/fourteenth_route.rst](runs/fourteenth_route.rst).
 
 The bench figures are sign-off's bench in the same runs, the cell counts
 run18's synthesis, the utilization the floorplan check on run18's
@@ -106,6 +112,24 @@ with its figure and cause:
   (at most 0.5); met at typical and fast. Not traced.
 - Antennas in the base: 2 nets over the Metal2 ratio (253.64 and 324.59
   against 200) after five diode rounds in each of two passes.
+- Antennas at the SRAMs, both revisions, which sign-off does not see
+  (`signoff/pending`, `antenna-gds`): on the GDS of run18's flow, with the
+  SRAMs' own metal and gates counted, two SRAM address nets a revision
+  are over the limit of 200 (base 234 and 233 on Metal4; final revision
+  235 on Metal4 and 226 on Metal3).
+
+Run19 is the flow with a diode beside every SRAM input and every gate
+that an SRAM output drives, and with `make antenna-gds` in `make
+signoff-revision`. It made no complete database: in both revisions the
+ECO's diode session stopped in its first detailed route with the router's
+error `vector<bool>::_M_fill_insert`, and the final revision's last ECO
+round had left 9 nets without a wire. Its routed setup at slow was worse
+than run18's (after the ECO's rounds -4.280 ns in the base and -3.597 ns
+in the final revision, both in the count table). On the final revision's
+GDS without the diode session, two SRAM address pins were still over the
+limit (325.42 and 229.80), and the tree stage had moved most pin diodes
+away from their pins, which the placement stage now prevents; no layout
+has been made since ([runs/fourteenth_route.rst](runs/fourteenth_route.rst)).
 
 Both global routes overflow in one row of cells at y = 619 to 626 um,
 x = 300 to 410 um, where node map 2's SRAM edge (y = 622.61 um) leaves
@@ -118,7 +142,7 @@ missed ([runs/thirteenth_route.rst](runs/thirteenth_route.rst)).
 Release 1.0 has not been made. The statement of work makes it the commit
 at which `make signoff` from a clean checkout signs off both revisions, or
 at which what stays open is a miss with its best figure and cause. The
-sign-off runs of record are run18's:
+sign-off runs of record are run18's (run19 made no complete database):
 
 | revision | run | verdict | checks passed | open |
 |---|---|---|---|---|
