@@ -164,10 +164,27 @@ over, keeping the ECO's own database:
   use. Its second pass stopped the same way, and so did both passes of
   a replay of the session on the same database (started by hand from
   18:46, with the stage's own commands).
-- base: no net was without a wire; of the pass's new cells 383 found no
+- base, first pass: no net was without a wire; of the pass's new cells 383 found no
   site within 50 um and 165 none within 150 um, and all were placed
   within 300 um. The route stopped in its 12th iteration, after 40
   minutes.
+
+The base's second pass got past that route (its routed misses' 279
+buffers, 0 violations) and ended at 21:04: 44 antenna nets at its start
+(by ``check_antennas``), 4 after five rounds of diodes, 8,245 diodes in
+the design, 2,592 pins without a diode of their own within 25 um, and 11
+nets without a wire after its diodes, which its third pass, still
+running when this was written, is to route. Its database was
+streamed to a GDS beside the make (``flow/gds.py`` on
+``build/base/eco/eco.def``) and judged by ``make antenna-gds`` (21:04 to
+21:22): 48 markers over the limit at 8 gate shapes of two flops, and 64
+standing within 1.1 times the limit. No SRAM gate is over 220; the
+highest reads 216.41 (stands). The two flops are
+``u_store_coalescer/store_data[50]``, 339.87 on Metal2 and above, whose
+clock pin's net (``clknet_1_1__leaf_u_store_coalescer/u_store_gate.u_cell_clone_6_gclk``)
+was one of run18's two antenna nets in sign-off too, and
+``u_store_coalescer/data_write_row[1]``, 220.05; which of its pins
+carries that ratio was not found.
 
 Run18's diode sessions had completed in both revisions. Neither stop was
 traced; the new diodes on the buffers' nets, placed up to 300 um away,

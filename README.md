@@ -120,15 +120,20 @@ with its figure and cause:
 
 Run19 is the flow with a diode beside every SRAM input and every gate
 that an SRAM output drives, and with `make antenna-gds` in `make
-signoff-revision`. It made no complete database: in both revisions the
-ECO's diode session stopped in its first detailed route with the router's
-error `vector<bool>::_M_fill_insert`, and the final revision's last ECO
+signoff-revision`. It made no complete database by the time of writing:
+the ECO's diode session stopped in its first detailed route with the
+router's error `vector<bool>::_M_fill_insert` in both passes of the final
+revision and in the base's first pass, and the final revision's last ECO
 round had left 9 nets without a wire. Its routed setup at slow was worse
 than run18's (after the ECO's rounds -4.280 ns in the base and -3.597 ns
 in the final revision, both in the count table). On the final revision's
 GDS without the diode session, two SRAM address pins were still over the
-limit (325.42 and 229.80), and the tree stage had moved most pin diodes
-away from their pins, which the placement stage now prevents; no layout
+limit (325.42 and 229.80). The base's second diode pass completed, with
+11 nets left without a wire for its third: on its GDS no SRAM gate is
+over 220 (216.41 at most, which the check lets stand), and two flops of
+the store coalescer are over the limit (339.87 and 220.05). The tree
+stage had moved most pin diodes away from their pins, which the
+placement stage now prevents; no layout
 has been made since ([runs/fourteenth_route.rst](runs/fourteenth_route.rst)).
 
 Both global routes overflow in one row of cells at y = 619 to 626 um,
